@@ -1,0 +1,125 @@
+Gibsons-CHAN interface
+======================
+
+This document gives what is seen at the ports and registers of ``gibsons_chan``, fully enough to verify from.
+doc/plan.rst gives the arithmetic that produces the output samples.
+
+Ports
+-----
+
+=================  =====  ======  =========  ======  ==========================================
+port               bits   dir     clock      edge    meaning
+=================  =====  ======  =========  ======  ==========================================
+clk_core           1      in                 west    104 MHz
+rst_core_n         1      in      async      west    core reset, active low
+clk_cfg            1      in                 west    25 MHz
+rst_cfg_n          1      in      async      west    register port reset, active low
+smp_valid          1      in      clk_core   west    sample valid
+smp_data           32     in      clk_core   west    {I[15:0], Q[15:0]}
+cfg_req            1      in      clk_cfg    west    access request level
+cfg_we             1      in      clk_cfg    west    1 write, 0 read
+cfg_addr           8      in      clk_cfg    west    register address
+cfg_wdata          32     in      clk_cfg    west    write data
+cfg_ack            1      out     clk_cfg    west    access acknowledge level
+cfg_rdata          32     out     clk_cfg    west    read data, valid while cfg_ack is high
+scan_en            1      in      all        west    scan shift enable
+test_mode          1      in      all        west    test mode
+scan_in            8      in      all        west    scan chain inputs
+scan_out           8      out     all        west    scan chain outputs
+rpt_valid          1      in      clk_core   east    report valid
+rpt_data           28     in      clk_core   east    {op[1:0], id[9:0], arg[15:0]}
+rpt_ready          1      out     clk_core   east    report ready
+out_valid          1      out     clk_core   east    output beat valid
+out_data           144    out     clk_core   east    one window, see Output
+out_ready          1      in      clk_core   east    output beat ready
+clk_ft             1      in                 north   100 MHz feed-through clock
+rst_ft_n           1      in      async      north   feed-through reset, active low
+ft_in              129    in      clk_ft     north   feed-through input, bit 0 westmost
+ft_out             129    out     clk_ft     south   feed-through output, bit 0 westmost
+=================  =====  ======  =========  ======  ==========================================
+
+A transfer on a valid/ready pair happens at a rising edge of ``clk_core`` at which both are high.
+
+Samples
+-------
+
+``smp_valid`` has no ready.
+A sample is accepted at an edge where ``smp_valid`` is high, unless the previous edge accepted a sample.
+That second sample is dropped and counted in ERRORS[15:0].
+Samples are ignored, and not counted, while the core is in reset.
+
+Reports
+-------
+
+``rpt_ready`` is a register.
+It is low while the core is in reset, during the 512-clock clear of the tracker that follows, for one clock after each accepted report, and for one clock while an indirect tracker read takes its slot.
+A report accepted at edge a is applied to its entry at edge a+4 or a+5.
+It affects every window job of its id that a lane starts at edge a+5 or later, including jobs already queued for the current window.
+The operations are in doc/plan.rst (Reports).
+
+Requests that meet on one entry:
+
+* Two reports on one id are applied in the order accepted.
+* A report and the sweep on one id are applied in the order of their E3 stages, each on the other's result, so neither is lost. A report whose E3 comes after the sweep's E3 still changes a job that has not started.
+* An indirect tracker read returns the entry as of its own E3, after every report accepted at least 4 clocks before its slot.
+
+Output
+------
+
+``out_data`` is {id[9:0], base[1:0], block[3:0], z4, z5, z6, z7}, each z as {I[15:0], Q[15:0]} (bits 143:134, 133:132, 131:128, 127:96, 95:64, 63:32, 31:0).
+``out_valid`` stays high and ``out_data`` stays stable until the beat is taken.
+The order of beats within a block is free; a burst gets at most one beat per block.
+While ``out_ready`` is low the 4-entry FIFO and then the lanes fill; jobs not started when the window closes are dropped.
+
+Register port
+-------------
+
+The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and keeps them stable until ``cfg_ack`` rises.
+The block performs the access and raises ``cfg_ack``, with ``cfg_rdata`` valid on a read.
+The host drops ``cfg_req``, and the block then drops ``cfg_ack``.
+The host raises ``cfg_req`` again only after ``cfg_ack`` is low.
+An access takes about 5 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``.
+
+Resets at the register port:
+
+* ``rst_core_n`` while ``cfg_ack`` is low: ``cfg_ack`` stays low until the core leaves reset; a request still held then is performed once, on the reset values.
+* ``rst_core_n`` while ``cfg_ack`` is high: ``cfg_ack`` falls at a ``clk_cfg`` edge within 3 cycles; ``cfg_rdata`` keeps the value captured when ``cfg_ack`` rose. A request still held when the core leaves reset is performed again.
+* ``rst_cfg_n``: ``cfg_ack`` and ``cfg_rdata`` clear. A core access already performed is not repeated; if the host still holds ``cfg_req`` after the reset, ``cfg_ack`` rises again with the same read data.
+
+Registers
+---------
+
+Addresses are word addresses.
+Unlisted addresses read 0 and ignore writes; they are acknowledged like any other.
+
+=======  =========  ======  ============  ==================================================================
+address  name       access  reset         fields
+=======  =========  ======  ============  ==================================================================
+0x00     ID         RO      0x474301nn    [31:16] 0x4743, [15:8] revision 0x01, [7:0] N_LANES
+0x01     CTRL       RW      0x00000001    [0] dispatch enable; when 0 the sweep still updates entries but queues no job
+0x02     STATUS     RO                    [0] core ready (tracker clear done); [7:4] block of the last window opened
+0x03     ERRORS     RO, W   0x00000000    [15:0] samples dropped; [31:16] reports with op 3; both saturate; a write clears both
+0x04     TRK_ID     RW      0x00000000    [9:0] id for TRK_ENTRY
+0x05     TRK_ENTRY  RO                    the tracker entry of TRK_ID, read through the tracker pipeline
+0x08     COEF0      RW      0x00007fff    [15:0] window coefficient 0, signed Q1.15
+...      ...        ...     ...           ...
+0x0F     COEF7      RW      0x00007fff    [15:0] window coefficient 7, signed Q1.15
+0x10     RSVD0      RO      0x00000000    reserved, reads 0, ignores writes
+0x11     RSVD1      RO      0x00000000    reserved, reads 0, ignores writes
+=======  =========  ======  ============  ==================================================================
+
+A write to a read-only register is acknowledged and ignored, except ERRORS, which a write clears.
+A coefficient written while lanes run takes effect at the next window job that starts.
+
+Feed-through
+------------
+
+``ft_out`` is ``ft_in`` delayed by two ``clk_ft`` edges.
+While ``rst_ft_n`` is low, ``ft_out`` is 0.
+
+Scan
+----
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and every clock runs at 25 MHz.
+Chains 0 to 5 hold the ``clk_core`` flops, chain 6 the ``clk_ft`` flops and chain 7 the ``clk_cfg`` flops.
+In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are 0, and ``scan_out`` is 0 in the RTL.

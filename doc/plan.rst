@@ -1,0 +1,303 @@
+Gibsons-CHAN specification
+==========================
+
+Gibsons-CHAN is the Doppler-tracking overlap-save channelizer of the gateway SoC.
+It takes one uplink feed of 52 MS/s complex samples on ``clk_core`` (104 MHz), forms a 1,024-point spectrum every 512 new samples, and cuts an 8-bin window out of it for each open burst.
+Each window gives 4 output samples, so a burst's stream runs at 406.25 kS/s.
+The burst tracker moves each window as Doppler walks the burst across bins.
+The block is one flat level, top module ``gibsons_chan``, on sky130hd with 14 SRAM macros.
+
+This document is the specification. doc/interface.rst gives what is seen at the ports and registers.
+Where the architecture plan and this document differ, this document holds.
+
+Data path
+---------
+
+Samples and blocks
+~~~~~~~~~~~~~~~~~~
+
+A sample is ``smp_data`` = {I[15:0], Q[15:0]}, both two's complement.
+The framer accepts at most one sample every two clocks.
+Block m holds the 512 samples x[512m] to x[512m+511].
+Spectrum m is the 1,024-point DFT of the previous block followed by block m, that is of x[512(m-1)] to x[512m+511].
+After a core reset the first spectrum (m = 0) has no previous block, so it is computed from the framer memory's stale contents and marked discarded.
+No window is cut from a discarded spectrum.
+
+Transform arithmetic
+~~~~~~~~~~~~~~~~~~~~
+
+The transform is a radix-2 decimation-in-frequency pipeline.
+Every value is 16-bit I and 16-bit Q, two's complement.
+``>>>`` is an arithmetic shift right, that is a floor division by a power of two.
+Twiddle factors are W_S^i = exp(-j 2 pi i / S), held as wr = round(16384 cos(2 pi i / S)) and wi = round(-16384 sin(2 pi i / S)), with Python's round (halves to even).
+A complex product with a twiddle is cmul(d, W) = ((dr wr - di wi) >>> 14, (dr wi + di wr) >>> 14), computed at full width.
+cmul with W = 1 and W = -j is exact, so those stages need no multiplier.
+
+Stage 1 runs when a sample of block m arrives.
+For n = 0 to 511, u = x[512(m-1)+n] is read from the framer memory FRM and v = x[512m+n] is the new sample.
+
+* a[n] = (u + v) >>> 2
+* b[n] = cmul((u - v) >>> 2, W_1024^n)
+
+The scale of 1/4 in stage 1 keeps every later magnitude under 2^15 / sqrt(2), so no stage overflows at full-scale input.
+Stage 1 emits a[n] and then b[n] in consecutive stream slots, so the stream after it carries position q = 2n + 0 for a[n] and 2n + 1 for b[n].
+
+Stages 2 to 10 run the same 512-point decimation-in-frequency transform on the sequence a and on the sequence b.
+For S = 512, 256, ..., 2 and every group of S elements starting at g, for i = 0 to S/2 - 1, with x = s[g+i] and y = s[g+i+S/2]:
+
+* s[g+i] = (x + y) >>> 1
+* s[g+i+S/2] = cmul((x - y) >>> 1, W_S^i)
+
+In the interleaved stream these stages pair positions 512, 256, ..., 2 apart.
+The delays are held in FFT512 (512x32), FFT256A (256x32) and FFT256B (128 of its 256 words); the delays of 64 positions and less are flip-flops.
+After the last stage, stream position p (0 to 1023) carries bin b = {rev9(p[9:1]), p[0]}, where rev9 reverses 9 bits.
+The output is the DFT divided by 2048, less the floor rounding of each stage.
+
+The model ``model/chan_model.py`` computes exactly these values.
+
+Spectrum banks
+~~~~~~~~~~~~~~
+
+Bin b of spectrum m goes to bank B(b mod 8) at address {m mod 2, b[9:3]}.
+Position p therefore writes bank {p[8], p[9], p[0]}, and the first 256 positions of a spectrum write B0 and B1 only.
+Port 0 of each bank takes the transform's writes through a shared write bus with a chip select per bank.
+Port 1 serves the crossbar.
+The transform writes spectrum m+1 while the lanes read spectrum m.
+
+Read window
+~~~~~~~~~~~
+
+The read window of spectrum m opens in the clock in which the transform emits position 0 of spectrum m+1, and closes in the clock in which it emits position 0 of spectrum m+2.
+With a full feed the window is 1,024 clocks long.
+A lane may start a window job in a clock only while at most 1,017 positions of spectrum m+1 have been emitted, counting the current clock.
+So a lane that starts on the window's first clock and then every 8 clocks serves exactly 128 windows at a full feed.
+A gap in the feed lengthens the window, and lanes may then serve more than 128 windows each.
+Jobs of the window that have not started when it closes are dropped for that block.
+
+Crossbar
+~~~~~~~~
+
+A free-running 3-bit phase r counts clocks modulo 8.
+In a clock with phase r, bank j serves lane (j - r) mod 8, and lane l reads bank (l + r) mod 8.
+Slots of lanes N_LANES to 7 are idle.
+A lane whose window starts at base bin B reads from bank j the bin b = B + ((j - B) mod 8), at address {m mod 2, b[9:3]} (bins wrap modulo 1024).
+Over 8 clocks each lane visits every bank once, and no two lanes meet on a bank.
+Address and read data are registered at the bank face, once in the crossbar, and at the lane, so the read latency is fixed.
+
+Window lanes
+~~~~~~~~~~~~
+
+A job is {id[9:0], base[9:0], parity, block[3:0]}, where parity = m mod 2 and block = m mod 16 of the spectrum read.
+The lane gathers the bins X_i = bin (base + i) mod 1024 for i = 0 to 7.
+It weights each with coefficient c_i (signed Q1.15, register COEFi): y_i = sat16((X_i c_i) >>> 15) for I and Q separately.
+It runs the 8-point inverse transform in three radix-2 decimation-in-frequency stages, S = 8, 4, 2, with the same form as the forward stages: the sum (x + y) >>> 1, and the difference (x - y) >>> 1 multiplied by V_S^i = exp(+j 2 pi i / S).
+The multiplications are exact rotations except for (1+j)/sqrt(2) and (-1+j)/sqrt(2), which use k(t) = (t >>> 1) + (t >>> 3) + (t >>> 4) + (t >>> 6) + (t >>> 8):
+
+* times 1: (dr, di)
+* times j: (-di, dr)
+* times (1+j)/sqrt(2): (k(dr - di), k(dr + di))
+* times (-1+j)/sqrt(2): (k(-dr - di), k(dr - di))
+
+The intermediate sums dr - di, dr + di and -dr - di are formed at 17 bits before k, and k's result is taken to 16 bits.
+The output z_n for n = 0 to 7 is (1/8) sum_i y_i exp(+j 2 pi i n / 8), less rounding.
+The lane keeps z_4 to z_7.
+When base and parity are both odd, it negates them (sat16, so -32768 gives 32767), which undoes the sign flip of an odd bin shift at a hop of 512.
+The result is one 144-bit word: {id[9:0], base[1:0], block[3:0], z_4, z_5, z_6, z_7}, each z as {I[15:0], Q[15:0]}.
+base[1:0] lets the demodulator see the block in which its window stepped by one bin.
+sat16 clips to -32768 and 32767.
+Each lane has its own clock gate (``chan_clk_gate``), open while the lane holds a job or a result.
+
+Output
+~~~~~~
+
+``chan_out`` takes lane results round-robin into a 4-entry FIFO of 144-bit words and presents them on ``out_valid``/``out_data``.
+A full FIFO holds the lanes' results, and a lane with a held result takes no new job.
+
+Burst tracker and dispatch
+--------------------------
+
+Entries
+~~~~~~~
+
+The tracker holds 1,024 entries of 32 bits: {open[31], slew[30:23], offset[22:10], center[9:0]}.
+The offset is signed, with an LSB of 2^-12 bin, so its 13 bits span -1 to +1 bin.
+The slew is signed, in offset LSBs per block.
+TRK0 holds even ids and TRK1 odd ids, at address id[9:1].
+After a core reset the tracker writes 0 (closed) to all 1,024 entries in 512 clocks, and ``rpt_ready`` stays low until this ends.
+
+Update
+~~~~~~
+
+Both the sweep and the update report use one step rule.
+Let t = sat13(offset + addend), where sat13 clips to -4096 and 4095.
+
+* t >= 2048: center = (center + 1) mod 1024 and offset = t - 4096.
+* t < -2048: center = (center - 1) mod 1024 and offset = t + 4096.
+* otherwise offset = t.
+
+The window's base bin is base = (center - 4) mod 1024, taken after the update.
+
+Reports
+~~~~~~~
+
+A report is ``rpt_data`` = {op[1:0], id[9:0], arg[15:0]}.
+
+======  ======  ===================================================================
+op      name    effect on entry id
+======  ======  ===================================================================
+0       open    {open = 1, slew = 0, offset = 0, center = arg[9:0]}
+1       update  slew = arg[15:8]; the step rule with addend = 16 x sext(arg[7:0])
+2       close   the entry becomes 0
+3       none    no change; counted in register ERRORS
+======  ======  ===================================================================
+
+An update or close of a closed entry changes nothing but the stored word as stated.
+An update of a closed entry leaves it closed.
+
+Update pipeline
+~~~~~~~~~~~~~~~
+
+Each memory has its own pipeline, one operation per clock.
+In stage E0 the operation's address loads the port-1 face register.
+In E1 the macro reads.
+In E2 the read data is registered at the port-1 face.
+In E3 the update (forward select, offset add, boundary compare, center step, bypass select) loads its result into the port-0 face register at the macro's port-0 pins, and the result is handed to dispatch.
+In E4 the macro writes.
+A read of a word in the same edge as its write returns unknown data and is never used.
+The results of the three older operations on the same memory (in E3, E4 and E5) are forwarded into E3 by a 4-way select.
+
+A report accepted at edge a loads the face register at edge a when its memory's slot is free, else at edge a+1.
+Its entry is written at edge a+4 or a+5, and its effect reaches dispatch one edge earlier.
+``rpt_ready`` is registered and low for one clock after each accepted report, so the port takes at most one report every two clocks.
+
+Sweep
+~~~~~
+
+The sweep visits every id once per window, alternating TRK0 and TRK1, one id per transform position.
+It holds while the transform is stalled, so a gap in the feed loses no window.
+Step s (0 to 1023) of a window visits id = {h, s[0]} with h = (317 (s >> 1) + R) mod 512.
+R is the window's rotation, which steps by 1 each window.
+The stride 317 spreads contiguous and strided id sets evenly over the window.
+Each open entry gets its slew added by the step rule and yields the job {id, base, parity, block}.
+The sweep for the window of spectrum m starts L positions before that window opens, so jobs wait in the queue when it opens.
+
+Dispatch
+~~~~~~~~
+
+Jobs enter a queue of depth Q.
+Each lane has a next-job register, so all lanes start on the window's first clock.
+A job that finds the queue full is not dispatched that block.
+At each report's E3, dispatch compares the report's id with every waiting job, in the queue and in the next-job registers.
+An update or open replaces the job's base with the new entry's base; a close cancels the job.
+A report accepted at edge a therefore affects every job of its id that a lane starts at edge a+5 or later.
+Dispatch keeps an internal overrun condition: a window that closes with a job of its own still waiting, or a job that found the queue full.
+L and Q are set by the model (see Size and sizing).
+
+Register port
+-------------
+
+The register port runs a four-phase handshake on ``clk_cfg``.
+``chan_cfg`` holds the ``clk_cfg`` side and ``chan_regs`` the ``clk_core`` side.
+``cfg_req`` is synchronized into ``clk_core`` by two flops.
+On its rising edge ``chan_regs`` performs the access in one clock, holds the read data in a ``clk_core`` register and raises its acknowledge level.
+The level is synchronized back by two ``clk_cfg`` flops.
+``cfg_ack`` and ``cfg_rdata`` are ``clk_cfg`` registers; ``cfg_rdata`` captures the held read data in the edge at which ``cfg_ack`` rises.
+``rst_core_n`` is also synchronized into ``clk_cfg`` by two flops, and while the core is in reset that signal synchronously clears the acknowledge synchronizer and ``cfg_ack``.
+So ``cfg_ack`` changes only at a ``clk_cfg`` edge.
+An indirect tracker read (register TRK_ENTRY) takes one report slot of its memory by holding ``rpt_ready`` low, and completes within 12 ``clk_core`` clocks of the access.
+
+Feed-through
+------------
+
+``chan_ft`` carries ``ft_in`` to ``ft_out`` through two registers on ``clk_ft``, cleared by ``rst_ft_n``.
+No other logic reads or drives it.
+
+Clocks, resets and modes
+------------------------
+
+=========  =========  ========================================
+clock      period     domain
+=========  =========  ========================================
+clk_core   9.615 ns   data path, tracker, dispatch, registers
+clk_ft     10.0 ns    feed-through
+clk_cfg    40.0 ns    register port front end
+=========  =========  ========================================
+
+The three clocks are asynchronous.
+Each reset is active low, asserted asynchronously and released through ``chan_rst_sync`` in its own domain.
+In test mode (``test_mode`` = 1) the reset pins drive the flops directly.
+
+======================  ===============  ===========================================================
+reset                   minimum length   effect of this reset alone
+======================  ===============  ===========================================================
+rst_core_n              160 ns           all clk_core state returns to idle; the FFT restarts and discards its first spectrum; lanes and output FIFO empty; tracker entries close; ``rpt_ready``, ``out_valid`` and ``cfg_ack`` stay low until the core is ready; core registers return to their reset values
+rst_cfg_n               160 ns           the clk_cfg front end returns to idle; a core access already started completes once and is not repeated; core registers keep their values
+rst_ft_n                40 ns            the feed-through registers clear and ``ft_out`` is 0
+======================  ===============  ===========================================================
+
+160 ns is four ``clk_cfg`` cycles, which covers the two-flop synchronizer of ``rst_core_n`` into ``clk_cfg`` and the clear that follows.
+
+Modes are ``func`` and ``shift``.
+In ``shift`` every clock runs at 40.0 ns with ``scan_en`` = 1 and ``test_mode`` = 1.
+The lane clock gates take ``scan_en`` as their test enable.
+
+Unit interfaces
+---------------
+
+All units but ``chan_cfg`` and ``chan_ft`` run on ``clk_core``.
+A signal "in clock t" is the value held after edge t and sampled at edge t+1.
+
+Transform output (``chan_fft`` to ``chan_banks``, ``chan_tracker`` and ``chan_dispatch``):
+
+================  =====  ==============================================================
+signal            bits   meaning
+================  =====  ==============================================================
+spec_valid        1      a position is emitted in this clock; registered
+spec_pos          10     position p
+spec_data         32     {I, Q} of bin {rev9(p[9:1]), p[0]}
+spec_parity       1      m mod 2
+spec_discard      1      high through the first spectrum after a core reset
+================  =====  ==============================================================
+
+Lane start (``chan_dispatch`` to ``chan_lane`` l):
+
+================  =====  ==============================================================
+signal            bits   meaning
+================  =====  ==============================================================
+lane_ready[l]     1      from the lane, registered: the lane accepts a start in this clock
+lane_start[l]     1      from dispatch: the job below starts in this clock
+lane_job_id       10     burst id
+lane_job_base     10     base bin
+lane_job_parity   1      m mod 2 of the spectrum read
+lane_job_block    4      m mod 16 of the spectrum read
+================  =====  ==============================================================
+
+A lane started in clock t presents its 8 read addresses in clocks t+1 to t+8 and raises ``lane_ready`` again in clock t+8 unless its result path is held.
+The bank write path, in clocks from ``spec_valid`` to the port-0 face register, is longer than the read path from a lane's address to the port-1 face register.
+With the start rule above, no read of spectrum m then meets a write of spectrum m+2.
+
+Other internal signals: ``smp_drop`` (framer to registers, one clock per dropped sample); ``coef`` (8 x 16 bits, registers to lanes); ``ctrl_enable`` (registers to dispatch); ``trk_rd_req``, ``trk_rd_id``, ``trk_rd_done``, ``trk_rd_data`` (registers to tracker, indirect read); ``trk_ready`` and ``rpt_bad_op`` (tracker to registers).
+
+Memories
+--------
+
+=========  ============================================  ===================  =============================
+instance   path                                          port 0               port 1
+=========  ============================================  ===================  =============================
+FRM        u_framer.u_frm (512x32)                       read, then write     tied off
+FFT512     u_fft.u_fft512 (512x32)                       write                read
+FFT256A    u_fft.u_fft256a (256x32)                      write                read
+FFT256B    u_fft.u_fft256b (256x32)                      write                read
+B0 to B7   u_banks.u_bank0 to u_bank7 (256x32)           transform writes     crossbar reads
+TRK0       u_tracker.u_trk0 (512x32)                     write-back, clear    update, sweep, indirect reads
+TRK1       u_tracker.u_trk1 (512x32)                     write-back, clear    update, sweep, indirect reads
+=========  ============================================  ===================  =============================
+
+Each sits behind ``chan_sram_256x32`` or ``chan_sram_512x32``, whose macro instance is ``u_macro``.
+Inputs come from face registers; the wrapper registers read data at the first rising edge after it leaves the macro, two edges after the address.
+The macros have typical timing only and take a 10% derate.
+
+Size and sizing
+---------------
+
+Cells are counted at the first synthesis, and N_LANES is then set within 2 to 7 to the value nearest 90,000 cells.
