@@ -1,0 +1,55 @@
+include = "signoff/gibsons_chan.limits.toml"
+name = "gibsons_chan-$revision"
+design = "design.json"
+patience = 4
+
+[vars]
+revision = "base"
+
+[files]
+synth = "build/$revision/synth/synth.v"
+def = "build/$revision/finish/final.def"
+gds = "build/$revision/finish/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# The SRAM Liberty sets a 0.04 ns transition limit on address, select and mask pins that no cell can drive.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/csb0", "*u_macro/csb1", "*u_macro/web0", "*u_macro/wmask0*"]
+reason = "the SRAM view's 0.04 ns input transition limit is below every sky130hd driver; the SDC's max transition binds these pins instead"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_ft_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through chan_rst_sync in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_req", "u_regs.ack_level", "rst_core_n"]
+reason = "four-phase request and acknowledge levels, and the core reset seen from clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_we", "cfg_addr", "cfg_wdata", "u_regs.rdata_hold"]
+reason = "held stable by the handshake while the synchronized request or acknowledge is high"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
