@@ -1,6 +1,8 @@
 // Doppler-tracking overlap-save channelizer, one feed.
 module gibsons_chan #(
-  parameter int N_LANES = 6
+  parameter int N_LANES = 6,
+  parameter int SWEEP_LEAD = 64,
+  parameter int QUEUE_DEPTH = 64
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
@@ -155,7 +157,69 @@ module gibsons_chan #(
   logic [4*N_LANES-1:0]     lane_job_block;
   logic                     dsp_overrun;
 
-  // TRACKER_DISPATCH_WIRING
+  logic                     job_valid;
+  logic [9:0]               job_id;
+  logic [9:0]               job_center;
+  logic [3:0]               job_block;
+  logic                     upd_valid;
+  logic [9:0]               upd_id;
+  logic                     upd_open;
+  logic [9:0]               upd_center;
+
+  chan_tracker #(
+    .SWEEP_LEAD (SWEEP_LEAD)
+  ) u_tracker (
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .spec_valid   (spec_valid),
+    .spec_pos     (spec_pos),
+    .spec_discard (spec_discard),
+    .rpt_valid    (rpt_valid),
+    .rpt_data     (rpt_data),
+    .rpt_ready    (rpt_ready),
+    .trk_rd_req   (trk_rd_req),
+    .trk_rd_id    (trk_rd_id),
+    .trk_rd_done  (trk_rd_done),
+    .trk_rd_data  (trk_rd_data),
+    .trk_ready    (trk_ready),
+    .rpt_bad_op   (rpt_bad_op),
+    .status_block (status_block),
+    .job_valid    (job_valid),
+    .job_id       (job_id),
+    .job_center   (job_center),
+    .job_block    (job_block),
+    .upd_valid    (upd_valid),
+    .upd_id       (upd_id),
+    .upd_open     (upd_open),
+    .upd_center   (upd_center)
+  );
+
+  chan_dispatch #(
+    .N_LANES     (N_LANES),
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_dispatch (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .spec_valid      (spec_valid),
+    .spec_pos        (spec_pos),
+    .spec_parity     (spec_parity),
+    .ctrl_enable     (ctrl_enable),
+    .job_valid       (job_valid),
+    .job_id          (job_id),
+    .job_center      (job_center),
+    .job_block       (job_block),
+    .upd_valid       (upd_valid),
+    .upd_id          (upd_id),
+    .upd_open        (upd_open),
+    .upd_center      (upd_center),
+    .lane_ready      (lane_ready),
+    .lane_start      (lane_start),
+    .lane_job_id     (lane_job_id),
+    .lane_job_base   (lane_job_base),
+    .lane_job_parity (lane_job_parity),
+    .lane_job_block  (lane_job_block),
+    .dsp_overrun     (dsp_overrun)
+  );
 
   // LANES AND OUTPUT
   logic [127:0]             coef;
