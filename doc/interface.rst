@@ -48,11 +48,15 @@ A sample is accepted at an edge where ``smp_valid`` is high, unless the previous
 That second sample is dropped and counted in ERRORS[15:0].
 Samples are ignored, and not counted, while the core is in reset.
 
+Position p of spectrum m leaves the transform 52 + (p mod 2) clocks after the edge that accepts sample x[512m + 511 + floor(p/2)].
+The latency holds for any feed, since each sample makes exactly two stream slots.
+At a full feed a spectrum takes 1,024 clocks.
+
 Reports
 -------
 
 ``rpt_ready`` is a register.
-It is low while the core is in reset, during the 512-clock clear of the tracker that follows, for one clock after each accepted report, and for one clock while an indirect tracker read takes its slot.
+It is low while the core is in reset, during the 512-clock clear of the tracker that follows, for one clock after each accepted report, and for one or two clocks while an indirect tracker read takes its slot (two when the sweep and a report hold that memory's slots).
 A report accepted at edge a is applied to its entry at edge a+4 or a+5.
 It affects every window job of its id that a lane starts at edge a+5 or later, including jobs already queued for the current window.
 The operations are in doc/plan.rst (Reports).

@@ -176,7 +176,7 @@ Sweep
 The sweep visits every id once per window, alternating TRK0 and TRK1, one id per transform position.
 It holds while the transform is stalled, so a gap in the feed loses no window.
 Step s (0 to 1023) of a window visits id = {h, s[0]} with h = (317 (s >> 1) + R) mod 512.
-R is the window's rotation, which steps by 1 each window.
+R is the window's rotation: R = w mod 512, where w counts windows from the one that reads the discarded spectrum 0.
 The stride 317 spreads contiguous and strided id sets evenly over the window.
 Each open entry gets its slew added by the step rule and yields the job {id, base, parity, block}.
 The sweep for the window of spectrum m starts L positions before that window opens, so jobs wait in the queue when it opens.
@@ -204,7 +204,7 @@ The level is synchronized back by two ``clk_cfg`` flops.
 ``cfg_ack`` and ``cfg_rdata`` are ``clk_cfg`` registers; ``cfg_rdata`` captures the held read data in the edge at which ``cfg_ack`` rises.
 ``rst_core_n`` is also synchronized into ``clk_cfg`` by two flops, and while the core is in reset that signal synchronously clears the acknowledge synchronizer and ``cfg_ack``.
 So ``cfg_ack`` changes only at a ``clk_cfg`` edge.
-An indirect tracker read (register TRK_ENTRY) takes one report slot of its memory by holding ``rpt_ready`` low, and completes within 12 ``clk_core`` clocks of the access.
+An indirect tracker read (register TRK_ENTRY) takes one report slot of its memory by holding ``rpt_ready`` low, and returns its data within 10 ``clk_core`` clocks of the request reaching the tracker.
 
 Feed-through
 ------------
