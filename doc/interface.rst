@@ -86,8 +86,10 @@ An access takes about 5 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``.
 
 Resets at the register port:
 
-* ``rst_core_n`` while ``cfg_ack`` is low: ``cfg_ack`` stays low until the core leaves reset; a request still held then is performed once, on the reset values.
-* ``rst_core_n`` while ``cfg_ack`` is high: ``cfg_ack`` falls at a ``clk_cfg`` edge within 3 cycles; ``cfg_rdata`` keeps the value captured when ``cfg_ack`` rose. A request still held when the core leaves reset is performed again.
+* ``rst_core_n`` while ``cfg_ack`` is low: if the core performed the access before the reset, ``cfg_ack`` may still rise at the first or second ``clk_cfg`` edge after ``rst_core_n`` falls, with that access's correct read data, since the held read data has no reset. From the third edge on, ``cfg_ack`` stays low until the core leaves reset. A request still held then is performed once more, on the reset values.
+* ``rst_core_n`` while ``cfg_ack`` is high: ``cfg_ack`` falls at the third ``clk_cfg`` edge at the latest; ``cfg_rdata`` keeps the value captured when ``cfg_ack`` rose. A request still held when the core leaves reset is performed again.
+* A request raised while ``rst_cfg_n`` is low is performed by the core and acknowledged after the reset.
+* A request dropped during a TRK_ENTRY read lets the tracker read finish, gives no acknowledge, and makes the next request wait for that read.
 * ``rst_cfg_n``: ``cfg_ack`` and ``cfg_rdata`` clear. A core access already performed is not repeated; if the host still holds ``cfg_req`` after the reset, ``cfg_ack`` rises again with the same read data.
 
 Registers
@@ -113,6 +115,7 @@ address  name       access  reset         fields
 =======  =========  ======  ============  ==================================================================
 
 A write to a read-only register is acknowledged and ignored, except ERRORS, which a write clears.
+An error in the same clock as that write leaves its field at 1.
 A coefficient written while lanes run takes effect at the next window job that starts.
 
 Feed-through
