@@ -73,6 +73,7 @@ Output
 ``out_data`` is {id[9:0], base[1:0], block[3:0], z4, z5, z6, z7}, each z as {I[15:0], Q[15:0]} (bits 143:134, 133:132, 131:128, 127:96, 95:64, 63:32, 31:0).
 ``out_valid`` stays high and ``out_data`` stays stable until the beat is taken.
 The order of beats within a block is free; a burst gets at most one beat per block.
+A window started by a lane in clock t leaves on ``out_valid`` in clock t+27 when the FIFO is empty, ``out_ready`` is high and no other result waits.
 While ``out_ready`` is low the 4-entry FIFO and then the lanes fill; jobs not started when the window closes are dropped.
 
 Register port
