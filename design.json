@@ -78,7 +78,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=reports",
+      "+test=slew",
+      "+test=sets",
+      "+test=backpressure",
+      "+test=input",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=cfgreset",
+      "+test=trkread",
+      "+test=tone1"
     ]
   },
   "spec": "doc/plan.rst",
