@@ -92,6 +92,8 @@ module chan_regs #(
   assign trk_rd_id = trk_id;
 
   // READ DATA
+  logic [7:0][15:0] coef_word;    // COEF0 in [0]
+
   always_comb begin
     read_value = 32'h0;
     case (cfg_addr)
@@ -103,7 +105,7 @@ module chan_regs #(
       default:     read_value = 32'h0;
     endcase
     if (cfg_addr[7:3] == COEF_PAGE)
-      read_value = {16'h0, coef[{cfg_addr[2:0], 4'h0} +: 16]};
+      read_value = {16'h0, coef_word[cfg_addr[2:0]]};
   end
 
   // Read data has no reset because the clk_cfg side takes it only after ack_level rises
@@ -130,11 +132,17 @@ module chan_regs #(
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      coef <= {8{COEF_RESET}};
-    else if (write_en & (cfg_addr[7:3] == COEF_PAGE))
-      coef[{cfg_addr[2:0], 4'h0} +: 16] <= cfg_wdata[15:0];
+    if (!rst_n) begin
+      coef_word <= {8{COEF_RESET}};
+    end else begin
+      for (int index = 0; index < 8; index++) begin
+        if (write_en & (cfg_addr == {COEF_PAGE, 3'(index)}))
+          coef_word[index] <= cfg_wdata[15:0];
+      end
+    end
   end
+
+  assign coef = coef_word;
 
   // ERROR COUNTERS
   // A write clears both counts. An event in the clock of the write counts after the clear.
