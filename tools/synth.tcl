@@ -1,0 +1,37 @@
+set_thread_count $env(THREADS)
+
+# LIBRARIES
+read_liberty $env(SLOW_LIB)
+foreach lib $env(MACRO_LIBS) {
+    read_liberty $lib
+}
+read_lef $env(TECH_LEF)
+read_lef $env(CELL_LEF)
+foreach lef $env(MACRO_LEFS) {
+    read_lef $lef
+}
+set_dont_use {*__probe_p_* *__probec_p_* *__lpflow_* *__sdf* *__sedf*}
+
+# SETTINGS
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+# Units stay as modules while logic is optimised across them, so cells can be counted by unit
+set_keep_hierarchy -all -across
+
+# DESIGN
+read_rtl -top $env(DESIGN_TOP) {*}$env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $env(SDC_FILE)
+
+# The lane clock gates and the reset bypass muxes are instantiated cells that scan needs as written
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
+set_dont_touch [get_cells -hierarchical *u_bypass]
+
+synthesize
+
+# RESULTS
+set out $env(SYNTH_DIR)
+report_results > $out/results.rpt
+report_checks -path_count 20 > $out/paths.rpt
+report_cell_usage > $out/cell_usage.rpt
+write_netlist -flat -paths $out/synth.v

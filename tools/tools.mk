@@ -1,0 +1,12 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+
+# Runs repeat only with a fixed thread count
+THREADS ?= 4
+
+SYNTH = $(GATESYN) tools/synth.tcl
+PNR = $(LAYPNR) -exit -no_init
+PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init
