@@ -1,0 +1,103 @@
+BUILD ?= build
+PYTHON ?= python3
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+# DESIGN AND KIT
+export DESIGN_TOP := gibsons_chan
+export THREADS
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export SDC_FILE := constraints/func.sdc
+RTL_FILES ?= $(shell $(PYTHON) scripts/rtl_files.py)
+export RTL_FILES
+
+# SRAM VIEWS
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+MACRO_DIR := $(BUILD)/macros
+export MACRO_LIBS := $(SRAMS:%=$(MACRO_DIR)/%.lib)
+export MACRO_LEFS := $(SRAMS:%=$(MACRO_DIR)/%.lef)
+
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+export REPORT_DIR := $(BUILD)/reports
+NETLIST := $(BUILD)/synth/synth.v
+export NETLIST
+
+.PHONY: all synth floorplan place picture scan cts route finish signoff early clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+$(MACRO_DIR)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib scripts/macro_views.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/macro_views.py lib $< $@
+
+$(MACRO_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef scripts/macro_views.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/macro_views.py lef $< $@
+
+# SYNTHESIS
+SYNTH_INPUTS = tools/synth.tcl $(SDC_FILE) $(RTL_FILES) $(SLOW_LIB) $(MACRO_LIBS) $(TECH_LEF) $(MACRO_LEFS)
+
+$(STAMPS)/synth: $(MACRO_LIBS) $(MACRO_LEFS) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_INPUTS) THREADS=$(THREADS)
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(@D) $(LOGS)
+	SYNTH_DIR=$(@D) $(SYNTH) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
+	$(PYTHON) scripts/cell_counts.py $@ $(SLOW_LIB) > $(@D)/cell_counts.rpt
+	@cat $(@D)/cell_counts.rpt
+
+synth: $(NETLIST)
+
+# LAYOUT STEPS
+# A step reruns when the content of its script, its input database or its further inputs changes.
+FLOW_COMMON = flow/setup.tcl $(SLOW_LIB) $(MACRO_LIBS)
+
+define layout_step
+$(STAMPS)/$(1): $(3) $(4) FORCE
+	@$(PYTHON) scripts/stamp.py $$@ flow/$(2).tcl $(3) $(4) $(FLOW_COMMON) THREADS=$(THREADS)
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(1)
+	@mkdir -p $$(@D) $(LOGS) $(REPORT_DIR)
+	IN_DB=$(3) OUT_DB=$$@ $(PNR) flow/$(2).tcl > $(LOGS)/$(2).log 2>&1 || (tail -30 $(LOGS)/$(2).log; exit 1)
+endef
+
+$(eval $(call layout_step,floorplan/2_1_floorplan,floorplan,$(NETLIST),$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)))
+$(eval $(call layout_step,floorplan/2_2_macros,macros,$(BUILD)/floorplan/2_1_floorplan.odb,))
+$(eval $(call layout_step,floorplan/2_3_pins,pins,$(BUILD)/floorplan/2_2_macros.odb,))
+$(eval $(call layout_step,floorplan/2_4_taps,taps,$(BUILD)/floorplan/2_3_pins.odb,))
+$(eval $(call layout_step,floorplan/2_5_grid,grid,$(BUILD)/floorplan/2_4_taps.odb,))
+$(eval $(call layout_step,floorplan/2_6_scan_swap,scan_swap,$(BUILD)/floorplan/2_5_grid.odb,))
+$(eval $(call layout_step,place/3_place,place,$(BUILD)/floorplan/2_6_scan_swap.odb,$(SDC_FILE)))
+
+floorplan: $(BUILD)/floorplan/2_6_scan_swap.odb
+
+place: $(BUILD)/place/3_place.odb
+
+# LAYOUT PICTURE
+$(BUILD)/place/3_place.png: $(BUILD)/place/3_place.odb flow/picture.tcl
+	DEF_FILE=$(BUILD)/place/3_place.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(LOGS)/3_place_picture.log 2>&1 || (tail -20 $(LOGS)/3_place_picture.log; exit 1)
+
+picture: $(BUILD)/place/3_place.png
+
+# SIGN-OFF
+early: $(BUILD)/place/3_place.odb
+	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place/3_place.def
+
+scan cts route finish:
+	@echo "The $@ stage has no script yet"; exit 1
+
+signoff: finish
+	signoff run signoff/$(DESIGN_TOP).toml
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/macros $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/floorplan $(BUILD)/place
+
+FORCE:

@@ -1,0 +1,182 @@
+source flow/setup.tcl
+
+# Finds one macro instance by its RTL path; the netlist may join the levels with '.' or '/'.
+proc find_macro {path} {
+    set pattern "^[join $path {[./]}]\[./\]u_macro$"
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "macro [join $path .]: [llength $found] instances match"
+    }
+    return [lindex $found 0]
+}
+
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
+}
+
+proc width_of {inst} {
+    return [microns [[$inst getMaster] getWidth]]
+}
+
+proc height_of {inst} {
+    return [microns [[$inst getMaster] getHeight]]
+}
+
+# Lowest y at or above y_min whose top edge lies 0.8 um above a multiple of 6.9 um, or highest at or below y_max.
+proc aligned_above {y_min height} {
+    set top [expr {$y_min + $height}]
+    return [expr {$y_min + fmod(0.8 - fmod($top, 6.9) + 13.8, 6.9)}]
+}
+proc aligned_below {y_max height} {
+    return [expr {$y_max - $height - fmod(fmod($y_max, 6.9) - 0.8 + 13.8, 6.9)}]
+}
+
+set placed {}
+proc place_at {inst x y orientation} {
+    global placed
+    set dbu [[ord::get_db_block] getDefUnits]
+    set x [expr {round($x * 200.0) / 200.0}]
+    set y [expr {round($y * 200.0) / 200.0}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    lappend placed [list $inst $x $y [expr {$x + [width_of $inst]}] [expr {$y + [height_of $inst]}]]
+}
+
+# MACROS BY UNIT
+set frm [find_macro {u_framer u_frm}]
+set fft512 [find_macro {u_fft u_fft512}]
+set fft256a [find_macro {u_fft u_fft256a}]
+set fft256b [find_macro {u_fft u_fft256b}]
+for {set bank 0} {$bank < 8} {incr bank} {
+    set banks($bank) [find_macro [list u_banks u_bank$bank]]
+}
+set trk0 [find_macro {u_tracker u_trk0}]
+set trk1 [find_macro {u_tracker u_trk1}]
+
+set core [$block getCoreArea]
+set core_lx [microns [$core xMin]]
+set core_ly [microns [$core yMin]]
+set core_ux [microns [$core xMax]]
+set core_uy [microns [$core yMax]]
+set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+
+# FEED-THROUGH CHANNEL
+# The neighbour's 129-bit bus crosses both rows here, in the middle of the die and so inside its middle third.
+set channel_width 130.0
+set channel_lx [expr {round(($die_width - $channel_width) / 2.0 / 0.46) * 0.46}]
+set channel_ux [expr {$channel_lx + $channel_width}]
+
+# Spreads macros evenly between two x edges, the first flush with the left edge and the last with the right.
+proc place_row {insts lx ux y_of orientation} {
+    set total 0.0
+    foreach inst $insts {
+        set total [expr {$total + [width_of $inst]}]
+    }
+    set gap [expr {[llength $insts] > 1 ? ($ux - $lx - $total) / ([llength $insts] - 1) : 0.0}]
+    if {[llength $insts] > 1 && $gap < 30.0} {
+        error "row of [llength $insts] macros between $lx and $ux um leaves gaps of $gap um"
+    }
+    set x $lx
+    foreach inst $insts {
+        place_at $inst $x [apply $y_of $inst] $orientation
+        set x [expr {$x + [width_of $inst] + $gap}]
+    }
+}
+
+# ROW N
+# Port 1 (read data on the LEF's top edge) faces south into the band, so these macros are mirrored in y.
+# Port 0 then faces the north edge channel, and its address pins stay on the west side.
+set north_y {{inst} {aligned_below $::core_uy [height_of $inst]}}
+place_row [list $fft256a $fft256b $banks(0)] $core_lx $channel_lx $north_y MX
+place_row [list $banks(1) $banks(2) $banks(3)] $channel_ux $core_ux $north_y MX
+
+# ROW S
+# Port 1 faces north into the band as drawn. FRM sits at the west end beside the transform; it reads and
+# writes on port 0 alone, so it is mirrored in y to face port 0 into the band.
+set south_y {{inst} {aligned_above $::core_ly [height_of $inst]}}
+place_row [list $frm] $core_lx $core_lx $south_y MX
+place_at $banks(4) [expr {$channel_lx - [width_of $banks(4)]}] [aligned_above $core_ly [height_of $banks(4)]] R0
+place_row [list $banks(5) $banks(6) $banks(7)] $channel_ux $core_ux $south_y R0
+
+# MIDDLE BAND
+# FFT512 at the west end with the transform; TRK0 and TRK1 at the east end beside the report and output pins.
+set band_ly 0.0
+set band_uy $core_uy
+foreach box $placed {
+    lassign $box inst lx ly ux uy
+    if {$ly < ($core_ly + $core_uy) / 2.0} {
+        set band_ly [expr {max($band_ly, $uy)}]
+    } else {
+        set band_uy [expr {min($band_uy, $ly)}]
+    }
+}
+set band_middle [expr {($band_ly + $band_uy) / 2.0}]
+place_at $fft512 $core_lx [aligned_below [expr {$band_middle + [height_of $fft512] / 2.0}] [height_of $fft512]] R0
+set tracker_gap 60.0
+set trk1_x [expr {$core_ux - [width_of $trk1]}]
+set trk0_x [expr {$trk1_x - $tracker_gap - [width_of $trk0]}]
+set tracker_y [aligned_below [expr {$band_middle + [height_of $trk0] / 2.0}] [height_of $trk0]]
+place_at $trk0 $trk0_x $tracker_y R0
+place_at $trk1 $trk1_x $tracker_y R0
+
+# BLOCKAGES
+proc blockage {lx ly ux uy soft} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set area [odb::dbBlockage_create [ord::get_db_block] [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
+        [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]]
+    if {$soft} {
+        $area setSoft
+    }
+}
+
+# Slivers under 14 um between a macro and the core edge hold rows that get no tap, so they are closed to cells.
+foreach box $placed {
+    lassign $box inst lx ly ux uy
+    if {$ly - $core_ly > 0.0 && $ly - $core_ly < 14.0} {
+        blockage $lx $core_ly $ux $ly 0
+    }
+    if {$core_uy - $uy > 0.0 && $core_uy - $uy < 14.0} {
+        blockage $lx $uy $ux $core_uy 0
+    }
+}
+
+# Gaps between neighbouring macros of a row carry their side pins' wires. A soft blockage 40 um deep
+# keeps logic out of each gap's mouth on the band side, where the wires leave it.
+set middle [expr {($core_ly + $core_uy) / 2.0}]
+set mouth 40.0
+foreach first $placed {
+    lassign $first a a_lx a_ly a_ux a_uy
+    foreach second $placed {
+        lassign $second b b_lx b_ly b_ux b_uy
+        set gap [expr {$b_lx - $a_ux}]
+        set overlap_ly [expr {max($a_ly, $b_ly)}]
+        set overlap_uy [expr {min($a_uy, $b_uy)}]
+        if {$gap <= 0.0 || $gap >= 100.0 || $overlap_uy <= $overlap_ly} {
+            continue
+        }
+        if {$overlap_ly > $middle} {
+            blockage $a_ux $overlap_ly $b_lx [expr {$overlap_ly + $mouth}] 1
+        } else {
+            blockage $a_ux [expr {$overlap_uy - $mouth}] $b_lx $overlap_uy 1
+        }
+    }
+}
+
+# REPORT
+set report [open $::env(REPORT_DIR)/macros.rpt w]
+puts $report [format "%-28s %-34s %10s %10s %10s %10s %6s" instance master lx ly ux uy orient]
+foreach box $placed {
+    lassign $box inst lx ly ux uy
+    puts $report [format "%-28s %-34s %10.2f %10.2f %10.2f %10.2f %6s" [$inst getName] [[$inst getMaster] getName] $lx $ly $ux $uy [$inst getOrient]]
+}
+puts $report [format "feed-through channel x %.2f to %.2f um; middle third %.2f to %.2f um" $channel_lx $channel_ux [expr {$die_width / 3.0}] [expr {2.0 * $die_width / 3.0}]]
+puts $report [format "band y %.2f to %.2f um" $band_ly $band_uy]
+close $report
+
+write_db $::env(OUT_DB)

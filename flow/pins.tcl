@@ -1,0 +1,91 @@
+source flow/setup.tcl
+
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDefUnits])}]
+}
+
+set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+
+# MACRO ROWS
+# Row N macros touch the top of the core and row S macros its bottom, within the 6.9 um alignment step.
+set core [$block getCoreArea]
+set band_ly [microns [$core yMin]]
+set band_uy [microns [$core yMax]]
+set north_row {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[microns [expr {[$core yMax] - [$box yMax]}]] < 7.0} {
+        set band_uy [expr {min($band_uy, [microns [$box yMin]])}]
+        lappend north_row [list [microns [$box xMin]] [microns [$box xMax]]]
+    } elseif {[microns [expr {[$box yMin] - [$core yMin]}]] < 7.0} {
+        set band_ly [expr {max($band_ly, [microns [$box yMax]])}]
+    }
+}
+
+# FEED-THROUGH
+# The channel is the gap of row N that holds the middle of the die.
+set channel_lx 0.0
+set channel_ux $die_width
+foreach span [lsort -real -index 0 $north_row] {
+    lassign $span lx ux
+    if {$ux <= $die_width / 2.0} {
+        set channel_lx $ux
+    } elseif {$lx >= $die_width / 2.0 && $channel_ux == $die_width} {
+        set channel_ux $lx
+    }
+}
+set channel_width [expr {$channel_ux - $channel_lx}]
+
+# ft_in on the north edge and ft_out on the south edge stand at the same x, bit 0 westmost, over the channel.
+# met2 tracks lie at 0.23 + 0.46 n um; the pins take every second track.
+set pitch 0.92
+set first_x [expr {$channel_lx + ($channel_width - 130 * $pitch) / 2.0}]
+set first_x [expr {floor(($first_x - 0.23) / 0.46) * 0.46 + 0.23}]
+for {set bit 0} {$bit < 129} {incr bit} {
+    set x [expr {$first_x + $bit * $pitch}]
+    place_pin -pin_name "ft_in\[$bit\]" -layer met2 -location [list $x $die_height] -force_to_die_boundary
+    place_pin -pin_name "ft_out\[$bit\]" -layer met2 -location [list $x 0.0] -force_to_die_boundary
+}
+set x [expr {$first_x + 129 * $pitch}]
+place_pin -pin_name clk_ft -layer met2 -location [list $x $die_height] -force_to_die_boundary
+place_pin -pin_name rst_ft_n -layer met2 -location [list [expr {$x + $pitch}] $die_height] -force_to_die_boundary
+
+# WEST EDGE: samples, register port, scan, core and register-port clocks and resets
+set west {}
+foreach pattern {smp_* cfg_* scan_* test_mode clk_core rst_core_n clk_cfg rst_cfg_n} {
+    foreach port [get_ports $pattern] {
+        lappend west [get_name $port]
+    }
+}
+set_io_pin_constraint -pin_names $west -region [format "left:%.2f-%.2f" $band_ly $band_uy]
+
+# EAST EDGE: reports and output
+set east {}
+foreach pattern {rpt_* out_*} {
+    foreach port [get_ports $pattern] {
+        lappend east [get_name $port]
+    }
+}
+set_io_pin_constraint -pin_names $east -region [format "right:%.2f-%.2f" $band_ly $band_uy]
+
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+
+# REPORT
+set report [open $::env(REPORT_DIR)/pins.rpt w]
+puts $report [format "%-16s %-6s %10s %10s" port layer x y]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        set layer [[lindex [[lindex [$bpin getBoxes] 0] getTechLayer] 0] getName]
+        puts $report [format "%-16s %-6s %10.2f %10.2f" [$bterm getName] $layer \
+            [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+}
+close $report
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,97 @@
+source flow/setup.tcl
+read_sdc $::env(SDC_FILE)
+
+# Writes the local density map: cell area over the row area of each 200 um bin; macros and blockages have no rows.
+proc density_map {file_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set bin 200.0
+    set bin_dbu [expr {round($bin * $dbu)}]
+    set die [$block getDieArea]
+    set columns [expr {int(ceil([$die xMax] / double($bin_dbu)))}]
+    set lines [expr {int(ceil([$die yMax] / double($bin_dbu)))}]
+    array set row_area {}
+    array set cell_area {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        for {set x [$box xMin]} {$x < [$box xMax]} {set x [expr {($x / $bin_dbu + 1) * $bin_dbu}]} {
+            set column [expr {$x / $bin_dbu}]
+            set key $column,[expr {[$box yMin] / $bin_dbu}]
+            set end [expr {min([$box xMax], ($column + 1) * $bin_dbu)}]
+            set row_area($key) [expr {([info exists row_area($key)] ? $row_area($key) : 0.0) + double($end - $x) * [$box dy]}]
+        }
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set key [expr {([$box xMin] + [$box xMax]) / 2 / $bin_dbu}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin_dbu}]
+        set cell_area($key) [expr {([info exists cell_area($key)] ? $cell_area($key) : 0.0) + double([$box dx]) * [$box dy]}]
+    }
+    set densest 0.0
+    set densest_bin ""
+    set report [open $file_name w]
+    puts $report "Cell area over row area in percent, 200 um bins; north at the top, '-' for bins under a quarter rows."
+    for {set line [expr {$lines - 1}]} {$line >= 0} {incr line -1} {
+        set text [format "%5.0f |" [expr {$line * $bin}]]
+        for {set column 0} {$column < $columns} {incr column} {
+            set key $column,$line
+            set rows [expr {[info exists row_area($key)] ? $row_area($key) : 0.0}]
+            if {$rows < 0.25 * $bin_dbu * $bin_dbu} {
+                append text "   -"
+                continue
+            }
+            set density [expr {100.0 * ([info exists cell_area($key)] ? $cell_area($key) : 0.0) / $rows}]
+            append text [format " %3.0f" $density]
+            if {$density > $densest} {
+                set densest $density
+                set densest_bin [format "x %.0f-%.0f um, y %.0f-%.0f um" [expr {$column * $bin}] [expr {($column + 1) * $bin}] [expr {$line * $bin}] [expr {($line + 1) * $bin}]]
+            }
+        }
+        puts $report $text
+    }
+    puts $report [format "largest local density: %.1f%% at %s" $densest $densest_bin]
+    close $report
+}
+
+# SETTINGS
+set_dont_use {*__probe_p_* *__probec_p_* *__lpflow_* *__sdf*_* *__sedf*_* *__dlygate* *__clkdlybuf*}
+set_routing_layers -signal met1-met4 -clock met3-met4
+# conb_1 beside some cells breaks npc.2, so it keeps a site free on each side
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# PORT BUFFERS
+# buffer_ports leaves out the inputs under case analysis; scan_en and test_mode get theirs from repair_design -case_ports.
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+
+# GLOBAL PLACEMENT
+# Cells fill 52% of the core less the macros after the swap, and 55% of the rows that taps, halos and blockages leave.
+# The target of 0.62 leaves room for the repairs that the placer makes on the way.
+# Routability may raise the target only to 0.70, so that congestion spreads cells rather than packing the rest.
+global_placement -timing_driven -density 0.62 -routability_max_density 0.70 -random_seed 1
+density_map $::env(REPORT_DIR)/density_global.rpt
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+improve_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0
+detailed_placement
+check_placement -verbose
+
+density_map $::env(REPORT_DIR)/density.rpt
+
+# TIMING AT THE SLOW CORNER
+estimate_parasitics -placement
+set report_file $::env(REPORT_DIR)/3_place_timing.rpt
+report_worst_slack -max > $report_file
+report_tns >> $report_file
+report_wns >> $report_file
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
+report_design_area > $::env(REPORT_DIR)/3_place_area.rpt
+
+write_db $::env(OUT_DB)
+write_def [file rootname $::env(OUT_DB)].def
