@@ -53,3 +53,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+[[mutants.keep]]
+module = "sky130_sram_1kbyte_1rw1r_32x256_8"
+reason = "behavioural SRAM model, written on both clock edges, which a mutant build cannot take apart"
+
+[[mutants.keep]]
+module = "sky130_sram_2kbyte_1rw1r_32x512_8"
+reason = "behavioural SRAM model, written on both clock edges, which a mutant build cannot take apart"
