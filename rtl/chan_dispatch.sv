@@ -86,8 +86,10 @@ module chan_dispatch #(
   assign job_parity = job_block[0];
 
   always_ff @(posedge clk) begin
-    if (job_valid)
-      window_block[job_parity] <= job_block;
+    if (job_valid & ~job_parity)
+      window_block[0] <= job_block;
+    if (job_valid & job_parity)
+      window_block[1] <= job_block;
   end
 
   // QUEUE

@@ -230,10 +230,13 @@ module chan_lane #(
     .z_data       (z_data)
   );
 
+  // Entries are written through constant indices only
   always_ff @(posedge gclk) begin
-    if (take) begin
-      entry_head[alloc_entry] <= {lane_job_id, lane_job_base[1:0], lane_job_block};
-      entry_negate[alloc_entry] <= lane_job_base[0] & lane_job_parity;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (take && alloc_entry == 3'(entry)) begin
+        entry_head[entry] <= {lane_job_id, lane_job_base[1:0], lane_job_block};
+        entry_negate[entry] <= lane_job_base[0] & lane_job_parity;
+      end
     end
   end
 
@@ -243,8 +246,12 @@ module chan_lane #(
   assign z_word = ~z_number;
 
   always_ff @(posedge gclk) begin
-    if (z_valid)
-      entry_z[z_entry][32*z_word +: 32] <= z_data;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int word = 0; word < 4; word++) begin
+        if (z_valid && z_entry == 3'(entry) && z_word == 2'(word))
+          entry_z[entry][32*word +: 32] <= z_data;
+      end
+    end
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -252,10 +259,14 @@ module chan_lane #(
       for (int entry = 0; entry < ENTRIES; entry++)
         entry_filled[entry] <= 4'd0;
     end else begin
-      if (z_valid)
-        entry_filled[z_entry][z_number] <= 1'b1;
-      if (pop)
-        entry_filled[read_entry] <= 4'd0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        for (int word = 0; word < 4; word++) begin
+          if (z_valid && z_entry == 3'(entry) && z_number == 2'(word))
+            entry_filled[entry][word] <= 1'b1;
+        end
+        if (pop && read_entry == 3'(entry))
+          entry_filled[entry] <= 4'd0;
+      end
     end
   end
 
