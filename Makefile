@@ -1,4 +1,4 @@
-BUILD ?= build
+BUILD ?= build/base
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow

@@ -30,7 +30,7 @@ model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 # The SRAM Liberty sets a 0.04 ns transition limit on address, select and mask pins that no cell can drive.
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/csb0", "*u_macro/csb1", "*u_macro/web0", "*u_macro/wmask0*"]
-reason = "the SRAM view's 0.04 ns input transition limit is below every sky130hd driver; the SDC's max transition binds these pins instead"
+reason = "the SRAM view's 0.04 ns input transition limit is below every sky130hd driver; the SDC's 1.0 ns limit binds these pins instead"
 
 [[crossing]]
 scheme = "reset"
@@ -61,3 +61,37 @@ reason = "behavioural SRAM model, written on both clock edges, which a mutant bu
 [[mutants.keep]]
 module = "sky130_sram_2kbyte_1rw1r_32x512_8"
 reason = "behavioural SRAM model, written on both clock edges, which a mutant build cannot take apart"
+# Scan shift keeps the functional port budgets in ns
+
+[[timing.port]]
+name = ["smp_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["rpt_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["ft_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["ft_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
