@@ -29,7 +29,7 @@ export REPORT_DIR := $(BUILD)/reports
 NETLIST := $(BUILD)/synth/synth.v
 export NETLIST
 
-.PHONY: all synth floorplan place picture scan cts route finish signoff early clean FORCE
+.PHONY: all synth floorplan place picture scan cts route finish signoff early clean test test-model test-function test-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -96,6 +96,21 @@ scan cts route finish:
 
 signoff: finish
 	signoff run signoff/$(DESIGN_TOP).toml
+
+# TESTS
+# CI runs these from a clean checkout; each fails on any failing check
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+
+test: test-model test-function test-flow
+
+test-model:
+	$(PYTHON) -m pytest -q model
+
+test-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+test-flow: $(BUILD)/place/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/3_place.def --out $(BUILD)/signoff/early
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/macros $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/floorplan $(BUILD)/place

@@ -297,7 +297,59 @@ Each sits behind ``chan_sram_256x32`` or ``chan_sram_512x32``, whose macro insta
 Inputs come from face registers; the wrapper registers read data at the first rising edge after it leaves the macro, two edges after the address.
 The macros have typical timing only and take a 10% derate.
 
+Pipeline latencies
+------------------
+
+===========================================================  =========
+path                                                         clocks
+===========================================================  =========
+sample accepted to its stream slots (framer and stage 1)     9
+stage 1 output to spectrum position emitted                  43
+spectrum position emitted to port-0 face register of a bank  3
+lane address to port-1 face register of a bank               2
+lane address to read data at the lane                        5
+sweep position emitted to the job's E3                       7
+lane start to ``out_valid`` (empty FIFO)                     27
+===========================================================  =========
+
+The bank write path is exactly one clock longer than the read path.
+One clock more would let a lane started on the window's first clock read bin 1023 in the clock it is written; one clock less would let a lane's last legal read meet the first write of spectrum m+2.
+
 Size and sizing
 ---------------
 
 Cells are counted at the first synthesis, and N_LANES is then set within 2 to 7 to the value nearest 90,000 cells.
+The first synthesis, at N_LANES = 6, gave 96,490 cells and 23,222 registers.
+
+===========  ======  ============
+unit         cells   area (um2)
+===========  ======  ============
+u_fft        41,888  422,418
+g_lane (6)   38,009  492,571
+u_dispatch   6,432   84,695
+u_out        4,537   46,262
+u_tracker    1,816   24,166
+u_xbar       1,263   13,727
+u_banks      825     23,898
+u_regs       749     8,761
+u_ft         258     6,456
+u_framer     231     6,132
+u_cfg        74      1,249
+other        408     2,959
+===========  ======  ============
+
+One lane is about 6,300 cells, so N_LANES = 5 gives about 90,200 cells, the nearest to 90,000.
+With 5 lanes the block serves 640 windows per 1,024-clock block, 128 per lane.
+
+The sweep lead L and the queue depth Q come from ``model/size_queue.py``, which runs a clock-level model of the sweep, queue, next-job registers and lanes at a full feed and with gaps.
+It takes 768 contiguous ids, 16 random sets of 768, 768 strided ids (id[2:0] in 0 to 5), all 1,024 ids, 8 adjacent ids and one lone burst over 2,048 blocks.
+For 5 lanes the model needs L - D >= 17 and Q >= 29, where D = 7 is the delay from a sweep position to its job's E3.
+We use L = 47 and Q = 48, which also leave room for the RTL's preload registers.
+
+The model's dispatch rules are those of the RTL:
+
+* Decisions in a clock use the registered state after its edge.
+* A job of window m becomes dead in the clock in which the 1,018th position of spectrum m+1 is emitted, and leaves the queue head and any next-job register then.
+* A lane starts if it has been free for 8 clocks since its last start and its next-job register holds a live job of the open window.
+* One job per clock moves from the queue head to the lowest lane whose register was empty or dead.
+* A job from E3 is refused if the registered occupancy is Q or more.

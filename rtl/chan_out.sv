@@ -52,10 +52,8 @@ module chan_out #(
   // FIFO DATA
   logic [143:0] entry [1:DEPTH-1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      out_data <= '0;
-    else if (push_at[0])
+  always_ff @(posedge clk) begin
+    if (push_at[0])
       out_data <= push_data;
     else if (pop)
       out_data <= entry[1];
