@@ -52,14 +52,16 @@ module chan_dispatch #(
     if (!rst_n) begin
       last_pos <= 10'd1023;
       flush <= 1'b0;
-      flush_parity <= 1'b0;
     end else begin
       if (spec_valid)
         last_pos <= spec_pos;
       flush <= spec_valid & (spec_pos == LAST_START_POS + 10'd1);
-      if (spec_valid)
-        flush_parity <= spec_parity;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (spec_valid)
+      flush_parity <= spec_parity;
   end
 
   assign start_open = spec_valid ? (spec_pos <= LAST_START_POS) : (last_pos <= LAST_START_POS);

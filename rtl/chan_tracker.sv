@@ -90,7 +90,6 @@ module chan_tracker #(
     if (!rst_n) begin
       spectrum_seen <= 1'b0;
       spectrum_count <= 9'd511;
-      window_count <= 9'd0;
       window_jobs <= 1'b0;
       sweep_armed <= 1'b0;
       status_block <= 4'd0;
@@ -102,11 +101,15 @@ module chan_tracker #(
       if (first_pos & spectrum_seen)
         status_block <= spectrum_count[3:0];
       if (first_step) begin
-        window_count <= spectrum_count;
         window_jobs <= ~spec_discard1;
         sweep_armed <= 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (first_step)
+      window_count <= spectrum_count;
   end
 
   // SWEEP ADDRESS PIPELINE
