@@ -2,6 +2,7 @@
 module chan_fft (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        pair_valid,
   input  logic [8:0]  pair_index,
   input  logic [31:0] pair_old,
@@ -207,6 +208,7 @@ module chan_fft (
     ) u_butterfly (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (stream_valid[k+3]),
       .in_data   (stream_data[k+3]),
       .out_valid (butterfly_valid),

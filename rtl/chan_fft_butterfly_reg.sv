@@ -6,6 +6,7 @@ module chan_fft_butterfly_reg #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          in_valid,
   input  logic [31:0]                   in_data,   // registered
   output logic                          out_valid,
@@ -16,6 +17,7 @@ module chan_fft_butterfly_reg #(
   logic [BITS:0]      slot;                    // stream position modulo 2 DEPTH
   logic               second_half;
   logic [31:0]        line [DEPTH];
+  logic               line_clk;
   logic [31:0]        head;
   logic signed [16:0] sum_re;
   logic signed [16:0] sum_im;
@@ -40,16 +42,22 @@ module chan_fft_butterfly_reg #(
   assign difference_im = $signed(head[15:0]) - $signed(in_data[15:0]);
 
   // DELAY LINE
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      if (second_half) begin
-        line[0] <= {difference_re[16:1], difference_im[16:1]};
-      end else begin
-        line[0] <= in_data;
-      end
-      for (int k = 1; k < DEPTH; k++) begin
-        line[k] <= line[k-1];
-      end
+  // The line's clock is gated by in_valid, so its flops need no enable.
+  chan_clk_gate u_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (scan_en),
+    .gclk    (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    if (second_half) begin
+      line[0] <= {difference_re[16:1], difference_im[16:1]};
+    end else begin
+      line[0] <= in_data;
+    end
+    for (int k = 1; k < DEPTH; k++) begin
+      line[k] <= line[k-1];
     end
   end
 

@@ -94,6 +94,7 @@ module gibsons_chan #(
   chan_fft u_fft (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .pair_valid   (pair_valid),
     .pair_index   (pair_index),
     .pair_old     (pair_old),

@@ -37,6 +37,7 @@ module fft_tb;
   chan_fft u_fft (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .pair_valid   (pair_valid),
     .pair_index   (pair_index),
     .pair_old     (pair_old),
