@@ -50,6 +50,7 @@ For S = 512, 256, ..., 2 and every group of S elements starting at g, for i = 0 
 
 In the interleaved stream these stages pair positions 512, 256, ..., 2 apart.
 The delays are held in FFT512 (512x32), FFT256A (256x32) and FFT256B (128 of its 256 words); the delays of 64 positions and less are flip-flops.
+Each flip-flop delay line runs on its own ``chan_clk_gate``, open in the stream slots, so its 64 to 2,048 flops need no enable.
 After the last stage, stream position p (0 to 1023) carries bin b = {rev9(p[9:1]), p[0]}, where rev9 reverses 9 bits.
 The output is the DFT divided by 2048, less the floor rounding of each stage.
 
@@ -239,7 +240,7 @@ rst_ft_n                40 ns            the feed-through registers clear and ``
 
 Modes are ``func`` and ``shift``.
 In ``shift`` every clock runs at 40.0 ns with ``scan_en`` = 1 and ``test_mode`` = 1.
-The lane clock gates take ``scan_en`` as their test enable.
+The lane clock gates and the six delay-line clock gates of the transform take ``scan_en`` as their test enable.
 
 Unit interfaces
 ---------------
