@@ -339,13 +339,15 @@ u_cfg        74      1,249
 other        408     2,959
 ===========  ======  ============
 
-One lane is about 6,300 cells, so N_LANES = 5 gives about 90,200 cells, the nearest to 90,000.
-With 5 lanes the block serves 640 windows per 1,024-clock block, 128 per lane.
+One lane was about 6,300 cells, so N_LANES = 5 first came nearest 90,000.
+Gating the transform's delay lines then removed about 4,000 enable muxes and their buffers, and the synthesis at N_LANES = 5 gave 83,844 cells with 5,940 per lane.
+N_LANES = 6 is then the nearest to 90,000, at about 90,400 cells, and it is the planned value.
+With 6 lanes the block serves 768 windows per 1,024-clock block, 128 per lane.
 
 The sweep lead L and the queue depth Q come from ``model/size_queue.py``, which runs a clock-level model of the sweep, queue, next-job registers and lanes at a full feed and with gaps.
 It takes 768 contiguous ids, 16 random sets of 768, 768 strided ids (id[2:0] in 0 to 5), all 1,024 ids, 8 adjacent ids and one lone burst over 2,048 blocks.
-For 5 lanes the model needs L - D >= 17 and Q >= 29, where D = 7 is the delay from a sweep position to its job's E3.
-We use L = 47 and Q = 48, which also leave room for the RTL's preload registers.
+For 6 lanes the model needs L - D >= 39 and Q >= 52 for any D from 2 to 8, where D = 7 in the RTL is the delay from a sweep position to its job's E3.
+We use L = 47 and Q = 52.
 
 The model's dispatch rules are those of the RTL:
 
