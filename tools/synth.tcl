@@ -27,7 +27,8 @@ read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
 set_dont_touch [get_cells -hierarchical *u_bypass]
 
-synthesize
+# The stages guide the equivalence proof and leave the netlist unchanged
+synthesize -stages $env(SYNTH_DIR)/stages
 
 # RESULTS
 set out $env(SYNTH_DIR)
