@@ -91,10 +91,9 @@ picture: $(BUILD)/place/3_place.png
 early: $(BUILD)/place/3_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place/3_place.def
 
-scan cts route finish:
-	@echo "The $@ stage has no script yet"; exit 1
+include flow/backend.mk
 
-signoff: finish
+signoff: finish measure check-floorplan scan-flush
 	signoff run signoff/$(DESIGN_TOP).toml
 
 # TESTS
@@ -113,6 +112,6 @@ test-flow: $(BUILD)/place/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/3_place.def --out $(BUILD)/signoff/early
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/macros $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/floorplan $(BUILD)/place
+	rm -rf $(BUILD)/synth $(BUILD)/macros $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/finish $(BUILD)/scan_flush
 
 FORCE:

@@ -112,6 +112,13 @@ set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_core_n rs
 # Removal against an asynchronous pin edge has no clock to count from; the bound above covers the release
 set_false_path -hold -from [get_ports {rst_core_n rst_ft_n rst_cfg_n}]
 
+# TRACKER UPDATE RESERVE
+if {$constraint_mode eq "func"} {
+    # The tracker's one-cycle update (forward select, add, compare, step) keeps 1.5 ns of setup slack for the
+    # hysteresis change that a later revision adds to the same stage, so its result register is held 1.5 ns early
+    set_max_delay [expr {$clock_period(clk_core) - 1.5}] -to [get_pins *u_update.p0_wdata*/D]
+}
+
 # CROSSINGS BETWEEN CLK_CFG AND CLK_CORE
 # Levels cross through two-flop synchronizers and the held read word is captured only after the synchronized acknowledge, so a register-to-register crossing is bounded to one clk_core period
 set_max_delay -ignore_clock_latency $clock_period(clk_core) -from [get_clocks clk_cfg] -to [get_clocks clk_core]

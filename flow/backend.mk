@@ -1,0 +1,61 @@
+# BACK-END SETTINGS
+export FAST_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export TYPICAL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+export SHIFT_SDC := constraints/shift.sdc
+export FUNC_SDC := $(SDC_FILE)
+# Extraction rules: max for the slow corner, min for the fast one
+export RCX_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export RCX_MIN := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export RCX_NOM := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+export CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+export SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
+export KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+CORNER_INPUTS = flow/corners.tcl $(FAST_LIB) $(SDC_FILE) $(SHIFT_SDC)
+
+# LAYOUT STEPS AFTER PLACEMENT
+$(eval $(call layout_step,scan/3_scan,scan_stitch,$(BUILD)/place/3_place.odb,flow/fanout_tree.tcl))
+$(eval $(call layout_step,cts/4_cts,cts,$(BUILD)/scan/3_scan.odb,$(CORNER_INPUTS) flow/fanout_tree.tcl))
+$(eval $(call layout_step,route/5_route,route,$(BUILD)/cts/4_cts.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN)))
+$(eval $(call layout_step,finish/final,finish,$(BUILD)/route/5_route.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN) $(RCX_NOM)))
+
+# GDS
+# The cells' and SRAMs' layouts are merged into the final DEF; pins are copied from datatype 16 to 20.
+$(BUILD)/finish/final.gds: $(BUILD)/finish/final.odb scripts/def_to_gds.py
+	$(PYTHON) scripts/def_to_gds.py $(BUILD)/finish/final.def $@ > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+
+# MEASUREMENTS
+# Clock latency, skew and clock-pin slew at each corner in both modes; fails on a pin over the limit
+# The report, $(REPORT_DIR)/clocks_CORNER.rpt, stays when the check fails.
+$(STAMPS)/clocks_%: $(BUILD)/finish/final.odb flow/measure_clocks.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	CORNER=$* IN_DB=$< $(PNR) flow/measure_clocks.tcl > $(LOGS)/measure_clocks_$*.log 2>&1 || (tail -1 $(LOGS)/measure_clocks_$*.log; exit 1)
+	@touch $@
+
+# Starting utilization is read after the scan-flop swap, before placement
+$(REPORT_DIR)/utilization.rpt: $(BUILD)/floorplan/2_6_scan_swap.odb $(BUILD)/place/3_place.odb $(BUILD)/finish/final.odb flow/utilization.tcl
+	@rm -f $@
+	STAGE=start IN_DB=$(BUILD)/floorplan/2_6_scan_swap.odb REPORT_FILE=$@ $(PNR) flow/utilization.tcl > $(LOGS)/utilization.log 2>&1
+	STAGE=placed IN_DB=$(BUILD)/place/3_place.odb REPORT_FILE=$@ $(PNR) flow/utilization.tcl >> $(LOGS)/utilization.log 2>&1
+	STAGE=final IN_DB=$(BUILD)/finish/final.odb REPORT_FILE=$@ $(PNR) flow/utilization.tcl >> $(LOGS)/utilization.log 2>&1
+	@cat $@
+
+# Route-guide demand over track capacity after global route, with the cells over the router's adjusted capacity
+$(REPORT_DIR)/congestion.png: $(BUILD)/route/5_route.odb scripts/congestion_map.py
+	$(PYTHON) scripts/congestion_map.py $(REPORT_DIR)/5_route.guide $(REPORT_DIR)/congestion.rpt $(BUILD)/place/3_place.def $@ $(MACRO_LEFS) > $(REPORT_DIR)/congestion_map.rpt
+	@cat $(REPORT_DIR)/congestion_map.rpt
+
+measure: $(STAMPS)/clocks_ss $(STAMPS)/clocks_ff $(STAMPS)/clocks_tt $(REPORT_DIR)/utilization.rpt $(REPORT_DIR)/congestion.png
+
+# CHECKS
+check-floorplan: $(BUILD)/floorplan/2_6_scan_swap.odb $(BUILD)/scan/3_scan.odb
+	STAGE=start IN_DB=$(BUILD)/floorplan/2_6_scan_swap.odb $(PNR) scripts/check_floorplan.tcl
+	STAGE=placed IN_DB=$(BUILD)/scan/3_scan.odb $(PNR) scripts/check_floorplan.tcl
+
+scan-flush: $(BUILD)/finish/final.odb
+	PDK_ROOT=$(PDK_ROOT) $(PYTHON) tests/scan/run_flush.py $(BUILD)/finish/final.v $(BUILD)/scan/3_scan.chains $(BUILD)/scan_flush
+
+scan: $(BUILD)/scan/3_scan.odb
+cts: $(BUILD)/cts/4_cts.odb
+route: $(BUILD)/route/5_route.odb
+finish: $(BUILD)/finish/final.odb $(BUILD)/finish/final.gds
+
+.PHONY: measure check-floorplan scan-flush

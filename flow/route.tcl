@@ -1,0 +1,62 @@
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set stage_start [clock seconds]
+
+# GLOBAL ROUTE
+# Capacity is cut most on met1, whose tracks the cells' pins and rails take, and least on met3 and met4.
+# The overflow that the router reports is against this cut capacity; every such gcell edge keeps free tracks.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+global_route -guide_file $::env(REPORT_DIR)/5_route.guide -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+# Extracted wires read up to 0.2 ns slower at ss than these estimates, so setup keeps 0.1 ns in hand.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0.10
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+global_route -guide_file $::env(REPORT_DIR)/5_route.guide -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+
+# ANTENNAS
+# 30% below the kit's ratios, since the SRAM inputs carry an assumed gate area only
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+file delete $::env(REPORT_DIR)/5_route_timing.rpt
+report_corner_slack $::env(REPORT_DIR)/5_route_timing.rpt "after global route, estimated parasitics"
+
+# DETAILED ROUTE
+# The router's result depends on its thread count, so it always runs on eight
+set_thread_count 8
+detailed_route -output_drc $::env(REPORT_DIR)/5_route_drc.rpt -verbose 1
+
+# The routed tree is evened out again against the slow corner's extracted wires
+repair_clock_tree -max_skew 0.150 -max_slew 0.130 -extract_args "-ext_model_file $::env(RCX_MAX)"
+set_thread_count $::env(THREADS)
+check_antennas -report_file $::env(REPORT_DIR)/5_route_antenna.rpt
+
+# The database is written before extraction, which drops the router's patches
+write_db $::env(OUT_DB)
+
+# EXTRACTED TIMING
+# sky130A's calibre-derived rules: max for the slow corner, min for the fast one
+set spef_stem [file rootname $::env(OUT_DB)]
+extract_parasitics -ext_model_file $::env(RCX_MAX)
+write_spef $spef_stem.ss.spef
+extract_parasitics -ext_model_file $::env(RCX_MIN)
+write_spef $spef_stem.ff.spef
+read_spef -corner ss $spef_stem.ss.spef
+read_spef -corner ff $spef_stem.ff.spef
+report_corner_slack $::env(REPORT_DIR)/5_route_timing.rpt "after detailed route, extracted parasitics"
+set report [open $::env(REPORT_DIR)/5_route_timing.rpt a]
+puts $report [format "route stage wall time: %d s" [expr {[clock seconds] - $stage_start}]]
+close $report
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 3 >> $::env(REPORT_DIR)/5_route_timing.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 3 >> $::env(REPORT_DIR)/5_route_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT_DIR)/5_route_timing.rpt
