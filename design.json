@@ -88,7 +88,8 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=cfgreset",
       "+test=trkread",
-      "+test=tone1"
+      "+test=tone1",
+      "+test=gaps"
     ]
   },
   "spec": "doc/plan.rst",

@@ -7,6 +7,18 @@ module gibsons_chan_tb;
   // Position 0 of spectrum m+1, the first clock of window m, leaves the
   // transform 52 clocks after the edge that accepts the last sample of block m+1.
   localparam int T_OPEN = 52;
+  // The sweep of window m starts 47 positions before the window opens, and a
+  // position reaches its job's E3 7 clocks after it is emitted.
+  localparam int SWEEP_LEAD = 47;
+  localparam int SWEEP_E3 = 7;
+  localparam int LONG_GAP = 1024;
+
+  // With out_ready high a result waits at most for the 4 FIFO entries ahead of
+  // it and for one result of each other lane, since the FIFO takes lanes
+  // round-robin and leaves one beat per clock.
+  localparam int FIFO_DEPTH = 4;
+  // A backlog left by out_ready low drains within one window.
+  localparam int READY_SETTLE = 1024;
 
   localparam longint NEVER = 64'h3fffffffffffffff;
   localparam int HYP_MAX = 256;
@@ -244,6 +256,10 @@ module gibsons_chan_tb;
   int feed_limit = 0;
   int feed_gap_max = 0;
   int feed_error_pct = 0;
+  int feed_gap_pct = 0;
+  int hold_at[$];
+  int long_gaps = 0;
+  longint acc_edge [0:16383];
   int n_acc = 0;
   bit prev_acc = 1'b0;
   int gap_left = 0;
@@ -283,6 +299,8 @@ module gibsons_chan_tb;
 
   bit hold_prev = 1'b0;
   logic [143:0] hold_data;
+  longint ready_low_edge = 0;
+  int strict_beats = 0;
 
   bit open_now [0:1023];
   bit checks_on = 1'b0;
@@ -318,11 +336,14 @@ module gibsons_chan_tb;
     nblk = 0;
     exp_drops = 0;
     exp_badops = 0;
+    hold_at.delete();
+    long_gaps = 0;
     core_ready_seen = 1'b0;
     ready_rise_edge = -1;
     max_first = -1;
     forced_visit = -1;
     hold_prev = 1'b0;
+    ready_low_edge = edge_no;
     for (int m = 0; m < 32; m++) begin
       beat_count[m] = 0;
       first_beat[m] = 0;
@@ -519,6 +540,9 @@ module gibsons_chan_tb;
     int job_index;
     int matched;
     string seen_bases;
+    longint start_low;
+    bit strict;
+    bit tightened;
     id = int'(data[143:134]);
     base_low = int'(data[133:132]);
     field = int'(data[131:128]);
@@ -548,6 +572,10 @@ module gibsons_chan_tb;
     catch_up(id);
     matched = -1;
     seen_bases = "";
+    // The earliest edge at which this beat's lane can have started
+    start_low = at_edge - F_LANE - (FIFO_DEPTH + n_lanes - 1);
+    strict = n_lanes > 0 && start_low - ready_low_edge > READY_SETTLE;
+    tightened = 1'b0;
     foreach (hyps[id][i]) begin
       current = hyps[id][i].clone();
       ok = 1'b1;
@@ -573,6 +601,10 @@ module gibsons_chan_tb;
         seen_bases = {seen_bases, $sformatf(" %0d", base)};
         if (made >= 0 && made + 3 + F_LANE > at_edge) continue;
         if (gone != NEVER && gone + 5 <= t_last[m + 1] + T_OPEN) continue;
+        if (strict && gone != NEVER && gone + 5 <= start_low) begin
+          tightened = 1'b1;
+          continue;
+        end
         if (base % 4 != base_low) continue;
         if (window_line(m, base) !== samples_out) continue;
         ok = 1'b1;
@@ -583,6 +615,7 @@ module gibsons_chan_tb;
         next.push_back(current);
       end
     end
+    if (next.size() > 0 && tightened) strict_beats++;
     if (next.size() == 0) begin
       int found;
       found = -1;
@@ -634,6 +667,7 @@ module gibsons_chan_tb;
     accepted = smp_valid && !prev_acc && core_active;
     if (smp_valid && prev_acc && core_active && exp_drops < 65535) exp_drops++;
     if (accepted) begin
+      if (n_acc < 16384) acc_edge[n_acc] = edge_no;
       n_acc++;
       if (n_acc % 512 == 0) begin
         if (n_acc / 512 - 1 < 32) t_last[n_acc / 512 - 1] = edge_no;
@@ -658,6 +692,7 @@ module gibsons_chan_tb;
       if (out_valid !== 1'b1) fail("out_valid fell before its beat was taken");
       else if (out_data !== hold_data) fail("out_data changed while out_valid waited for out_ready");
     end
+    if (!out_ready || !core_active) ready_low_edge = edge_no;
     if (out_valid === 1'b1 && out_ready && core_active) on_beat(out_data, edge_no);
     hold_prev = out_valid === 1'b1 && !out_ready && core_active;
     hold_data = out_data;
@@ -668,6 +703,19 @@ module gibsons_chan_tb;
     if (feed_mode != 0 && n_acc < feed_limit) begin
       if (feed_mode == 2) begin
         if (accepted) gap_left = 1 + rnd_range(0, feed_gap_max);
+        if (gap_left > 0) gap_left--;
+        else want = 1'b1;
+      end else if (feed_mode == 4) begin
+        if (accepted) begin
+          gap_left = 1;
+          if (hold_at.size() > 0 && n_acc - 1 == hold_at[0]) begin
+            gap_left = 1 + LONG_GAP;
+            void'(hold_at.pop_front());
+            long_gaps++;
+          end else if (rnd_range(1, 100) <= feed_gap_pct) begin
+            gap_left = 1 + rnd_range(1, feed_gap_max);
+          end
+        end
         if (gap_left > 0) gap_left--;
         else want = 1'b1;
       end else if (feed_mode == 3) begin
@@ -760,7 +808,10 @@ module gibsons_chan_tb;
 
   // An access the core performed just before its reset may still be
   // acknowledged at the first or second clk_cfg edge of the reset.
+  longint ack_rise_edge = -1;
+
   always @(posedge cfg_ack) begin
+    ack_rise_edge = edge_no;
     if (!rst_core_n && cfg_edges_in_core_reset >= 3)
       fail($sformatf("cfg_ack rose at clk_cfg edge %0d of a core reset", cfg_edges_in_core_reset));
     if (rst_core_n && !core_active) fail("cfg_ack rose before the core left reset");
@@ -1023,9 +1074,38 @@ module gibsons_chan_tb;
     return fits == 1 ? result : -1;
   endfunction
 
+  // Position p of spectrum q leaves the transform 52 + p mod 2 clocks after
+  // the edge that accepts sample 512q + 511 + p/2, for any feed.
+  function automatic int sample_of(int q, int p);
+    return 512 * q + 511 + p / 2;
+  endfunction
+
+  function automatic longint emit_edge(int q, int p);
+    return acc_edge[sample_of(q, p)] + T_OPEN + p % 2;
+  endfunction
+
+  function automatic longint sweep_e3(int m, int step);
+    if (step < SWEEP_LEAD) return emit_edge(m, 1024 - SWEEP_LEAD + step) + SWEEP_E3;
+    return emit_edge(m + 1, step - SWEEP_LEAD) + SWEEP_E3;
+  endfunction
+
   function automatic logic [15:0] random_update_arg();
     return {8'(rnd()), 8'(rnd())};
   endfunction
+
+  // Step k of a window's sweep reaches E3, and its job the queue, 40 clocks
+  // after the window's first clock plus k. Each report follows 30 clocks later,
+  // while the job waits in the queue with all ids open.
+  task automatic queued_reports(int m, int rotation, longint window1);
+    longint open_edge;
+    int id;
+    open_edge = window1 + longint'(m - 1) * 1024;
+    for (int k = 48; k < 600; k += 3) begin
+      id = id_at_step((rotation + m - 1) % 512, k);
+      if (rnd_range(0, 1) == 0) push_report(0, id, 16'(rnd_range(0, 1023)), open_edge + k - 10);
+      else push_report(1, id, {cur_slew[id], rnd_range(0, 1) == 0 ? 8'h7f : 8'h81}, open_edge + k - 10);
+    end
+  endtask
 
   // TESTS
   task automatic test_workload();
@@ -1231,10 +1311,15 @@ module gibsons_chan_tb;
     end
     drain_reports(100);
 
-    // both parities in the last clocks of a block
-    for (int m = 6; m <= 9; m++) begin
+    // reports on queued jobs, and both parities in the last clocks of a block
+    for (int m = 6; m < case_m; m++) begin
       longint close_edge;
       close_edge = window1 + longint'(m) * 1024;
+      if (edge_no + 4 < close_edge - 1024 + 38) queued_reports(m, rotation, window1);
+      else fail($sformatf("reports: window %0d opened before its queued reports were set", m));
+      wait_until_edge(close_edge - 1024 + 600);
+      drain_reports(100);
+      if (m > 9) continue;
       a = rnd_range(0, 1023);
       push_report(1, a, same_slew_arg(a), close_edge - 4 + (m % 2));
       push_report(1, a ^ 1, same_slew_arg(a ^ 1), close_edge - 2 + (m % 2));
@@ -1244,6 +1329,8 @@ module gibsons_chan_tb;
     wait_blocks(case_m + 2, 20000);
     wait_edges(2000);
     for (int m = 1; m < case_m; m++) expect_count(m, capacity(), "reports");
+    $display("reports: %0d beats carry a report that a lane start at the beat's earliest start had to see", strict_beats);
+    if (strict_beats < 300) fail($sformatf("reports: only %0d beats show a report on a waiting job", strict_beats));
     check_errors("reports errors");
     for (int k = 0; k < 8; k++) trk_read(id_at_step((rotation + 2) % 512, 500 + k), "reports entry");
   endtask
@@ -1606,6 +1693,81 @@ module gibsons_chan_tb;
     for (int k = 0; k < 6; k++) trk_read(evens[k], "entry after the stream");
   endtask
 
+  task automatic test_gaps();
+    int ids[$];
+    int pick;
+    longint off_request;
+    longint off_ack;
+    longint on_request;
+    longint on_ack;
+    int dark;
+    int lit;
+    start_epoch("tones");
+    read_lanes();
+    reopen(768, ids);
+    drain_reports(4000);
+
+    // long gaps in a sweep lead, mid-window, before the last start position,
+    // before a window's first clock and at it
+    hold_at.push_back(sample_of(2, 998));
+    hold_at.push_back(sample_of(3, 400));
+    hold_at.push_back(sample_of(5, 1014));
+    hold_at.push_back(sample_of(6, 1022));
+    hold_at.push_back(sample_of(8, 0));
+    feed_gap_pct = 25;
+    feed_gap_max = 40;
+    start_feed(4, case_m + 2);
+    while (nblk < case_m + 2) begin
+      wait_edges(rnd_range(10, 40));
+      if (rq.size() > 2) continue;
+      pick = ids[rnd_range(0, 767)];
+      if (rnd_range(0, 3) == 0) push_report(0, pick, 16'(rnd_range(0, 1023)), 0);
+      else push_report(1, pick, same_slew_arg(pick), 0);
+    end
+    drain_reports(200);
+    wait_edges(3000);
+    if (long_gaps != 5) fail($sformatf("gaps: %0d long gaps fed, 5 planned", long_gaps));
+    for (int m = 1; m < case_m; m++) expect_count(m, 768, "gaps");
+    check_errors("gaps errors");
+
+    // dispatch enable, over a feed with short gaps
+    start_epoch("tones");
+    read_lanes();
+    reopen(96, ids);
+    drain_reports(600);
+    start_feed(4, case_m + 2);
+    wait_blocks(4, 40000);
+    off_request = edge_no;
+    cfg_write(8'h01, 32'h0);
+    off_ack = ack_rise_edge;
+    cfg_expect(8'h01, 32'h1, 32'h0, "CTRL after a write of 0");
+    wait_blocks(7, 40000);
+    on_request = edge_no;
+    cfg_write(8'h01, 32'h1);
+    on_ack = ack_rise_edge;
+    wait_blocks(case_m + 2, 60000);
+    wait_edges(3000);
+    dark = 0;
+    lit = 0;
+    for (int m = 1; m < case_m; m++) begin
+      longint first_e3;
+      longint last_e3;
+      first_e3 = sweep_e3(m, 0) - 4;
+      last_e3 = sweep_e3(m, 1023) + 4;
+      if (first_e3 > off_ack && last_e3 < on_request) begin
+        expect_count(m, 0, "dispatch enable 0");
+        dark++;
+      end else if (last_e3 < off_request || first_e3 > on_ack) begin
+        expect_count(m, 96, "dispatch enable 1");
+        if (first_e3 > on_ack) lit++;
+      end else if (beat_count[m] > 96) begin
+        fail($sformatf("gaps: block %0d has %0d beats for 96 open bursts", m, beat_count[m]));
+      end
+    end
+    $display("gaps: %0d windows swept with dispatch disabled, %0d after it was enabled again", dark, lit);
+    if (dark == 0 || lit == 0) fail("gaps: no window was swept wholly while dispatch was disabled, or wholly after");
+  endtask
+
   task automatic test_tone1();
     int ids[$];
     start_epoch("tone_bin1");
@@ -1685,6 +1847,7 @@ module gibsons_chan_tb;
       "cfgreset": test_cfgreset();
       "trkread": test_trkread();
       "tone1": test_tone1();
+      "gaps": test_gaps();
       default: fail({"unknown test ", test_name});
     endcase
     if (ft_checked < 100) fail("feed-through checked on fewer than 100 clk_ft edges");
