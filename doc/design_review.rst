@@ -33,12 +33,12 @@ Rows R1 to R11 come from the first review and rows S1 to S6 from the second.
      - Reports queued behind the sweep's slots wait up to 6 clocks.
      - serious
      - ``rpt_ready`` drops for one clock after each report; the report's address reaches the face register in its own clock when the slot is free; the sweep alternates memories every step.
-     - RTL assertion in ``chan_tracker``; bench runs ``reports`` and ``workload`` (``FIGURE report_latency``)
+     - RTL assertion in ``chan_tracker``; bench runs ``reports`` and ``latency`` (``FIGURE report_latency``)
    * - R5
      - The output order of the transform is {rev9(p[9:1]), p[0]}, not rev10(p).
      - serious
      - Banks and addresses come from b = {rev9(p[9:1]), p[0]}.
-     - model tests (DFT and bin-1 tone); bench run ``tone``
+     - model tests (DFT and bin-1 tone); bench run ``tone1``
    * - R6
      - The tracker update stage carries 0.7 to 1.1 mm of wire round the macro.
      - serious
@@ -53,7 +53,7 @@ Rows R1 to R11 come from the first review and rows S1 to S6 from the second.
      - A core reset acknowledges a register read in flight with reset data.
      - serious
      - ``rst_core_n`` is synchronized into ``clk_cfg`` and clears the acknowledge synchronizer and ``cfg_ack`` synchronously; ``cfg_rdata`` is captured on the synchronized acknowledge.
-     - register-port unit bench; bench run ``cfg_resets``
+     - register-port unit bench; bench run ``cfgreset``
    * - R9
      - A 13-bit offset at 2^-13 bin has no headroom for the hysteresis range.
      - serious (ECO revision)
@@ -63,7 +63,7 @@ Rows R1 to R11 come from the first review and rows S1 to S6 from the second.
      - The indirect tracker read has no port slot under saturating reports.
      - minor
      - A pending indirect read holds ``rpt_ready`` low for one report slot of its memory.
-     - tracker unit bench; bench run ``indirect``
+     - tracker unit bench; bench run ``trkread``
    * - R11
      - Macro pin sides were placed on the top and bottom edges only.
      - minor
@@ -93,9 +93,9 @@ Rows R1 to R11 come from the first review and rows S1 to S6 from the second.
      - The overrun condition misses jobs dropped when the window closes.
      - serious (ECO revision)
      - The condition also fires when a window closes with its own jobs still waiting.
-     - tracker unit bench; ECO 2 bench run
+     - tracker unit bench (1,024 open ids raise it); the case of few bursts with ``out_ready`` low is not run yet
    * - S6
      - ``rst_core_n`` clears ``cfg_ack`` asynchronously while the host samples it.
      - serious
      - ``rst_core_n`` reaches the ``clk_cfg`` side through two flops and clears it synchronously.
-     - register-port unit bench; bench run ``cfg_resets``
+     - register-port unit bench; bench run ``cfgreset``
