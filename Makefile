@@ -92,6 +92,7 @@ early: $(BUILD)/place/3_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place/3_place.def
 
 include flow/backend.mk
+include tools/equiv.mk
 
 signoff: finish measure check-floorplan scan-flush
 	signoff run signoff/$(DESIGN_TOP).toml
@@ -110,6 +111,7 @@ test-function:
 
 test-flow: $(BUILD)/place/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/3_place.def --out $(BUILD)/signoff/early
+	$(MAKE) equiv
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/macros $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/finish $(BUILD)/scan_flush
