@@ -45,6 +45,9 @@ Open:
 - Control mutants pass at exactly 70%, with no margin.
 - No whole sign-off run, no IR drop, DRC, LVS or power figure, no equivalence proof of a layout netlist (the synthesized netlist is proved with `golden_x: dont_care`, since the RTL reads arrays out of range in states that reset does not reach), and RTL freeze is not declared.
 - The two functional ECOs (hysteresis margin, overrun flag) are not started.
+- CI runs the flow through placement only, since no stage after it passes yet; the scan flush of a final netlist takes about 21 minutes and runs only in `make signoff`.
+- The four-state check (`tests/xcheck`) misses a lost reset on a flag that only feeds an `if` condition (for example `sweep_armed` in `chan_tracker`); the random-start bench runs cover that case.
+- The overrun condition kept for ECO 2 has no test with few bursts and `out_ready` low.
 
 ## Use
 
