@@ -19,6 +19,10 @@ module gibsons_chan_tb;
   localparam int FIFO_DEPTH = 4;
   // A backlog left by out_ready low drains within one window.
   localparam int READY_SETTLE = 1024;
+  // A lane holds at most 5 results, one held and 4 started within the lane's
+  // latency, so a result behind 4 older ones in its lane is taken within 5
+  // round-robin turns of every lane, after the FIFO's 4 entries.
+  localparam int LANE_RESULTS = 5;
 
   localparam longint NEVER = 64'h3fffffffffffffff;
   localparam int HYP_MAX = 256;
@@ -300,6 +304,9 @@ module gibsons_chan_tb;
   bit hold_prev = 1'b0;
   logic [143:0] hold_data;
   longint ready_low_edge = 0;
+  int close_window = 1;
+  longint beats_at_close [0:31];
+  int worst_lag = 0;
   int strict_beats = 0;
 
   bit open_now [0:1023];
@@ -344,6 +351,7 @@ module gibsons_chan_tb;
     forced_visit = -1;
     hold_prev = 1'b0;
     ready_low_edge = edge_no;
+    close_window = 1;
     for (int m = 0; m < 32; m++) begin
       beat_count[m] = 0;
       first_beat[m] = 0;
@@ -557,6 +565,15 @@ module gibsons_chan_tb;
       fail($sformatf("beat of id %0d from spectrum %0d, beyond the case's %0d", id, m, case_m));
       return;
     end
+    // beats taken since every result of block m was ready, this one included
+    if (m < close_window) begin
+      int lag;
+      lag = int'(total_beats - beats_at_close[m]);
+      if (lag > worst_lag) worst_lag = lag;
+      if (lag > FIFO_DEPTH + LANE_RESULTS * n_lanes)
+        fail($sformatf("beat of id %0d block %0d is the %0dth beat after the block's last lane start, more than %0d",
+                       id, m, lag, FIFO_DEPTH + LANE_RESULTS * n_lanes));
+    end
     if (seen[m][id]) fail($sformatf("second beat of id %0d in block %0d", id, m));
     seen[m][id] = 1'b1;
     beat_count[m]++;
@@ -693,6 +710,12 @@ module gibsons_chan_tb;
       else if (out_data !== hold_data) fail("out_data changed while out_valid waited for out_ready");
     end
     if (!out_ready || !core_active) ready_low_edge = edge_no;
+    // the last lane start of window m is in the clock that emits position 1016 of spectrum m+1
+    while (close_window < 31 && n_acc > sample_of(close_window + 1, 1016)
+           && edge_no >= emit_edge(close_window + 1, 1016) + F_LANE) begin
+      beats_at_close[close_window] = total_beats;
+      close_window++;
+    end
     if (out_valid === 1'b1 && out_ready && core_active) on_beat(out_data, edge_no);
     hold_prev = out_valid === 1'b1 && !out_ready && core_active;
     hold_data = out_data;
@@ -1411,6 +1434,8 @@ module gibsons_chan_tb;
   task automatic test_backpressure();
     int ids[$];
     int before_stall;
+    longint ready_back;
+    int released = 0;
     start_epoch("tones");
     read_lanes();
     for (int id = 0; id < 1024; id++) ids.push_back(id);
@@ -1455,6 +1480,32 @@ module gibsons_chan_tb;
     expect_count(6, 48, "backpressure ready 25%");
     expect_count(7, 48, "backpressure ready 90%");
     $display("backpressure: block 4 has %0d beats, %0d before_stall the stall", beat_count[4], before_stall);
+    $display("backpressure: a beat left at most %0d beats after its block's last lane start", worst_lag);
+
+    // every id open, out_ready high in one clock of 4, so every lane fills
+    start_epoch("tones");
+    read_lanes();
+    reopen(1024, ids);
+    drain_reports(5000);
+    start_feed(1, case_m + 2);
+    wait_window(1, 9000);
+    ready_mode = 2;
+    ready_pct = 25;
+    wait_blocks(8, 20000);
+    ready_mode = 1;
+    ready_back = edge_no;
+    wait_blocks(case_m + 2, 20000);
+    wait_edges(3000);
+    for (int m = 1; m < case_m; m++) begin
+      if (beat_count[m] > capacity()) fail($sformatf("backpressure: block %0d has %0d beats", m, beat_count[m]));
+      if (t_last[m + 1] + T_OPEN > ready_back + READY_SETTLE) begin
+        expect_count(m, capacity(), "backpressure released");
+        released++;
+      end
+    end
+    if (released == 0) fail("backpressure: no window opened after out_ready was released");
+    $display("backpressure: every id open, block 3 has %0d beats at out_ready 25%%, a beat left at most %0d beats after its block's last lane start",
+             beat_count[3], worst_lag);
   endtask
 
   task automatic test_input();
