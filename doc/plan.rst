@@ -112,7 +112,8 @@ Output
 ~~~~~~
 
 ``chan_out`` takes lane results round-robin into a 4-entry FIFO of 144-bit words and presents them on ``out_valid``/``out_data``.
-A full FIFO holds the lanes' results, and a lane with a held result takes no new job.
+A full FIFO holds the lanes' results.
+Each lane keeps up to 5 results, so that 7 lanes that finish in the same clock can still restart every 8 clocks, and a lane with 5 results waiting takes no new job.
 
 Burst tracker and dispatch
 --------------------------

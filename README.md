@@ -26,8 +26,8 @@ The design is not signed off: no whole sign-off run has been made, and the curre
 | tracker update reserve | 1.5 ns at ss | bound of 8.115 ns met by +0.34 ns after the clock tree | run 4, 38ded73 |
 | throughput | 1,024 clocks per block, 128 windows per lane | block_cycles 1024, 768 windows with 6 lanes | bench, 87f4c24 |
 | report bound | 5 clocks | report_latency 4 | bench, 87f4c24 |
-| coverage | 90% lines and branches | 99.4% lines, 99.3% branches | coverage check, 38ded73 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%); control 14 of 20 (70%) | mutants check, fa2fcba |
+| coverage | 90% lines and branches | 99.5% lines, 99.4% branches | coverage check, c2c3be0 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%); control 15 of 20 (75%) | mutants check, c2c3be0 |
 | equivalence | synthesized netlist equals the RTL | proved in 37 s (`make equiv`) | fa2fcba |
 | scan | every chain shifts | 8 chains flushed on the older netlist | run 2, 91de3dc |
 | static IR drop | 3% per rail | not measured | |
@@ -42,7 +42,6 @@ Open:
 - Global route of the current netlist fails beside TRK0 and TRK1 (run 5); the floorplan needs a change there.
 - Setup misses by 0.144 ns in a transform multiplier after routing, with 0.6 to 0.7 ns of clock skew at ss (run 2).
 - 30 SRAM read-data nets over the 1.0 ns slew limit, and the clock pin of FFT256A at 172 to 177 ps at ss (run 2).
-- Control mutants pass at exactly 70%, with no margin.
 - No whole sign-off run, no IR drop, DRC, LVS or power figure, no equivalence proof of a layout netlist (the synthesized netlist is proved with `golden_x: dont_care`, since the RTL reads arrays out of range in states that reset does not reach), and RTL freeze is not declared.
 - The two functional ECOs (hysteresis margin, overrun flag) are not started.
 - CI runs the flow through placement only, since no stage after it passes yet; the scan flush of a final netlist takes about 21 minutes and runs only in `make signoff`.
