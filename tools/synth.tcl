@@ -22,6 +22,9 @@ set_keep_hierarchy -all -across
 # DESIGN
 read_rtl -top $env(DESIGN_TOP) {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
+# Synthesis times late cell delays 5% over the layout's derates, so that paths leave it with room for the clock tree and wires
+set_timing_derate -late -cell_delay 1.10
+set_timing_derate -late -cell_delay 1.15 [get_lib_cells */sky130_sram_*]
 
 # The lane clock gates and the reset bypass muxes are instantiated cells that scan needs as written
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
