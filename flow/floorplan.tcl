@@ -34,14 +34,15 @@ set core_needed [expr {$macro_area + $cell_area / $utilization}]
 set m $edge_channel
 set die_height [expr {(6.0 * $m + sqrt(36.0 * $m * $m - 8.0 * (4.0 * $m * $m - $core_needed))) / 4.0}]
 
-# The macro rows set a least size: six 256x32 and the feed-through channel in row N.
+# The macro rows set a least size: five 256x32, one 512x32, four 30 um gaps and the feed-through channel in each row.
 set sram_256 [[ord::get_db] findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
 set sram_512 [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
 set width_256 [expr {[$sram_256 getWidth] / double($dbu)}]
+set width_512 [expr {[$sram_512 getWidth] / double($dbu)}]
 set height_256 [expr {[$sram_256 getHeight] / double($dbu)}]
 set height_512 [expr {[$sram_512 getHeight] / double($dbu)}]
-set least_core_width [expr {6 * $width_256 + 4 * 30.0 + 150.0 + 60.0}]
-set least_core_height [expr {2 * $height_256 + $height_512 + 2 * 60.0 + 20.0}]
+set least_core_width [expr {5 * $width_256 + $width_512 + 4 * 30.0 + 130 * 0.92 + 6.0}]
+set least_core_height [expr {3 * $height_512 + 2 * 60.0 + 20.0}]
 set least_die_height [expr {max(($least_core_width + 2 * $m) / 2.0, $least_core_height + 2 * $m)}]
 set bound "utilization"
 if {$least_die_height > $die_height} {

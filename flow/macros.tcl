@@ -66,11 +66,22 @@ set core_uy [microns [$core yMax]]
 set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 
-# FEED-THROUGH CHANNEL
-# The neighbour's 129-bit bus crosses both rows here, in the middle of the die and so inside its middle third.
-set channel_width 130.0
-set channel_lx [expr {round(($die_width - $channel_width) / 2.0 / 0.46) * 0.46}]
-set channel_ux [expr {$channel_lx + $channel_width}]
+# ROW SPACING
+# Each edge row holds three 256x32, the feed-through channel, two 256x32 and one 512x32 at the east end.
+# The channel takes the feed-through pins (131 at 0.92 um) with 3 um to spare on each side;
+# the four gaps between neighbours share what is left, and each needs at least 30 um for the side pins.
+set channel_width [expr {130 * 0.92 + 6.0}]
+set row_width 0.0
+foreach inst [list $fft256a $fft256b $banks(0) $banks(1) $banks(2) $trk0] {
+    set row_width [expr {$row_width + [width_of $inst]}]
+}
+set row_gap [expr {($core_ux - $core_lx - $row_width - $channel_width) / 4.0}]
+if {$row_gap < 30.0} {
+    error [format "macro rows leave gaps of %.1f um, under 30 um" $row_gap]
+}
+set row_gap [expr {floor($row_gap / 0.46) * 0.46}]
+set channel_lx [expr {$core_lx + 3 * [width_of $fft256a] + 2 * $row_gap}]
+set channel_ux [expr {$core_ux - 2 * [width_of $banks(1)] - [width_of $trk0] - 2 * $row_gap}]
 
 # Spreads macros evenly between two x edges, the first flush with the left edge and the last with the right.
 proc place_row {insts lx ux y_of orientation} {
@@ -90,22 +101,29 @@ proc place_row {insts lx ux y_of orientation} {
 }
 
 # ROW N
-# Port 1 (read data on the LEF's top edge) faces south into the band, so these macros are mirrored in y.
-# Port 0 then faces the north edge channel, and its address pins stay on the west side.
+# Mirrored in y, so that port 1 (read data on the LEF's top edge) faces south into the band and port 0
+# (write data) faces the north edge channel, which carries the transform's write bus.
+# TRK0 takes the east end, next to the report pins, turned by 180 degrees: its read port still faces the band,
+# and its port-0 pins, which sit in one corner, face the east edge, whose die margin carries the write wires
+# past the macro. Mirrored in y alone, those wires took the 30 um gap to B2 and overflowed it.
 set north_y {{inst} {aligned_below $::core_uy [height_of $inst]}}
 place_row [list $fft256a $fft256b $banks(0)] $core_lx $channel_lx $north_y MX
-place_row [list $banks(1) $banks(2) $banks(3)] $channel_ux $core_ux $north_y MX
+place_row [list $banks(1) $banks(2)] $channel_ux [expr {$core_ux - [width_of $trk0] - $row_gap}] $north_y MX
+place_at $trk0 [expr {$core_ux - [width_of $trk0]}] [apply $north_y $trk0] R180
 
 # ROW S
-# Port 1 faces north into the band as drawn. FRM sits at the west end beside the transform; it reads and
-# writes on port 0 alone, so it is mirrored in y to face port 0 into the band.
+# As drawn: port 1 faces north into the band and port 0 the south edge channel.
+# TRK1 takes the east end, mirrored in x so that its port-0 corner faces the east edge, as TRK0's does.
 set south_y {{inst} {aligned_above $::core_ly [height_of $inst]}}
-place_row [list $frm] $core_lx $core_lx $south_y MX
-place_at $banks(4) [expr {$channel_lx - [width_of $banks(4)]}] [aligned_above $core_ly [height_of $banks(4)]] R0
-place_row [list $banks(5) $banks(6) $banks(7)] $channel_ux $core_ux $south_y R0
+place_row [list $banks(3) $banks(4) $banks(5)] $core_lx $channel_lx $south_y R0
+place_row [list $banks(6) $banks(7)] $channel_ux [expr {$core_ux - [width_of $trk1] - $row_gap}] $south_y R0
+place_at $trk1 [expr {$core_ux - [width_of $trk1]}] [apply $south_y $trk1] MY
 
 # MIDDLE BAND
-# FFT512 at the west end with the transform; TRK0 and TRK1 at the east end beside the report and output pins.
+# FRM and FFT512 sit at the west end with the transform, beside the sample pins, so the band east of them
+# is free for the crossbar, the lanes and the output towards the east pins.
+# FRM uses port 0 alone; mirrored in x, its port-0 pins face FFT512 across a 60 um gap, where FFT512's own
+# port-0 pins face them. FFT512's port 1 reads from the top edge towards FFT256A and FFT256B.
 set band_ly 0.0
 set band_uy $core_uy
 foreach box $placed {
@@ -117,13 +135,10 @@ foreach box $placed {
     }
 }
 set band_middle [expr {($band_ly + $band_uy) / 2.0}]
-place_at $fft512 $core_lx [aligned_below [expr {$band_middle + [height_of $fft512] / 2.0}] [height_of $fft512]] R0
-set tracker_gap 60.0
-set trk1_x [expr {$core_ux - [width_of $trk1]}]
-set trk0_x [expr {$trk1_x - $tracker_gap - [width_of $trk0]}]
-set tracker_y [aligned_below [expr {$band_middle + [height_of $trk0] / 2.0}] [height_of $trk0]]
-place_at $trk0 $trk0_x $tracker_y R0
-place_at $trk1 $trk1_x $tracker_y R0
+set band_gap 60.0
+set band_y [aligned_below [expr {$band_middle + [height_of $fft512] / 2.0}] [height_of $fft512]]
+place_at $frm $core_lx $band_y MY
+place_at $fft512 [expr {$core_lx + [width_of $frm] + $band_gap}] $band_y R0
 
 # BLOCKAGES
 proc blockage {lx ly ux uy soft} {
@@ -146,9 +161,8 @@ foreach box $placed {
     }
 }
 
-# Gaps between neighbouring macros of a row carry their side pins' wires. A soft blockage 40 um deep
-# keeps logic out of each gap's mouth on the band side, where the wires leave it.
-set middle [expr {($core_ly + $core_uy) / 2.0}]
+# Gaps between neighbours in an edge row carry the side pins' wires between the band and the edge channel.
+# A soft blockage 40 um deep keeps logic out of each gap's mouth on the band side, where those wires leave it.
 set mouth 40.0
 foreach first $placed {
     lassign $first a a_lx a_ly a_ux a_uy
@@ -157,16 +171,19 @@ foreach first $placed {
         set gap [expr {$b_lx - $a_ux}]
         set overlap_ly [expr {max($a_ly, $b_ly)}]
         set overlap_uy [expr {min($a_uy, $b_uy)}]
-        if {$gap <= 0.0 || $gap >= 100.0 || $overlap_uy <= $overlap_ly} {
+        if {$gap <= 0.0 || $gap > $row_gap + 1.0 || $overlap_uy <= $overlap_ly} {
             continue
         }
-        if {$overlap_ly > $middle} {
+        if {$overlap_ly > $band_uy - 1.0} {
             blockage $a_ux $overlap_ly $b_lx [expr {$overlap_ly + $mouth}] 1
-        } else {
+        } elseif {$overlap_uy < $band_ly + 1.0} {
             blockage $a_ux [expr {$overlap_uy - $mouth}] $b_lx $overlap_uy 1
         }
     }
 }
+
+# The 60 um gap between FRM and FFT512 takes both macros' port-0 wires and is kept free of cells too.
+blockage [expr {$core_lx + [width_of $frm]}] $band_y [expr {$core_lx + [width_of $frm] + $band_gap}] [expr {$band_y + [height_of $fft512]}] 0
 
 # REPORT
 set report [open $::env(REPORT_DIR)/macros.rpt w]
@@ -175,7 +192,7 @@ foreach box $placed {
     lassign $box inst lx ly ux uy
     puts $report [format "%-28s %-34s %10.2f %10.2f %10.2f %10.2f %6s" [$inst getName] [[$inst getMaster] getName] $lx $ly $ux $uy [$inst getOrient]]
 }
-puts $report [format "feed-through channel x %.2f to %.2f um; middle third %.2f to %.2f um" $channel_lx $channel_ux [expr {$die_width / 3.0}] [expr {2.0 * $die_width / 3.0}]]
+puts $report [format "feed-through channel x %.2f to %.2f um; middle third %.2f to %.2f um; row gaps %.2f um" $channel_lx $channel_ux [expr {$die_width / 3.0}] [expr {2.0 * $die_width / 3.0}] $row_gap]
 puts $report [format "band y %.2f to %.2f um" $band_ly $band_uy]
 close $report
 

@@ -28,16 +28,17 @@ foreach inst [$block getInsts] {
 }
 
 # FEED-THROUGH
-# The channel is the gap of row N that holds the middle of the die.
+# The channel is the widest gap between neighbours in row N.
 set channel_lx 0.0
-set channel_ux $die_width
+set channel_ux 0.0
+set previous_ux ""
 foreach span [lsort -real -index 0 $north_row] {
     lassign $span lx ux
-    if {$ux <= $die_width / 2.0} {
-        set channel_lx $ux
-    } elseif {$lx >= $die_width / 2.0 && $channel_ux == $die_width} {
+    if {$previous_ux ne "" && $lx - $previous_ux > $channel_ux - $channel_lx} {
+        set channel_lx $previous_ux
         set channel_ux $lx
     }
+    set previous_ux $ux
 }
 set channel_width [expr {$channel_ux - $channel_lx}]
 

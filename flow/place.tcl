@@ -62,6 +62,47 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # conb_1 beside some cells breaks npc.2, so it keeps a site free on each side
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# FEED-THROUGH REGISTERS
+# The two register stages of the feed-through sit in the channel inside the rows, ft_in's at row N and ft_out's at row S.
+# The channel's rows there hold those registers alone, so that the bus and the side pins' wires keep its tracks.
+# The channel is the widest gap between neighbours in row N, and the rows' inner edges bound it.
+set core [$block getCoreArea]
+set north_row {}
+set row_n_ly [$core yMax]
+set row_s_uy [$core yMin]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$core yMax] - [$box yMax] < 7 * $dbu} {
+        lappend north_row [list [$box xMin] [$box xMax]]
+        set row_n_ly [expr {min($row_n_ly, [$box yMin])}]
+    } elseif {[$box yMin] - [$core yMin] < 7 * $dbu} {
+        set row_s_uy [expr {max($row_s_uy, [$box yMax])}]
+    }
+}
+set channel {0 0}
+set previous_ux ""
+foreach span [lsort -integer -index 0 $north_row] {
+    lassign $span lx ux
+    if {$previous_ux ne "" && $lx - $previous_ux > [lindex $channel 1] - [lindex $channel 0]} {
+        set channel [list $previous_ux $lx]
+    }
+    set previous_ux $ux
+}
+set region [odb::dbRegion_create $block feed_through]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [lindex $channel 0] [$core yMin] [lindex $channel 1] $row_s_uy
+odb::dbBox_create $region [lindex $channel 0] $row_n_ly [lindex $channel 1] [$core yMax]
+set group [odb::dbGroup_create $region feed_through]
+foreach inst [$block getInsts] {
+    if {[string match {u_ft[./]*} [$inst getName]]} {
+        $group addInst $inst
+    }
+}
+puts "feed-through region: [llength [$group getInsts]] cells"
+
 # PORT BUFFERS
 # buffer_ports leaves out the inputs under case analysis; scan_en and test_mode get theirs from repair_design -case_ports.
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4

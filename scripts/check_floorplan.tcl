@@ -48,9 +48,12 @@ if {$::env(STAGE) eq "start"} {
 }
 
 # MACROS
-# Row N macros are mirrored in y (MX), so port 1 faces the band, and so is FRM, whose port 0 then faces it.
-# All others stand R0.
-set mirrored {u_fft?u_fft256a?u_macro u_fft?u_fft256b?u_macro u_banks?u_bank[0-3]?u_macro u_framer?u_frm?u_macro}
+# Row N macros are mirrored in y (MX), so port 1 faces the band. TRK0 (R180) and TRK1 (MY) turn their port-0 corner
+# to the east edge, and FRM (MY) its port-0 pins to FFT512. All others stand R0.
+set orientations {
+    u_fft?u_fft256a?u_macro MX u_fft?u_fft256b?u_macro MX u_banks?u_bank[0-2]?u_macro MX
+    u_tracker?u_trk0?u_macro R180 u_tracker?u_trk1?u_macro MY u_framer?u_frm?u_macro MY
+}
 set boxes {}
 foreach inst $macros {
     set box [$inst getBBox]
@@ -58,9 +61,9 @@ foreach inst $macros {
     check {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} \
         "$name lies outside the core"
     set expected R0
-    foreach pattern $mirrored {
+    foreach {pattern orientation} $orientations {
         if {[string match $pattern $name]} {
-            set expected MX
+            set expected $orientation
         }
     }
     check {[$inst getOrient] eq $expected} "$name is [$inst getOrient], not $expected"
