@@ -39,33 +39,79 @@ foreach inst $reset_muxes {
 }
 detailed_placement
 
-# CLOCK TREES
-# clk_core, clk_ft and clk_cfg each get a tree; clk_core's runs through the lane clock gates to their registers and
-# takes the 28 SRAM clock pins as sinks. Skew is held to 150 ps, under 2% of clk_core's period, and the register
-# clock pins aim at 120 ps of slew at the slow corner, which leaves 30 ps under the 150 ps limit for the routed wires.
-clock_tree_synthesis -max_skew 0.150 -max_slew 0.120 -apply_ndr none
-
 # SRAM CLOCK PINS
-# From a shared leaf the wire to an SRAM clock pin broke the 150 ps slew limit at ss on routed layouts,
-# so each of the 28 pins gets its own clkbuf_16 just outside the macro edge that holds the pin.
-# Pins on an edge that faces the core boundary get theirs at the nearest row, up to 400 um away (FRM and FFT256A clk0).
+# Each of the 28 SRAM clock pins gets its own driver at the nearest row before the tree is built, so that the tree
+# builder balances the driver with the registers: a clkbuf_16 added after the tree left the pins 0.14 to 0.29 ns
+# late at ss. FFT256A clk0 faces the north core edge and lies about 400 um from the nearest row, where a clkbuf_16
+# gave 170 to 220 ps of slew at ss; a pin that far gets clkinv_8 into clkinv_16, whose edge is faster at that load.
+
+# Distance in microns from a point to the nearest row
+proc row_distance {x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set nearest 1e9
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set outside_x [expr {max([$box xMin] - $x * $dbu, 0, $x * $dbu - [$box xMax])}]
+        set outside_y [expr {max([$box yMin] - $y * $dbu, 0, $y * $dbu - [$box yMax])}]
+        set nearest [expr {min($nearest, ($outside_x + $outside_y) / double($dbu))}]
+    }
+    return $nearest
+}
 set offset 4.0
+set sram_drivers {}
 foreach pin [get_pins -hierarchical {*u_macro/clk0 *u_macro/clk1}] {
     set iterm [$block findITerm [get_full_name $pin]]
     set pin_box [$iterm getBBox]
     set macro_box [[$iterm getInst] getBBox]
     set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
     set y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-    set edges [list \
-        [expr {$x - [microns [$macro_box xMin]]}] [list [expr {[microns [$macro_box xMin]] - $offset}] $y] \
-        [expr {[microns [$macro_box xMax]] - $x}] [list [expr {[microns [$macro_box xMax]] + $offset}] $y] \
-        [expr {$y - [microns [$macro_box yMin]]}] [list $x [expr {[microns [$macro_box yMin]] - $offset}]] \
-        [expr {[microns [$macro_box yMax]] - $y}] [list $x [expr {[microns [$macro_box yMax]] + $offset}]]]
-    set location [lindex [lsort -real -stride 2 -index 0 $edges] 1]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [list $pin] -location $location \
-        -buffer_name sram_clock_buffer -net_name sram_clock
+    set left [expr {[microns [$macro_box xMin]] - $offset}]
+    set right [expr {[microns [$macro_box xMax]] + $offset}]
+    set below [expr {[microns [$macro_box yMin]] - $offset}]
+    set above [expr {[microns [$macro_box yMax]] + $offset}]
+    set candidates {}
+    foreach {site_x site_y} [list $left $y $right $y $x $below $x $above] {
+        if {[row_distance $site_x $site_y] < $offset} {
+            lappend candidates [expr {abs($site_x - $x) + abs($site_y - $y)}] [list $site_x $site_y]
+        }
+    }
+    lassign [lsort -real -stride 2 -index 0 $candidates] distance location
+    if {$distance < 100.0} {
+        lappend sram_drivers [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [list $pin] \
+            -location $location -buffer_name sram_clock_buffer -net_name sram_clock]
+        continue
+    }
+    set name "sram_clock_[$iterm getId]"
+    set clock_net [$iterm getNet]
+    set middle [odb::dbNet_create $block "${name}_middle"]
+    set output [odb::dbNet_create $block "${name}_output"]
+    set first [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_8] "${name}_inverter_0"]
+    set second [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkinv_16] "${name}_inverter_1"]
+    $iterm disconnect
+    [$first findITerm A] connect $clock_net
+    [$first findITerm Y] connect $middle
+    [$second findITerm A] connect $middle
+    [$second findITerm Y] connect $output
+    $iterm connect $output
+    foreach inst [list $first $second] {
+        $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+        $inst setPlacementStatus PLACED
+        lappend sram_drivers [$inst getName]
+    }
 }
+set_dont_touch $sram_drivers
+# The router takes these nets for signal nets and put the 414 um wire to FFT256A clk0 on met2, 161 ps at ss after
+# global route; on the tree's layers it reads 119 ps
+set_net_routing -layers met3-met4 [get_nets -of_objects [get_pins -hierarchical {*u_macro/clk0 *u_macro/clk1}]]
 detailed_placement
+
+# CLOCK TREES
+# clk_core, clk_ft and clk_cfg each get a tree; clk_core's runs through the lane and delay-line clock gates to their
+# registers and reaches the SRAM clock pins through their drivers. Skew is held to 150 ps, under 2% of clk_core's
+# period, and the register clock pins aim at 120 ps of slew at the slow corner, which leaves 30 ps under the 150 ps
+# limit for the routed wires.
+clock_tree_synthesis -max_skew 0.150 -max_slew 0.120 -apply_ndr none
 
 # TIMING AFTER THE TREE
 # Port budgets follow the tree, so the SDC is read again with the clocks propagated.
@@ -77,7 +123,7 @@ repair_clock_tree -max_skew 0.150 -max_slew 0.120
 estimate_parasitics -placement
 repair_design
 # Setup is repaired at ss and hold at ff; 0.1 ns of margin on each covers the routed wires to come.
-repair_timing -setup -setup_margin 0.10
+repair_timing -setup -setup_margin 0.10 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.10
 detailed_placement
 check_placement -verbose
@@ -100,6 +146,13 @@ foreach entry $reset_trees {
     lassign $entry name loads removed levels
     puts $report "reset tree of $name: $loads loads, $removed repeaters removed, buffers per level from the leaves: $levels"
 }
+set cell_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+        incr cell_count
+    }
+}
+puts $report "standard cells, taps left out: $cell_count"
 puts $report [format "clk_core mean arrival at %d register clock pins: %.3f ns (ss)" $register_count $register_mean]
 puts $report [format "%-36s %10s %10s" "SRAM clock pin" "arrival" "vs mean"]
 foreach pin [get_pins -hierarchical {*u_macro/clk0 *u_macro/clk1}] {
@@ -109,8 +162,10 @@ foreach pin [get_pins -hierarchical {*u_macro/clk0 *u_macro/clk1}] {
 close $report
 report_corner_slack $report_file "functional mode, scan_en free"
 report_tns >> $report_file
-report_clock_skew >> $report_file
-report_clock_latency >> $report_file
+foreach corner {ss ff} {
+    report_clock_skew -corner $corner -digits 3 >> $report_file
+    report_clock_latency -corner $corner -digits 3 >> $report_file
+}
 report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 3 >> $report_file
 report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 3 >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file

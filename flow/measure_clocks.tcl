@@ -8,44 +8,82 @@ foreach lib $::env(MACRO_LIBS) {
 }
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
-set spef [file rootname $::env(IN_DB)].$corner.spef
-if {![file exists $spef]} {
-    error "$spef is missing"
+
+# PARASITICS
+# Extracted wires by default; PARASITICS=placement judges a database before routing on estimated wires
+set parasitics [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "extracted"}]
+if {$parasitics eq "extracted"} {
+    set spef [file rootname $::env(IN_DB)].$corner.spef
+    if {![file exists $spef]} {
+        error "$spef is missing"
+    }
+    set report_file $::env(REPORT_DIR)/clocks_$corner.rpt
+} elseif {$parasitics eq "placement"} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_routing_layers -signal met1-met4 -clock met3-met4
+    set report_file $::env(REPORT_DIR)/clocks_${corner}_[file rootname [file tail $::env(IN_DB)]].rpt
+} else {
+    error "PARASITICS is $parasitics; extracted or placement"
 }
 
 # CLOCK NETWORK
 # Every pin from each clock port through buffers, inverters and clock gates to the register and SRAM clock pins.
-# Those last are the sinks; diodes and the antenna loads of the tree count as its pins, not as sinks.
+# Those last are the sinks; diodes count as pins of the tree, not as sinks. A pin of any other kind stops the
+# measurement, so that no sink behind it is left out. Each sink is returned with the clock gate it is behind.
 proc network_pins {port} {
     set pins {}
     set sinks {}
-    set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set pending [list [list [[[ord::get_db_block] findBTerm $port] getNet] ""]]
     while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
+        lassign [lindex $pending 0] net gate
         set pending [lrange $pending 1 end]
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set master [$inst getMaster]
-            set name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set pin_name [[$iterm getMTerm] getName]
+            set name "[$inst getName]/$pin_name"
             lappend pins $name
             if {[$iterm isOutputSignal]} {
                 continue
             }
-            set output {}
+            set outputs {}
             foreach candidate [$inst getITerms] {
                 if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
-                    set output $candidate
+                    lappend outputs $candidate
                 }
             }
-            if {[regexp {^sky130_fd_sc_hd__(clkbuf|buf|bufinv|clkinv|inv|s?dlclkp)_\d+$} [$master getName]] && $output ne {}} {
+            if {[$master isBlock] || ($pin_name eq "CLK" && ([$master findMTerm Q] ne "NULL" || [$master findMTerm Q_N] ne "NULL"))} {
+                lappend sinks [list $name $gate]
+            } elseif {[regexp {^sky130_fd_sc_hd__s?dlclkp_\d+$} [$master getName]] && $pin_name eq "CLK"} {
+                set output [lindex $outputs 0]
                 lappend pins "[$inst getName]/[[$output getMTerm] getName]"
-                lappend pending [$output getNet]
-            } elseif {[$master isBlock] || ([[$iterm getMTerm] getName] eq "CLK" && [$master findMTerm Q] ne "NULL")} {
-                lappend sinks $name
+                lappend pending [list [$output getNet] [$inst getName]]
+            } elseif {[llength $outputs] == 1 &&
+                      [regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|bufbuf|bufinv|invlp|dlybuf4s\d\d|dlygate4sd\d)_\d+$} [$master getName]]} {
+                set output [lindex $outputs 0]
+                lappend pins "[$inst getName]/[[$output getMTerm] getName]"
+                lappend pending [list [$output getNet] $gate]
+            } elseif {[llength $outputs] == 0 && [regexp {^sky130_fd_sc_hd__diode_\d+$} [$master getName]]} {
+                continue
+            } else {
+                error "$name ([$master getName]) is in the tree of $port and is no buffer, inverter, clock gate or sink"
             }
         }
     }
     return [list $pins $sinks]
+}
+
+# Setup skew of one clock as report_clock_skew prints it, less the clock's setup uncertainty
+proc clock_skew {clock} {
+    sta::redirect_string_begin
+    report_clock_skew -clock $clock -digits 3
+    set text [sta::redirect_string_end]
+    if {![regexp {([-0-9.]+)\s+setup skew} $text -> skew]} {
+        error "report_clock_skew gave no setup skew for $clock"
+    }
+    set uncertainty 0.0
+    regexp {([-0-9.]+)\s+clock uncertainty} $text -> uncertainty
+    return [expr {$skew - $uncertainty}]
 }
 
 # Every pin of a tree is held to the SDC's clock-path slew limit, or to its design-wide one if it sets none.
@@ -65,25 +103,55 @@ proc tree_slew_limit {sdc_files} {
 # Register and SRAM clock pins are held to sign-off's 150 ps at every corner, since the tree is built to meet it at ss
 set sink_limit 0.150
 
-set report_file $::env(REPORT_DIR)/clocks_$corner.rpt
 set report [open $report_file w]
 set failures 0
 foreach mode {func shift} {
     set ::clock_tree_built 1
     set sdc [expr {$mode eq "func" ? $::env(FUNC_SDC) : $::env(SHIFT_SDC)}]
     read_sdc $sdc
-    read_spef $spef
+    if {$parasitics eq "extracted"} {
+        read_spef $spef
+    } else {
+        estimate_parasitics -placement
+    }
     lassign [tree_slew_limit [list $sdc $::env(FUNC_SDC)]] limit source
-    puts $report "MODE $mode, CORNER $corner"
+    puts $report "MODE $mode, CORNER $corner, $parasitics parasitics"
     puts $report "slew limit on every tree pin: [format %.3f $limit] ns ($source)"
     puts $report "slew limit on register and SRAM clock pins: [format %.3f $sink_limit] ns"
-    puts $report "Latency and skew in ns at the register and SRAM clock pins; STA skew is report_clock_skew's, clock gate checks included."
-    puts $report [format "%-9s %6s %9s %9s %9s %9s %10s %10s %10s %6s" clock sinks "min lat" "mean lat" "max lat" "skew" "STA skew" "tree slew" "sink slew" over]
+    puts $report "Latency and skew in ns at the register and SRAM clock pins, gated registers included; SRAM is the SRAM pins' widest distance from the mean register latency."
+    puts $report "STA skew is report_clock_skew's with the clock gates' enable checks, reg skew without them; both count derates and CRPR, not the uncertainty."
+    puts $report [format "%-9s %6s %6s %9s %9s %9s %9s %9s %9s %9s %10s %10s %6s" clock sinks gated "min lat" "mean lat" "max lat" \
+        skew SRAM "STA skew" "reg skew" "tree slew" "sink slew" over]
     foreach clock {clk_core clk_ft clk_cfg} {
         lassign [network_pins $clock] pins sinks
         set latencies {}
-        foreach sink $sinks {
-            lappend latencies [list [get_property [get_pins $sink] arrival_max_rise] $sink]
+        set register_sum 0.0
+        set register_count 0
+        set gated 0
+        foreach entry $sinks {
+            lassign $entry sink gate
+            set latency [get_property [get_pins $sink] arrival_max_rise]
+            lappend latencies [list $latency $sink]
+            if {![string match *u_macro/* $sink]} {
+                set register_sum [expr {$register_sum + $latency}]
+                incr register_count
+            }
+            if {$gate ne ""} {
+                incr gated
+            }
+        }
+        set register_mean [expr {$register_sum / $register_count}]
+        set sram_offset {}
+        foreach entry $latencies {
+            lassign $entry latency sink
+            if {[string match *u_macro/* $sink] && ($sram_offset eq {} || abs($latency - $register_mean) > abs($sram_offset))} {
+                set sram_offset [expr {$latency - $register_mean}]
+            }
+        }
+        set sram_offset [expr {$sram_offset eq {} ? "none" : [format %+.3f $sram_offset]}]
+        array unset is_sink
+        foreach entry $sinks {
+            set is_sink([lindex $entry 0]) 1
         }
         set latest [lindex [lsort -real -index 0 $latencies] end 1]
         set earliest [lindex [lsort -real -index 0 $latencies] 0 1]
@@ -102,21 +170,27 @@ foreach mode {func shift} {
                 set worst $slew
                 set worst_pin $pin
             }
-            if {$slew > $worst_sink && [lsearch -exact $sinks $pin] >= 0} {
+            if {$slew > $worst_sink && [info exists is_sink($pin)]} {
                 set worst_sink $slew
             }
-            if {$slew > $limit || ($slew > $sink_limit && [lsearch -exact $sinks $pin] >= 0)} {
+            if {$slew > $limit || ($slew > $sink_limit && [info exists is_sink($pin)])} {
                 lappend over [list $pin $slew]
             }
         }
-        sta::redirect_string_begin
-        report_clock_skew -clock $clock -digits 3
-        set skew_text [sta::redirect_string_end]
-        set sta_skew nan
-        regexp {([-0-9.]+)\s+setup skew} $skew_text -> sta_skew
-        puts $report [format "%-9s %6d %9.3f %9.3f %9.3f %9.3f %10.3f %10.3f %10.3f %6d" $clock [llength $sinks] \
+        set sta_skew [clock_skew $clock]
+        foreach cell [get_lib_cells */sky130_fd_sc_hd__sdlclkp_*] {
+            set_disable_timing $cell -from CLK -to GATE
+            set_disable_timing $cell -from CLK -to SCE
+        }
+        set register_skew [clock_skew $clock]
+        foreach cell [get_lib_cells */sky130_fd_sc_hd__sdlclkp_*] {
+            unset_disable_timing $cell -from CLK -to GATE
+            unset_disable_timing $cell -from CLK -to SCE
+        }
+        puts $report [format "%-9s %6d %6d %9.3f %9.3f %9.3f %9.3f %9s %9.3f %9.3f %10.3f %10.3f %6d" $clock [llength $sinks] $gated \
             [lindex $latencies 0] [expr {$sum / [llength $latencies]}] [lindex $latencies end] \
-            [expr {[lindex $latencies end] - [lindex $latencies 0]}] $sta_skew $worst $worst_sink [llength $over]]
+            [expr {[lindex $latencies end] - [lindex $latencies 0]}] $sram_offset $sta_skew $register_skew \
+            $worst $worst_sink [llength $over]]
         puts $report "          slowest edge at $worst_pin, earliest sink $earliest, latest sink $latest"
         foreach entry [lrange $over 0 19] {
             puts $report [format "          over: %-60s %.3f ns" {*}$entry]
