@@ -4,7 +4,7 @@ import sys
 import klayout.db as db
 
 def_file, gds_file = sys.argv[1:3]
-lef_files = [os.environ["TECH_LEF"], os.environ["CELL_LEF"]] + os.environ["MACRO_LEFS"].split()
+lef_files = [os.path.abspath(path) for path in [os.environ["TECH_LEF"], os.environ["CELL_LEF"]] + os.environ["MACRO_LEFS"].split()]
 cell_gds = [os.environ["CELL_GDS"]] + os.environ["SRAM_GDS"].split()
 
 # The kit's layer map and DEF options come from the flow's technology file.

@@ -22,10 +22,14 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+# The flow's copy of the kit's LEF, with a gate area on each input pin for the antenna check
+lef = "build/$revision/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+# The flow's copy of the kit's LEF, with a gate area on each input pin for the antenna check
+lef = "build/$revision/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # The SRAM Liberty sets a 0.04 ns transition limit on address, select and mask pins that no cell can drive.
 [[timing.macro_pin]]
