@@ -15,6 +15,7 @@ read_db $::env(IN_DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 
 # SETTINGS
 set_dont_use {*__probe_p_* *__probec_p_* *__lpflow_* *__sdf*_* *__sedf*_*}

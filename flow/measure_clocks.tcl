@@ -20,6 +20,7 @@ if {$parasitics eq "extracted"} {
     set report_file $::env(REPORT_DIR)/clocks_$corner.rpt
 } elseif {$parasitics eq "placement"} {
     source $::env(PLATFORM_DIR)/setRC.tcl
+    source flow/rc.tcl
     set_routing_layers -signal met1-met4 -clock met3-met4
     set report_file $::env(REPORT_DIR)/clocks_${corner}_[file rootname [file tail $::env(IN_DB)]].rpt
 } else {

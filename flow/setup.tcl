@@ -21,3 +21,4 @@ if {[file extension $::env(IN_DB)] eq ".odb"} {
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
