@@ -103,18 +103,19 @@ foreach inst [$block getInsts] {
 }
 puts "feed-through region: [llength [$group getInsts]] cells"
 
-# PORT BUFFERS
-# buffer_ports leaves out the inputs under case analysis; scan_en and test_mode get theirs from repair_design -case_ports.
-buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
-# Setup repair here and after the tree takes out no buffer, since it once removed 16 of the ft_in port buffers.
-# After global route it may, since the slew repair there leaves chains of buffers on the long reset nets.
-
 # GLOBAL PLACEMENT
 # Cells fill 52% of the core less the macros after the swap, and 55% of the rows that taps, halos and blockages leave.
 # The target of 0.62 leaves room for the repairs that the placer makes on the way.
 # Routability may raise the target only to 0.70, so that congestion spreads cells rather than packing the rest.
 global_placement -timing_driven -density 0.62 -routability_max_density 0.70 -random_seed 1
 density_map $::env(REPORT_DIR)/density_global.rpt
+
+# PORT BUFFERS
+# The buffers go in after global placement, whose timing-driven repair took out 33 of the ft_in buffers.
+# buffer_ports leaves out the inputs under case analysis; scan_en and test_mode get theirs from repair_design -case_ports.
+# Setup repair here and after the tree takes out no buffer either.
+# After global route it may, since the slew repair there leaves chains of buffers on the long reset nets.
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 estimate_parasitics -placement
 # Slew is repaired to 20% under the SDC's 1.0 ns limit, since sign-off's extraction read up to 0.14 ns more than the flow's.
 # The later stages repair to the limit itself: with the margin there, the reset trees grew chains of 40 buffers.
