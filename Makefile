@@ -58,7 +58,7 @@ synth: $(NETLIST)
 
 # LAYOUT STEPS
 # A step reruns when the content of its script, its input database or its further inputs changes.
-FLOW_COMMON = flow/setup.tcl $(SLOW_LIB) $(MACRO_LIBS)
+FLOW_COMMON = flow/setup.tcl flow/rc.tcl $(SLOW_LIB) $(MACRO_LIBS)
 
 define layout_step
 $(STAMPS)/$(1): $(3) $(4) FORCE
@@ -109,9 +109,14 @@ test-model:
 test-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-test-flow: $(BUILD)/place/3_place.odb
+# The flow runs through detailed routing, fill and GDS; sign-off then judges the layout and its timing,
+# and the equivalence proofs take the synthesized and the final netlist.
+FLOW_CHECKS := placement,macros,grid,routing,antenna,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions
+
+test-flow: $(BUILD)/place/3_place.odb finish check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/3_place.def --out $(BUILD)/signoff/early
-	$(MAKE) equiv
+	signoff run $(SIGNOFF_CONFIG) --only $(FLOW_CHECKS) --out $(BUILD)/signoff/flow
+	$(MAKE) equiv equiv-final
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/macros $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/finish $(BUILD)/scan_flush

@@ -41,8 +41,9 @@ repair_clock_tree -max_skew 0.150 -max_slew 0.130 -extract_args "-ext_model_file
 set_thread_count $::env(THREADS)
 check_antennas -report_file $::env(REPORT_DIR)/5_route_antenna.rpt
 
-# The database is written before extraction, which drops the router's patches
+# The database and its DEF are written before extraction, which drops the router's patches
 write_db $::env(OUT_DB)
+write_def [file rootname $::env(OUT_DB)].def
 
 # EXTRACTED TIMING
 # sky130A's calibre-derived rules: max for the slow corner, min for the fast one

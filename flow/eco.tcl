@@ -1,0 +1,129 @@
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set stage_start [clock seconds]
+
+# ROUTED PARASITICS
+set in_stem [file rootname $::env(IN_DB)]
+read_spef -corner ss $in_stem.ss.spef
+read_spef -corner ff $in_stem.ff.spef
+set report_file $::env(REPORT_DIR)/5_eco.rpt
+file delete $report_file
+report_corner_slack $report_file "before the ECO, extracted parasitics"
+set report [open $report_file a]
+puts $report "slew, capacitance and fanout misses before the ECO: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]"
+close $report
+
+# Every cell's place and master before the changes
+array set before {}
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+
+# ANTENNA DIODES
+# Each gate pin that the antenna check (scripts/antenna_check.tcl) finds over its ratio gets a diode at the row
+# point nearest to the pin. The layout tool's own check credits the driver's diffusion and passes these nets.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set diodes 0
+set pairs [open $::env(ANTENNA_PAIRS)]
+while {[gets $pairs line] >= 0} {
+    lassign $line net_name pin_name
+    set net [$block findNet $net_name]
+    set iterm [$block findITerm $pin_name]
+    if {$net eq "NULL" || $iterm eq "NULL"} {
+        error "antenna pair '$line' names no net or pin of the database"
+    }
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set x [expr {max([$row_box xMin], min($pin_x, [$row_box xMax] - 2000))}]
+        set y [$row_box yMin]
+        set distance [expr {abs($x - $pin_x) + abs($y + [$row_box dy] / 2 - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $x $y]
+        }
+    }
+    set diode [odb::dbInst_create $block $diode_master "eco_antenna_diode_$diodes"]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation [lindex $best 1] [lindex $best 2]
+    $diode setPlacementStatus PLACED
+    incr diodes
+}
+close $pairs
+global_connect
+
+# SLEW AND TIMING ON THE ROUTED WIRES
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+
+# PLACEMENT
+# Only new and changed cells move: the others are locked while the placer legalizes.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list {*}[$inst getLocation] [[$inst getMaster] getName]] \
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# Nets on a new, moved or resized cell lose their wires, and the router takes them again.
+set changed_nets {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && $before($name) eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+# The router's result depends on its thread count, so it always runs on eight
+set_thread_count 8
+detailed_route -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt -verbose 1
+set_thread_count $::env(THREADS)
+check_antennas -report_file $::env(REPORT_DIR)/5_eco_antenna.rpt
+set report [open $report_file a]
+puts $report "antenna diodes added: $diodes; cells new, moved or resized: $changed_cells; nets routed again: [dict size $changed_nets]"
+close $report
+
+write_db $::env(OUT_DB)
+write_def [file rootname $::env(OUT_DB)].def
+
+# EXTRACTED TIMING
+set spef_stem [file rootname $::env(OUT_DB)]
+extract_parasitics -ext_model_file $::env(RCX_MAX)
+write_spef $spef_stem.ss.spef
+extract_parasitics -ext_model_file $::env(RCX_MIN)
+write_spef $spef_stem.ff.spef
+read_spef -corner ss $spef_stem.ss.spef
+read_spef -corner ff $spef_stem.ff.spef
+report_corner_slack $report_file "after the ECO, extracted parasitics"
+set report [open $report_file a]
+puts $report "slew, capacitance and fanout misses after the ECO: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]"
+puts $report [format "ECO stage wall time: %d s" [expr {[clock seconds] - $stage_start}]]
+close $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
