@@ -90,24 +90,20 @@ module chan_banks (
   end
 
   // FACE REGISTERS
-  logic        write_en [8];
+  logic [7:0]  write_en;
   logic [7:0]  write_addr [8];
   logic [31:0] write_data [8];
-  logic        read_en [8];
+  logic [7:0]  read_en;
   logic [7:0]  read_addr [8];
   logic [31:0] read_data [8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int bank = 0; bank < 8; bank++) begin
-        write_en[bank] <= 1'b0;
-        read_en[bank] <= 1'b0;
-      end
+      write_en <= 8'h00;
+      read_en <= 8'h00;
     end else begin
-      for (int bank = 0; bank < 8; bank++) begin
-        write_en[bank] <= branch_select[bank];
-        read_en[bank] <= bank_rd_en[bank];
-      end
+      write_en <= branch_select;
+      read_en <= bank_rd_en;
     end
   end
 
