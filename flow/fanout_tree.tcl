@@ -75,7 +75,9 @@ proc clusters {items limit} {
 }
 
 # Replaces the repeaters behind a net by a tree of buffers placed at the middle of their clusters:
-# buf_4 for 24 loads at the leaves, buf_8 for 12 buffers above. Every load must see the net uninverted.
+# buf_4 for 24 loads at the leaves, buf_16 for 4 buffers above, so that no upper wire spans more than a
+# quarter of its subtree; with buf_8 for 12, slew repair split the upper wires into chains of small buffers.
+# Every load must see the net uninverted.
 # Returns the buffer count of each level from the leaves.
 proc rebuild_fanout_tree {net prefix} {
     set block [ord::get_db_block]
@@ -101,8 +103,8 @@ proc rebuild_fanout_tree {net prefix} {
     set level 0
     set level_counts {}
     while {[llength $items] > 1} {
-        set limit [expr {$level == 0 ? 24 : 12}]
-        set cell [expr {$level == 0 ? "sky130_fd_sc_hd__buf_4" : "sky130_fd_sc_hd__buf_8"}]
+        set limit [expr {$level == 0 ? 24 : 4}]
+        set cell [expr {$level == 0 ? "sky130_fd_sc_hd__buf_4" : "sky130_fd_sc_hd__buf_16"}]
         set next {}
         set index 0
         foreach cluster [clusters $items $limit] {
