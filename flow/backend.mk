@@ -11,6 +11,7 @@ export CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 export SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 export KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 export ANTENNA_PAIRS := $(BUILD)/route/5_route.antenna
+export SLEW_DRIVERS := $(BUILD)/route/5_route.slew
 CORNER_INPUTS = flow/corners.tcl flow/rc.tcl $(FAST_LIB) $(SDC_FILE) $(SHIFT_SDC)
 
 # LAYOUT STEPS AFTER PLACEMENT
@@ -28,7 +29,18 @@ $(BUILD)/route/5_route.antenna: $(BUILD)/route/5_route.odb scripts/antenna_check
 	FAIL=0 DEF_FILE=$(BUILD)/route/5_route.def REPORT_FILE=$(REPORT_DIR)/5_route_antenna_check.rpt PAIRS_FILE=$@ \
 		$(ANTENNA_CHECK) > $(LOGS)/5_route_antenna_check.log 2>&1 || (tail -5 $(LOGS)/5_route_antenna_check.log; rm -f $@; exit 1)
 	@tail -1 $(LOGS)/5_route_antenna_check.log
-$(eval $(call layout_step,route/5_eco,eco,$(BUILD)/route/5_route.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN) $(BUILD)/route/5_route.antenna))
+# OpenROAD's timer lists the drivers of nets over the slew limit, which the ECO stage makes stronger.
+SLEW_CHECK = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
+	FUNC_SDC=$(FUNC_SDC) $(OPENROAD) -exit -no_init scripts/slew_check.tcl
+$(BUILD)/route/5_route.slew: $(BUILD)/route/5_route.odb scripts/slew_check.tcl $(FUNC_SDC)
+	DEF_FILE=$(BUILD)/route/5_route.def SPEF_FILE=$(BUILD)/route/5_route.ss.spef REPORT_FILE=$(REPORT_DIR)/5_route_slew_check.rpt DRIVERS_FILE=$@ \
+		$(SLEW_CHECK) > $(LOGS)/5_route_slew_check.log 2>&1 || (tail -5 $(LOGS)/5_route_slew_check.log; rm -f $@; exit 1)
+	@tail -1 $(LOGS)/5_route_slew_check.log
+$(eval $(call layout_step,route/5_eco,eco,$(BUILD)/route/5_route.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN) $(BUILD)/route/5_route.antenna $(BUILD)/route/5_route.slew))
+$(BUILD)/route/5_eco.slew: $(BUILD)/route/5_eco.odb scripts/slew_check.tcl $(FUNC_SDC)
+	DEF_FILE=$(BUILD)/route/5_eco.def SPEF_FILE=$(BUILD)/route/5_eco.ss.spef REPORT_FILE=$(REPORT_DIR)/5_eco_slew_check.rpt DRIVERS_FILE=$@ \
+		$(SLEW_CHECK) > $(LOGS)/5_eco_slew_check.log 2>&1 || (tail -5 $(LOGS)/5_eco_slew_check.log; rm -f $@; exit 1)
+	@tail -1 $(LOGS)/5_eco_slew_check.log
 $(BUILD)/route/5_eco.antenna: $(BUILD)/route/5_eco.odb scripts/antenna_check.tcl
 	FAIL=1 DEF_FILE=$(BUILD)/route/5_eco.def REPORT_FILE=$(REPORT_DIR)/5_eco_antenna_check.rpt PAIRS_FILE=$@ \
 		$(ANTENNA_CHECK) > $(LOGS)/5_eco_antenna_check.log 2>&1 || (tail -5 $(LOGS)/5_eco_antenna_check.log; rm -f $@; exit 1)
@@ -38,6 +50,10 @@ $(BUILD)/route/5_eco.antenna: $(BUILD)/route/5_eco.odb scripts/antenna_check.tcl
 # The cells' and SRAMs' layouts are merged into the final DEF; pins are copied from datatype 16 to 20.
 $(BUILD)/finish/final.gds: $(BUILD)/finish/final.odb scripts/def_to_gds.py
 	$(PYTHON) scripts/def_to_gds.py $(BUILD)/finish/final.def $@ > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+
+# FINAL PICTURE
+$(BUILD)/finish/final.png: $(BUILD)/finish/final.odb flow/picture.tcl
+	DEF_FILE=$(BUILD)/finish/final.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(LOGS)/final_picture.log 2>&1 || (tail -20 $(LOGS)/final_picture.log; exit 1)
 
 # MEASUREMENTS
 # Clock latency, skew and clock-pin slew at each corner in both modes; fails on a pin over the limit
@@ -59,7 +75,7 @@ $(REPORT_DIR)/congestion.png: $(BUILD)/route/5_route.odb scripts/congestion_map.
 	$(PYTHON) scripts/congestion_map.py $(REPORT_DIR)/5_route.guide $(REPORT_DIR)/congestion.rpt $(BUILD)/place/3_place.def $@ $(MACRO_LEFS) > $(REPORT_DIR)/congestion_map.rpt
 	@cat $(REPORT_DIR)/congestion_map.rpt
 
-measure: $(STAMPS)/clocks_ss $(STAMPS)/clocks_ff $(STAMPS)/clocks_tt $(REPORT_DIR)/utilization.rpt $(REPORT_DIR)/congestion.png
+measure: $(STAMPS)/clocks_ss $(STAMPS)/clocks_ff $(STAMPS)/clocks_tt $(REPORT_DIR)/utilization.rpt $(REPORT_DIR)/congestion.png $(BUILD)/finish/final.png
 
 # CHECKS
 check-floorplan: $(BUILD)/floorplan/2_6_scan_swap.odb $(BUILD)/scan/3_scan.odb
@@ -72,7 +88,7 @@ scan-flush: $(BUILD)/finish/final.odb
 scan: $(BUILD)/scan/3_scan.odb
 cts: $(BUILD)/cts/4_cts.odb
 route: $(BUILD)/route/5_route.odb
-eco: $(BUILD)/route/5_eco.odb $(BUILD)/route/5_eco.antenna
-finish: $(BUILD)/route/5_eco.antenna $(BUILD)/finish/final.odb $(BUILD)/finish/final.gds
+eco: $(BUILD)/route/5_eco.odb $(BUILD)/route/5_eco.antenna $(BUILD)/route/5_eco.slew
+finish: $(BUILD)/route/5_eco.antenna $(BUILD)/route/5_eco.slew $(BUILD)/finish/final.odb $(BUILD)/finish/final.gds
 
 .PHONY: eco measure check-floorplan scan-flush

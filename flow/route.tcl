@@ -15,7 +15,8 @@ global_route -guide_file $::env(REPORT_DIR)/5_route.guide -congestion_report_fil
 # REPAIR ON GLOBAL ROUTES
 # Extracted wires read up to 0.2 ns slower at ss than these estimates, so setup keeps 0.1 ns in hand.
 estimate_parasitics -global_routing
-repair_design
+# Slew keeps 20% under the limit: sign-off's extraction and timer read up to 0.19 ns more than the routed wires give here.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0.10
 repair_timing -hold -hold_margin 0.05
 detailed_placement
