@@ -70,6 +70,7 @@ set die_width [microns [$die xMax]]
 # Each edge row holds three 256x32, the feed-through channel, two 256x32 and one 512x32 at the east end.
 # The channel takes the feed-through pins (131 at 0.92 um) with 3 um to spare on each side;
 # the four gaps between neighbours share what is left, and each needs at least 30 um for the side pins.
+# With the pins on adjacent tracks the gaps grew to 46.9 um, but the channel overflowed and global route worsened.
 set channel_width [expr {130 * 0.92 + 6.0}]
 set row_width 0.0
 foreach inst [list $fft256a $fft256b $banks(0) $banks(1) $banks(2) $trk0] {

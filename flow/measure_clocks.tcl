@@ -29,7 +29,8 @@ if {$parasitics eq "extracted"} {
 
 # CLOCK NETWORK
 # Every pin from each clock port through buffers, inverters and clock gates to the register and SRAM clock pins.
-# Those last are the sinks; diodes count as pins of the tree, not as sinks. A pin of any other kind stops the
+# Those last are the sinks; diodes and antenna load gates (a buffer or inverter with an open output) count as
+# pins of the tree, not as sinks. A pin of any other kind stops the
 # measurement, so that no sink behind it is left out. Each sink is returned with the clock gate it is behind.
 proc network_pins {port} {
     set pins {}
@@ -65,6 +66,9 @@ proc network_pins {port} {
                 lappend pins "[$inst getName]/[[$output getMTerm] getName]"
                 lappend pending [list [$output getNet] $gate]
             } elseif {[llength $outputs] == 0 && [regexp {^sky130_fd_sc_hd__diode_\d+$} [$master getName]]} {
+                continue
+            } elseif {[llength $outputs] == 0 && [regexp {^sky130_fd_sc_hd__(buf|inv)_\d+$} [$master getName]]} {
+                # a load gate of antenna repair, whose output is open
                 continue
             } else {
                 error "$name ([$master getName]) is in the tree of $port and is no buffer, inverter, clock gate or sink"

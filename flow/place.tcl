@@ -93,8 +93,11 @@ foreach span [lsort -integer -index 0 $north_row] {
 }
 set region [odb::dbRegion_create $block feed_through]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region [lindex $channel 0] [$core yMin] [lindex $channel 1] $row_s_uy
-odb::dbBox_create $region [lindex $channel 0] $row_n_ly [lindex $channel 1] [$core yMax]
+# The fence leaves 8 um free at each side, where the clock drivers of the neighbouring SRAMs stand.
+set fence_lx [expr {[lindex $channel 0] + 8 * $dbu}]
+set fence_ux [expr {[lindex $channel 1] - 8 * $dbu}]
+odb::dbBox_create $region $fence_lx [$core yMin] $fence_ux $row_s_uy
+odb::dbBox_create $region $fence_lx $row_n_ly $fence_ux [$core yMax]
 set group [odb::dbGroup_create $region feed_through]
 foreach inst [$block getInsts] {
     if {[string match {u_ft[./]*} [$inst getName]]} {
