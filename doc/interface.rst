@@ -131,3 +131,4 @@ Scan
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and every clock runs at 25 MHz.
 Chains 0 to 5 hold the ``clk_core`` flops, chain 6 the ``clk_ft`` flops and chain 7 the ``clk_cfg`` flops.
 In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are 0, and ``scan_out`` is 0 in the RTL.
+Each ``scan_in`` and ``scan_out`` pin takes 40% of its chain's clock period as external delay, against the mean clock arrival at the registers: 3.846 ns on chains 0 to 5, 4 ns on chain 6 and 16 ns on chain 7 in functional use, and 16 ns on every chain in ``shift``.

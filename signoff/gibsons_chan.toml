@@ -44,13 +44,18 @@ reason = "asynchronous resets, released through chan_rst_sync in their own domai
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_req", "u_regs.ack_level", "rst_core_n"]
-reason = "four-phase request and acknowledge levels, and the core reset seen from clk_cfg"
+from = ["cfg_req", "u_regs.ack_level"]
+reason = "four-phase request and acknowledge levels"
 
 [[crossing]]
 scheme = "qualified"
 from = ["cfg_we", "cfg_addr", "cfg_wdata", "u_regs.rdata_hold"]
 reason = "held stable by the handshake while the synchronized request or acknowledge is high"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable register field is wider than 16 bits (doc/interface.rst, Registers), so the upper half of a write is ignored"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -99,3 +104,10 @@ input_ns = [0.0, 5.0]
 name = ["ft_out*"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+
+# Scan pins take 40% of their chain's clock period each way (doc/interface.rst, Scan)
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
