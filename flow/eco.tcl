@@ -56,38 +56,31 @@ while {[gets $pairs line] >= 0} {
 close $pairs
 global_connect
 
-# STRONGER DRIVERS
-# Each cell that drives a net over the slew limit in OpenROAD's timer (scripts/slew_check.tcl) takes the strongest
-# size of its kind up to 8, since this tool's timer gives no slew to nets that no timed path crosses.
-set resized 0
+# SLEW AND TIMING ON THE ROUTED WIRES
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+
+# SLEW BUFFERS
+# Each net over the slew limit in OpenROAD's timer (scripts/slew_check.tcl) gets a buf_4 after its driver, since
+# this tool's timer gives no slew to nets that no timed path crosses. A stronger driver would load the net before it,
+# which then went over the limit in its turn. This comes after the repairs, so that they keep these buffers.
+set buffered 0
 set drivers [open $::env(SLEW_DRIVERS)]
 while {[gets $drivers name] >= 0} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "slew driver '$name' is no instance of the database"
     }
-    if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} [[$inst getMaster] getName] -> kind size]} {
-        continue
-    }
-    set best ""
-    foreach candidate {8 6 4 3 2} {
-        set master [[ord::get_db] findMaster ${kind}_$candidate]
-        if {$candidate > $size && $master ne "NULL"} {
-            set best $master
-            break
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [[$iterm getNet] getName]] \
+                -buffer_name slew_buffer -net_name slew_net
+            incr buffered
         }
-    }
-    if {$best ne ""} {
-        $inst swapMaster $best
-        incr resized
     }
 }
 close $drivers
-
-# SLEW AND TIMING ON THE ROUTED WIRES
-repair_design
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
 
 # PLACEMENT
 # Only new and changed cells move: the others are locked while the placer legalizes.
@@ -135,7 +128,7 @@ detailed_route -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt -verbose 1
 set_thread_count $::env(THREADS)
 check_antennas -report_file $::env(REPORT_DIR)/5_eco_antenna.rpt
 set report [open $report_file a]
-puts $report "antenna diodes added: $diodes; slew drivers resized: $resized; cells new, moved or resized: $changed_cells; nets routed again: [dict size $changed_nets]"
+puts $report "antenna diodes added: $diodes; slew buffers added: $buffered; cells new, moved or resized: $changed_cells; nets routed again: [dict size $changed_nets]"
 close $report
 
 write_db $::env(OUT_DB)
