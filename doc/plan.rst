@@ -112,6 +112,7 @@ Output
 ~~~~~~
 
 ``chan_out`` takes lane results round-robin into a 4-entry FIFO of 144-bit words and presents them on ``out_valid``/``out_data``.
+The round-robin priority starts at the lane above the one granted last and stays where it is through clocks with no grant.
 A full FIFO holds the lanes' results.
 Each lane keeps up to 5 results, so that 7 lanes that finish in the same clock can still restart every 8 clocks, and a lane with 5 results waiting takes no new job.
 
@@ -357,3 +358,67 @@ The model's dispatch rules are those of the RTL:
 * A lane starts if it has been free for 8 clocks since its last start and its next-job register holds a live job of the open window.
 * One job per clock moves from the queue head to the lowest lane whose register was empty or dead.
 * A job from E3 is refused if the registered occupancy is Q or more.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle of 3,426.08 x 1,713.04 um.
+The core is inset 45 um on every side, and that margin is a routing channel with no rows.
+The standard-cell area after the scan-flop swap is 1,199,512 um2, which is 52.0% of the core less the macros (``flow/floorplan.tcl`` grows the die in 0.92 um steps until the ratio holds).
+The macro rows need almost the same width, so both bounds meet at this size.
+
+The macros stand in two edge rows and a middle band.
+
+====  ========================================================  =================
+row   macros, west to east                                      orientation
+====  ========================================================  =================
+N     FFT256A, FFT256B, B0, feed-through channel, B1, B2, TRK0  MX; TRK0 R180
+band  FRM, FFT512, then logic to the east edge                  FRM MY; FFT512 R0
+S     B3, B4, B5, feed-through channel, B6, B7, TRK1            R0; TRK1 MY
+====  ========================================================  =================
+
+* Each 256x32 has port 1 (read data and most of its address pins) in one corner and port 0 in the opposite one.
+  Row N is mirrored in y and row S stands as drawn, so every read port faces the band and every write port faces an edge channel, which carries the transform's write bus.
+* TRK0 and TRK1 end the rows next to the report pins.
+  TRK0 is turned by 180 degrees and TRK1 mirrored in x, so their read ports still face the band and their write corners face the east die margin, whose tracks carry the 47 write wires of each past the macro.
+* FRM and FFT512 sit at the west end of the band beside the sample pins, 60 um apart, with their port-0 pins facing each other across a gap that holds no cells.
+  The transform's logic fills the band around them.
+  The crossbar, the lanes, dispatch and the output fill the band to the east, with no macro between the lanes and the output pins.
+* Neighbours in a row stand 31.74 um apart, which leaves the feed-through channel 126.96 um wide (x 1,547.90 to 1,674.86 um, inside the middle third).
+  A soft blockage 40 um deep keeps logic out of each gap's mouth on the band side.
+* The feed-through registers are fenced into the channel inside the rows, stage 1 at row N and stage 2 at row S, and the channel there holds nothing else.
+* Row N macro tops lie 0.8 um above a multiple of 6.9 um, and so do row S macro tops, within 0.2 um.
+* Pins: ``smp_``, ``cfg_``, ``scan_``, ``test_mode``, ``clk_core``, ``rst_core_n``, ``clk_cfg`` and ``rst_cfg_n`` on the west edge, and ``rpt_`` and ``out_`` on the east edge, all on met3 within the band's height (y 470.00 to 1,233.36 um).
+  ``ft_in`` on the north edge and ``ft_out`` on the south edge lie on met2 at 0.92 um pitch over the channel, bit 0 westmost, each ``ft_out`` bit under its ``ft_in`` bit.
+
+The first floorplan had TRK0 and TRK1 side by side in the band and FRM in row S.
+The lanes' 864 result bits then crossed two strips of about 200 um beside the tracker memories, and global route overflowed by 12,554 tracks (``runs/runs.rst``, runs 5 and 6).
+
+Power grid
+----------
+
+* met1 rails follow the rows.
+* met4 straps of 1.6 um run north-south every 54.4 um per net.
+* met5 straps of 6 um run east-west every 60 um per net across the whole die, over the macros, and join the macros' met4 rings.
+* The only supply pins are the met5 strap ends on the west and east edges, 2 um long: 26 for VDD and 27 for VSS on each edge (``build/base/reports/supply_pins.rpt``).
+  Static IR drop is judged from those feed points.
+
+Clock trees
+-----------
+
+``clk_core``, ``clk_ft`` and ``clk_cfg`` each get a tree from their west-edge or north-edge pin (``flow/cts.tcl``).
+The tree builder aims at 150 ps of skew and 120 ps of slew at the register clock pins at ss, which leaves 30 ps under sign-off's 150 ps clock-pin limit for the routed wires.
+
+* ``clk_core`` reaches the registers directly, through the six lane clock gates (``g_lane[*].u_lane.u_gate``) and through the six transform delay-line gates.
+* Each of the 28 SRAM clock pins gets its own driver at the nearest row before the tree is built, so that the tree builder balances the SRAM pins with the registers.
+  FFT256A's clk0 faces the north core edge about 400 um from the nearest row, and gets a clkinv_8 into a clkinv_16.
+* The three synchronized resets are rebuilt as buffer trees by location before the clock tree (``flow/fanout_tree.tcl``), with buf_4 for up to 24 loads at the leaves.
+* After the tree, the SDC is read again with propagated clocks, and setup (ss) and hold (ff, 0.10 ns margin) are repaired.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 71462a9.
+The whole sign-off run on the commit before it compared the routed netlist with the RTL and found two unpacked arrays of bank enables read differently from the netlist, and that commit holds them in packed vectors.
+From the freeze on, every change to ``rtl/`` names its reason in the commit message: a report, a review finding or a failing test.
+A functional ECO is a patch in ``eco/`` that make applies to a copy of the frozen RTL.

@@ -1112,6 +1112,12 @@ module gibsons_chan_tb;
     return emit_edge(m + 1, step - SWEEP_LEAD) + SWEEP_E3;
   endfunction
 
+  function automatic int step_of(int rotation, int id);
+    for (int step = id % 2; step < 1024; step += 2)
+      if (id_at_step(rotation, step) == id) return step;
+    return -1;
+  endfunction
+
   function automatic logic [15:0] random_update_arg();
     return {8'(rnd()), 8'(rnd())};
   endfunction
@@ -1506,6 +1512,106 @@ module gibsons_chan_tb;
     if (released == 0) fail("backpressure: no window opened after out_ready was released");
     $display("backpressure: every id open, block 3 has %0d beats at out_ready 25%%, a beat left at most %0d beats after its block's last lane start",
              beat_count[3], worst_lag);
+
+    round_robin_order();
+  endtask
+
+  // Each window k from 3 on has exactly N_LANES + 1 open bursts, all swept before
+  // it opens: lanes 0 to N_LANES - 1 start on its first clock with the first
+  // N_LANES jobs in sweep order, and the last job starts on lane 0 eight clocks
+  // later. Lane 0 is then the last lane granted, so round-robin takes the next
+  // block's first results from lane 1 up and lane 0's two results last.
+  task automatic round_robin_order();
+    localparam int EARLY_STEPS = 25;
+    int rotation;
+    longint window1;
+    int first_k;
+    int last_k;
+    int early [0:31][$];
+    longint open_at [0:31][$];
+    int expected[$];
+    int orders;
+    bit same;
+    start_epoch("tones");
+    read_lanes();
+    ready_mode = 1;
+    for (int id = 0; id < 1024; id += 2) push_report(0, id, 16'(rnd_range(0, 1023)), 0);
+    start_feed(1, case_m + 2);
+    wait_window(1, 8000);
+    wait_edges(40);
+    rotation = rotation_of(1);
+    window1 = first_beat[1] - F_LANE;
+    if (rotation < 0) begin
+      fail($sformatf("round robin: the first beats of block 1 (%p) fit no sweep rotation", first_ids[1]));
+      return;
+    end
+    for (int id = 0; id < 1024; id += 2) push_report(2, id, 16'h0, 0);
+    first_k = 3;
+    last_k = case_m - 1;
+    if (last_k <= first_k) begin
+      fail($sformatf("round robin: case %s has %0d spectra, too few to compare two windows", case_name, case_m));
+      return;
+    end
+
+    // each set opens after its ids' visits in the window before
+    for (int k = first_k; k <= last_k; k++) begin
+      longint window_prev;
+      window_prev = window1 + longint'(k - 2) * 1024;
+      for (int step = 0; step < EARLY_STEPS && early[k].size() < n_lanes + 1; step++) begin
+        int id;
+        int step_prev;
+        id = id_at_step((rotation + k - 1) % 512, step);
+        step_prev = step_of((rotation + k - 2) % 512, id);
+        if (step_prev > 960) continue;
+        early[k].push_back(id);
+        open_at[k].push_back(window_prev - SWEEP_LEAD + SWEEP_E3 + step_prev + 10);
+      end
+      if (early[k].size() < n_lanes + 1) begin
+        fail($sformatf("round robin: window %0d has %0d usable ids in its first %0d sweep steps", k, early[k].size(), EARLY_STEPS));
+        return;
+      end
+    end
+
+    // closes after the last start of each set, then the next set's opens in time order
+    for (int k = first_k; k <= last_k; k++) begin
+      longint window_prev;
+      bit done [0:7];
+      window_prev = window1 + longint'(k - 2) * 1024;
+      if (k > first_k)
+        foreach (early[k - 1][i]) push_report(2, early[k - 1][i], 16'h0, window_prev + 12);
+      foreach (early[k][i]) done[i] = 1'b0;
+      for (int n = 0; n < early[k].size(); n++) begin
+        int pick;
+        pick = -1;
+        foreach (early[k][i])
+          if (!done[i] && (pick < 0 || open_at[k][i] < open_at[k][pick])) pick = i;
+        done[pick] = 1'b1;
+        push_report(0, early[k][pick], 16'(rnd_range(0, 1023)), open_at[k][pick]);
+      end
+    end
+
+    wait_blocks(case_m + 2, 20000);
+    wait_edges(1500);
+    orders = 0;
+    for (int k = first_k; k <= last_k; k++) begin
+      longint opens;
+      opens = window1 + longint'(k - 1) * 1024;
+      if (sweep_e3(k, 0) != opens - SWEEP_LEAD + SWEEP_E3)
+        fail($sformatf("round robin: step 0 of window %0d reaches E3 at edge %0d, not %0d", k, sweep_e3(k, 0), opens - SWEEP_LEAD + SWEEP_E3));
+      expect_count(k, n_lanes + 1, "round robin");
+      if (k == first_k) continue;
+      expected.delete();
+      for (int lane = 1; lane < n_lanes; lane++) expected.push_back(early[k][lane]);
+      expected.push_back(early[k][0]);
+      expected.push_back(early[k][n_lanes]);
+      same = first_ids[k].size() == expected.size();
+      foreach (expected[i]) if (same && first_ids[k][i] != expected[i]) same = 1'b0;
+      if (!same)
+        fail($sformatf("round robin: block %0d leaves as %p; lanes 1 to %0d, then lane 0 twice, give %p",
+                       k, first_ids[k], n_lanes - 1, expected));
+      else orders++;
+    end
+    $display("round robin: %0d blocks left in lane order from lane 1 after lane 0's last grant", orders);
   endtask
 
   task automatic test_input();
