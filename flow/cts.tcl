@@ -100,6 +100,29 @@ foreach pin [get_pins -hierarchical {*u_macro/clk0 *u_macro/clk1}] {
         lappend sram_drivers [$inst getName]
     }
 }
+# Rows stop 4 um short of a macro, so the strip between the feed-through fence and B1 or B6 holds no clkbuf_16,
+# and legalization pushed those drivers 200 um away (0.18 to 0.20 ns of slew at ss). A driver within 12 um of a
+# fence joins its group and stands inside it.
+set margin [expr {12 * $dbu}]
+foreach driver $sram_drivers {
+    if {[catch {get_full_name $driver} name]} {
+        set name $driver
+    }
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            if {$x > [$box xMin] - $margin && $x < [$box xMax] + $margin && $y > [$box yMin] - $margin && $y < [$box yMax] + $margin} {
+                $group addInst $inst
+                puts "SRAM clock driver $name joins the fence [$group getName]"
+            }
+        }
+    }
+}
 set_dont_touch $sram_drivers
 # The router takes these nets for signal nets and put the 414 um wire to FFT256A clk0 on met2, 161 ps at ss after
 # global route; on the tree's layers it reads 119 ps
