@@ -10,41 +10,40 @@ export RCX_NOM := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.n
 export CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 export SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 export KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
-export ANTENNA_PAIRS := $(BUILD)/route/5_route.antenna
-export SLEW_DRIVERS := $(BUILD)/route/5_route.slew
 CORNER_INPUTS = flow/corners.tcl flow/rc.tcl $(FAST_LIB) $(SDC_FILE) $(SHIFT_SDC)
 
 # LAYOUT STEPS AFTER PLACEMENT
 $(eval $(call layout_step,scan/3_scan,scan_stitch,$(BUILD)/place/3_place.odb,flow/fanout_tree.tcl))
 $(eval $(call layout_step,cts/4_cts,cts,$(BUILD)/scan/3_scan.odb,$(CORNER_INPUTS) flow/fanout_tree.tcl))
 $(eval $(call layout_step,route/5_route,route,$(BUILD)/cts/4_cts.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN)))
-$(eval $(call layout_step,finish/final,finish,$(BUILD)/route/5_eco.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN) $(RCX_NOM)))
+$(eval $(call layout_step,finish/final,finish,$(BUILD)/route/5_eco2.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN) $(RCX_NOM)))
 
-# ANTENNA CHECK AND ECO
-# OpenROAD's antenna checker judges the routed DEF, since the layout tool's check passes some nets that it fails.
-# The ECO stage adds a diode at each pin that it lists, repairs slew and timing on the extracted wires and routes
-# the changes; the check then runs again on the result and fails on any violation.
+# ANTENNA AND SLEW CHECKS, ECO ROUNDS
+# OpenROAD's antenna checker and timer judge each routed DEF, since the layout tool's check passes some nets that
+# they fail. Each ECO round adds a diode at each pin that the antenna check lists and a buffer after each driver
+# that the slew check lists, repairs slew and timing on the extracted wires and routes the changes. A second round
+# takes what the first one's changes bring, and the antenna check of its result fails on any violation.
 ANTENNA_CHECK = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" $(OPENROAD) -exit -no_init scripts/antenna_check.tcl
-$(BUILD)/route/5_route.antenna: $(BUILD)/route/5_route.odb scripts/antenna_check.tcl
-	FAIL=0 DEF_FILE=$(BUILD)/route/5_route.def REPORT_FILE=$(REPORT_DIR)/5_route_antenna_check.rpt PAIRS_FILE=$@ \
-		$(ANTENNA_CHECK) > $(LOGS)/5_route_antenna_check.log 2>&1 || (tail -5 $(LOGS)/5_route_antenna_check.log; rm -f $@; exit 1)
-	@tail -1 $(LOGS)/5_route_antenna_check.log
-# OpenROAD's timer lists the drivers of nets over the slew limit, which the ECO stage makes stronger.
 SLEW_CHECK = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" SLOW_LIB=$(SLOW_LIB) MACRO_LIBS="$(MACRO_LIBS)" \
 	FUNC_SDC=$(FUNC_SDC) $(OPENROAD) -exit -no_init scripts/slew_check.tcl
-$(BUILD)/route/5_route.slew: $(BUILD)/route/5_route.odb scripts/slew_check.tcl $(FUNC_SDC)
-	DEF_FILE=$(BUILD)/route/5_route.def SPEF_FILE=$(BUILD)/route/5_route.ss.spef REPORT_FILE=$(REPORT_DIR)/5_route_slew_check.rpt DRIVERS_FILE=$@ \
-		$(SLEW_CHECK) > $(LOGS)/5_route_slew_check.log 2>&1 || (tail -5 $(LOGS)/5_route_slew_check.log; rm -f $@; exit 1)
-	@tail -1 $(LOGS)/5_route_slew_check.log
+
+define checks_of
+$(BUILD)/route/$(1).antenna: $(BUILD)/route/$(1).odb scripts/antenna_check.tcl
+	FAIL=$(2) DEF_FILE=$(BUILD)/route/$(1).def REPORT_FILE=$(REPORT_DIR)/$(1)_antenna_check.rpt PAIRS_FILE=$$@ \
+		$(ANTENNA_CHECK) > $(LOGS)/$(1)_antenna_check.log 2>&1 || (tail -5 $(LOGS)/$(1)_antenna_check.log; rm -f $$@; exit 1)
+	@tail -1 $(LOGS)/$(1)_antenna_check.log
+
+$(BUILD)/route/$(1).slew: $(BUILD)/route/$(1).odb scripts/slew_check.tcl $(FUNC_SDC)
+	DEF_FILE=$(BUILD)/route/$(1).def SPEF_FILE=$(BUILD)/route/$(1).ss.spef REPORT_FILE=$(REPORT_DIR)/$(1)_slew_check.rpt DRIVERS_FILE=$$@ \
+		$(SLEW_CHECK) > $(LOGS)/$(1)_slew_check.log 2>&1 || (tail -5 $(LOGS)/$(1)_slew_check.log; rm -f $$@; exit 1)
+	@tail -1 $(LOGS)/$(1)_slew_check.log
+endef
+
+$(eval $(call checks_of,5_route,0))
 $(eval $(call layout_step,route/5_eco,eco,$(BUILD)/route/5_route.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN) $(BUILD)/route/5_route.antenna $(BUILD)/route/5_route.slew))
-$(BUILD)/route/5_eco.slew: $(BUILD)/route/5_eco.odb scripts/slew_check.tcl $(FUNC_SDC)
-	DEF_FILE=$(BUILD)/route/5_eco.def SPEF_FILE=$(BUILD)/route/5_eco.ss.spef REPORT_FILE=$(REPORT_DIR)/5_eco_slew_check.rpt DRIVERS_FILE=$@ \
-		$(SLEW_CHECK) > $(LOGS)/5_eco_slew_check.log 2>&1 || (tail -5 $(LOGS)/5_eco_slew_check.log; rm -f $@; exit 1)
-	@tail -1 $(LOGS)/5_eco_slew_check.log
-$(BUILD)/route/5_eco.antenna: $(BUILD)/route/5_eco.odb scripts/antenna_check.tcl
-	FAIL=1 DEF_FILE=$(BUILD)/route/5_eco.def REPORT_FILE=$(REPORT_DIR)/5_eco_antenna_check.rpt PAIRS_FILE=$@ \
-		$(ANTENNA_CHECK) > $(LOGS)/5_eco_antenna_check.log 2>&1 || (tail -5 $(LOGS)/5_eco_antenna_check.log; rm -f $@; exit 1)
-	@tail -1 $(LOGS)/5_eco_antenna_check.log
+$(eval $(call checks_of,5_eco,0))
+$(eval $(call layout_step,route/5_eco2,eco,$(BUILD)/route/5_eco.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN) $(BUILD)/route/5_eco.antenna $(BUILD)/route/5_eco.slew))
+$(eval $(call checks_of,5_eco2,1))
 
 # GDS
 # The cells' and SRAMs' layouts are merged into the final DEF; pins are copied from datatype 16 to 20.
@@ -88,7 +87,7 @@ scan-flush: $(BUILD)/finish/final.odb
 scan: $(BUILD)/scan/3_scan.odb
 cts: $(BUILD)/cts/4_cts.odb
 route: $(BUILD)/route/5_route.odb
-eco: $(BUILD)/route/5_eco.odb $(BUILD)/route/5_eco.antenna $(BUILD)/route/5_eco.slew
-finish: $(BUILD)/route/5_eco.antenna $(BUILD)/route/5_eco.slew $(BUILD)/finish/final.odb $(BUILD)/finish/final.gds
+eco: $(BUILD)/route/5_eco2.odb $(BUILD)/route/5_eco2.antenna $(BUILD)/route/5_eco2.slew
+finish: $(BUILD)/route/5_eco2.antenna $(BUILD)/route/5_eco2.slew $(BUILD)/finish/final.odb $(BUILD)/finish/final.gds
 
 .PHONY: eco measure check-floorplan scan-flush

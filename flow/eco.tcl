@@ -7,7 +7,8 @@ set stage_start [clock seconds]
 set in_stem [file rootname $::env(IN_DB)]
 read_spef -corner ss $in_stem.ss.spef
 read_spef -corner ff $in_stem.ff.spef
-set report_file $::env(REPORT_DIR)/5_eco.rpt
+set out_name [file tail [file rootname $::env(OUT_DB)]]
+set report_file $::env(REPORT_DIR)/$out_name.rpt
 file delete $report_file
 report_corner_slack $report_file "before the ECO, extracted parasitics"
 set report [open $report_file a]
@@ -26,7 +27,7 @@ global_route -start_incremental
 # point nearest to the pin. The layout tool's own check credits the driver's diffusion and passes these nets.
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diodes 0
-set pairs [open $::env(ANTENNA_PAIRS)]
+set pairs [open $in_stem.antenna]
 while {[gets $pairs line] >= 0} {
     lassign $line net_name pin_name
     set net [$block findNet $net_name]
@@ -62,11 +63,11 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 
 # SLEW BUFFERS
-# Each net over the slew limit in OpenROAD's timer (scripts/slew_check.tcl) gets a buf_4 after its driver, since
+# Each net over the slew limit in OpenROAD's timer (scripts/slew_check.tcl) gets a buf_8 after its driver, since
 # this tool's timer gives no slew to nets that no timed path crosses. A stronger driver would load the net before it,
 # which then went over the limit in its turn. This comes after the repairs, so that they keep these buffers.
 set buffered 0
-set drivers [open $::env(SLEW_DRIVERS)]
+set drivers [open $in_stem.slew]
 while {[gets $drivers name] >= 0} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -74,7 +75,7 @@ while {[gets $drivers name] >= 0} {
     }
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets [[$iterm getNet] getName]] \
+            insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [[$iterm getNet] getName]] \
                 -buffer_name slew_buffer -net_name slew_net
             incr buffered
         }
@@ -124,9 +125,9 @@ dict for {name net} $changed_nets {
 global_route -end_incremental
 # The router's result depends on its thread count, so it always runs on eight
 set_thread_count 8
-detailed_route -output_drc $::env(REPORT_DIR)/5_eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORT_DIR)/${out_name}_drc.rpt -verbose 1
 set_thread_count $::env(THREADS)
-check_antennas -report_file $::env(REPORT_DIR)/5_eco_antenna.rpt
+check_antennas -report_file $::env(REPORT_DIR)/${out_name}_antenna.rpt
 set report [open $report_file a]
 puts $report "antenna diodes added: $diodes; slew buffers added: $buffered; cells new, moved or resized: $changed_cells; nets routed again: [dict size $changed_nets]"
 close $report

@@ -67,7 +67,7 @@ proc network_pins {port} {
                 lappend pending [list [$output getNet] $gate]
             } elseif {[llength $outputs] == 0 && [regexp {^sky130_fd_sc_hd__diode_\d+$} [$master getName]]} {
                 continue
-            } elseif {[llength $outputs] == 0 && [regexp {^sky130_fd_sc_hd__(buf|inv)_\d+$} [$master getName]]} {
+            } elseif {[llength $outputs] == 0 && [regexp {^sky130_fd_sc_hd__(clk)?(buf|inv)_\d+$} [$master getName]]} {
                 # a load gate of antenna repair, whose output is open
                 continue
             } else {
