@@ -4,4 +4,4 @@ foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }
 read_def $::env(DEF_FILE)
-save_image -width 2400 $::env(IMAGE)
+save_image -width 1200 $::env(IMAGE)
