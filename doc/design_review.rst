@@ -42,13 +42,13 @@ Rows R1 to R11 come from the first review and rows S1 to S6 from the second.
    * - R6
      - The tracker update stage carries 0.7 to 1.1 mm of wire round the macro.
      - serious
-     - Update logic and result register sit at the port-0 face; the 1.5 ns reserve is counted after the wire.
-     - placed timing of the update stage at ss
+     - Update logic sits in the band below the read port of TRK0 and TRK1, which stand at the east ends of the edge rows; the result register's path to the port-0 pins takes the next clock. The 1.5 ns reserve is an 8.115 ns bound in ``constraints/func.sdc``.
+     - routed timing of the update stage at ss: +0.55 ns against the bound (``runs/runs.rst``, run 12); sign-off slack, which times the bound, passes in run 15
    * - R7
      - The outline was sized before scan, and the east half is short of area.
      - serious
-     - 52% applies to the cell area after the scan-flop swap; lanes get regions; local density under about 65%.
-     - floorplan utilization report; 200 um density map at placement
+     - 52% applies to the cell area after the scan-flop swap. TRK0 and TRK1 moved from the band into the edge rows, so the band east of FFT512 holds only logic; the lanes have no regions.
+     - floorplan utilization report (52.0%); 200 um density map at placement, whose peak of 67.1% (run 16) is over the 65% aim
    * - R8
      - A core reset acknowledges a register read in flight with reset data.
      - serious
@@ -67,8 +67,8 @@ Rows R1 to R11 come from the first review and rows S1 to S6 from the second.
    * - R11
      - Macro pin sides were placed on the top and bottom edges only.
      - minor
-     - The floorplan script reads the pin sides from the LEF; macro gaps are at least 30 um.
-     - global route without overflow at the macro sides
+     - The floorplan script reads the pin sides from the LEF; macro gaps are at least 30 um, and the TRK0 and TRK1 port-0 corners face the east die margin.
+     - detailed route with no violation (runs 8 to 12); global route still reports overflow in the row gaps, 4,750 tracks in run 16
    * - S1
      - Jobs waiting in the queue keep the base of the sweep's read, so a report is not bypassed to dispatch within 5 clocks, and a reopened id can go out with an old window.
      - serious

@@ -386,7 +386,7 @@ S     B3, B4, B5, feed-through channel, B6, B7, TRK1            R0; TRK1 MY
   The crossbar, the lanes, dispatch and the output fill the band to the east, with no macro between the lanes and the output pins.
 * Neighbours in a row stand 31.74 um apart, which leaves the feed-through channel 126.96 um wide (x 1,547.90 to 1,674.86 um, inside the middle third).
   A soft blockage 40 um deep keeps logic out of each gap's mouth on the band side.
-* The feed-through registers are fenced into the channel inside the rows, stage 1 at row N and stage 2 at row S, and the channel there holds nothing else.
+* The feed-through registers are fenced into the channel inside the rows, stage 1 at row N and stage 2 at row S, and the fence holds nothing else but the clock drivers of B1 and B6, whose clk0 pins face the edge channels next to it.
 * Row N macro tops lie 0.8 um above a multiple of 6.9 um, and so do row S macro tops, within 0.2 um.
 * Pins: ``smp_``, ``cfg_``, ``scan_``, ``test_mode``, ``clk_core``, ``rst_core_n``, ``clk_cfg`` and ``rst_cfg_n`` on the west edge, and ``rpt_`` and ``out_`` on the east edge, all on met3 within the band's height (y 470.00 to 1,233.36 um).
   ``ft_in`` on the north edge and ``ft_out`` on the south edge lie on met2 at 0.92 um pitch over the channel, bit 0 westmost, each ``ft_out`` bit under its ``ft_in`` bit.
@@ -412,8 +412,23 @@ The tree builder aims at 150 ps of skew and 120 ps of slew at the register clock
 * ``clk_core`` reaches the registers directly, through the six lane clock gates (``g_lane[*].u_lane.u_gate``) and through the six transform delay-line gates.
 * Each of the 28 SRAM clock pins gets its own driver at the nearest row before the tree is built, so that the tree builder balances the SRAM pins with the registers.
   FFT256A's clk0 faces the north core edge about 400 um from the nearest row, and gets a clkinv_8 into a clkinv_16.
+  A driver within 12 um of the feed-through fence joins it, since rows stop 4 um short of a macro and the strip beside the fence holds no clkbuf_16.
 * The three synchronized resets are rebuilt as buffer trees by location before the clock tree (``flow/fanout_tree.tcl``), with buf_4 for up to 24 loads at the leaves.
 * After the tree, the SDC is read again with propagated clocks, and setup (ss) and hold (ff, 0.10 ns margin) are repaired.
+* ``make measure`` reads latency, skew and slew at every pin of each tree at ss, ff and tt in both modes (``flow/measure_clocks.tcl``), and fails where a register or SRAM clock pin is over 0.150 ns or another tree pin over the SDC's 1.0 ns.
+
+Layout stages after routing
+---------------------------
+
+The layout tool's antenna check credits a driver's diffusion that OpenROAD's checker and sign-off do not, and its timer gives no slew to nets that no timed path crosses, such as the constant parts of the twiddle tables.
+So OpenROAD's antenna checker and timer judge each routed DEF (``scripts/antenna_check.tcl``, ``scripts/slew_check.tcl``), and an ECO stage on the routed database (``flow/eco.tcl``) acts on their lists in two rounds:
+
+* a diode at the row point nearest each gate pin over its antenna ratio;
+* slew, setup (0.05 ns margin) and hold (0.05 ns margin) repair on the extracted wires;
+* a buf_8 after each driver of a net over the slew limit;
+* legalization of the new and changed cells alone, and detailed routing of their nets.
+
+The antenna check of the second round's result fails the build on any violation.
 
 RTL freeze
 ----------

@@ -5,16 +5,28 @@ Each row is one run of the flow on the full design at 9.615 ns.
 Setup slack is at ss_100C_1v60 in mode ``func``; hold is at ff_n40C_1v95.
 Placement figures use estimated wires and ideal clocks; later stages use propagated clocks.
 Overflow is in tracks against the capacity left after the global-route layer adjustments.
+A commit marked * carried floorplan changes that were not committed; the run record describes them.
 
-====  ==========  =========================  ========  ========  ========  ==========  =====  ==========  ===========================================
-run   commit      stage reached              WNS (ns)  TNS (ns)  hold (ns) overflow    DRC    cells       note
-====  ==========  =========================  ========  ========  ========  ==========  =====  ==========  ===========================================
-1     91de3dc     placement                  +0.72     0                                      96,490      N_LANES 6; 0.5 ns slew limit; local density 73.2%
-2     91de3dc     finish (GDS)               -0.144    -1.611    +0.073    18,783      0       96,490      reset trees rebuilt; multiplier path misses
-3     e0c1156     placement                  +0.58     0                                      83,844      N_LANES 5; 1.0 ns slew limit; gated delay lines; density 66.3%
-4     38ded73     placement                  +0.41     0                                      89,887      N_LANES 6; tracker update held 1.5 ns early; density 67.1%
-5     38ded73     global route (failed)                                    40,428                 89,887      GRT-0116: 1,408 nets across 1,184 tracks beside TRK0
-====  ==========  =========================  ========  ========  ========  ==========  =====  ==========  ===========================================
+===  ========  ======================  ========  ========  =========  ========  ===  ======  ========================================
+run  commit    stage reached           WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cells   note
+===  ========  ======================  ========  ========  =========  ========  ===  ======  ========================================
+1    91de3dc   placement               +0.72     0                                   96,490  N_LANES 6; 0.5 ns slew limit; local density 73.2%
+2    91de3dc   finish (GDS)            -0.144    -1.611    +0.073     18,783    0    96,490  reset trees rebuilt; multiplier path misses
+3    e0c1156   placement               +0.58     0                                   83,844  N_LANES 5; 1.0 ns slew limit; gated delay lines; density 66.3%
+4    38ded73   placement               +0.41     0                                   89,887  N_LANES 6; tracker update held 1.5 ns early; density 67.1%
+5    38ded73   global route (failed)                                  40,428         89,887  GRT-0116: 1,408 nets across 1,184 tracks beside TRK0
+6    c8bbf6d*  global route (probe)                                   2,512          91,617  TRK0, TRK1 in the rows, FRM in the band; probe overflow was 12,554 on run 4
+7    c8bbf6d*  global route (probe)                                   1,531          91,617  TRK0 R180, TRK1 MY; no cells in the row gaps; transform clusters overflow
+8    44af2c5   finish (GDS)            -0.117    -0.600    +0.071     2,596     0    91,617  gaps open, feed-through fenced; sign-off setup +0.058, 69 slew misses
+9    ed78b70   finish (GDS)            -1.427    -21.510   +0.109               0    91,617  slew margin in every repair; reset trees grew 40-buffer chains
+10   ed78b70   finish (GDS)            +0.320    0         +0.065               0    91,617  slew margin at placement only; 1 antenna miss in sign-off
+11   bc15b4c   finish, whole sign-off  +0.409    0         +0.113     4,567     0    91,617  ECO stage; sign-off FAIL: rtl, structure, crossings, electrical, sdc
+12   4bc59c0*  finish                  +0.050    0         +0.111     5,508     0    91,659  packed bank enables; buf_16 reset trees; 20% slew margin at global route; 36 slew misses in sign-off
+13   4bc59c0*  global route                                           9,582          91,659  feed-through pins on adjacent tracks, 46.9 um gaps; channel overflows; reverted
+14   4df1d9e   finish, whole sign-off  +0.042    0         +0.113     5,508     0    91,659  slew drivers sized up by the ECO; sign-off run stopped at 44 slew misses
+15   656a1a0   finish, whole sign-off  +0.042    0         +0.113     5,508     0    91,659  slew buffers; SIGNOFF PASS (runs/signoff/run15.txt); make measure: 2 SRAM clock pins over 0.150 ns
+16   913a300   finish, whole sign-off  +0.023    0         +0.113     4,750     0    91,659  B1, B6 clock drivers in the fence; two ECO rounds; see runs/signoff/run16.txt
+===  ========  ======================  ========  ========  =========  ========  ===  ======  ========================================
 
 Run 1: first placement
 ----------------------
@@ -53,4 +65,103 @@ The output FIFO sat near the east pins (centroid x 2,910 um), and the lanes' 6 x
 A region that kept the FIFO west of TRK0 made it worse (116,053 tracks of overflow at placement), as did a lower density target, which the placer raised to its minimum of 0.63 after repair.
 Without the region the tightest spot is the 60 um gap at the south-west corner of TRK1.
 The fix is open: moving TRK0 west to widen that gap, a lane region west of the tracker, or the tracker memories in another place in the floorplan.
-Run 5 is the last run of this revision; no run has routed the current RTL.
+Run 5 is the last run of that floorplan.
+
+Runs 6 to 8: the tracker memories move into the rows
+----------------------------------------------------
+
+Runs 6 and 7 were judged by a global-route probe on the placed database (``-allow_congestion``, 30 iterations, the flow's layer adjustments), which reads 12,554 tracks of overflow on run 4's placement.
+In run 6, TRK0 and TRK1 end the edge rows, FRM and FFT512 stand at the west end of the band, and the band east of them holds only logic.
+Overflow fell to 2,512 tracks, and the rest sat in the 30 um gaps beside TRK0 and TRK1:
+
+    [INFO GRT-9011] Tightest area (2691.0, 386.4) (2718.6, 414.0) um: 174% of what detailed routing can fill
+
+Each 512x32 has its port-0 pins in one corner, and in row order those corners faced the gaps, so 47 write wires of each tracker memory ran down a 30 um gap.
+Run 7 turns TRK0 by 180 degrees and mirrors TRK1 in x, which puts those corners at the east die margin, and keeps all cells out of the row gaps.
+The gaps then routed, but the band took their cells and peaked at 69.6% local density, and the transform's multiplier clusters overflowed on met1 (1,531 tracks).
+Run 8 lets cells into the gaps again behind 40 um soft blockages at their mouths, and fences the feed-through registers into the channel inside the rows, where the transform's stage 5 had packed 402 nets.
+The probe read 1,271 tracks, the flow's global route 2,596 after the clock tree, and detailed route ended with no violation in 100 s.
+
+=====================  ======  ======  ======
+figure                 run 5   run 6   run 8
+=====================  ======  ======  ======
+probe overflow         12,554  2,512   1,271
+local density (%)      67.1    63.5    66.3
+placed WNS (ns)        +0.41   +0.30   +0.61
+router violations      none    none    0
+=====================  ======  ======  ======
+
+Sign-off on run 8 (``--only slack,electrical,clocks,parasitics,corners``) passed setup (+0.058 ns) and hold (+0.077 ns), and failed on 69 pins over the 1.0 ns slew limit (worst 1.137 ns at ``u_fft.u_fft512.u_macro/addr0[5]``) and on 16 ``ft_in`` ports without a buffer.
+
+Runs 9 and 10: slew margin and port buffers
+-------------------------------------------
+
+Run 9 repaired slew to 0.8 ns in every stage and held the port buffers with ``set_dont_touch``.
+After global route the slew repair split the reset trees' long wires into chains of up to 40 small buffers, and recovery of ``u_framer.write_stage`` missed by 1.427 ns; the held output buffers could not be repaired, and ``cfg_rdata`` reached 4.1 ns of slew.
+Run 10 keeps the margin at placement only, and setup repair removes no buffer at placement and after the tree.
+It routed with +0.320 ns of setup slack at ss and +0.065 ns of hold at ff.
+Sign-off still found ``ft_in`` ports without a buffer: global placement's own timing repair removes them, so ``buffer_ports`` now runs after it.
+Sign-off's antenna check failed one net into an FFT256B data pin:
+
+    fail nets: 1 nets break an antenna rule: net4662 on met4 at u_fft.u_fft256b.u_macro/din0[24] (ratio 1405.73, at most 400.00)
+
+The layout tool's ``check_antennas`` passes that net, because it credits the driver's diffusion area (required ratio 3,030); OpenROAD's checker does not.
+The flow now runs OpenROAD's checker on the routed DEF (``scripts/antenna_check.tcl``) and an ECO stage (``flow/eco.tcl``) adds a diode at each pin it lists.
+Sign-off extracts with the kit's cut resistances (via3 3.41 ohm, via4 0.38 ohm), which are ten and sixty times the platform's, so the flow now uses them too (``flow/rc.tcl``).
+
+Run 11: the ECO stage and the first whole sign-off
+--------------------------------------------------
+
+The ECO stage (``flow/eco.tcl``) added one antenna diode, repaired slew, setup and hold on the extracted wires, and routed 1,363 nets again with no violation.
+Setup at ss was +0.409 ns and hold at ff +0.113 ns by the flow's extraction.
+The first whole sign-off run took 51 minutes, 50 of them in the DRC deck, and ended in SIGNOFF FAIL (``runs/signoff/run11.txt``).
+DRC, LVS, routing, antenna, IR drop (0.76%, 13.6 mV), power (308.5 mW on the workload), slack (setup +0.484 ns, hold +0.108 ns), clocks, gatesim, equiv, coverage and mutants passed.
+
+=============  ===================================================================================  ====================================
+check          failure                                                                               fix
+=============  ===================================================================================  ====================================
+rtl            24 registers (``u_banks.write_en``, ``read_en``, ``p1_read_pending``) and 16 chip     the enables in packed vectors
+               selects differ from the RTL; the unpacked arrays reset in a loop were read apart
+structure      ``cfg_wdata[31:16]`` unread                                                           ``[[allow]]``: no field is wider
+                                                                                                     than 16 bits
+crossings      ``rst_core_n`` named in the synchroniser entry after the reset entry took it          removed from the second entry
+electrical     86 pins over 1.0 ns of slew at ss, up to 1.191 ns in the twiddle tables              runs 12 and 14
+sdc            ``scan_in`` and ``scan_out`` have no ``[[timing.port]]``                              40% of the chain's clock period
+=============  ===================================================================================  ====================================
+
+Runs 12 to 14: slew, reset trees and the feed-through pins
+----------------------------------------------------------
+
+Run 12 repairs slew 20% under the limit after global route, which the buf_16 reset trees (four branches a buffer) now take without chains of small buffers.
+Sign-off still read 36 pins over the limit, all on nets of the twiddle tables (``u_b_table``) that no timed path crosses.
+The layout tool's timer gives those nets no slew, so its repair never sees them; OpenROAD's timer does (84 pins on the flow's SPEF), and ``scripts/slew_check.tcl`` now lists their drivers for the ECO stage, which sizes them up.
+Run 13 put the feed-through pins on adjacent met2 tracks, which widened the row gaps from 31.7 to 46.9 um; global route then overflowed in the 66 um channel instead (9,582 tracks, tightest at its east edge in row S), and the change was reverted.
+Run 14 is run 12 with the slew drivers sized up (10 cells); setup at ss is +0.042 ns and hold at ff +0.113 ns by the flow's extraction.
+Its sign-off run was stopped after the electrical check read 44 pins over the limit: each stronger driver loaded the net before it, which then went over in its turn.
+
+Global route still reports 5,508 tracks of overflow after the clock tree, most of it on met2 in the 31.7 um row gaps; detailed route clears it with no violation in about 3 minutes.
+
+Runs 15 and 16: the signed-off layouts
+--------------------------------------
+
+Run 15 puts a buf_4 after each driver that OpenROAD's timer lists, in place of a stronger driver, and its check of the result found no pin over the limit.
+The whole sign-off run took 35 minutes and gave SIGNOFF PASS with 29 checks passed (``runs/signoff/run15.txt``): setup +0.261 ns at ss, hold +0.111 ns at ff, IR drop 0.76%, power 309.1 mW, DRC and router violations 0.
+``make measure`` then failed on two SRAM clock pins at ss, B1 clk0 at 0.203 ns and B6 clk0 at 0.179 ns against its 0.150 ns limit, which sign-off's clocks check does not apply at that corner.
+Their drivers had been pushed about 200 um from the pins, because rows stop 4 um short of a macro and the strip between the feed-through fence and the macro holds no clkbuf_16.
+Run 16 puts those drivers inside the fence and runs the ECO stage twice, since one round left 1 to 14 pins over the limit on this layout; the second round found 1 and left none.
+Its whole sign-off run took 40 minutes and gave SIGNOFF PASS with 29 checks passed (``runs/signoff/run16.txt``).
+
+=====================  ==========  ==========
+figure                 run 15      run 16
+=====================  ==========  ==========
+setup at ss (ns)       +0.261      +0.056
+hold at ff (ns)        +0.111      +0.109
+clock skew (ns)        0.323       0.418
+IR drop (%)            0.76        0.75
+power (mW)             309.1       306.3
+worst clock pin (ns)   0.203       0.136
+=====================  ==========  ==========
+
+Setup and skew are sign-off's figures; the worst clock pin is ``make measure``'s at ss.
+``make measure``, ``make check-floorplan`` and ``make scan-flush`` pass on the run 16 layout, and the CI script passed on a clean clone of commit 913a300 in about 30 minutes.
+

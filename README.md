@@ -4,72 +4,86 @@ Gibsons-CHAN is the Doppler-tracking overlap-save channelizer of a low-orbit IoT
 It takes one 52 MS/s complex feed on `clk_core` (104 MHz), forms a 1,024-point spectrum every 512 samples, and cuts an 8-bin window for each open burst out of it through six window lanes.
 Each window gives 4 samples, so each burst's stream runs at 406.25 kS/s.
 A burst tracker of 1,024 entries moves each window as Doppler walks the burst across bins.
-The block is one flat level on sky130hd with 14 SRAM macros and about 90,000 cells.
+The block is one flat level on sky130hd with 14 SRAM macros and about 92,000 cells.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture is the placed layout of run 4 (commit 38ded73, runs/runs.rst): macro rows along the north and south edges, the transform among its memories at the west end of the band, the tracker memories at the east end, and the feed-through channel in the middle third.
+The picture is the routed layout of run 16 (commit 913a300, `runs/runs.rst`), drawn by `make measure`: macro rows along the north and south edges ending in the tracker memories TRK0 and TRK1, FRM and FFT512 at the west end of the band among the transform's logic, the crossbar, lanes and output in the band to the east, and the feed-through channel in the middle third.
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst` and the commit of their inputs.
-The design is not signed off: no whole sign-off run has been made, and the current RTL has not routed.
+Figures name their run in `runs/runs.rst` and the commit of their inputs; sign-off figures come from `signoff run signoff/gibsons_chan.toml`, excerpted in `runs/signoff/`, and flow figures from the flow's own reports.
+The design is signed off at this revision: run 16 (commit 913a300) gives SIGNOFF PASS with 29 checks passed and 5 not applicable (frozen, rebuilt, levels, faults, record), and the project's own scripts pass on the same layout (`make measure`, `make check-floorplan`, `make scan-flush`). The open items below are targets of the specification that sign-off does not judge.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at ss_100C_1v60 | 9.615 ns, slack >= 0 | +0.41 ns placed (ideal clocks); -0.144 ns routed on the older netlist | run 4, 38ded73; run 2, 91de3dc |
-| hold at ff_n40C_1v95 | slack >= 0 | +0.073 ns routed on the older netlist | run 2, 91de3dc |
-| size | about 90,000 cells | 89,887 cells, N_LANES = 6 | run 4, 38ded73 |
-| outline | 2:1, 52% starting utilization | 3,420.56 x 1,710.28 um, 51.9% | run 4, 38ded73 |
-| local density | under about 65% | 67.1% (200 um bins) | run 4, 38ded73 |
-| global route | no overflow | fails, 40,428 tracks (GRT-0116) | run 5, 38ded73 |
-| tracker update reserve | 1.5 ns at ss | bound of 8.115 ns met by +0.34 ns after the clock tree | run 4, 38ded73 |
-| throughput | 1,024 clocks per block, 128 windows per lane | block_cycles 1024, 768 windows with 6 lanes | bench, 87f4c24 |
-| report bound | 5 clocks | report_latency 4 | bench, 87f4c24 |
-| coverage | 90% lines and branches | 99.5% lines, 99.4% branches | coverage check, c2c3be0 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%); control 15 of 20 (75%) | mutants check, c2c3be0 |
-| equivalence | synthesized netlist equals the RTL | proved in 37 s (`make equiv`) | fa2fcba |
-| scan | every chain shifts | 8 chains flushed on the older netlist | run 2, 91de3dc |
-| static IR drop | 3% per rail | not measured | |
-| DRC, LVS, power | clean | not run | |
+| clk_core setup, ss_100C_1v60 | slack >= 0 at 9.615 ns | sign-off +0.056 ns; flow +0.023 ns | 16 |
+| hold, ff_n40C_1v95 | slack >= 0 | sign-off +0.109 ns; flow +0.113 ns | 16 |
+| shift mode, 40 ns clocks | slack >= 0 | sign-off setup +8.923 ns at ss, hold +0.109 ns at ff | 16 |
+| size | about 90,000 cells | 91,659 cells at synthesis, 22,956 registers, N_LANES = 6 | 16 |
+| outline | 2:1, 52% starting utilization | 3,426.08 x 1,713.04 um; 52.0% at the start, 55.4% placed, 58.4% final (`make measure`) | 16 |
+| local density | under about 65% | 67.1% peak in 200 um bins at placement | 16 |
+| global route | no overflow on met1 to met4 | 4,750 tracks over after the clock tree, in the row gaps; detailed route 0 violations | 16 |
+| DRC deck, LVS, router | clean | 0 DRC deck, LVS passes, 0 router violations | 16 |
+| antenna | clean | passes; the ECO rounds added 1 diode | 16 |
+| slew, capacitance, fanout | SDC and Liberty limits | passes in both modes at every corner (44 to 86 slew misses before the slew buffers, runs 11 and 14) | 16 |
+| static IR drop | 3% per rail, fed at the met5 strap ends | 0.75% (13.4 mV) | 16 |
+| power on the workload | reported | 306.3 mW (macros 109.4 mW, clock 52.0 mW, leakage 0.17 mW at tt) | 16 |
+| clk_core tree at ss | 150 ps skew target; 0.150 ns at clock pins | insertion 4.50 ns; skew 0.418 ns and port skew 0.205 ns as sign-off reads them (derates included); arrival spread 0.38 ns and worst clock-pin slew 0.136 ns at ss (`make measure`) | 16 |
+| tracker update reserve | 1.5 ns at ss | 8.115 ns bound met by +0.55 ns (flow, run 12); timed by sign-off's slack check | 12, 16 |
+| throughput | 1,024 clocks per block, 128 windows per lane | block_cycles 1024, 768 windows with 6 lanes | 16 |
+| report bound | 5 clocks | report_latency 4 | 16 |
+| coverage | 90% lines and branches | 99.5% lines, 99.4% branches | 16 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%); control 16 of 20 (80%) | 16 |
+| equivalence | final netlist equals the RTL | sign-off equiv and rtl pass; `make equiv-final` proves the stitched final netlist | 16 |
+| scan | every chain shifts | 8 chains (3,777 or 3,776 flops on chains 0 to 5, 260 on chain 6, 39 on chain 7) shift through the final netlist (`make scan-flush`) | 16 |
 
 ## Status
 
-Closed: the specification, the reference model with its tests, the full-size RTL at six lanes, the twelve-run bench (passing in the sign-off bench check), coverage, the constraints by mode, and the flow from synthesis to placement.
-The back-end stages (scan stitching, reset and clock trees, routing, fill, GDS) ran once to GDS on an older netlist (run 2).
+RTL freeze is declared at commit 71462a9 (`doc/plan.rst`, RTL freeze).
+
+Closed:
+- The flow from synthesis to GDS: floorplan, macro and pin placement, power grid, scan stitching, reset and clock trees, routing, two ECO rounds on the routed database (antenna diodes, slew buffers, slew, setup and hold repair), fill and GDS.
+- The whole sign-off run of the final layout (run 16, `runs/signoff/run16.txt`) gives SIGNOFF PASS; the earlier whole runs are in `runs/runs.rst` (run 11 failed five checks, run 15 passed with two SRAM clock pins over the flow's own 0.150 ns limit).
+- `make test` (CI) runs the flow through the ECO rounds and GDS, the floorplan and scan check, sign-off's layout and timing checks on the result, and the equivalence proofs of the synthesized and the final netlist.
 
 Open:
-- Global route of the current netlist fails beside TRK0 and TRK1 (run 5); the floorplan needs a change there.
-- Setup misses by 0.144 ns in a transform multiplier after routing, with 0.6 to 0.7 ns of clock skew at ss (run 2).
-- 30 SRAM read-data nets over the 1.0 ns slew limit, and the clock pin of FFT256A at 172 to 177 ps at ss (run 2).
-- No whole sign-off run, no IR drop, DRC, LVS or power figure, no equivalence proof of a layout netlist (the synthesized netlist is proved with `golden_x: dont_care`, since the RTL reads arrays out of range in states that reset does not reach), and RTL freeze is not declared.
+- Global route reports 4,750 tracks of overflow in the 31.7 um row gaps after the clock tree; detailed route clears it with no violation. Wider gaps moved the overflow into the feed-through channel (run 13).
+- Local density peaks at 67.1%, over the 65% aim.
+- The layout tool's antenna check and timer miss what OpenROAD's find (a driver's diffusion credit; slew on nets that no timed path crosses); `scripts/antenna_check.tcl` and `scripts/slew_check.tcl` stand in, and the ECO rounds act on their lists.
 - The two functional ECOs (hysteresis margin, overrun flag) are not started.
-- CI runs the flow through placement only, since no stage after it passes yet; the scan flush of a final netlist takes about 21 minutes and runs only in `make signoff`.
+
+Known weaknesses of the checks:
 - The four-state check (`tests/xcheck`) misses a lost reset on a flag that only feeds an `if` condition (for example `sweep_armed` in `chan_tracker`); the random-start bench runs cover that case.
-- The overrun condition kept for ECO 2 has no test with few bursts and `out_ready` low.
+- Six mutants survive the bench: `chan_lane.sv:42` and `:115`, `chan_fft_butterfly_ram.sv:99` (two instances), `chan_fft.sv:273` and `chan_sram_256x32.sv:34`. Random differential simulation of each against the RTL (6 seeds of 312,000 clocks) showed no port difference; no proof was run.
+- The overrun condition kept for ECO 2 has no test with few bursts and `out_ready` low (`doc/design_review.rst`, S5).
+- `make equiv` and `make equiv-final` prove the netlists with `golden_x: dont_care`, since the RTL reads arrays out of range (dispatch slots, lane result entries) in states that reset does not reach.
+- The backpressure run checks the beat order against the round-robin rule of `doc/plan.rst`, which `doc/interface.rst` leaves free at the port.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests, sign-off of lock, design, bench, coverage and mutants, the flow through placement with the early sign-off check, and the equivalence proof of the synthesized netlist |
+| `make test` | the test command: model tests; sign-off of lock, design, bench, coverage and mutants; the flow through routing, the ECO stage and GDS; the floorplan and scan check; sign-off's layout and timing checks on the routed layout; the equivalence proofs of the synthesized and the final netlist |
 | `make synth`, `make floorplan`, `make place` | synthesis and the layout stages through placement, into `build/base` |
-| `make scan`, `make cts`, `make route`, `make finish` | scan stitching, clock and reset trees, routing, fill and GDS |
-| `make measure`, `make check-floorplan`, `make scan-flush` | clock skew, latency and slew per corner; floorplan and scan targets; a shift through every chain of the final netlist |
-| `make signoff` | every stage from a clean checkout, the measurements, and the whole sign-off run |
+| `make scan`, `make cts`, `make route`, `make eco`, `make finish` | scan stitching, clock and reset trees, routing, the ECO stage on the routed database, fill and GDS |
+| `make measure`, `make check-floorplan`, `make scan-flush` | clock skew, latency and slew per corner, utilization, the congestion map and the layout picture; floorplan and scan targets; a shift through every chain of the final netlist |
+| `make equiv`, `make equiv-final` | equivalence of the synthesized and of the final netlist to the RTL |
+| `make signoff` | every stage from a clean checkout, the measurements and the scan flush, and the whole sign-off run |
 
 Each stage restarts only when the content of its inputs changes.
 `build/` may be a link to a folder elsewhere.
 
-The project needs the installed `signoff` command (the project's sign-off, configured in `signoff/gibsons_chan.toml` with the locked limits in `signoff/gibsons_chan.limits.toml`), the sky130A PDK with its SRAM macros in `$PDK_ROOT`, Verilator, KLayout and Python 3 with NumPy and pytest.
+The project needs the installed `signoff` command (the project's sign-off, configured in `signoff/gibsons_chan.toml` with the locked limits in `signoff/gibsons_chan.limits.toml`), the sky130A PDK with its SRAM macros in `$PDK_ROOT`, OpenROAD (pictures and the antenna check), Verilator, Icarus Verilog, KLayout and Python 3 with NumPy and pytest.
 The synthesis, layout, simulation and equivalence tools and their versions are listed in `tools/README.rst`.
 
 ## Documents
 
 | file | content |
 |---|---|
-| `doc/plan.rst` | the specification: data path arithmetic, tracker, dispatch, clocks, resets, memories, latencies, sizing, floorplan |
+| `doc/plan.rst` | the specification: data path arithmetic, tracker, dispatch, clocks, resets, memories, latencies, sizing, floorplan, power grid and clock trees |
 | `doc/interface.rst` | ports, handshakes, registers and the outcome of requests that meet |
 | `doc/design_review.rst` | review findings with their fixes and tests |
 | `runs/runs.rst` | the table of runs and the record of each run that decided something |
+| `runs/signoff/` | excerpts of the whole sign-off run's report |
 | `tools/README.rst` | tool versions and which tool runs each step |
