@@ -3,6 +3,7 @@ LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 OPENROAD ?= openroad
+OPENSTA ?= sta
 
 # Runs repeat only with a fixed thread count
 THREADS ?= 4
@@ -10,3 +11,5 @@ THREADS ?= 4
 SYNTH = $(GATESYN) tools/synth.tcl
 PNR = $(LAYPNR) -exit -no_init
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init
+# Reads the hand-off timing models back
+STA = $(OPENSTA) -no_splash -exit
