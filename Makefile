@@ -92,6 +92,7 @@ early: $(BUILD)/place/3_place.odb
 	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD)/place/3_place.def
 
 include flow/backend.mk
+include flow/views.mk
 include tools/equiv.mk
 
 signoff: finish measure check-floorplan scan-flush
@@ -119,6 +120,6 @@ test-flow: $(BUILD)/place/3_place.odb finish check-floorplan
 	$(MAKE) equiv equiv-final
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/macros $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/finish $(BUILD)/scan_flush
+	rm -rf $(BUILD)/synth $(BUILD)/macros $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/finish $(BUILD)/scan_flush $(BUILD)/views
 
 FORCE:

@@ -69,6 +69,7 @@ Known weaknesses of the checks:
 | `make scan`, `make cts`, `make route`, `make eco`, `make finish` | scan stitching, clock and reset trees, routing, the ECO stage on the routed database, fill and GDS |
 | `make measure`, `make check-floorplan`, `make scan-flush` | clock skew, latency and slew per corner, utilization, the congestion map and the layout picture; floorplan and scan targets; a shift through every chain of the final netlist |
 | `make equiv`, `make equiv-final` | equivalence of the synthesized and of the final netlist to the RTL |
+| `make views` | the hand-off views of the final layout (GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC of each mode) and their checks, into `$(BUILD)/views`; `BUILD=build/eco` for the ECO revision |
 | `make signoff` | every stage from a clean checkout, the measurements and the scan flush, and the whole sign-off run |
 
 Each stage restarts only when the content of its inputs changes.
@@ -84,6 +85,7 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 | `doc/plan.rst` | the specification: data path arithmetic, tracker, dispatch, clocks, resets, memories, latencies, sizing, floorplan, power grid and clock trees |
 | `doc/interface.rst` | ports, handshakes, registers and the outcome of requests that meet |
 | `doc/design_review.rst` | review findings with their fixes and tests |
+| `doc/integration.rst` | outline, pins, clocks, resets, supplies, scan and views for chip integration |
 | `runs/runs.rst` | the table of runs and the record of each run that decided something |
 | `runs/signoff/` | excerpts of the whole sign-off run's report |
 | `tools/README.rst` | tool versions and which tool runs each step |
