@@ -102,3 +102,15 @@ max = 5
 figure = "windows_per_lane"
 value = "bench_windows_per_block / bench_lanes"
 min = 128
+
+# Outline, added at RTL freeze: a 2:1 rectangle at 52% starting utilization (standard cells after the
+# scan-flop swap over the core less the macros), which the frozen netlist reaches at 3,426.08 x 1,713.04 um.
+[[goal]]
+figure = "die_area_um2"
+max = 5870000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.98
+max = 2.02
