@@ -372,13 +372,15 @@ The macros stand in two edge rows and a middle band.
 ====  ========================================================  =================
 row   macros, west to east                                      orientation
 ====  ========================================================  =================
-N     FFT256A, FFT256B, B0, feed-through channel, B1, B2, TRK0  MX; TRK0 R180
+N     FFT256A, B3, B0, feed-through channel, B1, B2, TRK0       MX; TRK0 R180
 band  FRM, FFT512, then logic to the east edge                  FRM MY; FFT512 R0
-S     B3, B4, B5, feed-through channel, B6, B7, TRK1            R0; TRK1 MY
+S     FFT256B, B4, B5, feed-through channel, B6, B7, TRK1       R0; TRK1 MY
 ====  ========================================================  =================
 
 * Each 256x32 has port 1 (read data and most of its address pins) in one corner and port 0 in the opposite one.
   Row N is mirrored in y and row S stands as drawn, so every read port faces the band and every write port faces an edge channel, which carries the transform's write bus.
+* Each row holds one of the transform's 256x32 at its west end and four banks.
+  The read data of the two banks west of the channel cross the strip between the row and FRM or FFT512 to the crossbar, so each strip carries two banks' read data.
 * TRK0 and TRK1 end the rows next to the report pins.
   TRK0 is turned by 180 degrees and TRK1 mirrored in x, so their read ports still face the band and their write corners face the east die margin, whose tracks carry the 47 write wires of each past the macro.
 * FRM and FFT512 sit at the west end of the band beside the sample pins, 60 um apart, with their port-0 pins facing each other across a gap that holds no cells.
@@ -389,10 +391,13 @@ S     B3, B4, B5, feed-through channel, B6, B7, TRK1            R0; TRK1 MY
 * The feed-through registers are fenced into the channel inside the rows, stage 1 at row N and stage 2 at row S, and the fence holds nothing else but the clock drivers of B1 and B6, whose clk0 pins face the edge channels next to it.
 * Row N macro tops lie 0.8 um above a multiple of 6.9 um, and so do row S macro tops, within 0.2 um.
 * Pins: ``smp_``, ``cfg_``, ``scan_``, ``test_mode``, ``clk_core``, ``rst_core_n``, ``clk_cfg`` and ``rst_cfg_n`` on the west edge, and ``rpt_`` and ``out_`` on the east edge, all on met3 within the band's height (y 470.00 to 1,233.36 um).
+  The ``cfg_`` pins lie between the top of FRM and row N (y 1,056.50 to 1,233.36 um), since the register file sits east of FFT512 and the strip below FRM carries the transform.
   ``ft_in`` on the north edge and ``ft_out`` on the south edge lie on met2 at 0.92 um pitch over the channel, bit 0 westmost, each ``ft_out`` bit under its ``ft_in`` bit.
 
 The first floorplan had TRK0 and TRK1 side by side in the band and FRM in row S.
 The lanes' 864 result bits then crossed two strips of about 200 um beside the tracker memories, and global route overflowed by 12,554 tracks (``runs/runs.rst``, runs 5 and 6).
+Up to run 16, row N held FFT256A and FFT256B and row S five banks, and the ``cfg_`` pins faced the strip below FRM.
+That strip then carried the read data of B3 and B4 and the register port besides the transform, and it and the gaps of row S held most of the 5,427 tracks of global-route overflow (``runs/grt_attempts.rst``).
 
 Power grid
 ----------

@@ -73,7 +73,7 @@ set die_width [microns [$die xMax]]
 # With the pins on adjacent tracks the gaps grew to 46.9 um, but the channel overflowed and global route worsened.
 set channel_width [expr {130 * 0.92 + 6.0}]
 set row_width 0.0
-foreach inst [list $fft256a $fft256b $banks(0) $banks(1) $banks(2) $trk0] {
+foreach inst [list $fft256a $banks(3) $banks(0) $banks(1) $banks(2) $trk0] {
     set row_width [expr {$row_width + [width_of $inst]}]
 }
 set row_gap [expr {($core_ux - $core_lx - $row_width - $channel_width) / 4.0}]
@@ -102,13 +102,16 @@ proc place_row {insts lx ux y_of orientation} {
 }
 
 # ROW N
+# Each row holds one of the transform's 256x32 at its west end and four banks, so that each of the strips
+# beside FFT512 carries the read data of the two banks west of the channel to the crossbar. With FFT256A and
+# FFT256B both in row N, the south strip carried those of three banks and overflowed in global route.
 # Mirrored in y, so that port 1 (read data on the LEF's top edge) faces south into the band and port 0
 # (write data) faces the north edge channel, which carries the transform's write bus.
 # TRK0 takes the east end, next to the report pins, turned by 180 degrees: its read port still faces the band,
 # and its port-0 pins, which sit in one corner, face the east edge, whose die margin carries the write wires
 # past the macro. Mirrored in y alone, those wires took the 30 um gap to B2 and overflowed it.
 set north_y {{inst} {aligned_below $::core_uy [height_of $inst]}}
-place_row [list $fft256a $fft256b $banks(0)] $core_lx $channel_lx $north_y MX
+place_row [list $fft256a $banks(3) $banks(0)] $core_lx $channel_lx $north_y MX
 place_row [list $banks(1) $banks(2)] $channel_ux [expr {$core_ux - [width_of $trk0] - $row_gap}] $north_y MX
 place_at $trk0 [expr {$core_ux - [width_of $trk0]}] [apply $north_y $trk0] R180
 
@@ -116,7 +119,7 @@ place_at $trk0 [expr {$core_ux - [width_of $trk0]}] [apply $north_y $trk0] R180
 # As drawn: port 1 faces north into the band and port 0 the south edge channel.
 # TRK1 takes the east end, mirrored in x so that its port-0 corner faces the east edge, as TRK0's does.
 set south_y {{inst} {aligned_above $::core_ly [height_of $inst]}}
-place_row [list $banks(3) $banks(4) $banks(5)] $core_lx $channel_lx $south_y R0
+place_row [list $fft256b $banks(4) $banks(5)] $core_lx $channel_lx $south_y R0
 place_row [list $banks(6) $banks(7)] $channel_ux [expr {$core_ux - [width_of $trk1] - $row_gap}] $south_y R0
 place_at $trk1 [expr {$core_ux - [width_of $trk1]}] [apply $south_y $trk1] MY
 
@@ -124,7 +127,7 @@ place_at $trk1 [expr {$core_ux - [width_of $trk1]}] [apply $south_y $trk1] MY
 # FRM and FFT512 sit at the west end with the transform, beside the sample pins, so the band east of them
 # is free for the crossbar, the lanes and the output towards the east pins.
 # FRM uses port 0 alone; mirrored in x, its port-0 pins face FFT512 across a 60 um gap, where FFT512's own
-# port-0 pins face them. FFT512's port 1 reads from the top edge towards FFT256A and FFT256B.
+# port-0 pins face them. FFT512's port 1 reads from the top edge, towards FFT256A.
 set band_ly 0.0
 set band_uy $core_uy
 foreach box $placed {

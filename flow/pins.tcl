@@ -14,6 +14,7 @@ set core [$block getCoreArea]
 set band_ly [microns [$core yMin]]
 set band_uy [microns [$core yMax]]
 set north_row {}
+set band_macros_uy [microns [$core yMin]]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -24,6 +25,8 @@ foreach inst [$block getInsts] {
         lappend north_row [list [microns [$box xMin]] [microns [$box xMax]]]
     } elseif {[microns [expr {[$box yMin] - [$core yMin]}]] < 7.0} {
         set band_ly [expr {max($band_ly, [microns [$box yMax]])}]
+    } else {
+        set band_macros_uy [expr {max($band_macros_uy, [microns [$box yMax]])}]
     }
 }
 
@@ -58,12 +61,20 @@ place_pin -pin_name rst_ft_n -layer met2 -location [list [expr {$x + $pitch}] $d
 
 # WEST EDGE: samples, register port, scan, core and register-port clocks and resets
 set west {}
-foreach pattern {smp_* cfg_* scan_* test_mode clk_core rst_core_n clk_cfg rst_cfg_n} {
+foreach pattern {smp_* scan_* test_mode clk_core rst_core_n clk_cfg rst_cfg_n} {
     foreach port [get_ports $pattern] {
         lappend west [get_name $port]
     }
 }
 set_io_pin_constraint -pin_names $west -region [format "left:%.2f-%.2f" $band_ly $band_uy]
+
+# The register port's 75 pins serve the register file east of FFT512, so they face the strip between FRM and
+# row N. The strip between FRM and row S carries the transform and the read data of the banks west of the channel.
+set register_port {}
+foreach port [get_ports cfg_*] {
+    lappend register_port [get_name $port]
+}
+set_io_pin_constraint -pin_names $register_port -region [format "left:%.2f-%.2f" $band_macros_uy $band_uy]
 
 # EAST EDGE: reports and output
 set east {}

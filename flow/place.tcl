@@ -109,8 +109,9 @@ puts "feed-through region: [llength [$group getInsts]] cells"
 # GLOBAL PLACEMENT
 # Cells fill 52% of the core less the macros after the swap, and 55% of the rows that taps, halos and blockages leave.
 # The target of 0.62 leaves room for the repairs that the placer makes on the way.
-# Routability may raise the target only to 0.70, so that congestion spreads cells rather than packing the rest.
-global_placement -timing_driven -density 0.62 -routability_max_density 0.70 -random_seed 1
+# Routability may not raise the target, so that congestion spreads cells rather than packing the rest: raised to
+# 0.64 or 0.65, the target let the band reach 66 to 67% after the placement repairs, over the 65% aim.
+global_placement -timing_driven -density 0.62 -routability_max_density 0.62 -random_seed 1
 density_map $::env(REPORT_DIR)/density_global.rpt
 
 # PORT BUFFERS

@@ -51,7 +51,7 @@ if {$::env(STAGE) eq "start"} {
 # Row N macros are mirrored in y (MX), so port 1 faces the band. TRK0 (R180) and TRK1 (MY) turn their port-0 corner
 # to the east edge, and FRM (MY) its port-0 pins to FFT512. All others stand R0.
 set orientations {
-    u_fft?u_fft256a?u_macro MX u_fft?u_fft256b?u_macro MX u_banks?u_bank[0-2]?u_macro MX
+    u_fft?u_fft256a?u_macro MX u_banks?u_bank[0-3]?u_macro MX
     u_tracker?u_trk0?u_macro R180 u_tracker?u_trk1?u_macro MY u_framer?u_frm?u_macro MY
 }
 set boxes {}
