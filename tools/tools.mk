@@ -13,3 +13,7 @@ PNR = $(LAYPNR) -exit -no_init
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init
 # Reads the hand-off timing models back
 STA = $(OPENSTA) -no_splash -exit
+
+# FOUR-STATE SIMULATION
+# $(SIM_FOUR_STATE) FILELIST TOP SEED [PLUSARGS...]
+SIM_FOUR_STATE = env POPPY=$(POPPY) bash tools/four_state_sim.sh
