@@ -94,6 +94,7 @@ early: $(BUILD)/place/3_place.odb
 include flow/backend.mk
 include flow/views.mk
 include tools/equiv.mk
+include tools/mutants.mk
 
 signoff: finish measure check-floorplan scan-flush
 	signoff run signoff/$(DESIGN_TOP).toml
@@ -102,7 +103,7 @@ signoff: finish measure check-floorplan scan-flush
 # CI runs these from a clean checkout; each fails on any failing check
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 
-test: test-model test-function test-flow
+test: test-model test-checks test-function test-flow
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -119,7 +120,43 @@ test-flow: $(BUILD)/place/3_place.odb finish check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --only $(FLOW_CHECKS) --out $(BUILD)/signoff/flow
 	$(MAKE) equiv equiv-final
 
+# PROJECT CHECKS
+# The four-state check, the unit benches, and each check run on a changed copy of the RTL, where it
+# has to fail and name the fault: a lost reset, the overrun condition without its window-close term,
+# and the mutants that sign-off's mutant check left alive (README.md, Mutants).
+EXPECT_FAIL = bash tests/expect_fail.sh
+XCHECK = env SIM_FOUR_STATE="$(SIM_FOUR_STATE)" MACRO_DIR=$(MACRO_DIR) bash tests/xcheck/run.sh
+
+.PHONY: test-checks xcheck unit-tests bad-copies
+
+test-checks: xcheck unit-tests bad-copies mutant-proofs
+
+xcheck: $(MACRO_LIBS)
+	BUILD_DIR=$(BUILD)/xcheck $(XCHECK)
+
+unit-tests:
+	BUILD_DIR=$(BUILD)/unit_cfg SIM_FOUR_STATE="$(SIM_FOUR_STATE)" bash tests/unit/cfg/run.sh
+	BUILD=$(BUILD)/unit_fft bash tests/unit/fft/run.sh
+	LANES_BUILD=$(BUILD)/unit_lanes bash tests/unit/lanes/run.sh
+	BUILD=$(BUILD)/unit_tracker bash tests/unit/tracker/run.sh
+	OUT_BUILD=$(BUILD)/unit_out bash tests/unit/out/run.sh
+
+bad-copies: $(MACRO_LIBS)
+	$(EXPECT_FAIL) $(BUILD)/bad/sweep_armed_no_reset tests/cases/xcheck/sweep_armed_no_reset.patch \
+		"XCHECK unknown register u_tracker.sweep_armed" env BUILD_DIR=@BUILD@ RTL_FILES="@FILES@" $(XCHECK)
+	$(EXPECT_FAIL) $(BUILD)/bad/no_close_term tests/cases/overrun/no_close_term.patch \
+		"dsp_overrun 0 at the close of window" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=overrun bash tests/unit/tracker/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/lane_gate_en tests/cases/mutants/lane_gate_en.patch \
+		"lane 2 holds nothing, and its clock ran" env LANES_QUICK=1 LANES_RTL=@RTL@ LANES_BUILD=@BUILD@ bash tests/unit/lanes/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/butterfly128_write_en tests/cases/mutants/butterfly128_write_en.patch \
+		"memory enables 00000010" env RTL_DIR=@RTL@ BUILD=@BUILD@ bash tests/unit/fft/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/butterfly512_write_en tests/cases/mutants/butterfly512_write_en.patch \
+		"memory enables 00100000" env RTL_DIR=@RTL@ BUILD=@BUILD@ bash tests/unit/fft/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/out_grant_priority tests/cases/mutants/out_grant_priority.patch \
+		"res_ready 000100, lane 5 due" env OUT_SIZES=6 OUT_RTL=@RTL@ OUT_BUILD=@BUILD@ bash tests/unit/out/run.sh
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/macros $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/finish $(BUILD)/scan_flush $(BUILD)/views
+	rm -rf $(BUILD)/synth $(BUILD)/macros $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/finish $(BUILD)/scan_flush \
+		$(BUILD)/xcheck $(BUILD)/unit_cfg $(BUILD)/unit_fft $(BUILD)/unit_lanes $(BUILD)/unit_tracker $(BUILD)/unit_out $(BUILD)/bad $(BUILD)/mutants $(BUILD)/views
 
 FORCE:

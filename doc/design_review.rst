@@ -93,7 +93,7 @@ Rows R1 to R11 come from the first review and rows S1 to S6 from the second.
      - The overrun condition misses jobs dropped when the window closes.
      - serious (ECO revision)
      - The condition also fires when a window closes with its own jobs still waiting.
-     - tracker unit bench (1,024 open ids raise it); the case of few bursts with ``out_ready`` low is not run yet
+     - tracker unit bench: 1,024 open ids raise it (``sets_all``); four bursts with the output held for one block and then for twelve (``overrun``), in which ``dsp_overrun`` is checked in every clock against the jobs still waiting at each window close
    * - S6
      - ``rst_core_n`` clears ``cfg_ack`` asynchronously while the host samples it.
      - serious

@@ -72,8 +72,12 @@ Output
 
 ``out_data`` is {id[9:0], base[1:0], block[3:0], z4, z5, z6, z7}, each z as {I[15:0], Q[15:0]} (bits 143:134, 133:132, 131:128, 127:96, 95:64, 63:32, 31:0).
 ``out_valid`` stays high and ``out_data`` stays stable until the beat is taken.
-The order of beats within a block is free; a burst gets at most one beat per block.
+The order of beats within a block is free, and a burst gets at most one beat per block.
 A window started by a lane in clock t leaves on ``out_valid`` in clock t+27 when the FIFO is empty, ``out_ready`` is high and no other result waits.
+Two bounds hold for every beat, because a result waits at most for the FIFO's 4 words and for the results of other lanes taken in turn:
+
+* A window started by a lane in clock t is taken by edge t + 31 + N_LANES when ``out_ready`` is high from clock t - 1,024 on.
+* Every beat of window m is among the first 4 + 5 x N_LANES beats taken after edge c + 28, where c is the last clock in which a lane may start a job of window m (doc/plan.rst, Read window).
 While ``out_ready`` is low the 4-entry FIFO and then the lanes fill; jobs not started when the window closes are dropped.
 
 Register port

@@ -113,6 +113,9 @@ Output
 
 ``chan_out`` takes lane results round-robin into a 4-entry FIFO of 144-bit words and presents them on ``out_valid``/``out_data``.
 The round-robin priority starts at the lane above the one granted last and stays where it is through clocks with no grant.
+A grant decided in clock c raises that lane's ``res_ready`` in clock c+1, and the result is taken at the edge that ends it.
+The lane whose result is taken at the end of clock c is passed over by clock c's grant, and clock c gives no grant when the FIFO holds 4 words after the edge that ends it.
+``tests/unit/out`` checks these rules in every clock; the order is not seen at the port (doc/interface.rst, Output).
 A full FIFO holds the lanes' results.
 Each lane keeps up to 5 results, so that 7 lanes that finish in the same clock can still restart every 8 clocks, and a lane with 5 results waiting takes no new job.
 
@@ -194,6 +197,7 @@ At each report's E3, dispatch compares the report's id with every waiting job, i
 An update or open replaces the job's base with the new entry's base; a close cancels the job.
 A report accepted at edge a therefore affects every job of its id that a lane starts at edge a+5 or later.
 Dispatch keeps an internal overrun condition: a window that closes with a job of its own still waiting, or a job that found the queue full.
+It is the registered signal ``dsp_overrun``, high for one clock two clocks after the clock that emits the 1,018th position of spectrum m+1 when a job of window m still waits, and one clock after a job finds the queue full.
 L and Q are set by the model (see Size and sizing).
 
 Register port
@@ -299,6 +303,7 @@ TRK1       u_tracker.u_trk1 (512x32)                     write-back, clear    up
 Each sits behind ``chan_sram_256x32`` or ``chan_sram_512x32``, whose macro instance is ``u_macro``.
 Inputs come from face registers; the wrapper registers read data at the first rising edge after it leaves the macro, two edges after the address.
 The macros have typical timing only and take a 10% derate.
+Every chip select and write enable comes from a face register that ``rst_core_n`` clears at once, so no macro is accessed while the core is in reset.
 
 Pipeline latencies
 ------------------

@@ -6,27 +6,30 @@ Setup slack is at ss_100C_1v60 in mode ``func``; hold is at ff_n40C_1v95.
 Placement figures use estimated wires and ideal clocks; later stages use propagated clocks.
 Overflow is in tracks against the capacity left after the global-route layer adjustments.
 A commit marked * carried floorplan changes that were not committed; the run record describes them.
+Die area is the die's width times its height.
+Cell area is the standard-cell area without taps, from the sign-off report (``cell_area_um2``, ``runs/signoff/``) for runs 11, 15 and 16, and after the scan-flop swap, before placement, for run 4 (``runs/run4_place.txt``).
+The other runs' records hold no area, so those cells say not recorded.
 
-===  ========  ======================  ========  ========  =========  ========  ===  ======  ========================================
-run  commit    stage reached           WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cells   note
-===  ========  ======================  ========  ========  =========  ========  ===  ======  ========================================
-1    91de3dc   placement               +0.72     0                                   96,490  N_LANES 6; 0.5 ns slew limit; local density 73.2%
-2    91de3dc   finish (GDS)            -0.144    -1.611    +0.073     18,783    0    96,490  reset trees rebuilt; multiplier path misses
-3    e0c1156   placement               +0.58     0                                   83,844  N_LANES 5; 1.0 ns slew limit; gated delay lines; density 66.3%
-4    38ded73   placement               +0.41     0                                   89,887  N_LANES 6; tracker update held 1.5 ns early; density 67.1%
-5    38ded73   global route (failed)                                  40,428         89,887  GRT-0116: 1,408 nets across 1,184 tracks beside TRK0
-6    c8bbf6d*  global route (probe)                                   2,512          91,617  TRK0, TRK1 in the rows, FRM in the band; probe overflow was 12,554 on run 4
-7    c8bbf6d*  global route (probe)                                   1,531          91,617  TRK0 R180, TRK1 MY; no cells in the row gaps; transform clusters overflow
-8    44af2c5   finish (GDS)            -0.117    -0.600    +0.071     2,596     0    91,617  gaps open, feed-through fenced; sign-off setup +0.058, 69 slew misses
-9    ed78b70   finish (GDS)            -1.427    -21.510   +0.109               0    91,617  slew margin in every repair; reset trees grew 40-buffer chains
-10   ed78b70   finish (GDS)            +0.320    0         +0.065               0    91,617  slew margin at placement only; 1 antenna miss in sign-off
-11   bc15b4c   finish, whole sign-off  +0.409    0         +0.113     4,567     0    91,617  ECO stage; sign-off FAIL: rtl, structure, crossings, electrical, sdc
-12   4bc59c0*  finish                  +0.050    0         +0.111     5,508     0    91,659  packed bank enables; buf_16 reset trees; 20% slew margin at global route; 36 slew misses in sign-off
-13   4bc59c0*  global route                                           9,582          91,659  feed-through pins on adjacent tracks, 46.9 um gaps; channel overflows; reverted
-14   4df1d9e   finish, whole sign-off  +0.042    0         +0.113     5,508     0    91,659  slew drivers sized up by the ECO; sign-off run stopped at 44 slew misses
-15   656a1a0   finish, whole sign-off  +0.042    0         +0.113     5,508     0    91,659  slew buffers; SIGNOFF PASS (runs/signoff/run15.txt); make measure: 2 SRAM clock pins over 0.150 ns
-16   913a300   finish, whole sign-off  +0.023    0         +0.113     4,750     0    91,659  B1, B6 clock drivers in the fence; two ECO rounds; see runs/signoff/run16.txt
-===  ========  ======================  ========  ========  =========  ========  ===  ======  ========================================
+===  ========  ======================  ========  ========  =========  ========  ===  ======  ============  ============  ========================================
+run  commit    stage reached           WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  cells   die mm2       cells mm2     note
+===  ========  ======================  ========  ========  =========  ========  ===  ======  ============  ============  ========================================
+1    91de3dc   placement               +0.72     0                                   96,490  not recorded  not recorded  N_LANES 6; 0.5 ns slew limit; local density 73.2%
+2    91de3dc   finish (GDS)            -0.144    -1.611    +0.073     18,783    0    96,490  not recorded  not recorded  reset trees rebuilt; multiplier path misses
+3    e0c1156   placement               +0.58     0                                   83,844  not recorded  not recorded  N_LANES 5; 1.0 ns slew limit; gated delay lines; density 66.3%
+4    38ded73   placement               +0.41     0                                   89,887  5.850         1.194 start   N_LANES 6; tracker update held 1.5 ns early; density 67.1%
+5    38ded73   global route (failed)                                  40,428         89,887  not recorded  not recorded  GRT-0116: 1,408 nets across 1,184 tracks beside TRK0
+6    c8bbf6d*  global route (probe)                                   2,512          91,617  not recorded  not recorded  TRK0, TRK1 in the rows, FRM in the band; probe overflow was 12,554 on run 4
+7    c8bbf6d*  global route (probe)                                   1,531          91,617  not recorded  not recorded  TRK0 R180, TRK1 MY; no cells in the row gaps; transform clusters overflow
+8    44af2c5   finish (GDS)            -0.117    -0.600    +0.071     2,596     0    91,617  not recorded  not recorded  gaps open, feed-through fenced; sign-off setup +0.058, 69 slew misses
+9    ed78b70   finish (GDS)            -1.427    -21.510   +0.109               0    91,617  not recorded  not recorded  slew margin in every repair; reset trees grew 40-buffer chains
+10   ed78b70   finish (GDS)            +0.320    0         +0.065               0    91,617  not recorded  not recorded  slew margin at placement only; 1 antenna miss in sign-off
+11   bc15b4c   finish, whole sign-off  +0.409    0         +0.113     4,567     0    91,617  5.869         1.359         ECO stage; sign-off FAIL: rtl, structure, crossings, electrical, sdc
+12   4bc59c0*  finish                  +0.050    0         +0.111     5,508     0    91,659  not recorded  not recorded  packed bank enables; buf_16 reset trees; 20% slew margin at global route; 36 slew misses in sign-off
+13   4bc59c0*  global route                                           9,582          91,659  not recorded  not recorded  feed-through pins on adjacent tracks, 46.9 um gaps; channel overflows; reverted
+14   4df1d9e   finish, whole sign-off  +0.042    0         +0.113     5,508     0    91,659  not recorded  not recorded  slew drivers sized up by the ECO; sign-off run stopped at 44 slew misses
+15   656a1a0   finish, whole sign-off  +0.042    0         +0.113     5,508     0    91,659  5.869         1.362         slew buffers; SIGNOFF PASS (runs/signoff/run15.txt); make measure: 2 SRAM clock pins over 0.150 ns
+16   913a300   finish, whole sign-off  +0.023    0         +0.113     4,750     0    91,659  5.869         1.349         B1, B6 clock drivers in the fence; two ECO rounds; see runs/signoff/run16.txt
+===  ========  ======================  ========  ========  =========  ========  ===  ======  ============  ============  ========================================
 
 Run 1: first placement
 ----------------------

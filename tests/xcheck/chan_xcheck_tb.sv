@@ -132,6 +132,17 @@ module chan_xcheck_tb;
     if (checking)
       check_outputs();
 
+  // UNKNOWN REGISTERS
+  // Every register that the RTL resets holds a known value in reset and after it.
+  int unknown_registers = 0;
+
+  function automatic void report_register(string name, string when);
+    unknown_registers++;
+    $display("XCHECK unknown register %s %s", name, when);
+  endfunction
+
+`include "reset_registers.svh"
+
   always @(negedge clk_cfg)
     if (checking)
       check_outputs();
@@ -231,9 +242,17 @@ module chan_xcheck_tb;
     #(RESET_NS - 40.0);
     checking = 1'b1;
     #(40.0);
+    check_reset_registers("in reset");
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     rst_ft_n = 1'b1;
+    fork
+      begin
+        // The reset synchronizers release each domain within 3 of its clocks
+        #(4 * 2 * CFG_HALF);
+        check_reset_registers("after reset");
+      end
+    join_none
 
     fork
       begin
@@ -276,10 +295,11 @@ module chan_xcheck_tb;
 
     checking = 1'b0;
     $display("XCHECK samples %0d, unknown %0d, reports %0d, output beats %0d", checked_samples, unknown_samples, reports_sent, valid_beats);
+    $display("XCHECK registers with a reset %0d, unknown %0d", RESET_REGISTERS, unknown_registers);
     // out_data is judged only under out_valid, so a run without a beat leaves it unchecked
     if (valid_beats == 0)
       $display("XCHECK no output beat, so out_data was not checked");
-    if (unknown_samples == 0 && host_failures == 0 && checked_samples > 1000 && valid_beats > 0) begin
+    if (unknown_samples == 0 && unknown_registers == 0 && host_failures == 0 && checked_samples > 1000 && valid_beats > 0) begin
       $display("XCHECK PASS");
       $finish;
     end else begin

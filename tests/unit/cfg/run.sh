@@ -2,7 +2,7 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/gibsons_chan/cfg}
+build=${BUILD_DIR:-$root/build/unit_cfg}
 rtl=${RTL_DIR:-$root/rtl}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 seeds=${SEEDS:-1 2 3 4 5 6}
@@ -41,17 +41,23 @@ for seed in $seeds; do
 done
 
 # ONE FOUR-STATE RUN
-if [ "${POPPY:-1}" = "1" ]; then
-  log="$build/poppy.log"
-  printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= "${sources[@]}" > "$build/poppy.f"
+# SIM_FOUR_STATE comes from make (tools/tools.mk); FOUR_STATE=0 leaves the run out.
+if [ "${FOUR_STATE:-1}" = "1" ]; then
+  log="$build/four_state.log"
+  printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= "${sources[@]}" > "$build/four_state.f"
   result=0
-  poppy sim -f "$build/poppy.f" --top chan_cfg_tb --seed 7 +seed=7 > "$log" 2>&1 || result=$?
-  if [ "$result" -eq 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -q "^ERROR\|BENCH FAIL" "$log"; then
-    echo "poppy seed 7: pass"
-  else
-    echo "poppy seed 7: FAIL"
-    grep -m 10 "ERROR\|BENCH FAIL\|rror" "$log" || tail -5 "$log"
+  if [ -z "${SIM_FOUR_STATE:-}" ]; then
+    echo "four-state seed 7: FAIL (SIM_FOUR_STATE names no simulator)"
     status=1
+  else
+    $SIM_FOUR_STATE "$build/four_state.f" chan_cfg_tb 7 +seed=7 > "$log" 2>&1 || result=$?
+    if [ "$result" -eq 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -q "^ERROR\|BENCH FAIL" "$log"; then
+      echo "four-state seed 7: pass"
+    else
+      echo "four-state seed 7: FAIL"
+      grep -m 10 "ERROR\|BENCH FAIL\|rror" "$log" || tail -5 "$log"
+      status=1
+    fi
   fi
 fi
 

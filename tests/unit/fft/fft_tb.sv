@@ -172,11 +172,61 @@ module fft_tb;
     end
   endtask
 
+  // RESET IN TRAFFIC
+  // Every macro enable is a face register that the reset clears at once, so no
+  // memory is accessed while rst_n is low (doc/plan.rst, Memories). The reset
+  // falls in the middle of a clock in which all three delay lines write.
+  int reset_checks = 0;
+
+  task automatic check_idle_memories(string when);
+    logic [7:0] enables;
+    enables = {u_framer.u_frm.p0_en, u_framer.u_frm.p1_en,
+               u_fft.u_fft512.p0_en, u_fft.u_fft512.p1_en,
+               u_fft.u_fft256a.p0_en, u_fft.u_fft256a.p1_en,
+               u_fft.u_fft256b.p0_en, u_fft.u_fft256b.p1_en};
+    reset_checks++;
+    if (enables !== 8'h00) begin
+      $display("BENCH FAIL memory enables %b (FRM, FFT512, FFT256A, FFT256B; port 0, port 1) %s", enables, when);
+      errors++;
+    end
+  endtask
+
+  task automatic reset_in_traffic();
+    int waited;
+    fork
+      forever begin
+        @(negedge clk);
+        smp_valid = ~smp_valid;
+        smp_data = $urandom;
+      end
+    join_none
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!(u_fft.u_fft512.p0_en && u_fft.u_fft256a.p0_en && u_fft.u_fft256b.p0_en) && waited < 4000);
+    if (waited >= 4000) begin
+      $display("BENCH FAIL the delay lines never wrote in one clock");
+      errors++;
+    end
+    #1;
+    rst_n = 1'b0;
+    #0.5;
+    check_idle_memories("just after rst_n fell");
+    repeat (4) begin
+      @(negedge clk);
+      check_idle_memories("in reset");
+    end
+    disable fork;
+    smp_valid = 1'b0;
+  endtask
+
   // END
   initial begin
     wait (driving);
     wait (!driving);
     repeat (100) @(posedge clk);
+    reset_in_traffic();
     if (spectrum < 4) begin
       $display("BENCH FAIL only %0d spectra complete", spectrum);
       errors++;
@@ -192,6 +242,7 @@ module fft_tb;
     end
     $display("case %s: %0d clocks, %0d samples, %0d spectra, %0d words compared, %0d drops", name, clocks,
              accepted_count, spectrum, compared, drop_pulses);
+    $display("memory enables checked %0d times in reset", reset_checks);
     $display("FIGURE fft_latency_min %0d", latency_min);
     $display("FIGURE fft_latency_max %0d", latency_max);
     if (errors == 0) begin

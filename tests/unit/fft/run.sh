@@ -2,7 +2,7 @@
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=${BUILD:-/var/cache/gibsons_chan/fft}
+BUILD=${BUILD:-$ROOT/build/unit_fft}
 RTL_DIR=${RTL_DIR:-$ROOT/rtl}
 CASES="random tone corner gaps"
 

@@ -2,7 +2,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${LANES_BUILD:-/var/cache/gibsons_chan/lanes}
+build=${LANES_BUILD:-$root/build/unit_lanes}
 rtl=${LANES_RTL:-$root/rtl}
 mkdir -p "$build"
 

@@ -108,6 +108,52 @@ module tb_lanes;
     .out_ready (out_ready)
   );
 
+  // CLOCK GATES
+  // A lane's clock gate is open while the lane holds a job or a result
+  // (doc/plan.rst, Window lanes). A gated edge follows every clock in which the
+  // lane starts a job or holds one whose result the output has not taken, and
+  // none follows a clock in which it holds nothing and is ready.
+  int gated_edges [N_LANES];
+  int edges_seen [N_LANES];
+  int lane_held [N_LANES];
+  bit gate_due [N_LANES];
+  bit gate_known [N_LANES];
+  int gate_checks [2];
+
+  for (genvar lane = 0; lane < N_LANES; lane++) begin : g_gate
+    initial gated_edges[lane] = 0;
+    always @(posedge g_lane[lane].u_lane.gclk)
+      gated_edges[lane]++;
+  end
+
+  always @(negedge clk) begin
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      int delta;
+      bit busy;
+      delta = gated_edges[lane] - edges_seen[lane];
+      edges_seen[lane] = gated_edges[lane];
+      if (!rst_n) begin
+        lane_held[lane] = 0;
+        gate_known[lane] = 1'b0;
+      end else begin
+        if (gate_known[lane]) begin
+          gate_checks[gate_due[lane]]++;
+          if (gate_due[lane] && delta == 0)
+            fail($sformatf("lane %0d holds a job or a result, and its clock stopped", lane));
+          if (!gate_due[lane] && delta != 0)
+            fail($sformatf("lane %0d holds nothing, and its clock ran", lane));
+        end
+        busy = lane_held[lane] > 0 || lane_start[lane];
+        gate_known[lane] = busy || lane_ready[lane];
+        gate_due[lane] = busy;
+        if (lane_start[lane] && lane_ready[lane])
+          lane_held[lane]++;
+        if (res_valid[lane] && res_ready[lane])
+          lane_held[lane]--;
+      end
+    end
+  end
+
   // VECTORS
   logic [31:0]  spectra [SPECTRA*1024];
   logic [15:0]  coef_sets [SETS*8];
@@ -482,6 +528,9 @@ module tb_lanes;
       fail("no window edge was tested");
     $display("started %0d, received %0d, window-start edge jobs %0d, window-end edge jobs %0d",
              started, received, start_edge_hits, end_edge_hits);
+    $display("clock gate checks: %0d clocks idle, %0d clocks holding a job or a result", gate_checks[0], gate_checks[1]);
+    if (gate_checks[0] == 0 || gate_checks[1] == 0)
+      fail("the clock gates were not checked both idle and holding");
     if (errors == 0)
       $display("BENCH PASS");
     else

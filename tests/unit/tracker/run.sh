@@ -2,9 +2,9 @@
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-BUILD=${BUILD:-/var/cache/gibsons_chan/trk}
+BUILD=${BUILD:-$ROOT/build/unit_tracker}
 RTL_DIR=${RTL_DIR:-$ROOT/rtl}
-TESTS="hazards burst sets_contiguous sets_random sets_strided sets_all queue reads random sparse"
+TESTS=${TESTS:-"hazards burst sets_contiguous sets_random sets_strided sets_all queue reads random sparse overrun"}
 SEED=${SEED:-1}
 
 mkdir -p "$BUILD"
@@ -20,6 +20,7 @@ if [ -z "${SIM_COMMAND:-}" ]; then
   for name in $TESTS; do
     "$BUILD/obj/tb_tracker" +test="$name" +seed="$SEED" > "$BUILD/$name.log" 2>&1 || true
     echo "$name: $(grep -E "^(reports|FIGURE|BENCH)" "$BUILD/$name.log" | tr '\n' ' ')"
+    grep -m 3 "^ERROR" "$BUILD/$name.log" || true
     grep -qx "BENCH PASS" "$BUILD/$name.log" || failed=1
     ! grep -q -E "BENCH FAIL|Assertion failed|%Error" "$BUILD/$name.log" || failed=1
   done

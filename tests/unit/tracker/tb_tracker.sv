@@ -244,6 +244,12 @@ module tb_tracker;
   int          expect_window_starts = -1;
   int          check_from_window = 1;
   int          overruns = 0;
+  logic        check_overrun = 1'b0;      // dsp_overrun checked in every clock
+  longint      overrun_due_clock = -1;
+  logic        overrun_due = 1'b0;
+  int          overrun_due_window = -1;
+  int          overrun_due_waiting = 0;
+  int          overrun_windows [2];       // windows that closed without and with waiting jobs
   int          bad_op_expected = 0;
   int          bad_op_seen = 0;
   int          accepted_reports = 0;
@@ -314,22 +320,54 @@ module tb_tracker;
   end
 
   // LANES
-  // A lane started in clock t is ready again in clock t+8.
-  int lane_busy [N_LANES];
+  // A lane started in clock t is ready again in clock t+8, unless it holds 5
+  // results that the output has not taken. The output takes one finished result
+  // per clock into its 4-word FIFO, which gives one word per clock while
+  // out_ready is high (doc/plan.rst, Output).
+  localparam int LANE_RESULTS = 5;
+  localparam int RESULT_CLOCKS = 25;
+  localparam int FIFO_WORDS = 4;
+
+  logic   out_ready = 1'b1;
+  int     lane_busy [N_LANES];
+  longint done_at [N_LANES][8];          // finishing clocks of results not yet taken
+  int     done_head [N_LANES];
+  int     done_count [N_LANES];
+  int     fifo_words = 0;
 
   always @(posedge clk) begin
+    logic taken;
+    if (!rst_n) begin
+      fifo_words = 0;
+    end else begin
+      if (out_ready && fifo_words > 0)
+        fifo_words--;
+      taken = 1'b0;
+      for (int lane = 0; lane < N_LANES; lane++) begin
+        if (!taken && fifo_words < FIFO_WORDS && done_count[lane] > 0 && done_at[lane][done_head[lane]] <= cyc) begin
+          done_head[lane] = (done_head[lane] + 1) % 8;
+          done_count[lane]--;
+          fifo_words++;
+          taken = 1'b1;
+        end
+      end
+    end
     for (int lane = 0; lane < N_LANES; lane++) begin
       if (!rst_n) begin
         lane_busy[lane] = 0;
+        done_head[lane] = 0;
+        done_count[lane] = 0;
         lane_ready[lane] <= 1'b0;
       end else if (lane_start[lane] && lane_ready[lane]) begin
         lane_busy[lane] = 7;
+        done_at[lane][(done_head[lane] + done_count[lane]) % 8] = cyc + RESULT_CLOCKS;
+        done_count[lane]++;
         lane_ready[lane] <= 1'b0;
       end else if (lane_busy[lane] > 0) begin
         lane_busy[lane]--;
-        lane_ready[lane] <= (lane_busy[lane] == 0);
+        lane_ready[lane] <= (lane_busy[lane] == 0) && (done_count[lane] < LANE_RESULTS);
       end else begin
-        lane_ready[lane] <= 1'b1;
+        lane_ready[lane] <= done_count[lane] < LANE_RESULTS;
       end
     end
   end
@@ -481,6 +519,30 @@ module tb_tracker;
         end
       end
       count_now = spec_valid ? int'(spec_pos) + 1 : last_emitted + 1;
+
+      // Overrun: the window closes in the clock that emits the 1,018th position of
+      // the next spectrum; dsp_overrun is high two clocks later exactly when a job
+      // of that window still waits (doc/plan.rst, Dispatch). No job finds the queue
+      // full in the tests that check it.
+      if (check_overrun) begin
+        if (cyc == overrun_due_clock) begin
+          $display("window %0d closes with %0d jobs waiting, dsp_overrun %b", overrun_due_window, overrun_due_waiting, dsp_overrun);
+          if (dsp_overrun !== overrun_due)
+            fail($sformatf("dsp_overrun %b at the close of window %0d with %0d jobs waiting", dsp_overrun, overrun_due_window, overrun_due_waiting));
+          overrun_windows[overrun_due]++;
+        end else if (dsp_overrun !== 1'b0) begin
+          fail($sformatf("dsp_overrun %b in clock %0d, which closes no window", dsp_overrun, cyc));
+        end
+      end
+      if (spec_valid && spec_pos == 10'(LAST_START_COUNT) && open_window >= 0) begin
+        overrun_due_waiting = 0;
+        for (int job = 0; job < 1024; job++)
+          if (job_pending[open_window & 1][job] && job_window[open_window & 1][job] == open_window)
+            overrun_due_waiting++;
+        overrun_due_clock = cyc + 2;
+        overrun_due = overrun_due_waiting != 0;
+        overrun_due_window = open_window;
+      end
 
       // Lane starts
       for (int lane = 0; lane < N_LANES; lane++) begin
@@ -940,6 +1002,30 @@ module tb_tracker;
     stop_feed_and_read_all();
   endtask
 
+  // S5: four bursts, and the output held for one block and later for twelve.
+  // The jobs fill the lowest lanes, so the lanes take no new job within a
+  // block or two of holding, and dsp_overrun follows every window close.
+  task automatic test_overrun();
+    for (int id = 300; id < 304; id++)
+      open_id(id);
+    wait_reports();
+    check_overrun = 1'b1;
+    start_feed();
+    wait_spectrum(3);
+    out_ready = 1'b0;
+    wait_spectrum(4);
+    out_ready = 1'b1;
+    wait_spectrum(7);
+    out_ready = 1'b0;
+    wait_spectrum(19);
+    out_ready = 1'b1;
+    wait_spectrum(24);
+    $display("windows closed without waiting jobs %0d, with waiting jobs %0d", overrun_windows[0], overrun_windows[1]);
+    if (overrun_windows[1] < 8 || overrun_windows[0] < 8)
+      fail("the held output left too few windows of either kind");
+    stop_feed_and_read_all();
+  endtask
+
   task automatic run_test();
     case (test_name)
       "hazards":         test_hazards();
@@ -952,6 +1038,7 @@ module tb_tracker;
       "reads":           test_reads();
       "random":          test_random();
       "sparse":          test_sparse();
+      "overrun":         test_overrun();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

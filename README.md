@@ -54,23 +54,44 @@ Open:
 - The two functional ECOs (hysteresis margin, overrun flag) are not started.
 
 Known weaknesses of the checks:
-- The four-state check (`tests/xcheck`) misses a lost reset on a flag that only feeds an `if` condition (for example `sweep_armed` in `chan_tracker`); the random-start bench runs cover that case.
-- Six mutants survive the bench: `chan_lane.sv:42` and `:115`, `chan_fft_butterfly_ram.sv:99` (two instances), `chan_fft.sv:273` and `chan_sram_256x32.sv:34`. Random differential simulation of each against the RTL (6 seeds of 312,000 clocks) showed no port difference; no proof was run.
-- The overrun condition kept for ECO 2 has no test with few bursts and `out_ready` low (`doc/design_review.rst`, S5).
-- `make equiv` and `make equiv-final` prove the netlists with `golden_x: dont_care`, since the RTL reads arrays out of range (dispatch slots, lane result entries) in states that reset does not reach.
-- The backpressure run checks the beat order against the round-robin rule of `doc/plan.rst`, which `doc/interface.rst` leaves free at the port.
+- Sign-off's mutant check still counts six survivors of run 16. The table in Mutants below gives what answers each; `chan_lane.sv:115` and `chan_fft.sv:273` are still open, with proofs that end with no answer.
+- Sign-off's mutant check no longer sees `chan_out.sv:95` ('grant != 0' stuck at 1) caught, since the round-robin order is checked by the output unit's bench (`tests/unit/out`) and not at the port, where `doc/interface.rst` leaves the order free. With the round-robin check moved, `signoff run --only mutants` on the run-16 draw gives 28 of 30 and 15 of 20 in control (75%, the bar is 70%), against 16 of 20 in run 16.
+- `make equiv` and `make equiv-final` prove the netlists with `golden_x: dont_care`, since the RTL reads arrays out of range (dispatch slots, lane result entries) in states that reset does not reach. The mutant proofs take the same setting.
+- The bench infers the sweep rotation from the set of the first N_LANES beats of block 1, which rests on the sweep and dispatch rules of `doc/plan.rst` and not on `doc/interface.rst`.
+- The tracker unit bench emulates the lanes and the output FIFO, so its S5 run (`overrun`) checks dispatch against that model and not against the RTL of the lanes and `chan_out`.
+
+## Mutants
+
+Run 16's mutant check (`runs/signoff/run16.txt`) left six mutants alive. Each change stands as a patch in `tests/cases/mutants/`.
+A kill is a check that passes on `rtl/` (`make unit-tests`) and fails on a copy with the patch, naming the fault (`make bad-copies`).
+A proof runs the equivalence tool on a port view of the mutated module against the same view of the module as written (`make mutant-proofs`, `tools/mutant_equiv.sh`). After the reset, each power-up of the mutant must act as one of the original, with registers free, `golden_x: dont_care`, and data outputs counted only under their valid.
+
+| mutant | change | outcome | make target |
+|---|---|---|---|
+| `chan_lane.sv:42`, `g_lane[2]` | `~lane_ready` stuck at 1 in `gate_en`, so lane 2's clock gate stays open | killed: the lanes unit bench checks that a lane's gated clock stops in every clock in which the lane holds nothing and is ready (`doc/plan.rst`, Window lanes), and fails with `lane 2 holds nothing, and its clock ran` | `make bad-copies` (`lane_gate_en.patch`) |
+| `chan_lane.sv:115`, `g_lane[1]` | `next_en` stuck at 1, so `rd_addr`, `tag_pos` and `tag_coef` load in every clock | open: the proof of `lane_read_view` (read address counted only under `rd_en`) ends with no answer at a 300 s budget (`EQUIV_WALL_S=300`), because no relation between the registers is found. The change shows only on the banks' address pins while their port 1 is off, which no bench sees | `make mutant-proofs-open` |
+| `chan_fft_butterfly_ram.sv:99`, `u_butterfly128` | `write_en` never reset, so FFT256B is written at the first edge of a core reset | killed: the transform's unit bench resets the core in traffic and checks every memory enable of the transform and framer in reset (`doc/plan.rst`, Memories), and fails with `memory enables 00000010` | `make bad-copies` (`butterfly128_write_en.patch`) |
+| `chan_fft_butterfly_ram.sv:99`, `u_butterfly512` | the same in FFT512 | killed as above, with `memory enables 00100000` | `make bad-copies` (`butterfly512_write_en.patch`) |
+| `chan_fft.sv:273` | `if (stream_valid[9])` always taken, so `spec_pos`, `spec_data`, `spec_parity` and `spec_discard` load in every clock | open: the proof of `fft_output_view` (position fields counted only under `spec_valid`) ends with no answer at a 300 s budget (`EQUIV_WALL_S=300`), because no relation between the registers is found. The units that take these outputs read them only under `spec_valid` (`chan_banks.sv`, `chan_dispatch.sv`, `chan_tracker.sv`; read, not proved), so no bench sees the change | `make mutant-proofs-open` |
+| `chan_sram_256x32.sv:34`, `u_bank7` | `p1_read_pending` stuck at 1, so `p1_rdata` loads in every clock | proved for `sram_read_view`, in which port 1's read data counts in the clock after its registering edge. The crossbar and the lanes read it only then (`chan_xbar.sv`, `chan_lane.sv`; read, not proved). The proof fails, as it must, on an inverted read enable | `make mutant-proofs` |
+| `chan_out.sv:95` (caught in run 16) | `grant != 0` stuck at 1, so the priority returns to lane 0 after a clock with no grant | killed by the output unit's bench, which checks the round-robin rule of `doc/plan.rst` (Output) in every clock, and fails with `res_ready 000100, lane 5 due` | `make bad-copies` (`out_grant_priority.patch`) |
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests; sign-off of lock, design, bench, coverage and mutants; the flow through routing, the ECO stage and GDS; the floorplan and scan check; sign-off's layout and timing checks on the routed layout; the equivalence proofs of the synthesized and the final netlist |
+| `make test` | the test command: model tests; the project's own checks (`make test-checks`); sign-off of lock, design, bench, coverage and mutants; the flow through routing, the ECO stage and GDS; the floorplan and scan check; sign-off's layout and timing checks on the routed layout; the equivalence proofs of the synthesized and the final netlist |
 | `make synth`, `make floorplan`, `make place` | synthesis and the layout stages through placement, into `build/base` |
 | `make scan`, `make cts`, `make route`, `make eco`, `make finish` | scan stitching, clock and reset trees, routing, the ECO stage on the routed database, fill and GDS |
 | `make measure`, `make check-floorplan`, `make scan-flush` | clock skew, latency and slew per corner, utilization, the congestion map and the layout picture; floorplan and scan targets; a shift through every chain of the final netlist |
 | `make equiv`, `make equiv-final` | equivalence of the synthesized and of the final netlist to the RTL |
 | `make views` | the hand-off views of the final layout (GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC of each mode) and their checks, into `$(BUILD)/views`; `BUILD=build/eco` for the ECO revision |
 | `make signoff` | every stage from a clean checkout, the measurements and the scan flush, and the whole sign-off run |
+| `make test-checks` | the project's own checks below (part of `make test`); about 3 minutes from an empty build folder, most of it in building the benches |
+| `make xcheck` | the four-state check: no control output unknown after reset, and no register that the RTL resets unknown in reset or after it |
+| `make unit-tests` | the unit benches of the register port, transform, lanes, tracker and dispatch, and output |
+| `make bad-copies` | each check above on a changed copy of the RTL, where it must fail and name the fault: `sweep_armed` without its reset, the overrun condition without its window-close term, and four mutants |
+| `make mutant-proofs`, `make mutant-proofs-open` | the equivalence proofs of surviving mutants; the second holds the proofs that end with no answer, and runs outside CI |
 
 Each stage restarts only when the content of its inputs changes.
 `build/` may be a link to a folder elsewhere.
