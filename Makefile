@@ -95,6 +95,7 @@ include flow/backend.mk
 include flow/views.mk
 include tools/equiv.mk
 include tools/mutants.mk
+include eco/source.mk
 
 signoff: finish measure check-floorplan scan-flush
 	signoff run signoff/$(DESIGN_TOP).toml

@@ -93,9 +93,66 @@ Rows R1 to R11 come from the first review and rows S1 to S6 from the second.
      - The overrun condition misses jobs dropped when the window closes.
      - serious (ECO revision)
      - The condition also fires when a window closes with its own jobs still waiting.
-     - tracker unit bench: 1,024 open ids raise it (``sets_all``); four bursts with the output held for one block and then for twelve (``overrun``), in which ``dsp_overrun`` is checked in every clock against the jobs still waiting at each window close
+     - tracker unit bench: 1,024 open ids raise it (``sets_all``); four bursts with the output held for one block and then for twelve (``overrun``), in which ``dsp_overrun`` is checked in every clock against the jobs still waiting at each window close; the ECO revision's bench reads the flag with 40 bursts and ``out_ready`` low through a window (run ``gaps``, then ``overrun``)
    * - S6
      - ``rst_core_n`` clears ``cfg_ack`` asynchronously while the host samples it.
      - serious
      - ``rst_core_n`` reaches the ``clk_cfg`` side through two flops and clears it synchronously.
      - register-port unit bench; bench run ``cfgreset``
+
+Engineering changes
+-------------------
+
+The plan's section on the two engineering changes (HYST, OVRN) had a review of its own, by a reader who had only the requirements and the plan.
+Rows E1 to E8 give its findings.
+The fixes stand in doc/plan.rst (Engineering changes), doc/interface.rst (Registers) and the patches in ``eco/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - With m >= 1 the sat13 clip discards up to 1,904 offset LSBs (0.46 bin) of a report. At m = 15, offset 3,967 and arg +127 the sum 5,999 is clipped to 4,095 and gives center + 1 with offset -1, where the sum gives offset 1,903.
+     - serious
+     - The ECO revision adds offset and addend in 14 bits with no clip. The sum lies in -6,016 to 5,999, and the offset after a step in -2,048 to 2,047. The base never reaches its clip (sums in -4,096 to 4,079), so m = 0 from reset gives the base's results.
+     - model tests of the sum range, the review case, the band edges and m = 0 against the base rule; bench run ``tone1``, then ``hyst`` (offset -T with arg +127 and -128 at m = 1 and 15, and 240 random updates checked for center x 4096 + offset following the sum). Both bench checks fail on the clipped patch.
+   * - E2
+     - Patch 2 makes the overrun logic of ``chan_dispatch`` live, which synthesis removed from the base netlist, but the plan listed only ``chan_regs`` and ``gibsons_chan`` and gave no cell count.
+     - moderate
+     - ``chan_dispatch`` is named as a changed unit, and the cell and flop counts of each patch from synthesis are given with their spread between runs. The spread (180 cells in ``u_dispatch``) exceeds patch 2's logic there, so its count waits for the ECO on the routed database.
+     - synthesis of the base, of patch 1 and of patches 1 and 2 (plan, Engineering changes, Cost); the ECO on the routed database and the equivalence of its netlist are not run yet
+   * - E3
+     - The read value of bits outside the listed fields (CTRL[31:1], STATUS[3:1] and [31:8], TRK_ID[31:10], COEFn[31:16]) is not stated.
+     - moderate
+     - One rule from the base RTL of ``chan_regs``: such bits read 0 and a write to them is ignored.
+     - bench run ``cfgreset`` (all-ones writes to CTRL, TRK_ID, COEF0 to COEF7, HYST and OVRN, read back against the field masks)
+   * - E4
+     - The outcome of ``rst_cfg_n`` alone while a HYST or OVRN write is in the crossing and not yet performed is not stated.
+     - moderate
+     - The host still holds ``cfg_req`` by the base register-port rule, so the core performs the write once and ``cfg_ack`` rises after the reset.
+     - bench run ``cfgreset`` (``rst_cfg_n`` pulsed in each of 10 ``clk_cfg`` cycles of a HYST write, then a read of HYST); no OVRN case
+   * - E5
+     - "t is positive and either t[12] is set" cannot hold for the 13-bit t, whose bit 12 is its sign.
+     - minor
+     - The compare is restated on the 14-bit sum s, with s[13] as the sign.
+     - model test of the bit compare against s >= T and s < -T for every s in 14 bits and every m
+   * - E6
+     - "passes T" reads as t > T.
+     - minor
+     - The window moves up when s >= T and down when s < -T.
+     - model test of the band edges for every margin
+   * - E7
+     - "A write to a read-only register is ignored, except ERRORS" contradicts OVRN (RO, W).
+     - minor
+     - OVRN is added to the exception.
+     - bench run ``gaps``, then ``overrun`` (writes of 0 and 1 to OVRN[0])
+   * - E8
+     - The ID register is the same in both revisions, so a driver cannot tell them apart.
+     - minor
+     - ID[15:8] reads revision 0x02 in the ECO revision (patch 2) and 0x01 in the base.
+     - every bench run of the ECO revision reads ID 0x474302nn

@@ -102,11 +102,12 @@ Registers
 
 Addresses are word addresses.
 Unlisted addresses read 0 and ignore writes; they are acknowledged like any other.
+Bits outside a register's listed fields read 0, and a write to them is ignored (for example CTRL[31:1], STATUS[3:1] and [31:8], TRK_ID[31:10], COEFn[31:16], HYST[31:4] and OVRN[31:1]).
 
 =======  =========  ======  ============  ==================================================================
 address  name       access  reset         fields
 =======  =========  ======  ============  ==================================================================
-0x00     ID         RO      0x474301nn    [31:16] 0x4743, [15:8] revision 0x01, [7:0] N_LANES
+0x00     ID         RO      0x4743rrnn    [31:16] 0x4743, [15:8] revision rr (0x01 in the base, 0x02 in the ECO revision), [7:0] N_LANES
 0x01     CTRL       RW      0x00000001    [0] dispatch enable; when 0 the sweep still updates entries but queues no job
 0x02     STATUS     RO                    [0] core ready (tracker clear done); [7:4] block of the last window opened
 0x03     ERRORS     RO, W   0x00000000    [15:0] samples dropped; [31:16] reports with op 3; both saturate; a write clears both
@@ -115,13 +116,34 @@ address  name       access  reset         fields
 0x08     COEF0      RW      0x00007fff    [15:0] window coefficient 0, signed Q1.15
 ...      ...        ...     ...           ...
 0x0F     COEF7      RW      0x00007fff    [15:0] window coefficient 7, signed Q1.15
-0x10     RSVD0      RO      0x00000000    reserved, reads 0, ignores writes
-0x11     RSVD1      RO      0x00000000    reserved, reads 0, ignores writes
+0x10     HYST       RW      0x00000000    [3:0] step margin m, unit 1/32 bin (ECO revision; RSVD0 in the base, reads 0, ignores writes)
+0x11     OVRN       RO, W   0x00000000    [0] overrun, sticky; a write with bit 0 set clears it (ECO revision; RSVD1 in the base, reads 0, ignores writes)
 =======  =========  ======  ============  ==================================================================
 
-A write to a read-only register is acknowledged and ignored, except ERRORS, which a write clears.
+A write to a read-only register is acknowledged and ignored, except ERRORS, which a write clears, and OVRN in the ECO revision, which a write with bit 0 set clears.
 An error in the same clock as that write leaves its field at 1.
 A coefficient written while lanes run takes effect at the next window job that starts.
+
+The base revision holds RSVD0 and RSVD1 at 0x10 and 0x11.
+The ECO revision holds HYST and OVRN there, and every other register is the same in both.
+
+HYST sets the step threshold T = 2048 + 128 m offset LSBs (half a bin plus m/32 bin) of the step rule in doc/plan.rst (Engineering changes).
+The window moves up when the sum of offset and addend is at least T, and down when it is below -T.
+With m = 0 from reset the ECO revision steps exactly as the base does.
+A write takes cfg_wdata[3:0], so m runs from 0 to 15 and a write of 16 gives 0.
+A write is performed at a ``clk_core`` edge w.
+An update (sweep step or report) whose E3 loads its result at edge w+2 or later uses the new margin, and one at edge w+1 or earlier uses the old margin.
+So a report accepted at edge a uses the new margin when w <= a+1 and the old one when w >= a+3; at w = a+2 it uses the new margin only when it waited one clock for the sweep's slot.
+
+OVRN[0] is set when a window closes with a job of its own not started, or when a job finds the dispatch queue full (doc/plan.rst, Engineering changes).
+It stays set until a write with cfg_wdata[0] = 1 clears it; a write with cfg_wdata[0] = 0 and a read leave it as it is.
+A set at the edge of the clearing write leaves the flag at 1.
+
+Resets and the ECO registers:
+
+* ``rst_core_n`` alone: HYST and OVRN return to 0, and the jobs that the reset discards do not set OVRN.
+* ``rst_cfg_n`` alone: HYST and OVRN keep their values. A write that the core has performed is not performed again.
+* ``rst_cfg_n`` alone while a write to HYST or OVRN is in the crossing and not yet performed: the host still holds ``cfg_req`` (Register port), so the core performs the write once, on the values it holds, and ``cfg_ack`` rises after the reset. A HYST write sets the margin and an OVRN write with bit 0 set clears the flag, as without the reset.
 
 Feed-through
 ------------

@@ -447,3 +447,138 @@ The RTL is frozen at commit 71462a9.
 The whole sign-off run on the commit before it compared the routed netlist with the RTL and found two unpacked arrays of bank enables read differently from the netlist, and that commit holds them in packed vectors.
 From the freeze on, every change to ``rtl/`` names its reason in the commit message: a report, a review finding or a failing test.
 A functional ECO is a patch in ``eco/`` that make applies to a copy of the frozen RTL.
+
+Engineering changes
+-------------------
+
+Two functional changes follow the freeze.
+Each is a patch in ``eco/`` that make applies to a copy of the frozen RTL and testbench (``make eco-src``), and the ECO revision is built from that copy in ``build/eco``.
+Macros, pins, clock trees and grid stay as they are, and each change adds or moves at most 300 cells.
+The new registers are ``clk_core`` flops reset by ``rst_core_n``, like their neighbours.
+
+=====  ==================  ==========  ========================================================
+patch  change              register    units changed
+=====  ==================  ==========  ========================================================
+1      hysteresis margin   HYST 0x10   ``chan_regs``, ``chan_tracker``, ``chan_tracker_update``
+2      overrun flag        OVRN 0x11   ``chan_regs`` (also ID revision 0x02), ``gibsons_chan``, ``chan_dispatch``
+3      testbench runs                  ``tb/gibsons_chan_tb.sv``, ``design.json``
+=====  ==================  ==========  ========================================================
+
+Patch 2 leaves the RTL of ``chan_dispatch`` as it is, but its netlist changes.
+Nothing in the base reads ``dsp_overrun``, so synthesis removed its logic from the frozen netlist, and the ECO revision builds it again.
+The ID register reads revision 0x02 (ID[15:8]) in the ECO revision and 0x01 in the base, so a driver can tell them apart.
+
+Hysteresis margin
+~~~~~~~~~~~~~~~~~
+
+A burst whose offset sits near half a bin makes the base step its center up and down in alternate blocks.
+The margin m (HYST[3:0], 0 to 15, unit 1/32 bin = 128 offset LSBs) widens the band in which the center holds.
+The step threshold is T = 2048 + 128 m offset LSBs, from 2,048 (half a bin) at m = 0 to 3,968 at m = 15.
+
+In the ECO revision, both the sweep and the update report use this step rule.
+Let s = offset + addend, formed in 14 bits and not clipped.
+
+* s >= T: center = (center + 1) mod 1024 and offset = s - 4096.
+* s < -T: center = (center - 1) mod 1024 and offset = s + 4096.
+* otherwise offset = s.
+
+The window moves up when s >= T and down when s < -T.
+The addend is the slew for the sweep and 16 x sext(arg[7:0]) for an update report, as in the base.
+Open and close are unchanged.
+
+Ranges:
+
+* A stored offset lies in the band -T to T - 1 of the margin that last updated it, so within -3,968 to 3,967 (m = 15). A report adds -2,048 to 2,032 and the sweep -128 to 127. So s lies in -6,016 to 5,999, inside the 14-bit range of -8,192 to 8,191.
+* After a step up the offset is s - 4096, in T - 4096 to 1,903. After a step down it is s + 4096, in -1,920 to 4095 - T. Both lie in -2,048 to 2,047, which is inside the band of every margin, so one update never needs a second step.
+* Without a step the offset lies in -T to T - 1. No stored offset leaves the 13-bit field, so nothing wraps.
+* An entry whose offset lies outside the band of a newly written, smaller margin steps at its next update (sweep or report), by the rule above, and its offset is then inside the new band.
+* HYST takes cfg_wdata[3:0] only, so a write of 16 gives m = 0. There is no saturation of the field.
+
+With m = 0 held from reset, the ECO revision gives exactly the base's results (Update).
+The base clips its sum with sat13, to -4,096 and 4,095, but no base sum ever reaches the clip.
+A base offset lies in -2,048 to 2,047, so a report's sum lies in -4,096 to 4,079 and a sweep's in -2,176 to 2,174.
+From reset with m = 0 the ECO revision holds the same offsets and forms the same sums, so every entry and every job is the same.
+Only an offset left beyond 2,047 or below -2,048 by an earlier, larger margin gives a sum outside the base's range.
+A clip there would discard up to 1,904 offset LSBs, or 0.46 bin, of a report (m = 15, offset 3,967, arg +127: s = 5,999 steps to offset 1,903, where a clip to 4,095 gives -1).
+
+A compare with T needs no adder.
+T is {0, 1, m, 0000000} in 14 bits.
+s >= T holds when s[13] is 0 and either s[12] is 1 (s >= 4,096) or s[11] is 1 and s[10:7] >= m.
+s < -T holds when s[13] is 1 and the same test passes on ~s = -s - 1, that is ~s[12] is 1, or ~s[11] is 1 and ~s[10:7] >= m.
+After a step the offset is s[11:0] sign-extended, and without a step it is s[12:0].
+Each update pipeline holds its own copy of m (4 flops, loaded at every edge from HYST), so the compare at E3 reads a register next to the update logic and not the register file.
+
+Timing of a margin write:
+
+* HYST takes the written value at edge w, the ``clk_core`` edge at which ``chan_regs`` performs the write.
+* The copies in both update pipelines take it at edge w+1.
+* An E3 that loads its result into the port-0 face register at edge w+2 or later applies the new margin. An E3 at edge w+1 or earlier applies the old margin.
+* A report accepted at edge a has its E3 at edge a+3, or a+4 when it waits one clock for the sweep's slot. So it applies the new margin when w <= a+1, the old margin when w >= a+3, and at w = a+2 the new margin only if it waited.
+* The sweep steps of one window can therefore use two margins, the old one before the write and the new one after it. Every step uses exactly one of them.
+
+Overrun flag
+~~~~~~~~~~~~
+
+Dispatch keeps an internal overrun condition, ``dsp_overrun`` (Dispatch).
+It is high for one clock after either event below.
+
+* A window closes with a job of its own still waiting in the queue or in a next-job register. The window closes in clock c, which emits the 1,018th position of the next spectrum, and ``dsp_overrun`` is high in clock c+2.
+* A job from E3 finds the queue full in clock e, and ``dsp_overrun`` is high in clock e+1.
+
+The ECO revision holds the condition in a sticky flag, OVRN[0], in ``chan_regs``.
+
+* At each ``clk_core`` edge the flag becomes 1 when ``dsp_overrun`` is high in the clock that ends there. So the flag is 1 from edge c+3 after a window close and from edge e+2 after a refused job.
+* A write with cfg_wdata[0] = 1 to OVRN clears the flag at the edge of the write. A write with cfg_wdata[0] = 0 changes nothing.
+* A clear and a set at the same edge leave the flag at 1, so no overrun is lost.
+* A read returns the flag as held before the edge of the read, and does not clear it.
+* Jobs that the sweep yields while CTRL[0] is 0 are not queued, so they never set the flag.
+* A result held by ``out_ready`` low does not set the flag by itself. It sets the flag only when the lanes, being full, leave a job of the window unstarted when the window closes.
+
+Resets
+~~~~~~
+
+* ``rst_core_n`` alone clears HYST, both margin copies and the flag. Jobs lost by the reset itself do not set the flag, because the reset clears the queue and the next-job registers without a window close.
+* ``rst_cfg_n`` alone leaves HYST, the margin copies and the flag as they are, like every other core register. A write to HYST or OVRN that the core has already performed is not performed again.
+* A write still held by the host when ``rst_core_n`` ends is performed again on the reset values (doc/interface.rst, Register port). For OVRN this is a second clear. For HYST it sets the margin again.
+
+Cost
+~~~~
+
+We synthesized the base and two patched copies of the frozen RTL (commit 90250f7) with the synthesis script of ``make synth``: one with patch 1, and one with patches 1 and 2.
+The counts below are per unit, from ``cell_counts.rpt`` of each run, and the flops are counted in each netlist.
+
+=====  ==============  ========================  ===========
+patch  unit            cells                     flops added
+=====  ==============  ========================  ===========
+1      ``u_tracker``   1,744 to 1,803 (+59)      8
+1      ``u_regs``      707 to 711 (+4)           4
+2      ``u_regs``      711 to 713 (+2)           1
+2      ``u_dispatch``  5,254 to 5,206 (-48)      1
+=====  ==============  ========================  ===========
+
+The cell counts resolve a small change only loosely.
+Synthesis gives ``u_dispatch`` 5,074 to 5,254 cells in three runs in which its RTL is the same, and the two copies of ``chan_tracker_update`` differ by 36 cells within one run.
+So patch 2's logic in ``u_dispatch`` is not measured by these runs, and a full synthesis also moves unchanged units by up to 939 cells (``u_fft`` in five runs).
+The cells that each change adds and moves are therefore counted on the routed database, where the change is made as an ECO.
+Verification
+~~~~~~~~~~~~
+
+The model (``model/chan_model.py``) holds the base's step rule (``step_rule_base``, with sat13), the ECO revision's rule (``step_rule``, 14-bit sum, margin) and the flag.
+Its tests run the ECO rule against the base rule for every base offset and every addend at m = 0, and show that the first, clipped form of the ECO rule fails the check that center x 4096 + offset follows the sum.
+The ECO revision's testbench is the base testbench with ``eco/3_bench.patch``.
+It runs every base run, three of them with a margin, and four ECO tests after a base test.
+
+==============================  ================================================================================
+run                             ECO checks
+==============================  ================================================================================
+workload, latency               base behaviour at margin 0; ``FIGURE report_latency`` at most 5
+reports, slew, sets             the base runs with margins 7, 3 and 11, every beat and entry against the bench's reference
+tone1, then hyst                every margin at s = T-16, T, -T, -T-16, T-16+2032 and -T-2048, exact entries; offset -T with arg +127 and -128 at margins 1 and 15, exact entries; 240 random updates at random margins, center x 4096 + offset against the sum and the offset inside the band; dithering at margins 0 and 2 (12 and 0 moves in 12 updates)
+trkread, then hystsweep         every margin, sweep steps to t = T-1, T, -T and -T-1, exact bases in the two windows after the slew is set, beats and entries against the reference
+input, then inflight            a margin write at edges a-3 to a+5 of an update accepted at edge a
+gaps, then overrun              40 bursts with ``out_ready`` high and low through a window, 800 bursts with dispatch enabled and disabled, clears at and around the set edge, each reset alone
+cfgreset                        HYST and OVRN reads and writes, a write of 16; all-ones writes to CTRL, TRK_ID, COEF0 to COEF7, HYST and OVRN read back against the field masks; ``rst_cfg_n`` in each of 10 ``clk_cfg`` cycles of a HYST write; ID reads revision 0x02
+==============================  ================================================================================
+
+The hysteresis test reaches an offset of T - 1 only through the sweep (run ``hystsweep``), because a report moves the offset in steps of 16.
+So the sums from T - 1 with arg +127 and -128 are checked in the model and not in the testbench.

@@ -290,13 +290,59 @@ def sat13(value):
     return max(-4096, min(4095, value))
 
 
-def step_rule(center, offset, addend):
+# ECO revision: margin m (HYST[3:0]) moves the step threshold to T = 2048 + 128 m; m = 0 is the base
+MARGIN_MAX = 15
+
+
+def hyst_field(write_data):
+    """Margin held after a write of HYST: the low 4 bits, no saturation."""
+    return write_data & MARGIN_MAX
+
+
+def step_threshold(margin):
+    if not 0 <= margin <= MARGIN_MAX:
+        raise ValueError(f"margin {margin} is outside 0 to {MARGIN_MAX}")
+    return 2048 + 128 * margin
+
+
+def step_rule_base(center, offset, addend):
+    """The base revision's rule: sat13 of the sum, then the compare at +2048 and -2048."""
     total = sat13(offset + addend)
     if total >= 2048:
         return (center + 1) % FFT_SIZE, total - 4096
     if total < -2048:
         return (center - 1) % FFT_SIZE, total + 4096
     return center, total
+
+
+def step_rule(center, offset, addend, margin=0):
+    """The ECO revision's rule: the 14-bit sum, not clipped, against +T and -T."""
+    threshold = step_threshold(margin)
+    if not -4096 <= offset <= 4095:
+        raise ValueError(f"offset {offset} is outside the 13-bit field")
+    total = offset + addend
+    if not -8192 <= total <= 8191:
+        raise ValueError(f"sum {total} is outside 14 bits")
+    if total >= threshold:
+        return (center + 1) % FFT_SIZE, total - 4096
+    if total < -threshold:
+        return (center - 1) % FFT_SIZE, total + 4096
+    return center, total
+
+
+def margin_at_e3(e3_edge, write_edge, old_margin, new_margin):
+    """Margin that an E3 loading its result at e3_edge applies, for a HYST write performed at write_edge."""
+    return new_margin if e3_edge >= write_edge + 2 else old_margin
+
+
+def report_e3_edge(accept_edge, waited):
+    """A report accepted at edge a loads its E3 result at a+3, or a+4 when it waited for the sweep's slot."""
+    return accept_edge + 3 + (1 if waited else 0)
+
+
+def overrun_next(flag, condition, clear_write):
+    """OVRN[0] after one edge: a set by the dispatch condition wins over a clear in the same edge."""
+    return bool(condition) or (bool(flag) and not clear_write)
 
 
 def base_bin(center):
@@ -311,24 +357,24 @@ def report_data(op, burst_id, arg):
     return ((op & 3) << 26) | ((burst_id & 0x3FF) << 16) | (arg & 0xFFFF)
 
 
-def apply_report(word, op, arg):
+def apply_report(word, op, arg, margin=0):
     is_open, slew, offset, center = unpack_entry(word)
     if op == OP_OPEN:
         return pack_entry(1, 0, 0, arg & 0x3FF)
     if op == OP_UPDATE:
-        center, offset = step_rule(center, offset, 16 * sign_extend(arg, 8))
+        center, offset = step_rule(center, offset, 16 * sign_extend(arg, 8), margin)
         return pack_entry(is_open, sign_extend(arg >> 8, 8), offset, center)
     if op == OP_CLOSE:
         return 0
     return word
 
 
-def sweep_visit(word):
+def sweep_visit(word, margin=0):
     """Entry after the sweep's visit, and whether it yields a job."""
     is_open, slew, offset, center = unpack_entry(word)
     if not is_open:
         return word, False
-    center, offset = step_rule(center, offset, slew)
+    center, offset = step_rule(center, offset, slew, margin)
     return pack_entry(1, slew, offset, center), True
 
 
@@ -358,17 +404,18 @@ class Job:
 
 
 class Tracker:
-    def __init__(self):
+    def __init__(self, margin=0):
         self.entries = [0] * BURSTS
+        self.margin = margin
 
     def report(self, op, burst_id, arg):
-        self.entries[burst_id] = apply_report(self.entries[burst_id], op, arg)
+        self.entries[burst_id] = apply_report(self.entries[burst_id], op, arg, self.margin)
 
     def entry_memory(self, burst_id):
         return burst_id & 1, burst_id >> 1
 
     def visit(self, burst_id, window):
-        word, has_job = sweep_visit(self.entries[burst_id])
+        word, has_job = sweep_visit(self.entries[burst_id], self.margin)
         self.entries[burst_id] = word
         if not has_job:
             return None

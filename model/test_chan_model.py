@@ -304,13 +304,224 @@ def test_step_rule_boundaries():
     assert model.step_rule(0, -2048, -1) == (1023, 2047)
 
 
-def test_step_rule_saturation():
+def test_step_rule_saturation_in_the_base():
     assert model.sat13(4096) == 4095
     assert model.sat13(-4097) == -4096
-    assert model.step_rule(5, 4095, 127) == (6, -1)
-    assert model.step_rule(5, -4096, -128) == (4, 0)
-    assert model.step_rule(5, 2047, 2032) == (6, -17)
-    assert model.step_rule(5, -2048, -2048) == (4, 0)
+    assert model.step_rule_base(5, 4095, 127) == (6, -1)
+    assert model.step_rule_base(5, -4096, -128) == (4, 0)
+    assert model.step_rule_base(5, 2047, 2032) == (6, -17)
+    assert model.step_rule_base(5, -2048, -2048) == (4, 0)
+
+
+# ECO REVISION: HYSTERESIS MARGIN AND OVERRUN FLAG
+@pytest.mark.parametrize("margin", range(16))
+def test_step_rule_edges_for_every_margin(margin):
+    threshold = 2048 + 128 * margin
+    assert model.step_threshold(margin) == threshold
+    assert model.step_rule(10, 0, threshold - 1, margin) == (10, threshold - 1)
+    assert model.step_rule(10, 0, threshold, margin) == (11, threshold - 4096)
+    assert model.step_rule(10, 0, -threshold, margin) == (10, -threshold)
+    assert model.step_rule(10, 0, -threshold - 1, margin) == (9, 4095 - threshold)
+    assert model.step_rule(1023, threshold - 1, 1, margin) == (0, threshold - 4096)
+    assert model.step_rule(0, -threshold, -1, margin) == (1023, 4095 - threshold)
+
+
+REPORT_ADDENDS = [16 * arg for arg in range(-128, 128)]
+SLEW_ADDENDS = list(range(-128, 128))
+
+
+def follows_the_sum(rule, center, offset, addend, margin):
+    """center x 4096 + offset moves by exactly the addend, modulo 1,024 bins."""
+    new_center, new_offset = rule(center, offset, addend, margin)
+    moved = (new_center * 4096 + new_offset) - (center * 4096 + offset) - addend
+    return moved % (1024 * 4096) == 0
+
+
+def clipped_rule(center, offset, addend, margin):
+    """The first form of the ECO rule, which clipped the sum with sat13; kept to show that the checks catch it."""
+    threshold = model.step_threshold(margin)
+    total = model.sat13(offset + addend)
+    if total >= threshold:
+        return (center + 1) % 1024, total - 4096
+    if total < -threshold:
+        return (center - 1) % 1024, total + 4096
+    return center, total
+
+
+@pytest.mark.parametrize("margin", range(16))
+def test_sum_range_and_offset_after_a_step(margin):
+    threshold = model.step_threshold(margin)
+    sums = []
+    for offset in range(-threshold, threshold):
+        for addend in (REPORT_ADDENDS[0], REPORT_ADDENDS[-1], -128, -1, 0, 1, 127):
+            sums.append(offset + addend)
+            center, result = model.step_rule(7, offset, addend, margin)
+            assert -threshold <= result <= threshold - 1
+            if center == 8:
+                assert threshold - 4096 <= result <= 5999 - 4096
+            if center == 6:
+                assert -6016 + 4096 <= result <= 4095 - threshold
+            if center != 7:
+                assert -2048 <= result <= 2047
+            assert follows_the_sum(model.step_rule, 7, offset, addend, margin)
+    assert min(sums) == -threshold - 2048 and max(sums) == threshold - 1 + 2032
+    if margin == 15:
+        assert (min(sums), max(sums)) == (-6016, 5999)
+
+
+def test_any_stored_offset_returns_to_the_band_of_a_smaller_margin_in_one_update():
+    for old_margin in (15, 8):
+        old_threshold = model.step_threshold(old_margin)
+        for margin in range(old_margin):
+            threshold = model.step_threshold(margin)
+            for offset in range(-old_threshold, old_threshold, 7):
+                for addend in (-2048, -128, 0, 127, 2032):
+                    _, result = model.step_rule(3, offset, addend, margin)
+                    assert -threshold <= result <= threshold - 1
+
+
+def test_review_case_of_the_clipped_sum():
+    assert model.step_rule(40, 3967, 16 * 127, 15) == (41, 1903)
+    assert clipped_rule(40, 3967, 16 * 127, 15) == (41, -1)
+    assert model.step_rule(40, -3968, -2048, 15) == (39, -1920)
+    assert clipped_rule(40, -3968, -2048, 15) == (39, 0)
+
+
+@pytest.mark.parametrize("margin", (1, 15))
+def test_directed_sums_at_the_band_edges(margin):
+    threshold = model.step_threshold(margin)
+    for offset in (threshold - 1, -threshold):
+        for arg in (127, -128):
+            total = offset + 16 * arg
+            expected = (11, total - 4096) if total >= threshold else (9, total + 4096) if total < -threshold else (10, total)
+            assert model.step_rule(10, offset, 16 * arg, margin) == expected
+            assert follows_the_sum(model.step_rule, 10, offset, 16 * arg, margin)
+
+
+def test_follows_the_sum_check_fails_on_the_clipped_rule():
+    rng = np.random.default_rng(5)
+    misses = 0
+    for _ in range(2000):
+        margin = int(rng.integers(0, 16))
+        threshold = model.step_threshold(margin)
+        offset = int(rng.integers(-threshold, threshold))
+        addend = 16 * int(rng.integers(-128, 128))
+        assert follows_the_sum(model.step_rule, 5, offset, addend, margin)
+        misses += not follows_the_sum(clipped_rule, 5, offset, addend, margin)
+    assert misses > 0
+
+
+def test_margin_zero_is_the_base_rule():
+    # The base keeps every offset in -2048 to 2047. A report adds -2048 to 2032 and the sweep -128 to 127,
+    # so the base sum lies in -4096 to 4079 and sat13 never acts.
+    for offset in range(-2048, 2048):
+        for addend in REPORT_ADDENDS + SLEW_ADDENDS:
+            assert -4096 <= offset + addend <= 4079
+            assert model.step_rule(3, offset, addend, 0) == model.step_rule_base(3, offset, addend)
+
+
+def test_margin_field_takes_four_bits_and_rejects_larger_values():
+    assert model.hyst_field(0xFFFFFFFF) == 15
+    assert model.hyst_field(16) == 0
+    assert model.hyst_field(0x25) == 5
+    with pytest.raises(ValueError):
+        model.step_threshold(16)
+    with pytest.raises(ValueError):
+        model.step_threshold(-1)
+
+
+def compare_on_bits(total, margin):
+    """The E3 compare as the RTL forms it: bits of the 14-bit sum against {1, margin, 0000000}."""
+    bits = total & 0x3FFF
+    sign = bits >> 13
+    upper = (bits >> 12) & 1
+    half = (bits >> 11) & 1
+    middle = (bits >> 7) & 0xF
+    step_up = not sign and (upper or (half and middle >= margin))
+    step_down = sign and (not upper or (not half and (middle ^ 0xF) >= margin))
+    return step_up, step_down
+
+
+def offset_on_bits(total, step):
+    """offset_next as the RTL forms it: sum[11:0] sign-extended after a step, sum[12:0] without."""
+    bits = total & 0x3FFF
+    return model.sign_extend(bits & 0xFFF, 12) if step else model.sign_extend(bits & 0x1FFF, 13)
+
+
+def test_bitwise_compare_matches_the_step_rule():
+    for margin in range(16):
+        threshold = model.step_threshold(margin)
+        for total in range(-8192, 8192):
+            step_up, step_down = compare_on_bits(total, margin)
+            assert step_up == (total >= threshold)
+            assert step_down == (total < -threshold)
+        for offset in range(-threshold, threshold):
+            for addend in (-2048, -128, 127, 2032):
+                step_up, step_down = compare_on_bits(offset + addend, margin)
+                _, result = model.step_rule(0, offset, addend, margin)
+                assert offset_on_bits(offset + addend, step_up or step_down) == result
+
+
+def test_bitwise_compare_check_fails_on_a_wrong_lower_side():
+    def wrong(total, margin):
+        step_up, step_down = compare_on_bits(total, margin)
+        return step_up, step_down or total == -model.step_threshold(margin)
+    assert any(wrong(total, 3) != compare_on_bits(total, 3) for total in range(-8192, 8192))
+
+
+def test_dithering_moves_less_with_a_margin():
+    def moves(margin):
+        word = model.apply_report(0, model.OP_OPEN, 512)
+        word = model.apply_report(word, model.OP_UPDATE, 126, margin)
+        count = 0
+        for step in range(12):
+            center = word & 0x3FF
+            word = model.apply_report(word, model.OP_UPDATE, 0x04 if step % 2 == 0 else 0xFC, margin)
+            count += (word & 0x3FF) != center
+        return count
+    assert moves(0) == 12
+    assert moves(1) == 0
+    assert moves(2) == 0
+
+
+def test_tracker_margin_applies_to_reports_and_sweep():
+    tracker = model.Tracker(margin=4)
+    tracker.report(model.OP_OPEN, 9, 100)
+    tracker.report(model.OP_UPDATE, 9, (10 << 8) | 127)
+    assert model.unpack_entry(tracker.entries[9]) == (1, 10, 2032, 100)
+    jobs = tracker.sweep_window(3)
+    assert model.unpack_entry(tracker.entries[9]) == (1, 10, 2042, 100)
+    assert [(job.burst_id, job.base) for job in jobs] == [(9, 96)]
+    base_tracker = model.Tracker()
+    base_tracker.report(model.OP_OPEN, 9, 100)
+    base_tracker.report(model.OP_UPDATE, 9, (10 << 8) | 127)
+    base_tracker.sweep_window(3)
+    assert model.unpack_entry(base_tracker.entries[9]) == (1, 10, 2042, 100)
+    base_tracker.entries[9] = model.pack_entry(1, 10, 2040, 100)
+    assert [(job.base) for job in base_tracker.sweep_window(4)] == [97]
+
+
+def test_margin_write_timing_against_an_update():
+    for waited in (False, True):
+        for accept in range(10, 14):
+            e3 = model.report_e3_edge(accept, waited)
+            for write in range(accept - 3, accept + 6):
+                margin = model.margin_at_e3(e3, write, 15, 0)
+                new_expected = write <= accept + 1 or (waited and write == accept + 2)
+                assert (margin == 0) == new_expected
+
+
+def test_overrun_flag():
+    assert model.overrun_next(False, False, False) is False
+    assert model.overrun_next(False, True, False) is True
+    assert model.overrun_next(True, False, False) is True
+    assert model.overrun_next(True, False, True) is False
+    assert model.overrun_next(True, True, True) is True
+    assert model.overrun_next(False, True, True) is True
+    flag = False
+    for condition, clear in [(False, False), (True, False), (False, False), (False, True), (False, False)]:
+        flag = model.overrun_next(flag, condition, clear)
+    assert flag is False
 
 
 def test_report_operations():

@@ -51,7 +51,7 @@ Open:
 - Global route reports 4,750 tracks of overflow in the 31.7 um row gaps after the clock tree; detailed route clears it with no violation. Wider gaps moved the overflow into the feed-through channel (run 13).
 - Local density peaks at 67.1%, over the 65% aim.
 - The layout tool's antenna check and timer miss what OpenROAD's find (a driver's diffusion credit; slew on nets that no timed path crosses); `scripts/antenna_check.tcl` and `scripts/slew_check.tcl` stand in, and the ECO rounds act on their lists.
-- The two functional ECOs (hysteresis margin, overrun flag) are not started.
+- The two functional ECOs (hysteresis margin, overrun flag) are specified (`doc/plan.rst`, Engineering changes) and written as patches in `eco/` with their testbench runs; `make eco-src` builds the patched copy in `build/eco/src`, checked by `signoff/gibsons_chan_eco.toml`. Their layout on the routed database is not done.
 
 Known weaknesses of the checks:
 - Sign-off's mutant check still counts six survivors of run 16. The table in Mutants below gives what answers each; `chan_lane.sv:115` and `chan_fft.sv:273` are still open, with proofs that end with no answer.
