@@ -10,7 +10,7 @@ Ports
 =================  =====  ======  =========  ======  ==========================================
 port               bits   dir     clock      edge    meaning
 =================  =====  ======  =========  ======  ==========================================
-clk_core           1      in                 west    104 MHz
+clk_core           1      in                 south   104 MHz
 rst_core_n         1      in      async      west    core reset, active low
 clk_cfg            1      in                 west    25 MHz
 rst_cfg_n          1      in      async      west    register port reset, active low

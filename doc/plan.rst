@@ -427,6 +427,57 @@ The tree builder aims at 150 ps of skew and 120 ps of slew at the register clock
 * After the tree, the SDC is read again with propagated clocks, and setup (ss) and hold (ff, 0.10 ns margin) are repaired.
 * ``make measure`` reads latency, skew and slew at every pin of each tree at ss, ff and tt in both modes (``flow/measure_clocks.tcl``), and fails where a register or SRAM clock pin is over 0.150 ns or another tree pin over the SDC's 1.0 ns.
 
+Trunk from the south edge
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree above is run 16's, and it stays.
+We derived a pre-built trunk for ``clk_core`` and ran it once through sign-off's slack, clocks and electrical checks (``runs/clock_structure.rst``).
+It shortened the clock and its skew, and it failed sign-off on one setup path and on slew pins away from the clock, so it is not part of the flow.
+
+* Sinks. ``clk_core`` has 22,685 sinks across the whole core width, and two thirds of them (15,012) sit behind 12 clock gates.
+  Each lane gate drives 1,830 registers spread over 1.4 x 0.7 mm of the band east of the channel, and they see the clock about 1.8 ns after the gate's clock pin at ss, 0.33 to 0.41 ns of it in the gate.
+* Pin. The middle of the band lies 0.9 mm from the middle of the south edge and 1.8 mm from the west-edge pin.
+  The trial put ``clk_core`` on met2 at x 1,670.95 um of the south edge, one free track east of ``ft_out[128]``.
+* Cells. At ss a clkinv_16 drives 0.10 pF in 0.14 to 0.15 ns with a 0.11 to 0.12 ns edge; a clkbuf_16 takes 0.33 ns at that load (Liberty ss_100C_1v60, 0.1 ns input edge).
+  Pieces of at most 240 um of met3 (0.215 fF/um) into the next clkinv_16 (0.038 pF) make about 0.09 pF.
+  Each branch holds an even number of inverters at equal steps, so each split keeps the polarity and equal branches hold equal cells.
+* Shape. A clkbuf_16 at the channel's foot inside the feed-through fence, 4 clkinv_16 up the channel to a root at the middle of the band (896 um), then an H of equal branches: 295 um up and down to the strips above and below the band macros, 834 um east and west, and 417 um to eight taps in the middle of each quarter of the core width.
+  The six lane gates stand side by side at the mean place of all lane registers and take a branch of 6 clkinv_16 (968 um) from the root.
+  47 cells in all, on met3 and met4, held with ``dont_touch``.
+* Delays at ss on placement estimates: root 1.155 ns, tap drivers 2.318 to 2.374 ns (56 ps apart, from the loads below them), lane gates' branch 1.942 ns.
+  The root and the quarter nodes drive two or three branches, and their edges were 0.165 and 0.132 ns, over the 0.120 ns aim.
+* Tree builder. With ``-clk_nets`` on the tap and gated nets, it built a tree on each and balanced none against another: the lane registers arrived 2.2 ns after the ungated ones.
+  Without the list, and with the trunk's cells and nets held, it kept the trunk and balanced the gated registers to within -0.042 to +0.055 ns of the mean register arrival.
+
+Run 16 against the trial, at ss on the final layout (``make measure``) and by sign-off:
+
+=============================================  ==========  ==========
+figure                                         run 16      trial
+=============================================  ==========  ==========
+mean register latency (ns)                     4.622       4.022
+latency spread at the sinks (ns)               0.377       0.312
+register skew with derates and CRPR (ns)       0.558       0.507
+worst register or SRAM clock-pin slew (ns)     0.136       0.137
+sign-off clock latency (ns)                    4.503       3.856
+sign-off clock skew (ns)                       0.418       0.330
+sign-off setup, func, ss (ns)                  +0.056      -0.425
+=============================================  ==========  ==========
+
+The insertion delay cannot reach 3 ns with this tree builder and these gates.
+A lane register sees the clock about 1.8 ns after its gate's clock pin, and the trunk reached the gates' branch at 1.94 ns: 0.59 ns to the foot buffer's output and 1.35 ns for the 1.9 mm to the gates.
+A shorter clock needs each lane's registers placed together, so that each lane's gated tree spans a region of its own.
+The trial's failing path runs from a multiplier register of ``u_fft.u_rotator512`` below FRM to its output register above FRM.
+Its data path holds 2.34 ns of buffers that the ECO stage put on a net that OpenROAD's timer listed over the slew limit, after that stage's own setup repair (the worst setup slack was +0.299 ns before the ECO).
+Its two ends take taps on either side of the band macros, which split at the root, so the derates fall on 3 ns of clock on each side: the launch clock arrives 0.469 ns after the capture clock, CRPR included.
+The transform's logic wraps round FRM and FFT512, and with an H whose first split separates the two strips, every path round those macros has its ends on branches that split at the root.
+
+clk_ft and clk_cfg
+~~~~~~~~~~~~~~~~~~
+
+``clk_ft`` (260 registers, 258 of them in the channel fence beside its north-edge pin) and ``clk_cfg`` (39 registers of the register port and its reset synchronizer, near the west-edge port) keep trees of their own from their pins.
+Both are asynchronous to ``clk_core`` and to each other, so no skew between trees is timed, and their port budgets count from their own registers' mean arrival.
+A trunk would only add latency to their port paths, and their trees take 2.6 and 2.8 ns at ss on run 16's final layout.
+
 Layout stages after routing
 ---------------------------
 

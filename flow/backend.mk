@@ -14,7 +14,7 @@ CORNER_INPUTS = flow/corners.tcl flow/rc.tcl $(FAST_LIB) $(SDC_FILE) $(SHIFT_SDC
 
 # LAYOUT STEPS AFTER PLACEMENT
 $(eval $(call layout_step,scan/3_scan,scan_stitch,$(BUILD)/place/3_place.odb,flow/fanout_tree.tcl))
-$(eval $(call layout_step,cts/4_cts,cts,$(BUILD)/scan/3_scan.odb,$(CORNER_INPUTS) flow/fanout_tree.tcl))
+$(eval $(call layout_step,cts/4_cts,cts,$(BUILD)/scan/3_scan.odb,$(CORNER_INPUTS) flow/fanout_tree.tcl flow/clock_trunk.tcl))
 $(eval $(call layout_step,route/5_route,route,$(BUILD)/cts/4_cts.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN)))
 $(eval $(call layout_step,finish/final,finish,$(BUILD)/route/5_eco2.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN) $(RCX_NOM)))
 

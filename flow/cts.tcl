@@ -134,6 +134,7 @@ detailed_placement
 # registers and reaches the SRAM clock pins through their drivers. Skew is held to 150 ps, under 2% of clk_core's
 # period, and the register clock pins aim at 120 ps of slew at the slow corner, which leaves 30 ps under the 150 ps
 # limit for the routed wires.
+source flow/clock_trunk.tcl
 clock_tree_synthesis -max_skew 0.150 -max_slew 0.120 -apply_ndr none
 
 # TIMING AFTER THE TREE
@@ -181,6 +182,46 @@ puts $report [format "%-36s %10s %10s" "SRAM clock pin" "arrival" "vs mean"]
 foreach pin [get_pins -hierarchical {*u_macro/clk0 *u_macro/clk1}] {
     set arrival [get_property $pin arrival_max_rise]
     puts $report [format "%-36s %10.3f %+10.3f" [get_full_name $pin] $arrival [expr {$arrival - $register_mean}]]
+}
+
+# Trunk leaves: arrival and slew at the driver of each tap net and of the lane gates' branch, at the slow corner
+puts $report [format "%-36s %10s %10s" "clk_core trunk leaf" "arrival" "slew"]
+foreach net $leaf_nets {
+    set driver [$net getFirstOutput]
+    set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    puts $report [format "%-36s %10.3f %10.3f" [$net getName] [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+}
+
+# Registers behind each clock gate of clk_core against the mean arrival of all registers, at the slow corner
+puts $report [format "%-44s %6s %8s %8s %8s" "clk_core clock gate" "loads" "min" "mean" "max"]
+foreach gate [$block getInsts] {
+    if {![regexp {dlclkp} [[$gate getMaster] getName]]} {
+        continue
+    }
+    set arrivals {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set output [output_of [$iterm getInst]]
+            if {[is_repeater [[[$iterm getInst] getMaster] getName]] && $output ne "NULL"} {
+                lappend pending [$output getNet]
+            } else {
+                lappend arrivals [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+            }
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set sum 0.0
+    foreach value $arrivals {
+        set sum [expr {$sum + $value}]
+    }
+    puts $report [format "%-44s %6d %+8.3f %+8.3f %+8.3f" [$gate getName] [llength $arrivals] [expr {[lindex $arrivals 0] - $register_mean}] \
+        [expr {$sum / [llength $arrivals] - $register_mean}] [expr {[lindex $arrivals end] - $register_mean}]]
 }
 close $report
 report_corner_slack $report_file "functional mode, scan_en free"

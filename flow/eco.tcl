@@ -27,6 +27,7 @@ global_route -start_incremental
 # point nearest to the pin. The layout tool's own check credits the driver's diffusion and passes these nets.
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set diodes 0
+set antenna_buffers 0
 set pairs [open $in_stem.antenna]
 while {[gets $pairs line] >= 0} {
     lassign $line net_name pin_name
@@ -48,7 +49,23 @@ while {[gets $pairs line] >= 0} {
             set best [list $distance $x $y]
         }
     }
-    set diode [odb::dbInst_create $block $diode_master "eco_antenna_diode_$diodes"]
+    # A pin that an earlier round already gave a diode gets a buffer beside it instead, since one diode per pin
+    # was not enough on some SRAM inputs: the long wire then ends at the buffer's larger input gate.
+    set has_diode 0
+    foreach net_iterm [$net getITerms] {
+        if {[[$net_iterm getInst] getMaster] eq $diode_master} {
+            set has_diode 1
+        }
+    }
+    if {$has_diode} {
+        set dbu [$block getDefUnits]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list [get_pins $pin_name]] \
+            -location [list [expr {[lindex $best 1] / double($dbu)}] [expr {[lindex $best 2] / double($dbu)}]] \
+            -buffer_name antenna_buffer_${out_name} -net_name antenna_net_${out_name}
+        incr antenna_buffers
+        continue
+    }
+    set diode [odb::dbInst_create $block $diode_master "antenna_diode_${out_name}_$diodes"]
     [$diode findITerm DIODE] connect $net
     $diode setLocation [lindex $best 1] [lindex $best 2]
     $diode setPlacementStatus PLACED
@@ -58,7 +75,12 @@ close $pairs
 global_connect
 
 # SLEW AND TIMING ON THE ROUTED WIRES
-repair_design
+# Under case analysis the scan_en and test_mode trees carry a constant, so the timer gives their nets no slew and
+# repair_design passes over their long upper wires (1.18 ns at ss on the scan_en tree's top net, over the SDC's
+# 1.0 ns). They are free during this repair and held again after it.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -case_ports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 
@@ -82,6 +104,10 @@ while {[gets $drivers name] >= 0} {
     }
 }
 close $drivers
+# The slew buffers add delay on timed paths, so setup is repaired again around them.
+if {$buffered > 0} {
+    repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+}
 
 # PLACEMENT
 # Only new and changed cells move: the others are locked while the placer legalizes.
@@ -129,7 +155,7 @@ detailed_route -output_drc $::env(REPORT_DIR)/${out_name}_drc.rpt -verbose 1
 set_thread_count $::env(THREADS)
 check_antennas -report_file $::env(REPORT_DIR)/${out_name}_antenna.rpt
 set report [open $report_file a]
-puts $report "antenna diodes added: $diodes; slew buffers added: $buffered; cells new, moved or resized: $changed_cells; nets routed again: [dict size $changed_nets]"
+puts $report "antenna diodes added: $diodes; antenna buffers added: $antenna_buffers; slew buffers added: $buffered; cells new, moved or resized: $changed_cells; nets routed again: [dict size $changed_nets]"
 close $report
 
 write_db $::env(OUT_DB)

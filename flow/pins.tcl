@@ -59,9 +59,13 @@ set x [expr {$first_x + 129 * $pitch}]
 place_pin -pin_name clk_ft -layer met2 -location [list $x $die_height] -force_to_die_boundary
 place_pin -pin_name rst_ft_n -layer met2 -location [list [expr {$x + $pitch}] $die_height] -force_to_die_boundary
 
-# WEST EDGE: samples, register port, scan, core and register-port clocks and resets
+# clk_core enters on the south edge one free track east of ft_out, at the foot of the channel, so that its tree
+# starts in the middle of the die's width rather than at its west end.
+place_pin -pin_name clk_core -layer met2 -location [list [expr {$x + $pitch}] 0.0] -force_to_die_boundary
+
+# WEST EDGE: samples, register port, scan, core reset, register-port clock and reset
 set west {}
-foreach pattern {smp_* scan_* test_mode clk_core rst_core_n clk_cfg rst_cfg_n} {
+foreach pattern {smp_* scan_* test_mode rst_core_n clk_cfg rst_cfg_n} {
     foreach port [get_ports $pattern] {
         lappend west [get_name $port]
     }

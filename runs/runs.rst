@@ -29,6 +29,7 @@ run  commit    stage reached           WNS (ns)  TNS (ns)  hold (ns)  overflow  
 14   4df1d9e   finish, whole sign-off  +0.042    0         +0.113     5,508     0    91,659  not recorded  not recorded  slew drivers sized up by the ECO; sign-off run stopped at 44 slew misses
 15   656a1a0   finish, whole sign-off  +0.042    0         +0.113     5,508     0    91,659  5.869         1.362         slew buffers; SIGNOFF PASS (runs/signoff/run15.txt); make measure: 2 SRAM clock pins over 0.150 ns
 16   913a300   finish, whole sign-off  +0.023    0         +0.113     4,750     0    91,659  5.869         1.349         B1, B6 clock drivers in the fence; two ECO rounds; see runs/signoff/run16.txt
+17   90250f7*  finish, sign-off slack  -0.503    -0.503    +0.125     5,575     0    91,659  not recorded  not recorded  clk_core trunk from the south edge on run 16's floorplan; not taken; see runs/clock_structure.rst
 ===  ========  ======================  ========  ========  =========  ========  ===  ======  ============  ============  ========================================
 
 Run 1: first placement
@@ -167,4 +168,11 @@ worst clock pin (ns)   0.203       0.136
 
 Setup and skew are sign-off's figures; the worst clock pin is ``make measure``'s at ss.
 ``make measure``, ``make check-floorplan`` and ``make scan-flush`` pass on the run 16 layout, and the CI script passed on a clean clone of commit 913a300 in about 30 minutes.
+
+Run 17: a clk_core trunk from the south edge
+--------------------------------------------
+
+Run 17 moved the ``clk_core`` pin to the middle of the south edge and built a trunk of clkinv_16 to eight taps and the lane clock gates before the tree builder.
+Sign-off's clock latency fell from 4.503 to 3.856 ns and its skew from 0.418 to 0.330 ns, but setup missed by 0.425 ns on one path round FRM and 15 pins missed the slew limit.
+Run 16's tree stays; ``runs/clock_structure.rst`` gives the figures and the cause.
 

@@ -113,10 +113,10 @@ check {$intruders == 0} "$intruders cells in keep-outs"
 # PINS
 # Sides as doc/interface.rst gives them; feed-through pins in the middle third, bit 0 westmost, ft_out under ft_in.
 set sides {
-    smp_* west cfg_* west scan_* west test_mode west clk_core west rst_core_n west clk_cfg west rst_cfg_n west
+    smp_* west cfg_* west scan_* west test_mode west rst_core_n west clk_cfg west rst_cfg_n west
     rpt_* east out_* east
     ft_in* north clk_ft north rst_ft_n north
-    ft_out* south
+    ft_out* south clk_core south
 }
 set signal_layers {met1 met2 met3 met4}
 array set pin_x {}
