@@ -1,4 +1,5 @@
 BUILD ?= build/base
+ECO_BUILD ?= build/eco
 PYTHON ?= python3
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -96,6 +97,7 @@ include flow/views.mk
 include tools/equiv.mk
 include tools/mutants.mk
 include eco/source.mk
+include flow/eco_layout.mk
 
 signoff: finish measure check-floorplan scan-flush
 	signoff run signoff/$(DESIGN_TOP).toml

@@ -491,6 +491,29 @@ So OpenROAD's antenna checker and timer judge each routed DEF (``scripts/antenna
 
 The antenna check of the second round's result fails the build on any violation.
 
+ECO steps
+---------
+
+The ECO revision changes the base's routed database (``build/base/route/5_eco2.odb``) in one step per patch, in ``build/eco`` (``make eco-finish``, ``flow/eco_layout.mk``).
+Step 1 takes the netlist synthesized from the first patch (``build/eco/eco1``), and step 2 the netlist of both patches (``build/eco/synth``).
+
+* ``scripts/eco_diff.py`` compares the netlist of the step's input database with the new netlist.
+  Each net gets a signature from a bit-parallel simulation of 32,768 random vectors, with registers, input ports and macro outputs as leaves, named by register.
+  A register, macro input or output port whose next-state function differs is changed; a new net whose signature an old net carries joins that old net, and the other nets of the changed cones come from new cells.
+  Signatures that are constant over every vector never join, so a rare decode is built anew rather than tied.
+  The same script also compares the two synthesized netlists, for the record (``build/eco/reports/6_eco*_netlist_diff.rpt``).
+* ``flow/eco_functional.tcl`` creates the new cells and registers, rewires the changed registers and removes the old cells left without loads.
+  A pin on an old net joins the copy of that net behind its buffers whose nearest load or driver is closest, so a new flop's clock and reset pins join existing leaves of the clock and reset trees and no tree cell is added.
+  A new flop becomes its scan twin, joins the nearest scan-enable leaf, and enters the scan chain just before the nearest chain flop on its own clock net; the chain order file follows.
+  New cells start at the mean place of the cells that they connect and are legalized with every unchanged cell locked.
+* Repair runs on the changed nets alone (every other net is held): slew and load repair, and setup and hold repair by sizing only.
+  After routing the changed nets, extraction shows what the estimates missed, and up to three further rounds repair and route what is left.
+* OpenROAD's antenna and slew checks judge each step's DEF and fail on any violation.
+  ``scripts/eco_count.py`` counts the cells that the step adds, removes, resizes and moves, and fails over 300 added or moved.
+* The base's finish stage fills the last step's database and writes its GDS, netlist and parasitics.
+
+The revision's functional constraints (``constraints/eco_func.sdc``) are the base's, with the tracker update stage timed to the full ``clk_core`` period, since the hysteresis compare takes the 1.5 ns that the base keeps there.
+
 RTL freeze
 ----------
 

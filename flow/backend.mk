@@ -13,10 +13,13 @@ export KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 CORNER_INPUTS = flow/corners.tcl flow/rc.tcl $(FAST_LIB) $(SDC_FILE) $(SHIFT_SDC)
 
 # LAYOUT STEPS AFTER PLACEMENT
+# The ECO revision's folder takes its routed database from the ECO steps (flow/eco_layout.mk), not from these.
+ifneq ($(BUILD),$(ECO_BUILD))
 $(eval $(call layout_step,scan/3_scan,scan_stitch,$(BUILD)/place/3_place.odb,flow/fanout_tree.tcl))
 $(eval $(call layout_step,cts/4_cts,cts,$(BUILD)/scan/3_scan.odb,$(CORNER_INPUTS) flow/fanout_tree.tcl flow/clock_trunk.tcl))
 $(eval $(call layout_step,route/5_route,route,$(BUILD)/cts/4_cts.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN)))
 $(eval $(call layout_step,finish/final,finish,$(BUILD)/route/5_eco2.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN) $(RCX_NOM)))
+endif
 
 # ANTENNA AND SLEW CHECKS, ECO ROUNDS
 # OpenROAD's antenna checker and timer judge each routed DEF, since the layout tool's check passes some nets that
@@ -39,11 +42,13 @@ $(BUILD)/route/$(1).slew: $(BUILD)/route/$(1).odb scripts/slew_check.tcl $(FUNC_
 	@tail -1 $(LOGS)/$(1)_slew_check.log
 endef
 
+ifneq ($(BUILD),$(ECO_BUILD))
 $(eval $(call checks_of,5_route,0))
 $(eval $(call layout_step,route/5_eco,eco,$(BUILD)/route/5_route.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN) $(BUILD)/route/5_route.antenna $(BUILD)/route/5_route.slew))
 $(eval $(call checks_of,5_eco,0))
 $(eval $(call layout_step,route/5_eco2,eco,$(BUILD)/route/5_eco.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN) $(BUILD)/route/5_eco.antenna $(BUILD)/route/5_eco.slew))
 $(eval $(call checks_of,5_eco2,1))
+endif
 
 # GDS
 # The cells' and SRAMs' layouts are merged into the final DEF; pins are copied from datatype 16 to 20.

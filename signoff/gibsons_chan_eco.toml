@@ -9,9 +9,16 @@ synth = "build/eco/synth/synth.v"
 def = "build/eco/finish/final.def"
 gds = "build/eco/finish/final.gds"
 
+[frozen]
+start = "build/base/finish/final.def"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+except = ["u_regs.hyst_margin*", "u_tracker.g_memory*.u_update.margin*", "u_regs.overrun*", "u_dispatch.dsp_overrun*"]
+reason = "the ECO flops are new sinks of the clock tree: each joins an existing leaf net of clk_core, and no tree cell is added, moved or resized; placement is not kept, since each ECO removes the cells of the old cones and its repair resizes and moves cells on the changed paths (build/eco/reports/6_eco1_cells.rpt, 6_eco2_cells.rpt)"
+
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+# The functional mode of the base, with the tracker update reserve taken by the hysteresis compare
+sdc = ["constraints/eco_func.sdc"]
 
 [[mode]]
 name = "shift"
