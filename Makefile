@@ -99,14 +99,36 @@ include tools/mutants.mk
 include eco/source.mk
 include flow/eco_layout.mk
 
-signoff: finish measure check-floorplan scan-flush
-	signoff run signoff/$(DESIGN_TOP).toml
+# RELEASE SIGN-OFF
+# make signoff builds both revisions from the committed files, runs the project's own checks on each, and then
+# each revision's whole sign-off run, one at a time. With make -j2 the ECO revision's layout and checks run beside
+# the base's sign-off run. SIGNOFF_FLAGS takes --release.
+SIGNOFF_FLAGS ?=
+BASE_BUILD := build/base
+ECO_CHECKS := $(ECO_BUILD)/stamps/clocks_ss $(ECO_BUILD)/stamps/clocks_ff $(ECO_BUILD)/stamps/clocks_tt $(ECO_BUILD)/finish/final.png
+
+.PHONY: signoff base-checks eco-checks signoff-base signoff-eco
+
+signoff: signoff-base signoff-eco
+
+base-checks:
+	$(MAKE) BUILD=$(BASE_BUILD) finish measure check-floorplan scan-flush views equiv-final
+
+eco-checks: base-checks
+	$(MAKE) eco-finish
+	$(MAKE) BUILD=$(ECO_BUILD) $(ECO_CHECKS) scan-flush views equiv-final
+
+signoff-base: base-checks
+	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS)
+
+signoff-eco: signoff-base eco-checks
+	signoff run signoff/$(DESIGN_TOP)_eco.toml $(SIGNOFF_FLAGS)
 
 # TESTS
 # CI runs these from a clean checkout; each fails on any failing check
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 
-test: test-model test-checks test-function test-flow
+test: test-model test-checks test-function test-eco-bench test-flow
 
 test-model:
 	$(PYTHON) -m pytest -q model

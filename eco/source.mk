@@ -27,6 +27,10 @@ eco-synth: eco-src
 	$(MAKE) synth BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)"
 
 # Function checks of the ECO revision, as test-function runs them for the base
-.PHONY: test-eco-function
+.PHONY: test-eco-function test-eco-bench
 test-eco-function: eco-src
 	signoff run signoff/gibsons_chan_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff/function
+
+# The ECO revision's bench for CI: every base run and the runs of both changes
+test-eco-bench: eco-src
+	signoff run signoff/gibsons_chan_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff/bench
