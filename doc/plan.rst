@@ -416,7 +416,8 @@ Power grid
 Clock trees
 -----------
 
-``clk_core``, ``clk_ft`` and ``clk_cfg`` each get a tree from their west-edge or north-edge pin (``flow/cts.tcl``).
+``clk_core`` enters on the south edge and runs through a placed trunk to eight taps and the lane clock gates (``flow/clock_trunk.tcl``, below), and the tree builder balances the registers under it.
+``clk_ft`` and ``clk_cfg`` each get a tree from their north-edge or west-edge pin (``flow/cts.tcl``).
 The tree builder aims at 150 ps of skew and 120 ps of slew at the register clock pins at ss, which leaves 30 ps under sign-off's 150 ps clock-pin limit for the routed wires.
 
 * ``clk_core`` reaches the registers directly, through the six lane clock gates (``g_lane[*].u_lane.u_gate``) and through the six transform delay-line gates.
@@ -430,14 +431,15 @@ The tree builder aims at 150 ps of skew and 120 ps of slew at the register clock
 Trunk from the south edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree above is run 16's, and it stays.
-We derived a pre-built trunk for ``clk_core`` and ran it once through sign-off's slack, clocks and electrical checks (``runs/clock_structure.rst``).
-It shortened the clock and its skew, and it failed sign-off on one setup path and on slew pins away from the clock, so it is not part of the flow.
+Run 16 built the ``clk_core`` tree with the tree builder alone from a west-edge pin, 4.5 ns of insertion at ss.
+We derived a pre-built trunk for it (``flow/clock_trunk.tcl``, ``runs/clock_structure.rst``).
+Run 17 tried the trunk on run 16's floorplan and missed setup on one path round FRM by 0.425 ns, after the ECO stage's slew buffers.
+Run 20 takes it on the floorplan of ``runs/grt_attempts.rst`` (FFT256B and B3 swapped), with setup repaired again after the slew buffers (``flow/eco.tcl``), and passes sign-off with shorter insertion, lower skew and more setup slack than run 16.
 
 * Sinks. ``clk_core`` has 22,685 sinks across the whole core width, and two thirds of them (15,012) sit behind 12 clock gates.
   Each lane gate drives 1,830 registers spread over 1.4 x 0.7 mm of the band east of the channel, and they see the clock about 1.8 ns after the gate's clock pin at ss, 0.33 to 0.41 ns of it in the gate.
 * Pin. The middle of the band lies 0.9 mm from the middle of the south edge and 1.8 mm from the west-edge pin.
-  The trial put ``clk_core`` on met2 at x 1,670.95 um of the south edge, one free track east of ``ft_out[128]``.
+  ``clk_core`` stands on met2 one free track east of ``ft_out[128]`` on the south edge (x 1,670.95 um).
 * Cells. At ss a clkinv_16 drives 0.10 pF in 0.14 to 0.15 ns with a 0.11 to 0.12 ns edge; a clkbuf_16 takes 0.33 ns at that load (Liberty ss_100C_1v60, 0.1 ns input edge).
   Pieces of at most 240 um of met3 (0.215 fF/um) into the next clkinv_16 (0.038 pF) make about 0.09 pF.
   Each branch holds an even number of inverters at equal steps, so each split keeps the polarity and equal branches hold equal cells.
@@ -449,19 +451,19 @@ It shortened the clock and its skew, and it failed sign-off on one setup path an
 * Tree builder. With ``-clk_nets`` on the tap and gated nets, it built a tree on each and balanced none against another: the lane registers arrived 2.2 ns after the ungated ones.
   Without the list, and with the trunk's cells and nets held, it kept the trunk and balanced the gated registers to within -0.042 to +0.055 ns of the mean register arrival.
 
-Run 16 against the trial, at ss on the final layout (``make measure``) and by sign-off:
+Run 16, the trial (run 17) and run 20, at ss on the final layout (``make measure``) and by sign-off:
 
-=============================================  ==========  ==========
-figure                                         run 16      trial
-=============================================  ==========  ==========
-mean register latency (ns)                     4.622       4.022
-latency spread at the sinks (ns)               0.377       0.312
-register skew with derates and CRPR (ns)       0.558       0.507
-worst register or SRAM clock-pin slew (ns)     0.136       0.137
-sign-off clock latency (ns)                    4.503       3.856
-sign-off clock skew (ns)                       0.418       0.330
-sign-off setup, func, ss (ns)                  +0.056      -0.425
-=============================================  ==========  ==========
+=============================================  ==========  ==========  ==========
+figure                                         run 16      run 17      run 20
+=============================================  ==========  ==========  ==========
+mean register latency (ns)                     4.622       4.022       4.023
+latency spread at the sinks (ns)               0.377       0.312       0.351
+register skew with derates and CRPR (ns)       0.558       0.507       0.493
+worst register or SRAM clock-pin slew (ns)     0.136       0.137       0.136
+sign-off clock latency (ns)                    4.503       3.856       3.858
+sign-off clock skew (ns)                       0.418       0.330       0.324
+sign-off setup, func, ss (ns)                  +0.056      -0.425      +0.581
+=============================================  ==========  ==========  ==========
 
 The insertion delay cannot reach 3 ns with this tree builder and these gates.
 A lane register sees the clock about 1.8 ns after its gate's clock pin, and the trunk reached the gates' branch at 1.94 ns: 0.59 ns to the foot buffer's output and 1.35 ns for the 1.9 mm to the gates.

@@ -5,7 +5,8 @@ Run 16 builds the ``clk_core`` tree with the tree builder alone, from a pin on t
 At ss its registers see 4.5 ns of insertion delay, and sign-off reads 0.418 ns of skew with the 5% derates, since the derates act on every branch that two registers do not share.
 Run 17 tried a trunk from a pin in the middle of the south edge to eight taps and to the lane clock gates (``doc/plan.rst``, Clock trees, Trunk from the south edge).
 The trial took sign-off's clock latency from 4.503 to 3.856 ns and its skew from 0.418 to 0.330 ns, and it failed sign-off on one setup path, on 15 slew pins and on one port buffer.
-Run 16's tree stays, and the trial's pin placement and trunk script are not kept in the repository.
+Run 20 took the same pin and trunk on the floorplan of ``runs/grt_attempts.rst``, with the ECO stage's setup repaired again after its slew buffers, and passed the whole sign-off run (``runs/runs.rst``, run 20).
+The trunk (``flow/clock_trunk.tcl``), the pin and the tree stage's reports are part of the flow from commit 0b25b79.
 
 The trial started from run 16's database at pin placement (commit 90250f7), with three changes in a worktree of its own:
 
@@ -107,3 +108,27 @@ What was not done
 * A grouping of the taps by unit, which would keep each multiplier's registers on one tap, was not tried.
 * The ECO stage's slew buffers are not followed by a setup repair; that is left as it is.
 * The sign-off checks other than slack, clocks and electrical were not run on the trial.
+
+Run 20
+------
+
+Run 20 (commit 0b25b79) builds the trunk of the trial on the new floorplan, from the same scripts, and takes the layout through both ECO rounds and finish.
+Its worst setup slack before the ECO rounds was +0.298 ns, and the rounds kept it, since setup is now repaired again after the slew buffers.
+
+=============================================  ==========  ==========  ==========
+figure                                         run 16      trial       run 20
+=============================================  ==========  ==========  ==========
+mean register latency, ``make measure`` (ns)   4.622       4.022       4.023
+latency spread at the sinks (ns)               0.377       0.312       0.351
+worst register or SRAM clock-pin slew (ns)     0.136       0.137       0.136
+sign-off clock latency (ns)                    4.503       3.856       3.858
+sign-off clock skew (ns)                       0.418       0.330       0.324
+sign-off port skew (ns)                        0.205       0.173       0.152
+sign-off setup, func, ss (ns)                  +0.056      -0.425      +0.581
+sign-off hold, func, ff (ns)                   +0.109      +0.112      +0.107
+clock power (mW)                               52.0                    52.7
+=============================================  ==========  ==========  ==========
+
+The figures come from ``make measure`` (``build/base/reports/clocks_ss.rpt``) and the whole sign-off run (``runs/signoff/run20.txt``).
+The aims of 3.0 ns of insertion and 0.30 ns of sign-off skew are missed by 0.86 ns and 0.024 ns.
+

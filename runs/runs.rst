@@ -7,7 +7,7 @@ Placement figures use estimated wires and ideal clocks; later stages use propaga
 Overflow is in tracks against the capacity left after the global-route layer adjustments.
 A commit marked * carried floorplan changes that were not committed; the run record describes them.
 Die area is the die's width times its height.
-Cell area is the standard-cell area without taps, from the sign-off report (``cell_area_um2``, ``runs/signoff/``) for runs 11, 15 and 16, and after the scan-flop swap, before placement, for run 4 (``runs/run4_place.txt``).
+Cell area is the standard-cell area without taps, from the sign-off report (``cell_area_um2``, ``runs/signoff/``) for runs 11, 15, 16, 19 and 20, and after the scan-flop swap, before placement, for run 4 (``runs/run4_place.txt``).
 The other runs' records hold no area, so those cells say not recorded.
 
 ===  ========  ======================  ========  ========  =========  ========  ===  ======  ============  ============  ========================================
@@ -30,6 +30,9 @@ run  commit    stage reached           WNS (ns)  TNS (ns)  hold (ns)  overflow  
 15   656a1a0   finish, whole sign-off  +0.042    0         +0.113     5,508     0    91,659  5.869         1.362         slew buffers; SIGNOFF PASS (runs/signoff/run15.txt); make measure: 2 SRAM clock pins over 0.150 ns
 16   913a300   finish, whole sign-off  +0.023    0         +0.113     4,750     0    91,659  5.869         1.349         B1, B6 clock drivers in the fence; two ECO rounds; see runs/signoff/run16.txt
 17   90250f7*  finish, sign-off slack  -0.503    -0.503    +0.125     5,575     0    91,659  not recorded  not recorded  clk_core trunk from the south edge on run 16's floorplan; not taken; see runs/clock_structure.rst
+18   90250f7*  global route (probes)                                  2,482          91,659  5.869         not recorded  attempts 2 and 3 at the row-gap overflow: FFT256B and B3 swapped, cfg pins above FRM, density cap 0.62; see runs/grt_attempts.rst
+19   8789ad1*  finish, sign-off subset +0.064    0         +0.116     2,401     0    91,659  5.869         1.363         run 18's floorplan with run 16's tree; sign-off setup +0.267 ns; 5 scan_en slew misses, then mended in flow/eco.tcl
+20   0b25b79   finish, whole sign-off  +0.298    0         +0.110     2,648     0    91,659  5.869         1.354         clk_core trunk on run 18's floorplan; SIGNOFF PASS (runs/signoff/run20.txt)
 ===  ========  ======================  ========  ========  =========  ========  ===  ======  ============  ============  ========================================
 
 Run 1: first placement
@@ -175,4 +178,48 @@ Run 17: a clk_core trunk from the south edge
 Run 17 moved the ``clk_core`` pin to the middle of the south edge and built a trunk of clkinv_16 to eight taps and the lane clock gates before the tree builder.
 Sign-off's clock latency fell from 4.503 to 3.856 ns and its skew from 0.418 to 0.330 ns, but setup missed by 0.425 ns on one path round FRM and 15 pins missed the slew limit.
 Run 16's tree stays; ``runs/clock_structure.rst`` gives the figures and the cause.
+
+Runs 18 and 19: the row-gap overflow and the floorplan that followed
+---------------------------------------------------------------------
+
+``runs/grt_attempts.rst`` records the cause of the global-route overflow and three attempts at it.
+The strip between FFT512 and row S carried the read data of three banks and every register-port pin, and cleared once FFT256B and B3 swapped places and the ``cfg_*`` pins moved to the strip above FRM.
+The row gaps still overflow on met2 and met4, since placement puts logic into them that the 65% density aim needs elsewhere.
+Global route after the tree fell from 5,427 to 2,482 tracks, and the density peak from 67.1% to 64.5%.
+
+Run 19 took that floorplan through finish with run 16's tree.
+Sign-off's slack check gave +0.267 ns at ss, and its electrical check failed on 5 pins of the scan_en tree::
+
+    fail slew/func/ss_100C_1v60: 5 pins over; worst scan_en_buf_3_1/A 1.181 ns (at most 1)
+
+Under case analysis scan_en carries a constant, so the layout tool's timer gives its nets no slew and repair passes over the tree's top net.
+The ECO stage now frees scan_en and test_mode during its slew repair (``repair_design -case_ports``).
+The second ECO round also stopped on an antenna diode name that the first round had taken, and an SRAM input that one diode did not mend; each round now names its cells after itself, and a pin that already has a diode gets a buffer.
+With both changes run 19's layout passed the electrical and slack checks (+0.267 ns).
+
+Run 20: the clock trunk, signed off
+-----------------------------------
+
+Run 20 puts the ``clk_core`` trunk of run 17 (``flow/clock_trunk.tcl``) on run 18's floorplan, with the ECO stage's setup repair after its slew buffers.
+The whole sign-off run gives SIGNOFF PASS with 29 checks passed (``runs/signoff/run20.txt``, commit 0b25b79, recorded in ``runs/signoff.csv``)::
+
+    SIGNOFF PASS gibsons_chan-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=====================================  ==========  ==========  ==========
+figure (sign-off, ss unless named)     run 16      run 17      run 20
+=====================================  ==========  ==========  ==========
+clock latency (ns)                     4.503       3.856       3.858
+clock skew (ns)                        0.418       0.330       0.324
+port skew (ns)                         0.205       0.173       0.152
+setup, func (ns)                       +0.056      -0.425      +0.581
+hold, func, ff (ns)                    +0.109      +0.112      +0.107
+global-route overflow (tracks)         4,750       5,575       2,648
+density peak at placement              67.1%       67.1%       63.6%
+power (mW)                             306.3                   306.7
+IR drop                                0.75%                   0.74%
+=====================================  ==========  ==========  ==========
+
+``make measure`` reads a worst clock-pin slew of 0.136 ns at ss and an arrival spread of 0.351 ns at the ``clk_core`` sinks.
+The insertion stays over the 3.0 ns aim, for the reason that ``doc/plan.rst`` (Clock trees) gives: the lane registers see the clock about 1.8 ns after their gates.
+Global route still overflows by 2,648 tracks in the row gaps, listed in ``signoff/pending``; detailed routing clears it.
 
