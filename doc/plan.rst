@@ -502,13 +502,29 @@ Step 1 takes the netlist synthesized from the first patch (``build/eco/eco1``), 
 * ``scripts/eco_diff.py`` compares the netlist of the step's input database with the new netlist.
   Each net gets a signature from a bit-parallel simulation of 32,768 random vectors, with registers, input ports and macro outputs as leaves, named by register.
   A register, macro input or output port whose next-state function differs is changed; a new net whose signature an old net carries joins that old net, and the other nets of the changed cones come from new cells.
+  In step 1 any net may join, and a new gate's net whose signature is the complement of an old net's takes one new inv_1 on that old net instead of its own cone.
+  In step 2 only register, port and macro outputs join (``--join leaves``), and every gate of the changed cones is new.
+  Random vectors cannot tell apart two gates that differ on one rare input pattern: with gate joins, step 2 gave ``u_dispatch.dsp_overrun`` a next state that sign-off's equivalence check found different from the synthesized netlist, though all 32,768 vectors agreed.
+  Sign-off's equiv check and ``make equiv-final`` prove every result; the joins are a way to a small patch, not a proof.
   Signatures that are constant over every vector never join, so a rare decode is built anew rather than tied.
   The same script also compares the two synthesized netlists, for the record (``build/eco/reports/6_eco*_netlist_diff.rpt``).
 * ``flow/eco_functional.tcl`` creates the new cells and registers, rewires the changed registers and removes the old cells left without loads.
-  A pin on an old net joins the copy of that net behind its buffers whose nearest load or driver is closest, so a new flop's clock and reset pins join existing leaves of the clock and reset trees and no tree cell is added.
-  A new flop becomes its scan twin, joins the nearest scan-enable leaf, and enters the scan chain just before the nearest chain flop on its own clock net; the chain order file follows.
-  New cells start at the mean place of the cells that they connect and are legalized with every unchanged cell locked.
-* Repair runs on the changed nets alone (every other net is held): slew and load repair, and setup and hold repair by sizing only.
+  A new flop's clock, reset and scan-enable pins join the nearest copy of their net behind its buffers that already feeds the same pin of other flops.
+  So they join existing leaves of the clock, reset and scan-enable trees, never a trunk net that feeds clock gates, and no tree cell is added.
+  A clock leaf can span 700 um: where the nearest sink's leaf has its driver more than 250 um from the new flop, the flop joins the leaf whose driver is nearest, each new flop already on a leaf counting as 100 um more (four margin copies on the far end of one leaf took its sinks to 206 ps of slew at tt).
+  A new flop becomes its scan twin and enters the scan chain just before the nearest chain flop on its own clock net; the chain order file follows.
+* Each new cell belongs to the module instance of its netlist name (``u_regs``, ``u_tracker.g_memory[0].u_update``).
+  It starts at the middle of that instance's old cells and moves to the mean place of the cells that it connects: the tap point of each old net or port nearest the instance, the changed registers, and the new cells of the same instance.
+  A net between two instances (HYST from ``u_regs`` to the margin copies of both update pipelines) pulls neither end, so the HYST flops and read-mux cells stay beside ``u_regs`` and the margin copies beside their update logic.
+  The step's report lists each new cell's module instance and start place.
+* A data pin on an old net joins the copy with the nearest tap (load or driver).
+  Where that tap is more than 300 um away, one new buf_8 at the tap feeds every far pin of that copy, so the old net keeps its length and the old paths through it keep their delay.
+* A new net from one module instance to another gets one new buf_8 at the middle of its far loads, and its new driver takes the _4 cell of its kind (HYST: sdfrtp_4 and one buf_8 per bit between the two update pipelines).
+* Repair runs on the changed nets alone; every other net is held.
+  It is slew and load repair, and setup and hold repair by sizing only.
+  In the first round, on estimated wires, the clock, reset and scan-enable leaves that new flops join are held as well; the later rounds repair them if their extracted wires miss.
+  The new and resized cells are legalized with every unchanged cell locked.
+  An old cell that repair resized and the legalizer then moved takes its old master and place again, and the legalizer runs once more, so old cells are resized only in place.
   After routing the changed nets, extraction shows what the estimates missed, and up to three further rounds repair and route what is left.
 * OpenROAD's antenna and slew checks judge each step's DEF and fail on any violation.
   ``scripts/eco_count.py`` counts the cells that the step adds, removes, resizes and moves, and fails over 300 added or moved.

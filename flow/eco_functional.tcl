@@ -1,5 +1,10 @@
 source flow/corners.tcl
 source flow/fanout_tree.tcl
+# The tree builder also drives clock branches with bufbuf_16, which the base's repeater pattern leaves out; a walk
+# down the clock tree from clk_core stopped there and missed every leaf below, so new flops joined leaves 600 um away.
+proc is_repeater {master_name} {
+    return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|bufinv|inv|clkinv)_\d+$} $master_name]
+}
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set stage_start [clock seconds]
@@ -77,8 +82,9 @@ proc root_net {reference} {
 
 # The copies of a net behind its buffers and inverter pairs (repair buffers, reset, scan-enable and clock trees),
 # each with its tap points: its driver, unless that is the port, and its other loads. A copy behind an odd number
-# of inverters is passed through only.
-proc copies_of {net} {
+# of inverters is passed through only. For a flop's clock, reset or scan-enable pin, the tap points are the same
+# pins of other flops, so the pin joins a leaf and not a trunk net that feeds clock gates or tree buffers.
+proc copies_of {net {leaf_pin ""}} {
     set copies {}
     set pending [list [list $net 0]]
     while {[llength $pending] > 0} {
@@ -86,7 +92,7 @@ proc copies_of {net} {
         set pending [lrange $pending 1 end]
         set points {}
         set driver [driver_of $net]
-        if {$driver ne "NULL"} {
+        if {$driver ne "NULL" && $leaf_pin eq ""} {
             lappend points [center_of [$driver getInst]]
         }
         foreach iterm [$net getITerms] {
@@ -98,11 +104,11 @@ proc copies_of {net} {
             set output [output_of $inst]
             if {[is_repeater $master_name] && $output ne "NULL" && [$output getNet] ne "NULL"} {
                 lappend pending [list [$output getNet] [expr {($inversions + [regexp {inv_} $master_name]) % 2}]]
-            } else {
+            } elseif {$leaf_pin eq "" || ([[$iterm getMTerm] getName] eq $leaf_pin && [regexp {__s?e?df} $master_name])} {
                 lappend points [center_of $inst]
             }
         }
-        if {$inversions == 0} {
+        if {$inversions == 0 && [llength $points] > 0} {
             lappend copies [list $net $points]
         }
     }
@@ -110,9 +116,9 @@ proc copies_of {net} {
 }
 
 # The copy with the tap point closest to the place
-proc nearest_copy {net x y} {
+proc nearest_copy {net x y {leaf_pin ""}} {
     set best [list $net 1e30]
-    foreach copy [copies_of $net] {
+    foreach copy [copies_of $net $leaf_pin] {
         lassign $copy candidate points
         foreach point $points {
             set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
@@ -122,6 +128,76 @@ proc nearest_copy {net x y} {
         }
     }
     return [lindex $best 0]
+}
+
+# A new flop's clock pin joins the leaf of the nearest clock sink, unless that leaf's driver stands more than
+# 250 um away: a leaf can span 700 um, and four margin copies at its far end took its sinks to 206 ps of slew at
+# tt, over the 150 ps clock-pin limit. Such a flop joins the leaf whose driver is nearest instead, each new flop
+# already on a leaf counting as 100 um more.
+set ::new_clock_loads {}
+# Of the leaves with a sink within 60 um of the nearest clock sink, the one with the fastest edges at its sinks,
+# each new flop already on it counting 20 ps: the four margin copies of one pipeline on one leaf took its sinks to
+# 170 ps of slew at ss, and one copy each on the nearest leaves still left two of them at 160 ps.
+proc nearest_spread_leaf {net x y} {
+    set candidates {}
+    set nearest 1e30
+    foreach copy [copies_of $net CLK] {
+        lassign $copy candidate points
+        set distance 1e30
+        foreach point $points {
+            set distance [expr {min($distance, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+        }
+        set nearest [expr {min($nearest, $distance)}]
+        lappend candidates [list $candidate $distance]
+    }
+    set best ""
+    foreach entry $candidates {
+        lassign $entry candidate distance
+        if {$distance > $nearest + 60.0} {
+            continue
+        }
+        set added 0
+        if {[dict exists $::new_clock_loads [$candidate getName]]} {
+            set added [dict get $::new_clock_loads [$candidate getName]]
+        }
+        # The leaf's present worst slew at its flops' clock pins, on the routed parasitics read above, each new flop
+        # counting 20 ps
+        set slew 0.0
+        foreach sink [$candidate getITerms] {
+            if {![$sink isOutputSignal]} {
+                set pin [get_pins "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+                set slew [expr {max($slew, [get_property $pin slew_max])}]
+            }
+        }
+        set score [expr {$slew + 0.020 * $added}]
+        if {$best eq "" || $score < [lindex $best 1]} {
+            set best [list $candidate $score]
+        }
+    }
+    return [lindex $best 0]
+}
+
+proc nearest_leaf_driver {net x y} {
+    set best ""
+    foreach copy [copies_of $net CLK] {
+        set candidate [lindex $copy 0]
+        set driver [driver_of $candidate]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [center_of [$driver getInst]] driver_x driver_y
+        set added 0
+        if {[dict exists $::new_clock_loads [$candidate getName]]} {
+            set added [dict get $::new_clock_loads [$candidate getName]]
+        }
+        set score [expr {abs($driver_x - $x) + abs($driver_y - $y) + 100.0 * $added}]
+        if {$best eq "" || $score < [lindex $best 1]} {
+            set best [list $candidate $score]
+        }
+    }
+    set chosen [lindex $best 0]
+    dict incr ::new_clock_loads [$chosen getName]
+    return $chosen
 }
 
 # CHANGE LIST
@@ -149,6 +225,15 @@ set old_cone {}
 set removed_registers {}
 set scan_enable_root [[$block findBTerm scan_en] getNet]
 
+# The module instance of a netlist name: all before its last dot
+set unit_of {}
+proc unit_of_name {name} {
+    if {[regexp {^(.*)\.[^.]*$} [string map {\\ {}} $name] -> unit]} {
+        return $unit
+    }
+    return ""
+}
+
 proc scan_master_of {master_name} {
     if {![regexp {^sky130_fd_sc_hd__(e?df\w+)$} $master_name -> flop]} {
         error "$master_name is no flop with a scan twin"
@@ -171,6 +256,7 @@ foreach line $lines {
             }
             set inst [odb::dbInst_create $block $master $name]
             dict set new_insts $name $inst
+            dict set unit_of $name [unit_of_name $netlist_name]
         }
         pin {
             lassign $line kind name pin reference
@@ -213,6 +299,7 @@ foreach line $lines {
             lassign $line kind name master_name
             set inst [odb::dbInst_create $block [scan_master_of $master_name] [string map {[ \\[ ] \\]} $name]]
             dict set new_insts $name $inst
+            dict set unit_of [$inst getName] [unit_of_name $name]
             dict set new_registers $name $inst
         }
         register_pin {
@@ -255,8 +342,45 @@ foreach line $lines {
 }
 
 # PLACES OF NEW CELLS
-# Each new cell starts at the mean place of the cells that it connects, old drivers and old loads first, and
-# then of its new neighbours; clock, reset, scan and port nets do not pull, since they reach every region.
+# Each new cell starts at the middle of the old cells of its own module instance and then moves to the mean place
+# of the cells that it connects: old nets and ports, changed registers, and new cells of the same module instance.
+# A net between two module instances (HYST from chan_regs to the margin copies of both update pipelines) pulls
+# neither end, since it is long by design and takes a repeater below. Clock, reset and scan nets do not pull,
+# since they reach every region.
+
+# Middle of each module instance's old cells, and of all old cells under the name ""
+set unit_sums {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [center_of $inst] x y
+    foreach unit [lsort -unique [list "" [unit_of_name [$inst getName]]]] {
+        if {[dict exists $unit_sums $unit]} {
+            lassign [dict get $unit_sums $unit] sum_x sum_y count
+            dict set unit_sums $unit [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr count]]
+        } else {
+            dict set unit_sums $unit [list $x $y 1]
+        }
+    }
+}
+proc unit_middle {unit} {
+    global unit_sums
+    while {![dict exists $unit_sums $unit]} {
+        set unit [unit_of_name $unit]
+    }
+    lassign [dict get $unit_sums $unit] sum_x sum_y count
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+proc unit_of_inst {inst} {
+    global unit_of
+    if {[dict exists $unit_of [$inst getName]]} {
+        return [dict get $unit_of [$inst getName]]
+    }
+    return [unit_of_name [$inst getName]]
+}
+
 set anchor_pins {CLK SCD SCE RESET_B SET_B}
 set anchors {}
 set neighbours {}
@@ -271,48 +395,42 @@ foreach entry $pending_pins {
         dict lappend neighbours [lindex $reference 1] $inst
         continue
     }
-    # An input port's buffer stands at the edge, and its net reaches the logic anyway
-    set net [root_net $reference]
-    set driver [driver_of $net]
-    if {$driver ne "NULL" && [lindex $reference 0] eq "old"} {
-        dict lappend anchors $name [center_of [$driver getInst]]
+    # An old net or a port pulls from the tap point of its copies nearest the cell's module instance, which is where
+    # the pin will join it. A port's only tap can stand at the edge (the cfg_addr decode of u_regs), and a cell far
+    # from it would stretch the input buffer's short net across the block.
+    if {[lindex $reference 0] in {old port}} {
+        lassign [unit_middle [unit_of_inst $inst]] unit_x unit_y
+        set best ""
+        foreach copy [copies_of [root_net $reference]] {
+            foreach point [lindex $copy 1] {
+                set distance [expr {abs([lindex $point 0] - $unit_x) + abs([lindex $point 1] - $unit_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $point
+                    set best_distance $distance
+                }
+            }
+        }
+        if {$best ne ""} {
+            dict lappend anchors $name $best
+        }
     }
 }
 
 array set place {}
-set all_x 0.0
-set all_y 0.0
-set count 0
-dict for {name points} $anchors {
-    foreach point $points {
-        set all_x [expr {$all_x + [lindex $point 0]}]
-        set all_y [expr {$all_y + [lindex $point 1]}]
-        incr count
-    }
-}
-dict for {name inst} $changed_registers {
-    lassign [center_of $inst] x y
-    set all_x [expr {$all_x + $x}]
-    set all_y [expr {$all_y + $y}]
-    incr count
-}
-if {$count == 0} {
-    error "the new cells connect to no placed cell"
-}
-set middle [list [expr {$all_x / $count}] [expr {$all_y / $count}]]
 dict for {name inst} $new_insts {
-    set place($inst) $middle
+    set place($inst) [unit_middle [dict get $unit_of [$inst getName]]]
 }
 dict for {name inst} $changed_registers {
     set place($inst) [center_of $inst]
 }
-for {set round 0} {$round < 20} {incr round} {
+for {set round 0} {$round < 50} {incr round} {
     dict for {name inst} $new_insts {
+        set unit [unit_of_inst $inst]
         set points [expr {[dict exists $anchors [$inst getName]] ? [dict get $anchors [$inst getName]] : {}}]
         dict for {net_name members} $neighbours {
             if {$inst in $members} {
                 foreach other $members {
-                    if {$other ne $inst} {
+                    if {$other ne $inst && [unit_of_inst $other] eq $unit} {
                         lappend points $place($other)
                     }
                 }
@@ -330,20 +448,75 @@ for {set round 0} {$round < 20} {incr round} {
         set place($inst) [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
     }
 }
+set place_report {}
 dict for {name inst} $new_insts {
     lassign $place($inst) x y
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
+    lappend place_report [format "place: %s (%s) at %.1f %.1f" $name [unit_of_inst $inst] $x $y]
 }
 
 # CONNECTIONS
 # A pin on an old net joins the copy of that net nearest to it: a new flop's clock pin joins a clock-tree leaf
 # of its clock, its reset pin a leaf of the reset tree, and no clock or reset buffer is added.
+# A data pin more than 300 um from every tap of its net is fed by one buf_8 placed at the nearest tap: the old
+# net then keeps its length, and the old paths through it their delay. Without it, repair buffered cfg_addr[4]
+# at its input buffer, and the base's cfg_addr paths to rdata_hold lost 0.4 ns.
+proc nearest_tap {net x y} {
+    set best ""
+    foreach copy [copies_of $net] {
+        lassign $copy candidate points
+        foreach point $points {
+            set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+            if {$best eq "" || $distance < [lindex $best 2]} {
+                set best [list $candidate $point $distance]
+            }
+        }
+    }
+    return $best
+}
+
+set leaf_nets {}
+set tap_buffers {}
 foreach entry $pending_pins {
     lassign $entry iterm reference
     set net [root_net $reference]
     if {[lindex $reference 0] ne "new"} {
-        set net [nearest_copy $net {*}$place([$iterm getInst])]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "CLK"} {
+            set clock_root $net
+            set net [nearest_spread_leaf $clock_root {*}$place([$iterm getInst])]
+            lassign [center_of [[driver_of $net] getInst]] driver_x driver_y
+            lassign $place([$iterm getInst]) flop_x flop_y
+            if {abs($driver_x - $flop_x) + abs($driver_y - $flop_y) > 250.0} {
+                set net [nearest_leaf_driver $clock_root $flop_x $flop_y]
+            } else {
+                dict incr ::new_clock_loads [$net getName]
+            }
+            dict set leaf_nets [$net getName] 1
+        } elseif {$pin in {RESET_B SET_B}} {
+            set net [nearest_copy $net {*}$place([$iterm getInst]) $pin]
+            dict set leaf_nets [$net getName] 1
+        } else {
+            set tap [nearest_tap $net {*}$place([$iterm getInst])]
+            if {$tap ne ""} {
+                lassign $tap net point distance
+                if {$distance > 300.0} {
+                    if {![dict exists $tap_buffers [$net getName]]} {
+                        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] \
+                            "[string map {\\ {} [ _ ] _} [$net getName]]_tap"]
+                        [$buffer findITerm A] connect $net
+                        set tap_net [odb::dbNet_create $block "[$buffer getName]_out"]
+                        [$buffer findITerm X] connect $tap_net
+                        $buffer setLocation [expr {round([lindex $point 0] * $dbu)}] [expr {round([lindex $point 1] * $dbu)}]
+                        $buffer setPlacementStatus PLACED
+                        touch $net
+                        dict set tap_buffers [$net getName] [list $buffer $tap_net $distance]
+                    }
+                    set net [lindex [dict get $tap_buffers [$net getName]] 1]
+                }
+            }
+        }
     }
     if {[$iterm getNet] ne "NULL"} {
         if {[$iterm getNet] eq $net} {
@@ -354,6 +527,58 @@ foreach entry $pending_pins {
     }
     $iterm connect $net
     touch $net
+}
+
+# REPEATERS
+# A new net from one module instance to another (HYST from u_regs to the margin copies) is long by design.
+# Its new driver takes the strongest cell of its kind, and one buf_8 at the middle of the far loads drives them,
+# so that repair does not chain small buffers along it. Nets under 200 um are left to repair.
+set repeaters {}
+dict for {net_name net} $new_nets {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [info exists before([[$driver getInst] getName])]} {
+        continue
+    }
+    set driver_inst [$driver getInst]
+    set far {}
+    set far_x 0.0
+    set far_y 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [unit_of_inst [$iterm getInst]] ne [unit_of_inst $driver_inst]} {
+            lappend far $iterm
+            lassign [center_of [$iterm getInst]] x y
+            set far_x [expr {$far_x + $x}]
+            set far_y [expr {$far_y + $y}]
+        }
+    }
+    if {[llength $far] == 0} {
+        continue
+    }
+    set far_x [expr {$far_x / [llength $far]}]
+    set far_y [expr {$far_y / [llength $far]}]
+    lassign [center_of $driver_inst] x y
+    if {abs($far_x - $x) + abs($far_y - $y) < 200.0} {
+        continue
+    }
+    regsub {_\d+$} [[$driver_inst getMaster] getName] {_4} strong_name
+    set strong [[ord::get_db] findMaster $strong_name]
+    if {$strong ne "NULL"} {
+        $driver_inst swapMaster $strong
+    }
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] ${net_name}_repeater]
+    set far_net [odb::dbNet_create $block ${net_name}_far]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $far_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $far_net
+    }
+    $repeater setLocation [expr {round($far_x * $dbu)}] [expr {round($far_y * $dbu)}]
+    $repeater setPlacementStatus PLACED
+    touch $net
+    touch $far_net
+    lappend repeaters [format "repeater: %s drives %d loads of %s at %.1f %.1f; driver %s" \
+        [$repeater getName] [llength $far] $net_name $far_x $far_y [[$driver_inst getMaster] getName]]
 }
 
 # SCAN
@@ -399,9 +624,10 @@ set spliced {}
 dict for {name inst} $new_registers {
     lassign $place($inst) x y
     set sce [$inst findITerm SCE]
-    set enable [nearest_copy $scan_enable_root $x $y]
+    set enable [nearest_copy $scan_enable_root $x $y SCE]
     $sce connect $enable
     touch $enable
+    dict set leaf_nets [$enable getName] 1
 
     set clock_net [[$inst findITerm CLK] getNet]
     set best ""
@@ -543,17 +769,35 @@ legalize
 # its buffering pass and its last steps resize and buffer across the whole block and change the clock tree.
 # Every other net is held, since the layout tool's repair also buffers unchanged nets against crosstalk
 # (it buffered rst_ft_n, whose reset bound then failed).
+# Old cells are held as well: an old cell that repair upsizes no longer fits its site and moves when legalized
+# (19 of them in the first trial), and every such move counts against the step's cell limit.
 set eco_nets {}
+set held_before {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        dict set held_before [$inst getName] 1
+    }
+}
+# The clock, reset and scan-enable leaves that new flops join are held in the first repair as well: its estimate
+# takes the whole leaf anew from placement, and it buffered leaves whose extracted slew was 0.39 ns of 1.0 ns.
+# The later rounds repair them if the extracted wires miss.
+set hold_leaves 1
 proc hold_other_nets {hold} {
-    global block touched_nets eco_nets
+    global block touched_nets eco_nets hold_leaves leaf_nets held_before before
     foreach net [$block getNets] {
         $net setDoNotTouch $hold
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists before($name)] && ![dict exists $held_before $name]} {
+            $inst setDoNotTouch $hold
+        }
     }
     if {$hold} {
         set eco_nets [dict merge $eco_nets $touched_nets]
         foreach name [dict keys $eco_nets] {
             set net [$block findNet $name]
-            if {$net ne "NULL"} {
+            if {$net ne "NULL" && !($hold_leaves && [dict exists $leaf_nets $name])} {
                 $net setDoNotTouch 0
             }
         }
@@ -569,6 +813,7 @@ if {[worst_slack -min -corner ff] < 0} {
     repair_timing -hold -hold_margin 0 -hold_missed_only
 }
 hold_other_nets 0
+set hold_leaves 0
 legalize
 check_placement -verbose
 
@@ -635,6 +880,13 @@ puts $report "route 1: cells new, moved or resized against the input: $changed_c
 foreach entry $spliced {
     lassign $entry name chain next distance
     puts $report "scan: $name enters chain $chain before $next ($distance um)"
+}
+foreach line [concat $place_report $repeaters] {
+    puts $report $line
+}
+dict for {name tap} $tap_buffers {
+    lassign $tap buffer tap_net distance
+    puts $report [format "tap buffer: %s on %s, %.1f um from its first far pin" [$buffer getName] $name $distance]
 }
 close $report
 extract_routed

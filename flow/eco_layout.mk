@@ -27,6 +27,11 @@ ifeq ($(BUILD),$(ECO_BUILD))
 RTL_FILES = $(if $(wildcard $(ECO_SRC)/design.json),$(ECO_RTL_FILES))
 
 ECO_DIFF = $(PYTHON) scripts/eco_diff.py --ignore-port 'scan_out*'
+# Which new nets may join old nets of equal signature. Step 2's gate joins gave u_dispatch.dsp_overrun a next
+# state that the equivalence check found different from the synthesized netlist, though 32,768 random vectors
+# agreed; so step 2 joins register, port and macro outputs only, and builds its gates anew.
+ECO_JOIN_6_eco1 = gates
+ECO_JOIN_6_eco2 = leaves
 ECO_LIBS = $(SLOW_LIB) $(MACRO_LIBS)
 
 # $(1) step, $(2) input database, $(3) its scan chains, $(4) netlist of the step's RTL, $(5) netlist of the step before
@@ -41,7 +46,7 @@ $(BUILD)/route/$(1)_start.v: $(2) flow/eco_netlist.tcl
 $(BUILD)/route/$(1).changes: $(BUILD)/route/$(1)_start.v $(4) $(5) scripts/eco_diff.py
 	$(ECO_DIFF) $(5) $(4) $(ECO_LIBS) --prefix $(patsubst 6_%,%,$(1))_netlist --changes $(BUILD)/route/$(1)_netlist.changes \
 		--report $(REPORT_DIR)/$(1)_netlist_diff.rpt > $(LOGS)/$(1)_diff.log 2>&1 || (tail -20 $(LOGS)/$(1)_diff.log; exit 1)
-	$(ECO_DIFF) $(BUILD)/route/$(1)_start.v $(4) $(ECO_LIBS) --prefix $(patsubst 6_%,%,$(1)) --changes $$@.new \
+	$(ECO_DIFF) $(BUILD)/route/$(1)_start.v $(4) $(ECO_LIBS) --prefix $(patsubst 6_%,%,$(1)) --join $(ECO_JOIN_$(1)) --changes $$@.new \
 		--report $(REPORT_DIR)/$(1)_diff.rpt >> $(LOGS)/$(1)_diff.log 2>&1 || (tail -20 $(LOGS)/$(1)_diff.log; exit 1)
 	@mv $$@.new $$@
 

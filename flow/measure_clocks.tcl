@@ -92,7 +92,16 @@ proc clock_skew {clock} {
 }
 
 # Every pin of a tree is held to the SDC's clock-path slew limit, or to its design-wide one if it sets none.
+# An SDC that sources another one beside it (constraints/eco_func.sdc) is read with it.
 proc tree_slew_limit {sdc_files} {
+    foreach file_name $sdc_files {
+        set handle [open $file_name]
+        set text [read $handle]
+        close $handle
+        foreach {match sourced} [regexp -all -inline {source\s+[^\n]*?(\w+\.sdc)} $text] {
+            lappend sdc_files [file join [file dirname $file_name] $sourced]
+        }
+    }
     foreach pattern {{set_max_transition\s+([0-9.]+)\s+-clock_path} {set_max_transition\s+([0-9.]+)\s+\[current_design\]}} {
         foreach file_name $sdc_files {
             set handle [open $file_name]

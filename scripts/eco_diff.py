@@ -15,6 +15,9 @@ parser.add_argument("--changes", required=True, help="change list for the layout
 parser.add_argument("--report", required=True)
 parser.add_argument("--ignore-port", action="append", default=[], metavar="PATTERN",
                     help="output ports left out of the comparison (scan outputs, which the layout drives from its chains)")
+parser.add_argument("--join", choices=["gates", "leaves"], default="gates",
+                    help="which new nets may join old nets of the same function: any net, or only the outputs of registers, "
+                         "ports and macros (random vectors can't tell apart two gates that differ on one rare input pattern)")
 args = parser.parse_args()
 # New names go into Verilog netlists unescaped
 if not re.fullmatch(r"[A-Za-z_]\w*", args.prefix):
@@ -206,6 +209,15 @@ for net, value in old_signatures.items():
     if value not in old_by_signature or rank < old_by_signature[value][0]:
         old_by_signature[value] = (rank, net)
 
+# Each old function's complement: a new net that an old net carries inverted is one new inverter on that net,
+# rather than a copy of its cone
+old_by_complement = {}
+for net, value in old_values.items():
+    complement = signature(~value)
+    rank = old_by_signature[old_signatures[net]][0]
+    if old_by_signature[old_signatures[net]][1] == net and (complement not in old_by_complement or rank < old_by_complement[complement][0]):
+        old_by_complement[complement] = (rank, net)
+
 
 # ENDPOINTS
 # Register inputs, macro inputs and output ports; a register's enable flop is judged by its next state.
@@ -246,6 +258,7 @@ removed = sorted(key for key in old_endpoints if key not in new_endpoints)
 new_cells = {}
 net_names = {}
 boundary = {}
+inverters = {}
 
 
 def net_reference(net):
@@ -254,7 +267,9 @@ def net_reference(net):
     value = new_signatures.get(net)
     driver = new_drivers.get(net)
     is_tie = driver is not None and new_instances[driver[0]][0].startswith("sky130_fd_sc_hd__conb")
-    if value in old_by_signature and value not in constant_signatures:
+    new_is_leaf = driver is None or cells[new_instances[driver[0]][0]]["sequential"]
+    joinable = args.join == "gates" or (new_is_leaf and old_by_signature.get(value, (1,))[0] == 0)
+    if value in old_by_signature and value not in constant_signatures and joinable:
         old_net = old_by_signature[value][1]
         old_driver = old_drivers.get(old_net)
         if old_driver is None:
@@ -263,6 +278,15 @@ def net_reference(net):
             reference = ["old", old_driver[0], old_driver[1], old_net]
         boundary[net] = reference
         net_names[net] = reference
+        return reference
+    if args.join == "gates" and value in old_by_complement and value not in constant_signatures and driver is not None \
+            and not cells[new_instances[driver[0]][0]]["sequential"]:
+        old_net = old_by_complement[value][1]
+        old_driver = old_drivers.get(old_net)
+        source = ["port", old_net] if old_driver is None else ["old", old_driver[0], old_driver[1], old_net]
+        reference = ["new", f"{args.prefix}_net_{len([r for r in net_names.values() if r[0] == 'new'])}"]
+        net_names[net] = reference
+        inverters[net] = (driver[0], source)
         return reference
     if value in constant_signatures and not is_tie and driver is not None:
         print(f"warning: {net} is constant in every vector but not driven by a tie; it gets its own cells", file=sys.stderr)
@@ -349,6 +373,11 @@ with open(args.changes, "w") as out:
             if direction_of(master, pin) == "output" and net_names[net][0] != "new":
                 continue
             out.write(" ".join(tcl(word) for word in ["pin", cell_names[name], pin, net_names[net]]) + "\n")
+    for index, (net, (driver_name, source)) in enumerate(sorted(inverters.items())):
+        # The driver's name places the inverter in the driver's module instance
+        out.write(" ".join(tcl(word) for word in ["cell", f"{args.prefix}_inv_{index}", "sky130_fd_sc_hd__inv_1", driver_name]) + "\n")
+        out.write(" ".join(tcl(word) for word in ["pin", f"{args.prefix}_inv_{index}", "A", source]) + "\n")
+        out.write(" ".join(tcl(word) for word in ["pin", f"{args.prefix}_inv_{index}", "Y", net_names[net]]) + "\n")
     for kind, key, name, master in register_changes:
         if kind == "port":
             out.write(" ".join(tcl(word) for word in ["port", name, net_names[name]]) + "\n")
@@ -385,6 +414,6 @@ with open(args.report, "w") as report:
         by_master[master] = by_master.get(master, 0) + 1
     for master, count in sorted(by_master.items()):
         report.write(f"  {count:4d} {master}\n")
-    report.write(f"nets of the new cones joined to old nets: {len(boundary)}\n")
+    report.write(f"nets of the new cones joined to old nets: {len(boundary)}; taken from old nets by an inverter: {len(inverters)}\n")
     report.write(f"cells of the old cones (removed where left without loads): {len(old_cone)}\n")
 print(open(args.report).read(), end="")

@@ -4,13 +4,18 @@ name = "gibsons_chan-eco"
 design = "build/eco/src/design.json"
 patience = 4
 
+# The whole revision by default; -D eco_start=... -D eco_def=... names one ECO step's input and result
+[vars]
+eco_start = "build/base/finish/final.def"
+eco_def = "build/eco/finish/final.def"
+
 [files]
 synth = "build/eco/synth/synth.v"
-def = "build/eco/finish/final.def"
+def = "$eco_def"
 gds = "build/eco/finish/final.gds"
 
 [frozen]
-start = "build/base/finish/final.def"
+start = "$eco_start"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 except = ["u_regs.hyst_margin*", "u_tracker.g_memory*.u_update.margin*", "u_regs.overrun*", "u_dispatch.dsp_overrun*"]
 reason = "the ECO flops are new sinks of the clock tree: each joins an existing leaf net of clk_core, and no tree cell is added, moved or resized; placement is not kept, since each ECO removes the cells of the old cones and its repair resizes and moves cells on the changed paths (build/eco/reports/6_eco1_cells.rpt, 6_eco2_cells.rpt)"
