@@ -102,21 +102,29 @@ include flow/eco_layout.mk
 # RELEASE SIGN-OFF
 # make signoff builds both revisions from the committed files, runs the project's own checks on each, and then
 # each revision's whole sign-off run, one at a time. With make -j2 the ECO revision's layout and checks run beside
-# the base's sign-off run. SIGNOFF_FLAGS takes --release.
+# the base's sign-off run. A failed own check is noted and fails make signoff at its end, after both sign-off runs.
+# SIGNOFF_FLAGS takes --release.
 SIGNOFF_FLAGS ?=
 BASE_BUILD := build/base
 ECO_CHECKS := $(ECO_BUILD)/stamps/clocks_ss $(ECO_BUILD)/stamps/clocks_ff $(ECO_BUILD)/stamps/clocks_tt $(ECO_BUILD)/finish/final.png
+OWN_CHECKS_FAILED := $(BASE_BUILD)/own_checks.failed $(ECO_BUILD)/own_checks.failed
 
 .PHONY: signoff base-checks eco-checks signoff-base signoff-eco
 
 signoff: signoff-base signoff-eco
+	@status=0; for file in $(OWN_CHECKS_FAILED); do if [ -e $$file ]; then cat $$file; status=1; fi; done; exit $$status
 
 base-checks:
-	$(MAKE) BUILD=$(BASE_BUILD) finish measure check-floorplan scan-flush views equiv-final
+	rm -f $(BASE_BUILD)/own_checks.failed
+	$(MAKE) BUILD=$(BASE_BUILD) finish
+	$(MAKE) -k BUILD=$(BASE_BUILD) measure check-floorplan scan-flush views equiv-final \
+		|| echo "own checks of the base failed (make -k BUILD=$(BASE_BUILD) measure check-floorplan scan-flush views equiv-final)" > $(BASE_BUILD)/own_checks.failed
 
 eco-checks: base-checks
 	$(MAKE) eco-finish
-	$(MAKE) BUILD=$(ECO_BUILD) $(ECO_CHECKS) scan-flush views equiv-final
+	rm -f $(ECO_BUILD)/own_checks.failed
+	$(MAKE) -k BUILD=$(ECO_BUILD) $(ECO_CHECKS) scan-flush views equiv-final \
+		|| echo "own checks of the ECO revision failed (make -k BUILD=$(ECO_BUILD) $(ECO_CHECKS) scan-flush views equiv-final)" > $(ECO_BUILD)/own_checks.failed
 
 signoff-base: base-checks
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_FLAGS)

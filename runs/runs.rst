@@ -31,8 +31,10 @@ run  commit    stage reached           WNS (ns)  TNS (ns)  hold (ns)  overflow  
 16   913a300   finish, whole sign-off  +0.023    0         +0.113     4,750     0    91,659  5.869         1.349         B1, B6 clock drivers in the fence; two ECO rounds; see runs/signoff/run16.txt
 17   90250f7*  finish, sign-off slack  -0.503    -0.503    +0.125     5,575     0    91,659  not recorded  not recorded  clk_core trunk from the south edge on run 16's floorplan; not taken; see runs/clock_structure.rst
 18   90250f7*  global route (probes)                                  2,482          91,659  5.869         not recorded  attempts 2 and 3 at the row-gap overflow: FFT256B and B3 swapped, cfg pins above FRM, density cap 0.62; see runs/grt_attempts.rst
-19   8789ad1*  finish, sign-off subset +0.064    0         +0.116     2,401     0    91,659  5.869         1.363         run 18's floorplan with run 16's tree; sign-off setup +0.267 ns; 5 scan_en slew misses, then mended in flow/eco.tcl
+19   8789ad1*  finish, sign-off part   +0.064    0         +0.116     2,401     0    91,659  5.869         1.363         run 18's floorplan with run 16's tree; sign-off setup +0.267 ns; 5 scan_en slew misses, then mended in flow/eco.tcl
 20   0b25b79   finish, whole sign-off  +0.298    0         +0.110     2,648     0    91,659  5.869         1.354         clk_core trunk on run 18's floorplan; SIGNOFF PASS (runs/signoff/run20.txt)
+21   50eabdf*  ECO steps, part         -0.197    -1.564    +0.465               0            5.869         not recorded  ECO revision on run 20; ECO 1 296 and ECO 2 55 cells added or moved; clocks (tt slew) and equivalence fail
+22   {C22}   ECO steps, whole sign-off {S22}
 ===  ========  ======================  ========  ========  =========  ========  ===  ======  ============  ============  ========================================
 
 Run 1: first placement
@@ -223,3 +225,130 @@ IR drop                                0.75%                   0.74%
 The insertion stays over the 3.0 ns aim, for the reason that ``doc/plan.rst`` (Clock trees) gives: the lane registers see the clock about 1.8 ns after their gates.
 Global route still overflows by 2,648 tracks in the row gaps, listed in ``signoff/pending``; detailed routing clears it.
 
+Run 21: the ECO revision
+------------------------
+
+Run 21 applies both ECOs to run 20's routed database (``build/base/route/5_eco2.odb``, commit 0b25b79) with the ECO steps of commit 50eabdf and the changes below, which were not committed at the time of the run.
+
+.. code-block:: sh
+
+   make eco-finish THREADS=4
+   signoff run signoff/gibsons_chan_eco.toml --only frozen -D eco_start=build/base/finish/final.def -D eco_def=build/eco/route/6_eco1.def --out build/signoff/eco_step1_frozen
+   signoff run signoff/gibsons_chan_eco.toml --only frozen -D eco_start=build/eco/route/6_eco1.def -D eco_def=build/eco/route/6_eco2.def --out build/signoff/eco_step2_frozen
+   signoff run signoff/gibsons_chan_eco.toml --only frozen,placement,macros,grid,routing,antenna,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions --out build/signoff/eco_layout
+   python3 tests/scan/run_flush.py build/eco/finish/final.v build/eco/scan/3_scan.chains build/eco/scan_flush
+
+The first trial of the steps, on an earlier base, added or moved 314 cells in ECO 1.
+Its new cells started at the mean place of the cells that they connect, so cells of ``u_regs`` and of the two tracker update pipelines were pulled towards each other along HYST, and repair chained small buffers along the long nets (about 53).
+19   8789ad1*  finish, sign-off part   +0.064    0         +0.116     2,401     0    91,659  5.869         1.363         run 18's floorplan with run 16's tree; sign-off setup +0.267 ns; 5 scan_en slew misses, then mended in flow/eco.tcl
+On run 20 the same steps stopped at the first new flop: its clock pin joined the trunk branch that feeds the lane clock gates (``clock_trunk_gates_3_net``), where no chain flop shares the clock.
+A trial with module-instance placement and held old cells then added 340 cells in ECO 1 and moved 1: 286 new cells (274 gates and 12 registers) and 54 repair cells.
+Of the repair cells, 11 buffered the short cfg_addr input nets after new decode cells joined them up to 1.7 mm away, 7 buffered reset leaves that the margin copies joined, and the others buffered HYST and new nets in the update pipelines.
+
+The fixes, each in ``flow/eco_functional.tcl`` unless named otherwise:
+
+* New cells start in their own module instance and are pulled only by cells of that instance, by old nets at their tap nearest the instance, and by changed registers.
+* Clock, reset and scan-enable pins join a copy that already feeds the same pin of flops, so the clock pin joins a leaf and not the gate branch.
+* A data pin more than 300 um from every tap of its old net gets one buf_8 at the tap (4 in ECO 1, 3 in ECO 2).
+* A new net between module instances gets one buf_8 at its far loads, and its new driver the _4 cell (HYST: 4 sdfrtp_4 and 4 buf_8).
+* Leaves that new flops join are held in the first repair, whose estimate buffered reset leaves at 0.39 ns of extracted slew.
+* Old cells stay held in repair, so none is upsized and moved.
+* ``scripts/eco_diff.py`` takes a new net whose signature is the complement of an old net's from that net through one inv_1 (53 nets in ECO 1), which cut the new cones from 274 to 198 cells.
+
+A trial in which repair could resize old cells, and a moved one took its old master and place again, ended at -0.963 ns with 12 slew misses: repair resized the same drivers in every round and they were put back each time.
+That version was not kept.
+
+The steps' own counts (``build/eco/reports/6_eco1_cells.rpt``, ``6_eco2_cells.rpt``) and sign-off's frozen figures for each step are below.
+Sign-off compared ECO 1's routed DEF with the base's final DEF, and ECO 2's routed DEF with ECO 1's.
+Both steps passed the antenna check (0 nets) and the slew check (no driver listed), and the router left 0 violations.
+
+==========================  ==========  ==========
+figure                      ECO 1       ECO 2
+==========================  ==========  ==========
+new gates of the cones      198         35
+inverters on old nets       53          5
+new registers               12          2
+tap buffers, repeaters      4, 4        3, 1
+repair and antenna cells    23          9
+added (step count)          294         55
+moved (step count)          2           0
+added or moved, limit 300   296         55
+cells_added (sign-off)      291         54
+cells_removed (sign-off)    167         30
+cells_resized (sign-off)    0           0
+cells_moved (sign-off)      2           0
+==========================  ==========  ==========
+
+The two counts differ in added cells by 3 in ECO 1 and 1 in ECO 2; we have not traced which cells sign-off leaves out.
+Each step-run of the frozen check failed one item, because ``[frozen] except`` names the new flops of both steps and each step has only its own.
+
+Sign-off on the layout (``build/signoff/eco_layout``) passed every group but one:
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 202 s
+   PASS  frozen       5 of 5 items passed, 233 s
+   PASS  routing      6 of 6 items passed, 477 s
+   FAIL  clocks       20 of 22 items passed, 500 s
+           fail slew/func/tt_025C_1v80: 206.43 ps (at most 150), u_tracker.g_memory[1].u_update.margin[1]$_DFF_PN0_/CLK; 16 of 22970 pins over
+   figures: ... setup_slack_ns=0.088326 hold_slack_ns=0.10733 ...
+
+The four margin copies of ``g_memory[1]`` joined one clock leaf, and that leaf's slew at tt went over the limit; this miss is open.
+A trial that gave each new flop its own clock leaf (``build/eco_b``, not kept) added or moved 314 cells in ECO 1, over the limit, with -0.409 ns by the flow's extraction, and was stopped after step 1.
+A fix still to be tried is one clkbuf on the leaf beside the four copies, or a leaf chosen by its slew at tt.
+
+Sign-off's worst setup paths at ss are new ones: cfg_addr[0] to ``u_regs.rdata_hold[2]`` at +0.088 ns and ``g_memory[1].u_update.sel_res4`` to ``p0_wdata[3]`` at +0.090 ns.
+The tracker update stage (``*u_update.p0_wdata*/D``) is timed to the full period in this revision and has +0.090 ns; against the base's bound, the period less 1.5 ns, it would have -1.41 ns, so the hysteresis compare uses all but 0.09 ns of the base's reserve.
+The flow's own extraction puts the same two endpoints at -0.21 and -0.22 ns, so its rounds end with setup misses that sign-off does not find.
+The recovery miss of the first trial (``u_banks.write_en[0]``) did not appear; sign-off's worst recovery path at ss, from ``u_rst_core.stage2`` to ``g_lane[3].u_lane.u_ifft.b2_valid``, has +2.53 ns.
+
+The scan flush (``tests/scan/run_flush.py`` on ``build/eco/finish/final.v`` and the chain order of step 2) passed: the eight chains have 3,777, 3,776, 3,776, 3,781, 3,781, 3,780, 260 and 39 flops, as the order file gives.
+The logic groups of sign-off (equiv, rtl, structure, crossings) were not run on this layout, since its clocks group failed.
+The equivalence check of ``build/eco/finish/final.v`` against the patched RTL (``make equiv-final BUILD=build/eco``, with the run's netlists marked up to date) failed: ``EQUIV FAIL: build/eco/finish/final.v has undecided points and no answer (733 s)``.
+Its log names one point that differs (``_8390_[0]:data``) and 50 registers of the reference without a partner; we have not traced either, so the ECO netlist is not shown equivalent.
+
+Run 22: the ECO revision, closed
+--------------------------------
+
+Run 22 (commit 0ac1a53) builds both ECO steps on run 20's routed database with the scripts that run 21 left, and four changes, each found on a failing result:
+
+* Equivalence. Sign-off's equiv check on run 21's layout failed one register::
+
+      fail registers: 1 of 22970 registers' next states differ from the synthesised netlist: u_dispatch.dsp_overrun
+
+  ``scripts/eco_diff.py`` compared the same two netlists on its 32,768 random vectors and found no difference, so one of step 2's 65 gate joins matched an old net that differs on an input pattern that the vectors never hit.
+  Step 2 now joins only register, port and macro outputs (``--join leaves``) and builds its 215 gates anew; sign-off's equiv check then passes.
+* Clock leaves. ``flow/eco_functional.tcl`` walked the clock tree through the base's repeater pattern, which leaves out bufbuf_16, and the tree builder drives the south-east branches with it.
+  No leaf below one was found, so the margin copies of ``g_memory[1]`` joined leaves whose drivers stood 600 to 700 um away, and ``make measure`` read 0.35 ns of slew at their sinks at ss.
+  The script now walks through bufbuf_16.
+* Clock load. Of the leaves with a sink within 60 um of the nearest clock sink, a new flop now joins the one with the fastest edges at its sinks, each new flop already on a leaf counting 20 ps.
+  Four copies on one leaf had taken it to 170 ps at ss.
+* Measurement. ``flow/measure_clocks.tcl`` follows ``source`` lines to find the slew limit of ``constraints/eco_func.sdc``.
+
+.. code-block:: sh
+
+   make eco-finish THREADS=4
+   signoff run signoff/gibsons_chan_eco.toml --only frozen -D eco_start=build/base/finish/final.def -D eco_def=build/eco/route/6_eco1.def --out build/signoff/eco_step1_frozen
+   signoff run signoff/gibsons_chan_eco.toml --only frozen -D eco_start=build/eco/route/6_eco1.def -D eco_def=build/eco/route/6_eco2.def --out build/signoff/eco_step2_frozen
+   signoff run signoff/gibsons_chan_eco.toml --record
+   make BUILD=build/eco build/eco/stamps/clocks_ss build/eco/stamps/clocks_ff build/eco/stamps/clocks_tt scan-flush views equiv-final
+
+==========================  ==========  ==========
+figure                      ECO 1       ECO 2
+==========================  ==========  ==========
+changed, new registers      50, 12      3, 2
+new gates of the cones      198         215
+inverters on old nets       53          0
+tap buffers, repeaters      8           7
+added (step count)          294         244
+moved (step count)          0           3
+added or moved, limit 300   294         247
+cells_added (sign-off)      288         244
+cells_removed (sign-off)    167         36
+cells_resized (sign-off)    0           0
+cells_moved (sign-off)      0           3
+nets_rerouted (sign-off)    1,242       1,177
+==========================  ==========  ==========
+
+The step counts come from ``build/eco/reports/6_eco1_cells.rpt`` and ``6_eco2_cells.rpt``; sign-off's figures from the two step runs of its frozen check, each of which fails one item because ``[frozen] except`` names the new flops of both steps.
+Sign-off counts 6 fewer cells added in ECO 1 than the step's own count; we have not traced which.
