@@ -78,6 +78,7 @@ Two bounds hold for every beat, because a result waits at most for the FIFO's 4 
 
 * A window started by a lane in clock t is taken by edge t + 31 + N_LANES when ``out_ready`` is high from clock t - 1,024 on.
 * Every beat of window m is among the first 4 + 5 x N_LANES beats taken after edge c + 28, where c is the last clock in which a lane may start a job of window m (doc/plan.rst, Read window).
+
 While ``out_ready`` is low the 4-entry FIFO and then the lanes fill; jobs not started when the window closes are dropped.
 
 Register port

@@ -34,7 +34,7 @@ run  commit    stage reached           WNS (ns)  TNS (ns)  hold (ns)  overflow  
 19   8789ad1*  finish, sign-off part   +0.064    0         +0.116     2,401     0    91,659  5.869         1.363         run 18's floorplan with run 16's tree; sign-off setup +0.267 ns; 5 scan_en slew misses, then mended in flow/eco.tcl
 20   0b25b79   finish, whole sign-off  +0.298    0         +0.110     2,648     0    91,659  5.869         1.354         clk_core trunk on run 18's floorplan; SIGNOFF PASS (runs/signoff/run20.txt)
 21   50eabdf*  ECO steps, part         -0.197    -1.564    +0.465               0            5.869         not recorded  ECO revision on run 20; ECO 1 296 and ECO 2 55 cells added or moved; clocks (tt slew) and equivalence fail
-22   {C22}   ECO steps, whole sign-off {S22}
+22   0ac1a53   ECO, whole sign-off     -0.276    -2.345    +0.110               0    90,213  5.869         1.358         ECO revision on run 20; ECO 1 294 and ECO 2 247 cells added or moved; sign-off setup +0.006 ns; SIGNOFF PASS (runs/signoff/run22.txt)
 ===  ========  ======================  ========  ========  =========  ========  ===  ======  ============  ============  ========================================
 
 Run 1: first placement
@@ -352,3 +352,13 @@ nets_rerouted (sign-off)    1,242       1,177
 
 The step counts come from ``build/eco/reports/6_eco1_cells.rpt`` and ``6_eco2_cells.rpt``; sign-off's figures from the two step runs of its frozen check, each of which fails one item because ``[frozen] except`` names the new flops of both steps.
 Sign-off counts 6 fewer cells added in ECO 1 than the step's own count; we have not traced which.
+
+The whole sign-off run of the ECO revision gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (``runs/signoff/run22.txt``, recorded in ``runs/signoff.csv``)::
+
+    SIGNOFF PASS gibsons_chan-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its worst setup path at ss is in the tracker update stage, ``g_memory[1].u_update.sel_res5`` to ``p0_wdata[22]``, at +0.006 ns; the flow's own extraction reads it at -0.276 ns.
+``make equiv-final BUILD=build/eco`` proves the final netlist equal to the patched RTL in 31 s, and the scan flush passes on all eight chains (3,781, 3,776, 3,777, 3,776, 3,781, 3,780, 260 and 39 flops).
+``make measure`` passes at ff (worst clock-pin slew 0.070 ns) and tt (0.096 ns) and fails at ss: 30 clock pins on the leaves beside the update pipelines and ``u_regs`` that new flops joined reach 0.151 to 0.156 ns, against the project's 0.150 ns (``signoff/pending``).
+Three leaf choices were tried on this run's way: the nearest leaf's driver (313 cells added or moved in ECO 1), the fewest new flops near the nearest sink (0.160 ns), and the fastest edges near the nearest sink (0.156 ns).
+

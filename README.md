@@ -5,60 +5,79 @@ It takes one 52 MS/s complex feed on `clk_core` (104 MHz), forms a 1,024-point s
 Each window gives 4 samples, so each burst's stream runs at 406.25 kS/s.
 A burst tracker of 1,024 entries moves each window as Doppler walks the burst across bins.
 The block is one flat level on sky130hd with 14 SRAM macros and about 92,000 cells.
+It comes in two revisions: the base, and the ECO revision with a hysteresis margin on the window step (HYST, 0x10) and a sticky overrun flag (OVRN, 0x11), made as two ECOs on the base's routed database.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of run 16 (commit 913a300, `runs/runs.rst`), drawn by `make measure`: macro rows along the north and south edges ending in the tracker memories TRK0 and TRK1, FRM and FFT512 at the west end of the band among the transform's logic, the crossbar, lanes and output in the band to the east, and the feed-through channel in the middle third.
+The picture is the routed layout of the base, run 20 (commit 0b25b79, `runs/runs.rst`), drawn by `make measure`: macro rows along the north and south edges ending in the tracker memories TRK0 and TRK1, FRM and FFT512 at the west end of the band among the transform's logic, the crossbar, lanes and output in the band to the east, and the feed-through channel in the middle.
+`clk_core` enters at the foot of the channel on the south edge.
+
+Release 1.0 is not made yet: both revisions pass their whole sign-off runs (base run 20, ECO revision run 22), but the release run, `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean checkout, has not been run.
 
 ## Targets and results
 
-Figures name their run in `runs/runs.rst` and the commit of their inputs; sign-off figures come from `signoff run signoff/gibsons_chan.toml`, excerpted in `runs/signoff/`, and flow figures from the flow's own reports.
-The design is signed off at this revision: run 16 (commit 913a300) gives SIGNOFF PASS with 29 checks passed and 5 not applicable (frozen, rebuilt, levels, faults, record), and the project's own scripts pass on the same layout (`make measure`, `make check-floorplan`, `make scan-flush`). The open items below are targets of the specification that sign-off does not judge.
+Figures name their run in `runs/runs.rst` and the commit of their inputs.
+Sign-off figures come from the whole runs of `signoff run signoff/gibsons_chan.toml` (base, run 20) and `signoff run signoff/gibsons_chan_eco.toml` (ECO revision, run 22), excerpted in `runs/signoff/` and recorded in `runs/signoff.csv`; flow figures come from the flow's own reports.
+The base (run 20, commit 0b25b79) gives SIGNOFF PASS with 29 checks passed and the ECO revision (run 22, commit 0ac1a53) SIGNOFF PASS with 30 checks passed, `frozen` among them; `make measure`, `make check-floorplan`, `make scan-flush`, `make views` and `make equiv-final` pass on the base, and all but `make measure` on the ECO revision (Open below).
 
-| target | specification | measured | run |
+| target | specification | base, run 20 | ECO revision, run 22 |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | slack >= 0 at 9.615 ns | sign-off +0.056 ns; flow +0.023 ns | 16 |
-| hold, ff_n40C_1v95 | slack >= 0 | sign-off +0.109 ns; flow +0.113 ns | 16 |
-| shift mode, 40 ns clocks | slack >= 0 | sign-off setup +8.923 ns at ss, hold +0.109 ns at ff | 16 |
-| size | about 90,000 cells | 91,659 cells at synthesis, 22,956 registers, N_LANES = 6 | 16 |
-| outline | 2:1, 52% starting utilization | 3,426.08 x 1,713.04 um; 52.0% at the start, 55.4% placed, 58.4% final (`make measure`) | 16 |
-| local density | under about 65% | 67.1% peak in 200 um bins at placement | 16 |
-| global route | no overflow on met1 to met4 | 4,750 tracks over after the clock tree, in the row gaps; detailed route 0 violations | 16 |
-| DRC deck, LVS, router | clean | 0 DRC deck, LVS passes, 0 router violations | 16 |
-| antenna | clean | passes; the ECO rounds added 1 diode | 16 |
-| slew, capacitance, fanout | SDC and Liberty limits | passes in both modes at every corner (44 to 86 slew misses before the slew buffers, runs 11 and 14) | 16 |
-| static IR drop | 3% per rail, fed at the met5 strap ends | 0.75% (13.4 mV) | 16 |
-| power on the workload | reported | 306.3 mW (macros 109.4 mW, clock 52.0 mW, leakage 0.17 mW at tt) | 16 |
-| clk_core tree at ss | 150 ps skew target; 0.150 ns at clock pins | insertion 4.50 ns; skew 0.418 ns and port skew 0.205 ns as sign-off reads them (derates included); arrival spread 0.38 ns and worst clock-pin slew 0.136 ns at ss (`make measure`) | 16 |
-| tracker update reserve | 1.5 ns at ss | 8.115 ns bound met by +0.55 ns (flow, run 12); timed by sign-off's slack check | 12, 16 |
-| throughput | 1,024 clocks per block, 128 windows per lane | block_cycles 1024, 768 windows with 6 lanes | 16 |
-| report bound | 5 clocks | report_latency 4 | 16 |
-| coverage | 90% lines and branches | 99.5% lines, 99.4% branches | 16 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%); control 16 of 20 (80%) | 16 |
-| equivalence | final netlist equals the RTL | sign-off equiv and rtl pass; `make equiv-final` proves the stitched final netlist | 16 |
-| scan | every chain shifts | 8 chains (3,777 or 3,776 flops on chains 0 to 5, 260 on chain 6, 39 on chain 7) shift through the final netlist (`make scan-flush`) | 16 |
+| clk_core setup, ss_100C_1v60 | slack >= 0 at 9.615 ns | +0.581 ns | +0.006 ns, on `u_tracker.g_memory[1].u_update.sel_res5` to `p0_wdata[22]` in the update stage |
+| hold, ff_n40C_1v95 | slack >= 0 | +0.107 ns | +0.107 ns |
+| shift mode, 40 ns clocks | slack >= 0 | setup +9.874 ns at ss, hold +0.107 ns at ff | setup +9.861 ns at ss, hold +0.107 ns at ff |
+| size | about 90,000 cells | 91,659 cells at synthesis, 22,956 registers, N_LANES = 6 | 90,213 cells in the patched RTL's synthesis; the layout is the base's with the two ECO steps |
+| outline | die at most 5,870,000 um2, width over height 1.98 to 2.02 | 3,426.08 x 1,713.04 um (5.869 mm2, 2.00) | the same, kept by `[frozen]` |
+| utilization | 52% at the start | 52.0% at the start, 55.0% placed, 58.7% final (`make measure`) | the base's placement, with 532 cells added and 203 removed by the two ECO steps (sign-off's frozen figures) |
+| local density | under 65% | 63.6% peak in 200 um bins at placement | placement of the base |
+| global route | no overflow on met1 to met4 | 2,648 tracks over after the clock tree, in the row gaps (`signoff/pending`); detailed route 0 violations | incremental routes of the ECO steps |
+| DRC deck, LVS, router | clean | 0, pass, 0 | 0, pass, 0 |
+| antenna | clean | pass | pass |
+| slew, capacitance, fanout | SDC and Liberty limits | pass in both modes at every corner | pass |
+| static IR drop | 3% per rail | 0.74% (13.4 mV) | 0.74% (13.4 mV) |
+| power on the workload | reported | 306.7 mW (macros 109.4 mW, clock 52.7 mW) | 307.0 mW (macros 109.4 mW, clock 52.8 mW) |
+| clk_core tree at ss | insertion under 3.0 ns and skew under 0.30 ns (aims); 0.150 ns at clock pins | sign-off latency 3.858 ns, skew 0.324 ns, port skew 0.152 ns; worst clock-pin slew 0.136 ns and arrival spread 0.351 ns (`make measure`) | sign-off latency 3.862 ns, skew 0.324 ns, port skew 0.150 ns; `make measure`: 30 clock pins at 0.151 to 0.156 ns at ss (`signoff/pending`), worst 0.096 ns at tt |
+| tracker update stage | 1.5 ns kept in the base for the hysteresis compare | the stage meets its bound of 8.115 ns (the period less 1.5 ns) in sign-off's slack check | timed to the full period (`constraints/eco_func.sdc`); it meets it in sign-off's slack check |
+| throughput | 1,024 clocks per block, 128 windows per lane | block_cycles 1024, 768 windows with 6 lanes | block_cycles 1024, 768 windows |
+| report bound | 5 clocks | report_latency 4 | report_latency 4 with the new update |
+| coverage | 90% lines and branches | 99.5% lines, 99.4% branches | 99.8% lines, 99.7% branches |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%); control 15 of 20 (75%) | 28 of 30 (93%); control 15 of 20 (75%) |
+| equivalence | final netlist equals the RTL | sign-off equiv and rtl pass; `make equiv-final` proves the stitched final netlist | sign-off equiv pass, rtl pass; `make equiv-final BUILD=build/eco` passes (31 s) |
+| scan | every chain shifts | 8 chains (3,777 or 3,776 flops on chains 0 to 5, 260 on chain 6, 39 on chain 7) shift through the final netlist (`make scan-flush`) | 8 chains shift through the final netlist (`make scan-flush BUILD=build/eco`: 3,781, 3,776, 3,777, 3,776, 3,781, 3,780, 260 and 39 flops) |
+| ECO size | at most 300 cells added or moved per ECO | | ECO 1: 294 added, 0 moved; ECO 2: 244 added, 3 moved (steps' counts). Sign-off's frozen figures: ECO 1 288 added, 167 removed, 0 resized, 0 moved; ECO 2 244 added, 36 removed, 0 resized, 3 moved |
 
 ## Status
 
 RTL freeze is declared at commit 71462a9 (`doc/plan.rst`, RTL freeze).
+The ECO revision's RTL and bench changes are the patches in `eco/`, which `make eco-src` applies to a copy; `rtl/` and the base's scripts are unchanged by them.
 
 Closed:
-- The flow from synthesis to GDS: floorplan, macro and pin placement, power grid, scan stitching, reset and clock trees, routing, two ECO rounds on the routed database (antenna diodes, slew buffers, slew, setup and hold repair), fill and GDS.
-- The whole sign-off run of the final layout (run 16, `runs/signoff/run16.txt`) gives SIGNOFF PASS; the earlier whole runs are in `runs/runs.rst` (run 11 failed five checks, run 15 passed with two SRAM clock pins over the flow's own 0.150 ns limit).
-- `make test` (CI) runs the flow through the ECO rounds and GDS, the floorplan and scan check, sign-off's layout and timing checks on the result, and the equivalence proofs of the synthesized and the final netlist.
+- The base: floorplan, macro and pin placement, power grid, scan, reset trees, the `clk_core` trunk and trees, routing, two ECO rounds on the routed database (antenna diodes and buffers, slew buffers, slew, setup and hold repair), fill and GDS; the whole sign-off run of run 20 gives SIGNOFF PASS (`runs/signoff/run20.txt`), and `make measure`, `make check-floorplan`, `make scan-flush`, `make views` and `make equiv-final` pass on the same layout.
+- The clock structure: `clk_core` enters on the south edge and runs through a placed trunk to eight taps (`flow/clock_trunk.tcl`, `doc/plan.rst` Clock trees, `runs/clock_structure.rst`); against run 16's stock tree, sign-off's latency fell from 4.503 to 3.858 ns, its skew from 0.418 to 0.324 ns, and setup slack rose from +0.056 to +0.581 ns.
+- The project's own checks: the four-state check reads every reset register, four of six surviving mutants are killed or proved (Mutants below), the S5 overrun test runs in the tracker bench, the output order is checked in the output unit's bench, and every check is seen to fail on its bad copy (`make test-checks`, in CI).
+- The two ECOs: specified in `doc/plan.rst` (Engineering changes) and `doc/interface.rst`, reviewed (`doc/design_review.rst`, E1 to E8), modelled, patched, tested by the ECO revision's bench (`make test-eco-bench`, in CI), and laid out as two scripted steps on the base's routed database (`make eco-finish`, `doc/plan.rst` ECO steps).
+- The hand-off views of both revisions (`make views`) and the integration notes (`doc/integration.rst`).
+- The ECO revision: two steps on the base's routed database add 294 and 244 cells and move 0 and 3 (`runs/runs.rst`, run 22); new flops join existing `clk_core` leaves and scan chains, and `[frozen]` keeps pins, pin order, outline and clock tree. Its whole sign-off run gives SIGNOFF PASS (`runs/signoff/run22.txt`), and `make equiv-final` proves its final netlist equal to the patched RTL.
 
 Open:
-- Global route reports 4,750 tracks of overflow in the 31.7 um row gaps after the clock tree; detailed route clears it with no violation. Wider gaps moved the overflow into the feed-through channel (run 13).
-- Local density peaks at 67.1%, over the 65% aim.
-- The layout tool's antenna check and timer miss what OpenROAD's find (a driver's diffusion credit; slew on nets that no timed path crosses); `scripts/antenna_check.tcl` and `scripts/slew_check.tcl` stand in, and the ECO rounds act on their lists.
-- The two functional ECOs (hysteresis margin, overrun flag) are specified (`doc/plan.rst`, Engineering changes) and written as patches in `eco/` with their testbench runs; `make eco-src` builds the patched copy in `build/eco/src`, checked by `signoff/gibsons_chan_eco.toml`. Their layout on the routed database is not done.
+- Global route overflows by 2,648 tracks in the 31.74 um gaps between the SRAMs after the clock tree (run 20), against no overflow on met1 to met4. Three attempts (`runs/grt_attempts.rst`) took it from 5,427; the logic that placement puts into the gaps is the area that the 65% density aim needs. Detailed routing clears it with 0 violations. The item stands in `signoff/pending`.
+- The `clk_core` insertion delay is 3.858 ns at ss against the 3.0 ns aim, and its sign-off skew 0.324 ns against the 0.30 ns aim: the lane registers see the clock about 1.8 ns after their clock gates (`doc/plan.rst`, Clock trees).
+- The ECO revision's `make measure` fails: 30 register clock pins on the leaves that the new flops joined reach 0.151 to 0.156 ns of slew at ss, against the project's 0.150 ns at every corner (`signoff/pending`); sign-off's clocks check, at tt, passes with 0.090 ns at the worst pin.
+- The ECO revision's setup slack is +0.006 ns at ss, in the tracker update stage, which the hysteresis compare now fills.
+- Release 1.0 (`make -j2 signoff SIGNOFF_FLAGS=--release` from a clean checkout) is not run.
 
 Known weaknesses of the checks:
-- Sign-off's mutant check still counts six survivors of run 16. The table in Mutants below gives what answers each; `chan_lane.sv:115` and `chan_fft.sv:273` are still open, with proofs that end with no answer.
-- Sign-off's mutant check no longer sees `chan_out.sv:95` ('grant != 0' stuck at 1) caught, since the round-robin order is checked by the output unit's bench (`tests/unit/out`) and not at the port, where `doc/interface.rst` leaves the order free. With the round-robin check moved, `signoff run --only mutants` on the run-16 draw gives 28 of 30 and 15 of 20 in control (75%, the bar is 70%), against 16 of 20 in run 16.
+- Sign-off's mutant check counts 28 of 30 and 15 of 20 in control. `chan_lane.sv:115` and `chan_fft.sv:273` stay open, with proofs that end with no answer (Mutants below); `chan_out.sv:95` is caught by the output unit's bench, not at the port.
 - `make equiv` and `make equiv-final` prove the netlists with `golden_x: dont_care`, since the RTL reads arrays out of range (dispatch slots, lane result entries) in states that reset does not reach. The mutant proofs take the same setting.
-- The bench infers the sweep rotation from the set of the first N_LANES beats of block 1, which rests on the sweep and dispatch rules of `doc/plan.rst` and not on `doc/interface.rst`.
-- The tracker unit bench emulates the lanes and the output FIFO, so its S5 run (`overrun`) checks dispatch against that model and not against the RTL of the lanes and `chan_out`.
+- The bench infers the sweep rotation from the first N_LANES beats of block 1, which rests on `doc/plan.rst` and not on `doc/interface.rst`.
+- The tracker unit bench emulates the lanes and the output FIFO, so its S5 run checks dispatch against that model and not against the RTL of the lanes and `chan_out`.
+- The ECO steps match new nets to old ones by random simulation (`scripts/eco_diff.py`); only the equivalence checks show a result right. In step 2, gate matches gave `u_dispatch.dsp_overrun` a wrong next state that 32,768 vectors did not show, so step 2 matches register, port and macro outputs only.
+- The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (`doc/design_review.rst`, E1 and E4).
+- The timing models of `make views` leave the 5% derate out of their clock-to-output arcs and leave out path exceptions (`doc/integration.rst`).
+- In the base, a lane holding results still takes jobs into its next-job register, and such jobs are dropped at the window close while other lanes may be free; OVRN reports it in the ECO revision.
+
+Seen and left alone:
+- The layout tool's antenna check and timer miss what OpenROAD's find (a driver's diffusion credit; slew on nets that no timed path crosses); `scripts/antenna_check.tcl` and `scripts/slew_check.tcl` stand in, and the ECO rounds act on their lists.
+- The flow's own setup figure after routing lies about 0.28 ns under sign-off's on the same layout (run 20: +0.298 against +0.581 ns), so the ECO steps repair paths that sign-off passes.
 
 ## Mutants
 
@@ -80,13 +99,16 @@ A proof runs the equivalence tool on a port view of the mutated module against t
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: model tests; the project's own checks (`make test-checks`); sign-off of lock, design, bench, coverage and mutants; the flow through routing, the ECO stage and GDS; the floorplan and scan check; sign-off's layout and timing checks on the routed layout; the equivalence proofs of the synthesized and the final netlist |
+| `make test` | the test command: model tests; the project's own checks (`make test-checks`); sign-off of lock, design, bench, coverage and mutants; the ECO revision's bench (`make test-eco-bench`); the flow through routing, the ECO stage and GDS; the floorplan and scan check; sign-off's layout and timing checks on the routed layout; the equivalence proofs of the synthesized and the final netlist |
 | `make synth`, `make floorplan`, `make place` | synthesis and the layout stages through placement, into `build/base` |
 | `make scan`, `make cts`, `make route`, `make eco`, `make finish` | scan stitching, clock and reset trees, routing, the ECO stage on the routed database, fill and GDS |
 | `make measure`, `make check-floorplan`, `make scan-flush` | clock skew, latency and slew per corner, utilization, the congestion map and the layout picture; floorplan and scan targets; a shift through every chain of the final netlist |
 | `make equiv`, `make equiv-final` | equivalence of the synthesized and of the final netlist to the RTL |
 | `make views` | the hand-off views of the final layout (GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF, SDC of each mode) and their checks, into `$(BUILD)/views`; `BUILD=build/eco` for the ECO revision |
-| `make signoff` | every stage from a clean checkout, the measurements and the scan flush, and the whole sign-off run |
+| `make -j2 signoff` | both revisions from a clean checkout: the base's stages, its own checks (`make measure`, `make check-floorplan`, `make scan-flush`, `make views`, `make equiv-final`) and its whole sign-off run; the ECO revision's steps and the same checks beside it; then the ECO revision's whole sign-off run. `SIGNOFF_FLAGS=--release` for a release |
+| `make eco-src`, `make eco-synth` | the frozen RTL and bench with the patches of `eco/` applied, in `build/eco/src`, and its synthesis |
+| `make eco-finish` | the two ECO steps on the base's routed database (`flow/eco_layout.mk`), then fill and GDS, into `build/eco`; each step fails over 300 cells added or moved |
+| `make test-eco-bench`, `make test-eco-function` | sign-off's bench, and coverage and mutants, on the ECO revision's patched copy |
 | `make test-checks` | the project's own checks below (part of `make test`); about 3 minutes from an empty build folder, most of it in building the benches |
 | `make xcheck` | the four-state check: no control output unknown after reset, and no register that the RTL resets unknown in reset or after it |
 | `make unit-tests` | the unit benches of the register port, transform, lanes, tracker and dispatch, and output |
@@ -108,5 +130,7 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 | `doc/design_review.rst` | review findings with their fixes and tests |
 | `doc/integration.rst` | outline, pins, clocks, resets, supplies, scan and views for chip integration |
 | `runs/runs.rst` | the table of runs and the record of each run that decided something |
-| `runs/signoff/` | excerpts of the whole sign-off run's report |
+| `runs/signoff/` | excerpts of the whole sign-off runs' reports (run 20 base, run 22 ECO revision, and earlier runs) |
+| `runs/grt_attempts.rst`, `runs/clock_structure.rst` | the global-route attempts and the clock structure, with their figures |
+| `eco/` | the two ECO patches of the RTL and the bench patch, and the make include that applies them |
 | `tools/README.rst` | tool versions and which tool runs each step |
