@@ -1,12 +1,13 @@
 Gibsons-CHAN integration notes
 ==============================
 
-``gibsons_chan`` is a hard block on sky130hd with 14 SRAM macros, signed off at run 16 (commit 913a300, ``runs/runs.rst``).
+``gibsons_chan`` is a hard block on sky130hd with 14 SRAM macros, signed off at run 20 (commit 0b25b79, ``runs/runs.rst``).
+Its ECO revision is signed off at run 22 (commit 0ac1a53, section The ECO revision).
 The SoC places two instances, one for each uplink feed.
 Each instance has its own sample port, register port, report and output streams, scan ports and feed-through.
 The ID register returns the same value in both instances, so software tells them apart by their register port.
 
-Figures below come from the final database of run 16 unless a row names another source.
+Figures below come from the final database of run 20 unless a row names another source.
 The views of that database are built by ``make views`` (see Views).
 Timing through the SRAMs rests on their typical-only Liberty with a 10% derate at ss and ff, so such figures are estimates.
 
@@ -16,8 +17,8 @@ Outline
 =====================  =============================================  ===================================
 item                   value                                          source
 =====================  =============================================  ===================================
-die                    3,426.08 x 1,713.04 um, origin at (0, 0)       ``gibsons_chan.pins.rpt``, run 16
-core                   (45.08, 51.68) to (3,381.00, 1,656.48) um      ``gibsons_chan.pins.rpt``, run 16
+die                    3,426.08 x 1,713.04 um, origin at (0, 0)       ``gibsons_chan.pins.rpt``, run 20
+core                   (45.08, 51.68) to (3,381.00, 1,656.48) um      ``gibsons_chan.pins.rpt``, run 20
 routing inside         met1 to met4 signals, met4 and met5 grid       doc/plan.rst, Power grid
 blocked in the LEF     nwell, pwell, li1 and met1 to met5 over        ``gibsons_chan.lef``
                        the whole die
@@ -32,34 +33,34 @@ Pins
 ----
 
 Each signal pin is one shape on the die edge: 0.30 um wide and 0.80 um deep on met3, 0.14 um wide and 0.49 um deep on met2.
-The table lists each port group with the span of its pin centres along its edge, from ``gibsons_chan.pins.rpt`` of run 16.
+The table lists each port group with the span of its pin centres along its edge, from ``gibsons_chan.pins.rpt`` of run 20.
 Every port has a buffer inside the block, except ``cfg_wdata[31:16]``, which no register field reads and which connect to nothing inside the block (``gibsons_chan.v``).
 
 ============  ====  =====  =====  =====  ====================
 group         dir   bits   edge   layer  span (um)
 ============  ====  =====  =====  =====  ====================
-clk_core      in    1      west   met3   y 740.18
-rst_core_n    in    1      west   met3   y 560.66
-clk_cfg       in    1      west   met3   y 544.34
-rst_cfg_n     in    1      west   met3   y 582.42
-smp_valid     in    1      west   met3   y 598.74
-smp_data      in    32     west   met3   y 613.70 to 655.86
-cfg_req       in    1      west   met3   y 540.26
-cfg_we        in    1      west   met3   y 564.74
-cfg_addr      in    8      west   met3   y 570.18 to 604.18
-cfg_wdata     in    32     west   met3   y 481.78 to 1,231.14
-cfg_ack       out   1      west   met3   y 542.98
-cfg_rdata     out   32     west   met3   y 528.02 to 593.30
-scan_en       in    1      west   met3   y 678.98
-test_mode     in    1      west   met3   y 657.22
-scan_in       in    8      west   met3   y 470.90 to 480.42
-scan_out      out   8      west   met3   y 684.42 to 889.78
-rpt_valid     in    1      east   met3   y 534.82
-rpt_data      in    28     east   met3   y 525.30 to 564.74
-rpt_ready     out   1      east   met3   y 536.18
-out_valid     out   1      east   met3   y 782.34
-out_ready     in    1      east   met3   y 783.70
-out_data      out   144    east   met3   y 636.82 to 1,096.50
+clk_core      in    1      south  met2   x 1,670.95
+rst_core_n    in    1      west   met3   y 1,137.30
+clk_cfg       in    1      west   met3   y 1,055.70
+rst_cfg_n     in    1      west   met3   y 1,134.58
+smp_valid     in    1      west   met3   y 1,044.82
+smp_data      in    32     west   met3   y 597.38 to 1,047.54
+cfg_req       in    1      west   met3   y 1,126.42
+cfg_we        in    1      west   met3   y 1,138.66
+cfg_addr      in    8      west   met3   y 1,057.06 to 1,108.74
+cfg_wdata     in    32     west   met3   y 1,062.50 to 1,229.78
+cfg_ack       out   1      west   met3   y 1,099.22
+cfg_rdata     out   32     west   met3   y 1,076.10 to 1,125.06
+scan_en       in    1      west   met3   y 848.98
+test_mode     in    1      west   met3   y 1,208.02
+scan_in       in    8      west   met3   y 470.90 to 1,232.50
+scan_out      out   8      west   met3   y 787.78 to 855.78
+rpt_valid     in    1      east   met3   y 1,061.14
+rpt_data      in    28     east   met3   y 1,032.58 to 1,103.30
+rpt_ready     out   1      east   met3   y 1,059.78
+out_valid     out   1      east   met3   y 899.30
+out_ready     in    1      east   met3   y 902.02
+out_data      out   144    east   met3   y 687.14 to 1,089.70
 clk_ft        in    1      north  met2   x 1,670.03
 rst_ft_n      in    1      north  met2   x 1,670.95
 ft_in         in    129    north  met2   x 1,551.35 to 1,669.11
@@ -68,6 +69,8 @@ ft_out        out   129    south  met2   x 1,551.35 to 1,669.11
 
 Only ``ft_in``, ``ft_out`` and ``scan_in`` keep their bit order along the edge.
 The pin table gives the position of every bit.
+The register port (``cfg_*``, ``clk_cfg``, ``rst_cfg_n``) lies on the west edge between y 1,055.70 and 1,229.78 um.
+``clk_core`` is the only pin on the south edge besides ``ft_out``.
 
 Feed-through
 ------------
@@ -77,12 +80,13 @@ The feed-through carries a neighbour's 129-bit bus across the block on ``clk_ft`
 
 * ``ft_in`` enters on the north edge and ``ft_out`` leaves on the south edge, on met2 at a 0.92 um pitch.
 * Bit 0 is westmost, at x 1,551.35 um, and bit 128 is at x 1,669.11 um.
-* Each ``ft_out`` bit lies at the same x as its ``ft_in`` bit (``gibsons_chan.pins.rpt``, run 16).
+* Each ``ft_out`` bit lies at the same x as its ``ft_in`` bit (``gibsons_chan.pins.rpt``, run 20).
 * The span lies in the middle third of the die (x 1,142.03 to 2,284.05 um).
 * ``clk_ft`` and ``rst_ft_n`` enter on the north edge just east of ``ft_in[128]``.
+* ``clk_core`` enters on the south edge at x 1,670.95 um, on met2 one track east of ``ft_out[128]``.
 
 The external budget is 5.0 ns each way, counted from the mean ``clk_ft`` arrival at the block's feed-through registers, as sign-off judges it (``constraints/func.sdc``, CLK_FT).
-That mean arrival is 2.61 ns after the ``clk_ft`` pin at ss, 1.44 ns at tt and 0.94 ns at ff (Clocks).
+That mean arrival is 2.70 ns after the ``clk_ft`` pin at ss, 1.46 ns at tt and 0.95 ns at ff, in run 20 (Clocks).
 The top's ``clk_ft`` tree must therefore reach the block's pin early by that latency, as for every port budget.
 The timing models carry these arcs with the tree latency included, so top-level timing on the models checks the whole path.
 
@@ -94,49 +98,50 @@ The three clocks are asynchronous (doc/plan.rst, Clocks, resets and modes).
 ========  ==========  ==================  ===================================================
 clock     period      pin                 sinks
 ========  ==========  ==================  ===================================================
-clk_core  9.615 ns    west, y 740.18      22,685 register and SRAM pins, 15,012 behind clock gates
+clk_core  9.615 ns    south, x 1,670.95     22,685 register and SRAM pins, 15,012 behind clock gates
 clk_ft    10.0 ns     north, x 1,670.03   260 register pins
-clk_cfg   40.0 ns     west, y 544.34      39 register pins
+clk_cfg   40.0 ns     west, y 1,055.70    39 register pins
 ========  ==========  ==================  ===================================================
 
 Each clock has its own tree inside the block, from its pin.
+``clk_core`` runs from its pin through a placed trunk to eight taps and the lane clock gates (doc/plan.rst, Clock trees).
 The latency that the top must allow for depends on the transition at the pin.
 The timing models give it as the earliest and latest clock arrival at the block's registers, as a table over the input transition.
-The next table gives the models' figures at an input transition of 0 ns and 1.0 ns (rising edge, no derate, ``gibsons_chan_CORNER.lib`` from run 16).
+The next table gives the models' figures at the first and last points of that table, an input transition of 0 ns and of 0.990 to 0.999 ns (the pin's ``max_transition``), from the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, with no derate (``gibsons_chan_CORNER.lib`` from run 20).
 
 =======  ========  =================  =================
 corner   clock     earliest (ns)      latest (ns)
 =======  ========  =================  =================
-ss       clk_core  3.747 to 4.137     4.106 to 4.496
-ss       clk_ft    1.657 to 2.013     1.692 to 2.047
-ss       clk_cfg   2.285 to 2.590     2.351 to 2.655
-tt       clk_core  2.079 to 2.282     2.281 to 2.484
-tt       clk_ft    0.930 to 1.105     0.954 to 1.129
-tt       clk_cfg   1.269 to 1.380     1.295 to 1.405
-ff       clk_core  1.374 to 1.414     1.493 to 1.533
-ff       clk_ft    0.625 to 0.673     0.643 to 0.691
-ff       clk_cfg   0.825 to 0.802     0.842 to 0.819
+ss       clk_core  3.399 to 3.773     3.733 to 4.108
+ss       clk_ft    1.681 to 2.047     1.724 to 2.091
+ss       clk_cfg   2.023 to 2.314     2.073 to 2.364
+tt       clk_core  1.938 to 2.134     2.135 to 2.332
+tt       clk_ft    0.931 to 1.107     0.961 to 1.137
+tt       clk_cfg   1.110 to 1.213     1.185 to 1.288
+ff       clk_core  1.312 to 1.374     1.458 to 1.521
+ff       clk_ft    0.628 to 0.664     0.649 to 0.686
+ff       clk_cfg   0.735 to 0.707     0.802 to 0.774
 =======  ========  =================  =================
 
-``make measure`` reads the same trees as sign-off sees them, with a buf_2 driving each clock pin and the 5% derate (``build/base/reports/clocks_CORNER.rpt``, run 16).
+``make measure`` reads the same trees as sign-off sees them, with a buf_2 driving each clock pin and the 5% derate (``build/base/reports/clocks_CORNER.rpt``, run 20).
 Latency is given at the register and SRAM clock pins.
 
 =======  ========  ===========  ============  ===========  =========
 corner   clock     min (ns)     mean (ns)     max (ns)     skew (ns)
 =======  ========  ===========  ============  ===========  =========
-ss       clk_core  4.427        4.622         4.803        0.377
-ss       clk_ft    2.597        2.612         2.633        0.036
-ss       clk_cfg   2.752        2.778         2.822        0.069
-tt       clk_core  2.453        2.555         2.666        0.212
-tt       clk_ft    1.422        1.435         1.448        0.026
-tt       clk_cfg   1.522        1.531         1.548        0.027
-ff       clk_core  1.613        1.677         1.738        0.125
-ff       clk_ft    0.929        0.941         0.948        0.019
-ff       clk_cfg   0.984        0.993         1.002        0.018
+ss       clk_core  3.921        4.023         4.272        0.351
+ss       clk_ft    2.678        2.703         2.723        0.045
+ss       clk_cfg   2.396        2.433         2.448        0.052
+tt       clk_core  2.223        2.275         2.430        0.207
+tt       clk_ft    1.441        1.458         1.472        0.031
+tt       clk_cfg   1.309        1.373         1.388        0.079
+ff       clk_core  1.502        1.552         1.655        0.154
+ff       clk_ft    0.937        0.949         0.960        0.023
+ff       clk_cfg   0.861        0.918         0.932        0.070
 =======  ========  ===========  ============  ===========  =========
 
-Sign-off of run 16 reads a ``clk_core`` insertion delay of 4.50 ns, a skew of 0.418 ns and a port skew of 0.205 ns, with derates included (``runs/signoff/run16.txt``).
-The SRAM clock pins lie within 0.168 ns of the mean register latency at ss.
+Sign-off of run 20 reads a ``clk_core`` insertion delay of 3.858 ns, a skew of 0.324 ns and a port skew of 0.152 ns, with derates included (``runs/signoff/run20.txt``).
+The SRAM clock pins lie within 0.249 ns of the mean register latency at ss, in run 20.
 
 Port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin (``constraints/func.sdc``, PORT BUDGETS).
 The top's clock tree must deliver each clock to the pin early by the block's own latency, so that the registers on both sides of a port see the same edge.
@@ -175,9 +180,9 @@ Both ends of every strap must be joined, since the block's IR drop was judged wi
 The top's met5 straps stop at the block's edges, because the abstract blocks met5 over the die.
 
 The static IR drop limit is 3% per rail (``signoff/gibsons_chan.limits.toml``, ``ir_drop_pct``).
-The block drops 0.75% (13.44 mV of 1.80 V) from its strap ends, at sign-off of run 16 (``runs/signoff/run16.txt``).
-Drops of the two levels add, so the top's grid may drop at most 2.25% (40.5 mV) per rail to the strap ends of each instance.
-Sign-off of run 16 gives 306.3 mW on the workload at tt, 109.4 mW of it in the macros, which is about 170 mA per rail for each instance.
+The block drops 0.74% (13.4 mV of 1.80 V) from its strap ends, at sign-off of run 20 (``runs/signoff/run20.txt``).
+Drops of the two levels add, so the top's grid may drop at most 2.25% (40.5 mV, rounded down) per rail to the strap ends of each instance.
+Sign-off of run 20 gives 306.7 mW on the workload at tt, 109.4 mW of it in the macros, which is about 170 mA per rail for each instance.
 The macro power rests on the SRAMs' typical view and is an estimate.
 
 Scan and test ports
@@ -195,7 +200,8 @@ chain    clock     flops per chain  pins
 7        clk_cfg   39               ``scan_in[7]``, ``scan_out[7]``
 =======  ========  ===============  ========================================
 
-Chain lengths come from ``build/base/reports/scan_chains.rpt`` of run 16, and ``make scan-flush`` shifted through every chain of the final netlist.
+Chain lengths come from ``build/base/reports/scan_chains.rpt`` of run 20.
+``make scan-flush`` shifts a pattern through every chain of run 20's final netlist and passes.
 No chain crosses a clock domain, so the chains hold no lockup latch.
 Each ``scan_in`` and ``scan_out`` pin takes 40% of its chain's clock period as external delay (doc/interface.rst, Scan).
 In functional use ``scan_en``, ``test_mode`` and ``scan_in`` must be held at 0.
@@ -212,7 +218,6 @@ Views
 ``make views`` builds the hand-off views from the final database of a revision into ``$(BUILD)/views``, with ``BUILD=build/base`` (the default) or ``BUILD=build/eco``.
 It needs ``$(BUILD)/finish/final.odb``, ``final.gds``, ``final.v`` and ``final.ss.spef``, ``final.tt.spef`` and ``final.ff.spef``, and fails on a missing file, a tool error or a failed check.
 ``flow/views.mk`` holds the rules and ``flow/views_*.tcl`` the scripts.
-On the base database of run 16 it took 53 to 65 s on 4 threads and 1.3 GB of memory.
 
 ==========================  ==============  ==================================================================
 file                        corner or mode  content
@@ -231,45 +236,54 @@ check/                                      the model and SDC checks
 Each timing model is written in a session with that corner alone, since a session with several corners gives the fast model the slow clock-to-output.
 It is written from the final database and the corner's SPEF with propagated clocks, from a copy of ``constraints/func.sdc`` without its ``set_driving_cell`` line, since a driving cell would count into every arc.
 Each model is read back in OpenSTA and timed against the flat block at its corner for 11 ports: an input setup and hold check from ``smp_data[0]``, ``smp_valid``, ``rpt_data[0]``, ``out_ready``, ``ft_in[0]`` and ``cfg_wdata[0]``, and clock-to-output to ``out_data[0]``, ``out_valid``, ``rpt_ready``, ``ft_out[0]`` and ``cfg_ack`` (``check/model_CORNER.rpt``).
+The three model checks and the two SDC read-backs of run 20 pass (``build/base/views/check/``).
 The check fails where the model's slack lies outside the flat slacks with and without derates by more than 5 ps.
 
-=====================  =====  ============  ============  =========================
-arc                    check  flat (ns)     model (ns)    model less flat (ns)
-=====================  =====  ============  ============  =========================
-smp_data[0], ss        setup  11.260        11.260        0.000
-out_data[0], ss        setup  3.895         4.154         +0.258
-out_data[0], ss        hold   4.750         5.001         +0.252
-cfg_ack, ss            setup  32.377        32.682        +0.304
-out_data[0], ff        hold   1.641         1.729         +0.088
-ft_out[0], ff          hold   1.009         1.063         +0.055
-=====================  =====  ============  ============  =========================
-
-Slacks are with the input or output at 0 ns against the clock at its pin, from ``check/model_ss.rpt`` and ``check/model_ff.rpt`` of run 16.
-Setup and hold checks at the inputs equal the flat block's with derates, at every corner.
-Clock-to-output arcs leave out the derates, so the model's slack at an output is larger than the flat block's by 0.25 to 0.30 ns at ss, 0.14 to 0.16 ns at tt and 0.06 to 0.10 ns at ff.
+In the checks of run 20, setup and hold checks at the inputs equal the flat block's with derates, at every corner; at ss the model's clock-to-output slack lies 0.17 to 0.24 ns over the flat block's (``ft_out[0]``, ``cfg_ack``).
+Clock-to-output arcs leave out the derates, so the model's slack at an output is larger than the flat block's by the derate on the clock and data paths to the output.
 Top-level timing on the models must allow that margin on the block's output paths, for hold at ff as well as for setup at ss.
 The models leave out path exceptions that end at a clock or a pin (``set_max_delay -to``), so ``cfg_*`` inputs appear as plain clk_core arcs.
 At the top those inputs must get the block's own bound, 25.615 ns from the pin to clk_core, since the host holds them stable until ``cfg_ack``.
 The models are of mode ``func`` only; ``shift`` is timed on the netlist, the SPEF and ``gibsons_chan.shift.sdc``.
 The models must be timed with propagated clocks.
-With ideal clocks, OpenSTA leaves the block's clock latency out of every arc, and the ss model then misses the flat block by 3.5 to 4.4 ns, which the check above fails.
+With ideal clocks, OpenSTA leaves the block's clock latency out of every arc, and the ss model then misses the flat block by about the clock latency, which the check above fails.
 None of the 11 checked arcs passes through an SRAM.
 Three groups of inputs have no arcs in the models: ``scan_en`` and ``test_mode``, which ``func`` holds at 0, and ``cfg_wdata[31:16]``, which no register field reads.
 
 Each mode's SDC is written from a session that read ``constraints/MODE.sdc`` on the final database with both corners, so helper procedures and sourced files are resolved into ports, pins and clocks.
 Port delays keep their reference pin, the register nearest the mean clock arrival.
 Each file is read back in a new session on ``gibsons_chan.v`` with the ss and ff SPEF, and the check fails on any message while reading, an unmatched object among them, or a worst or total slack that differs from the mode's own SDC by more than 1 ps (``check/sdc_MODE.rpt``).
-On run 16 both modes read back with no message, and give setup +0.023 ns at ss and hold +0.111 ns at ff in ``func``, and setup +8.697 ns and hold +0.111 ns in ``shift``.
+Sign-off of run 20 gives setup +0.581 ns at ss and hold +0.107 ns at ff in ``func``, and setup +9.874 ns and hold +0.107 ns in ``shift`` (``runs/signoff/run20.txt``).
 The views' SDC keeps the ``set_driving_cell`` of ``constraints/func.sdc``, as the block was signed off with it.
 
 The ECO revision
 ----------------
 
-The ECO revision adds the hysteresis margin and the overrun flag, each a patch of at most 300 cells on the frozen base.
-Macros, pins, outline, clock trees and power grid are those of the base, so every table above holds for it except where a figure comes from timing or power.
+The ECO revision adds the hysteresis margin and the overrun flag to the base of run 20 (commit 0ac1a53, sign-off run 22).
+The two ECO steps add 532 cells and remove 203 (sign-off of run 22, frozen check).
+Macros, pins, outline, clock trees and power grid are those of run 20, and the frozen check of run 22's sign-off passes (``runs/signoff/run22.txt``).
+Every table above holds for it except where a figure comes from timing or power.
 Its views come from ``make views BUILD=build/eco`` on its own final database, with the same scripts.
 
 * Registers 0x10 (HYST) and 0x11 (OVRN), reserved and read as 0 in the base, hold the step margin and the sticky overrun flag; doc/interface.rst (Registers) gives their fields and reset values.
+* The ID register's revision field reads 0x02 in the ECO revision and 0x01 in the base (doc/interface.rst, Registers).
 * The tracker's update moves a window only when the offset passes half a bin plus the margin.
 * New flops join existing clock leaves and scan chains, so chain lengths grow by those flops.
+  Sign-off counts 22,970 registers in run 22 and 22,956 in run 20.
 * Timing models, SDC, latencies and the IR drop figure must be taken from the ECO revision's own views and sign-off run.
+
+=====================================  ============  ============
+figure (sign-off)                      run 20        run 22
+=====================================  ============  ============
+``clk_core`` insertion delay (ns)      3.858         3.862
+clock skew (ns)                        0.324         0.324
+port skew (ns)                         0.152         0.150
+setup, ``func``, ss (ns)               +0.581        +0.006
+hold, ``func``, ff (ns)                +0.107        +0.107
+IR drop (%)                            0.74          0.74
+IR drop (mV)                           13.4          13.4
+power at tt (mW)                       306.7         307.0
+=====================================  ============  ============
+
+Figures come from ``runs/signoff/run20.txt`` and ``runs/signoff/run22.txt``.
+The ECO revision's setup slack at ss is +0.006 ns, against +0.581 ns in run 20.
