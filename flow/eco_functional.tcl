@@ -138,6 +138,9 @@ set ::new_clock_loads {}
 # Of the leaves with a sink within 60 um of the nearest clock sink, the one with the fastest edges at its sinks,
 # each new flop already on it counting 20 ps: the four margin copies of one pipeline on one leaf took its sinks to
 # 170 ps of slew at ss, and one copy each on the nearest leaves still left two of them at 160 ps.
+# Each um from the flop to the leaf's nearest sink counts 0.5 ps: in run 22 the margin[3] copy of g_memory[1]
+# joined a leaf at 121 ps whose nearest sink stood 73 um away, in place of one at 123 ps with a sink 4 um away,
+# and the leaf's sinks reached 156 ps at ss.
 proc nearest_spread_leaf {net x y} {
     set candidates {}
     set nearest 1e30
@@ -169,7 +172,7 @@ proc nearest_spread_leaf {net x y} {
                 set slew [expr {max($slew, [get_property $pin slew_max])}]
             }
         }
-        set score [expr {$slew + 0.020 * $added}]
+        set score [expr {$slew + 0.020 * $added + 0.0005 * $distance}]
         if {$best eq "" || $score < [lindex $best 1]} {
             set best [list $candidate $score]
         }
@@ -478,11 +481,16 @@ proc nearest_tap {net x y} {
 
 set leaf_nets {}
 set tap_buffers {}
+# The root net of each new flop's clock and reset pins, for a choice of leaf again after legalization
+set pin_roots {}
 foreach entry $pending_pins {
     lassign $entry iterm reference
     set net [root_net $reference]
     if {[lindex $reference 0] ne "new"} {
         set pin [[$iterm getMTerm] getName]
+        if {$pin in {CLK RESET_B SET_B}} {
+            dict set pin_roots "[[$iterm getInst] getName]/$pin" $net
+        }
         if {$pin eq "CLK"} {
             set clock_root $net
             set net [nearest_spread_leaf $clock_root {*}$place([$iterm getInst])]
@@ -621,14 +629,10 @@ foreach inst $removed_registers {
 }
 
 set spliced {}
-dict for {name inst} $new_registers {
-    lassign $place($inst) x y
-    set sce [$inst findITerm SCE]
-    set enable [nearest_copy $scan_enable_root $x $y SCE]
-    $sce connect $enable
-    touch $enable
-    dict set leaf_nets [$enable getName] 1
-
+# A new flop enters its chain just before the nearest chain flop on its own clock leaf.
+proc splice_scan {name inst} {
+    global chain_order spliced block
+    lassign [center_of $inst] x y
     set clock_net [[$inst findITerm CLK] getNet]
     set best ""
     foreach iterm [$clock_net getITerms] {
@@ -666,11 +670,36 @@ dict for {name inst} $new_registers {
     lappend spliced [list $name $chain [$next getName] [format %.1f $distance]]
 }
 
-set order [open $::env(OUT_CHAINS) w]
-foreach entry $chain_order {
-    puts $order "[lindex $entry 0] [lindex $entry 1]"
+# A new flop leaves its chain: the next chain flop takes the flop's scan input again.
+proc unsplice_scan {name inst} {
+    global chain_order spliced
+    set position [lsearch -exact -index 1 $chain_order [$inst getName]]
+    set next [lindex $chain_order [expr {$position + 1}]]
+    if {$position < 0 || $next eq "" || [lindex $next 0] ne [lindex $chain_order $position 0]} {
+        error "$name: not spliced before a chain flop"
+    }
+    set next_data [[find_inst [lindex $next 1]] findITerm SCD]
+    set data [$inst findITerm SCD]
+    set chain_net [$data getNet]
+    touch [$next_data getNet]
+    $next_data disconnect
+    $data disconnect
+    $next_data connect $chain_net
+    touch $chain_net
+    set chain_order [lreplace $chain_order $position $position]
+    set spliced [lsearch -all -inline -not -exact -index 0 $spliced $name]
 }
-close $order
+
+dict for {name inst} $new_registers {
+    lassign $place($inst) x y
+    set sce [$inst findITerm SCE]
+    set enable [nearest_copy $scan_enable_root $x $y SCE]
+    $sce connect $enable
+    touch $enable
+    dict set leaf_nets [$enable getName] 1
+    splice_scan $name $inst
+}
+
 
 # DEAD CELLS
 # Cells of the old cones, removed registers and buffers left without loads go, back to the first cell that
@@ -763,6 +792,63 @@ proc legalize {} {
     }
 }
 legalize
+
+# CLOCK LEAVES AT THE LEGAL PLACE
+# The leaves were chosen for each new flop's first place. Legalization moves a flop where that place is full:
+# in run 22 it moved u_regs.hyst_margin[0] by 114.6 um, and the leaf chosen for its first place reached 155 ps
+# of slew at ss. A new flop that moved more than 20 um joins the clock, reset and scan-enable leaves nearest its
+# legal place, and its chain before the nearest chain flop on its new clock leaf.
+dict for {name inst} $new_registers {
+    lassign $place($inst) first_x first_y
+    lassign [$inst getLocation] x y
+    if {abs($x / $dbu - $first_x) + abs($y / $dbu - $first_y) <= 20.0} {
+        continue
+    }
+    set moved [expr {abs($x / $dbu - $first_x) + abs($y / $dbu - $first_y)}]
+    lassign [center_of $inst] x y
+    set clock [$inst findITerm CLK]
+    set old_leaf [$clock getNet]
+    if {[dict exists $::new_clock_loads [$old_leaf getName]]} {
+        dict incr ::new_clock_loads [$old_leaf getName] -1
+    }
+    touch $old_leaf
+    $clock disconnect
+    set clock_root [dict get $pin_roots [$inst getName]/CLK]
+    set leaf [nearest_spread_leaf $clock_root $x $y]
+    lassign [center_of [[driver_of $leaf] getInst]] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > 250.0} {
+        set leaf [nearest_leaf_driver $clock_root $x $y]
+    } else {
+        dict incr ::new_clock_loads [$leaf getName]
+    }
+    $clock connect $leaf
+    touch $leaf
+    dict set leaf_nets [$leaf getName] 1
+    foreach pin {RESET_B SET_B SCE} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set root [expr {$pin eq "SCE" ? $scan_enable_root : [dict get $pin_roots [$inst getName]/$pin]}]
+        touch [$iterm getNet]
+        $iterm disconnect
+        set copy [nearest_copy $root $x $y $pin]
+        $iterm connect $copy
+        touch $copy
+        dict set leaf_nets [$copy getName] 1
+    }
+    lappend place_report [format "leaves again: %s moved %.1f um to %.1f %.1f, clock leaf %s (was %s)" $name \
+        $moved $x $y [$leaf getName] [$old_leaf getName]]
+    if {$leaf ne $old_leaf} {
+        unsplice_scan $name $inst
+        splice_scan $name $inst
+    }
+}
+set order [open $::env(OUT_CHAINS) w]
+foreach entry $chain_order {
+    puts $order "[lindex $entry 0] [lindex $entry 1]"
+}
+close $order
 
 # Nets whose pins changed lose their extracted parasitics and are estimated from placement; the others keep theirs.
 # Slew and load repair buffers the new long nets. Timing repair runs only where a path fails, and only sizes cells:
