@@ -2,7 +2,7 @@ Gibsons-CHAN integration notes
 ==============================
 
 ``gibsons_chan`` is a hard block on sky130hd with 14 SRAM macros, signed off at run 20 (commit 0b25b79, ``runs/runs.rst``).
-Its ECO revision is signed off at run 22 (commit 0ac1a53, section The ECO revision).
+Its ECO revision is signed off at run 23 (commit cfd3f16, section The ECO revision).
 The SoC places two instances, one for each uplink feed.
 Each instance has its own sample port, register port, report and output streams, scan ports and feed-through.
 The ID register returns the same value in both instances, so software tells them apart by their register port.
@@ -259,9 +259,9 @@ The views' SDC keeps the ``set_driving_cell`` of ``constraints/func.sdc``, as th
 The ECO revision
 ----------------
 
-The ECO revision adds the hysteresis margin and the overrun flag to the base of run 20 (commit 0ac1a53, sign-off run 22).
-The two ECO steps add 532 cells and remove 203 (sign-off of run 22, frozen check).
-Macros, pins, outline, clock trees and power grid are those of run 20, and the frozen check of run 22's sign-off passes (``runs/signoff/run22.txt``).
+The ECO revision adds the hysteresis margin and the overrun flag to the base of run 20 (commit cfd3f16, sign-off run 23).
+The two ECO steps add 527 cells, remove 194 and move 10 (sign-off of run 23, frozen check).
+Macros, pins, outline, clock trees and power grid are those of run 20, and the frozen check of run 23's sign-off passes (``runs/signoff/run23.txt``).
 Every table above holds for it except where a figure comes from timing or power.
 Its views come from ``make views BUILD=build/eco`` on its own final database, with the same scripts.
 
@@ -269,21 +269,21 @@ Its views come from ``make views BUILD=build/eco`` on its own final database, wi
 * The ID register's revision field reads 0x02 in the ECO revision and 0x01 in the base (doc/interface.rst, Registers).
 * The tracker's update moves a window only when the offset passes half a bin plus the margin.
 * New flops join existing clock leaves and scan chains, so chain lengths grow by those flops.
-  Sign-off counts 22,970 registers in run 22 and 22,956 in run 20.
+  Sign-off counts 22,970 registers in run 23 and 22,956 in run 20.
 * Timing models, SDC, latencies and the IR drop figure must be taken from the ECO revision's own views and sign-off run.
 
 =====================================  ============  ============
-figure (sign-off)                      run 20        run 22
+figure (sign-off)                      run 20        run 23
 =====================================  ============  ============
 ``clk_core`` insertion delay (ns)      3.858         3.862
-clock skew (ns)                        0.324         0.324
+clock skew (ns)                        0.324         0.325
 port skew (ns)                         0.152         0.150
-setup, ``func``, ss (ns)               +0.581        +0.006
+setup, ``func``, ss (ns)               +0.581        +0.007
 hold, ``func``, ff (ns)                +0.107        +0.107
 IR drop (%)                            0.74          0.74
 IR drop (mV)                           13.4          13.4
 power at tt (mW)                       306.7         307.0
 =====================================  ============  ============
 
-Figures come from ``runs/signoff/run20.txt`` and ``runs/signoff/run22.txt``.
-The ECO revision's setup slack at ss is +0.006 ns, against +0.581 ns in run 20.
+Figures come from ``runs/signoff/run20.txt`` and ``runs/signoff/run23.txt``.
+The ECO revision's setup slack at ss is +0.007 ns, against +0.581 ns in run 20.

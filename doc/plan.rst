@@ -354,7 +354,7 @@ With 6 lanes the block serves 768 windows per 1,024-clock block, 128 per lane.
 The sweep lead L and the queue depth Q come from ``model/size_queue.py``, which runs a clock-level model of the sweep, queue, next-job registers and lanes at a full feed and with gaps.
 It takes 768 contiguous ids, 16 random sets of 768, 768 strided ids (id[2:0] in 0 to 5), all 1,024 ids, 8 adjacent ids and one lone burst over 2,048 blocks.
 For 6 lanes the model needs L - D >= 39 and Q >= 52 for any D from 2 to 8, where D = 7 in the RTL is the delay from a sweep position to its job's E3.
-We use L = 47 and Q = 52.
+The design uses L = 47 and Q = 52.
 
 The model's dispatch rules are those of the RTL:
 
@@ -432,7 +432,7 @@ Trunk from the south edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run 16 built the ``clk_core`` tree with the tree builder alone from a west-edge pin, 4.5 ns of insertion at ss.
-We derived a pre-built trunk for it (``flow/clock_trunk.tcl``, ``runs/clock_structure.rst``).
+It has a pre-built trunk (``flow/clock_trunk.tcl``, derivation in ``runs/clock_structure.rst``).
 Run 17 tried the trunk on run 16's floorplan and missed setup on one path round FRM by 0.425 ns, after the ECO stage's slew buffers.
 Run 20 takes it on the floorplan of ``runs/grt_attempts.rst`` (FFT256B and B3 swapped), with setup repaired again after the slew buffers (``flow/eco.tcl``), and passes sign-off with shorter insertion, lower skew and more setup slack than run 16.
 
@@ -511,8 +511,10 @@ Step 1 takes the netlist synthesized from the first patch (``build/eco/eco1``), 
 * ``flow/eco_functional.tcl`` creates the new cells and registers, rewires the changed registers and removes the old cells left without loads.
   A new flop's clock, reset and scan-enable pins join the nearest copy of their net behind its buffers that already feeds the same pin of other flops.
   So they join existing leaves of the clock, reset and scan-enable trees, never a trunk net that feeds clock gates, and no tree cell is added.
-  A clock leaf can span 700 um: where the nearest sink's leaf has its driver more than 250 um from the new flop, the flop joins the leaf whose driver is nearest, each new flop already on a leaf counting as 100 um more (four margin copies on the far end of one leaf took its sinks to 206 ps of slew at tt).
+  A clock pin chooses among the leaves with a sink within 60 um of the nearest clock sink. The score of a leaf is the worst slew at its sinks on the routed parasitics at ss, plus 20 ps for each new flop already on it, plus 0.5 ps for each um from the flop to its nearest sink; the lowest score wins (run 23 in ``runs/runs.rst``: a leaf 73 um away reached 156 ps at ss).
+  A clock leaf can span 700 um: where the chosen leaf has its driver more than 250 um from the new flop, the flop joins the leaf whose driver is nearest, each new flop already on a leaf counting as 100 um more (four margin copies on the far end of one leaf took its sinks to 206 ps of slew at tt).
   A new flop becomes its scan twin and enters the scan chain just before the nearest chain flop on its own clock net; the chain order file follows.
+  A new flop that legalization moves more than 20 um from its first place chooses its clock, reset and scan-enable leaves and its chain place again at its legal place (run 22: ``u_regs.hyst_margin[0]`` moved 114.6 um from the leaf chosen for it).
 * Each new cell belongs to the module instance of its netlist name (``u_regs``, ``u_tracker.g_memory[0].u_update``).
   It starts at the middle of that instance's old cells and moves to the mean place of the cells that it connects: the tap point of each old net or port nearest the instance, the changed registers, and the new cells of the same instance.
   A net between two instances (HYST from ``u_regs`` to the margin copies of both update pipelines) pulls neither end, so the HYST flops and read-mux cells stay beside ``u_regs`` and the margin copies beside their update logic.
@@ -636,7 +638,7 @@ Resets
 Cost
 ~~~~
 
-We synthesized the base and two patched copies of the frozen RTL (commit 90250f7) with the synthesis script of ``make synth``: one with patch 1, and one with patches 1 and 2.
+The figures come from three syntheses with the script of ``make synth``: the base and two patched copies of the frozen RTL (commit 90250f7), one with patch 1 and one with patches 1 and 2.
 The counts below are per unit, from ``cell_counts.rpt`` of each run, and the flops are counted in each netlist.
 
 =====  ==============  ========================  ===========

@@ -2,7 +2,7 @@ Global-route overflow: three attempts
 =====================================
 
 The run 16 layout routes with no router violation, but global route overflows before detailed routing starts.
-We looked for the cause at the route stage's global route on the tree's database, and made three attempts at it.
+The cause was sought at the route stage's global route on the tree's database, and three attempts were made at it.
 The targets are no overflow on met1 to met4 in the global route after the tree, and a 200 um density map under 65% at placement.
 The third attempt meets the density target and misses the overflow target.
 
@@ -25,12 +25,12 @@ The density peak is the last line of ``build/NAME/reports/density.rpt`` (after t
 Maps are ``scripts/congestion_map.py`` on the guides and congestion report of the second global route, as ``make measure`` draws ``runs/congestion.png``.
 
 ``runs/runs.rst`` lists 4,750 tracks for run 16.
-The run 16 databases that we started from give 5,427 tracks after the tree and 5,285 after the repair, and the probe repeats both figures exactly, so we compare against those.
+The run 16 databases at the start give 5,427 tracks after the tree and 5,285 after the repair, and the probe repeats both figures exactly, so the attempts compare against those.
 
 Cause
 -----
 
-We summed the router's congestion report by region, and counted the nets whose route guides cross a cut through each region, by the unit or macro pin that they serve (nets through repair buffers are followed to their ends).
+The router's congestion report is summed by region, with a count of the nets whose route guides cross a cut through each region, by the unit or macro pin that they serve (nets through repair buffers are followed to their ends).
 In the base, 1,600 tracks of horizontal overflow lie in the strip between FFT512 and row S and along the top edge of row S, and about 2,700 tracks of vertical overflow in the eight 31.74 um gaps of the rows, 2,118 of them in row S.
 
 =================================  =====  =========================================================================
@@ -102,10 +102,10 @@ Result: the density peak is 64.5% (x 3,000 to 3,200 um, y 400 to 600 um), and th
 The region adjustment failed twice and was taken out:
 
 * A region adjustment adds to the layer adjustment, so 0.22 in the gaps took capacity away, and met2 overflow rose to 6,428 tracks.
-* We then set met2 to 0.22 and added 0.13 in rectangles covering the die outside the gaps.
+* A second probe set met2 to 0.22 and added 0.13 in rectangles covering the die outside the gaps.
   The met2 capacity outside the gaps fell below that of the 0.35 layer adjustment (463,449 against 497,577 in the router's total; a single 0.13 region over the whole die took 15% of the unadjusted met2 capacity, not 13%).
   met2 overflow was still 1,964 tracks, in the same gaps, and the channel began to overflow.
-  Even read at face value, the region setting did not reach zero, so we did not calibrate it further.
+  Even read at face value, the region setting did not reach zero, so it was not calibrated further.
 
 ``flow/route.tcl`` is unchanged; the placement change stays.
 On that database the gaps overflow by 2,067 tracks of met2 and 344 of met4 after the tree.
@@ -142,7 +142,7 @@ A cut 47 um inside each gap's band-side mouth crosses 53 to 103 nets against 73 
 Most of them serve logic placed in the gap: the transform on either side of B3 (77 and 50 nets), the lanes on either side of B2 (39 and 52), and dispatch beside TRK1 (73).
 Nets to the gaps' macro pins take 6 to 29 of them, and the banks' face logic up to 30 more.
 The gaps hold about 42,000 um2 of cells.
-To check the trade, we placed the attempt 3 floorplan once more with the soft blockages at the gap mouths 400 um deep, so that they cover the whole gaps, and did not keep the change:
+To check the trade, the attempt 3 floorplan was placed once more with the soft blockages at the gap mouths 400 um deep, so that they cover the whole gaps, and did not keep the change:
 
 * the gaps held 300 to 850 um2 of cells each, and global placement needed 0.635 density in place of 0.616;
 * the density peak rose to 65.8% (x 1,400 to 1,600 um, y 800 to 1,000 um);

@@ -35,6 +35,7 @@ run  commit    stage reached           WNS (ns)  TNS (ns)  hold (ns)  overflow  
 20   0b25b79   finish, whole sign-off  +0.298    0         +0.110     2,648     0    91,659  5.869         1.354         clk_core trunk on run 18's floorplan; SIGNOFF PASS (runs/signoff/run20.txt)
 21   50eabdf*  ECO steps, part         -0.197    -1.564    +0.465               0            5.869         not recorded  ECO revision on run 20; ECO 1 296 and ECO 2 55 cells added or moved; clocks (tt slew) and equivalence fail
 22   0ac1a53   ECO, whole sign-off     -0.276    -2.345    +0.110               0    90,213  5.869         1.358         ECO revision on run 20; ECO 1 294 and ECO 2 247 cells added or moved; sign-off setup +0.006 ns; SIGNOFF PASS (runs/signoff/run22.txt)
+23   cfd3f16   ECO, whole sign-off     -0.296    -2.927    +0.110               0    90,213  5.869         1.358         ECO 1 288 and ECO 2 258 cells added or moved; clock leaves chosen at the legal place; SIGNOFF PASS (runs/signoff/run23.txt)
 ===  ========  ======================  ========  ========  =========  ========  ===  ======  ============  ============  ========================================
 
 Run 1: first placement
@@ -42,7 +43,7 @@ Run 1: first placement
 
 The full design placed with +0.72 ns at ss, but timing-driven placement added 17.4% of cell area in repair (``GPL-0107 repair_design delta area: 220089.835 um^2 (+17.38%)``), and the 200 um density map peaked at 73.2%.
 The SDC held every pin to 0.5 ns of transition, because the SRAM views limit some pins to 0.04 ns.
-We raised the limit to 1.0 ns, two thirds of the cell library's 1.5 ns, and listed the SRAM pins under ``[[timing.macro_pin]]``.
+The limit then rose to 1.0 ns, two thirds of the cell library's 1.5 ns, and listed the SRAM pins under ``[[timing.macro_pin]]``.
 The count of 96,490 cells at six lanes also set N_LANES to 5 for run 3.
 
 Run 2: first layout to GDS
@@ -279,7 +280,7 @@ cells_resized (sign-off)    0           0
 cells_moved (sign-off)      2           0
 ==========================  ==========  ==========
 
-The two counts differ in added cells by 3 in ECO 1 and 1 in ECO 2; we have not traced which cells sign-off leaves out.
+The two counts differ in added cells by 3 in ECO 1 and 1 in ECO 2; which cells sign-off leaves out is not traced.
 Each step-run of the frozen check failed one item, because ``[frozen] except`` names the new flops of both steps and each step has only its own.
 
 Sign-off on the layout (``build/signoff/eco_layout``) passed every group but one:
@@ -305,7 +306,7 @@ The recovery miss of the first trial (``u_banks.write_en[0]``) did not appear; s
 The scan flush (``tests/scan/run_flush.py`` on ``build/eco/finish/final.v`` and the chain order of step 2) passed: the eight chains have 3,777, 3,776, 3,776, 3,781, 3,781, 3,780, 260 and 39 flops, as the order file gives.
 The logic groups of sign-off (equiv, rtl, structure, crossings) were not run on this layout, since its clocks group failed.
 The equivalence check of ``build/eco/finish/final.v`` against the patched RTL (``make equiv-final BUILD=build/eco``, with the run's netlists marked up to date) failed: ``EQUIV FAIL: build/eco/finish/final.v has undecided points and no answer (733 s)``.
-Its log names one point that differs (``_8390_[0]:data``) and 50 registers of the reference without a partner; we have not traced either, so the ECO netlist is not shown equivalent.
+Its log names one point that differs (``_8390_[0]:data``) and 50 registers of the reference without a partner; neither is traced, so the ECO netlist is not shown equivalent.
 
 Run 22: the ECO revision, closed
 --------------------------------
@@ -351,7 +352,7 @@ nets_rerouted (sign-off)    1,242       1,177
 ==========================  ==========  ==========
 
 The step counts come from ``build/eco/reports/6_eco1_cells.rpt`` and ``6_eco2_cells.rpt``; sign-off's figures from the two step runs of its frozen check, each of which fails one item because ``[frozen] except`` names the new flops of both steps.
-Sign-off counts 6 fewer cells added in ECO 1 than the step's own count; we have not traced which.
+Sign-off counts 6 fewer cells added in ECO 1 than the step's own count; which ones is not traced.
 
 The whole sign-off run of the ECO revision gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (``runs/signoff/run22.txt``, recorded in ``runs/signoff.csv``)::
 
@@ -362,3 +363,50 @@ Its worst setup path at ss is in the tracker update stage, ``g_memory[1].u_updat
 ``make measure`` passes at ff (worst clock-pin slew 0.070 ns) and tt (0.096 ns) and fails at ss: 30 clock pins on the leaves beside the update pipelines and ``u_regs`` that new flops joined reach 0.151 to 0.156 ns, against the project's 0.150 ns (``signoff/pending``).
 Three leaf choices were tried on this run's way: the nearest leaf's driver (313 cells added or moved in ECO 1), the fewest new flops near the nearest sink (0.160 ns), and the fastest edges near the nearest sink (0.156 ns).
 
+
+Run 23: the ECO revision's clock leaves
+---------------------------------------
+
+Run 23 (commit cfd3f16) builds both ECO steps again on run 20's routed database, with one change in ``flow/eco_functional.tcl``, found on run 22's clock report at ss.
+Run 22's 30 clock pins over 0.150 ns at ss sat on two leaves, each of which had taken one new flop:
+
+* ``clknet_leaf_16_clock_trunk_north_east_0_1_net`` took ``u_regs.hyst_margin[0]`` at its first place; legalization then moved the flop 114.6 um (``DPL-9537``: no place was free nearer), and the leaf's sinks reached 0.155 ns.
+* ``clknet_leaf_27_clock_trunk_south_east_1_1_net`` took the margin[3] copy of ``g_memory[1]``: its sinks stood at 0.121 ns, against 0.123 ns on ``clknet_leaf_29_clock_trunk_south_east_1_1_net``, but its nearest sink stood 73 um from the flop and leaf 29's 4 um. Its sinks reached 0.156 ns.
+
+The step now counts 0.5 ps for each um from the flop to a leaf's nearest sink, and a new flop that legalization moves more than 20 um takes its clock, reset and scan-enable leaves and its chain place again at its legal place.
+Seven of step 1's twelve new flops moved more than 20 um, and three of them changed leaf: ``u_regs.hyst_margin[0]``, the margin[1] copy of ``g_memory[0]`` and the margin[0] copy of ``g_memory[1]`` (``build/eco/route/6_eco1.rpt``, lines ``leaves again``). No flop of step 2 moved that far.
+
+.. code-block:: sh
+
+   make eco-finish THREADS=4
+   make BUILD=build/eco build/eco/stamps/clocks_ss build/eco/stamps/clocks_ff build/eco/stamps/clocks_tt scan-flush equiv-final views
+   signoff run signoff/gibsons_chan_eco.toml --only frozen -D eco_start=build/base/finish/final.def -D eco_def=build/eco/route/6_eco1.def --out build/signoff/eco_step1_frozen
+   signoff run signoff/gibsons_chan_eco.toml --only frozen -D eco_start=build/eco/route/6_eco1.def -D eco_def=build/eco/route/6_eco2.def --out build/signoff/eco_step2_frozen
+   signoff run signoff/gibsons_chan_eco.toml --record
+
+==========================  ==========  ==========
+figure                      ECO 1       ECO 2
+==========================  ==========  ==========
+added or moved (step count) 288         258
+limit                       300         300
+cells_added (sign-off)      287         249
+cells_removed (sign-off)    167         36
+cells_resized (sign-off)    0           0
+cells_moved (sign-off)      1           9
+nets_rerouted (sign-off)    1,311       1,300
+==========================  ==========  ==========
+
+The step counts come from ``build/eco/reports/6_eco1_cells.rpt`` and ``6_eco2_cells.rpt``; sign-off's figures come from the two step runs of its frozen check, each of which fails one item because ``[frozen] except`` names the new flops of both steps.
+In this run the step counts equal sign-off's added and moved cells for both steps.
+Step 2 moves 9 old cells of ``u_regs`` and its neighbours, where legalization made room for the new cells.
+
+``make measure`` on the ECO revision passes at every corner: the worst register clock pin reads 0.147 ns at ss, 0.092 ns at tt and 0.068 ns at ff, against 0.150 ns, with 0 pins over (``build/eco/reports/clocks_CORNER.rpt``).
+``make equiv-final BUILD=build/eco`` proves the final netlist equal to the patched RTL (42 s); the scan flush passes on all eight chains (3,781, 3,776, 3,777, 3,776, 3,781, 3,780, 260 and 39 flops); ``make views BUILD=build/eco`` passes.
+
+The whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (``runs/signoff/run23.txt``, recorded in ``runs/signoff.csv``)::
+
+    SIGNOFF PASS gibsons_chan-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup slack at ss is +0.007 ns, on the tracker update stage as in run 22; hold +0.107 ns at ff; shift setup +9.865 ns.
+The whole revision's frozen figures are 527 cells added, 194 removed, 0 resized and 10 moved.
+The flow's final report labels a second table ``shift mode``, but ``flow/finish.tcl`` reads ``constraints/shift.sdc`` on top of the functional constraints, so that table (-1.205 ns at ss here, -0.196 ns in run 20) times neither mode; sign-off times each mode alone.

@@ -12,22 +12,22 @@ It comes in two revisions: the base, and the ECO revision with a hysteresis marg
 The picture is the routed layout of the base, run 20 (commit 0b25b79, `runs/runs.rst`), drawn by `make measure`: macro rows along the north and south edges ending in the tracker memories TRK0 and TRK1, FRM and FFT512 at the west end of the band among the transform's logic, the crossbar, lanes and output in the band to the east, and the feed-through channel in the middle.
 `clk_core` enters at the foot of the channel on the south edge.
 
-Release 1.0 is not made yet: both revisions pass their whole sign-off runs (base run 20, ECO revision run 22), but the release run, `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean checkout, has not been run.
+Release 1.0 is not made yet: both revisions pass their whole sign-off runs (base run 20, ECO revision run 23), but the release run, `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean checkout, has not been run.
 
 ## Targets and results
 
 Figures name their run in `runs/runs.rst` and the commit of their inputs.
-Sign-off figures come from the whole runs of `signoff run signoff/gibsons_chan.toml` (base, run 20) and `signoff run signoff/gibsons_chan_eco.toml` (ECO revision, run 22), excerpted in `runs/signoff/` and recorded in `runs/signoff.csv`; flow figures come from the flow's own reports.
-The base (run 20, commit 0b25b79) gives SIGNOFF PASS with 29 checks passed and the ECO revision (run 22, commit 0ac1a53) SIGNOFF PASS with 30 checks passed, `frozen` among them; `make measure`, `make check-floorplan`, `make scan-flush`, `make views` and `make equiv-final` pass on the base, and all but `make measure` on the ECO revision (Open below).
+Sign-off figures come from the whole runs of `signoff run signoff/gibsons_chan.toml` (base, run 20) and `signoff run signoff/gibsons_chan_eco.toml` (ECO revision, run 23), excerpted in `runs/signoff/` and recorded in `runs/signoff.csv`; flow figures come from the flow's own reports.
+The base (run 20, commit 0b25b79) gives SIGNOFF PASS with 29 checks passed and the ECO revision (run 23, commit cfd3f16) SIGNOFF PASS with 30 checks passed, `frozen` among them; `make measure`, `make check-floorplan`, `make scan-flush`, `make views` and `make equiv-final` pass on the base, and the same checks but the floorplan check pass on the ECO revision.
 
-| target | specification | base, run 20 | ECO revision, run 22 |
+| target | specification | base, run 20 | ECO revision, run 23 |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | slack >= 0 at 9.615 ns | +0.581 ns | +0.006 ns, on `u_tracker.g_memory[1].u_update.sel_res5` to `p0_wdata[22]` in the update stage |
+| clk_core setup, ss_100C_1v60 | slack >= 0 at 9.615 ns | +0.581 ns | +0.007 ns, in the tracker update stage (`u_tracker.g_memory[1].u_update`) |
 | hold, ff_n40C_1v95 | slack >= 0 | +0.107 ns | +0.107 ns |
-| shift mode, 40 ns clocks | slack >= 0 | setup +9.874 ns at ss, hold +0.107 ns at ff | setup +9.861 ns at ss, hold +0.107 ns at ff |
+| shift mode, 40 ns clocks | slack >= 0 | setup +9.874 ns at ss, hold +0.107 ns at ff | setup +9.865 ns at ss, hold +0.107 ns at ff |
 | size | about 90,000 cells | 91,659 cells at synthesis, 22,956 registers, N_LANES = 6 | 90,213 cells in the patched RTL's synthesis; the layout is the base's with the two ECO steps |
 | outline | die at most 5,870,000 um2, width over height 1.98 to 2.02 | 3,426.08 x 1,713.04 um (5.869 mm2, 2.00) | the same, kept by `[frozen]` |
-| utilization | 52% at the start | 52.0% at the start, 55.0% placed, 58.7% final (`make measure`) | the base's placement, with 532 cells added and 203 removed by the two ECO steps (sign-off's frozen figures) |
+| utilization | 52% at the start | 52.0% at the start, 55.0% placed, 58.7% final (`make measure`) | the base's placement, with 527 cells added, 194 removed and 10 moved by the two ECO steps (sign-off's frozen figures) |
 | local density | under 65% | 63.6% peak in 200 um bins at placement | placement of the base |
 | global route | no overflow on met1 to met4 | 2,648 tracks over after the clock tree, in the row gaps (`signoff/pending`); detailed route 0 violations | incremental routes of the ECO steps |
 | DRC deck, LVS, router | clean | 0, pass, 0 | 0, pass, 0 |
@@ -35,15 +35,15 @@ The base (run 20, commit 0b25b79) gives SIGNOFF PASS with 29 checks passed and t
 | slew, capacitance, fanout | SDC and Liberty limits | pass in both modes at every corner | pass |
 | static IR drop | 3% per rail | 0.74% (13.4 mV) | 0.74% (13.4 mV) |
 | power on the workload | reported | 306.7 mW (macros 109.4 mW, clock 52.7 mW) | 307.0 mW (macros 109.4 mW, clock 52.8 mW) |
-| clk_core tree at ss | insertion under 3.0 ns and skew under 0.30 ns (aims); 0.150 ns at clock pins | sign-off latency 3.858 ns, skew 0.324 ns, port skew 0.152 ns; worst clock-pin slew 0.136 ns and arrival spread 0.351 ns (`make measure`) | sign-off latency 3.862 ns, skew 0.324 ns, port skew 0.150 ns; `make measure`: 30 clock pins at 0.151 to 0.156 ns at ss (`signoff/pending`), worst 0.096 ns at tt |
+| clk_core tree at ss | insertion under 3.0 ns and skew under 0.30 ns (aims); 0.150 ns at clock pins | sign-off latency 3.858 ns, skew 0.324 ns, port skew 0.152 ns; worst clock-pin slew 0.136 ns and arrival spread 0.351 ns (`make measure`) | sign-off latency 3.862 ns, skew 0.325 ns, port skew 0.150 ns; worst clock-pin slew 0.147 ns at ss, 0 pins over (`make measure`) |
 | tracker update stage | 1.5 ns kept in the base for the hysteresis compare | the stage meets its bound of 8.115 ns (the period less 1.5 ns) in sign-off's slack check | timed to the full period (`constraints/eco_func.sdc`); it meets it in sign-off's slack check |
 | throughput | 1,024 clocks per block, 128 windows per lane | block_cycles 1024, 768 windows with 6 lanes | block_cycles 1024, 768 windows |
 | report bound | 5 clocks | report_latency 4 | report_latency 4 with the new update |
 | coverage | 90% lines and branches | 99.5% lines, 99.4% branches | 99.8% lines, 99.7% branches |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%); control 15 of 20 (75%) | 28 of 30 (93%); control 15 of 20 (75%) |
-| equivalence | final netlist equals the RTL | sign-off equiv and rtl pass; `make equiv-final` proves the stitched final netlist | sign-off equiv pass, rtl pass; `make equiv-final BUILD=build/eco` passes (31 s) |
+| equivalence | final netlist equals the RTL | sign-off equiv and rtl pass; `make equiv-final` proves the stitched final netlist | sign-off equiv pass, rtl pass; `make equiv-final BUILD=build/eco` passes (42 s) |
 | scan | every chain shifts | 8 chains (3,777 or 3,776 flops on chains 0 to 5, 260 on chain 6, 39 on chain 7) shift through the final netlist (`make scan-flush`) | 8 chains shift through the final netlist (`make scan-flush BUILD=build/eco`: 3,781, 3,776, 3,777, 3,776, 3,781, 3,780, 260 and 39 flops) |
-| ECO size | at most 300 cells added or moved per ECO | | ECO 1: 294 added, 0 moved; ECO 2: 244 added, 3 moved (steps' counts). Sign-off's frozen figures: ECO 1 288 added, 167 removed, 0 resized, 0 moved; ECO 2 244 added, 36 removed, 0 resized, 3 moved |
+| ECO size | at most 300 cells added or moved per ECO | | ECO 1: 288 added or moved; ECO 2: 258 (steps' counts). Sign-off's frozen figures: ECO 1 287 added, 167 removed, 0 resized, 1 moved; ECO 2 249 added, 36 removed, 0 resized, 9 moved |
 
 ## Status
 
@@ -56,13 +56,12 @@ Closed:
 - The project's own checks: the four-state check reads every reset register, four of six surviving mutants are killed or proved (Mutants below), the S5 overrun test runs in the tracker bench, the output order is checked in the output unit's bench, and every check is seen to fail on its bad copy (`make test-checks`, in CI).
 - The two ECOs: specified in `doc/plan.rst` (Engineering changes) and `doc/interface.rst`, reviewed (`doc/design_review.rst`, E1 to E8), modelled, patched, tested by the ECO revision's bench (`make test-eco-bench`, in CI), and laid out as two scripted steps on the base's routed database (`make eco-finish`, `doc/plan.rst` ECO steps).
 - The hand-off views of both revisions (`make views`) and the integration notes (`doc/integration.rst`).
-- The ECO revision: two steps on the base's routed database add 294 and 244 cells and move 0 and 3 (`runs/runs.rst`, run 22); new flops join existing `clk_core` leaves and scan chains, and `[frozen]` keeps pins, pin order, outline and clock tree. Its whole sign-off run gives SIGNOFF PASS (`runs/signoff/run22.txt`), and `make equiv-final` proves its final netlist equal to the patched RTL.
+- The ECO revision: two steps on the base's routed database add 287 and 249 cells and move 1 and 9 (`runs/runs.rst`, run 23); new flops join existing `clk_core` leaves, chosen at their legal places, and existing scan chains, and `[frozen]` keeps pins, pin order, outline and clock tree. Its whole sign-off run gives SIGNOFF PASS (`runs/signoff/run23.txt`); `make measure` passes at every corner (0.147 ns at the worst clock pin at ss), and `make equiv-final` proves its final netlist equal to the patched RTL.
 
 Open:
 - Global route overflows by 2,648 tracks in the 31.74 um gaps between the SRAMs after the clock tree (run 20), against no overflow on met1 to met4. Three attempts (`runs/grt_attempts.rst`) took it from 5,427; the logic that placement puts into the gaps is the area that the 65% density aim needs. Detailed routing clears it with 0 violations. The item stands in `signoff/pending`.
 - The `clk_core` insertion delay is 3.858 ns at ss against the 3.0 ns aim, and its sign-off skew 0.324 ns against the 0.30 ns aim: the lane registers see the clock about 1.8 ns after their clock gates (`doc/plan.rst`, Clock trees).
-- The ECO revision's `make measure` fails: 30 register clock pins on the leaves that the new flops joined reach 0.151 to 0.156 ns of slew at ss, against the project's 0.150 ns at every corner (`signoff/pending`); sign-off's clocks check, at tt, passes with 0.090 ns at the worst pin.
-- The ECO revision's setup slack is +0.006 ns at ss, in the tracker update stage, which the hysteresis compare now fills.
+- The ECO revision's setup slack is +0.007 ns at ss, in the tracker update stage, which the hysteresis compare now fills.
 - Release 1.0 (`make -j2 signoff SIGNOFF_FLAGS=--release` from a clean checkout) is not run.
 
 Known weaknesses of the checks:
@@ -130,7 +129,7 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 | `doc/design_review.rst` | review findings with their fixes and tests |
 | `doc/integration.rst` | outline, pins, clocks, resets, supplies, scan and views for chip integration |
 | `runs/runs.rst` | the table of runs and the record of each run that decided something |
-| `runs/signoff/` | excerpts of the whole sign-off runs' reports (run 20 base, run 22 ECO revision, and earlier runs) |
+| `runs/signoff/` | excerpts of the whole sign-off runs' reports (run 20 base, run 23 ECO revision, and earlier runs) |
 | `runs/grt_attempts.rst`, `runs/clock_structure.rst` | the global-route attempts and the clock structure, with their figures |
 | `eco/` | the two ECO patches of the RTL and the bench patch, and the make include that applies them |
 | `tools/README.rst` | tool versions and which tool runs each step |
