@@ -36,6 +36,7 @@ run  commit    stage reached           WNS (ns)  TNS (ns)  hold (ns)  overflow  
 21   50eabdf*  ECO steps, part         -0.197    -1.564    +0.465               0            5.869         not recorded  ECO revision on run 20; ECO 1 296 and ECO 2 55 cells added or moved; clocks (tt slew) and equivalence fail
 22   0ac1a53   ECO, whole sign-off     -0.276    -2.345    +0.110               0    90,213  5.869         1.358         ECO revision on run 20; ECO 1 294 and ECO 2 247 cells added or moved; sign-off setup +0.006 ns; SIGNOFF PASS (runs/signoff/run22.txt)
 23   cfd3f16   ECO, whole sign-off     -0.296    -2.927    +0.110               0    90,213  5.869         1.358         ECO 1 288 and ECO 2 258 cells added or moved; clock leaves chosen at the legal place; SIGNOFF PASS (runs/signoff/run23.txt)
+rel  7870ddf   release sign-offs       +0.298    0         +0.110     2,648     0    91,659  5.869         1.354         release 1.0 (flow figures of the base): make -j2 signoff SIGNOFF_FLAGS=--release from a clean clone; base SIGNOFF PASS (30), ECO revision SIGNOFF PASS (31)
 ===  ========  ======================  ========  ========  =========  ========  ===  ======  ============  ============  ========================================
 
 Run 1: first placement
@@ -387,7 +388,7 @@ Seven of step 1's twelve new flops moved more than 20 um, and three of them chan
 ==========================  ==========  ==========
 figure                      ECO 1       ECO 2
 ==========================  ==========  ==========
-added or moved (step count) 288         258
+added or moved (steps)      288         258
 limit                       300         300
 cells_added (sign-off)      287         249
 cells_removed (sign-off)    167         36
@@ -410,3 +411,33 @@ The whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` amon
 Setup slack at ss is +0.007 ns, on the tracker update stage as in run 22; hold +0.107 ns at ff; shift setup +9.865 ns.
 The whole revision's frozen figures are 527 cells added, 194 removed, 0 resized and 10 moved.
 The flow's final report labels a second table ``shift mode``, but ``flow/finish.tcl`` reads ``constraints/shift.sdc`` on top of the functional constraints, so that table (-1.205 ns at ss here, -0.196 ns in run 20) times neither mode; sign-off times each mode alone.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 7870ddf.
+A clean clone of that commit, with an empty build folder and an empty HOME, ran the release from the project's root in 2 hours 0 minutes (04:28 to 06:28 UTC on 2026-12-25):
+
+.. code-block:: sh
+
+   env -i PATH="$PATH" HOME=<empty folder> make -j2 signoff SIGNOFF_FLAGS=--release THREADS=4
+
+``make signoff`` exited 0: both sign-off runs gave SIGNOFF PASS with the release bars, and no own check failed (no ``build/*/own_checks.failed``).
+The lines below come from its log (``grep -E '^SIGNOFF|EQUIV PASS|cells added or moved|floorplan check passed'``)::
+
+    floorplan check passed: build/base/floorplan/2_6_scan_swap.odb (start)
+    floorplan check passed: build/base/scan/3_scan.odb (placed)
+    EQUIV PASS: build/base/finish/final.v equals the RTL (32 s)
+    cells added or moved: 288, within the limit of 300
+    cells added or moved: 258, within the limit of 300
+    EQUIV PASS: build/eco/finish/final.v equals the RTL (46 s)
+    SIGNOFF PASS gibsons_chan-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS gibsons_chan-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+The ECO revision's layout steps and checks ran beside the base's sign-off run, so their lines come before its verdict.
+
+With ``--release`` the record check runs as well, and passes in both runs (21 of 21 figures within 2% of ``runs/signoff.csv``), so the release rebuilt run 20's base and run 23's ECO revision.
+Its figures equal theirs: base setup +0.581 ns at ss, hold +0.107 ns at ff, latency 3.858 ns, skew 0.324 ns; ECO revision setup +0.007 ns, hold +0.107 ns.
+The scan flush passed on all eight chains of both revisions (base 3,777, 3,776, 3,776, 3,776, 3,776, 3,776, 260 and 39 flops; ECO revision 3,781, 3,776, 3,777, 3,776, 3,781, 3,780, 260 and 39), and ``make measure`` passed on both (worst clock pin at ss: 0.136 ns base, 0.147 ns ECO revision).
+Excerpts of the two reports: ``runs/signoff/release1.0_base.txt`` and ``runs/signoff/release1.0_eco.txt``.
+The release sign-off leaves one item open in ``signoff/pending`` under a key of the project's own: ``global_route_overflow`` (run 20, three attempts in ``runs/grt_attempts.rst``).

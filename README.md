@@ -12,12 +12,13 @@ It comes in two revisions: the base, and the ECO revision with a hysteresis marg
 The picture is the routed layout of the base, run 20 (commit 0b25b79, `runs/runs.rst`), drawn by `make measure`: macro rows along the north and south edges ending in the tracker memories TRK0 and TRK1, FRM and FFT512 at the west end of the band among the transform's logic, the crossbar, lanes and output in the band to the east, and the feed-through channel in the middle.
 `clk_core` enters at the foot of the channel on the south edge.
 
-Release 1.0 is not made yet: both revisions pass their whole sign-off runs (base run 20, ECO revision run 23), but the release run, `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean checkout, has not been run.
+Release 1.0 is commit 7870ddf. From a clean clone of it, `make -j2 signoff SIGNOFF_FLAGS=--release` rebuilt both revisions and gave SIGNOFF PASS for the base (30 checks) and for the ECO revision (31 checks), with every own check passing (`runs/runs.rst`, Release 1.0; `runs/signoff/release1.0_base.txt`, `runs/signoff/release1.0_eco.txt`).
 
 ## Targets and results
 
 Figures name their run in `runs/runs.rst` and the commit of their inputs.
 Sign-off figures come from the whole runs of `signoff run signoff/gibsons_chan.toml` (base, run 20) and `signoff run signoff/gibsons_chan_eco.toml` (ECO revision, run 23), excerpted in `runs/signoff/` and recorded in `runs/signoff.csv`; flow figures come from the flow's own reports.
+The release run of commit 7870ddf repeats both revisions' figures below and passes the record check against them.
 The base (run 20, commit 0b25b79) gives SIGNOFF PASS with 29 checks passed and the ECO revision (run 23, commit cfd3f16) SIGNOFF PASS with 30 checks passed, `frozen` among them; `make measure`, `make check-floorplan`, `make scan-flush`, `make views` and `make equiv-final` pass on the base, and the same checks but the floorplan check pass on the ECO revision.
 
 | target | specification | base, run 20 | ECO revision, run 23 |
@@ -56,13 +57,13 @@ Closed:
 - The project's own checks: the four-state check reads every reset register, four of six surviving mutants are killed or proved (Mutants below), the S5 overrun test runs in the tracker bench, the output order is checked in the output unit's bench, and every check is seen to fail on its bad copy (`make test-checks`, in CI).
 - The two ECOs: specified in `doc/plan.rst` (Engineering changes) and `doc/interface.rst`, reviewed (`doc/design_review.rst`, E1 to E8), modelled, patched, tested by the ECO revision's bench (`make test-eco-bench`, in CI), and laid out as two scripted steps on the base's routed database (`make eco-finish`, `doc/plan.rst` ECO steps).
 - The hand-off views of both revisions (`make views`) and the integration notes (`doc/integration.rst`).
+- Release 1.0: commit 7870ddf, `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean clone, SIGNOFF PASS for both revisions and every own check passing, in 2 hours 0 minutes on this machine.
 - The ECO revision: two steps on the base's routed database add 287 and 249 cells and move 1 and 9 (`runs/runs.rst`, run 23); new flops join existing `clk_core` leaves, chosen at their legal places, and existing scan chains, and `[frozen]` keeps pins, pin order, outline and clock tree. Its whole sign-off run gives SIGNOFF PASS (`runs/signoff/run23.txt`); `make measure` passes at every corner (0.147 ns at the worst clock pin at ss), and `make equiv-final` proves its final netlist equal to the patched RTL.
 
 Open:
 - Global route overflows by 2,648 tracks in the 31.74 um gaps between the SRAMs after the clock tree (run 20), against no overflow on met1 to met4. Three attempts (`runs/grt_attempts.rst`) took it from 5,427; the logic that placement puts into the gaps is the area that the 65% density aim needs. Detailed routing clears it with 0 violations. The item stands in `signoff/pending`.
 - The `clk_core` insertion delay is 3.858 ns at ss against the 3.0 ns aim, and its sign-off skew 0.324 ns against the 0.30 ns aim: the lane registers see the clock about 1.8 ns after their clock gates (`doc/plan.rst`, Clock trees).
 - The ECO revision's setup slack is +0.007 ns at ss, in the tracker update stage, which the hysteresis compare now fills.
-- Release 1.0 (`make -j2 signoff SIGNOFF_FLAGS=--release` from a clean checkout) is not run.
 
 Known weaknesses of the checks:
 - Sign-off's mutant check counts 28 of 30 and 15 of 20 in control. `chan_lane.sv:115` and `chan_fft.sv:273` stay open, with proofs that end with no answer (Mutants below); `chan_out.sv:95` is caught by the output unit's bench, not at the port.
@@ -77,6 +78,7 @@ Known weaknesses of the checks:
 Seen and left alone:
 - The layout tool's antenna check and timer miss what OpenROAD's find (a driver's diffusion credit; slew on nets that no timed path crosses); `scripts/antenna_check.tcl` and `scripts/slew_check.tcl` stand in, and the ECO rounds act on their lists.
 - The flow's own setup figure after routing lies about 0.28 ns under sign-off's on the same layout (run 20: +0.298 against +0.581 ns), so the ECO steps repair paths that sign-off passes.
+- The flow's final timing report (`flow/finish.tcl`) reads `constraints/shift.sdc` on top of the functional constraints for its table labelled shift mode, so that table times neither mode (run 23: -1.205 ns at ss); sign-off times each mode alone (shift setup +9.865 ns).
 
 ## Mutants
 
@@ -129,7 +131,7 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 | `doc/design_review.rst` | review findings with their fixes and tests |
 | `doc/integration.rst` | outline, pins, clocks, resets, supplies, scan and views for chip integration |
 | `runs/runs.rst` | the table of runs and the record of each run that decided something |
-| `runs/signoff/` | excerpts of the whole sign-off runs' reports (run 20 base, run 23 ECO revision, and earlier runs) |
+| `runs/signoff/` | excerpts of the whole sign-off runs' reports (release 1.0 of both revisions, run 20 base, run 23 ECO revision, and earlier runs) |
 | `runs/grt_attempts.rst`, `runs/clock_structure.rst` | the global-route attempts and the clock structure, with their figures |
 | `eco/` | the two ECO patches of the RTL and the bench patch, and the make include that applies them |
 | `tools/README.rst` | tool versions and which tool runs each step |
