@@ -13,6 +13,7 @@ The picture is the routed layout of the base, run 20 (commit 0b25b79, `runs/runs
 `clk_core` enters at the foot of the channel on the south edge.
 
 Release 1.0 is commit 7870ddf. From a clean clone of it, `make -j2 signoff SIGNOFF_FLAGS=--release` rebuilt both revisions and gave SIGNOFF PASS for the base (30 checks) and for the ECO revision (31 checks), with every own check passing (`runs/runs.rst`, Release 1.0; `runs/signoff/release1.0_base.txt`, `runs/signoff/release1.0_eco.txt`).
+One target of the requirements is missed: global route overflows by 2,648 tracks against none on met1 to met4 (Open below, `signoff/pending`). Three attempts missed it, so the release goes on from the best routed database, and against that target the design is not signed off.
 
 ## Targets and results
 
