@@ -39,6 +39,13 @@ run  commit    stage reached           WNS (ns)  TNS (ns)  hold (ns)  overflow  
 rel  7870ddf   release sign-offs       +0.298    0         +0.110     2,648     0    91,659  5.869         1.354         release 1.0 (flow figures of the base): make -j2 signoff SIGNOFF_FLAGS=--release from a clean clone; base SIGNOFF PASS (30), ECO revision SIGNOFF PASS (31)
 ===  ========  ======================  ========  ========  =========  ========  ===  ======  ============  ============  ========================================
 
+Sign-off excerpts
+-----------------
+
+``scripts/signoff_excerpt.py`` writes each excerpt in ``runs/signoff/`` from the sign-off folder of its run.
+The excerpts of run 20, run 23 and release 1.0 hold the verdict, the checks, the main figures, the ECO revision's frozen figures, and the five worst setup paths (ss_100C_1v60) and hold paths (ff_n40C_1v95) of each mode with slack, clock latencies and cell counts.
+The excerpts of runs 11, 15, 16 and 22 hold the verdict, checks and figures only, because later runs overwrote their sign-off folders.
+
 Run 1: first placement
 ----------------------
 
