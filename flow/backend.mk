@@ -11,14 +11,17 @@ export CELL_GDS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
 export SRAM_GDS := $(SRAMS:%=$(SRAM_DIR)/gds/%.gds)
 export KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 CORNER_INPUTS = flow/corners.tcl flow/rc.tcl $(FAST_LIB) $(SDC_FILE) $(SHIFT_SDC)
+# Stages that time routed wires extract them in OpenROAD (flow/extraction.tcl, flow/extract.tcl)
+EXTRACT_INPUTS = flow/extraction.tcl flow/extract.tcl $(RCX_MAX) $(RCX_MIN) $(RCX_NOM)
+export OPENROAD_EXE := $(shell command -v $(OPENROAD))
 
 # LAYOUT STEPS AFTER PLACEMENT
 # The ECO revision's folder takes its routed database from the ECO steps (flow/eco_layout.mk), not from these.
 ifneq ($(BUILD),$(ECO_BUILD))
 $(eval $(call layout_step,scan/3_scan,scan_stitch,$(BUILD)/place/3_place.odb,flow/fanout_tree.tcl))
 $(eval $(call layout_step,cts/4_cts,cts,$(BUILD)/scan/3_scan.odb,$(CORNER_INPUTS) flow/fanout_tree.tcl flow/clock_trunk.tcl))
-$(eval $(call layout_step,route/5_route,route,$(BUILD)/cts/4_cts.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN)))
-$(eval $(call layout_step,finish/final,finish,$(BUILD)/route/5_eco2.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN) $(RCX_NOM)))
+$(eval $(call layout_step,route/5_route,route,$(BUILD)/cts/4_cts.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS)))
+$(eval $(call layout_step,finish/final,finish,$(BUILD)/route/5_eco2.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS)))
 endif
 
 # ANTENNA AND SLEW CHECKS, ECO ROUNDS
@@ -44,11 +47,24 @@ endef
 
 ifneq ($(BUILD),$(ECO_BUILD))
 $(eval $(call checks_of,5_route,0))
-$(eval $(call layout_step,route/5_eco,eco,$(BUILD)/route/5_route.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN) $(BUILD)/route/5_route.antenna $(BUILD)/route/5_route.slew))
+$(eval $(call layout_step,route/5_eco,eco,$(BUILD)/route/5_route.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS) $(BUILD)/route/5_route.antenna $(BUILD)/route/5_route.slew))
 $(eval $(call checks_of,5_eco,0))
-$(eval $(call layout_step,route/5_eco2,eco,$(BUILD)/route/5_eco.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN) $(BUILD)/route/5_eco.antenna $(BUILD)/route/5_eco.slew))
+$(eval $(call layout_step,route/5_eco2,eco,$(BUILD)/route/5_eco.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS) $(BUILD)/route/5_eco.antenna $(BUILD)/route/5_eco.slew))
 $(eval $(call checks_of,5_eco2,1))
 endif
+
+# FINAL TIMING
+# Each mode in a session of its own (flow/final_timing.tcl); the report holds both, functional mode first.
+FINAL_TIMING_INPUTS = flow/final_timing.tcl flow/extraction.tcl $(CORNER_INPUTS)
+
+$(REPORT_DIR)/6_final_timing_%.rpt: $(BUILD)/finish/final.odb $(FINAL_TIMING_INPUTS)
+	MODE=$* IN_DB=$< REPORT_FILE=$@.new $(PNR) flow/final_timing.tcl > $(LOGS)/final_timing_$*.log 2>&1 \
+		|| (tail -20 $(LOGS)/final_timing_$*.log; rm -f $@.new; exit 1)
+	@mv $@.new $@
+
+$(REPORT_DIR)/6_final_timing.rpt: $(REPORT_DIR)/6_final_timing_func.rpt $(REPORT_DIR)/6_final_timing_shift.rpt
+	cat $^ > $@
+	@grep -A3 '^final layout' $@
 
 # GDS
 # The cells' and SRAMs' layouts are merged into the final DEF; pins are copied from datatype 16 to 20.
@@ -93,6 +109,6 @@ scan: $(BUILD)/scan/3_scan.odb
 cts: $(BUILD)/cts/4_cts.odb
 route: $(BUILD)/route/5_route.odb
 eco: $(BUILD)/route/5_eco2.odb $(BUILD)/route/5_eco2.antenna $(BUILD)/route/5_eco2.slew
-finish: $(BUILD)/route/5_eco2.antenna $(BUILD)/route/5_eco2.slew $(BUILD)/finish/final.odb $(BUILD)/finish/final.gds
+finish: $(BUILD)/route/5_eco2.antenna $(BUILD)/route/5_eco2.slew $(BUILD)/finish/final.odb $(BUILD)/finish/final.gds $(REPORT_DIR)/6_final_timing.rpt
 
 .PHONY: eco measure check-floorplan scan-flush

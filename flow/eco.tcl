@@ -1,12 +1,11 @@
 source flow/corners.tcl
+source flow/extraction.tcl
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 set stage_start [clock seconds]
 
 # ROUTED PARASITICS
 set in_stem [file rootname $::env(IN_DB)]
-read_spef -corner ss $in_stem.ss.spef
-read_spef -corner ff $in_stem.ff.spef
+read_constraints_on_routed $::env(FUNC_SDC) $in_stem
 set out_name [file tail [file rootname $::env(OUT_DB)]]
 set report_file $::env(REPORT_DIR)/$out_name.rpt
 file delete $report_file
@@ -163,12 +162,8 @@ write_def [file rootname $::env(OUT_DB)].def
 
 # EXTRACTED TIMING
 set spef_stem [file rootname $::env(OUT_DB)]
-extract_parasitics -ext_model_file $::env(RCX_MAX)
-write_spef $spef_stem.ss.spef
-extract_parasitics -ext_model_file $::env(RCX_MIN)
-write_spef $spef_stem.ff.spef
-read_spef -corner ss $spef_stem.ss.spef
-read_spef -corner ff $spef_stem.ff.spef
+extract_corners $spef_stem.def $spef_stem {ss ff}
+read_corner_spefs $spef_stem
 report_corner_slack $report_file "after the ECO, extracted parasitics"
 set report [open $report_file a]
 puts $report "slew, capacitance and fanout misses after the ECO: [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]"

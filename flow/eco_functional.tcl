@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/extraction.tcl
 source flow/fanout_tree.tcl
 # The tree builder also drives clock branches with bufbuf_16, which the base's repeater pattern leaves out; a walk
 # down the clock tree from clk_core stopped there and missed every leaf below, so new flops joined leaves 600 um away.
@@ -6,13 +7,11 @@ proc is_repeater {master_name} {
     return [regexp {^sky130_fd_sc_hd__(buf|clkbuf|bufbuf|bufinv|inv|clkinv)_\d+$} $master_name]
 }
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
 set stage_start [clock seconds]
 
 # ROUTED PARASITICS
 set in_stem [file rootname $::env(IN_DB)]
-read_spef -corner ss $in_stem.ss.spef
-read_spef -corner ff $in_stem.ff.spef
+read_constraints_on_routed $::env(FUNC_SDC) $in_stem
 set out_stem [file rootname $::env(OUT_DB)]
 set report_file $out_stem.rpt
 file delete $report_file
@@ -890,10 +889,14 @@ proc hold_other_nets {hold} {
     }
 }
 
+# SETUP MARGIN
+# The changed paths keep 50 ps of setup slack at ss. The repair sizes cells only: each step may add or move at most
+# 300 cells, and its new logic takes most of that.
+set setup_margin 0.05
 hold_other_nets 1
 repair_design
-if {[worst_slack -max -corner ss] < 0} {
-    repair_timing -setup -setup_margin 0 -sequence size -skip_size_down -skip_last_gasp
+if {[worst_slack -max -corner ss] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence size -skip_size_down -skip_last_gasp
 }
 if {[worst_slack -min -corner ff] < 0} {
     repair_timing -hold -hold_margin 0 -hold_missed_only
@@ -941,14 +944,12 @@ proc route_changes {reference_name} {
     return [list $changed_cells $routed_again]
 }
 
+# Each round's routed layout is written as DEF and extracted as sign-off extracts it (flow/extraction.tcl)
 proc extract_routed {} {
     global out_stem
-    extract_parasitics -ext_model_file $::env(RCX_MAX)
-    write_spef $out_stem.ss.spef
-    extract_parasitics -ext_model_file $::env(RCX_MIN)
-    write_spef $out_stem.ff.spef
-    read_spef -corner ss $out_stem.ss.spef
-    read_spef -corner ff $out_stem.ff.spef
+    write_def $out_stem.def
+    extract_corners $out_stem.def $out_stem {ss ff}
+    read_corner_spefs $out_stem
 }
 
 proc report_misses {title} {
@@ -979,12 +980,12 @@ extract_routed
 report_misses "after route 1, extracted parasitics"
 
 # REPAIR ON THE EXTRACTED WIRES
-# Routed wires are longer than the estimates. Where slew, load or timing still fail, the same repair runs on the
+# Routed wires are longer than the estimates. Where slew, load, hold or the setup margin still fail, the same repair runs on the
 # extracted parasitics, and the cells that it changes are routed again.
 # At most three rounds: each reroutes only what the one before it changed.
 for {set round 2} {$round <= 4} {incr round} {
     if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 \
-            && [worst_slack -max -corner ss] >= 0 && [worst_slack -min -corner ff] >= 0} {
+            && [worst_slack -max -corner ss] >= $setup_margin && [worst_slack -min -corner ff] >= 0} {
         break
     }
     array unset routed
@@ -996,8 +997,8 @@ for {set round 2} {$round <= 4} {incr round} {
     hold_other_nets 1
     set touched_nets {}
     repair_design
-    if {[worst_slack -max -corner ss] < 0} {
-        repair_timing -setup -setup_margin 0 -sequence size -skip_size_down -skip_last_gasp
+    if {[worst_slack -max -corner ss] < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -sequence size -skip_size_down -skip_last_gasp
     }
     if {[worst_slack -min -corner ff] < 0} {
         repair_timing -hold -hold_margin 0 -hold_missed_only

@@ -53,7 +53,7 @@ $(BUILD)/route/$(1).changes: $(BUILD)/route/$(1)_start.v $(4) $(5) scripts/eco_d
 # The change on the routed database, with its repair and routing
 $(STAMPS)/$(1): $(2) $(3) $(BUILD)/route/$(1).changes FORCE
 	@$(PYTHON) scripts/stamp.py $$@ flow/eco_functional.tcl flow/fanout_tree.tcl $(2) $(3) $(BUILD)/route/$(1).changes \
-		$(FLOW_COMMON) $(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN) THREADS=$(THREADS)
+		$(FLOW_COMMON) $(CORNER_INPUTS) $(EXTRACT_INPUTS) THREADS=$(THREADS)
 
 $(BUILD)/route/$(1).odb: $(STAMPS)/$(1)
 	IN_DB=$(2) OUT_DB=$$@ ECO_CHANGES=$(BUILD)/route/$(1).changes IN_CHAINS=$(3) OUT_CHAINS=$(BUILD)/route/$(1).chains \
@@ -81,13 +81,13 @@ $(eval $(call eco_step,6_eco1,$(ECO_BASE)/route/5_eco2.odb,$(ECO_BASE)/scan/3_sc
 $(eval $(call eco_step,6_eco2,$(BUILD)/route/6_eco1.odb,$(BUILD)/route/6_eco1.chains,$(BUILD)/synth/synth.v,$(BUILD)/eco1/synth/synth.v))
 
 # Fill, checks and GDS as the base's finish does; the scan flush reads the chains of the last step
-$(eval $(call layout_step,finish/final,finish,$(BUILD)/route/6_eco2.odb,$(CORNER_INPUTS) $(RCX_MAX) $(RCX_MIN) $(RCX_NOM)))
+$(eval $(call layout_step,finish/final,finish,$(BUILD)/route/6_eco2.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS)))
 
 $(BUILD)/scan/3_scan.chains: $(BUILD)/route/6_eco2.chains
 	@mkdir -p $(@D)
 	cp $< $@
 
 eco-layout: $(REPORT_DIR)/6_eco1_cells.rpt $(REPORT_DIR)/6_eco2_cells.rpt $(BUILD)/route/6_eco2.antenna $(BUILD)/route/6_eco2.slew \
-		$(BUILD)/finish/final.odb $(BUILD)/finish/final.gds $(BUILD)/scan/3_scan.chains
+		$(BUILD)/finish/final.odb $(BUILD)/finish/final.gds $(BUILD)/scan/3_scan.chains $(REPORT_DIR)/6_final_timing.rpt
 
 endif

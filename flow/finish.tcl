@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/extraction.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 
@@ -25,22 +26,7 @@ write_def $stem.def
 # Physical-only cells carry no logic and stay out of the netlist
 write_verilog -remove_cells {sky130_fd_sc_hd__decap_* sky130_fd_sc_hd__fill_* sky130_fd_sc_hd__tapvpwrvgnd_1} $stem.v
 
-# EXTRACTED TIMING
-extract_parasitics -ext_model_file $::env(RCX_MAX)
-write_spef $stem.ss.spef
-extract_parasitics -ext_model_file $::env(RCX_MIN)
-write_spef $stem.ff.spef
-# Nominal rules for the typical corner, which sign-off's clock-pin slew limit names
-extract_parasitics -ext_model_file $::env(RCX_NOM)
-write_spef $stem.tt.spef
-read_spef -corner ss $stem.ss.spef
-read_spef -corner ff $stem.ff.spef
-set report_file $::env(REPORT_DIR)/6_final_timing.rpt
-file delete $report_file
-report_corner_slack $report_file "final layout, extracted parasitics, functional mode"
-report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 3 >> $report_file
-report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 3 >> $report_file
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
-report_design_area >> $report_file
-read_sdc $::env(SHIFT_SDC)
-report_corner_slack $report_file "final layout, extracted parasitics, shift mode"
+# EXTRACTED PARASITICS
+# Nominal rules for the typical corner, which sign-off's clock-pin slew limit names (flow/extraction.tcl).
+# flow/final_timing.tcl times the result, each mode in a session of its own.
+extract_corners $stem.def $stem {ss ff tt}

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/extraction.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set stage_start [clock seconds]
@@ -42,19 +43,14 @@ repair_clock_tree -max_skew 0.150 -max_slew 0.130 -extract_args "-ext_model_file
 set_thread_count $::env(THREADS)
 check_antennas -report_file $::env(REPORT_DIR)/5_route_antenna.rpt
 
-# The database and its DEF are written before extraction, which drops the router's patches
 write_db $::env(OUT_DB)
 write_def [file rootname $::env(OUT_DB)].def
 
 # EXTRACTED TIMING
-# sky130A's calibre-derived rules: max for the slow corner, min for the fast one
+# sky130A's calibre-derived rules: max for the slow corner, min for the fast one (flow/extraction.tcl)
 set spef_stem [file rootname $::env(OUT_DB)]
-extract_parasitics -ext_model_file $::env(RCX_MAX)
-write_spef $spef_stem.ss.spef
-extract_parasitics -ext_model_file $::env(RCX_MIN)
-write_spef $spef_stem.ff.spef
-read_spef -corner ss $spef_stem.ss.spef
-read_spef -corner ff $spef_stem.ff.spef
+extract_corners $spef_stem.def $spef_stem {ss ff}
+read_corner_spefs $spef_stem
 report_corner_slack $::env(REPORT_DIR)/5_route_timing.rpt "after detailed route, extracted parasitics"
 set report [open $::env(REPORT_DIR)/5_route_timing.rpt a]
 puts $report [format "route stage wall time: %d s" [expr {[clock seconds] - $stage_start}]]

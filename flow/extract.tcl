@@ -1,0 +1,24 @@
+# EXTRACTION IN OPENROAD
+# Runs in openroad, not laypnr: openroad -exit -no_init flow/extract.tcl, one corner a session.
+# laypnr's own extraction engine reads 8% more capacitance from the same rules file than OpenROAD's OpenRCX, which
+# sign-off runs, and the flow's setup figure lay 0.28 to 0.30 ns under sign-off's on the same layout
+# (runs/flow_timing.rst). Every extraction that the flow's timing and repairs read is therefore this one.
+# Inputs: DEF_FILE (the routed layout), RCX_RULES (the rules file of the corner), SPEF_FILE (the result),
+# TECH_LEF, CELL_LEF and MACRO_LEFS.
+foreach lef [list $::env(TECH_LEF) $::env(CELL_LEF) {*}$::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# CUT RESISTANCE
+# The kit's per-cut resistance in ohms, as in flow/rc.tcl; the platform's figures for via3 and via4 are a tenth and a
+# sixtieth of these.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
+# EXTRACTION
+# Each rules file holds one model, number 0.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(SPEF_FILE)
