@@ -493,6 +493,12 @@ So OpenROAD's antenna checker and timer judge each routed DEF (``scripts/antenna
 
 The antenna check of the second round's result fails the build on any violation.
 
+Every extraction that the flow's timing and repairs read after detailed routing is OpenROAD's OpenRCX on the written DEF, with the kit's per-cut via resistance, one session a corner (``flow/extract.tcl``, ``flow/extraction.tcl``): the same extraction as sign-off's.
+The layout tool's own extraction reads 8.2% more capacitance at ss from the same rules file, and its timing lay 0.28 to 0.30 ns under sign-off's (``runs/flow_timing.rst``).
+Each stage reads the parasitics, then the constraints, then the parasitics again, so that the port budgets choose their reference pins on the extracted clock tree, as sign-off's timing does.
+``flow/final_timing.tcl`` times the final layout in OpenSTA in OpenROAD, each mode and corner in a session of its own (``$(BUILD)/reports/6_final_timing.rpt``), since the layout tool's timer reads some state-dependent arcs up to 0.12 ns slower than OpenSTA (``runs/flow_timing.rst``, Timer).
+``repair_clock_tree`` in ``flow/route.tcl`` still evens out the routed tree against the layout tool's own extraction, since it runs inside that tool.
+
 ECO steps
 ---------
 
@@ -524,6 +530,8 @@ Step 1 takes the netlist synthesized from the first patch (``build/eco/eco1``), 
 * A new net from one module instance to another gets one new buf_8 at the middle of its far loads, and its new driver takes the _4 cell of its kind (HYST: sdfrtp_4 and one buf_8 per bit between the two update pipelines).
 * Repair runs on the changed nets alone; every other net is held.
   It is slew and load repair, and setup and hold repair by sizing only.
+  Setup is repaired to 50 ps of slack at ss (``setup_margin``); sizing adds no cell, so it fits where the 300-cell limit leaves no room for buffers.
+  A net over the slew limit joins the changed nets in the next round, whichever step made it, since a load that the repair sizes up can push a held net that feeds it over the limit (run 25, step 2: five pins at 1.002 ns on two held nets); its driver stays held, and the repair buffers the net.
   In the first round, on estimated wires, the clock, reset and scan-enable leaves that new flops join are held as well; the later rounds repair them if their extracted wires miss.
   The new and resized cells are legalized with every unchanged cell locked.
   An old cell that repair resized and the legalizer then moved takes its old master and place again, and the legalizer runs once more, so old cells are resized only in place.

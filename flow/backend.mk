@@ -54,17 +54,20 @@ $(eval $(call checks_of,5_eco2,1))
 endif
 
 # FINAL TIMING
-# Each mode in a session of its own (flow/final_timing.tcl); the report holds both, functional mode first.
-FINAL_TIMING_INPUTS = flow/final_timing.tcl flow/extraction.tcl $(CORNER_INPUTS)
+# OpenSTA in openroad times each mode and corner in a session of its own (flow/final_timing.tcl): setup at ss, hold
+# at ff. The report holds the four, and its first lines the table of worst and total slack.
+FINAL_TIMING_INPUTS = flow/final_timing.tcl $(SDC_FILE) $(SHIFT_SDC) $(SLOW_LIB) $(FAST_LIB) $(MACRO_LIBS)
+FINAL_TIMING_RUNS = func_ss func_ff shift_ss shift_ff
 
 $(REPORT_DIR)/6_final_timing_%.rpt: $(BUILD)/finish/final.odb $(FINAL_TIMING_INPUTS)
-	MODE=$* IN_DB=$< REPORT_FILE=$@.new $(PNR) flow/final_timing.tcl > $(LOGS)/final_timing_$*.log 2>&1 \
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) IN_DB=$< REPORT_FILE=$@.new \
+		$(OPENROAD) -no_splash -exit -no_init -threads $(THREADS) flow/final_timing.tcl > $(LOGS)/final_timing_$*.log 2>&1 \
 		|| (tail -20 $(LOGS)/final_timing_$*.log; rm -f $@.new; exit 1)
 	@mv $@.new $@
 
-$(REPORT_DIR)/6_final_timing.rpt: $(REPORT_DIR)/6_final_timing_func.rpt $(REPORT_DIR)/6_final_timing_shift.rpt
-	cat $^ > $@
-	@grep -A3 '^final layout' $@
+$(REPORT_DIR)/6_final_timing.rpt: $(FINAL_TIMING_RUNS:%=$(REPORT_DIR)/6_final_timing_%.rpt)
+	(sed -n 2p $<; for run in $^; do sed -n 3p $$run; done; echo; cat $^) > $@
+	@sed -n 1,5p $@
 
 # GDS
 # The cells' and SRAMs' layouts are merged into the final DEF; pins are copied from datatype 16 to 20.

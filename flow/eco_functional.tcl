@@ -952,6 +952,38 @@ proc extract_routed {} {
     read_corner_spefs $out_stem
 }
 
+# Nets over the slew limit join the nets that the repair may change, whichever step made them: a load that a repair
+# sizes up can push the net that feeds it over the limit while that net is held (run 25, ECO 2: five pins at 1.002 ns
+# after round 4, on nets of ECO 1 and of the scan chain). Their drivers stay held; the repair buffers such a net.
+proc free_slew_nets {} {
+    global eco_nets
+    with_output_to_variable text {report_check_types -max_slew -violators -no_line_splits}
+    set freed 0
+    foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set slash [string last / $pin_name]
+        set inst [find_inst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$slash < 0 || $inst eq "NULL"} {
+            error "slew violator '$pin_name' names no pin of the database"
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "slew violator '$pin_name' names no connected pin of the database"
+        }
+        set name [[$iterm getNet] getName]
+        if {![dict exists $eco_nets $name]} {
+            dict set eco_nets $name 1
+            incr freed
+        }
+    }
+    if {[sta::max_slew_violation_count] > 0 && ![regexp {VIOLATED} $text]} {
+        error "the timer counts slew misses that report_check_types does not list"
+    }
+    return $freed
+}
+
 proc report_misses {title} {
     global report_file
     report_corner_slack $report_file $title
@@ -994,6 +1026,7 @@ for {set round 2} {$round <= 4} {incr round} {
         set routed([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName]]
     }
     global_route -start_incremental
+    free_slew_nets
     hold_other_nets 1
     set touched_nets {}
     repair_design

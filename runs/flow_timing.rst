@@ -8,7 +8,7 @@ This record gives the cause, the change, and the endpoints before and after it.
 Method
 ------
 
-``scripts/flow_timing_paths.tcl`` takes the flow's 20 worst setup endpoints at ss on run 23's final layout (commit cfd3f16) and writes their paths in the flow's timer (laypnr) in three readings.
+``scripts/flow_timing_paths.tcl`` takes the flow's 20 worst setup endpoints at ss on run 23's final layout (commit cfd3f16) and writes their paths in the layout tool's timer (laypnr) in three readings.
 ``scripts/flow_timing_compare.py`` compares each path with sign-off's timing folder of run 23 (``timing/func/ss_100C_1v60``): the slack from ``sta.tsv`` at every endpoint, and the terms of the paths that ``setup.rpt`` holds (9 of the 20).
 ``scripts/spef_compare.py`` compares the flow's SPEF files with sign-off's.
 The tables are in ``runs/flow_timing_run23.txt``, which the first two scripts generate.
@@ -65,19 +65,41 @@ Cause
   The middle reading (OpenRCX, constraints first) moves every endpoint to within 9 ps of sign-off; the tracker paths to within 1 ps.
 - The order: with the constraints read before the parasitics, ``at_mean_arrival`` (``constraints/func.sdc``, PORT BUDGETS) chooses the ports' reference pins from a tree without extracted wires, and the ports' nets keep the loads of that reading.
   The ``cfg_addr`` paths read 8 ps under sign-off in the middle reading and within 1 ps in the after reading.
-- Derates, uncertainty, CRPR settings, libraries and the timer's analysis agree; the SRAM Liberty copy that the flow reads (``scripts/macro_views.py``) drops only the 0.04 ns slew limit and changes no delay.
+- Derates, uncertainty, CRPR settings and libraries agree; the SRAM Liberty copy that the flow reads (``scripts/macro_views.py``) drops only the 0.04 ns slew limit and changes no delay.
+  The two timers differ on some state-dependent arcs, which the paths of run 23's table do not cross (Timer below).
+
+Timer
+-----
+
+The same comparison on the base's final layout of run 24 (commit 45d5f76, ``runs/flow_timing_run24.txt``) leaves a third cause.
+With OpenRCX's parasitics read as sign-off reads them, 14 of the 20 worst endpoints lie within 1 ps of sign-off, and 6 lie 41 to 128 ps under it, all in ``u_fft.g_stage[2].g_rotate.u_rotator.g_multiply.u_cmul`` behind ``u_twiddle.w_im[3]``.
+On that path laypnr's timer and OpenSTA read the same pins, slews and loads, and laypnr's delays are longer on two arcs:
+
+=================================================  ===========  ============  ==========
+arc (ss, same input slew and load)                 laypnr       OpenSTA       difference
+=================================================  ===========  ============  ==========
+``remap24383`` o22ai_1, B2 rise to Y fall          0.334 ns     0.270 ns      +0.065 ns
+``u_cmul._5205_`` fa_2, B fall to SUM rise         1.234 ns     1.113 ns      +0.121 ns
+=================================================  ===========  ============  ==========
+
+Both arcs are state-dependent in the Liberty file; the two timers evaluate them differently.
+The difference makes laypnr's reading lower than sign-off's, so repairs in the layout tool act on these paths early, never late.
 
 Change
 ------
 
 - ``flow/extract.tcl`` runs OpenRCX in OpenROAD on a written DEF, one session a corner (about 35 s for three corners side by side).
 - ``flow/extraction.tcl`` holds the procedures that the stages call: ``extract_corners``, ``read_corner_spefs`` and ``read_constraints_on_routed`` (parasitics, constraints, parasitics again).
-- ``flow/route.tcl``, ``flow/eco.tcl``, ``flow/eco_functional.tcl`` (each repair round) and ``flow/finish.tcl`` extract with it; every SPEF file of the flow is OpenRCX's.
-- ``flow/final_timing.tcl`` times the final layout, each mode in a session of its own (``build/*/reports/6_final_timing.rpt``).
-- On run 23's final layout the three SPEF files that ``flow/extract.tcl`` writes equal sign-off's byte for byte below their headers.
+- ``flow/route.tcl``, ``flow/eco.tcl``, ``flow/eco_functional.tcl`` (each repair round) and ``flow/finish.tcl`` extract with it; every SPEF file of the flow is OpenRCX's, and the repairs read it as sign-off's timing reads it.
+- ``flow/final_timing.tcl`` times the final layout in OpenSTA in OpenROAD, each mode and corner in a session of its own, from the final DEF and SPEF, with on-chip variation (``build/*/reports/6_final_timing.rpt``).
+  The layout tool's timer stays in the repairs, which run in that tool.
+- On run 23's final layout the three SPEF files that ``flow/extract.tcl`` writes equal sign-off's byte for byte below their headers, and on run 24's the ss file too.
+- ``scripts/flow_timing_compare.py`` fails on a cut path file: ``runs/flow_timing_run23.txt``'s first input cut at 30,000 bytes ends it with "the path of line 309 has no slack line".
 
-Result on run 23's final layout
--------------------------------
+Results
+-------
+
+Run 23's final layout, ECO revision (laypnr's timer for the before and after columns; the tracker and register-port paths have no arc of the table above):
 
 ======================  ===========  ==========  ==========
 figure                  before       after       sign-off
@@ -91,8 +113,22 @@ setup WNS at ss, shift  -1.205 ns    +9.865 ns   +9.865 ns
 The largest difference over the 20 endpoints after the change is 0.8 ps.
 The shift row's "before" figure timed ``constraints/shift.sdc`` on top of the functional constraints; the after figure times shift alone.
 
+Run 24's final layout, base (the flow's final report, ``build/base/reports/6_final_timing.rpt``, against sign-off run 24):
+
+======================  =============================  ==========
+figure                  flow, final report (OpenSTA)   sign-off
+======================  =============================  ==========
+setup WNS at ss, func   +0.581 ns                      +0.581 ns
+hold WNS at ff, func    +0.107 ns                      +0.107 ns
+setup WNS at ss, shift  +9.877 ns                      +9.877 ns
+hold WNS at ff, shift   +0.107 ns                      +0.107 ns
+======================  =============================  ==========
+
+laypnr's timer on the same files reads +0.541 ns at ss in ``func`` (``runs/flow_timing_run24.txt``, endpoint 1).
+
 Left as it is
 -------------
 
 - ``repair_clock_tree`` in ``flow/route.tcl`` evens out the routed tree against laypnr's own extraction (``-extract_args``); it runs inside the layout tool and cannot call OpenROAD.
 - Repairs on estimated wires (``estimate_parasitics``) before detailed routing keep their margins.
+- The repairs read laypnr's timer, which lies up to 128 ps under OpenSTA on paths through the arcs above.
