@@ -1,28 +1,13 @@
 if {[info commands set_thread_count] ne ""} {
     set_thread_count $::env(THREADS)
 }
+source flow/views_procs.tcl
 set corner $::env(CORNER)
 set view $::env(VIEW)
 
-# ARCS
-# Each arc is timed from an input at 0 ns or to an output at 0 ns against its clock at the port, on the flat block
-# and on its timing model, so the two slacks differ only by what the model leaves out.
-set arcs {
-    {smp_data[0]   clk_core input}
-    {smp_valid     clk_core input}
-    {rpt_data[0]   clk_core input}
-    {out_ready     clk_core input}
-    {ft_in[0]      clk_ft   input}
-    {cfg_wdata[0]  clk_core input}
-    {out_data[0]   clk_core output}
-    {out_valid     clk_core output}
-    {rpt_ready     clk_core output}
-    {ft_out[0]     clk_ft   output}
-    {cfg_ack       clk_cfg  output}
-}
-set periods {clk_core 9.615 clk_ft 10.0 clk_cfg 40.0}
-
-# DESIGN
+# Each port is timed at 0 ns against its own clocks on the flat block, with the functional constraints and their
+# derates and exceptions, and on its timing model, with the top's exceptions file. For every port group (a bus or a
+# single port, at one clock) the bit with the worst flat slack is compared, for setup and for hold.
 if {$view eq "flat"} {
     read_liberty [dict get [list ss $::env(SLOW_LIB) tt $::env(TYPICAL_LIB) ff $::env(FAST_LIB)] $corner]
     foreach lib $::env(MACRO_LIBS) {
@@ -30,91 +15,46 @@ if {$view eq "flat"} {
     }
     read_db $::env(IN_DB)
     read_spef $::env(SPEF_FILE)
-} elseif {$view eq "model"} {
-    # A message while the model is read fails the check
-    with_output_to_variable messages {read_liberty $::env(MODEL_FILE)}
-    if {[regexp {WARNING|ERROR} $messages]} {
-        error "reading $::env(MODEL_FILE) gave: $messages"
-    }
-    read_verilog $::env(WRAPPER_FILE)
-    link_design gibsons_chan_model_top
-} else {
-    error "VIEW is $view; flat or model"
-}
+    set ::clock_tree_built 1
+    read_functional_sdc $::env(FUNC_SDC)
+    zero_port_delays
+    set slacks [port_slacks]
 
-# CONSTRAINTS
-# The functional clocks, uncertainty and loads; port budgets are left out so that each arc stands alone
-foreach {clock period} $periods {
-    create_clock -name $clock -period $period [get_ports $clock]
-    set_clock_uncertainty -setup [expr {ceil(30.0 * $period) / 1000.0}] [get_clocks $clock]
-    set_clock_uncertainty -hold 0.05 [get_clocks $clock]
-}
-set_load 0.010 [all_outputs]
-# The model's arcs count the block's clock tree only under propagated clocks
-set_propagated_clock [all_clocks]
-if {$view eq "flat"} {
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports test_mode]
-}
-foreach arc $arcs {
-    lassign $arc port clock kind
-    if {$kind eq "input"} {
-        set_input_delay 0.0 -clock $clock [get_ports $port]
-    } else {
-        set_output_delay 0.0 -clock $clock [get_ports $port]
-    }
-}
-
-# Worst setup and hold slack of each arc, in ns; a missing path fails the run
-proc arc_slacks {arcs} {
-    set slacks {}
-    foreach arc $arcs {
-        lassign $arc port clock kind
-        set side [expr {$kind eq "input" ? "-from" : "-to"}]
-        foreach delay {max min} {
-            set paths [find_timing_paths $side [get_ports $port] -path_delay $delay]
-            if {[llength $paths] == 0} {
-                error "no $delay path [string range $side 1 end] $port"
+    # ARCS OF THE FLAT BLOCK
+    set table [open $::env(TABLE_FILE) w]
+    dict for {port clocks} $slacks {
+        dict for {clock checks} $clocks {
+            dict for {delay found} $checks {
+                puts $table [list port $port $clock $delay $found]
             }
-            set slack [get_property [lindex $paths 0] slack]
-            if {![string is double -strict $slack] || abs($slack) > 1e6} {
-                error "$delay path [string range $side 1 end] $port has no finite slack ($slack)"
-            }
-            dict set slacks $port $delay $slack
         }
     }
-    return $slacks
-}
-
-proc report_arcs {arcs} {
-    foreach arc $arcs {
-        lassign $arc port clock kind
-        set side [expr {$kind eq "input" ? "-from" : "-to"}]
-        report_checks $side [get_ports $port] -path_delay min_max -format full_clock_expanded -digits 3
-    }
-}
-
-# TIMING
-set table [open $::env(TABLE_FILE) w]
-if {$view eq "flat"} {
-    # The block's own timing counts the SDC's derates; the model is written without them, so both are listed
-    set_timing_derate -early -cell_delay 0.95
-    set_timing_derate -late -cell_delay 1.05
-    set_timing_derate -early -net_delay 0.95
-    set_timing_derate -late -net_delay 1.05
-    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_*]
-    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_*]
-    set derated [arc_slacks $arcs]
-    report_arcs $arcs
-    unset_timing_derate
-    set plain [arc_slacks $arcs]
-    foreach arc $arcs {
-        lassign $arc port clock kind
-        foreach delay {max min} {
-            puts $table [format "%s %s %s %s %.4f %.4f" $port $clock $kind $delay \
-                [dict get $derated $port $delay] [dict get $plain $port $delay]]
+    foreach clock [all_clocks] {
+        foreach value [tree_latency [get_name $clock]] {delay transition} {min rise min fall max rise max fall} {
+            puts $table [list latency [get_name $clock] $transition $delay $value]
         }
     }
+    close $table
+
+    # CONSTRAINTS OF THE MODEL'S CHECK
+    # Clocks, uncertainty, loads and the port delays above, as the timer writes them. Derates stay out, since the
+    # model carries them; case analysis, since the model has no arcs from scan_en and test_mode; exceptions, since
+    # the model's check reads the top's exceptions file instead.
+    set written $::env(PORTS_SDC).all
+    write_sdc -no_timestamp -digits 6 $written
+    set handle [open $written]
+    set text [string map [list "\\\n" " "] [read $handle]]
+    close $handle
+    set kept {create_clock set_clock_uncertainty set_propagated_clock set_input_delay set_output_delay set_load \
+        set_input_transition}
+    set ports_sdc [open $::env(PORTS_SDC) w]
+    foreach line [split $text "\n"] {
+        if {[lindex [split [string trim $line]] 0] in $kept} {
+            puts $ports_sdc $line
+        }
+    }
+    close $ports_sdc
+    file delete $written
 
     # Top cell for the model's read-back, with every port of the block
     set widths {}
@@ -123,7 +63,7 @@ if {$view eq "flat"} {
             continue
         }
         set port [$bterm getName]
-        set base [regsub {\[\d+\]$} $port ""]
+        set base [port_group $port]
         set bit [expr {[regexp {\[(\d+)\]$} $port -> index] ? $index : -1}]
         set high [expr {[dict exists $widths $base] ? max([dict get $widths $base], $bit) : $bit}]
         dict set widths $base $high
@@ -139,52 +79,180 @@ if {$view eq "flat"} {
     puts $wrapper "  gibsons_chan u_block ([join [lmap base [dict keys $widths] {string cat ".$base" "($base)"}] {, }]);"
     puts $wrapper "endmodule"
     close $wrapper
-} else {
-    set model [arc_slacks $arcs]
-    report_arcs $arcs
-    foreach arc $arcs {
-        lassign $arc port clock kind
-        foreach delay {max min} {
-            puts $table [format "%s %s %s %s %.4f" $port $clock $kind $delay [dict get $model $port $delay]]
-        }
-    }
+    exit
+}
+if {$view ne "model"} {
+    error "VIEW is $view; flat or model"
+}
 
-    # COMPARISON
-    # The model must lie between the flat slack with and without the derates, to 5 ps; the difference from the
-    # derated flat slack, which sign-off judges, is listed for each arc.
-    set handle [open $::env(FLAT_TABLE)]
-    set flat [split [string trim [read $handle]] "\n"]
-    close $handle
-    set failures 0
-    set lines [list "Timing model gibsons_chan_$corner against the flat block at $corner, slack in ns" \
-        "Each arc is timed from an input at 0 ns or to an output at 0 ns against its clock at the port." \
-        "model - flat is the model's slack less the derated flat slack; a negative figure makes the model pessimistic." \
-        [format "%-14s %-9s %-7s %-5s %10s %10s %10s %12s %s" port clock kind check "flat" "flat, no" model "model - flat" result] \
-        [format "%-14s %-9s %-7s %-5s %10s %10s %10s %12s" "" "" "" "" derated derates "" ""]]
-    foreach row $flat {
-        lassign $row port clock kind delay derated plain
-        if {![dict exists $model $port $delay]} {
-            error "the flat table names $port, which the model check did not time"
+# MODEL
+# A message while the model is read fails the check
+with_output_to_variable messages {read_liberty $::env(MODEL_FILE)}
+if {[regexp {WARNING|ERROR|Warning|Error} $messages]} {
+    error "reading $::env(MODEL_FILE) gave: $messages"
+}
+read_verilog $::env(WRAPPER_FILE)
+link_design gibsons_chan_model_top
+read_sdc $::env(PORTS_SDC)
+# The top's exceptions, with the block's clocks named as in the top cell
+source $::env(EXCEPTIONS_FILE)
+gibsons_chan_exceptions u_block $corner [concat {*}[lmap clock [all_clocks] {list [get_name $clock] [get_name $clock]}]]
+set slacks [port_slacks]
+
+# The model's clock tree latency, as OpenSTA reads it from the clock tree arcs
+set latencies {}
+foreach clock [all_clocks] {
+    # sta's with_output_to_variable does not see this script's variables, so the clock goes in by name
+    with_output_to_variable text "report_clock_latency -include_internal_latency -digits 6 -clocks [get_name $clock]"
+    set transition ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^(rise|fall) -> } $line -> edge]} {
+            set transition $edge
+        } elseif {[regexp {^\s*(\S+)\s+(\S+)\s+internal clock latency} $line -> low high] && $transition ne ""} {
+            dict set latencies [get_name $clock] $transition min $low
+            dict set latencies [get_name $clock] $transition max $high
         }
-        set value [dict get $model $port $delay]
-        set inside [expr {$value >= min($derated, $plain) - 0.005 && $value <= max($derated, $plain) + 0.005}]
-        if {!$inside} {
-            incr failures
+    }
+}
+
+set table [open $::env(TABLE_FILE) w]
+dict for {port clocks} $slacks {
+    dict for {clock checks} $clocks {
+        dict for {delay found} $checks {
+            puts $table [list port $port $clock $delay $found]
         }
-        lappend lines [format "%-14s %-9s %-7s %-5s %10.3f %10.3f %10.3f %12.3f %s" $port $clock $kind \
-            [expr {$delay eq "max" ? "setup" : "hold"}] $derated $plain $value [expr {$value - $derated}] \
-            [expr {$inside ? "within" : "OUTSIDE"}]]
     }
-    if {[llength $flat] != 2 * [llength $arcs]} {
-        error "the flat table has [llength $flat] rows for [llength $arcs] arcs"
-    }
-    lappend lines [expr {$failures ? "FAIL: $failures arcs outside the flat slacks" : "PASS"}]
-    set compare [open $::env(COMPARE_FILE) w]
-    puts $compare [join $lines "\n"]
-    close $compare
-    puts [join $lines "\n"]
-    if {$failures} {
-        error "timing model $::env(MODEL_FILE) differs from the flat block"
+}
+dict for {clock transitions} $latencies {
+    dict for {transition delays} $transitions {
+        dict for {delay value} $delays {
+            puts $table [list latency $clock $transition $delay $value]
+        }
     }
 }
 close $table
+
+# COMPARISON
+# Worst bit of each group on the flat block, and the same bit on the model
+set handle [open $::env(FLAT_TABLE)]
+set flat_rows [split [string trim [read $handle]] "\n"]
+close $handle
+set flat {}
+set worst {}
+set flat_latencies {}
+foreach row $flat_rows {
+    if {[lindex $row 0] eq "latency"} {
+        lassign $row - clock transition delay value
+        dict set flat_latencies $clock $transition $delay $value
+        continue
+    }
+    lassign $row - port clock delay slack
+    dict set flat $port $clock $delay $slack
+    set key [list [port_group $port] $clock $delay]
+    if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 1]} {
+        dict set worst $key [list $port $slack]
+    }
+}
+if {![dict size $worst]} {
+    error "$::env(FLAT_TABLE) names no port"
+}
+foreach clock [all_clocks] {
+    if {![dict exists $flat_latencies [get_name $clock] rise] || ![dict exists $flat_latencies [get_name $clock] fall]} {
+        error "$::env(FLAT_TABLE) has no clock tree latency of [get_name $clock]"
+    }
+}
+set failures 0
+set group_largest 0.0
+set lines [list "Timing model gibsons_chan_$corner against the flat block at $corner, slack in ns" \
+    "Each port is timed at 0 ns against its own clocks. The flat block has the functional constraints with their derates" \
+    "and exceptions; the model has the top's exceptions file. A group is a bus or a single port at one clock; its worst" \
+    "bit on the flat block is timed on the model, which must lie within 5 ps. The clock tree latency to the registers" \
+    "must lie within 5 ps of the model's clock tree arcs." \
+    [format "%-12s %-9s %-5s %-14s %10s %10s %10s  %s" group clock check "worst bit" flat model "model-flat" result]]
+foreach key [lsort -dictionary [dict keys $worst]] {
+    lassign $key group clock delay
+    lassign [dict get $worst $key] port slack
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    if {[dict exists $slacks $port $clock $delay]} {
+        set model [dict get $slacks $port $clock $delay]
+        set group_largest [expr {max($group_largest, abs($model - $slack))}]
+        set within [expr {abs($model - $slack) <= 0.005}]
+        lappend lines [format "%-12s %-9s %-5s %-14s %10.3f %10.3f %10.3f  %s" $group $clock $check $port $slack $model \
+            [expr {$model - $slack}] [expr {$within ? "within" : "OUTSIDE"}]]
+    } else {
+        set within 0
+        lappend lines [format "%-12s %-9s %-5s %-14s %10.3f %10s %10s  %s" $group $clock $check $port $slack "no path" "" \
+            OUTSIDE]
+    }
+    if {!$within} {
+        incr failures
+    }
+}
+
+# A check that the model times and the flat block does not fails as well
+set extra {}
+dict for {port clocks} $slacks {
+    dict for {clock checks} $clocks {
+        dict for {delay found} $checks {
+            if {![dict exists $flat $port $clock $delay]} {
+                lappend extra "$port $clock [expr {$delay eq "max" ? "setup" : "hold"}]"
+            }
+        }
+    }
+}
+foreach item [lsort -dictionary $extra] {
+    lappend lines "timed on the model only: $item"
+    incr failures
+}
+
+# Clock tree latency from each clock pin to the registers, earliest and latest
+lappend lines "" [format "%-12s %-9s %-5s %-14s %10s %10s %10s  %s" "tree" clock edge latency flat model "model-flat" result]
+set trees 0
+dict for {clock transitions} $flat_latencies {
+    dict for {transition delays} $transitions {
+        dict for {delay value} $delays {
+            incr trees
+            set label [expr {$delay eq "min" ? "earliest" : "latest"}]
+            if {![dict exists $latencies $clock $transition $delay]} {
+                lappend lines [format "%-12s %-9s %-5s %-14s %10.3f %10s %10s  %s" "" $clock $transition $label $value \
+                    "none" "" OUTSIDE]
+                incr failures
+                continue
+            }
+            set model [dict get $latencies $clock $transition $delay]
+            set within [expr {abs($model - $value) <= 0.005}]
+            lappend lines [format "%-12s %-9s %-5s %-14s %10.3f %10.3f %10.3f  %s" "" $clock $transition $label $value \
+                $model [expr {$model - $value}] [expr {$within ? "within" : "OUTSIDE"}]]
+            if {!$within} {
+                incr failures
+            }
+        }
+    }
+}
+
+# Every bit, as a figure beside the check
+set largest 0.0
+set bits 0
+dict for {port clocks} $flat {
+    dict for {clock checks} $clocks {
+        dict for {delay slack} $checks {
+            if {[dict exists $slacks $port $clock $delay]} {
+                set largest [expr {max($largest, abs([dict get $slacks $port $clock $delay] - $slack))}]
+                incr bits
+            }
+        }
+    }
+}
+set groups [llength [lsort -unique [lmap key [dict keys $worst] {lrange $key 0 1}]]]
+lappend lines "" [format "%d port groups, %d setup and hold checks of their worst bits and %d clock tree latencies checked" \
+    $groups [dict size $worst] $trees] \
+    [format "largest difference: %.3f ns at the groups' worst bits, %.3f ns over all %d bit checks" $group_largest \
+        $largest $bits]
+lappend lines [expr {$failures ? "FAIL: $failures groups or checks differ" : "PASS"}]
+set compare [open $::env(COMPARE_FILE) w]
+puts $compare [join $lines "\n"]
+close $compare
+puts [join $lines "\n"]
+if {$failures} {
+    error "timing model $::env(MODEL_FILE) differs from the flat block; see $::env(COMPARE_FILE)"
+}
