@@ -30,30 +30,30 @@ OpenROAD's OpenRCX extracts each corner from the final DEF with the kit's per-cu
 
 The terms of the 9 paths that sign-off's ``setup.rpt`` holds, flow before the change against sign-off (``runs/flow_timing_run23.txt``):
 
-==========================  ============================  ===============================================
-term                        difference, before - sign-off  cause
-==========================  ============================  ===============================================
-data path delay             +0.256 to +0.473 ns           8.2% more wire capacitance in laypnr's extraction
-load on the data path       +26 to +78 fF (+5 to +12%)    the same
-launch clock latency        -0.042 ns (registers)         the clock tree's wires read other values
-capture clock latency       -0.031 to -0.034 ns           the same
-CRPR                        -0.003 ns                     the same
-setup time                  -0.010 to +0.004 ns           slews at the endpoint
-port reference latency      +0.088 ns (``cfg_addr``)      other parasitics, and the reference pin chosen
-                                                          before the parasitics were read
-derates, uncertainty        equal                         the same constraints
-==========================  ============================  ===============================================
+==========================  ================================  ====================================================
+term                        difference, before - sign-off     cause
+==========================  ================================  ====================================================
+data path delay             +0.256 to +0.473 ns               8.2% more wire capacitance in laypnr's extraction
+load on the data path       +26 to +78 fF (+5 to +12%)        the same
+launch clock latency        -0.042 ns (registers)             the clock tree's wires read other values
+capture clock latency       -0.031 to -0.034 ns               the same
+CRPR                        -0.003 ns                         the same
+setup time                  -0.010 to +0.004 ns               slews at the endpoint
+port reference latency      +0.088 ns (``cfg_addr``)          other parasitics, and the reference pin chosen
+                                                              before the parasitics were read
+derates, uncertainty        equal                             the same constraints
+==========================  ================================  ====================================================
 
 Endpoint 4 (``u_tracker.g_memory[1].u_update.p0_wdata[1]``) is left out of the setup time range: sign-off's ``setup.rpt`` holds its path for the other data edge (setup time -0.496 ns against -0.325 ns, data path 7.916 ns against 8.389 ns).
 
 The SPEF files of run 23's final layout, over the 114,085 nets that both hold (``scripts/spef_compare.py``):
 
-======  ==================================  ============================  ==============================
-corner  capacitance, laypnr against OpenRCX  capacitance per net, median  wire resistance per net, median
-======  ==================================  ============================  ==============================
-ss      1,186.659 pF against 1,096.452 pF   1.236                         0.969
-ff      933.921 pF against 886.697 pF       1.197                         0.979
-======  ==================================  ============================  ==============================
+======  ====================================  ============================  ================================
+corner  capacitance, laypnr against OpenRCX   capacitance per net, median   wire resistance per net, median
+======  ====================================  ============================  ================================
+ss      1,186.659 pF against 1,096.452 pF     1.236                         0.969
+ff      933.921 pF against 886.697 pF         1.197                         0.979
+======  ====================================  ============================  ================================
 
 laypnr's extraction engine is its own (``help extract_parasitics``: engine ``metal``); it keeps 1,939,477 couplings where OpenRCX keeps 1,325,142 at 0.1 fF.
 ``set_extraction_version`` with the older engine versions gave 1,109.5 pF at ss, still 1.2% over OpenRCX, with 2.6% less resistance; it was not taken.

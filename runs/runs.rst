@@ -4,6 +4,7 @@ Runs
 Each row is one run of the flow on the full design at 9.615 ns.
 Setup slack is at ss_100C_1v60 in mode ``func``; hold is at ff_n40C_1v95.
 Placement figures use estimated wires and ideal clocks; later stages use propagated clocks.
+Up to run 23 the flow's figures after routing are laypnr's timer on laypnr's extraction, which read 0.28 to 0.30 ns under sign-off; from run 24 they are the final report's OpenSTA figures on OpenRCX's extraction, which equal sign-off's (``runs/flow_timing.rst``).
 Overflow is in tracks against the capacity left after the global-route layer adjustments.
 A commit marked * carried floorplan changes that were not committed; the run record describes them.
 Die area is the die's width times its height.
@@ -37,6 +38,9 @@ run  commit    stage reached           WNS (ns)  TNS (ns)  hold (ns)  overflow  
 22   0ac1a53   ECO, whole sign-off     -0.276    -2.345    +0.110               0    90,213  5.869         1.358         ECO revision on run 20; ECO 1 294 and ECO 2 247 cells added or moved; sign-off setup +0.006 ns; SIGNOFF PASS (runs/signoff/run22.txt)
 23   cfd3f16   ECO, whole sign-off     -0.296    -2.927    +0.110               0    90,213  5.869         1.358         ECO 1 288 and ECO 2 258 cells added or moved; clock leaves chosen at the legal place; SIGNOFF PASS (runs/signoff/run23.txt)
 rel  7870ddf   release sign-offs       +0.298    0         +0.110     2,648     0    91,659  5.869         1.354         release 1.0 (flow figures of the base): make -j2 signoff SIGNOFF_FLAGS=--release from a clean clone; base SIGNOFF PASS (30), ECO revision SIGNOFF PASS (31)
+24   45d5f76   finish, whole sign-off  +0.581    0         +0.107     2,648     0    91,659  5.869         1.355         base rebuilt with OpenRCX in every stage; flow's final report in OpenSTA from 8c3ef77; SIGNOFF PASS (runs/signoff/run24.txt); make measure at ss: FFT256A clk0 0.160 ns
+25   45d5f76   ECO steps, part         +0.058    0         +0.107               0                                        ECO revision on run 24; step 2 left five pins at 1.002 ns of slew after round 4
+26   8c3ef77   ECO, whole sign-off     +0.058    0         +0.107               0    90,213  5.869         1.358         ECO revision on run 24, 50 ps setup margin; ECO 1 290 and ECO 2 248 cells added or moved; SIGNOFF PASS (runs/signoff/run26.txt)
 ===  ========  ======================  ========  ========  =========  ========  ===  ======  ============  ============  ========================================
 
 Sign-off excerpts
@@ -418,6 +422,119 @@ The whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` amon
 Setup slack at ss is +0.007 ns, on the tracker update stage as in run 22; hold +0.107 ns at ff; shift setup +9.865 ns.
 The whole revision's frozen figures are 527 cells added, 194 removed, 0 resized and 10 moved.
 The flow's final report labels a second table ``shift mode``, but ``flow/finish.tcl`` reads ``constraints/shift.sdc`` on top of the functional constraints, so that table (-1.205 ns at ss here, -0.196 ns in run 20) times neither mode; sign-off times each mode alone.
+
+Run 24: the base with sign-off's extraction
+-------------------------------------------
+
+Run 24 (commit 45d5f76) rebuilds the base from the route stage with OpenRCX's extraction in every stage after detailed routing and the parasitics read before and after the constraints (``runs/flow_timing.rst``).
+The layout up to global route is run 20's (overflow 2,648 tracks); the two ECO rounds now read +0.541 ns at ss where they read +0.298 ns, and change 402 cells in round 1 where they changed 272.
+
+.. code-block:: sh
+
+   make finish BUILD=build/base THREADS=4
+   signoff run signoff/gibsons_chan.toml --record
+
+The whole sign-off run gives SIGNOFF PASS with 29 checks passed (``runs/signoff/run24.txt``, recorded in ``runs/signoff.csv``)::
+
+    SIGNOFF PASS gibsons_chan-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+============================  ==========  ==========
+figure                        run 20      run 24
+============================  ==========  ==========
+setup, ss, func (ns)          +0.581      +0.581
+hold, ff, func (ns)           +0.107      +0.107
+setup, ss, shift (ns)         +9.874      +9.877
+clock latency (ns)            3.858       3.858
+clock skew (ns)               0.324       0.324
+power (mW)                    306.7       306.7
+cell area (um2)               1,354,330   1,354,890
+============================  ==========  ==========
+
+The flow's final report (``flow/final_timing.tcl``, commit 8c3ef77, OpenSTA on the same DEF and SPEF) gives +0.581 ns, +0.107 ns and +9.877 ns: sign-off's figures.
+``make check-floorplan``, ``make scan-flush`` and ``make equiv-final`` pass.
+``make measure`` fails at ss on one pin: ``u_fft.u_fft256a.u_macro/clk0`` reads 0.160 ns against the project's 0.150 ns (``build/base/reports/clocks_ss.rpt``); at tt it reads 0.096 ns and sign-off's clock-pin limit of 150 ps at tt passes.
+Run 20 passed ``make measure`` at 0.136 ns on laypnr's extraction, which read 76 fF on this pin's net where OpenRCX reads 92 fF on run 24.
+The pin faces the die's north-west corner, 400 um from the nearest row, and its driver (``sram_clock_*_inverter_1``, clkinv_16) stands below the macro.
+Four changes on run 24's routed database were tried, each in a scratch session, with OpenRCX's extraction at ss:
+
+=============================================================  ===========
+change to the net of ``u_fft.u_fft256a.u_macro/clk0``          slew (ns)
+=============================================================  ===========
+none                                                           0.160
+non-default rule, twice the width and three times the spacing  0.168
+non-default rule, three times the spacing                      0.163
+three times the spacing, met4 alone                            0.155
+inverter_1 moved to the gap to B3 (455 um along the top edge)  0.209
+=============================================================  ===========
+
+In the last row the net into the moved inverter runs 850 um, and its slew at the inverter's input is 0.48 ns; the output net alone adds 0.053 ns between the inverter and the pin.
+FFT256A turned by 180 degrees, so that clk0 stands beside the gap to B3, gave the pin a driver 35 um away, but global route overflowed by 3,274 to 3,481 tracks, setup read -0.250 ns at ss after the ECO rounds, and an antenna miss at ``u_banks.u_bank2.u_macro/din0[13]`` outlived both ECO rounds; it was not taken.
+The miss stays open (README, Open).
+
+Run 25: the ECO revision on run 24
+----------------------------------
+
+Run 25 builds both ECO steps on run 24's routed database with the 50 ps setup margin of commit 45d5f76.
+Step 1 adds 290 cells and ends at +0.052 ns; step 2 ends at +0.058 ns, but five pins stay at 1.002 ns of slew after round 4, on two nets that step 2 held: ``eco1_net_33`` (a step-1 net) and ``net19111`` (the scan path into ``u_regs.drop_count[3]``).
+The repair had sized up their loads; the nets themselves were held, so the rounds could not mend them, and OpenROAD's slew check failed the step.
+Commit 8c3ef77 lets a net over the slew limit join the nets that the next round repairs.
+
+Run 26: the ECO revision on run 24, with setup margin
+-----------------------------------------------------
+
+Run 26 (commit 8c3ef77) builds both ECO steps on run 24's routed database.
+The steps read OpenRCX's extraction in each round, repair setup to 50 ps of slack at ss by sizing, and let a net over the slew limit join the next round's repair.
+
+.. code-block:: sh
+
+   make eco-finish THREADS=4
+   make -k BUILD=build/eco build/eco/stamps/clocks_ss build/eco/stamps/clocks_ff build/eco/stamps/clocks_tt build/eco/finish/final.png scan-flush equiv-final views
+   signoff run signoff/gibsons_chan_eco.toml --only frozen -D eco_start=build/base/finish/final.def -D eco_def=build/eco/route/6_eco1.def --out build/signoff/eco_step1_frozen
+   signoff run signoff/gibsons_chan_eco.toml --only frozen -D eco_start=build/eco/route/6_eco1.def -D eco_def=build/eco/route/6_eco2.def --out build/signoff/eco_step2_frozen
+   signoff run signoff/gibsons_chan_eco.toml --record
+
+===============================  ==================  ==================
+figure                           ECO 1               ECO 2
+===============================  ==================  ==================
+setup at ss after the step       +0.052 ns           +0.058 ns
+repair rounds after route 1      2                   2
+slew misses after the last       0                   0
+added or moved (steps)           290                 248
+limit                            300                 300
+cells_added (sign-off)           285                 243
+cells_removed (sign-off)         167                 36
+cells_resized (sign-off)         0                   0
+cells_moved (sign-off)           0                   5
+nets_rerouted (sign-off)         1,221               1,325
+===============================  ==================  ==================
+
+The step counts come from ``build/eco/reports/6_eco1_cells.rpt`` and ``6_eco2_cells.rpt``.
+Step 1's count holds 5 antenna diodes (diode_2) that sign-off's frozen figures leave out; step 2's equals sign-off's added and moved cells.
+Each step's own frozen run fails one item, as in run 23, because ``[frozen] except`` names the new flops of both steps.
+In run 25 step 2 ended with five pins over the slew limit; in run 26 its third route leaves none.
+
+The whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (``runs/signoff/run26.txt``, recorded in ``runs/signoff.csv``)::
+
+    SIGNOFF PASS gibsons_chan-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+============================  ==========  ==========
+figure                        run 23      run 26
+============================  ==========  ==========
+setup, ss, func (ns)          +0.007      +0.058
+hold, ff, func (ns)           +0.107      +0.107
+setup, ss, shift (ns)         +9.865      +9.865
+clock latency (ns)            3.862       3.862
+clock skew (ns)               0.325       0.325
+power (mW)                    307.0       307.0
+cells added, whole revision   527         519
+cells removed                 194         194
+cells moved                   10          5
+============================  ==========  ==========
+
+The worst setup paths are the tracker update stage, ``u_tracker.g_memory[1].u_update.sel_res4`` to ``p0_wdata[5]`` (+0.058 ns), and ``cfg_addr[6]`` to ``u_regs.rdata_hold[3]`` (+0.066 ns).
+The flow's final report gives +0.058 ns setup and +0.107 ns hold in ``func`` and +9.865 ns in ``shift``: sign-off's figures.
+``make equiv-final BUILD=build/eco`` passes (34 s); the scan flush passes on all eight chains (3,781, 3,776, 3,777, 3,776, 3,781, 3,780, 260 and 39 flops); ``make views BUILD=build/eco`` passes.
+``make measure`` fails at ss on the base's pin ``u_fft.u_fft256a.u_macro/clk0`` (0.160 ns, run 24), which the ECO steps leave as it is; every other clock pin, the 14 new flops among them, is at or under 0.150 ns, and tt (0.096 ns) and ff pass.
 
 Release 1.0
 -----------
