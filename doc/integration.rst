@@ -1,13 +1,15 @@
 Gibsons-CHAN integration notes
 ==============================
 
-``gibsons_chan`` is a hard block on sky130hd with 14 SRAM macros, signed off at run 20 (commit 0b25b79, ``runs/runs.rst``).
-Its ECO revision is signed off at run 23 (commit cfd3f16, section The ECO revision).
+``gibsons_chan`` is a hard block on sky130hd with 14 SRAM macros.
+Its sign-off run 24 gives SIGNOFF PASS (commit 45d5f76, final timing report from commit 8c3ef77, ``runs/runs.rst``, Run 24).
+Its ECO revision's sign-off run 26 gives SIGNOFF PASS (commit 8c3ef77, section The ECO revision).
+``make measure`` fails on both at ss, on one SRAM clock pin (Clocks).
 The SoC places two instances, one for each uplink feed.
 Each instance has its own sample port, register port, report and output streams, scan ports and feed-through.
 The ID register returns the same value in both instances, so software tells them apart by their register port.
 
-Figures below come from the final database of run 20 unless a row names another source.
+Figures below come from the final database of run 24 (``build/base/finish/final.*``) unless a row names another source.
 The views of that database are built by ``make views`` (see Views).
 Timing through the SRAMs rests on their typical-only Liberty with a 10% derate at ss and ff, so such figures are estimates.
 
@@ -17,8 +19,8 @@ Outline
 =====================  =============================================  ===================================
 item                   value                                          source
 =====================  =============================================  ===================================
-die                    3,426.08 x 1,713.04 um, origin at (0, 0)       ``gibsons_chan.pins.rpt``, run 20
-core                   (45.08, 51.68) to (3,381.00, 1,656.48) um      ``gibsons_chan.pins.rpt``, run 20
+die                    3,426.08 x 1,713.04 um, origin at (0, 0)       ``gibsons_chan.pins.rpt``, run 24
+core                   (45.08, 51.68) to (3,381.00, 1,656.48) um      ``gibsons_chan.pins.rpt``, run 24
 routing inside         met1 to met4 signals, met4 and met5 grid       doc/plan.rst, Power grid
 blocked in the LEF     nwell, pwell, li1 and met1 to met5 over        ``gibsons_chan.lef``
                        the whole die
@@ -33,7 +35,7 @@ Pins
 ----
 
 Each signal pin is one shape on the die edge: 0.30 um wide and 0.80 um deep on met3, 0.14 um wide and 0.49 um deep on met2.
-The table lists each port group with the span of its pin centres along its edge, from ``gibsons_chan.pins.rpt`` of run 20.
+The table lists each port group with the span of its pin centres along its edge, from ``gibsons_chan.pins.rpt`` of run 24 (``build/base/views/``).
 Every port has a buffer inside the block, except ``cfg_wdata[31:16]``, which no register field reads and which connect to nothing inside the block (``gibsons_chan.v``).
 
 ============  ====  =====  =====  =====  ====================
@@ -80,13 +82,13 @@ The feed-through carries a neighbour's 129-bit bus across the block on ``clk_ft`
 
 * ``ft_in`` enters on the north edge and ``ft_out`` leaves on the south edge, on met2 at a 0.92 um pitch.
 * Bit 0 is westmost, at x 1,551.35 um, and bit 128 is at x 1,669.11 um.
-* Each ``ft_out`` bit lies at the same x as its ``ft_in`` bit (``gibsons_chan.pins.rpt``, run 20).
+* Each ``ft_out`` bit lies at the same x as its ``ft_in`` bit (``gibsons_chan.pins.rpt``, run 24).
 * The span lies in the middle third of the die (x 1,142.03 to 2,284.05 um).
 * ``clk_ft`` and ``rst_ft_n`` enter on the north edge just east of ``ft_in[128]``.
-* ``clk_core`` enters on the south edge at x 1,670.95 um, on met2 one track east of ``ft_out[128]``.
+* ``clk_core`` enters on the south edge at x 1,670.95 um, on met2, 1.84 um east of ``ft_out[128]``.
 
 The external budget is 5.0 ns each way, counted from the mean ``clk_ft`` arrival at the block's feed-through registers, as sign-off judges it (``constraints/func.sdc``, CLK_FT).
-That mean arrival is 2.70 ns after the ``clk_ft`` pin at ss, 1.46 ns at tt and 0.95 ns at ff, in run 20 (Clocks).
+That mean arrival, with the 5% derate, is 2.811 ns after the ``clk_ft`` pin at ss, 1.525 ns at tt and 0.989 ns at ff, in run 24 (``make measure``, ``build/base/reports/clocks_CORNER.rpt``, see Clocks).
 The top's ``clk_ft`` tree must therefore reach the block's pin early by that latency, as for every port budget.
 The timing models carry these arcs with the tree latency included, so top-level timing on the models checks the whole path.
 
@@ -107,41 +109,49 @@ Each clock has its own tree inside the block, from its pin.
 ``clk_core`` runs from its pin through a placed trunk to eight taps and the lane clock gates (doc/plan.rst, Clock trees).
 The latency that the top must allow for depends on the transition at the pin.
 The timing models give it as the earliest and latest clock arrival at the block's registers, as a table over the input transition.
-The next table gives the models' figures at the first and last points of that table, an input transition of 0 ns and of 0.990 to 0.999 ns (the pin's ``max_transition``), from the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, with no derate (``gibsons_chan_CORNER.lib`` from run 20).
+The next table gives the models' figures at the first and last points of that table, an input transition of 0 ns and of 0.985 to 0.999 ns (the pin's ``max_transition``), from the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (``build/base/views/gibsons_chan_CORNER.lib``, run 24).
+The figures include the derates of the functional constraints (Views, Timing models).
 
 =======  ========  =================  =================
 corner   clock     earliest (ns)      latest (ns)
 =======  ========  =================  =================
-ss       clk_core  3.399 to 3.773     3.733 to 4.108
-ss       clk_ft    1.681 to 2.047     1.724 to 2.091
-ss       clk_cfg   2.023 to 2.314     2.073 to 2.364
-tt       clk_core  1.938 to 2.134     2.135 to 2.332
-tt       clk_ft    0.931 to 1.107     0.961 to 1.137
-tt       clk_cfg   1.110 to 1.213     1.185 to 1.288
-ff       clk_core  1.312 to 1.374     1.458 to 1.521
-ff       clk_ft    0.628 to 0.664     0.649 to 0.686
-ff       clk_cfg   0.735 to 0.707     0.802 to 0.774
+ss       clk_core  3.254 to 3.610     3.968 to 4.361
+ss       clk_ft    1.595 to 1.941     1.823 to 2.204
+ss       clk_cfg   1.935 to 2.211     2.205 to 2.511
+tt       clk_core  1.859 to 2.045     2.281 to 2.487
+tt       clk_ft    0.885 to 1.050     1.017 to 1.199
+tt       clk_cfg   1.071 to 1.169     1.273 to 1.380
+ff       clk_core  1.259 to 1.319     1.557 to 1.622
+ff       clk_ft    0.597 to 0.630     0.687 to 0.724
+ff       clk_cfg   0.711 to 0.684     0.862 to 0.832
 =======  ========  =================  =================
 
-``make measure`` reads the same trees as sign-off sees them, with a buf_2 driving each clock pin and the 5% derate (``build/base/reports/clocks_CORNER.rpt``, run 20).
+``make measure`` reads the same trees as sign-off sees them, on OpenRCX's extraction (``build/base/finish/final.CORNER.spef``), with a buf_2 driving each clock pin and the 5% derate (``build/base/reports/clocks_CORNER.rpt``, run 24).
 Latency is given at the register and SRAM clock pins.
 
 =======  ========  ===========  ============  ===========  =========
 corner   clock     min (ns)     mean (ns)     max (ns)     skew (ns)
 =======  ========  ===========  ============  ===========  =========
-ss       clk_core  3.921        4.023         4.272        0.351
-ss       clk_ft    2.678        2.703         2.723        0.045
-ss       clk_cfg   2.396        2.433         2.448        0.052
-tt       clk_core  2.223        2.275         2.430        0.207
-tt       clk_ft    1.441        1.458         1.472        0.031
-tt       clk_cfg   1.309        1.373         1.388        0.079
-ff       clk_core  1.502        1.552         1.655        0.154
-ff       clk_ft    0.937        0.949         0.960        0.023
-ff       clk_cfg   0.861        0.918         0.932        0.070
+ss       clk_core  3.948        4.052         4.319        0.371
+ss       clk_ft    2.778        2.811         2.838        0.059
+ss       clk_cfg   2.422        2.471         2.489        0.067
+tt       clk_core  2.244        2.304         2.470        0.227
+tt       clk_ft    1.504        1.525         1.542        0.038
+tt       clk_cfg   1.335        1.405         1.424        0.089
+ff       clk_core  1.517        1.572         1.681        0.165
+ff       clk_ft    0.974        0.989         1.001        0.027
+ff       clk_cfg   0.880        0.941         0.956        0.076
 =======  ========  ===========  ============  ===========  =========
 
-Sign-off of run 20 reads a ``clk_core`` insertion delay of 3.858 ns, a skew of 0.324 ns and a port skew of 0.152 ns, with derates included (``runs/signoff/run20.txt``).
-The SRAM clock pins lie within 0.249 ns of the mean register latency at ss, in run 20.
+Sign-off of run 24 reads a ``clk_core`` insertion delay of 3.858 ns, a skew of 0.324 ns and a port skew of 0.152 ns, with derates included (``runs/signoff/run24.txt``).
+The SRAM clock pins lie within 0.267 ns of the mean register latency at ss, in run 24 (``build/base/reports/clocks_ss.rpt``).
+
+``make measure`` holds every register and SRAM clock pin to a slew of 0.150 ns at every corner.
+In run 24 it fails at ss on one pin: ``u_fft.u_fft256a.u_macro/clk0`` reads 0.160 ns against the project's limit of 0.150 ns (``build/base/reports/clocks_ss.rpt``, ``runs/runs.rst``, Run 24).
+Every other clock pin at ss, and every clock pin at tt and ff, lies within the limit.
+At tt that pin reads 0.096 ns (``runs/runs.rst``, Run 24), the worst clock-pin slew in ``build/base/reports/clocks_tt.rpt``.
+Sign-off's own clock-pin limit of 150 ps at tt passes, with 85.4 ps at the worst pin (``runs/signoff/run24.txt``, ``clock_slew_ps``).
+That sign-off check counts the 22,956 register clock pins, and not the SRAM clock pins (``build/signoff/gibsons_chan-base/report.json`` of run 24, check clocks, item ``slew/func/tt_025C_1v80``).
 
 Port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin (``constraints/func.sdc``, PORT BUDGETS).
 The top's clock tree must deliver each clock to the pin early by the block's own latency, so that the registers on both sides of a port see the same edge.
@@ -180,9 +190,9 @@ Both ends of every strap must be joined, since the block's IR drop was judged wi
 The top's met5 straps stop at the block's edges, because the abstract blocks met5 over the die.
 
 The static IR drop limit is 3% per rail (``signoff/gibsons_chan.limits.toml``, ``ir_drop_pct``).
-The block drops 0.74% (13.4 mV of 1.80 V) from its strap ends, at sign-off of run 20 (``runs/signoff/run20.txt``).
+The block drops 0.74% (13.4 mV of 1.80 V) from its strap ends, at sign-off of run 24 (``runs/signoff/run24.txt``).
 Drops of the two levels add, so the top's grid may drop at most 2.25% (40.5 mV, rounded down) per rail to the strap ends of each instance.
-Sign-off of run 20 gives 306.7 mW on the workload at tt, 109.4 mW of it in the macros, which is about 170 mA per rail for each instance.
+Sign-off of run 24 gives 306.7 mW on the workload at tt, 109.4 mW of it in the macros, which is about 170 mA per rail for each instance (``runs/signoff/run24.txt``).
 The macro power rests on the SRAMs' typical view and is an estimate.
 
 Scan and test ports
@@ -200,8 +210,8 @@ chain    clock     flops per chain  pins
 7        clk_cfg   39               ``scan_in[7]``, ``scan_out[7]``
 =======  ========  ===============  ========================================
 
-Chain lengths come from ``build/base/reports/scan_chains.rpt`` of run 20.
-``make scan-flush`` shifts a pattern through every chain of run 20's final netlist and passes.
+Chain lengths come from ``build/base/reports/scan_chains.rpt`` of run 24.
+``make scan-flush`` shifts a pattern through every chain of run 24's final netlist and passes (``runs/runs.rst``, Run 24).
 No chain crosses a clock domain, so the chains hold no lockup latch.
 Each ``scan_in`` and ``scan_out`` pin takes 40% of its chain's clock period as external delay (doc/interface.rst, Scan).
 In functional use ``scan_en``, ``test_mode`` and ``scan_in`` must be held at 0.
@@ -217,73 +227,186 @@ Views
 
 ``make views`` builds the hand-off views from the final database of a revision into ``$(BUILD)/views``, with ``BUILD=build/base`` (the default) or ``BUILD=build/eco``.
 It needs ``$(BUILD)/finish/final.odb``, ``final.gds``, ``final.v`` and ``final.ss.spef``, ``final.tt.spef`` and ``final.ff.spef``, and fails on a missing file, a tool error or a failed check.
-``flow/views.mk`` holds the rules and ``flow/views_*.tcl`` the scripts.
+``flow/views.mk`` holds the rules, ``flow/views_*.tcl`` the scripts and ``scripts/views_*.py`` the steps that write or edit files.
+The functional constraints of a revision are ``constraints/func.sdc`` for the base and ``constraints/eco_func.sdc`` for the ECO revision.
 
-==========================  ==============  ==================================================================
-file                        corner or mode  content
-==========================  ==============  ==================================================================
-gibsons_chan.gds            all             the final layout, with pin shapes copied to datatype 20
-gibsons_chan.lef            all             abstract with pins, antenna data and obstructions per layer
-gibsons_chan.pins.rpt       all             die, core and every pin shape with its layer, edge and position
-gibsons_chan.v              all             the final netlist with scan, without fill, decap and tap cells
-gibsons_chan.CORNER.spef    ss, tt, ff      extracted parasitics (max, nominal and min rules)
-gibsons_chan_CORNER.lib     ss, tt, ff      timing model of mode ``func``, cell ``gibsons_chan``
-gibsons_chan.MODE.sdc       func, shift     the mode's constraints, expanded, with no source of another file
-MANIFEST.txt                                each file with its corner or mode, size, hash and command
-check/                                      the model and SDC checks
-==========================  ==============  ==================================================================
+===============================  ==============  ==================================================================
+file                             corner or mode  content
+===============================  ==============  ==================================================================
+gibsons_chan.gds                 all             the final layout, with pin shapes copied to datatype 20
+gibsons_chan.lef                 all             abstract with pins, antenna data and obstructions per layer
+gibsons_chan.pins.rpt            all             die, core and every pin shape with its layer, edge and position
+gibsons_chan.v                   all             the final netlist with scan, without fill, decap and tap cells
+gibsons_chan.CORNER.spef         ss, tt, ff      extracted parasitics (max, nominal and min rules)
+gibsons_chan_CORNER.lib          ss, tt, ff      timing model of mode ``func``, cell ``gibsons_chan``
+gibsons_chan.MODE.sdc            func, shift     the mode's constraints, expanded, with no source of another file
+gibsons_chan.top_exceptions.sdc  func            the block's path exceptions at its ports, for a top on the models
+MANIFEST.txt                                     each file with its corner or mode, size, hash and command
+check/                                           the model, exception and SDC checks
+===============================  ==============  ==================================================================
+
+Timing models
+~~~~~~~~~~~~~
 
 Each timing model is written in a session with that corner alone, since a session with several corners gives the fast model the slow clock-to-output.
-It is written from the final database and the corner's SPEF with propagated clocks, from a copy of ``constraints/func.sdc`` without its ``set_driving_cell`` line, since a driving cell would count into every arc.
-Each model is read back in OpenSTA and timed against the flat block at its corner for 11 ports: an input setup and hold check from ``smp_data[0]``, ``smp_valid``, ``rpt_data[0]``, ``out_ready``, ``ft_in[0]`` and ``cfg_wdata[0]``, and clock-to-output to ``out_data[0]``, ``out_valid``, ``rpt_ready``, ``ft_out[0]`` and ``cfg_ack`` (``check/model_CORNER.rpt``).
-The three model checks and the two SDC read-backs of run 20 pass (``build/base/views/check/``).
-The check fails where the model's slack lies outside the flat slacks with and without derates by more than 5 ps.
+It is written from the final database and the corner's SPEF with propagated clocks and the revision's functional constraints.
+``set_driving_cell`` does nothing while those constraints are read, since a driving cell would count into every arc.
 
-In the checks of run 20, setup and hold checks at the inputs equal the flat block's with derates, at every corner; at ss the model's clock-to-output slack lies 0.17 to 0.24 ns over the flat block's (``ft_out[0]``, ``cfg_ack``).
-Clock-to-output arcs leave out the derates, so the model's slack at an output is larger than the flat block's by the derate on the clock and data paths to the output.
-Top-level timing on the models must allow that margin on the block's output paths, for hold at ff as well as for setup at ss.
-The models leave out path exceptions that end at a clock or a pin (``set_max_delay -to``), so ``cfg_*`` inputs appear as plain clk_core arcs.
-At the top those inputs must get the block's own bound, 25.615 ns from the pin to clk_core, since the host holds them stable until ``cfg_ack``.
-The models are of mode ``func`` only; ``shift`` is timed on the netlist, the SPEF and ``gibsons_chan.shift.sdc``.
+The models carry the derates of the functional constraints (5% on cells and wires, 10% on the SRAM macros) in every arc.
+``write_timing_model`` keeps the derates in the setup and hold arcs of the inputs, in the minimum pulse width and in the minimum period.
+It leaves them out of the clock-to-output arcs and out of the clock tree latency arcs (``min_clock_tree_path``, ``max_clock_tree_path``).
+This was found on run 20's base at ss, by writing the model with the derates on the whole design, on clock paths only, on data paths only, on every instance, and with none.
+The input arcs changed with each of these, and the clock-to-output and clock tree arcs did not change at all.
+OpenSTA's own ``write_timing_model`` drops the derates from every arc, so it is not used.
+``flow/views_model.tcl`` therefore times the flat block at every clock slew and output load of those two kinds of table, with the derates and without them.
+``scripts/views_model_derates.py`` writes the arrival with the derates into each entry, and a comment at the head of the model says so.
+An entry as ``write_timing_model`` wrote it must lie within 25 ps of the arrival without the derates, or the build fails.
+This shows that each entry is mapped to the clock slew and load that it stands for.
+``check/model_CORNER_derates.rpt`` lists the change per clock, and ``check/model_CORNER_raw.lib`` keeps the model as written.
+At ss the derates move the early clock-to-output entries by -0.56 to -0.15 ns and the late ones by +0.15 to +0.56 ns, the earliest clock tree latency by -0.19 to -0.08 ns and the latest by +0.09 to +0.23 ns, in both revisions (``check/model_ss_derates.rpt``).
+The top therefore needs no margin of its own on the block's outputs.
+
+The models are of mode ``func`` only.
+Mode ``shift`` is timed on the netlist, the SPEF and ``gibsons_chan.shift.sdc``.
 The models must be timed with propagated clocks.
-With ideal clocks, OpenSTA leaves the block's clock latency out of every arc, and the ss model then misses the flat block by about the clock latency, which the check above fails.
-None of the 11 checked arcs passes through an SRAM.
+With ideal clocks, OpenSTA leaves the block's clock latency out of every arc, and the ss model then misses the flat block by about the clock latency.
 Three groups of inputs have no arcs in the models: ``scan_en`` and ``test_mode``, which ``func`` holds at 0, and ``cfg_wdata[31:16]``, which no register field reads.
 
-Each mode's SDC is written from a session that read ``constraints/MODE.sdc`` on the final database with both corners, so helper procedures and sourced files are resolved into ports, pins and clocks.
+Path exceptions
+~~~~~~~~~~~~~~~
+
+The models leave out the block's path exceptions, so a top on the models must read ``gibsons_chan.top_exceptions.sdc`` from the same views folder.
+The file defines ``gibsons_chan_exceptions INSTANCE CORNER CLOCKS``, which sets the exceptions on one instance.
+CORNER is the corner of the model in use, and CLOCKS pairs each clock pin of the block with the top's clock on it, for example ``{clk_core core_clock clk_ft ft_clock clk_cfg cfg_clock}``.
+``flow/views_exceptions.tcl`` finds the exceptions at each corner by query: it takes each exception of the functional constraints away in turn and keeps those that change the worst path of a port.
+``scripts/views_exceptions.py`` then writes the file from the three corners.
+In both revisions two exceptions of the block reach its ports:
+
+* The bound from ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata[15:0]`` to the ``clk_core`` registers, since the host holds them stable until ``cfg_ack``, and the false hold paths from ``clk_cfg`` to ``clk_core`` on the same pins.
+* The bound from ``rst_core_n``, ``rst_ft_n`` and ``rst_cfg_n`` to their synchronizers.
+
+Both bounds ignore clock latency.
+A model's setup arc already takes off the block's clock latency at the capturing register, so the file sets each bound less that latency.
+This makes the bounds differ by corner and by pin, and the file holds each of them.
+A top that reads the netlist and SPEF instead of the models takes the exceptions from ``gibsons_chan.func.sdc``.
+
+Model check
+~~~~~~~~~~~
+
+Each model is read back in OpenSTA and compared with the flat block at its corner (``check/model_CORNER.rpt``).
+The flat block is timed in laypnr with the revision's functional constraints, their derates and their exceptions included.
+The model is timed with the same clocks, uncertainty and loads, and with ``gibsons_chan.top_exceptions.sdc``.
+Every port is timed at 0 ns against the clocks of its own port delays, and the resets, which have none, start unclocked.
+The port groups are found by query: each bus or single port at each clock at which the flat block times a path from or to it.
+For each group, the bit with the worst flat slack is timed on the model, for setup and for hold where the group has them.
+The check fails where that slack differs from the flat block's by more than 5 ps, where one side has a path that the other lacks, and where the model's clock tree latency differs from the flat block's by more than 5 ps.
+The report also gives the largest difference over every bit.
+``make views-bad`` shows the check failing at ss on two bad inputs: the model as ``write_timing_model`` writes it, and the corrected model with an exceptions file that sets nothing (``check/bad_raw_model_ss.rpt``, ``check/bad_no_exceptions_ss.rpt``).
+
+The model checks of both revisions pass at every corner, with 26 port groups, 44 setup and hold checks of their worst bits and 12 clock tree latencies each.
+The clock tree latencies agree to the picosecond.
+
+========  ======  ======  ====================================  ==================================
+revision  run     corner  largest difference, worst bits (ns)   largest difference, all 1,062 (ns)
+========  ======  ======  ====================================  ==================================
+base      24      ss      0.002                                 0.004
+base      24      tt      0.002                                 0.002
+base      24      ff      0.001                                 0.002
+ECO       26      ss      0.002                                 0.004
+ECO       26      tt      0.002                                 0.002
+ECO       26      ff      0.001                                 0.002
+========  ======  ======  ====================================  ==================================
+
+The figures come from ``check/model_CORNER.rpt`` in ``build/base/views/`` and ``build/eco/views/``.
+The base's views come from ``make views BUILD=build/base`` on run 24's final database, with the views scripts uncommitted on top of commit 45d5f76 (``build/base/views/MANIFEST.txt``).
+Commit 8c3ef77 changes no views script.
+The ECO revision's views come from ``make views BUILD=build/eco`` on run 26's final database, with the views scripts uncommitted on top of commit 8c3ef77 (``build/eco/views/MANIFEST.txt``).
+Commit 9e5f9df holds those views scripts.
+On the base of run 24, ``make views-bad`` fails as it must: the model as written misses the flat block by up to 0.375 ns at the outputs and 0.211 ns in clock tree latency, and without the exceptions file the ``cfg_*`` setup checks move by 22.51 to 22.57 ns, the reset checks lose their paths and the ``cfg_*`` hold checks appear (``build/base/views/check/bad_raw_model_ss.rpt``, ``bad_no_exceptions_ss.rpt``).
+``make views-bad`` was not run on the views of run 26.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC is written from a session that read the mode's constraints on the final database with both corners, so helper procedures and sourced files are resolved into ports, pins and clocks.
 Port delays keep their reference pin, the register nearest the mean clock arrival.
 Each file is read back in a new session on ``gibsons_chan.v`` with the ss and ff SPEF, and the check fails on any message while reading, an unmatched object among them, or a worst or total slack that differs from the mode's own SDC by more than 1 ps (``check/sdc_MODE.rpt``).
-Sign-off of run 20 gives setup +0.581 ns at ss and hold +0.107 ns at ff in ``func``, and setup +9.874 ns and hold +0.107 ns in ``shift`` (``runs/signoff/run20.txt``).
-The views' SDC keeps the ``set_driving_cell`` of ``constraints/func.sdc``, as the block was signed off with it.
+The read-backs of both revisions pass with no message while reading, and give the worst slacks below with no negative slack (``check/sdc_func.rpt``, ``check/sdc_shift.rpt`` in ``build/base/views/`` and ``build/eco/views/``).
+
+========  ======  ======  ================  ===============
+revision  run     mode    setup, ss (ns)    hold, ff (ns)
+========  ======  ======  ================  ===============
+base      24      func    +0.541            +0.107
+base      24      shift   +9.876            +0.107
+ECO       26      func    +0.058            +0.107
+ECO       26      shift   +9.864            +0.107
+========  ======  ======  ================  ===============
+
+The read-back times with the layout tool's timer.
+Sign-off of run 24 gives setup +0.581 ns at ss and hold +0.107 ns at ff in ``func``, and setup +9.877 ns and hold +0.107 ns in ``shift`` (``runs/signoff/run24.txt``).
+On run 24's files the layout tool's timer reads +0.541 ns in ``func`` where sign-off reads +0.581 ns (``runs/flow_timing.rst``, Timer).
+Sign-off of run 26 gives setup +0.058 ns and hold +0.107 ns in ``func``, and setup +9.865 ns and hold +0.107 ns in ``shift`` (``runs/signoff/run26.txt``).
+The views' SDC keeps the ``set_driving_cell`` of the functional constraints, as the block was signed off with it.
 
 The ECO revision
 ----------------
 
-The ECO revision adds the hysteresis margin and the overrun flag to the base of run 20 (commit cfd3f16, sign-off run 23).
-The two ECO steps add 527 cells, remove 194 and move 10 (sign-off of run 23, frozen check).
-Macros, pins, outline, clock trees and power grid are those of run 20, and the frozen check of run 23's sign-off passes (``runs/signoff/run23.txt``).
+The ECO revision adds the hysteresis margin and the overrun flag to the base of run 24.
+Run 26 builds both ECO steps on run 24's routed database with the scripts of commit 8c3ef77 (``runs/runs.rst``, Run 26).
+Its whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (``runs/signoff/run26.txt``).
+Macros, pins, outline, clock trees and power grid are those of run 24.
+The frozen check compares run 26's layout with run 24's (``build/base/finish/final.def``) and finds no change of pins, pin order, outline or clock tree.
+The whole revision adds 519 cells, removes 194, resizes 0 and moves 5, and reroutes 2,303 nets (sign-off of run 26, frozen check).
 Every table above holds for it except where a figure comes from timing or power.
-Its views come from ``make views BUILD=build/eco`` on its own final database, with the same scripts.
+Its views come from ``make views BUILD=build/eco`` on its own final database, with the same scripts (Views).
 
 * Registers 0x10 (HYST) and 0x11 (OVRN), reserved and read as 0 in the base, hold the step margin and the sticky overrun flag; doc/interface.rst (Registers) gives their fields and reset values.
 * The ID register's revision field reads 0x02 in the ECO revision and 0x01 in the base (doc/interface.rst, Registers).
 * The tracker's update moves a window only when the offset passes half a bin plus the margin.
 * New flops join existing clock leaves and scan chains, so chain lengths grow by those flops.
-  Sign-off counts 22,970 registers in run 23 and 22,956 in run 20.
+  Sign-off counts 22,970 registers in run 26 and 22,956 in run 24.
+  ``clk_core`` reaches 22,699 register and SRAM clock pins in run 26, against 22,685 in run 24 (``build/eco/reports/clocks_ss.rpt``).
+  In run 26 the chains hold 3,781, 3,776, 3,777, 3,776, 3,781, 3,780, 260 and 39 flops, and ``make scan-flush BUILD=build/eco`` passes on all eight (``runs/runs.rst``, Run 26).
 * Timing models, SDC, latencies and the IR drop figure must be taken from the ECO revision's own views and sign-off run.
 
+The two steps change the layout as follows:
+
+====================================  ==========  ==========
+figure                                ECO 1       ECO 2
+====================================  ==========  ==========
+added or moved (step count)           290         248
+limit                                 300         300
+cells_added (sign-off)                285         243
+cells_removed (sign-off)              167         36
+cells_resized (sign-off)              0           0
+cells_moved (sign-off)                0           5
+nets_rerouted (sign-off)              1,221       1,325
+====================================  ==========  ==========
+
+The step counts come from ``build/eco/reports/6_eco1_cells.rpt`` and ``6_eco2_cells.rpt`` of run 26.
+The step count of ECO 1 holds 5 antenna diodes (diode_2), which sign-off's frozen figures leave out (``runs/runs.rst``, Run 26).
+Step 2 moves 5 cells of ``u_regs`` and its neighbours by 0.46 to 0.92 um.
+Sign-off's figures come from the frozen check run on each step alone (``build/signoff/eco_step1_frozen/report.json``, ``eco_step2_frozen/report.json``, and ``runs/signoff/run26.txt``).
+Each of those two runs fails one item, because ``[frozen] except`` names the new flops of the other step as well (``runs/runs.rst``, Run 23 and Run 26).
+The whole revision counts 9 cells fewer added and 9 fewer removed than the two steps together.
+
 =====================================  ============  ============
-figure (sign-off)                      run 20        run 23
+figure (sign-off)                      run 24        run 26
 =====================================  ============  ============
 ``clk_core`` insertion delay (ns)      3.858         3.862
 clock skew (ns)                        0.324         0.325
 port skew (ns)                         0.152         0.150
-setup, ``func``, ss (ns)               +0.581        +0.007
+clock-pin slew at tt (ps)              85.4          89.9
+setup, ``func``, ss (ns)               +0.581        +0.058
 hold, ``func``, ff (ns)                +0.107        +0.107
+setup, ``shift``, ss (ns)              +9.877        +9.865
+registers                              22,956        22,970
 IR drop (%)                            0.74          0.74
 IR drop (mV)                           13.4          13.4
 power at tt (mW)                       306.7         307.0
 =====================================  ============  ============
 
-Figures come from ``runs/signoff/run20.txt`` and ``runs/signoff/run23.txt``.
-The ECO revision's setup slack at ss is +0.007 ns, against +0.581 ns in run 20.
+Figures come from ``runs/signoff/run24.txt`` and ``runs/signoff/run26.txt``.
+The ECO revision's setup slack at ss is +0.058 ns, against +0.581 ns in run 24.
+``make measure`` on run 26 fails at ss on the same pin as the base: ``u_fft.u_fft256a.u_macro/clk0`` reads 0.160 ns against 0.150 ns (``build/eco/reports/clocks_ss.rpt``).
+The worst clock pin of run 26 reads 0.096 ns at tt and 0.071 ns at ff (``build/eco/reports/clocks_tt.rpt``, ``clocks_ff.rpt``).
