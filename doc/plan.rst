@@ -465,6 +465,9 @@ sign-off clock skew (ns)                       0.418       0.330       0.324
 sign-off setup, func, ss (ns)                  +0.056      -0.425      +0.581
 =============================================  ==========  ==========  ==========
 
+The ``make measure`` rows of runs 16 to 20 read laypnr's extraction.
+On OpenRCX's extraction, which sign-off runs, run 24 (run 20's tree) reads a mean register latency of 4.052 ns, a spread of 0.371 ns, and 0.160 ns of slew at ``u_fft.u_fft256a.u_macro/clk0``, over the 0.150 ns aim (``runs/runs.rst``, Run 24); the sign-off rows are unchanged.
+
 The insertion delay cannot reach 3 ns with this tree builder and these gates.
 A lane register sees the clock about 1.8 ns after its gate's clock pin, and the trunk reached the gates' branch at 1.94 ns: 0.59 ns to the foot buffer's output and 1.35 ns for the 1.9 mm to the gates.
 A shorter clock needs each lane's registers placed together, so that each lane's gated tree spans a region of its own.

@@ -12,11 +12,12 @@ It comes in two revisions: the base, and the ECO revision with a hysteresis marg
 The picture is the routed layout of the base, run 24 (commit 45d5f76, `runs/runs.rst`), drawn by `make measure`: macro rows along the north and south edges ending in the tracker memories TRK0 and TRK1, FRM and FFT512 at the west end of the band among the transform's logic, the crossbar, lanes and output in the band to the east, and the feed-through channel in the middle.
 `clk_core` enters at the foot of the channel on the south edge.
 
-Both revisions give SIGNOFF PASS at every target of the requirements: the base in run 24 and the ECO revision in run 26, and again in release 1.1 (below).
+Both revisions give SIGNOFF PASS at every target of the requirements: the base in run 24 and the ECO revision in run 26, and again in release 1.1.
 Three aims of the plan (`doc/plan.rst`) are missed and stay open: global route overflows by 2,648 tracks before detailed routing, and the `clk_core` tree's insertion delay and skew lie over their aims (Open below).
 The project's own clock-pin slew check (`make measure`) fails at ss on one SRAM clock pin: 0.160 ns against the project's 0.150 ns (Open below).
 
-Release 1.1 is the commit tagged `release-1.1`. Its release run, `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean clone, is recorded in `runs/runs.rst` (Release 1.1).
+Release 1.1 is commit 35e8e9d, tagged `release-1.1`. From a clean clone of it, `make -j2 signoff SIGNOFF_FLAGS=--release` rebuilt both revisions and gave SIGNOFF PASS for the base (30 checks) and for the ECO revision (31 checks), the record check passing in both (`runs/runs.rst`, Release 1.1; `runs/signoff/release1.1_base.txt`, `runs/signoff/release1.1_eco.txt`).
+It exited 2 on one own check, `make measure` at ss on `u_fft.u_fft256a.u_macro/clk0` (0.160 ns against 0.150 ns) in both revisions; every other own check passed.
 Release 1.0 is commit 7870ddf (`runs/runs.rst`, Release 1.0).
 
 ## Targets and results
@@ -74,6 +75,7 @@ Closed:
 - The hand-off views of both revisions (`make views`): the timing models carry the derates in every arc, the model check compares the worst bit of each of 26 port groups with the derated flat block within 5 ps at ss, tt and ff, and the block's path exceptions stand in `gibsons_chan.top_exceptions.sdc` (`doc/integration.rst`, Views).
 - Sign-off excerpts in `runs/signoff/` give the five worst setup and hold paths of each mode and, for the ECO revision, the frozen figures (`scripts/signoff_excerpt.py`); those of run 20, run 23 and release 1.0 are written again from their reports.
 - Release 1.0 (commit 7870ddf): `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean clone, SIGNOFF PASS for both revisions and every own check passing on the flow of that commit, whose `make measure` read laypnr's extraction.
+- Release 1.1 (commit 35e8e9d): the same command from a clean clone in 1 hour 54 minutes, SIGNOFF PASS for both revisions with the record check; every own check but `make measure` at ss passed (Open).
 
 Open:
 - Global route overflows by 2,648 tracks in the 31.74 um gaps between the SRAMs after the clock tree (run 24, as in run 20), against the plan's aim of no overflow on met1 to met4 before detailed routing. Three attempts (`runs/grt_attempts.rst`) took it from 5,427; the logic that placement puts into the gaps is the area that the 65% density aim needs. Detailed routing clears it with 0 violations. The item stands in `signoff/pending`.
