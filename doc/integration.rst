@@ -294,7 +294,7 @@ Model check
 ~~~~~~~~~~~
 
 Each model is read back in OpenSTA and compared with the flat block at its corner (``check/model_CORNER.rpt``).
-The flat block is timed in laypnr with the revision's functional constraints, their derates and their exceptions included.
+The flat block is timed in the layout tool with the revision's functional constraints, their derates and their exceptions included.
 The model is timed with the same clocks, uncertainty and loads, and with ``gibsons_chan.top_exceptions.sdc``.
 Every port is timed at 0 ns against the clocks of its own port delays, and the resets, which have none, start unclocked.
 The port groups are found by query: each bus or single port at each clock at which the flat block times a path from or to it.

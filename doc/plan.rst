@@ -465,7 +465,7 @@ sign-off clock skew (ns)                       0.418       0.330       0.324
 sign-off setup, func, ss (ns)                  +0.056      -0.425      +0.581
 =============================================  ==========  ==========  ==========
 
-The ``make measure`` rows of runs 16 to 20 read laypnr's extraction.
+The ``make measure`` rows of runs 16 to 20 read the layout tool's extraction.
 On OpenRCX's extraction, which sign-off runs, run 24 (run 20's tree) reads a mean register latency of 4.052 ns, a spread of 0.371 ns, and 0.160 ns of slew at ``u_fft.u_fft256a.u_macro/clk0``, over the 0.150 ns aim (``runs/runs.rst``, Run 24); the sign-off rows are unchanged.
 
 The insertion delay cannot reach 3 ns with this tree builder and these gates.
@@ -486,8 +486,8 @@ A trunk would only add latency to their port paths, and their trees take 2.6 and
 Layout stages after routing
 ---------------------------
 
-The layout tool's antenna check credits a driver's diffusion that OpenROAD's checker and sign-off do not, and its timer gives no slew to nets that no timed path crosses, such as the constant parts of the twiddle tables.
-So OpenROAD's antenna checker and timer judge each routed DEF (``scripts/antenna_check.tcl``, ``scripts/slew_check.tcl``), and an ECO stage on the routed database (``flow/eco.tcl``) acts on their lists in two rounds:
+OpenROAD's antenna checker and timer judge each routed DEF (``scripts/antenna_check.tcl``, ``scripts/slew_check.tcl``), as sign-off's checks do, since the layout tool's own check and timer pass some nets that these fail (``tools/README.rst``, section Sessions in OpenROAD).
+An ECO stage on the routed database (``flow/eco.tcl``) acts on their lists in two rounds:
 
 * a diode at the row point nearest each gate pin over its antenna ratio;
 * slew, setup (0.05 ns margin) and hold (0.05 ns margin) repair on the extracted wires;
@@ -497,10 +497,11 @@ So OpenROAD's antenna checker and timer judge each routed DEF (``scripts/antenna
 The antenna check of the second round's result fails the build on any violation.
 
 Every extraction that the flow's timing and repairs read after detailed routing is OpenROAD's OpenRCX on the written DEF, with the kit's per-cut via resistance, one session a corner (``flow/extract.tcl``, ``flow/extraction.tcl``): the same extraction as sign-off's.
-The layout tool's own extraction reads 8.2% more capacitance at ss from the same rules file, and its timing lay 0.28 to 0.30 ns under sign-off's (``runs/flow_timing.rst``).
 Each stage reads the parasitics, then the constraints, then the parasitics again, so that the port budgets choose their reference pins on the extracted clock tree, as sign-off's timing does.
-``flow/final_timing.tcl`` times the final layout in OpenSTA in OpenROAD, each mode and corner in a session of its own (``$(BUILD)/reports/6_final_timing.rpt``), since the layout tool's timer reads some state-dependent arcs up to 0.12 ns slower than OpenSTA (``runs/flow_timing.rst``, Timer).
-``repair_clock_tree`` in ``flow/route.tcl`` still evens out the routed tree against the layout tool's own extraction, since it runs inside that tool.
+``flow/final_timing.tcl`` times the final layout in OpenSTA in OpenROAD, each mode and corner in a session of its own (``$(BUILD)/reports/6_final_timing.rpt``).
+The layout tool's own extraction reads 8.2% more capacitance at ss from the same rules file on run 23, and the flow's timing on it lay 0.28 to 0.30 ns under sign-off's on runs 20 and 23.
+The layout tool's timer reads two state-dependent arcs up to 0.12 ns slower than OpenSTA on run 24 (``tools/README.rst``, sections Extraction, Timer and Sessions in OpenROAD).
+The clock tree repair after routing (``flow/route.tcl``) still evens out the routed tree against the layout tool's own extraction, since it runs inside that tool.
 
 ECO steps
 ---------

@@ -25,8 +25,8 @@ $(eval $(call layout_step,finish/final,finish,$(BUILD)/route/5_eco2.odb,$(CORNER
 endif
 
 # ANTENNA AND SLEW CHECKS, ECO ROUNDS
-# OpenROAD's antenna checker and timer judge each routed DEF, since the layout tool's check passes some nets that
-# they fail. Each ECO round adds a diode at each pin that the antenna check lists and a buffer after each driver
+# OpenROAD's antenna checker and timer judge each routed DEF (tools/README.rst, section Sessions in OpenROAD).
+# Each ECO round adds a diode at each pin that the antenna check lists and a buffer after each driver
 # that the slew check lists, repairs slew and timing on the extracted wires and routes the changes. A second round
 # takes what the first one's changes bring, and the antenna check of its result fails on any violation.
 ANTENNA_CHECK = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" $(OPENROAD) -exit -no_init scripts/antenna_check.tcl

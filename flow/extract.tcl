@@ -1,8 +1,7 @@
 # EXTRACTION IN OPENROAD
-# Runs in openroad, not laypnr: openroad -exit -no_init flow/extract.tcl, one corner a session.
-# laypnr's own extraction engine reads 8% more capacitance from the same rules file than OpenROAD's OpenRCX, which
-# sign-off runs, and the flow's setup figure lay 0.28 to 0.30 ns under sign-off's on the same layout
-# (runs/flow_timing.rst). Every extraction that the flow's timing and repairs read is therefore this one.
+# Runs in openroad, not in the layout tool: openroad -exit -no_init flow/extract.tcl, one corner a session.
+# Every extraction that the flow's timing and repairs read is this one, OpenRCX as sign-off runs it
+# (tools/README.rst, section Sessions in OpenROAD).
 # Inputs: DEF_FILE (the routed layout), RCX_RULES (the rules file of the corner), SPEF_FILE (the result),
 # TECH_LEF, CELL_LEF and MACRO_LEFS.
 foreach lef [list $::env(TECH_LEF) $::env(CELL_LEF) {*}$::env(MACRO_LEFS)] {

@@ -1,7 +1,7 @@
 # FINAL TIMING
-# Runs in openroad, not laypnr: openroad -exit -no_init flow/final_timing.tcl, one mode (MODE func or shift) and one
-# corner (CORNER ss or ff) a session. The layout tool's timer computes some arcs slower than OpenSTA, which sign-off
-# runs (runs/flow_timing.rst: up to 0.12 ns on a full adder's SUM arc), so the final report is OpenSTA's.
+# Runs in openroad, not in the layout tool: openroad -exit -no_init flow/final_timing.tcl, one mode (MODE func or
+# shift) and one corner (CORNER ss or ff) a session. The final report is OpenSTA's, as sign-off's timing is
+# (tools/README.rst, section Sessions in OpenROAD).
 # Reads the final DEF and the corner's SPEF of flow/finish.tcl: parasitics, the mode's constraints alone, parasitics
 # again, with propagated clocks and on-chip variation.
 # Writes REPORT_FILE: worst and total slack of setup and hold, the worst paths, and slew, load and fanout misses.

@@ -8,15 +8,16 @@ This record gives the cause, the change, and the endpoints before and after it.
 Method
 ------
 
-``scripts/flow_timing_paths.tcl`` takes the flow's 20 worst setup endpoints at ss on run 23's final layout (commit cfd3f16) and writes their paths in the layout tool's timer (laypnr) in three readings.
+``scripts/flow_timing_paths.tcl`` takes the flow's 20 worst setup endpoints at ss on run 23's final layout (commit cfd3f16) and writes their paths in the layout tool's timer in three readings.
 ``scripts/flow_timing_compare.py`` compares each path with sign-off's timing folder of run 23 (``timing/func/ss_100C_1v60``): the slack from ``sta.tsv`` at every endpoint, and the terms of the paths that ``setup.rpt`` holds (9 of the 20).
 ``scripts/spef_compare.py`` compares the flow's SPEF files with sign-off's.
 The tables are in ``runs/flow_timing_run23.txt``, which the first two scripts generate.
+Sign-off's folder of run 23 was later overwritten by run 26's, so only that file's header was written again, by the generator's ``--rewrite-header``, and its table stands as commit 45d5f76 added it.
 
 =======  ================================================  ====================================================
 reading  parasitics                                        order
 =======  ================================================  ====================================================
-before   laypnr's ``extract_parasitics`` (flow/finish.tcl  constraints, then parasitics
+before   the layout tool's extraction (flow/finish.tcl     constraints, then parasitics
          at commit f3bbf1a)
 middle   OpenROAD's OpenRCX (``flow/extract.tcl``)         constraints, then parasitics
 after    OpenROAD's OpenRCX (``flow/extract.tcl``)         parasitics, constraints, parasitics again
@@ -33,7 +34,7 @@ The terms of the 9 paths that sign-off's ``setup.rpt`` holds, flow before the ch
 ==========================  ================================  ====================================================
 term                        difference, before - sign-off     cause
 ==========================  ================================  ====================================================
-data path delay             +0.256 to +0.473 ns               8.2% more wire capacitance in laypnr's extraction
+data path delay             +0.256 to +0.473 ns               8.2% more wire capacitance in the layout tool's extraction
 load on the data path       +26 to +78 fF (+5 to +12%)        the same
 launch clock latency        -0.042 ns (registers)             the clock tree's wires read other values
 capture clock latency       -0.031 to -0.034 ns               the same
@@ -48,20 +49,21 @@ Endpoint 4 (``u_tracker.g_memory[1].u_update.p0_wdata[1]``) is left out of the s
 
 The SPEF files of run 23's final layout, over the 114,085 nets that both hold (``scripts/spef_compare.py``):
 
-======  ====================================  ============================  ================================
-corner  capacitance, laypnr against OpenRCX   capacitance per net, median   wire resistance per net, median
-======  ====================================  ============================  ================================
-ss      1,186.659 pF against 1,096.452 pF     1.236                         0.969
-ff      933.921 pF against 886.697 pF         1.197                         0.979
-======  ====================================  ============================  ================================
+======  =========================================  ============================  ================================
+corner  capacitance, layout tool against OpenRCX   capacitance per net, median   wire resistance per net, median
+======  =========================================  ============================  ================================
+ss      1,186.659 pF against 1,096.452 pF          1.236                         0.969
+ff      933.921 pF against 886.697 pF              1.197                         0.979
+======  =========================================  ============================  ================================
 
-laypnr's extraction engine is its own (``help extract_parasitics``: engine ``metal``); it keeps 1,939,477 couplings where OpenRCX keeps 1,325,142 at 0.1 fF.
-``set_extraction_version`` with the older engine versions gave 1,109.5 pF at ss, still 1.2% over OpenRCX, with 2.6% less resistance; it was not taken.
+The layout tool's extraction engine is its own (``tools/README.rst``, section Extraction).
+It keeps 1,939,477 couplings where OpenRCX keeps 1,325,142 at 0.1 fF.
+Its older engine versions gave 1,109.5 pF at ss, still 1.2% over OpenRCX, with 2.6% less resistance, and were not taken.
 
 Cause
 -----
 
-- The parasitics: laypnr's extraction reads 8.2% more capacitance at ss than OpenRCX from the same rules file.
+- The parasitics: the layout tool's extraction reads 8.2% more capacitance at ss than OpenRCX from the same rules file.
   The middle reading (OpenRCX, constraints first) moves every endpoint to within 9 ps of sign-off; the tracker paths to within 1 ps.
 - The order: with the constraints read before the parasitics, ``at_mean_arrival`` (``constraints/func.sdc``, PORT BUDGETS) chooses the ports' reference pins from a tree without extracted wires, and the ports' nets keep the loads of that reading.
   The ``cfg_addr`` paths read 8 ps under sign-off in the middle reading and within 1 ps in the after reading.
@@ -73,17 +75,17 @@ Timer
 
 The same comparison on the base's final layout of run 24 (commit 45d5f76, ``runs/flow_timing_run24.txt``) leaves a third cause.
 With OpenRCX's parasitics read as sign-off reads them, 14 of the 20 worst endpoints lie within 1 ps of sign-off, and 6 lie 41 to 128 ps under it, all in ``u_fft.g_stage[2].g_rotate.u_rotator.g_multiply.u_cmul`` behind ``u_twiddle.w_im[3]``.
-On that path laypnr's timer and OpenSTA read the same pins, slews and loads, and laypnr's delays are longer on two arcs:
+On that path the layout tool's timer and OpenSTA read the same pins, slews and loads, and the layout tool's delays are longer on two arcs:
 
 =================================================  ===========  ============  ==========
-arc (ss, same input slew and load)                 laypnr       OpenSTA       difference
+arc (ss, same input slew and load)                 layout tool  OpenSTA       difference
 =================================================  ===========  ============  ==========
 ``remap24383`` o22ai_1, B2 rise to Y fall          0.334 ns     0.270 ns      +0.065 ns
 ``u_cmul._5205_`` fa_2, B fall to SUM rise         1.234 ns     1.113 ns      +0.121 ns
 =================================================  ===========  ============  ==========
 
 Both arcs are state-dependent in the Liberty file; the two timers evaluate them differently.
-The difference makes laypnr's reading lower than sign-off's, so repairs in the layout tool act on these paths early, never late.
+The difference makes the layout tool's reading lower than sign-off's, so repairs in the layout tool act on these paths early, never late.
 
 Change
 ------
@@ -99,7 +101,7 @@ Change
 Results
 -------
 
-Run 23's final layout, ECO revision (laypnr's timer for the before and after columns; the tracker and register-port paths have no arc of the table above):
+Run 23's final layout, ECO revision (the layout tool's timer for the before and after columns; the tracker and register-port paths have no arc of the table above):
 
 ======================  ===========  ==========  ==========
 figure                  before       after       sign-off
@@ -124,11 +126,11 @@ setup WNS at ss, shift  +9.877 ns                      +9.877 ns
 hold WNS at ff, shift   +0.107 ns                      +0.107 ns
 ======================  =============================  ==========
 
-laypnr's timer on the same files reads +0.541 ns at ss in ``func`` (``runs/flow_timing_run24.txt``, endpoint 1).
+The layout tool's timer on the same files reads +0.541 ns at ss in ``func`` (``runs/flow_timing_run24.txt``, endpoint 1).
 
 Left as it is
 -------------
 
-- ``repair_clock_tree`` in ``flow/route.tcl`` evens out the routed tree against laypnr's own extraction (``-extract_args``); it runs inside the layout tool and cannot call OpenROAD.
+- The clock tree repair after routing (``flow/route.tcl``) evens out the routed tree against the layout tool's own extraction, since it runs inside that tool and cannot call OpenROAD (``tools/README.rst``, section Extraction).
 - Repairs on estimated wires (``estimate_parasitics``) before detailed routing keep their margins.
-- The repairs read laypnr's timer, which lies up to 128 ps under OpenSTA on paths through the arcs above.
+- The repairs read the layout tool's timer, which lies up to 128 ps under OpenSTA on paths through the arcs above.

@@ -1,6 +1,5 @@
-# Antenna check of a routed DEF by OpenROAD's checker, which credits no driver diffusion on some wires that the
-# layout tool's own check passes. Writes the violating nets and gate pins, one pair a line; with FAIL set to 1
-# it fails on any violation.
+# Antenna check of a routed DEF by OpenROAD's checker, as sign-off checks (tools/README.rst, section Sessions in
+# OpenROAD). Writes the violating nets and gate pins, one pair a line; with FAIL set to 1 it fails on any violation.
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEFS) {

@@ -74,13 +74,13 @@ Closed:
 - The ECO revision: two steps on run 24's routed database add 285 and 243 cells and move 0 and 5 (sign-off's frozen figures, `runs/runs.rst` run 26); new flops join existing `clk_core` leaves, chosen at their legal places, and existing scan chains, and `[frozen]` keeps pins, pin order, outline and clock tree. Its whole sign-off run gives SIGNOFF PASS with setup +0.058 ns at ss (`runs/signoff/run26.txt`); `make equiv-final`, `make scan-flush` and `make views` pass on it.
 - The hand-off views of both revisions (`make views`): the timing models carry the derates in every arc, the model check compares the worst bit of each of 26 port groups with the derated flat block within 5 ps at ss, tt and ff, and the block's path exceptions stand in `gibsons_chan.top_exceptions.sdc` (`doc/integration.rst`, Views).
 - Sign-off excerpts in `runs/signoff/` give the five worst setup and hold paths of each mode and, for the ECO revision, the frozen figures (`scripts/signoff_excerpt.py`); those of run 20, run 23 and release 1.0 are written again from their reports.
-- Release 1.0 (commit 7870ddf): `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean clone, SIGNOFF PASS for both revisions and every own check passing on the flow of that commit, whose `make measure` read laypnr's extraction.
+- Release 1.0 (commit 7870ddf): `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean clone, SIGNOFF PASS for both revisions and every own check passing on the flow of that commit, whose `make measure` read the layout tool's extraction.
 - Release 1.1 (commit 35e8e9d): the same command from a clean clone in 1 hour 54 minutes, SIGNOFF PASS for both revisions with the record check; every own check but `make measure` at ss passed (Open).
 
 Open:
 - Global route overflows by 2,648 tracks in the 31.74 um gaps between the SRAMs after the clock tree (run 24, as in run 20), against the plan's aim of no overflow on met1 to met4 before detailed routing. Three attempts (`runs/grt_attempts.rst`) took it from 5,427; the logic that placement puts into the gaps is the area that the 65% density aim needs. Detailed routing clears it with 0 violations. The item stands in `signoff/pending`.
 - The `clk_core` insertion delay is 3.858 ns at ss against the plan's 3.0 ns aim, and its sign-off skew 0.324 ns against the 0.30 ns aim (run 24): the lane registers see the clock about 1.8 ns after their clock gates (`doc/plan.rst`, Clock trees).
-- `make measure` fails at ss on `u_fft.u_fft256a.u_macro/clk0`: 0.160 ns against the project's 0.150 ns at every corner (0.096 ns at tt, where sign-off's 150 ps limit applies and passes). The pin faces the die's north-west corner, 400 um from the nearest row. Run 20 passed at 0.136 ns on laypnr's extraction, which read 76 fF on that net where OpenRCX reads 92 fF. Four wire and driver changes and a turned FFT256A were tried and none passed (`runs/runs.rst`, Run 24).
+- `make measure` fails at ss on `u_fft.u_fft256a.u_macro/clk0`: 0.160 ns against the project's 0.150 ns at every corner (0.096 ns at tt, where sign-off's 150 ps limit applies and passes). The pin faces the die's north-west corner, 400 um from the nearest row. Run 20 passed at 0.136 ns on the layout tool's extraction, which read 76 fF on that net where OpenRCX reads 92 fF. Four wire and driver changes and a turned FFT256A were tried and none passed (`runs/runs.rst`, Run 24).
 
 Known weaknesses of the checks:
 - Sign-off's mutant check counts 28 of 30 and 15 of 20 in control. `chan_lane.sv:115` and `chan_fft.sv:273` stay open, with proofs that end with no answer (Mutants below); `chan_out.sv:95` is caught by the output unit's bench, not at the port.
@@ -89,13 +89,13 @@ Known weaknesses of the checks:
 - The tracker unit bench emulates the lanes and the output FIFO, so its S5 run checks dispatch against that model and not against the RTL of the lanes and `chan_out`.
 - The ECO steps match new nets to old ones by random simulation (`scripts/eco_diff.py`); only the equivalence checks show a result right. In step 2, gate matches gave `u_dispatch.dsp_overrun` a wrong next state that 32,768 vectors did not show, so step 2 matches register, port and macro outputs only.
 - The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (`doc/design_review.rst`, E1 and E4).
-- The repairs run in laypnr, whose timer reads some state-dependent arcs slower than OpenSTA (o22ai_1 B2 to Y by 65 ps, fa_2 B to SUM by 121 ps); on run 24 six of the 20 worst endpoints read 41 to 128 ps under sign-off in laypnr (`runs/flow_timing.rst`, Timer). The repairs act early there, never late.
-- `repair_clock_tree` in `flow/route.tcl` evens out the routed tree on laypnr's own extraction.
+- The repairs run in the layout tool, whose timer reads some state-dependent arcs slower than OpenSTA (o22ai_1 B2 to Y by 65 ps, fa_2 B to SUM by 121 ps); on run 24 six of the 20 worst endpoints read 41 to 128 ps under sign-off in that timer (`tools/README.rst`, section Timer; `runs/flow_timing.rst`, Timer). The repairs act early there, never late.
+- The clock tree repair after routing (`flow/route.tcl`) evens out the routed tree on the layout tool's own extraction (`tools/README.rst`, section Extraction).
 - The views' exceptions file holds bounds per corner, so a top session that times several corners at once cannot use one set; the file assumes that every path from a pin at one clock falls under the same exception, which holds here and is not checked (`doc/integration.rst`, Views).
 - In the base, a lane holding results still takes jobs into its next-job register, and such jobs are dropped at the window close while other lanes may be free; OVRN reports it in the ECO revision.
 
 Seen and left alone:
-- The layout tool's antenna check and timer miss what OpenROAD's find (a driver's diffusion credit; slew on nets that no timed path crosses); `scripts/antenna_check.tcl` and `scripts/slew_check.tcl` stand in, and the ECO rounds act on their lists.
+- The layout tool's antenna check and timer miss what OpenROAD's find (a driver's diffusion credit; slew on nets that no timed path crosses); `scripts/antenna_check.tcl` and `scripts/slew_check.tcl` stand in, and the ECO rounds act on their lists (`tools/README.rst`, section Sessions in OpenROAD).
 
 ## Mutants
 
