@@ -162,7 +162,7 @@ XCHECK = env SIM_FOUR_STATE="$(SIM_FOUR_STATE)" MACRO_DIR=$(MACRO_DIR) bash test
 
 .PHONY: test-checks xcheck unit-tests bad-copies
 
-test-checks: xcheck unit-tests bad-copies mutant-proofs
+test-checks: xcheck unit-tests bad-copies mutant-proofs measure-bad
 
 xcheck: $(MACRO_LIBS)
 	BUILD_DIR=$(BUILD)/xcheck $(XCHECK)

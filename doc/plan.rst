@@ -395,6 +395,8 @@ S     FFT256B, B4, B5, feed-through channel, B6, B7, TRK1       R0; TRK1 MY
   A soft blockage 40 um deep keeps logic out of each gap's mouth on the band side.
 * The feed-through registers are fenced into the channel inside the rows, stage 1 at row N and stage 2 at row S, and the fence holds nothing else but the clock drivers of B1 and B6, whose clk0 pins face the edge channels next to it.
 * Row N macro tops lie 0.8 um above a multiple of 6.9 um, and so do row S macro tops, within 0.2 um.
+* SRAM clock pins. Each SRAM's clk0 sits in its port-0 corner. FFT256A's and FFT256B's face the core's west end, and TRK0's and TRK1's lie on the east edge 41.7 um from the corner; the edge channels hold no rows, so their drivers stand about 400 um away.
+  Three kinds of floorplan change gave these pins near rows, and none is taken (``runs/runs.rst``, Release 1.2 trials): strips of rows between FFT256A or FFT256B and the core edge took global route over capacity beside B3; FFT256A turned by 180 degrees and FFT256B mirrored in x face clk0 to the gap beside them (33.5 um), but TRK0 and TRK1 clk0 then read 0.16 to 0.24 ns at ss; strips beside TRK0 and TRK1 took global route over capacity in the gaps to B2 and B7.
 * Pins: ``smp_``, ``cfg_``, ``scan_``, ``test_mode``, ``clk_core``, ``rst_core_n``, ``clk_cfg`` and ``rst_cfg_n`` on the west edge, and ``rpt_`` and ``out_`` on the east edge, all on met3 within the band's height (y 470.00 to 1,233.36 um).
   The ``cfg_`` pins lie between the top of FRM and row N (y 1,056.50 to 1,233.36 um), since the register file sits east of FFT512 and the strip below FRM carries the transform.
   ``ft_in`` on the north edge and ``ft_out`` on the south edge lie on met2 at 0.92 um pitch over the channel, bit 0 westmost, each ``ft_out`` bit under its ``ft_in`` bit.
@@ -426,7 +428,19 @@ The tree builder aims at 150 ps of skew and 120 ps of slew at the register clock
   A driver within 12 um of the feed-through fence joins it, since rows stop 4 um short of a macro and the strip beside the fence holds no clkbuf_16.
 * The three synchronized resets are rebuilt as buffer trees by location before the clock tree (``flow/fanout_tree.tcl``), with buf_4 for up to 24 loads at the leaves.
 * After the tree, the SDC is read again with propagated clocks, and setup (ss) and hold (ff, 0.10 ns margin) are repaired.
-* ``make measure`` reads latency, skew and slew at every pin of each tree at ss, ff and tt in both modes (``flow/measure_clocks.tcl``), and fails where a register or SRAM clock pin is over 0.150 ns or another tree pin over the SDC's 1.0 ns.
+* ``make measure`` reads latency, skew and slew at every pin of each tree at ss, ff and tt in both modes (``flow/measure_clocks.tcl``), and fails where a register or SRAM clock pin is over 0.150 ns or another tree pin over the SDC's clock-path limit, or its 1.0 ns design limit where it states none.
+  ``make measure-bad`` (in ``make test-checks``) sees it fail on a copy of the final layout whose FFT256A clk0 driver is a clkbuf_1 or clkinv_1.
+
+The SDC states no clock-path limit (``set_max_transition -clock_path``), so the top and sign-off's electrical check read 1.0 ns on the clock paths, and the 0.150 ns at the register and SRAM clock pins is the project's own check.
+Stated at 0.150 ns, the limit holds every pin of the trees, as the requirements say and ``make measure`` then checks.
+On this tree, with the SDC's buf_2 at each clock port, that fails at ss on about 230 pins (``runs/runs.rst``, Release 1.2 trials, T1):
+
+* the ports' nets: ``clk_ft`` drives 470 um to its tree's root (0.78 ns), ``clk_cfg`` 63 um and ``clk_core`` 115 um to their first cells (0.20 and 0.30 ns); a buf_2 reaches 0.150 ns at about 0.017 pF, and the 45 um edge channel alone takes most of that, so a port buffer at the nearest row still read 0.185 ns (T8);
+* the root of the ``clk_core`` trunk, which drives three clkinv_16 inputs (0.176 ns);
+* 150 to 200 of the tree builder's own nets at 0.150 to 0.200 ns, many driven by the largest cell of their family.
+
+A tree built to 0.115 ns on its nets added 4,000 cells and 0.9 ns of insertion and did not route (T4); resizing the drivers after routing left about 150 pins over and setup at -1.6 to -2.8 ns (T7, T8).
+The limit needs a stronger driver at each clock port than the SDC's buf_2, which the top would have to give, and a tree built with margin for the routed wires; it stays open (README, Open).
 
 Trunk from the south edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -81,7 +81,7 @@ $(BUILD)/finish/final.png: $(BUILD)/finish/final.odb flow/picture.tcl
 # MEASUREMENTS
 # Clock latency, skew and clock-pin slew at each corner in both modes; fails on a pin over the limit
 # The report, $(REPORT_DIR)/clocks_CORNER.rpt, stays when the check fails.
-$(STAMPS)/clocks_%: $(BUILD)/finish/final.odb flow/measure_clocks.tcl $(FUNC_SDC) $(SHIFT_SDC)
+$(STAMPS)/clocks_%: $(BUILD)/finish/final.odb flow/measure_clocks.tcl flow/clock_network.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	CORNER=$* IN_DB=$< $(PNR) flow/measure_clocks.tcl > $(LOGS)/measure_clocks_$*.log 2>&1 || (tail -1 $(LOGS)/measure_clocks_$*.log; exit 1)
 	@touch $@
 
@@ -100,6 +100,18 @@ $(REPORT_DIR)/congestion.png: $(BUILD)/route/5_route.odb scripts/congestion_map.
 
 measure: $(STAMPS)/clocks_ss $(STAMPS)/clocks_ff $(STAMPS)/clocks_tt $(REPORT_DIR)/utilization.rpt $(REPORT_DIR)/congestion.png $(BUILD)/finish/final.png
 
+# The check seen failing: a copy of the final layout in which FFT256A clk0's driver is a clkbuf_1 or clkinv_1
+# (tests/cases/measure/weak_sram_driver.tcl) has to fail at ss and list the pin.
+MEASURE_BAD := $(BUILD)/measure_bad
+MEASURE_BAD_PIN := u_fft.u_fft256a.u_macro/clk0
+measure-bad: $(BUILD)/finish/final.odb
+	rm -rf $(MEASURE_BAD)
+	mkdir -p $(MEASURE_BAD)
+	IN_DB=$< OUT_DB=$(MEASURE_BAD)/final.odb PIN=$(MEASURE_BAD_PIN) $(PNR) tests/cases/measure/weak_sram_driver.tcl > $(MEASURE_BAD)/change.log 2>&1
+	cp $(BUILD)/finish/final.ss.spef $(MEASURE_BAD)/final.ss.spef
+	! CORNER=ss IN_DB=$(MEASURE_BAD)/final.odb REPORT_DIR=$(MEASURE_BAD) $(PNR) flow/measure_clocks.tcl > $(MEASURE_BAD)/measure.log 2>&1
+	grep -F 'over: $(MEASURE_BAD_PIN) ' $(MEASURE_BAD)/clocks_ss.rpt
+
 # CHECKS
 check-floorplan: $(BUILD)/floorplan/2_6_scan_swap.odb $(BUILD)/scan/3_scan.odb
 	STAGE=start IN_DB=$(BUILD)/floorplan/2_6_scan_swap.odb $(PNR) scripts/check_floorplan.tcl
@@ -114,4 +126,4 @@ route: $(BUILD)/route/5_route.odb
 eco: $(BUILD)/route/5_eco2.odb $(BUILD)/route/5_eco2.antenna $(BUILD)/route/5_eco2.slew
 finish: $(BUILD)/route/5_eco2.antenna $(BUILD)/route/5_eco2.slew $(BUILD)/finish/final.odb $(BUILD)/finish/final.gds $(REPORT_DIR)/6_final_timing.rpt
 
-.PHONY: eco measure check-floorplan scan-flush
+.PHONY: eco measure measure-bad check-floorplan scan-flush
