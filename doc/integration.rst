@@ -152,6 +152,9 @@ Every other clock pin at ss, and every clock pin at tt and ff, lies within the l
 At tt that pin reads 0.096 ns (``runs/runs.rst``, Run 24), the worst clock-pin slew in ``build/base/reports/clocks_tt.rpt``.
 Sign-off's own clock-pin limit of 150 ps at tt passes, with 85.4 ps at the worst pin (``runs/signoff/run24.txt``, ``clock_slew_ps``).
 That sign-off check counts the 22,956 register clock pins, and not the SRAM clock pins (``build/signoff/gibsons_chan-base/report.json`` of run 24, check clocks, item ``slew/func/tt_025C_1v80``).
+The hand-off SDC states no clock-path slew limit (``set_max_transition -clock_path``), so a top that reads it holds the block's clock paths to the 1.0 ns design limit only.
+The 0.150 ns at the clock pins stays a figure of this block's own check, and the miss at ss is open (``signoff/pending``, ``clock_pin_slew`` and ``clock_path_limit``).
+The SDC drives each clock port with a buf_2, as every input; at that drive the port's wire to the first cell inside the block reads 0.232 ns (``clk_cfg``), 0.286 ns (``clk_core``) and 0.892 ns (``clk_ft``) at ss in run 24 (``doc/plan.rst``, Clock trees), within the 1.0 ns limit.
 
 Port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin (``constraints/func.sdc``, PORT BUDGETS).
 The top's clock tree must deliver each clock to the pin early by the block's own latency, so that the registers on both sides of a port see the same edge.

@@ -429,15 +429,16 @@ The tree builder aims at 150 ps of skew and 120 ps of slew at the register clock
 * The three synchronized resets are rebuilt as buffer trees by location before the clock tree (``flow/fanout_tree.tcl``), with buf_4 for up to 24 loads at the leaves.
 * After the tree, the SDC is read again with propagated clocks, and setup (ss) and hold (ff, 0.10 ns margin) are repaired.
 * ``make measure`` reads latency, skew and slew at every pin of each tree at ss, ff and tt in both modes (``flow/measure_clocks.tcl``), and fails where a register or SRAM clock pin is over 0.150 ns or another tree pin over the SDC's clock-path limit, or its 1.0 ns design limit where it states none.
-  ``make measure-bad`` (in ``make test-checks``) sees it fail on a copy of the final layout whose FFT256A clk0 driver is a clkbuf_1 or clkinv_1.
+  ``make measure-bad`` (in ``make test-checks``) sees it fail on a copy of the final layout whose B0 clk0 driver is a clkbuf_1 or clkinv_1, a pin within the limit on the layout itself.
 
 The SDC states no clock-path limit (``set_max_transition -clock_path``), so the top and sign-off's electrical check read 1.0 ns on the clock paths, and the 0.150 ns at the register and SRAM clock pins is the project's own check.
 Stated at 0.150 ns, the limit holds every pin of the trees, as the requirements say and ``make measure`` then checks.
-On this tree, with the SDC's buf_2 at each clock port, that fails at ss on about 230 pins (``runs/runs.rst``, Release 1.2 trials, T1):
+On run 24's tree, with the SDC's buf_2 at each clock port, 2,270 pins read over 0.150 ns at ss (run 27, ``make measure``'s walk with the limit added), 724 of them over 0.200 ns.
+With the limit in the SDC the tree builder builds to it, and 231 pins stay over (``runs/runs.rst``, Release 1.2 trials, T1):
 
-* the ports' nets: ``clk_ft`` drives 470 um to its tree's root (0.78 ns), ``clk_cfg`` 63 um and ``clk_core`` 115 um to their first cells (0.20 and 0.30 ns); a buf_2 reaches 0.150 ns at about 0.017 pF, and the 45 um edge channel alone takes most of that, so a port buffer at the nearest row still read 0.185 ns (T8);
-* the root of the ``clk_core`` trunk, which drives three clkinv_16 inputs (0.176 ns);
-* 150 to 200 of the tree builder's own nets at 0.150 to 0.200 ns, many driven by the largest cell of their family.
+* the ports' nets: ``clk_ft`` drives 470 um to its tree's root (0.892 ns in run 24), ``clk_cfg`` 63 um and ``clk_core`` 115 um to their first cells (0.232 and 0.286 ns); a buf_2 reaches 0.150 ns at about 0.017 pF, and the 45 um edge channel alone takes most of that, so a port buffer at the nearest row still read 0.185 ns (T8);
+* the root of the ``clk_core`` trunk, which drives three clkinv_16 inputs (0.179 ns);
+* the tree builder's own nets at 0.150 to 0.365 ns, many driven by the largest cell of their family.
 
 A tree built to 0.115 ns on its nets added 4,000 cells and 0.9 ns of insertion and did not route (T4); resizing the drivers after routing left about 150 pins over and setup at -1.6 to -2.8 ns (T7, T8).
 The limit needs a stronger driver at each clock port than the SDC's buf_2, which the top would have to give, and a tree built with margin for the routed wires; it stays open (README, Open).

@@ -100,10 +100,11 @@ $(REPORT_DIR)/congestion.png: $(BUILD)/route/5_route.odb scripts/congestion_map.
 
 measure: $(STAMPS)/clocks_ss $(STAMPS)/clocks_ff $(STAMPS)/clocks_tt $(REPORT_DIR)/utilization.rpt $(REPORT_DIR)/congestion.png $(BUILD)/finish/final.png
 
-# The check seen failing: a copy of the final layout in which FFT256A clk0's driver is a clkbuf_1 or clkinv_1
-# (tests/cases/measure/weak_sram_driver.tcl) has to fail at ss and list the pin.
+# The check seen failing: a copy of the final layout in which B0 clk0's driver is a clkbuf_1 or clkinv_1
+# (tests/cases/measure/weak_sram_driver.tcl) has to fail at ss and list the pin, which is within the limit on the
+# layout itself.
 MEASURE_BAD := $(BUILD)/measure_bad
-MEASURE_BAD_PIN := u_fft.u_fft256a.u_macro/clk0
+MEASURE_BAD_PIN := u_banks.u_bank0.u_macro/clk0
 measure-bad: $(BUILD)/finish/final.odb
 	rm -rf $(MEASURE_BAD)
 	mkdir -p $(MEASURE_BAD)

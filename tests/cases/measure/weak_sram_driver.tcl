@@ -14,6 +14,8 @@ if {$driver eq "NULL"} {
 set inst [$driver getInst]
 set old [[$inst getMaster] getName]
 set weak_name [expr {[string match *inv* $old] ? "sky130_fd_sc_hd__clkinv_1" : "sky130_fd_sc_hd__clkbuf_1"}]
+# The flow holds the SRAM clock drivers with dont_touch; the copy lifts it for the change.
+$inst setDoNotTouch 0
 if {![$inst swapMaster [[ord::get_db] findMaster $weak_name]]} {
     error "[$inst getName] ($old) does not take $weak_name"
 }

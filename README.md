@@ -14,7 +14,9 @@ The picture is the routed layout of the base, run 24 (commit 45d5f76, `runs/runs
 
 Both revisions give SIGNOFF PASS at every target of the requirements: the base in run 24 and the ECO revision in run 26, and again in release 1.1.
 Three aims of the plan (`doc/plan.rst`) are missed and stay open: global route overflows by 2,648 tracks before detailed routing, and the `clk_core` tree's insertion delay and skew lie over their aims (Open below).
-The project's own clock-pin slew check (`make measure`) fails at ss on one SRAM clock pin: 0.160 ns against the project's 0.150 ns (Open below).
+The project's own clock-pin slew check (`make measure`) fails at ss on one SRAM clock pin: 0.160 ns against the plan's 0.150 ns (Open below).
+The design is not signed off against that limit: nineteen floorplan trials for release 1.2 did not close it (`runs/runs.rst`, Release 1.2 trials), and `signoff/pending` holds it as `clock_pin_slew`.
+The SDC states no clock-path slew limit; `signoff/pending` holds that as `clock_path_limit`.
 
 Release 1.1 is commit 35e8e9d, tagged `release-1.1`. From a clean clone of it, `make -j2 signoff SIGNOFF_FLAGS=--release` rebuilt both revisions and gave SIGNOFF PASS for the base (30 checks) and for the ECO revision (31 checks), the record check passing in both (`runs/runs.rst`, Release 1.1; `runs/signoff/release1.1_base.txt`, `runs/signoff/release1.1_eco.txt`).
 It exited 2 on one own check, `make measure` at ss on `u_fft.u_fft256a.u_macro/clk0` (0.160 ns against 0.150 ns) in both revisions; every other own check passed.
@@ -76,11 +78,15 @@ Closed:
 - Sign-off excerpts in `runs/signoff/` give the five worst setup and hold paths of each mode and, for the ECO revision, the frozen figures (`scripts/signoff_excerpt.py`); those of run 20, run 23 and release 1.0 are written again from their reports.
 - Release 1.0 (commit 7870ddf): `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean clone, SIGNOFF PASS for both revisions and every own check passing on the flow of that commit, whose `make measure` read the layout tool's extraction.
 - Release 1.1 (commit 35e8e9d): the same command from a clean clone in 1 hour 54 minutes, SIGNOFF PASS for both revisions with the record check; every own check but `make measure` at ss passed (Open).
+- `make measure` is seen to fail: `make measure-bad` (in `make test-checks`) makes the driver of B0 clk0, a pin within the limit, a clkbuf_1 or clkinv_1 in a copy of the final layout (`tests/cases/measure/weak_sram_driver.tcl`) and passes only when the check fails and names the pin. The report lists the slowest pins over their limit first.
+- The synthesis, layout, simulation and equivalence tools are named only in `tools/`; the layout tool's extraction, timer, database and the sessions that run in OpenROAD are described in `tools/README.rst`. `scripts/flow_timing_compare.py` writes the headers of `runs/flow_timing_run23.txt` and `runs/flow_timing_run24.txt`; run 24's table is regenerated from its inputs, and run 23's header alone is rewritten (`--rewrite-header`), since run 23's sign-off timing folder is gone (the header says so).
 
 Open:
 - Global route overflows by 2,648 tracks in the 31.74 um gaps between the SRAMs after the clock tree (run 24, as in run 20), against the plan's aim of no overflow on met1 to met4 before detailed routing. Three attempts (`runs/grt_attempts.rst`) took it from 5,427; the logic that placement puts into the gaps is the area that the 65% density aim needs. Detailed routing clears it with 0 violations. The item stands in `signoff/pending`.
 - The `clk_core` insertion delay is 3.858 ns at ss against the plan's 3.0 ns aim, and its sign-off skew 0.324 ns against the 0.30 ns aim (run 24): the lane registers see the clock about 1.8 ns after their clock gates (`doc/plan.rst`, Clock trees).
-- `make measure` fails at ss on `u_fft.u_fft256a.u_macro/clk0`: 0.160 ns against the project's 0.150 ns at every corner (0.096 ns at tt, where sign-off's 150 ps limit applies and passes). The pin faces the die's north-west corner, 400 um from the nearest row. Run 20 passed at 0.136 ns on the layout tool's extraction, which read 76 fF on that net where OpenRCX reads 92 fF. Four wire and driver changes and a turned FFT256A were tried and none passed (`runs/runs.rst`, Run 24).
+- `make measure` fails at ss on `u_fft.u_fft256a.u_macro/clk0`: 0.160 ns against the plan's 0.150 ns at every corner (0.096 ns at tt, where sign-off's 150 ps limit applies and passes). The pin faces the die's north-west corner, 400 um from the nearest row, since the edge channels hold no rows. Run 20 passed at 0.136 ns on the layout tool's extraction, which read 76 fF on that net where OpenRCX reads 92 fF. Four wire and driver changes were tried on run 24 (`runs/runs.rst`, Run 24), and three kinds of floorplan change in nineteen trials (`runs/runs.rst`, Release 1.2 trials): strips of rows beside FFT256A, FFT256B, TRK0 or TRK1 failed global route in eight trials and routed with 4,135 to 5,686 tracks of overflow in three; FFT256A turned and FFT256B mirrored gave their clk0 pins 0.089 ns but put TRK0 and TRK1 clk0 at 0.16 to 0.24 ns. Run 24 stays the best layout, and the design is not signed off against this limit (`signoff/pending`, `clock_pin_slew`).
+- The SDC states no clock-path slew limit (`set_max_transition -clock_path`), so the top and sign-off's electrical check read the 1.0 ns design limit on clock paths, and the 0.150 ns at register and SRAM clock pins is `make measure`'s alone. Stated at 0.150 ns, the limit holds every pin of the trees: on run 24's tree 2,270 pins read over it at ss, and 231 on a tree built to it (trial T1), the clock ports' nets among them, which the SDC's buf_2 drives across the 45 um edge channel (0.23 to 0.89 ns in run 24). A tree built with margin did not route, and drivers resized after routing left about 150 pins over and missed setup (`doc/plan.rst`, Clock trees; `signoff/pending`, `clock_path_limit`).
+- Every SRAM clock pin was to have a driver within about 40 um; FFT256A, FFT256B, TRK0 and TRK1 clk0 have theirs about 400 um away (item above).
 
 Known weaknesses of the checks:
 - Sign-off's mutant check counts 28 of 30 and 15 of 20 in control. `chan_lane.sv:115` and `chan_fft.sv:273` stay open, with proofs that end with no answer (Mutants below); `chan_out.sv:95` is caught by the output unit's bench, not at the port.
@@ -91,6 +97,7 @@ Known weaknesses of the checks:
 - The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (`doc/design_review.rst`, E1 and E4).
 - The repairs run in the layout tool, whose timer reads some state-dependent arcs slower than OpenSTA (o22ai_1 B2 to Y by 65 ps, fa_2 B to SUM by 121 ps); on run 24 six of the 20 worst endpoints read 41 to 128 ps under sign-off in that timer (`tools/README.rst`, section Timer; `runs/flow_timing.rst`, Timer). The repairs act early there, never late.
 - The clock tree repair after routing (`flow/route.tcl`) evens out the routed tree on the layout tool's own extraction (`tools/README.rst`, section Extraction).
+- The tree builder takes each SRAM clock driver's net for a tree of its own and ends it with an inverter pair at the driver's end, whose last net does not keep the met3-met4 rule that `flow/cts.tcl` sets; on the 380 um nets to TRK0 and TRK1 clk0 the slew at the pin then follows the route (0.150 ns or less in run 24, 0.16 to 0.20 ns in the trials).
 - The views' exceptions file holds bounds per corner, so a top session that times several corners at once cannot use one set; the file assumes that every path from a pin at one clock falls under the same exception, which holds here and is not checked (`doc/integration.rst`, Views).
 - In the base, a lane holding results still takes jobs into its next-job register, and such jobs are dropped at the window close while other lanes may be free; OVRN reports it in the ECO revision.
 
