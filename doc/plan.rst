@@ -396,7 +396,7 @@ S     FFT256B, B4, B5, feed-through channel, B6, B7, TRK1       R0; TRK1 MY
 * The feed-through registers are fenced into the channel inside the rows, stage 1 at row N and stage 2 at row S, and the fence holds nothing else but the clock drivers of B1 and B6, whose clk0 pins face the edge channels next to it.
 * Row N macro tops lie 0.8 um above a multiple of 6.9 um, and so do row S macro tops, within 0.2 um.
 * SRAM clock pins. Each SRAM's clk0 sits in its port-0 corner. FFT256A's and FFT256B's face the core's west end, and TRK0's and TRK1's lie on the east edge 41.7 um from the corner; the edge channels hold no rows, so their drivers stand about 400 um away.
-  Three kinds of floorplan change gave these pins near rows, and none is taken (``runs/runs.rst``, Release 1.2 trials): strips of rows between FFT256A or FFT256B and the core edge took global route over capacity beside B3; FFT256A turned by 180 degrees and FFT256B mirrored in x face clk0 to the gap beside them (33.5 um), but TRK0 and TRK1 clk0 then read 0.16 to 0.24 ns at ss; strips beside TRK0 and TRK1 took global route over capacity in the gaps to B2 and B7.
+  Three kinds of floorplan change gave these pins near rows, and none is taken (``runs/runs.rst``, Release 1.2 trials): strips of rows between FFT256A or FFT256B and the core edge took global route over capacity beside B3; FFT256A turned by 180 degrees and FFT256B mirrored in x face clk0 to the gap beside them (33.5 um), but TRK0, TRK1 or FFT256B clk0 then read 0.153 to 0.257 ns at ss; strips beside TRK0 and TRK1 took global route over capacity in the gaps to B2 and B7.
 * Pins: ``smp_``, ``cfg_``, ``scan_``, ``test_mode``, ``clk_core``, ``rst_core_n``, ``clk_cfg`` and ``rst_cfg_n`` on the west edge, and ``rpt_`` and ``out_`` on the east edge, all on met3 within the band's height (y 470.00 to 1,233.36 um).
   The ``cfg_`` pins lie between the top of FRM and row N (y 1,056.50 to 1,233.36 um), since the register file sits east of FFT512 and the strip below FRM carries the transform.
   ``ft_in`` on the north edge and ``ft_out`` on the south edge lie on met2 at 0.92 um pitch over the channel, bit 0 westmost, each ``ft_out`` bit under its ``ft_in`` bit.

@@ -15,7 +15,7 @@ The picture is the routed layout of the base, run 24 (commit 45d5f76, `runs/runs
 Both revisions give SIGNOFF PASS at every target of the requirements: the base in run 24 and the ECO revision in run 26, and again in release 1.1.
 Three aims of the plan (`doc/plan.rst`) are missed and stay open: global route overflows by 2,648 tracks before detailed routing, and the `clk_core` tree's insertion delay and skew lie over their aims (Open below).
 The project's own clock-pin slew check (`make measure`) fails at ss on one SRAM clock pin: 0.160 ns against the plan's 0.150 ns (Open below).
-The design is not signed off against that limit: nineteen floorplan trials for release 1.2 did not close it (`runs/runs.rst`, Release 1.2 trials), and `signoff/pending` holds it as `clock_pin_slew`.
+The design is not signed off against that limit: twenty floorplan trials for release 1.2 did not close it (`runs/runs.rst`, Release 1.2 trials), and `signoff/pending` holds it as `clock_pin_slew`.
 The SDC states no clock-path slew limit; `signoff/pending` holds that as `clock_path_limit`.
 
 Release 1.1 is commit 35e8e9d, tagged `release-1.1`. From a clean clone of it, `make -j2 signoff SIGNOFF_FLAGS=--release` rebuilt both revisions and gave SIGNOFF PASS for the base (30 checks) and for the ECO revision (31 checks), the record check passing in both (`runs/runs.rst`, Release 1.1; `runs/signoff/release1.1_base.txt`, `runs/signoff/release1.1_eco.txt`).
@@ -84,7 +84,7 @@ Closed:
 Open:
 - Global route overflows by 2,648 tracks in the 31.74 um gaps between the SRAMs after the clock tree (run 24, as in run 20), against the plan's aim of no overflow on met1 to met4 before detailed routing. Three attempts (`runs/grt_attempts.rst`) took it from 5,427; the logic that placement puts into the gaps is the area that the 65% density aim needs. Detailed routing clears it with 0 violations. The item stands in `signoff/pending`.
 - The `clk_core` insertion delay is 3.858 ns at ss against the plan's 3.0 ns aim, and its sign-off skew 0.324 ns against the 0.30 ns aim (run 24): the lane registers see the clock about 1.8 ns after their clock gates (`doc/plan.rst`, Clock trees).
-- `make measure` fails at ss on `u_fft.u_fft256a.u_macro/clk0`: 0.160 ns against the plan's 0.150 ns at every corner (0.096 ns at tt, where sign-off's 150 ps limit applies and passes). The pin faces the die's north-west corner, 400 um from the nearest row, since the edge channels hold no rows. Run 20 passed at 0.136 ns on the layout tool's extraction, which read 76 fF on that net where OpenRCX reads 92 fF. Four wire and driver changes were tried on run 24 (`runs/runs.rst`, Run 24), and three kinds of floorplan change in nineteen trials (`runs/runs.rst`, Release 1.2 trials): strips of rows beside FFT256A, FFT256B, TRK0 or TRK1 failed global route in eight trials and routed with 4,135 to 5,686 tracks of overflow in three; FFT256A turned and FFT256B mirrored gave their clk0 pins 0.089 ns but put TRK0 and TRK1 clk0 at 0.16 to 0.24 ns. Run 24 stays the best layout, and the design is not signed off against this limit (`signoff/pending`, `clock_pin_slew`).
+- `make measure` fails at ss on `u_fft.u_fft256a.u_macro/clk0`: 0.160 ns against the plan's 0.150 ns at every corner (0.096 ns at tt, where sign-off's 150 ps limit applies and passes). The pin faces the die's north-west corner, 400 um from the nearest row, since the edge channels hold no rows. Run 20 passed at 0.136 ns on the layout tool's extraction, which read 76 fF on that net where OpenRCX reads 92 fF. Four wire and driver changes were tried on run 24 (`runs/runs.rst`, Run 24), and three kinds of floorplan change in twenty trials (`runs/runs.rst`, Release 1.2 trials): strips of rows beside FFT256A, FFT256B, TRK0 or TRK1 failed global route in eight trials and routed with 4,135 to 5,686 tracks of overflow in three; FFT256A turned and FFT256B mirrored gave their clk0 pins 0.089 ns but put TRK0, TRK1 or FFT256B clk0 at 0.153 to 0.257 ns, and in run 24's trial and in T20 the turned FFT256A left an antenna miss at B2 `din0[13]` and setup at -0.250 ns. Run 24 stays the best layout, and the design is not signed off against this limit (`signoff/pending`, `clock_pin_slew`).
 - The SDC states no clock-path slew limit (`set_max_transition -clock_path`), so the top and sign-off's electrical check read the 1.0 ns design limit on clock paths, and the 0.150 ns at register and SRAM clock pins is `make measure`'s alone. Stated at 0.150 ns, the limit holds every pin of the trees: on run 24's tree 2,270 pins read over it at ss, and 231 on a tree built to it (trial T1), the clock ports' nets among them, which the SDC's buf_2 drives across the 45 um edge channel (0.23 to 0.89 ns in run 24). A tree built with margin did not route, and drivers resized after routing left about 150 pins over and missed setup (`doc/plan.rst`, Clock trees; `signoff/pending`, `clock_path_limit`).
 - Every SRAM clock pin was to have a driver within about 40 um; FFT256A, FFT256B, TRK0 and TRK1 clk0 have theirs about 400 um away (item above).
 
