@@ -135,7 +135,9 @@ A proof runs the equivalence tool on a port view of the mutated module against t
 | `make eco-src`, `make eco-synth` | the frozen RTL and bench with the patches of `eco/` applied, in `build/eco/src`, and its synthesis |
 | `make eco-finish` | the two ECO steps on the base's routed database (`flow/eco_layout.mk`), then fill and GDS, into `build/eco`; each step fails over 300 cells added or moved |
 | `make test-eco-bench`, `make test-eco-function` | sign-off's bench, and coverage and mutants, on the ECO revision's patched copy |
-| `make test-checks` | the project's own checks below (part of `make test`); about 3 minutes from an empty build folder, most of it in building the benches |
+| `make test-checks` | the project's own checks below (part of `make test`); `make measure-bad` in it builds the base through `make finish` first |
+| `make measure-bad` | `make measure` at ss on a copy of the final layout whose B0 clk0 driver is a clkbuf_1 or clkinv_1; passes only when the check fails and names the pin |
+| `make sram-slews` | the slew of each SRAM clock pin at ss, tt and ff with its driver and distance, in `$(BUILD)/reports/sram_clock_slews.txt` |
 | `make xcheck` | the four-state check: no control output unknown after reset, and no register that the RTL resets unknown in reset or after it |
 | `make unit-tests` | the unit benches of the register port, transform, lanes, tracker and dispatch, and output |
 | `make bad-copies` | each check above on a changed copy of the RTL, where it must fail and name the fault: `sweep_armed` without its reset, the overrun condition without its window-close term, and four mutants |
