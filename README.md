@@ -12,14 +12,16 @@ It comes in two revisions: the base, and the ECO revision with a hysteresis marg
 The picture is the routed layout of the base, run 24 (commit 45d5f76, `runs/runs.rst`), drawn by `make measure`: macro rows along the north and south edges ending in the tracker memories TRK0 and TRK1, FRM and FFT512 at the west end of the band among the transform's logic, the crossbar, lanes and output in the band to the east, and the feed-through channel in the middle.
 `clk_core` enters at the foot of the channel on the south edge.
 
-Both revisions give SIGNOFF PASS at every target of the requirements: the base in run 24 and the ECO revision in run 26, and again in release 1.1.
+Both revisions give SIGNOFF PASS at every target of the requirements: the base in run 24 and the ECO revision in run 26, and again in releases 1.1 and 1.2.
 Three aims of the plan (`doc/plan.rst`) are missed and stay open: global route overflows by 2,648 tracks before detailed routing, and the `clk_core` tree's insertion delay and skew lie over their aims (Open below).
 The project's own clock-pin slew check (`make measure`) fails at ss on one SRAM clock pin: 0.160 ns against the plan's 0.150 ns (Open below).
 The design is not signed off against that limit: twenty floorplan trials for release 1.2 did not close it (`runs/runs.rst`, Release 1.2 trials), and `signoff/pending` holds it as `clock_pin_slew`.
 The SDC states no clock-path slew limit; `signoff/pending` holds that as `clock_path_limit`.
 
-Release 1.1 is commit 35e8e9d, tagged `release-1.1`. From a clean clone of it, `make -j2 signoff SIGNOFF_FLAGS=--release` rebuilt both revisions and gave SIGNOFF PASS for the base (30 checks) and for the ECO revision (31 checks), the record check passing in both (`runs/runs.rst`, Release 1.1; `runs/signoff/release1.1_base.txt`, `runs/signoff/release1.1_eco.txt`).
+Release 1.2 is commit ba325e4, tagged `release-1.2`. From a clean clone of it, with an empty HOME, `make -j2 signoff SIGNOFF_FLAGS=--release` rebuilt both revisions in 1 hour 33 minutes and gave SIGNOFF PASS for the base (30 checks) and for the ECO revision (31 checks), the record check passing in both (`runs/runs.rst`, Release 1.2; `runs/signoff/release1.2_base.txt`, `runs/signoff/release1.2_eco.txt`).
 It exited 2 on one own check, `make measure` at ss on `u_fft.u_fft256a.u_macro/clk0` (0.160 ns against 0.150 ns) in both revisions; every other own check passed.
+So the design is signed off by sign-off at every target of the requirements, and is not signed off against the plan's 0.150 ns clock-pin slew; that item and the unstated clock-path limit stay open (`signoff/pending`).
+Release 1.2's layouts equal release 1.1's (commit 35e8e9d, `release-1.1`) and runs 24 and 26; release 1.0 is commit 7870ddf (`runs/runs.rst`).
 Release 1.0 is commit 7870ddf (`runs/runs.rst`, Release 1.0).
 
 ## Targets and results
@@ -78,6 +80,7 @@ Closed:
 - Sign-off excerpts in `runs/signoff/` give the five worst setup and hold paths of each mode and, for the ECO revision, the frozen figures (`scripts/signoff_excerpt.py`); those of run 20, run 23 and release 1.0 are written again from their reports.
 - Release 1.0 (commit 7870ddf): `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean clone, SIGNOFF PASS for both revisions and every own check passing on the flow of that commit, whose `make measure` read the layout tool's extraction.
 - Release 1.1 (commit 35e8e9d): the same command from a clean clone in 1 hour 54 minutes, SIGNOFF PASS for both revisions with the record check; every own check but `make measure` at ss passed (Open).
+- Release 1.2 (commit ba325e4, tagged `release-1.2`): the same command from a clean clone in 1 hour 33 minutes, SIGNOFF PASS for both revisions with the record check; every own check but `make measure` at ss passed (Open). These are release 1.2's whole sign-off runs; the layouts equal runs 24 and 26. `.ci/run` passed on clean clones of ba325e4 and bd4f737.
 - `make measure` is seen to fail: `make measure-bad` (in `make test-checks`) makes the driver of B0 clk0, a pin within the limit, a clkbuf_1 or clkinv_1 in a copy of the final layout (`tests/cases/measure/weak_sram_driver.tcl`) and passes only when the check fails and names the pin. The report lists the slowest pins over their limit first.
 - The synthesis, layout, simulation and equivalence tools are named only in `tools/`; the layout tool's extraction, timer, database and the sessions that run in OpenROAD are described in `tools/README.rst`. `scripts/flow_timing_compare.py` writes the headers of `runs/flow_timing_run23.txt` and `runs/flow_timing_run24.txt`; run 24's table is regenerated from its inputs, and run 23's header alone is rewritten (`--rewrite-header`), since run 23's sign-off timing folder is gone (the header says so).
 
