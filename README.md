@@ -100,7 +100,7 @@ Known weaknesses of the checks:
 - The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (`doc/design_review.rst`, E1 and E4).
 - The repairs run in the layout tool, whose timer reads some state-dependent arcs slower than OpenSTA (o22ai_1 B2 to Y by 65 ps, fa_2 B to SUM by 121 ps); on run 24 six of the 20 worst endpoints read 41 to 128 ps under sign-off in that timer (`tools/README.rst`, section Timer; `runs/flow_timing.rst`, Timer). The repairs act early there, never late.
 - The clock tree repair after routing (`flow/route.tcl`) evens out the routed tree on the layout tool's own extraction (`tools/README.rst`, section Extraction).
-- The tree builder takes each SRAM clock driver's net for a tree of its own and ends it with an inverter pair at the driver's end, whose last net does not keep the met3-met4 rule that `flow/cts.tcl` sets; on the 380 um nets to TRK0 and TRK1 clk0 the slew at the pin then follows the route (0.150 ns or less in run 24, 0.16 to 0.20 ns in the trials).
+- The four SRAM clock pins about 400 um from a row (FFT256A, FFT256B, TRK0 and TRK1 clk0) take a clkinv_8 into a clkinv_16 (`flow/cts.tcl`), and their slew follows the route: 0.133 to 0.160 ns at ss in run 24. Where a clkbuf_16 drove such a pin (trials T12 to T19), the tree builder ended its net with an inverter pair at the driver's end, whose last net did not keep the met3-met4 rule, and the pins read 0.153 to 0.257 ns (`runs/runs.rst`, Release 1.2 trials).
 - The views' exceptions file holds bounds per corner, so a top session that times several corners at once cannot use one set; the file assumes that every path from a pin at one clock falls under the same exception, which holds here and is not checked (`doc/integration.rst`, Views).
 - In the base, a lane holding results still takes jobs into its next-job register, and such jobs are dropped at the window close while other lanes may be free; OVRN reports it in the ECO revision.
 
