@@ -46,6 +46,9 @@ set_load 0.010 [all_outputs]
 # Every pin, those included, is held to 1.0 ns, two thirds of the cell library's 1.5 ns, which leaves room for extraction.
 # A 0.5 ns limit cost 17% of cell area in repair at the first placement.
 set_max_transition 1.0 [current_design]
+# Every pin of the clock trees is held to 0.250 ns. Sign-off's clock-pin limit is 150 ps at tt, and a tree pin's
+# slew at ss is 1.67 times its slew at tt (FFT256A clk0 in run 27: 0.160 ns at ss, 0.096 ns at tt).
+set_max_transition 0.250 -clock_path [all_clocks]
 
 # TEST CONTROLS
 if {$constraint_mode eq "shift"} {

@@ -418,53 +418,96 @@ Power grid
 Clock trees
 -----------
 
-``clk_core`` enters on the south edge and runs through a placed trunk to eight taps and the lane clock gates (``flow/clock_trunk.tcl``, below), and the tree builder balances the registers under it.
-``clk_ft`` and ``clk_cfg`` each get a tree from their north-edge or west-edge pin (``flow/cts.tcl``).
+``clk_core`` enters on the south edge and runs through a placed trunk to eight taps (``flow/clock_trunk.tcl``, below), and the tree builder balances the registers, the clock gates and their copies under it.
+``clk_ft`` and ``clk_cfg`` each get a tree from the clkbuf_16 beside their north-edge or west-edge pin (``flow/cts.tcl``).
 The tree builder aims at 150 ps of skew and 120 ps of slew at the register clock pins at ss, which leaves 30 ps under sign-off's 150 ps clock-pin limit for the routed wires.
 
-* ``clk_core`` reaches the registers directly, through the six lane clock gates (``g_lane[*].u_lane.u_gate``) and through the six transform delay-line gates.
+* ``clk_core`` reaches the registers directly and through the clock gates: the six lane gates (``g_lane[*].u_lane.u_gate.u_cell``), the six transform delay-line gates (``u_fft.g_stage[*].u_butterfly.u_gate.u_cell``) and their copies (Clock gate copies, below).
 * Each of the 28 SRAM clock pins gets its own driver at the nearest row before the tree is built, so that the tree builder balances the SRAM pins with the registers.
   FFT256A's clk0 faces the north core edge about 400 um from the nearest row, and gets a clkinv_8 into a clkinv_16.
   A driver within 12 um of the feed-through fence joins it, since rows stop 4 um short of a macro and the strip beside the fence holds no clkbuf_16.
 * The three synchronized resets are rebuilt as buffer trees by location before the clock tree (``flow/fanout_tree.tcl``), with buf_4 for up to 24 loads at the leaves.
 * After the tree, the SDC is read again with propagated clocks, and setup (ss) and hold (ff, 0.10 ns margin) are repaired.
-* ``make measure`` reads latency, skew and slew at every pin of each tree at ss, ff and tt in both modes (``flow/measure_clocks.tcl``), and fails where a register or SRAM clock pin is over 0.150 ns or another tree pin over the SDC's clock-path limit, or its 1.0 ns design limit where it states none.
+* ``make measure`` reads latency, skew and slew at every pin of each tree at ss, ff and tt in both modes (``flow/measure_clocks.tcl``), and fails where a register or SRAM clock pin is over 0.150 ns or another tree pin over the SDC's clock-path limit.
   ``make measure-bad`` (in ``make test-checks``) sees it fail on a copy of the final layout whose B0 clk0 driver is a clkbuf_1 or clkinv_1, a pin within the limit on the layout itself.
 
-The SDC states no clock-path limit (``set_max_transition -clock_path``), so the top and sign-off's electrical check read 1.0 ns on the clock paths, and the 0.150 ns at the register and SRAM clock pins is the project's own check.
-Stated at 0.150 ns, the limit holds every pin of the trees, as the requirements say and ``make measure`` then checks.
-On run 24's tree, with the SDC's buf_2 at each clock port, 2,270 pins read over 0.150 ns at ss (run 27, ``make measure``'s walk with the limit added), 724 of them over 0.200 ns.
-With the limit in the SDC the tree builder builds to it, and 231 pins stay over (``runs/runs.rst``, Release 1.2 trials, T1):
+Clock ports
+~~~~~~~~~~~
 
-* the ports' nets: ``clk_ft`` drives 470 um to its tree's root (0.892 ns in run 24), ``clk_cfg`` 63 um and ``clk_core`` 115 um to their first cells (0.232 and 0.286 ns); a buf_2 reaches 0.150 ns at about 0.017 pF, and the 45 um edge channel alone takes most of that, so a port buffer at the nearest row still read 0.185 ns (T8);
-* the root of the ``clk_core`` trunk, which drives three clkinv_16 inputs (0.179 ns);
-* the tree builder's own nets at 0.150 to 0.365 ns, many driven by the largest cell of their family.
+The top drives each clock port from its own clock tree, not from a data buffer.
+``constraints/func.sdc`` (and through it ``shift.sdc`` and ``eco_func.sdc``) gives ``clk_core``, ``clk_ft`` and ``clk_cfg`` an input transition of 0.150 ns (``set_input_transition``); the data ports keep the buf_2 driving cell (``set_driving_cell ... [all_inputs -no_clocks]``).
+``doc/integration.rst`` states the edge as a requirement on the top, with each clock pin's load.
 
-A tree built to 0.115 ns on its nets added 4,000 cells and 0.9 ns of insertion and did not route (T4); resizing the drivers after routing left about 150 pins over and setup at -1.6 to -2.8 ns (T7, T8).
-The limit needs a stronger driver at each clock port than the SDC's buf_2, which the top would have to give, and a tree built with margin for the routed wires; it stays open (README, Open).
+* Each clock port drives one clkbuf_16 at the row point nearest its pin (``flow/cts.tcl``, CLOCK PORTS), found from the port's pin shape and the rows by query.
+  The port's net crosses the 45 um edge channel and the row's first sites: 55 to 61 um.
+* ``clk_core``'s clkbuf_16 is the trunk's foot; it drives the first inverter of the feed up the channel.
+  ``clk_ft``'s and ``clk_cfg``'s clkbuf_16 is the root of the tree that the builder makes; ``clk_ft``'s tree runs from it to its registers in the channel fence.
+* The clkbuf_16 and the port's net are held (``dont_touch``); the net is routed on met3 and met4.
+  A clkbuf_16 within 12 um of a fence joins the fence's group, as the SRAM clock drivers do.
+* Before, the ports drove 115 um (``clk_core``), 470 um (``clk_ft``) and 63 um (``clk_cfg``) to their first cells, 0.286, 0.892 and 0.232 ns at ss in run 27, with the SDC's buf_2 as the driver.
+
+Clock-path limit
+~~~~~~~~~~~~~~~~
+
+``constraints/func.sdc`` states ``set_max_transition 0.250 -clock_path [all_clocks]``.
+Sign-off's clock-pin limit is 150 ps at tt.
+A tree pin's slew at ss is 1.67 times its slew at tt (run 27, FFT256A clk0: 0.160 ns at ss, 0.096 ns at tt), so 0.150 ns at tt is 0.250 ns at ss.
+The limit holds every pin of the trees: buffers, inverters, clock gates and their copies, SRAM clock drivers, register and SRAM clock pins.
+The register and SRAM clock pins keep the plan's own 0.150 ns aim at every corner in ``make measure``.
+
+* The hand-off SDC (``make views``) carries the limit, so the top reads it on the block's clock ports.
+* ``make measure`` reads the limit from the SDC and checks every tree pin against it at ss, tt and ff in both modes.
+
+Clock gate copies
+~~~~~~~~~~~~~~~~~
+
+A clock gate whose registers are many and spread wide gets copies, each over a compact group of its registers (``flow/gate_clones.tcl``, sourced by ``flow/cts.tcl`` before the trunk is built).
+
+* A gate with more than 256 registers behind it is split: its registers are halved by place, across the longer side of their bounding box, until each group holds at most 256.
+  Each group gets a copy of the gate (sdlclkp, the gate's own cell) at the group's middle; the gate itself takes the first group.
+  Each copy takes the gate's CLK, GATE and SCE nets, so that every copy opens on the same enable and the same test enable as the gate.
+  A copy keeps the gate's name with the suffix ``_cN``.
+* Counts on run 27's placement: each lane gate's 1,830 registers go to 8 groups of 228 or 229; the stage-0 delay-line gate's 2,048 to 8 groups of 256; stage 1's 1,024 to 4; stage 2's 512 to 2; stages 3 to 5 (256, 128, 64) keep one gate.
+  53 copies in all.
+* The lane gates lose their own trunk branch; every gate and copy joins its nearest tap, as the registers do, and the tree builder balances the gated registers against the ungated ones.
+* Why copies and not a region per lane: the lanes' registers overlap in place, since each lane reads all eight banks, four in each macro row, through the crossbar.
+  A region per lane would hold each lane's 1,830 registers in a sixth of the band east of the channel, and the crossbar's reads from the far banks would cross the band in every lane; the gaps between the SRAMs already hold run 24's 2,648 tracks of overflow.
+  Copies leave the placement of every register as it is.
+* Equivalence: each copy is the same cell on the same enable, so a register behind a copy sees the same enabled clock as behind the gate.
+  Sign-off's equiv and rtl checks prove clock gates as enables; ``make equiv-final`` proves the final netlist against the RTL.
+* Scan and test: each copy's SCE is the gate's, so in shift mode every copy passes the clock as the gate does; the chains do not change.
+  The four-state check and scan flush run on the final netlist, copies included.
+* Timing: each GATE net gains up to 7 loads spread over up to 1.6 x 0.9 mm; repair after the tree buffers it, and sign-off times the enable at each copy's clock pin.
+* The ECO steps put new flops on existing leaves of the new tree (ECO steps, below); they add no gate and no copy.
+* No RTL change: the copies are made in the layout.
 
 Trunk from the south edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run 16 built the ``clk_core`` tree with the tree builder alone from a west-edge pin, 4.5 ns of insertion at ss.
-It has a pre-built trunk (``flow/clock_trunk.tcl``, derivation in ``runs/clock_structure.rst``).
+It has a pre-built trunk (``flow/clock_trunk.tcl``, first derivation in ``runs/clock_structure.rst``).
 Run 17 tried the trunk on run 16's floorplan and missed setup on one path round FRM by 0.425 ns, after the ECO stage's slew buffers.
-Run 20 takes it on the floorplan of ``runs/grt_attempts.rst`` (FFT256B and B3 swapped), with setup repaired again after the slew buffers (``flow/eco.tcl``), and passes sign-off with shorter insertion, lower skew and more setup slack than run 16.
+Run 20 took it on the floorplan of ``runs/grt_attempts.rst`` (FFT256B and B3 swapped), with setup repaired again after the slew buffers (``flow/eco.tcl``), and passed sign-off with shorter insertion, lower skew and more setup slack than run 16.
+Release 1.3 keeps the floorplan, the H and the taps, and changes the foot, the pieces and the clock gates (``runs/runs.rst``, Release 1.3).
 
 * Sinks. ``clk_core`` has 22,685 sinks across the whole core width, and two thirds of them (15,012) sit behind 12 clock gates.
-  Each lane gate drives 1,830 registers spread over 1.4 x 0.7 mm of the band east of the channel, and they see the clock about 1.8 ns after the gate's clock pin at ss, 0.33 to 0.41 ns of it in the gate.
+  Each lane gate has 1,830 registers spread over 1.6 x 0.9 mm of the band east of the channel.
+  Behind one gate they saw the clock about 1.8 ns after the gate's clock pin at ss, 0.33 to 0.41 ns of it in the gate (run 24).
 * Pin. The middle of the band lies 0.9 mm from the middle of the south edge and 1.8 mm from the west-edge pin.
   ``clk_core`` stands on met2 one free track east of ``ft_out[128]`` on the south edge (x 1,670.95 um).
-* Cells. At ss a clkinv_16 drives 0.10 pF in 0.14 to 0.15 ns with a 0.11 to 0.12 ns edge; a clkbuf_16 takes 0.33 ns at that load (Liberty ss_100C_1v60, 0.1 ns input edge).
-  Pieces of at most 240 um of met3 (0.215 fF/um) into the next clkinv_16 (0.038 pF) make about 0.09 pF.
-  Each branch holds an even number of inverters at equal steps, so each split keeps the polarity and equal branches hold equal cells.
-* Shape. A clkbuf_16 at the channel's foot inside the feed-through fence, 4 clkinv_16 up the channel to a root at the middle of the band (896 um), then an H of equal branches: 295 um up and down to the strips above and below the band macros, 834 um east and west, and 417 um to eight taps in the middle of each quarter of the core width.
-  The six lane gates stand side by side at the mean place of all lane registers and take a branch of 6 clkinv_16 (968 um) from the root.
-  47 cells in all, on met3 and met4, held with ``dont_touch``.
-* Delays at ss on placement estimates: root 1.155 ns, tap drivers 2.318 to 2.374 ns (56 ps apart, from the loads below them), lane gates' branch 1.942 ns.
-  The root and the quarter nodes drive two or three branches, and their edges were 0.165 and 0.132 ns, over the 0.120 ns aim.
+* Cells. At ss a clkinv_16 drives 0.10 pF in 0.14 to 0.15 ns with a 0.11 to 0.12 ns edge, and 0.17 pF in about 0.20 ns with a 0.18 ns edge (Liberty ss_100C_1v60).
+  Met3 takes 0.215 fF/um, and a clkinv_16 input 0.038 pF.
+  Pieces of at most 450 um make 0.14 pF into one inverter and 0.17 pF into two, under the 0.250 ns clock-path limit.
+  Run 24's trunk used pieces of at most 240 um and an even count of inverters on every branch: 12 stages from the foot to a tap, against 6 now.
+  A branch holds as few inverters as its length allows; where the stages from the foot to a tap are odd, the feed takes one more, so every tap keeps the clock's polarity.
+* Shape. The clock port's clkbuf_4 and clkbuf_16 at the row nearest the pin (Clock ports, above), 2 clkinv_16 up the channel to a root at the middle of the band (896 um), then an H of equal branches: 1 clkinv_16 for the 295 um up and down to the strips above and below the band macros, 2 for the 834 um east and west, and 1 for the 417 um to each of eight taps in the middle of each quarter of the core width.
+  Each tap has two nets from one branch point, each driven by its own clkinv_16: one for the registers and SRAM clock drivers, one for the clock gates and their copies.
+  30 cells in all, on met3 and met4, held with ``dont_touch``.
+* Gates at the taps. A gated register sees the clock after the gate and the gate's own tree.
+  With the gates and copies on a net of their own at each tap, the tree builder reaches them in a few levels, and that time runs beside the deeper tree of the ungated registers instead of after it.
+  Run 24's lane gates stood together at the mean place of all lane registers on a branch of their own; the copies stand amid their registers, so that branch is gone.
 * Tree builder. With ``-clk_nets`` on the tap and gated nets, it built a tree on each and balanced none against another: the lane registers arrived 2.2 ns after the ungated ones.
-  Without the list, and with the trunk's cells and nets held, it kept the trunk and balanced the gated registers to within -0.042 to +0.055 ns of the mean register arrival.
+  Without the list, and with the trunk's cells and nets held, it keeps the trunk and balances the gated registers against the ungated ones.
 
 Run 16, the trial (run 17) and run 20, at ss on the final layout (``make measure``) and by sign-off:
 

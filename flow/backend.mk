@@ -19,7 +19,7 @@ export OPENROAD_EXE := $(shell command -v $(OPENROAD))
 # The ECO revision's folder takes its routed database from the ECO steps (flow/eco_layout.mk), not from these.
 ifneq ($(BUILD),$(ECO_BUILD))
 $(eval $(call layout_step,scan/3_scan,scan_stitch,$(BUILD)/place/3_place.odb,flow/fanout_tree.tcl))
-$(eval $(call layout_step,cts/4_cts,cts,$(BUILD)/scan/3_scan.odb,$(CORNER_INPUTS) flow/fanout_tree.tcl flow/clock_trunk.tcl))
+$(eval $(call layout_step,cts/4_cts,cts,$(BUILD)/scan/3_scan.odb,$(CORNER_INPUTS) flow/fanout_tree.tcl flow/clock_trunk.tcl flow/gate_clones.tcl))
 $(eval $(call layout_step,route/5_route,route,$(BUILD)/cts/4_cts.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS)))
 $(eval $(call layout_step,finish/final,finish,$(BUILD)/route/5_eco2.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS)))
 endif
@@ -47,9 +47,9 @@ endef
 
 ifneq ($(BUILD),$(ECO_BUILD))
 $(eval $(call checks_of,5_route,0))
-$(eval $(call layout_step,route/5_eco,eco,$(BUILD)/route/5_route.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS) $(BUILD)/route/5_route.antenna $(BUILD)/route/5_route.slew))
+$(eval $(call layout_step,route/5_eco,eco,$(BUILD)/route/5_route.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS) flow/clock_network.tcl $(BUILD)/route/5_route.antenna $(BUILD)/route/5_route.slew))
 $(eval $(call checks_of,5_eco,0))
-$(eval $(call layout_step,route/5_eco2,eco,$(BUILD)/route/5_eco.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS) $(BUILD)/route/5_eco.antenna $(BUILD)/route/5_eco.slew))
+$(eval $(call layout_step,route/5_eco2,eco,$(BUILD)/route/5_eco.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS) flow/clock_network.tcl $(BUILD)/route/5_eco.antenna $(BUILD)/route/5_eco.slew))
 $(eval $(call checks_of,5_eco2,1))
 endif
 
@@ -78,6 +78,11 @@ $(BUILD)/finish/final.gds: $(BUILD)/finish/final.odb scripts/def_to_gds.py
 $(BUILD)/finish/final.png: $(BUILD)/finish/final.odb flow/picture.tcl
 	DEF_FILE=$(BUILD)/finish/final.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(LOGS)/final_picture.log 2>&1 || (tail -20 $(LOGS)/final_picture.log; exit 1)
 
+# CLOCK TREE PICTURE
+# The clk_core trunk, the clock gates with their copies and the rest of the tree over the macros' outlines
+$(BUILD)/finish/clk_core_tree.png: $(BUILD)/finish/final.odb flow/clock_picture.tcl flow/clock_network.tcl
+	DEF_FILE=$(BUILD)/finish/final.def IMAGE=$@ $(PICTURE) flow/clock_picture.tcl > $(LOGS)/clock_picture.log 2>&1 || (tail -20 $(LOGS)/clock_picture.log; exit 1)
+
 # MEASUREMENTS
 # Clock latency, skew and clock-pin slew at each corner in both modes; fails on a pin over the limit
 # The report, $(REPORT_DIR)/clocks_CORNER.rpt, stays when the check fails.
@@ -98,7 +103,7 @@ $(REPORT_DIR)/congestion.png: $(BUILD)/route/5_route.odb scripts/congestion_map.
 	$(PYTHON) scripts/congestion_map.py $(REPORT_DIR)/5_route.guide $(REPORT_DIR)/congestion.rpt $(BUILD)/place/3_place.def $@ $(MACRO_LEFS) > $(REPORT_DIR)/congestion_map.rpt
 	@cat $(REPORT_DIR)/congestion_map.rpt
 
-measure: $(STAMPS)/clocks_ss $(STAMPS)/clocks_ff $(STAMPS)/clocks_tt $(REPORT_DIR)/utilization.rpt $(REPORT_DIR)/congestion.png $(BUILD)/finish/final.png
+measure: $(STAMPS)/clocks_ss $(STAMPS)/clocks_ff $(STAMPS)/clocks_tt $(REPORT_DIR)/utilization.rpt $(REPORT_DIR)/congestion.png $(BUILD)/finish/final.png $(BUILD)/finish/clk_core_tree.png
 
 # The check seen failing: a copy of the final layout in which B0 clk0's driver is a clkbuf_1 or clkinv_1
 # (tests/cases/measure/weak_sram_driver.tcl) has to fail at ss and list the pin, which is within the limit on the

@@ -49,3 +49,71 @@ proc network_pins {port} {
     return [list $pins $sinks]
 }
 
+
+# CLOCK-PATH SLEW REPAIR
+# A tree net with a pin over the limit gets its driver at least doubled within the driver's family, where the family
+# has such a size and the driver is not held. A larger driver loads the net before it, so the timer is brought up
+# to date and the trees are read again, up to eight passes. Returns the count of resized cells and a dict of the
+# drivers that stayed (held, or the largest of their family).
+proc clock_slew_over {limit} {
+    set over {}
+    set ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend ports [get_full_name $source]
+        }
+    }
+    foreach port [lsort -unique $ports] {
+        foreach name [lsort -unique [lindex [network_pins $port] 0]] {
+            if {[get_property [get_pins $name] slew_max] > $limit} {
+                lappend over $name
+            }
+        }
+    }
+    return $over
+}
+proc clock_slew_repair {limit} {
+    set sizes {clkbuf {1 2 4 8 16} clkinv {1 2 4 8 16} buf {1 2 4 6 8 12 16} inv {1 2 4 6 8 12 16}
+        bufbuf {8 16} bufinv {8 16} clkinvlp {2 4} sdlclkp {1 2 4} dlclkp {1 2 4}}
+    set block [ord::get_db_block]
+    set resized 0
+    set held {}
+    for {set pass 1} {$pass <= 8} {incr pass} {
+        set drivers {}
+        foreach name [clock_slew_over $limit] {
+            set driver [[[$block findITerm $name] getNet] getFirstOutput]
+            if {$driver ne "NULL"} {
+                dict set drivers [[$driver getInst] getName] 1
+            }
+        }
+        set changed 0
+        foreach name [dict keys $drivers] {
+            set inst [$block findInst $name]
+            set master [[$inst getMaster] getName]
+            if {[$inst isDoNotTouch] || ![regexp {^sky130_fd_sc_hd__([a-z]+)_(\d+)$} $master -> family size]
+                    || ![dict exists $sizes $family]} {
+                dict set held $name $master
+                continue
+            }
+            set next [lindex [dict get $sizes $family] end]
+            foreach candidate [dict get $sizes $family] {
+                if {$candidate >= 2 * $size} {
+                    set next $candidate
+                    break
+                }
+            }
+            if {$next == $size} {
+                dict set held $name $master
+                continue
+            }
+            replace_cell $name sky130_fd_sc_hd__${family}_$next
+            incr resized
+            incr changed
+        }
+        puts "clock-path slew, pass $pass: [dict size $drivers] drivers of nets over [format %.3f $limit] ns, $changed resized"
+        if {$changed == 0} {
+            break
+        }
+    }
+    return [list $resized $held]
+}

@@ -49,11 +49,16 @@ set root_y [expr {($strip_low + $strip_high) / 2.0}]
 set quarter [expr {($core_ux - $core_lx) / 4.0}]
 set eighth [expr {$quarter / 2.0}]
 
-# Each clkinv_16 drives one piece of met3 or met4 of at most this length into the next one's input (0.09 pF,
-# 0.12 ns of slew at ss). Every branch holds an even number of inverters, the first at its start, so that every
-# split keeps the clock's polarity and two branches from one split have the same stages.
-set piece 240.0
+# A branch takes one clkinv_16 for each piece of met3 or met4 of this length, or part of one: such a piece into
+# the next one's input makes 0.14 pF, about 0.15 ns of slew at ss, under the SDC's 0.250 ns clock-path limit.
+# The first inverter stands at the branch's start. Branches from one split are equal, so they hold the same stages; where
+# the stages from the foot to a tap are odd, the feed takes one more, so that every tap keeps the clock's polarity.
+set piece 450.0
 set trunk_cell sky130_fd_sc_hd__clkinv_16
+# Capacitance in pF: met3 per um, and the inputs of a clkinv_16 and a clkinv_8 (Liberty ss_100C_1v60)
+set wire_cap 0.000215
+set trunk_input_cap 0.0383
+set gate_input_cap 0.0204
 
 # Fences that a trunk buffer may land in
 set fences {}
@@ -93,15 +98,22 @@ proc trunk_buffer {name x y input {cell ""}} {
     return $output
 }
 
-# Inverters along a branch from (x0, y0) to (x1, y1), first along y and then along x, at equal steps of at most
-# one piece; the first stands at the start. Returns the net that the last one drives to (x1, y1).
-proc trunk_branch {name input x0 y0 x1 y1} {
+# Inverters along a branch from (x0, y0) to (x1, y1), first along y and then along x; the first stands at the
+# start. The last inverter drives the cells at the branch's end (end_load, in pF), the others one inverter each,
+# so the last piece is shorter by the difference and every inverter of the branch drives the same load: at the
+# tap splits, where two clkinv_16 and two clkinv_8 stand, equal steps gave the last net 0.207 pF and 0.247 to
+# 0.266 ns of slew at ss after routing. Returns the net that the last one drives to (x1, y1).
+proc piece_count {length} {
     global piece
+    return [expr {max(1, int(ceil($length / $piece - 1e-6)))}]
+}
+proc trunk_branch {name input x0 y0 x1 y1 count end_load {first_cell ""}} {
+    global wire_cap trunk_input_cap
     set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
-    set count [expr {2 * max(1, int(ceil($length / (2.0 * $piece) - 1e-6)))}]
+    set step_length [expr {min($length, ($length + ($end_load - $trunk_input_cap) / $wire_cap) / double($count))}]
     set net $input
     for {set step 0} {$step < $count} {incr step} {
-        set along [expr {$length * $step / double($count)}]
+        set along [expr {$step_length * $step}]
         if {$along <= abs($y1 - $y0)} {
             set x $x0
             set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
@@ -110,14 +122,15 @@ proc trunk_branch {name input x0 y0 x1 y1} {
             set rest [expr {$along - abs($y1 - $y0)}]
             set x [expr {$x0 + ($x1 > $x0 ? $rest : -$rest)}]
         }
-        set net [trunk_buffer "${name}_$step" $x $y $net]
+        set net [trunk_buffer "${name}_$step" $x $y $net [expr {$step == 0 ? $first_cell : ""}]]
     }
     return $net
 }
 
 # SINKS
-# Every pin that the port drives: register and clock-gate clock pins and the SRAM clock drivers.
-set port_net [[$block findBTerm clk_core] getNet]
+# Every pin that the clock port's clkbuf_16 drives (flow/cts.tcl, CLOCK PORTS): register, clock-gate and gate-copy
+# clock pins and the SRAM clock drivers.
+set port_net $port_output(clk_core)
 set sinks {}
 foreach iterm [$port_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -125,39 +138,9 @@ foreach iterm [$port_net getITerms] {
     }
 }
 
-# LANE CLOCK GATES
-# Each lane's registers spread over most of the band east of the channel, so the tree behind a lane gate is the
-# deepest of the clock (about 2 ns at ss), and the lane gates get the clock first. They move side by side to the
-# middle of all lane registers and take their clock from a branch of their own.
-set lane_gates {}
-set sum_x 0.0
-set sum_y 0.0
-set lane_registers 0
-foreach pin [get_pins -hierarchical g_lane*.u_gate.u_cell/CLK] {
-    set gate [[$block findITerm [get_full_name $pin]] getInst]
-    lappend lane_gates $gate
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [center_of [$iterm getInst]] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr lane_registers
-        }
-    }
-}
-set gates_x [expr {$sum_x / $lane_registers}]
-set gates_y [expr {$sum_y / $lane_registers}]
-set index 0
-foreach gate $lane_gates {
-    set master [$gate getMaster]
-    set x [expr {$gates_x + ($index - ([llength $lane_gates] - 1) / 2.0) * 6.0}]
-    $gate setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] [expr {round($gates_y * $dbu)}]
-    incr index
-}
-
 # TRUNK
-# A clkbuf_16 stands at the channel's foot inside the feed-through fence, a few microns from the pin: the port's
-# driver gave the first clkinv_16 a 0.53 ns edge, and the buffer's input takes a fifth of that load.
+# The clock port's clkbuf_16 at the row nearest the pin is the trunk's foot; it drives the first inverter of the
+# feed, which climbs the channel's middle to the root.
 # The SRAM clock drivers are held with dont_touch, which is lifted for the move alone.
 set held {}
 foreach iterm $sinks {
@@ -169,37 +152,46 @@ foreach iterm $sinks {
     $iterm disconnect
 }
 set foot_y [expr {$core_ly + 4.0}]
-set foot [trunk_buffer clock_trunk_foot $channel_x $foot_y $port_net sky130_fd_sc_hd__clkbuf_16]
-set root [trunk_branch clock_trunk_feed $foot $channel_x $foot_y $root_x $root_y]
-set gate_net [trunk_branch clock_trunk_gates $root $root_x $root_y $gates_x $gates_y]
+set feed_count [piece_count [expr {abs($root_y - $foot_y) + abs($root_x - $channel_x)}]]
+set side_count [piece_count [expr {max($strip_high - $root_y, $root_y - $strip_low)}]]
+set half_count [piece_count $quarter]
+set end_count [piece_count $eighth]
+if {($feed_count + $side_count + $half_count + $end_count) % 2} {
+    incr feed_count
+}
+set split_load [expr {2 * $trunk_input_cap}]
+set tap_split_load [expr {2 * $trunk_input_cap + 2 * ($end_count > 1 ? $trunk_input_cap : $gate_input_cap)}]
+set root [trunk_branch clock_trunk_feed $port_net $channel_x $foot_y $root_x $root_y $feed_count $split_load]
 set taps {}
 foreach {side y} [list south $strip_low north $strip_high] {
-    set middle [trunk_branch clock_trunk_$side $root $root_x $root_y $root_x $y]
+    set middle [trunk_branch clock_trunk_$side $root $root_x $root_y $root_x $y $side_count $split_load]
     foreach {half x} [list west [expr {$root_x - $quarter}] east [expr {$root_x + $quarter}]] {
-        set branch [trunk_branch clock_trunk_${side}_$half $middle $root_x $y $x $y]
+        set branch [trunk_branch clock_trunk_${side}_$half $middle $root_x $y $x $y $half_count $tap_split_load]
         foreach {end tap_x} [list 0 [expr {$x - $eighth}] 1 [expr {$x + $eighth}]] {
-            set tap [trunk_branch clock_trunk_${side}_${half}_$end $branch $x $y $tap_x $y]
-            lappend taps [list $tap $tap_x $y]
+            set tap [trunk_branch clock_trunk_${side}_${half}_$end $branch $x $y $tap_x $y $end_count $trunk_input_cap]
+            set gate_tap [trunk_branch clock_trunk_${side}_${half}_${end}_gates $branch $x $y $tap_x $y $end_count \
+                $trunk_input_cap sky130_fd_sc_hd__clkinv_8]
+            lappend taps [list $tap $tap_x $y $gate_tap]
         }
     }
 }
 
 # TAPS
-# The lane gates take the gate branch; every other sink, the transform's delay-line gates among them, joins its
-# nearest tap, and a gate's registers follow the gate.
+# Each tap has two nets from one branch point: one for the registers and SRAM clock drivers, one for the clock
+# gates and their copies (flow/gate_clones.tcl), each of which stands amid its own registers. The gates' net
+# starts with a clkinv_8: with four clkinv_16 inputs the branch point read 0.266 ns at ss after routing, and a
+# clkinv_8 takes half the load of a clkinv_16. A gated register sees the clock after the gate and the gate's own tree (about 0.9 ns at ss); with the
+# gates on a net of their own, the tree builder reaches them in a few levels, and that time runs beside the
+# deeper tree of the ungated registers instead of after it. Every sink joins its nearest tap.
 foreach iterm $sinks {
     set inst [$iterm getInst]
-    if {[lsearch -exact $lane_gates $inst] >= 0} {
-        $iterm connect $gate_net
-        continue
-    }
     lassign [center_of $inst] x y
     set best ""
     foreach tap $taps {
-        lassign $tap net tap_x tap_y
+        lassign $tap net tap_x tap_y gate_net
         set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best [expr {[regexp {dlclkp} [[$inst getMaster] getName]] ? $gate_net : $net}]
             set best_distance $distance
         }
     }
@@ -209,23 +201,25 @@ foreach inst $held {
     $inst setDoNotTouch 1
 }
 foreach tap $taps {
-    lassign $tap net x y
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr count
+    lassign $tap net x y gate_net
+    foreach leaf [list $net $gate_net] {
+        set count 0
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr count
+            }
         }
+        puts [format "clock tap %-40s at %7.1f %7.1f: %5d sinks" [$leaf getName] $x $y $count]
     }
-    puts [format "clock tap %-34s at %7.1f %7.1f: %5d sinks" [$net getName] $x $y $count]
 }
 
 detailed_placement
 # The tree builder balances every sink behind the trunk, the gated ones included, but would buffer the trunk's
-# own nets too: they and the port's net are held, the tap nets and the gate branch's last net are left to it.
+# own nets too: they and the foot's net are held, and the tap nets are left to it.
 foreach inst $trunk_insts {
     set_dont_touch [get_cells [$inst getName]]
 }
-set leaf_nets [concat [list $gate_net] [lmap tap $taps {lindex $tap 0}]]
+set leaf_nets [concat {*}[lmap tap $taps {list [lindex $tap 0] [lindex $tap 3]}]]
 set held_nets {}
 foreach net [concat [list $port_net] $trunk_nets] {
     if {[lsearch -exact $leaf_nets $net] < 0} {
@@ -234,4 +228,4 @@ foreach net [concat [list $port_net] $trunk_nets] {
 }
 set_dont_touch [get_nets $held_nets]
 set_net_routing -layers met3-met4 [get_nets $held_nets]
-puts "clk_core trunk: [llength $trunk_insts] cells, [llength $taps] taps, lane gates at [format {%.1f %.1f} $gates_x $gates_y]"
+puts "clk_core trunk: [llength $trunk_insts] cells, [llength $taps] taps, inverters from the foot to a tap: feed $feed_count, side $side_count, half $half_count, end $end_count"

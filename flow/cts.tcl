@@ -39,6 +39,111 @@ foreach inst $reset_muxes {
 }
 detailed_placement
 
+# CLOCK PORTS
+# The SDC drives every port, the clocks too, with a buf_2, which reaches the 0.250 ns clock-path limit at ss at
+# about 0.03 pF. Each clock port drives a clkbuf_4 (0.002 pF) at the row point nearest its pin, across the edge
+# channel, and the clkbuf_4 drives a clkbuf_16 beside it, which drives the clk_core trunk (flow/clock_trunk.tcl)
+# or the tree that the builder makes for clk_ft and clk_cfg. In run 27 the ports drove 115 um (clk_core), 470 um
+# (clk_ft) and 63 um (clk_cfg) to their first cells, 0.286, 0.892 and 0.232 ns at ss. A clkbuf_16 as the first
+# cell (0.007 pF) read 0.231 ns at ss on placement estimates.
+# The port's net and the net between the two cells are held and routed on met3 and met4.
+proc nearest_row_point {x y} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_x [expr {max([$box xMin] + 4 * $dbu, min($x * $dbu, [$box xMax] - 4 * $dbu))}]
+        set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {abs($row_x - $x * $dbu) + abs($row_y - $y * $dbu)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance [expr {$row_x / double($dbu)}] [expr {$row_y / double($dbu)}]]
+        }
+    }
+    return [lrange $best 1 2]
+}
+proc pin_center {port} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set port_cells {}
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set port_nets {}
+foreach port [lsort -unique $clock_ports] {
+    set port_net [[$block findBTerm $port] getNet]
+    set loads [$port_net getITerms]
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    lassign [nearest_row_point {*}[pin_center $port]] x y
+    set input $port_net
+    lappend port_nets [$port_net getName]
+    foreach {cell suffix} {sky130_fd_sc_hd__clkbuf_4 port_buffer sky130_fd_sc_hd__clkbuf_16 port_driver} {
+        set master [[ord::get_db] findMaster $cell]
+        set inst [odb::dbInst_create $block $master "${port}_$suffix"]
+        set output [odb::dbNet_create $block "${port}_$suffix"]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $input
+        [$inst findITerm X] connect $output
+        $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+        $inst setPlacementStatus PLACED
+        lappend port_cells [$inst getName]
+        set input $output
+    }
+    lappend port_nets "${port}_port_buffer"
+    foreach iterm $loads {
+        $iterm connect $input
+    }
+    set port_output($port) $input
+    lassign [pin_center $port] pin_x pin_y
+    puts [format "%s: clkbuf_4 and clkbuf_16 at %.1f %.1f um, %.1f um from the pin, %d loads" $port $x $y \
+        [expr {abs($x - $pin_x) + abs($y - $pin_y)}] [llength $loads]]
+}
+
+# RESET PORTS
+# A reset port whose nearest load stands more than 100 um from its pin drives a buf_8 at the row point nearest the
+# pin. rst_ft_n's synchronizer stands about 500 um down the channel from its north-edge pin; driven by the SDC's
+# buf_2, that wire read 1.013 ns of slew at ss, over the 1.0 ns limit, and the path to the reset mux missed its
+# 4.8 ns bound by 0.116 ns (run 30). A reset port is an input whose net reaches a reset mux through repeaters.
+set reset_port_cells {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+        continue
+    }
+    set reset_port 0
+    foreach load [lindex [fanout_of $net] 0] {
+        if {[lsearch -exact $reset_muxes [[lindex $load 0] getInst]] >= 0} {
+            set reset_port 1
+        }
+    }
+    if {!$reset_port} {
+        continue
+    }
+    lassign [pin_center [$bterm getName]] pin_x pin_y
+    set nearest 1e9
+    foreach iterm [$net getITerms] {
+        lassign [center_of [$iterm getInst]] x y
+        set nearest [expr {min($nearest, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$nearest <= 100.0} {
+        continue
+    }
+    set location [nearest_row_point $pin_x $pin_y]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [$net getName]] -location $location \
+        -buffer_name reset_port_buffer -net_name reset_port]
+    lappend reset_port_cells [get_full_name $buffer]
+    puts [format "%s: nearest load %.1f um from the pin; buf_8 at %.1f %.1f um" [$bterm getName] $nearest {*}$location]
+}
+
+# CLOCK GATE COPIES
+source flow/gate_clones.tcl
+
 # SRAM CLOCK PINS
 # Each of the 28 SRAM clock pins gets its own driver at the nearest row before the tree is built, so that the tree
 # builder balances the driver with the registers: a clkbuf_16 added after the tree left the pins 0.14 to 0.29 ns
@@ -102,12 +207,10 @@ foreach pin [get_pins -hierarchical {*u_macro/clk0 *u_macro/clk1}] {
 }
 # Rows stop 4 um short of a macro, so the strip between the feed-through fence and B1 or B6 holds no clkbuf_16,
 # and legalization pushed those drivers 200 um away (0.18 to 0.20 ns of slew at ss). A driver within 12 um of a
-# fence joins its group and stands inside it.
+# fence joins its group and stands inside it; so do the clock ports' and reset ports' buffers.
 set margin [expr {12 * $dbu}]
-foreach driver $sram_drivers {
-    if {[catch {get_full_name $driver} name]} {
-        set name $driver
-    }
+foreach driver [concat $sram_drivers $port_cells $reset_port_cells] {
+    set name [expr {[regexp {_p_} $driver] ? [get_full_name $driver] : $driver}]
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
     foreach group [$block getGroups] {
@@ -124,17 +227,23 @@ foreach driver $sram_drivers {
     }
 }
 set_dont_touch $sram_drivers
+set_dont_touch [get_cells $port_cells]
+set_dont_touch [get_nets $port_nets]
+set_net_routing -layers met3-met4 [get_nets $port_nets]
 # The router takes these nets for signal nets and put the 414 um wire to FFT256A clk0 on met2, 161 ps at ss after
 # global route; on the tree's layers it reads 119 ps
 set_net_routing -layers met3-met4 [get_nets -of_objects [get_pins -hierarchical {*u_macro/clk0 *u_macro/clk1}]]
 detailed_placement
 
 # CLOCK TREES
-# clk_core, clk_ft and clk_cfg each get a tree; clk_core's runs through the lane and delay-line clock gates to their
-# registers and reaches the SRAM clock pins through their drivers. Skew is held to 150 ps, under 2% of clk_core's
-# period, and the register clock pins aim at 120 ps of slew at the slow corner, which leaves 30 ps under the 150 ps
-# limit for the routed wires.
+# clk_core, clk_ft and clk_cfg each get a tree; clk_core's runs through the lane and delay-line clock gates and their
+# copies to their registers and reaches the SRAM clock pins through their drivers. Skew is held to 150 ps, under
+# 2% of clk_core's period, and the register clock pins aim at 120 ps of slew at the slow corner, which leaves 30 ps
+# under the 150 ps aim for the routed wires.
 source flow/clock_trunk.tcl
+# The builder aims its own nets at the clock-path limit, and the routed wires then took 35 pins over the SDC's
+# 0.250 ns (run 28, up to 0.313 ns at ss). For the build alone the limit is 0.200 ns; the SDC is read again below.
+set_max_transition 0.200 -clock_path [all_clocks]
 clock_tree_synthesis -max_skew 0.150 -max_slew 0.120 -apply_ndr none
 
 # TIMING AFTER THE TREE

@@ -14,11 +14,14 @@ set_global_routing_layer_adjustment met4 0.10
 global_route -guide_file $::env(REPORT_DIR)/5_route.guide -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
-# Extracted wires read up to 0.2 ns slower at ss than these estimates, so setup keeps 0.1 ns in hand.
+# Extracted wires read up to 0.2 ns slower at ss than these estimates. Setup keeps 0.4 ns in hand: the copies of
+# the clock gates split the gated registers into trees that part after the tap, and with 0.1 ns here the final
+# layout's worst setup slack was +0.382 ns (run 28, a path inside lane 5) and +0.201 ns (run 29, a multiplier
+# path of u_fft.g_stage[2]), against +0.581 ns in run 24.
 estimate_parasitics -global_routing
 # Slew keeps 20% under the limit: sign-off's extraction and timer read up to 0.19 ns more than the routed wires give here.
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 0.10
+repair_timing -setup -setup_margin 0.40
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

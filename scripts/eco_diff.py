@@ -111,9 +111,38 @@ def direction_of(master, pin):
     return cells[master]["pins"].get(re.sub(r"\[\d+\]$", "", pin), ("input", None))[0]
 
 
+GATE_COPIES = {}
+
+
+def find_gate_copies(instances):
+    # The layout copies a clock gate over groups of its registers (flow/gate_clones.tcl): a copy is named
+    # GATE_cN and is a clock gate of the gate's kind, of any size; check_gate_copies proves that its inputs carry
+    # the gate's functions
+    def kind(master):
+        return re.sub(r"_\d+$", "", master)
+    for name, (master, connections) in instances.items():
+        match = re.match(r"^(.*)_c\d+$", name)
+        if match and re.match(r"^sky130_fd_sc_hd__s?dlclkp_\d+$", master) and match.group(1) in instances \
+                and kind(instances[match.group(1)][0]) == kind(master):
+            GATE_COPIES[name] = match.group(1)
+
+
+def check_gate_copies(instances, values):
+    for name, gate in GATE_COPIES.items():
+        if name not in instances:
+            continue
+        for pin in ("CLK", "GATE", "SCE"):
+            copy_net = instances[name][1].get(pin)
+            gate_net = instances[gate][1].get(pin)
+            copy_value = values[copy_net] if copy_net in values else leaf_constant(copy_net)
+            gate_value = values[gate_net] if gate_net in values else leaf_constant(gate_net)
+            if not numpy.array_equal(copy_value, gate_value):
+                sys.exit(f"clock gate copy {name}: its {pin} differs from that of {gate}")
+
+
 def register_key(name):
     # Registers keep their RTL name; the suffix names the flop kind that synthesis chose
-    return re.sub(r"\$_\w+_$", "", name)
+    return re.sub(r"\$_\w+_$", "", GATE_COPIES.get(name, name))
 
 
 def leaf_value(key):
@@ -187,10 +216,14 @@ def signature(value):
 
 old_ports, old_instances, old_drivers, old_loads = parse(args.old)
 new_ports, new_instances, new_drivers, new_loads = parse(args.new)
+find_gate_copies(old_instances)
+find_gate_copies(new_instances)
 if old_ports != new_ports:
     sys.exit("the two netlists have different ports")
 old_values = simulate(old_ports, old_instances, old_drivers)
 new_values = simulate(new_ports, new_instances, new_drivers)
+check_gate_copies(old_instances, old_values)
+check_gate_copies(new_instances, new_values)
 old_signatures = {net: signature(value) for net, value in old_values.items()}
 new_signatures = {net: signature(value) for net, value in new_values.items()}
 constant_signatures = {signature(ZEROS), signature(ONES)}
@@ -226,6 +259,8 @@ def endpoints(ports, instances, values):
     for name, (master, connections) in instances.items():
         cell = cells[master]
         if not cell["sequential"]:
+            continue
+        if name in GATE_COPIES:
             continue
         key = register_key(name) if not master.startswith("sky130_sram") else name
         pins = {}
@@ -399,7 +434,8 @@ with open(args.changes, "w") as out:
 with open(args.report, "w") as report:
     report.write(f"old netlist: {args.old}, {len(old_instances)} cells\n")
     report.write(f"new netlist: {args.new}, {len(new_instances)} cells\n")
-    report.write(f"functions compared on {WORDS * 64} random vectors per leaf (register, port, macro output)\n\n")
+    report.write(f"functions compared on {WORDS * 64} random vectors per leaf (register, port, macro output)\n")
+    report.write(f"clock gate copies read as their gate: {len(GATE_COPIES)}\n\n")
     report.write(f"endpoints changed: {len(changed)}; added: {len(added)}; removed: {len(removed)}\n")
     for title, keys in (("changed", changed), ("added", added), ("removed", removed)):
         for key in keys:
