@@ -86,7 +86,7 @@ foreach port [lsort -unique $clock_ports] {
     foreach {cell suffix} {sky130_fd_sc_hd__clkbuf_4 port_buffer sky130_fd_sc_hd__clkbuf_16 port_driver} {
         set master [[ord::get_db] findMaster $cell]
         set inst [odb::dbInst_create $block $master "${port}_$suffix"]
-        set output [odb::dbNet_create $block "${port}_$suffix"]
+        set output [odb::dbNet_create $block "${port}_${suffix}_out"]
         $output setSigType CLOCK
         [$inst findITerm A] connect $input
         [$inst findITerm X] connect $output
@@ -95,7 +95,7 @@ foreach port [lsort -unique $clock_ports] {
         lappend port_cells [$inst getName]
         set input $output
     }
-    lappend port_nets "${port}_port_buffer"
+    lappend port_nets "${port}_port_buffer_out"
     foreach iterm $loads {
         $iterm connect $input
     }
@@ -109,7 +109,8 @@ foreach port [lsort -unique $clock_ports] {
 # A reset port whose nearest load stands more than 100 um from its pin drives a buf_8 at the row point nearest the
 # pin. rst_ft_n's synchronizer stands about 500 um down the channel from its north-edge pin; driven by the SDC's
 # buf_2, that wire read 1.013 ns of slew at ss, over the 1.0 ns limit, and the path to the reset mux missed its
-# 4.8 ns bound by 0.116 ns (run 30). A reset port is an input whose net reaches a reset mux through repeaters.
+# 4.8 ns bound by 0.116 ns (run 30). A reset port is an input whose net reaches a reset mux through repeaters:
+# the three resets and test_mode, which selects the muxes' inputs.
 set reset_port_cells {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
