@@ -884,6 +884,15 @@ proc hold_other_nets {hold} {
             set net [$block findNet $name]
             if {$net ne "NULL" && !($hold_leaves && [dict exists $leaf_nets $name])} {
                 $net setDoNotTouch 0
+                # An old cell that drives a changed net may be resized: new loads on an old fa_1 took 1.4 ns of a
+                # tracker update path that missed by 0.1 ns at ss. Legalization may move it; it then counts as moved.
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL"} {
+                    set inst [$driver getInst]
+                    if {![dict exists $held_before [$inst getName]] && ![[$inst getMaster] isBlock]} {
+                        $inst setDoNotTouch 0
+                    }
+                }
             }
         }
     }
