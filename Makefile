@@ -160,9 +160,9 @@ test-flow: $(BUILD)/place/3_place.odb finish check-floorplan
 EXPECT_FAIL = bash tests/expect_fail.sh
 XCHECK = env SIM_FOUR_STATE="$(SIM_FOUR_STATE)" MACRO_DIR=$(MACRO_DIR) bash tests/xcheck/run.sh
 
-.PHONY: test-checks xcheck unit-tests bad-copies
+.PHONY: test-checks xcheck unit-tests bad-copies gate-copies-check
 
-test-checks: xcheck unit-tests bad-copies mutant-proofs measure-bad
+test-checks: xcheck unit-tests bad-copies mutant-proofs measure-bad gate-copies-check
 
 xcheck: $(MACRO_LIBS)
 	BUILD_DIR=$(BUILD)/xcheck $(XCHECK)
@@ -187,6 +187,15 @@ bad-copies: $(MACRO_LIBS)
 		"memory enables 00100000" env RTL_DIR=@RTL@ BUILD=@BUILD@ bash tests/unit/fft/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/out_grant_priority tests/cases/mutants/out_grant_priority.patch \
 		"res_ready 000100, lane 5 due" env OUT_SIZES=6 OUT_RTL=@RTL@ OUT_BUILD=@BUILD@ bash tests/unit/out/run.sh
+
+# The clock gate copies that the equivalence check reads as their gates (tools/equiv_gate_copies.py): a copy whose
+# inputs reach its gate's through repeaters is merged, and one whose enable comes from another net stops the script.
+gate-copies-check:
+	@mkdir -p $(BUILD)
+	$(PYTHON) tools/equiv_gate_copies.py tests/cases/equiv/gate_copies_good.v $(BUILD)/gate_copies_good.v
+	! grep -q u_cell_c1 $(BUILD)/gate_copies_good.v
+	! $(PYTHON) tools/equiv_gate_copies.py tests/cases/equiv/gate_copies_bad.v $(BUILD)/gate_copies_bad.v 2> $(BUILD)/gate_copies_bad.log
+	grep -F "its GATE (d1) does not reach" $(BUILD)/gate_copies_bad.log
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/macros $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/finish $(BUILD)/scan_flush \

@@ -176,7 +176,7 @@ Rows C1 to C9 give its findings.
      - The constraints gave the clock ports an input transition of 0.150 ns in place of the buf_2 driving cell; sign-off's port-driver check fails every input without ``set_driving_cell``, and the locked limits name buf_2 for every port, clocks too.
      - serious
      - Every input keeps the buf_2. Each clock port drives a clkbuf_4 (0.002 pF) at the row point nearest its pin, which drives a clkbuf_16 beside it; the port's net is held and routed on met3 and met4.
-     - sign-off check ``constrained`` and ``electrical`` (run 29); ``make measure`` at ss reads the port nets (run 29)
+     - sign-off checks ``constrained`` and ``electrical`` (run 33: pass); the port nets read 0.186 to 0.197 ns at ss (run 32)
    * - C2
      - The hand-off views give the clock pins a ``max_transition`` of 0.985 to 0.999 ns, so a top that drives a clock pin with a slow edge passes its own timing unseen.
      - moderate
@@ -186,32 +186,32 @@ Rows C1 to C9 give its findings.
      - The 0.250 ns derivation rests on sign-off's 150 ps at tt, which counts register clock pins only; the ss/tt slew ratio of the tree's cells runs from 1.49 to 1.72.
      - minor
      - The plan states 0.250 ns as the block's own limit on every tree pin, with its reason, and keeps 0.150 ns at register and SRAM clock pins in ``make measure``.
-     - ``make measure`` at ss, tt and ff (run 29)
+     - ``make measure`` at ss, tt and ff (run 33)
    * - C4
      - With the lane gates at the taps (2.32 to 2.37 ns on run 24's trunk), 3.0 ns of insertion leaves about 0.6 ns for the gate, its copy's tree and the tree to the gate; the plan gave no estimate.
      - serious
      - The trunk takes pieces of up to 450 um (6 stages from the foot to a tap, against 12), and each tap has a net of its own for the gates and copies. The aim is not met; the plan and ``signoff/pending`` give the figure and the attempts.
-     - tree-stage attempts A1 to A3 and runs 28 and 29 (``runs/runs.rst``, Release 1.3)
+     - tree-stage attempts A1 to A3 and runs 28 to 33 (``runs/runs.rst``, Release 1.3)
    * - C5
      - A copy stands at the mean place of its group, which can lie in a macro or a fence; legalization may then move it far from its registers.
      - moderate
-     - Not changed. The copies' legal places are read after the tree stage.
-     - copy distances from their groups' middles (``runs/runs.rst``, Release 1.3)
+     - Not changed. On run 33 the gates and copies stand 15.8 um on average from the middle of their registers; legalization put ``g_lane[3].u_lane.u_gate.u_cell_c2`` 191 um away.
+     - gate distances on run 33 (``runs/runs.rst``, Release 1.3)
    * - C6
      - The copies of one lane gate join north and south taps, which part at the root, so a path inside a lane carries the derates on about 2 ns of clock on each side.
      - minor
      - Tried: every copy of a gate at the tap nearest the gate's registers gave a later tree (3.965 ns mean arrival at ss against 3.723 ns) and was not taken. Setup at the tree stage is repaired with 0.4 ns of margin.
-     - tree-stage trial u; run 28 (+0.382 ns, a path inside lane 5) and run 29
+     - tree-stage trial u; run 28 (+0.382 ns, a path inside lane 5); run 33 (+0.584 ns)
    * - C7
      - The copies' clock pins toggle whether their lane is busy or idle; the plan gave no clock power figure.
      - minor
      - Clock power is read from sign-off on the workload.
-     - sign-off ``power`` figure ``clock_power_mw`` (run 29); no idle-lane case is run
+     - sign-off ``power`` figure ``clock_power_mw``: 56.6 mW in run 32 against 52.7 mW in run 24; no idle-lane case is run
    * - C8
      - Each copy's SCE joins the gate's own ``scan_en`` leaf, which then spans up to 1.6 x 0.9 mm; sign-off never times SCE, since ``scan_en`` is held by case analysis.
      - minor
      - Not changed. The flow repairs ``scan_en`` slew with the case analysis lifted (``flow/eco.tcl``).
-     - ``make scan-flush`` (run 29); OpenROAD's slew check of the routed DEF
+     - ``make scan-flush`` (run 33); OpenROAD's slew check of the routed DEF
    * - C9
      - The subsection on the trunk still gave the lane gates' branch and 47 cells.
      - minor

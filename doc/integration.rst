@@ -2,14 +2,15 @@ Gibsons-CHAN integration notes
 ==============================
 
 ``gibsons_chan`` is a hard block on sky130hd with 14 SRAM macros.
-Its sign-off run 24 gives SIGNOFF PASS (commit 45d5f76, final timing report from commit 8c3ef77, ``runs/runs.rst``, Run 24).
-Its ECO revision's sign-off run 26 gives SIGNOFF PASS (commit 8c3ef77, section The ECO revision).
-``make measure`` fails on both at ss, on one SRAM clock pin (Clocks).
+Release 1.3's base is run 33 (commit 1d0337a), whose sign-off run gives SIGNOFF PASS (``runs/runs.rst``, Release 1.3).
+Its ECO revision is run 34 (commit f8019c9, section The ECO revision).
+``make measure`` fails on both at ss, on SRAM clock pins only (Clocks).
 The SoC places two instances, one for each uplink feed.
 Each instance has its own sample port, register port, report and output streams, scan ports and feed-through.
 The ID register returns the same value in both instances, so software tells them apart by their register port.
 
-Figures below come from the final database of run 24 (``build/base/finish/final.*``) unless a row names another source.
+Figures in Clocks and Supplies come from the final database of run 33 (``build/base/finish/final.*``).
+Release 1.3 keeps run 24's pins, outline, grid and scan chains, so the other sections give run 24's figures unless a row names another source; the views' figures in Views and The ECO revision are those of runs 24 and 26, and ``make views`` writes run 33's and run 34's alike.
 The views of that database are built by ``make views`` (see Views).
 Timing through the SRAMs rests on their typical-only Liberty with a 10% derate at ss and ff, so such figures are estimates.
 
@@ -106,55 +107,69 @@ clk_cfg   40.0 ns     west, y 1,055.70    39 register pins
 ========  ==========  ==================  ===================================================
 
 Each clock has its own tree inside the block, from its pin.
-``clk_core`` runs from its pin through a placed trunk to eight taps and the lane clock gates (doc/plan.rst, Clock trees).
+Each clock pin drives one clkbuf_4 at the row nearest the pin, 55 to 61 um away across the edge channel, and the clkbuf_4 drives a clkbuf_16 beside it (doc/plan.rst, Clock ports).
+``clk_core`` runs from there through a placed trunk to eight taps, each with a net for the registers and one for the clock gates and their copies (doc/plan.rst, Clock trees).
+
+The block is timed with a buf_2 driving each clock pin, as every input (``constraints/func.sdc``; the locked port limits name that driver).
+The top must drive each clock pin no slower than that: at most 0.20 ns of transition at the pin at ss, 0.12 ns at tt and 0.09 ns at ff, in both modes.
+Each clock pin's load is the wire to the clkbuf_4 and its input (0.002 pF), as the timing models give it:
+
+========  ==============  ==============  ==============  ==================================
+clock     ss (pF)         tt (pF)         ff (pF)         slew at the clkbuf_4, ss / tt / ff
+========  ==============  ==============  ==============  ==================================
+clk_core  0.0133          0.0125          0.0113          0.191 / 0.115 / 0.082 ns
+clk_ft    0.0146          0.0139          0.0127          0.201 / 0.122 / 0.087 ns
+clk_cfg   0.0147          0.0135          0.0120          0.201 / 0.120 / 0.085 ns
+========  ==============  ==============  ==============  ==================================
+
+The loads come from the timing models (``build/base/views/gibsons_chan_CORNER.lib``, run 33), the slews from OpenSTA on the final SPEF of run 33 (OpenRCX, as sign-off extracts) with the SDC's buf_2.
+The hand-off SDC states ``set_max_transition -clock_path 0.250`` on each clock, so a top that reads it holds the block's clock paths to 0.250 ns.
+The timing models still give each clock pin the 1.0 ns design limit as its ``max_transition``; the edge above is a requirement on the top that the models do not check (doc/design_review.rst, C2).
+
 The latency that the top must allow for depends on the transition at the pin.
 The timing models give it as the earliest and latest clock arrival at the block's registers, as a table over the input transition.
-The next table gives the models' figures at the first and last points of that table, an input transition of 0 ns and of 0.985 to 0.999 ns (the pin's ``max_transition``), from the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (``build/base/views/gibsons_chan_CORNER.lib``, run 24).
+The next table gives the models' figures at the first and last points of that table, an input transition of 0 ns and of about 1.0 ns (the pin's ``max_transition``), from the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (``build/base/views/gibsons_chan_CORNER.lib``, run 33).
 The figures include the derates of the functional constraints (Views, Timing models).
 
 =======  ========  =================  =================
 corner   clock     earliest (ns)      latest (ns)
 =======  ========  =================  =================
-ss       clk_core  3.254 to 3.610     3.968 to 4.361
-ss       clk_ft    1.595 to 1.941     1.823 to 2.204
-ss       clk_cfg   1.935 to 2.211     2.205 to 2.511
-tt       clk_core  1.859 to 2.045     2.281 to 2.487
-tt       clk_ft    0.885 to 1.050     1.017 to 1.199
-tt       clk_cfg   1.071 to 1.169     1.273 to 1.380
-ff       clk_core  1.259 to 1.319     1.557 to 1.622
-ff       clk_ft    0.597 to 0.630     0.687 to 0.724
-ff       clk_cfg   0.711 to 0.684     0.862 to 0.832
+ss       clk_core  3.244 to 3.620     3.820 to 4.234
+ss       clk_ft    1.605 to 1.981     1.813 to 2.228
+ss       clk_cfg   2.002 to 2.376     2.260 to 2.674
+tt       clk_core  1.823 to 2.030     2.163 to 2.392
+tt       clk_ft    0.915 to 1.122     1.032 to 1.262
+tt       clk_cfg   1.132 to 1.338     1.299 to 1.527
+ff       clk_core  1.233 to 1.310     1.463 to 1.548
+ff       clk_ft    0.620 to 0.697     0.699 to 0.785
+ff       clk_cfg   0.755 to 0.831     0.876 to 0.960
 =======  ========  =================  =================
 
-``make measure`` reads the same trees as sign-off sees them, on OpenRCX's extraction (``build/base/finish/final.CORNER.spef``), with a buf_2 driving each clock pin and the 5% derate (``build/base/reports/clocks_CORNER.rpt``, run 24).
+``make measure`` reads the same trees as sign-off sees them, on OpenRCX's extraction (``build/base/finish/final.CORNER.spef``), with a buf_2 driving each clock pin and the 5% derate (``build/base/reports/clocks_CORNER.rpt``, run 33).
 Latency is given at the register and SRAM clock pins.
 
 =======  ========  ===========  ============  ===========  =========
 corner   clock     min (ns)     mean (ns)     max (ns)     skew (ns)
 =======  ========  ===========  ============  ===========  =========
-ss       clk_core  3.948        4.052         4.319        0.371
-ss       clk_ft    2.778        2.811         2.838        0.059
-ss       clk_cfg   2.422        2.471         2.489        0.067
-tt       clk_core  2.244        2.304         2.470        0.227
-tt       clk_ft    1.504        1.525         1.542        0.038
-tt       clk_cfg   1.335        1.405         1.424        0.089
-ff       clk_core  1.517        1.572         1.681        0.165
-ff       clk_ft    0.974        0.989         1.001        0.027
-ff       clk_cfg   0.880        0.941         0.956        0.076
+ss       clk_core  3.824        3.913         4.057        0.234
+ss       clk_ft    2.024        2.040         2.063        0.038
+ss       clk_cfg   2.463        2.494         2.511        0.048
+tt       clk_core  2.146        2.207         2.293        0.148
+tt       clk_ft    1.149        1.159         1.170        0.021
+tt       clk_cfg   1.387        1.426         1.435        0.048
+ff       clk_core  1.448        1.494         1.547        0.100
+ff       clk_ft    0.774        0.781         0.789        0.014
+ff       clk_cfg   0.921        0.957         0.962        0.041
 =======  ========  ===========  ============  ===========  =========
 
-Sign-off of run 24 reads a ``clk_core`` insertion delay of 3.858 ns, a skew of 0.324 ns and a port skew of 0.152 ns, with derates included (``runs/signoff/run24.txt``).
-The SRAM clock pins lie within 0.267 ns of the mean register latency at ss, in run 24 (``build/base/reports/clocks_ss.rpt``).
+Sign-off of run 33 reads a ``clk_core`` insertion delay of 3.727 ns, a skew of 0.222 ns and a port skew of 0.077 ns, with derates included (``runs/signoff/run33.txt``).
+The SRAM clock pins lie within 0.144 ns of the mean register latency at ss, in run 33 (``build/base/reports/clocks_ss.rpt``).
 
-``make measure`` holds every register and SRAM clock pin to a slew of 0.150 ns at every corner.
-In run 24 it fails at ss on one pin: ``u_fft.u_fft256a.u_macro/clk0`` reads 0.160 ns against the project's limit of 0.150 ns (``build/base/reports/clocks_ss.rpt``, ``runs/runs.rst``, Run 24).
-Every other clock pin at ss, and every clock pin at tt and ff, lies within the limit.
-At tt that pin reads 0.096 ns (``runs/runs.rst``, Run 24), the worst clock-pin slew in ``build/base/reports/clocks_tt.rpt``.
-Sign-off's own clock-pin limit of 150 ps at tt passes, with 85.4 ps at the worst pin (``runs/signoff/run24.txt``, ``clock_slew_ps``).
-That sign-off check counts the 22,956 register clock pins, and not the SRAM clock pins (``build/signoff/gibsons_chan-base/report.json`` of run 24, check clocks, item ``slew/func/tt_025C_1v80``).
-The hand-off SDC states no clock-path slew limit (``set_max_transition -clock_path``), so a top that reads it holds the block's clock paths to the 1.0 ns design limit only.
-The 0.150 ns at the clock pins stays a figure of this block's own check, and the miss at ss is open (``signoff/pending``, ``clock_pin_slew`` and ``clock_path_limit``).
-The SDC drives each clock port with a buf_2, as every input; at that drive the port's wire to the first cell inside the block reads 0.232 ns (``clk_cfg``), 0.286 ns (``clk_core``) and 0.892 ns (``clk_ft``) at ss in run 24 (``doc/plan.rst``, Clock trees), within the 1.0 ns limit.
+``make measure`` holds every register and SRAM clock pin to a slew of 0.150 ns at every corner, and every other pin of the trees to the SDC's 0.250 ns.
+In run 33 every tree pin lies within 0.250 ns at ss, tt and ff (0.220 ns at the worst, at ss).
+At ss two SRAM clock pins read over 0.150 ns: ``u_tracker.u_trk1.u_macro/clk0`` 0.173 ns and ``u_fft.u_fft256b.u_macro/clk0`` 0.155 ns (``runs/sram_clock_slews_run33.txt``); at tt they read 0.106 and 0.095 ns, and every clock pin at tt and ff lies within 0.150 ns.
+Sign-off's own clock-pin limit of 150 ps at tt passes, with 83.7 ps at the worst register clock pin (``runs/signoff/run33.txt``, ``clock_slew_ps``); that check counts the register clock pins and not the SRAM clock pins.
+The SRAM pins' miss at ss is open (``signoff/pending``, ``clock_pin_slew``).
 
 Port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin (``constraints/func.sdc``, PORT BUDGETS).
 The top's clock tree must deliver each clock to the pin early by the block's own latency, so that the registers on both sides of a port see the same edge.
@@ -193,9 +208,9 @@ Both ends of every strap must be joined, since the block's IR drop was judged wi
 The top's met5 straps stop at the block's edges, because the abstract blocks met5 over the die.
 
 The static IR drop limit is 3% per rail (``signoff/gibsons_chan.limits.toml``, ``ir_drop_pct``).
-The block drops 0.74% (13.4 mV of 1.80 V) from its strap ends, at sign-off of run 24 (``runs/signoff/run24.txt``).
+The block drops 0.76% (13.6 mV of 1.80 V) from its strap ends, at sign-off of run 33 (``runs/signoff/run33.txt``).
 Drops of the two levels add, so the top's grid may drop at most 2.25% (40.5 mV, rounded down) per rail to the strap ends of each instance.
-Sign-off of run 24 gives 306.7 mW on the workload at tt, 109.4 mW of it in the macros, which is about 170 mA per rail for each instance (``runs/signoff/run24.txt``).
+Sign-off of run 33 gives 310.9 mW on the workload at tt, 109.3 mW of it in the macros and 56.4 mW in the clock network, which is about 173 mA per rail for each instance (``runs/signoff/run33.txt``).
 The macro power rests on the SRAMs' typical view and is an estimate.
 
 Scan and test ports

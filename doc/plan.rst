@@ -509,30 +509,33 @@ Release 1.3 keeps the floorplan, the H and the taps, and changes the foot, the p
 * Tree builder. With ``-clk_nets`` on the tap and gated nets, it built a tree on each and balanced none against another: the lane registers arrived 2.2 ns after the ungated ones.
   Without the list, and with the trunk's cells and nets held, it keeps the trunk and balances the gated registers against the ungated ones.
 
-Run 16, the trial (run 17) and run 20, at ss on the final layout (``make measure``) and by sign-off:
+Run 16, the trial (run 17), run 20, run 24 (run 20's tree on OpenRCX's extraction) and run 33 (release 1.3), at ss on the final layout (``make measure``) and by sign-off:
 
-=============================================  ==========  ==========  ==========
-figure                                         run 16      run 17      run 20
-=============================================  ==========  ==========  ==========
-mean register latency (ns)                     4.622       4.022       4.023
-latency spread at the sinks (ns)               0.377       0.312       0.351
-register skew with derates and CRPR (ns)       0.558       0.507       0.493
-worst register or SRAM clock-pin slew (ns)     0.136       0.137       0.136
-sign-off clock latency (ns)                    4.503       3.856       3.858
-sign-off clock skew (ns)                       0.418       0.330       0.324
-sign-off setup, func, ss (ns)                  +0.056      -0.425      +0.581
-=============================================  ==========  ==========  ==========
+=============================================  ==========  ==========  ==========  ==========  ==========
+figure                                         run 16      run 17      run 20      run 24      run 33
+=============================================  ==========  ==========  ==========  ==========  ==========
+mean register latency (ns)                     4.622       4.022       4.023       4.052       3.913
+latency spread at the sinks (ns)               0.377       0.312       0.351       0.371       0.234
+register skew with derates and CRPR (ns)       0.558       0.507       0.493       0.507       0.411
+worst register or SRAM clock-pin slew (ns)     0.136       0.137       0.136       0.160       0.173
+worst other tree pin slew (ns)                                                     0.892       0.220
+sign-off clock latency (ns)                    4.503       3.856       3.858       3.858       3.727
+sign-off clock skew (ns)                       0.418       0.330       0.324       0.324       0.222
+sign-off port skew (ns)                                                            0.152       0.077
+sign-off clock power on the workload (mW)                                          52.7        56.4
+sign-off setup, func, ss (ns)                  +0.056      -0.425      +0.581      +0.581      +0.584
+=============================================  ==========  ==========  ==========  ==========  ==========
 
-The ``make measure`` rows of runs 16 to 20 read the layout tool's extraction.
-On OpenRCX's extraction, which sign-off runs, run 24 (run 20's tree) reads a mean register latency of 4.052 ns, a spread of 0.371 ns, and 0.160 ns of slew at ``u_fft.u_fft256a.u_macro/clk0``, over the 0.150 ns aim (``runs/runs.rst``, Run 24); the sign-off rows are unchanged.
+The ``make measure`` rows of runs 16 to 20 read the layout tool's extraction, those of runs 24 and 33 OpenRCX's.
 
-The insertion delay cannot reach 3 ns with this tree builder and these gates.
-A lane register sees the clock about 1.8 ns after its gate's clock pin, and the trunk reached the gates' branch at 1.94 ns: 0.59 ns to the foot buffer's output and 1.35 ns for the 1.9 mm to the gates.
-A shorter clock needs each lane's registers placed together, so that each lane's gated tree spans a region of its own.
-The trial's failing path runs from a multiplier register of ``u_fft.u_rotator512`` below FRM to its output register above FRM.
-Its data path holds 2.34 ns of buffers that the ECO stage put on a net that OpenROAD's timer listed over the slew limit, after that stage's own setup repair (the worst setup slack was +0.299 ns before the ECO).
-Its two ends take taps on either side of the band macros, which split at the root, so the derates fall on 3 ns of clock on each side: the launch clock arrives 0.469 ns after the capture clock, CRPR included.
+The insertion delay does not reach 3.0 ns with this tree builder (``signoff/pending``, ``clock_insertion``).
+In run 33 the taps see the clock 1.45 to 1.55 ns after the pin at ss on placement estimates, against 2.33 ns in run 24, and the tree builder takes 1.7 to 2.0 ns behind them: it balances every register to its slowest branch, and its trees below a tap run 6 to 13 levels deep.
+A gated register sees the clock after its gate (0.35 to 0.45 ns) and the copy's own tree of 3 to 6 levels.
+The SDC's buf_2 at the clock port, which the locked port limits name, takes 0.36 ns more at the foot than a 0.150 ns edge at the pin (``runs/runs.rst``, Release 1.3, trials o and w).
+Run 20's trial failed on a path round FRM whose ends take taps on either side of the band macros, which split at the root; the derates fall on 3 ns of clock on each side.
 The transform's logic wraps round FRM and FFT512, and with an H whose first split separates the two strips, every path round those macros has its ends on branches that split at the root.
+Copies of one lane gate join the taps nearest their groups, so a path inside a lane can have its ends on trees that part after a tap: run 28's worst setup path ran inside lane 5 at +0.382 ns with 0.1 ns of repair margin.
+The repair on global routes keeps 0.4 ns of setup margin (``flow/route.tcl``).
 
 clk_ft and clk_cfg
 ~~~~~~~~~~~~~~~~~~
@@ -596,7 +599,8 @@ Step 1 takes the netlist synthesized from the first patch (``build/eco/eco1``), 
   A net over the slew limit joins the changed nets in the next round, whichever step made it, since a load that the repair sizes up can push a held net that feeds it over the limit (run 25, step 2: five pins at 1.002 ns on two held nets); its driver stays held, and the repair buffers the net.
   In the first round, on estimated wires, the clock, reset and scan-enable leaves that new flops join are held as well; the later rounds repair them if their extracted wires miss.
   The new and resized cells are legalized with every unchanged cell locked.
-  An old cell that repair resized and the legalizer then moved takes its old master and place again, and the legalizer runs once more, so old cells are resized only in place.
+  Old cells are held, except the driver of each changed net, which repair may size: in run 33's ECO revision new loads on an old fa_1 of the tracker update stage took 1.4 ns, and with every old cell held steps 1 and 2 left that stage 0.103 and 0.104 ns short at ss.
+  Legalization may move a resized old cell, which then counts as moved.
   After routing the changed nets, extraction shows what the estimates missed, and up to three further rounds repair and route what is left.
 * OpenROAD's antenna and slew checks judge each step's DEF and fail on any violation.
   ``scripts/eco_count.py`` counts the cells that the step adds, removes, resizes and moves, and fails over 300 added or moved.
@@ -611,6 +615,7 @@ The RTL is frozen at commit 71462a9.
 The whole sign-off run on the commit before it compared the routed netlist with the RTL and found two unpacked arrays of bank enables read differently from the netlist, and that commit holds them in packed vectors.
 From the freeze on, every change to ``rtl/`` names its reason in the commit message: a report, a review finding or a failing test.
 A functional ECO is a patch in ``eco/`` that make applies to a copy of the frozen RTL.
+Release 1.3's clock gate copies are made in the layout (Clock gate copies), so ``rtl/`` is unchanged by it and the patches in ``eco/`` apply as before.
 
 Engineering changes
 -------------------

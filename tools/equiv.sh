@@ -39,6 +39,13 @@ if ! $GATESYN ref --top "$DESIGN_TOP" "${libs[@]}" "${remove[@]}" --threads "$TH
 fi
 cp -r "$stages" "$work/in/stages"
 $PYTHON tools/equiv_strip_ports.py "$netlist" "$work/in/netlist.v" "$DESIGN_TOP" "${ports[@]}"
+# Each copy of a clock gate (flow/gate_clones.tcl) is read as its gate; the script stops where a copy's inputs
+# do not reach its gate's
+if ! $PYTHON tools/equiv_gate_copies.py "$work/in/netlist.v" "$work/in/netlist.gates.v"; then
+    echo "EQUIV FAIL: a clock gate copy of $name has inputs other than its gate's"
+    exit 1
+fi
+mv "$work/in/netlist.gates.v" "$work/in/netlist.v"
 
 # JOB
 sed -e "s|@TOP@|$DESIGN_TOP|g" \

@@ -9,41 +9,41 @@ It comes in two revisions: the base, and the ECO revision with a hysteresis marg
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed layout of the base, run 24 (commit 45d5f76, `runs/runs.rst`), drawn by `make measure`: macro rows along the north and south edges ending in the tracker memories TRK0 and TRK1, FRM and FFT512 at the west end of the band among the transform's logic, the crossbar, lanes and output in the band to the east, and the feed-through channel in the middle.
+The picture is the routed layout of the base, run 33 (commit 1d0337a, `runs/runs.rst`), drawn by `make measure`: macro rows along the north and south edges ending in the tracker memories TRK0 and TRK1, FRM and FFT512 at the west end of the band among the transform's logic, the crossbar, lanes and output in the band to the east, and the feed-through channel in the middle.
 `clk_core` enters at the foot of the channel on the south edge.
 
-Both revisions give SIGNOFF PASS at every target of the requirements: the base in run 24 and the ECO revision in run 26, and again in releases 1.1 and 1.2.
-Three aims of the plan (`doc/plan.rst`) are missed and stay open: global route overflows by 2,648 tracks before detailed routing, and the `clk_core` tree's insertion delay and skew lie over their aims (Open below).
-The project's own clock-pin slew check (`make measure`) fails at ss on one SRAM clock pin: 0.160 ns against the plan's 0.150 ns (Open below).
-The design is not signed off against that limit: twenty floorplan trials for release 1.2 did not close it (`runs/runs.rst`, Release 1.2 trials), and `signoff/pending` holds it as `clock_pin_slew`.
-The SDC states no clock-path slew limit; `signoff/pending` holds that as `clock_path_limit`.
+![clk_core tree](runs/clk_core_tree.png)
 
-Release 1.2 is commit ba325e4, tagged `release-1.2`. From a clean clone of it, with an empty HOME, `make -j2 signoff SIGNOFF_FLAGS=--release` rebuilt both revisions in 1 hour 33 minutes and gave SIGNOFF PASS for the base (30 checks) and for the ECO revision (31 checks), the record check passing in both (`runs/runs.rst`, Release 1.2; `runs/signoff/release1.2_base.txt`, `runs/signoff/release1.2_eco.txt`).
-It exited 2 on one own check, `make measure` at ss on `u_fft.u_fft256a.u_macro/clk0` (0.160 ns against 0.150 ns) in both revisions; every other own check passed.
-So the design is signed off by sign-off at every target of the requirements, and is not signed off against the plan's 0.150 ns clock-pin slew; that item and the unstated clock-path limit stay open (`signoff/pending`).
-Release 1.2's layouts equal release 1.1's (commit 35e8e9d, `release-1.1`) and runs 24 and 26; release 1.0 is commit 7870ddf (`runs/runs.rst`).
-Release 1.0 is commit 7870ddf (`runs/runs.rst`, Release 1.0).
+The second picture is run 33's `clk_core` tree, drawn by `make measure` (`flow/clock_picture.tcl`): the trunk in red from the clock port's two cells up the channel to the eight taps, the clock gates and their copies marked G, and the tree builder's nets in green (its last nets to the register pins are left out).
 
-## Targets and results
+Release 1.3 rebuilds the base's clock structure on the same floorplan, macros, pins, grid and outline (`doc/plan.rst`, Clock trees; `runs/runs.rst`, Release 1.3).
+Each clock port drives a clkbuf_4 and a clkbuf_16 at the row nearest its pin, so no clock port's net is longer than about 60 um; the SDC states a clock-path limit of 0.250 ns, and every tree pin of both revisions meets it at ss, tt and ff (`make measure`).
+The nine clock gates with more than 256 registers (six lane gates and three delay-line gates) get 53 copies, each amid its own group of registers, on a net of its own at each tap of a trunk of 450 um pieces.
+Sign-off reads a `clk_core` insertion delay of 3.727 ns and a skew of 0.222 ns at ss (run 33), against 3.858 and 0.324 ns in run 24: the skew aim of 0.30 ns is met, the insertion aim of 3.0 ns is not, and clock power rose from 52.7 to 56.4 mW (`signoff/pending`, `clock_insertion`, `clock_power`).
+The clock ports keep the SDC's buf_2 driver, which the locked port limits name for every port; the 0.150 ns input edge at the clock ports that release 1.3 set out to state is not taken (Open below).
+
+RELEASE13_STATUS
+
+## Targets and results## Targets and results
 
 Figures name their run in `runs/runs.rst` and the commit of their inputs.
-Sign-off figures come from the whole runs of `signoff run signoff/gibsons_chan.toml` (base, run 24) and `signoff run signoff/gibsons_chan_eco.toml` (ECO revision, run 26), excerpted in `runs/signoff/` with their worst paths and recorded in `runs/signoff.csv`.
+Sign-off figures come from the whole runs of `signoff run signoff/gibsons_chan.toml` (base, run 33) and `signoff run signoff/gibsons_chan_eco.toml` (ECO revision, run 34), excerpted in `runs/signoff/` with their worst paths and recorded in `runs/signoff.csv`.
 The flow's figures come from its final report, `build/*/reports/6_final_timing.rpt`: OpenSTA in OpenROAD on the final DEF and OpenRCX's extraction, each mode and corner in a session of its own (`flow/final_timing.tcl`, commit 8c3ef77; `runs/flow_timing.rst`).
 
-| target | specification | base, run 24 | ECO revision, run 26 |
+| target | specification | base, run 33 | ECO revision, run 34 |
 |---|---|---|---|
-| clk_core setup, ss_100C_1v60 | slack >= 0 at 9.615 ns | sign-off +0.581 ns; flow +0.581 ns | sign-off +0.058 ns, in the tracker update stage (`u_tracker.g_memory[1].u_update`); flow +0.058 ns |
-| hold, ff_n40C_1v95 | slack >= 0 | sign-off +0.107 ns; flow +0.107 ns | sign-off +0.107 ns; flow +0.107 ns |
-| shift mode, 40 ns clocks | slack >= 0 | sign-off setup +9.877 ns at ss, hold +0.107 ns at ff; flow +9.877 ns and +0.107 ns | sign-off setup +9.865 ns at ss, hold +0.107 ns at ff; flow +9.865 ns and +0.107 ns |
+| clk_core setup, ss_100C_1v60 | slack >= 0 at 9.615 ns | sign-off +0.584 ns; flow +0.584 ns | sign-off +0.058 ns, in the tracker update stage (`u_tracker.g_memory[1].u_update`); flow +0.058 ns |
+| hold, ff_n40C_1v95 | slack >= 0 | sign-off +0.114 ns; flow +0.114 ns | sign-off +0.107 ns; flow +0.107 ns |
+| shift mode, 40 ns clocks | slack >= 0 | sign-off setup +9.001 ns at ss, hold +0.114 ns at ff; flow +9.001 ns and +0.114 ns | sign-off setup +9.865 ns at ss, hold +0.107 ns at ff; flow +9.865 ns and +0.107 ns |
 | size | about 90,000 cells | 91,659 cells at synthesis, 22,956 registers, N_LANES = 6 | 90,213 cells in the patched RTL's synthesis; the layout is the base's with the two ECO steps |
 | outline | die at most 5,870,000 um2, width over height 1.98 to 2.02 | 3,426.08 x 1,713.04 um (5.869 mm2, 2.00) | the same, kept by `[frozen]` |
-| utilization | 52% at the start | 52.0% at the start, 55.0% placed, 58.7% final (`make measure`) | the base's placement, with 519 cells added, 194 removed and 5 moved by the two ECO steps (sign-off's frozen figures) |
+| utilization | 52% at the start | 52.0% at the start, 55.0% placed, 59.1% final (`make measure`) | the base's placement, with 519 cells added, 194 removed and 5 moved by the two ECO steps (sign-off's frozen figures) |
 | DRC deck, LVS, router | clean | 0, pass, 0 | 0, pass, 0 |
 | antenna | clean | pass | pass |
 | slew, capacitance, fanout | SDC and Liberty limits | pass in both modes at every corner | pass |
-| static IR drop | 3% per rail | 0.74% (13.4 mV) | 0.74% (13.4 mV) |
-| power on the workload | reported | 306.7 mW (macros 109.4 mW, clock 52.7 mW) | 307.0 mW (macros 109.4 mW, clock 52.8 mW) |
-| clock-pin slew | 150 ps at tt (sign-off) | sign-off 85.4 ps at tt | sign-off 89.9 ps at tt |
+| static IR drop | 3% per rail | 0.76% (13.6 mV) | 0.74% (13.4 mV) |
+| power on the workload | reported | 310.9 mW (macros 109.3 mW, clock 56.4 mW) | 307.0 mW (macros 109.4 mW, clock 52.8 mW) |
+| clock-pin slew | 150 ps at tt (sign-off) | sign-off 83.7 ps at tt | sign-off 89.9 ps at tt |
 | throughput | 1,024 clocks per block, 128 windows per lane | block_cycles 1024, 768 windows with 6 lanes | block_cycles 1024, 768 windows |
 | report bound | 5 clocks | report_latency 4 | report_latency 4 with the new update |
 | coverage | 90% lines and branches | 99.5% lines, 99.4% branches | 99.8% lines, 99.7% branches |
@@ -54,12 +54,13 @@ The flow's figures come from its final report, `build/*/reports/6_final_timing.r
 
 The plan's aims and the project's own checks:
 
-| aim or check | plan | base, run 24 | ECO revision, run 26 |
+| aim or check | plan | base, run 33 | ECO revision, run 34 |
 |---|---|---|---|
-| global route | no overflow on met1 to met4 before detailed routing | 2,648 tracks over after the clock tree, in the row gaps (`signoff/pending`); detailed route 0 violations | incremental routes of the ECO steps |
+| global route | no overflow on met1 to met4 before detailed routing | 2,754 tracks over after the clock tree, in the row gaps (`signoff/pending`; run 24: 2,648); detailed route 0 violations | incremental routes of the ECO steps |
 | local density | under 65% | 63.6% peak in 200 um bins at placement | placement of the base |
-| clk_core insertion and skew at ss | under 3.0 ns and under 0.30 ns | sign-off latency 3.858 ns, skew 0.324 ns, port skew 0.152 ns | sign-off latency 3.862 ns, skew 0.325 ns, port skew 0.150 ns |
-| clock-pin slew at every corner (`make measure`) | 0.150 ns at register and SRAM clock pins | fails at ss: `u_fft.u_fft256a.u_macro/clk0` 0.160 ns, every other pin at or under 0.150 ns; passes at tt (0.096 ns) and ff (0.071 ns) | the base's pin fails at ss as in run 24 (0.160 ns); the 14 new flops' clock pins and every other pin at or under 0.150 ns; tt and ff pass |
+| clk_core insertion and skew at ss | under 3.0 ns and under 0.30 ns | sign-off latency 3.727 ns (aim missed, `signoff/pending`), skew 0.222 ns, port skew 0.077 ns (run 24: 3.858, 0.324 and 0.152 ns) | sign-off latency 3.862 ns, skew 0.325 ns, port skew 0.150 ns |
+| clock-pin slew at every corner (`make measure`) | 0.150 ns at register and SRAM clock pins, 0.250 ns at every other tree pin | fails at ss on two SRAM clock pins: `u_tracker.u_trk1.u_macro/clk0` 0.173 ns, `u_fft.u_fft256b.u_macro/clk0` 0.155 ns; every other tree pin within its limit at ss, tt and ff (0.220 ns at the worst); tt and ff pass | the base's pin fails at ss as in run 24 (0.160 ns); the 14 new flops' clock pins and every other pin at or under 0.150 ns; tt and ff pass |
+| clock power on the workload | under run 24's 52.7 mW | 56.4 mW (aim missed, `signoff/pending`) | ECO34CLKPOWER |
 | tracker update stage | 1.5 ns kept in the base for the hysteresis compare | the stage meets its bound of 8.115 ns (the period less 1.5 ns) in sign-off's slack check | timed to the full period (`constraints/eco_func.sdc`); it meets it in sign-off's slack check |
 | ECO setup margin | 50 ps at ss on the changed paths (`flow/eco_functional.tcl`) | | +0.058 ns at the worst changed path at sign-off (run 23: +0.007 ns); `cfg_addr[6]` to `u_regs.rdata_hold[3]` +0.066 ns |
 
@@ -73,6 +74,8 @@ Closed:
 - The flow's timing reads what sign-off reads: every stage after detailed routing extracts with OpenROAD's OpenRCX, as sign-off does, and reads the parasitics before and after the constraints; the final report is OpenSTA's, each mode and corner in a session of its own (`runs/flow_timing.rst`). On run 23's layout the flow's 20 worst endpoints moved from 0.28 to 0.30 ns under sign-off to within 0.8 ps of it; on runs 24 and 26 the final report gives sign-off's worst slacks.
 - The final report's shift table times `constraints/shift.sdc` alone (run 23: -1.205 ns before, +9.865 ns after, sign-off +9.865 ns).
 - The clock structure: `clk_core` enters on the south edge and runs through a placed trunk to eight taps (`flow/clock_trunk.tcl`, `doc/plan.rst` Clock trees, `runs/clock_structure.rst`).
+- Release 1.3's clock structure (`runs/runs.rst`, Release 1.3): each clock port's first cell stands at the row nearest its pin (55 to 61 um; the port nets read 0.191 to 0.201 ns at ss, against 0.232 to 0.892 ns in run 24); the SDC and the hand-off SDC state `set_max_transition 0.250 -clock_path` on every clock, and `make measure` finds every tree pin within it at ss, tt and ff in both modes of both revisions (0.220 ns at the worst); the nine clock gates with more than 256 registers have 53 copies amid their registers (`flow/gate_clones.tcl`); the trunk takes 450 um pieces and a gates net at each tap; tree nets over 0.230 ns after routing get larger drivers (`flow/eco.tcl`). The change was reviewed before it was built (`doc/design_review.rst`, C1 to C9). Sign-off skew 0.222 ns and port skew 0.077 ns, against 0.324 and 0.152 ns in run 24.
+- The ECO steps on the new base: the layout's gate copies are read as their gate (`scripts/eco_diff.py`, which checks that each copy's CLK, GATE and SCE carry its gate's functions), and the old driver of each changed net may be resized (`flow/eco_functional.tcl`).
 - The project's own checks: the four-state check reads every reset register, four of six surviving mutants are killed or proved (Mutants below), the S5 overrun test runs in the tracker bench, the output order is checked in the output unit's bench, and every check is seen to fail on its bad copy (`make test-checks`, in CI).
 - The two ECOs: specified in `doc/plan.rst` (Engineering changes) and `doc/interface.rst`, reviewed (`doc/design_review.rst`, E1 to E8), modelled, patched, tested by the ECO revision's bench (`make test-eco-bench`, in CI), and laid out as two scripted steps on the base's routed database (`make eco-finish`, `doc/plan.rst` ECO steps), which repair the changed paths to 50 ps of setup slack at ss by sizing.
 - The ECO revision: two steps on run 24's routed database add 285 and 243 cells and move 0 and 5 (sign-off's frozen figures, `runs/runs.rst` run 26); new flops join existing `clk_core` leaves, chosen at their legal places, and existing scan chains, and `[frozen]` keeps pins, pin order, outline and clock tree. Its whole sign-off run gives SIGNOFF PASS with setup +0.058 ns at ss (`runs/signoff/run26.txt`); `make equiv-final`, `make scan-flush` and `make views` pass on it.
@@ -85,12 +88,11 @@ Closed:
 - The synthesis, layout, simulation and equivalence tools are named only in `tools/`; the layout tool's extraction, timer, database and the sessions that run in OpenROAD are described in `tools/README.rst`. `scripts/flow_timing_compare.py` writes the headers of `runs/flow_timing_run23.txt` and `runs/flow_timing_run24.txt`; run 24's table is regenerated from its inputs, and run 23's header alone is rewritten (`--rewrite-header`), since run 23's sign-off timing folder is gone (the header says so).
 
 Open:
-- Global route overflows by 2,648 tracks in the 31.74 um gaps between the SRAMs after the clock tree (run 24, as in run 20), against the plan's aim of no overflow on met1 to met4 before detailed routing. Three attempts (`runs/grt_attempts.rst`) took it from 5,427; the logic that placement puts into the gaps is the area that the 65% density aim needs. Detailed routing clears it with 0 violations. The item stands in `signoff/pending`.
-- The `clk_core` insertion delay is 3.858 ns at ss against the plan's 3.0 ns aim, and its sign-off skew 0.324 ns against the 0.30 ns aim (run 24): the lane registers see the clock about 1.8 ns after their clock gates (`doc/plan.rst`, Clock trees).
-- `make measure` fails at ss on `u_fft.u_fft256a.u_macro/clk0`: 0.160 ns against the plan's 0.150 ns at every corner (0.096 ns at tt, where sign-off's 150 ps limit applies and passes). The pin faces the die's north-west corner, 400 um from the nearest row, since the edge channels hold no rows. Run 20 passed at 0.136 ns on the layout tool's extraction, which read 76 fF on that net where OpenRCX reads 92 fF. Four wire and driver changes were tried on run 24 (`runs/runs.rst`, Run 24), and three kinds of floorplan change in twenty trials (`runs/runs.rst`, Release 1.2 trials): strips of rows beside FFT256A, FFT256B, TRK0 or TRK1 failed global route in eight trials and routed with 4,135 to 5,686 tracks of overflow in three; FFT256A turned and FFT256B mirrored gave their clk0 pins 0.089 ns but put TRK0, TRK1 or FFT256B clk0 at 0.153 to 0.257 ns, and in run 24's trial and in T20 the turned FFT256A left an antenna miss at B2 `din0[13]` and setup at -0.250 ns. Run 24 stays the best layout, and the design is not signed off against this limit (`signoff/pending`, `clock_pin_slew`).
-- The SDC states no clock-path slew limit (`set_max_transition -clock_path`), so the top and sign-off's electrical check read the 1.0 ns design limit on clock paths, and the 0.150 ns at register and SRAM clock pins is `make measure`'s alone. Stated at 0.150 ns, the limit holds every pin of the trees: on run 24's tree 2,270 pins read over it at ss, and 231 on a tree built to it (trial T1), the clock ports' nets among them, which the SDC's buf_2 drives across the 45 um edge channel (0.23 to 0.89 ns in run 24). A tree built with margin did not route, and drivers resized after routing left about 150 pins over and missed setup (`doc/plan.rst`, Clock trees; `signoff/pending`, `clock_path_limit`).
-- Every SRAM clock pin was to have a driver within about 40 um; FFT256A, FFT256B, TRK0 and TRK1 clk0 have theirs about 400 um away (item above).
-
+- Global route overflows by 2,754 tracks in the 31.74 um gaps between the SRAMs after the clock tree (run 33; 2,648 in run 24), against the plan's aim of no overflow on met1 to met4 before detailed routing. Three attempts (`runs/grt_attempts.rst`) took it from 5,427; the logic that placement puts into the gaps is the area that the 65% density aim needs, and release 1.3's tap nets and gate copies add 106 tracks. Detailed routing clears it with 0 violations. The item stands in `signoff/pending`.
+- The `clk_core` insertion delay is 3.727 ns at ss against the plan's 3.0 ns aim (run 33), after three attempts at the tree stage (`runs/runs.rst`, Release 1.3; `signoff/pending`, `clock_insertion`). The skew aim of 0.30 ns is met (0.222 ns).
+- Clock power is 56.4 mW on the workload against the aim of staying under run 24's 52.7 mW (`signoff/pending`, `clock_power`).
+- `make measure` fails at ss on SRAM clock pins: `u_tracker.u_trk1.u_macro/clk0` 0.173 ns and `u_fft.u_fft256b.u_macro/clk0` 0.155 ns against the plan's 0.150 ns at every corner (0.106 and 0.095 ns at tt, where sign-off's 150 ps limit applies and passes). FFT256A, FFT256B, TRK0 and TRK1 clk0 face the core's corners 390 to 425 um from the nearest row, and their slew follows the route; the slowest of the four moves from run to run (FFT256A 0.160 ns in run 24). Twenty floorplan trials for release 1.2 did not close it (`runs/runs.rst`, Release 1.2 trials), and release 1.3 made none (`signoff/pending`, `clock_pin_slew`). In the ECO revision (run 34) nine register clock pins of one leaf in `u_tracker.g_memory[1].u_update` read 0.154 ns at ss too, where ECO 1's new flops joined that leaf; the ECO steps add and resize no tree cell (`[frozen]`).
+- The clock ports keep the SDC's buf_2 driver. Release 1.3 set out to give them an input transition of 0.150 ns instead, as a requirement on the top; the locked port limits name buf_2 for every port, clocks too, and sign-off's port-driver check fails any input without `set_driving_cell` (`doc/design_review.rst`, C1). `doc/integration.rst` (Clocks) states the edge the top must keep at each clock pin, with its load; the timing models still give the clock pins the 1.0 ns design limit as their `max_transition` (C2).
 Known weaknesses of the checks:
 - Sign-off's mutant check counts 28 of 30 and 15 of 20 in control. `chan_lane.sv:115` and `chan_fft.sv:273` stay open, with proofs that end with no answer (Mutants below); `chan_out.sv:95` is caught by the output unit's bench, not at the port.
 - `make equiv` and `make equiv-final` prove the netlists with `golden_x: dont_care`, since the RTL reads arrays out of range (dispatch slots, lane result entries) in states that reset does not reach. The mutant proofs take the same setting.
@@ -100,8 +102,12 @@ Known weaknesses of the checks:
 - The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (`doc/design_review.rst`, E1 and E4).
 - The repairs run in the layout tool, whose timer reads some state-dependent arcs slower than OpenSTA (o22ai_1 B2 to Y by 65 ps, fa_2 B to SUM by 121 ps); on run 24 six of the 20 worst endpoints read 41 to 128 ps under sign-off in that timer (`tools/README.rst`, section Timer; `runs/flow_timing.rst`, Timer). The repairs act early there, never late.
 - The clock tree repair after routing (`flow/route.tcl`) evens out the routed tree on the layout tool's own extraction (`tools/README.rst`, section Extraction).
-- The four SRAM clock pins about 400 um from a row (FFT256A, FFT256B, TRK0 and TRK1 clk0) take a clkinv_8 into a clkinv_16 (`flow/cts.tcl`), and their slew follows the route: 0.133 to 0.160 ns at ss in run 24. Where a clkbuf_16 drove such a pin (trials T12 to T19), the tree builder ended its net with an inverter pair at the driver's end, whose last net did not keep the met3-met4 rule, and the pins read 0.153 to 0.257 ns (`runs/runs.rst`, Release 1.2 trials).
+- The four SRAM clock pins about 400 um from a row (FFT256A, FFT256B, TRK0 and TRK1 clk0) take a clkinv_8 into a clkinv_16 (`flow/cts.tcl`), and their slew follows the route: 0.133 to 0.160 ns at ss in run 24, 0.139 to 0.173 ns in run 33. Where a clkbuf_16 drove such a pin (trials T12 to T19), the tree builder ended its net with an inverter pair at the driver's end, whose last net did not keep the met3-met4 rule, and the pins read 0.153 to 0.257 ns (`runs/runs.rst`, Release 1.2 trials).
 - The views' exceptions file holds bounds per corner, so a top session that times several corners at once cannot use one set; the file assumes that every path from a pin at one clock falls under the same exception, which holds here and is not checked (`doc/integration.rst`, Views).
+- `make equiv-final` reads each clock gate copy as its gate (`tools/equiv_gate_copies.py`), since the checker found no partner for the copies' registers and ended without an answer after 900 s on runs 32 and 33 (with `cloned_gates: allow` and `clock_gates: as_enables` as well). The script merges a copy only where its CLK, GATE and SCE nets reach the gate's through buffers and inverters of the same parity (seen to fail on `tests/cases/equiv/gate_copies_bad.v`, `make gate-copies-check`); the copies themselves are proved by sign-off's equiv check, which passes.
+- `scripts/eco_diff.py` reads the copies as their gate too, after checking on its random vectors that each copy's CLK, GATE and SCE carry the gate's functions; that check has not been seen to fail on a bad input.
+- The tree builder aims its own nets at 0.200 ns during the build (`flow/cts.tcl`), a setting of the flow and not of the SDC; the trial that showed it worked on a different placement (trials zb and zc, `runs/runs.rst`, Release 1.3).
+- Trials a to w of release 1.3 ran on the placement of a synthesis with a 0.150 ns input edge at the clock ports, which the locked port driver then ruled out; their figures compare among themselves only.
 - In the base, a lane holding results still takes jobs into its next-job register, and such jobs are dropped at the window close while other lanes may be free; OVRN reports it in the ECO revision.
 
 Seen and left alone:
@@ -130,7 +136,7 @@ A proof runs the equivalence tool on a port view of the mutated module against t
 | `make test` | the test command: model tests; the project's own checks (`make test-checks`); sign-off of lock, design, bench, coverage and mutants; the ECO revision's bench (`make test-eco-bench`); the flow through routing, the ECO stage and GDS; the floorplan and scan check; sign-off's layout and timing checks on the routed layout; the equivalence proofs of the synthesized and the final netlist |
 | `make synth`, `make floorplan`, `make place` | synthesis and the layout stages through placement, into `build/base` |
 | `make scan`, `make cts`, `make route`, `make eco`, `make finish` | scan stitching, clock and reset trees, routing, the ECO stage on the routed database, fill and GDS |
-| `make measure`, `make check-floorplan`, `make scan-flush` | clock skew, latency and slew per corner, utilization, the congestion map and the layout picture; floorplan and scan targets; a shift through every chain of the final netlist |
+| `make measure`, `make check-floorplan`, `make scan-flush` | clock skew, latency and slew per corner, utilization, the congestion map, the layout picture and the clk_core tree picture; floorplan and scan targets; a shift through every chain of the final netlist |
 | `make finish` | also writes the final timing report, `$(BUILD)/reports/6_final_timing.rpt`: OpenSTA per mode and corner on OpenRCX's extraction |
 | `make equiv`, `make equiv-final` | equivalence of the synthesized and of the final netlist to the RTL |
 | `make views` | the hand-off views of the final layout (GDS, LEF, Liberty at ss, tt and ff with the derates, netlist, SPEF, SDC of each mode, the top's exceptions file) and their checks, into `$(BUILD)/views`; `BUILD=build/eco` for the ECO revision; `make views-bad` shows the model check failing on two bad inputs |
