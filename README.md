@@ -22,7 +22,9 @@ The nine clock gates with more than 256 registers (six lane gates and three dela
 Sign-off reads a `clk_core` insertion delay of 3.727 ns and a skew of 0.222 ns at ss (run 33), against 3.858 and 0.324 ns in run 24: the skew aim of 0.30 ns is met, the insertion aim of 3.0 ns is not, and clock power rose from 52.7 to 56.4 mW (`signoff/pending`, `clock_insertion`, `clock_power`).
 The clock ports keep the SDC's buf_2 driver, which the locked port limits name for every port; the 0.150 ns input edge at the clock ports that release 1.3 set out to state is not taken (Open below).
 
-RELEASE13_STATUS
+Both revisions give SIGNOFF PASS at every target of the requirements in their whole sign-off runs: the base in run 33 (commit 1d0337a, 29 checks) and the ECO revision in run 34 (commit f8019c9, 30 checks), recorded in `runs/signoff.csv` (`runs/signoff/run33.txt`, `runs/signoff/run34.txt`).
+The project's own clock-pin check (`make measure`) fails at ss on SRAM clock pins of both revisions and on one leaf of the ECO revision (Open below); the design is not signed off against the plan's 0.150 ns at those pins, and `signoff/pending` holds it as `clock_pin_slew`.
+Release 1.2 is commit ba325e4, tagged `release-1.2`; release 1.1 is commit 35e8e9d (`release-1.1`) and release 1.0 commit 7870ddf (`runs/runs.rst`).
 
 ## Targets and results## Targets and results
 
@@ -33,24 +35,24 @@ The flow's figures come from its final report, `build/*/reports/6_final_timing.r
 | target | specification | base, run 33 | ECO revision, run 34 |
 |---|---|---|---|
 | clk_core setup, ss_100C_1v60 | slack >= 0 at 9.615 ns | sign-off +0.584 ns; flow +0.584 ns | sign-off +0.058 ns, in the tracker update stage (`u_tracker.g_memory[1].u_update`); flow +0.058 ns |
-| hold, ff_n40C_1v95 | slack >= 0 | sign-off +0.114 ns; flow +0.114 ns | sign-off +0.107 ns; flow +0.107 ns |
-| shift mode, 40 ns clocks | slack >= 0 | sign-off setup +9.001 ns at ss, hold +0.114 ns at ff; flow +9.001 ns and +0.114 ns | sign-off setup +9.865 ns at ss, hold +0.107 ns at ff; flow +9.865 ns and +0.107 ns |
+| hold, ff_n40C_1v95 | slack >= 0 | sign-off +0.114 ns; flow +0.114 ns | sign-off +0.114 ns; flow +0.114 ns |
+| shift mode, 40 ns clocks | slack >= 0 | sign-off setup +9.001 ns at ss, hold +0.114 ns at ff; flow +9.001 ns and +0.114 ns | sign-off setup +8.988 ns at ss, hold +0.114 ns at ff; flow +8.988 ns and +0.114 ns |
 | size | about 90,000 cells | 91,659 cells at synthesis, 22,956 registers, N_LANES = 6 | 90,213 cells in the patched RTL's synthesis; the layout is the base's with the two ECO steps |
 | outline | die at most 5,870,000 um2, width over height 1.98 to 2.02 | 3,426.08 x 1,713.04 um (5.869 mm2, 2.00) | the same, kept by `[frozen]` |
-| utilization | 52% at the start | 52.0% at the start, 55.0% placed, 59.1% final (`make measure`) | the base's placement, with 519 cells added, 194 removed and 5 moved by the two ECO steps (sign-off's frozen figures) |
+| utilization | 52% at the start | 52.0% at the start, 55.0% placed, 59.1% final (`make measure`) | the base's placement, with 515 cells added, 250 removed, 13 resized and 14 moved by the two ECO steps (sign-off's frozen figures) |
 | DRC deck, LVS, router | clean | 0, pass, 0 | 0, pass, 0 |
 | antenna | clean | pass | pass |
 | slew, capacitance, fanout | SDC and Liberty limits | pass in both modes at every corner | pass |
-| static IR drop | 3% per rail | 0.76% (13.6 mV) | 0.74% (13.4 mV) |
-| power on the workload | reported | 310.9 mW (macros 109.3 mW, clock 56.4 mW) | 307.0 mW (macros 109.4 mW, clock 52.8 mW) |
-| clock-pin slew | 150 ps at tt (sign-off) | sign-off 83.7 ps at tt | sign-off 89.9 ps at tt |
+| static IR drop | 3% per rail | 0.76% (13.6 mV) | 0.76% (13.7 mV) |
+| power on the workload | reported | 310.9 mW (macros 109.3 mW, clock 56.4 mW) | 311.2 mW (macros 109.3 mW, clock 56.5 mW) |
+| clock-pin slew | 150 ps at tt (sign-off) | sign-off 83.7 ps at tt | sign-off 94.7 ps at tt |
 | throughput | 1,024 clocks per block, 128 windows per lane | block_cycles 1024, 768 windows with 6 lanes | block_cycles 1024, 768 windows |
 | report bound | 5 clocks | report_latency 4 | report_latency 4 with the new update |
 | coverage | 90% lines and branches | 99.5% lines, 99.4% branches | 99.8% lines, 99.7% branches |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%); control 15 of 20 (75%) | 28 of 30 (93%); control 15 of 20 (75%) |
 | equivalence | final netlist equals the RTL | sign-off equiv and rtl pass; `make equiv-final` proves the stitched final netlist | sign-off equiv and rtl pass; `make equiv-final BUILD=build/eco` passes |
 | scan | every chain shifts | 8 chains (3,777 or 3,776 flops on chains 0 to 5, 260 on chain 6, 39 on chain 7) shift through the final netlist (`make scan-flush`) | 8 chains shift through the final netlist (`make scan-flush BUILD=build/eco`: 3,781, 3,776, 3,777, 3,776, 3,781, 3,780, 260 and 39 flops) |
-| ECO size | at most 300 cells added or moved per ECO | | ECO 1: 290 added or moved (steps' count, 5 antenna diodes among them); ECO 2: 248. Sign-off's frozen figures: ECO 1 285 added, 167 removed, 0 resized, 0 moved; ECO 2 243 added, 36 removed, 0 resized, 5 moved |
+| ECO size | at most 300 cells added or moved per ECO | | ECO 1: 288 added or moved (steps' count); ECO 2: 252. Sign-off's frozen figures for the whole revision: 515 added, 250 removed, 13 resized, 14 moved (the steps' own frozen runs were not made for run 34) |
 
 The plan's aims and the project's own checks:
 
@@ -58,11 +60,11 @@ The plan's aims and the project's own checks:
 |---|---|---|---|
 | global route | no overflow on met1 to met4 before detailed routing | 2,754 tracks over after the clock tree, in the row gaps (`signoff/pending`; run 24: 2,648); detailed route 0 violations | incremental routes of the ECO steps |
 | local density | under 65% | 63.6% peak in 200 um bins at placement | placement of the base |
-| clk_core insertion and skew at ss | under 3.0 ns and under 0.30 ns | sign-off latency 3.727 ns (aim missed, `signoff/pending`), skew 0.222 ns, port skew 0.077 ns (run 24: 3.858, 0.324 and 0.152 ns) | sign-off latency 3.862 ns, skew 0.325 ns, port skew 0.150 ns |
-| clock-pin slew at every corner (`make measure`) | 0.150 ns at register and SRAM clock pins, 0.250 ns at every other tree pin | fails at ss on two SRAM clock pins: `u_tracker.u_trk1.u_macro/clk0` 0.173 ns, `u_fft.u_fft256b.u_macro/clk0` 0.155 ns; every other tree pin within its limit at ss, tt and ff (0.220 ns at the worst); tt and ff pass | the base's pin fails at ss as in run 24 (0.160 ns); the 14 new flops' clock pins and every other pin at or under 0.150 ns; tt and ff pass |
-| clock power on the workload | under run 24's 52.7 mW | 56.4 mW (aim missed, `signoff/pending`) | ECO34CLKPOWER |
+| clk_core insertion and skew at ss | under 3.0 ns and under 0.30 ns | sign-off latency 3.727 ns (aim missed, `signoff/pending`), skew 0.222 ns, port skew 0.077 ns (run 24: 3.858, 0.324 and 0.152 ns) | sign-off latency 3.733 ns, skew 0.227 ns, port skew 0.074 ns |
+| clock-pin slew at every corner (`make measure`) | 0.150 ns at register and SRAM clock pins, 0.250 ns at every other tree pin | fails at ss on two SRAM clock pins: `u_tracker.u_trk1.u_macro/clk0` 0.173 ns, `u_fft.u_fft256b.u_macro/clk0` 0.155 ns; every other tree pin within its limit at ss, tt and ff (0.220 ns at the worst); tt and ff pass | fails at ss on the base's two SRAM pins and on nine register clock pins of one `u_tracker.g_memory[1].u_update` leaf (0.154 ns) that ECO 1's flops joined; every other tree pin within its limit; tt and ff pass |
+| clock power on the workload | under run 24's 52.7 mW | 56.4 mW (aim missed, `signoff/pending`) | 56.5 mW |
 | tracker update stage | 1.5 ns kept in the base for the hysteresis compare | the stage meets its bound of 8.115 ns (the period less 1.5 ns) in sign-off's slack check | timed to the full period (`constraints/eco_func.sdc`); it meets it in sign-off's slack check |
-| ECO setup margin | 50 ps at ss on the changed paths (`flow/eco_functional.tcl`) | | +0.058 ns at the worst changed path at sign-off (run 23: +0.007 ns); `cfg_addr[6]` to `u_regs.rdata_hold[3]` +0.066 ns |
+| ECO setup margin | 50 ps at ss on the changed paths (`flow/eco_functional.tcl`) | | +0.058 ns at the worst changed path at sign-off, in the tracker update stage; with every old cell held the steps left it 0.104 ns short (run 33's ECO revision) |
 
 ## Status
 
