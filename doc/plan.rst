@@ -450,13 +450,15 @@ Clock-path limit
 ~~~~~~~~~~~~~~~~
 
 ``constraints/func.sdc`` states ``set_max_transition 0.250 -clock_path [all_clocks]``.
-Sign-off's clock-pin limit is 150 ps at tt.
-A tree pin's slew at ss is 1.67 times its slew at tt (run 27, FFT256A clk0: 0.160 ns at ss, 0.096 ns at tt), so 0.150 ns at tt is 0.250 ns at ss.
-The limit holds every pin of the trees: buffers, inverters, clock gates and their copies, SRAM clock drivers, register and SRAM clock pins.
+It is the block's own limit on every pin of the trees: buffers, inverters, clock gates and their copies, SRAM clock drivers, register and SRAM clock pins.
+Sign-off's clock-pin limit is 150 ps at tt, on the register clock pins.
+A tree pin's slew at ss is about 1.67 times its slew at tt (run 27, FFT256A clk0: 0.160 ns at ss, 0.096 ns at tt; the tree cells' Liberty tables give 1.49 to 1.72), so 0.250 ns at ss keeps a pin near 0.150 ns at tt.
 The register and SRAM clock pins keep the plan's own 0.150 ns aim at every corner in ``make measure``.
 
-* The hand-off SDC (``make views``) carries the limit, so the top reads it on the block's clock ports.
+* The hand-off SDC (``make views``) carries the limit on each clock, so the top reads it.
 * ``make measure`` reads the limit from the SDC and checks every tree pin against it at ss, tt and ff in both modes.
+* The tree builder aims its own nets at 0.200 ns during the build (``flow/cts.tcl``), and after routing the ECO stage gives a larger driver to each tree net over 0.230 ns (``flow/eco.tcl``); in run 28, with neither, 35 tree pins read up to 0.314 ns at ss.
+* Run 33 reads 0.220 ns at the worst tree pin at ss, and run 34 (the ECO revision) 0.220 ns; both pass at tt and ff.
 
 Clock gate copies
 ~~~~~~~~~~~~~~~~~
