@@ -50,7 +50,7 @@ The flow's figures come from its final report, `build/*/reports/6_final_timing.r
 | report bound | 5 clocks | report_latency 4 | report_latency 4 with the new update |
 | coverage | 90% lines and branches | 99.5% lines, 99.4% branches | 99.8% lines, 99.7% branches |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%); control 15 of 20 (75%) | 28 of 30 (93%); control 15 of 20 (75%) |
-| equivalence | final netlist equals the RTL | sign-off equiv and rtl pass; `make equiv-final` proves the stitched final netlist | sign-off equiv and rtl pass; `make equiv-final BUILD=build/eco` passes |
+| equivalence | final netlist equals the RTL | sign-off equiv and rtl pass, the clock gate copies among them; `make equiv-final` proves the stitched final netlist with each copy read as its gate | sign-off equiv and rtl pass; `make equiv-final BUILD=build/eco` passes, each copy read as its gate |
 | scan | every chain shifts | 8 chains (3,777 or 3,776 flops on chains 0 to 5, 260 on chain 6, 39 on chain 7) shift through the final netlist (`make scan-flush`) | 8 chains shift through the final netlist (`make scan-flush BUILD=build/eco`: 3,781, 3,776, 3,777, 3,776, 3,781, 3,780, 260 and 39 flops) |
 | ECO size | at most 300 cells added or moved per ECO | | ECO 1: 288 added or moved (steps' count); ECO 2: 252. Sign-off's frozen figures for the whole revision: 515 added, 250 removed, 13 resized, 14 moved (the steps' own frozen runs were not made for run 34) |
 
