@@ -24,6 +24,9 @@ The clock ports keep the SDC's buf_2 driver, which the locked port limits name f
 
 Both revisions give SIGNOFF PASS at every target of the requirements in their whole sign-off runs: the base in run 33 (commit 1d0337a, 29 checks) and the ECO revision in run 34 (commit f8019c9, 30 checks), recorded in `runs/signoff.csv` (`runs/signoff/run33.txt`, `runs/signoff/run34.txt`).
 The project's own clock-pin check (`make measure`) fails at ss on SRAM clock pins of both revisions and on one leaf of the ECO revision (Open below); the design is not signed off against the plan's 0.150 ns at those pins, and `signoff/pending` holds it as `clock_pin_slew`.
+Release 1.3 is commit 5202bc4, tagged `release-1.3`. From a clean clone of it, with an empty HOME, `make -j2 signoff SIGNOFF_FLAGS=--release` rebuilt both revisions in 2 hours 9 minutes and gave SIGNOFF PASS for the base (30 checks) and for the ECO revision (31 checks), the record check passing in both (`runs/runs.rst`, Release 1.3; `runs/signoff/release1.3_base.txt`, `runs/signoff/release1.3_eco.txt`).
+It exited 2 on one own check, `make measure` at ss, in both revisions (the SRAM clock pins above, and the ECO revision's one leaf); every other own check passed.
+So the design is signed off by sign-off at every target of the requirements, and is not signed off against the plan's 0.150 ns at those clock pins, its 3.0 ns insertion aim or its clock power aim (`signoff/pending`).
 Release 1.2 is commit ba325e4, tagged `release-1.2`; release 1.1 is commit 35e8e9d (`release-1.1`) and release 1.0 commit 7870ddf (`runs/runs.rst`).
 
 ## Targets and results## Targets and results
@@ -85,6 +88,7 @@ Closed:
 - Sign-off excerpts in `runs/signoff/` give the five worst setup and hold paths of each mode and, for the ECO revision, the frozen figures (`scripts/signoff_excerpt.py`); those of run 20, run 23 and release 1.0 are written again from their reports.
 - Release 1.0 (commit 7870ddf): `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean clone, SIGNOFF PASS for both revisions and every own check passing on the flow of that commit, whose `make measure` read the layout tool's extraction.
 - Release 1.1 (commit 35e8e9d): the same command from a clean clone in 1 hour 54 minutes, SIGNOFF PASS for both revisions with the record check; every own check but `make measure` at ss passed (Open).
+- Release 1.3 (commit 5202bc4, tagged `release-1.3`): the same command from a clean clone in 2 hours 9 minutes, SIGNOFF PASS for both revisions with the record check; every own check but `make measure` at ss passed (Open). Its layouts equal runs 33 and 34.
 - Release 1.2 (commit ba325e4, tagged `release-1.2`): the same command from a clean clone in 1 hour 33 minutes, SIGNOFF PASS for both revisions with the record check; every own check but `make measure` at ss passed (Open). These are release 1.2's whole sign-off runs; the layouts equal runs 24 and 26. `.ci/run` passed on clean clones of ba325e4 and bd4f737.
 - `make measure` is seen to fail: `make measure-bad` (in `make test-checks`) makes the driver of B0 clk0, a pin within the limit, a clkbuf_1 or clkinv_1 in a copy of the final layout (`tests/cases/measure/weak_sram_driver.tcl`) and passes only when the check fails and names the pin. The report lists the slowest pins over their limit first.
 - The synthesis, layout, simulation and equivalence tools are named only in `tools/`; the layout tool's extraction, timer, database and the sessions that run in OpenROAD are described in `tools/README.rst`. `scripts/flow_timing_compare.py` writes the headers of `runs/flow_timing_run23.txt` and `runs/flow_timing_run24.txt`; run 24's table is regenerated from its inputs, and run 23's header alone is rewritten (`--rewrite-header`), since run 23's sign-off timing folder is gone (the header says so).
