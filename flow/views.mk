@@ -13,6 +13,10 @@ VIEW_REPORTS := $(VIEW_CORNERS:%=$(VIEW_CHECKS)/model_%.rpt) $(VIEW_MODES:%=$(VI
 # prerequisites take every constraints file.
 VIEW_CONSTRAINTS := $(wildcard constraints/*.sdc)
 VIEW_CORNER_LIBS := $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB) $(MACRO_LIBS)
+# Transition that the top must keep at each clock pin, in ns at ss, tt and ff (doc/integration.rst, Clocks). Each model
+# gives it to the clock pins as their max_transition, and the model check holds them to it. The rules below that
+# read it take this file as a prerequisite.
+VIEW_CLOCK_TRANSITION := ss 0.20 tt 0.12 ff 0.09
 
 # Layout, netlist with scan and extracted parasitics, as the final stage wrote them
 $(VIEWS)/$(DESIGN_TOP).gds: $(FINAL).gds
@@ -57,11 +61,11 @@ $(VIEW_CHECKS)/sdc_%.rpt: $(VIEWS)/$(DESIGN_TOP).%.sdc $(VIEW_CHECKS)/sdc_%.slac
 # write_timing_model leaves the derates out of clock-to-output and clock tree arcs; views_model.tcl times the flat
 # block at each point of those tables and scripts/views_model_derates.py writes the arrivals with the derates.
 $(VIEWS)/$(DESIGN_TOP)_%.lib: $(FINAL).odb $(VIEW_CONSTRAINTS) flow/views_model.tcl flow/views_procs.tcl \
-		scripts/views_model_derates.py $(VIEW_CORNER_LIBS)
+		scripts/views_model_derates.py $(VIEW_CORNER_LIBS) flow/views.mk
 	@mkdir -p $(@D) $(VIEW_CHECKS) $(LOGS)
 	CORNER=$* IN_DB=$< SPEF_FILE=$(FINAL).$*.spef FUNC_SDC=$(FUNC_SDC) PYTHON=$(PYTHON) \
-		RAW_MODEL=$(VIEW_CHECKS)/model_$*_raw.lib MEASURED=$(VIEW_CHECKS)/model_$*_derates.txt \
-		DERATE_REPORT=$(VIEW_CHECKS)/model_$*_derates.rpt MODEL_FILE=$@ \
+		CLOCK_TRANSITION="$(VIEW_CLOCK_TRANSITION)" RAW_MODEL=$(VIEW_CHECKS)/model_$*_raw.lib \
+		MEASURED=$(VIEW_CHECKS)/model_$*_derates.txt DERATE_REPORT=$(VIEW_CHECKS)/model_$*_derates.rpt MODEL_FILE=$@ \
 		$(PNR) flow/views_model.tcl > $(LOGS)/views_model_$*.log 2>&1 || (tail -20 $(LOGS)/views_model_$*.log; exit 1)
 	@cat $(VIEW_CHECKS)/model_$*_derates.rpt
 
@@ -85,21 +89,24 @@ $(VIEW_CHECKS)/model_%_flat.txt $(VIEW_CHECKS)/model_%_ports.sdc $(VIEW_CHECKS)/
 		$(PNR) flow/views_timing.tcl > $(LOGS)/views_flat_$*.log 2>&1 || (tail -20 $(LOGS)/views_flat_$*.log; exit 1)
 
 $(VIEW_CHECKS)/model_%.rpt: $(VIEWS)/$(DESIGN_TOP)_%.lib $(VIEW_CHECKS)/model_%_flat.txt $(VIEW_CHECKS)/model_%_ports.sdc \
-		$(VIEW_CHECKS)/model_%_top.v $(VIEWS)/$(DESIGN_TOP).top_exceptions.sdc flow/views_timing.tcl flow/views_procs.tcl
-	VIEW=model CORNER=$* MODEL_FILE=$< WRAPPER_FILE=$(VIEW_CHECKS)/model_$*_top.v PORTS_SDC=$(VIEW_CHECKS)/model_$*_ports.sdc \
+		$(VIEW_CHECKS)/model_%_top.v $(VIEWS)/$(DESIGN_TOP).top_exceptions.sdc flow/views_timing.tcl flow/views_procs.tcl \
+		flow/views.mk
+	VIEW=model CORNER=$* CLOCK_TRANSITION="$(VIEW_CLOCK_TRANSITION)" MODEL_FILE=$< WRAPPER_FILE=$(VIEW_CHECKS)/model_$*_top.v \
+		PORTS_SDC=$(VIEW_CHECKS)/model_$*_ports.sdc \
 		EXCEPTIONS_FILE=$(VIEWS)/$(DESIGN_TOP).top_exceptions.sdc FLAT_TABLE=$(VIEW_CHECKS)/model_$*_flat.txt \
 		TABLE_FILE=$(VIEW_CHECKS)/model_$*.txt COMPARE_FILE=$@ \
 		$(STA) flow/views_timing.tcl > $(LOGS)/views_model_check_$*.log 2>&1 || (tail -30 $(LOGS)/views_model_check_$*.log; exit 1)
 	@cat $@
 
 # The model check seen to fail at ss: on the model as write_timing_model writes it, whose clock-to-output and clock
-# tree arcs lack the derates, and on the corrected model with a top exceptions file that sets no exception.
-# Each run must fail in its comparison, not in a tool error.
-VIEW_BAD_CHECK = VIEW=model CORNER=ss WRAPPER_FILE=$(VIEW_CHECKS)/model_ss_top.v PORTS_SDC=$(VIEW_CHECKS)/model_ss_ports.sdc \
-	FLAT_TABLE=$(VIEW_CHECKS)/model_ss_flat.txt
+# tree arcs lack the derates, on the corrected model with a top exceptions file that sets no exception, and on a copy
+# of the corrected model in which clk_core has the 1.0 ns design limit as its max_transition and clk_ft has none
+# (tests/cases/views/clock_pin_limits.py). Each run must fail in its comparison, not in a tool error.
+VIEW_BAD_CHECK = VIEW=model CORNER=ss CLOCK_TRANSITION="$(VIEW_CLOCK_TRANSITION)" WRAPPER_FILE=$(VIEW_CHECKS)/model_ss_top.v \
+	PORTS_SDC=$(VIEW_CHECKS)/model_ss_ports.sdc FLAT_TABLE=$(VIEW_CHECKS)/model_ss_flat.txt
 
-views-bad: $(VIEW_CHECKS)/model_ss.rpt
-	rm -f $(VIEW_CHECKS)/bad_raw_model_ss.rpt $(VIEW_CHECKS)/bad_no_exceptions_ss.rpt
+views-bad: $(VIEW_CHECKS)/model_ss.rpt tests/cases/views/clock_pin_limits.py
+	rm -f $(VIEW_CHECKS)/bad_raw_model_ss.rpt $(VIEW_CHECKS)/bad_no_exceptions_ss.rpt $(VIEW_CHECKS)/bad_clock_pins_ss.rpt
 	printf 'proc gibsons_chan_exceptions {instance corner clocks} {}\n' > $(VIEW_CHECKS)/bad_no_exceptions.sdc
 	! $(VIEW_BAD_CHECK) MODEL_FILE=$(VIEW_CHECKS)/model_ss_raw.lib EXCEPTIONS_FILE=$(VIEWS)/$(DESIGN_TOP).top_exceptions.sdc \
 		TABLE_FILE=$(VIEW_CHECKS)/bad_raw_model_ss.txt COMPARE_FILE=$(VIEW_CHECKS)/bad_raw_model_ss.rpt \
@@ -109,6 +116,15 @@ views-bad: $(VIEW_CHECKS)/model_ss.rpt
 		TABLE_FILE=$(VIEW_CHECKS)/bad_no_exceptions_ss.txt COMPARE_FILE=$(VIEW_CHECKS)/bad_no_exceptions_ss.rpt \
 		$(STA) flow/views_timing.tcl > $(VIEW_CHECKS)/bad_no_exceptions_ss.log 2>&1
 	grep '^FAIL' $(VIEW_CHECKS)/bad_no_exceptions_ss.rpt
+	$(PYTHON) tests/cases/views/clock_pin_limits.py $(VIEWS)/$(DESIGN_TOP)_ss.lib $(VIEW_CHECKS)/bad_clock_pins_ss.lib \
+		clk_core=1.0 clk_ft=none
+	! $(VIEW_BAD_CHECK) MODEL_FILE=$(VIEW_CHECKS)/bad_clock_pins_ss.lib EXCEPTIONS_FILE=$(VIEWS)/$(DESIGN_TOP).top_exceptions.sdc \
+		TABLE_FILE=$(VIEW_CHECKS)/bad_clock_pins_ss.txt COMPARE_FILE=$(VIEW_CHECKS)/bad_clock_pins_ss.rpt \
+		$(STA) flow/views_timing.tcl > $(VIEW_CHECKS)/bad_clock_pins_ss.log 2>&1
+	grep -E '^clk_core +clk_core +max_transition .* DIFFERS$$' $(VIEW_CHECKS)/bad_clock_pins_ss.rpt
+	grep -E '^clk_ft +clk_ft +max_transition .* DIFFERS$$' $(VIEW_CHECKS)/bad_clock_pins_ss.rpt
+	grep -E '^clk_cfg +clk_cfg +max_transition .* equal$$' $(VIEW_CHECKS)/bad_clock_pins_ss.rpt
+	grep '^FAIL: 2 ' $(VIEW_CHECKS)/bad_clock_pins_ss.rpt
 
 # Manifest
 # One line a file: the file, its corner or mode, and the command that made it

@@ -88,5 +88,25 @@ foreach run {derated plain} {
 }
 close $measured
 
+# CLOCK PIN LIMITS
+# The clock pins are the ports that are clock sources. Each takes as its max_transition the transition that the top
+# must keep at this corner (CLOCK_TRANSITION: corner and limit in ns, from flow/views.mk).
+set limits $::env(CLOCK_TRANSITION)
+if {[llength $limits] % 2 || ![dict exists $limits $corner] || ![string is double -strict [dict get $limits $corner]]} {
+    error "CLOCK_TRANSITION ($limits) gives no limit for corner $corner"
+}
+set clock_pins {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {[get_property $source is_port]} {
+            lappend clock_pins [get_full_name $source]
+        }
+    }
+}
+set clock_pins [lsort -unique $clock_pins]
+if {![llength $clock_pins]} {
+    error "no clock has a port as its source"
+}
+
 exec $::env(PYTHON) scripts/views_model_derates.py apply $::env(RAW_MODEL) $::env(MEASURED) $::env(MODEL_FILE) \
-    $::env(DERATE_REPORT)
+    $::env(DERATE_REPORT) [dict get $limits $corner] {*}$clock_pins

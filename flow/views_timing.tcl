@@ -167,7 +167,8 @@ set lines [list "Timing model gibsons_chan_$corner against the flat block at $co
     "Each port is timed at 0 ns against its own clocks. The flat block has the functional constraints with their derates" \
     "and exceptions; the model has the top's exceptions file. A group is a bus or a single port at one clock; its worst" \
     "bit on the flat block is timed on the model, which must lie within 5 ps. The clock tree latency to the registers" \
-    "must lie within 5 ps of the model's clock tree arcs." \
+    "must lie within 5 ps of the model's clock tree arcs. Each clock pin, a port that is a clock's source, must have as its" \
+    "max_transition the transition that the top must keep at this corner (flow/views.mk, VIEW_CLOCK_TRANSITION)." \
     [format "%-12s %-9s %-5s %-14s %10s %10s %10s  %s" group clock check "worst bit" flat model "model-flat" result]]
 foreach key [lsort -dictionary [dict keys $worst]] {
     lassign $key group clock delay
@@ -230,6 +231,47 @@ dict for {clock transitions} $flat_latencies {
     }
 }
 
+# Transition limit at each clock pin, as the timer reads it from the model on the pin of the block's instance
+set limits $::env(CLOCK_TRANSITION)
+if {[llength $limits] % 2 || ![dict exists $limits $corner] || ![string is double -strict [dict get $limits $corner]]} {
+    error "CLOCK_TRANSITION ($limits) gives no limit for corner $corner"
+}
+set limit [dict get $limits $corner]
+lappend lines "" [format "%-12s %-9s %-14s %10s %10s %10s  %s" "clock pin" clock check limit model "model-limit" result]
+set clock_pins 0
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        if {![get_property $source is_port]} {
+            continue
+        }
+        incr clock_pins
+        set port [get_full_name $source]
+        with_output_to_variable text [list report_check_types -max_slew -net $port -digits 6]
+        set model ""
+        foreach line [split $text "\n"] {
+            if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+) \((MET|VIOLATED)\)\s*$} $line -> name found] && \
+                    $name eq "u_block/$port"} {
+                set model $found
+            }
+        }
+        if {$model eq ""} {
+            lappend lines [format "%-12s %-9s %-14s %10.3f %10s %10s  %s" $port [get_name $clock] max_transition $limit \
+                none "" DIFFERS]
+            incr failures
+            continue
+        }
+        set equal [expr {abs($model - $limit) <= 0.0005}]
+        lappend lines [format "%-12s %-9s %-14s %10.3f %10.3f %10.3f  %s" $port [get_name $clock] max_transition $limit \
+            $model [expr {$model - $limit}] [expr {$equal ? "equal" : "DIFFERS"}]]
+        if {!$equal} {
+            incr failures
+        }
+    }
+}
+if {!$clock_pins} {
+    error "no clock of $::env(PORTS_SDC) has a port as its source"
+}
+
 # Every bit, as a figure beside the check
 set largest 0.0
 set bits 0
@@ -244,8 +286,9 @@ dict for {port clocks} $flat {
     }
 }
 set groups [llength [lsort -unique [lmap key [dict keys $worst] {lrange $key 0 1}]]]
-lappend lines "" [format "%d port groups, %d setup and hold checks of their worst bits and %d clock tree latencies checked" \
-    $groups [dict size $worst] $trees] \
+lappend lines "" [format "%d port groups, %d setup and hold checks of their worst bits, %d clock tree latencies and %d clock\
+    pin limits checked" \
+    $groups [dict size $worst] $trees $clock_pins] \
     [format "largest difference: %.3f ns at the groups' worst bits, %.3f ns over all %d bit checks" $group_largest \
         $largest $bits]
 lappend lines [expr {$failures ? "FAIL: $failures groups or checks differ" : "PASS"}]

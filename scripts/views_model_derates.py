@@ -8,6 +8,8 @@ import sys
 # each point, with the derates and without them, and "apply" writes the arrival with the derates into each entry.
 # An entry of the written model must lie within GUARD of the arrival without derates, which shows that each entry
 # is mapped to the point that the model means (a clock slew at the clock pin, a load beside the pin's own).
+# "apply" also gives each clock pin that flow/views_model.tcl names the max_transition that the top must keep at the
+# model's corner, in place of the design limit that write_timing_model writes there.
 
 CORRECTED = {"rising_edge": "^", "falling_edge": "v", "min_clock_tree_path": "min", "max_clock_tree_path": "max"}
 KEPT = {"setup_rising", "setup_falling", "hold_rising", "hold_falling", "recovery_rising", "recovery_falling",
@@ -21,11 +23,13 @@ def numbers(text):
 
 
 def parse(path):
-    """Return the lines and, for each table of a corrected arc, its place, arc and values."""
+    """Return the lines, for each table of a corrected arc its place, arc and values, and for each pin group of the
+    cell its first line, its max_transition line (None where it has none) and its simple attributes."""
     with open(path) as handle:
         lines = handle.read().split("\n")
     templates = {}
     pins = {}
+    cell_pins = {}
     tables = []
     stack = []
     attributes = {}
@@ -36,6 +40,8 @@ def parse(path):
         if opened:
             stack.append((opened.group(1), opened.group(2)))
             attributes[len(stack)] = {}
+            if [group for group, _ in stack] == ["library", "cell", "pin"]:
+                cell_pins[opened.group(2)] = {"open": row, "max_transition": None}
             row += 1
             continue
         if re.match(r"\s*\}\s*$", line):
@@ -45,11 +51,15 @@ def parse(path):
                 templates[name] = found
             if group == "pin":
                 pins[name] = found
+                if len(stack) == 2 and name in cell_pins:
+                    cell_pins[name]["attributes"] = found
             row += 1
             continue
         simple = re.match(r"\s*(\w+)\s*:\s*\"?([^\";]*)\"?\s*;\s*$", line)
         if simple and stack:
             attributes[len(stack)][simple.group(1)] = simple.group(2)
+            if simple.group(1) == "max_transition" and [group for group, _ in stack] == ["library", "cell", "pin"]:
+                cell_pins[stack[-1][1]]["max_transition"] = row
             row += 1
             continue
         complex_ = re.match(r"\s*(index_\d)\s*\(\s*\"([^\"]*)\"\s*\)\s*;\s*$", line)
@@ -97,7 +107,7 @@ def parse(path):
             table["external"] = [max(0.0, load - capacitance) for load in table["loads"]]
         elif table["loads"] is not None:
             sys.exit(f"clock tree arc of {table['pin']} has a load axis")
-    return lines, tables
+    return lines, tables, cell_pins
 
 
 def output_loads(tables):
@@ -111,7 +121,7 @@ def output_loads(tables):
 
 
 def points(path):
-    _, tables = parse(path)
+    _, tables, _ = parse(path)
     slews = {}
     for table in tables:
         slews.setdefault(table["clock"], set()).update(table["slews"])
@@ -159,8 +169,31 @@ def text_of(value):
     return f"{value:.5f}".rstrip("0").rstrip(".")
 
 
-def apply(raw_path, measured_path, model_path, report_path):
-    lines, tables = parse(raw_path)
+def clock_pin_lines(lines, cell_pins, limit, clock_pins):
+    """The max_transition line of each clock pin at the limit: {row: (text, old value)} for lines that are replaced,
+    and {row: text} for lines inserted after a pin group's first line where the pin has no max_transition."""
+    replaced = {}
+    inserted = {}
+    for pin in clock_pins:
+        if pin not in cell_pins:
+            sys.exit(f"the model has no pin group for the clock pin {pin}")
+        found = cell_pins[pin]
+        if found.get("attributes", {}).get("direction") != "input" or found["attributes"].get("clock") != "true":
+            sys.exit(f"pin {pin} of the model is not a clock input")
+        opening = lines[found["open"]]
+        indent = opening[:len(opening) - len(opening.lstrip())] + "  "
+        text = f"{indent}max_transition : {text_of(limit)};"
+        if found["max_transition"] is None:
+            inserted[found["open"]] = text
+        else:
+            row = found["max_transition"]
+            replaced[row] = (text, re.match(r"\s*max_transition\s*:\s*([^;\s]*)", lines[row]).group(1))
+    return replaced, inserted
+
+
+def apply(raw_path, measured_path, model_path, report_path, limit, clock_pins):
+    lines, tables, cell_pins = parse(raw_path)
+    replaced, inserted = clock_pin_lines(lines, cell_pins, limit, clock_pins)
     measured = read_measured(measured_path)
     loads = output_loads(tables)
     summary = {}
@@ -205,10 +238,15 @@ def apply(raw_path, measured_path, model_path, report_path):
             output.append(first[row]["text"])
             row = first[row]["last"] + 1
             continue
-        output.append(lines[row])
+        output.append(replaced[row][0] if row in replaced else lines[row])
+        if row in inserted:
+            output.append(inserted[row])
         if row == 0:
             output.append("/* Clock-to-output and clock tree tables hold the flat block's arrivals with the derates of "
                           "the functional constraints, written by scripts/views_model_derates.py. */")
+            output.append(f"/* The clock pins {', '.join(clock_pins)} have the transition that the top must keep at "
+                          f"this corner, {text_of(limit)} ns, as their max_transition (flow/views.mk, "
+                          "VIEW_CLOCK_TRANSITION), written by scripts/views_model_derates.py. */")
         row += 1
     with open(model_path, "w") as handle:
         handle.write("\n".join(output))
@@ -222,15 +260,28 @@ def apply(raw_path, measured_path, model_path, report_path):
         for (kind, clock, group), (low, high, worst) in sorted(summary.items()):
             handle.write(f"{kind:<22} {clock:<9} {group:<6} {low:>12.4f} {high:>8.4f} {worst:>16.4f}\n")
         handle.write(f"{len(tables)} tables replaced\n")
+        handle.write("max_transition of the clock pins, in ns: the limit of the top at this corner\n")
+        handle.write(f"{'pin':<12} {'written':>8} {'was':>8}\n")
+        for pin in clock_pins:
+            found = cell_pins[pin]
+            old = "none" if found["max_transition"] is None else replaced[found["max_transition"]][1]
+            handle.write(f"{pin:<12} {text_of(limit):>8} {old:>8}\n")
 
 
 def main():
     if len(sys.argv) == 3 and sys.argv[1] == "points":
         points(sys.argv[2])
-    elif len(sys.argv) == 6 and sys.argv[1] == "apply":
-        apply(*sys.argv[2:])
+    elif len(sys.argv) >= 8 and sys.argv[1] == "apply":
+        try:
+            limit = float(sys.argv[6])
+        except ValueError:
+            sys.exit(f"clock pin limit {sys.argv[6]} is not a number")
+        if limit <= 0:
+            sys.exit(f"clock pin limit {sys.argv[6]} is not above 0")
+        apply(*sys.argv[2:6], limit, sys.argv[7:])
     else:
-        sys.exit("usage: views_model_derates.py points RAW_LIB | apply RAW_LIB MEASURED MODEL_LIB REPORT")
+        sys.exit("usage: views_model_derates.py points RAW_LIB | "
+                 "apply RAW_LIB MEASURED MODEL_LIB REPORT CLOCK_LIMIT CLOCK_PIN...")
 
 
 main()
