@@ -100,18 +100,21 @@ include eco/source.mk
 include flow/eco_layout.mk
 
 # RELEASE SIGN-OFF
-# make signoff builds both revisions from the committed files, runs the project's own checks on each, and then
-# each revision's whole sign-off run, one at a time. With make -j2 the ECO revision's layout and checks run beside
-# the base's sign-off run. A failed own check is noted and fails make signoff at its end, after both sign-off runs.
-# SIGNOFF_FLAGS takes --release.
+# make signoff builds the three revisions from the committed files, runs the project's own checks on each, and then
+# each revision's whole sign-off run, one at a time. With make -j2 or -j3 a revision's layout and checks run beside
+# the sign-off run of the revision before it. A failed own check is noted and fails make signoff at its end, after
+# the three sign-off runs. SIGNOFF_FLAGS takes --release.
 SIGNOFF_FLAGS ?=
 BASE_BUILD := build/base
 ECO_CHECKS := $(ECO_BUILD)/stamps/clocks_ss $(ECO_BUILD)/stamps/clocks_ff $(ECO_BUILD)/stamps/clocks_tt $(ECO_BUILD)/finish/final.png
-OWN_CHECKS_FAILED := $(BASE_BUILD)/own_checks.failed $(ECO_BUILD)/own_checks.failed
+ECO3_CHECKS := $(ECO_CHECKS:$(ECO_BUILD)/%=$(ECO3_BUILD)/%)
+# The third revision's folder takes the ECO rules with its own folder as ECO_BUILD (flow/eco_layout.mk)
+ECO3_MAKE = $(MAKE) BUILD=$(ECO3_BUILD) ECO_BUILD=$(ECO3_BUILD) ECO_REVISION=3
+OWN_CHECKS_FAILED := $(BASE_BUILD)/own_checks.failed $(ECO_BUILD)/own_checks.failed $(ECO3_BUILD)/own_checks.failed
 
-.PHONY: signoff base-checks eco-checks signoff-base signoff-eco
+.PHONY: signoff base-checks eco-checks eco3-checks signoff-base signoff-eco signoff-eco3
 
-signoff: signoff-base signoff-eco
+signoff: signoff-base signoff-eco signoff-eco3
 	@status=0; for file in $(OWN_CHECKS_FAILED); do if [ -e $$file ]; then cat $$file; status=1; fi; done; exit $$status
 
 base-checks:
@@ -132,11 +135,20 @@ signoff-base: base-checks
 signoff-eco: signoff-base eco-checks
 	signoff run signoff/$(DESIGN_TOP)_eco.toml $(SIGNOFF_FLAGS)
 
+eco3-checks: eco-checks
+	$(MAKE) eco3-finish
+	rm -f $(ECO3_BUILD)/own_checks.failed
+	$(ECO3_MAKE) -k $(ECO3_CHECKS) scan-flush views equiv-final \
+		|| echo "own checks of the third revision failed ($(ECO3_MAKE) -k $(ECO3_CHECKS) scan-flush views equiv-final)" > $(ECO3_BUILD)/own_checks.failed
+
+signoff-eco3: signoff-eco eco3-checks
+	signoff run signoff/$(DESIGN_TOP)_eco3.toml $(SIGNOFF_FLAGS)
+
 # TESTS
 # CI runs these from a clean checkout; each fails on any failing check
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 
-test: test-model test-checks test-function test-eco-bench test-flow
+test: test-model test-checks test-function test-eco-bench test-eco3-bench test-flow
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -160,9 +172,9 @@ test-flow: $(BUILD)/place/3_place.odb finish check-floorplan
 EXPECT_FAIL = bash tests/expect_fail.sh
 XCHECK = env SIM_FOUR_STATE="$(SIM_FOUR_STATE)" MACRO_DIR=$(MACRO_DIR) bash tests/xcheck/run.sh
 
-.PHONY: test-checks xcheck unit-tests bad-copies gate-copies-check
+.PHONY: test-checks xcheck unit-tests bad-copies gate-copies-check eco-diff-copies-check
 
-test-checks: xcheck unit-tests bad-copies mutant-proofs measure-bad gate-copies-check
+test-checks: xcheck unit-tests bad-copies mutant-proofs measure-bad gate-copies-check eco-diff-copies-check
 
 xcheck: $(MACRO_LIBS)
 	BUILD_DIR=$(BUILD)/xcheck $(XCHECK)
@@ -196,6 +208,19 @@ gate-copies-check:
 	! grep -q u_cell_c1 $(BUILD)/gate_copies_good.v
 	! $(PYTHON) tools/equiv_gate_copies.py tests/cases/equiv/gate_copies_bad.v $(BUILD)/gate_copies_bad.v 2> $(BUILD)/gate_copies_bad.log
 	grep -F "its GATE (d1) does not reach" $(BUILD)/gate_copies_bad.log
+
+# scripts/eco_diff.py reads each clock gate copy as its gate after checking that the copy's CLK, GATE and SCE carry
+# the gate's functions: it must pass on the good pair and stop on the copy with another enable, naming it
+eco-diff-copies-check:
+	@rm -rf $(BUILD)/eco_diff_copies && mkdir -p $(BUILD)/eco_diff_copies
+	$(PYTHON) scripts/eco_diff.py tests/cases/eco/gate_copies_old.v tests/cases/eco/gate_copies_new_good.v $(SLOW_LIB) --prefix check \
+		--changes $(BUILD)/eco_diff_copies/good.changes --report $(BUILD)/eco_diff_copies/good.rpt
+	grep -Fx "clock gate copies read as their gate: 1" $(BUILD)/eco_diff_copies/good.rpt
+	grep -Fx "endpoints changed: 1; added: 0; removed: 0" $(BUILD)/eco_diff_copies/good.rpt
+	grep -F "changed  r0 " $(BUILD)/eco_diff_copies/good.rpt
+	! $(PYTHON) scripts/eco_diff.py tests/cases/eco/gate_copies_old.v tests/cases/eco/gate_copies_new_bad.v $(SLOW_LIB) --prefix check \
+		--changes $(BUILD)/eco_diff_copies/bad.changes --report $(BUILD)/eco_diff_copies/bad.rpt 2> $(BUILD)/eco_diff_copies/bad.log
+	grep -Fx "clock gate copy u_gate.u_cell_c1: its GATE differs from that of u_gate.u_cell" $(BUILD)/eco_diff_copies/bad.log
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/macros $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/finish $(BUILD)/scan_flush \

@@ -1,0 +1,26 @@
+// Test input of scripts/eco_diff.py, written by hand (make eco-diff-copies-check).
+// The old netlist: clock gate u_gate.u_cell and its copy u_gate.u_cell_c1, as flow/gate_clones.tcl makes them.
+// The copy takes the gate's GATE through a buf_2 and its CLK through two clkinv_4, so each of its CLK, GATE
+// and SCE carries the function of the gate's. Register r0 stands behind the gate, r1 behind the copy.
+// No semicolon may stand in these comments: eco_diff.py reads the body from the first one on.
+module top (clk, en, se, d0, d1, q0, q1);
+  input clk;
+  input en;
+  input se;
+  input d0;
+  input d1;
+  output q0;
+  output q1;
+  wire gclk;
+  wire gclk_c1;
+  wire en_buffered;
+  wire clk_inverted;
+  wire clk_again;
+  sky130_fd_sc_hd__sdlclkp_4 \u_gate.u_cell  (.CLK(clk), .GATE(en), .SCE(se), .GCLK(gclk));
+  sky130_fd_sc_hd__buf_2 en_buffer (.A(en), .X(en_buffered));
+  sky130_fd_sc_hd__clkinv_4 clock_inverter_0 (.A(clk), .Y(clk_inverted));
+  sky130_fd_sc_hd__clkinv_4 clock_inverter_1 (.A(clk_inverted), .Y(clk_again));
+  sky130_fd_sc_hd__sdlclkp_2 \u_gate.u_cell_c1  (.CLK(clk_again), .GATE(en_buffered), .SCE(se), .GCLK(gclk_c1));
+  sky130_fd_sc_hd__dfxtp_1 r0 (.CLK(gclk), .D(d0), .Q(q0));
+  sky130_fd_sc_hd__dfxtp_1 r1 (.CLK(gclk_c1), .D(d1), .Q(q1));
+endmodule
