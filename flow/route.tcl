@@ -4,6 +4,67 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set stage_start [clock seconds]
 
+# Wire capacitance of each net in a SPEF file of estimate_parasitics -spef_file: a dict from net name (as the file
+# writes it) to pF, the files' C_UNIT
+proc spef_net_caps {file_name} {
+    set channel [open $file_name r]
+    set names [dict create]
+    set caps [dict create]
+    set in_map 0
+    while {[gets $channel line] >= 0} {
+        set fields [split $line " "]
+        if {[lindex $fields 0] eq "*D_NET"} {
+            set index [lindex $fields 1]
+            if {[dict exists $names $index]} {
+                set index [dict get $names $index]
+            }
+            dict set caps $index [lindex $fields 2]
+        } elseif {$in_map && [string match {\*[0-9]*} $line]} {
+            dict set names [lindex $fields 0] [lindex $fields 1]
+        } elseif {[string match {\*NAME_MAP*} $line]} {
+            set in_map 1
+        } elseif {[string match {\**} $line]} {
+            set in_map 0
+        }
+    }
+    close $channel
+    return $caps
+}
+
+# Copies a SPEF file of estimate_parasitics -spef_file with the D_NET sections of the given nets alone
+proc spef_subset {file_name nets out_name} {
+    set wanted [dict create]
+    foreach net $nets {
+        dict set wanted $net 1
+    }
+    set in [open $file_name r]
+    set out [open $out_name w]
+    set names [dict create]
+    set in_map 0
+    set keep 1
+    while {[gets $in line] >= 0} {
+        set fields [split $line " "]
+        if {[lindex $fields 0] eq "*D_NET"} {
+            set index [lindex $fields 1]
+            if {[dict exists $names $index]} {
+                set index [dict get $names $index]
+            }
+            set keep [dict exists $wanted $index]
+        } elseif {$in_map && [string match {\*[0-9]*} $line]} {
+            dict set names [lindex $fields 0] [lindex $fields 1]
+        } elseif {[string match {\*NAME_MAP*} $line]} {
+            set in_map 1
+        } elseif {[string match {\**} $line]} {
+            set in_map 0
+        }
+        if {$keep} {
+            puts $out $line
+        }
+    }
+    close $in
+    close $out
+}
+
 # GLOBAL ROUTE
 # Capacity is cut most on met1, whose tracks the cells' pins and rails take, and least on met3 and met4.
 # The overflow that the router reports is against this cut capacity; every such gcell edge keeps free tracks.
@@ -43,9 +104,45 @@ global_route -guide_file $::env(REPORT_DIR)/5_route.guide -congestion_report_fil
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 global_connect
 check_placement -verbose
-estimate_parasitics -global_routing
+
+# REPORT AFTER GLOBAL ROUTE
+# Some global routes leave a congested gap beside an SRAM and run round the SRAM, in part through the die margin;
+# the detailed router takes these nets through the gap. In run 33, 21 nets had a global-route estimate over three
+# times their placement estimate and over 0.05 pF above it: 0.226 to 0.452 pF, against 0.035 to 0.161 pF
+# extracted and 0.022 to 0.127 pF by placement. Such a net takes its placement estimate in this report alone.
+# Detailed routing is steered by the global-route estimate of every net, which is restored before it, and the
+# repair on global routes above reads that estimate too.
+set estimate_stem [file rootname $::env(OUT_DB)]
+estimate_parasitics -placement -spef_file ${estimate_stem}_placement.spef
+estimate_parasitics -global_routing -spef_file ${estimate_stem}_groute.spef
+set routed_caps [spef_net_caps ${estimate_stem}_groute_ss.spef]
+set placed_caps [spef_net_caps ${estimate_stem}_placement_ss.spef]
+set detour_nets {}
+dict for {net cap} $routed_caps {
+    if {[dict exists $placed_caps $net]} {
+        set placed [dict get $placed_caps $net]
+        if {$cap > 3.0 * $placed && $cap - $placed > 0.05} {
+            lappend detour_nets $net
+        }
+    }
+}
+set routed_wns [worst_slack -max -corner ss]
+if {[llength $detour_nets] > 0} {
+    foreach corner {ss ff} {
+        spef_subset ${estimate_stem}_placement_$corner.spef $detour_nets ${estimate_stem}_detours_$corner.spef
+        read_spef -corner $corner ${estimate_stem}_detours_$corner.spef
+    }
+}
 file delete $::env(REPORT_DIR)/5_route_timing.rpt
 report_corner_slack $::env(REPORT_DIR)/5_route_timing.rpt "after global route, estimated parasitics"
+set report [open $::env(REPORT_DIR)/5_route_timing.rpt a]
+puts $report "[llength $detour_nets] nets take their placement estimate (global route over 3 times it and 0.05 pF above it): [join $detour_nets { }]"
+puts $report [format "with global-route estimates alone, setup WNS at ss: %.3f ns" $routed_wns]
+close $report
+foreach corner {ss ff} {
+    file delete ${estimate_stem}_placement_$corner.spef ${estimate_stem}_groute_$corner.spef ${estimate_stem}_detours_$corner.spef
+}
+estimate_parasitics -global_routing
 
 # DETAILED ROUTE
 # The router's result depends on its thread count, so it always runs on eight
