@@ -175,13 +175,13 @@ Rows C1 to C9 give its findings.
    * - C1
      - The constraints gave the clock ports an input transition of 0.150 ns in place of the buf_2 driving cell; sign-off's port-driver check fails every input without ``set_driving_cell``, and the locked limits name buf_2 for every port, clocks too.
      - serious
-     - Every input keeps the buf_2. Each clock port drives a clkbuf_4 (0.002 pF) at the row point nearest its pin, which drives a clkbuf_16 beside it; the port's net is held and routed on met3 and met4.
-     - sign-off checks ``constrained`` and ``electrical`` (run 33: pass); the port nets read 0.186 to 0.197 ns at ss (run 32)
+     - Every input keeps the buf_2 (``constraints/func.sdc``, ``set_driving_cell ... [all_inputs]``). Each clock port drives a clkbuf_4 (0.002 pF) at the row point nearest its pin, which drives a clkbuf_16 beside it (``flow/cts.tcl``, CLOCK PORTS); both cells and both nets are held, and the nets are routed on met3 and met4. doc/plan.rst (Clock ports) states the buf_2 and the two cells in place of the 0.150 ns input transition and the single clkbuf_16; doc/integration.rst (Clocks) states the same.
+     - sign-off checks ``constrained`` and ``electrical`` (runs 33 and 34: pass); the port nets read 0.191 to 0.201 ns at ss (run 33, doc/integration.rst, Clocks)
    * - C2
      - The hand-off views give the clock pins a ``max_transition`` of 0.985 to 0.999 ns, so a top that drives a clock pin with a slow edge passes its own timing unseen.
      - moderate
-     - doc/integration.rst states the block's timing assumption at each clock pin (the buf_2 with the pin's load) and the edge that the top must keep at each corner. The views' pin limit is not changed.
-     - none; the views' pin limit stays open (README, Open)
+     - doc/integration.rst (Clocks) states the block's timing assumption at each clock pin (the buf_2 with the pin's load) and the edge that the top must keep at each corner. ``VIEW_CLOCK_TRANSITION`` in ``flow/views.mk`` holds that edge: 0.20 ns at ss, 0.12 ns at tt and 0.09 ns at ff. ``flow/views_model.tcl`` finds the clock pins as the ports that are clock sources, one corner a session, and ``scripts/views_model_derates.py`` writes the corner's edge as each clock pin's ``max_transition`` in ``gibsons_chan_CORNER.lib``. The model check (``flow/views_timing.tcl``, ``check/model_CORNER.rpt``) reads each clock pin's limit back in OpenSTA and fails where it differs from the edge or is missing.
+     - ``make views`` on a copy of run 33's final layout (``build/base/finish/final.*``): the ss, tt and ff models give ``clk_core``, ``clk_ft`` and ``clk_cfg`` 0.2, 0.12 and 0.09 ns, and the three model checks pass; ``make views-bad`` fails its third case as it must, ``clk_core`` at 1.000 ns and ``clk_ft`` with no limit (``check/bad_clock_pins_ss.rpt``, from ``tests/cases/views/clock_pin_limits.py``). The views of runs 33 and 34 in ``build/base/views`` and ``build/eco/views`` were written before this and still give about 1.0 ns.
    * - C3
      - The 0.250 ns derivation rests on sign-off's 150 ps at tt, which counts register clock pins only; the ss/tt slew ratio of the tree's cells runs from 1.49 to 1.72.
      - minor

@@ -124,11 +124,11 @@ clk_cfg   0.0147          0.0135          0.0120          0.201 / 0.120 / 0.085 
 
 The loads come from the timing models (``build/base/views/gibsons_chan_CORNER.lib``, run 33), the slews from OpenSTA on the final SPEF of run 33 (OpenRCX, as sign-off extracts) with the SDC's buf_2.
 The hand-off SDC states ``set_max_transition -clock_path 0.250`` on each clock, so a top that reads it holds the block's clock paths to 0.250 ns.
-The timing models still give each clock pin the 1.0 ns design limit as its ``max_transition``; the edge above is a requirement on the top that the models do not check (doc/design_review.rst, C2).
+The hand-off Liberty states these limits as each clock pin's ``max_transition`` at its corner, from ``VIEW_CLOCK_TRANSITION`` in ``flow/views.mk``, and the model check fails where a clock pin's ``max_transition`` differs from them (Views, Model check; doc/design_review.rst, C2).
 
 The latency that the top must allow for depends on the transition at the pin.
 The timing models give it as the earliest and latest clock arrival at the block's registers, as a table over the input transition.
-The next table gives the models' figures at the first and last points of that table, an input transition of 0 ns and of about 1.0 ns (the pin's ``max_transition``), from the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (``build/base/views/gibsons_chan_CORNER.lib``, run 33).
+The next table gives the models' figures at the first and last points of that table, an input transition of 0 ns and of about 1.0 ns, from the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (``build/base/views/gibsons_chan_CORNER.lib``, run 33).
 The figures include the derates of the functional constraints (Views, Timing models).
 
 =======  ========  =================  =================
@@ -319,7 +319,7 @@ The port groups are found by query: each bus or single port at each clock at whi
 For each group, the bit with the worst flat slack is timed on the model, for setup and for hold where the group has them.
 The check fails where that slack differs from the flat block's by more than 5 ps, where one side has a path that the other lacks, and where the model's clock tree latency differs from the flat block's by more than 5 ps.
 The report also gives the largest difference over every bit.
-``make views-bad`` shows the check failing at ss on two bad inputs: the model as ``write_timing_model`` writes it, and the corrected model with an exceptions file that sets nothing (``check/bad_raw_model_ss.rpt``, ``check/bad_no_exceptions_ss.rpt``).
+``make views-bad`` shows the check failing at ss on three bad inputs: the model as ``write_timing_model`` writes it, the corrected model with an exceptions file that sets nothing, and the model with ``clk_core``'s ``max_transition`` at 1.0 ns and ``clk_ft``'s removed (``check/bad_raw_model_ss.rpt``, ``check/bad_no_exceptions_ss.rpt``, ``check/bad_clock_pins_ss.rpt``).
 
 The model checks of both revisions pass at every corner, with 26 port groups, 44 setup and hold checks of their worst bits and 12 clock tree latencies each.
 The clock tree latencies agree to the picosecond.

@@ -6,6 +6,7 @@ Each window gives 4 samples, so each burst's stream runs at 406.25 kS/s.
 A burst tracker of 1,024 entries moves each window as Doppler walks the burst across bins.
 The block is one flat level on sky130hd with 14 SRAM macros and about 92,000 cells.
 It comes in two revisions: the base, and the ECO revision with a hysteresis margin on the window step (HYST, 0x10) and a sticky overrun flag (OVRN, 0x11), made as two ECOs on the base's routed database.
+A third revision, ECO 3 (work-conserving dispatch), is in progress: it is built in `build/eco3` from `eco/eco3/*.patch`.
 
 ![Routed layout](runs/layout.png)
 
@@ -16,20 +17,13 @@ The picture is the routed layout of the base, run 33 (commit 1d0337a, `runs/runs
 
 The second picture is run 33's `clk_core` tree, drawn by `make measure` (`flow/clock_picture.tcl`): the trunk in red from the clock port's two cells up the channel to the eight taps, the clock gates and their copies marked G, and the tree builder's nets in green (its last nets to the register pins are left out).
 
-Release 1.3 rebuilds the base's clock structure on the same floorplan, macros, pins, grid and outline (`doc/plan.rst`, Clock trees; `runs/runs.rst`, Release 1.3).
-Each clock port drives a clkbuf_4 and a clkbuf_16 at the row nearest its pin, so no clock port's net is longer than about 60 um; the SDC states a clock-path limit of 0.250 ns, and every tree pin of both revisions meets it at ss, tt and ff (`make measure`).
-The nine clock gates with more than 256 registers (six lane gates and three delay-line gates) get 53 copies, each amid its own group of registers, on a net of its own at each tap of a trunk of 450 um pieces.
-Sign-off reads a `clk_core` insertion delay of 3.727 ns and a skew of 0.222 ns at ss (run 33), against 3.858 and 0.324 ns in run 24: the skew aim of 0.30 ns is met, the insertion aim of 3.0 ns is not, and clock power rose from 52.7 to 56.4 mW (`signoff/pending`, `clock_insertion`, `clock_power`).
-The clock ports keep the SDC's buf_2 driver, which the locked port limits name for every port; the 0.150 ns input edge at the clock ports that release 1.3 set out to state is not taken (Open below).
+The current layouts are run 33 (base, commit 1d0337a) and run 34 (ECO revision, commit f8019c9).
+Both give SIGNOFF PASS at every target of the requirements in their whole sign-off runs, the base with 29 checks and the ECO revision with 30, recorded in `runs/signoff.csv` (`runs/signoff/run33.txt`, `runs/signoff/run34.txt`).
+Release 1.3 (commit 5202bc4, tagged `release-1.3`) is the last recorded release; its layouts equal runs 33 and 34 (`runs/runs.rst`, Release 1.3).
+The project's own clock-pin check (`make measure`) fails at ss on two SRAM clock pins of both revisions and on one leaf of the ECO revision.
+The design is not signed off against the plan's 0.150 ns at those pins, its 3.0 ns insertion aim or its clock power aim (Open below; `signoff/pending`).
 
-Both revisions give SIGNOFF PASS at every target of the requirements in their whole sign-off runs: the base in run 33 (commit 1d0337a, 29 checks) and the ECO revision in run 34 (commit f8019c9, 30 checks), recorded in `runs/signoff.csv` (`runs/signoff/run33.txt`, `runs/signoff/run34.txt`).
-The project's own clock-pin check (`make measure`) fails at ss on SRAM clock pins of both revisions and on one leaf of the ECO revision (Open below); the design is not signed off against the plan's 0.150 ns at those pins, and `signoff/pending` holds it as `clock_pin_slew`.
-Release 1.3 is commit 5202bc4, tagged `release-1.3`. From a clean clone of it, with an empty HOME, `make -j2 signoff SIGNOFF_FLAGS=--release` rebuilt both revisions in 2 hours 9 minutes and gave SIGNOFF PASS for the base (30 checks) and for the ECO revision (31 checks), the record check passing in both (`runs/runs.rst`, Release 1.3; `runs/signoff/release1.3_base.txt`, `runs/signoff/release1.3_eco.txt`).
-It exited 2 on one own check, `make measure` at ss, in both revisions (the SRAM clock pins above, and the ECO revision's one leaf); every other own check passed.
-So the design is signed off by sign-off at every target of the requirements, and is not signed off against the plan's 0.150 ns at those clock pins, its 3.0 ns insertion aim or its clock power aim (`signoff/pending`).
-Release 1.2 is commit ba325e4, tagged `release-1.2`; release 1.1 is commit 35e8e9d (`release-1.1`) and release 1.0 commit 7870ddf (`runs/runs.rst`).
-
-## Targets and results## Targets and results
+## Targets and results
 
 Figures name their run in `runs/runs.rst` and the commit of their inputs.
 Sign-off figures come from the whole runs of `signoff run signoff/gibsons_chan.toml` (base, run 33) and `signoff run signoff/gibsons_chan_eco.toml` (ECO revision, run 34), excerpted in `runs/signoff/` with their worst paths and recorded in `runs/signoff.csv`.
@@ -54,7 +48,7 @@ The flow's figures come from its final report, `build/*/reports/6_final_timing.r
 | coverage | 90% lines and branches | 99.5% lines, 99.4% branches | 99.8% lines, 99.7% branches |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%); control 15 of 20 (75%) | 28 of 30 (93%); control 15 of 20 (75%) |
 | equivalence | final netlist equals the RTL | sign-off equiv and rtl pass, the clock gate copies among them; `make equiv-final` proves the stitched final netlist with each copy read as its gate | sign-off equiv and rtl pass; `make equiv-final BUILD=build/eco` passes, each copy read as its gate |
-| scan | every chain shifts | 8 chains (3,777 or 3,776 flops on chains 0 to 5, 260 on chain 6, 39 on chain 7) shift through the final netlist (`make scan-flush`) | 8 chains shift through the final netlist (`make scan-flush BUILD=build/eco`: 3,781, 3,776, 3,777, 3,776, 3,781, 3,780, 260 and 39 flops) |
+| scan | every chain shifts | 8 chains (3,777 or 3,776 flops on chains 0 to 5, 260 on chain 6, 39 on chain 7) shift through the final netlist (`make scan-flush`) | 8 chains shift through the final netlist (`make scan-flush BUILD=build/eco`); run 26's chains hold 3,781, 3,776, 3,777, 3,776, 3,781, 3,780, 260 and 39 flops |
 | ECO size | at most 300 cells added or moved per ECO | | ECO 1: 288 added or moved (steps' count); ECO 2: 252. Sign-off's frozen figures for the whole revision: 515 added, 250 removed, 13 resized, 14 moved (the steps' own frozen runs were not made for run 34) |
 
 The plan's aims and the project's own checks:
@@ -62,7 +56,7 @@ The plan's aims and the project's own checks:
 | aim or check | plan | base, run 33 | ECO revision, run 34 |
 |---|---|---|---|
 | global route | no overflow on met1 to met4 before detailed routing | 2,754 tracks over after the clock tree, in the row gaps (`signoff/pending`; run 24: 2,648); detailed route 0 violations | incremental routes of the ECO steps |
-| local density | under 65% | 63.6% peak in 200 um bins at placement | placement of the base |
+| local density | under 65% | not recorded for run 33; run 20: 63.6% peak in 200 um bins at placement (`runs/runs.rst`, Run 20) | placement of the base |
 | clk_core insertion and skew at ss | under 3.0 ns and under 0.30 ns | sign-off latency 3.727 ns (aim missed, `signoff/pending`), skew 0.222 ns, port skew 0.077 ns (run 24: 3.858, 0.324 and 0.152 ns) | sign-off latency 3.733 ns, skew 0.227 ns, port skew 0.074 ns |
 | clock-pin slew at every corner (`make measure`) | 0.150 ns at register and SRAM clock pins, 0.250 ns at every other tree pin | fails at ss on two SRAM clock pins: `u_tracker.u_trk1.u_macro/clk0` 0.173 ns, `u_fft.u_fft256b.u_macro/clk0` 0.155 ns; every other tree pin within its limit at ss, tt and ff (0.220 ns at the worst); tt and ff pass | fails at ss on the base's two SRAM pins and on nine register clock pins of one `u_tracker.g_memory[1].u_update` leaf (0.154 ns) that ECO 1's flops joined; every other tree pin within its limit; tt and ff pass |
 | clock power on the workload | under run 24's 52.7 mW | 56.4 mW (aim missed, `signoff/pending`) | 56.5 mW |
@@ -74,31 +68,31 @@ The plan's aims and the project's own checks:
 RTL freeze is declared at commit 71462a9 (`doc/plan.rst`, RTL freeze).
 The ECO revision's RTL and bench changes are the patches in `eco/`, which `make eco-src` applies to a copy; `rtl/` and the base's scripts are unchanged by them.
 
+Releases, each made from a clean clone with an empty HOME by `make -j2 signoff SIGNOFF_FLAGS=--release` (`runs/runs.rst`, Release 1.0 to Release 1.3; excerpts in `runs/signoff/release*.txt`):
+
+| release | commit | time | sign-off, base and ECO revision | own checks | layouts |
+|---|---|---|---|---|---|
+| 1.0 | 7870ddf | 2 h 0 min | SIGNOFF PASS (30, 31 checks) with the record check | all pass; `make measure` read the layout tool's extraction | runs 20 and 23 |
+| 1.1 | 35e8e9d, `release-1.1` | 1 h 54 min | SIGNOFF PASS (30, 31) with the record check | all but `make measure` at ss pass | runs 24 and 26 |
+| 1.2 | ba325e4, `release-1.2` | 1 h 33 min | SIGNOFF PASS (30, 31) with the record check | all but `make measure` at ss pass | runs 24 and 26 |
+| 1.3 | 5202bc4, `release-1.3` | 2 h 9 min | SIGNOFF PASS (30, 31) with the record check | all but `make measure` at ss pass | runs 33 and 34 |
+
 Closed:
-- The base: floorplan, macro and pin placement, power grid, scan, reset trees, the `clk_core` trunk and trees, routing, two ECO rounds on the routed database (antenna diodes and buffers, slew buffers, slew, setup and hold repair), fill and GDS; the whole sign-off run of run 24 gives SIGNOFF PASS (`runs/signoff/run24.txt`), and `make check-floorplan`, `make scan-flush`, `make views` and `make equiv-final` pass on the same layout.
-- The flow's timing reads what sign-off reads: every stage after detailed routing extracts with OpenROAD's OpenRCX, as sign-off does, and reads the parasitics before and after the constraints; the final report is OpenSTA's, each mode and corner in a session of its own (`runs/flow_timing.rst`). On run 23's layout the flow's 20 worst endpoints moved from 0.28 to 0.30 ns under sign-off to within 0.8 ps of it; on runs 24 and 26 the final report gives sign-off's worst slacks.
-- The final report's shift table times `constraints/shift.sdc` alone (run 23: -1.205 ns before, +9.865 ns after, sign-off +9.865 ns).
-- The clock structure: `clk_core` enters on the south edge and runs through a placed trunk to eight taps (`flow/clock_trunk.tcl`, `doc/plan.rst` Clock trees, `runs/clock_structure.rst`).
-- Release 1.3's clock structure (`runs/runs.rst`, Release 1.3): each clock port's first cell stands at the row nearest its pin (55 to 61 um; the port nets read 0.191 to 0.201 ns at ss, against 0.232 to 0.892 ns in run 24); the SDC and the hand-off SDC state `set_max_transition 0.250 -clock_path` on every clock, and `make measure` finds every tree pin within it at ss, tt and ff in both modes of both revisions (0.220 ns at the worst); the nine clock gates with more than 256 registers have 53 copies amid their registers (`flow/gate_clones.tcl`); the trunk takes 450 um pieces and a gates net at each tap; tree nets over 0.230 ns after routing get larger drivers (`flow/eco.tcl`). The change was reviewed before it was built (`doc/design_review.rst`, C1 to C9). Sign-off skew 0.222 ns and port skew 0.077 ns, against 0.324 and 0.152 ns in run 24.
-- The ECO steps on the new base: the layout's gate copies are read as their gate (`scripts/eco_diff.py`, which checks that each copy's CLK, GATE and SCE carry its gate's functions), and the old driver of each changed net may be resized (`flow/eco_functional.tcl`).
-- The project's own checks: the four-state check reads every reset register, four of six surviving mutants are killed or proved (Mutants below), the S5 overrun test runs in the tracker bench, the output order is checked in the output unit's bench, and every check is seen to fail on its bad copy (`make test-checks`, in CI).
-- The two ECOs: specified in `doc/plan.rst` (Engineering changes) and `doc/interface.rst`, reviewed (`doc/design_review.rst`, E1 to E8), modelled, patched, tested by the ECO revision's bench (`make test-eco-bench`, in CI), and laid out as two scripted steps on the base's routed database (`make eco-finish`, `doc/plan.rst` ECO steps), which repair the changed paths to 50 ps of setup slack at ss by sizing.
-- The ECO revision: two steps on run 24's routed database add 285 and 243 cells and move 0 and 5 (sign-off's frozen figures, `runs/runs.rst` run 26); new flops join existing `clk_core` leaves, chosen at their legal places, and existing scan chains, and `[frozen]` keeps pins, pin order, outline and clock tree. Its whole sign-off run gives SIGNOFF PASS with setup +0.058 ns at ss (`runs/signoff/run26.txt`); `make equiv-final`, `make scan-flush` and `make views` pass on it.
+- The base, run 33 (commit 1d0337a): floorplan, macro and pin placement, power grid, scan, reset trees, the `clk_core` trunk and trees, routing, two ECO rounds on the routed database (antenna diodes and buffers, slew buffers, slew, setup and hold repair), fill and GDS. Its whole sign-off run gives SIGNOFF PASS (29 checks, `runs/signoff/run33.txt`); on release 1.3's rebuild of it `make check-floorplan`, `make scan-flush`, `make views` and `make equiv-final` pass.
+- Release 1.3's clock structure (`doc/plan.rst`, Clock trees; `runs/runs.rst`, Release 1.3), reviewed before it was built (`doc/design_review.rst`, C1 to C9). Every input, the clock ports too, keeps the SDC's buf_2 driver, which the locked port limits name (C1). Each clock port drives a clkbuf_4 and a clkbuf_16 at the row nearest its pin, and its net reads 0.191 to 0.201 ns at ss (run 33; 0.232 to 0.892 ns in run 27 with the same buf_2). The SDC and the hand-off SDC state `set_max_transition 0.250 -clock_path` on every clock, and `make measure` finds every tree pin within it at ss, tt and ff in both modes (runs 33 and 34, 0.220 ns at the worst). The nine clock gates with more than 256 registers have 53 copies amid their registers (`flow/gate_clones.tcl`); the trunk takes 450 um pieces and a net for the gates at each tap; tree nets over 0.230 ns after routing get larger drivers (`flow/eco.tcl`). Sign-off skew is 0.222 ns and port skew 0.077 ns in run 33, against 0.324 and 0.152 ns in run 24.
+- The flow's timing reads what sign-off reads: every stage after detailed routing extracts with OpenRCX, and the final report is OpenSTA's, each mode and corner in a session of its own (`runs/flow_timing.rst`). In runs 33 and 34 the final report gives sign-off's slacks in `func` and `shift` (table above).
+- The two ECOs: specified in `doc/plan.rst` (Engineering changes) and `doc/interface.rst`, reviewed (`doc/design_review.rst`, E1 to E8), modelled, patched, tested by the ECO revision's bench (`make test-eco-bench`, in CI), and laid out as two scripted steps on the base's routed database (`make eco-finish`, `doc/plan.rst` ECO steps). The steps repair the changed paths to 50 ps of setup slack at ss by sizing, the old driver of each changed net included (`flow/eco_functional.tcl`), and read the layout's clock gate copies as their gate (`scripts/eco_diff.py`).
+- The ECO revision, run 34 (commit f8019c9) on run 33's routed database: steps of 288 and 252 cells added or moved; sign-off's frozen figures for the whole revision are 515 cells added, 250 removed, 13 resized and 14 moved. New flops join existing `clk_core` leaves and scan chains, and `[frozen]` keeps pins, pin order, outline and clock tree. Its whole sign-off run gives SIGNOFF PASS (30 checks) with setup +0.058 ns at ss (`runs/signoff/run34.txt`); `make scan-flush`, `make views` and `make equiv-final` pass on it.
 - The hand-off views of both revisions (`make views`): the timing models carry the derates in every arc, the model check compares the worst bit of each of 26 port groups with the derated flat block within 5 ps at ss, tt and ff, and the block's path exceptions stand in `gibsons_chan.top_exceptions.sdc` (`doc/integration.rst`, Views).
-- Sign-off excerpts in `runs/signoff/` give the five worst setup and hold paths of each mode and, for the ECO revision, the frozen figures (`scripts/signoff_excerpt.py`); those of run 20, run 23 and release 1.0 are written again from their reports.
-- Release 1.0 (commit 7870ddf): `make -j2 signoff SIGNOFF_FLAGS=--release` from a clean clone, SIGNOFF PASS for both revisions and every own check passing on the flow of that commit, whose `make measure` read the layout tool's extraction.
-- Release 1.1 (commit 35e8e9d): the same command from a clean clone in 1 hour 54 minutes, SIGNOFF PASS for both revisions with the record check; every own check but `make measure` at ss passed (Open).
-- Release 1.3 (commit 5202bc4, tagged `release-1.3`): the same command from a clean clone in 2 hours 9 minutes, SIGNOFF PASS for both revisions with the record check; every own check but `make measure` at ss passed (Open). Its layouts equal runs 33 and 34.
-- Release 1.2 (commit ba325e4, tagged `release-1.2`): the same command from a clean clone in 1 hour 33 minutes, SIGNOFF PASS for both revisions with the record check; every own check but `make measure` at ss passed (Open). These are release 1.2's whole sign-off runs; the layouts equal runs 24 and 26. `.ci/run` passed on clean clones of ba325e4 and bd4f737.
-- `make measure` is seen to fail: `make measure-bad` (in `make test-checks`) makes the driver of B0 clk0, a pin within the limit, a clkbuf_1 or clkinv_1 in a copy of the final layout (`tests/cases/measure/weak_sram_driver.tcl`) and passes only when the check fails and names the pin. The report lists the slowest pins over their limit first.
-- The synthesis, layout, simulation and equivalence tools are named only in `tools/`; the layout tool's extraction, timer, database and the sessions that run in OpenROAD are described in `tools/README.rst`. `scripts/flow_timing_compare.py` writes the headers of `runs/flow_timing_run23.txt` and `runs/flow_timing_run24.txt`; run 24's table is regenerated from its inputs, and run 23's header alone is rewritten (`--rewrite-header`), since run 23's sign-off timing folder is gone (the header says so).
+- The project's own checks: the four-state check reads every reset register, four of six surviving mutants are killed or proved (Mutants below), the S5 overrun test runs in the tracker bench, the output order is checked in the output unit's bench, `make measure-bad` sees `make measure` fail on a weakened SRAM clock driver (`tests/cases/measure/weak_sram_driver.tcl`), and `make gate-copies-check` sees `tools/equiv_gate_copies.py` fail on a copy with another enable; each of these checks is seen to fail on its bad copy (`make test-checks`, in CI).
 
 Open:
-- Global route overflows by 2,754 tracks in the 31.74 um gaps between the SRAMs after the clock tree (run 33; 2,648 in run 24), against the plan's aim of no overflow on met1 to met4 before detailed routing. Three attempts (`runs/grt_attempts.rst`) took it from 5,427; the logic that placement puts into the gaps is the area that the 65% density aim needs, and release 1.3's tap nets and gate copies add 106 tracks. Detailed routing clears it with 0 violations. The item stands in `signoff/pending`.
-- The `clk_core` insertion delay is 3.727 ns at ss against the plan's 3.0 ns aim (run 33), after three attempts at the tree stage (`runs/runs.rst`, Release 1.3; `signoff/pending`, `clock_insertion`). The skew aim of 0.30 ns is met (0.222 ns).
-- Clock power is 56.4 mW on the workload against the aim of staying under run 24's 52.7 mW (`signoff/pending`, `clock_power`).
-- `make measure` fails at ss on SRAM clock pins: `u_tracker.u_trk1.u_macro/clk0` 0.173 ns and `u_fft.u_fft256b.u_macro/clk0` 0.155 ns against the plan's 0.150 ns at every corner (0.106 and 0.095 ns at tt, where sign-off's 150 ps limit applies and passes). FFT256A, FFT256B, TRK0 and TRK1 clk0 face the core's corners 390 to 425 um from the nearest row, and their slew follows the route; the slowest of the four moves from run to run (FFT256A 0.160 ns in run 24). Twenty floorplan trials for release 1.2 did not close it (`runs/runs.rst`, Release 1.2 trials), and release 1.3 made none (`signoff/pending`, `clock_pin_slew`). In the ECO revision (run 34) nine register clock pins of one leaf in `u_tracker.g_memory[1].u_update` read 0.154 ns at ss too, where ECO 1's new flops joined that leaf; the ECO steps add and resize no tree cell (`[frozen]`).
-- The clock ports keep the SDC's buf_2 driver. Release 1.3 set out to give them an input transition of 0.150 ns instead, as a requirement on the top; the locked port limits name buf_2 for every port, clocks too, and sign-off's port-driver check fails any input without `set_driving_cell` (`doc/design_review.rst`, C1). `doc/integration.rst` (Clocks) states the edge the top must keep at each clock pin, with its load; the timing models still give the clock pins the 1.0 ns design limit as their `max_transition` (C2).
+- Global route overflows by 2,754 tracks in the 31.74 um gaps between the SRAMs after the clock tree (run 33; 2,648 in run 24), against the plan's aim of no overflow on met1 to met4 before detailed routing. Three attempts (`runs/grt_attempts.rst`) took it from 5,427; the logic that placement puts into the gaps is the area that the 65% density aim needs, and release 1.3's tap nets and gate copies add 106 tracks. Detailed routing clears it with 0 violations (`signoff/pending`, `global_route_overflow`).
+- The `clk_core` insertion delay is 3.727 ns at ss against the plan's 3.0 ns aim (run 33; 3.733 ns in run 34), after three attempts at the tree stage (`runs/runs.rst`, Release 1.3; `signoff/pending`, `clock_insertion`). The skew aim of 0.30 ns is met (0.222 ns, run 33).
+- Clock power is 56.4 mW on the workload (run 33; 56.5 mW in run 34) against the aim of staying under run 24's 52.7 mW (`signoff/pending`, `clock_power`).
+- `make measure` fails at ss on SRAM clock pins: `u_tracker.u_trk1.u_macro/clk0` 0.173 ns and `u_fft.u_fft256b.u_macro/clk0` 0.155 ns against the plan's 0.150 ns at every corner (run 33; 0.106 and 0.095 ns at tt, where sign-off's 150 ps limit applies and passes). FFT256A, FFT256B, TRK0 and TRK1 clk0 face the core's corners 390 to 425 um from the nearest row (`runs/sram_clock_slews_run33.txt`); the slowest of the four moves from run to run (FFT256A 0.160 ns in run 24). Twenty floorplan trials for release 1.2 did not close it (`runs/runs.rst`, Release 1.2 trials), and release 1.3 made none. In the ECO revision (run 34) nine register clock pins of one leaf in `u_tracker.g_memory[1].u_update` read 0.154 ns at ss too, where ECO 1's new flops joined that leaf; the ECO steps add and resize no tree cell (`[frozen]`). The item stands in `signoff/pending` as `clock_pin_slew`.
+- The released views of runs 33 and 34 give each clock pin the 1.0 ns design limit as its `max_transition`. The views flow now writes 0.20, 0.12 and 0.09 ns at ss, tt and ff, the edge that `doc/integration.rst` (Clocks) asks of the top (`VIEW_CLOCK_TRANSITION` in `flow/views.mk`), and the model check fails on a clock pin whose limit differs (`make views-bad`); the views of release 1.4 carry them (`doc/design_review.rst`, C2).
+
 Known weaknesses of the checks:
 - Sign-off's mutant check counts 28 of 30 and 15 of 20 in control. `chan_lane.sv:115` and `chan_fft.sv:273` stay open, with proofs that end with no answer (Mutants below); `chan_out.sv:95` is caught by the output unit's bench, not at the port.
 - `make equiv` and `make equiv-final` prove the netlists with `golden_x: dont_care`, since the RTL reads arrays out of range (dispatch slots, lane result entries) in states that reset does not reach. The mutant proofs take the same setting.
@@ -111,7 +105,7 @@ Known weaknesses of the checks:
 - The four SRAM clock pins about 400 um from a row (FFT256A, FFT256B, TRK0 and TRK1 clk0) take a clkinv_8 into a clkinv_16 (`flow/cts.tcl`), and their slew follows the route: 0.133 to 0.160 ns at ss in run 24, 0.139 to 0.173 ns in run 33. Where a clkbuf_16 drove such a pin (trials T12 to T19), the tree builder ended its net with an inverter pair at the driver's end, whose last net did not keep the met3-met4 rule, and the pins read 0.153 to 0.257 ns (`runs/runs.rst`, Release 1.2 trials).
 - The views' exceptions file holds bounds per corner, so a top session that times several corners at once cannot use one set; the file assumes that every path from a pin at one clock falls under the same exception, which holds here and is not checked (`doc/integration.rst`, Views).
 - `make equiv-final` reads each clock gate copy as its gate (`tools/equiv_gate_copies.py`), since the checker found no partner for the copies' registers and ended without an answer after 900 s on runs 32 and 33 (with `cloned_gates: allow` and `clock_gates: as_enables` as well). The script merges a copy only where its CLK, GATE and SCE nets reach the gate's through buffers and inverters of the same parity (seen to fail on `tests/cases/equiv/gate_copies_bad.v`, `make gate-copies-check`); the copies themselves are proved by sign-off's equiv check, which passes.
-- `scripts/eco_diff.py` reads the copies as their gate too, after checking on its random vectors that each copy's CLK, GATE and SCE carry the gate's functions; that check has not been seen to fail on a bad input.
+- `scripts/eco_diff.py` reads the copies as their gate too, after checking on its random vectors that each copy's CLK, GATE and SCE carry the gate's functions. The check stops on `tests/cases/eco/gate_copies_new_bad.v`, a copy with another enable, and passes on `tests/cases/eco/gate_copies_new_good.v`, each against `tests/cases/eco/gate_copies_old.v` (`make eco-diff-copies-check`, in `make test-checks`). A copy whose inputs differ from the gate's only on a pattern that the random vectors miss passes the check.
 - The tree builder aims its own nets at 0.200 ns during the build (`flow/cts.tcl`), a setting of the flow and not of the SDC; the trial that showed it worked on a different placement (trials zb and zc, `runs/runs.rst`, Release 1.3).
 - Trials a to w of release 1.3 ran on the placement of a synthesis with a 0.150 ns input edge at the clock ports, which the locked port driver then ruled out; their figures compare among themselves only.
 - In the base, a lane holding results still takes jobs into its next-job register, and such jobs are dropped at the window close while other lanes may be free; OVRN reports it in the ECO revision.
@@ -145,7 +139,7 @@ A proof runs the equivalence tool on a port view of the mutated module against t
 | `make measure`, `make check-floorplan`, `make scan-flush` | clock skew, latency and slew per corner, utilization, the congestion map, the layout picture and the clk_core tree picture; floorplan and scan targets; a shift through every chain of the final netlist |
 | `make finish` | also writes the final timing report, `$(BUILD)/reports/6_final_timing.rpt`: OpenSTA per mode and corner on OpenRCX's extraction |
 | `make equiv`, `make equiv-final` | equivalence of the synthesized and of the final netlist to the RTL |
-| `make views` | the hand-off views of the final layout (GDS, LEF, Liberty at ss, tt and ff with the derates, netlist, SPEF, SDC of each mode, the top's exceptions file) and their checks, into `$(BUILD)/views`; `BUILD=build/eco` for the ECO revision; `make views-bad` shows the model check failing on two bad inputs |
+| `make views` | the hand-off views of the final layout (GDS, LEF, Liberty at ss, tt and ff with the derates, netlist, SPEF, SDC of each mode, the top's exceptions file) and their checks, into `$(BUILD)/views`; `BUILD=build/eco` for the ECO revision; `make views-bad` shows the model check failing on three bad inputs |
 | `make -j2 signoff` | both revisions from a clean checkout: the base's stages, its own checks (`make measure`, `make check-floorplan`, `make scan-flush`, `make views`, `make equiv-final`) and its whole sign-off run; the ECO revision's steps and the same checks beside it; then the ECO revision's whole sign-off run. `SIGNOFF_FLAGS=--release` for a release |
 | `make eco-src`, `make eco-synth` | the frozen RTL and bench with the patches of `eco/` applied, in `build/eco/src`, and its synthesis |
 | `make eco-finish` | the two ECO steps on the base's routed database (`flow/eco_layout.mk`), then fill and GDS, into `build/eco`; each step fails over 300 cells added or moved |
@@ -173,8 +167,8 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 | `doc/design_review.rst` | review findings with their fixes and tests |
 | `doc/integration.rst` | outline, pins, clocks, resets, supplies, scan and views for chip integration |
 | `runs/runs.rst` | the table of runs and the record of each run that decided something |
-| `runs/signoff/` | excerpts of the whole sign-off runs' reports with their worst paths (releases 1.0 and 1.1 of both revisions, run 24 base, run 26 ECO revision, and earlier runs) |
+| `runs/signoff/` | excerpts of the whole sign-off runs' reports with their worst paths (releases 1.0 to 1.3 of both revisions, runs 33 and 34, and earlier runs), written by `scripts/signoff_excerpt.py` |
 | `runs/grt_attempts.rst`, `runs/clock_structure.rst` | the global-route attempts and the clock structure, with their figures |
-| `runs/flow_timing.rst` | the flow's timing against sign-off's: cause, change and endpoints before and after |
+| `runs/flow_timing.rst` | the flow's timing against sign-off's: cause, change and endpoints before and after; the headers of `runs/flow_timing_run23.txt` and `runs/flow_timing_run24.txt` are written by `scripts/flow_timing_compare.py` (run 23's header alone, with `--rewrite-header`, since its sign-off timing folder is gone) |
 | `eco/` | the two ECO patches of the RTL and the bench patch, and the make include that applies them |
 | `tools/README.rst` | tool versions and which tool runs each step |
