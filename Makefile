@@ -148,7 +148,7 @@ signoff-eco3: signoff-eco eco3-checks
 # CI runs these from a clean checkout; each fails on any failing check
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 
-test: test-model test-checks test-function test-eco-bench test-eco3-bench test-flow
+test: test-model test-checks test-function test-eco-bench test-eco3-bench dispatch-after test-flow
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -174,7 +174,7 @@ XCHECK = env SIM_FOUR_STATE="$(SIM_FOUR_STATE)" MACRO_DIR=$(MACRO_DIR) bash test
 
 .PHONY: test-checks xcheck unit-tests bad-copies gate-copies-check eco-diff-copies-check
 
-test-checks: xcheck unit-tests bad-copies mutant-proofs measure-bad gate-copies-check eco-diff-copies-check
+test-checks: xcheck unit-tests bad-copies mutant-proofs measure-bad gate-copies-check eco-diff-copies-check dispatch-before
 
 xcheck: $(MACRO_LIBS)
 	BUILD_DIR=$(BUILD)/xcheck $(XCHECK)

@@ -81,6 +81,14 @@ Two bounds hold for every beat, because a result waits at most for the FIFO's 4 
 
 While ``out_ready`` is low the 4-entry FIFO and then the lanes fill; jobs not started when the window closes are dropped.
 
+In the third revision (ID[15:8] = 0x03) dispatch is work-conserving (doc/plan.rst, Work-conserving dispatch):
+
+* A lane that cannot start a job (5 jobs started and not taken) holds a job only while no other lane can take it: a free lane takes a waiting job, from the queue or from a full lane, in the clock in which it is free.
+* With ``out_ready`` high from reset the beats are those of the ECO revision, beat for beat.
+* After a spell of ``out_ready`` low, fewer jobs are lost where full lanes held jobs that idle lanes could have started; the bench counts the lost jobs of both revisions on the same input and the same ``out_ready`` patterns (doc/plan.rst, Work-conserving dispatch).
+* Jobs that still do not start by the window's last start clock are dropped, as before, and OVRN records it.
+* The order of beats within a block stays free, and a burst still gets at most one beat per block.
+
 Register port
 -------------
 
@@ -108,7 +116,7 @@ Bits outside a register's listed fields read 0, and a write to them is ignored (
 =======  =========  ======  ============  ==================================================================
 address  name       access  reset         fields
 =======  =========  ======  ============  ==================================================================
-0x00     ID         RO      0x4743rrnn    [31:16] 0x4743, [15:8] revision rr (0x01 in the base, 0x02 in the ECO revision), [7:0] N_LANES
+0x00     ID         RO      0x4743rrnn    [31:16] 0x4743, [15:8] revision rr (0x01 in the base, 0x02 in the ECO revision, 0x03 in the third revision), [7:0] N_LANES
 0x01     CTRL       RW      0x00000001    [0] dispatch enable; when 0 the sweep still updates entries but queues no job
 0x02     STATUS     RO                    [0] core ready (tracker clear done); [7:4] block of the last window opened
 0x03     ERRORS     RO, W   0x00000000    [15:0] samples dropped; [31:16] reports with op 3; both saturate; a write clears both
@@ -117,8 +125,8 @@ address  name       access  reset         fields
 0x08     COEF0      RW      0x00007fff    [15:0] window coefficient 0, signed Q1.15
 ...      ...        ...     ...           ...
 0x0F     COEF7      RW      0x00007fff    [15:0] window coefficient 7, signed Q1.15
-0x10     HYST       RW      0x00000000    [3:0] step margin m, unit 1/32 bin (ECO revision; RSVD0 in the base, reads 0, ignores writes)
-0x11     OVRN       RO, W   0x00000000    [0] overrun, sticky; a write with bit 0 set clears it (ECO revision; RSVD1 in the base, reads 0, ignores writes)
+0x10     HYST       RW      0x00000000    [3:0] step margin m, unit 1/32 bin (ECO and third revisions; RSVD0 in the base, reads 0, ignores writes)
+0x11     OVRN       RO, W   0x00000000    [0] overrun, sticky; a write with bit 0 set clears it (ECO and third revisions; RSVD1 in the base, reads 0, ignores writes)
 =======  =========  ======  ============  ==================================================================
 
 A write to a read-only register is acknowledged and ignored, except ERRORS, which a write clears, and OVRN in the ECO revision, which a write with bit 0 set clears.

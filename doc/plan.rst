@@ -199,6 +199,7 @@ A report accepted at edge a therefore affects every job of its id that a lane st
 Dispatch keeps an internal overrun condition: a window that closes with a job of its own still waiting, or a job that found the queue full.
 It is the registered signal ``dsp_overrun``, high for one clock two clocks after the clock that emits the 1,018th position of spectrum m+1 when a job of window m still waits, and one clock after a job finds the queue full.
 L and Q are set by the model (see Size and sizing).
+In the base and the ECO revision the queue head and the preloaded jobs go to next-job registers whatever the state of the lane's results; the third revision changes this (Engineering changes, Work-conserving dispatch).
 
 Register port
 -------------
@@ -435,16 +436,22 @@ Clock ports
 ~~~~~~~~~~~
 
 The top drives each clock port from its own clock tree, not from a data buffer.
-``constraints/func.sdc`` (and through it ``shift.sdc`` and ``eco_func.sdc``) gives ``clk_core``, ``clk_ft`` and ``clk_cfg`` an input transition of 0.150 ns (``set_input_transition``); the data ports keep the buf_2 driving cell (``set_driving_cell ... [all_inputs -no_clocks]``).
-``doc/integration.rst`` states the edge as a requirement on the top, with each clock pin's load.
+``constraints/func.sdc`` (and through it ``shift.sdc`` and ``eco_func.sdc``) gives every input, the clock ports included, the buf_2 driving cell (``set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]``).
+The locked port limits name that driver for every port, clocks too (``signoff/gibsons_chan.limits.toml``, ``[[timing.port]]``), and sign-off's port-driver check fails an input without ``set_driving_cell`` (``doc/design_review.rst``, C1).
+A buf_2 reaches the 0.250 ns clock-path limit at ss at about 0.03 pF.
+``doc/integration.rst`` (Clocks) states the edge that the top must keep at each clock pin, with the pin's load.
 
-* Each clock port drives one clkbuf_16 at the row point nearest its pin (``flow/cts.tcl``, CLOCK PORTS), found from the port's pin shape and the rows by query.
+* Each clock port drives a clkbuf_4 at the row point nearest its pin, and the clkbuf_4 drives a clkbuf_16 beside it (``flow/cts.tcl``, CLOCK PORTS).
+  The row point is found from the port's pin shape and the rows by query.
   The port's net crosses the 45 um edge channel and the row's first sites: 55 to 61 um.
-* ``clk_core``'s clkbuf_16 is the trunk's foot; it drives the first inverter of the feed up the channel.
+* The clkbuf_4's input is 0.002 pF, so the port's net stays under the limit with the buf_2: 0.191 ns (``clk_core``), 0.201 ns (``clk_ft``) and 0.201 ns (``clk_cfg``) at ss in run 33.
+  A clkbuf_16 as the first cell (0.007 pF) read 0.231 ns at ss on placement estimates.
+* ``clk_core``'s clkbuf_16 is the trunk's foot; it drives the first inverter of the feed up the channel (``flow/clock_trunk.tcl``).
   ``clk_ft``'s and ``clk_cfg``'s clkbuf_16 is the root of the tree that the builder makes; ``clk_ft``'s tree runs from it to its registers in the channel fence.
-* The clkbuf_16 and the port's net are held (``dont_touch``); the net is routed on met3 and met4.
-  A clkbuf_16 within 12 um of a fence joins the fence's group, as the SRAM clock drivers do.
+* Both cells, the port's net and the net between the two cells are held (``dont_touch``); the two nets are routed on met3 and met4.
+  A port cell within 12 um of a fence joins the fence's group, as the SRAM clock drivers do.
 * Before, the ports drove 115 um (``clk_core``), 470 um (``clk_ft``) and 63 um (``clk_cfg``) to their first cells, 0.286, 0.892 and 0.232 ns at ss in run 27, with the SDC's buf_2 as the driver.
+* The buf_2 and the clkbuf_4 cost insertion delay: against a 0.150 ns edge at the pin, the buf_2 adds 0.36 ns at the foot (trials o and w), and the clkbuf_4 about 0.1 ns more (runs 28 to 33; ``runs/runs.rst``, Release 1.3).
 
 Clock-path limit
 ~~~~~~~~~~~~~~~~
@@ -622,18 +629,21 @@ Release 1.3's clock gate copies are made in the layout (Clock gate copies), so `
 Engineering changes
 -------------------
 
-Two functional changes follow the freeze.
-Each is a patch in ``eco/`` that make applies to a copy of the frozen RTL and testbench (``make eco-src``), and the ECO revision is built from that copy in ``build/eco``.
+Two functional changes follow the freeze, and a third follows release 1.3.
+Each of the first two is a patch in ``eco/`` that make applies to a copy of the frozen RTL and testbench (``make eco-src``), and the ECO revision is built from that copy in ``build/eco``.
+The third (ECO 3) is a pair of patches in ``eco/eco3/`` applied after them (``make eco3-src``), and the third revision is built in ``build/eco3`` (Work-conserving dispatch).
 Macros, pins, clock trees and grid stay as they are, and each change adds or moves at most 300 cells.
 The new registers are ``clk_core`` flops reset by ``rst_core_n``, like their neighbours.
 
-=====  ==================  ==========  ========================================================
-patch  change              register    units changed
-=====  ==================  ==========  ========================================================
-1      hysteresis margin   HYST 0x10   ``chan_regs``, ``chan_tracker``, ``chan_tracker_update``
-2      overrun flag        OVRN 0x11   ``chan_regs`` (also ID revision 0x02), ``gibsons_chan``, ``chan_dispatch``
-3      testbench runs                  ``tb/gibsons_chan_tb.sv``, ``design.json``
-=====  ==================  ==========  ========================================================
+======  ==================  ==========  ========================================================
+patch   change              register    units changed
+======  ==================  ==========  ========================================================
+1       hysteresis margin   HYST 0x10   ``chan_regs``, ``chan_tracker``, ``chan_tracker_update``
+2       overrun flag        OVRN 0x11   ``chan_regs`` (also ID revision 0x02), ``gibsons_chan``, ``chan_dispatch``
+3       testbench runs                  ``tb/gibsons_chan_tb.sv``, ``design.json``
+eco3/1  fill of free lanes  ID 0x00     ``chan_dispatch``, ``chan_lane``, ``gibsons_chan``, ``chan_regs`` (ID revision 0x03)
+eco3/2  testbench runs                  ``tb/gibsons_chan_tb.sv``, ``design.json``
+======  ==================  ==========  ========================================================
 
 Patch 2 leaves the RTL of ``chan_dispatch`` as it is, but its netlist changes.
 Nothing in the base reads ``dsp_overrun``, so synthesis removed its logic from the frozen netlist, and the ECO revision builds it again.
@@ -703,7 +713,7 @@ The ECO revision holds the condition in a sticky flag, OVRN[0], in ``chan_regs``
 * A clear and a set at the same edge leave the flag at 1, so no overrun is lost.
 * A read returns the flag as held before the edge of the read, and does not clear it.
 * Jobs that the sweep yields while CTRL[0] is 0 are not queued, so they never set the flag.
-* A result held by ``out_ready`` low does not set the flag by itself. It sets the flag only when the lanes, being full, leave a job of the window unstarted when the window closes.
+* A result held by ``out_ready`` low does not set the flag by itself. It sets the flag when the lanes, being full, leave a job of the window unstarted when the window closes, or when jobs fill the queue while the lanes cannot start them and a new job finds it full.
 
 Resets
 ~~~~~~
@@ -731,6 +741,48 @@ The cell counts resolve a small change only loosely.
 Synthesis gives ``u_dispatch`` 5,074 to 5,254 cells in three runs in which its RTL is the same, and the two copies of ``chan_tracker_update`` differ by 36 cells within one run.
 So patch 2's logic in ``u_dispatch`` is not measured by these runs, and a full synthesis also moves unchanged units by up to 939 cells (``u_fft`` in five runs).
 The cells that each change adds and moves are therefore counted on the routed database, where the change is made as an ECO.
+
+Work-conserving dispatch
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third revision is the ECO revision with ECO 3: ``eco/eco3/1_dispatch.patch`` (``chan_dispatch``, ``chan_lane``, ``gibsons_chan``, ``chan_regs``) and the bench patch ``eco/eco3/2_bench.patch``, applied after the patches of ``eco/`` (``make eco3-src``).
+It is built in ``build/eco3`` on the ECO revision's routed database (``make eco3-finish``).
+The requirements ask for the two delivered revisions; the third is a further revision of the same block, signed off as they are, with its own sign-off configuration (``signoff/gibsons_chan_eco3.toml``).
+ECO 3 adds no register, so resets, the scan chains and the clock tree's sinks stay as in the ECO revision.
+
+Cause.
+
+* A lane is full when 5 of its jobs are started and not taken by ``chan_out`` (``owed`` = 5 in ``chan_lane``; ``owed`` counts jobs in flight and results waiting). A full lane starts no job until ``chan_out`` takes one of its results.
+* In the base and the ECO revision the queue head moves to the lowest lane whose next-job register is empty, and at the flush each preloaded job moves to its lane's next-job register. Neither looks at whether the lane is full.
+* A job in a full lane's register waits until ``chan_out`` takes one of that lane's results. ``chan_out`` takes results round-robin, so after a spell of ``out_ready`` low some lanes drain and stand idle while others stay full and hold jobs.
+* Such a job is dropped when its window's last start clock passes, while an idle lane could have started it. This happens when a spell of ``out_ready`` low ends shortly before the last start clock.
+
+Rule.
+
+* A lane is free when its next-job register is empty and it is not full (``lane_full``, a new output of ``chan_lane``).
+* A job in the next-job register of a full lane is stuck. The flush makes a job stuck when it moves a preloaded job to a full lane; a load makes one when no lane is free (below).
+* In each clock but the flush clock, at most one job fills a next-job register:
+
+  - a load: when the queue head is valid and some register is empty, the head goes to the lowest free lane, or, with no lane free, to the lowest empty register, as in the ECO revision;
+  - a move: while the queue holds no job of the open window (``current_count`` = 0), when a job is stuck and a lane is free, the lowest stuck job goes to the lowest free lane, and its old register empties at the same edge. A load needs a job in the queue, so a load and a move never fall in one clock.
+
+* The queue pops exactly as in the ECO revision. A load into a full lane's empty register keeps the queue's room as in the ECO revision; that job moves on when a lane becomes free.
+* A moved job keeps its id and base. It belongs to the open window, so its parity is ``current_parity`` and its block ``window_block[current_parity]``.
+* A report at E3 for a job that moves in that clock acts on the job in its new register: an update or open gives it the new base, and a close leaves the new register empty. So a report accepted at edge a still affects every job of its id that a lane starts at edge a+5 or later.
+* The preload registers, the flush, the queue, the start rule and ``dsp_overrun`` are unchanged.
+
+Outcome.
+
+* With ``out_ready`` high from reset no lane reaches 5 jobs started and not taken: a lane starts at most one job each 8 clocks, and ``chan_out`` takes each result within N_LANES + 1 clocks of ``res_valid`` while the FIFO has room (Output). So every empty register is a free lane, no job is stuck, and dispatch acts as in the ECO revision: 768 windows per 1,024-clock block with 6 lanes, and the 5-clock report bound. After a spell of ``out_ready`` low, lanes stay full for up to about 20 clocks after ``out_ready`` rises.
+* Outside the flush clock, a free lane and a valid queue head, or a free lane and a stuck job with the queue empty, always give a fill in that clock (an assertion in ``chan_dispatch``). A stuck job waits while free lanes take the queue's jobs, which is the same work; a free lane stands idle beside a waiting job only in a clock in which the queue head is a cancelled job, which pops in that clock.
+* The rule does not move a job from the register of a lane that is not full but still reading (up to 7 clocks): such a job starts when that lane's reads end, even if another lane is idle meanwhile. The ECO revision behaves the same in this case.
+* A job of window m is dropped at its window's end when it has not started by the last start clock (the clock that emits the 1,017th position of spectrum m+1). With ECO 3 this happens only when, in the clocks before, every lane was full or held a job of its own, or when the job was loaded in one of the last clocks into a lane that could not start it in time. Jobs refused by a full queue are dropped as before.
+* OVRN is set by a window that closes with its own jobs waiting, in the queue or in a next-job register, and by a job that finds the queue full, as in the ECO revision.
+* ID[15:8] reads 0x03.
+
+Cost.
+ECO 3 adds no register. On the ECO revision's routed database the fill logic is spliced in front of the old nets of the queue head and of each lane's load (step 6_eco3, below), so that the 52-slot read multiplexer and the next-job registers' input logic stay as they are.
+
 Verification
 ~~~~~~~~~~~~
 

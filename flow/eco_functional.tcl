@@ -42,12 +42,23 @@ proc is_diode {iterm} {
     return [regexp {__diode_} [[[$iterm getInst] getMaster] getName]]
 }
 
-# The net at the root of a reference: the output of the old driver, a port's net, or a new net
+# The net at the root of a reference: the output of the old driver, a port's net, a new net, or an old net by its
+# name alone (a spliced net, whose copies behind buffers may carry another function after the change)
 set new_nets {}
 proc root_net {reference} {
     global new_nets block
     lassign $reference kind name pin net_name
     switch $kind {
+        net {
+            set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+            if {$net eq "NULL"} {
+                set net [$block findNet $name]
+            }
+            if {$net eq "NULL"} {
+                error "net $name is not in the database"
+            }
+            return $net
+        }
         new {
             if {![dict exists $new_nets $name]} {
                 dict set new_nets $name [odb::dbNet_create $block $name]
@@ -220,6 +231,7 @@ proc touch {net} {
 
 # Pins wait for their connection until the new cells have places: {iterm reference}
 set pending_pins {}
+set rewired_insts {}
 set new_insts {}
 set new_registers {}
 set changed_registers {}
@@ -317,6 +329,16 @@ foreach line $lines {
             }
             lappend pending_pins [list $iterm $reference]
         }
+        rewire {
+            # A spliced change: an old cell's input pin moves to another net; the cell keeps its place
+            lassign $line kind name pin reference
+            set inst [find_inst $name]
+            if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+                error "$name/$pin is not in the database"
+            }
+            dict set rewired_insts [$inst getName] $inst
+            lappend pending_pins [list [$inst findITerm $pin] $reference]
+        }
         removed {
             lassign $line kind name master_name
             if {$master_name eq "port"} {
@@ -400,7 +422,7 @@ foreach entry $pending_pins {
     # An old net or a port pulls from the tap point of its copies nearest the cell's module instance, which is where
     # the pin will join it. A port's only tap can stand at the edge (the cfg_addr decode of u_regs), and a cell far
     # from it would stretch the input buffer's short net across the block.
-    if {[lindex $reference 0] in {old port}} {
+    if {[lindex $reference 0] in {old port net}} {
         lassign [unit_middle [unit_of_inst $inst]] unit_x unit_y
         set best ""
         foreach copy [copies_of [root_net $reference]] {
@@ -423,6 +445,9 @@ dict for {name inst} $new_insts {
     set place($inst) [unit_middle [dict get $unit_of [$inst getName]]]
 }
 dict for {name inst} $changed_registers {
+    set place($inst) [center_of $inst]
+}
+dict for {name inst} $rewired_insts {
     set place($inst) [center_of $inst]
 }
 for {set round 0} {$round < 50} {incr round} {
@@ -485,7 +510,7 @@ set pin_roots {}
 foreach entry $pending_pins {
     lassign $entry iterm reference
     set net [root_net $reference]
-    if {[lindex $reference 0] ne "new"} {
+    if {[lindex $reference 0] ni {new net}} {
         set pin [[$iterm getMTerm] getName]
         if {$pin in {CLK RESET_B SET_B}} {
             dict set pin_roots "[[$iterm getInst] getName]/$pin" $net

@@ -5,13 +5,23 @@ ECO_BASE ?= build/base
 ECO_STEP1_PATCHES = $(firstword $(ECO_PATCHES))
 ECO_CELL_LIMIT ?= 300
 
+# The third revision (ECO 3) is one more step on the ECO revision's routed database, in its own folder: the same
+# rules with ECO_BUILD=$(ECO3_BUILD) and ECO_REVISION=3 (eco3-finish below).
+ECO_REVISION ?= 2
+ECO_PREV ?= build/eco
+
 # The revision's functional constraints release the base's tracker update reserve (constraints/eco_func.sdc)
-ifneq ($(filter $(ECO_BUILD) $(ECO_BUILD)/%,$(BUILD)),)
+ifneq ($(filter $(ECO_BUILD) $(ECO_BUILD)/% $(ECO3_BUILD) $(ECO3_BUILD)/%,$(BUILD)),)
 SDC_FILE := constraints/eco_func.sdc
 FUNC_SDC := $(SDC_FILE)
 endif
 
-.PHONY: eco-finish eco-layout eco-netlists
+.PHONY: eco-finish eco-layout eco-netlists eco3-finish
+
+# The third revision: the ECO revision's layout first, then its netlist and its one step
+eco3-finish: eco-finish
+	$(MAKE) eco-synth ECO_BUILD=$(ECO3_BUILD) ECO_PATCHES="$(ECO3_PATCHES)"
+	$(MAKE) eco-layout BUILD=$(ECO3_BUILD) ECO_BUILD=$(ECO3_BUILD) ECO_REVISION=3
 
 # From the project's root: both patched netlists, then every layout step of the revision in its own folder
 eco-finish: eco-netlists
@@ -32,7 +42,48 @@ ECO_DIFF = $(PYTHON) scripts/eco_diff.py --ignore-port 'scan_out*'
 # agreed; so step 2 joins register, port and macro outputs only, and builds its gates anew.
 ECO_JOIN_6_eco1 = gates
 ECO_JOIN_6_eco2 = leaves
+# ECO 3 changes the inputs of the next-job registers, behind the queue's 52-slot read multiplexer. eco_diff.py alone
+# built 1,124 cells for it (the multiplexer and every next-job register's input logic again), so step 3 splices its
+# fill logic in front of the old nets of the queue head and the lane loads (eco/eco3/fill_splice.sv, found by
+# eco/eco3/splice_roles.py); eco_diff.py then builds what the splice leaves different, joining gates.
+ECO_JOIN_6_eco3 = gates
+ECO_SPLICE_6_eco3 = eco/eco3/fill_splice.sv
+ECO_SPLICE_ROLES_6_eco3 = eco/eco3/splice_roles.py
+ECO_SPLICE_TOP_6_eco3 = eco3_fill
+ECO_SPLICE_UNIT_6_eco3 = u_dispatch
 ECO_LIBS = $(SLOW_LIB) $(MACRO_LIBS)
+
+# The change list of a step: what differs between the database's netlist and the synthesized netlist of the
+# step's RTL. $(1) step, $(4) netlist of the step's RTL, $(5) netlist of the step before
+define eco_changes_diff
+$(BUILD)/route/$(1).changes: $(BUILD)/route/$(1)_start.v $(4) $(5) scripts/eco_diff.py
+	$(ECO_DIFF) $(5) $(4) $(ECO_LIBS) --prefix $(patsubst 6_%,%,$(1))_netlist --changes $(BUILD)/route/$(1)_netlist.changes \
+		--report $(REPORT_DIR)/$(1)_netlist_diff.rpt > $(LOGS)/$(1)_diff.log 2>&1 || (tail -20 $(LOGS)/$(1)_diff.log; exit 1)
+	$(ECO_DIFF) $(BUILD)/route/$(1)_start.v $(4) $(ECO_LIBS) --prefix $(patsubst 6_%,%,$(1)) --join $(ECO_JOIN_$(1)) --changes $$@.new \
+		--report $(REPORT_DIR)/$(1)_diff.rpt >> $(LOGS)/$(1)_diff.log 2>&1 || (tail -20 $(LOGS)/$(1)_diff.log; exit 1)
+	@mv $$@.new $$@
+endef
+
+# A spliced step: the module ECO_SPLICE_$(1) goes into the database's netlist at the old nets that its roles file
+# finds (scripts/eco_splice.py); eco_diff.py then compares the spliced netlist with the synthesized netlist of the
+# step's RTL, and what it still finds different is built as in the other steps (scripts/eco_merge_changes.py).
+define eco_changes_splice
+$(BUILD)/route/$(1).changes: $(BUILD)/route/$(1)_start.v $(4) $(5) scripts/eco_diff.py scripts/eco_splice.py scripts/netlist_sim.py \
+		scripts/eco_merge_changes.py $(ECO_SPLICE_$(1)) $(ECO_SPLICE_ROLES_$(1))
+	$(ECO_DIFF) $(5) $(4) $(ECO_LIBS) --prefix $(patsubst 6_%,%,$(1))_netlist --changes $(BUILD)/route/$(1)_netlist.changes \
+		--report $(REPORT_DIR)/$(1)_netlist_diff.rpt > $(LOGS)/$(1)_diff.log 2>&1 || (tail -20 $(LOGS)/$(1)_diff.log; exit 1)
+	$(PYTHON) scripts/eco_splice.py $(BUILD)/route/$(1)_start.v $(ECO_SPLICE_$(1)) $(ECO_SPLICE_ROLES_$(1)) $(ECO_LIBS) \
+		--top $(ECO_SPLICE_TOP_$(1)) --prefix $(patsubst 6_%,%,$(1))s --unit $(ECO_SPLICE_UNIT_$(1)) --gatesyn $(GATESYN) \
+		--work $(BUILD)/route/$(1)_splice --netlist-out $(BUILD)/route/$(1)_spliced.v --changes $(BUILD)/route/$(1)_splice.changes \
+		--roots $(BUILD)/route/$(1)_splice.roots --report $(REPORT_DIR)/$(1)_splice.rpt >> $(LOGS)/$(1)_diff.log 2>&1 \
+		|| (tail -20 $(LOGS)/$(1)_diff.log; exit 1)
+	$(ECO_DIFF) $(BUILD)/route/$(1)_spliced.v $(4) $(ECO_LIBS) --prefix $(patsubst 6_%,%,$(1)) --join $(ECO_JOIN_$(1)) \
+		--changes $(BUILD)/route/$(1)_rest.changes --report $(REPORT_DIR)/$(1)_diff.rpt >> $(LOGS)/$(1)_diff.log 2>&1 \
+		|| (tail -20 $(LOGS)/$(1)_diff.log; exit 1)
+	$(PYTHON) scripts/eco_merge_changes.py $(BUILD)/route/$(1)_splice.changes $(BUILD)/route/$(1)_rest.changes \
+		$(BUILD)/route/$(1)_splice.roots --out $$@.new >> $(LOGS)/$(1)_diff.log 2>&1 || (tail -20 $(LOGS)/$(1)_diff.log; exit 1)
+	@mv $$@.new $$@
+endef
 
 # $(1) step, $(2) input database, $(3) its scan chains, $(4) netlist of the step's RTL, $(5) netlist of the step before
 define eco_step
@@ -43,12 +94,7 @@ $(BUILD)/route/$(1)_start.v: $(2) flow/eco_netlist.tcl
 		|| (tail -20 $(LOGS)/$(1)_start.log; exit 1)
 
 # Changed registers between the two syntheses, for the record, and the change list against the database
-$(BUILD)/route/$(1).changes: $(BUILD)/route/$(1)_start.v $(4) $(5) scripts/eco_diff.py
-	$(ECO_DIFF) $(5) $(4) $(ECO_LIBS) --prefix $(patsubst 6_%,%,$(1))_netlist --changes $(BUILD)/route/$(1)_netlist.changes \
-		--report $(REPORT_DIR)/$(1)_netlist_diff.rpt > $(LOGS)/$(1)_diff.log 2>&1 || (tail -20 $(LOGS)/$(1)_diff.log; exit 1)
-	$(ECO_DIFF) $(BUILD)/route/$(1)_start.v $(4) $(ECO_LIBS) --prefix $(patsubst 6_%,%,$(1)) --join $(ECO_JOIN_$(1)) --changes $$@.new \
-		--report $(REPORT_DIR)/$(1)_diff.rpt >> $(LOGS)/$(1)_diff.log 2>&1 || (tail -20 $(LOGS)/$(1)_diff.log; exit 1)
-	@mv $$@.new $$@
+$$(eval $$(call $(if $(ECO_SPLICE_$(1)),eco_changes_splice,eco_changes_diff),$(1),$(2),$(3),$(4),$(5)))
 
 # The change on the routed database, with its repair and routing
 $(STAMPS)/$(1): $(2) $(3) $(BUILD)/route/$(1).changes FORCE
@@ -77,17 +123,25 @@ $(REPORT_DIR)/$(1)_cells.rpt: $(BUILD)/route/$(1)_start.v $(BUILD)/route/$(1).ce
 	@cat $$@
 endef
 
+ifeq ($(ECO_REVISION),3)
+# Step 3 on the ECO revision's routed database, with its chains, from the ECO revision's netlist to the third's
+$(eval $(call eco_step,6_eco3,$(ECO_PREV)/route/6_eco2.odb,$(ECO_PREV)/route/6_eco2.chains,$(BUILD)/synth/synth.v,$(ECO_PREV)/synth/synth.v))
+ECO_STEPS := 6_eco3
+else
 $(eval $(call eco_step,6_eco1,$(ECO_BASE)/route/5_eco2.odb,$(ECO_BASE)/scan/3_scan.chains,$(BUILD)/eco1/synth/synth.v,$(ECO_BASE)/synth/synth.v))
 $(eval $(call eco_step,6_eco2,$(BUILD)/route/6_eco1.odb,$(BUILD)/route/6_eco1.chains,$(BUILD)/synth/synth.v,$(BUILD)/eco1/synth/synth.v))
+ECO_STEPS := 6_eco1 6_eco2
+endif
+ECO_LAST := $(lastword $(ECO_STEPS))
 
 # Fill, checks and GDS as the base's finish does; the scan flush reads the chains of the last step
-$(eval $(call layout_step,finish/final,finish,$(BUILD)/route/6_eco2.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS)))
+$(eval $(call layout_step,finish/final,finish,$(BUILD)/route/$(ECO_LAST).odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS)))
 
-$(BUILD)/scan/3_scan.chains: $(BUILD)/route/6_eco2.chains
+$(BUILD)/scan/3_scan.chains: $(BUILD)/route/$(ECO_LAST).chains
 	@mkdir -p $(@D)
 	cp $< $@
 
-eco-layout: $(REPORT_DIR)/6_eco1_cells.rpt $(REPORT_DIR)/6_eco2_cells.rpt $(BUILD)/route/6_eco2.antenna $(BUILD)/route/6_eco2.slew \
+eco-layout: $(ECO_STEPS:%=$(REPORT_DIR)/%_cells.rpt) $(BUILD)/route/$(ECO_LAST).antenna $(BUILD)/route/$(ECO_LAST).slew \
 		$(BUILD)/finish/final.odb $(BUILD)/finish/final.gds $(BUILD)/scan/3_scan.chains $(REPORT_DIR)/6_final_timing.rpt
 
 endif

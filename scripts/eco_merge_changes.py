@@ -1,0 +1,46 @@
+"""Join the change list of a splice (scripts/eco_splice.py) and the change list that scripts/eco_diff.py writes
+against the spliced netlist, for flow/eco_functional.tcl.
+
+eco_diff.py names the spliced netlist's nets by their drivers. A net driven by a spliced cell does not yet exist
+in the database when the layout script reads the list, so it becomes {new NAME}, the splice's own name for it.
+A replaced old net becomes {net NAME}: the layout script then joins that net itself, not a copy behind a buffer,
+which after the splice carries the new function.
+"""
+import argparse
+import re
+import sys
+
+parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+parser.add_argument("splice", help="change list of the splice")
+parser.add_argument("diff", help="change list of eco_diff.py against the spliced netlist")
+parser.add_argument("roots", help="the splice's list of replaced nets and spliced cells")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+replaced = set()
+spliced = set()
+for line in open(args.roots):
+    kind, name = line.split(None, 1)
+    (replaced if kind == "net" else spliced).add(name.strip())
+
+converted = 0
+lines = []
+for line in open(args.diff):
+    def fix(match):
+        global converted
+        instance, pin, net = match.group(1), match.group(2), match.group(3)
+        if instance in spliced:
+            converted += 1
+            return "{new} {" + net + "}"
+        if net in replaced:
+            converted += 1
+            return "{net} {" + net + "}"
+        return match.group(0)
+    lines.append(re.sub(r"\{old\} \{([^{}]*)\} \{([^{}]*)\} \{([^{}]*)\}", fix, line))
+    if line.startswith("{removed}") or line.startswith("{added}") or line.startswith("{port}"):
+        sys.exit(f"{args.diff}: a spliced change adds or removes no register or port: {line.strip()}")
+
+with open(args.out, "w") as out:
+    out.write(open(args.splice).read())
+    out.writelines(lines)
+print(f"merged {args.splice} and {args.diff}: {converted} references to spliced nets")

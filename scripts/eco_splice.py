@@ -1,0 +1,315 @@
+"""Splice a small synthesized module into a routed netlist, for an ECO whose change sits in front of wide,
+shared nets (the queue head of chan_dispatch, which feeds 150 next-job register bits).
+
+A roles file (Python) finds the old nets by their function on random vectors and names, for each port of the
+module, the old net that it reads, the old net whose loads it takes, or the old pins that it drives. This script
+synthesizes the module with the roles file's parameters, gives its cells and nets new names, and writes:
+- the spliced netlist, for scripts/eco_diff.py to compare with the synthesized netlist of the changed RTL, which
+  then lists what the splice leaves different;
+- a change list for flow/eco_functional.tcl: the new cells, their pins, the old pins that move ({rewire}), and
+  the old drivers left without loads ({old_cone}).
+A net that the module reads while its own loads move to the module is named {net NAME}, so that the layout
+script joins that net itself and not a copy behind a buffer, which then carries the new function.
+"""
+import argparse
+import importlib.util
+import os
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist_sim as ns  # noqa: E402
+
+parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+parser.add_argument("old", help="netlist of the routed database")
+parser.add_argument("module", help="SystemVerilog of the module to splice")
+parser.add_argument("roles", help="Python file with find(context), which names the old nets of each port")
+parser.add_argument("liberty", nargs="+", help="cell and macro Liberty files; the first is the synthesis library")
+parser.add_argument("--top", required=True, help="the module's name")
+parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
+parser.add_argument("--unit", required=True, help="module instance whose place the new cells take, as u_dispatch")
+parser.add_argument("--work", required=True, help="folder for the module's synthesis")
+parser.add_argument("--gatesyn", default="gatesyn")
+parser.add_argument("--budget-ns", type=float, default=3.0,
+                    help="delay from any input to any output that the module's synthesis aims at (a virtual clock)")
+parser.add_argument("--late-gate-ns", type=float, default=0.5,
+                    help="time left from the roles file's late inputs to the outputs")
+parser.add_argument("--netlist-out", required=True, help="the spliced netlist")
+parser.add_argument("--changes", required=True)
+parser.add_argument("--report", required=True)
+parser.add_argument("--roots", required=True, help="the replaced old nets and the spliced cells, for scripts/eco_merge_changes.py")
+args = parser.parse_args()
+
+ns.read_liberty(args.liberty)
+ports, instances, drivers, loads = ns.parse(args.old)
+ns.find_gate_copies(instances)
+values = ns.simulate(ports, instances, drivers)
+
+# ROLES
+spec = importlib.util.spec_from_file_location("roles", args.roles)
+roles = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(roles)
+
+
+class Context:
+    """What the roles file reads: the old netlist, its values, and helpers to find nets."""
+    ns = ns
+
+    def __init__(self):
+        self.ports, self.instances, self.drivers, self.loads, self.values = ports, instances, drivers, loads, values
+
+    def register_net(self, name, pin="Q"):
+        hits = [net for net, (inst, out_pin) in drivers.items()
+                if out_pin == pin and ns.register_key(inst) == name and ns.cells[instances[inst][0]]["sequential"]]
+        if len(hits) != 1:
+            sys.exit(f"register {name}: {len(hits)} nets at pin {pin}")
+        return hits[0]
+
+    def register_inst(self, name):
+        hits = [inst for inst, (master, _) in instances.items() if ns.register_key(inst) == name and ns.cells[master]["sequential"]]
+        if len(hits) != 1:
+            sys.exit(f"register {name}: {len(hits)} cells")
+        return hits[0]
+
+    def leaf(self, name):
+        return ns.leaf_value("register " + name)
+
+    def root(self, target, mask, what):
+        """The first net that carries target (or its complement) on the vectors of mask: its driver reads no net
+        of the same function. Returns (net, inverted)."""
+        exact = ns.signature(target & mask)
+        inverse = ns.signature(~target & mask)
+        matches = {}
+        for net, value in values.items():
+            found = ns.signature(value & mask)
+            if found == exact:
+                matches[net] = False
+            elif found == inverse:
+                matches[net] = True
+        roots = []
+        for net in matches:
+            driver = drivers.get(net)
+            if driver is None:
+                roots.append(net)
+                continue
+            master, connections = instances[driver[0]]
+            inputs = [n for pin, n in connections.items() if ns.direction_of(master, pin) == "input"]
+            if not any(n in matches for n in inputs):
+                roots.append(net)
+        if len(roots) != 1:
+            sys.exit(f"{what}: {len(roots)} first nets of its function ({', '.join(sorted(roots)[:6])}); "
+                     f"{len(matches)} nets in all")
+        return roots[0], matches[roots[0]]
+
+
+context = Context()
+found = roles.find(context)
+# found: params {name: value}; inputs {port: net}; replace {port: net}; pins {port: [(inst, pin)]}
+inputs, replace, pins = found["inputs"], found["replace"], found["pins"]
+
+# SYNTHESIS OF THE MODULE
+os.makedirs(args.work, exist_ok=True)
+wrapper = os.path.join(args.work, f"{args.top}_wrap.sv")
+parameter_text = ", ".join(f".{name}({value})" for name, value in found["params"].items())
+module_text = open(args.module).read()
+port_names = re.findall(r"^\s*(?:input|output)\s+logic\s*(?:\[[^\]]*\])?\s*(\w+)", module_text, re.M)
+with open(wrapper, "w") as out:
+    out.write(f"// Generated by scripts/eco_splice.py: {args.top} with the polarities of the old nets\n")
+    out.write(f"module {args.top}_wrap (\n")
+    decls = re.findall(r"^\s*((?:input|output)\s+logic\s*(?:\[[^\]]*\])?\s*\w+)", module_text, re.M)
+    out.write(",\n".join("  " + d for d in decls) + "\n);\n")
+    out.write(f"  {args.top} #({parameter_text}) u_fill (" + ", ".join(f".{p}({p})" for p in port_names) + ");\n")
+    out.write("endmodule\n")
+netlist = os.path.join(args.work, f"{args.top}.v")
+# The module sits between old logic on both sides: its synthesis aims at a short delay from every input to every
+# output, not at the least area
+constraints = os.path.join(args.work, f"{args.top}.sdc")
+with open(constraints, "w") as out:
+    out.write("# Generated by scripts/eco_splice.py: a virtual clock whose period is the module's delay budget\n")
+    out.write(f"create_clock -name budget -period {args.budget_ns}\n")
+    out.write("set_input_delay 0 -clock budget [all_inputs]\n")
+    # Inputs that the roles file names late come from deep old logic (the queue head): they get one gate's time
+    for base in found.get("late", []):
+        out.write(f"set_input_delay {args.budget_ns - args.late_gate_ns} -clock budget [get_ports {{{base}*}}]\n")
+    out.write("set_output_delay 0 -clock budget [all_outputs]\n")
+command = [args.gatesyn, "--top", f"{args.top}_wrap", "--lib", args.liberty[0], "--sdc", constraints, "--same-polarity",
+           "-o", netlist, args.module, wrapper]
+result = subprocess.run(command, capture_output=True, text=True)
+open(os.path.join(args.work, "gatesyn.log"), "w").write(result.stdout + result.stderr)
+if result.returncode != 0:
+    sys.exit(f"gatesyn failed on {args.module}; see {args.work}/gatesyn.log")
+delta_ports, delta_instances, delta_drivers, delta_loads = ns.parse(netlist)
+
+# PORT BITS TO OLD NETS
+for port in list(inputs) + list(replace) + list(pins):
+    if port not in delta_ports:
+        sys.exit(f"the roles file names {port}, which is no port bit of {args.top}")
+for port, kind in delta_ports.items():
+    if kind == "input" and port not in inputs:
+        sys.exit(f"input {port} of {args.top} has no old net")
+    if kind == "output" and port not in replace and port not in pins:
+        sys.exit(f"output {port} of {args.top} takes no loads")
+
+# Cells in the cones of the outputs
+needed = set()
+stack = [port for port, kind in delta_ports.items() if kind == "output"]
+while stack:
+    net = stack.pop()
+    driver = delta_drivers.get(net)
+    if driver is None or driver[0] in needed:
+        continue
+    needed.add(driver[0])
+    master, connections = delta_instances[driver[0]]
+    stack.extend(n for pin, n in connections.items() if ns.direction_of(master, pin) == "input")
+
+cell_names = {name: f"{args.prefix}_{index}" for index, name in enumerate(sorted(needed))}
+net_names = {}
+replaced_roots = set(replace.values())
+
+
+def reference(net):
+    """A net of the module as a reference of the change list, and as a name in the spliced netlist."""
+    if net in inputs:
+        old = inputs[net]
+        if old in replaced_roots:
+            return ["net", old], old
+        driver = drivers.get(old)
+        if driver is None:
+            return ["port", old], old
+        return ["old", driver[0], driver[1], old], old
+    if net in ("1'b0", "1'b1", "1'h0", "1'h1"):
+        sys.exit(f"{args.top}: a constant net reaches a cell; tie cells are not spliced")
+    if net not in net_names:
+        net_names[net] = f"{args.prefix}_net_{len(net_names)}"
+    return ["new", net_names[net]], net_names[net]
+
+
+new_cells = []
+for name in sorted(needed):
+    master, connections = delta_instances[name]
+    cell_pins = []
+    for pin, net in sorted(connections.items()):
+        ref, spliced_name = reference(net)
+        cell_pins.append((pin, ref, spliced_name))
+    new_cells.append((cell_names[name], master, cell_pins))
+
+# The old pins that move: every load of a replaced net, and the named pins
+moves = []
+spliced_cells = {c for c, _, _ in new_cells}
+for port, old_net in replace.items():
+    _, new_name = reference(port)
+    for inst, pin in loads.get(old_net, []):
+        moves.append((inst, pin, new_name))
+for port, pin_list in pins.items():
+    _, new_name = reference(port)
+    for inst, pin in pin_list:
+        moves.append((inst, pin, new_name))
+moved_pins = {(inst, pin) for inst, pin, _ in moves}
+if len(moved_pins) != len(moves):
+    sys.exit("a pin moves twice")
+
+# Drivers of replaced nets that the module does not read lose every load
+read_nets = set(inputs.values())
+dead_roots = sorted(drivers[net][0] for net in replaced_roots if net not in read_nets and net in drivers)
+
+# SPLICED NETLIST
+new_connections = {name: dict(connections) for name, (master, connections) in instances.items()}
+for inst, pin, new_name in moves:
+    new_connections[inst][pin] = new_name
+for inst in dead_roots:
+    for pin in list(new_connections[inst]):
+        if ns.direction_of(instances[inst][0], pin) == "output":
+            new_connections[inst][pin] = f"{args.prefix}_dead_{inst}_{pin}"
+
+
+def escape(name):
+    if re.fullmatch(r"[A-Za-z_]\w*", name) or name in ports:
+        return name
+    return "\\" + name + " "
+
+
+def pin_text(connections):
+    # A bus pin (an SRAM's address or data) is written as one concatenation, most significant bit first
+    buses = {}
+    for pin, net in connections.items():
+        match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+        if match:
+            buses.setdefault(match.group(1), {})[int(match.group(2))] = net
+        else:
+            buses[pin] = net
+    parts = []
+    for pin, net in buses.items():
+        if isinstance(net, dict):
+            parts.append(f".{pin}({{" + ", ".join(escape(net[bit]) for bit in sorted(net, reverse=True)) + "})")
+        else:
+            parts.append(f".{pin}({escape(net)})")
+    return ", ".join(parts)
+
+
+# Ports as the synthesized netlists declare them: a bus with its range, or a single bit
+port_buses = {}
+for port, kind in ports.items():
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", port)
+    base, bit = (match.group(1), int(match.group(2))) if match else (port, None)
+    port_buses.setdefault(base, (kind, []))[1].append(bit)
+with open(args.netlist_out, "w") as out:
+    out.write(f"// Generated by scripts/eco_splice.py from {args.old} and {args.module}\n")
+    out.write("module spliced (" + ", ".join(sorted(port_buses)) + ");\n")
+    for base, (kind, bits) in sorted(port_buses.items()):
+        if bits == [None]:
+            out.write(f"  {kind} {base};\n")
+        else:
+            out.write(f"  {kind} [{max(bits)}:{min(bits)}] {base};\n")
+    for name, (master, _) in instances.items():
+        out.write(f"  {master} {escape(name)} (" + pin_text(new_connections[name]) + ");\n")
+    for name, master, cell_pins in new_cells:
+        out.write(f"  {master} {escape(name)} (" + ", ".join(f".{pin}({escape(spliced)})" for pin, _, spliced in cell_pins) + ");\n")
+    out.write("endmodule\n")
+
+
+# CHANGE LIST
+def tcl(item):
+    if isinstance(item, (list, tuple)):
+        return "{" + " ".join(tcl(word) for word in item) + "}"
+    return "{" + str(item) + "}"
+
+
+with open(args.changes, "w") as out:
+    for name, master, cell_pins in new_cells:
+        out.write(" ".join(tcl(w) for w in ["cell", name, master, f"{args.unit}.{name}"]) + "\n")
+        for pin, ref, _ in cell_pins:
+            out.write(" ".join(tcl(w) for w in ["pin", name, pin, ref]) + "\n")
+    for inst, pin, new_name in moves:
+        out.write(" ".join(tcl(w) for w in ["rewire", inst, pin, ["new", new_name]]) + "\n")
+    for inst in dead_roots:
+        out.write(" ".join(tcl(w) for w in ["old_cone", inst]) + "\n")
+
+with open(args.roots, "w") as out:
+    for net in sorted(replaced_roots):
+        out.write(f"net {net}\n")
+    for name, _, _ in new_cells:
+        out.write(f"cell {name}\n")
+
+with open(args.report, "w") as report:
+    report.write(f"old netlist: {args.old}, {len(instances)} cells\n")
+    report.write(f"spliced module: {args.module} ({args.top}), parameters {parameter_text}\n")
+    report.write(f"functions compared on {ns.WORDS * 64} random vectors per leaf\n\n")
+    report.write("old nets read by the module:\n")
+    for port in sorted(inputs):
+        report.write(f"  {port:24s} {inputs[port]}\n")
+    report.write("old nets whose loads move to the module:\n")
+    for port in sorted(replace):
+        report.write(f"  {port:24s} {replace[port]} ({len(loads.get(replace[port], []))} loads)\n")
+    report.write("old pins driven by the module:\n")
+    for port in sorted(pins):
+        report.write(f"  {port:24s} {' '.join(f'{i}/{p}' for i, p in pins[port])}\n")
+    report.write(f"\nnew cells: {len(new_cells)}\n")
+    by_master = {}
+    for _, master, _ in new_cells:
+        by_master[master] = by_master.get(master, 0) + 1
+    for master, count in sorted(by_master.items()):
+        report.write(f"  {count:4d} {master}\n")
+    report.write(f"old pins moved: {len(moves)}\n")
+    report.write(f"old drivers left without loads: {len(dead_roots)}\n")
+print(open(args.report).read(), end="")

@@ -1,0 +1,122 @@
+include = "signoff/gibsons_chan.limits.toml"
+name = "gibsons_chan-eco3"
+# The third revision's sources are the frozen RTL and bench with the patches of eco/ and then eco/eco3 applied (make eco3-src)
+design = "build/eco3/src/design.json"
+patience = 4
+
+# ECO 3 starts from the ECO revision's final layout
+[vars]
+eco_start = "build/eco/finish/final.def"
+eco_def = "build/eco3/finish/final.def"
+
+[files]
+synth = "build/eco3/synth/synth.v"
+def = "$eco_def"
+gds = "build/eco3/finish/final.gds"
+
+[frozen]
+start = "$eco_start"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+reason = "ECO 3 adds no flop: its new logic joins the inputs of existing next-job registers in u_dispatch, so the clock tree keeps its cells, places and sinks; placement is not kept, since the step removes the cells of the changed cones and its repair resizes and moves cells on the changed paths (build/eco3/reports/6_eco3_cells.rpt)"
+
+[[mode]]
+name = "func"
+# The functional mode of the base, with the tracker update reserve taken by the hysteresis compare
+sdc = ["constraints/eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+# The flow's copy of the kit's LEF, with a gate area on each input pin for the antenna check
+lef = "build/eco3/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+# The flow's copy of the kit's LEF, with a gate area on each input pin for the antenna check
+lef = "build/eco3/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+# The SRAM Liberty sets a 0.04 ns transition limit on address, select and mask pins that no cell can drive.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/csb0", "*u_macro/csb1", "*u_macro/web0", "*u_macro/wmask0*"]
+reason = "the SRAM view's 0.04 ns input transition limit is below every sky130hd driver; the SDC's 1.0 ns limit binds these pins instead"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_ft_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through chan_rst_sync in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_req", "u_regs.ack_level"]
+reason = "four-phase request and acknowledge levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_we", "cfg_addr", "cfg_wdata", "u_regs.rdata_hold"]
+reason = "held stable by the handshake while the synchronized request or acknowledge is high"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable register field is wider than 16 bits (doc/interface.rst, Registers), so the upper half of a write is ignored"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[[mutants.keep]]
+module = "sky130_sram_1kbyte_1rw1r_32x256_8"
+reason = "behavioural SRAM model, written on both clock edges, which a mutant build cannot take apart"
+
+[[mutants.keep]]
+module = "sky130_sram_2kbyte_1rw1r_32x512_8"
+reason = "behavioural SRAM model, written on both clock edges, which a mutant build cannot take apart"
+# Scan shift keeps the functional port budgets in ns
+
+[[timing.port]]
+name = ["smp_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["rpt_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["ft_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["ft_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# Scan pins take 40% of their chain's clock period each way (doc/interface.rst, Scan)
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
