@@ -217,3 +217,75 @@ Rows C1 to C9 give its findings.
      - minor
      - The subsection gives the trunk as built.
      - doc/plan.rst, Trunk from the south edge
+
+Third revision: work-conserving dispatch
+----------------------------------------
+
+The rule of the third revision (doc/plan.rst, Work-conserving dispatch; doc/interface.rst, Output) and its first patch had a review of their own before the layout was taken, by a reader who had the requirements, those sections and ``eco/eco3/1_dispatch.patch``.
+The reader worked cases (a) to (i) clock by clock on a harness of ``chan_dispatch``, ``chan_lane`` and ``chan_out`` of both revisions and found no fault in them: a full lane with a preloaded job at the window's first clock, a report for a job that moves, a lane that stops being full in the flush clock, a reset in mid-traffic, several stuck jobs, a stuck job beside a valid head, OVRN with a stuck job, ``out_ready`` always high, and the patch's assertions.
+Rows D1 to D11 give its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - The first rule never loaded a full lane's empty register, so a spell of ``out_ready`` low left 52 jobs waiting where the ECO revision kept 58; the queue then refused 6 more jobs a spell (harness: 402 refusals against 317 in 64 windows).
+     - serious
+     - A load goes to the lowest free lane, else, with no lane free, to the lowest empty register, as in the ECO revision; the queue pops as in the ECO revision. A job in a full lane's register moves to a free lane while the queue holds no job of the open window.
+     - bench run ``backpressure``, then ``dispatch``: drops per window equal the model's in all 7 patterns, 12 jobs in the third revision against 68 in the ECO revision (``make dispatch-before``); ``model/size_queue.py --backpressure``
+   * - D2
+     - "Full" was defined by results in the documents and by jobs started and not taken (``owed`` = 5) in the RTL.
+     - moderate
+     - Both documents define a full lane as one with 5 jobs started and not taken.
+     - ``make dispatch-after``: the probe takes "full" from ``owed`` = 5 in each lane
+   * - D3
+     - The interface's drop condition ("dropped only if every lane held 5 results or a job of its own") fails on a fill in the last start clock, a fill into a lane still reading, one fill per clock, and preloaded jobs.
+     - moderate
+     - The plan states the rule at the registers and the drop condition with the last start clock (the clock that emits the 1,017th position); the interface states the outcome at the ports.
+     - ``make dispatch-after``: no dropped job waited through two clocks with a free lane and no fill, in 7 patterns
+   * - D4
+     - A fill goes to the lowest free lane even while that lane is still reading, and a higher lane may then stand idle; the rule is not work-conserving in that case (the ECO revision behaves the same).
+     - minor
+     - Not changed; doc/plan.rst (Work-conserving dispatch, Outcome) states the case.
+     - none: the case is listed in README.md (Known weaknesses)
+   * - D5
+     - No figure for the cost or the timing of the new path from each lane's ``owed`` through ``lane_full`` into the fill and the queue; the ECO revision has +0.058 ns of setup.
+     - moderate
+     - The fill logic is spliced in front of the old nets (step 6_eco3, ``scripts/eco_splice.py``): 165 cells created, 251 added or moved; the select of the moved fields reads ``current_count`` alone, so the late ``head_valid`` selects nothing.
+     - step 6_eco3 on the ECO revision's routed database: setup +0.051 ns at ss after repair (``build/eco3/route/6_eco3.rpt``); the third revision's sign-off run
+   * - D6
+     - The plan did not say how the third revision relates to the two delivered revisions, and the patch table, the ID row and the HYST and OVRN rows named two revisions only.
+     - moderate
+     - doc/plan.rst (Engineering changes, Work-conserving dispatch) and doc/interface.rst (Registers) name the third revision, its patches, ID 0x03 and that it adds no register.
+     - read as written
+   * - D7
+     - The heading "Work-conserving dispatch" did not render, for want of a blank line.
+     - minor
+     - Blank line added.
+     - docutils reads doc/plan.rst with no warning
+   * - D8
+     - "With ``out_ready`` high no lane is full" needed its condition and its reason.
+     - minor
+     - The plan states it from reset, with the reason (one start each 8 clocks, each result taken within N_LANES + 1 clocks), and that lanes stay full for up to about 20 clocks after a spell.
+     - bench runs of the ECO revision's bench in the third revision (768 windows per block, the 5-clock bound)
+   * - D9
+     - The overrun flag's text said that ``out_ready`` low sets the flag only through a window close; a queue that fills while the lanes are full also sets it.
+     - minor
+     - doc/plan.rst (Overrun flag) names both.
+     - bench run ``gaps``, then ``overrun``
+   * - D10
+     - The cause overstated where the ECO revision loses jobs, and the sizing section's claim that the model's rules are the RTL's no longer held for the third revision.
+     - minor
+     - The cause names the case (a spell that ends shortly before the last start clock); the model holds both rules (``Dispatch(rule='eco3')``) and is compared with the RTL start by start.
+     - ``python3 -m pytest -q model`` (the RTL comparisons in ``model/rtl_check``)
+   * - D11
+     - "Close" meant the last start clock in one place and position 0 of spectrum m+2 in another.
+     - moderate
+     - The third revision's text uses the last start clock, defined where it is used.
+     - read as written

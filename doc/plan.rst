@@ -365,6 +365,8 @@ The model's dispatch rules are those of the RTL:
 * One job per clock moves from the queue head to the lowest lane whose register was empty or dead.
 * A job from E3 is refused if the registered occupancy is Q or more.
 
+These are the rules of the base and the ECO revision, with ``out_ready`` high. The third revision's rule and the output side (5 result entries a lane, the round-robin FIFO, ``out_ready`` a clock) are modelled in ``Dispatch`` with ``rule='eco3'`` and an ``out_ready`` pattern, which also models the preload registers and the flush; its start log equals the RTL's, start by start, for both rules (``model/rtl_check``). The third revision keeps L and Q, since a full lane's empty register still takes a load when no lane is free.
+
 Floorplan
 ---------
 
@@ -805,3 +807,17 @@ cfgreset                        HYST and OVRN reads and writes, a write of 16; a
 
 The hysteresis test reaches an offset of T - 1 only through the sweep (run ``hystsweep``), because a report moves the offset in steps of 16.
 So the sums from T - 1 with arg +127 and -128 are checked in the model and not in the testbench.
+
+The third revision's testbench is the ECO revision's with ``eco/eco3/2_bench.patch``.
+It keeps every run of the ECO revision's bench, expects ID revision 0x03, and adds the test ``dispatch`` after the base test ``backpressure`` (the design takes 12 runs at most).
+
+==============================  ================================================================================
+run                             third-revision checks
+==============================  ================================================================================
+backpressure, then dispatch     7 ``out_ready`` patterns from ``tests/cases/dispatch/patterns.txt`` (low before the last start clock, across it, in bursts, held over windows), each from its own core reset with a full feed; the jobs dropped in each window, counted at the ports as open bursts less beats of that block, equal the model's count exactly
+cfgreset                        ID reads revision 0x03
+==============================  ================================================================================
+
+``make dispatch-after`` runs the test ``dispatch`` with ``DISPATCH_PROBE``, which reads ``chan_dispatch`` and each lane's ``owed``: it fails on a dropped job that waited through two clocks in a row with a free lane and no fill, on any such clock, and on a fill into a full lane while a lane was free, and checks its own drop count against the ports'.
+Sign-off's bench reaches no signal inside the design, so the probe runs only in ``make test``.
+``make dispatch-before`` runs the same bench on the ECO revision's RTL, where the probe must fail and every pattern must drop more jobs than the model gives for the third revision.

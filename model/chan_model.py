@@ -393,9 +393,11 @@ def sweep_order(window):
 
 
 class Job:
-    __slots__ = ("burst_id", "base", "parity", "block", "window")
+    __slots__ = ("burst_id", "base", "parity", "block", "window", "arrival", "closed")
 
     def __init__(self, burst_id, base, window):
+        self.arrival = None
+        self.closed = False
         self.burst_id = burst_id
         self.base = base
         self.parity = window & 1
@@ -452,6 +454,19 @@ def gap_feed_positions(spectra, rng, long_gap=1024, long_gap_rate=1 / 300, short
 
 
 # DISPATCH, CLOCK LEVEL
+RULE_ECO = "eco"
+RULE_ECO3 = "eco3"
+RULES = (RULE_ECO, RULE_ECO3)
+RESULT_ENTRIES = 5
+RESULT_CLOCKS = 25
+OUT_DEPTH = 4
+
+
+class IdleLaneError(AssertionError):
+    """A clock outside the flush with a free lane and a waiting job (a valid queue head of the open window, or a
+    stuck job while the queue holds no job of the open window) that gives no fill."""
+
+
 class DispatchResult:
     def __init__(self, windows):
         self.starts = np.zeros(windows, dtype=np.int64)
@@ -459,33 +474,221 @@ class DispatchResult:
         self.late_drops = np.zeros(windows, dtype=np.int64)
         self.max_occupancy = 0
         self.start_log = []
+        # Output side, filled only when Dispatch models it
+        self.beats = np.zeros(windows, dtype=np.int64)
+        self.moves = 0
+        self.peak_owed = 0
+        self.idle_drops = []
+        self.idle_clocks = []
+        self.closed = 0
+        self.held_moves = 0
+
+
+class LaneOutput:
+    """Result entries of the lanes and ``chan_out``, one clock at a time (rtl/chan_lane.sv, rtl/chan_out.sv).
+
+    step(clock, ...) sees the registered state of the clock and leaves the state after the edge that ends it.
+    - A lane owes the jobs that it started and ``chan_out`` has not taken (``owed``); it is full at 5 (ENTRIES).
+    - A job started in clock t gives a valid result (``res_valid``) from clock t + 25 on; a lane presents its
+      oldest result.
+    - ``res_ready`` holds the lane granted in the previous clock; its result enters the FIFO at the edge that ends
+      the clock. The FIFO pops at that edge when it holds a word and ``out_ready`` is high.
+    - The grant goes to the lowest lane above the last granted one that has a valid result, else to the lowest
+      such lane; the lane taken in the clock is passed over; no grant is given when the FIFO holds 4 words after
+      the edge. The priority stays through clocks without a grant.
+    model/test_chan_model.py compares lane_ready, res_valid, res_ready and out_valid with the RTL in every clock
+    (bench model/rtl_check/tb_lane_output.sv).
+    """
+
+    def __init__(self, lanes, result_clocks=RESULT_CLOCKS):
+        self.lanes = lanes
+        self.result_clocks = result_clocks
+        self.pending = [deque() for _ in range(lanes)]
+        self.res_ready = -1
+        self.last_grant = -1
+        self.words = deque()
+        self.peak_owed = 0
+
+    def owed(self, lane):
+        return len(self.pending[lane])
+
+    def full(self, lane):
+        return len(self.pending[lane]) >= RESULT_ENTRIES
+
+    def busy(self):
+        return self.res_ready >= 0 or bool(self.words) or any(self.pending)
+
+    def res_valid(self, lane, clock):
+        pending = self.pending[lane]
+        return bool(pending) and pending[0][0] + self.result_clocks <= clock
+
+    def step(self, clock, started, out_ready):
+        """Advance one clock; started lists the (lane, job) pairs started in it. Returns the job whose beat left."""
+        valid = [self.res_valid(lane, clock) for lane in range(self.lanes)]
+        candidates = [lane for lane in range(self.lanes) if valid[lane] and lane != self.res_ready]
+        push = self.res_ready >= 0
+        if push and not valid[self.res_ready]:
+            raise AssertionError(f"clock {clock}: lane {self.res_ready} granted without a valid result")
+        left = None
+        if self.words and out_ready:
+            left = self.words.popleft()
+        if push:
+            self.words.append(self.pending[self.res_ready].popleft()[1])
+        if len(self.words) > OUT_DEPTH:
+            raise AssertionError(f"clock {clock}: FIFO holds {len(self.words)} words")
+        if len(self.words) < OUT_DEPTH:
+            above = [lane for lane in candidates if lane > self.last_grant]
+            pool = above if above else candidates
+            self.res_ready = pool[0] if pool else -1
+            if pool:
+                self.last_grant = pool[0]
+        else:
+            self.res_ready = -1
+        for lane, job in started:
+            if len(self.pending[lane]) >= RESULT_ENTRIES:
+                raise AssertionError(f"clock {clock}: lane {lane} starts with 5 results owed")
+            self.pending[lane].append((clock, job))
+            self.peak_owed = max(self.peak_owed, len(self.pending[lane]))
+        return left
+
+
+class IdleRuns:
+    """Runs of 2 or more consecutive idle clocks of each lane, within the open window, for the idle-lane check."""
+
+    def __init__(self, lanes):
+        self.window = 0
+        self.since = [None] * lanes
+        self.runs = []
+
+    def update(self, clock, next_job, full, free_clock, open_clock, dead_clock):
+        """Record the clock: a lane is idle when its register is empty, it is not full and its reads have ended."""
+        windows = len(dead_clock)
+        while self.window < windows and clock >= dead_clock[self.window]:
+            self.window += 1
+            self.runs = [run for run in self.runs if run[3] >= self.window - 1]
+        window_open = self.window < windows and clock >= open_clock[self.window]
+        for lane, job in enumerate(next_job):
+            idle = window_open and job is None and not full[lane] and free_clock[lane] <= clock
+            if self.since[lane] is not None:
+                since, window = self.since[lane]
+                if not idle or window != self.window:
+                    last = min(clock - 1, dead_clock[window] - 1)
+                    if last > since:
+                        self.runs.append((lane, since, last, window))
+                    self.since[lane] = None
+            if idle and self.since[lane] is None:
+                self.since[lane] = (clock, self.window)
 
 
 class Dispatch:
     """Sweep, job queue, next-job registers and lanes, one clock at a time.
 
     State is registered: decisions in clock c use the state after edge c.
-    A job of window m is live while fewer than 1,018 positions of spectrum m+1 are emitted.
-    In clock c, in this order:
-    - dead jobs leave the queue head and the next-job registers;
-    - a lane starts if it is free, its next-job register holds a job of the open window, and that job is live;
-    - the queue head moves to the lowest lane whose register was empty (or dead) at the start of the clock;
-    - the job from the tracker's E3 in clock c enters the queue if the queue held fewer than Q jobs at the start of the clock.
     A job reaches E3 job_delay clocks after its sweep step's position is emitted.
+    A job of window m is live while fewer than 1,018 positions of spectrum m+1 are emitted; the clock that emits
+    the 1,018th is its dead clock.
+
+    With out_ready None (the sizing model of model/size_queue.py), in clock c, in this order:
+    - dead jobs leave the queue head and the next-job registers;
+    - a lane starts if its last start is 8 clocks or more back, its next-job register holds a job of the open
+      window, and that job is live;
+    - the queue head moves to the lowest lane whose register was empty (or dead) at the start of the clock;
+    - the job from the tracker's E3 in clock c enters the queue if the queue held fewer than Q jobs at the start
+      of the clock.
+    This model has no preload registers and no output side: a job of the next window moves from the queue to an
+    empty next-job register once no job of the open window is ahead of it, and no lane is ever full, so both
+    rules act the same.
+
+    With out_ready given (one level per clock; clocks past its end are high), run models ``chan_dispatch`` with
+    its preload registers and flush, the lanes' result entries and ``chan_out`` (LaneOutput). In clock c:
+    - The next-job registers hold jobs of the current window, which changes after its flush clock (the clock
+      after its dead clock).
+    - In the flush clock every job of the current window still waiting, in the queue or in a register, is
+      dropped (late drop); the preload registers move to the next-job registers of the same lanes, whatever the
+      lanes' results, and are emptied; no lane starts and no job moves into a register.
+    - In any other clock a lane starts if its register holds a job, its reads have ended (8 clocks since its
+      last start), it is not full (5 results owed) and the window is open and live; then one job moves into a
+      register by the rule below.
+    - The E3 job of clock c goes to the lowest empty preload register if it belongs to the next window, c is not
+      a flush clock and a preload register is empty; else it enters the queue if the queue held fewer than Q
+      jobs at the start of the clock; else it is refused (full drop).
+    - The output side takes the clock's starts and the out_ready level.
+    Rules (rule), used with out_ready given:
+    - 'eco', the base and the ECO revision: the queue head, if it belongs to the current window, moves to the
+      lowest lane whose register is empty, full or not.
+    - 'eco3', the third revision (eco/eco3/1_dispatch.patch; doc/plan.rst, Work-conserving dispatch): a lane is
+      free when its register is empty and it is not full, and a job in the register of a full lane is stuck.
+      While the queue holds a job of the current window (``current_count`` != 0) and some register is empty,
+      the queue head moves to the lowest free lane, or with no free lane to the lowest empty one, where it is
+      stuck (a load). While the queue holds no job of the current window (``current_count`` = 0; jobs of the
+      next window may wait behind), the job of the lowest stuck lane moves to the lowest free lane and its old
+      register empties (a move). A load and a move never fall in one clock.
+    The queue pops as in the ECO revision: a load pops the head, and a cancelled head of the current window
+    (close reports, below) pops in a clock of its own, with no load and no move. With no lane full, as with
+    out_ready high, both rules make the same moves.
+    model/test_chan_model.py runs this against ``chan_dispatch``, ``chan_lane`` and ``chan_out`` of both
+    revisions (bench model/rtl_check/tb_dispatch.sv, with the RTL's assertions on) and requires the same start
+    clock, lane and id for every job, without close reports and with them (random ones, and ones aimed at
+    clocks with a cancelled head, a stuck job and a free lane). That comparison runs at a full feed only.
+    With gaps in the feed the model takes the flush clock as the dead clock + 1 and the open window as the
+    clocks from position 0 of spectrum m+1 to the dead clock, as ``chan_dispatch`` derives them from
+    ``spec_valid`` and ``spec_pos``, but no gap feed is run against the RTL.
+
+    Close reports (closes, with out_ready given): {clock: id}, a close of that id at ``chan_dispatch``'s update
+    port in that clock (``upd_valid`` = 1, ``upd_open`` = 0). At the edge that ends the clock the job of that id
+    leaves every next-job and preload register, unless its lane starts it in that clock; a job that a load or a
+    move writes in that clock leaves the register it is written to; a queued job of that id stays in the queue,
+    cancelled, and counts in the occupancy and in ``current_count`` until it reaches the head. A cancelled head
+    of the current window pops in a clock with no load and no move; so 'eco3' moves no stuck job while the
+    queue holds a cancelled job of the current window (result.held_moves counts the clocks with a cancelled
+    head, a stuck job and a free lane). Jobs of that id whose E3 falls after the close are not yielded, as the
+    tracker's closed entry yields none; a job of that id at E3 in the clock of the close is refused (ValueError),
+    as ``chan_dispatch`` asserts. Closed jobs are counted in result.closed and not as drops.
+
+    Not modelled: updates and opens during a run, ``ctrl_enable`` low, ``dsp_overrun``, the reads, the crossbar
+    and the result values. The feed enters only through the clocks of the stream positions.
+
+    Idle-lane check (out_ready given), the property that ``chan_dispatch`` of the third revision asserts. In
+    every clock but the flush, when a lane is free at the start of the clock and a job waits for it, either a
+    queue head of the current window or a stuck job while the queue holds no job of the current window, some
+    register that was empty at the start of the clock holds a job after the clock (a fill). The check reads the
+    registers before and after the clock, not the rule's branch. Each clock that breaks it is listed in
+    result.idle_clocks as (clock, free lanes, 'head' or 'stuck'); check_idle True raises IdleLaneError at the
+    first one, and check_idle None (the default) does so for the 'eco3' rule only. The 'eco' rule breaks it in
+    clocks with a stuck job, a free lane and no job of the current window in the queue.
+
+    Idle-lane drops (listed, not asserted). A lane is idle in a clock of an open window when it is free and its
+    reads have ended. A job dropped at its window's flush is listed in result.idle_drops as (window, id, lane,
+    first clock, last clock) when a run of 2 or more consecutive idle clocks of one lane lies within its wait,
+    from the clock after its E3 to the last start clock.
     """
 
-    def __init__(self, lanes, lead, depth, job_delay=4, tracker=None, log_starts=False):
+    def __init__(self, lanes, lead, depth, job_delay=4, tracker=None, log_starts=False, rule=RULE_ECO,
+                 out_ready=None, check_idle=None, closes=None):
+        if rule not in RULES:
+            raise ValueError(f"rule {rule!r} is not one of {RULES}")
         self.lanes = lanes
         self.lead = lead
         self.depth = depth
         self.job_delay = job_delay
         self.tracker = tracker if tracker is not None else Tracker()
         self.log_starts = log_starts
+        self.rule = rule
+        self.out_ready = None if out_ready is None else np.asarray(out_ready, dtype=bool)
+        self.check_idle = (rule == RULE_ECO3) if check_idle is None else bool(check_idle)
+        self.closes = dict(closes) if closes else {}
+        # Called as observer(clock, current, queue, next_job, full, free_clock) at the start of each clock but the
+        # flush, with the registered state (free_clock: the first clock in which each lane's reads have ended).
+        self.observer = None
+        if self.closes and self.out_ready is None:
+            raise ValueError("closes need out_ready")
+        self.output = None
 
     def run(self, position_clock, windows, rotation_start=0):
         """Serve windows 1..windows-1 (window 0 is discarded) with the given position clocks.
 
         No report arrives during the run, so only entries open at its start are visited.
+        The run ends at the dead clock of window windows-1, so that window's late drops are not counted.
         """
         needed = (windows + 1) * FFT_SIZE
         if len(position_clock) < needed:
@@ -505,6 +708,11 @@ class Dispatch:
             burst_id = sweep_id(step, sweep_rotation(rotation_start + window))
             if self.tracker.entries[burst_id] >> 31:
                 arrivals[int(position_clock[position]) + self.job_delay] = (burst_id, window)
+
+        if self.out_ready is not None:
+            if self.closes:
+                arrivals = self._closed_arrivals(arrivals)
+            return self._run_output(arrivals, open_clock, dead_clock, windows, result)
 
         queue = deque()
         next_job = [None] * self.lanes
@@ -558,6 +766,157 @@ class Dispatch:
             elif idle:
                 clock = end_clock
         return result
+
+    def _closed_arrivals(self, arrivals):
+        """The arrivals less the jobs whose E3 falls after a close of their id."""
+        closed_at = {}
+        for clock, burst_id in sorted(self.closes.items()):
+            closed_at.setdefault(burst_id, clock)
+        kept = {}
+        for clock, (burst_id, window) in arrivals.items():
+            if self.closes.get(clock) == burst_id:
+                raise ValueError(f"clock {clock}: a job and a close of id {burst_id} in one clock")
+            if burst_id in closed_at and clock > closed_at[burst_id]:
+                continue
+            kept[clock] = (burst_id, window)
+        return kept
+
+    def _may_move(self, current_waiting, head_valid):
+        """'eco3': a move only while the queue holds no job of the current window (current_count = 0)."""
+        return not current_waiting
+
+    def _ready(self, clock):
+        return clock >= len(self.out_ready) or bool(self.out_ready[clock])
+
+    def _run_output(self, arrivals, open_clock, dead_clock, windows, result):
+        """The clock loop with preload registers, flush and output side (out_ready given)."""
+        output = LaneOutput(self.lanes)
+        self.output = output
+        eco3 = self.rule == RULE_ECO3
+        idle_runs = IdleRuns(self.lanes)
+
+        queue = deque()
+        preload = [None] * self.lanes
+        next_job = [None] * self.lanes
+        free_clock = [0] * self.lanes
+        current = 0
+        arrival_clocks = sorted(arrivals)
+        arrival_index = 0
+        end_clock = dead_clock[-1]
+        clock = arrival_clocks[0] if arrival_clocks else end_clock
+        while clock < end_clock:
+            occupancy = len(queue)
+            full = [output.full(lane) for lane in range(self.lanes)]
+            idle_runs.update(clock, next_job, full, free_clock, open_clock, dead_clock)
+
+            while current < windows and clock > dead_clock[current] + 1:
+                current += 1
+            flush = current < windows and clock == dead_clock[current] + 1
+
+            started = []
+            if flush:
+                dropped = [job for job in next_job if job is not None]
+                dropped += [job for job in queue if job.window <= current and not job.closed]
+                queue = deque(job for job in queue if job.window > current)
+                next_job = preload
+                preload = [None] * self.lanes
+                for job in dropped:
+                    result.late_drops[job.window] += 1
+                self._check_drops(dropped, idle_runs, dead_clock, result)
+            else:
+                empty = [lane for lane in range(self.lanes) if next_job[lane] is None]
+                free = [lane for lane in empty if not full[lane]]
+                stuck = [lane for lane in range(self.lanes) if full[lane] and next_job[lane] is not None]
+                if self.observer is not None:
+                    self.observer(clock, current, tuple(queue), tuple(next_job), tuple(full), tuple(free_clock))
+                for lane in range(self.lanes):
+                    job = next_job[lane]
+                    if (job is None or free_clock[lane] > clock or full[lane]
+                            or not open_clock[job.window] <= clock < dead_clock[job.window]):
+                        continue
+                    result.starts[job.window] += 1
+                    if self.log_starts:
+                        result.start_log.append((clock, lane, job))
+                    next_job[lane] = None
+                    free_clock[lane] = clock + LANE_CLOCKS
+                    started.append((lane, job))
+
+                # The queue holds the current window's jobs ahead of the next window's, so current_count != 0
+                # exactly when its head belongs to the current window; a cancelled head counts until it pops.
+                current_waiting = bool(queue) and queue[0].window <= current
+                head_valid = current_waiting and not queue[0].closed
+                if current_waiting and not head_valid:
+                    queue.popleft()
+                    if stuck and free:
+                        result.held_moves += 1
+                elif head_valid and empty:
+                    next_job[(free or empty)[0] if eco3 else empty[0]] = queue.popleft()
+                if eco3 and self._may_move(current_waiting, head_valid) and stuck and free:
+                    next_job[free[0]] = next_job[stuck[0]]
+                    next_job[stuck[0]] = None
+                    result.moves += 1
+
+                waiting = "head" if head_valid else ("stuck" if stuck and not current_waiting else None)
+                if free and waiting and all(next_job[lane] is None for lane in empty):
+                    result.idle_clocks.append((clock, tuple(free), waiting))
+                    if self.check_idle:
+                        raise IdleLaneError(f"clock {clock}: lanes {free} free, a {waiting} job waits, and no "
+                                            f"register fills ({self.rule} rule)")
+
+            if arrival_index < len(arrival_clocks) and arrival_clocks[arrival_index] == clock:
+                burst_id, window = arrivals[clock]
+                arrival_index += 1
+                job = self.tracker.visit(burst_id, window)
+                if job is not None and window >= 1:
+                    job.arrival = clock
+                    result.max_occupancy = max(result.max_occupancy, occupancy)
+                    if window > current and not flush and None in preload:
+                        preload[preload.index(None)] = job
+                    elif occupancy < self.depth:
+                        queue.append(job)
+                    else:
+                        result.full_drops[window] += 1
+
+            closed_id = self.closes.get(clock)
+            if closed_id is not None:
+                self._close(closed_id, queue, next_job, preload, result)
+
+            left = output.step(clock, started, self._ready(clock))
+            if left is not None:
+                result.beats[left.window] += 1
+
+            clock += 1
+            idle = (not queue and all(job is None for job in next_job) and all(job is None for job in preload)
+                    and not output.busy())
+            if idle and arrival_index < len(arrival_clocks):
+                clock = max(clock, arrival_clocks[arrival_index])
+            elif idle:
+                clock = end_clock
+        result.peak_owed = output.peak_owed
+        return result
+
+    @staticmethod
+    def _close(burst_id, queue, next_job, preload, result):
+        """A close report at the edge that ends the clock: registers empty, queued jobs are cancelled."""
+        for registers in (next_job, preload):
+            for lane, job in enumerate(registers):
+                if job is not None and job.burst_id == burst_id:
+                    registers[lane] = None
+                    result.closed += 1
+        for job in queue:
+            if job.burst_id == burst_id and not job.closed:
+                job.closed = True
+                result.closed += 1
+
+    def _check_drops(self, dropped, idle_runs, dead_clock, result):
+        """List each dropped job whose wait holds 2 or more idle clocks of one lane (not asserted)."""
+        for job in dropped:
+            first = job.arrival + 1
+            last = dead_clock[job.window] - 1
+            for lane, since, until, window in idle_runs.runs:
+                if window == job.window and min(until, last) - max(since, first) >= 1:
+                    result.idle_drops.append((job.window, job.burst_id, lane, since, until))
+                    break
 
 
 def dispatch_counts(open_masks, lanes, lead, depth, job_delay, rotation_start, position_clock, windows):

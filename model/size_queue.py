@@ -208,10 +208,312 @@ def print_table(headers, rows):
     print(rule)
 
 
+# BACK-PRESSURE: the two dispatch rules with the output side modelled (chan_model.Dispatch, rule and out_ready)
+PRESSURE_WINDOWS = 10
+PRESSURE_LANES = 6
+PRESSURE_DELAY = 7
+LOW_LENGTHS = (32, 64, 128, 256, 512)
+LOW_RISES = (0, 64)
+BURST_PERIODS = (64, 256)
+BURST_DUTIES = (25, 50, 75, 90)
+
+
+def window_clocks(position_clock, windows):
+    """Opening and dead clock of windows 0..windows-1 (the dead clock is the one after the last start clock)."""
+    open_clock = [int(position_clock[(m + 1) * model.FFT_SIZE]) for m in range(windows)]
+    dead_clock = [int(position_clock[(m + 1) * model.FFT_SIZE + model.LAST_START_COUNT]) for m in range(windows)]
+    return open_clock, dead_clock
+
+
+def low_before_close(length, rise, clocks, dead_clock):
+    """out_ready low for length clocks in every window, rising rise clocks before the dead clock."""
+    ready = np.ones(clocks, dtype=bool)
+    for dead in dead_clock[1:]:
+        ready[max(0, dead - rise - length):dead - rise] = False
+    return ready
+
+
+def bursts(period, duty, clocks):
+    """out_ready high in the first duty % of every period clocks, counted from clock 0."""
+    return (np.arange(clocks) % period) < period * duty // 100
+
+
+def pressure_patterns(position_clock, windows=PRESSURE_WINDOWS):
+    """(name, out_ready per clock) of every back-pressure pattern; the first is out_ready always high."""
+    _, dead_clock = window_clocks(position_clock, windows + 1)
+    clocks = dead_clock[-1] + 1
+    patterns = [("always high", np.ones(clocks, dtype=bool))]
+    for rise in LOW_RISES:
+        for length in LOW_LENGTHS:
+            where = "up to the close" if rise == 0 else f"rising {rise} clocks before the close"
+            patterns.append((f"low {length} clocks {where}", low_before_close(length, rise, clocks, dead_clock)))
+    for period in BURST_PERIODS:
+        for duty in BURST_DUTIES:
+            patterns.append((f"bursts: high {duty} % of {period} clocks", bursts(period, duty, clocks)))
+    return patterns
+
+
+def open_tracker(mask):
+    tracker = model.Tracker()
+    for burst_id in np.nonzero(mask)[0]:
+        tracker.report(model.OP_OPEN, int(burst_id), int(burst_id))
+    return tracker
+
+
+def pressure_run(mask, rule, out_ready, position_clock, windows=PRESSURE_WINDOWS, lanes=PRESSURE_LANES,
+                 delay=PRESSURE_DELAY, check_idle=None):
+    """One run of Dispatch with the output side over windows 0..windows, so that windows 1..windows-1 close
+    inside the run (Dispatch.run ends at the dead clock of its last window); the idle-lane check raises for
+    'eco3' (check_idle None)."""
+    dispatch = model.Dispatch(lanes, SWEEP_LEAD, QUEUE_DEPTH, delay, open_tracker(mask), rule=rule,
+                              out_ready=out_ready, check_idle=check_idle)
+    return dispatch.run(position_clock, windows + 1)
+
+
+class PressureRow:
+    """Jobs of windows 1..windows-1 that a rule drops under one pattern."""
+
+    def __init__(self, result, windows=PRESSURE_WINDOWS):
+        counted = slice(1, windows)
+        self.late = int(result.late_drops[counted].sum())
+        self.refused = int(result.full_drops[counted].sum())
+        self.drops = self.late + self.refused
+        self.starts = result.starts[counted].copy()
+        self.beats = int(result.beats[counted].sum())
+        self.idle_drops = len(result.idle_drops)
+        self.idle_clocks = len(result.idle_clocks)
+        self.moves = result.moves
+        self.peak_owed = result.peak_owed
+
+
+def pressure_table(mask, position_clock, patterns, windows=PRESSURE_WINDOWS):
+    """{pattern name: {rule: PressureRow}} for both rules; the idle-lane check is off for 'eco' and on for 'eco3'."""
+    table = {}
+    for name, out_ready in patterns:
+        table[name] = {rule: PressureRow(pressure_run(mask, rule, out_ready, position_clock, windows), windows)
+                       for rule in model.RULES}
+        for row in table[name].values():
+            if row.drops != int(mask.sum()) * (windows - 1) - int(row.starts.sum()):
+                raise AssertionError(f"{name}: late and refused jobs do not add up to the jobs not started")
+    return table
+
+
+def check_always_high(rows, open_count, lanes=PRESSURE_LANES):
+    """With out_ready high both rules serve the same windows, 128 per lane and block at most, and drop none."""
+    eco, eco3 = rows[model.RULE_ECO], rows[model.RULE_ECO3]
+    assert eco.starts.tolist() == eco3.starts.tolist(), "the rules differ with out_ready high"
+    assert eco.drops == eco3.drops and eco.moves == eco3.moves == 0
+    assert eco.starts.tolist() == [min(open_count, 128 * lanes)] * len(eco.starts), eco.starts.tolist()
+    assert max(eco.peak_owed, eco3.peak_owed) < model.RESULT_ENTRIES
+
+
+def print_pressure(title, mask, position_clock, windows=PRESSURE_WINDOWS):
+    patterns = pressure_patterns(position_clock, windows)
+    table = pressure_table(mask, position_clock, patterns, windows)
+    open_count = int(mask.sum())
+    check_always_high(table["always high"], open_count)
+    blocks = windows - 1
+    rows = []
+    for name, _ in patterns:
+        eco, eco3 = table[name][model.RULE_ECO], table[name][model.RULE_ECO3]
+        rows.append((name, eco.drops, eco.late, eco.refused, eco3.drops, eco3.late, eco3.refused,
+                     f"{eco.starts.sum() / blocks:.1f}", f"{eco3.starts.sum() / blocks:.1f}", eco.idle_clocks,
+                     eco.idle_drops, eco3.moves))
+    print(f"{title}: {open_count} open ids, N_LANES = {PRESSURE_LANES}, L = {SWEEP_LEAD}, Q = {QUEUE_DEPTH}, "
+          f"D = {PRESSURE_DELAY}, full feed, windows 1 to {windows - 1} ({blocks} blocks) counted.")
+    print("drops = late (waiting at the window close) + refused (queue full); served = windows started per block.")
+    print_table(("out_ready pattern", "eco drops", "eco late", "eco refused", "eco3 drops", "eco3 late",
+                 "eco3 refused", "eco served", "eco3 served", "eco idle-lane clocks", "eco idle-lane drops",
+                 "eco3 moves"), rows)
+    return table
+
+
+def backpressure_main(arguments):
+    began = time.time()
+    feed = model.full_feed_positions(PRESSURE_WINDOWS + 2)
+    print("Patterns repeat in every block. Window m opens in clock 1,024 (m + 1) and its last start clock is "
+          "1,016 clocks later (full feed).")
+    print("'low N clocks up to the close': out_ready low in the N clocks before the window's dead clock "
+          "(the clock after the last start clock).")
+    print("'bursts': out_ready high in the first part of every period, periods counted from clock 0.")
+    print("The eco3 runs assert the idle-lane check (chan_model.Dispatch): outside the flush a free lane and a valid "
+          "queue head, or a free lane and a stuck job while the queue holds no job of the open window, give a fill "
+          "in that clock. No eco3 run raised it if this table prints.")
+    print("eco idle-lane clocks = clocks in which the eco rule breaks that check; eco idle-lane drops = dropped jobs "
+          "whose wait holds 2 or more idle clocks of one lane (listed, not asserted).")
+    print()
+    print_pressure("contiguous 768", id_mask(range(768)), feed)
+    print()
+    rng = np.random.default_rng(1)
+    print_pressure("random 512, seed 1", id_mask(rng.choice(model.BURSTS, 512, replace=False)), feed)
+    print()
+    print(f"out_ready high: both rules equal and {128 * PRESSURE_LANES} windows per block with "
+          f"{PRESSURE_LANES} lanes (asserted)")
+    status = 0
+    path = arguments.patterns if arguments.patterns is not None else BENCH_PATTERNS
+    if arguments.patterns is not None or path.exists():
+        print()
+        patterns = print_bench_predictions(path)
+        if arguments.compare is not None:
+            print()
+            status = 1 if compare_bench_log(arguments.compare, patterns) else 0
+    print(f"run time {time.time() - began:.0f} s")
+    return status
+
+
+# THE BENCH'S PATTERNS (tests/cases/dispatch/patterns.txt; its header gives the format and the alignment)
+BENCH_PATTERNS = Path(__file__).resolve().parent.parent / "tests" / "cases" / "dispatch" / "patterns.txt"
+BENCH_LANES = 6
+BENCH_DELAY = 7
+
+
+class BenchPattern:
+    """One line of the patterns file: NAME FIRST STEP COUNT WINDOWS, then 1 to 4 parts A B LOW PERIOD, then
+    optionally expect=D1,...,Dn (the drops per window that the bench expects, n = WINDOWS)."""
+
+    def __init__(self, line):
+        words = [word for word in line.split() if "=" not in word]
+        fields = dict(word.split("=", 1) for word in line.split() if "=" in word)
+        if set(fields) - {"expect"}:
+            raise ValueError(f"pattern line has unknown fields {sorted(set(fields) - {'expect'})}: {line!r}")
+        if len(words) < 9 or (len(words) - 5) % 4 != 0 or len(words) > 21:
+            raise ValueError(f"pattern line has {len(words)} words: {line!r}")
+        self.name = words[0]
+        self.first, self.step, self.count, self.windows = (int(word) for word in words[1:5])
+        self.parts = [tuple(int(word) for word in words[index:index + 4]) for index in range(5, len(words), 4)]
+        if not 1 <= self.count <= model.BURSTS or self.windows < 1:
+            raise ValueError(f"pattern {self.name}: COUNT {self.count} or WINDOWS {self.windows} out of range")
+        for low_first, low_last, low, period in self.parts:
+            if not 0 <= low_first <= low_last <= model.FFT_SIZE - 1 or period < 0 or (period and not 0 < low):
+                raise ValueError(f"pattern {self.name}: part {low_first} {low_last} {low} {period} out of range")
+        self.expect = None
+        if "expect" in fields:
+            self.expect = [int(value) for value in fields["expect"].split(",")]
+            if len(self.expect) != self.windows:
+                raise ValueError(f"pattern {self.name}: expect= has {len(self.expect)} values "
+                                 f"for {self.windows} windows")
+        self.ids = [(self.first + k * self.step) % model.BURSTS for k in range(self.count)]
+        if len(set(self.ids)) != self.count:
+            raise ValueError(f"pattern {self.name}: ids repeat")
+
+    def low(self, k):
+        """Whether out_ready is low in clock k (0 to 1023) of a window 1 to WINDOWS."""
+        return any(low_first <= k <= low_last and (period == 0 or (k - low_first) % period < low)
+                   for low_first, low_last, low, period in self.parts)
+
+    def tracker(self):
+        tracker = model.Tracker()
+        for k, burst_id in enumerate(self.ids):
+            tracker.report(model.OP_OPEN, burst_id, (37 * k + 11) % model.FFT_SIZE)
+        return tracker
+
+    def out_ready(self, open_clock, clocks):
+        """out_ready per model clock: clock k of window m is open_clock[m] + k (O(m) + k in the bench)."""
+        ready = np.ones(clocks, dtype=bool)
+        window_low = np.array([self.low(k) for k in range(model.FFT_SIZE)])
+        for window in range(1, self.windows + 1):
+            begin = open_clock[window]
+            span = min(model.FFT_SIZE, clocks - begin)
+            if span > 0:
+                ready[begin:begin + span] &= ~window_low[:span]
+        return ready
+
+
+def read_bench_patterns(path=BENCH_PATTERNS):
+    patterns = []
+    for line in Path(path).read_text().splitlines():
+        if line.strip() and not line.lstrip().startswith("#"):
+            patterns.append(BenchPattern(line))
+    if not patterns:
+        raise ValueError(f"{path} holds no pattern")
+    return patterns
+
+
+def predict_bench_pattern(pattern, rule, check_idle=None):
+    """Model run of one bench pattern: full feed, N_LANES = 6, L = 47, Q = 52, D = 7, windows 1 to WINDOWS."""
+    windows = pattern.windows + 2
+    feed = model.full_feed_positions(windows + 1)
+    open_clock, dead_clock = window_clocks(feed, windows)
+    out_ready = pattern.out_ready(open_clock, dead_clock[-1] + 1)
+    dispatch = model.Dispatch(BENCH_LANES, SWEEP_LEAD, QUEUE_DEPTH, BENCH_DELAY, pattern.tracker(), rule=rule,
+                              out_ready=out_ready, check_idle=check_idle)
+    result = dispatch.run(feed, windows)
+    dropped = [pattern.count - int(result.starts[m]) for m in range(1, pattern.windows + 1)]
+    return dropped, result
+
+
+def bench_revision_rule(text):
+    """Dispatch rule of a revision as the bench prints it: the third revision is 'eco3', the base and ECO 'eco'."""
+    value = text.strip().lower()
+    if value in ("3", "03", "0x03", "eco3"):
+        return model.RULE_ECO3
+    if value in ("1", "01", "0x01", "2", "02", "0x02", "eco", "base"):
+        return model.RULE_ECO
+    raise ValueError(f"revision {text!r} is not known")
+
+
+def compare_bench_log(path, patterns):
+    """Compare the DISPATCH lines of a bench log with the model; returns the number of lines that differ."""
+    by_name = {pattern.name: pattern for pattern in patterns}
+    rows = []
+    differ = 0
+    for line in Path(path).read_text().splitlines():
+        if not line.startswith("DISPATCH "):
+            continue
+        fields = dict(word.split("=", 1) for word in line.split()[1:] if "=" in word)
+        pattern = by_name[fields["pattern"]]
+        rule = bench_revision_rule(fields["revision"])
+        bench = [int(value) for value in fields["dropped_window"].split(",")]
+        predicted, _ = predict_bench_pattern(pattern, rule)
+        same = bench == predicted
+        differ += not same
+        rows.append((pattern.name, rule, ",".join(map(str, bench)), ",".join(map(str, predicted)),
+                     "same" if same else "DIFFERENT"))
+    if not rows:
+        raise ValueError(f"{path} holds no DISPATCH line")
+    print_table(("pattern", "rule", "bench dropped per window", "model dropped per window", "agreement"), rows)
+    return differ
+
+
+def print_bench_predictions(path=BENCH_PATTERNS):
+    patterns = read_bench_patterns(path)
+    print(f"Predicted drops of the bench's patterns ({path}): dropped = COUNT less the windows started, per window "
+          f"1 to WINDOWS; N_LANES = {BENCH_LANES}, L = {SWEEP_LEAD}, Q = {QUEUE_DEPTH}, D = {BENCH_DELAY}.")
+    print("late = waiting at the close (RTL: dropped at the flush), refused = queue full; idle-lane = clocks that "
+          "break the idle-lane check / dropped jobs whose wait holds 2 or more idle clocks of one lane.")
+    rows = []
+    for pattern in patterns:
+        row = [pattern.name, pattern.count, pattern.windows,
+               "-" if pattern.expect is None else ",".join(map(str, pattern.expect))]
+        for rule in model.RULES:
+            dropped, result = predict_bench_pattern(pattern, rule)
+            late = int(result.late_drops[1:pattern.windows + 1].sum())
+            refused = int(result.full_drops[1:pattern.windows + 1].sum())
+            if late + refused != sum(dropped):
+                raise AssertionError(f"{pattern.name}: drops {late} + {refused} are not COUNT less the starts")
+            row += [",".join(map(str, dropped)), f"{late}/{refused}",
+                    f"{len(result.idle_clocks)}/{len(result.idle_drops)}"]
+            if rule == model.RULE_ECO3:
+                row.append(result.moves)
+        rows.append(tuple(row))
+    print_table(("pattern", "ids", "windows", "file expect=", "eco dropped", "eco late/refused", "eco idle-lane",
+                 "eco3 dropped", "eco3 late/refused", "eco3 idle-lane", "eco3 moves"), rows)
+    return patterns
+
+
 def main():
     parser = argparse.ArgumentParser(description="Size the sweep lead and the job queue.")
     parser.add_argument("--processes", type=int, default=PROCESSES)
+    parser.add_argument("--backpressure", action="store_true",
+                        help="count the jobs that the 'eco' and 'eco3' dispatch rules drop under out_ready patterns")
+    parser.add_argument("--patterns", type=Path, default=None,
+                        help="with --backpressure: the bench's patterns file "
+                             "(default tests/cases/dispatch/patterns.txt)")
+    parser.add_argument("--compare", type=Path, default=None,
+                        help="with --backpressure: a bench log whose DISPATCH lines are compared with the model")
     arguments = parser.parse_args()
+    if arguments.backpressure:
+        return backpressure_main(arguments)
     began = time.time()
     cases = sizing_cases()
 

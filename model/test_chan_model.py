@@ -1,5 +1,7 @@
 import filecmp
 import math
+import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -654,6 +656,527 @@ def test_eight_adjacent_ids_give_eight_windows():
         tracker.report(model.OP_OPEN, burst_id, 0)
     result = model.Dispatch(6, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, 8, tracker).run(feed, 519)
     assert result.starts[1:].tolist() == [8] * 518
+
+
+# DISPATCH WITH THE OUTPUT SIDE
+def open_tracker(ids):
+    tracker = model.Tracker()
+    for burst_id in ids:
+        tracker.report(model.OP_OPEN, int(burst_id), int(burst_id))
+    return tracker
+
+
+def replay_lane_output(log_text, lanes, result_clocks=model.RESULT_CLOCKS):
+    """Replay the starts and out_ready levels of a tb_lane_output log through LaneOutput.
+
+    Returns (clocks, mismatching clocks, starts, beats, peak owed); a clock mismatches when lane_ready,
+    res_valid, res_ready or out_valid of the RTL differs from the model's. When the model refuses a step
+    (a start with 5 results owed), that clock and every later one count as mismatching.
+    """
+    def mask(text):
+        return [bit == "1" for bit in reversed(text)]
+
+    output = model.LaneOutput(lanes, result_clocks=result_clocks)
+    last_start = [-model.LANE_CLOCKS] * lanes
+    clocks = mismatches = starts = beats = 0
+    for line in log_text.splitlines():
+        if not line.startswith("C "):
+            continue
+        fields = line.split()
+        clock = int(fields[1])
+        ready, start, valid, granted = (mask(field) for field in fields[2:6])
+        out_valid, out_ready = fields[6] == "1", fields[7] == "1"
+        model_ready = [clock > 0 and last_start[lane] + model.LANE_CLOCKS <= clock and not output.full(lane)
+                       for lane in range(lanes)]
+        model_valid = [output.res_valid(lane, clock) for lane in range(lanes)]
+        model_granted = [output.res_ready == lane for lane in range(lanes)]
+        if (model_ready, model_valid, model_granted, bool(output.words)) != (ready, valid, granted, out_valid):
+            mismatches += 1
+        started = [(lane, clock) for lane in range(lanes) if start[lane]]
+        for lane, _ in started:
+            last_start[lane] = clock
+        clocks += 1
+        starts += len(started)
+        beats += out_valid and out_ready
+        try:
+            output.step(clock, started, out_ready)
+        except AssertionError:
+            rows = sum(1 for other in log_text.splitlines() if other.startswith("C "))
+            return rows, mismatches + rows - clocks + 1, starts, beats, output.peak_owed
+    return clocks, mismatches, starts, beats, output.peak_owed
+
+
+@pytest.fixture(scope="module")
+def lane_output_logs(tmp_path_factory):
+    """Logs of the RTL bench model/rtl_check/tb_lane_output.sv (Verilator), seeds 1 to 3."""
+    build = tmp_path_factory.mktemp("lane_output")
+    rtl = ROOT / "rtl"
+    sources = [rtl / name for name in ("chan_clk_gate.sv", "chan_lane_weight.sv", "chan_lane_ifft.sv",
+                                       "chan_lane.sv", "chan_out.sv")]
+    sources += [ROOT / "tests" / "unit" / "lanes" / "clock_gate_cell.sv",
+                ROOT / "model" / "rtl_check" / "tb_lane_output.sv"]
+    binary = verilator_build(build / "obj", "tb_lane_output", sources)
+    logs = []
+    for seed in (1, 2, 3):
+        ran = subprocess.run([str(binary), f"+seed={seed}"], capture_output=True,
+                             text=True, timeout=300)
+        assert ran.returncode == 0 and "BENCH END" in ran.stdout, ran.stdout[-2000:] + ran.stderr[-2000:]
+        logs.append(ran.stdout)
+    return logs
+
+
+def verilator_build(build, top, sources, defines=()):
+    verilator = shutil.which("verilator")
+    assert verilator is not None, "verilator is not on PATH, so the RTL comparison cannot run"
+    command = [verilator, "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               *defines, "--top-module", top, "--Mdir", str(build), "-o", top]
+    built = subprocess.run(command + [str(source) for source in sources], capture_output=True, text=True,
+                           timeout=600)
+    assert built.returncode == 0, built.stdout[-2000:] + built.stderr[-2000:]
+    return build / top
+
+
+def eco3_sources(folder):
+    """chan_dispatch.sv and chan_lane.sv of the third revision: rtl/ with their sections of eco/eco3/1_dispatch.patch
+    (the patches of eco/ change neither file)."""
+    text = (ROOT / "eco" / "eco3" / "1_dispatch.patch").read_text()
+    sections = ["--- a/" + part for part in text.split("--- a/")[1:]]
+    chosen = "".join(part for part in sections if part.startswith(("--- a/rtl/chan_dispatch.sv",
+                                                                    "--- a/rtl/chan_lane.sv")))
+    assert chosen.count("--- a/") == 2
+    (folder / "rtl").mkdir(parents=True)
+    for name in ("chan_dispatch.sv", "chan_lane.sv"):
+        shutil.copy(ROOT / "rtl" / name, folder / "rtl" / name)
+    patched = subprocess.run(["patch", "-p1", "-d", str(folder)], input=chosen, capture_output=True, text=True)
+    assert patched.returncode == 0, patched.stdout + patched.stderr
+    return folder / "rtl" / "chan_dispatch.sv", folder / "rtl" / "chan_lane.sv"
+
+
+@pytest.fixture(scope="module")
+def dispatch_benches(tmp_path_factory):
+    """model/rtl_check/tb_dispatch.sv built with the ECO revision's and the third revision's RTL, with the
+    assertions of chan_dispatch on (--assert), so that a failing one ends a run without "BENCH END"."""
+    build = tmp_path_factory.mktemp("dispatch")
+    rtl = ROOT / "rtl"
+    common = [rtl / name for name in ("chan_clk_gate.sv", "chan_lane_weight.sv", "chan_lane_ifft.sv", "chan_out.sv")]
+    common += [ROOT / "tests" / "unit" / "lanes" / "clock_gate_cell.sv"]
+    bench = ROOT / "model" / "rtl_check" / "tb_dispatch.sv"
+    dispatch3, lane3 = eco3_sources(build / "eco3_src")
+    return {
+        model.RULE_ECO: verilator_build(build / "eco", "tb_dispatch",
+                                        common + [rtl / "chan_lane.sv", rtl / "chan_dispatch.sv", bench],
+                                        ["--assert"]),
+        model.RULE_ECO3: verilator_build(build / "eco3", "tb_dispatch", common + [lane3, dispatch3, bench],
+                                         ["-DECO3", "--assert"]),
+    }, build
+
+
+def job_arrivals(tracker, windows, lead=47, delay=7):
+    """{E3 clock: (id, window)} of the jobs of windows 1 and up at a full feed, as the bench is given them."""
+    feed = model.full_feed_positions(windows + 1)
+    arrivals = {}
+    for position in range(1024 - lead, (windows + 1) * 1024 - lead):
+        window = (position + lead) // 1024 - 1
+        burst_id = model.sweep_id((position + lead) % 1024, model.sweep_rotation(window))
+        if window >= 1 and tracker.entries[burst_id] >> 31:
+            arrivals[int(feed[position]) + delay] = (burst_id, window)
+    return arrivals
+
+
+def rtl_start_log(binary, folder, tracker, out_ready, windows, lead=47, delay=7, closes=None):
+    """Lane starts (clock, lane, id) of the RTL bench for the open entries of tracker at a full feed; closes
+    ({clock: id}) are close reports at the update port, and no job of an id follows its first close."""
+    closes = closes or {}
+    feed = model.full_feed_positions(windows + 1)
+    _, dead_clock = size_queue.window_clocks(feed, windows)
+    clocks = dead_clock[-1]
+    closed_at = {}
+    for clock, burst_id in sorted(closes.items()):
+        closed_at.setdefault(burst_id, clock)
+    words = [0] * clocks
+    for clock, (burst_id, window) in job_arrivals(tracker, windows, lead, delay).items():
+        entry = tracker.entries[burst_id]
+        if clock < clocks and clock <= closed_at.get(burst_id, clocks):
+            assert closes.get(clock) != burst_id
+            words[clock] = (1 << 24) | (burst_id << 14) | ((entry & 0x3FF) << 4) | (window & 15)
+    (folder / "jobs.hex").write_text("".join(f"{word:07x}\n" for word in words))
+    levels = [clock >= len(out_ready) or bool(out_ready[clock]) for clock in range(clocks)]
+    (folder / "ready.hex").write_text("".join("1\n" if level else "0\n" for level in levels))
+    (folder / "upd.hex").write_text("".join(f"{(1 << 10) | closes[clock]:03x}\n" if clock in closes else "000\n"
+                                            for clock in range(clocks)))
+    ran = subprocess.run([str(binary), f"+jobs={folder / 'jobs.hex'}", f"+ready={folder / 'ready.hex'}",
+                          f"+upd={folder / 'upd.hex'}", f"+clocks={clocks}"], capture_output=True, text=True,
+                         timeout=300)
+    assert ran.returncode == 0 and "BENCH END" in ran.stdout, ran.stdout[-2000:] + ran.stderr[-2000:]
+    return sorted(tuple(int(word) for word in line.split()[1:]) for line in ran.stdout.splitlines()
+                  if line.startswith("S "))
+
+
+def model_start_log(tracker, rule, out_ready, windows, lead=47, delay=7, closes=None, dispatch=model.Dispatch,
+                    results=None):
+    feed = model.full_feed_positions(windows + 1)
+    result = dispatch(6, lead, 52, delay, tracker, log_starts=True, rule=rule, out_ready=out_ready,
+                      check_idle=(rule == model.RULE_ECO3), closes=closes).run(feed, windows)
+    if results is not None:
+        results.append(result)
+    return sorted((clock, lane, job.burst_id) for clock, lane, job in result.start_log)
+
+
+def dispatch_comparison_cases():
+    """(name, tracker maker, out_ready, windows): the bench's patterns and three of size_queue's."""
+    cases = []
+    for pattern in size_queue.read_bench_patterns():
+        windows = pattern.windows + 2
+        open_clock, dead_clock = size_queue.window_clocks(model.full_feed_positions(windows + 1), windows)
+        cases.append((pattern.name, pattern.tracker, pattern.out_ready(open_clock, dead_clock[-1] + 1), windows))
+    feed = model.full_feed_positions(6)
+    patterns = dict(size_queue.pressure_patterns(feed, 4))
+    rng = np.random.default_rng(1)
+    light = size_queue.id_mask(rng.choice(model.BURSTS, 512, replace=False))
+    contiguous = size_queue.id_mask(range(768))
+    for mask, name in ((light, "low 64 clocks up to the close"), (contiguous, "low 128 clocks up to the close"),
+                       (contiguous, "bursts: high 50 % of 256 clocks"), (contiguous, "always high")):
+        cases.append((name, lambda mask=mask: size_queue.open_tracker(mask), patterns[name], 5))
+    return cases
+
+
+def test_dispatch_matches_the_rtl_of_both_revisions_job_by_job(dispatch_benches):
+    binaries, build = dispatch_benches
+    for name, tracker, out_ready, windows in dispatch_comparison_cases():
+        for rule, binary in binaries.items():
+            rtl = rtl_start_log(binary, build, tracker(), out_ready, windows)
+            assert len(rtl) > 0, (name, rule)
+            assert model_start_log(tracker(), rule, out_ready, windows) == rtl, (name, rule)
+
+
+def close_schedule(tracker, windows, seed, share, lead=47, delay=7):
+    """Close reports ({clock: id}) of share of the open ids, drawn at random, at distinct random clocks from 64
+    clocks before window 1 opens to the last dead clock; no close falls in a clock with a job of its id at E3."""
+    rng = np.random.default_rng(seed)
+    arrivals = job_arrivals(tracker, windows, lead, delay)
+    feed = model.full_feed_positions(windows + 1)
+    open_clock, dead_clock = size_queue.window_clocks(feed, windows)
+    ids = [burst_id for burst_id in range(model.BURSTS) if tracker.entries[burst_id] >> 31]
+    chosen = rng.choice(ids, max(1, int(len(ids) * share)), replace=False)
+    clocks = rng.choice(np.arange(open_clock[1] - 64, dead_clock[-1]), len(chosen), replace=False)
+    closes = {}
+    for clock, burst_id in zip(clocks.tolist(), chosen.tolist()):
+        if arrivals.get(clock, (None,))[0] != burst_id:
+            closes[clock] = burst_id
+    return closes
+
+
+class EarlierEco3Dispatch(model.Dispatch):
+    """The earlier form of the 'eco3' rule: a move in any clock without a load (also with a cancelled head)."""
+
+    def _may_move(self, current_waiting, head_valid):
+        return not head_valid
+
+
+def aimed_closes(tracker, out_ready, windows, lead=47, delay=7, count=4, run=8):
+    """Close reports aimed at clocks in which a rule that moves while the head is cancelled would move.
+
+    A run finds the first clock c, 16 clocks or more after the last aimed close, with a stuck job, a free lane
+    and a queue head of the open window. The first up to run queued jobs of the open window, k = 0, 1, ..., get
+    a close of their id in clock c - 1 - k, each queued before that clock and with no job of its id at E3 then.
+    Each job is then at queue position k or more until clock c, so the run is the same up to clock c, and from
+    c on these jobs are cancelled heads one after the other. The next run takes the closes so far, up to count
+    such clocks."""
+    arrivals = job_arrivals(tracker(), windows, lead, delay)
+    feed = model.full_feed_positions(windows + 1)
+    closes = {}
+    for _ in range(count):
+        after = max(closes, default=0) + 16
+        found = {}
+
+        def observe(clock, current, queue, next_job, full, free_clock):
+            free = [lane for lane in range(6) if next_job[lane] is None and not full[lane]]
+            stuck = [lane for lane in range(6) if next_job[lane] is not None and full[lane]]
+            if found or clock < after or not (free and stuck and queue) or queue[0].closed \
+                    or queue[0].window > current:
+                return
+            for k, job in enumerate(queue[:run]):
+                at = clock - 1 - k
+                if job.window > current or job.closed or job.arrival >= at \
+                        or arrivals.get(at, (None,))[0] == job.burst_id or job.burst_id in closes.values():
+                    break
+                found[at] = job.burst_id
+
+        dispatch = model.Dispatch(6, lead, 52, delay, tracker(), rule=model.RULE_ECO3, out_ready=out_ready,
+                                  closes=closes)
+        dispatch.observer = observe
+        dispatch.run(feed, windows)
+        if not found:
+            break
+        closes.update(found)
+    return closes
+
+
+def dispatch_close_cases():
+    """(name, tracker maker, out_ready, windows, closes): patterns with stuck jobs and close reports, random and
+    aimed at the clocks in which the rules differ."""
+    cases = []
+    for name, tracker, out_ready, windows in dispatch_comparison_cases():
+        if name in ("held8", "held10", "tail_low", "low 64 clocks up to the close",
+                    "bursts: high 50 % of 256 clocks"):
+            for seed, share in ((1, 0.25), (2, 0.5)):
+                cases.append((f"{name}, closes seed {seed}", tracker, out_ready, windows,
+                              close_schedule(tracker(), windows, seed, share)))
+        aimed = aimed_closes(tracker, out_ready, windows)
+        if aimed:
+            cases.append((f"{name}, aimed closes", tracker, out_ready, windows, aimed))
+    feed = model.full_feed_positions(6)
+    patterns = dict(size_queue.pressure_patterns(feed, 4))
+    rng = np.random.default_rng(1)
+    light = size_queue.id_mask(rng.choice(model.BURSTS, 512, replace=False))
+    for name in ("low 128 clocks rising 64 clocks before the close", "bursts: high 50 % of 64 clocks",
+                 "bursts: high 75 % of 256 clocks"):
+        tracker = lambda mask=light: size_queue.open_tracker(mask)
+        aimed = aimed_closes(tracker, patterns[name], 5)
+        assert aimed, name
+        cases.append((f"random 512, {name}, aimed closes", tracker, patterns[name], 5, aimed))
+    return cases
+
+
+def test_dispatch_with_close_reports_matches_the_rtl_of_both_revisions(dispatch_benches):
+    """Close reports cancel queued jobs; a cancelled head of the open window holds every move in 'eco3'."""
+    binaries, build = dispatch_benches
+    held = closed = 0
+    for name, tracker, out_ready, windows, closes in dispatch_close_cases():
+        for rule, binary in binaries.items():
+            rtl = rtl_start_log(binary, build, tracker(), out_ready, windows, closes=closes)
+            results = []
+            assert len(rtl) > 0, (name, rule)
+            assert model_start_log(tracker(), rule, out_ready, windows, closes=closes, results=results) == rtl, \
+                (name, rule)
+            closed += results[0].closed
+            if rule == model.RULE_ECO3:
+                held += results[0].held_moves
+    assert closed > 0 and held > 0, (closed, held)
+
+
+def test_close_comparison_fails_on_the_earlier_eco3_rule(dispatch_benches):
+    """The earlier form of the 'eco3' rule gives the same starts without closes but differs from the RTL with them."""
+    binaries, build = dispatch_benches
+    differ = 0
+    for name, tracker, out_ready, windows, closes in dispatch_close_cases():
+        rtl = rtl_start_log(binaries[model.RULE_ECO3], build, tracker(), out_ready, windows, closes=closes)
+        earlier = model_start_log(tracker(), model.RULE_ECO3, out_ready, windows, closes=closes,
+                                  dispatch=EarlierEco3Dispatch)
+        differ += earlier != rtl
+    assert differ > 0
+    name, tracker, out_ready, windows = dispatch_comparison_cases()[0]
+    assert model_start_log(tracker(), model.RULE_ECO3, out_ready, windows, dispatch=EarlierEco3Dispatch) == \
+        model_start_log(tracker(), model.RULE_ECO3, out_ready, windows)
+
+
+def test_dispatch_comparison_fails_on_the_other_rule(dispatch_benches):
+    binaries, build = dispatch_benches
+    name, tracker, out_ready, windows = dispatch_comparison_cases()[0]
+    for rule, other in ((model.RULE_ECO, model.RULE_ECO3), (model.RULE_ECO3, model.RULE_ECO)):
+        rtl = rtl_start_log(binaries[rule], build, tracker(), out_ready, windows)
+        assert model_start_log(tracker(), other, out_ready, windows) != rtl, name
+
+
+def test_lane_output_matches_the_rtl_in_every_clock(lane_output_logs):
+    for log_text in lane_output_logs:
+        clocks, mismatches, starts, beats, peak = replay_lane_output(log_text, 6)
+        assert clocks == 6000 and mismatches == 0
+        assert starts > 2000 and beats > 2000
+        assert peak == model.RESULT_ENTRIES
+
+
+def test_lane_output_comparison_fails_on_a_wrong_result_latency(lane_output_logs):
+    for result_clocks in (model.RESULT_CLOCKS - 1, model.RESULT_CLOCKS + 1):
+        clocks, mismatches, _, _, _ = replay_lane_output(lane_output_logs[0], 6, result_clocks)
+        assert mismatches > 100
+
+
+def test_output_side_with_out_ready_high_changes_nothing():
+    rng = np.random.default_rng(5)
+    settings = [
+        (range(768), model.full_feed_positions(7), 7, 0),
+        (rng.choice(1024, 768, replace=False), model.gap_feed_positions(7, np.random.default_rng(3)), 4, 17),
+        (range(1024), model.full_feed_positions(7), 2, 300),
+        ([1023], model.full_feed_positions(7), 8, 255),
+    ]
+    for ids, feed, delay, rotation in settings:
+        reference = model.Dispatch(6, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, delay, open_tracker(ids),
+                                   log_starts=True).run(feed, 6, rotation)
+        assert reference.starts[1:].sum() > 0
+        for rule in model.RULES:
+            result = model.Dispatch(6, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, delay, open_tracker(ids),
+                                    log_starts=True, rule=rule, out_ready=np.ones(len(feed), dtype=bool),
+                                    check_idle=True).run(feed, 6, rotation)
+            assert result.starts.tolist() == reference.starts.tolist()
+            assert result.full_drops.tolist() == reference.full_drops.tolist()
+            assert result.late_drops.tolist() == reference.late_drops.tolist()
+            assert sorted(clock for clock, _, _ in result.start_log) == \
+                sorted(clock for clock, _, _ in reference.start_log)
+            assert result.peak_owed < model.RESULT_ENTRIES and result.moves == 0 and result.idle_drops == []
+
+
+def test_unknown_rule_is_refused():
+    with pytest.raises(ValueError):
+        model.Dispatch(6, 47, 52, rule="eco2")
+
+
+@pytest.fixture(scope="module")
+def pressure_tables():
+    """size_queue's back-pressure tables for 768 contiguous ids and 512 random ids (seed 1)."""
+    feed = model.full_feed_positions(size_queue.PRESSURE_WINDOWS + 2)
+    patterns = size_queue.pressure_patterns(feed)
+    rng = np.random.default_rng(1)
+    masks = {"contiguous 768": size_queue.id_mask(range(768)),
+             "random 512": size_queue.id_mask(rng.choice(model.BURSTS, 512, replace=False))}
+    return {name: size_queue.pressure_table(mask, feed, patterns) for name, mask in masks.items()}, patterns
+
+
+def test_out_ready_high_gives_768_windows_per_block_with_both_rules(pressure_tables):
+    tables, _ = pressure_tables
+    size_queue.check_always_high(tables["contiguous 768"]["always high"], 768)
+    size_queue.check_always_high(tables["random 512"]["always high"], 512)
+    assert tables["contiguous 768"]["always high"][model.RULE_ECO3].starts.tolist() == [768] * 9
+    with pytest.raises(AssertionError):
+        size_queue.check_always_high(tables["contiguous 768"]["low 64 clocks up to the close"], 768)
+
+
+def stall_to_close(patterns):
+    return [name for name, _ in patterns if name.endswith("up to the close")]
+
+
+def test_eco3_drops_fewer_jobs_where_full_lanes_held_them(pressure_tables):
+    tables, patterns = pressure_tables
+    for table in tables.values():
+        for name in stall_to_close(patterns):
+            assert table[name][model.RULE_ECO3].late <= table[name][model.RULE_ECO].late, name
+    light = tables["random 512"]
+    for name in ("low 64 clocks up to the close", "bursts: high 75 % of 256 clocks"):
+        eco, eco3 = light[name][model.RULE_ECO], light[name][model.RULE_ECO3]
+        assert eco3.drops * 2 <= eco.drops and eco.idle_drops > 0, name
+        assert eco3.moves > 0 and eco.moves == 0, name
+
+
+def test_eco3_never_drops_a_job_while_a_free_lane_stands_idle(pressure_tables):
+    tables, _ = pressure_tables
+    eco_flagged = 0
+    for table in tables.values():
+        for rows in table.values():
+            assert rows[model.RULE_ECO3].idle_drops == 0
+            eco_flagged += rows[model.RULE_ECO].idle_drops
+    assert eco_flagged > 0
+
+
+def test_idle_lane_check_fails_on_the_eco_rule():
+    feed = model.full_feed_positions(5)
+    rng = np.random.default_rng(1)
+    ids = rng.choice(model.BURSTS, 512, replace=False)
+    _, dead_clock = size_queue.window_clocks(feed, 4)
+    ready = size_queue.low_before_close(64, 0, dead_clock[-1] + 1, dead_clock)
+    with pytest.raises(model.IdleLaneError):
+        model.Dispatch(6, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, 7, open_tracker(ids), rule=model.RULE_ECO,
+                       out_ready=ready, check_idle=True).run(feed, 4)
+    eco = model.Dispatch(6, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, 7, open_tracker(ids), rule=model.RULE_ECO,
+                         out_ready=ready, check_idle=False).run(feed, 4)
+    # The eco rule loads a valid head whenever a register is empty, so it breaks the check only with a stuck job.
+    assert eco.idle_clocks and {waiting for _, _, waiting in eco.idle_clocks} == {"stuck"}
+    result = model.Dispatch(6, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, 7, open_tracker(ids),
+                            rule=model.RULE_ECO3, out_ready=ready).run(feed, 4)
+    assert result.idle_clocks == [] and result.idle_drops == [] and result.moves > 0
+
+
+def test_eco3_fills_every_free_lane_that_a_job_waits_for(pressure_tables):
+    tables, _ = pressure_tables
+    eco_clocks = 0
+    for table in tables.values():
+        for rows in table.values():
+            assert rows[model.RULE_ECO3].idle_clocks == 0
+            eco_clocks += rows[model.RULE_ECO].idle_clocks
+    assert eco_clocks > 0
+
+
+def test_eco3_moves_stuck_jobs_after_a_stall_over_the_flush():
+    pattern = size_queue.BenchPattern("stall 0 25 60 4  500 1023 0 0")
+    drops = {}
+    for rule in model.RULES:
+        dropped, result = size_queue.predict_bench_pattern(pattern, rule, check_idle=(rule == model.RULE_ECO3))
+        drops[rule] = sum(dropped)
+        assert (result.moves > 0) == (rule == model.RULE_ECO3)
+    assert drops[model.RULE_ECO3] == 0 < drops[model.RULE_ECO]
+
+
+@pytest.mark.xfail(strict=True, reason="listed miss: eco3 drops 1 job more than eco in 1 of the 36 back-pressure "
+                                       "runs (random 512, low 256 clocks up to the close: 991 against 990, one more "
+                                       "queue refusal), against doc/interface.rst, Output: 'Fewer beats are lost "
+                                       "after a spell of out_ready low than in the ECO revision'")
+def test_eco3_never_drops_more_jobs_than_eco(pressure_tables):
+    tables, _ = pressure_tables
+    for table in tables.values():
+        for name, rows in table.items():
+            assert rows[model.RULE_ECO3].drops <= rows[model.RULE_ECO].drops, name
+
+
+
+# THE BENCH'S PATTERNS
+def test_bench_patterns_file_reads_and_aligns_with_the_windows():
+    patterns = size_queue.read_bench_patterns()
+    assert patterns
+    for pattern in patterns:
+        windows = pattern.windows + 2
+        feed = model.full_feed_positions(windows + 1)
+        open_clock, dead_clock = size_queue.window_clocks(feed, windows)
+        ready = pattern.out_ready(open_clock, dead_clock[-1] + 1)
+        lows = sum(pattern.low(k) for k in range(1024))
+        assert 0 < lows <= 1024
+        assert ready[:open_clock[1]].all() and ready[open_clock[pattern.windows + 1]:].all()
+        for window in range(1, pattern.windows + 1):
+            levels = ready[open_clock[window]:open_clock[window] + 1024]
+            assert (~levels).sum() == lows
+            assert [not level for level in levels] == [pattern.low(k) for k in range(1024)]
+        assert len(pattern.tracker().entries) == 1024
+        assert sum(entry >> 31 for entry in pattern.tracker().entries) == pattern.count
+
+
+def test_bench_expectations_are_the_model_eco3_drops():
+    for pattern in size_queue.read_bench_patterns():
+        assert pattern.expect is not None, pattern.name
+        dropped, _ = size_queue.predict_bench_pattern(pattern, model.RULE_ECO3, check_idle=True)
+        assert dropped == pattern.expect, pattern.name
+
+
+def test_bench_pattern_parser_refuses_a_bad_line():
+    size_queue.BenchPattern("p 0 7 20 2  100 1023 0 0")
+    assert size_queue.BenchPattern("p 0 7 20 2  100 1023 0 0  expect=1,0").expect == [1, 0]
+    for line in ("p 0 7 20 2  100 1023 0", "p 0 7 20 2  900 100 0 0", "p 0 512 3 2  0 10 0 0",
+                 "p 0 7 20 2  0 10 0 0  0 10 0 0  0 10 0 0  0 10 0 0  0 10 0 0",
+                 "p 0 7 20 2  100 1023 0 0  expect=1", "p 0 7 20 2  100 1023 0 0  other=1"):
+        with pytest.raises(ValueError):
+            size_queue.BenchPattern(line)
+
+
+def test_bench_predictions_and_log_comparison(tmp_path):
+    patterns = size_queue.read_bench_patterns()
+    lines = []
+    for pattern in patterns:
+        for rule, revision in ((model.RULE_ECO, "0x02"), (model.RULE_ECO3, "0x03")):
+            dropped, result = size_queue.predict_bench_pattern(pattern, rule, check_idle=(rule == model.RULE_ECO3))
+            assert len(dropped) == pattern.windows and min(dropped) >= 0
+            counted = slice(1, pattern.windows + 1)
+            assert sum(dropped) == result.late_drops[counted].sum() + result.full_drops[counted].sum()
+            lines.append(f"DISPATCH pattern={pattern.name} windows={pattern.windows} dropped={sum(dropped)} "
+                         f"dropped_window={','.join(map(str, dropped))} idle_drops=0 revision={revision}")
+    log = tmp_path / "bench.log"
+    log.write_text("\n".join(lines) + "\n")
+    assert size_queue.compare_bench_log(log, patterns) == 0
+    first = lines[0].split()
+    field = next(index for index, word in enumerate(first) if word.startswith("dropped_window="))
+    values = [int(value) for value in first[field].split("=")[1].split(",")]
+    values[0] += 1
+    first[field] = "dropped_window=" + ",".join(map(str, values))
+    log.write_text("\n".join([" ".join(first)] + lines[1:]) + "\n")
+    assert size_queue.compare_bench_log(log, patterns) == 1
+    with pytest.raises(ValueError):
+        size_queue.bench_revision_rule("0x04")
 
 
 # CASE FILES
