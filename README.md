@@ -18,7 +18,7 @@ The second picture is run 33's `clk_core` tree, drawn by `make measure` (`flow/c
 
 The current layouts are run 33 (base, commit 1d0337a), run 34 (ECO revision, commit f8019c9) and run 35 (third revision, commit 76d5f3d).
 Each gives SIGNOFF PASS at every target of the requirements in its whole sign-off run, the base with 29 checks and the other two with 30, recorded in `runs/signoff.csv` (`runs/signoff/run33.txt`, `run34.txt`, `run35.txt`).
-Release 1.3 (commit 5202bc4, tagged `release-1.3`) is the last recorded release; its layouts equal runs 33 and 34 (`runs/runs.rst`, Release 1.3).
+Release 1.4 (commit f5042e6, tagged `release-1.4`) is the last recorded release; its three layouts equal runs 33, 34 and 35 (`runs/runs.rst`, Release 1.4).
 The project's own clock-pin check (`make measure`) fails at ss on two SRAM clock pins of every revision and on one leaf of the ECO and third revisions.
 The design is not signed off against the plan's 0.150 ns at those pins, its 3.0 ns insertion aim or its clock power aim (Open below; `signoff/pending`).
 
@@ -67,7 +67,7 @@ The plan's aims and the project's own checks:
 RTL freeze is declared at commit 71462a9 (`doc/plan.rst`, RTL freeze).
 The ECO revision's RTL and bench changes are the patches in `eco/`, which `make eco-src` applies to a copy; the third revision's are those and the patches in `eco/eco3/` (`make eco3-src`). `rtl/` and the base's scripts are unchanged by them.
 
-Releases, each made from a clean clone with an empty HOME by `make -j2 signoff SIGNOFF_FLAGS=--release` (`runs/runs.rst`, Release 1.0 to Release 1.3; excerpts in `runs/signoff/release*.txt`):
+Releases, each made from a clean clone with an empty HOME by `make -j2 signoff SIGNOFF_FLAGS=--release` (`-j3` for release 1.4; `runs/runs.rst`, Release 1.0 to Release 1.4; excerpts in `runs/signoff/release*.txt`):
 
 | release | commit | time | sign-off, base and ECO revision | own checks | layouts |
 |---|---|---|---|---|---|
@@ -75,6 +75,7 @@ Releases, each made from a clean clone with an empty HOME by `make -j2 signoff S
 | 1.1 | 35e8e9d, `release-1.1` | 1 h 54 min | SIGNOFF PASS (30, 31) with the record check | all but `make measure` at ss pass | runs 24 and 26 |
 | 1.2 | ba325e4, `release-1.2` | 1 h 33 min | SIGNOFF PASS (30, 31) with the record check | all but `make measure` at ss pass | runs 24 and 26 |
 | 1.3 | 5202bc4, `release-1.3` | 2 h 9 min | SIGNOFF PASS (30, 31) with the record check | all but `make measure` at ss pass | runs 33 and 34 |
+| 1.4 | f5042e6, `release-1.4` | 2 h 37 min, `make -j3` | SIGNOFF PASS (30, 31, 31) for the base, ECO and third revisions, each with the record check | all but `make measure` at ss pass | runs 33, 34 and 35 |
 
 Closed:
 - The base, run 33 (commit 1d0337a): floorplan, macro and pin placement, power grid, scan, reset trees, the `clk_core` trunk and trees, routing, two ECO rounds on the routed database (antenna diodes and buffers, slew buffers, slew, setup and hold repair), fill and GDS. Its whole sign-off run gives SIGNOFF PASS (29 checks, `runs/signoff/run33.txt`); on release 1.3's rebuild of it `make check-floorplan`, `make scan-flush`, `make views` and `make equiv-final` pass.
@@ -161,6 +162,7 @@ A proof runs the equivalence tool on a port view of the mutated module against t
 | `make bad-copies` | each check above on a changed copy of the RTL, where it must fail and name the fault: `sweep_armed` without its reset, the overrun condition without its window-close term, and four mutants |
 | `make mutant-proofs`, `make mutant-proofs-open` | the equivalence proofs of surviving mutants; the second holds the proofs that end with no answer, and runs outside CI |
 
+CI (`.ci/run`, `make test`) runs the benches of all three revisions, the idle-lane probe on the third and on the ECO revision's RTL, and the base's flow; the layouts, own checks and whole sign-off runs of the ECO and third revisions run only in `make signoff`. A clean-clone run of `.ci/run` on commit f5042e6 with an empty HOME passed in 48 minutes.
 Each stage restarts only when the content of its inputs changes.
 `build/` may be a link to a folder elsewhere.
 
@@ -176,7 +178,7 @@ The synthesis, layout, simulation and equivalence tools and their versions are l
 | `doc/design_review.rst` | review findings with their fixes and tests |
 | `doc/integration.rst` | outline, pins, clocks, resets, supplies, scan and views for chip integration |
 | `runs/runs.rst` | the table of runs and the record of each run that decided something |
-| `runs/signoff/` | excerpts of the whole sign-off runs' reports with their worst paths (releases 1.0 to 1.3 of both revisions, runs 33 and 34, and earlier runs), written by `scripts/signoff_excerpt.py` |
+| `runs/signoff/` | excerpts of the whole sign-off runs' reports with their worst paths (releases 1.0 to 1.4, runs 33 to 35, and earlier runs), written by `scripts/signoff_excerpt.py` |
 | `runs/grt_attempts.rst`, `runs/clock_structure.rst` | the global-route attempts and the clock structure, with their figures |
 | `runs/flow_timing.rst` | the flow's timing against sign-off's: cause, change and endpoints before and after; the headers of `runs/flow_timing_run23.txt` and `runs/flow_timing_run24.txt` are written by `scripts/flow_timing_compare.py` (run 23's header alone, with `--rewrite-header`, since its sign-off timing folder is gone) |
 | `eco/` | the two ECO patches of the RTL and the bench patch, and the make include that applies them; `eco/eco3/` the third revision's RTL and bench patches and the module and roles file of its splice |
