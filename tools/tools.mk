@@ -9,6 +9,8 @@ OPENSTA ?= sta
 THREADS ?= 4
 
 SYNTH = $(GATESYN) tools/synth.tcl
+# One small module, for a spliced ECO step: SYNTH_MODULE TOP LIBERTY SDC NETLIST LOG FILES...
+SYNTH_MODULE = env GATESYN=$(GATESYN) bash tools/synth_module.sh
 PNR = $(LAYPNR) -exit -no_init
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init
 # Reads the hand-off timing models back
