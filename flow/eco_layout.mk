@@ -69,11 +69,11 @@ endef
 # step's RTL, and what it still finds different is built as in the other steps (scripts/eco_merge_changes.py).
 define eco_changes_splice
 $(BUILD)/route/$(1).changes: $(BUILD)/route/$(1)_start.v $(4) $(5) scripts/eco_diff.py scripts/eco_splice.py scripts/netlist_sim.py \
-		scripts/eco_merge_changes.py $(ECO_SPLICE_$(1)) $(ECO_SPLICE_ROLES_$(1))
+		scripts/eco_merge_changes.py tools/synth_module.sh $(ECO_SPLICE_$(1)) $(ECO_SPLICE_ROLES_$(1))
 	$(ECO_DIFF) $(5) $(4) $(ECO_LIBS) --prefix $(patsubst 6_%,%,$(1))_netlist --changes $(BUILD)/route/$(1)_netlist.changes \
 		--report $(REPORT_DIR)/$(1)_netlist_diff.rpt > $(LOGS)/$(1)_diff.log 2>&1 || (tail -20 $(LOGS)/$(1)_diff.log; exit 1)
 	$(PYTHON) scripts/eco_splice.py $(BUILD)/route/$(1)_start.v $(ECO_SPLICE_$(1)) $(ECO_SPLICE_ROLES_$(1)) $(ECO_LIBS) \
-		--top $(ECO_SPLICE_TOP_$(1)) --prefix $(patsubst 6_%,%,$(1))s --unit $(ECO_SPLICE_UNIT_$(1)) --gatesyn $(GATESYN) \
+		--top $(ECO_SPLICE_TOP_$(1)) --prefix $(patsubst 6_%,%,$(1))s --unit $(ECO_SPLICE_UNIT_$(1)) --synthesize '$(SYNTH_MODULE)' \
 		--work $(BUILD)/route/$(1)_splice --netlist-out $(BUILD)/route/$(1)_spliced.v --changes $(BUILD)/route/$(1)_splice.changes \
 		--roots $(BUILD)/route/$(1)_splice.roots --report $(REPORT_DIR)/$(1)_splice.rpt >> $(LOGS)/$(1)_diff.log 2>&1 \
 		|| (tail -20 $(LOGS)/$(1)_diff.log; exit 1)

@@ -1,16 +1,8 @@
-"""Join the change list of a splice (scripts/eco_splice.py) and the change list that scripts/eco_diff.py writes
-against the spliced netlist, for flow/eco_functional.tcl.
-
-eco_diff.py names the spliced netlist's nets by their drivers. A net driven by a spliced cell does not yet exist
-in the database when the layout script reads the list, so it becomes {new NAME}, the splice's own name for it.
-A replaced old net becomes {net NAME}: the layout script then joins that net itself, not a copy behind a buffer,
-which after the splice carries the new function.
-"""
 import argparse
 import re
 import sys
 
-parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+parser = argparse.ArgumentParser(description="Joins a splice's change list and the change list of eco_diff.py against the spliced netlist.")
 parser.add_argument("splice", help="change list of the splice")
 parser.add_argument("diff", help="change list of eco_diff.py against the spliced netlist")
 parser.add_argument("roots", help="the splice's list of replaced nets and spliced cells")
@@ -25,6 +17,8 @@ for line in open(args.roots):
 
 converted = 0
 lines = []
+# A spliced cell's net is not yet in the database when the layout script reads the list, so it is named {new}. A replaced
+# old net is named {net}, so that the layout script joins that net and not a buffered copy of it.
 for line in open(args.diff):
     def fix(match):
         global converted

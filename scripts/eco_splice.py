@@ -1,27 +1,15 @@
-"""Splice a small synthesized module into a routed netlist, for an ECO whose change sits in front of wide,
-shared nets (the queue head of chan_dispatch, which feeds 150 next-job register bits).
-
-A roles file (Python) finds the old nets by their function on random vectors and names, for each port of the
-module, the old net that it reads, the old net whose loads it takes, or the old pins that it drives. This script
-synthesizes the module with the roles file's parameters, gives its cells and nets new names, and writes:
-- the spliced netlist, for scripts/eco_diff.py to compare with the synthesized netlist of the changed RTL, which
-  then lists what the splice leaves different;
-- a change list for flow/eco_functional.tcl: the new cells, their pins, the old pins that move ({rewire}), and
-  the old drivers left without loads ({old_cone}).
-A net that the module reads while its own loads move to the module is named {net NAME}, so that the layout
-script joins that net itself and not a copy behind a buffer, which then carries the new function.
-"""
 import argparse
 import importlib.util
 import os
 import re
+import shlex
 import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist_sim as ns  # noqa: E402
 
-parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+parser = argparse.ArgumentParser(description="Splices a synthesized module into a routed netlist at old nets that a roles file finds.")
 parser.add_argument("old", help="netlist of the routed database")
 parser.add_argument("module", help="SystemVerilog of the module to splice")
 parser.add_argument("roles", help="Python file with find(context), which names the old nets of each port")
@@ -30,7 +18,7 @@ parser.add_argument("--top", required=True, help="the module's name")
 parser.add_argument("--prefix", required=True, help="name prefix of new cells and nets")
 parser.add_argument("--unit", required=True, help="module instance whose place the new cells take, as u_dispatch")
 parser.add_argument("--work", required=True, help="folder for the module's synthesis")
-parser.add_argument("--gatesyn", default="gatesyn")
+parser.add_argument("--synthesize", required=True, help="command that maps the module: TOP LIBERTY SDC NETLIST LOG FILES follow")
 parser.add_argument("--budget-ns", type=float, default=3.0,
                     help="delay from any input to any output that the module's synthesis aims at (a virtual clock)")
 parser.add_argument("--late-gate-ns", type=float, default=0.5,
@@ -133,12 +121,10 @@ with open(constraints, "w") as out:
     for base in found.get("late", []):
         out.write(f"set_input_delay {args.budget_ns - args.late_gate_ns} -clock budget [get_ports {{{base}*}}]\n")
     out.write("set_output_delay 0 -clock budget [all_outputs]\n")
-command = [args.gatesyn, "--top", f"{args.top}_wrap", "--lib", args.liberty[0], "--sdc", constraints, "--same-polarity",
-           "-o", netlist, args.module, wrapper]
-result = subprocess.run(command, capture_output=True, text=True)
-open(os.path.join(args.work, "gatesyn.log"), "w").write(result.stdout + result.stderr)
-if result.returncode != 0:
-    sys.exit(f"gatesyn failed on {args.module}; see {args.work}/gatesyn.log")
+log = os.path.join(args.work, "synth.log")
+command = shlex.split(args.synthesize) + [f"{args.top}_wrap", args.liberty[0], constraints, netlist, log, args.module, wrapper]
+if subprocess.run(command).returncode != 0:
+    sys.exit(f"synthesis of {args.module} failed; see {log}")
 delta_ports, delta_instances, delta_drivers, delta_loads = ns.parse(netlist)
 
 # PORT BITS TO OLD NETS

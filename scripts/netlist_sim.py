@@ -1,5 +1,3 @@
-"""Liberty functions, netlist reading and random simulation, as scripts/eco_diff.py has them, for scripts that
-splice logic into a routed netlist (scripts/eco_splice.py)."""
 import fnmatch
 import hashlib
 import re

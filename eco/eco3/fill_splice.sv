@@ -1,47 +1,27 @@
-// ECO 3 fill logic, as it is spliced into the ECO revision's routed netlist (flow/eco_layout.mk, step 6_eco3).
-// scripts/eco_splice.py finds the old nets that the ports below name (eco/eco3/splice_roles.py), synthesizes this
-// module with the polarities of those nets, and moves the loads of each replaced net to the matching output.
-// The patched RTL (eco/eco3/1_dispatch.patch) is the specification; the equivalence checks prove the result
-// against it.
-//
-// Old nets that the module reads:
-//   next_valid, next_id, next_base   the next-job registers of the 6 lanes
-//   owed                             chan_lane.owed of each lane, 3 bits a lane
-//   flush, current_parity            dispatch registers
-//   current_count                    jobs of the open window in the queue
-//   load_n                           ~load of the ECO revision (head ready, head valid, an empty lane)
-//   head_id, head_base, head_parity  the queue head, some held inverted (the *_NEG parameters)
-//   head_base0_part                  three nets whose OR is head_base[0], read inside a gate that also reads
-//   base0_keep                       the select that passes head_base[0] on to the lanes
-//   next_valid_d                     the old D input of each next_valid flop
-// Outputs and the old nets whose loads they take:
-//   fill_n[l]                        ~(load into lane l): the old ~(load & lowest empty lane l)
-//   fill_id, fill_base, fill_parity  the queue head, in the polarity of the old net
-//   base0_n                          ~(fill_base[0] & base0_keep): the old gate's output
-//   next_valid_d_new                 the D input of each next_valid flop
+// ECO 3 fill logic, spliced in front of the old queue-head and lane-load nets of the ECO revision.
 module eco3_fill #(
   parameter logic [9:0] ID_NEG = '0,
   parameter logic [9:0] BASE_NEG = '0,
   parameter logic       PARITY_NEG = 1'b0
 ) (
-  input  logic [5:0]  next_valid,
-  input  logic [17:0] owed,
+  input  logic [5:0]  next_valid,  // next-job registers
+  input  logic [17:0] owed,  // chan_lane.owed, 3 bits a lane
   input  logic        flush,
-  input  logic [5:0]  current_count,
+  input  logic [5:0]  current_count,  // open window's jobs in the queue
   input  logic        current_parity,
-  input  logic        load_n,
+  input  logic        load_n,  // ~load of the ECO revision
   input  logic [59:0] next_id,
   input  logic [59:0] next_base,
-  input  logic [9:0]  head_id,
+  input  logic [9:0]  head_id,  // queue head, polarity of the old net
   input  logic [9:1]  head_base,
-  input  logic [2:0]  head_base0_part,
-  input  logic        base0_keep,
+  input  logic [2:0]  head_base0_part,  // OR of the three is head_base[0]
+  input  logic        base0_keep,  // select of head_base[0] to the lanes
   input  logic        head_parity,
-  input  logic [5:0]  next_valid_d,
-  output logic [5:0]  fill_n,
+  input  logic [5:0]  next_valid_d,  // old D of each next_valid flop
+  output logic [5:0]  fill_n,  // ~(load into lane l)
   output logic [9:0]  fill_id,
   output logic [9:1]  fill_base,
-  output logic        base0_n,
+  output logic        base0_n,  // ~(fill_base[0] & base0_keep)
   output logic        fill_parity,
   output logic [5:0]  next_valid_d_new
 );

@@ -1,9 +1,3 @@
-"""Roles of eco/eco3/fill_splice.sv in the ECO revision's routed netlist, for scripts/eco_splice.py.
-
-Each old net is found by its function on the random vectors of scripts/netlist_sim.py, computed here from the
-register values as the ECO revision's RTL (chan_dispatch.sv) defines it. The queue head is defined only where
-read_ptr points at a slot (below QUEUE_DEPTH), so those functions are compared on those vectors alone.
-"""
 import numpy
 
 LANES = 6
@@ -23,6 +17,7 @@ def find(ctx):
             acc &= word if (value >> bit) & 1 else ~word
         return acc
 
+    # The queue head is defined only while read_ptr points at a slot, so its nets are compared on those vectors alone
     read_ptr = [R(f"u_dispatch.read_ptr[{bit}]") for bit in range(PTR_BITS)]
     at_slot = [equals(read_ptr, slot) for slot in range(QUEUE_DEPTH)]
     in_queue = zeros.copy()

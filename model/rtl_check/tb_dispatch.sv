@@ -1,10 +1,4 @@
-// Bench for model/test_chan_model.py: chan_dispatch, N_LANES chan_lane and chan_out, driven at a full feed.
-// Clock c (0 after the reset) emits stream position c mod 1024 of spectrum c / 1024. The file +jobs= holds one hex
-// word per clock, {valid, id[9:0], center[9:0], block[3:0]}, given as the tracker's E3 job of that clock; +ready=
-// holds out_ready per clock. The optional file +upd= holds one hex word per clock, {valid, id[9:0]}, given as a
-// close report of that id at the update port (upd_open = 0); without it no report arrives. ctrl_enable is high.
-// Each lane start prints "S clock lane id". Compile with -DECO3 for the third revision's chan_dispatch and
-// chan_lane (lane_full).
+// Dispatch, lanes and output unit at a full feed, for the model's start-log comparison.
 `timescale 1ns/1ps
 module tb_dispatch #(
   parameter int N_LANES = 6,
@@ -126,6 +120,8 @@ module tb_dispatch #(
   int          clocks;
 
   initial begin
+    // One hex word a clock in each file: jobs {valid, id[9:0], center[9:0], block[3:0]}, ready {out_ready},
+    // upd {valid, id[9:0]} as a close report (optional; without it no report arrives)
     if (!$value$plusargs("jobs=%s", jobs_path) || !$value$plusargs("ready=%s", ready_path)
         || !$value$plusargs("clocks=%d", clocks) || clocks > MAX_CLOCKS) begin
       $display("BENCH ERROR: +jobs=, +ready= and +clocks= (at most %0d) are needed", MAX_CLOCKS);

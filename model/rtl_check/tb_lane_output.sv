@@ -1,7 +1,4 @@
-// Bench for model/test_chan_model.py: N_LANES chan_lane instances and chan_out with random starts and out_ready.
-// Each clock prints "C clock lane_ready lane_start res_valid res_ready out_valid out_ready" (masks with lane 0
-// rightmost), sampled after the inputs of the clock are set; the test replays the starts and out_ready levels
-// through chan_model.LaneOutput and compares the other columns in every clock.
+// Lanes and output unit with random starts and out_ready, for the model's clock-by-clock comparison.
 `timescale 1ns/1ps
 module tb_lane_output #(
   parameter int N_LANES = 6,

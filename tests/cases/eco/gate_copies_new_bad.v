@@ -1,7 +1,4 @@
-// Test input of scripts/eco_diff.py, written by hand (make eco-diff-copies-check).
-// The bad new netlist, against gate_copies_old.v: the same change as gate_copies_new_good.v, and one fault.
-// What is wrong: the copy u_gate.u_cell_c1 takes d1 as its GATE, a different enable from the gate's en.
-// eco_diff.py must stop with "clock gate copy u_gate.u_cell_c1: its GATE differs from that of u_gate.u_cell".
+// Bad new netlist for make eco-diff-copies-check: the copy u_gate.u_cell_c1 takes d1 as its GATE.
 module top (clk, en, se, d0, d1, q0, q1);
   input clk;
   input en;

@@ -1,7 +1,4 @@
-// Test input of scripts/eco_diff.py, written by hand (make eco-diff-copies-check).
-// The good new netlist, against gate_copies_old.v: r0 takes d0 XOR d1 in place of d0, through one new
-// xor2_1. The copy u_gate.u_cell_c1 is wired as in the old netlist, so each of its CLK, GATE and SCE carries
-// the function of the gate's and eco_diff.py must pass, with r0 the one changed endpoint.
+// Good new netlist for make eco-diff-copies-check: r0 takes d0 XOR d1, and the copy is wired as before.
 module top (clk, en, se, d0, d1, q0, q1);
   input clk;
   input en;

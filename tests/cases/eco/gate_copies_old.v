@@ -1,8 +1,5 @@
-// Test input of scripts/eco_diff.py, written by hand (make eco-diff-copies-check).
-// The old netlist: clock gate u_gate.u_cell and its copy u_gate.u_cell_c1, as flow/gate_clones.tcl makes them.
-// The copy takes the gate's GATE through a buf_2 and its CLK through two clkinv_4, so each of its CLK, GATE
-// and SCE carries the function of the gate's. Register r0 stands behind the gate, r1 behind the copy.
-// No semicolon may stand in these comments: eco_diff.py reads the body from the first one on.
+// Old netlist for make eco-diff-copies-check: clock gate u_gate.u_cell and its copy u_gate.u_cell_c1.
+// No semicolon may stand in these comments, because eco_diff.py reads the body from the first one on.
 module top (clk, en, se, d0, d1, q0, q1);
   input clk;
   input en;

@@ -1,10 +1,6 @@
 import re
 import sys
 
-# A changed copy of a timing model for make views-bad: each PIN=VALUE sets the max_transition of the cell's pin group
-# PIN to VALUE ns, or removes it where VALUE is "none". The model check must then fail on those pins.
-# Usage: clock_pin_limits.py MODEL_LIB OUT_LIB PIN=VALUE...
-
 
 def main():
     if len(sys.argv) < 4:
