@@ -87,6 +87,7 @@ write_job() {
         echo "budget_wall_s: $EQUIV_WALL_S"
         echo "report_json: '$1.json'"
         echo "log_file: '$1.log'"
+        echo "trace_vcd: '$1.vcd'"
     } > "$work/$1.yaml"
 }
 
@@ -103,7 +104,9 @@ for side in mutant golden; do
     grep "Verdict" "$work/$side.out" | tail -1 || true
     case $status in
         0) echo "proof against the $side RTL: equal ($elapsed s)"; continue ;;
-        1) echo "MUTANT PROOF FAIL: the netlist of $name differs from the $side RTL of $top ($elapsed s)" ;;
+        1) echo "MUTANT PROOF FAIL: the netlist of $name differs from the $side RTL of $top ($elapsed s)"
+           grep "Found difference" "$work/$side.out" | tail -1 || true
+           echo "waves of the difference: $work/$side.vcd" ;;
         2) echo "MUTANT PROOF FAIL: the proof of $name against the $side RTL has undecided points and no answer ($elapsed s)" ;;
         3) echo "MUTANT PROOF FAIL: the checker refused the netlist of $name" ;;
         4) echo "MUTANT PROOF FAIL: the checker refused the job, a library or the $side reference" ;;
