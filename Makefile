@@ -147,23 +147,39 @@ signoff-eco3: signoff-eco eco3-checks
 # TESTS
 # CI runs these from a clean checkout; each fails on any failing check
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+# Cores of each sign-off run in the tests, which run side by side; the layout checks run last, beside little else
+TEST_CORES ?= 4
+TEST_LAYOUT_CORES ?= 8
 
-test: test-model test-checks test-function test-eco-bench test-eco3-bench dispatch-after test-flow
+# The test command runs these side by side (make -j6 test). The flow's chain from synthesis to GDS is the longest part,
+# so it comes first.
+test: test-flow test-function test-eco-bench test-eco3-bench dispatch-after test-checks test-model
 
 test-model:
 	$(PYTHON) -m pytest -q model
 
 test-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(TEST_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # The flow runs through detailed routing, fill and GDS; sign-off then judges the layout and its timing,
 # and the equivalence proofs take the synthesized and the final netlist.
 FLOW_CHECKS := placement,macros,grid,routing,antenna,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions
 
-test-flow: $(BUILD)/place/3_place.odb finish check-floorplan
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/3_place.def --out $(BUILD)/signoff/early
-	signoff run $(SIGNOFF_CONFIG) --only $(FLOW_CHECKS) --out $(BUILD)/signoff/flow
-	$(MAKE) equiv equiv-final
+.PHONY: test-early test-layout test-equiv test-equiv-final
+
+test-flow: test-early test-layout test-equiv test-equiv-final check-floorplan
+
+test-early: $(BUILD)/place/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(TEST_CORES) --early $(BUILD)/place/3_place.def --out $(BUILD)/signoff/early
+
+test-layout: finish
+	signoff run $(SIGNOFF_CONFIG) -j $(TEST_LAYOUT_CORES) --only $(FLOW_CHECKS) --out $(BUILD)/signoff/flow
+
+test-equiv: $(NETLIST)
+	$(MAKE) equiv
+
+test-equiv-final: finish
+	$(MAKE) equiv-final
 
 # PROJECT CHECKS
 # The four-state check, the unit benches, and each check run on a changed copy of the RTL, where it
@@ -174,7 +190,7 @@ XCHECK = env SIM_FOUR_STATE="$(SIM_FOUR_STATE)" MACRO_DIR=$(MACRO_DIR) bash test
 
 .PHONY: test-checks xcheck unit-tests bad-copies gate-copies-check eco-diff-copies-check
 
-test-checks: xcheck unit-tests bad-copies mutant-proofs measure-bad gate-copies-check eco-diff-copies-check dispatch-before
+test-checks: xcheck unit-tests bad-copies mutant-proofs measure-bad gate-copies-check eco-diff-copies-check dispatch-before dispatch-unit mutant-proofs-eco3
 
 xcheck: $(MACRO_LIBS)
 	BUILD_DIR=$(BUILD)/xcheck $(XCHECK)

@@ -29,11 +29,11 @@ eco-synth: eco-src
 # Function checks of the ECO revision, as test-function runs them for the base
 .PHONY: test-eco-function test-eco-bench
 test-eco-function: eco-src
-	signoff run signoff/gibsons_chan_eco.toml --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff/function
+	signoff run signoff/gibsons_chan_eco.toml -j $(TEST_CORES) --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff/function
 
 # The ECO revision's bench for CI: every base run and the runs of both changes
 test-eco-bench: eco-src
-	signoff run signoff/gibsons_chan_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff/bench
+	signoff run signoff/gibsons_chan_eco.toml -j $(TEST_CORES) --only lock,design,bench --out $(ECO_BUILD)/signoff/bench
 
 # THIRD REVISION SOURCES
 # The third revision (ECO 3) is the ECO revision's copy with the patches of eco/eco3 applied after those of eco/.
@@ -46,11 +46,11 @@ eco3-src:
 	$(MAKE) eco-src ECO_BUILD=$(ECO3_BUILD) ECO_PATCHES="$(ECO3_PATCHES)"
 
 test-eco3-function: eco3-src
-	signoff run signoff/gibsons_chan_eco3.toml --only lock,design,bench,coverage,mutants --out $(ECO3_BUILD)/signoff/function
+	signoff run signoff/gibsons_chan_eco3.toml -j $(TEST_CORES) --only lock,design,bench,coverage,mutants --out $(ECO3_BUILD)/signoff/function
 
 # The third revision's bench for CI: every run of the ECO revision's bench and the dispatch runs
 test-eco3-bench: eco3-src
-	signoff run signoff/gibsons_chan_eco3.toml --only lock,design,bench --out $(ECO3_BUILD)/signoff/bench
+	signoff run signoff/gibsons_chan_eco3.toml -j $(TEST_CORES) --only lock,design,bench --out $(ECO3_BUILD)/signoff/bench
 
 # ECO 3 DISPATCH PROBE
 # The dispatch test (+eco=dispatch) with DISPATCH_PROBE defined reads chan_dispatch and chan_lane registers, which
@@ -87,3 +87,14 @@ dispatch-before:
 		if (!(p[2] in want) || d[2] + 0 <= want[p[2]]) bad = 1 } \
 		END { if (bad || seen != patterns) { print "dispatch-before: FAIL (a pattern does not drop more on the ECO revision)"; exit 1 } }' \
 		tests/cases/dispatch/patterns.txt $(DISPATCH_BEFORE)/bad/run.log
+
+# DISPATCH UNIT BENCH
+# chan_dispatch of the third revision alone, with each lane start checked against the job sent; it also starts jobs
+# before the first flush, which the top's bench cannot reach. The fill's write of next_parity disabled, which sign-off's
+# mutant check leaves alive, has to fail it.
+.PHONY: dispatch-unit
+
+dispatch-unit: eco3-src
+	DISPATCH_RTL=$(ECO3_BUILD)/src/rtl DISPATCH_BUILD=$(ECO3_BUILD)/unit_dispatch bash tests/unit/dispatch/run.sh
+	EXPECT_FAIL_RTL=$(ECO3_BUILD)/src/rtl $(EXPECT_FAIL) $(ECO3_BUILD)/bad/eco3_next_parity_fill tests/cases/mutants/eco3_next_parity_fill.patch \
+		"parity expected 1 seen 0" env DISPATCH_RTL=@RTL@ DISPATCH_BUILD=@BUILD@ bash tests/unit/dispatch/run.sh
