@@ -120,8 +120,8 @@ signoff: signoff-base signoff-eco signoff-eco3
 base-checks:
 	rm -f $(BASE_BUILD)/own_checks.failed
 	$(MAKE) BUILD=$(BASE_BUILD) finish
-	$(MAKE) -k BUILD=$(BASE_BUILD) measure check-floorplan scan-flush views equiv-final \
-		|| echo "own checks of the base failed (make -k BUILD=$(BASE_BUILD) measure check-floorplan scan-flush views equiv-final)" > $(BASE_BUILD)/own_checks.failed
+	$(MAKE) -k BUILD=$(BASE_BUILD) measure check-floorplan scan-flush scan-flush-bad views equiv-final \
+		|| echo "own checks of the base failed (make -k BUILD=$(BASE_BUILD) measure check-floorplan scan-flush scan-flush-bad views equiv-final)" > $(BASE_BUILD)/own_checks.failed
 
 eco-checks: base-checks
 	$(MAKE) eco-finish
@@ -147,13 +147,24 @@ signoff-eco3: signoff-eco eco3-checks
 # TESTS
 # CI runs these from a clean checkout; each fails on any failing check
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
-# Cores of each sign-off run in the tests, which run side by side; the layout checks run last, beside little else
+# Cores of each sign-off run in the tests; the layout checks run last, beside little else
 TEST_CORES ?= 4
 TEST_LAYOUT_CORES ?= 8
 
-# The test command runs these side by side (make -j6 test). The flow's chain from synthesis to GDS is the longest part,
-# so it comes first.
-test: test-flow test-function test-eco-bench test-eco3-bench dispatch-after test-checks test-model
+# make test runs two makes side by side: the flow with the checks that read its layout, and the rest. Each has its own
+# job count, so that the rest cannot hold back the flow's chain from synthesis to GDS, the longest part.
+TEST_FLOW_PARTS := test-flow measure-bad check-floorplan-bad
+TEST_OTHER_PARTS := test-function test-eco-bench test-eco3-bench dispatch-after test-model xcheck unit-tests bad-copies \
+	mutant-proofs gate-copies-check eco-diff-copies-check dispatch-before dispatch-unit mutant-proofs-eco3
+TEST_FLOW_JOBS ?= 3
+TEST_OTHER_JOBS ?= 4
+
+test: $(MACRO_LIBS) $(MACRO_LEFS)
+	$(MAKE) -j$(TEST_FLOW_JOBS) $(TEST_FLOW_PARTS) & flow=$$!; \
+	$(MAKE) -j$(TEST_OTHER_JOBS) $(TEST_OTHER_PARTS); other=$$?; \
+	wait $$flow; flow=$$?; \
+	echo "make test: flow and layout checks exit $$flow, other parts exit $$other"; \
+	[ $$flow -eq 0 ] && [ $$other -eq 0 ]
 
 test-model:
 	$(PYTHON) -m pytest -q model
@@ -184,13 +195,13 @@ test-equiv-final: finish
 # PROJECT CHECKS
 # The four-state check, the unit benches, and each check run on a changed copy of the RTL, where it
 # has to fail and name the fault: a lost reset, the overrun condition without its window-close term,
-# and the mutants that sign-off's mutant check left alive (README.md, Mutants).
+# and the mutants that sign-off's mutant check left alive (doc/verification.rst, Mutants).
 EXPECT_FAIL = bash tests/expect_fail.sh
 XCHECK = env SIM_FOUR_STATE="$(SIM_FOUR_STATE)" MACRO_DIR=$(MACRO_DIR) bash tests/xcheck/run.sh
 
 .PHONY: test-checks xcheck unit-tests bad-copies gate-copies-check eco-diff-copies-check
 
-test-checks: xcheck unit-tests bad-copies mutant-proofs measure-bad gate-copies-check eco-diff-copies-check dispatch-before dispatch-unit mutant-proofs-eco3
+test-checks: xcheck unit-tests bad-copies mutant-proofs measure-bad gate-copies-check eco-diff-copies-check dispatch-before dispatch-unit mutant-proofs-eco3 check-floorplan-bad
 
 xcheck: $(MACRO_LIBS)
 	BUILD_DIR=$(BUILD)/xcheck $(XCHECK)

@@ -142,10 +142,26 @@ check-floorplan: $(BUILD)/floorplan/2_6_scan_swap.odb $(BUILD)/scan/3_scan.odb
 scan-flush: $(BUILD)/finish/final.odb
 	PDK_ROOT=$(PDK_ROOT) $(PYTHON) tests/scan/run_flush.py $(BUILD)/finish/final.v $(BUILD)/scan/3_scan.chains $(BUILD)/scan_flush
 
+# The checks seen failing. The floorplan check on a copy of the floorplan with B0 turned R0 in place of MX
+# (tests/cases/floorplan/turn_macro.tcl); the flush on a copy of the final netlist in which the fifth flop of chain 3
+# takes its scan input from the third, so the chain is one flop short.
+FLOORPLAN_BAD := $(BUILD)/floorplan_bad
+check-floorplan-bad: $(BUILD)/floorplan/2_6_scan_swap.odb
+	rm -rf $(FLOORPLAN_BAD) && mkdir -p $(FLOORPLAN_BAD)
+	IN_DB=$< OUT_DB=$(FLOORPLAN_BAD)/2_6_scan_swap.odb INST=u_banks.u_bank0.u_macro ORIENT=R0 $(PNR) tests/cases/floorplan/turn_macro.tcl \
+		> $(FLOORPLAN_BAD)/change.log 2>&1
+	! STAGE=start IN_DB=$(FLOORPLAN_BAD)/2_6_scan_swap.odb $(PNR) scripts/check_floorplan.tcl > $(FLOORPLAN_BAD)/check.log 2>&1
+	grep -Fx "FAIL: u_banks.u_bank0.u_macro is R0, not MX" $(FLOORPLAN_BAD)/check.log
+
+scan-flush-bad: $(BUILD)/finish/final.odb
+	! PDK_ROOT=$(PDK_ROOT) $(PYTHON) tests/scan/run_flush.py $(BUILD)/finish/final.v $(BUILD)/scan/3_scan.chains $(BUILD)/scan_flush_bad \
+		--break-chain 3 > $(BUILD)/scan_flush_bad.log 2>&1
+	grep -E "^chain 3: length [0-9]+, expected [0-9]+$$" $(BUILD)/scan_flush_bad.log
+
 scan: $(BUILD)/scan/3_scan.odb
 cts: $(BUILD)/cts/4_cts.odb
 route: $(BUILD)/route/5_route.odb
 eco: $(BUILD)/route/5_eco2.odb $(BUILD)/route/5_eco2.antenna $(BUILD)/route/5_eco2.slew
 finish: $(BUILD)/route/5_eco2.antenna $(BUILD)/route/5_eco2.slew $(BUILD)/finish/final.odb $(BUILD)/finish/final.gds $(REPORT_DIR)/6_final_timing.rpt
 
-.PHONY: eco measure measure-bad sram-slews check-floorplan scan-flush
+.PHONY: eco measure measure-bad sram-slews check-floorplan scan-flush check-floorplan-bad scan-flush-bad
