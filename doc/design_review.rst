@@ -43,7 +43,7 @@ Rows R1 to R11 come from the first review and rows S1 to S6 from the second.
      - The tracker update stage carries 0.7 to 1.1 mm of wire round the macro.
      - serious
      - Update logic sits in the band below the read port of TRK0 and TRK1, which stand at the east ends of the edge rows; the result register's path to the port-0 pins takes the next clock. The 1.5 ns reserve is an 8.115 ns bound in ``constraints/func.sdc``.
-     - routed timing of the update stage at ss: +0.55 ns against the bound (``runs/runs.rst``, run 12); sign-off slack, which times the bound, passes in run 15
+     - routed timing of the update stage at ss: +0.55 ns against the bound (``runs/runs.rst``, Runs 12 to 14: slew, reset trees and the feed-through pins); sign-off slack, which times the bound, passes in run 15
    * - R7
      - The outline was sized before scan, and the east half is short of area.
      - serious
@@ -253,7 +253,7 @@ Rows D1 to D11 give its findings.
      - A fill goes to the lowest free lane even while that lane is still reading, and a higher lane may then stand idle; the rule is not work-conserving in that case (the ECO revision behaves the same).
      - minor
      - Not changed; doc/plan.rst (Work-conserving dispatch, Outcome) states the case.
-     - none: the case is listed in README.md (Known weaknesses)
+     - none: the case is listed in doc/verification.rst (Known weaknesses)
    * - D5
      - No figure for the cost or the timing of the new path from each lane's ``owed`` through ``lane_full`` into the fill and the queue; the ECO revision has +0.058 ns of setup.
      - moderate

@@ -2,16 +2,15 @@ Gibsons-CHAN integration notes
 ==============================
 
 ``gibsons_chan`` is a hard block on sky130hd with 14 SRAM macros.
-Release 1.3's base is run 33 (commit 1d0337a), whose sign-off run gives SIGNOFF PASS (``runs/runs.rst``, Release 1.3).
-Its ECO revision is run 34 (commit f8019c9, section The ECO revision).
-``make measure`` fails on both at ss, on SRAM clock pins only (Clocks).
+It comes in three revisions: the base (run 33, commit 1d0337a), the ECO revision (run 34, commit f8019c9) and the third revision (run 35, commit 76d5f3d).
+Each gives SIGNOFF PASS in its whole sign-off run (``runs/signoff/run33.txt``, ``run34.txt``, ``run35.txt``).
 The SoC places two instances, one for each uplink feed.
 Each instance has its own sample port, register port, report and output streams, scan ports and feed-through.
 The ID register returns the same value in both instances, so software tells them apart by their register port.
 
-Figures in Clocks and Supplies come from the final database of run 33 (``build/base/finish/final.*``).
-Release 1.3 keeps run 24's pins, outline, grid and scan chains, so the other sections give run 24's figures unless a row names another source; the views' figures in Views and The ECO revision are those of runs 24 and 26, and ``make views`` writes run 33's and run 34's alike.
-The views of that database are built by ``make views`` (see Views).
+Figures in Feed-through, Clocks and Supplies come from the final database of run 33 (``build/base/finish/final.*``).
+Run 33 has run 24's pins, outline, grid and scan chains, and the ECO steps change none of them, so Outline, Pins and Scan give run 24's figures.
+The check figures in Views come from the views of runs 24 and 26. ``make views`` builds and checks the views of runs 33, 34 and 35 in the same way, and passes on each (Runs, Release 1.4).
 Timing through the SRAMs rests on their typical-only Liberty with a 10% derate at ss and ff, so such figures are estimates.
 
 Outline
@@ -78,19 +77,13 @@ The register port (``cfg_*``, ``clk_cfg``, ``rst_cfg_n``) lies on the west edge 
 Feed-through
 ------------
 
-The feed-through carries a neighbour's 129-bit bus across the block on ``clk_ft`` (doc/interface.rst, Feed-through).
-``ft_out`` is ``ft_in`` delayed by two ``clk_ft`` edges, and is 0 while ``rst_ft_n`` is low.
+The feed-through carries a neighbour's 129-bit bus across the block on ``clk_ft``, with the timing of doc/interface.rst (Feed-through).
 
-* ``ft_in`` enters on the north edge and ``ft_out`` leaves on the south edge, on met2 at a 0.92 um pitch.
-* Bit 0 is westmost, at x 1,551.35 um, and bit 128 is at x 1,669.11 um.
-* Each ``ft_out`` bit lies at the same x as its ``ft_in`` bit (``gibsons_chan.pins.rpt``, run 24).
-* The span lies in the middle third of the die (x 1,142.03 to 2,284.05 um).
-* ``clk_ft`` and ``rst_ft_n`` enter on the north edge just east of ``ft_in[128]``.
-* ``clk_core`` enters on the south edge at x 1,670.95 um, on met2, 1.84 um east of ``ft_out[128]``.
+``ft_in`` and ``ft_out`` lie on met2 at a 0.92 um pitch, bit 0 westmost, each ``ft_out`` bit at the same x as its ``ft_in`` bit (Pins), and the span lies in the middle third of the die (x 1,142.03 to 2,284.05 um).
 
 The external budget is 5.0 ns each way, counted from the mean ``clk_ft`` arrival at the block's feed-through registers, as sign-off judges it (``constraints/func.sdc``, CLK_FT).
-That mean arrival, with the 5% derate, is 2.811 ns after the ``clk_ft`` pin at ss, 1.525 ns at tt and 0.989 ns at ff, in run 24 (``make measure``, ``build/base/reports/clocks_CORNER.rpt``, see Clocks).
-The top's ``clk_ft`` tree must therefore reach the block's pin early by that latency, as for every port budget.
+That mean arrival, with the 5% derate, is 2.040 ns after the ``clk_ft`` pin at ss, 1.159 ns at tt and 0.781 ns at ff, in run 33 (``make measure``, see Clocks).
+The top's ``clk_ft`` tree must reach the block's pin early by that latency (Clocks).
 The timing models carry these arcs with the tree latency included, so top-level timing on the models checks the whole path.
 
 Clocks
@@ -106,9 +99,7 @@ clk_ft    10.0 ns     north, x 1,670.03   260 register pins
 clk_cfg   40.0 ns     west, y 1,055.70    39 register pins
 ========  ==========  ==================  ===================================================
 
-Each clock has its own tree inside the block, from its pin.
-Each clock pin drives one clkbuf_4 at the row nearest the pin, 55 to 61 um away across the edge channel, and the clkbuf_4 drives a clkbuf_16 beside it (doc/plan.rst, Clock ports).
-``clk_core`` runs from there through a placed trunk to eight taps, each with a net for the registers and one for the clock gates and their copies (doc/plan.rst, Clock trees).
+Each clock has its own tree inside the block, from a clkbuf_4 at the row nearest its pin (doc/plan.rst, Clock ports), and ``clk_core`` runs through a placed trunk to eight taps (doc/plan.rst, Clock trees).
 
 The block is timed with a buf_2 driving each clock pin, as every input (``constraints/func.sdc``; the locked port limits name that driver).
 The top must drive each clock pin no slower than that: at most 0.20 ns of transition at the pin at ss, 0.12 ns at tt and 0.09 ns at ff, in both modes.
@@ -122,14 +113,12 @@ clk_ft    0.0146          0.0139          0.0127          0.201 / 0.122 / 0.087 
 clk_cfg   0.0147          0.0135          0.0120          0.201 / 0.120 / 0.085 ns
 ========  ==============  ==============  ==============  ==================================
 
-The loads come from the timing models (``build/base/views/gibsons_chan_CORNER.lib``, run 33), the slews from OpenSTA on the final SPEF of run 33 (OpenRCX, as sign-off extracts) with the SDC's buf_2.
-The hand-off SDC states ``set_max_transition -clock_path 0.250`` on each clock, so a top that reads it holds the block's clock paths to 0.250 ns.
-The hand-off Liberty states these limits as each clock pin's ``max_transition`` at its corner, from ``VIEW_CLOCK_TRANSITION`` in ``flow/views.mk``, and the model check fails where a clock pin's ``max_transition`` differs from them (Views, Model check; doc/design_review.rst, C2).
+The loads come from run 33's timing models (``gibsons_chan_CORNER.lib``), the slews from OpenSTA on run 33's final SPEF with the SDC's buf_2.
+The hand-off SDC states ``set_max_transition -clock_path 0.250`` on each clock.
+The hand-off Liberty states the edge above as each clock pin's ``max_transition`` at its corner (``VIEW_CLOCK_TRANSITION`` in ``flow/views.mk``), and the model check fails where it differs (doc/design_review.rst, C2).
 
-The latency that the top must allow for depends on the transition at the pin.
-The timing models give it as the earliest and latest clock arrival at the block's registers, as a table over the input transition.
-The next table gives the models' figures at the first and last points of that table, an input transition of 0 ns and of about 1.0 ns, from the rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (``build/base/views/gibsons_chan_CORNER.lib``, run 33).
-The figures include the derates of the functional constraints (Views, Timing models).
+The timing models give the clock latency that the top must allow for as the earliest and latest arrival at the block's registers over the input transition at the pin.
+The next table gives run 33's models at an input transition of 0 ns and of about 1.0 ns (rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path``), derates included (Timing models).
 
 =======  ========  =================  =================
 corner   clock     earliest (ns)      latest (ns)
@@ -145,8 +134,7 @@ ff       clk_ft    0.620 to 0.697     0.699 to 0.785
 ff       clk_cfg   0.755 to 0.831     0.876 to 0.960
 =======  ========  =================  =================
 
-``make measure`` reads the same trees as sign-off sees them, on OpenRCX's extraction (``build/base/finish/final.CORNER.spef``), with a buf_2 driving each clock pin and the 5% derate (``build/base/reports/clocks_CORNER.rpt``, run 33).
-Latency is given at the register and SRAM clock pins.
+``make measure`` reads the trees on OpenRCX's extraction, with a buf_2 driving each clock pin and the 5% derate, at the register and SRAM clock pins (``build/base/reports/clocks_CORNER.rpt``, run 33).
 
 =======  ========  ===========  ============  ===========  =========
 corner   clock     min (ns)     mean (ns)     max (ns)     skew (ns)
@@ -162,33 +150,19 @@ ff       clk_ft    0.774        0.781         0.789        0.014
 ff       clk_cfg   0.921        0.957         0.962        0.041
 =======  ========  ===========  ============  ===========  =========
 
-Sign-off of run 33 reads a ``clk_core`` insertion delay of 3.727 ns, a skew of 0.222 ns and a port skew of 0.077 ns, with derates included (``runs/signoff/run33.txt``).
+Sign-off's insertion delay, skew and port skew of each revision, with derates included, stand in The ECO revision.
 The SRAM clock pins lie within 0.144 ns of the mean register latency at ss, in run 33 (``build/base/reports/clocks_ss.rpt``).
 
-``make measure`` holds every register and SRAM clock pin to a slew of 0.150 ns at every corner, and every other pin of the trees to the SDC's 0.250 ns.
-In run 33 every tree pin lies within 0.250 ns at ss, tt and ff (0.220 ns at the worst, at ss).
-At ss two SRAM clock pins read over 0.150 ns: ``u_tracker.u_trk1.u_macro/clk0`` 0.173 ns and ``u_fft.u_fft256b.u_macro/clk0`` 0.155 ns (``runs/sram_clock_slews_run33.txt``); at tt they read 0.106 and 0.095 ns, and every clock pin at tt and ff lies within 0.150 ns.
-Sign-off's own clock-pin limit of 150 ps at tt passes, with 83.7 ps at the worst register clock pin (``runs/signoff/run33.txt``, ``clock_slew_ps``); that check counts the register clock pins and not the SRAM clock pins.
-The SRAM pins' miss at ss is open (``signoff/pending``, ``clock_pin_slew``).
+``make measure`` holds every register and SRAM clock pin to a slew of 0.150 ns at every corner (doc/verification.rst, Own checks).
+At ss two SRAM clock pins read over 0.150 ns, ``u_tracker.u_trk1.u_macro/clk0`` 0.173 ns and ``u_fft.u_fft256b.u_macro/clk0`` 0.155 ns, against 0.106 and 0.095 ns at tt (``runs/sram_clock_slews_run33.txt``; ``signoff/pending``, ``clock_pin_slew``).
+Sign-off's clock-pin limit of 150 ps at tt counts the register clock pins only, and passes (The ECO revision gives each revision's worst pin).
 
-Port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin (``constraints/func.sdc``, PORT BUDGETS).
-The top's clock tree must deliver each clock to the pin early by the block's own latency, so that the registers on both sides of a port see the same edge.
+Port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin (``constraints/func.sdc``, PORT BUDGETS), so the top's clock tree must deliver each clock to the pin early by the block's own latency.
 
 Resets
 ------
 
-Each reset is active low, asserted asynchronously and released through a two-flop synchronizer in its own domain (doc/plan.rst, Clocks, resets and modes).
-In test mode the reset pins drive the flops directly.
-
-==========  ==============  =========================================================
-reset       minimum length  effect of this reset alone
-==========  ==============  =========================================================
-rst_core_n  160 ns          clk_core state returns to idle; tracker clear of 512 clocks follows; ``rpt_ready``, ``out_valid`` and ``cfg_ack`` stay low until the core is ready
-rst_cfg_n   160 ns          the clk_cfg front end returns to idle; core registers keep their values
-rst_ft_n    40 ns           the feed-through registers clear and ``ft_out`` is 0
-==========  ==============  =========================================================
-
-The minimum lengths come from doc/plan.rst (Clocks, resets and modes).
+Each reset is active low. doc/plan.rst (Clocks, resets and modes) gives its synchronizer, minimum length and effect, and the reset pins in test mode.
 Each reset pin must reach its synchronizers within 4.8 ns in functional use and 20 ns in ``shift`` (``constraints/func.sdc``, RESETS).
 doc/interface.rst (Register port) gives the outcome of a reset during a register access.
 
@@ -204,20 +178,19 @@ VDD     26        60 um        111.68 to 1,611.68
 VSS     27        60 um        81.68 to 1,641.68
 ======  ========  ===========  ============================
 
-Both ends of every strap must be joined, since the block's IR drop was judged with all 106 ends fed.
+Both ends of every strap must be joined, since the block's IR drop is judged with all 106 ends fed.
 The top's met5 straps stop at the block's edges, because the abstract blocks met5 over the die.
 
 The static IR drop limit is 3% per rail (``signoff/gibsons_chan.limits.toml``, ``ir_drop_pct``).
-The block drops 0.76% (13.6 mV of 1.80 V) from its strap ends, at sign-off of run 33 (``runs/signoff/run33.txt``).
-Drops of the two levels add, so the top's grid may drop at most 2.25% (40.5 mV, rounded down) per rail to the strap ends of each instance.
+The block drops 0.76% (13.6 mV of 1.80 V) from its strap ends at sign-off of run 33, and 0.76% (13.7 mV) in runs 34 and 35.
+Drops of the two levels add, so the top's grid may drop at most 40.3 mV (2.24%) per rail to the strap ends of each instance: 54.0 mV less 13.7 mV, rounded down.
 Sign-off of run 33 gives 310.9 mW on the workload at tt, 109.3 mW of it in the macros and 56.4 mW in the clock network, which is about 173 mA per rail for each instance (``runs/signoff/run33.txt``).
 The macro power rests on the SRAMs' typical view and is an estimate.
 
 Scan and test ports
 -------------------
 
-The block has full scan with 8 chains (doc/interface.rst, Scan).
-In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and every clock runs at 25 MHz.
+The block has full scan with 8 chains. doc/interface.rst (Scan) gives shift mode and the scan pins' use and external delays.
 
 =======  ========  ===============  ========================================
 chain    clock     flops per chain  pins
@@ -228,11 +201,9 @@ chain    clock     flops per chain  pins
 7        clk_cfg   39               ``scan_in[7]``, ``scan_out[7]``
 =======  ========  ===============  ========================================
 
-Chain lengths come from ``build/base/reports/scan_chains.rpt`` of run 24.
-``make scan-flush`` shifts a pattern through every chain of run 24's final netlist and passes (``runs/runs.rst``, Run 24).
+Chain lengths come from ``build/base/reports/scan_chains.rpt`` of run 24, and run 33 has the same 22,956 registers.
+``make scan-flush`` shifts a pattern through every chain of the final netlist (doc/verification.rst, Own checks).
 No chain crosses a clock domain, so the chains hold no lockup latch.
-Each ``scan_in`` and ``scan_out`` pin takes 40% of its chain's clock period as external delay (doc/interface.rst, Scan).
-In functional use ``scan_en``, ``test_mode`` and ``scan_in`` must be held at 0.
 The top can chain the two instances' chains of one clock or bring out all 16 chains.
 
 Registers
@@ -243,10 +214,10 @@ doc/interface.rst (Registers) gives the register map, the handshake of the regis
 Views
 -----
 
-``make views`` builds the hand-off views from the final database of a revision into ``$(BUILD)/views``, with ``BUILD=build/base`` (the default) or ``BUILD=build/eco``.
+``make views`` builds the hand-off views from the final database of a revision into ``$(BUILD)/views``, with ``BUILD=build/base`` (the default), ``BUILD=build/eco``, or ``BUILD=build/eco3 ECO_BUILD=build/eco3 ECO_REVISION=3``.
 It needs ``$(BUILD)/finish/final.odb``, ``final.gds``, ``final.v`` and ``final.ss.spef``, ``final.tt.spef`` and ``final.ff.spef``, and fails on a missing file, a tool error or a failed check.
 ``flow/views.mk`` holds the rules, ``flow/views_*.tcl`` the scripts and ``scripts/views_*.py`` the steps that write or edit files.
-The functional constraints of a revision are ``constraints/func.sdc`` for the base and ``constraints/eco_func.sdc`` for the ECO revision.
+The functional constraints of a revision are ``constraints/func.sdc`` for the base and ``constraints/eco_func.sdc`` for the ECO and third revisions.
 
 ===============================  ==============  ==================================================================
 file                             corner or mode  content
@@ -273,15 +244,13 @@ It is written from the final database and the corner's SPEF with propagated cloc
 The models carry the derates of the functional constraints (5% on cells and wires, 10% on the SRAM macros) in every arc.
 ``write_timing_model`` keeps the derates in the setup and hold arcs of the inputs, in the minimum pulse width and in the minimum period.
 It leaves them out of the clock-to-output arcs and out of the clock tree latency arcs (``min_clock_tree_path``, ``max_clock_tree_path``).
-This was found on run 20's base at ss, by writing the model with the derates on the whole design, on clock paths only, on data paths only, on every instance, and with none.
-The input arcs changed with each of these, and the clock-to-output and clock tree arcs did not change at all.
+On run 20's base at ss the input arcs change with the derates and the other two kinds do not (Design history, Views).
 OpenSTA's own ``write_timing_model`` drops the derates from every arc, so it is not used.
 ``flow/views_model.tcl`` therefore times the flat block at every clock slew and output load of those two kinds of table, with the derates and without them.
 ``scripts/views_model_derates.py`` writes the arrival with the derates into each entry, and a comment at the head of the model says so.
-An entry as ``write_timing_model`` wrote it must lie within 25 ps of the arrival without the derates, or the build fails.
-This shows that each entry is mapped to the clock slew and load that it stands for.
+An entry as ``write_timing_model`` wrote it must lie within 25 ps of the arrival without the derates, which shows that each entry is mapped to its clock slew and load, or the build fails.
 ``check/model_CORNER_derates.rpt`` lists the change per clock, and ``check/model_CORNER_raw.lib`` keeps the model as written.
-At ss the derates move the early clock-to-output entries by -0.56 to -0.15 ns and the late ones by +0.15 to +0.56 ns, the earliest clock tree latency by -0.19 to -0.08 ns and the latest by +0.09 to +0.23 ns, in both revisions (``check/model_ss_derates.rpt``).
+At ss the derates move the early clock-to-output entries by -0.56 to -0.15 ns and the late ones by +0.15 to +0.56 ns, the earliest clock tree latency by -0.19 to -0.08 ns and the latest by +0.09 to +0.23 ns, in runs 24 and 26 (``check/model_ss_derates.rpt``).
 The top therefore needs no margin of its own on the block's outputs.
 
 The models are of mode ``func`` only.
@@ -298,7 +267,7 @@ The file defines ``gibsons_chan_exceptions INSTANCE CORNER CLOCKS``, which sets 
 CORNER is the corner of the model in use, and CLOCKS pairs each clock pin of the block with the top's clock on it, for example ``{clk_core core_clock clk_ft ft_clock clk_cfg cfg_clock}``.
 ``flow/views_exceptions.tcl`` finds the exceptions at each corner by query: it takes each exception of the functional constraints away in turn and keeps those that change the worst path of a port.
 ``scripts/views_exceptions.py`` then writes the file from the three corners.
-In both revisions two exceptions of the block reach its ports:
+In every revision two exceptions of the block reach its ports:
 
 * The bound from ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata[15:0]`` to the ``clk_core`` registers, since the host holds them stable until ``cfg_ack``, and the false hold paths from ``clk_cfg`` to ``clk_core`` on the same pins.
 * The bound from ``rst_core_n``, ``rst_ft_n`` and ``rst_cfg_n`` to their synchronizers.
@@ -319,29 +288,10 @@ The port groups are found by query: each bus or single port at each clock at whi
 For each group, the bit with the worst flat slack is timed on the model, for setup and for hold where the group has them.
 The check fails where that slack differs from the flat block's by more than 5 ps, where one side has a path that the other lacks, and where the model's clock tree latency differs from the flat block's by more than 5 ps.
 The report also gives the largest difference over every bit.
-``make views-bad`` shows the check failing at ss on three bad inputs: the model as ``write_timing_model`` writes it, the corrected model with an exceptions file that sets nothing, and the model with ``clk_core``'s ``max_transition`` at 1.0 ns and ``clk_ft``'s removed (``check/bad_raw_model_ss.rpt``, ``check/bad_no_exceptions_ss.rpt``, ``check/bad_clock_pins_ss.rpt``).
+``make views-bad`` runs the check on three bad inputs (doc/verification.rst, Own checks).
 
-The model checks of both revisions pass at every corner, with 26 port groups, 44 setup and hold checks of their worst bits and 12 clock tree latencies each.
-The clock tree latencies agree to the picosecond.
-
-========  ======  ======  ====================================  ==================================
-revision  run     corner  largest difference, worst bits (ns)   largest difference, all 1,062 (ns)
-========  ======  ======  ====================================  ==================================
-base      24      ss      0.002                                 0.004
-base      24      tt      0.002                                 0.002
-base      24      ff      0.001                                 0.002
-ECO       26      ss      0.002                                 0.004
-ECO       26      tt      0.002                                 0.002
-ECO       26      ff      0.001                                 0.002
-========  ======  ======  ====================================  ==================================
-
-The figures come from ``check/model_CORNER.rpt`` in ``build/base/views/`` and ``build/eco/views/``.
-The base's views come from ``make views BUILD=build/base`` on run 24's final database, with the views scripts uncommitted on top of commit 45d5f76 (``build/base/views/MANIFEST.txt``).
-Commit 8c3ef77 changes no views script.
-The ECO revision's views come from ``make views BUILD=build/eco`` on run 26's final database, with the views scripts uncommitted on top of commit 8c3ef77 (``build/eco/views/MANIFEST.txt``).
-Commit 9e5f9df holds those views scripts.
-On the base of run 24, ``make views-bad`` fails as it must: the model as written misses the flat block by up to 0.375 ns at the outputs and 0.211 ns in clock tree latency, and without the exceptions file the ``cfg_*`` setup checks move by 22.51 to 22.57 ns, the reset checks lose their paths and the ``cfg_*`` hold checks appear (``build/base/views/check/bad_raw_model_ss.rpt``, ``bad_no_exceptions_ss.rpt``).
-``make views-bad`` was not run on the views of run 26.
+The model checks of runs 24 and 26 pass at ss, tt and ff, with 26 port groups, 44 setup and hold checks of their worst bits and 12 clock tree latencies each.
+The worst bits differ by at most 0.002 ns, all 1,062 bits by at most 0.004 ns, and the clock tree latencies agree to the picosecond (``check/model_CORNER.rpt``; Design history, Views).
 
 Constraints
 ~~~~~~~~~~~
@@ -349,82 +299,51 @@ Constraints
 Each mode's SDC is written from a session that read the mode's constraints on the final database with both corners, so helper procedures and sourced files are resolved into ports, pins and clocks.
 Port delays keep their reference pin, the register nearest the mean clock arrival.
 Each file is read back in a new session on ``gibsons_chan.v`` with the ss and ff SPEF, and the check fails on any message while reading, an unmatched object among them, or a worst or total slack that differs from the mode's own SDC by more than 1 ps (``check/sdc_MODE.rpt``).
-The read-backs of both revisions pass with no message while reading, and give the worst slacks below with no negative slack (``check/sdc_func.rpt``, ``check/sdc_shift.rpt`` in ``build/base/views/`` and ``build/eco/views/``).
-
-========  ======  ======  ================  ===============
-revision  run     mode    setup, ss (ns)    hold, ff (ns)
-========  ======  ======  ================  ===============
-base      24      func    +0.541            +0.107
-base      24      shift   +9.876            +0.107
-ECO       26      func    +0.058            +0.107
-ECO       26      shift   +9.864            +0.107
-========  ======  ======  ================  ===============
-
-The read-back times with the layout tool's timer.
-Sign-off of run 24 gives setup +0.581 ns at ss and hold +0.107 ns at ff in ``func``, and setup +9.877 ns and hold +0.107 ns in ``shift`` (``runs/signoff/run24.txt``).
-On run 24's files the layout tool's timer reads +0.541 ns in ``func`` where sign-off reads +0.581 ns (``runs/flow_timing.rst``, Timer).
-Sign-off of run 26 gives setup +0.058 ns and hold +0.107 ns in ``func``, and setup +9.865 ns and hold +0.107 ns in ``shift`` (``runs/signoff/run26.txt``).
+The read-backs of runs 24 and 26 pass with no message while reading and no negative slack in either mode (``check/sdc_MODE.rpt``; Design history, Views).
+They time with the layout tool's timer (Flow timing against sign-off, Timer), whose slacks Design history (Views) sets beside sign-off's.
 The views' SDC keeps the ``set_driving_cell`` of the functional constraints, as the block was signed off with it.
 
 The ECO revision
 ----------------
 
-The ECO revision adds the hysteresis margin and the overrun flag to the base of run 24.
-Run 26 builds both ECO steps on run 24's routed database with the scripts of commit 8c3ef77 (``runs/runs.rst``, Run 26).
-Its whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (``runs/signoff/run26.txt``).
-Macros, pins, outline, clock trees and power grid are those of run 24.
-The frozen check compares run 26's layout with run 24's (``build/base/finish/final.def``) and finds no change of pins, pin order, outline or clock tree.
-The whole revision adds 519 cells, removes 194, resizes 0 and moves 5, and reroutes 2,303 nets (sign-off of run 26, frozen check).
-Every table above holds for it except where a figure comes from timing or power.
-Its views come from ``make views BUILD=build/eco`` on its own final database, with the same scripts (Views).
+The ECO revision adds the hysteresis margin and the overrun flag to the base (doc/plan.rst, Engineering changes).
+Run 34 builds both ECO steps on run 33's routed database with the scripts of commit f8019c9, and its whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (``runs/signoff/run34.txt``).
+The frozen check finds no change of pins, pin order, outline or clock tree against run 33, so every table above holds for it except where a figure comes from timing or power.
+Its views come from ``make views BUILD=build/eco``, and its timing models, SDC, latencies and IR drop must be taken from there and from its own sign-off run.
 
-* Registers 0x10 (HYST) and 0x11 (OVRN), reserved and read as 0 in the base, hold the step margin and the sticky overrun flag; doc/interface.rst (Registers) gives their fields and reset values.
-* The ID register's revision field reads 0x02 in the ECO revision and 0x01 in the base (doc/interface.rst, Registers).
-* The tracker's update moves a window only when the offset passes half a bin plus the margin.
-* New flops join existing clock leaves and scan chains, so chain lengths grow by those flops.
-  Sign-off counts 22,970 registers in run 26 and 22,956 in run 24.
-  ``clk_core`` reaches 22,699 register and SRAM clock pins in run 26, against 22,685 in run 24 (``build/eco/reports/clocks_ss.rpt``).
-  In run 26 the chains hold 3,781, 3,776, 3,777, 3,776, 3,781, 3,780, 260 and 39 flops, and ``make scan-flush BUILD=build/eco`` passes on all eight (``runs/runs.rst``, Run 26).
-* Timing models, SDC, latencies and the IR drop figure must be taken from the ECO revision's own views and sign-off run.
+* Registers 0x10 (HYST) and 0x11 (OVRN), reserved and read as 0 in the base, hold the step margin and the sticky overrun flag, and the ID register's revision field reads 0x02 (doc/interface.rst, Registers).
+* The 14 new flops join existing clock leaves and scan chains, so ``clk_core`` has 14 more sinks and the chains grow by those flops (22,970 registers at sign-off).
+  The chain lengths of run 34 are not recorded. On run 24's base (run 26) the chains hold 3,781, 3,776, 3,777, 3,776, 3,781, 3,780, 260 and 39 flops.
+* Step 1 adds or moves 288 cells and step 2 252, against the limit of 300 (``build/eco/reports/6_eco1_cells.rpt``, ``6_eco2_cells.rpt``). Sign-off's frozen check on the whole revision counts 515 cells added, 250 removed, 13 resized and 14 moved, and 2,387 nets rerouted. It was not run on each step of run 34 alone.
+* ``make measure`` fails at ss on the base's two SRAM clock pins and on nine register clock pins of one leaf in ``u_tracker.g_memory[1].u_update`` at 0.154 ns, where ECO 1's flops joined it, and passes at tt and ff (``signoff/pending``, ``clock_pin_slew``). The ECO steps add and resize no tree cell.
 
-The two steps change the layout as follows:
+The third revision
+~~~~~~~~~~~~~~~~~~
 
-====================================  ==========  ==========
-figure                                ECO 1       ECO 2
-====================================  ==========  ==========
-added or moved (step count)           290         248
-limit                                 300         300
-cells_added (sign-off)                285         243
-cells_removed (sign-off)              167         36
-cells_resized (sign-off)              0           0
-cells_moved (sign-off)                0           5
-nets_rerouted (sign-off)              1,221       1,325
-====================================  ==========  ==========
+The third revision adds work-conserving dispatch (ECO 3) to the ECO revision (doc/plan.rst, Work-conserving dispatch).
+Run 35 builds step 6_eco3 on run 34's routed database with the scripts of commit 76d5f3d, and its whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (``runs/signoff/run35.txt``).
+The frozen check finds no change of pins, pin order, outline or clock tree against run 34.
+Its views come from ``make views`` with the third revision's settings (Views).
 
-The step counts come from ``build/eco/reports/6_eco1_cells.rpt`` and ``6_eco2_cells.rpt`` of run 26.
-The step count of ECO 1 holds 5 antenna diodes (diode_2), which sign-off's frozen figures leave out (``runs/runs.rst``, Run 26).
-Step 2 moves 5 cells of ``u_regs`` and its neighbours by 0.46 to 0.92 um.
-Sign-off's figures come from the frozen check run on each step alone (``build/signoff/eco_step1_frozen/report.json``, ``eco_step2_frozen/report.json``, and ``runs/signoff/run26.txt``).
-Each of those two runs fails one item, because ``[frozen] except`` names the new flops of the other step as well (``runs/runs.rst``, Run 23 and Run 26).
-The whole revision counts 9 cells fewer added and 9 fewer removed than the two steps together.
+* ECO 3 adds no register, so registers, scan chains and clock sinks are the ECO revision's. The ID register's revision field reads 0x03.
+* The step adds or moves 251 cells against the limit of 300: 239 added, 18 removed, 22 resized and 12 moved (``build/eco3/reports/6_eco3_cells.rpt``). Sign-off's frozen check counts 238 added, 18 removed, 22 resized and 12 moved, and 1,313 nets rerouted. In the four frozen runs on record (runs 34 and 35 and the two ECO steps of run 34) its count of cells added is the step's count less the antenna diodes that the step placed. The step's one more cell is ``ANTENNA_123`` (``diode_2``) on ``scan_en_2_35``, placed by step 6_eco3 on a net that it rerouted. The diode takes a site and stands in the layout, so 239 is the count of cells added.
+* ``make measure`` fails at ss on the ECO revision's 11 pins, and passes at tt and ff.
 
-=====================================  ============  ============
-figure (sign-off)                      run 24        run 26
-=====================================  ============  ============
-``clk_core`` insertion delay (ns)      3.858         3.862
-clock skew (ns)                        0.324         0.325
-port skew (ns)                         0.152         0.150
-clock-pin slew at tt (ps)              85.4          89.9
-setup, ``func``, ss (ns)               +0.581        +0.058
-hold, ``func``, ff (ns)                +0.107        +0.107
-setup, ``shift``, ss (ns)              +9.877        +9.865
-registers                              22,956        22,970
-IR drop (%)                            0.74          0.74
-IR drop (mV)                           13.4          13.4
-power at tt (mW)                       306.7         307.0
-=====================================  ============  ============
+=====================================  ==========  ==========  ==========
+figure (sign-off)                      run 33      run 34      run 35
+=====================================  ==========  ==========  ==========
+``clk_core`` insertion delay (ns)      3.727       3.733       3.733
+clock skew (ns)                        0.222       0.227       0.236
+port skew (ns)                         0.077       0.074       0.073
+clock-pin slew at tt (ps)              83.7        94.7        94.7
+setup, ``func``, ss (ns)               +0.584      +0.058      +0.052
+hold, ``func``, ff (ns)                +0.114      +0.114      +0.114
+setup, ``shift``, ss (ns)              +9.001      +8.988      +8.988
+registers                              22,956      22,970      22,970
+IR drop (%)                            0.76        0.76        0.76
+IR drop (mV)                           13.6        13.7        13.7
+power at tt (mW)                       310.9       311.2       311.4
+clock power (mW)                       56.4        56.5        56.6
+=====================================  ==========  ==========  ==========
 
-Figures come from ``runs/signoff/run24.txt`` and ``runs/signoff/run26.txt``.
-The ECO revision's setup slack at ss is +0.058 ns, against +0.581 ns in run 24.
-``make measure`` on run 26 fails at ss on the same pin as the base: ``u_fft.u_fft256a.u_macro/clk0`` reads 0.160 ns against 0.150 ns (``build/eco/reports/clocks_ss.rpt``).
-The worst clock pin of run 26 reads 0.096 ns at tt and 0.071 ns at ff (``build/eco/reports/clocks_tt.rpt``, ``clocks_ff.rpt``).
+Figures come from ``runs/signoff/run33.txt``, ``run34.txt`` and ``run35.txt``.

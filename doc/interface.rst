@@ -104,7 +104,7 @@ Resets at the register port:
 * ``rst_core_n`` while ``cfg_ack`` is high: ``cfg_ack`` falls at the third ``clk_cfg`` edge at the latest; ``cfg_rdata`` keeps the value captured when ``cfg_ack`` rose. A request still held when the core leaves reset is performed again.
 * A request raised while ``rst_cfg_n`` is low is performed by the core and acknowledged after the reset.
 * A request dropped during a TRK_ENTRY read lets the tracker read finish, gives no acknowledge, and makes the next request wait for that read.
-* ``rst_cfg_n``: ``cfg_ack`` and ``cfg_rdata`` clear. A core access already performed is not repeated; if the host still holds ``cfg_req`` after the reset, ``cfg_ack`` rises again with the same read data.
+* ``rst_cfg_n``: ``cfg_ack`` and ``cfg_rdata`` clear. A core access already started completes once and is not repeated; if the host still holds ``cfg_req`` after the reset, ``cfg_ack`` rises again with the same read data.
 
 Registers
 ---------
@@ -136,21 +136,31 @@ A coefficient written while lanes run takes effect at the next window job that s
 The base revision holds RSVD0 and RSVD1 at 0x10 and 0x11.
 The ECO revision holds HYST and OVRN there, and every other register is the same in both.
 
-HYST sets the step threshold T = 2048 + 128 m offset LSBs (half a bin plus m/32 bin) of the step rule in doc/plan.rst (Engineering changes).
-The window moves up when the sum of offset and addend is at least T, and down when it is below -T.
+HYST[3:0] is the margin m of the step rule, which sets the step threshold T = 2048 + 128 m offset LSBs, half a bin plus m/32 bin (doc/plan.rst, Hysteresis margin).
 With m = 0 from reset the ECO revision steps exactly as the base does.
 A write takes cfg_wdata[3:0], so m runs from 0 to 15 and a write of 16 gives 0.
-A write is performed at a ``clk_core`` edge w.
-An update (sweep step or report) whose E3 loads its result at edge w+2 or later uses the new margin, and one at edge w+1 or earlier uses the old margin.
-So a report accepted at edge a uses the new margin when w <= a+1 and the old one when w >= a+3; at w = a+2 it uses the new margin only when it waited one clock for the sweep's slot.
 
-OVRN[0] is set when a window closes with a job of its own not started, or when a job finds the dispatch queue full (doc/plan.rst, Engineering changes).
-It stays set until a write with cfg_wdata[0] = 1 clears it; a write with cfg_wdata[0] = 0 and a read leave it as it is.
-A set at the edge of the clearing write leaves the flag at 1.
+Timing of a HYST write performed at ``clk_core`` edge w:
+
+* An update (sweep step or report) whose E3 loads its result at edge w+2 or later uses the new margin, and one at edge w+1 or earlier uses the old margin.
+* A report accepted at edge a, whose E3 falls as doc/plan.rst (Update pipeline) gives, uses the new margin when w <= a+1 and the old one when w >= a+3. At w = a+2 it uses the new margin only when it waited one clock for the sweep's slot.
+* The sweep steps of one window can use two margins, the old one before the write and the new one after it. Every step uses exactly one of them.
+
+OVRN[0] is a sticky flag of dispatch's overrun condition (doc/plan.rst, Overrun flag).
+Let c be the clock in which the transform emits the 1,018th position of spectrum m+1.
+
+* Window m, when a job of its own is still not started then, in the queue or in a next-job register, sets the flag from edge c+3.
+* A job that finds the dispatch queue full at its E3 in clock e sets the flag from edge e+2.
+* A write with cfg_wdata[0] = 1 clears the flag at the edge of the write. A write with cfg_wdata[0] = 0 changes nothing.
+* A clear and a set at the same edge leave the flag at 1, so no overrun is lost.
+* A read returns the flag as held before the edge of the read, and does not clear it.
+* Jobs that the sweep yields while CTRL[0] is 0 are not queued, so they never set the flag.
+* A result held by ``out_ready`` low does not set the flag by itself. It sets the flag when the lanes, being full, leave a job of the window unstarted when the window closes, or when jobs fill the queue while the lanes cannot start them and a new job finds it full.
 
 Resets and the ECO registers:
 
 * ``rst_core_n`` alone: HYST and OVRN return to 0, and the jobs that the reset discards do not set OVRN.
+* A write to HYST or OVRN still held by the host when ``rst_core_n`` ends is performed again on the reset values (Register port). For OVRN this is a second clear. For HYST it sets the margin again.
 * ``rst_cfg_n`` alone: HYST and OVRN keep their values. A write that the core has performed is not performed again.
 * ``rst_cfg_n`` alone while a write to HYST or OVRN is in the crossing and not yet performed: the host still holds ``cfg_req`` (Register port), so the core performs the write once, on the values it holds, and ``cfg_ack`` rises after the reset. A HYST write sets the margin and an OVRN write with bit 0 set clears the flag, as without the reset.
 

@@ -103,21 +103,22 @@ The intermediate sums dr - di, dr + di and -dr - di are formed at 17 bits before
 The output z_n for n = 0 to 7 is (1/8) sum_i y_i exp(+j 2 pi i n / 8), less rounding.
 The lane keeps z_4 to z_7.
 When base and parity are both odd, it negates them (sat16, so -32768 gives 32767), which undoes the sign flip of an odd bin shift at a hop of 512.
-The result is one 144-bit word: {id[9:0], base[1:0], block[3:0], z_4, z_5, z_6, z_7}, each z as {I[15:0], Q[15:0]}.
-base[1:0] lets the demodulator see the block in which its window stepped by one bin.
+The result is one 144-bit word in the format of ``out_data`` (doc/interface.rst, Output).
+Its field base[1:0] lets the demodulator see the block in which its window stepped by one bin.
 sat16 clips to -32768 and 32767.
 Each lane has its own clock gate (``chan_clk_gate``), open while the lane holds a job or a result.
 
 Output
 ~~~~~~
 
-``chan_out`` takes lane results round-robin into a 4-entry FIFO of 144-bit words and presents them on ``out_valid``/``out_data``.
+``chan_out`` takes lane results round-robin into a 4-entry FIFO of 144-bit words and presents them on ``out_valid``/``out_data`` (doc/interface.rst, Output).
 The round-robin priority starts at the lane above the one granted last and stays where it is through clocks with no grant.
 A grant decided in clock c raises that lane's ``res_ready`` in clock c+1, and the result is taken at the edge that ends it.
 The lane whose result is taken at the end of clock c is passed over by clock c's grant, and clock c gives no grant when the FIFO holds 4 words after the edge that ends it.
-``tests/unit/out`` checks these rules in every clock; the order is not seen at the port (doc/interface.rst, Output).
+The order is not seen at the port.
 A full FIFO holds the lanes' results.
-Each lane keeps up to 5 results, so that 7 lanes that finish in the same clock can still restart every 8 clocks, and a lane with 5 results waiting takes no new job.
+Each lane keeps up to 5 results, so that 7 lanes that finish in the same clock can still restart every 8 clocks.
+A lane with 5 jobs started and not taken is full and starts no new job (Engineering changes, Work-conserving dispatch).
 
 Burst tracker and dispatch
 --------------------------
@@ -173,8 +174,8 @@ A read of a word in the same edge as its write returns unknown data and is never
 The results of the three older operations on the same memory (in E3, E4 and E5) are forwarded into E3 by a 4-way select.
 
 A report accepted at edge a loads the face register at edge a when its memory's slot is free, else at edge a+1.
-Its entry is written at edge a+4 or a+5, and its effect reaches dispatch one edge earlier.
-``rpt_ready`` is registered and low for one clock after each accepted report, so the port takes at most one report every two clocks.
+So its E3 falls at edge a+3 or a+4, when its effect reaches dispatch, and its write (E4) one edge later.
+``rpt_ready`` and the timing of a report at the port are in doc/interface.rst (Reports).
 
 Sweep
 ~~~~~
@@ -195,11 +196,11 @@ Each lane has a next-job register, so all lanes start on the window's first cloc
 A job that finds the queue full is not dispatched that block.
 At each report's E3, dispatch compares the report's id with every waiting job, in the queue and in the next-job registers.
 An update or open replaces the job's base with the new entry's base; a close cancels the job.
-A report accepted at edge a therefore affects every job of its id that a lane starts at edge a+5 or later.
+doc/interface.rst (Reports) gives the first lane start that a report affects.
 Dispatch keeps an internal overrun condition: a window that closes with a job of its own still waiting, or a job that found the queue full.
 It is the registered signal ``dsp_overrun``, high for one clock two clocks after the clock that emits the 1,018th position of spectrum m+1 when a job of window m still waits, and one clock after a job finds the queue full.
 L and Q are set by the model (see Size and sizing).
-In the base and the ECO revision the queue head and the preloaded jobs go to next-job registers whatever the state of the lane's results; the third revision changes this (Engineering changes, Work-conserving dispatch).
+The third revision changes how jobs fill the next-job registers (Engineering changes, Work-conserving dispatch).
 
 Register port
 -------------
@@ -212,7 +213,7 @@ The level is synchronized back by two ``clk_cfg`` flops.
 ``cfg_ack`` and ``cfg_rdata`` are ``clk_cfg`` registers; ``cfg_rdata`` captures the held read data in the edge at which ``cfg_ack`` rises.
 ``rst_core_n`` is also synchronized into ``clk_cfg`` by two flops, and while the core is in reset that signal synchronously clears the acknowledge synchronizer and ``cfg_ack``.
 So ``cfg_ack`` changes only at a ``clk_cfg`` edge.
-An indirect tracker read (register TRK_ENTRY) takes one report slot of its memory by holding ``rpt_ready`` low, and returns its data within 10 ``clk_core`` clocks of the request reaching the tracker.
+An indirect tracker read (register TRK_ENTRY) takes one report slot of its memory (doc/interface.rst, Reports), and returns its data within 10 ``clk_core`` clocks of the request reaching the tracker.
 
 Feed-through
 ------------
@@ -239,14 +240,13 @@ In test mode (``test_mode`` = 1) the reset pins drive the flops directly.
 reset                   minimum length   effect of this reset alone
 ======================  ===============  ===========================================================
 rst_core_n              160 ns           all clk_core state returns to idle; the FFT restarts and discards its first spectrum; lanes and output FIFO empty; tracker entries close; ``rpt_ready``, ``out_valid`` and ``cfg_ack`` stay low until the core is ready; core registers return to their reset values
-rst_cfg_n               160 ns           the clk_cfg front end returns to idle; a core access already started completes once and is not repeated; core registers keep their values
+rst_cfg_n               160 ns           the clk_cfg front end returns to idle; core registers keep their values (doc/interface.rst, Register port)
 rst_ft_n                40 ns            the feed-through registers clear and ``ft_out`` is 0
 ======================  ===============  ===========================================================
 
 160 ns is four ``clk_cfg`` cycles, which covers the two-flop synchronizer of ``rst_core_n`` into ``clk_cfg`` and the clear that follows.
 
-Modes are ``func`` and ``shift``.
-In ``shift`` every clock runs at 40.0 ns with ``scan_en`` = 1 and ``test_mode`` = 1.
+Modes are ``func`` and ``shift`` (doc/interface.rst, Scan).
 The lane clock gates and the six delay-line clock gates of the transform take ``scan_en`` as their test enable.
 
 Unit interfaces
@@ -281,8 +281,7 @@ lane_job_block    4      m mod 16 of the spectrum read
 ================  =====  ==============================================================
 
 A lane started in clock t presents its 8 read addresses in clocks t+1 to t+8 and raises ``lane_ready`` again in clock t+8 unless its result path is held.
-The bank write path, in clocks from ``spec_valid`` to the port-0 face register, is longer than the read path from a lane's address to the port-1 face register.
-With the start rule above, no read of spectrum m then meets a write of spectrum m+2.
+The bank write path and the read path are in Pipeline latencies.
 
 Other internal signals: ``smp_drop`` (framer to registers, one clock per dropped sample); ``coef`` (8 x 16 bits, registers to lanes); ``ctrl_enable`` (registers to dispatch); ``trk_rd_req``, ``trk_rd_id``, ``trk_rd_done``, ``trk_rd_data`` (registers to tracker, indirect read); ``trk_ready`` and ``rpt_bad_op`` (tracker to registers).
 
@@ -327,29 +326,10 @@ One clock more would let a lane started on the window's first clock read bin 102
 Size and sizing
 ---------------
 
-Cells are counted at the first synthesis, and N_LANES is then set within 2 to 7 to the value nearest 90,000 cells.
-The first synthesis, at N_LANES = 6, gave 96,490 cells and 23,222 registers.
-
-===========  ======  ============
-unit         cells   area (um2)
-===========  ======  ============
-u_fft        41,888  422,418
-g_lane (6)   38,009  492,571
-u_dispatch   6,432   84,695
-u_out        4,537   46,262
-u_tracker    1,816   24,166
-u_xbar       1,263   13,727
-u_banks      825     23,898
-u_regs       749     8,761
-u_ft         258     6,456
-u_framer     231     6,132
-u_cfg        74      1,249
-other        408     2,959
-===========  ======  ============
-
-One lane was about 6,300 cells, so N_LANES = 5 first came nearest 90,000.
-Gating the transform's delay lines then removed about 4,000 enable muxes and their buffers, and the synthesis at N_LANES = 5 gave 83,844 cells with 5,940 per lane.
-N_LANES = 6 is then the nearest to 90,000, at about 90,400 cells, and it is the planned value.
+N_LANES is set within 2 to 7 to the value whose synthesis comes nearest 90,000 cells.
+With the transform's delay lines gated, synthesis gives 83,844 cells at N_LANES = 5 (run 3, 5,940 a lane) and 89,887 at N_LANES = 6 (run 4).
+So N_LANES = 6.
+The base's netlist holds 91,659 cells and 22,956 registers (run 33).
 With 6 lanes the block serves 768 windows per 1,024-clock block, 128 per lane.
 
 The sweep lead L and the queue depth Q come from ``model/size_queue.py``, which runs a clock-level model of the sweep, queue, next-job registers and lanes at a full feed and with gaps.
@@ -365,7 +345,8 @@ The model's dispatch rules are those of the RTL:
 * One job per clock moves from the queue head to the lowest lane whose register was empty or dead.
 * A job from E3 is refused if the registered occupancy is Q or more.
 
-These are the rules of the base and the ECO revision, with ``out_ready`` high. The third revision's rule and the output side (5 result entries a lane, the round-robin FIFO, ``out_ready`` a clock) are modelled in ``Dispatch`` with ``rule='eco3'`` and an ``out_ready`` pattern, which also models the preload registers and the flush; its start log equals the RTL's, start by start, for both rules (``model/rtl_check``). The third revision keeps L and Q, since a full lane's empty register still takes a load when no lane is free.
+These are the rules of the base and the ECO revision, with ``out_ready`` high.
+The third revision keeps L and Q, since a full lane's empty register still takes a load when no lane is free.
 
 Floorplan
 ---------
@@ -392,22 +373,19 @@ S     FFT256B, B4, B5, feed-through channel, B6, B7, TRK1       R0; TRK1 MY
 * TRK0 and TRK1 end the rows next to the report pins.
   TRK0 is turned by 180 degrees and TRK1 mirrored in x, so their read ports still face the band and their write corners face the east die margin, whose tracks carry the 47 write wires of each past the macro.
 * FRM and FFT512 sit at the west end of the band beside the sample pins, 60 um apart, with their port-0 pins facing each other across a gap that holds no cells.
-  The transform's logic fills the band around them.
-  The crossbar, the lanes, dispatch and the output fill the band to the east, with no macro between the lanes and the output pins.
+  The transform's logic fills the band around them, and the crossbar, the lanes, dispatch and the output fill the band to the east, with no macro between the lanes and the output pins.
 * Neighbours in a row stand 31.74 um apart, which leaves the feed-through channel 126.96 um wide (x 1,547.90 to 1,674.86 um, inside the middle third).
   A soft blockage 40 um deep keeps logic out of each gap's mouth on the band side.
 * The feed-through registers are fenced into the channel inside the rows, stage 1 at row N and stage 2 at row S, and the fence holds nothing else but the clock drivers of B1 and B6, whose clk0 pins face the edge channels next to it.
 * Row N macro tops lie 0.8 um above a multiple of 6.9 um, and so do row S macro tops, within 0.2 um.
-* SRAM clock pins. Each SRAM's clk0 sits in its port-0 corner. FFT256A's and FFT256B's face the core's west end, and TRK0's and TRK1's lie on the east edge 41.7 um from the corner; the edge channels hold no rows, so their drivers stand about 400 um away.
-  Three kinds of floorplan change gave these pins near rows, and none is taken (``runs/runs.rst``, Release 1.2 trials): strips of rows between FFT256A or FFT256B and the core edge took global route over capacity beside B3; FFT256A turned by 180 degrees and FFT256B mirrored in x face clk0 to the gap beside them (33.5 um), but TRK0, TRK1 or FFT256B clk0 then read 0.153 to 0.257 ns at ss; strips beside TRK0 and TRK1 took global route over capacity in the gaps to B2 and B7.
 * Pins: ``smp_``, ``cfg_``, ``scan_``, ``test_mode``, ``clk_core``, ``rst_core_n``, ``clk_cfg`` and ``rst_cfg_n`` on the west edge, and ``rpt_`` and ``out_`` on the east edge, all on met3 within the band's height (y 470.00 to 1,233.36 um).
   The ``cfg_`` pins lie between the top of FRM and row N (y 1,056.50 to 1,233.36 um), since the register file sits east of FFT512 and the strip below FRM carries the transform.
   ``ft_in`` on the north edge and ``ft_out`` on the south edge lie on met2 at 0.92 um pitch over the channel, bit 0 westmost, each ``ft_out`` bit under its ``ft_in`` bit.
 
-The first floorplan had TRK0 and TRK1 side by side in the band and FRM in row S.
-The lanes' 864 result bits then crossed two strips of about 200 um beside the tracker memories, and global route overflowed by 12,554 tracks (``runs/runs.rst``, runs 5 and 6).
-Up to run 16, row N held FFT256A and FFT256B and row S five banks, and the ``cfg_`` pins faced the strip below FRM.
-That strip then carried the read data of B3 and B4 and the register port besides the transform, and it and the gaps of row S held most of the 5,427 tracks of global-route overflow (``runs/grt_attempts.rst``).
+Each SRAM's clk0 sits in its port-0 corner.
+FFT256A's and FFT256B's face the core's west end, and TRK0's and TRK1's lie on the east edge 41.7 um from the corner, so their drivers stand about 400 um away across the edge channels.
+Rows between these macros and the core edge take global route over capacity beside B3, B2 or B7, and turning FFT256A and FFT256B moves the slew miss to TRK0, TRK1 or FFT256B clk0 (0.153 to 0.257 ns at ss), so the floorplan keeps them as drawn (Runs, Release 1.2 trials).
+Global route overflows by 2,754 tracks after the clock tree in the 31.74 um row gaps, and detailed routing clears it with 0 violations (run 33; ``signoff/pending``, ``global_route_overflow``).
 
 Power grid
 ----------
@@ -422,8 +400,14 @@ Clock trees
 -----------
 
 ``clk_core`` enters on the south edge and runs through a placed trunk to eight taps (``flow/clock_trunk.tcl``, below), and the tree builder balances the registers, the clock gates and their copies under it.
-``clk_ft`` and ``clk_cfg`` each get a tree from the clkbuf_16 beside their north-edge or west-edge pin (``flow/cts.tcl``).
+``clk_ft`` and ``clk_cfg`` each get a tree of their own (clk_ft and clk_cfg, below).
 The tree builder aims at 150 ps of skew and 120 ps of slew at the register clock pins at ss, which leaves 30 ps under sign-off's 150 ps clock-pin limit for the routed wires.
+
+.. figure:: ../runs/clk_core_tree.png
+   :width: 100%
+   :alt: clk_core tree of run 33
+
+   Run 33's ``clk_core`` tree, drawn by ``make measure`` (``flow/clock_picture.tcl``): the trunk in red from the clock port's two cells up the channel to the eight taps, the clock gates and their copies marked G, and the tree builder's nets in green (its last nets to the register pins are left out).
 
 * ``clk_core`` reaches the registers directly and through the clock gates: the six lane gates (``g_lane[*].u_lane.u_gate.u_cell``), the six transform delay-line gates (``u_fft.g_stage[*].u_butterfly.u_gate.u_cell``) and their copies (Clock gate copies, below).
 * Each of the 28 SRAM clock pins gets its own driver at the nearest row before the tree is built, so that the tree builder balances the SRAM pins with the registers.
@@ -431,8 +415,6 @@ The tree builder aims at 150 ps of skew and 120 ps of slew at the register clock
   A driver within 12 um of the feed-through fence joins it, since rows stop 4 um short of a macro and the strip beside the fence holds no clkbuf_16.
 * The three synchronized resets are rebuilt as buffer trees by location before the clock tree (``flow/fanout_tree.tcl``), with buf_4 for up to 24 loads at the leaves.
 * After the tree, the SDC is read again with propagated clocks, and setup (ss) and hold (ff, 0.10 ns margin) are repaired.
-* ``make measure`` reads latency, skew and slew at every pin of each tree at ss, ff and tt in both modes (``flow/measure_clocks.tcl``), and fails where a register or SRAM clock pin is over 0.150 ns or another tree pin over the SDC's clock-path limit.
-  ``make measure-bad`` (in ``make test-checks``) sees it fail on a copy of the final layout whose B0 clk0 driver is a clkbuf_1 or clkinv_1, a pin within the limit on the layout itself.
 
 Clock ports
 ~~~~~~~~~~~
@@ -443,17 +425,12 @@ The locked port limits name that driver for every port, clocks too (``signoff/gi
 A buf_2 reaches the 0.250 ns clock-path limit at ss at about 0.03 pF.
 ``doc/integration.rst`` (Clocks) states the edge that the top must keep at each clock pin, with the pin's load.
 
-* Each clock port drives a clkbuf_4 at the row point nearest its pin, and the clkbuf_4 drives a clkbuf_16 beside it (``flow/cts.tcl``, CLOCK PORTS).
-  The row point is found from the port's pin shape and the rows by query.
+* Each clock port drives a clkbuf_4 at the row point nearest its pin, found by query from the pin shape and the rows, and the clkbuf_4 drives a clkbuf_16 beside it (``flow/cts.tcl``, CLOCK PORTS).
   The port's net crosses the 45 um edge channel and the row's first sites: 55 to 61 um.
-* The clkbuf_4's input is 0.002 pF, so the port's net stays under the limit with the buf_2: 0.191 ns (``clk_core``), 0.201 ns (``clk_ft``) and 0.201 ns (``clk_cfg``) at ss in run 33.
-  A clkbuf_16 as the first cell (0.007 pF) read 0.231 ns at ss on placement estimates.
-* ``clk_core``'s clkbuf_16 is the trunk's foot; it drives the first inverter of the feed up the channel (``flow/clock_trunk.tcl``).
-  ``clk_ft``'s and ``clk_cfg``'s clkbuf_16 is the root of the tree that the builder makes; ``clk_ft``'s tree runs from it to its registers in the channel fence.
-* Both cells, the port's net and the net between the two cells are held (``dont_touch``); the two nets are routed on met3 and met4.
-  A port cell within 12 um of a fence joins the fence's group, as the SRAM clock drivers do.
-* Before, the ports drove 115 um (``clk_core``), 470 um (``clk_ft``) and 63 um (``clk_cfg``) to their first cells, 0.286, 0.892 and 0.232 ns at ss in run 27, with the SDC's buf_2 as the driver.
-* The buf_2 and the clkbuf_4 cost insertion delay: against a 0.150 ns edge at the pin, the buf_2 adds 0.36 ns at the foot (trials o and w), and the clkbuf_4 about 0.1 ns more (runs 28 to 33; ``runs/runs.rst``, Release 1.3).
+* The clkbuf_4's input is 0.002 pF, so the port's net stays under the limit with the buf_2 (0.191 to 0.201 ns at ss, run 33). A clkbuf_16 as the first cell (0.007 pF) reads 0.231 ns (Runs, Tree-stage attempts).
+* ``clk_core``'s clkbuf_16 is the trunk's foot. ``clk_ft``'s and ``clk_cfg``'s is the root of the tree that the builder makes.
+* Both cells and both nets are held (``dont_touch``), and the nets are routed on met3 and met4. A port cell within 12 um of a fence joins the fence's group.
+* Against a 0.150 ns edge at the pin, the buf_2 adds 0.36 ns of insertion delay at the foot and the clkbuf_4 about 0.1 ns more (Runs, Tree-stage attempts).
 
 Clock-path limit
 ~~~~~~~~~~~~~~~~
@@ -462,12 +439,11 @@ Clock-path limit
 It is the block's own limit on every pin of the trees: buffers, inverters, clock gates and their copies, SRAM clock drivers, register and SRAM clock pins.
 Sign-off's clock-pin limit is 150 ps at tt, on the register clock pins.
 A tree pin's slew at ss is about 1.67 times its slew at tt (run 27, FFT256A clk0: 0.160 ns at ss, 0.096 ns at tt; the tree cells' Liberty tables give 1.49 to 1.72), so 0.250 ns at ss keeps a pin near 0.150 ns at tt.
-The register and SRAM clock pins keep the plan's own 0.150 ns aim at every corner in ``make measure``.
+The register and SRAM clock pins keep their own 0.150 ns aim at every corner in ``make measure``.
 
-* The hand-off SDC (``make views``) carries the limit on each clock, so the top reads it.
-* ``make measure`` reads the limit from the SDC and checks every tree pin against it at ss, tt and ff in both modes.
-* The tree builder aims its own nets at 0.200 ns during the build (``flow/cts.tcl``), and after routing the ECO stage gives a larger driver to each tree net over 0.230 ns (``flow/eco.tcl``); in run 28, with neither, 35 tree pins read up to 0.314 ns at ss.
-* Run 33 reads 0.220 ns at the worst tree pin at ss, and run 34 (the ECO revision) 0.220 ns; both pass at tt and ff.
+* The hand-off SDC carries the limit on each clock (doc/integration.rst, Clocks), and ``make measure`` checks every tree pin against it (doc/verification.rst, Own checks).
+* The tree builder aims its own nets at 0.200 ns during the build (``flow/cts.tcl``), and after routing the ECO stage gives a larger driver to each tree net over 0.230 ns (``flow/eco.tcl``).
+  Without both, 35 tree pins read up to 0.314 ns at ss (run 28).
 
 Clock gate copies
 ~~~~~~~~~~~~~~~~~
@@ -475,85 +451,56 @@ Clock gate copies
 A clock gate whose registers are many and spread wide gets copies, each over a compact group of its registers (``flow/gate_clones.tcl``, sourced by ``flow/cts.tcl`` before the trunk is built).
 
 * A gate with more than 256 registers behind it is split: its registers are halved by place, across the longer side of their bounding box, until each group holds at most 256.
-  Each group gets a copy of the gate (sdlclkp, the gate's own cell) at the group's middle; the gate itself takes the first group.
+  Each group gets a copy of the gate (sdlclkp, the gate's own cell) at the group's middle, and the gate itself takes the first group.
   Each copy takes the gate's CLK, GATE and SCE nets, so that every copy opens on the same enable and the same test enable as the gate.
   A copy keeps the gate's name with the suffix ``_cN``.
-* Counts on run 27's placement: each lane gate's 1,830 registers go to 8 groups of 228 or 229; the stage-0 delay-line gate's 2,048 to 8 groups of 256; stage 1's 1,024 to 4; stage 2's 512 to 2; stages 3 to 5 (256, 128, 64) keep one gate.
-  53 copies in all.
-* The lane gates lose their own trunk branch; every gate and copy joins its nearest tap, as the registers do, and the tree builder balances the gated registers against the ungated ones.
-* Why copies and not a region per lane: the lanes' registers overlap in place, since each lane reads all eight banks, four in each macro row, through the crossbar.
-  A region per lane would hold each lane's 1,830 registers in a sixth of the band east of the channel, and the crossbar's reads from the far banks would cross the band in every lane; the gaps between the SRAMs already hold run 24's 2,648 tracks of overflow.
-  Copies leave the placement of every register as it is.
-* Equivalence: each copy is the same cell on the same enable, so a register behind a copy sees the same enabled clock as behind the gate.
-  Sign-off's equiv and rtl checks prove clock gates as enables; ``make equiv-final`` proves the final netlist against the RTL.
-* Scan and test: each copy's SCE is the gate's, so in shift mode every copy passes the clock as the gate does; the chains do not change.
-  The four-state check and scan flush run on the final netlist, copies included.
-* Timing: each GATE net gains up to 7 loads spread over up to 1.6 x 0.9 mm; repair after the tree buffers it, and sign-off times the enable at each copy's clock pin.
-* The ECO steps put new flops on existing leaves of the new tree (ECO steps, below); they add no gate and no copy.
-* No RTL change: the copies are made in the layout.
+* Each lane gate's 1,830 registers go to 8 groups of 228 or 229, the stage-0 delay-line gate's 2,048 to 8 groups of 256, stage 1's 1,024 to 4 and stage 2's 512 to 2. Stages 3 to 5 (256, 128, 64) keep one gate.
+  That gives 53 copies, and 65 gates and copies in all.
+* Every gate and copy joins its nearest tap, as the registers do, and the tree builder balances the gated registers against the ungated ones.
+* The lanes' registers overlap in place, since each lane reads all eight banks through the crossbar. A region per lane would send the crossbar's reads from the far banks across the band in every lane, so copies are used, and they leave every register where it is placed.
+* Each copy is the same cell on the same enable and test enable, so equivalence, the scan chains and shift mode are as with the gate (doc/verification.rst, Equivalence proofs).
+* Each GATE net gains up to 7 loads over up to 1.6 x 0.9 mm. Repair after the tree buffers it, and sign-off times the enable at each copy's clock pin.
+* On run 33 the gates and copies stand 15.8 um on average from the middle of their registers.
+* The copies are made in the layout, so the RTL has none, and the ECO steps add no gate and no copy.
 
 Trunk from the south edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 16 built the ``clk_core`` tree with the tree builder alone from a west-edge pin, 4.5 ns of insertion at ss.
-It has a pre-built trunk (``flow/clock_trunk.tcl``, first derivation in ``runs/clock_structure.rst``).
-Run 17 tried the trunk on run 16's floorplan and missed setup on one path round FRM by 0.425 ns, after the ECO stage's slew buffers.
-Run 20 took it on the floorplan of ``runs/grt_attempts.rst`` (FFT256B and B3 swapped), with setup repaired again after the slew buffers (``flow/eco.tcl``), and passed sign-off with shorter insertion, lower skew and more setup slack than run 16.
-Release 1.3 keeps the floorplan, the H and the taps, and changes the foot, the pieces and the clock gates (``runs/runs.rst``, Release 1.3).
+``clk_core`` has a pre-built trunk of clkinv_16 (``flow/clock_trunk.tcl``), derived in Clock structure of clk_core and sized in Runs, Release 1.3: the clock structure.
 
 * Sinks. ``clk_core`` has 22,685 sinks across the whole core width, and two thirds of them (15,012) sit behind 12 clock gates.
-  Each lane gate has 1,830 registers spread over 1.6 x 0.9 mm of the band east of the channel.
-  Behind one gate they saw the clock about 1.8 ns after the gate's clock pin at ss, 0.33 to 0.41 ns of it in the gate (run 24).
-* Pin. The middle of the band lies 0.9 mm from the middle of the south edge and 1.8 mm from the west-edge pin.
-  ``clk_core`` stands on met2 one free track east of ``ft_out[128]`` on the south edge (x 1,670.95 um).
+* Pin. ``clk_core`` stands on met2 one free track east of ``ft_out[128]`` on the south edge (x 1,670.95 um). The middle of the band lies 0.9 mm from this pin and 1.8 mm from a west-edge pin.
 * Cells. At ss a clkinv_16 drives 0.10 pF in 0.14 to 0.15 ns with a 0.11 to 0.12 ns edge, and 0.17 pF in about 0.20 ns with a 0.18 ns edge (Liberty ss_100C_1v60).
   Met3 takes 0.215 fF/um, and a clkinv_16 input 0.038 pF.
-  Pieces of at most 450 um make 0.14 pF into one inverter and 0.17 pF into two, under the 0.250 ns clock-path limit.
-  Run 24's trunk used pieces of at most 240 um and an even count of inverters on every branch: 12 stages from the foot to a tap, against 6 now.
-  A branch holds as few inverters as its length allows; where the stages from the foot to a tap are odd, the feed takes one more, so every tap keeps the clock's polarity.
-* Shape. The clock port's clkbuf_4 and clkbuf_16 at the row nearest the pin (Clock ports, above), 2 clkinv_16 up the channel to a root at the middle of the band (896 um), then an H of equal branches: 1 clkinv_16 for the 295 um up and down to the strips above and below the band macros, 2 for the 834 um east and west, and 1 for the 417 um to each of eight taps in the middle of each quarter of the core width.
+  So pieces of at most 450 um make 0.14 pF into one inverter and 0.17 pF into two, under the 0.250 ns clock-path limit, with 6 stages from the foot to a tap.
+  Pieces of at most 240 um need 12 stages and take the taps to 2.33 ns at ss, against 1.45 ns (Runs, Tree-stage attempts).
+  Where the stages from the foot to a tap are odd, the feed takes one more inverter, so every tap keeps the clock's polarity.
+* Shape. From the clock port's two cells, 2 clkinv_16 run up the channel to a root at the middle of the band (896 um). An H of equal branches follows: 1 clkinv_16 for the 295 um up and down to the strips above and below the band macros, 2 for the 834 um east and west, and 1 for the 417 um to each of eight taps in the middle of each quarter of the core width.
   Each tap has two nets from one branch point, each driven by its own clkinv_16: one for the registers and SRAM clock drivers, one for the clock gates and their copies.
-  30 cells in all, on met3 and met4, held with ``dont_touch``.
-* Gates at the taps. A gated register sees the clock after the gate and the gate's own tree.
-  With the gates and copies on a net of their own at each tap, the tree builder reaches them in a few levels, and that time runs beside the deeper tree of the ungated registers instead of after it.
-  Run 24's lane gates stood together at the mean place of all lane registers on a branch of their own; the copies stand amid their registers, so that branch is gone.
-* Tree builder. With ``-clk_nets`` on the tap and gated nets, it built a tree on each and balanced none against another: the lane registers arrived 2.2 ns after the ungated ones.
-  Without the list, and with the trunk's cells and nets held, it keeps the trunk and balances the gated registers against the ungated ones.
+  The trunk has 30 cells on met3 and met4, held with ``dont_touch``.
+* Gates at the taps. On a net of their own, the gates and copies are reached in a few levels, and that time runs beside the deeper tree of the ungated registers instead of after it.
+* Tree builder. Given the tap nets as ``-clk_nets``, it builds a tree on each and balances none against another, and the lane registers arrive 2.2 ns after the ungated ones (Clock structure of clk_core, Tree builder settings).
+  So it runs without the list, with the trunk's cells and nets held, and balances the gated registers against the ungated ones.
 
-Run 16, the trial (run 17), run 20, run 24 (run 20's tree on OpenRCX's extraction) and run 33 (release 1.3), at ss on the final layout (``make measure``) and by sign-off:
-
-=============================================  ==========  ==========  ==========  ==========  ==========
-figure                                         run 16      run 17      run 20      run 24      run 33
-=============================================  ==========  ==========  ==========  ==========  ==========
-mean register latency (ns)                     4.622       4.022       4.023       4.052       3.913
-latency spread at the sinks (ns)               0.377       0.312       0.351       0.371       0.234
-register skew with derates and CRPR (ns)       0.558       0.507       0.493       0.507       0.411
-worst register or SRAM clock-pin slew (ns)     0.136       0.137       0.136       0.160       0.173
-worst other tree pin slew (ns)                                                     0.892       0.220
-sign-off clock latency (ns)                    4.503       3.856       3.858       3.858       3.727
-sign-off clock skew (ns)                       0.418       0.330       0.324       0.324       0.222
-sign-off port skew (ns)                                                            0.152       0.077
-sign-off clock power on the workload (mW)                                          52.7        56.4
-sign-off setup, func, ss (ns)                  +0.056      -0.425      +0.581      +0.581      +0.584
-=============================================  ==========  ==========  ==========  ==========  ==========
-
-The ``make measure`` rows of runs 16 to 20 read the layout tool's extraction, those of runs 24 and 33 OpenRCX's.
-
-The insertion delay does not reach 3.0 ns with this tree builder (``signoff/pending``, ``clock_insertion``).
-In run 33 the taps see the clock 1.45 to 1.55 ns after the pin at ss on placement estimates, against 2.33 ns in run 24, and the tree builder takes 1.7 to 2.0 ns behind them: it balances every register to its slowest branch, and its trees below a tap run 6 to 13 levels deep.
+The insertion delay misses its 3.0 ns aim (``signoff/pending``, ``clock_insertion``).
+In run 33 the taps see the clock 1.45 to 1.55 ns after the pin at ss on placement estimates.
+Behind them the tree builder takes 1.7 to 2.0 ns, since it balances every register to its slowest branch, 6 to 13 levels deep.
 A gated register sees the clock after its gate (0.35 to 0.45 ns) and the copy's own tree of 3 to 6 levels.
-The SDC's buf_2 at the clock port, which the locked port limits name, takes 0.36 ns more at the foot than a 0.150 ns edge at the pin (``runs/runs.rst``, Release 1.3, trials o and w).
-Run 20's trial failed on a path round FRM whose ends take taps on either side of the band macros, which split at the root; the derates fall on 3 ns of clock on each side.
-The transform's logic wraps round FRM and FFT512, and with an H whose first split separates the two strips, every path round those macros has its ends on branches that split at the root.
-Copies of one lane gate join the taps nearest their groups, so a path inside a lane can have its ends on trees that part after a tap: run 28's worst setup path ran inside lane 5 at +0.382 ns with 0.1 ns of repair margin.
-The repair on global routes keeps 0.4 ns of setup margin (``flow/route.tcl``).
+Clock power is 56.4 mW on the workload, over the aim of staying under run 24's 52.7 mW (run 33; ``signoff/pending``, ``clock_power``), since the tree before the gates reaches 65 gates and copies across the band.
+Run 33's latency, skew and slew figures stand in ``doc/integration.rst`` (Clocks).
+
+The H splits at the root between the strips above and below the band macros.
+The transform's logic wraps round FRM and FFT512, so every path round them has its ends on branches that split at the root, and the derates fall on about 3 ns of clock on each side (run 17: -0.425 ns on such a path; Clock structure of clk_core, Cause).
+A path inside a lane can have its ends on copies at different taps (run 28: +0.382 ns inside lane 5 with 0.1 ns of repair margin).
+So the repair on global routes keeps 0.4 ns of setup margin (``flow/route.tcl``).
+It also holds the tracker update stage and the paths from ``cfg_addr`` to ``u_regs.rdata_hold`` 0.3 ns inside their SDC bounds, since the ECO revision adds logic there and its steps may only size cells (run 32's ECO revision missed them by 36 and 27 ps).
 
 clk_ft and clk_cfg
 ~~~~~~~~~~~~~~~~~~
 
 ``clk_ft`` (260 registers, 258 of them in the channel fence beside its north-edge pin) and ``clk_cfg`` (39 registers of the register port and its reset synchronizer, near the west-edge port) keep trees of their own from their pins.
 Both are asynchronous to ``clk_core`` and to each other, so no skew between trees is timed, and their port budgets count from their own registers' mean arrival.
-A trunk would only add latency to their port paths, and their trees take 2.6 and 2.8 ns at ss on run 16's final layout.
+A trunk would only add latency to their port paths, whose figures stand in doc/integration.rst (Clocks).
 
 Layout stages after routing
 ---------------------------
@@ -571,71 +518,67 @@ The antenna check of the second round's result fails the build on any violation.
 Every extraction that the flow's timing and repairs read after detailed routing is OpenROAD's OpenRCX on the written DEF, with the kit's per-cut via resistance, one session a corner (``flow/extract.tcl``, ``flow/extraction.tcl``): the same extraction as sign-off's.
 Each stage reads the parasitics, then the constraints, then the parasitics again, so that the port budgets choose their reference pins on the extracted clock tree, as sign-off's timing does.
 ``flow/final_timing.tcl`` times the final layout in OpenSTA in OpenROAD, each mode and corner in a session of its own (``$(BUILD)/reports/6_final_timing.rpt``).
-The layout tool's own extraction reads 8.2% more capacitance at ss from the same rules file on run 23, and the flow's timing on it lay 0.28 to 0.30 ns under sign-off's on runs 20 and 23.
-The layout tool's timer reads two state-dependent arcs up to 0.12 ns slower than OpenSTA on run 24 (``tools/README.rst``, sections Extraction, Timer and Sessions in OpenROAD).
-The clock tree repair after routing (``flow/route.tcl``) still evens out the routed tree against the layout tool's own extraction, since it runs inside that tool.
+The layout tool's own extraction reads 8.2% more capacitance at ss from the same rules file (run 23), and timing on it lies 0.28 to 0.30 ns under sign-off's (runs 20 and 23; Flow timing against sign-off).
+The clock tree repair after routing (``flow/route.tcl``) runs inside the layout tool, so it evens out the routed tree against that tool's extraction.
+The report after global route times a net on its placement estimate where its global-route estimate is over three times that and over 0.05 pF above it (``flow/route.tcl``), since global route runs some nets round an SRAM through the die margin that detailed routing takes up a gap (Runs, Global-route report).
 
 ECO steps
 ---------
 
 The ECO revision changes the base's routed database (``build/base/route/5_eco2.odb``) in one step per patch, in ``build/eco`` (``make eco-finish``, ``flow/eco_layout.mk``).
 Step 1 takes the netlist synthesized from the first patch (``build/eco/eco1``), and step 2 the netlist of both patches (``build/eco/synth``).
+The third revision changes the ECO revision's routed database (``build/eco/route/6_eco2.odb``) in step 6_eco3, in ``build/eco3`` (``make eco3-finish``).
 
 * ``scripts/eco_diff.py`` compares the netlist of the step's input database with the new netlist.
   Each net gets a signature from a bit-parallel simulation of 32,768 random vectors, with registers, input ports and macro outputs as leaves, named by register.
-  A register, macro input or output port whose next-state function differs is changed; a new net whose signature an old net carries joins that old net, and the other nets of the changed cones come from new cells.
+  A register, macro input or output port whose next-state function differs is changed. A new net whose signature an old net carries joins that old net, and the other nets of the changed cones come from new cells.
   In step 1 any net may join, and a new gate's net whose signature is the complement of an old net's takes one new inv_1 on that old net instead of its own cone.
-  In step 2 only register, port and macro outputs join (``--join leaves``), and every gate of the changed cones is new.
-  Random vectors cannot tell apart two gates that differ on one rare input pattern: with gate joins, step 2 gave ``u_dispatch.dsp_overrun`` a next state that sign-off's equivalence check found different from the synthesized netlist, though all 32,768 vectors agreed.
-  Sign-off's equiv check and ``make equiv-final`` prove every result; the joins are a way to a small patch, not a proof.
+  In step 2 only register, port and macro outputs join (``--join leaves``), and every gate of the changed cones is new, because random vectors cannot tell apart two gates that differ on one rare input pattern (run 21: a gate join gave ``u_dispatch.dsp_overrun`` a next state that sign-off's equiv check found different).
   Signatures that are constant over every vector never join, so a rare decode is built anew rather than tied.
-  The same script also compares the two synthesized netlists, for the record (``build/eco/reports/6_eco*_netlist_diff.rpt``).
+  The joins are a way to a small patch, not a proof (doc/verification.rst, Equivalence proofs).
+* Step 6_eco3 splices before it diffs, since ``scripts/eco_diff.py`` alone rebuilds the 52-slot read multiplexer and every next-job register's input logic, 1,124 cells (Runs, ECO 3: work-conserving dispatch).
+  ``scripts/eco_splice.py`` finds the old nets of the queue head, the loads and each ``next_valid`` flop's D by their function on 32,768 random vectors (``eco/eco3/splice_roles.py``), synthesizes ``eco/eco3/fill_splice.sv`` with those polarities for a 3.0 ns budget (the late inputs 0.5 ns), and moves the old pins to it.
+  ``scripts/eco_diff.py`` then builds what still differs, with gate joins (``u_regs.rdata_hold[8]``, ID 0x03).
 * ``flow/eco_functional.tcl`` creates the new cells and registers, rewires the changed registers and removes the old cells left without loads.
-  A new flop's clock, reset and scan-enable pins join the nearest copy of their net behind its buffers that already feeds the same pin of other flops.
-  So they join existing leaves of the clock, reset and scan-enable trees, never a trunk net that feeds clock gates, and no tree cell is added.
-  A clock pin chooses among the leaves with a sink within 60 um of the nearest clock sink. The score of a leaf is the worst slew at its sinks on the routed parasitics at ss, plus 20 ps for each new flop already on it, plus 0.5 ps for each um from the flop to its nearest sink; the lowest score wins (run 23 in ``runs/runs.rst``: a leaf 73 um away reached 156 ps at ss).
-  A clock leaf can span 700 um: where the chosen leaf has its driver more than 250 um from the new flop, the flop joins the leaf whose driver is nearest, each new flop already on a leaf counting as 100 um more (four margin copies on the far end of one leaf took its sinks to 206 ps of slew at tt).
-  A new flop becomes its scan twin and enters the scan chain just before the nearest chain flop on its own clock net; the chain order file follows.
-  A new flop that legalization moves more than 20 um from its first place chooses its clock, reset and scan-enable leaves and its chain place again at its legal place (run 22: ``u_regs.hyst_margin[0]`` moved 114.6 um from the leaf chosen for it).
+  A new flop's clock, reset and scan-enable pins join the nearest copy of their net behind its buffers that already feeds the same pin of other flops, so they join existing leaves, never a trunk net that feeds clock gates, and no tree cell is added.
+  A clock pin chooses among the leaves with a sink within 60 um of the nearest clock sink. A leaf's score is the worst slew at its sinks on the routed parasitics at ss, plus 20 ps for each new flop already on it, plus 0.5 ps for each um from the flop to its nearest sink, and the lowest score wins (run 23: a leaf 73 um away reached 156 ps at ss).
+  Where the chosen leaf's driver stands more than 250 um from the new flop, the flop joins the leaf whose driver is nearest, each new flop already on a leaf counting as 100 um more (run 21: four margin copies on the far end of one leaf took its sinks to 206 ps at tt).
+  A new flop becomes its scan twin and enters the scan chain just before the nearest chain flop on its own clock net, and the chain order file follows.
+  A new flop that legalization moves more than 20 um chooses its leaves and its chain place again at its legal place (run 22: a flop moved 114.6 um from its leaf).
 * Each new cell belongs to the module instance of its netlist name (``u_regs``, ``u_tracker.g_memory[0].u_update``).
   It starts at the middle of that instance's old cells and moves to the mean place of the cells that it connects: the tap point of each old net or port nearest the instance, the changed registers, and the new cells of the same instance.
-  A net between two instances (HYST from ``u_regs`` to the margin copies of both update pipelines) pulls neither end, so the HYST flops and read-mux cells stay beside ``u_regs`` and the margin copies beside their update logic.
-  The step's report lists each new cell's module instance and start place.
-* A data pin on an old net joins the copy with the nearest tap (load or driver).
-  Where that tap is more than 300 um away, one new buf_8 at the tap feeds every far pin of that copy, so the old net keeps its length and the old paths through it keep their delay.
-* A new net from one module instance to another gets one new buf_8 at the middle of its far loads, and its new driver takes the _4 cell of its kind (HYST: sdfrtp_4 and one buf_8 per bit between the two update pipelines).
-* Repair runs on the changed nets alone; every other net is held.
-  It is slew and load repair, and setup and hold repair by sizing only.
-  Setup is repaired to 50 ps of slack at ss (``setup_margin``); sizing adds no cell, so it fits where the 300-cell limit leaves no room for buffers.
-  A net over the slew limit joins the changed nets in the next round, whichever step made it, since a load that the repair sizes up can push a held net that feeds it over the limit (run 25, step 2: five pins at 1.002 ns on two held nets); its driver stays held, and the repair buffers the net.
-  In the first round, on estimated wires, the clock, reset and scan-enable leaves that new flops join are held as well; the later rounds repair them if their extracted wires miss.
-  The new and resized cells are legalized with every unchanged cell locked.
-  Old cells are held, except the driver of each changed net, which repair may size: in run 33's ECO revision new loads on an old fa_1 of the tracker update stage took 1.4 ns, and with every old cell held steps 1 and 2 left that stage 0.103 and 0.104 ns short at ss.
-  Legalization may move a resized old cell, which then counts as moved.
-  After routing the changed nets, extraction shows what the estimates missed, and up to three further rounds repair and route what is left.
+  A net between two instances (HYST from ``u_regs`` to the margin copies of both update pipelines) pulls neither end.
+* A data pin on an old net joins the copy with the nearest tap. Where that tap is more than 300 um away, one new buf_8 at the tap feeds every far pin, so the old paths keep their delay.
+* A new net from one module instance to another gets one new buf_8 at the middle of its far loads, and its new driver takes the _4 cell of its kind (HYST: sdfrtp_4 and one buf_8 per bit).
+* Repair runs on the changed nets alone: slew and load repair, and setup and hold repair by sizing only, with setup to 50 ps of slack at ss (``setup_margin``). Sizing adds no cell, so it fits under the 300-cell limit.
+  A net over the slew limit joins the changed nets in the next round, whichever step made it, and the repair buffers it (run 25: five pins at 1.002 ns on two held nets).
+  In the first round, on estimated wires, the leaves that new flops join are held as well.
+  Old cells are held, except the driver of each changed net, which repair may size (run 33's ECO revision: with every old cell held, an old fa_1 of the tracker update stage left both steps about 0.10 ns short at ss).
+  The new and resized cells are legalized with every unchanged cell locked, and a resized old cell that legalization moves counts as moved.
+  After routing the changed nets, up to three further rounds repair and route what extraction shows.
 * OpenROAD's antenna and slew checks judge each step's DEF and fail on any violation.
-  ``scripts/eco_count.py`` counts the cells that the step adds, removes, resizes and moves, and fails over 300 added or moved.
+  ``scripts/eco_count.py`` counts the cells that the step adds, removes, resizes and moves, and fails over 300 added or moved. ``doc/integration.rst`` (The ECO revision) gives each step's count.
 * The base's finish stage fills the last step's database and writes its GDS, netlist and parasitics.
 
-The revision's functional constraints (``constraints/eco_func.sdc``) are the base's, with the tracker update stage timed to the full ``clk_core`` period, since the hysteresis compare takes the 1.5 ns that the base keeps there.
+The ECO revision's functional constraints (``constraints/eco_func.sdc``) are the base's, with the tracker update stage timed to the full ``clk_core`` period, since the hysteresis compare takes the 1.5 ns that the base keeps there.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 71462a9.
-The whole sign-off run on the commit before it compared the routed netlist with the RTL and found two unpacked arrays of bank enables read differently from the netlist, and that commit holds them in packed vectors.
 From the freeze on, every change to ``rtl/`` names its reason in the commit message: a report, a review finding or a failing test.
-A functional ECO is a patch in ``eco/`` that make applies to a copy of the frozen RTL.
-Release 1.3's clock gate copies are made in the layout (Clock gate copies), so ``rtl/`` is unchanged by it and the patches in ``eco/`` apply as before.
+Functional changes are patches applied to a copy (Engineering changes).
+The clock gate copies are made in the layout (Clock gate copies), so ``rtl/`` holds no copy and the patches in ``eco/`` apply to it unchanged.
 
 Engineering changes
 -------------------
 
-Two functional changes follow the freeze, and a third follows release 1.3.
-Each of the first two is a patch in ``eco/`` that make applies to a copy of the frozen RTL and testbench (``make eco-src``), and the ECO revision is built from that copy in ``build/eco``.
+Three functional changes follow the freeze.
+The first two are patches in ``eco/`` that make applies to a copy of the frozen RTL and testbench (``make eco-src``), and the ECO revision is built from that copy in ``build/eco``.
 The third (ECO 3) is a pair of patches in ``eco/eco3/`` applied after them (``make eco3-src``), and the third revision is built in ``build/eco3`` (Work-conserving dispatch).
 Macros, pins, clock trees and grid stay as they are, and each change adds or moves at most 300 cells.
 The new registers are ``clk_core`` flops reset by ``rst_core_n``, like their neighbours.
+doc/verification.rst (ECO revision and third revision) gives the model tests and bench runs of the changes.
 
 ======  ==================  ==========  ========================================================
 patch   change              register    units changed
@@ -648,8 +591,7 @@ eco3/2  testbench runs                  ``tb/gibsons_chan_tb.sv``, ``design.json
 ======  ==================  ==========  ========================================================
 
 Patch 2 leaves the RTL of ``chan_dispatch`` as it is, but its netlist changes.
-Nothing in the base reads ``dsp_overrun``, so synthesis removed its logic from the frozen netlist, and the ECO revision builds it again.
-The ID register reads revision 0x02 (ID[15:8]) in the ECO revision and 0x01 in the base, so a driver can tell them apart.
+Nothing in the base reads ``dsp_overrun``, so synthesis removes its logic from the base's netlist, and the ECO revision builds it.
 
 Hysteresis margin
 ~~~~~~~~~~~~~~~~~
@@ -665,7 +607,6 @@ Let s = offset + addend, formed in 14 bits and not clipped.
 * s < -T: center = (center - 1) mod 1024 and offset = s + 4096.
 * otherwise offset = s.
 
-The window moves up when s >= T and down when s < -T.
 The addend is the slew for the sweep and 16 x sext(arg[7:0]) for an update report, as in the base.
 Open and close are unchanged.
 
@@ -675,9 +616,8 @@ Ranges:
 * After a step up the offset is s - 4096, in T - 4096 to 1,903. After a step down it is s + 4096, in -1,920 to 4095 - T. Both lie in -2,048 to 2,047, which is inside the band of every margin, so one update never needs a second step.
 * Without a step the offset lies in -T to T - 1. No stored offset leaves the 13-bit field, so nothing wraps.
 * An entry whose offset lies outside the band of a newly written, smaller margin steps at its next update (sweep or report), by the rule above, and its offset is then inside the new band.
-* HYST takes cfg_wdata[3:0] only, so a write of 16 gives m = 0. There is no saturation of the field.
 
-With m = 0 held from reset, the ECO revision gives exactly the base's results (Update).
+With m = 0 held from reset, the ECO revision gives exactly the base's results (Update; doc/interface.rst, Registers).
 The base clips its sum with sat13, to -4,096 and 4,095, but no base sum ever reaches the clip.
 A base offset lies in -2,048 to 2,047, so a report's sum lies in -4,096 to 4,079 and a sweep's in -2,176 to 2,174.
 From reset with m = 0 the ECO revision holds the same offsets and forms the same sums, so every entry and every job is the same.
@@ -690,74 +630,42 @@ s >= T holds when s[13] is 0 and either s[12] is 1 (s >= 4,096) or s[11] is 1 an
 s < -T holds when s[13] is 1 and the same test passes on ~s = -s - 1, that is ~s[12] is 1, or ~s[11] is 1 and ~s[10:7] >= m.
 After a step the offset is s[11:0] sign-extended, and without a step it is s[12:0].
 Each update pipeline holds its own copy of m (4 flops, loaded at every edge from HYST), so the compare at E3 reads a register next to the update logic and not the register file.
-
-Timing of a margin write:
-
-* HYST takes the written value at edge w, the ``clk_core`` edge at which ``chan_regs`` performs the write.
-* The copies in both update pipelines take it at edge w+1.
-* An E3 that loads its result into the port-0 face register at edge w+2 or later applies the new margin. An E3 at edge w+1 or earlier applies the old margin.
-* A report accepted at edge a has its E3 at edge a+3, or a+4 when it waits one clock for the sweep's slot. So it applies the new margin when w <= a+1, the old margin when w >= a+3, and at w = a+2 the new margin only if it waited.
-* The sweep steps of one window can therefore use two margins, the old one before the write and the new one after it. Every step uses exactly one of them.
+HYST takes a write at edge w, the ``clk_core`` edge at which ``chan_regs`` performs it, and both copies take it at edge w+1, one edge before the first E3 that applies it.
+doc/interface.rst (Registers) gives the margin that each report and sweep step applies.
 
 Overrun flag
 ~~~~~~~~~~~~
 
-Dispatch keeps an internal overrun condition, ``dsp_overrun`` (Dispatch).
-It is high for one clock after either event below.
-
-* A window closes with a job of its own still waiting in the queue or in a next-job register. The window closes in clock c, which emits the 1,018th position of the next spectrum, and ``dsp_overrun`` is high in clock c+2.
-* A job from E3 finds the queue full in clock e, and ``dsp_overrun`` is high in clock e+1.
-
-The ECO revision holds the condition in a sticky flag, OVRN[0], in ``chan_regs``.
-
-* At each ``clk_core`` edge the flag becomes 1 when ``dsp_overrun`` is high in the clock that ends there. So the flag is 1 from edge c+3 after a window close and from edge e+2 after a refused job.
-* A write with cfg_wdata[0] = 1 to OVRN clears the flag at the edge of the write. A write with cfg_wdata[0] = 0 changes nothing.
-* A clear and a set at the same edge leave the flag at 1, so no overrun is lost.
-* A read returns the flag as held before the edge of the read, and does not clear it.
-* Jobs that the sweep yields while CTRL[0] is 0 are not queued, so they never set the flag.
-* A result held by ``out_ready`` low does not set the flag by itself. It sets the flag when the lanes, being full, leave a job of the window unstarted when the window closes, or when jobs fill the queue while the lanes cannot start them and a new job finds it full.
+The ECO revision holds the internal overrun condition ``dsp_overrun`` (Dispatch) in a sticky flag, OVRN[0], in ``chan_regs``.
+At each ``clk_core`` edge the flag becomes 1 when ``dsp_overrun`` is high in the clock that ends there.
+doc/interface.rst (Registers) gives when the flag reads 1, its clear and its read.
 
 Resets
 ~~~~~~
 
-* ``rst_core_n`` alone clears HYST, both margin copies and the flag. Jobs lost by the reset itself do not set the flag, because the reset clears the queue and the next-job registers without a window close.
-* ``rst_cfg_n`` alone leaves HYST, the margin copies and the flag as they are, like every other core register. A write to HYST or OVRN that the core has already performed is not performed again.
-* A write still held by the host when ``rst_core_n`` ends is performed again on the reset values (doc/interface.rst, Register port). For OVRN this is a second clear. For HYST it sets the margin again.
+``rst_core_n`` clears HYST, both margin copies and the flag, and clears the queue and the next-job registers without a window close.
+``rst_cfg_n`` leaves HYST, the margin copies and the flag as they are, like every other core register.
+doc/interface.rst (Registers) gives the outcome of each reset at the register port.
 
 Cost
 ~~~~
 
-The figures come from three syntheses with the script of ``make synth``: the base and two patched copies of the frozen RTL (commit 90250f7), one with patch 1 and one with patches 1 and 2.
-The counts below are per unit, from ``cell_counts.rpt`` of each run, and the flops are counted in each netlist.
-
-=====  ==============  ========================  ===========
-patch  unit            cells                     flops added
-=====  ==============  ========================  ===========
-1      ``u_tracker``   1,744 to 1,803 (+59)      8
-1      ``u_regs``      707 to 711 (+4)           4
-2      ``u_regs``      711 to 713 (+2)           1
-2      ``u_dispatch``  5,254 to 5,206 (-48)      1
-=====  ==============  ========================  ===========
-
-The cell counts resolve a small change only loosely.
-Synthesis gives ``u_dispatch`` 5,074 to 5,254 cells in three runs in which its RTL is the same, and the two copies of ``chan_tracker_update`` differ by 36 cells within one run.
-So patch 2's logic in ``u_dispatch`` is not measured by these runs, and a full synthesis also moves unchanged units by up to 939 cells (``u_fft`` in five runs).
-The cells that each change adds and moves are therefore counted on the routed database, where the change is made as an ECO.
+The cells that each change adds and moves are counted on the routed database, where the change is made as an ECO (``doc/integration.rst``, The ECO revision).
+Synthesis resolves a small change only loosely: with the same RTL it gives ``u_dispatch`` 5,074 to 5,254 cells in three runs and moves ``u_fft`` by up to 939 cells in five, against 59 cells that patch 1 adds to ``u_tracker`` (Design history, Cost of the functional changes).
+Patch 1 adds 12 flops (8 in ``u_tracker``, 4 in ``u_regs``) and patch 2 adds 2 (1 in ``u_regs``, 1 in ``u_dispatch``).
 
 Work-conserving dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The third revision is the ECO revision with ECO 3: ``eco/eco3/1_dispatch.patch`` (``chan_dispatch``, ``chan_lane``, ``gibsons_chan``, ``chan_regs``) and the bench patch ``eco/eco3/2_bench.patch``, applied after the patches of ``eco/`` (``make eco3-src``).
-It is built in ``build/eco3`` on the ECO revision's routed database (``make eco3-finish``).
-The requirements ask for the two delivered revisions; the third is a further revision of the same block, signed off as they are, with its own sign-off configuration (``signoff/gibsons_chan_eco3.toml``).
+The third revision is the ECO revision with the patches of ``eco/eco3/`` (Engineering changes), built on the ECO revision's routed database (``make eco3-finish``).
+It is a further revision of the same block beside the two delivered ones, signed off as they are, with its own sign-off configuration (``signoff/gibsons_chan_eco3.toml``).
 ECO 3 adds no register, so resets, the scan chains and the clock tree's sinks stay as in the ECO revision.
 
 Cause.
 
 * A lane is full when 5 of its jobs are started and not taken by ``chan_out`` (``owed`` = 5 in ``chan_lane``; ``owed`` counts jobs in flight and results waiting). A full lane starts no job until ``chan_out`` takes one of its results.
-* In the base and the ECO revision the queue head moves to the lowest lane whose next-job register is empty, and at the flush each preloaded job moves to its lane's next-job register. Neither looks at whether the lane is full.
-* A job in a full lane's register waits until ``chan_out`` takes one of that lane's results. ``chan_out`` takes results round-robin, so after a spell of ``out_ready`` low some lanes drain and stand idle while others stay full and hold jobs.
-* Such a job is dropped when its window's last start clock passes, while an idle lane could have started it. This happens when a spell of ``out_ready`` low ends shortly before the last start clock.
+* In the base and the ECO revision the queue head moves to the lowest lane whose next-job register is empty, and at the flush each preloaded job moves to its lane's next-job register, whether or not the lane is full.
+* ``chan_out`` takes results round-robin, so after a spell of ``out_ready`` low some lanes drain and stand idle while others stay full and hold jobs in their registers. Such a job is dropped when its window's last start clock passes, while an idle lane could have started it.
 
 Rule.
 
@@ -770,7 +678,7 @@ Rule.
 
 * The queue pops exactly as in the ECO revision. A load into a full lane's empty register keeps the queue's room as in the ECO revision; that job moves on when a lane becomes free.
 * A moved job keeps its id and base. It belongs to the open window, so its parity is ``current_parity`` and its block ``window_block[current_parity]``.
-* A report at E3 for a job that moves in that clock acts on the job in its new register: an update or open gives it the new base, and a close leaves the new register empty. So a report accepted at edge a still affects every job of its id that a lane starts at edge a+5 or later.
+* A report at E3 for a job that moves in that clock acts on the job in its new register: an update or open gives it the new base, and a close leaves the new register empty. So the report timing of doc/interface.rst (Reports) still holds.
 * The preload registers, the flush, the queue, the start rule and ``dsp_overrun`` are unchanged.
 
 Outcome.
@@ -778,46 +686,8 @@ Outcome.
 * With ``out_ready`` high from reset no lane reaches 5 jobs started and not taken: a lane starts at most one job each 8 clocks, and ``chan_out`` takes each result within N_LANES + 1 clocks of ``res_valid`` while the FIFO has room (Output). So every empty register is a free lane, no job is stuck, and dispatch acts as in the ECO revision: 768 windows per 1,024-clock block with 6 lanes, and the 5-clock report bound. After a spell of ``out_ready`` low, lanes stay full for up to about 20 clocks after ``out_ready`` rises.
 * Outside the flush clock, a free lane and a valid queue head, or a free lane and a stuck job with the queue empty, always give a fill in that clock (an assertion in ``chan_dispatch``). A stuck job waits while free lanes take the queue's jobs, which is the same work; a free lane stands idle beside a waiting job only in a clock in which the queue head is a cancelled job, which pops in that clock.
 * The rule does not move a job from the register of a lane that is not full but still reading (up to 7 clocks): such a job starts when that lane's reads end, even if another lane is idle meanwhile. The ECO revision behaves the same in this case.
-* A job of window m is dropped at its window's end when it has not started by the last start clock (the clock that emits the 1,017th position of spectrum m+1). With ECO 3 this happens only when, in the clocks before, every lane was full or held a job of its own, or when the job was loaded in one of the last clocks into a lane that could not start it in time. Jobs refused by a full queue are dropped as before.
-* OVRN is set by a window that closes with its own jobs waiting, in the queue or in a next-job register, and by a job that finds the queue full, as in the ECO revision.
-* ID[15:8] reads 0x03.
+* A job of window m is dropped at its window's end when it has not started by the last start clock (the clock that emits the 1,017th position of spectrum m+1). With ECO 3 this happens only when, in the clocks before, every lane was full or held a job of its own, or when the job was loaded in one of the last clocks into a lane that could not start it in time. Jobs refused by a full queue are dropped as in the ECO revision.
+* OVRN and dispatch's overrun condition are as in the ECO revision.
 
 Cost.
-ECO 3 adds no register. On the ECO revision's routed database the fill logic is spliced in front of the old nets of the queue head and of each lane's load (step 6_eco3, below), so that the 52-slot read multiplexer and the next-job registers' input logic stay as they are.
-
-Verification
-~~~~~~~~~~~~
-
-The model (``model/chan_model.py``) holds the base's step rule (``step_rule_base``, with sat13), the ECO revision's rule (``step_rule``, 14-bit sum, margin) and the flag.
-Its tests run the ECO rule against the base rule for every base offset and every addend at m = 0, and show that the first, clipped form of the ECO rule fails the check that center x 4096 + offset follows the sum.
-The ECO revision's testbench is the base testbench with ``eco/3_bench.patch``.
-It runs every base run, three of them with a margin, and four ECO tests after a base test.
-
-==============================  ================================================================================
-run                             ECO checks
-==============================  ================================================================================
-workload, latency               base behaviour at margin 0; ``FIGURE report_latency`` at most 5
-reports, slew, sets             the base runs with margins 7, 3 and 11, every beat and entry against the bench's reference
-tone1, then hyst                every margin at s = T-16, T, -T, -T-16, T-16+2032 and -T-2048, exact entries; offset -T with arg +127 and -128 at margins 1 and 15, exact entries; 240 random updates at random margins, center x 4096 + offset against the sum and the offset inside the band; dithering at margins 0 and 2 (12 and 0 moves in 12 updates)
-trkread, then hystsweep         every margin, sweep steps to t = T-1, T, -T and -T-1, exact bases in the two windows after the slew is set, beats and entries against the reference
-input, then inflight            a margin write at edges a-3 to a+5 of an update accepted at edge a
-gaps, then overrun              40 bursts with ``out_ready`` high and low through a window, 800 bursts with dispatch enabled and disabled, clears at and around the set edge, each reset alone
-cfgreset                        HYST and OVRN reads and writes, a write of 16; all-ones writes to CTRL, TRK_ID, COEF0 to COEF7, HYST and OVRN read back against the field masks; ``rst_cfg_n`` in each of 10 ``clk_cfg`` cycles of a HYST write; ID reads revision 0x02
-==============================  ================================================================================
-
-The hysteresis test reaches an offset of T - 1 only through the sweep (run ``hystsweep``), because a report moves the offset in steps of 16.
-So the sums from T - 1 with arg +127 and -128 are checked in the model and not in the testbench.
-
-The third revision's testbench is the ECO revision's with ``eco/eco3/2_bench.patch``.
-It keeps every run of the ECO revision's bench, expects ID revision 0x03, and adds the test ``dispatch`` after the base test ``backpressure`` (the design takes 12 runs at most).
-
-==============================  ================================================================================
-run                             third-revision checks
-==============================  ================================================================================
-backpressure, then dispatch     7 ``out_ready`` patterns from ``tests/cases/dispatch/patterns.txt`` (low before the last start clock, across it, in bursts, held over windows), each from its own core reset with a full feed; the jobs dropped in each window, counted at the ports as open bursts less beats of that block, equal the model's count exactly
-cfgreset                        ID reads revision 0x03
-==============================  ================================================================================
-
-``make dispatch-after`` runs the test ``dispatch`` with ``DISPATCH_PROBE``, which reads ``chan_dispatch`` and each lane's ``owed``: it fails on a dropped job that waited through two clocks in a row with a free lane and no fill, on any such clock, and on a fill into a full lane while a lane was free, and checks its own drop count against the ports'.
-Sign-off's bench reaches no signal inside the design, so the probe runs only in ``make test``.
-``make dispatch-before`` runs the same bench on the ECO revision's RTL, where the probe must fail and every pattern must drop more jobs than the model gives for the third revision.
+On the ECO revision's routed database the fill logic is spliced in front of the old nets of the queue head and of each lane's load (ECO steps, step 6_eco3), so that the 52-slot read multiplexer and the next-job registers' input logic stay as they are.

@@ -1,0 +1,356 @@
+Gibsons-CHAN verification
+=========================
+
+The block is verified in each of its three revisions: the base, the ECO revision (ECO 1 and ECO 2) and the third revision (ECO 3).
+Sign-off runs the self-checking testbench on the RTL and the netlists, with coverage and mutants, and proves each netlist equal to the RTL.
+The project's own checks cover the rest: unit benches, a four-state check, the dispatch probe, mutant proofs, the clock report, the scan shift, the floorplan targets and the hand-off views.
+The figures below come from the whole sign-off runs 33 (base), 34 (ECO revision) and 35 (third revision), excerpted in ``runs/signoff/run33.txt``, ``run34.txt`` and ``run35.txt`` and recorded in ``runs/signoff.csv``.
+Release 1.4 rebuilt the three layouts from a clean clone with the same figures (``runs/runs.rst``, Release 1.4).
+
+Testbench
+---------
+
+The top-level testbench is ``tb/gibsons_chan_tb.sv``.
+It checks the output beats, the reports and the feed-through edges against its own reference, and prints ``BENCH PASS`` only when no check failed.
+A run that checks no output beat (``cfgreset`` excepted) or fewer than 100 ``clk_ft`` edges of the feed-through fails.
+Sign-off's bench check runs the 12 runs that ``design.json`` lists: ``workload``, ``latency``, ``reports``, ``slew``, ``sets``, ``backpressure``, ``input``, ``resets``, ``cfgreset``, ``trkread``, ``tone1`` and ``gaps``.
+The ``workload`` run is the sustained workload: it prints ``FIGURE block_cycles``, ``lanes`` and ``windows_per_block``, and its activity gives sign-off's power figure.
+The ``latency`` run prints ``FIGURE report_latency``.
+Sign-off's gatesim check runs the bench on the synthesized and the final netlist, and passes in runs 33, 34 and 35.
+
+Sign-off's bench, coverage and mutant figures:
+
+===========================  =====================  ===========  ===========  ===========
+figure                       specification          run 33       run 34       run 35
+===========================  =====================  ===========  ===========  ===========
+block_cycles                 1,024                  1024         1024         1024
+windows per block            128 a lane, 6 lanes    768          768          768
+report_latency (clocks)      5 at most              4            4            4
+lines covered                90%                    99.5%        99.8%        99.8%
+branches covered             90%                    99.4%        99.7%        99.7%
+mutants killed               85% of 30              28 (93%)     28 (93%)     28 (93%)
+control mutants killed       70% of 20              15 (75%)     15 (75%)     14 (70%)
+===========================  =====================  ===========  ===========  ===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - What it runs
+   * - ``make test-function``
+     - sign-off's lock, design, bench, coverage and mutant checks on the base
+   * - ``make test-eco-bench``, ``make test-eco-function``
+     - the bench alone, and the bench with coverage and mutants, on the ECO revision's patched copy (``make eco-src``)
+   * - ``make test-eco3-bench``, ``make test-eco3-function``
+     - the same on the third revision's patched copy (``make eco3-src``)
+
+ECO revision and third revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model (``model/chan_model.py``) holds the base's step rule (``step_rule_base``, with sat13), the ECO revision's rule (``step_rule``, 14-bit sum, margin) and the flag.
+Its tests run the ECO rule against the base rule for every base offset and every addend at m = 0.
+They show that a form of the ECO rule that clips the sum with sat13 fails the check that center x 4096 + offset follows the sum.
+
+The ECO revision's bench is the base bench with ``eco/3_bench.patch``.
+It runs every base run, three of them with a margin, and four ECO tests after a base test.
+
+==============================  ================================================================================
+run                             ECO checks
+==============================  ================================================================================
+workload, latency               base behaviour at margin 0; ``FIGURE report_latency`` at most 5
+reports, slew, sets             the base runs with margins 7, 3 and 11, every beat and entry against the bench's reference
+tone1, then hyst                every margin at s = T-16, T, -T, -T-16, T-16+2032 and -T-2048, exact entries; offset -T with arg +127 and -128 at margins 1 and 15, exact entries; 240 random updates at random margins, center x 4096 + offset against the sum and the offset inside the band; dithering at margins 0 and 2 (12 and 0 moves in 12 updates)
+trkread, then hystsweep         every margin, sweep steps to t = T-1, T, -T and -T-1, exact bases in the two windows after the slew is set, beats and entries against the reference
+input, then inflight            a margin write at edges a-3 to a+5 of an update accepted at edge a
+gaps, then overrun              40 bursts with ``out_ready`` high and low through a window, 800 bursts with dispatch enabled and disabled, clears at and around the set edge, each reset alone
+cfgreset                        HYST and OVRN reads and writes, a write of 16; all-ones writes to CTRL, TRK_ID, COEF0 to COEF7, HYST and OVRN read back against the field masks; ``rst_cfg_n`` in each of 10 ``clk_cfg`` cycles of a HYST write; ID reads revision 0x02
+==============================  ================================================================================
+
+The hysteresis test reaches an offset of T - 1 only through the sweep (run ``hystsweep``), because a report moves the offset in steps of 16.
+So the sums from T - 1 with arg +127 and -128 are checked in the model and not in the bench.
+
+The third revision's bench is the ECO revision's with ``eco/eco3/2_bench.patch``.
+It keeps every run of the ECO revision's bench, expects ID revision 0x03, and adds the run ``dispatch`` after the base run ``backpressure`` (the design takes 12 runs at most).
+
+==============================  ================================================================================
+run                             third-revision checks
+==============================  ================================================================================
+backpressure, then dispatch     7 ``out_ready`` patterns from ``tests/cases/dispatch/patterns.txt`` (low before the last start clock, across it, in bursts, held over windows), each from its own core reset with a full feed; the jobs dropped in each window, counted at the ports as open bursts less beats of that block, equal the model's count exactly
+cfgreset                        ID reads revision 0x03
+==============================  ================================================================================
+
+``make test-eco-bench`` and ``make test-eco3-bench`` run in ``make test``, so CI runs the benches of all three revisions.
+
+Dispatch test
+~~~~~~~~~~~~~
+
+The model's count comes from ``Dispatch`` in ``model/chan_model.py`` with ``rule='eco3'`` and an ``out_ready`` pattern.
+It models the third revision's rule, the preload registers, the flush and the output side: 5 result entries a lane, the round-robin FIFO and ``out_ready`` a clock.
+Its start log equals the RTL's, start by start, for the rules of the ECO and the third revision (``model/rtl_check``).
+The third revision drops 12 jobs in all against the ECO revision's 68 (``runs/runs.rst``, ECO 3: work-conserving dispatch).
+With ``out_ready`` high it keeps 768 windows per block and the 5-clock report bound.
+
+``make dispatch-after`` runs the test ``dispatch`` with the idle-lane probe (``DISPATCH_PROBE``), which reads ``chan_dispatch`` and each lane's ``owed``.
+The probe fails on a dropped job that waited through two clocks in a row with a free lane and no fill, on any such clock, and on a fill into a full lane while a lane was free.
+It checks its own drop count against the ports'.
+It passes on the third revision with ``idle_drops`` 0 in every pattern.
+``make dispatch-before`` runs the same bench on the ECO revision's RTL, where the probe must fail and every pattern must drop more jobs than the model gives for the third revision.
+Sign-off's bench reaches no signal inside the design, so the probe runs only in ``make test``.
+Inside sign-off the rule is checked by the exact drop counts.
+
+Unit benches
+------------
+
+``make unit-tests`` runs the unit benches in ``tests/unit/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Bench
+     - Folder
+     - Checks
+   * - register port
+     - ``tests/unit/cfg``
+     - the request and acknowledge handshake, every register read against the bench's model, each reset alone, the indirect tracker read and the feed-through stages, from random start states (6 seeds)
+   * - transform
+     - ``tests/unit/fft``
+     - resets the core in traffic and checks every memory enable of the transform and framer in reset
+   * - lanes
+     - ``tests/unit/lanes``
+     - a lane's gated clock stops in every clock in which the lane holds nothing and is ready
+   * - tracker and dispatch
+     - ``tests/unit/tracker``
+     - the S5 overrun test, with ``dsp_overrun`` checked in every clock against the jobs still waiting at each window close
+   * - output
+     - ``tests/unit/out``
+     - the round-robin rule of doc/plan.rst (Output) in every clock
+
+Four-state check
+----------------
+
+``make xcheck`` runs a short four-state simulation of the RTL (``tests/xcheck/``).
+It fails on a control output that is unknown after reset, and on a register that the RTL resets that is unknown in reset or after it.
+
+Mutants
+-------
+
+Run 16's mutant check (``runs/signoff/run16.txt``) left six mutants alive.
+Each change stands as a patch in ``tests/cases/mutants/``.
+A kill is a check that passes on ``rtl/`` (``make unit-tests``) and fails on a copy with the patch, naming the fault (``make bad-copies``).
+A proof runs the equivalence checker on a port view of the mutated module against the same view of the module as written (``make mutant-proofs``, ``tools/mutant_equiv.sh``).
+After the reset, each power-up of the mutant must act as one of the original, with registers free, ``golden_x: dont_care``, and data outputs counted only under their valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 42 16
+
+   * - Mutant
+     - Change
+     - Outcome
+     - Make target
+   * - ``chan_lane.sv:42``, ``g_lane[2]``
+     - ``~lane_ready`` stuck at 1 in ``gate_en``, so lane 2's clock gate stays open
+     - Killed. The lanes unit bench checks that a lane's gated clock stops in every clock in which the lane holds nothing and is ready (doc/plan.rst, Window lanes), and fails with ``lane 2 holds nothing, and its clock ran``.
+     - ``make bad-copies`` (``lane_gate_en.patch``)
+   * - ``chan_lane.sv:115``, ``g_lane[1]``
+     - ``next_en`` stuck at 1, so ``rd_addr``, ``tag_pos`` and ``tag_coef`` load in every clock
+     - Open. The proof of ``lane_read_view`` (read address counted only under ``rd_en``) ends with no answer at a 300 s budget (``EQUIV_WALL_S=300``), because no relation between the registers is found. The change shows only on the banks' address pins while their port 1 is off, which no bench sees.
+     - ``make mutant-proofs-open``
+   * - ``chan_fft_butterfly_ram.sv:99``, ``u_butterfly128``
+     - ``write_en`` never reset, so FFT256B is written at the first edge of a core reset
+     - Killed. The transform's unit bench resets the core in traffic and checks every memory enable of the transform and framer in reset (doc/plan.rst, Memories), and fails with ``memory enables 00000010``.
+     - ``make bad-copies`` (``butterfly128_write_en.patch``)
+   * - ``chan_fft_butterfly_ram.sv:99``, ``u_butterfly512``
+     - The same in FFT512
+     - Killed as above, with ``memory enables 00100000``.
+     - ``make bad-copies`` (``butterfly512_write_en.patch``)
+   * - ``chan_fft.sv:273``
+     - ``if (stream_valid[9])`` always taken, so ``spec_pos``, ``spec_data``, ``spec_parity`` and ``spec_discard`` load in every clock
+     - Open. The proof of ``fft_output_view`` (position fields counted only under ``spec_valid``) ends with no answer at a 300 s budget (``EQUIV_WALL_S=300``), because no relation between the registers is found. The units that take these outputs read them only under ``spec_valid`` (``chan_banks.sv``, ``chan_dispatch.sv``, ``chan_tracker.sv``; read, not proved), so no bench sees the change.
+     - ``make mutant-proofs-open``
+   * - ``chan_sram_256x32.sv:34``, ``u_bank7``
+     - ``p1_read_pending`` stuck at 1, so ``p1_rdata`` loads in every clock
+     - Proved for ``sram_read_view``, in which port 1's read data counts in the clock after its registering edge. The crossbar and the lanes read it only then (``chan_xbar.sv``, ``chan_lane.sv``; read, not proved). The proof fails, as it must, on an inverted read enable.
+     - ``make mutant-proofs``
+   * - ``chan_out.sv:95`` (caught in run 16)
+     - ``grant != 0`` stuck at 1, so the priority returns to lane 0 after a clock with no grant
+     - Killed by the output unit's bench, which checks the round-robin rule of doc/plan.rst (Output) in every clock, and fails with ``res_ready 000100, lane 5 due``.
+     - ``make bad-copies`` (``out_grant_priority.patch``)
+
+In runs 33 and 34 sign-off's mutant check kills 28 of 30 mutants and 15 of 20 in control.
+``chan_lane.sv:115`` and ``chan_fft.sv:273`` stay open, and ``chan_out.sv:95`` is caught by the output unit's bench, not at the port.
+
+Mutant proofs
+~~~~~~~~~~~~~
+
+``make mutant-proofs`` runs the proofs that end with an answer, and is part of ``make test-checks``.
+It proves ``sram_read_pending.patch`` against ``tests/cases/mutants/sram_read_view.sv``, and must fail on ``tests/cases/mutants/sram_read_inverted.patch``, a port-1 read enable that is inverted.
+``make mutant-proofs-open`` holds the two proofs that end with no answer, and runs outside CI.
+tools/README.rst (Mutant proofs) gives the steps of ``tools/mutant_equiv.sh``.
+
+Surviving mutant of the third revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``chan_dispatch.sv:341`` (the fill's write of ``next_parity`` disabled) survives sign-off's mutant check in the third revision's configuration (run 35).
+It is not equivalent at the module's ports.
+``make mutant-proofs-eco3`` runs the proof of ``tests/cases/mutants/eco3_next_parity_fill.patch`` against ``tests/cases/mutants/dispatch_start_view.sv``, in which a lane's job fields count only in a clock with its ``lane_start``.
+The proof ends in 5 s with ``NOT-EQUIVALENT`` and a difference at ``lane_job_seen[4]``, lane 0's job parity.
+In the counterexample the reset leaves ``current_parity`` at 1, a job of block 7 (parity 1) fills lane 0 before the first flush, and lane 0 starts it with the power-up value of ``next_parity[0]``.
+A second difference needs a first flush whose ``spec_parity`` is 1.
+The top's bench cannot reach either state, because the transform, the tracker and dispatch share ``rst_core_n`` and the first spectrum and the first jobs have parity 0 (``chan_fft.sv``, ``chan_tracker.sv``; read, not proved).
+
+The dispatch unit bench kills the mutant (``make dispatch-unit``, in ``make test-checks``).
+``tests/unit/dispatch/tb_dispatch_unit.sv`` drives the third revision's ``chan_dispatch`` alone with 6 lanes and 52 slots, and checks at every ``lane_start`` the job's parity, block and base against the job sent, and that the lane was ready.
+It starts jobs of parity 1 before a first flush, after a reset and after a flush of parity 0, and runs seven windows with some lanes full, so that loads, moves and fill writes all occur.
+Each of its 3 seeds starts 705 to 748 jobs, 27 of them before a first flush, with 15 to 18 moves.
+With the mutant it fails with ``ERROR at 130000: lane 0 id 1 parity expected 1 seen 0``.
+The bench sends no update, so base updates and cancels are not checked there, and it does not check which lane a job goes to.
+Registers power up at random values (``+verilator+rand+reset+2``), so the bench also starts a phase after a flush of parity 0, which catches the mutant whatever the power-up value.
+
+Own checks
+----------
+
+The table gives each check that the project writes, its bad input and what it is seen to fail with.
+``make test-checks`` runs the checks marked CI, as part of ``make test``; ``make measure-bad`` in it builds the base through ``make finish`` first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Check
+     - Make target
+     - Bad input
+     - Seen to fail with
+   * - Four-state check (CI)
+     - ``make xcheck``, ``make bad-copies``
+     - ``tests/cases/xcheck/sweep_armed_no_reset.patch`` (``sweep_armed`` without its reset)
+     - ``XCHECK unknown register u_tracker.sweep_armed``
+   * - Tracker bench, S5 overrun test (CI)
+     - ``make unit-tests``, ``make bad-copies``
+     - ``tests/cases/overrun/no_close_term.patch`` (the overrun condition without its window-close term)
+     - ``dsp_overrun 0 at the close of window``
+   * - Lanes, transform and output benches (CI)
+     - ``make unit-tests``, ``make bad-copies``
+     - ``tests/cases/mutants/lane_gate_en.patch``, ``butterfly128_write_en.patch``, ``butterfly512_write_en.patch``, ``out_grant_priority.patch``
+     - the messages of the mutant table (Mutants)
+   * - Mutant proof (CI)
+     - ``make mutant-proofs``
+     - ``tests/cases/mutants/sram_read_inverted.patch``
+     - ``MUTANT PROOF FAIL``
+   * - Clock report at ss (CI)
+     - ``make measure``, ``make measure-bad``
+     - ``tests/cases/measure/weak_sram_driver.tcl``, which gives B0 clk0 a clkbuf_1 or clkinv_1 driver on a copy of the final layout
+     - ``over: u_banks.u_bank0.u_macro/clk0``, 0.373 ns with the clkbuf_1 on run 27 (``runs/runs.rst``, Run 27: the base again)
+   * - Gate copies read as their gate in ``make equiv-final`` (CI)
+     - ``make gate-copies-check``
+     - ``tests/cases/equiv/gate_copies_bad.v``, passes on ``gate_copies_good.v``
+     - ``its GATE (d1) does not reach``
+   * - Gate copies read as their gate in ``scripts/eco_diff.py`` (CI)
+     - ``make eco-diff-copies-check``
+     - ``tests/cases/eco/gate_copies_new_bad.v``, a copy with another enable, against ``gate_copies_old.v``; passes on ``gate_copies_new_good.v``
+     - ``clock gate copy u_gate.u_cell_c1: its GATE differs from that of u_gate.u_cell``
+   * - Dispatch probe (CI)
+     - ``make dispatch-before``
+     - the ECO revision's RTL with the third revision's bench patch, built in ``build/eco3_before``
+     - ``dropped jobs waited while a free lane stood idle``, and more drops than the model's third-revision count in every pattern
+   * - Model check of the hand-off views
+     - ``make views``, ``make views-bad``
+     - the model as written, an exceptions file that sets nothing, and a model with ``clk_core``'s ``max_transition`` at 1.0 ns and ``clk_ft``'s removed (``tests/cases/views/clock_pin_limits.py``)
+     - ``FAIL`` lines in ``check/bad_raw_model_ss.rpt``, ``check/bad_no_exceptions_ss.rpt`` and ``check/bad_clock_pins_ss.rpt`` (doc/integration.rst, Model check); the clock-pin case on run 35's views and a copy of run 33's
+   * - Floorplan and scan targets (CI)
+     - ``make check-floorplan``, ``make check-floorplan-bad``
+     - a copy of the floorplan with B0 turned R0 in place of MX (``tests/cases/floorplan/turn_macro.tcl``)
+     - ``FAIL: u_banks.u_bank0.u_macro is R0, not MX``
+   * - Scan shift through every chain
+     - ``make scan-flush``, ``make scan-flush-bad`` (in ``make signoff``)
+     - a copy of the final netlist in which the fifth flop of chain 3 takes its scan input from the third (``tests/scan/run_flush.py --break-chain 3``)
+     - ``chain 3: length N, expected M``, N one less than M
+
+``make measure`` reads latency, skew and slew at every pin of each tree at ss, ff and tt in both modes (``flow/measure_clocks.tcl``).
+It reads the clock-path limit from the SDC, and fails where a register or SRAM clock pin is over 0.150 ns or another tree pin is over that limit (doc/plan.rst, Clock-path limit).
+In runs 33 and 34 the worst tree pin reads 0.220 ns at ss, and both runs pass at tt and ff.
+``make measure`` fails at ss on every revision (doc/integration.rst, Clocks; The ECO revision).
+
+``make views-bad`` runs the model check at ss on its three bad inputs.
+On run 24's views it fails as it must: the model as written misses the flat block by up to 0.375 ns at the outputs and 0.211 ns in clock tree latency, and without the exceptions file the ``cfg_*`` setup checks move by 22.51 to 22.57 ns, the reset checks lose their paths and the ``cfg_*`` hold checks appear.
+The hand-off views carry the derates in every arc, and the model check compares the worst bit of each of 26 port groups with the derated flat block within 5 ps at ss, tt and ff (doc/integration.rst, Views).
+The timing models give each clock pin the edge that doc/integration.rst (Clocks) asks of the top as its ``max_transition``: 0.20, 0.12 and 0.09 ns at ss, tt and ff (``VIEW_CLOCK_TRANSITION`` in ``flow/views.mk``).
+The model check reads it back (doc/design_review.rst, C2).
+
+``make scan-flush`` shifts through the 8 chains of the final netlist.
+In run 33 chains 0 to 5 hold 3,777 or 3,776 flops, chain 6 holds 260 and chain 7 holds 39.
+It passes on all eight chains of run 34, whose chain lengths are not recorded, and on each revision in release 1.4 (``runs/runs.rst``, Release 1.4).
+
+Equivalence proofs
+------------------
+
+``make equiv`` proves the synthesized netlist equal to the RTL, and ``make equiv-final`` the stitched final netlist.
+Both run in ``make test`` on the base, and ``make signoff`` runs ``make equiv-final`` on every revision.
+Sign-off's equiv check proves the final netlist, clock gate copies included, equal to the synthesized one, and its rtl check matches the final netlist to the RTL.
+Both pass in runs 33, 34 and 35.
+
+``make equiv-final`` reads each clock gate copy as its gate (``tools/equiv_gate_copies.py``).
+Without that, the checker found no partner for the copies' registers and ended without an answer after 900 s on runs 32 and 33, with ``cloned_gates: allow`` and ``clock_gates: as_enables`` as well.
+The script merges a copy only where its CLK, GATE and SCE nets reach the gate's through buffers and inverters of the same parity.
+
+==================  ==============================================================
+revision            ``make equiv-final``
+==================  ==============================================================
+base, run 33        passes; 32 s in release 1.4
+ECO revision        ``make equiv-final BUILD=build/eco`` passes; 44 s in release 1.4
+third revision      passes in 30 s on run 35; 45 s in release 1.4
+==================  ==============================================================
+
+The ECO steps compare each netlist with the patched RTL's synthesis by random simulation (``scripts/eco_diff.py``), and step 6_eco3 finds the old nets by their function on random vectors (``eco/eco3/splice_roles.py``).
+Only the equivalence proofs show a result right, and they pass on both ECO revisions.
+
+Known weaknesses
+----------------
+
+The weaknesses below are known and left as they are.
+
+Bench and mutants:
+
+* In the third revision's configuration sign-off's mutant check kills 14 of 20 control mutants (70%), on the bar.
+  It leaves ``chan_dispatch.sv:341`` alive, which the top's bench cannot reach and the dispatch unit bench kills (Surviving mutant of the third revision).
+* The dispatch unit bench takes a job whose parity differs from the spectrum that follows as outside the module's inputs: a flush tags preloaded jobs with ``flush_parity``, so jobs of parity 0 before a first flush of parity 1 start with parity 1. Its phase with a first flush of parity 1 sends no job of parity 0.
+* The bench infers the sweep rotation from the first N_LANES beats of block 1, which rests on doc/plan.rst and not on doc/interface.rst.
+* The tracker unit bench emulates the lanes and the output FIFO, so its S5 run checks dispatch against that model and not against the RTL of the lanes and ``chan_out``.
+* The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (doc/design_review.rst, E1 and E4).
+* The idle-lane probe runs only in ``make dispatch-after`` and ``make dispatch-before``.
+  No report arrives during the dispatch patterns, and no job is refused by a full queue in them.
+  The model's close reports stand in for the first (``model/rtl_check``).
+* The third revision leaves one case of idle lanes.
+  A fill goes to the lowest free lane while it is still reading, and a job in such a register waits for that lane's reads to end while a higher lane may be idle (doc/design_review.rst, D4).
+* In the model the third revision drops one job more than the ECO revision in one of 38 back-pressure runs (991 against 990, one queue refusal after a stall).
+  The test stands as a strict xfail in ``model/test_chan_model.py``.
+
+Equivalence and ECO steps:
+
+* ``make equiv`` and ``make equiv-final`` prove the netlists with ``golden_x: dont_care``, since the RTL reads arrays out of range (dispatch slots, lane result entries) in states that reset does not reach.
+  The mutant proofs take the same setting.
+* The gate copies that ``make equiv-final`` merges are proved by sign-off's equiv check alone.
+* The ECO steps match new nets to old ones by random simulation (``scripts/eco_diff.py``).
+  In step 2, gate matches gave ``u_dispatch.dsp_overrun`` a wrong next state that 32,768 vectors did not show, so step 2 matches register, port and macro outputs only.
+* ``scripts/eco_diff.py`` reads the clock gate copies as their gate after checking on its random vectors that each copy's CLK, GATE and SCE carry the gate's functions.
+  A copy whose inputs differ from the gate's only on a pattern that the random vectors miss passes the check.
+
+Layout checks:
+
+* The layout tool's antenna check and timer miss what OpenROAD's find (a driver's diffusion credit, and slew on nets that no timed path crosses).
+  ``scripts/antenna_check.tcl`` and ``scripts/slew_check.tcl`` stand in, and the ECO rounds act on their lists (tools/README.rst, Sessions in OpenROAD).
+* The repairs run in the layout tool, whose timer reads some state-dependent arcs slower than OpenSTA (o22ai_1 B2 to Y by 65 ps, fa_2 B to SUM by 121 ps).
+  On run 24 six of the 20 worst endpoints read 41 to 128 ps under sign-off in that timer (tools/README.rst, Timer, and ``runs/flow_timing.rst``, Timer).
+  The repairs act early there, never late.
+* The clock tree repair after routing (``flow/route.tcl``) evens out the routed tree on the layout tool's own extraction (tools/README.rst, Extraction).
+* The four SRAM clock pins about 400 um from a row (FFT256A, FFT256B, TRK0 and TRK1 clk0) take a clkinv_8 into a clkinv_16 (``flow/cts.tcl``), and their slew follows the route: 0.133 to 0.160 ns at ss in run 24, 0.139 to 0.173 ns in run 33.
+  Where a clkbuf_16 drove such a pin (trials T12 to T19), the tree builder ended its net with an inverter pair at the driver's end, whose last net did not keep the met3-met4 rule, and the pins read 0.153 to 0.257 ns (``runs/runs.rst``, Release 1.2 trials).
+* The tree builder aims its own nets at 0.200 ns during the build (``flow/cts.tcl``), a setting of the flow and not of the SDC.
+  The trial that showed it worked on a different placement (trials zb and zc, ``runs/runs.rst``, Release 1.3: the clock structure, Tree-stage attempts).
+* Trials a to w of release 1.3 ran on the placement of a synthesis with a 0.150 ns input edge at the clock ports, which the locked port driver then ruled out.
+  Their figures compare among themselves only.
+* The views' exceptions file holds bounds per corner, so a top session that times several corners at once cannot use one set.
+  The file assumes that every path from a pin at one clock falls under the same exception, which holds here and is not checked (doc/integration.rst, Views).
+* ``make scan-flush-bad`` builds a second model of the whole netlist, so it runs in ``make signoff`` beside ``make scan-flush`` and not in CI.
