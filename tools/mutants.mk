@@ -23,7 +23,7 @@ mutant-proofs: $(MACRO_LIBS)
 		grep "^MUTANT PROOF FAIL" $(MUTANT_DIR)/sram_read_inverted.log | sed -e 's/^/expected: /'; \
 	fi
 
-# Proofs that end with no answer; each stands in doc/verification.rst (Mutants) as an open survivor
+# Proofs that end with no answer; each stands in Verification, Mutants, as an open survivor
 mutant-proofs-open: $(MACRO_LIBS)
 	-$(MUTANT_PROOF) $(MUTANT_DIR)/fft_spec_load tests/cases/mutants/fft_spec_load.patch \
 		fft_output_view clk rst_n $(FFT_FILES) tests/cases/mutants/fft_output_view.sv
