@@ -195,7 +195,7 @@ test-equiv-final: finish
 # PROJECT CHECKS
 # The four-state check, the unit benches, and each check run on a changed copy of the RTL, where it
 # has to fail and name the fault: a lost reset, the overrun condition without its window-close term,
-# and the mutants that sign-off's mutant check left alive (doc/verification.rst, Mutants).
+# and the mutants that sign-off's mutant check left alive.
 EXPECT_FAIL = bash tests/expect_fail.sh
 XCHECK = env SIM_FOUR_STATE="$(SIM_FOUR_STATE)" MACRO_DIR=$(MACRO_DIR) bash tests/xcheck/run.sh
 

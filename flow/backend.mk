@@ -25,7 +25,7 @@ $(eval $(call layout_step,finish/final,finish,$(BUILD)/route/5_eco2.odb,$(CORNER
 endif
 
 # ANTENNA AND SLEW CHECKS, ECO ROUNDS
-# OpenROAD's antenna checker and timer judge each routed DEF (tools/README.rst, section Sessions in OpenROAD).
+# OpenROAD's antenna checker and timer judge each routed DEF (Tools, Sessions in OpenROAD).
 # Each ECO round adds a diode at each pin that the antenna check lists and a buffer after each driver
 # that the slew check lists, repairs slew and timing on the extracted wires and routes the changes. A second round
 # takes what the first one's changes bring, and the antenna check of its result fails on any violation.

@@ -1,7 +1,7 @@
 # EXTRACTION IN OPENROAD
 # Runs in openroad, not in the layout tool: openroad -exit -no_init flow/extract.tcl, one corner a session.
 # Every extraction that the flow's timing and repairs read is this one, OpenRCX as sign-off runs it
-# (tools/README.rst, section Sessions in OpenROAD).
+# (Tools, Sessions in OpenROAD).
 # Inputs: DEF_FILE (the routed layout), RCX_RULES (the rules file of the corner), SPEF_FILE (the result),
 # TECH_LEF, CELL_LEF and MACRO_LEFS.
 foreach lef [list $::env(TECH_LEF) $::env(CELL_LEF) {*}$::env(MACRO_LEFS)] {

@@ -1,7 +1,7 @@
 # EXTRACTED PARASITICS
 # Sourced by the stages that time routed wires (route, eco, eco_functional, finish, final_timing).
 # OpenROAD's OpenRCX extracts each corner from a written DEF (flow/extract.tcl), one openroad session a corner, side
-# by side, and the layout tool reads the SPEF files (tools/README.rst, section Sessions in OpenROAD).
+# by side, and the layout tool reads the SPEF files (Tools, Sessions in OpenROAD).
 
 # Rules file of each corner: max for ss, min for ff, nominal for tt
 proc extraction_rules {corner} {

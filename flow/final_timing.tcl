@@ -1,7 +1,7 @@
 # FINAL TIMING
 # Runs in openroad, not in the layout tool: openroad -exit -no_init flow/final_timing.tcl, one mode (MODE func or
 # shift) and one corner (CORNER ss or ff) a session. The final report is OpenSTA's, as sign-off's timing is
-# (tools/README.rst, section Sessions in OpenROAD).
+# (Tools, Sessions in OpenROAD).
 # Reads the final DEF and the corner's SPEF of flow/finish.tcl: parasitics, the mode's constraints alone, parasitics
 # again, with propagated clocks and on-chip variation.
 # Writes REPORT_FILE: worst and total slack of setup and hold, the worst paths, and slew, load and fanout misses.

@@ -13,7 +13,7 @@ VIEW_REPORTS := $(VIEW_CORNERS:%=$(VIEW_CHECKS)/model_%.rpt) $(VIEW_MODES:%=$(VI
 # prerequisites take every constraints file.
 VIEW_CONSTRAINTS := $(wildcard constraints/*.sdc)
 VIEW_CORNER_LIBS := $(SLOW_LIB) $(FAST_LIB) $(TYPICAL_LIB) $(MACRO_LIBS)
-# Transition that the top must keep at each clock pin, in ns at ss, tt and ff (doc/integration.rst, Clocks). Each model
+# Transition that the top must keep at each clock pin, in ns at ss, tt and ff (Integration notes, Clocks). Each model
 # gives it to the clock pins as their max_transition, and the model check holds them to it. The rules below that
 # read it take this file as a prerequisite.
 VIEW_CLOCK_TRANSITION := ss 0.20 tt 0.12 ff 0.09

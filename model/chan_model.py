@@ -616,7 +616,7 @@ class Dispatch:
     Rules (rule), used with out_ready given:
     - 'eco', the base and the ECO revision: the queue head, if it belongs to the current window, moves to the
       lowest lane whose register is empty, full or not.
-    - 'eco3', the third revision (eco/eco3/1_dispatch.patch; doc/plan.rst, Work-conserving dispatch): a lane is
+    - 'eco3', the third revision (eco/eco3/1_dispatch.patch; Specification, Work-conserving dispatch): a lane is
       free when its register is empty and it is not full, and a job in the register of a full lane is stuck.
       While the queue holds a job of the current window (``current_count`` != 0) and some register is empty,
       the queue head moves to the lowest free lane, or with no free lane to the lowest empty one, where it is

@@ -1,4 +1,4 @@
-# Antenna check of a routed DEF by OpenROAD's checker, as sign-off checks (tools/README.rst, section Sessions in
+# Antenna check of a routed DEF by OpenROAD's checker, as sign-off checks (Tools, Sessions in
 # OpenROAD). Writes the violating nets and gate pins, one pair a line; with FAIL set to 1 it fails on any violation.
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)

@@ -111,7 +111,7 @@ foreach inst [$block getInsts] {
 check {$intruders == 0} "$intruders cells in keep-outs"
 
 # PINS
-# Sides as doc/interface.rst gives them; feed-through pins in the middle third, bit 0 westmost, ft_out under ft_in.
+# Sides of the interface's pin table; feed-through pins in the middle third, bit 0 westmost, ft_out under ft_in.
 set sides {
     smp_* west cfg_* west scan_* west test_mode west rst_core_n west clk_cfg west rst_cfg_n west
     rpt_* east out_* east

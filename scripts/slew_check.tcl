@@ -1,6 +1,6 @@
 # Slew check of a routed DEF and its extracted parasitics by OpenROAD's timer at the slow corner, which gives a slew
 # to nets that no timed path crosses (the constant parts of the twiddle tables), as sign-off's timer does
-# (tools/README.rst, section Sessions in OpenROAD). Writes the resizable cell drivers of the nets over the SDC's
+# (Tools, Sessions in OpenROAD). Writes the resizable cell drivers of the nets over the SDC's
 # limit, one a line.
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)

@@ -65,7 +65,7 @@ reason = "held stable by the handshake while the synchronized request or acknowl
 [[allow]]
 what = "unread_input"
 names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "no writable register field is wider than 16 bits (doc/interface.rst, Registers), so the upper half of a write is ignored"
+reason = "no writable register field is wider than 16 bits (Interface, Registers), so the upper half of a write is ignored"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -115,7 +115,7 @@ name = ["ft_out*"]
 modes = ["shift"]
 output_ns = [0.0, 5.0]
 
-# Scan pins take 40% of their chain's clock period each way (doc/interface.rst, Scan)
+# Scan pins take 40% of their chain's clock period each way (Interface, Scan)
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "shift"]

@@ -174,7 +174,7 @@ module fft_tb;
 
   // RESET IN TRAFFIC
   // Every macro enable is a face register that the reset clears at once, so no
-  // memory is accessed while rst_n is low (doc/plan.rst, Memories). The reset
+  // memory is accessed while rst_n is low. The reset
   // falls in the middle of a clock in which all three delay lines write.
   int reset_checks = 0;
 

@@ -110,7 +110,7 @@ module tb_lanes;
 
   // CLOCK GATES
   // A lane's clock gate is open while the lane holds a job or a result
-  // (doc/plan.rst, Window lanes). A gated edge follows every clock in which the
+  // A gated edge follows every clock in which the
   // lane starts a job or holds one whose result the output has not taken, and
   // none follows a clock in which it holds nothing and is ready.
   int gated_edges [N_LANES];

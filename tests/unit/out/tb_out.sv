@@ -52,7 +52,7 @@ module tb_out #(
 
   // REFERENCE
   // The round-robin priority starts at the lane above the last one granted and
-  // stays through clocks with no grant (doc/plan.rst, Output). A grant in clock c
+  // stays through clocks with no grant. A grant in clock c
   // shows as res_ready in clock c+1 and takes the result at the edge that ends it.
   // The lane taken in clock c is passed over in that clock, and no grant is given
   // when the FIFO holds 4 words after the edge that ends clock c.

@@ -323,7 +323,7 @@ module tb_tracker;
   // A lane started in clock t is ready again in clock t+8, unless it holds 5
   // results that the output has not taken. The output takes one finished result
   // per clock into its 4-word FIFO, which gives one word per clock while
-  // out_ready is high (doc/plan.rst, Output).
+  // out_ready is high.
   localparam int LANE_RESULTS = 5;
   localparam int RESULT_CLOCKS = 25;
   localparam int FIFO_WORDS = 4;
@@ -522,7 +522,7 @@ module tb_tracker;
 
       // Overrun: the window closes in the clock that emits the 1,018th position of
       // the next spectrum; dsp_overrun is high two clocks later exactly when a job
-      // of that window still waits (doc/plan.rst, Dispatch). No job finds the queue
+      // of that window still waits. No job finds the queue
       // full in the tests that check it.
       if (check_overrun) begin
         if (cyc == overrun_due_clock) begin
