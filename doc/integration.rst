@@ -8,9 +8,6 @@ The SoC places two instances, one for each uplink feed.
 Each instance has its own sample port, register port, report and output streams, scan ports and feed-through.
 The ID register returns the same value in both instances, so software tells them apart by their register port.
 
-Figures in Feed-through, Clocks and Supplies come from the final database of run 33 (``build/base/finish/final.*``).
-Run 33 has run 24's pins, outline, grid and scan chains, and the ECO steps change none of them, so Outline, Pins and Scan give run 24's figures.
-The check figures in Views come from the views of runs 24 and 26. ``make views`` builds and checks the views of runs 33, 34 and 35 in the same way, and passes on each (Runs, Release 1.4).
 Timing through the SRAMs rests on their typical-only Liberty with a 10% derate at ss and ff, so such figures are estimates.
 
 Outline
@@ -19,15 +16,15 @@ Outline
 =====================  =============================================  ===================================
 item                   value                                          source
 =====================  =============================================  ===================================
-die                    3,426.08 x 1,713.04 um, origin at (0, 0)       ``gibsons_chan.pins.rpt``, run 24
-core                   (45.08, 51.68) to (3,381.00, 1,656.48) um      ``gibsons_chan.pins.rpt``, run 24
-routing inside         met1 to met4 signals, met4 and met5 grid       doc/plan.rst, Power grid
+die                    3,426.08 x 1,713.04 um, origin at (0, 0)       ``gibsons_chan.pins.rpt``, run 33
+core                   (45.08, 51.68) to (3,381.00, 1,656.48) um      ``gibsons_chan.pins.rpt``, run 33
+routing inside         met1 to met4 signals, met4 and met5 grid       Specification, Power grid
 blocked in the LEF     nwell, pwell, li1 and met1 to met5 over        ``gibsons_chan.lef``
                        the whole die
 =====================  =============================================  ===================================
 
-The abstract blocks every layer that the block uses over the whole die, so the top routes no signal and no strap across an instance.
-The margin between the die edge and the core holds no rows and carries the block's own wiring to its pins.
+The abstract blocks each layer that the block uses over the whole die, so the top routes no signal and no strap across an instance.
+The margin between the die edge and the core holds no rows and carries the block's wiring to its pins.
 The tables below hold for the block placed as drawn (R0).
 A mirror in x (MY) would swap the west and east edges, which face the sample source and the demodulators.
 
@@ -35,8 +32,8 @@ Pins
 ----
 
 Each signal pin is one shape on the die edge: 0.30 um wide and 0.80 um deep on met3, 0.14 um wide and 0.49 um deep on met2.
-The table lists each port group with the span of its pin centres along its edge, from ``gibsons_chan.pins.rpt`` of run 24 (``build/base/views/``).
-Every port has a buffer inside the block, except ``cfg_wdata[31:16]``, which no register field reads and which connect to nothing inside the block (``gibsons_chan.v``).
+The table lists each port group with the span of its pin centers along its edge, from ``gibsons_chan.pins.rpt`` of run 33 (``build/base/views/``).
+Each port has a buffer inside the block, except ``cfg_wdata[31:16]``, which no register field reads and which connect to nothing inside the block (``gibsons_chan.v``).
 
 ============  ====  =====  =====  =====  ====================
 group         dir   bits   edge   layer  span (um)
@@ -70,14 +67,14 @@ ft_out        out   129    south  met2   x 1,551.35 to 1,669.11
 ============  ====  =====  =====  =====  ====================
 
 Only ``ft_in``, ``ft_out`` and ``scan_in`` keep their bit order along the edge.
-The pin table gives the position of every bit.
+``gibsons_chan.pins.rpt`` gives the position of each bit.
 The register port (``cfg_*``, ``clk_cfg``, ``rst_cfg_n``) lies on the west edge between y 1,055.70 and 1,229.78 um.
 ``clk_core`` is the only pin on the south edge besides ``ft_out``.
 
 Feed-through
 ------------
 
-The feed-through carries a neighbour's 129-bit bus across the block on ``clk_ft``, with the timing of doc/interface.rst (Feed-through).
+The feed-through carries a neighbor's 129-bit bus across the block on ``clk_ft``, with the timing of Interface, Feed-through.
 
 ``ft_in`` and ``ft_out`` lie on met2 at a 0.92 um pitch, bit 0 westmost, each ``ft_out`` bit at the same x as its ``ft_in`` bit (Pins), and the span lies in the middle third of the die (x 1,142.03 to 2,284.05 um).
 
@@ -89,7 +86,7 @@ The timing models carry these arcs with the tree latency included, so top-level 
 Clocks
 ------
 
-The three clocks are asynchronous (doc/plan.rst, Clocks, resets and modes).
+The three clocks are asynchronous (Specification, Clocks, resets and modes).
 
 ========  ==========  ==================  ===================================================
 clock     period      pin                 sinks
@@ -99,9 +96,9 @@ clk_ft    10.0 ns     north, x 1,670.03   260 register pins
 clk_cfg   40.0 ns     west, y 1,055.70    39 register pins
 ========  ==========  ==================  ===================================================
 
-Each clock has its own tree inside the block, from a clkbuf_4 at the row nearest its pin (doc/plan.rst, Clock ports), and ``clk_core`` runs through a placed trunk to eight taps (doc/plan.rst, Clock trees).
+Each clock has a separate tree inside the block, from a clkbuf_4 at the row nearest its pin (Specification, Clock ports), and ``clk_core`` runs through a placed trunk to eight taps (Specification, Clock trees).
 
-The block is timed with a buf_2 driving each clock pin, as every input (``constraints/func.sdc``; the locked port limits name that driver).
+The block is timed with a buf_2 driving each clock pin, as all inputs are (``constraints/func.sdc``; the locked port limits name that driver).
 The top must drive each clock pin no slower than that: at most 0.20 ns of transition at the pin at ss, 0.12 ns at tt and 0.09 ns at ff, in both modes.
 Each clock pin's load is the wire to the clkbuf_4 and its input (0.002 pF), as the timing models give it:
 
@@ -115,7 +112,7 @@ clk_cfg   0.0147          0.0135          0.0120          0.201 / 0.120 / 0.085 
 
 The loads come from run 33's timing models (``gibsons_chan_CORNER.lib``), the slews from OpenSTA on run 33's final SPEF with the SDC's buf_2.
 The hand-off SDC states ``set_max_transition -clock_path 0.250`` on each clock.
-The hand-off Liberty states the edge above as each clock pin's ``max_transition`` at its corner (``VIEW_CLOCK_TRANSITION`` in ``flow/views.mk``), and the model check fails where it differs (doc/design_review.rst, C2).
+The hand-off Liberty states the edge above as each clock pin's ``max_transition`` at its corner (``VIEW_CLOCK_TRANSITION`` in ``flow/views.mk``), and the model check fails where it differs (Design review, Clock structure, C2).
 
 The timing models give the clock latency that the top must allow for as the earliest and latest arrival at the block's registers over the input transition at the pin.
 The next table gives run 33's models at an input transition of 0 ns and of about 1.0 ns (rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path``), derates included (Timing models).
@@ -153,32 +150,32 @@ ff       clk_cfg   0.921        0.957         0.962        0.041
 Sign-off's insertion delay, skew and port skew of each revision, with derates included, stand in The ECO revision.
 The SRAM clock pins lie within 0.144 ns of the mean register latency at ss, in run 33 (``build/base/reports/clocks_ss.rpt``).
 
-``make measure`` holds every register and SRAM clock pin to a slew of 0.150 ns at every corner (doc/verification.rst, Own checks).
-At ss two SRAM clock pins read over 0.150 ns, ``u_tracker.u_trk1.u_macro/clk0`` 0.173 ns and ``u_fft.u_fft256b.u_macro/clk0`` 0.155 ns, against 0.106 and 0.095 ns at tt (``runs/sram_clock_slews_run33.txt``; ``signoff/pending``, ``clock_pin_slew``).
+``make measure`` holds the register and SRAM clock pins to the clock-pin slew aim of Specification, Clock trees.
+At ss two SRAM clock pins read over that aim, ``u_tracker.u_trk1.u_macro/clk0`` 0.173 ns and ``u_fft.u_fft256b.u_macro/clk0`` 0.155 ns, against 0.106 and 0.095 ns at tt (``runs/sram_clock_slews_run33.txt``; ``signoff/pending``, ``clock_pin_slew``).
 Sign-off's clock-pin limit of 150 ps at tt counts the register clock pins only, and passes (The ECO revision gives each revision's worst pin).
 
-Port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin (``constraints/func.sdc``, PORT BUDGETS), so the top's clock tree must deliver each clock to the pin early by the block's own latency.
+Port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin (``constraints/func.sdc``, PORT BUDGETS), so the top's clock tree must deliver each clock to the pin early by the block's latency.
 
 Resets
 ------
 
-Each reset is active low. doc/plan.rst (Clocks, resets and modes) gives its synchronizer, minimum length and effect, and the reset pins in test mode.
+Each reset is active low. Specification, Clocks, resets and modes, gives its synchronizer, minimum length and effect, and the reset pins in test mode.
 Each reset pin must reach its synchronizers within 4.8 ns in functional use and 20 ns in ``shift`` (``constraints/func.sdc``, RESETS).
-doc/interface.rst (Register port) gives the outcome of a reset during a register access.
+Interface, Register port, gives the outcome of a reset during a register access.
 
 Supplies
 --------
 
-The only supply pins are the met5 strap ends on the west and east edges, each 2 um long and 6 um wide (doc/plan.rst, Power grid).
+The only supply pins are the met5 strap ends on the west and east edges, each 2 um long and 6 um wide (Specification, Power grid).
 
 ======  ========  ===========  ============================
-net     per edge  pitch        y of the strap centres (um)
+net     per edge  pitch        y of the strap centers (um)
 ======  ========  ===========  ============================
 VDD     26        60 um        111.68 to 1,611.68
 VSS     27        60 um        81.68 to 1,641.68
 ======  ========  ===========  ============================
 
-Both ends of every strap must be joined, since the block's IR drop is judged with all 106 ends fed.
+Both ends of each strap must be joined, since the block's IR drop is judged with all 106 ends fed.
 The top's met5 straps stop at the block's edges, because the abstract blocks met5 over the die.
 
 The static IR drop limit is 3% per rail (``signoff/gibsons_chan.limits.toml``, ``ir_drop_pct``).
@@ -190,7 +187,7 @@ The macro power rests on the SRAMs' typical view and is an estimate.
 Scan and test ports
 -------------------
 
-The block has full scan with 8 chains. doc/interface.rst (Scan) gives shift mode and the scan pins' use and external delays.
+The block has full scan with 8 chains. Interface, Scan, gives shift mode and the scan pins' use and external delays.
 
 =======  ========  ===============  ========================================
 chain    clock     flops per chain  pins
@@ -201,15 +198,15 @@ chain    clock     flops per chain  pins
 7        clk_cfg   39               ``scan_in[7]``, ``scan_out[7]``
 =======  ========  ===============  ========================================
 
-Chain lengths come from ``build/base/reports/scan_chains.rpt`` of run 24, and run 33 has the same 22,956 registers.
-``make scan-flush`` shifts a pattern through every chain of the final netlist (doc/verification.rst, Own checks).
+Chain lengths come from ``build/base/reports/scan_chains.rpt`` of run 33.
+``make scan-flush`` shifts a pattern through each chain of the final netlist (Verification, Own checks).
 No chain crosses a clock domain, so the chains hold no lockup latch.
 The top can chain the two instances' chains of one clock or bring out all 16 chains.
 
 Registers
 ---------
 
-doc/interface.rst (Registers) gives the register map, the handshake of the register port and the outcome of requests that meet.
+Interface, Registers, gives the register map, the handshake of the register port and the outcome of requests that meet.
 
 Views
 -----
@@ -239,24 +236,22 @@ Timing models
 
 Each timing model is written in a session with that corner alone, since a session with several corners gives the fast model the slow clock-to-output.
 It is written from the final database and the corner's SPEF with propagated clocks and the revision's functional constraints.
-``set_driving_cell`` does nothing while those constraints are read, since a driving cell would count into every arc.
+``set_driving_cell`` does nothing while those constraints are read, since a driving cell would count into all arcs.
 
-The models carry the derates of the functional constraints (5% on cells and wires, 10% on the SRAM macros) in every arc.
-``write_timing_model`` keeps the derates in the setup and hold arcs of the inputs, in the minimum pulse width and in the minimum period.
-It leaves them out of the clock-to-output arcs and out of the clock tree latency arcs (``min_clock_tree_path``, ``max_clock_tree_path``).
-On run 20's base at ss the input arcs change with the derates and the other two kinds do not (Design history, Views).
-OpenSTA's own ``write_timing_model`` drops the derates from every arc, so it is not used.
-``flow/views_model.tcl`` therefore times the flat block at every clock slew and output load of those two kinds of table, with the derates and without them.
+The models carry the derates of the functional constraints (5% on cells and wires, 10% on the SRAM macros) in all arcs.
+The layout tool's ``write_timing_model`` keeps the derates in the setup and hold arcs of the inputs, in the minimum pulse width and in the minimum period.
+It leaves them out of the clock-to-output arcs and out of the clock tree latency arcs (``min_clock_tree_path``, ``max_clock_tree_path``), as Design history, Views, records.
+OpenSTA's ``write_timing_model`` drops the derates from all arcs, so it is not used.
+``flow/views_model.tcl`` therefore times the flat block at each clock slew and output load of those two kinds of table, with the derates and without them.
 ``scripts/views_model_derates.py`` writes the arrival with the derates into each entry, and a comment at the head of the model says so.
 An entry as ``write_timing_model`` wrote it must lie within 25 ps of the arrival without the derates, which shows that each entry is mapped to its clock slew and load, or the build fails.
 ``check/model_CORNER_derates.rpt`` lists the change per clock, and ``check/model_CORNER_raw.lib`` keeps the model as written.
-At ss the derates move the early clock-to-output entries by -0.56 to -0.15 ns and the late ones by +0.15 to +0.56 ns, the earliest clock tree latency by -0.19 to -0.08 ns and the latest by +0.09 to +0.23 ns, in runs 24 and 26 (``check/model_ss_derates.rpt``).
-The top therefore needs no margin of its own on the block's outputs.
+The top therefore needs no further margin on the block's outputs.
 
 The models are of mode ``func`` only.
 Mode ``shift`` is timed on the netlist, the SPEF and ``gibsons_chan.shift.sdc``.
 The models must be timed with propagated clocks.
-With ideal clocks, OpenSTA leaves the block's clock latency out of every arc, and the ss model then misses the flat block by about the clock latency.
+With ideal clocks, OpenSTA leaves the block's clock latency out of all arcs, and the ss model then misses the flat block by about the clock latency.
 Three groups of inputs have no arcs in the models: ``scan_en`` and ``test_mode``, which ``func`` holds at 0, and ``cfg_wdata[31:16]``, which no register field reads.
 
 Path exceptions
@@ -267,7 +262,7 @@ The file defines ``gibsons_chan_exceptions INSTANCE CORNER CLOCKS``, which sets 
 CORNER is the corner of the model in use, and CLOCKS pairs each clock pin of the block with the top's clock on it, for example ``{clk_core core_clock clk_ft ft_clock clk_cfg cfg_clock}``.
 ``flow/views_exceptions.tcl`` finds the exceptions at each corner by query: it takes each exception of the functional constraints away in turn and keeps those that change the worst path of a port.
 ``scripts/views_exceptions.py`` then writes the file from the three corners.
-In every revision two exceptions of the block reach its ports:
+In each revision two exceptions of the block reach its ports:
 
 * The bound from ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata[15:0]`` to the ``clk_core`` registers, since the host holds them stable until ``cfg_ack``, and the false hold paths from ``clk_cfg`` to ``clk_core`` on the same pins.
 * The bound from ``rst_core_n``, ``rst_ft_n`` and ``rst_cfg_n`` to their synchronizers.
@@ -283,15 +278,13 @@ Model check
 Each model is read back in OpenSTA and compared with the flat block at its corner (``check/model_CORNER.rpt``).
 The flat block is timed in the layout tool with the revision's functional constraints, their derates and their exceptions included.
 The model is timed with the same clocks, uncertainty and loads, and with ``gibsons_chan.top_exceptions.sdc``.
-Every port is timed at 0 ns against the clocks of its own port delays, and the resets, which have none, start unclocked.
+Each port is timed at 0 ns against the clocks of its port delays, and the resets, which have none, start unclocked.
 The port groups are found by query: each bus or single port at each clock at which the flat block times a path from or to it.
 For each group, the bit with the worst flat slack is timed on the model, for setup and for hold where the group has them.
 The check fails where that slack differs from the flat block's by more than 5 ps, where one side has a path that the other lacks, and where the model's clock tree latency differs from the flat block's by more than 5 ps.
-The report also gives the largest difference over every bit.
-``make views-bad`` runs the check on three bad inputs (doc/verification.rst, Own checks).
-
-The model checks of runs 24 and 26 pass at ss, tt and ff, with 26 port groups, 44 setup and hold checks of their worst bits and 12 clock tree latencies each.
-The worst bits differ by at most 0.002 ns, all 1,062 bits by at most 0.004 ns, and the clock tree latencies agree to the picosecond (``check/model_CORNER.rpt``; Design history, Views).
+The report also gives the largest difference over all bits.
+``make views-bad`` runs the check on three bad inputs (Verification, Own checks).
+``make views`` passes on runs 33, 34 and 35, so each model check holds within these bounds at ss, tt and ff (Runs, Release 1.4).
 
 Constraints
 ~~~~~~~~~~~
@@ -299,34 +292,35 @@ Constraints
 Each mode's SDC is written from a session that read the mode's constraints on the final database with both corners, so helper procedures and sourced files are resolved into ports, pins and clocks.
 Port delays keep their reference pin, the register nearest the mean clock arrival.
 Each file is read back in a new session on ``gibsons_chan.v`` with the ss and ff SPEF, and the check fails on any message while reading, an unmatched object among them, or a worst or total slack that differs from the mode's own SDC by more than 1 ps (``check/sdc_MODE.rpt``).
-The read-backs of runs 24 and 26 pass with no message while reading and no negative slack in either mode (``check/sdc_MODE.rpt``; Design history, Views).
-They time with the layout tool's timer (Flow timing against sign-off, Timer), whose slacks Design history (Views) sets beside sign-off's.
+The read-backs pass in both modes on runs 33, 34 and 35, as part of ``make views`` (Runs, Release 1.4).
+They time with the layout tool's timer (Flow timing against sign-off, Timer).
 The views' SDC keeps the ``set_driving_cell`` of the functional constraints, as the block was signed off with it.
 
 The ECO revision
 ----------------
 
-The ECO revision adds the hysteresis margin and the overrun flag to the base (doc/plan.rst, Engineering changes).
+The ECO revision adds the hysteresis margin and the overrun flag to the base (Specification, Engineering changes).
 Run 34 builds both ECO steps on run 33's routed database with the scripts of commit f8019c9, and its whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (``runs/signoff/run34.txt``).
-The frozen check finds no change of pins, pin order, outline or clock tree against run 33, so every table above holds for it except where a figure comes from timing or power.
-Its views come from ``make views BUILD=build/eco``, and its timing models, SDC, latencies and IR drop must be taken from there and from its own sign-off run.
+The frozen check finds no change of pins, pin order, outline or clock tree against run 33, so the tables above hold for it except where a figure comes from timing or power.
+Its views come from ``make views BUILD=build/eco``, and its timing models, SDC, latencies and IR drop must be taken from there and from its sign-off run.
 
-* Registers 0x10 (HYST) and 0x11 (OVRN), reserved and read as 0 in the base, hold the step margin and the sticky overrun flag, and the ID register's revision field reads 0x02 (doc/interface.rst, Registers).
-* The 14 new flops join existing clock leaves and scan chains, so ``clk_core`` has 14 more sinks and the chains grow by those flops (22,970 registers at sign-off).
-  The chain lengths of run 34 are not recorded. On run 24's base (run 26) the chains hold 3,781, 3,776, 3,777, 3,776, 3,781, 3,780, 260 and 39 flops.
-* Step 1 adds or moves 288 cells and step 2 252, against the limit of 300 (``build/eco/reports/6_eco1_cells.rpt``, ``6_eco2_cells.rpt``). Sign-off's frozen check on the whole revision counts 515 cells added, 250 removed, 13 resized and 14 moved, and 2,387 nets rerouted. It was not run on each step of run 34 alone.
+* Registers 0x10 (HYST) and 0x11 (OVRN), reserved and read as 0 in the base, hold the step margin and the sticky overrun flag, and the ID register's revision field reads 0x02 (Interface, Registers).
+* The 14 new flops join existing clock leaves and scan chains, so ``clk_core`` has 14 more sinks and the chains grow by those flops (22,970 registers at sign-off). ``make scan-flush`` passes on the 8 chains of run 34 (Runs, Runs 28 to 34).
+* Step 1 adds or moves 288 cells and step 2 252, against the limit of 300 (``build/eco/reports/6_eco1_cells.rpt``, ``6_eco2_cells.rpt``). Sign-off's frozen check on the whole revision counts 515 cells added, 250 removed, 13 resized and 14 moved, and 2,387 nets rerouted.
+* Sign-off's frozen count of cells added leaves out the antenna diodes that the ECO steps place. Run 34's steps place one, and count 516 cells added against sign-off's 515. Run 35 shows the same (The third revision).
 * ``make measure`` fails at ss on the base's two SRAM clock pins and on nine register clock pins of one leaf in ``u_tracker.g_memory[1].u_update`` at 0.154 ns, where ECO 1's flops joined it, and passes at tt and ff (``signoff/pending``, ``clock_pin_slew``). The ECO steps add and resize no tree cell.
 
 The third revision
 ~~~~~~~~~~~~~~~~~~
 
-The third revision adds work-conserving dispatch (ECO 3) to the ECO revision (doc/plan.rst, Work-conserving dispatch).
+The third revision adds work-conserving dispatch (ECO 3) to the ECO revision (Specification, Work-conserving dispatch).
 Run 35 builds step 6_eco3 on run 34's routed database with the scripts of commit 76d5f3d, and its whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (``runs/signoff/run35.txt``).
 The frozen check finds no change of pins, pin order, outline or clock tree against run 34.
 Its views come from ``make views`` with the third revision's settings (Views).
 
 * ECO 3 adds no register, so registers, scan chains and clock sinks are the ECO revision's. The ID register's revision field reads 0x03.
-* The step adds or moves 251 cells against the limit of 300: 239 added, 18 removed, 22 resized and 12 moved (``build/eco3/reports/6_eco3_cells.rpt``). Sign-off's frozen check counts 238 added, 18 removed, 22 resized and 12 moved, and 1,313 nets rerouted. In the four frozen runs on record (runs 34 and 35 and the two ECO steps of run 34) its count of cells added is the step's count less the antenna diodes that the step placed. The step's one more cell is ``ANTENNA_123`` (``diode_2``) on ``scan_en_2_35``, placed by step 6_eco3 on a net that it rerouted. The diode takes a site and stands in the layout, so 239 is the count of cells added.
+* The step adds or moves 251 cells against the limit of 300, with 239 added, 18 removed, 22 resized and 12 moved (``build/eco3/reports/6_eco3_cells.rpt``). Sign-off's frozen check counts 238 added, 18 removed, 22 resized and 12 moved, and 1,313 nets rerouted.
+* The step adds 239 cells, and sign-off's frozen figure of 238 leaves out the antenna diode ``ANTENNA_123`` that the step placed (Runs, Release 1.5).
 * ``make measure`` fails at ss on the ECO revision's 11 pins, and passes at tt and ff.
 
 =====================================  ==========  ==========  ==========

@@ -1,8 +1,9 @@
 Gibsons-CHAN interface
 ======================
 
-This document gives what is seen at the ports and registers of ``gibsons_chan``, fully enough to verify from.
-doc/plan.rst gives the arithmetic that produces the output samples.
+``gibsons_chan`` takes complex samples and tracker reports, and gives one output beat per window.
+A register port on ``clk_cfg`` sets it up, and a 129-bit feed-through on ``clk_ft`` crosses it.
+Specification, Transform arithmetic and Window lanes, gives the arithmetic that produces the output samples.
 
 Ports
 -----
@@ -59,7 +60,7 @@ Reports
 It is low while the core is in reset, during the 512-clock clear of the tracker that follows, for one clock after each accepted report, and for one or two clocks while an indirect tracker read takes its slot (two when the sweep and a report hold that memory's slots).
 A report accepted at edge a is applied to its entry at edge a+4 or a+5.
 It affects every window job of its id that a lane starts at edge a+5 or later, including jobs already queued for the current window.
-The operations are in doc/plan.rst (Reports).
+Specification, Reports, gives the operations.
 
 Requests that meet on one entry:
 
@@ -74,19 +75,20 @@ Output
 ``out_valid`` stays high and ``out_data`` stays stable until the beat is taken.
 The order of beats within a block is free, and a burst gets at most one beat per block.
 A window started by a lane in clock t leaves on ``out_valid`` in clock t+27 when the FIFO is empty, ``out_ready`` is high and no other result waits.
-Two bounds hold for every beat, because a result waits at most for the FIFO's 4 words and for the results of other lanes taken in turn:
+Two bounds hold for each beat, because a result waits at most for the FIFO's 4 words and for the results of other lanes taken in turn:
 
 * A window started by a lane in clock t is taken by edge t + 31 + N_LANES when ``out_ready`` is high from clock t - 1,024 on.
-* Every beat of window m is among the first 4 + 5 x N_LANES beats taken after edge c + 28, where c is the last clock in which a lane may start a job of window m (doc/plan.rst, Read window).
+* Each beat of window m is among the first 4 + 5 x N_LANES beats taken after edge k + 28, where k is the last start clock of window m (Specification, Read window).
 
-While ``out_ready`` is low the 4-entry FIFO and then the lanes fill; jobs not started when the window closes are dropped.
+While ``out_ready`` is low the 4-entry FIFO and then the lanes fill.
+Jobs not started when the window closes are dropped.
 
-In the third revision (ID[15:8] = 0x03) dispatch is work-conserving (doc/plan.rst, Work-conserving dispatch):
+In the third revision (ID[15:8] = 0x03) dispatch is work-conserving (Specification, Work-conserving dispatch):
 
-* A lane that cannot start a job (5 jobs started and not taken) holds a job only while no other lane can take it: a free lane takes a waiting job, from the queue or from a full lane, in the clock in which it is free.
+* A full lane (Specification, Output) holds a job only while no other lane can take it. A free lane takes a waiting job, from the queue or from a full lane, in the clock in which it is free.
 * With ``out_ready`` high from reset the beats are those of the ECO revision, beat for beat.
-* After a spell of ``out_ready`` low, fewer jobs are lost where full lanes held jobs that idle lanes could have started; the bench counts the lost jobs of both revisions on the same input and the same ``out_ready`` patterns (doc/plan.rst, Work-conserving dispatch).
-* Jobs that still do not start by the window's last start clock are dropped, as before, and OVRN records it.
+* After a spell of ``out_ready`` low, fewer jobs are lost where full lanes held jobs that idle lanes could have started. The bench counts the lost jobs of both revisions on the same input and the same ``out_ready`` patterns (Verification, Dispatch test).
+* Jobs that still do not start by the window's last start clock are dropped, as in the ECO revision, and OVRN records it.
 * The order of beats within a block stays free, and a burst still gets at most one beat per block.
 
 Register port
@@ -100,17 +102,20 @@ An access takes about 5 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``.
 
 Resets at the register port:
 
-* ``rst_core_n`` while ``cfg_ack`` is low: if the core performed the access before the reset, ``cfg_ack`` may still rise at the first or second ``clk_cfg`` edge after ``rst_core_n`` falls, with that access's correct read data, since the held read data has no reset. From the third edge on, ``cfg_ack`` stays low until the core leaves reset. A request still held then is performed once more, on the reset values.
-* ``rst_core_n`` while ``cfg_ack`` is high: ``cfg_ack`` falls at the third ``clk_cfg`` edge at the latest; ``cfg_rdata`` keeps the value captured when ``cfg_ack`` rose. A request still held when the core leaves reset is performed again.
+* ``rst_core_n`` while ``cfg_ack`` is low, after the core performed the access: ``cfg_ack`` may still rise at the first or second ``clk_cfg`` edge after ``rst_core_n`` falls, with that access's correct read data, since the held read data has no reset.
+* ``rst_core_n`` while ``cfg_ack`` is low, from the third ``clk_cfg`` edge after it falls: ``cfg_ack`` stays low until the core leaves reset.
+* ``rst_core_n`` while ``cfg_ack`` is high: ``cfg_ack`` falls at the third ``clk_cfg`` edge at the latest, and ``cfg_rdata`` keeps the value captured when ``cfg_ack`` rose.
+* After ``rst_core_n``, a request still held when the core leaves reset is performed once more, on the reset values.
 * A request raised while ``rst_cfg_n`` is low is performed by the core and acknowledged after the reset.
 * A request dropped during a TRK_ENTRY read lets the tracker read finish, gives no acknowledge, and makes the next request wait for that read.
-* ``rst_cfg_n``: ``cfg_ack`` and ``cfg_rdata`` clear. A core access already started completes once and is not repeated; if the host still holds ``cfg_req`` after the reset, ``cfg_ack`` rises again with the same read data.
+* ``rst_cfg_n``: ``cfg_ack`` and ``cfg_rdata`` clear. A core access already started completes once and is not repeated. If the host still holds ``cfg_req`` after the reset, ``cfg_ack`` rises again with the same read data.
 
 Registers
 ---------
 
 Addresses are word addresses.
-Unlisted addresses read 0 and ignore writes; they are acknowledged like any other.
+Unlisted addresses read 0 and ignore writes.
+They are acknowledged like any other.
 Bits outside a register's listed fields read 0, and a write to them is ignored (for example CTRL[31:1], STATUS[3:1] and [31:8], TRK_ID[31:10], COEFn[31:16], HYST[31:4] and OVRN[31:1]).
 
 =======  =========  ======  ============  ==================================================================
@@ -119,37 +124,36 @@ address  name       access  reset         fields
 0x00     ID         RO      0x4743rrnn    [31:16] 0x4743, [15:8] revision rr (0x01 in the base, 0x02 in the ECO revision, 0x03 in the third revision), [7:0] N_LANES
 0x01     CTRL       RW      0x00000001    [0] dispatch enable; when 0 the sweep still updates entries but queues no job
 0x02     STATUS     RO                    [0] core ready (tracker clear done); [7:4] block of the last window opened
-0x03     ERRORS     RO, W   0x00000000    [15:0] samples dropped; [31:16] reports with op 3; both saturate; a write clears both
+0x03     ERRORS     RO, W   0x00000000    [15:0] samples dropped, [31:16] reports with op 3, both saturating
 0x04     TRK_ID     RW      0x00000000    [9:0] id for TRK_ENTRY
 0x05     TRK_ENTRY  RO                    the tracker entry of TRK_ID, read through the tracker pipeline
 0x08     COEF0      RW      0x00007fff    [15:0] window coefficient 0, signed Q1.15
 ...      ...        ...     ...           ...
 0x0F     COEF7      RW      0x00007fff    [15:0] window coefficient 7, signed Q1.15
 0x10     HYST       RW      0x00000000    [3:0] step margin m, unit 1/32 bin (ECO and third revisions; RSVD0 in the base, reads 0, ignores writes)
-0x11     OVRN       RO, W   0x00000000    [0] overrun, sticky; a write with bit 0 set clears it (ECO and third revisions; RSVD1 in the base, reads 0, ignores writes)
+0x11     OVRN       RO, W   0x00000000    [0] overrun, sticky (ECO and third revisions; RSVD1 in the base, reads 0, ignores writes)
 =======  =========  ======  ============  ==================================================================
 
-A write to a read-only register is acknowledged and ignored, except ERRORS, which a write clears, and OVRN in the ECO revision, which a write with bit 0 set clears.
+A write to a read-only register is acknowledged and ignored, except ERRORS, which a write clears, and OVRN in the ECO and third revisions, which a write with bit 0 set clears.
 An error in the same clock as that write leaves its field at 1.
 A coefficient written while lanes run takes effect at the next window job that starts.
 
-The base revision holds RSVD0 and RSVD1 at 0x10 and 0x11.
-The ECO revision holds HYST and OVRN there, and every other register is the same in both.
+The base holds RSVD0 and RSVD1 at 0x10 and 0x11, and the ECO and third revisions hold HYST and OVRN there.
+The other registers are the same in all three revisions, except the revision field of ID.
 
-HYST[3:0] is the margin m of the step rule, which sets the step threshold T = 2048 + 128 m offset LSBs, half a bin plus m/32 bin (doc/plan.rst, Hysteresis margin).
-With m = 0 from reset the ECO revision steps exactly as the base does.
+HYST[3:0] is the margin m of the step rule (Specification, Hysteresis margin).
 A write takes cfg_wdata[3:0], so m runs from 0 to 15 and a write of 16 gives 0.
 
 Timing of a HYST write performed at ``clk_core`` edge w:
 
 * An update (sweep step or report) whose E3 loads its result at edge w+2 or later uses the new margin, and one at edge w+1 or earlier uses the old margin.
-* A report accepted at edge a, whose E3 falls as doc/plan.rst (Update pipeline) gives, uses the new margin when w <= a+1 and the old one when w >= a+3. At w = a+2 it uses the new margin only when it waited one clock for the sweep's slot.
-* The sweep steps of one window can use two margins, the old one before the write and the new one after it. Every step uses exactly one of them.
+* A report accepted at edge a, whose E3 falls as Specification, Update pipeline, gives, uses the new margin when w <= a+1 and the old one when w >= a+3. At w = a+2 it uses the new margin only when it waited one clock for the sweep's slot.
+* The sweep steps of one window can use two margins, the old one before the write and the new one after it. Each step uses one of them.
 
-OVRN[0] is a sticky flag of dispatch's overrun condition (doc/plan.rst, Overrun flag).
+OVRN[0] is a sticky flag of dispatch's overrun condition (Specification, Overrun flag).
 Let c be the clock in which the transform emits the 1,018th position of spectrum m+1.
 
-* Window m, when a job of its own is still not started then, in the queue or in a next-job register, sets the flag from edge c+3.
+* Window m, when one of its jobs is still not started then, in the queue or in a next-job register, sets the flag from edge c+3.
 * A job that finds the dispatch queue full at its E3 in clock e sets the flag from edge e+2.
 * A write with cfg_wdata[0] = 1 clears the flag at the edge of the write. A write with cfg_wdata[0] = 0 changes nothing.
 * A clear and a set at the same edge leave the flag at 1, so no overrun is lost.
@@ -173,7 +177,7 @@ While ``rst_ft_n`` is low, ``ft_out`` is 0.
 Scan
 ----
 
-In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and every clock runs at 25 MHz.
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and all clocks run at 25 MHz.
 Chains 0 to 5 hold the ``clk_core`` flops, chain 6 the ``clk_ft`` flops and chain 7 the ``clk_cfg`` flops.
 In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are 0, and ``scan_out`` is 0 in the RTL.
-Each ``scan_in`` and ``scan_out`` pin takes 40% of its chain's clock period as external delay, against the mean clock arrival at the registers: 3.846 ns on chains 0 to 5, 4 ns on chain 6 and 16 ns on chain 7 in functional use, and 16 ns on every chain in ``shift``.
+Each ``scan_in`` and ``scan_out`` pin takes 40% of its chain's clock period as external delay, against the mean clock arrival at the registers: 3.846 ns on chains 0 to 5, 4 ns on chain 6 and 16 ns on chain 7 in functional use, and 16 ns on all chains in ``shift``.

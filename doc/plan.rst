@@ -7,8 +7,8 @@ Each window gives 4 output samples, so a burst's stream runs at 406.25 kS/s.
 The burst tracker moves each window as Doppler walks the burst across bins.
 The block is one flat level, top module ``gibsons_chan``, on sky130hd with 14 SRAM macros.
 
-This document is the specification. doc/interface.rst gives what is seen at the ports and registers.
-Where the architecture plan and this document differ, this document holds.
+What is seen at the ports and registers is specified in Interface.
+The internals and the derivations are given here.
 
 Data path
 ---------
@@ -27,7 +27,7 @@ Transform arithmetic
 ~~~~~~~~~~~~~~~~~~~~
 
 The transform is a radix-2 decimation-in-frequency pipeline.
-Every value is 16-bit I and 16-bit Q, two's complement.
+Each value is 16-bit I and 16-bit Q, two's complement.
 ``>>>`` is an arithmetic shift right, that is a floor division by a power of two.
 Twiddle factors are W_S^i = exp(-j 2 pi i / S), held as wr = round(16384 cos(2 pi i / S)) and wi = round(-16384 sin(2 pi i / S)), with Python's round (halves to even).
 A complex product with a twiddle is cmul(d, W) = ((dr wr - di wi) >>> 14, (dr wi + di wr) >>> 14), computed at full width.
@@ -39,7 +39,7 @@ For n = 0 to 511, u = x[512(m-1)+n] is read from the framer memory FRM and v = x
 * a[n] = (u + v) >>> 2
 * b[n] = cmul((u - v) >>> 2, W_1024^n)
 
-The scale of 1/4 in stage 1 keeps every later magnitude under 2^15 / sqrt(2), so no stage overflows at full-scale input.
+The scale of 1/4 in stage 1 keeps each later magnitude under 2^15 / sqrt(2), so no stage overflows at full-scale input.
 Stage 1 emits a[n] and then b[n] in consecutive stream slots, so the stream after it carries position q = 2n + 0 for a[n] and 2n + 1 for b[n].
 
 Stages 2 to 10 run the same 512-point decimation-in-frequency transform on the sequence a and on the sequence b.
@@ -49,8 +49,9 @@ For S = 512, 256, ..., 2 and every group of S elements starting at g, for i = 0 
 * s[g+i+S/2] = cmul((x - y) >>> 1, W_S^i)
 
 In the interleaved stream these stages pair positions 512, 256, ..., 2 apart.
-The delays are held in FFT512 (512x32), FFT256A (256x32) and FFT256B (128 of its 256 words); the delays of 64 positions and less are flip-flops.
-Each flip-flop delay line runs on its own ``chan_clk_gate``, open in the stream slots, so its 64 to 2,048 flops need no enable.
+The delays are held in FFT512 (512x32), FFT256A (256x32) and FFT256B (128 of its 256 words).
+The delays of 64 positions and less are flip-flops.
+Each flip-flop delay line runs on a separate ``chan_clk_gate``, open in the stream slots, so its 64 to 2,048 flops need no enable.
 After the last stage, stream position p (0 to 1023) carries bin b = {rev9(p[9:1]), p[0]}, where rev9 reverses 9 bits.
 The output is the DFT divided by 2048, less the floor rounding of each stage.
 
@@ -70,7 +71,9 @@ Read window
 
 The read window of spectrum m opens in the clock in which the transform emits position 0 of spectrum m+1, and closes in the clock in which it emits position 0 of spectrum m+2.
 With a full feed the window is 1,024 clocks long.
-A lane may start a window job in a clock only while at most 1,017 positions of spectrum m+1 have been emitted, counting the current clock.
+A lane may start a job of window m in a clock in which the transform emits position 1016 or an earlier position of spectrum m+1, or emits nothing and last emitted such a position (``LAST_START_POS`` = 1016 in ``chan_dispatch``).
+The last start clock of window m is the last such clock.
+At a full feed it is the clock that emits the 1,017th position of spectrum m+1.
 So a lane that starts on the window's first clock and then every 8 clocks serves exactly 128 windows at a full feed.
 A gap in the feed lengthens the window, and lanes may then serve more than 128 windows each.
 Jobs of the window that have not started when it closes are dropped for that block.
@@ -82,7 +85,7 @@ A free-running 3-bit phase r counts clocks modulo 8.
 In a clock with phase r, bank j serves lane (j - r) mod 8, and lane l reads bank (l + r) mod 8.
 Slots of lanes N_LANES to 7 are idle.
 A lane whose window starts at base bin B reads from bank j the bin b = B + ((j - B) mod 8), at address {m mod 2, b[9:3]} (bins wrap modulo 1024).
-Over 8 clocks each lane visits every bank once, and no two lanes meet on a bank.
+Over 8 clocks each lane visits each bank once, and no two lanes meet on a bank.
 Address and read data are registered at the bank face, once in the crossbar, and at the lane, so the read latency is fixed.
 
 Window lanes
@@ -103,22 +106,23 @@ The intermediate sums dr - di, dr + di and -dr - di are formed at 17 bits before
 The output z_n for n = 0 to 7 is (1/8) sum_i y_i exp(+j 2 pi i n / 8), less rounding.
 The lane keeps z_4 to z_7.
 When base and parity are both odd, it negates them (sat16, so -32768 gives 32767), which undoes the sign flip of an odd bin shift at a hop of 512.
-The result is one 144-bit word in the format of ``out_data`` (doc/interface.rst, Output).
+The result is one 144-bit word in the format of ``out_data`` (Interface, Output).
 Its field base[1:0] lets the demodulator see the block in which its window stepped by one bin.
 sat16 clips to -32768 and 32767.
-Each lane has its own clock gate (``chan_clk_gate``), open while the lane holds a job or a result.
+Each lane has a separate clock gate (``chan_clk_gate``), open while the lane holds a job or a result.
 
 Output
 ~~~~~~
 
-``chan_out`` takes lane results round-robin into a 4-entry FIFO of 144-bit words and presents them on ``out_valid``/``out_data`` (doc/interface.rst, Output).
+``chan_out`` takes lane results round-robin into a 4-entry FIFO of 144-bit words and presents them on ``out_valid``/``out_data`` (Interface, Output).
 The round-robin priority starts at the lane above the one granted last and stays where it is through clocks with no grant.
 A grant decided in clock c raises that lane's ``res_ready`` in clock c+1, and the result is taken at the edge that ends it.
 The lane whose result is taken at the end of clock c is passed over by clock c's grant, and clock c gives no grant when the FIFO holds 4 words after the edge that ends it.
 The order is not seen at the port.
 A full FIFO holds the lanes' results.
 Each lane keeps up to 5 results, so that 7 lanes that finish in the same clock can still restart every 8 clocks.
-A lane with 5 jobs started and not taken is full and starts no new job (Engineering changes, Work-conserving dispatch).
+A lane is full when 5 of its jobs are started and not taken by ``chan_out`` (``owed`` = 5 in ``chan_lane``, which counts jobs in flight and results waiting).
+A full lane starts no job until ``chan_out`` takes one of its results (Engineering changes, Work-conserving dispatch).
 
 Burst tracker and dispatch
 --------------------------
@@ -164,7 +168,7 @@ An update of a closed entry leaves it closed.
 Update pipeline
 ~~~~~~~~~~~~~~~
 
-Each memory has its own pipeline, one operation per clock.
+Each memory has a separate pipeline, one operation per clock.
 In stage E0 the operation's address loads the port-1 face register.
 In E1 the macro reads.
 In E2 the read data is registered at the port-1 face.
@@ -175,12 +179,12 @@ The results of the three older operations on the same memory (in E3, E4 and E5) 
 
 A report accepted at edge a loads the face register at edge a when its memory's slot is free, else at edge a+1.
 So its E3 falls at edge a+3 or a+4, when its effect reaches dispatch, and its write (E4) one edge later.
-``rpt_ready`` and the timing of a report at the port are in doc/interface.rst (Reports).
+Interface, Reports, gives ``rpt_ready`` and the outcome of a report at the ports.
 
 Sweep
 ~~~~~
 
-The sweep visits every id once per window, alternating TRK0 and TRK1, one id per transform position.
+The sweep visits each id once per window, alternating TRK0 and TRK1, one id per transform position.
 It holds while the transform is stalled, so a gap in the feed loses no window.
 Step s (0 to 1023) of a window visits id = {h, s[0]} with h = (317 (s >> 1) + R) mod 512.
 R is the window's rotation: R = w mod 512, where w counts windows from the one that reads the discarded spectrum 0.
@@ -194,10 +198,10 @@ Dispatch
 Jobs enter a queue of depth Q.
 Each lane has a next-job register, so all lanes start on the window's first clock.
 A job that finds the queue full is not dispatched that block.
-At each report's E3, dispatch compares the report's id with every waiting job, in the queue and in the next-job registers.
-An update or open replaces the job's base with the new entry's base; a close cancels the job.
-doc/interface.rst (Reports) gives the first lane start that a report affects.
-Dispatch keeps an internal overrun condition: a window that closes with a job of its own still waiting, or a job that found the queue full.
+At each report's E3, dispatch compares the report's id with each waiting job, in the queue and in the next-job registers.
+An update or open replaces the job's base with the new entry's base, and a close cancels the job.
+Interface, Reports, gives the first lane start that a report affects.
+Dispatch keeps an internal overrun condition: a window that closes with one of its jobs still waiting, or a job that found the queue full.
 It is the registered signal ``dsp_overrun``, high for one clock two clocks after the clock that emits the 1,018th position of spectrum m+1 when a job of window m still waits, and one clock after a job finds the queue full.
 L and Q are set by the model (see Size and sizing).
 The third revision changes how jobs fill the next-job registers (Engineering changes, Work-conserving dispatch).
@@ -210,10 +214,12 @@ The register port runs a four-phase handshake on ``clk_cfg``.
 ``cfg_req`` is synchronized into ``clk_core`` by two flops.
 On its rising edge ``chan_regs`` performs the access in one clock, holds the read data in a ``clk_core`` register and raises its acknowledge level.
 The level is synchronized back by two ``clk_cfg`` flops.
-``cfg_ack`` and ``cfg_rdata`` are ``clk_cfg`` registers; ``cfg_rdata`` captures the held read data in the edge at which ``cfg_ack`` rises.
+``cfg_ack`` and ``cfg_rdata`` are ``clk_cfg`` registers.
+``cfg_rdata`` captures the held read data in the edge at which ``cfg_ack`` rises.
 ``rst_core_n`` is also synchronized into ``clk_cfg`` by two flops, and while the core is in reset that signal synchronously clears the acknowledge synchronizer and ``cfg_ack``.
 So ``cfg_ack`` changes only at a ``clk_cfg`` edge.
-An indirect tracker read (register TRK_ENTRY) takes one report slot of its memory (doc/interface.rst, Reports), and returns its data within 10 ``clk_core`` clocks of the request reaching the tracker.
+Interface, Register port, gives the outcome of each reset at the port.
+An indirect tracker read (register TRK_ENTRY) takes one report slot of its memory (Interface, Reports), and returns its data within 10 ``clk_core`` clocks of the request reaching the tracker.
 
 Feed-through
 ------------
@@ -233,20 +239,28 @@ clk_cfg    40.0 ns    register port front end
 =========  =========  ========================================
 
 The three clocks are asynchronous.
-Each reset is active low, asserted asynchronously and released through ``chan_rst_sync`` in its own domain.
+Each reset is active low, asserted asynchronously and released through ``chan_rst_sync`` in its domain.
 In test mode (``test_mode`` = 1) the reset pins drive the flops directly.
 
 ======================  ===============  ===========================================================
 reset                   minimum length   effect of this reset alone
 ======================  ===============  ===========================================================
-rst_core_n              160 ns           all clk_core state returns to idle; the FFT restarts and discards its first spectrum; lanes and output FIFO empty; tracker entries close; ``rpt_ready``, ``out_valid`` and ``cfg_ack`` stay low until the core is ready; core registers return to their reset values
-rst_cfg_n               160 ns           the clk_cfg front end returns to idle; core registers keep their values (doc/interface.rst, Register port)
+rst_core_n              160 ns           the clk_core state returns to idle (below)
+rst_cfg_n               160 ns           the clk_cfg front end returns to idle, and the core registers keep their values
 rst_ft_n                40 ns            the feed-through registers clear and ``ft_out`` is 0
 ======================  ===============  ===========================================================
 
+``rst_core_n`` alone has these effects:
+
+* The transform restarts and discards its first spectrum.
+* The lanes and the output FIFO empty.
+* The tracker entries close.
+* ``rpt_ready``, ``out_valid`` and ``cfg_ack`` stay low until the core is ready.
+* The core registers return to their reset values.
+
 160 ns is four ``clk_cfg`` cycles, which covers the two-flop synchronizer of ``rst_core_n`` into ``clk_cfg`` and the clear that follows.
 
-Modes are ``func`` and ``shift`` (doc/interface.rst, Scan).
+Modes are ``func`` and ``shift`` (Interface, Scan).
 The lane clock gates and the six delay-line clock gates of the transform take ``scan_en`` as their test enable.
 
 Unit interfaces
@@ -283,7 +297,17 @@ lane_job_block    4      m mod 16 of the spectrum read
 A lane started in clock t presents its 8 read addresses in clocks t+1 to t+8 and raises ``lane_ready`` again in clock t+8 unless its result path is held.
 The bank write path and the read path are in Pipeline latencies.
 
-Other internal signals: ``smp_drop`` (framer to registers, one clock per dropped sample); ``coef`` (8 x 16 bits, registers to lanes); ``ctrl_enable`` (registers to dispatch); ``trk_rd_req``, ``trk_rd_id``, ``trk_rd_done``, ``trk_rd_data`` (registers to tracker, indirect read); ``trk_ready`` and ``rpt_bad_op`` (tracker to registers).
+Other internal signals:
+
+=================================================  ========================  ==================================
+signal                                             between                   use
+=================================================  ========================  ==================================
+smp_drop                                           framer to registers       one clock per dropped sample
+coef                                               registers to lanes        8 x 16 bits, COEF0 to COEF7
+ctrl_enable                                        registers to dispatch     CTRL[0]
+trk_rd_req, trk_rd_id, trk_rd_done, trk_rd_data    registers and tracker     indirect tracker read
+trk_ready, rpt_bad_op                              tracker to registers      STATUS[0] and the ERRORS count
+=================================================  ========================  ==================================
 
 Memories
 --------
@@ -301,9 +325,10 @@ TRK1       u_tracker.u_trk1 (512x32)                     write-back, clear    up
 =========  ============================================  ===================  =============================
 
 Each sits behind ``chan_sram_256x32`` or ``chan_sram_512x32``, whose macro instance is ``u_macro``.
-Inputs come from face registers; the wrapper registers read data at the first rising edge after it leaves the macro, two edges after the address.
+Inputs come from face registers.
+The wrapper registers read data at the first rising edge after it leaves the macro, two edges after the address.
 The macros have typical timing only and take a 10% derate.
-Every chip select and write enable comes from a face register that ``rst_core_n`` clears at once, so no macro is accessed while the core is in reset.
+Each chip select and write enable comes from a face register that ``rst_core_n`` clears at once, so no macro is accessed while the core is in reset.
 
 Pipeline latencies
 ------------------
@@ -317,11 +342,12 @@ spectrum position emitted to port-0 face register of a bank  3
 lane address to port-1 face register of a bank               2
 lane address to read data at the lane                        5
 sweep position emitted to the job's E3                       7
-lane start to ``out_valid`` (empty FIFO)                     27
 ===========================================================  =========
 
-The bank write path is exactly one clock longer than the read path.
-One clock more would let a lane started on the window's first clock read bin 1023 in the clock it is written; one clock less would let a lane's last legal read meet the first write of spectrum m+2.
+Interface, Output, gives the latency from a lane start to ``out_valid``.
+The bank write path is one clock longer than the read path.
+One clock more would let a lane started on the window's first clock read bin 1023 in the clock it is written.
+One clock less would let a lane's last legal read meet the first write of spectrum m+2.
 
 Size and sizing
 ---------------
@@ -340,7 +366,7 @@ The design uses L = 47 and Q = 52.
 The model's dispatch rules are those of the RTL:
 
 * Decisions in a clock use the registered state after its edge.
-* A job of window m becomes dead in the clock in which the 1,018th position of spectrum m+1 is emitted, and leaves the queue head and any next-job register then.
+* A job of window m becomes dead in the clock after the window's last start clock (Read window), and leaves the queue head and any next-job register then.
 * A lane starts if it has been free for 8 clocks since its last start and its next-job register holds a live job of the open window.
 * One job per clock moves from the queue head to the lowest lane whose register was empty or dead.
 * A job from E3 is refused if the registered occupancy is Q or more.
@@ -352,8 +378,9 @@ Floorplan
 ---------
 
 The die is a 2:1 rectangle of 3,426.08 x 1,713.04 um.
-The core is inset 45 um on every side, and that margin is a routing channel with no rows.
-The standard-cell area after the scan-flop swap is 1,199,512 um2, which is 52.0% of the core less the macros (``flow/floorplan.tcl`` grows the die in 0.92 um steps until the ratio holds).
+The core is inset 45.08 um on the west and east, 51.68 um on the south and 56.56 um on the north, and that margin is a routing channel with no rows (run 33's pins report, Integration notes, Outline).
+The standard-cell area after the scan-flop swap is 1,199,499 um2 in run 33, 52.0% of the core less the macros (``build/base/reports/floorplan.rpt``).
+``flow/floorplan.tcl`` grows the die in 0.92 um steps until the ratio holds.
 The macro rows need almost the same width, so both bounds meet at this size.
 
 The macros stand in two edge rows and a middle band.
@@ -367,25 +394,28 @@ S     FFT256B, B4, B5, feed-through channel, B6, B7, TRK1       R0; TRK1 MY
 ====  ========================================================  =================
 
 * Each 256x32 has port 1 (read data and most of its address pins) in one corner and port 0 in the opposite one.
-  Row N is mirrored in y and row S stands as drawn, so every read port faces the band and every write port faces an edge channel, which carries the transform's write bus.
+  Row N is mirrored in y and row S stands as drawn, so all read ports face the band and all write ports face an edge channel, which carries the transform's write bus.
 * Each row holds one of the transform's 256x32 at its west end and four banks.
   The read data of the two banks west of the channel cross the strip between the row and FRM or FFT512 to the crossbar, so each strip carries two banks' read data.
 * TRK0 and TRK1 end the rows next to the report pins.
   TRK0 is turned by 180 degrees and TRK1 mirrored in x, so their read ports still face the band and their write corners face the east die margin, whose tracks carry the 47 write wires of each past the macro.
 * FRM and FFT512 sit at the west end of the band beside the sample pins, 60 um apart, with their port-0 pins facing each other across a gap that holds no cells.
   The transform's logic fills the band around them, and the crossbar, the lanes, dispatch and the output fill the band to the east, with no macro between the lanes and the output pins.
-* Neighbours in a row stand 31.74 um apart, which leaves the feed-through channel 126.96 um wide (x 1,547.90 to 1,674.86 um, inside the middle third).
+* Neighbors in a row stand 31.74 um apart, which leaves the feed-through channel 126.96 um wide (x 1,547.90 to 1,674.86 um, inside the middle third).
   A soft blockage 40 um deep keeps logic out of each gap's mouth on the band side.
 * The feed-through registers are fenced into the channel inside the rows, stage 1 at row N and stage 2 at row S, and the fence holds nothing else but the clock drivers of B1 and B6, whose clk0 pins face the edge channels next to it.
 * Row N macro tops lie 0.8 um above a multiple of 6.9 um, and so do row S macro tops, within 0.2 um.
-* Pins: ``smp_``, ``cfg_``, ``scan_``, ``test_mode``, ``clk_core``, ``rst_core_n``, ``clk_cfg`` and ``rst_cfg_n`` on the west edge, and ``rpt_`` and ``out_`` on the east edge, all on met3 within the band's height (y 470.00 to 1,233.36 um).
+* Pins: ``smp_``, ``cfg_``, ``scan_``, ``test_mode``, ``rst_core_n``, ``clk_cfg`` and ``rst_cfg_n`` on the west edge, and ``rpt_`` and ``out_`` on the east edge, all on met3 within the band's height (y 470.00 to 1,233.36 um).
   The ``cfg_`` pins lie between the top of FRM and row N (y 1,056.50 to 1,233.36 um), since the register file sits east of FFT512 and the strip below FRM carries the transform.
   ``ft_in`` on the north edge and ``ft_out`` on the south edge lie on met2 at 0.92 um pitch over the channel, bit 0 westmost, each ``ft_out`` bit under its ``ft_in`` bit.
+  ``clk_ft`` and ``rst_ft_n`` on the north edge and ``clk_core`` on the south edge lie on met2 just east of the feed-through pins (Trunk from the south edge).
 
 Each SRAM's clk0 sits in its port-0 corner.
-FFT256A's and FFT256B's face the core's west end, and TRK0's and TRK1's lie on the east edge 41.7 um from the corner, so their drivers stand about 400 um away across the edge channels.
-Rows between these macros and the core edge take global route over capacity beside B3, B2 or B7, and turning FFT256A and FFT256B moves the slew miss to TRK0, TRK1 or FFT256B clk0 (0.153 to 0.257 ns at ss), so the floorplan keeps them as drawn (Runs, Release 1.2 trials).
-Global route overflows by 2,754 tracks after the clock tree in the 31.74 um row gaps, and detailed routing clears it with 0 violations (run 33; ``signoff/pending``, ``global_route_overflow``).
+FFT256A's and FFT256B's face the core's west end, and TRK0's and TRK1's lie on the east edge near the corners, so their drivers stand 390 to 425 um away across the edge channels (run 33).
+The floorplan keeps these four macros as drawn, since rows between them and the core edge take global route over capacity beside B3, B2 or B7 (Design history, Floorplan).
+
+Global route aims at no overflow on met1 to met4, so that detailed routing needs no detour and the timing on global routes holds.
+In run 33 global route overflows by 2,754 tracks after the clock tree in the 31.74 um row gaps, and detailed routing clears it with 0 violations (``signoff/pending``, ``global_route_overflow``).
 
 Power grid
 ----------
@@ -400,8 +430,14 @@ Clock trees
 -----------
 
 ``clk_core`` enters on the south edge and runs through a placed trunk to eight taps (``flow/clock_trunk.tcl``, below), and the tree builder balances the registers, the clock gates and their copies under it.
-``clk_ft`` and ``clk_cfg`` each get a tree of their own (clk_ft and clk_cfg, below).
-The tree builder aims at 150 ps of skew and 120 ps of slew at the register clock pins at ss, which leaves 30 ps under sign-off's 150 ps clock-pin limit for the routed wires.
+``clk_ft`` and ``clk_cfg`` each get a separate tree (clk_ft and clk_cfg, below).
+
+The trees have four aims:
+
+* Clock-pin slew of 0.150 ns at each register and SRAM clock pin at each corner, checked by ``make measure``, so that the SRAM pins and the slow corner also meet the figure of sign-off's clock-pin limit (Clock-path limit). Run 33 reads 0.173 ns at ss on TRK1 clk0 (``signoff/pending``, ``clock_pin_slew``).
+* ``clk_core`` insertion delay of 3.0 ns at ss, since the 5% derate falls on the clock paths and the top must send each clock early by the block's latency. Run 33 reads 3.727 ns at sign-off (``signoff/pending``, ``clock_insertion``).
+* ``clk_core`` skew under 0.30 ns at ss, since skew counts against setup and hold between registers. Run 33 reads 0.222 ns at sign-off (0.234 ns in ``make measure``). The tree builder is set tighter, to 150 ps of skew (``-max_skew``) and 0.120 ns of slew (``-max_slew``), because the routed wires add to both.
+* Clock power under 52.7 mW on the workload, the figure of the tree without gate copies and tap nets (run 24), so that the present structure costs no more clock power. Run 33 reads 56.4 mW (``signoff/pending``, ``clock_power``), since the tree before the gates reaches 65 gates and copies across the band.
 
 .. figure:: ../runs/clk_core_tree.png
    :width: 100%
@@ -410,8 +446,8 @@ The tree builder aims at 150 ps of skew and 120 ps of slew at the register clock
    Run 33's ``clk_core`` tree, drawn by ``make measure`` (``flow/clock_picture.tcl``): the trunk in red from the clock port's two cells up the channel to the eight taps, the clock gates and their copies marked G, and the tree builder's nets in green (its last nets to the register pins are left out).
 
 * ``clk_core`` reaches the registers directly and through the clock gates: the six lane gates (``g_lane[*].u_lane.u_gate.u_cell``), the six transform delay-line gates (``u_fft.g_stage[*].u_butterfly.u_gate.u_cell``) and their copies (Clock gate copies, below).
-* Each of the 28 SRAM clock pins gets its own driver at the nearest row before the tree is built, so that the tree builder balances the SRAM pins with the registers.
-  FFT256A's clk0 faces the north core edge about 400 um from the nearest row, and gets a clkinv_8 into a clkinv_16.
+* Each of the 28 SRAM clock pins gets a separate driver at the nearest row before the tree is built, so that the tree builder balances the SRAM pins with the registers.
+  An SRAM clock pin 100 um or more from the nearest row (FFT256A, FFT256B, TRK0 and TRK1 clk0) gets a clkinv_8 into a clkinv_16, whose edge is faster than a clkbuf_16's at that load.
   A driver within 12 um of the feed-through fence joins it, since rows stop 4 um short of a macro and the strip beside the fence holds no clkbuf_16.
 * The three synchronized resets are rebuilt as buffer trees by location before the clock tree (``flow/fanout_tree.tcl``), with buf_4 for up to 24 loads at the leaves.
 * After the tree, the SDC is read again with propagated clocks, and setup (ss) and hold (ff, 0.10 ns margin) are repaired.
@@ -419,31 +455,31 @@ The tree builder aims at 150 ps of skew and 120 ps of slew at the register clock
 Clock ports
 ~~~~~~~~~~~
 
-The top drives each clock port from its own clock tree, not from a data buffer.
-``constraints/func.sdc`` (and through it ``shift.sdc`` and ``eco_func.sdc``) gives every input, the clock ports included, the buf_2 driving cell (``set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]``).
-The locked port limits name that driver for every port, clocks too (``signoff/gibsons_chan.limits.toml``, ``[[timing.port]]``), and sign-off's port-driver check fails an input without ``set_driving_cell`` (``doc/design_review.rst``, C1).
+The top drives each clock port from a clock tree, not from a data buffer.
+``constraints/func.sdc`` (and through it ``shift.sdc`` and ``eco_func.sdc``) gives all inputs, the clock ports included, the buf_2 driving cell (``set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]``).
+The locked port limits name that driver for all ports, clocks too (``signoff/gibsons_chan.limits.toml``, ``[[timing.port]]``), and sign-off's port-driver check fails an input without ``set_driving_cell`` (Design review, Clock structure, C1).
 A buf_2 reaches the 0.250 ns clock-path limit at ss at about 0.03 pF.
-``doc/integration.rst`` (Clocks) states the edge that the top must keep at each clock pin, with the pin's load.
+Integration notes, Clocks, states the edge that the top must keep at each clock pin, with the pin's load.
 
 * Each clock port drives a clkbuf_4 at the row point nearest its pin, found by query from the pin shape and the rows, and the clkbuf_4 drives a clkbuf_16 beside it (``flow/cts.tcl``, CLOCK PORTS).
-  The port's net crosses the 45 um edge channel and the row's first sites: 55 to 61 um.
-* The clkbuf_4's input is 0.002 pF, so the port's net stays under the limit with the buf_2 (0.191 to 0.201 ns at ss, run 33). A clkbuf_16 as the first cell (0.007 pF) reads 0.231 ns (Runs, Tree-stage attempts).
+  The port's net crosses the edge channel and the row's first sites.
+* The clkbuf_4's input is 0.002 pF, so the port's net stays under the limit with the buf_2 (0.191 to 0.201 ns at ss, run 33).
 * ``clk_core``'s clkbuf_16 is the trunk's foot. ``clk_ft``'s and ``clk_cfg``'s is the root of the tree that the builder makes.
 * Both cells and both nets are held (``dont_touch``), and the nets are routed on met3 and met4. A port cell within 12 um of a fence joins the fence's group.
-* Against a 0.150 ns edge at the pin, the buf_2 adds 0.36 ns of insertion delay at the foot and the clkbuf_4 about 0.1 ns more (Runs, Tree-stage attempts).
+* The buf_2 at the port and the clkbuf_4 add insertion delay at the foot, against a sharp edge at the pin (Design history, Clock ports and clock-pin slew).
 
 Clock-path limit
 ~~~~~~~~~~~~~~~~
 
 ``constraints/func.sdc`` states ``set_max_transition 0.250 -clock_path [all_clocks]``.
-It is the block's own limit on every pin of the trees: buffers, inverters, clock gates and their copies, SRAM clock drivers, register and SRAM clock pins.
+It is the block's limit on each pin of the trees: buffers, inverters, clock gates and their copies, SRAM clock drivers, register and SRAM clock pins.
 Sign-off's clock-pin limit is 150 ps at tt, on the register clock pins.
-A tree pin's slew at ss is about 1.67 times its slew at tt (run 27, FFT256A clk0: 0.160 ns at ss, 0.096 ns at tt; the tree cells' Liberty tables give 1.49 to 1.72), so 0.250 ns at ss keeps a pin near 0.150 ns at tt.
-The register and SRAM clock pins keep their own 0.150 ns aim at every corner in ``make measure``.
+The tree cells' Liberty tables give a slew at ss of 1.49 to 1.72 times the slew at tt, and TRK1 clk0 reads 0.173 ns at ss and 0.106 ns at tt in run 33.
+So 0.250 ns at ss keeps a pin near 0.150 ns at tt.
+The register and SRAM clock pins have the tighter aim of Clock trees.
 
-* The hand-off SDC carries the limit on each clock (doc/integration.rst, Clocks), and ``make measure`` checks every tree pin against it (doc/verification.rst, Own checks).
-* The tree builder aims its own nets at 0.200 ns during the build (``flow/cts.tcl``), and after routing the ECO stage gives a larger driver to each tree net over 0.230 ns (``flow/eco.tcl``).
-  Without both, 35 tree pins read up to 0.314 ns at ss (run 28).
+* The hand-off SDC carries the limit on each clock (Integration notes, Clocks), and ``make measure`` checks each tree pin against it (Verification, Own checks).
+* The tree builder aims its nets at 0.200 ns during the build (``flow/cts.tcl``), and after routing the ECO stage gives a larger driver to each tree net over 0.230 ns (``flow/eco.tcl``), since the tree alone leaves some pins over the limit (Design history, Clock-path limit).
 
 Clock gate copies
 ~~~~~~~~~~~~~~~~~
@@ -451,15 +487,15 @@ Clock gate copies
 A clock gate whose registers are many and spread wide gets copies, each over a compact group of its registers (``flow/gate_clones.tcl``, sourced by ``flow/cts.tcl`` before the trunk is built).
 
 * A gate with more than 256 registers behind it is split: its registers are halved by place, across the longer side of their bounding box, until each group holds at most 256.
-  Each group gets a copy of the gate (sdlclkp, the gate's own cell) at the group's middle, and the gate itself takes the first group.
-  Each copy takes the gate's CLK, GATE and SCE nets, so that every copy opens on the same enable and the same test enable as the gate.
+  Each group gets a copy of the gate (sdlclkp, the gate's cell) at the group's middle, and the gate itself takes the first group.
+  Each copy takes the gate's CLK, GATE and SCE nets, so that each copy opens on the same enable and the same test enable as the gate.
   A copy keeps the gate's name with the suffix ``_cN``.
-* Each lane gate's 1,830 registers go to 8 groups of 228 or 229, the stage-0 delay-line gate's 2,048 to 8 groups of 256, stage 1's 1,024 to 4 and stage 2's 512 to 2. Stages 3 to 5 (256, 128, 64) keep one gate.
+* In run 33 each lane gate's 1,830 registers go to 8 groups of 228 or 229, the stage-0 delay-line gate's 2,048 to 8 groups of 256, stage 1's 1,024 to 4 and stage 2's 512 to 2. Stages 3 to 5 (256, 128, 64) keep one gate.
   That gives 53 copies, and 65 gates and copies in all.
-* Every gate and copy joins its nearest tap, as the registers do, and the tree builder balances the gated registers against the ungated ones.
+* Each gate and copy joins its nearest tap, as the registers do, and the tree builder balances the gated registers against the ungated ones.
 * The lanes' registers overlap in place, since each lane reads all eight banks through the crossbar. A region per lane would send the crossbar's reads from the far banks across the band in every lane, so copies are used, and they leave every register where it is placed.
-* Each copy is the same cell on the same enable and test enable, so equivalence, the scan chains and shift mode are as with the gate (doc/verification.rst, Equivalence proofs).
-* Each GATE net gains up to 7 loads over up to 1.6 x 0.9 mm. Repair after the tree buffers it, and sign-off times the enable at each copy's clock pin.
+* Each copy is the same cell on the same enable and test enable, so equivalence, the scan chains and shift mode are as with the gate (Verification, Equivalence proofs).
+* Each GATE net gains up to 7 loads spread over the gate's registers. Repair after the tree buffers it, and sign-off times the enable at each copy's clock pin.
 * On run 33 the gates and copies stand 15.8 um on average from the middle of their registers.
 * The copies are made in the layout, so the RTL has none, and the ECO steps add no gate and no copy.
 
@@ -468,44 +504,43 @@ Trunk from the south edge
 
 ``clk_core`` has a pre-built trunk of clkinv_16 (``flow/clock_trunk.tcl``), derived in Clock structure of clk_core and sized in Runs, Release 1.3: the clock structure.
 
-* Sinks. ``clk_core`` has 22,685 sinks across the whole core width, and two thirds of them (15,012) sit behind 12 clock gates.
+* Sinks. In run 33 ``clk_core`` has 22,685 sinks across the core width, and two thirds of them (15,012) sit behind 12 clock gates.
 * Pin. ``clk_core`` stands on met2 one free track east of ``ft_out[128]`` on the south edge (x 1,670.95 um). The middle of the band lies 0.9 mm from this pin and 1.8 mm from a west-edge pin.
 * Cells. At ss a clkinv_16 drives 0.10 pF in 0.14 to 0.15 ns with a 0.11 to 0.12 ns edge, and 0.17 pF in about 0.20 ns with a 0.18 ns edge (Liberty ss_100C_1v60).
   Met3 takes 0.215 fF/um, and a clkinv_16 input 0.038 pF.
   So pieces of at most 450 um make 0.14 pF into one inverter and 0.17 pF into two, under the 0.250 ns clock-path limit, with 6 stages from the foot to a tap.
-  Pieces of at most 240 um need 12 stages and take the taps to 2.33 ns at ss, against 1.45 ns (Runs, Tree-stage attempts).
-  Where the stages from the foot to a tap are odd, the feed takes one more inverter, so every tap keeps the clock's polarity.
+  Shorter pieces need more stages and take the taps later (Design history, clk_core trunk).
+  Where the stages from the foot to a tap are odd, the feed takes one more inverter, so each tap keeps the clock's polarity.
 * Shape. From the clock port's two cells, 2 clkinv_16 run up the channel to a root at the middle of the band (896 um). An H of equal branches follows: 1 clkinv_16 for the 295 um up and down to the strips above and below the band macros, 2 for the 834 um east and west, and 1 for the 417 um to each of eight taps in the middle of each quarter of the core width.
-  Each tap has two nets from one branch point, each driven by its own clkinv_16: one for the registers and SRAM clock drivers, one for the clock gates and their copies.
+  Each tap has two nets from one branch point, each driven by a separate clkinv_16: one for the registers and SRAM clock drivers, one for the clock gates and their copies.
   The trunk has 30 cells on met3 and met4, held with ``dont_touch``.
-* Gates at the taps. On a net of their own, the gates and copies are reached in a few levels, and that time runs beside the deeper tree of the ungated registers instead of after it.
-* Tree builder. Given the tap nets as ``-clk_nets``, it builds a tree on each and balances none against another, and the lane registers arrive 2.2 ns after the ungated ones (Clock structure of clk_core, Tree builder settings).
-  So it runs without the list, with the trunk's cells and nets held, and balances the gated registers against the ungated ones.
+* Gates at the taps. On a separate net, the gates and copies are reached in a few levels, and that time runs beside the deeper tree of the ungated registers instead of after it.
+* Tree builder. It runs without the tap nets as ``-clk_nets``, with the trunk's cells and nets held, so that it balances the gated registers against the ungated ones (Design history, clk_core trunk).
 
-The insertion delay misses its 3.0 ns aim (``signoff/pending``, ``clock_insertion``).
+The insertion delay is over its aim (Clock trees) for these reasons.
 In run 33 the taps see the clock 1.45 to 1.55 ns after the pin at ss on placement estimates.
 Behind them the tree builder takes 1.7 to 2.0 ns, since it balances every register to its slowest branch, 6 to 13 levels deep.
-A gated register sees the clock after its gate (0.35 to 0.45 ns) and the copy's own tree of 3 to 6 levels.
-Clock power is 56.4 mW on the workload, over the aim of staying under run 24's 52.7 mW (run 33; ``signoff/pending``, ``clock_power``), since the tree before the gates reaches 65 gates and copies across the band.
-Run 33's latency, skew and slew figures stand in ``doc/integration.rst`` (Clocks).
+A gated register sees the clock after its gate (0.35 to 0.45 ns) and the copy's tree of 3 to 6 levels.
+Run 33's latency, skew and slew figures stand in Integration notes, Clocks.
 
 The H splits at the root between the strips above and below the band macros.
-The transform's logic wraps round FRM and FFT512, so every path round them has its ends on branches that split at the root, and the derates fall on about 3 ns of clock on each side (run 17: -0.425 ns on such a path; Clock structure of clk_core, Cause).
-A path inside a lane can have its ends on copies at different taps (run 28: +0.382 ns inside lane 5 with 0.1 ns of repair margin).
+The transform's logic wraps round FRM and FFT512, so a path round them has its ends on branches that split at the root, and the derates fall on about 3 ns of clock on each side (Clock structure of clk_core, Cause).
+A path inside a lane can have its ends on copies at different taps.
 So the repair on global routes keeps 0.4 ns of setup margin (``flow/route.tcl``).
-It also holds the tracker update stage and the paths from ``cfg_addr`` to ``u_regs.rdata_hold`` 0.3 ns inside their SDC bounds, since the ECO revision adds logic there and its steps may only size cells (run 32's ECO revision missed them by 36 and 27 ps).
+It also holds the tracker update stage and the paths from ``cfg_addr`` to ``u_regs.rdata_hold`` 0.3 ns inside their SDC bounds, since the ECO revision adds logic there and its steps may only size cells (Design history, Repair margins and the global-route report).
 
 clk_ft and clk_cfg
 ~~~~~~~~~~~~~~~~~~
 
-``clk_ft`` (260 registers, 258 of them in the channel fence beside its north-edge pin) and ``clk_cfg`` (39 registers of the register port and its reset synchronizer, near the west-edge port) keep trees of their own from their pins.
-Both are asynchronous to ``clk_core`` and to each other, so no skew between trees is timed, and their port budgets count from their own registers' mean arrival.
-A trunk would only add latency to their port paths, whose figures stand in doc/integration.rst (Clocks).
+In run 33 ``clk_ft`` has 260 registers, 258 of them in the channel fence beside its north-edge pin, and ``clk_cfg`` 39 registers of the register port and its reset synchronizer, near the west-edge port.
+Each keeps a separate tree from its pin.
+Both are asynchronous to ``clk_core`` and to each other, so no skew between trees is timed, and their port budgets count from the mean arrival at their registers.
+A trunk would only add latency to their port paths, whose figures stand in Integration notes, Clocks.
 
 Layout stages after routing
 ---------------------------
 
-OpenROAD's antenna checker and timer judge each routed DEF (``scripts/antenna_check.tcl``, ``scripts/slew_check.tcl``), as sign-off's checks do, since the layout tool's own check and timer pass some nets that these fail (``tools/README.rst``, section Sessions in OpenROAD).
+OpenROAD's antenna checker and timer judge each routed DEF (``scripts/antenna_check.tcl``, ``scripts/slew_check.tcl``), as sign-off's checks do, since the layout tool's check and timer pass some nets that these fail (Tools, Sessions in OpenROAD).
 An ECO stage on the routed database (``flow/eco.tcl``) acts on their lists in two rounds:
 
 * a diode at the row point nearest each gate pin over its antenna ratio;
@@ -515,10 +550,10 @@ An ECO stage on the routed database (``flow/eco.tcl``) acts on their lists in tw
 
 The antenna check of the second round's result fails the build on any violation.
 
-Every extraction that the flow's timing and repairs read after detailed routing is OpenROAD's OpenRCX on the written DEF, with the kit's per-cut via resistance, one session a corner (``flow/extract.tcl``, ``flow/extraction.tcl``): the same extraction as sign-off's.
+Each extraction that the flow's timing and repairs read after detailed routing is OpenROAD's OpenRCX on the written DEF, with the kit's per-cut via resistance, one session a corner (``flow/extract.tcl``, ``flow/extraction.tcl``): the same extraction as sign-off's.
 Each stage reads the parasitics, then the constraints, then the parasitics again, so that the port budgets choose their reference pins on the extracted clock tree, as sign-off's timing does.
-``flow/final_timing.tcl`` times the final layout in OpenSTA in OpenROAD, each mode and corner in a session of its own (``$(BUILD)/reports/6_final_timing.rpt``).
-The layout tool's own extraction reads 8.2% more capacitance at ss from the same rules file (run 23), and timing on it lies 0.28 to 0.30 ns under sign-off's (runs 20 and 23; Flow timing against sign-off).
+``flow/final_timing.tcl`` times the final layout in OpenSTA in OpenROAD, each mode and corner in a separate session (``$(BUILD)/reports/6_final_timing.rpt``).
+The layout tool's extraction reads more capacitance from the same rules file, and timing on it lies under sign-off's (Flow timing against sign-off, Cause).
 The clock tree repair after routing (``flow/route.tcl``) runs inside the layout tool, so it evens out the routed tree against that tool's extraction.
 The report after global route times a net on its placement estimate where its global-route estimate is over three times that and over 0.05 pF above it (``flow/route.tcl``), since global route runs some nets round an SRAM through the die margin that detailed routing takes up a gap (Runs, Global-route report).
 
@@ -532,32 +567,32 @@ The third revision changes the ECO revision's routed database (``build/eco/route
 * ``scripts/eco_diff.py`` compares the netlist of the step's input database with the new netlist.
   Each net gets a signature from a bit-parallel simulation of 32,768 random vectors, with registers, input ports and macro outputs as leaves, named by register.
   A register, macro input or output port whose next-state function differs is changed. A new net whose signature an old net carries joins that old net, and the other nets of the changed cones come from new cells.
-  In step 1 any net may join, and a new gate's net whose signature is the complement of an old net's takes one new inv_1 on that old net instead of its own cone.
-  In step 2 only register, port and macro outputs join (``--join leaves``), and every gate of the changed cones is new, because random vectors cannot tell apart two gates that differ on one rare input pattern (run 21: a gate join gave ``u_dispatch.dsp_overrun`` a next state that sign-off's equiv check found different).
-  Signatures that are constant over every vector never join, so a rare decode is built anew rather than tied.
-  The joins are a way to a small patch, not a proof (doc/verification.rst, Equivalence proofs).
-* Step 6_eco3 splices before it diffs, since ``scripts/eco_diff.py`` alone rebuilds the 52-slot read multiplexer and every next-job register's input logic, 1,124 cells (Runs, ECO 3: work-conserving dispatch).
+  In step 1 any net may join, and a new gate's net whose signature is the complement of an old net's takes one new inv_1 on that old net instead of a cone of its own.
+  In step 2 only register, port and macro outputs join (``--join leaves``), and all gates of the changed cones are new, because random vectors cannot tell apart two gates that differ on one rare input pattern (Design history, ECO steps).
+  Signatures that are constant over all vectors never join, so a rare decode is built anew rather than tied.
+  The joins are a way to a small patch, not a proof (Verification, Equivalence proofs).
+* Step 6_eco3 splices before it diffs, since ``scripts/eco_diff.py`` alone rebuilds the 52-slot read multiplexer and the input logic of all next-job registers, 1,124 cells (Runs, ECO 3: work-conserving dispatch).
   ``scripts/eco_splice.py`` finds the old nets of the queue head, the loads and each ``next_valid`` flop's D by their function on 32,768 random vectors (``eco/eco3/splice_roles.py``), synthesizes ``eco/eco3/fill_splice.sv`` with those polarities for a 3.0 ns budget (the late inputs 0.5 ns), and moves the old pins to it.
   ``scripts/eco_diff.py`` then builds what still differs, with gate joins (``u_regs.rdata_hold[8]``, ID 0x03).
 * ``flow/eco_functional.tcl`` creates the new cells and registers, rewires the changed registers and removes the old cells left without loads.
   A new flop's clock, reset and scan-enable pins join the nearest copy of their net behind its buffers that already feeds the same pin of other flops, so they join existing leaves, never a trunk net that feeds clock gates, and no tree cell is added.
-  A clock pin chooses among the leaves with a sink within 60 um of the nearest clock sink. A leaf's score is the worst slew at its sinks on the routed parasitics at ss, plus 20 ps for each new flop already on it, plus 0.5 ps for each um from the flop to its nearest sink, and the lowest score wins (run 23: a leaf 73 um away reached 156 ps at ss).
-  Where the chosen leaf's driver stands more than 250 um from the new flop, the flop joins the leaf whose driver is nearest, each new flop already on a leaf counting as 100 um more (run 21: four margin copies on the far end of one leaf took its sinks to 206 ps at tt).
-  A new flop becomes its scan twin and enters the scan chain just before the nearest chain flop on its own clock net, and the chain order file follows.
-  A new flop that legalization moves more than 20 um chooses its leaves and its chain place again at its legal place (run 22: a flop moved 114.6 um from its leaf).
+  A clock pin chooses among the leaves with a sink within 60 um of the nearest clock sink. A leaf's score is the worst slew at its sinks on the routed parasitics at ss, plus 20 ps for each new flop already on it, plus 0.5 ps for each um from the flop to its nearest sink, and the lowest score wins.
+  Where the chosen leaf's driver stands more than 250 um from the new flop, the flop joins the leaf whose driver is nearest, each new flop already on a leaf counting as 100 um more, so that new flops do not pile onto the far end of one leaf.
+  A new flop becomes its scan twin and enters the scan chain just before the nearest chain flop on its clock net, and the chain order file follows.
+  A new flop that legalization moves more than 20 um chooses its leaves and its chain place again at its legal place.
 * Each new cell belongs to the module instance of its netlist name (``u_regs``, ``u_tracker.g_memory[0].u_update``).
   It starts at the middle of that instance's old cells and moves to the mean place of the cells that it connects: the tap point of each old net or port nearest the instance, the changed registers, and the new cells of the same instance.
   A net between two instances (HYST from ``u_regs`` to the margin copies of both update pipelines) pulls neither end.
-* A data pin on an old net joins the copy with the nearest tap. Where that tap is more than 300 um away, one new buf_8 at the tap feeds every far pin, so the old paths keep their delay.
+* A data pin on an old net joins the copy with the nearest tap. Where that tap is more than 300 um away, one new buf_8 at the tap feeds all far pins, so the old paths keep their delay.
 * A new net from one module instance to another gets one new buf_8 at the middle of its far loads, and its new driver takes the _4 cell of its kind (HYST: sdfrtp_4 and one buf_8 per bit).
 * Repair runs on the changed nets alone: slew and load repair, and setup and hold repair by sizing only, with setup to 50 ps of slack at ss (``setup_margin``). Sizing adds no cell, so it fits under the 300-cell limit.
-  A net over the slew limit joins the changed nets in the next round, whichever step made it, and the repair buffers it (run 25: five pins at 1.002 ns on two held nets).
+  A net over the slew limit joins the changed nets in the next round, whichever step made it, and the repair buffers it.
   In the first round, on estimated wires, the leaves that new flops join are held as well.
-  Old cells are held, except the driver of each changed net, which repair may size (run 33's ECO revision: with every old cell held, an old fa_1 of the tracker update stage left both steps about 0.10 ns short at ss).
-  The new and resized cells are legalized with every unchanged cell locked, and a resized old cell that legalization moves counts as moved.
+  Old cells are held, except the driver of each changed net, which repair may size, since the new logic can hang on an old driver too weak for its new load (Design history, ECO steps).
+  The new and resized cells are legalized with all unchanged cells locked, and a resized old cell that legalization moves counts as moved.
   After routing the changed nets, up to three further rounds repair and route what extraction shows.
 * OpenROAD's antenna and slew checks judge each step's DEF and fail on any violation.
-  ``scripts/eco_count.py`` counts the cells that the step adds, removes, resizes and moves, and fails over 300 added or moved. ``doc/integration.rst`` (The ECO revision) gives each step's count.
+  ``scripts/eco_count.py`` counts the cells that the step adds, removes, resizes and moves, and fails over 300 added or moved. Integration notes, The ECO revision, gives each step's count.
 * The base's finish stage fills the last step's database and writes its GDS, netlist and parasitics.
 
 The ECO revision's functional constraints (``constraints/eco_func.sdc``) are the base's, with the tracker update stage timed to the full ``clk_core`` period, since the hysteresis compare takes the 1.5 ns that the base keeps there.
@@ -565,8 +600,8 @@ The ECO revision's functional constraints (``constraints/eco_func.sdc``) are the
 RTL freeze
 ----------
 
-The RTL is frozen at commit 71462a9.
-From the freeze on, every change to ``rtl/`` names its reason in the commit message: a report, a review finding or a failing test.
+``rtl/`` is frozen as of commit 71462a9, the last change to ``rtl/``, and commit 90250f7 declares the freeze.
+From the freeze on, each change to ``rtl/`` names its reason in the commit message: a report, a review finding or a failing test.
 Functional changes are patches applied to a copy (Engineering changes).
 The clock gate copies are made in the layout (Clock gate copies), so ``rtl/`` holds no copy and the patches in ``eco/`` apply to it unchanged.
 
@@ -577,13 +612,13 @@ Three functional changes follow the freeze.
 The first two are patches in ``eco/`` that make applies to a copy of the frozen RTL and testbench (``make eco-src``), and the ECO revision is built from that copy in ``build/eco``.
 The third (ECO 3) is a pair of patches in ``eco/eco3/`` applied after them (``make eco3-src``), and the third revision is built in ``build/eco3`` (Work-conserving dispatch).
 Macros, pins, clock trees and grid stay as they are, and each change adds or moves at most 300 cells.
-The new registers are ``clk_core`` flops reset by ``rst_core_n``, like their neighbours.
-doc/verification.rst (ECO revision and third revision) gives the model tests and bench runs of the changes.
+The new registers are ``clk_core`` flops reset by ``rst_core_n``, like the registers around them.
+Verification, ECO revision and third revision, gives the model tests and bench runs of the changes.
 
 ======  ==================  ==========  ========================================================
 patch   change              register    units changed
 ======  ==================  ==========  ========================================================
-1       hysteresis margin   HYST 0x10   ``chan_regs``, ``chan_tracker``, ``chan_tracker_update``
+1       hysteresis margin   HYST 0x10   ``chan_regs``, ``chan_tracker``, ``chan_tracker_update``, ``gibsons_chan``
 2       overrun flag        OVRN 0x11   ``chan_regs`` (also ID revision 0x02), ``gibsons_chan``, ``chan_dispatch``
 3       testbench runs                  ``tb/gibsons_chan_tb.sv``, ``design.json``
 eco3/1  fill of free lanes  ID 0x00     ``chan_dispatch``, ``chan_lane``, ``gibsons_chan``, ``chan_regs`` (ID revision 0x03)
@@ -617,10 +652,10 @@ Ranges:
 * Without a step the offset lies in -T to T - 1. No stored offset leaves the 13-bit field, so nothing wraps.
 * An entry whose offset lies outside the band of a newly written, smaller margin steps at its next update (sweep or report), by the rule above, and its offset is then inside the new band.
 
-With m = 0 held from reset, the ECO revision gives exactly the base's results (Update; doc/interface.rst, Registers).
+With m = 0 held from reset, the ECO revision gives the base's results (Update; Interface, Registers).
 The base clips its sum with sat13, to -4,096 and 4,095, but no base sum ever reaches the clip.
 A base offset lies in -2,048 to 2,047, so a report's sum lies in -4,096 to 4,079 and a sweep's in -2,176 to 2,174.
-From reset with m = 0 the ECO revision holds the same offsets and forms the same sums, so every entry and every job is the same.
+From reset with m = 0 the ECO revision holds the same offsets and forms the same sums, so all entries and jobs are the same.
 Only an offset left beyond 2,047 or below -2,048 by an earlier, larger margin gives a sum outside the base's range.
 A clip there would discard up to 1,904 offset LSBs, or 0.46 bin, of a report (m = 15, offset 3,967, arg +127: s = 5,999 steps to offset 1,903, where a clip to 4,095 gives -1).
 
@@ -629,65 +664,67 @@ T is {0, 1, m, 0000000} in 14 bits.
 s >= T holds when s[13] is 0 and either s[12] is 1 (s >= 4,096) or s[11] is 1 and s[10:7] >= m.
 s < -T holds when s[13] is 1 and the same test passes on ~s = -s - 1, that is ~s[12] is 1, or ~s[11] is 1 and ~s[10:7] >= m.
 After a step the offset is s[11:0] sign-extended, and without a step it is s[12:0].
-Each update pipeline holds its own copy of m (4 flops, loaded at every edge from HYST), so the compare at E3 reads a register next to the update logic and not the register file.
-HYST takes a write at edge w, the ``clk_core`` edge at which ``chan_regs`` performs it, and both copies take it at edge w+1, one edge before the first E3 that applies it.
-doc/interface.rst (Registers) gives the margin that each report and sweep step applies.
+Each update pipeline holds a copy of m (4 flops, loaded at each edge from HYST), so the compare at E3 reads a register next to the update logic and not the register file.
+Both copies take a HYST write one edge after ``chan_regs`` performs it.
+Interface, Registers, gives the margin that each report and sweep step applies.
 
 Overrun flag
 ~~~~~~~~~~~~
 
 The ECO revision holds the internal overrun condition ``dsp_overrun`` (Dispatch) in a sticky flag, OVRN[0], in ``chan_regs``.
 At each ``clk_core`` edge the flag becomes 1 when ``dsp_overrun`` is high in the clock that ends there.
-doc/interface.rst (Registers) gives when the flag reads 1, its clear and its read.
+Interface, Registers, gives when the flag reads 1, its clear and its read.
 
 Resets
 ~~~~~~
 
-``rst_core_n`` clears HYST, both margin copies and the flag, and clears the queue and the next-job registers without a window close.
-``rst_cfg_n`` leaves HYST, the margin copies and the flag as they are, like every other core register.
-doc/interface.rst (Registers) gives the outcome of each reset at the register port.
+``rst_core_n`` also clears both margin copies, and clears the queue and the next-job registers without a window close.
+``rst_cfg_n`` leaves the margin copies as they are.
+Interface, Registers, gives the outcome of each reset at the register port.
 
 Cost
 ~~~~
 
-The cells that each change adds and moves are counted on the routed database, where the change is made as an ECO (``doc/integration.rst``, The ECO revision).
-Synthesis resolves a small change only loosely: with the same RTL it gives ``u_dispatch`` 5,074 to 5,254 cells in three runs and moves ``u_fft`` by up to 939 cells in five, against 59 cells that patch 1 adds to ``u_tracker`` (Design history, Cost of the functional changes).
+The cells that each change adds and moves are counted on the routed database, where the change is made as an ECO (Integration notes, The ECO revision).
+Synthesis resolves a small change only loosely, so a count from synthesis does not measure it (Design history, Cost of the functional changes).
 Patch 1 adds 12 flops (8 in ``u_tracker``, 4 in ``u_regs``) and patch 2 adds 2 (1 in ``u_regs``, 1 in ``u_dispatch``).
 
 Work-conserving dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The third revision is the ECO revision with the patches of ``eco/eco3/`` (Engineering changes), built on the ECO revision's routed database (``make eco3-finish``).
-It is a further revision of the same block beside the two delivered ones, signed off as they are, with its own sign-off configuration (``signoff/gibsons_chan_eco3.toml``).
+It is a further revision of the same block beside the two delivered ones, signed off as they are, with a separate sign-off configuration (``signoff/gibsons_chan_eco3.toml``).
 ECO 3 adds no register, so resets, the scan chains and the clock tree's sinks stay as in the ECO revision.
 
 Cause.
 
-* A lane is full when 5 of its jobs are started and not taken by ``chan_out`` (``owed`` = 5 in ``chan_lane``; ``owed`` counts jobs in flight and results waiting). A full lane starts no job until ``chan_out`` takes one of its results.
-* In the base and the ECO revision the queue head moves to the lowest lane whose next-job register is empty, and at the flush each preloaded job moves to its lane's next-job register, whether or not the lane is full.
+* In the base and the ECO revision the queue head moves to the lowest lane whose next-job register is empty, and at the flush each preloaded job moves to its lane's next-job register, whether or not the lane is full (Output).
 * ``chan_out`` takes results round-robin, so after a spell of ``out_ready`` low some lanes drain and stand idle while others stay full and hold jobs in their registers. Such a job is dropped when its window's last start clock passes, while an idle lane could have started it.
 
 Rule.
 
 * A lane is free when its next-job register is empty and it is not full (``lane_full``, a new output of ``chan_lane``).
-* A job in the next-job register of a full lane is stuck. The flush makes a job stuck when it moves a preloaded job to a full lane; a load makes one when no lane is free (below).
-* In each clock but the flush clock, at most one job fills a next-job register:
-
-  - a load: when the queue head is valid and some register is empty, the head goes to the lowest free lane, or, with no lane free, to the lowest empty register, as in the ECO revision;
-  - a move: while the queue holds no job of the open window (``current_count`` = 0), when a job is stuck and a lane is free, the lowest stuck job goes to the lowest free lane, and its old register empties at the same edge. A load needs a job in the queue, so a load and a move never fall in one clock.
-
-* The queue pops exactly as in the ECO revision. A load into a full lane's empty register keeps the queue's room as in the ECO revision; that job moves on when a lane becomes free.
+* A job in the next-job register of a full lane is stuck. The flush makes a job stuck when it moves a preloaded job to a full lane. A load makes one when no lane is free (below).
+* In each clock but the flush clock, at most one job fills a next-job register, by a load or by a move.
+* A load takes place when the queue head is valid and some register is empty. The head goes to the lowest free lane or, with no lane free, to the lowest empty register, as in the ECO revision.
+* A move takes place while the queue holds no job of the open window (``current_count`` = 0), when a job is stuck and a lane is free. The lowest stuck job goes to the lowest free lane, and its old register empties at the same edge.
+* A load needs a job in the queue, so a load and a move never fall in one clock.
+* The queue pops as in the ECO revision. A load into a full lane's empty register keeps the queue's room as in the ECO revision. That job moves on when a lane becomes free.
 * A moved job keeps its id and base. It belongs to the open window, so its parity is ``current_parity`` and its block ``window_block[current_parity]``.
-* A report at E3 for a job that moves in that clock acts on the job in its new register: an update or open gives it the new base, and a close leaves the new register empty. So the report timing of doc/interface.rst (Reports) still holds.
+* A report at E3 for a job that moves in that clock acts on the job in its new register: an update or open gives it the new base, and a close leaves the new register empty. So the report timing of Interface, Reports, still holds.
 * The preload registers, the flush, the queue, the start rule and ``dsp_overrun`` are unchanged.
 
 Outcome.
 
-* With ``out_ready`` high from reset no lane reaches 5 jobs started and not taken: a lane starts at most one job each 8 clocks, and ``chan_out`` takes each result within N_LANES + 1 clocks of ``res_valid`` while the FIFO has room (Output). So every empty register is a free lane, no job is stuck, and dispatch acts as in the ECO revision: 768 windows per 1,024-clock block with 6 lanes, and the 5-clock report bound. After a spell of ``out_ready`` low, lanes stay full for up to about 20 clocks after ``out_ready`` rises.
-* Outside the flush clock, a free lane and a valid queue head, or a free lane and a stuck job with the queue empty, always give a fill in that clock (an assertion in ``chan_dispatch``). A stuck job waits while free lanes take the queue's jobs, which is the same work; a free lane stands idle beside a waiting job only in a clock in which the queue head is a cancelled job, which pops in that clock.
-* The rule does not move a job from the register of a lane that is not full but still reading (up to 7 clocks): such a job starts when that lane's reads end, even if another lane is idle meanwhile. The ECO revision behaves the same in this case.
-* A job of window m is dropped at its window's end when it has not started by the last start clock (the clock that emits the 1,017th position of spectrum m+1). With ECO 3 this happens only when, in the clocks before, every lane was full or held a job of its own, or when the job was loaded in one of the last clocks into a lane that could not start it in time. Jobs refused by a full queue are dropped as in the ECO revision.
+* With ``out_ready`` high from reset no lane becomes full. A lane starts at most one job each 8 clocks, and ``chan_out`` takes each result within N_LANES + 1 clocks of ``res_valid`` while the FIFO has room (Output).
+* So each empty register is then a free lane and no job is stuck. Dispatch acts as in the ECO revision, with 768 windows per 1,024-clock block at 6 lanes and the 5-clock report bound.
+* After a spell of ``out_ready`` low, a lane stays full until ``chan_out`` takes one of its results in round-robin order (Output).
+* Outside the flush clock, a free lane and a valid queue head, or a free lane and a stuck job with the queue empty, always give a fill in that clock (an assertion in ``chan_dispatch``). A stuck job waits while free lanes take the queue's jobs, which is the same work. A free lane stands idle beside a waiting job only in a clock in which the queue head is a canceled job, which pops in that clock.
+* The rule does not move a job from the register of a lane that is not full but still reading (up to 7 clocks). Such a job starts when that lane's reads end, even if another lane is idle meanwhile. The ECO revision behaves the same in this case.
+* A job of window m is dropped at its window's end when it has not started by the window's last start clock (Read window).
+* With ECO 3 this happens only when each lane was full or held another job in the clocks before, or when the job was loaded in one of the last clocks into a lane that could not start it in time.
+* Jobs refused by a full queue are dropped as in the ECO revision.
 * OVRN and dispatch's overrun condition are as in the ECO revision.
 
 Cost.
-On the ECO revision's routed database the fill logic is spliced in front of the old nets of the queue head and of each lane's load (ECO steps, step 6_eco3), so that the 52-slot read multiplexer and the next-job registers' input logic stay as they are.
+On the ECO revision's routed database the fill logic is spliced in front of the old nets of the queue head and of each lane's load (ECO steps), so that the 52-slot read multiplexer and the next-job registers' input logic stay as they are.

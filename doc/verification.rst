@@ -1,11 +1,11 @@
 Gibsons-CHAN verification
 =========================
 
-The block is verified in each of its three revisions: the base, the ECO revision (ECO 1 and ECO 2) and the third revision (ECO 3).
+``gibsons_chan`` is verified in three revisions: the base, the ECO revision (ECO 1 and ECO 2) and the third revision (ECO 3).
 Sign-off runs the self-checking testbench on the RTL and the netlists, with coverage and mutants, and proves each netlist equal to the RTL.
-The project's own checks cover the rest: unit benches, a four-state check, the dispatch probe, mutant proofs, the clock report, the scan shift, the floorplan targets and the hand-off views.
+Unit benches, a four-state check, the dispatch probe, mutant proofs, the clock report, the scan shift, the floorplan check and the views' checks cover the rest (Own checks).
 The figures below come from the whole sign-off runs 33 (base), 34 (ECO revision) and 35 (third revision), excerpted in ``runs/signoff/run33.txt``, ``run34.txt`` and ``run35.txt`` and recorded in ``runs/signoff.csv``.
-Release 1.4 rebuilt the three layouts from a clean clone with the same figures (``runs/runs.rst``, Release 1.4).
+Release 1.4 rebuilt the three layouts from a clean clone with the same figures (Runs, Release 1.4).
 
 Testbench
 ---------
@@ -49,29 +49,34 @@ ECO revision and third revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The model (``model/chan_model.py``) holds the base's step rule (``step_rule_base``, with sat13), the ECO revision's rule (``step_rule``, 14-bit sum, margin) and the flag.
-Its tests run the ECO rule against the base rule for every base offset and every addend at m = 0.
+Its tests run the ECO rule against the base rule for all base offsets and addends at m = 0.
 They show that a form of the ECO rule that clips the sum with sat13 fails the check that center x 4096 + offset follows the sum.
 
 The ECO revision's bench is the base bench with ``eco/3_bench.patch``.
-It runs every base run, three of them with a margin, and four ECO tests after a base test.
+It runs all base runs, three of them with a margin, and four ECO tests after a base test.
 
 ==============================  ================================================================================
 run                             ECO checks
 ==============================  ================================================================================
-workload, latency               base behaviour at margin 0; ``FIGURE report_latency`` at most 5
-reports, slew, sets             the base runs with margins 7, 3 and 11, every beat and entry against the bench's reference
-tone1, then hyst                every margin at s = T-16, T, -T, -T-16, T-16+2032 and -T-2048, exact entries; offset -T with arg +127 and -128 at margins 1 and 15, exact entries; 240 random updates at random margins, center x 4096 + offset against the sum and the offset inside the band; dithering at margins 0 and 2 (12 and 0 moves in 12 updates)
-trkread, then hystsweep         every margin, sweep steps to t = T-1, T, -T and -T-1, exact bases in the two windows after the slew is set, beats and entries against the reference
-input, then inflight            a margin write at edges a-3 to a+5 of an update accepted at edge a
-gaps, then overrun              40 bursts with ``out_ready`` high and low through a window, 800 bursts with dispatch enabled and disabled, clears at and around the set edge, each reset alone
-cfgreset                        HYST and OVRN reads and writes, a write of 16; all-ones writes to CTRL, TRK_ID, COEF0 to COEF7, HYST and OVRN read back against the field masks; ``rst_cfg_n`` in each of 10 ``clk_cfg`` cycles of a HYST write; ID reads revision 0x02
+workload, latency               base behavior at margin 0, and ``FIGURE report_latency`` at most 5
+reports, slew, sets             the base runs with margins 7, 3 and 11, each beat and entry against the bench's reference
+hyst (after tone1)              each margin at s = T-16, T, -T, -T-16, T-16+2032 and -T-2048, with exact entries
+hyst (after tone1)              offset -T with arg +127 and -128 at margins 1 and 15, with exact entries
+hyst (after tone1)              240 random updates at random margins, center x 4096 + offset against the sum, and the offset inside the band
+hyst (after tone1)              dithering at margins 0 and 2 (12 and 0 moves in 12 updates)
+hystsweep (after trkread)       each margin, sweep steps to t = T-1, T, -T and -T-1, exact bases in the two windows after the slew is set, beats and entries against the reference
+inflight (after input)          a margin write at edges a-3 to a+5 of an update accepted at edge a
+overrun (after gaps)            40 bursts with ``out_ready`` high and low through a window, 800 bursts with dispatch enabled and disabled, clears at and around the set edge, each reset alone
+cfgreset                        HYST and OVRN reads and writes, and a write of 16
+cfgreset                        all-ones writes to CTRL, TRK_ID, COEF0 to COEF7, HYST and OVRN, read back against the field masks
+cfgreset                        ``rst_cfg_n`` in each of 10 ``clk_cfg`` cycles of a HYST write, and ID reads revision 0x02
 ==============================  ================================================================================
 
 The hysteresis test reaches an offset of T - 1 only through the sweep (run ``hystsweep``), because a report moves the offset in steps of 16.
 So the sums from T - 1 with arg +127 and -128 are checked in the model and not in the bench.
 
 The third revision's bench is the ECO revision's with ``eco/eco3/2_bench.patch``.
-It keeps every run of the ECO revision's bench, expects ID revision 0x03, and adds the run ``dispatch`` after the base run ``backpressure`` (the design takes 12 runs at most).
+It keeps all runs of the ECO revision's bench, expects ID revision 0x03, and adds the run ``dispatch`` after the base run ``backpressure`` (the design takes 12 runs at most).
 
 ==============================  ================================================================================
 run                             third-revision checks
@@ -88,14 +93,14 @@ Dispatch test
 The model's count comes from ``Dispatch`` in ``model/chan_model.py`` with ``rule='eco3'`` and an ``out_ready`` pattern.
 It models the third revision's rule, the preload registers, the flush and the output side: 5 result entries a lane, the round-robin FIFO and ``out_ready`` a clock.
 Its start log equals the RTL's, start by start, for the rules of the ECO and the third revision (``model/rtl_check``).
-The third revision drops 12 jobs in all against the ECO revision's 68 (``runs/runs.rst``, ECO 3: work-conserving dispatch).
+The third revision drops 12 jobs in all against the ECO revision's 68 (Runs, ECO 3: work-conserving dispatch).
 With ``out_ready`` high it keeps 768 windows per block and the 5-clock report bound.
 
 ``make dispatch-after`` runs the test ``dispatch`` with the idle-lane probe (``DISPATCH_PROBE``), which reads ``chan_dispatch`` and each lane's ``owed``.
 The probe fails on a dropped job that waited through two clocks in a row with a free lane and no fill, on any such clock, and on a fill into a full lane while a lane was free.
 It checks its own drop count against the ports'.
-It passes on the third revision with ``idle_drops`` 0 in every pattern.
-``make dispatch-before`` runs the same bench on the ECO revision's RTL, where the probe must fail and every pattern must drop more jobs than the model gives for the third revision.
+It passes on the third revision with ``idle_drops`` 0 in all patterns.
+``make dispatch-before`` runs the same bench on the ECO revision's RTL, where the probe must fail and each pattern must drop more jobs than the model gives for the third revision.
 Sign-off's bench reaches no signal inside the design, so the probe runs only in ``make test``.
 Inside sign-off the rule is checked by the exact drop counts.
 
@@ -113,19 +118,19 @@ Unit benches
      - Checks
    * - register port
      - ``tests/unit/cfg``
-     - the request and acknowledge handshake, every register read against the bench's model, each reset alone, the indirect tracker read and the feed-through stages, from random start states (6 seeds)
+     - the request and acknowledge handshake, each register read against the bench's model, each reset alone, the indirect tracker read and the feed-through stages, from random start states (6 seeds)
    * - transform
      - ``tests/unit/fft``
-     - resets the core in traffic and checks every memory enable of the transform and framer in reset
+     - resets the core in traffic and checks each memory enable of the transform and framer in reset
    * - lanes
      - ``tests/unit/lanes``
-     - a lane's gated clock stops in every clock in which the lane holds nothing and is ready
+     - a lane's gated clock stops in each clock in which the lane holds nothing and is ready
    * - tracker and dispatch
      - ``tests/unit/tracker``
-     - the S5 overrun test, with ``dsp_overrun`` checked in every clock against the jobs still waiting at each window close
+     - the S5 overrun test, with ``dsp_overrun`` checked in each clock against the jobs still waiting at each window close
    * - output
      - ``tests/unit/out``
-     - the round-robin rule of doc/plan.rst (Output) in every clock
+     - the round-robin rule of Specification, Output, in each clock
 
 Four-state check
 ----------------
@@ -136,8 +141,7 @@ It fails on a control output that is unknown after reset, and on a register that
 Mutants
 -------
 
-Run 16's mutant check (``runs/signoff/run16.txt``) left six mutants alive.
-Each change stands as a patch in ``tests/cases/mutants/``.
+Each mutant that sign-off's mutant check left alive stands as a patch in ``tests/cases/mutants/`` (Design history, Mutants).
 A kill is a check that passes on ``rtl/`` (``make unit-tests``) and fails on a copy with the patch, naming the fault (``make bad-copies``).
 A proof runs the equivalence checker on a port view of the mutated module against the same view of the module as written (``make mutant-proofs``, ``tools/mutant_equiv.sh``).
 After the reset, each power-up of the mutant must act as one of the original, with registers free, ``golden_x: dont_care``, and data outputs counted only under their valid.
@@ -152,7 +156,7 @@ After the reset, each power-up of the mutant must act as one of the original, wi
      - Make target
    * - ``chan_lane.sv:42``, ``g_lane[2]``
      - ``~lane_ready`` stuck at 1 in ``gate_en``, so lane 2's clock gate stays open
-     - Killed. The lanes unit bench checks that a lane's gated clock stops in every clock in which the lane holds nothing and is ready (doc/plan.rst, Window lanes), and fails with ``lane 2 holds nothing, and its clock ran``.
+     - Killed. The lanes unit bench checks that a lane's gated clock stops in each clock in which the lane holds nothing and is ready (Specification, Window lanes), and fails with ``lane 2 holds nothing, and its clock ran``.
      - ``make bad-copies`` (``lane_gate_en.patch``)
    * - ``chan_lane.sv:115``, ``g_lane[1]``
      - ``next_en`` stuck at 1, so ``rd_addr``, ``tag_pos`` and ``tag_coef`` load in every clock
@@ -160,7 +164,7 @@ After the reset, each power-up of the mutant must act as one of the original, wi
      - ``make mutant-proofs-open``
    * - ``chan_fft_butterfly_ram.sv:99``, ``u_butterfly128``
      - ``write_en`` never reset, so FFT256B is written at the first edge of a core reset
-     - Killed. The transform's unit bench resets the core in traffic and checks every memory enable of the transform and framer in reset (doc/plan.rst, Memories), and fails with ``memory enables 00000010``.
+     - Killed. The transform's unit bench resets the core in traffic and checks each memory enable of the transform and framer in reset (Specification, Memories), and fails with ``memory enables 00000010``.
      - ``make bad-copies`` (``butterfly128_write_en.patch``)
    * - ``chan_fft_butterfly_ram.sv:99``, ``u_butterfly512``
      - The same in FFT512
@@ -174,9 +178,9 @@ After the reset, each power-up of the mutant must act as one of the original, wi
      - ``p1_read_pending`` stuck at 1, so ``p1_rdata`` loads in every clock
      - Proved for ``sram_read_view``, in which port 1's read data counts in the clock after its registering edge. The crossbar and the lanes read it only then (``chan_xbar.sv``, ``chan_lane.sv``; read, not proved). The proof fails, as it must, on an inverted read enable.
      - ``make mutant-proofs``
-   * - ``chan_out.sv:95`` (caught in run 16)
+   * - ``chan_out.sv:95``
      - ``grant != 0`` stuck at 1, so the priority returns to lane 0 after a clock with no grant
-     - Killed by the output unit's bench, which checks the round-robin rule of doc/plan.rst (Output) in every clock, and fails with ``res_ready 000100, lane 5 due``.
+     - Killed by the output unit's bench, which checks the round-robin rule of Specification, Output, in each clock, and fails with ``res_ready 000100, lane 5 due``.
      - ``make bad-copies`` (``out_grant_priority.patch``)
 
 In runs 33 and 34 sign-off's mutant check kills 28 of 30 mutants and 15 of 20 in control.
@@ -188,7 +192,7 @@ Mutant proofs
 ``make mutant-proofs`` runs the proofs that end with an answer, and is part of ``make test-checks``.
 It proves ``sram_read_pending.patch`` against ``tests/cases/mutants/sram_read_view.sv``, and must fail on ``tests/cases/mutants/sram_read_inverted.patch``, a port-1 read enable that is inverted.
 ``make mutant-proofs-open`` holds the two proofs that end with no answer, and runs outside CI.
-tools/README.rst (Mutant proofs) gives the steps of ``tools/mutant_equiv.sh``.
+Tools, Mutant proofs, gives the steps of ``tools/mutant_equiv.sh``.
 
 Surviving mutant of the third revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,24 +200,36 @@ Surviving mutant of the third revision
 ``chan_dispatch.sv:341`` (the fill's write of ``next_parity`` disabled) survives sign-off's mutant check in the third revision's configuration (run 35).
 It is not equivalent at the module's ports.
 ``make mutant-proofs-eco3`` runs the proof of ``tests/cases/mutants/eco3_next_parity_fill.patch`` against ``tests/cases/mutants/dispatch_start_view.sv``, in which a lane's job fields count only in a clock with its ``lane_start``.
-The proof ends in 5 s with ``NOT-EQUIVALENT`` and a difference at ``lane_job_seen[4]``, lane 0's job parity.
+The proof ends in 5 s (``make mutant-proofs-eco3`` at commit e01f011) with ``NOT-EQUIVALENT`` and a difference at ``lane_job_seen[4]``, lane 0's job parity.
 In the counterexample the reset leaves ``current_parity`` at 1, a job of block 7 (parity 1) fills lane 0 before the first flush, and lane 0 starts it with the power-up value of ``next_parity[0]``.
 A second difference needs a first flush whose ``spec_parity`` is 1.
 The top's bench cannot reach either state, because the transform, the tracker and dispatch share ``rst_core_n`` and the first spectrum and the first jobs have parity 0 (``chan_fft.sv``, ``chan_tracker.sv``; read, not proved).
 
 The dispatch unit bench kills the mutant (``make dispatch-unit``, in ``make test-checks``).
-``tests/unit/dispatch/tb_dispatch_unit.sv`` drives the third revision's ``chan_dispatch`` alone with 6 lanes and 52 slots, and checks at every ``lane_start`` the job's parity, block and base against the job sent, and that the lane was ready.
+``tests/unit/dispatch/tb_dispatch_unit.sv`` drives the third revision's ``chan_dispatch`` alone with 6 lanes and 52 slots, and checks at each ``lane_start`` the job's parity, block and base against the job sent, and that the lane was ready.
 It starts jobs of parity 1 before a first flush, after a reset and after a flush of parity 0, and runs seven windows with some lanes full, so that loads, moves and fill writes all occur.
-Each of its 3 seeds starts 705 to 748 jobs, 27 of them before a first flush, with 15 to 18 moves.
+Each of its 3 seeds starts 705 to 748 jobs, 27 of them before a first flush, with 15 to 18 moves (``make dispatch-unit`` at commit f48ffcc).
 With the mutant it fails with ``ERROR at 130000: lane 0 id 1 parity expected 1 seen 0``.
 The bench sends no update, so base updates and cancels are not checked there, and it does not check which lane a job goes to.
 Registers power up at random values (``+verilator+rand+reset+2``), so the bench also starts a phase after a flush of parity 0, which catches the mutant whatever the power-up value.
+
+Test command
+------------
+
+``make test`` is the command that CI runs (``.ci/run``).
+It starts two makes side by side:
+
+* The flow make (``-j3``) runs ``test-flow`` (the early check, the layout checks, both equivalence proofs and ``make check-floorplan`` on the base), ``make measure-bad`` and ``make check-floorplan-bad``.
+* The other make (``-j4``) runs ``test-function``, ``test-eco-bench``, ``test-eco3-bench``, ``dispatch-after``, ``test-model`` and the remaining checks of the project: ``xcheck``, ``unit-tests``, ``bad-copies``, ``mutant-proofs``, ``gate-copies-check``, ``eco-diff-copies-check``, ``dispatch-before``, ``dispatch-unit`` and ``mutant-proofs-eco3``.
+
+``make test-checks`` runs the same checks of the project alone.
+``make scan-flush-bad`` runs in ``make signoff``, with the base's checks, and not in CI.
 
 Own checks
 ----------
 
 The table gives each check that the project writes, its bad input and what it is seen to fail with.
-``make test-checks`` runs the checks marked CI, as part of ``make test``; ``make measure-bad`` in it builds the base through ``make finish`` first.
+The checks marked CI run in ``make test``, and ``make measure-bad`` builds the base through ``make finish`` first.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +258,7 @@ The table gives each check that the project writes, its bad input and what it is
    * - Clock report at ss (CI)
      - ``make measure``, ``make measure-bad``
      - ``tests/cases/measure/weak_sram_driver.tcl``, which gives B0 clk0 a clkbuf_1 or clkinv_1 driver on a copy of the final layout
-     - ``over: u_banks.u_bank0.u_macro/clk0``, 0.373 ns with the clkbuf_1 on run 27 (``runs/runs.rst``, Run 27: the base again)
+     - ``over: u_banks.u_bank0.u_macro/clk0``, 0.373 ns with the clkbuf_1 on run 27 (Runs, Run 27: the base again)
    * - Gate copies read as their gate in ``make equiv-final`` (CI)
      - ``make gate-copies-check``
      - ``tests/cases/equiv/gate_copies_bad.v``, passes on ``gate_copies_good.v``
@@ -258,41 +274,40 @@ The table gives each check that the project writes, its bad input and what it is
    * - Model check of the hand-off views
      - ``make views``, ``make views-bad``
      - the model as written, an exceptions file that sets nothing, and a model with ``clk_core``'s ``max_transition`` at 1.0 ns and ``clk_ft``'s removed (``tests/cases/views/clock_pin_limits.py``)
-     - ``FAIL`` lines in ``check/bad_raw_model_ss.rpt``, ``check/bad_no_exceptions_ss.rpt`` and ``check/bad_clock_pins_ss.rpt`` (doc/integration.rst, Model check); the clock-pin case on run 35's views and a copy of run 33's
+     - ``FAIL`` lines in ``check/bad_raw_model_ss.rpt``, ``check/bad_no_exceptions_ss.rpt`` and ``check/bad_clock_pins_ss.rpt`` (Integration notes, Model check), with the clock-pin case on run 35's views and a copy of run 33's
    * - Floorplan and scan targets (CI)
      - ``make check-floorplan``, ``make check-floorplan-bad``
      - a copy of the floorplan with B0 turned R0 in place of MX (``tests/cases/floorplan/turn_macro.tcl``)
      - ``FAIL: u_banks.u_bank0.u_macro is R0, not MX``
-   * - Scan shift through every chain
-     - ``make scan-flush``, ``make scan-flush-bad`` (in ``make signoff``)
+   * - Scan shift through each chain
+     - ``make scan-flush``, ``make scan-flush-bad`` (in ``make signoff``, not in CI)
      - a copy of the final netlist in which the fifth flop of chain 3 takes its scan input from the third (``tests/scan/run_flush.py --break-chain 3``)
      - ``chain 3: length N, expected M``, N one less than M
 
-``make measure`` reads latency, skew and slew at every pin of each tree at ss, ff and tt in both modes (``flow/measure_clocks.tcl``).
-It reads the clock-path limit from the SDC, and fails where a register or SRAM clock pin is over 0.150 ns or another tree pin is over that limit (doc/plan.rst, Clock-path limit).
+``make measure`` reads latency, skew and slew at each pin of each tree at ss, ff and tt in both modes (``flow/measure_clocks.tcl``).
+It fails where a register or SRAM clock pin is over the clock-pin slew aim of Specification, Clock trees, or another tree pin is over the clock-path limit that it reads from the SDC (Specification, Clock-path limit).
 In runs 33 and 34 the worst tree pin reads 0.220 ns at ss, and both runs pass at tt and ff.
-``make measure`` fails at ss on every revision (doc/integration.rst, Clocks; The ECO revision).
+``make measure`` fails at ss on each revision (Integration notes, Clocks and The ECO revision).
 
 ``make views-bad`` runs the model check at ss on its three bad inputs.
 On run 24's views it fails as it must: the model as written misses the flat block by up to 0.375 ns at the outputs and 0.211 ns in clock tree latency, and without the exceptions file the ``cfg_*`` setup checks move by 22.51 to 22.57 ns, the reset checks lose their paths and the ``cfg_*`` hold checks appear.
-The hand-off views carry the derates in every arc, and the model check compares the worst bit of each of 26 port groups with the derated flat block within 5 ps at ss, tt and ff (doc/integration.rst, Views).
-The timing models give each clock pin the edge that doc/integration.rst (Clocks) asks of the top as its ``max_transition``: 0.20, 0.12 and 0.09 ns at ss, tt and ff (``VIEW_CLOCK_TRANSITION`` in ``flow/views.mk``).
-The model check reads it back (doc/design_review.rst, C2).
+The hand-off views carry the derates in all arcs, and the model check compares the worst bit of each port group with the derated flat block within 5 ps at ss, tt and ff (Integration notes, Views).
+The timing models give each clock pin the edge that Integration notes, Clocks, asks of the top as its ``max_transition`` (``VIEW_CLOCK_TRANSITION`` in ``flow/views.mk``).
+The model check reads it back (Design review, Clock structure, C2).
 
-``make scan-flush`` shifts through the 8 chains of the final netlist.
-In run 33 chains 0 to 5 hold 3,777 or 3,776 flops, chain 6 holds 260 and chain 7 holds 39.
-It passes on all eight chains of run 34, whose chain lengths are not recorded, and on each revision in release 1.4 (``runs/runs.rst``, Release 1.4).
+``make scan-flush`` shifts through the 8 chains of the final netlist, whose lengths Integration notes, Scan and test ports, gives.
+It passes on the three revisions in release 1.4 (Runs, Release 1.4).
 
 Equivalence proofs
 ------------------
 
 ``make equiv`` proves the synthesized netlist equal to the RTL, and ``make equiv-final`` the stitched final netlist.
-Both run in ``make test`` on the base, and ``make signoff`` runs ``make equiv-final`` on every revision.
+Both run in ``make test`` on the base, and ``make signoff`` runs ``make equiv-final`` on each revision.
 Sign-off's equiv check proves the final netlist, clock gate copies included, equal to the synthesized one, and its rtl check matches the final netlist to the RTL.
 Both pass in runs 33, 34 and 35.
 
 ``make equiv-final`` reads each clock gate copy as its gate (``tools/equiv_gate_copies.py``).
-Without that, the checker found no partner for the copies' registers and ended without an answer after 900 s on runs 32 and 33, with ``cloned_gates: allow`` and ``clock_gates: as_enables`` as well.
+Without that, the checker finds no partner for the copies' registers and ends without an answer (Design history, Equivalence of the gate copies).
 The script merges a copy only where its CLK, GATE and SCE nets reach the gate's through buffers and inverters of the same parity.
 
 ==================  ==============================================================
@@ -316,15 +331,15 @@ Bench and mutants:
 * In the third revision's configuration sign-off's mutant check kills 14 of 20 control mutants (70%), on the bar.
   It leaves ``chan_dispatch.sv:341`` alive, which the top's bench cannot reach and the dispatch unit bench kills (Surviving mutant of the third revision).
 * The dispatch unit bench takes a job whose parity differs from the spectrum that follows as outside the module's inputs: a flush tags preloaded jobs with ``flush_parity``, so jobs of parity 0 before a first flush of parity 1 start with parity 1. Its phase with a first flush of parity 1 sends no job of parity 0.
-* The bench infers the sweep rotation from the first N_LANES beats of block 1, which rests on doc/plan.rst and not on doc/interface.rst.
+* The bench infers the sweep rotation from the first N_LANES beats of block 1, which rests on the Specification and not on the Interface.
 * The tracker unit bench emulates the lanes and the output FIFO, so its S5 run checks dispatch against that model and not against the RTL of the lanes and ``chan_out``.
-* The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (doc/design_review.rst, E1 and E4).
+* The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (Design review, Engineering changes, E1 and E4).
 * The idle-lane probe runs only in ``make dispatch-after`` and ``make dispatch-before``.
   No report arrives during the dispatch patterns, and no job is refused by a full queue in them.
   The model's close reports stand in for the first (``model/rtl_check``).
 * The third revision leaves one case of idle lanes.
-  A fill goes to the lowest free lane while it is still reading, and a job in such a register waits for that lane's reads to end while a higher lane may be idle (doc/design_review.rst, D4).
-* In the model the third revision drops one job more than the ECO revision in one of 38 back-pressure runs (991 against 990, one queue refusal after a stall).
+  A fill goes to the lowest free lane while it is still reading, and a job in such a register waits for that lane's reads to end while a higher lane may be idle (Design review, Third revision: work-conserving dispatch, D4).
+* In the model the third revision drops one job more than the ECO revision in one of 38 back-pressure runs (991 against 990, one queue refusal after a stall, from ``model/size_queue.py --backpressure``, Runs, ECO 3: work-conserving dispatch).
   The test stands as a strict xfail in ``model/test_chan_model.py``.
 
 Equivalence and ECO steps:
@@ -340,17 +355,14 @@ Equivalence and ECO steps:
 Layout checks:
 
 * The layout tool's antenna check and timer miss what OpenROAD's find (a driver's diffusion credit, and slew on nets that no timed path crosses).
-  ``scripts/antenna_check.tcl`` and ``scripts/slew_check.tcl`` stand in, and the ECO rounds act on their lists (tools/README.rst, Sessions in OpenROAD).
-* The repairs run in the layout tool, whose timer reads some state-dependent arcs slower than OpenSTA (o22ai_1 B2 to Y by 65 ps, fa_2 B to SUM by 121 ps).
-  On run 24 six of the 20 worst endpoints read 41 to 128 ps under sign-off in that timer (tools/README.rst, Timer, and ``runs/flow_timing.rst``, Timer).
+  ``scripts/antenna_check.tcl`` and ``scripts/slew_check.tcl`` stand in, and the ECO rounds act on their lists (Tools, Sessions in OpenROAD).
+* The repairs run in the layout tool, whose timer reads some state-dependent arcs slower than OpenSTA (o22ai_1 B2 to Y by 65 ps, fa_2 B to SUM by 121 ps, on run 24).
+  On run 24 six of the 20 worst endpoints read 41 to 128 ps under sign-off in that timer (Tools, Timer, and Flow timing against sign-off, Timer).
   The repairs act early there, never late.
-* The clock tree repair after routing (``flow/route.tcl``) evens out the routed tree on the layout tool's own extraction (tools/README.rst, Extraction).
-* The four SRAM clock pins about 400 um from a row (FFT256A, FFT256B, TRK0 and TRK1 clk0) take a clkinv_8 into a clkinv_16 (``flow/cts.tcl``), and their slew follows the route: 0.133 to 0.160 ns at ss in run 24, 0.139 to 0.173 ns in run 33.
-  Where a clkbuf_16 drove such a pin (trials T12 to T19), the tree builder ended its net with an inverter pair at the driver's end, whose last net did not keep the met3-met4 rule, and the pins read 0.153 to 0.257 ns (``runs/runs.rst``, Release 1.2 trials).
-* The tree builder aims its own nets at 0.200 ns during the build (``flow/cts.tcl``), a setting of the flow and not of the SDC.
-  The trial that showed it worked on a different placement (trials zb and zc, ``runs/runs.rst``, Release 1.3: the clock structure, Tree-stage attempts).
-* Trials a to w of release 1.3 ran on the placement of a synthesis with a 0.150 ns input edge at the clock ports, which the locked port driver then ruled out.
-  Their figures compare among themselves only.
+* The clock tree repair after routing (``flow/route.tcl``) evens out the routed tree on the layout tool's extraction (Tools, Extraction).
+* The four SRAM clock pins 390 to 425 um from a row (FFT256A, FFT256B, TRK0 and TRK1 clk0) take a clkinv_8 into a clkinv_16 (``flow/cts.tcl``), and their slew follows the route, up to 0.173 ns at ss in run 33. A clkbuf_16 on such a pin reads worse (Design history, Floorplan).
+* The tree builder aims its nets at 0.200 ns during the build (``flow/cts.tcl``), a setting of the flow and not of the SDC.
+* The tree-stage settings (450 um pieces, copies of at most 256 registers, the builder's 0.200 ns aim) were chosen by trials on a placement with a 0.150 ns edge at the clock ports, which the buf_2 port driver later ruled out, so those trials compare among themselves only (Design history, clk_core trunk).
 * The views' exceptions file holds bounds per corner, so a top session that times several corners at once cannot use one set.
-  The file assumes that every path from a pin at one clock falls under the same exception, which holds here and is not checked (doc/integration.rst, Views).
+  The file assumes that every path from a pin at one clock falls under the same exception, which holds here and is not checked (Integration notes, Views).
 * ``make scan-flush-bad`` builds a second model of the whole netlist, so it runs in ``make signoff`` beside ``make scan-flush`` and not in CI.
