@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed twice by readers who had only the requirements and the plan.
-Each row gives the failing case, its severity, the fix now in doc/plan.rst, and the test or run that covers it.
+Each row gives the failing case, its severity, the fix now in Specification, and the test or run that covers it.
 Rows R1 to R11 come from the first review and rows S1 to S6 from the second.
 
 .. list-table::
@@ -43,7 +43,7 @@ Rows R1 to R11 come from the first review and rows S1 to S6 from the second.
      - The tracker update stage carries 0.7 to 1.1 mm of wire round the macro.
      - serious
      - Update logic sits in the band below the read port of TRK0 and TRK1, which stand at the east ends of the edge rows; the result register's path to the port-0 pins takes the next clock. The 1.5 ns reserve is an 8.115 ns bound in ``constraints/func.sdc``.
-     - routed timing of the update stage at ss: +0.55 ns against the bound (``runs/runs.rst``, Runs 12 to 14: slew, reset trees and the feed-through pins); sign-off slack, which times the bound, passes in run 15
+     - routed timing of the update stage at ss: +0.55 ns against the bound (Runs, Runs 12 to 14: slew, reset trees and the feed-through pins); sign-off slack, which times the bound, passes in run 15
    * - R7
      - The outline was sized before scan, and the east half is short of area.
      - serious
@@ -105,7 +105,7 @@ Engineering changes
 
 The plan's section on the two engineering changes (HYST, OVRN) had a review of its own, by a reader who had only the requirements and the plan.
 Rows E1 to E8 give its findings.
-The fixes stand in doc/plan.rst (Engineering changes), doc/interface.rst (Registers) and the patches in ``eco/``.
+The fixes stand in Specification, Engineering changes, in Interface, Registers, and in the patches in ``eco/``.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +125,7 @@ The fixes stand in doc/plan.rst (Engineering changes), doc/interface.rst (Regist
      - Patch 2 makes the overrun logic of ``chan_dispatch`` live, which synthesis removed from the base netlist, but the plan listed only ``chan_regs`` and ``gibsons_chan`` and gave no cell count.
      - moderate
      - ``chan_dispatch`` is named as a changed unit, and the cell and flop counts of each patch from synthesis are given with their spread between runs. The spread (180 cells in ``u_dispatch``) exceeds patch 2's logic there, so its count waits for the ECO on the routed database.
-     - synthesis of the base, of patch 1 and of patches 1 and 2 (plan, Engineering changes, Cost); the ECO on the routed database and the equivalence of its netlist are not run yet
+     - synthesis of the base, of patch 1 and of patches 1 and 2 (Specification, Engineering changes, Cost); the ECO on the routed database and the equivalence of its netlist are not run yet
    * - E3
      - The read value of bits outside the listed fields (CTRL[31:1], STATUS[3:1] and [31:8], TRK_ID[31:10], COEFn[31:16]) is not stated.
      - moderate
@@ -160,7 +160,7 @@ The fixes stand in doc/plan.rst (Engineering changes), doc/interface.rst (Regist
 Clock structure
 ---------------
 
-The plan's sections on the clock ports, the clock-path limit and the clock gate copies (doc/plan.rst, Clock trees) had a review of their own before the layout was taken, by a reader who had the requirements, the architecture, the earlier findings and those sections.
+The plan's sections on the clock ports, the clock-path limit and the clock gate copies (Specification, Clock trees) had a review of their own before the layout was taken, by a reader who had the requirements, the architecture, the earlier findings and those sections.
 Rows C1 to C9 give its findings.
 
 .. list-table::
@@ -175,12 +175,12 @@ Rows C1 to C9 give its findings.
    * - C1
      - The constraints gave the clock ports an input transition of 0.150 ns in place of the buf_2 driving cell; sign-off's port-driver check fails every input without ``set_driving_cell``, and the locked limits name buf_2 for every port, clocks too.
      - serious
-     - Every input keeps the buf_2 (``constraints/func.sdc``, ``set_driving_cell ... [all_inputs]``). Each clock port drives a clkbuf_4 (0.002 pF) at the row point nearest its pin, which drives a clkbuf_16 beside it (``flow/cts.tcl``, CLOCK PORTS); both cells and both nets are held, and the nets are routed on met3 and met4. doc/plan.rst (Clock ports) states the buf_2 and the two cells in place of the 0.150 ns input transition and the single clkbuf_16; doc/integration.rst (Clocks) states the same.
-     - sign-off checks ``constrained`` and ``electrical`` (runs 33 and 34: pass); the port nets read 0.191 to 0.201 ns at ss (run 33, doc/integration.rst, Clocks)
+     - Every input keeps the buf_2 (``constraints/func.sdc``, ``set_driving_cell ... [all_inputs]``). Each clock port drives a clkbuf_4 (0.002 pF) at the row point nearest its pin, which drives a clkbuf_16 beside it (``flow/cts.tcl``, CLOCK PORTS); both cells and both nets are held, and the nets are routed on met3 and met4. Specification, Clock ports, states the buf_2 and the two cells in place of the 0.150 ns input transition and the single clkbuf_16; Integration notes, Clocks, states the same.
+     - sign-off checks ``constrained`` and ``electrical`` (runs 33 and 34: pass); the port nets read 0.191 to 0.201 ns at ss (run 33, Integration notes, Clocks)
    * - C2
      - The hand-off views give the clock pins a ``max_transition`` of 0.985 to 0.999 ns, so a top that drives a clock pin with a slow edge passes its own timing unseen.
      - moderate
-     - doc/integration.rst (Clocks) states the block's timing assumption at each clock pin (the buf_2 with the pin's load) and the edge that the top must keep at each corner. ``VIEW_CLOCK_TRANSITION`` in ``flow/views.mk`` holds that edge: 0.20 ns at ss, 0.12 ns at tt and 0.09 ns at ff. ``flow/views_model.tcl`` finds the clock pins as the ports that are clock sources, one corner a session, and ``scripts/views_model_derates.py`` writes the corner's edge as each clock pin's ``max_transition`` in ``gibsons_chan_CORNER.lib``. The model check (``flow/views_timing.tcl``, ``check/model_CORNER.rpt``) reads each clock pin's limit back in OpenSTA and fails where it differs from the edge or is missing.
+     - Integration notes, Clocks, states the block's timing assumption at each clock pin (the buf_2 with the pin's load) and the edge that the top must keep at each corner. ``VIEW_CLOCK_TRANSITION`` in ``flow/views.mk`` holds that edge: 0.20 ns at ss, 0.12 ns at tt and 0.09 ns at ff. ``flow/views_model.tcl`` finds the clock pins as the ports that are clock sources, one corner a session, and ``scripts/views_model_derates.py`` writes the corner's edge as each clock pin's ``max_transition`` in ``gibsons_chan_CORNER.lib``. The model check (``flow/views_timing.tcl``, ``check/model_CORNER.rpt``) reads each clock pin's limit back in OpenSTA and fails where it differs from the edge or is missing.
      - ``make views`` on a copy of run 33's final layout (``build/base/finish/final.*``): the ss, tt and ff models give ``clk_core``, ``clk_ft`` and ``clk_cfg`` 0.2, 0.12 and 0.09 ns, and the three model checks pass; ``make views-bad`` fails its third case as it must, ``clk_core`` at 1.000 ns and ``clk_ft`` with no limit (``check/bad_clock_pins_ss.rpt``, from ``tests/cases/views/clock_pin_limits.py``). The views of runs 33 and 34 in ``build/base/views`` and ``build/eco/views`` were written before this and still give about 1.0 ns.
    * - C3
      - The 0.250 ns derivation rests on sign-off's 150 ps at tt, which counts register clock pins only; the ss/tt slew ratio of the tree's cells runs from 1.49 to 1.72.
@@ -191,12 +191,12 @@ Rows C1 to C9 give its findings.
      - With the lane gates at the taps (2.32 to 2.37 ns on run 24's trunk), 3.0 ns of insertion leaves about 0.6 ns for the gate, its copy's tree and the tree to the gate; the plan gave no estimate.
      - serious
      - The trunk takes pieces of up to 450 um (6 stages from the foot to a tap, against 12), and each tap has a net of its own for the gates and copies. The aim is not met; the plan and ``signoff/pending`` give the figure and the attempts.
-     - tree-stage attempts A1 to A3 and runs 28 to 33 (``runs/runs.rst``, Release 1.3)
+     - tree-stage attempts A1 to A3 and runs 28 to 33 (Runs, Release 1.3: the clock structure)
    * - C5
      - A copy stands at the mean place of its group, which can lie in a macro or a fence; legalization may then move it far from its registers.
      - moderate
      - Not changed. On run 33 the gates and copies stand 15.8 um on average from the middle of their registers; legalization put ``g_lane[3].u_lane.u_gate.u_cell_c2`` 191 um away.
-     - gate distances on run 33 (``runs/runs.rst``, Release 1.3)
+     - gate distances on run 33 (Runs, Release 1.3: the clock structure, Before and after)
    * - C6
      - The copies of one lane gate join north and south taps, which part at the root, so a path inside a lane carries the derates on about 2 ns of clock on each side.
      - minor
@@ -216,12 +216,12 @@ Rows C1 to C9 give its findings.
      - The subsection on the trunk still gave the lane gates' branch and 47 cells.
      - minor
      - The subsection gives the trunk as built.
-     - doc/plan.rst, Trunk from the south edge
+     - Specification, Trunk from the south edge
 
 Third revision: work-conserving dispatch
 ----------------------------------------
 
-The rule of the third revision (doc/plan.rst, Work-conserving dispatch; doc/interface.rst, Output) and its first patch had a review of their own before the layout was taken, by a reader who had the requirements, those sections and ``eco/eco3/1_dispatch.patch``.
+The rule of the third revision (Specification, Work-conserving dispatch; Interface, Output) and its first patch had a review of their own before the layout was taken, by a reader who had the requirements, those sections and ``eco/eco3/1_dispatch.patch``.
 The reader worked cases (a) to (i) clock by clock on a harness of ``chan_dispatch``, ``chan_lane`` and ``chan_out`` of both revisions and found no fault in them: a full lane with a preloaded job at the window's first clock, a report for a job that moves, a lane that stops being full in the flush clock, a reset in mid-traffic, several stuck jobs, a stuck job beside a valid head, OVRN with a stuck job, ``out_ready`` always high, and the patch's assertions.
 Rows D1 to D11 give its findings.
 
@@ -252,8 +252,8 @@ Rows D1 to D11 give its findings.
    * - D4
      - A fill goes to the lowest free lane even while that lane is still reading, and a higher lane may then stand idle; the rule is not work-conserving in that case (the ECO revision behaves the same).
      - minor
-     - Not changed; doc/plan.rst (Work-conserving dispatch, Outcome) states the case.
-     - none: the case is listed in doc/verification.rst (Known weaknesses)
+     - Not changed; Specification, Work-conserving dispatch, Outcome, states the case.
+     - none: the case is listed in Verification, Known weaknesses
    * - D5
      - No figure for the cost or the timing of the new path from each lane's ``owed`` through ``lane_full`` into the fill and the queue; the ECO revision has +0.058 ns of setup.
      - moderate
@@ -262,7 +262,7 @@ Rows D1 to D11 give its findings.
    * - D6
      - The plan did not say how the third revision relates to the two delivered revisions, and the patch table, the ID row and the HYST and OVRN rows named two revisions only.
      - moderate
-     - doc/plan.rst (Engineering changes, Work-conserving dispatch) and doc/interface.rst (Registers) name the third revision, its patches, ID 0x03 and that it adds no register.
+     - Specification, Engineering changes, Work-conserving dispatch, and Interface, Registers, name the third revision, its patches, ID 0x03 and that it adds no register.
      - read as written
    * - D7
      - The heading "Work-conserving dispatch" did not render, for want of a blank line.
@@ -277,7 +277,7 @@ Rows D1 to D11 give its findings.
    * - D9
      - The overrun flag's text said that ``out_ready`` low sets the flag only through a window close; a queue that fills while the lanes are full also sets it.
      - minor
-     - doc/plan.rst (Overrun flag) names both.
+     - Specification, Overrun flag, names both.
      - bench run ``gaps``, then ``overrun``
    * - D10
      - The cause overstated where the ECO revision loses jobs, and the sizing section's claim that the model's rules are the RTL's no longer held for the third revision.

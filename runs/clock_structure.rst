@@ -3,9 +3,9 @@ Clock structure of clk_core
 
 Run 16 builds the ``clk_core`` tree with the tree builder alone, from a pin on the west edge.
 At ss its registers see 4.5 ns of insertion delay, and sign-off reads 0.418 ns of skew with the 5% derates, since the derates act on every branch that two registers do not share.
-Run 17 tried a trunk from a pin in the middle of the south edge to eight taps and to the lane clock gates (``doc/plan.rst``, Clock trees, Trunk from the south edge).
+Run 17 tried a trunk from a pin in the middle of the south edge to eight taps and to the lane clock gates (Specification, Clock trees, Trunk from the south edge).
 The trial took sign-off's clock latency from 4.503 to 3.856 ns and its skew from 0.418 to 0.330 ns, and it failed sign-off on one setup path, on 15 slew pins and on one port buffer.
-Run 20 took the same pin and trunk on the floorplan of ``runs/grt_attempts.rst``, with the ECO stage's setup repaired again after its slew buffers, and passed the whole sign-off run (``runs/runs.rst``, run 20).
+Run 20 took the same pin and trunk on the floorplan of Global-route overflow: three attempts, Attempt 3: no density raise for routability, and a met2 budget of its own in the gaps, with the ECO stage's setup repaired again after its slew buffers, and passed the whole sign-off run (Runs, Run 20: the clock trunk, signed off).
 The trunk (``flow/clock_trunk.tcl``), the pin and the tree stage's reports are part of the flow from commit 0b25b79.
 
 The trial started from run 16's database at pin placement (commit 90250f7), with three changes in a worktree of its own:

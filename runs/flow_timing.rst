@@ -56,7 +56,7 @@ ss      1,186.659 pF against 1,096.452 pF          1.236                        
 ff      933.921 pF against 886.697 pF              1.197                         0.979
 ======  =========================================  ============================  ================================
 
-The layout tool's extraction engine is its own (``tools/README.rst``, section Extraction).
+The layout tool's extraction engine is its own (Tools, Extraction).
 It keeps 1,939,477 couplings where OpenRCX keeps 1,325,142 at 0.1 fF.
 Its older engine versions gave 1,109.5 pF at ss, still 1.2% over OpenRCX, with 2.6% less resistance, and were not taken.
 
@@ -131,6 +131,6 @@ The layout tool's timer on the same files reads +0.541 ns at ss in ``func`` (``r
 Left as it is
 -------------
 
-- The clock tree repair after routing (``flow/route.tcl``) evens out the routed tree against the layout tool's own extraction, since it runs inside that tool and cannot call OpenROAD (``tools/README.rst``, section Extraction).
+- The clock tree repair after routing (``flow/route.tcl``) evens out the routed tree against the layout tool's own extraction, since it runs inside that tool and cannot call OpenROAD (Tools, Extraction).
 - Repairs on estimated wires (``estimate_parasitics``) before detailed routing keep their margins.
 - The repairs read the layout tool's timer, which lies up to 128 ps under OpenSTA on paths through the arcs above.

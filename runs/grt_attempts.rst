@@ -24,7 +24,7 @@ Setup slack after the tree is the ss line of ``build/NAME/reports/4_cts_timing.r
 The density peak is the last line of ``build/NAME/reports/density.rpt`` (after the placement repairs).
 Maps are ``scripts/congestion_map.py`` on the guides and congestion report of the second global route, as ``make measure`` draws ``runs/congestion.png``.
 
-``runs/runs.rst`` lists 4,750 tracks for run 16.
+Runs, Run 20: the clock trunk, signed off, lists 4,750 tracks for run 16.
 The run 16 databases at the start give 5,427 tracks after the tree and 5,285 after the repair, and the probe repeats both figures exactly, so the attempts compare against those.
 
 Cause
@@ -67,7 +67,7 @@ Attempt 1 (run 13): wider gaps
 ------------------------------
 
 Run 13 put the feed-through pins on adjacent met2 tracks, which narrowed the channel to 66 um and widened the four gaps of each row from 31.7 to 46.9 um.
-Global route then overflowed by 9,582 tracks, most of it in the channel, tightest at its east edge in row S, and the change was reverted (``runs/runs.rst``, runs 12 to 14).
+Global route then overflowed by 9,582 tracks, most of it in the channel, tightest at its east edge in row S, and the change was reverted (Runs, Runs 12 to 14: slew, reset trees and the feed-through pins).
 Run 13 kept no per-layer figures, density peak or map.
 
 Attempt 2: one transform memory in each row, and the register port north of FRM
