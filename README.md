@@ -29,7 +29,7 @@ Figures are sign-off's (`runs/signoff/run33.txt`, `run34.txt`, `run35.txt`) unle
 | mutants, 85% of 30, 70% of 20 in control | 93%, 75% | 93%, 75% | 93%, 70% |
 | final netlist equals the RTL | pass | pass | pass |
 | scan chains shift (`make scan-flush`, release 1.4) | 8 chains | 8 chains | 8 chains |
-| ECO size, at most 300 cells added or moved (step counts) | | ECO 1 288, ECO 2 252 | ECO 3 251 |
+| ECO size, at most 300 cells added or moved (step counts) | | ECO 1 288, ECO 2 252 | ECO 3 251: 239 added (sign-off's 238 leaves out one antenna diode), 12 moved |
 
 ## Status
 
