@@ -331,6 +331,7 @@ Bench and mutants:
 * In the third revision's configuration sign-off's mutant check kills 14 of 20 control mutants (70%), on the bar.
   It leaves ``chan_dispatch.sv:341`` alive, which the top's bench cannot reach and the dispatch unit bench kills (Surviving mutant of the third revision).
 * The dispatch unit bench takes a job whose parity differs from the spectrum that follows as outside the module's inputs: a flush tags preloaded jobs with ``flush_parity``, so jobs of parity 0 before a first flush of parity 1 start with parity 1. Its phase with a first flush of parity 1 sends no job of parity 0.
+* The dispatch unit bench sends no update, so base updates and cancels of waiting jobs are not checked there; a mutant that disables the update's write of ``next_base`` passes it. It does not check which lane a job goes to, and its lanes are a model in the bench, not ``chan_lane``.
 * The bench infers the sweep rotation from the first N_LANES beats of block 1, which rests on the Specification and not on the Interface.
 * The tracker unit bench emulates the lanes and the output FIFO, so its S5 run checks dispatch against that model and not against the RTL of the lanes and ``chan_out``.
 * The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (Design review, Engineering changes, E1 and E4).
