@@ -5,7 +5,7 @@ Gibsons-CHAN verification
 Sign-off runs the self-checking testbench on the RTL and the netlists, with coverage and mutants, and proves each netlist equal to the RTL.
 Unit benches, a four-state check, the dispatch probe, mutant proofs, the clock report, the scan shift, the floorplan check and the views' checks cover the rest (Own checks).
 The figures below come from the whole sign-off runs 33 (base), 34 (ECO revision) and 35 (third revision), excerpted in ``runs/signoff/run33.txt``, ``run34.txt`` and ``run35.txt`` and recorded in ``runs/signoff.csv``.
-Release 1.4 rebuilt the three layouts from a clean clone with the same figures (Runs, Release 1.4).
+Releases 1.4 and 1.5 rebuilt the three layouts from a clean clone with the same figures (Runs, Release 1.4; Runs, Release 1.5).
 
 Testbench
 ---------
@@ -296,7 +296,7 @@ The timing models give each clock pin the edge that Integration notes, Clocks, a
 The model check reads it back (Design review, Clock structure, C2).
 
 ``make scan-flush`` shifts through the 8 chains of the final netlist, whose lengths Integration notes, Scan and test ports, gives.
-It passes on the three revisions in release 1.4 (Runs, Release 1.4).
+It passes on the three revisions in releases 1.4 and 1.5 (Runs, Release 1.4; Runs, Release 1.5).
 
 Equivalence proofs
 ------------------

@@ -34,7 +34,7 @@ Figures are sign-off's (`runs/signoff/run33.txt`, `run34.txt`, `run35.txt`) unle
 ## Status
 
 The design is not signed off: `make signoff` fails on `make measure` at ss; the `signoff` command gives SIGNOFF PASS in all three revisions.
-Release 1.4 repeats the three SIGNOFF PASS verdicts from a clean clone (Runs, Release 1.4).
+Release 1.5 (commit f92f2ef) repeats the three SIGNOFF PASS verdicts from a clean clone, with layouts equal to runs 33, 34 and 35 byte for byte (Runs, Release 1.5).
 The items of `signoff/pending`:
 
 - clock-pin slew (`clock_pin_slew`): 0.173 ns at ss on `u_tracker.u_trk1.u_macro/clk0` against 0.150 ns, run 33, and 11 pins over in runs 34 and 35.
@@ -51,6 +51,7 @@ Specification, Clock trees and Floorplan, gives these aims with their reasons, a
 | 1.2 | ba325e4 | runs 24 and 26 |
 | 1.3 | 5202bc4 | runs 33 and 34 |
 | 1.4 | f5042e6 | runs 33, 34 and 35 |
+| 1.5 | f92f2ef | runs 33, 34 and 35 |
 
 ## Commands
 
