@@ -2,8 +2,8 @@
 # Source: the block requirements (Targets; Function; Known risks).
 kind = "block"
 kit = "sky130hd"
-# Planned size about 90,000 cells; held as a ceiling at twice that.
-cells = 180000
+# Planned size about 90,000 cells.
+cells = 90000
 
 [limits]
 # Static IR drop within 3% per rail.
