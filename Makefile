@@ -155,7 +155,7 @@ TEST_LAYOUT_CORES ?= 8
 # job count, so that the rest cannot hold back the flow's chain from synthesis to GDS, the longest part.
 TEST_FLOW_PARTS := test-flow measure-bad check-floorplan-bad
 TEST_OTHER_PARTS := test-function test-eco-bench test-eco3-bench dispatch-after test-model xcheck unit-tests bad-copies \
-	mutant-proofs gate-copies-check eco-diff-copies-check dispatch-before dispatch-unit mutant-proofs-eco3
+	mutant-proofs gate-copies-check eco-diff-copies-check dispatch-before dispatch-unit mutant-proofs-eco3 top-tests
 TEST_FLOW_JOBS ?= 3
 TEST_OTHER_JOBS ?= 4
 
@@ -201,7 +201,7 @@ XCHECK = env SIM_FOUR_STATE="$(SIM_FOUR_STATE)" MACRO_DIR=$(MACRO_DIR) bash test
 
 .PHONY: test-checks xcheck unit-tests bad-copies gate-copies-check eco-diff-copies-check
 
-test-checks: xcheck unit-tests bad-copies mutant-proofs measure-bad gate-copies-check eco-diff-copies-check dispatch-before dispatch-unit mutant-proofs-eco3 check-floorplan-bad
+test-checks: xcheck unit-tests bad-copies mutant-proofs measure-bad gate-copies-check eco-diff-copies-check dispatch-before dispatch-unit mutant-proofs-eco3 check-floorplan-bad top-tests
 
 xcheck: $(MACRO_LIBS)
 	BUILD_DIR=$(BUILD)/xcheck $(XCHECK)
@@ -227,6 +227,16 @@ bad-copies: $(MACRO_LIBS)
 	$(EXPECT_FAIL) $(BUILD)/bad/out_grant_priority tests/cases/mutants/out_grant_priority.patch \
 		"res_ready 000100, lane 5 due" env OUT_SIZES=6 OUT_RTL=@RTL@ OUT_BUILD=@BUILD@ bash tests/unit/out/run.sh
 
+# TOP-LEVEL STALL-ORDER BENCH
+# tests/top/stallorder on the base, the ECO revision and the third revision: after long spells of out_ready low each
+# burst's beats leave in block order.
+.PHONY: top-tests
+
+top-tests: eco-src eco3-src
+	STALL_BUILD=$(BUILD)/top_stallorder bash tests/top/stallorder/run.sh
+	STALL_DESIGN=$(ECO_SRC)/design.json STALL_BUILD=$(ECO_BUILD)/top_stallorder bash tests/top/stallorder/run.sh
+	STALL_DESIGN=$(ECO3_BUILD)/src/design.json STALL_BUILD=$(ECO3_BUILD)/top_stallorder bash tests/top/stallorder/run.sh
+
 # The clock gate copies that the equivalence check reads as their gates (tools/equiv_gate_copies.py): a copy whose
 # inputs reach its gate's through repeaters is merged, and one whose enable comes from another net stops the script.
 gate-copies-check:
@@ -251,6 +261,6 @@ eco-diff-copies-check:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/macros $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/finish $(BUILD)/scan_flush \
-		$(BUILD)/xcheck $(BUILD)/unit_cfg $(BUILD)/unit_fft $(BUILD)/unit_lanes $(BUILD)/unit_tracker $(BUILD)/unit_out $(BUILD)/bad $(BUILD)/mutants $(BUILD)/views
+		$(BUILD)/xcheck $(BUILD)/unit_cfg $(BUILD)/unit_fft $(BUILD)/unit_lanes $(BUILD)/unit_tracker $(BUILD)/unit_out $(BUILD)/top_stallorder $(BUILD)/bad $(BUILD)/mutants $(BUILD)/views
 
 FORCE:
