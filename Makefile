@@ -224,8 +224,12 @@ bad-copies: $(MACRO_LIBS)
 		"memory enables 00000010" env RTL_DIR=@RTL@ BUILD=@BUILD@ bash tests/unit/fft/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/butterfly512_write_en tests/cases/mutants/butterfly512_write_en.patch \
 		"memory enables 00100000" env RTL_DIR=@RTL@ BUILD=@BUILD@ bash tests/unit/fft/run.sh
-	$(EXPECT_FAIL) $(BUILD)/bad/out_grant_priority tests/cases/mutants/out_grant_priority.patch \
-		"res_ready 000100, lane 5 due" env OUT_SIZES=6 OUT_RTL=@RTL@ OUT_BUILD=@BUILD@ bash tests/unit/out/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/out_head_no_grant tests/cases/mutants/out_head_no_grant.patch \
+		"res_ready 000000, lane 5 due" env OUT_NO_ASSERT=1 OUT_SIZES=6 OUT_RTL=@RTL@ OUT_BUILD=@BUILD@ bash tests/unit/out/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/out_head_no_grant_assert tests/cases/mutants/out_head_no_grant.patch \
+		"chan_out.sv:181: Assertion failed" env OUT_SIZES=6 OUT_RTL=@RTL@ OUT_BUILD=@BUILD@ bash tests/unit/out/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/out_order_depth tests/cases/mutants/out_order_depth.patch \
+		"chan_out.sv:178: Assertion failed" env OUT_SIZES=6 OUT_RTL=@RTL@ OUT_BUILD=@BUILD@ bash tests/unit/out/run.sh
 
 # TOP-LEVEL STALL-ORDER BENCH
 # tests/top/stallorder on the base, the ECO revision and the third revision: after long spells of out_ready low each

@@ -493,9 +493,9 @@ class LaneOutput:
       oldest result.
     - ``res_ready`` holds the lane granted in the previous clock; its result enters the FIFO at the edge that ends
       the clock. The FIFO pops at that edge when it holds a word and ``out_ready`` is high.
-    - The grant goes to the lowest lane above the last granted one that has a valid result, else to the lowest
-      such lane; the lane taken in the clock is passed over; no grant is given when the FIFO holds 4 words after
-      the edge. The priority stays through clocks without a grant.
+    - Results are granted in the order of their starts: the grant goes to the lowest lane with a valid result
+      among the lanes of the oldest start clock that are not granted yet; the lane taken in the clock is passed
+      over; no grant is given when the FIFO holds 4 words after the edge.
     model/test_chan_model.py compares lane_ready, res_valid, res_ready and out_valid with the RTL in every clock
     (bench model/rtl_check/tb_lane_output.sv).
     """
@@ -505,7 +505,7 @@ class LaneOutput:
         self.result_clocks = result_clocks
         self.pending = [deque() for _ in range(lanes)]
         self.res_ready = -1
-        self.last_grant = -1
+        self.order = deque()        # lanes not yet granted, one set per clock with a start, oldest first
         self.words = deque()
         self.peak_owed = 0
 
@@ -536,14 +536,18 @@ class LaneOutput:
             self.words.append(self.pending[self.res_ready].popleft()[1])
         if len(self.words) > OUT_DEPTH:
             raise AssertionError(f"clock {clock}: FIFO holds {len(self.words)} words")
+        while self.order and not self.order[0]:
+            self.order.popleft()
         if len(self.words) < OUT_DEPTH:
-            above = [lane for lane in candidates if lane > self.last_grant]
-            pool = above if above else candidates
+            head = self.order[0] if self.order else set()
+            pool = [lane for lane in candidates if lane in head]
             self.res_ready = pool[0] if pool else -1
             if pool:
-                self.last_grant = pool[0]
+                head.discard(pool[0])
         else:
             self.res_ready = -1
+        if started:
+            self.order.append({lane for lane, _ in started})
         for lane, job in started:
             if len(self.pending[lane]) >= RESULT_ENTRIES:
                 raise AssertionError(f"clock {clock}: lane {lane} starts with 5 results owed")

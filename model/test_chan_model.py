@@ -1105,10 +1105,6 @@ def test_eco3_moves_stuck_jobs_after_a_stall_over_the_flush():
     assert drops[model.RULE_ECO3] == 0 < drops[model.RULE_ECO]
 
 
-@pytest.mark.xfail(strict=True, reason="listed miss: eco3 drops 1 job more than eco in 1 of the 36 back-pressure "
-                                       "runs (random 512, low 256 clocks up to the close: 991 against 990, one more "
-                                       "queue refusal), against Interface, Output: 'Fewer beats are lost "
-                                       "after a spell of out_ready low than in the ECO revision'")
 def test_eco3_never_drops_more_jobs_than_eco(pressure_tables):
     tables, _ = pressure_tables
     for table in tables.values():

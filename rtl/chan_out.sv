@@ -1,9 +1,10 @@
-// Output: lane results taken round-robin into a 4-entry FIFO that drives out_valid and out_data.
+// Output: lane results taken in the order of their jobs' starts into a 4-entry FIFO that drives out_valid and out_data.
 module chan_out #(
   parameter int N_LANES = 6
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic [N_LANES-1:0]     lane_start,  // from chan_dispatch, one bit per lane
   input  logic [N_LANES-1:0]     res_valid,
   input  logic [144*N_LANES-1:0] res_data,
   output logic [N_LANES-1:0]     res_ready,   // registered, one lane at a time
@@ -13,6 +14,12 @@ module chan_out #(
 );
 
   localparam int DEPTH = 4;
+  localparam int LANE_RESULTS = 5;                       // starts a lane holds before chan_out takes one (chan_lane ENTRIES)
+  localparam int ORDER_DEPTH = LANE_RESULTS * N_LANES;
+  localparam int ORDER_W = $clog2(ORDER_DEPTH);
+  localparam int ORDER_COUNT_W = $clog2(ORDER_DEPTH + 1);
+  localparam logic [ORDER_W-1:0] ORDER_LAST = ORDER_W'(ORDER_DEPTH - 1);
+  localparam logic [ORDER_COUNT_W-1:0] ORDER_FULL = ORDER_COUNT_W'(ORDER_DEPTH);
 
   // FIFO CONTROL
   // Entry 0 is the output register. A grant is given only when the FIFO
@@ -70,32 +77,108 @@ module chan_out #(
 
   assign out_valid = filled[0];
 
-  // ROUND-ROBIN GRANT
-  // A lane granted in this clock is passed over for the next one, because its
-  // result is taken at this edge; so every grant meets a valid result.
-  // Lanes above the last granted one come first, then all lanes.
-  logic [N_LANES-1:0] candidate;
-  logic [N_LANES-1:0] after_last;        // lanes above the last grant
-  logic [N_LANES-1:0] preferred;
-  logic [N_LANES-1:0] pool;
-  logic [N_LANES-1:0] grant;
+  // START ORDER
+  // Every lane takes the same number of clocks from a start to its result, so
+  // results complete in the order of their starts. Each clock with a start
+  // records its start mask one clock later in a FIFO of masks. The head holds
+  // the lanes of the oldest mask that are not granted yet. A mask holds at
+  // least one start that chan_out has not taken, and a lane holds at most 5
+  // such starts, so the FIFO holds at most 5 x N_LANES masks.
+  logic [N_LANES-1:0]       start_mask;              // lane starts of the clock before
+  logic [N_LANES-1:0]       order_mask [ORDER_DEPTH];
+  logic [ORDER_W-1:0]       order_write;
+  logic [ORDER_W-1:0]       order_read;
+  logic [ORDER_COUNT_W-1:0] order_count;
+  logic [N_LANES-1:0]       head;
+  logic [N_LANES-1:0]       head_load;               // the oldest mask in the FIFO
+  logic                     head_single;             // the head holds one lane at most
+  logic                     order_held;              // the FIFO holds a mask
+  logic                     order_push;
+  logic                     order_pop;
+  logic                     pop_with_grant;          // head empty after a grant in this clock
+  logic                     pop_without_grant;       // head empty with no grant in this clock
 
-  assign candidate = res_valid & ~res_ready;
-  assign preferred = candidate & after_last;
-  assign pool = (preferred != '0) ? preferred : candidate;
-  assign grant = pool & (~pool + N_LANES'(1));
+  // START-ORDER GRANT
+  // Only head lanes are granted, lowest lane first; the starts of one clock
+  // are of one window. A lane granted in this clock is passed over in the
+  // next one, because its result is taken at the edge that ends it; so every
+  // grant meets a valid result.
+  logic [N_LANES-1:0] candidate;
+  logic [N_LANES-1:0] grant;
+  logic               room;                          // a free FIFO entry after this edge
+
+  assign candidate = head & res_valid & ~res_ready;
+  assign grant = candidate & (~candidate + N_LANES'(1));
+  assign room = ~filled_next[DEPTH-1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      res_ready <= '0;
+    else if (room)
+      res_ready <= grant;
+    else
+      res_ready <= '0;
+  end
+
+  // ORDER FIFO CONTROL
+  // The next mask becomes the head at the edge at which the head's last lane
+  // is granted, so grants of two masks can follow in consecutive clocks. A
+  // grant empties the head when the head holds one lane, since only head
+  // lanes are candidates.
+  assign order_push = start_mask != '0;
+  assign order_held = order_count != '0;
+  assign head_single = (head & (head - N_LANES'(1))) == '0;
+  assign pop_with_grant = order_held && head_single && (head == '0 || candidate != '0);
+  assign pop_without_grant = order_held && (head == '0);
+  assign order_pop = room ? pop_with_grant : pop_without_grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_ready <= '0;
-      after_last <= '1;
-    end else if (!filled_next[DEPTH-1]) begin
-      res_ready <= grant;
-      if (grant != '0)
-        after_last <= ~((grant << 1) - N_LANES'(1));
+      start_mask <= '0;
+      order_write <= '0;
+      order_read <= '0;
+      order_count <= '0;
+      head <= '0;
     end else begin
-      res_ready <= '0;
+      start_mask <= lane_start;
+      if (order_push)
+        order_write <= (order_write == ORDER_LAST) ? '0 : order_write + 1'b1;
+      if (order_pop)
+        order_read <= (order_read == ORDER_LAST) ? '0 : order_read + 1'b1;
+      if (order_push && !order_pop)
+        order_count <= order_count + 1'b1;
+      else if (order_pop && !order_push)
+        order_count <= order_count - 1'b1;
+      if (order_pop)
+        head <= head_load;
+      else if (room)
+        head <= head & ~grant;
     end
   end
+
+  // ORDER FIFO DATA
+  // Entries are written and read through constant indices only
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < ORDER_DEPTH; slot++) begin
+      if (order_push && order_write == ORDER_W'(slot))
+        order_mask[slot] <= start_mask;
+    end
+  end
+
+  always_comb begin
+    head_load = '0;
+    for (int slot = 0; slot < ORDER_DEPTH; slot++) begin
+      if (order_read == ORDER_W'(slot))
+        head_load = order_mask[slot];
+    end
+  end
+
+  // CHECKS
+  // The mask FIFO never overflows.
+  assert property (@(posedge clk) disable iff (!rst_n) !(order_push && !order_pop && order_count == ORDER_FULL));
+  // A valid result not yet granted means that the head is not empty and each
+  // head lane not being taken shows its result, which is of an older start.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ((res_valid & ~res_ready) != '0) |-> ((head != '0) && ((head & ~res_ready & ~res_valid) == '0)));
 
 endmodule

@@ -98,14 +98,15 @@ module tb_lanes;
   chan_out #(
     .N_LANES (N_LANES)
   ) u_out (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .res_valid (res_valid),
-    .res_data  (res_data),
-    .res_ready (res_ready),
-    .out_valid (out_valid),
-    .out_data  (out_data),
-    .out_ready (out_ready)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .lane_start (lane_start & lane_ready),   // the starts that the lanes take, as chan_dispatch gives them
+    .res_valid  (res_valid),
+    .res_data   (res_data),
+    .res_ready  (res_ready),
+    .out_valid  (out_valid),
+    .out_data   (out_data),
+    .out_ready  (out_ready)
   );
 
   // CLOCK GATES
