@@ -73,15 +73,16 @@ Output
 
 ``out_data`` is {id[9:0], base[1:0], block[3:0], z4, z5, z6, z7}, each z as {I[15:0], Q[15:0]} (bits 143:134, 133:132, 131:128, 127:96, 95:64, 63:32, 31:0).
 ``out_valid`` stays high and ``out_data`` stays stable until the beat is taken.
-The order of beats within a block is free, and a burst gets at most one beat per block.
+A burst's beats leave in block order, and a burst gets at most one beat per block.
+The order of beats within a block is free.
 A window started by a lane in clock t leaves on ``out_valid`` in clock t+27 when the FIFO is empty, ``out_ready`` is high and no other result waits.
-Two bounds hold for each beat, because a result waits at most for the FIFO's 4 words and for the results of other lanes taken in turn:
+Two bounds hold for each beat, because a result waits at most for the FIFO's 4 words and for the results of windows started before it or in the same clock:
 
 * A window started by a lane in clock t is taken by edge t + 31 + N_LANES when ``out_ready`` is high from clock t - 1,024 on.
 * Each beat of window m is among the first 4 + 5 x N_LANES beats taken after edge k + 28, where k is the last start clock of window m (Specification, Read window).
 
 While ``out_ready`` is low the 4-entry FIFO and then the lanes fill.
-Jobs not started when the window closes are dropped.
+Jobs not started when the window closes are dropped, and a dropped job leaves its burst without a beat of that block.
 
 In the third revision (ID[15:8] = 0x03) dispatch is work-conserving (Specification, Work-conserving dispatch):
 
@@ -89,7 +90,7 @@ In the third revision (ID[15:8] = 0x03) dispatch is work-conserving (Specificati
 * With ``out_ready`` high from reset the beats are those of the ECO revision, beat for beat.
 * After a spell of ``out_ready`` low, fewer jobs are lost where full lanes held jobs that idle lanes could have started. The bench counts the lost jobs of both revisions on the same input and the same ``out_ready`` patterns (Verification, Dispatch test).
 * Jobs that still do not start by the window's last start clock are dropped, as in the ECO revision, and OVRN records it.
-* The order of beats within a block stays free, and a burst still gets at most one beat per block.
+* A burst's beats still leave in block order, the order of beats within a block stays free, and a burst still gets at most one beat per block.
 
 Register port
 -------------

@@ -114,11 +114,20 @@ Each lane has a separate clock gate (``chan_clk_gate``), open while the lane hol
 Output
 ~~~~~~
 
-``chan_out`` takes lane results round-robin into a 4-entry FIFO of 144-bit words and presents them on ``out_valid``/``out_data`` (Interface, Output).
-The round-robin priority starts at the lane above the one granted last and stays where it is through clocks with no grant.
+``chan_out`` takes lane results in the order in which their jobs started into a 4-entry FIFO of 144-bit words, and presents them on ``out_valid``/``out_data`` (Interface, Output).
+Every lane takes 25 clocks from a start to its result, so results complete in start order.
+``chan_out`` registers ``lane_start`` from ``chan_dispatch`` and pushes the start mask (N_LANES bits) of each clock with a start into a FIFO of 5 x N_LANES masks.
+The head holds the lanes of the oldest mask that are not granted yet.
+Only head lanes are granted, lowest lane first, since the jobs that start in one clock are of one window.
+The next mask becomes the head at the edge at which the last lane of the head is granted, so the grants of two masks can fall in consecutive clocks.
+Each mask holds a start whose result ``chan_out`` has not taken, and a lane holds at most 5 such starts, so the mask FIFO never overflows.
+Assertions in ``chan_out`` check that the mask FIFO does not overflow, and that each head lane not taken in the clock shows a valid result whenever some lane shows a valid result that is not granted.
 A grant decided in clock c raises that lane's ``res_ready`` in clock c+1, and the result is taken at the edge that ends it.
 The lane whose result is taken at the end of clock c is passed over by clock c's grant, and clock c gives no grant when the FIFO holds 4 words after the edge that ends it.
-The order is not seen at the port.
+So each burst's beats leave the port in block order, and beats of one block leave in the order of their starts.
+The two bounds of Interface, Output, hold.
+With ``out_ready`` high a result waits for at most N_LANES - 1 results of jobs started in its clock or in the 7 clocks before it, since a lane starts at most once in 8 clocks.
+After a stall a result waits for at most the 4 words of the FIFO and the 5 x N_LANES results that the lanes hold.
 A full FIFO holds the lanes' results.
 Each lane keeps up to 5 results, so that 7 lanes that finish in the same clock can still restart every 8 clocks.
 A lane is full when 5 of its jobs are started and not taken by ``chan_out`` (``owed`` = 5 in ``chan_lane``, which counts jobs in flight and results waiting).
@@ -699,7 +708,7 @@ ECO 3 adds no register, so resets, the scan chains and the clock tree's sinks st
 Cause.
 
 * In the base and the ECO revision the queue head moves to the lowest lane whose next-job register is empty, and at the flush each preloaded job moves to its lane's next-job register, whether or not the lane is full (Output).
-* ``chan_out`` takes results round-robin, so after a spell of ``out_ready`` low some lanes drain and stand idle while others stay full and hold jobs in their registers. Such a job is dropped when its window's last start clock passes, while an idle lane could have started it.
+* After a spell of ``out_ready`` low the lanes hold different numbers of results, so some drain and stand idle while others stay full and hold jobs in their registers. Such a job is dropped when its window's last start clock passes, while an idle lane could have started it.
 
 Rule.
 
@@ -718,7 +727,7 @@ Outcome.
 
 * With ``out_ready`` high from reset no lane becomes full. A lane starts at most one job each 8 clocks, and ``chan_out`` takes each result within N_LANES + 1 clocks of ``res_valid`` while the FIFO has room (Output).
 * So each empty register is then a free lane and no job is stuck. Dispatch acts as in the ECO revision, with 768 windows per 1,024-clock block at 6 lanes and the 5-clock report bound.
-* After a spell of ``out_ready`` low, a lane stays full until ``chan_out`` takes one of its results in round-robin order (Output).
+* After a spell of ``out_ready`` low, a lane stays full until ``chan_out`` takes one of its results in start order (Output).
 * Outside the flush clock, a free lane and a valid queue head, or a free lane and a stuck job with the queue empty, always give a fill in that clock (an assertion in ``chan_dispatch``). A stuck job waits while free lanes take the queue's jobs, which is the same work. A free lane stands idle beside a waiting job only in a clock in which the queue head is a canceled job, which pops in that clock.
 * The rule does not move a job from the register of a lane that is not full but still reading (up to 7 clocks). Such a job starts when that lane's reads end, even if another lane is idle meanwhile. The ECO revision behaves the same in this case.
 * A job of window m is dropped at its window's end when it has not started by the window's last start clock (Read window).

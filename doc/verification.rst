@@ -91,9 +91,10 @@ Dispatch test
 ~~~~~~~~~~~~~
 
 The model's count comes from ``Dispatch`` in ``model/chan_model.py`` with ``rule='eco3'`` and an ``out_ready`` pattern.
-It models the third revision's rule, the preload registers, the flush and the output side: 5 result entries a lane, the round-robin FIFO and ``out_ready`` a clock.
+It models the third revision's rule, the preload registers, the flush and the output side: 5 result entries a lane, the start-order grant, the FIFO and ``out_ready`` a clock.
 Its start log equals the RTL's, start by start, for the rules of the ECO and the third revision (``model/rtl_check``).
-The third revision drops 12 jobs in all against the ECO revision's 68 (Runs, ECO 3: work-conserving dispatch).
+With the start-order grant of ``chan_out`` the third revision drops 12 jobs in all against the ECO revision's 64, in the model and in the bench on each revision's RTL (``make dispatch-after``, ``make dispatch-before``); the 68 of Runs, ECO 3: work-conserving dispatch, come from the round-robin grant.
+The model's third revision drops no more jobs than the ECO revision in each back-pressure run of ``model/test_chan_model.py`` (``test_eco3_never_drops_more_jobs_than_eco``).
 With ``out_ready`` high it keeps 768 windows per block and the 5-clock report bound.
 
 ``make dispatch-after`` runs the test ``dispatch`` with the idle-lane probe (``DISPATCH_PROBE``), which reads ``chan_dispatch`` and each lane's ``owed``.
@@ -130,7 +131,25 @@ Unit benches
      - the S5 overrun test, with ``dsp_overrun`` checked in each clock against the jobs still waiting at each window close
    * - output
      - ``tests/unit/out``
-     - the round-robin rule of Specification, Output, in each clock
+     - the start-order grant of Specification, Output, in each clock, against a reference model, for 2, 6 and 7 lanes; lanes with a fixed 25-clock latency and at most 5 results each, phases of ``out_ready`` low that fill every lane, and several lanes that start in one clock; each result taken is checked to come from a start no earlier than the last one taken
+
+Stall-order bench
+-----------------
+
+``make top-tests`` runs ``tests/top/stallorder`` on the RTL of the base, the ECO revision and the third revision.
+The bench drives the ports of ``gibsons_chan`` alone: it opens bursts with slew 0, writes the coefficients of case ``tones`` and feeds the case at one sample every two clocks, each run from a core reset of its own.
+
+=============================  ==========  ================================================================
+run                            bursts      ``out_ready``
+=============================  ==========  ================================================================
+four bursts                    377, 711,   high through window 1, low for 18 windows (18,432 clocks) from the first clock of window 2
+                               64, 902
+one burst                      377         high through window 2, low for 20 windows (20,480 clocks) from the first clock of window 3
+=============================  ==========  ================================================================
+
+Each beat must equal the case's window line at its burst's base for one window m with block[3:0] = m mod 16, and come from a later window than the burst's beat before it.
+A run fails when the results held at the end of its stall are fewer than the FIFO and one full lane keep (9) or more than the FIFO and all lanes keep (34), and the four-burst run fails when no job is dropped.
+On the round-robin ``chan_out`` of runs 33 to 35 it fails in all three revisions, with ``beat of id 711 block 3 after its beat of block 7`` in the base and the ECO revision and ``beat of id 377 block 7 after its beat of block 12`` in the one-burst run of the third revision.
 
 Four-state check
 ----------------
@@ -178,13 +197,20 @@ After the reset, each power-up of the mutant must act as one of the original, wi
      - ``p1_read_pending`` stuck at 1, so ``p1_rdata`` loads in every clock
      - Proved for ``sram_read_view``, in which port 1's read data counts in the clock after its registering edge. The crossbar and the lanes read it only then (``chan_xbar.sv``, ``chan_lane.sv``; read, not proved). The proof fails, as it must, on an inverted read enable.
      - ``make mutant-proofs``
-   * - ``chan_out.sv:95``
-     - ``grant != 0`` stuck at 1, so the priority returns to lane 0 after a clock with no grant
-     - Killed by the output unit's bench, which checks the round-robin rule of Specification, Output, in each clock, and fails with ``res_ready 000100, lane 5 due``.
-     - ``make bad-copies`` (``out_grant_priority.patch``)
+   * - ``chan_out.sv:154``
+     - ``room`` stuck at 1 in the head's update, so a head lane counts as granted in a clock in which a full FIFO gives no grant
+     - Killed. The output unit's bench fails with ``res_ready 000000, lane 5 due`` when built without assertions, and the head assertion (``chan_out.sv:181``) fails when built with them. The mutant is written for the start-order grant.
+     - ``make bad-copies`` (``out_head_no_grant.patch``)
+   * - ``chan_out.sv:18``
+     - ``ORDER_DEPTH`` of 4 x N_LANES masks in place of 5 x N_LANES
+     - Killed. The mask FIFO's overflow assertion (``chan_out.sv:178``) fails in the output unit's bench. The mutant is written for the start-order grant.
+     - ``make bad-copies`` (``out_order_depth.patch``)
 
 In runs 33 and 34 sign-off's mutant check kills 28 of 30 mutants and 15 of 20 in control.
-``chan_lane.sv:115`` and ``chan_fft.sv:273`` stay open, and ``chan_out.sv:95`` is caught by the output unit's bench, not at the port.
+``chan_lane.sv:115`` and ``chan_fft.sv:273`` stay open.
+Runs 33 and 34 hold the round-robin ``chan_out``, and their survivor ``chan_out.sv:95`` is gone with it.
+Sign-off's mutant check on the base with the start-order ``chan_out``, outside the recorded runs, catches 28 of 30 mutants and 16 of 20 in control.
+It draws 3 mutants in ``chan_out`` and catches all 3, and its 6 survivors are the rows of the table above outside ``chan_out``.
 
 Mutant proofs
 ~~~~~~~~~~~~~
@@ -249,7 +275,7 @@ The checks marked CI run in ``make test``, and ``make measure-bad`` builds the b
      - ``dsp_overrun 0 at the close of window``
    * - Lanes, transform and output benches (CI)
      - ``make unit-tests``, ``make bad-copies``
-     - ``tests/cases/mutants/lane_gate_en.patch``, ``butterfly128_write_en.patch``, ``butterfly512_write_en.patch``, ``out_grant_priority.patch``
+     - ``tests/cases/mutants/lane_gate_en.patch``, ``butterfly128_write_en.patch``, ``butterfly512_write_en.patch``, ``out_head_no_grant.patch``, ``out_order_depth.patch``
      - the messages of the mutant table (Mutants)
    * - Mutant proof (CI)
      - ``make mutant-proofs``
@@ -333,6 +359,9 @@ Bench and mutants:
 * The dispatch unit bench takes a job whose parity differs from the spectrum that follows as outside the module's inputs: a flush tags preloaded jobs with ``flush_parity``, so jobs of parity 0 before a first flush of parity 1 start with parity 1. Its phase with a first flush of parity 1 sends no job of parity 0.
 * The dispatch unit bench sends no update, so base updates and cancels of waiting jobs are not checked there; a mutant that disables the update's write of ``next_base`` passes it. It does not check which lane a job goes to, and its lanes are a model in the bench, not ``chan_lane``.
 * The bench infers the sweep rotation from the first N_LANES beats of block 1, which rests on the Specification and not on the Interface.
+* The stall-order bench (``tests/top/stallorder``) feeds case ``tones``, which holds 12 windows, so the feed ends inside its 18- and 20-window stalls, no window opens after ``out_ready`` returns high, and no beat is held for 16 windows or more, where block[3:0] repeats.
+  The top-level bench does not check the order of a burst's beats; ``tb/gibsons_chan_tb.sv`` is a locked file.
+* ``make dispatch-before`` fails: with the start-order grant of ``chan_out`` the ECO revision drops no job in the pattern ``bursts`` (0,0,0,0 in the model and on the ECO revision's RTL), as the third revision, so not every pattern drops more jobs on the ECO revision. The other six patterns do (64 jobs in all against 12).
 * The tracker unit bench emulates the lanes and the output FIFO, so its S5 run checks dispatch against that model and not against the RTL of the lanes and ``chan_out``.
 * The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (Design review, Engineering changes, E1 and E4).
 * The idle-lane probe runs only in ``make dispatch-after`` and ``make dispatch-before``.
@@ -340,8 +369,6 @@ Bench and mutants:
   The model's close reports stand in for the first (``model/rtl_check``).
 * The third revision leaves one case of idle lanes.
   A fill goes to the lowest free lane while it is still reading, and a job in such a register waits for that lane's reads to end while a higher lane may be idle (Design review, Third revision: work-conserving dispatch, D4).
-* In the model the third revision drops one job more than the ECO revision in one of 38 back-pressure runs (991 against 990, one queue refusal after a stall, from ``model/size_queue.py --backpressure``, Runs, ECO 3: work-conserving dispatch).
-  The test stands as a strict xfail in ``model/test_chan_model.py``.
 
 Equivalence and ECO steps:
 
