@@ -214,6 +214,7 @@ module chan_cfg_tb;
   endfunction
 
   // CLOCK AND TIME MONITORS
+  real     core_shift = 0.0;             // added once to the next clk_core half period
   realtime last_cfg_edge = 0.0;
   realtime last_core_fall = -1.0;
   realtime last_core_rise = -1.0;
@@ -270,6 +271,27 @@ module chan_cfg_tb;
     #1;
     if (!rst_core_n && cfg_edges_in_core_reset >= 3 && cfg_ack)
       fail($sformatf("cfg_ack high %0d clk_cfg edges into a core reset", cfg_edges_in_core_reset));
+  end
+
+  // After rst_core_n falls, cfg_ack rises only for an access that the core acknowledged after the reset ended
+  bit core_acked_since_reset = 1'b1;
+  bit ack_at_edge = 1'b0;
+
+  always @(negedge rst_core_n)
+    core_acked_since_reset = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && rst_core_sync_n && ack_level)
+      core_acked_since_reset = 1'b1;
+  end
+
+  always @(posedge clk_cfg) begin
+    #0.5;
+    if (cfg_ack && !ack_at_edge && !rst_core_n)
+      fail($sformatf("cfg_ack rose at clk_cfg edge %0d of a core reset", cfg_edges_in_core_reset));
+    else if (cfg_ack && !ack_at_edge && !core_acked_since_reset)
+      fail("cfg_ack rose after a core reset before the core acknowledged an access");
+    ack_at_edge = cfg_ack;
   end
 
   // Core outputs take their reset values as rst_core_n falls
@@ -718,6 +740,134 @@ module chan_cfg_tb;
     end
   endtask
 
+  // A TRK_ENTRY read dropped at clk_cfg edge c+drop after its request at edge c, before cfg_ack rose.
+  // The dropped read is performed once and not acknowledged. The next request, raised one edge later,
+  // is acknowledged only after the core performed it, with its own data.
+  int drops_at[5] = '{0, 0, 0, 0, 0};
+
+  task automatic test_drop_sweep();
+    $display("test drop_sweep");
+    for (int step = 0; step < 24; step++) begin
+      for (int drop = 1; drop <= 4; drop++) begin
+        int          reads_before;
+        int          index;
+        int          cycles;
+        bit          acked;
+        logic [15:0] value;
+        core_shift = offset_ns(0, 9614);
+        write_reg(ADDR_TRK_ID, rnd_range(0, 1023));
+        reads_before = stub_reads;
+        cfg_we = 1'b0;
+        cfg_addr = ADDR_TRK_ENTRY;
+        cfg_wdata = rnd();
+        cfg_req = 1'b1;
+        acked = 1'b0;
+        for (int edge_count = 1; edge_count <= drop && !acked; edge_count++) begin
+          cfg_cycle();
+          acked = cfg_ack;
+        end
+        if (acked) begin
+          // The read was acknowledged before the drop, so it ends as a normal access
+          if (cfg_rdata !== stub_last || stub_reads != reads_before + 1)
+            fail($sformatf("TRK_ENTRY read acknowledged at edge c+%0d with %h, tracker word %h", drop, cfg_rdata, stub_last));
+          host_idle_inputs();
+          while (cfg_ack)
+            cfg_cycle();
+          continue;
+        end
+        host_idle_inputs();
+        cfg_cycle();
+        if (cfg_ack)
+          fail($sformatf("cfg_ack high at edge c+%0d after a TRK_ENTRY read dropped after edge c+%0d", drop + 1, drop));
+        drops_at[drop]++;
+
+        // Next request: a write, acknowledged only once the core holds the new value
+        index = rnd_range(0, 7);
+        value = 16'(rnd());
+        cfg_we = 1'b1;
+        cfg_addr = ADDR_COEF0 + 8'(index);
+        cfg_wdata = {16'(rnd()), value};
+        cfg_req = 1'b1;
+        cycles = 0;
+        do begin
+          cfg_cycle();
+          cycles++;
+        end while (!cfg_ack && cycles <= ACK_TIMEOUT);
+        if (!cfg_ack)
+          fail("no cfg_ack for the write after a dropped TRK_ENTRY read");
+        if (coef[16 * index +: 16] !== value)
+          fail($sformatf("write to COEF%0d acknowledged %0d edges after its request, before the core performed it (drop after edge c+%0d)",
+                         index, cycles, drop));
+        if (stub_reads != reads_before + 1)
+          fail($sformatf("%0d tracker reads for a dropped TRK_ENTRY read", stub_reads - reads_before));
+        model = apply_write(model, ADDR_COEF0 + 8'(index), {16'h0, value});
+        host_idle_inputs();
+        while (cfg_ack)
+          cfg_cycle();
+
+        // Later accesses carry their own data
+        read_check(ADDR_COEF0 + 8'(index));
+        reads_before = stub_reads;
+        read_check(ADDR_TRK_ENTRY);
+        if (stub_reads != reads_before + 1)
+          fail($sformatf("%0d tracker reads for one TRK_ENTRY access after a dropped read", stub_reads - reads_before));
+        read_check(ADDR_TRK_ID);
+      end
+    end
+    for (int drop = 1; drop <= 4; drop++) begin
+      $display("FIGURE drops_after_edge_%0d %0d", drop, drops_at[drop]);
+      if (drops_at[drop] == 0)
+        fail($sformatf("no TRK_ENTRY read was dropped after edge c+%0d", drop));
+    end
+  endtask
+
+  // rst_core_n at its minimum, falling at points 3.7 ns apart over the first 9 clk_cfg cycles of a request,
+  // with the clk_core phase moved at each point. The host holds its request until cfg_ack rises.
+  int acks_after_core_reset = 0;
+
+  task automatic test_core_reset_sweep();
+    realtime fall_time;
+    $display("test core_reset_sweep");
+    for (int point = 0; point < 96; point++) begin
+      logic [7:0] addr;
+      logic       we;
+      int         reads_at_release;
+      case (point % 4)
+        0: begin we = 1'b0; addr = ADDR_COEF0 + 8'(rnd_range(0, 7)); end
+        1: begin we = 1'b1; addr = ADDR_COEF0 + 8'(rnd_range(0, 7)); end
+        2: begin we = 1'b0; addr = ADDR_TRK_ENTRY; end
+        default: begin we = 1'b0; addr = ADDR_CTRL; end
+      endcase
+      set_distinct_values();
+      core_shift = offset_ns(0, 9614);
+      cfg_cycle();
+      reads_at_release = -1;
+      fork
+        checked_access(we, addr, rnd(), rnd_range(0, 2));
+        begin
+          #(point * 3.7 + 0.0002);
+          rst_core_n = 1'b0;
+          fall_time = $realtime;
+          #(CORE_RESET);
+          rst_core_n = 1'b1;
+          reads_at_release = stub_reads;
+        end
+      join
+      while (!rst_core_n)
+        cfg_cycle();
+      // An acknowledge after the fall belongs to the access performed again after the reset
+      if (ack_rise_time > fall_time) begin
+        acks_after_core_reset++;
+        if (addr == ADDR_TRK_ENTRY && stub_reads <= reads_at_release)
+          fail("TRK_ENTRY acknowledged after a core reset without a tracker read after the reset");
+      end
+      read_named();
+    end
+    $display("FIGURE acks_after_core_reset %0d", acks_after_core_reset);
+    if (acks_after_core_reset == 0)
+      fail("no request was held across a core reset");
+  endtask
+
   // An access in the first clk_cfg cycle after the core reset ends
   task automatic test_core_reset_idle();
     $display("test core_reset_idle");
@@ -876,7 +1026,11 @@ module chan_cfg_tb;
     fork
       begin
         #(phase_core);
-        forever #(CORE_HALF) clk_core = ~clk_core;
+        forever begin
+          #(CORE_HALF + core_shift);
+          core_shift = 0.0;
+          clk_core = ~clk_core;
+        end
       end
       begin
         #(phase_cfg);
@@ -909,7 +1063,9 @@ module chan_cfg_tb;
     test_entry_reads();
     test_status();
     test_errors();
+    test_drop_sweep();
     test_core_reset_transfer();
+    test_core_reset_sweep();
     test_core_reset_idle();
     test_cfg_reset_transfer();
     test_cfg_reset_idle();
