@@ -123,11 +123,9 @@ if {$constraint_mode eq "func"} {
 }
 
 # CROSSINGS BETWEEN CLK_CFG AND CLK_CORE
-# Levels cross through two-flop synchronizers and the held read word is captured only after the synchronized acknowledge, so a register-to-register crossing is bounded to one clk_core period
+# Levels cross through two-flop synchronizers, and the request registers and the held read word are read only after the synchronized request or acknowledge, so a register-to-register crossing is bounded to one clk_core period
 set_max_delay -ignore_clock_latency $clock_period(clk_core) -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_max_delay -ignore_clock_latency $clock_period(clk_core) -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-# The host holds cfg_req, cfg_we, cfg_addr and cfg_wdata stable until cfg_ack, so they reach clk_core within the 16 ns port budget plus one clk_core period
-set_max_delay -ignore_clock_latency [expr {16.0 + $clock_period(clk_core)}] -from [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}] -to [get_clocks clk_core]
 # Asynchronous clocks have no common edge for a hold check; the bounds above cover the crossing
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]

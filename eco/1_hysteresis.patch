@@ -152,7 +152,7 @@
      .job_valid    (job_valid),
      .job_id       (job_id),
      .job_center   (job_center),
-@@ -289,7 +291,8 @@
+@@ -293,7 +295,8 @@
      .trk_rd_req   (trk_rd_req),
      .trk_rd_id    (trk_rd_id),
      .trk_rd_done  (trk_rd_done),

@@ -59,7 +59,7 @@
    assign errors_clear = write_en & (cfg_addr == ADDR_ERRORS);
 --- a/rtl/gibsons_chan.sv
 +++ b/rtl/gibsons_chan.sv
-@@ -292,7 +292,8 @@
+@@ -296,7 +296,8 @@
      .trk_rd_id    (trk_rd_id),
      .trk_rd_done  (trk_rd_done),
      .trk_rd_data  (trk_rd_data),

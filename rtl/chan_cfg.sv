@@ -1,20 +1,42 @@
-// Register port front end on clk_cfg, with the acknowledge synchronizer and the read-data register.
+// Register port front end on clk_cfg, with the core request, the acknowledge synchronizer and the read-data register.
 module chan_cfg (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_core_n,
+  input  logic        test_mode,
+  input  logic        cfg_req,
+  input  logic        cfg_we,
+  input  logic [7:0]  cfg_addr,
+  input  logic [15:0] cfg_wdata,
+  output logic        req_core,
+  output logic        req_we,
+  output logic [7:0]  req_addr,
+  output logic [15:0] req_wdata,
   input  logic        ack_level,
   input  logic [31:0] rdata_hold,
   output logic        cfg_ack,
   output logic [31:0] cfg_rdata
 );
 
+  logic core_rst_n;
+  logic ack_rst_n;
   logic core_ready;
-  logic ack_gated;
   logic ack_seen;
+  logic take;
+  logic req_open;             // a request taken and not yet acknowledged by the core
+  logic held;                 // the host still holds the request taken
+  logic ack_done;
+  logic ack_next;
   logic ack_rise;
 
   // CORE RESET IN CLK_CFG
+  chan_rst_sync u_core_rst (
+    .clk       (clk),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_n)
+  );
+
   chan_sync u_core_ready_sync (
     .clk   (clk),
     .rst_n (rst_n),
@@ -22,29 +44,78 @@ module chan_cfg (
     .q     (core_ready)
   );
 
+  // CORE REQUEST
+  // A request is taken at the first edge that sees it and is performed once, also when the host drops it,
+  // because req_core stays high until the core's acknowledge is seen.
+  // These registers take the core reset and not rst_cfg_n, so a request performed before rst_cfg_n is not taken again.
+  assign take = cfg_req & ~req_open & ~held;
+  assign ack_done = req_core & ack_seen;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      req_open <= 1'b0;
+    else if (take)
+      req_open <= 1'b1;
+    else if (ack_done)
+      req_open <= 1'b0;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      held <= 1'b0;
+    else
+      held <= cfg_req & (take | held);
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      req_core <= 1'b0;
+    else if (req_core)
+      req_core <= ~ack_seen;
+    else
+      req_core <= (take | req_open) & ~ack_seen;
+  end
+
+  // The reset values make a read of ID, so a core edge between this reset and the core's own can only read ID
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      req_we <= 1'b0;
+      req_addr <= 8'h00;
+      req_wdata <= 16'h0000;
+    end else if (take) begin
+      req_we <= cfg_we;
+      req_addr <= cfg_addr;
+      req_wdata <= cfg_wdata;
+    end
+  end
+
   // ACKNOWLEDGE SYNCHRONIZER
-  // The core reset, synchronized to clk_cfg, clears this synchronizer through its input and clears cfg_ack.
-  // cfg_ack therefore moves only at clk_cfg edges.
-  assign ack_gated = ack_level & core_ready;
+  // The core reset clears it at once, so cfg_ack cannot rise at a clk_cfg edge after rst_core_n falls.
+  assign ack_rst_n = rst_n & core_rst_n;
 
   chan_sync u_ack_sync (
     .clk   (clk),
-    .rst_n (rst_n),
-    .d     (ack_gated),
+    .rst_n (ack_rst_n),
+    .d     (ack_level),
     .q     (ack_seen)
   );
 
   // ACKNOWLEDGE AND READ DATA
-  assign ack_rise = ack_seen & core_ready & ~cfg_ack;
+  // cfg_ack rises when the core's acknowledge of a request that the host still holds is seen, and again after
+  // rst_cfg_n for a request already acknowledged and still held. Once high it depends only on cfg_req and
+  // core_ready, so the core reset's asynchronous clear of the request registers does not reach its fall.
+  assign ack_next = core_ready & cfg_req & (cfg_ack | (held & (~req_open | ack_done)));
+  assign ack_rise = ack_next & ~cfg_ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       cfg_ack <= 1'b0;
     else
-      cfg_ack <= ack_seen & core_ready;
+      cfg_ack <= ack_next;
   end
 
-  // rdata_hold is stable while ack_level is high, so it is taken as qualified data
+  // rdata_hold is stable while ack_level is high, and after the access until the next request is taken,
+  // so it is taken as qualified data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       cfg_rdata <= '0;

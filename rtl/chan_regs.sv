@@ -7,7 +7,7 @@ module chan_regs #(
   input  logic         cfg_req,
   input  logic         cfg_we,
   input  logic [7:0]   cfg_addr,
-  input  logic [31:0]  cfg_wdata,
+  input  logic [15:0]  cfg_wdata,
   output logic         ack_level,
   output logic [31:0]  rdata_hold,
   output logic [127:0] coef,            // COEFi at [16i+15:16i]
@@ -54,13 +54,13 @@ module chan_regs #(
   );
 
   // ACCESS CONTROL
-  // cfg_we, cfg_addr and cfg_wdata are raw clk_cfg ports, stable while the synchronized request is high.
+  // cfg_we, cfg_addr and cfg_wdata are clk_cfg registers of chan_cfg, stable while the synchronized request is high.
+  // The request stays high until ack_level is seen on clk_cfg, so an access and its tracker read always finish.
   assign access = req_sync & ~req_taken & ~trk_rd_req;
   assign write_en = access & cfg_we;
   assign read_entry = ~cfg_we & (cfg_addr == ADDR_TRK_ENTRY);
   assign entry_done = trk_rd_req & trk_rd_done;
 
-  // A request dropped during an indirect read clears req_taken, so the late read data is not acknowledged
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       req_taken <= 1'b0;

@@ -266,6 +266,10 @@ module gibsons_chan #(
   );
 
   // REGISTER PORT
+  logic        req_core;
+  logic        req_we;
+  logic [7:0]  req_addr;
+  logic [15:0] req_wdata;
   logic        ack_level;
   logic [31:0] rdata_hold;
 
@@ -274,10 +278,10 @@ module gibsons_chan #(
   ) u_regs (
     .clk          (clk_core),
     .rst_n        (rst_n),
-    .cfg_req      (cfg_req),
-    .cfg_we       (cfg_we),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
+    .cfg_req      (req_core),
+    .cfg_we       (req_we),
+    .cfg_addr     (req_addr),
+    .cfg_wdata    (req_wdata),
     .ack_level    (ack_level),
     .rdata_hold   (rdata_hold),
     .coef         (coef),
@@ -296,6 +300,15 @@ module gibsons_chan #(
     .clk        (clk_cfg),
     .rst_n      (cfg_rst_n),
     .rst_core_n (rst_core_n),
+    .test_mode  (test_mode),
+    .cfg_req    (cfg_req),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata[15:0]),
+    .req_core   (req_core),
+    .req_we     (req_we),
+    .req_addr   (req_addr),
+    .req_wdata  (req_wdata),
     .ack_level  (ack_level),
     .rdata_hold (rdata_hold),
     .cfg_ack    (cfg_ack),

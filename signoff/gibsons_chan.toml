@@ -40,17 +40,17 @@ reason = "the SRAM view's 0.04 ns input transition limit is below every sky130hd
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n", "rst_ft_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through chan_rst_sync in their own domain"
+reason = "asynchronous resets, released through chan_rst_sync in their own domain, and rst_core_n also through u_cfg.u_core_rst on clk_cfg for the register port request and acknowledge synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["cfg_req", "u_regs.ack_level"]
-reason = "four-phase request and acknowledge levels"
+from = ["u_cfg.req_core", "u_regs.ack_level"]
+reason = "four-phase request and acknowledge levels between chan_cfg and chan_regs"
 
 [[crossing]]
 scheme = "qualified"
-from = ["cfg_we", "cfg_addr", "cfg_wdata", "u_regs.rdata_hold"]
-reason = "held stable by the handshake while the synchronized request or acknowledge is high"
+from = ["u_cfg.req_we", "u_cfg.req_addr", "u_cfg.req_wdata", "u_regs.rdata_hold"]
+reason = "request registers loaded while u_cfg.req_core is low and held until it falls, and read data held by the handshake while the synchronized acknowledge is high"
 
 [[allow]]
 what = "unread_input"

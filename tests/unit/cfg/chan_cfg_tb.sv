@@ -42,6 +42,10 @@ module chan_cfg_tb;
   logic [31:0]  cfg_wdata = 32'h0;
   logic         cfg_ack;
   logic [31:0]  cfg_rdata;
+  logic         req_core;
+  logic         req_we;
+  logic [7:0]   req_addr;
+  logic [15:0]  req_wdata;
   logic         ack_level;
   logic [31:0]  rdata_hold;
 
@@ -86,10 +90,10 @@ module chan_cfg_tb;
   chan_regs #(.N_LANES(N_LANES)) u_regs (
     .clk          (clk_core),
     .rst_n        (rst_core_sync_n),
-    .cfg_req      (cfg_req),
-    .cfg_we       (cfg_we),
-    .cfg_addr     (cfg_addr),
-    .cfg_wdata    (cfg_wdata),
+    .cfg_req      (req_core),
+    .cfg_we       (req_we),
+    .cfg_addr     (req_addr),
+    .cfg_wdata    (req_wdata),
     .ack_level    (ack_level),
     .rdata_hold   (rdata_hold),
     .coef         (coef),
@@ -108,6 +112,15 @@ module chan_cfg_tb;
     .clk        (clk_cfg),
     .rst_n      (rst_cfg_sync_n),
     .rst_core_n (rst_core_n),
+    .test_mode  (test_mode),
+    .cfg_req    (cfg_req),
+    .cfg_we     (cfg_we),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata[15:0]),
+    .req_core   (req_core),
+    .req_we     (req_we),
+    .req_addr   (req_addr),
+    .req_wdata  (req_wdata),
     .ack_level  (ack_level),
     .rdata_hold (rdata_hold),
     .cfg_ack    (cfg_ack),
@@ -286,10 +299,14 @@ module chan_cfg_tb;
   end
 
   always @(posedge clk_cfg) begin
+    bit core_low;
+    bit core_acked;
+    core_low = !rst_core_n;
+    core_acked = core_acked_since_reset;
     #0.5;
-    if (cfg_ack && !ack_at_edge && !rst_core_n)
+    if (cfg_ack && !ack_at_edge && core_low)
       fail($sformatf("cfg_ack rose at clk_cfg edge %0d of a core reset", cfg_edges_in_core_reset));
-    else if (cfg_ack && !ack_at_edge && !core_acked_since_reset)
+    else if (cfg_ack && !ack_at_edge && !core_acked)
       fail("cfg_ack rose after a core reset before the core acknowledged an access");
     ack_at_edge = cfg_ack;
   end
