@@ -64,7 +64,7 @@
      n_acc = 0;
      prev_acc = 1'b0;
      gap_left = 0;
-@@ -912,7 +918,7 @@
+@@ -910,7 +916,7 @@
    task automatic read_lanes();
      logic [31:0] rdata;
      cfg_read(8'h00, rdata);
@@ -73,7 +73,7 @@
      n_lanes = int'(rdata[7:0]);
      if (n_lanes < 2 || n_lanes > 7) begin
        fail($sformatf("ID gives N_LANES %0d, outside 2 to 7", n_lanes));
-@@ -988,6 +994,7 @@
+@@ -986,6 +992,7 @@
      feed_mode = 0;
      rq.delete();
      write_coefs();
@@ -81,7 +81,7 @@
      wait_ready();
    endtask
  
-@@ -1599,7 +1606,7 @@
+@@ -1597,7 +1604,7 @@
      rst_cfg_n = 1'b1;
      for (int n = 0; n < 40 && cfg_ack !== 1'b1; n++) @(posedge clk_cfg);
      if (cfg_ack !== 1'b1) fail("resets: a read held across rst_cfg_n was not acknowledged again");
@@ -90,7 +90,7 @@
      @(negedge clk_cfg);
      cfg_req = 1'b0;
      for (int n = 0; n < 40 && cfg_ack === 1'b1; n++) @(posedge clk_cfg);
-@@ -1654,7 +1661,7 @@
+@@ -1652,7 +1659,7 @@
      join
      wait_ready();
      write_coefs();
@@ -99,7 +99,7 @@
      reopen(48, ids);
      wait_window(2, 9000);
      wait_window(3, 3000);
-@@ -1692,7 +1699,7 @@
+@@ -1690,7 +1697,7 @@
              end
            end
          join
@@ -108,7 +108,7 @@
            fail($sformatf("cfg reset at cycle %0d: ID reads %h", k, rdata));
          if (addr == 8'h08 && rdata[15:0] !== 16'h1234 && rdata[15:0] !== 16'h7fff)
            fail($sformatf("cfg reset at cycle %0d: COEF0 reads %h", k, rdata));
-@@ -1701,11 +1708,44 @@
+@@ -1699,11 +1706,44 @@
          wait_edges(20);
        end
      end
@@ -157,7 +157,7 @@
      cfg_expect(8'h3f, 32'hffffffff, 32'h0, "unlisted address");
    endtask
  
-@@ -1844,6 +1884,425 @@
+@@ -1897,6 +1937,425 @@
      for (int m = 1; m < case_m; m++) expect_count(m, 13, "tone at bin 1");
    endtask
  
@@ -583,7 +583,7 @@
    // RUN
    initial begin
      real watchdog_ns;
-@@ -1851,6 +2310,8 @@
+@@ -1904,6 +2363,8 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
      if (!$value$plusargs("period_ns=%f", core_half)) core_half = 9.615;
@@ -592,7 +592,7 @@
      core_half = core_half / 2.0;
      rng_state = 32'h9e3779b9 ^ 32'(seed * 7919 + 17);
      void'(rnd());
-@@ -1908,6 +2369,18 @@
+@@ -1961,6 +2422,18 @@
        "gaps": test_gaps();
        default: fail({"unknown test ", test_name});
      endcase

@@ -829,13 +829,11 @@ module gibsons_chan_tb;
 
   int cfg_edges_in_core_reset = 0;
 
-  // An access the core performed just before its reset may still be
-  // acknowledged at the first or second clk_cfg edge of the reset.
   longint ack_rise_edge = -1;
 
   always @(posedge cfg_ack) begin
     ack_rise_edge = edge_no;
-    if (!rst_core_n && cfg_edges_in_core_reset >= 3)
+    if (!rst_core_n)
       fail($sformatf("cfg_ack rose at clk_cfg edge %0d of a core reset", cfg_edges_in_core_reset));
     if (rst_core_n && !core_active) fail("cfg_ack rose before the core left reset");
     if (!cfg_req) fail("cfg_ack rose without cfg_req");
@@ -1749,6 +1747,61 @@ module gibsons_chan_tb;
     wait_edges(2000);
     for (int m = 2; m < case_m - 1; m++) expect_count(m, open_count() < capacity() ? open_count() : capacity(), "trkread");
     for (int k = 0; k < 6; k++) trk_read(evens[k], "entry after the stream");
+    trk_read_dropped(evens);
+  endtask
+
+  // A TRK_ENTRY read raised after clk_cfg edge c and dropped after edge c+1 to c+4, before cfg_ack rose, is
+  // performed and not acknowledged. The write raised after edge c+drop+1 and the reads after it get their own
+  // acknowledge and data. The clk_core phase at the request moves by 1.54 ns with each clk_cfg cycle.
+  task automatic trk_read_dropped(ref int ids[$]);
+    int drops_at[5];
+    logic [31:0] rdata;
+    int cycles;
+    int id;
+    int next_id;
+    bit acked;
+    drops_at = '{0, 0, 0, 0, 0};
+    for (int pass = 0; pass < 8; pass++) begin
+      for (int drop = 1; drop <= 4; drop++) begin
+        id = ids[rnd_range(0, 15)];
+        next_id = ids[rnd_range(0, 15)];
+        cfg_write(8'h04, 32'(id));
+        repeat (rnd_range(0, 3)) @(posedge clk_cfg);
+        @(negedge clk_cfg);
+        cfg_req = 1'b1;
+        cfg_we = 1'b0;
+        cfg_addr = 8'h05;
+        cfg_wdata = rnd();
+        acked = 1'b0;
+        // cfg_ack is read just after each edge, so an acknowledge that rises at edge c+drop ends a complete read
+        for (int k = 1; k <= drop && !acked; k++) begin
+          @(posedge clk_cfg);
+          #1;
+          acked = cfg_ack === 1'b1;
+        end
+        @(negedge clk_cfg);
+        cfg_req = 1'b0;
+        cfg_we = rnd();
+        cfg_addr = rnd();
+        cfg_wdata = rnd();
+        if (acked) begin
+          // Acknowledged before the drop: a complete read
+          for (int n = 0; n < 60 && cfg_ack === 1'b1; n++) @(posedge clk_cfg);
+          continue;
+        end
+        drops_at[drop]++;
+        @(posedge clk_cfg);
+        #1;
+        if (cfg_ack === 1'b1)
+          fail($sformatf("cfg_ack high at edge c+%0d after a TRK_ENTRY read dropped after edge c+%0d", drop + 1, drop));
+        cfg_access(1'b1, 8'h04, 32'(next_id), rdata, cycles);
+        cfg_expect(8'h04, 32'hffffffff, 32'(next_id), $sformatf("TRK_ID written after a TRK_ENTRY read dropped after edge c+%0d", drop));
+        trk_read(next_id, $sformatf("TRK_ENTRY after a read dropped after edge c+%0d", drop));
+      end
+    end
+    for (int drop = 1; drop <= 4; drop++)
+      if (drops_at[drop] == 0) fail($sformatf("trkread: no TRK_ENTRY read dropped after edge c+%0d", drop));
+    $display("trkread: TRK_ENTRY reads dropped after edges c+1 to c+4: %0d %0d %0d %0d", drops_at[1], drops_at[2], drops_at[3], drops_at[4]);
   endtask
 
   task automatic test_gaps();

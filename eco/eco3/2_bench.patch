@@ -51,7 +51,7 @@
      else next_out_ready = rnd_range(1, 100) <= ready_pct;
    end
  
-@@ -918,7 +928,7 @@
+@@ -916,7 +926,7 @@
    task automatic read_lanes();
      logic [31:0] rdata;
      cfg_read(8'h00, rdata);
@@ -60,7 +60,7 @@
      n_lanes = int'(rdata[7:0]);
      if (n_lanes < 2 || n_lanes > 7) begin
        fail($sformatf("ID gives N_LANES %0d, outside 2 to 7", n_lanes));
-@@ -1606,7 +1616,7 @@
+@@ -1604,7 +1614,7 @@
      rst_cfg_n = 1'b1;
      for (int n = 0; n < 40 && cfg_ack !== 1'b1; n++) @(posedge clk_cfg);
      if (cfg_ack !== 1'b1) fail("resets: a read held across rst_cfg_n was not acknowledged again");
@@ -69,7 +69,7 @@
      @(negedge clk_cfg);
      cfg_req = 1'b0;
      for (int n = 0; n < 40 && cfg_ack === 1'b1; n++) @(posedge clk_cfg);
-@@ -1661,7 +1671,7 @@
+@@ -1659,7 +1669,7 @@
      join
      wait_ready();
      write_coefs();
@@ -78,7 +78,7 @@
      reopen(48, ids);
      wait_window(2, 9000);
      wait_window(3, 3000);
-@@ -1699,7 +1709,7 @@
+@@ -1697,7 +1707,7 @@
              end
            end
          join
@@ -87,7 +87,7 @@
            fail($sformatf("cfg reset at cycle %0d: ID reads %h", k, rdata));
          if (addr == 8'h08 && rdata[15:0] !== 16'h1234 && rdata[15:0] !== 16'h7fff)
            fail($sformatf("cfg reset at cycle %0d: COEF0 reads %h", k, rdata));
-@@ -1745,7 +1755,7 @@
+@@ -1743,7 +1753,7 @@
      end
      cfg_write(ADDR_HYST, 32'h0);
      cfg_write(8'h00, 32'h0);
@@ -96,7 +96,7 @@
      cfg_expect(8'h3f, 32'hffffffff, 32'h0, "unlisted address");
    endtask
  
-@@ -2303,6 +2313,351 @@
+@@ -2356,6 +2366,351 @@
      cfg_expect(ADDR_OVRN, 32'hffffffff, 32'h0, "OVRN after rst_core_n alone");
    endtask
  
@@ -448,7 +448,7 @@
    // RUN
    initial begin
      real watchdog_ns;
-@@ -2312,6 +2667,7 @@
+@@ -2365,6 +2720,7 @@
      if (!$value$plusargs("period_ns=%f", core_half)) core_half = 9.615;
      if (!$value$plusargs("margin=%d", run_margin)) run_margin = 0;
      if (!$value$plusargs("eco=%s", eco_name)) eco_name = "";
@@ -456,7 +456,7 @@
      core_half = core_half / 2.0;
      rng_state = 32'h9e3779b9 ^ 32'(seed * 7919 + 17);
      void'(rnd());
-@@ -2378,6 +2734,7 @@
+@@ -2431,6 +2787,7 @@
          "hystsweep": test_hystsweep();
          "inflight": test_inflight();
          "overrun": test_overrun();
