@@ -262,14 +262,11 @@ The file defines ``gibsons_chan_exceptions INSTANCE CORNER CLOCKS``, which sets 
 CORNER is the corner of the model in use, and CLOCKS pairs each clock pin of the block with the top's clock on it, for example ``{clk_core core_clock clk_ft ft_clock clk_cfg cfg_clock}``.
 ``flow/views_exceptions.tcl`` finds the exceptions at each corner by query: it takes each exception of the functional constraints away in turn and keeps those that change the worst path of a port.
 ``scripts/views_exceptions.py`` then writes the file from the three corners.
-In each revision two exceptions of the block reach its ports:
-
-* The bound from ``cfg_req``, ``cfg_we``, ``cfg_addr`` and ``cfg_wdata[15:0]`` to the ``clk_core`` registers, since the host holds them stable until ``cfg_ack``, and the false hold paths from ``clk_cfg`` to ``clk_core`` on the same pins.
-* The bound from ``rst_core_n``, ``rst_ft_n`` and ``rst_cfg_n`` to their synchronizers.
-
-Both bounds ignore clock latency.
-A model's setup arc already takes off the block's clock latency at the capturing register, so the file sets each bound less that latency.
-This makes the bounds differ by corner and by pin, and the file holds each of them.
+In each revision one exception of the block reaches its ports, the bound from ``rst_core_n``, ``rst_ft_n`` and ``rst_cfg_n`` to their synchronizers.
+The register port's inputs reach only ``clk_cfg`` registers and take no exception.
+The bound ignores clock latency.
+A model's setup arc already takes off the block's clock latency at the capturing register, so the file sets the bound less that latency.
+This makes it differ by corner and by pin, and the file holds each value.
 A top that reads the netlist and SPEF instead of the models takes the exceptions from ``gibsons_chan.func.sdc``.
 
 Model check

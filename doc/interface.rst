@@ -96,18 +96,24 @@ Register port
 
 The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and keeps them stable until ``cfg_ack`` rises.
 The block performs the access and raises ``cfg_ack``, with ``cfg_rdata`` valid on a read.
-The host drops ``cfg_req``, and the block then drops ``cfg_ack``.
+The host drops ``cfg_req``, and the block drops ``cfg_ack`` at the first ``clk_cfg`` edge at which ``cfg_req`` is low.
 The host raises ``cfg_req`` again only after ``cfg_ack`` is low.
-An access takes about 5 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``.
+The block takes a request, and samples ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``, at the first ``clk_cfg`` edge at which ``cfg_req`` is high and the previous access has finished in the core.
+Counting the first edge at which ``cfg_req`` is high as the first, ``cfg_ack`` rises at the fourth or fifth ``clk_cfg`` edge for every register but TRK_ENTRY, and at the fifth to eighth for TRK_ENTRY when the tracker read returns within 10 ``clk_core`` clocks.
+These figures come from the register port's unit bench (``make unit-tests``), which also runs accesses back to back.
+
+A request dropped before ``cfg_ack`` rises:
+
+* The block performs it once, a write included. A dropped TRK_ENTRY read lets the tracker read finish.
+* It gives no acknowledge.
+* The next request waits until that access has finished in the core, and is then performed and acknowledged with its own read data.
 
 Resets at the register port:
 
-* ``rst_core_n`` while ``cfg_ack`` is low, after the core performed the access: ``cfg_ack`` may still rise at the first or second ``clk_cfg`` edge after ``rst_core_n`` falls, with that access's correct read data, since the held read data has no reset.
-* ``rst_core_n`` while ``cfg_ack`` is low, from the third ``clk_cfg`` edge after it falls: ``cfg_ack`` stays low until the core leaves reset.
+* ``rst_core_n`` while ``cfg_ack`` is low: ``cfg_ack`` does not rise at a ``clk_cfg`` edge after ``rst_core_n`` falls, and stays low until the core leaves reset and performs a request again.
 * ``rst_core_n`` while ``cfg_ack`` is high: ``cfg_ack`` falls at the third ``clk_cfg`` edge at the latest, and ``cfg_rdata`` keeps the value captured when ``cfg_ack`` rose.
-* After ``rst_core_n``, a request still held when the core leaves reset is performed once more, on the reset values.
+* After ``rst_core_n``, a request that the host still holds is performed again on the reset values, also when the core performed it before the reset, and ``cfg_ack`` rises for that access with its read data.
 * A request raised while ``rst_cfg_n`` is low is performed by the core and acknowledged after the reset.
-* A request dropped during a TRK_ENTRY read lets the tracker read finish, gives no acknowledge, and makes the next request wait for that read.
 * ``rst_cfg_n``: ``cfg_ack`` and ``cfg_rdata`` clear. A core access already started completes once and is not repeated. If the host still holds ``cfg_req`` after the reset, ``cfg_ack`` rises again with the same read data.
 
 Registers

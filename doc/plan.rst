@@ -211,13 +211,25 @@ Register port
 
 The register port runs a four-phase handshake on ``clk_cfg``.
 ``chan_cfg`` holds the ``clk_cfg`` side and ``chan_regs`` the ``clk_core`` side.
-``cfg_req`` is synchronized into ``clk_core`` by two flops.
-On its rising edge ``chan_regs`` performs the access in one clock, holds the read data in a ``clk_core`` register and raises its acknowledge level.
+``chan_cfg`` takes a request at the first ``clk_cfg`` edge that sees ``cfg_req`` high and loads ``cfg_we``, ``cfg_addr`` and ``cfg_wdata[15:0]`` into the registers ``req_we``, ``req_addr`` and ``req_wdata``.
+No register field is wider than 16 bits, so ``cfg_wdata[31:16]`` is not read.
+It then raises ``req_core``, the only request that crosses into ``clk_core``, where two flops synchronize it.
+On its rising edge ``chan_regs`` performs the access in one clock, holds the read data in a ``clk_core`` register and raises its acknowledge level ``ack_level``.
 The level is synchronized back by two ``clk_cfg`` flops.
-``cfg_ack`` and ``cfg_rdata`` are ``clk_cfg`` registers.
+``req_core`` stays high until that acknowledge is seen, and a new ``req_core`` rises only when the synchronized acknowledge is low.
+The handshake between ``chan_cfg`` and ``chan_regs`` is therefore four-phase as well, and every request taken is performed exactly once, also when the host drops it.
+``cfg_ack`` rises at the edge at which the acknowledge is seen if the host still holds the request, and falls at the first edge at which ``cfg_req`` is low.
+A request dropped before that edge gets no acknowledge.
+``cfg_ack`` and ``cfg_rdata`` are ``clk_cfg`` registers, so ``cfg_ack`` changes only at a ``clk_cfg`` edge.
 ``cfg_rdata`` captures the held read data in the edge at which ``cfg_ack`` rises.
-``rst_core_n`` is also synchronized into ``clk_cfg`` by two flops, and while the core is in reset that signal synchronously clears the acknowledge synchronizer and ``cfg_ack``.
-So ``cfg_ack`` changes only at a ``clk_cfg`` edge.
+
+``rst_core_n`` enters ``clk_cfg`` twice:
+
+* Through a ``chan_rst_sync`` of its own, which clears the request registers and the acknowledge synchronizer at once. ``cfg_ack`` therefore does not rise at a ``clk_cfg`` edge after ``rst_core_n`` falls, and a request that the host still holds is taken again after the reset. The reset values of ``req_we`` and ``req_addr`` make a read of ID, so a ``clk_core`` edge between this clear and the core's own reset can only perform a read of ID.
+* Through a two-flop synchronizer whose output clears ``cfg_ack`` synchronously, within three ``clk_cfg`` edges.
+
+``rst_cfg_n`` clears ``cfg_ack``, ``cfg_rdata`` and the acknowledge synchronizer, but not the request registers.
+A request that the core has performed is therefore not taken again after ``rst_cfg_n``, and one in the crossing completes.
 Interface, Register port, gives the outcome of each reset at the port.
 An indirect tracker read (register TRK_ENTRY) takes one report slot of its memory (Interface, Reports), and returns its data within 10 ``clk_core`` clocks of the request reaching the tracker.
 
@@ -307,6 +319,8 @@ coef                                               registers to lanes        8 x
 ctrl_enable                                        registers to dispatch     CTRL[0]
 trk_rd_req, trk_rd_id, trk_rd_done, trk_rd_data    registers and tracker     indirect tracker read
 trk_ready, rpt_bad_op                              tracker to registers      STATUS[0] and the ERRORS count
+req_core, req_we, req_addr, req_wdata              chan_cfg to registers     register request
+ack_level, rdata_hold                              registers to chan_cfg     acknowledge and read data
 =================================================  ========================  ==================================
 
 Memories

@@ -16,6 +16,9 @@ A run that checks no output beat (``cfgreset`` excepted) or fewer than 100 ``clk
 Sign-off's bench check runs the 12 runs that ``design.json`` lists: ``workload``, ``latency``, ``reports``, ``slew``, ``sets``, ``backpressure``, ``input``, ``resets``, ``cfgreset``, ``trkread``, ``tone1`` and ``gaps``.
 The ``workload`` run is the sustained workload: it prints ``FIGURE block_cycles``, ``lanes`` and ``windows_per_block``, and its activity gives sign-off's power figure.
 The ``latency`` run prints ``FIGURE report_latency``.
+The ``trkread`` run ends with 32 TRK_ENTRY reads raised after a ``clk_cfg`` edge c and dropped after edge c+1, c+2, c+3 or c+4, at ``clk_core`` phases that move by 1.54 ns a ``clk_cfg`` cycle.
+After each drop it writes TRK_ID, reads it back and reads TRK_ENTRY of an open entry, so an acknowledge left over from the dropped read shows as wrong read data.
+In every run the bench fails a ``cfg_ack`` that rises while ``rst_core_n`` is low, or without ``cfg_req``.
 Sign-off's gatesim check runs the bench on the synthesized and the final netlist, and passes in runs 33, 34 and 35.
 
 Sign-off's bench, coverage and mutant figures:
@@ -118,7 +121,7 @@ Unit benches
      - Checks
    * - register port
      - ``tests/unit/cfg``
-     - the request and acknowledge handshake, each register read against the bench's model, each reset alone, the indirect tracker read and the feed-through stages, from random start states (6 seeds)
+     - the request and acknowledge handshake, each register read against the bench's model, each reset alone, the indirect tracker read and the feed-through stages, from random start states (6 seeds). TRK_ENTRY reads dropped after each of the 4 ``clk_cfg`` edges that follow the request, at 24 ``clk_core`` phases, with the next write checked in the core when ``cfg_ack`` rises. ``rst_core_n`` at 96 points 3.7 ns apart over the first 9 ``clk_cfg`` cycles of a request, with a monitor that fails a ``cfg_ack`` rise after ``rst_core_n`` falls before the core has acknowledged an access again
    * - transform
      - ``tests/unit/fft``
      - resets the core in traffic and checks each memory enable of the transform and framer in reset
