@@ -157,7 +157,7 @@
      cfg_expect(8'h3f, 32'hffffffff, 32'h0, "unlisted address");
    endtask
  
-@@ -1897,6 +1937,425 @@
+@@ -1897,6 +1937,428 @@
      for (int m = 1; m < case_m; m++) expect_count(m, 13, "tone at bin 1");
    endtask
  
@@ -199,20 +199,23 @@
 +    drain_reports(2000);
 +  endtask
 +
-+  // A write raised at a clk_cfg falling edge after core edge n is performed at edge n+3:
-+  // the request synchronizer takes it at n+1 and n+2, and chan_regs acts at the next edge.
++  // A write raised at a clk_cfg falling edge is taken at the next clk_cfg rising edge, where req_core rises when
++  // the previous access has closed. With n the last core edge before it, the request synchronizer takes req_core
++  // at n+1 and n+2, and chan_regs performs the write at n+3. A raise at a falling edge after core edge k is
++  // therefore performed at k+5 or k+6.
 +  task automatic cfg_write_now(input logic [7:0] addr, input logic [31:0] wdata, output longint performed);
 +    int cycles;
 +    cfg_req = 1'b1;
 +    cfg_we = 1'b1;
 +    cfg_addr = addr;
 +    cfg_wdata = wdata;
++    @(posedge clk_cfg);
 +    performed = edge_no + 3;
-+    cycles = 0;
-+    do begin
++    cycles = 1;
++    while (cfg_ack !== 1'b1 && cycles < 60) begin
 +      @(posedge clk_cfg);
 +      cycles++;
-+    end while (cfg_ack !== 1'b1 && cycles < 60);
++    end
 +    if (cfg_ack !== 1'b1) fail($sformatf("no cfg_ack for address %h within 60 clk_cfg cycles", addr));
 +    @(negedge clk_cfg);
 +    cfg_req = 1'b0;
@@ -454,7 +457,7 @@
 +      drain_reports(100);
 +      drive_offset(id, 2032);
 +      @(negedge clk_cfg);
-+      push_report(1, id, 16'h0001, edge_no + longint'(rnd_range(0, 6)));
++      push_report(1, id, 16'h0001, edge_no + longint'(rnd_range(2, 8)));
 +      repeat (rnd_range(0, 1)) @(negedge clk_cfg);
 +      cfg_write_now(ADDR_HYST, 32'h0, write_edge);
 +      hyst_margin = 0;
@@ -549,7 +552,7 @@
 +      while (n_acc <= sample_of(window + 1, 1017)) @(posedge clk_core);
 +      set_edge = emit_edge(window + 1, 1017) + 3;
 +      @(negedge clk_cfg);
-+      while (edge_no + 3 < set_edge - 1 - attempt % 4) @(negedge clk_cfg);
++      while (edge_no + 5 < set_edge - 1 - attempt % 4) @(negedge clk_cfg);
 +      cfg_write_now(ADDR_OVRN, 32'h1, write_edge);
 +      lag = int'(write_edge - set_edge);
 +      seen[lag] = 1;
@@ -583,7 +586,7 @@
    // RUN
    initial begin
      real watchdog_ns;
-@@ -1904,6 +2363,8 @@
+@@ -1904,6 +2366,8 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
      if (!$value$plusargs("period_ns=%f", core_half)) core_half = 9.615;
@@ -592,7 +595,7 @@
      core_half = core_half / 2.0;
      rng_state = 32'h9e3779b9 ^ 32'(seed * 7919 + 17);
      void'(rnd());
-@@ -1961,6 +2422,18 @@
+@@ -1961,6 +2425,18 @@
        "gaps": test_gaps();
        default: fail({"unknown test ", test_name});
      endcase

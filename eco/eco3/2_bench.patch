@@ -96,7 +96,7 @@
      cfg_expect(8'h3f, 32'hffffffff, 32'h0, "unlisted address");
    endtask
  
-@@ -2356,6 +2366,351 @@
+@@ -2359,6 +2369,351 @@
      cfg_expect(ADDR_OVRN, 32'hffffffff, 32'h0, "OVRN after rst_core_n alone");
    endtask
  
@@ -448,7 +448,7 @@
    // RUN
    initial begin
      real watchdog_ns;
-@@ -2365,6 +2720,7 @@
+@@ -2368,6 +2723,7 @@
      if (!$value$plusargs("period_ns=%f", core_half)) core_half = 9.615;
      if (!$value$plusargs("margin=%d", run_margin)) run_margin = 0;
      if (!$value$plusargs("eco=%s", eco_name)) eco_name = "";
@@ -456,7 +456,7 @@
      core_half = core_half / 2.0;
      rng_state = 32'h9e3779b9 ^ 32'(seed * 7919 + 17);
      void'(rnd());
-@@ -2431,6 +2787,7 @@
+@@ -2434,6 +2790,7 @@
          "hystsweep": test_hystsweep();
          "inflight": test_inflight();
          "overrun": test_overrun();
