@@ -186,6 +186,11 @@ After the reset, each power-up of the mutant must act as one of the original, wi
      - Killed by the output unit's bench, which checks the round-robin rule of Specification, Output, in each clock, and fails with ``res_ready 000100, lane 5 due``.
      - ``make bad-copies`` (``out_grant_priority.patch``)
 
+   * - ``chan_sync.sv:11``, ``u_cfg.u_ack_sync``
+     - ``q`` never reset, so the synchronized acknowledge can stay high for one ``clk_cfg`` edge after a reset falls
+     - Killed. The register port unit bench checks that either reset clears the acknowledge synchronizer at once (Specification, Register port), and fails with ``acknowledge synchronizer not cleared as a reset falls``. Sign-off's mutant check leaves it alive on the top's bench. A core reset also clears the request registers, so only ``rst_cfg_n`` in the ``clk_cfg`` cycle in which the acknowledge is seen can show the change, and then it moves the fall of ``req_core``, not ``cfg_ack`` (read, not proved).
+     - ``make bad-copies`` (``cfg_ack_sync_q.patch``)
+
 In runs 33 and 34 sign-off's mutant check kills 28 of 30 mutants and 15 of 20 in control.
 ``chan_lane.sv:115`` and ``chan_fft.sv:273`` stay open, and ``chan_out.sv:95`` is caught by the output unit's bench, not at the port.
 
@@ -250,9 +255,9 @@ The checks marked CI run in ``make test``, and ``make measure-bad`` builds the b
      - ``make unit-tests``, ``make bad-copies``
      - ``tests/cases/overrun/no_close_term.patch`` (the overrun condition without its window-close term)
      - ``dsp_overrun 0 at the close of window``
-   * - Lanes, transform and output benches (CI)
+   * - Lanes, transform, output and register port benches (CI)
      - ``make unit-tests``, ``make bad-copies``
-     - ``tests/cases/mutants/lane_gate_en.patch``, ``butterfly128_write_en.patch``, ``butterfly512_write_en.patch``, ``out_grant_priority.patch``
+     - ``tests/cases/mutants/lane_gate_en.patch``, ``butterfly128_write_en.patch``, ``butterfly512_write_en.patch``, ``out_grant_priority.patch``, ``cfg_ack_sync_q.patch``
      - the messages of the mutant table (Mutants)
    * - Mutant proof (CI)
      - ``make mutant-proofs``

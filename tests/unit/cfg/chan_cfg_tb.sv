@@ -318,6 +318,13 @@ module chan_cfg_tb;
       fail("core outputs not at reset values in a core reset");
   end
 
+  // Either reset clears the acknowledge synchronizer at once
+  always @(negedge rst_core_n or negedge rst_cfg_n) begin
+    #0.1;
+    if ($realtime > 1.0 && u_cfg.ack_seen !== 1'b0)
+      fail("acknowledge synchronizer not cleared as a reset falls");
+  end
+
   // rst_cfg_n clears cfg_ack and cfg_rdata at once and keeps them clear
   always @(negedge rst_cfg_n) begin
     #0.1;
