@@ -35,6 +35,8 @@ Figures are sign-off's (`runs/signoff/run33.txt`, `run34.txt`, `run35.txt`) unle
 
 The design is not signed off: `make signoff` fails on `make measure` at ss; the `signoff` command gives SIGNOFF PASS in all three revisions.
 Release 1.5 (commit f92f2ef) repeats the three SIGNOFF PASS verdicts from a clean clone, with layouts equal to runs 33, 34 and 35 byte for byte (Runs, Release 1.5).
+Those runs and the figures above are of the RTL before the register port change that follows release 1.5 (Specification, Register port).
+The changed RTL has passed sign-off's bench, coverage and mutant checks on the base and the bench check on the ECO and third revisions, and has not yet been through the flow.
 The items of `signoff/pending`:
 
 - clock-pin slew (`clock_pin_slew`): 0.173 ns at ss on `u_tracker.u_trk1.u_macro/clk0` against 0.150 ns, run 33, and 11 pins over in runs 34 and 35.
