@@ -16,6 +16,9 @@ A run that checks no output beat (``cfgreset`` excepted) or fewer than 100 ``clk
 Sign-off's bench check runs the 12 runs that ``design.json`` lists: ``workload``, ``latency``, ``reports``, ``slew``, ``sets``, ``backpressure``, ``input``, ``resets``, ``cfgreset``, ``trkread``, ``tone1`` and ``gaps``.
 The ``workload`` run is the sustained workload: it prints ``FIGURE block_cycles``, ``lanes`` and ``windows_per_block``, and its activity gives sign-off's power figure.
 The ``latency`` run prints ``FIGURE report_latency``.
+The ``trkread`` run ends with 32 TRK_ENTRY reads raised after a ``clk_cfg`` edge c and dropped after edge c+1, c+2, c+3 or c+4, at ``clk_core`` phases that move by 1.54 ns a ``clk_cfg`` cycle.
+After each drop it writes TRK_ID, reads it back and reads TRK_ENTRY of an open entry, so an acknowledge left over from the dropped read shows as wrong read data.
+In every run the bench fails a ``cfg_ack`` that rises while ``rst_core_n`` is low, or without ``cfg_req``.
 Sign-off's gatesim check runs the bench on the synthesized and the final netlist, and passes in runs 33, 34 and 35.
 
 Sign-off's bench, coverage and mutant figures:
@@ -119,7 +122,7 @@ Unit benches
      - Checks
    * - register port
      - ``tests/unit/cfg``
-     - the request and acknowledge handshake, each register read against the bench's model, each reset alone, the indirect tracker read and the feed-through stages, from random start states (6 seeds)
+     - the request and acknowledge handshake, each register read against the bench's model, each reset alone, the indirect tracker read and the feed-through stages, from random start states (6 seeds). TRK_ENTRY reads dropped after each of the 4 ``clk_cfg`` edges that follow the request, at 24 ``clk_core`` phases, with the next write checked in the core when ``cfg_ack`` rises. ``rst_core_n`` at 96 points 3.7 ns apart over the first 9 ``clk_cfg`` cycles of a request, with a monitor that fails a ``cfg_ack`` rise after ``rst_core_n`` falls before the core has acknowledged an access again
    * - transform
      - ``tests/unit/fft``
      - resets the core in traffic and checks each memory enable of the transform and framer in reset
@@ -206,6 +209,11 @@ After the reset, each power-up of the mutant must act as one of the original, wi
      - Killed. The mask FIFO's overflow assertion (``chan_out.sv:178``) fails in the output unit's bench. The mutant is written for the start-order grant.
      - ``make bad-copies`` (``out_order_depth.patch``)
 
+   * - ``chan_sync.sv:11``, ``u_cfg.u_ack_sync``
+     - ``q`` never reset, so the synchronized acknowledge can stay high for one ``clk_cfg`` edge after a reset falls
+     - Killed. The register port unit bench checks that either reset clears the acknowledge synchronizer at once (Specification, Register port), and fails with ``acknowledge synchronizer not cleared as a reset falls``. Sign-off's mutant check leaves it alive on the top's bench. A core reset also clears the request registers, so only ``rst_cfg_n`` in the ``clk_cfg`` cycle in which the acknowledge is seen can show the change, and then it moves the fall of ``req_core``, not ``cfg_ack`` (read, not proved).
+     - ``make bad-copies`` (``cfg_ack_sync_q.patch``)
+
 In runs 33 and 34 sign-off's mutant check kills 28 of 30 mutants and 15 of 20 in control.
 ``chan_lane.sv:115`` and ``chan_fft.sv:273`` stay open.
 Runs 33 and 34 hold the round-robin ``chan_out``, and their survivor ``chan_out.sv:95`` is gone with it.
@@ -273,9 +281,9 @@ The checks marked CI run in ``make test``, and ``make measure-bad`` builds the b
      - ``make unit-tests``, ``make bad-copies``
      - ``tests/cases/overrun/no_close_term.patch`` (the overrun condition without its window-close term)
      - ``dsp_overrun 0 at the close of window``
-   * - Lanes, transform and output benches (CI)
+   * - Lanes, transform, output and register port benches (CI)
      - ``make unit-tests``, ``make bad-copies``
-     - ``tests/cases/mutants/lane_gate_en.patch``, ``butterfly128_write_en.patch``, ``butterfly512_write_en.patch``, ``out_head_no_grant.patch``, ``out_order_depth.patch``
+     - ``tests/cases/mutants/lane_gate_en.patch``, ``butterfly128_write_en.patch``, ``butterfly512_write_en.patch``, ``out_head_no_grant.patch``, ``out_order_depth.patch``, ``cfg_ack_sync_q.patch``
      - the messages of the mutant table (Mutants)
    * - Mutant proof (CI)
      - ``make mutant-proofs``

@@ -96,7 +96,7 @@
      cfg_expect(8'h3f, 32'hffffffff, 32'h0, "unlisted address");
    endtask
  
-@@ -2303,6 +2313,351 @@
+@@ -2306,6 +2316,351 @@
      cfg_expect(ADDR_OVRN, 32'hffffffff, 32'h0, "OVRN after rst_core_n alone");
    endtask
  
@@ -448,7 +448,7 @@
    // RUN
    initial begin
      real watchdog_ns;
-@@ -2312,6 +2667,7 @@
+@@ -2315,6 +2670,7 @@
      if (!$value$plusargs("period_ns=%f", core_half)) core_half = 9.615;
      if (!$value$plusargs("margin=%d", run_margin)) run_margin = 0;
      if (!$value$plusargs("eco=%s", eco_name)) eco_name = "";
@@ -456,7 +456,7 @@
      core_half = core_half / 2.0;
      rng_state = 32'h9e3779b9 ^ 32'(seed * 7919 + 17);
      void'(rnd());
-@@ -2378,6 +2734,7 @@
+@@ -2381,6 +2737,7 @@
          "hystsweep": test_hystsweep();
          "inflight": test_inflight();
          "overrun": test_overrun();
