@@ -487,8 +487,8 @@ dict for {name inst} $new_insts {
 # A pin on an old net joins the copy of that net nearest to it: a new flop's clock pin joins a clock-tree leaf
 # of its clock, its reset pin a leaf of the reset tree, and no clock or reset buffer is added.
 # A data pin more than 300 um from every tap of its net is fed by one buf_8 placed at the nearest tap: the old
-# net then keeps its length, and the old paths through it their delay. Without it, repair buffered cfg_addr[4]
-# at its input buffer, and the base's cfg_addr paths to rdata_hold lost 0.4 ns.
+# net then keeps its length, and the old paths through it their delay. Without it, repair buffered an old net at its
+# driver, and the old paths through it lost 0.4 ns.
 proc nearest_tap {net x y} {
     set best ""
     foreach copy [copies_of $net] {

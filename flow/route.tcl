@@ -81,20 +81,19 @@ global_route -guide_file $::env(REPORT_DIR)/5_route.guide -congestion_report_fil
 # path of u_fft.g_stage[2]), against +0.581 ns in run 24.
 estimate_parasitics -global_routing
 # The ECO revision adds logic on two paths of the base: the hysteresis compare in the tracker update stage, and the
-# HYST and OVRN words in the register read mux. With the base's own margin the ECO steps, which may only size
-# cells, left them 36 and 27 ps short at ss (run 32's ECO revision), so this repair holds both 0.3 ns inside
-# their SDC bounds, and their SDC bounds stand again after the repairs.
+# HYST and OVRN words in the register read mux, whose address comes from chan_cfg's request registers on clk_cfg.
+# With the base's own margin the ECO steps, which may only size cells, left them 36 and 27 ps short at ss (run 32's
+# ECO revision), so this repair holds both 0.3 ns inside their SDC bounds, and their SDC bounds stand again after
+# the repairs.
 set core_period [get_property [get_clocks clk_core] period]
 set_max_delay [expr {$core_period - 1.5 - 0.3}] -to [get_pins *u_update.p0_wdata*/D]
-set_max_delay -ignore_clock_latency [expr {16.0 + $core_period - 0.3}] \
-    -from [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}] -to [get_pins u_regs.rdata_hold*/D]
+set_max_delay -ignore_clock_latency [expr {$core_period - 0.3}] -from [get_clocks clk_cfg] -to [get_pins u_regs.rdata_hold*/D]
 # Slew keeps 20% under the limit: sign-off's extraction and timer read up to 0.19 ns more than the routed wires give here.
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0.40
 repair_timing -hold -hold_margin 0.05
 set_max_delay [expr {$core_period - 1.5}] -to [get_pins *u_update.p0_wdata*/D]
-set_max_delay -ignore_clock_latency [expr {16.0 + $core_period}] \
-    -from [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}] -to [get_pins u_regs.rdata_hold*/D]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_cfg] -to [get_pins u_regs.rdata_hold*/D]
 detailed_placement
 check_placement -verbose
 global_route -guide_file $::env(REPORT_DIR)/5_route.guide -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
