@@ -233,15 +233,19 @@ bad-copies: $(MACRO_LIBS)
 	$(EXPECT_FAIL) $(BUILD)/bad/out_order_depth tests/cases/mutants/out_order_depth.patch \
 		"chan_out.sv:178: Assertion failed" env OUT_SIZES=6 OUT_RTL=@RTL@ OUT_BUILD=@BUILD@ bash tests/unit/out/run.sh
 
-# TOP-LEVEL STALL-ORDER BENCH
-# tests/top/stallorder on the base, the ECO revision and the third revision: after long spells of out_ready low each
-# burst's beats leave in block order.
+# TOP-LEVEL BENCHES
+# tests/top/stallorder and tests/top/cfgdrop on the base, the ECO revision and the third revision: after long spells of
+# out_ready low each burst's beats leave in block order; a dropped register port request gets no acknowledge, and
+# cfg_ack does not rise after rst_core_n falls.
 .PHONY: top-tests
 
 top-tests: eco-src eco3-src
 	STALL_BUILD=$(BUILD)/top_stallorder bash tests/top/stallorder/run.sh
 	STALL_DESIGN=$(ECO_SRC)/design.json STALL_BUILD=$(ECO_BUILD)/top_stallorder bash tests/top/stallorder/run.sh
 	STALL_DESIGN=$(ECO3_BUILD)/src/design.json STALL_BUILD=$(ECO3_BUILD)/top_stallorder bash tests/top/stallorder/run.sh
+	CFGDROP_BUILD=$(BUILD)/top_cfgdrop bash tests/top/cfgdrop/run.sh
+	CFGDROP_DESIGN=$(ECO_SRC)/design.json CFGDROP_BUILD=$(ECO_BUILD)/top_cfgdrop bash tests/top/cfgdrop/run.sh
+	CFGDROP_DESIGN=$(ECO3_BUILD)/src/design.json CFGDROP_BUILD=$(ECO3_BUILD)/top_cfgdrop bash tests/top/cfgdrop/run.sh
 
 # The clock gate copies that the equivalence check reads as their gates (tools/equiv_gate_copies.py): a copy whose
 # inputs reach its gate's through repeaters is merged, and one whose enable comes from another net stops the script.
