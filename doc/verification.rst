@@ -16,9 +16,9 @@ A run that checks no output beat (``cfgreset`` excepted) or fewer than 100 ``clk
 Sign-off's bench check runs the 12 runs that ``design.json`` lists: ``workload``, ``latency``, ``reports``, ``slew``, ``sets``, ``backpressure``, ``input``, ``resets``, ``cfgreset``, ``trkread``, ``tone1`` and ``gaps``.
 The ``workload`` run is the sustained workload: it prints ``FIGURE block_cycles``, ``lanes`` and ``windows_per_block``, and its activity gives sign-off's power figure.
 The ``latency`` run prints ``FIGURE report_latency``.
-The ``trkread`` run ends with 32 TRK_ENTRY reads raised after a ``clk_cfg`` edge c and dropped after edge c+1, c+2, c+3 or c+4, at ``clk_core`` phases that move by 1.54 ns a ``clk_cfg`` cycle.
-After each drop it writes TRK_ID, reads it back and reads TRK_ENTRY of an open entry, so an acknowledge left over from the dropped read shows as wrong read data.
-In every run the bench fails a ``cfg_ack`` that rises while ``rst_core_n`` is low, or without ``cfg_req``.
+In every run the bench fails a ``cfg_ack`` that rises without ``cfg_req``, before the core leaves reset, or at the third or a later ``clk_cfg`` edge after ``rst_core_n`` falls.
+It has no dropped request, and it allows a rise at the first and second edge after ``rst_core_n`` falls, which Interface, Register port, no longer permits.
+``tb/gibsons_chan_tb.sv`` is a locked file, so dropped TRK_ENTRY reads and core resets in a handshake are tested at the ports by ``tests/top/cfgdrop`` (Register port bench).
 Sign-off's gatesim check runs the bench on the synthesized and the final netlist, and passes in runs 33, 34 and 35.
 
 Sign-off's bench, coverage and mutant figures:
@@ -154,6 +154,33 @@ Each beat must equal the case's window line at its burst's base for one window m
 A run fails when the results held at the end of its stall are fewer than the FIFO and one full lane keep (9) or more than the FIFO and all lanes keep (34), and the four-burst run fails when no job is dropped.
 On the round-robin ``chan_out`` of runs 33 to 35 it fails in all three revisions, with ``beat of id 711 block 3 after its beat of block 7`` in the base and the ECO revision and ``beat of id 377 block 7 after its beat of block 12`` in the one-burst run of the third revision.
 
+Register port bench
+-------------------
+
+``make top-tests`` runs ``tests/top/cfgdrop`` on the RTL of the base, the ECO revision and the third revision, with seeds 1 to 4.
+The bench drives the ports of ``gibsons_chan`` with ``clk_core`` at 9.615 ns, ``clk_cfg`` at 40 ns and ``clk_ft`` at 10 ns, each started at a random phase from the seed.
+It opens 8 bursts with slew 0 and feeds no samples, so each open entry reads ``{1, 8'h00, 13'h0000, center}``.
+The host raises each request at a random point of a ``clk_cfg`` cycle.
+Each read is checked against the bench's register model.
+A monitor counts the accesses that ``chan_regs`` performs (``u_regs.access``, and ``u_regs.entry_done`` for TRK_ENTRY) and its tracker reads (rises of ``u_regs.trk_rd_req``).
+
+==============================  ==============================================================================================
+part                            checks
+==============================  ==============================================================================================
+dropped TRK_ENTRY reads         16 passes of TRK_ID written with an open burst's id, then a TRK_ENTRY read raised after edge c and dropped after edge c+1, c+2, c+3 or c+4; ``cfg_ack`` low up to the drop and at edge c+drop+1; exactly 1 tracker read for the dropped read
+the accesses after a drop       a write of TRK_ID or a coefficient raised after edge c+drop+1, then reads of the written register, TRK_ENTRY of an open entry and ID; each with its own data; exactly 1 core write for each host write
+core reset in a handshake       ``rst_core_n`` at 160 ns, falling at 97 points 3.7 ns apart over the first 9 ``clk_cfg`` cycles after a request is raised (reads of COEFn, TRK_ID, CTRL and TRK_ENTRY, writes of COEFn), after CTRL, TRK_ID and COEF0 to COEF7 are written with values other than their reset values; a request still held when the reset ends is acknowledged with the reset value, or leaves its write in place; every register is read back after the reset
+every ``cfg_ack`` rise          fails a rise while the host holds no request, before the core has performed the request held (for TRK_ENTRY, before the tracker word returned), or after ``rst_core_n`` falls and before the core performs an access after the reset
+==============================  ==============================================================================================
+
+On the RTL of ``8db6cc3``, before the register port change, all 4 seeds of all three revisions fail, with 72 to 104 failures in the drop part and 60 to 72 in the reset part, for example:
+
+* ``cfg_ack rose while the host holds no request``
+* ``cfg_ack rose for the write of address 0b before the core performed it``
+* ``TRK_ENTRY of an open entry after a read dropped after edge c+4: address 05 reads 00005ac5, expected 800000ca``
+* ``cfg_ack rose at clk_cfg edge 2 while rst_core_n is low``
+* ``read of 0f held over a core reset at 55.5 ns of its request: reads 00001908, reset value 00007fff``
+
 Four-state check
 ----------------
 
@@ -285,6 +312,10 @@ The checks marked CI run in ``make test``, and ``make measure-bad`` builds the b
      - ``make unit-tests``, ``make bad-copies``
      - ``tests/cases/mutants/lane_gate_en.patch``, ``butterfly128_write_en.patch``, ``butterfly512_write_en.patch``, ``out_head_no_grant.patch``, ``out_order_depth.patch``, ``cfg_ack_sync_q.patch``
      - the messages of the mutant table (Mutants)
+   * - Register port bench (CI)
+     - ``make top-tests``; the bad input is run by hand with ``CFGDROP_DESIGN``
+     - the RTL of ``8db6cc3`` in a copy, with that commit's ``eco/*.patch`` and ``eco/eco3/*.patch`` for the ECO and third revisions
+     - ``cfg_ack rose for the write of address 0b before the core performed it``, ``cfg_ack rose at clk_cfg edge 2 while rst_core_n is low``, in all three revisions (Register port bench)
    * - Mutant proof (CI)
      - ``make mutant-proofs``
      - ``tests/cases/mutants/sram_read_inverted.patch``
@@ -369,6 +400,8 @@ Bench and mutants:
 * The bench infers the sweep rotation from the first N_LANES beats of block 1, which rests on the Specification and not on the Interface.
 * The stall-order bench (``tests/top/stallorder``) feeds case ``tones``, which holds 12 windows, so the feed ends inside its 18- and 20-window stalls, no window opens after ``out_ready`` returns high, and no beat is held for 16 windows or more, where block[3:0] repeats.
   The top-level bench does not check the order of a burst's beats; ``tb/gibsons_chan_tb.sv`` is a locked file.
+* The register port bench (``tests/top/cfgdrop``) reads signals inside ``chan_regs`` to count the core's accesses, so it runs only in ``make top-tests`` and not in sign-off's bench check or on a netlist.
+  It drops TRK_ENTRY reads only, with no report or sample traffic, and resets only ``rst_core_n``. Verilator runs it in two states, so an unknown ``cfg_ack`` is not seen.
 * ``make dispatch-before`` fails: with the start-order grant of ``chan_out`` the ECO revision drops no job in the pattern ``bursts`` (0,0,0,0 in the model and on the ECO revision's RTL), as the third revision, so not every pattern drops more jobs on the ECO revision. The other six patterns do (64 jobs in all against 12).
 * The tracker unit bench emulates the lanes and the output FIFO, so its S5 run checks dispatch against that model and not against the RTL of the lanes and ``chan_out``.
 * The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (Design review, Engineering changes, E1 and E4).
