@@ -1,7 +1,7 @@
 include = "signoff/gibsons_chan.limits.toml"
 name = "gibsons_chan-$revision"
 design = "design.json"
-patience = 4
+patience = 8
 
 [vars]
 revision = "base"
