@@ -1,7 +1,7 @@
 include = "signoff/gibsons_chan.limits.toml"
 name = "gibsons_chan-$revision"
 design = "design.json"
-patience = 8
+patience = 4
 
 [vars]
 revision = "base"

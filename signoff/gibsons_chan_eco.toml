@@ -2,7 +2,7 @@ include = "signoff/gibsons_chan.limits.toml"
 name = "gibsons_chan-eco"
 # The ECO revision's sources are the frozen RTL and bench with the patches of eco/ applied (make eco-src)
 design = "build/eco/src/design.json"
-patience = 8
+patience = 4
 
 # The whole revision by default; -D eco_start=... -D eco_def=... names one ECO step's input and result
 [vars]

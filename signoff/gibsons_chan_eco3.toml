@@ -2,7 +2,7 @@ include = "signoff/gibsons_chan.limits.toml"
 name = "gibsons_chan-eco3"
 # The third revision's sources are the frozen RTL and bench with the patches of eco/ and then eco/eco3 applied (make eco3-src)
 design = "build/eco3/src/design.json"
-patience = 8
+patience = 4
 
 # ECO 3 starts from the ECO revision's final layout
 [vars]
