@@ -1,8 +1,8 @@
 // Doppler-tracking overlap-save channelizer, one feed.
 module gibsons_chan #(
   parameter int N_LANES = 6,
-  parameter int SWEEP_LEAD = 272,
-  parameter int QUEUE_DEPTH = 385
+  parameter int SWEEP_LEAD = 47,
+  parameter int QUEUE_DEPTH = 52
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
