@@ -501,6 +501,236 @@ def print_bench_predictions(path=BENCH_PATTERNS):
     return patterns
 
 
+# WORST PLACEMENTS: the sweep as built, with the preload registers (chan_model.Dispatch with out_ready high)
+WORST_LANES = 6
+WORST_DELAY = 7
+WORST_WINDOW = 2
+WORST_WINDOWS = 4
+WORST_SEED = 21
+# The sizing that serves every placement that --worst runs
+MEND_LEAD = 272
+MEND_DEPTH = 385
+# The dense runs of tests/top/dense: count ids, first step in window 1
+DENSE_RUNS = ((307, 717), (768, 466))
+DENSE_WINDOWS = 12
+
+
+def step_ids(first, count, window):
+    """Ids of the sweep steps first to first + count - 1 (modulo 1,024) in window; a step falls by 42 a window."""
+    rotation = model.sweep_rotation(window)
+    return [model.sweep_id((first + k) % model.FFT_SIZE, rotation) for k in range(count)]
+
+
+def placement_run(ids, lead, depth, windows=WORST_WINDOWS, observer=None):
+    """One Dispatch run with preload registers and flush, out_ready high, N_LANES = 6, D = 7."""
+    feed = model.full_feed_positions(windows + 2)
+    dispatch = model.Dispatch(WORST_LANES, lead, depth, WORST_DELAY, open_tracker(id_mask(ids)),
+                              out_ready=np.ones(len(feed), dtype=bool))
+    dispatch.observer = observer
+    return dispatch.run(feed, windows)
+
+
+def lead_bound(count, delay=WORST_DELAY):
+    """Least lead for count ids at the end of the order when every lane starts on the window's first clock:
+    L - D >= 2 floor((count - 1) / 6) + 9."""
+    return delay + 2 * ((count - 1) // 6) + 9
+
+
+def depth_bound(lead, delay=WORST_DELAY, count=768):
+    """Least queue depth for count ids at the start of the order. The last job reaches the queue in clock
+    T = count - 1 - (L - D) of the window; by then 6 ceil(T / 8) jobs have started and min((T - 1) mod 8, 6)
+    next-job registers are loaded again, and the other jobs wait in the queue."""
+    last = count - 1 - (lead - delay)
+    return count - WORST_LANES * -(-last // model.LANE_CLOCKS) - min((last - 1) % model.LANE_CLOCKS, WORST_LANES)
+
+
+def _served(arguments):
+    steps, lead, depth = arguments
+    ids = [model.sweep_id(step % model.FFT_SIZE, model.sweep_rotation(WORST_WINDOW)) for step in steps]
+    result = placement_run(ids, lead, depth)
+    return int(result.starts[WORST_WINDOW]), int(result.max_occupancy)
+
+
+def _map(function, jobs, processes):
+    if processes <= 1:
+        return [function(job) for job in jobs]
+    with Pool(processes) as pool:
+        return pool.map(function, jobs, chunksize=16)
+
+
+def end_block_leads(counts, leads, ends, processes=PROCESSES):
+    """{(count, first): least lead} for count ids on consecutive steps that end at each step of ends in window 2.
+    The least lead is the first of leads from which every larger one in leads serves all count ids."""
+    keys = [(count, end - count + 1, lead) for count in counts for end in ends for lead in leads]
+    jobs = [(list(range(first, first + count)), lead, UNBOUNDED) for count, first, lead in keys]
+    served = _map(_served, jobs, processes)
+    passed = {}
+    for (count, first, lead), (starts, _) in zip(keys, served):
+        passed.setdefault((count, first), {})[lead] = starts == count
+    least = {}
+    for key, by_lead in passed.items():
+        good = [lead for lead in leads if all(by_lead[other] for other in leads if other >= lead)]
+        least[key] = good[0] if good else None
+    return least
+
+
+def random_placements(rng, count, lead, delay=WORST_DELAY):
+    """Placements near the worst for the lead: a block that ends at or near step 1023 and up to 12 single ids
+    before it (half of them near the step that reaches dispatch on the window's first clock), sometimes with
+    holes in the block."""
+    placements = []
+    for _ in range(count):
+        total = int(rng.integers(730, 769))
+        singles = int(rng.integers(0, 13))
+        end_gap = int(rng.integers(0, 4)) if rng.random() < 0.3 else 0
+        holes = int(rng.integers(0, 6)) if rng.random() < 0.4 else 0
+        block_first = model.FFT_SIZE - end_gap - (total - singles) - holes
+        block = np.arange(block_first, model.FFT_SIZE - end_gap)
+        if holes:
+            block = np.sort(rng.choice(block, total - singles, replace=False))
+        early = rng.choice(np.arange(0, block_first), singles, replace=False) if singles else np.array([], int)
+        if singles and rng.random() < 0.5:
+            low = max(0, lead - delay - 12)
+            high = min(block_first, lead - delay + 40)
+            if high - low >= singles:
+                early = rng.choice(np.arange(low, high), singles, replace=False)
+        placements.append(sorted(int(step) for step in np.concatenate([early, block])))
+    return placements
+
+
+def random_queue_placements(rng, count):
+    """Placements near the worst for the queue: a block that starts at or near step 0, sometimes with holes, and up
+    to 12 single ids after it."""
+    placements = []
+    for _ in range(count):
+        total = int(rng.integers(730, 769))
+        singles = int(rng.integers(0, 13))
+        start = int(rng.integers(0, 4)) if rng.random() < 0.3 else 0
+        holes = int(rng.integers(0, 6)) if rng.random() < 0.4 else 0
+        block = np.arange(start, start + total - singles + holes)
+        if holes:
+            block = np.sort(rng.choice(block, total - singles, replace=False))
+        rest = np.arange(block[-1] + 1, model.FFT_SIZE)
+        late = rng.choice(rest, singles, replace=False) if singles else np.array([], int)
+        placements.append(sorted(int(step) for step in np.concatenate([block, late])))
+    return placements
+
+
+def random_search(lead, depth, count, seed=WORST_SEED, processes=PROCESSES, queue=False):
+    """(placements run, placements with a job not started in window 2, largest queue occupancy met)."""
+    rng = np.random.default_rng(seed)
+    placements = random_queue_placements(rng, count) if queue else random_placements(rng, count, lead)
+    served = _map(_served, [(steps, lead, depth) for steps in placements], processes)
+    short = [steps for steps, (starts, _) in zip(placements, served) if starts < len(steps)]
+    return len(placements), short, max(peak for _, peak in served)
+
+
+def _two_windows(arguments):
+    first, count, lead = arguments
+    best = [0, None]
+
+    def watch(clock, current, queue, next_job, full, free_clock):
+        later = sum(1 for job in queue if job.window > current)
+        if later and len(queue) > later and len(queue) > best[0]:
+            best[0] = len(queue)
+            best[1] = (clock, len(queue) - later, later)
+
+    result = placement_run(step_ids(first, count, WORST_WINDOW + 1), lead, UNBOUNDED, WORST_WINDOWS + 1, watch)
+    return first, count, best[0], best[1], int(result.max_occupancy)
+
+
+def two_window_peaks(lead, counts=(700, 740, 768), processes=PROCESSES):
+    """For fixed sets of consecutive steps under the rotation, the largest queue that holds jobs of two windows,
+    as (first step in window 3, count, occupancy, (clock, jobs of the open window, jobs of the next), peak)."""
+    jobs = [(first, count, lead) for count in counts for first in range(0, model.FFT_SIZE, 16)]
+    return sorted(_map(_two_windows, jobs, processes), key=lambda row: -row[2])
+
+
+def dense_starts(lead, depth, count, first, windows=DENSE_WINDOWS):
+    """Starts of windows 1 to windows - 1 for a dense run of tests/top/dense (ids of steps first.. in window 1)."""
+    result = placement_run(step_ids(first, count, 1), lead, depth, windows + 1)
+    counted = slice(1, windows)
+    return result.starts[counted].tolist(), result.full_drops[counted].tolist(), result.late_drops[counted].tolist()
+
+
+def random_set_shortfalls(lead, depth, sets=400, windows=12, seed=12345):
+    """dispatch_counts (no preload registers) on random sets of 768: windows with fewer than 768 starts."""
+    rng = np.random.default_rng(seed)
+    masks = np.zeros((sets, model.BURSTS), dtype=bool)
+    for index in range(sets):
+        masks[index, rng.choice(model.BURSTS, 768, replace=False)] = True
+    rotations = rng.integers(0, model.HALF_SIZE, sets)
+    starts, refused, _ = model.dispatch_counts(masks, WORST_LANES, lead, depth, WORST_DELAY, rotations,
+                                               model.full_feed_positions(windows + 1), windows)
+    counted = starts[:, 1:]
+    return int((counted < 768).sum()), counted.size, int(counted.min()), int(refused[:, 1:].sum())
+
+
+def worst_main(arguments):
+    began = time.time()
+    processes = arguments.processes
+    print(f"N_LANES = {WORST_LANES}, D = {WORST_DELAY}, full feed, out_ready high; chan_model.Dispatch with the "
+          f"preload registers and flush unless stated. Placements are steps of window {WORST_WINDOW}.")
+    print()
+    leads = tuple(range(262, 276))
+    least = end_block_leads(range(750, 769), leads, range(1015, 1024), processes)
+    worst = max(value for value in least.values() if value is not None)
+    rows = [(count, first, first + count - 1, lead_bound(count), least[(count, first)])
+            for (count, first) in sorted(least) if first + count - 1 == 1023 and count % 6 in (0, 1)]
+    print("Consecutive ids at the end of the order: least L (every larger L up to 275 serves them)")
+    print_table(("ids", "first step", "last step", "L, lanes in step", "L, model"), rows)
+    print(f"largest least L over {len(least)} blocks of 750 to 768 ids ending at steps 1015 to 1023: {worst}, at "
+          + ", ".join(f"{count} ids from step {first}" for (count, first), value in sorted(least.items())
+                      if value == worst))
+    print()
+    rows = []
+    for lead in (47, 263, 265, 270, MEND_LEAD, 280):
+        result = placement_run(step_ids(0, 768, WORST_WINDOW), lead, UNBOUNDED)
+        rows.append((lead, lead - WORST_DELAY, int(result.max_occupancy), depth_bound(lead),
+                     int(result.starts[WORST_WINDOW])))
+    print("768 ids at steps 0 to 767: largest queue occupancy that a job meets; Q must exceed it")
+    print_table(("L", "L - D", "occupancy, model", "Q from the formula", "starts"), rows)
+    print()
+    run, short, peak = random_search(MEND_LEAD, UNBOUNDED, arguments.worst_count, processes=processes)
+    print(f"random placements near the worst at L = {MEND_LEAD}: {run} run, {len(short)} with a job not started, "
+          f"largest occupancy {peak} (seed {WORST_SEED})")
+    run, queue_short, queue_peak = random_search(MEND_LEAD, UNBOUNDED, arguments.worst_count // 2,
+                                                 processes=processes, queue=True)
+    print(f"random placements near the worst for the queue at L = {MEND_LEAD}: {run} run, {len(queue_short)} with a "
+          f"job not started, largest occupancy {queue_peak} (seed {WORST_SEED})")
+    print()
+    peaks = two_window_peaks(MEND_LEAD, processes=processes)
+    first, count, occupancy, where, single = peaks[0]
+    print(f"fixed sets under the rotation at L = {MEND_LEAD}, {len(peaks)} placements: the largest queue that holds "
+          f"jobs of two windows is {occupancy} ({where[1]} of the open window and {where[2]} of the next, in clock "
+          f"{where[0] - (WORST_WINDOW + 1) * model.FFT_SIZE} of window {WORST_WINDOW}), for {count} "
+          f"ids from step {first} in window {WORST_WINDOW + 1}; that run's largest occupancy is {single}")
+    print()
+    rows = []
+    for lead, depth in ((SWEEP_LEAD, QUEUE_DEPTH), (MEND_LEAD, MEND_DEPTH)):
+        for count, first in DENSE_RUNS:
+            starts, refused, late = dense_starts(lead, depth, count, first)
+            rows.append((lead, depth, count, first, ",".join(map(str, starts)), sum(refused), sum(late)))
+    print("The dense runs of tests/top/dense, windows 1 to 11")
+    print_table(("L", "Q", "ids", "first step", "starts per window", "refused", "late"), rows)
+    print()
+    rows = []
+    for lead, depth in ((SWEEP_LEAD, QUEUE_DEPTH), (MEND_LEAD, MEND_DEPTH)):
+        short_windows, windows, lowest, refused = random_set_shortfalls(lead, depth)
+        rows.append((lead, depth, f"{short_windows} of {windows}", lowest, refused))
+    print("400 random sets of 768 (default_rng(12345)), dispatch_counts, 12 windows")
+    print_table(("L", "Q", "windows short", "fewest starts", "refused"), rows)
+    print()
+    failures = sizing_failures(MEND_LEAD, MEND_DEPTH, lane_counts=(WORST_LANES,), delays=(WORST_DELAY,),
+                               processes=processes)
+    print(f"the cases of the sizing run, full feed and gap feeds, at L = {MEND_LEAD}, Q = {MEND_DEPTH}, "
+          f"N_LANES = {WORST_LANES}, D = {WORST_DELAY}: {len(failures)} failures {failures}")
+    print(f"run time {time.time() - began:.0f} s")
+    start_peak = int(placement_run(step_ids(0, 768, WORST_WINDOW), MEND_LEAD, UNBOUNDED).max_occupancy)
+    served = worst <= MEND_LEAD and not short + queue_short + failures
+    return 0 if served and max(peak, queue_peak, start_peak, occupancy) < MEND_DEPTH else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description="Size the sweep lead and the job queue.")
     parser.add_argument("--processes", type=int, default=PROCESSES)
@@ -509,11 +739,17 @@ def main():
     parser.add_argument("--patterns", type=Path, default=None,
                         help="with --backpressure: the bench's patterns file "
                              "(default tests/cases/dispatch/patterns.txt)")
+    parser.add_argument("--worst", action="store_true",
+                        help="the worst placements of up to 768 open ids in the sweep order, and the sizing that "
+                             "serves them")
+    parser.add_argument("--worst-count", type=int, default=4000, help="with --worst: random placements to run")
     parser.add_argument("--compare", type=Path, default=None,
                         help="with --backpressure: a bench log whose DISPATCH lines are compared with the model")
     arguments = parser.parse_args()
     if arguments.backpressure:
         return backpressure_main(arguments)
+    if arguments.worst:
+        return worst_main(arguments)
     began = time.time()
     cases = sizing_cases()
 

@@ -1117,6 +1117,90 @@ def test_eco3_never_drops_more_jobs_than_eco(pressure_tables):
 
 
 
+# WORST PLACEMENTS IN THE SWEEP ORDER
+# Requirements: "6 lanes serve 768 bursts per 1,024-clock block", for any set of ids.
+SIZING_MISS = ("listed miss: with SWEEP_LEAD = 47 and QUEUE_DEPTH = 52 the sweep as built does not serve every "
+               "placement of 768 open ids (Specification, Size and sizing), and the RTL keeps these values")
+
+
+def served(first, count, lead, depth):
+    result = size_queue.placement_run(size_queue.step_ids(first, count, size_queue.WORST_WINDOW), lead, depth)
+    return result.starts[1:size_queue.WORST_WINDOWS].tolist(), result
+
+
+@pytest.mark.xfail(strict=True, reason=SIZING_MISS + ": 768 ids at the end of the order need L - D >= 263")
+def test_ids_at_the_end_of_the_order_are_served_at_the_chosen_sizing():
+    starts, _ = served(256, 768, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH)
+    assert starts[size_queue.WORST_WINDOW - 1] == 768
+
+
+@pytest.mark.xfail(strict=True, reason=SIZING_MISS + ": 768 ids at the start of the order need Q >= 385 at L = 272")
+def test_ids_at_the_start_of_the_order_are_served_at_the_chosen_sizing():
+    starts, result = served(0, 768, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH)
+    assert starts[size_queue.WORST_WINDOW - 1] == 768 and result.full_drops.sum() == 0
+
+
+@pytest.mark.xfail(strict=True, reason=SIZING_MISS + ": 762 ids from step 262 need L - D >= 265")
+def test_762_ids_from_step_262_are_served_at_the_chosen_sizing():
+    starts, _ = served(262, 762, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH)
+    assert starts[size_queue.WORST_WINDOW - 1] == 762
+
+
+@pytest.mark.xfail(strict=True, reason=SIZING_MISS + ": the dense runs of tests/top/dense start 254 to 284 of "
+                                                     "307 and 598 to 630 of 768 windows a block")
+def test_dense_runs_are_served_at_the_chosen_sizing():
+    for count, first in size_queue.DENSE_RUNS:
+        starts, _, _ = size_queue.dense_starts(size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, count, first)
+        assert starts == [count] * (size_queue.DENSE_WINDOWS - 1), (count, starts)
+
+
+@pytest.mark.xfail(strict=True, reason=SIZING_MISS + ": 13 of 4,400 windows of 400 random sets start fewer than "
+                                                     "768 jobs")
+def test_random_sets_of_768_are_served_at_the_chosen_sizing():
+    short, _, _, _ = size_queue.random_set_shortfalls(size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH)
+    assert short == 0
+
+
+def test_dense_runs_give_the_top_level_bench_figures_at_the_chosen_sizing():
+    starts = [size_queue.dense_starts(size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, count, first)[0]
+              for count, first in size_queue.DENSE_RUNS]
+    assert starts[0] == [254] + [284] * 10
+    assert starts[1] == [625, 626, 626, 616, 607, 598, 629, 630, 630, 630, 630]
+
+
+def test_mend_sizing_serves_the_worst_placements():
+    for first, count in ((256, 768), (0, 768), (262, 762), (263, 761), (128, 768)):
+        starts, result = served(first, count, size_queue.MEND_LEAD, size_queue.MEND_DEPTH)
+        assert starts == [count] * 3, (first, count)
+        assert result.full_drops.sum() == 0 and result.late_drops.sum() == 0
+    for count, first in size_queue.DENSE_RUNS:
+        starts, refused, late = size_queue.dense_starts(size_queue.MEND_LEAD, size_queue.MEND_DEPTH, count, first)
+        assert starts == [count] * (size_queue.DENSE_WINDOWS - 1) and sum(refused) == sum(late) == 0
+    short, windows, _, refused = size_queue.random_set_shortfalls(size_queue.MEND_LEAD, size_queue.MEND_DEPTH)
+    assert (short, windows, refused) == (0, 4400, 0)
+
+
+def test_mend_sizing_is_the_least_for_its_worst_placements():
+    starts, _ = served(262, 762, size_queue.MEND_LEAD - 1, size_queue.MEND_DEPTH)
+    assert starts[size_queue.WORST_WINDOW - 1] < 762
+    _, result = served(0, 768, size_queue.MEND_LEAD, size_queue.MEND_DEPTH - 1)
+    assert result.full_drops[size_queue.WORST_WINDOW] > 0
+
+
+def test_lead_bound_for_lanes_in_step_at_768_ids():
+    lead = size_queue.lead_bound(768)
+    assert lead == 270
+    assert served(256, 768, lead, size_queue.UNBOUNDED)[0][size_queue.WORST_WINDOW - 1] == 768
+    assert served(256, 768, lead - 1, size_queue.UNBOUNDED)[0][size_queue.WORST_WINDOW - 1] < 768
+
+
+def test_depth_bound_is_the_model_occupancy_plus_one():
+    for lead in (47, 150, 263, 270, size_queue.MEND_LEAD, 281):
+        _, result = served(0, 768, lead, size_queue.UNBOUNDED)
+        assert result.max_occupancy + 1 == size_queue.depth_bound(lead), lead
+    assert size_queue.depth_bound(size_queue.MEND_LEAD) == size_queue.MEND_DEPTH
+
+
 # THE BENCH'S PATTERNS
 def test_bench_patterns_file_reads_and_aligns_with_the_windows():
     patterns = size_queue.read_bench_patterns()
