@@ -249,6 +249,37 @@ eco-diff-copies-check:
 		--changes $(BUILD)/eco_diff_copies/bad.changes --report $(BUILD)/eco_diff_copies/bad.rpt 2> $(BUILD)/eco_diff_copies/bad.log
 	grep -Fx "clock gate copy u_gate.u_cell_c1: its GATE differs from that of u_gate.u_cell" $(BUILD)/eco_diff_copies/bad.log
 
+# DENSE ID SETS
+# tests/top/dense opens 307 and then 768 ids on consecutive sweep steps and counts the beats of each block. At
+# SWEEP_LEAD = 47 and QUEUE_DEPTH = 52 blocks get fewer beats than open ids (Size and sizing (draft), Sizing), a listed
+# miss: dense-miss passes only when the bench fails that way on DENSE_MISS_RTL and in no other way. dense-mend runs the
+# bench on a copy with the lead and depth that serve every placement (tests/cases/sizing/mend_lead_depth.patch), where
+# it passes.
+DENSE_MISS_RTL ?= rtl
+DENSE_MEND := $(BUILD)/dense_mend
+
+.PHONY: dense-miss dense-mend
+
+TEST_OTHER_PARTS += dense-miss dense-mend
+test-checks: dense-miss dense-mend
+
+dense-miss:
+	@mkdir -p $(BUILD)
+	DENSE_RTL=$(abspath $(DENSE_MISS_RTL)) DENSE_BUILD=$(BUILD)/top_dense bash tests/top/dense/run.sh > $(BUILD)/top_dense.log 2>&1; status=$$?; cat $(BUILD)/top_dense.log; \
+		[ $$status -ne 0 ] && [ $$(grep -c "^DENSE " $(BUILD)/top_dense.log) -eq 2 ] \
+		&& grep -q "^BENCH FAIL: block [0-9]* has [0-9]* beats, due 307" $(BUILD)/top_dense/run_307.log \
+		&& grep -q "^BENCH FAIL: block [0-9]* has [0-9]* beats, due 768" $(BUILD)/top_dense/run_768.log \
+		&& ! grep -h "^BENCH FAIL" $(BUILD)/top_dense/run_307.log $(BUILD)/top_dense/run_768.log \
+			| grep -v "^BENCH FAIL: block [0-9]* has [0-9]* beats, due \|^BENCH FAIL: [0-9]* failures" \
+		|| { echo "dense-miss: FAIL (the bench did not show only the known miss; log $(BUILD)/top_dense.log)"; exit 1; }
+	@echo "dense-miss: the known miss is seen: blocks with fewer beats than open ids at SWEEP_LEAD = 47, QUEUE_DEPTH = 52"
+
+dense-mend:
+	rm -rf $(DENSE_MEND) && mkdir -p $(DENSE_MEND)
+	cp -r rtl $(DENSE_MEND)/
+	patch -p1 --fuzz=0 --batch -d $(DENSE_MEND) -i $(CURDIR)/tests/cases/sizing/mend_lead_depth.patch
+	DENSE_RTL=$(CURDIR)/$(DENSE_MEND)/rtl DENSE_BUILD=$(CURDIR)/$(DENSE_MEND)/build bash tests/top/dense/run.sh
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/macros $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/finish $(BUILD)/scan_flush \
 		$(BUILD)/xcheck $(BUILD)/unit_cfg $(BUILD)/unit_fft $(BUILD)/unit_lanes $(BUILD)/unit_tracker $(BUILD)/unit_out $(BUILD)/bad $(BUILD)/mutants $(BUILD)/views
