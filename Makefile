@@ -258,7 +258,7 @@ eco-diff-copies-check:
 DENSE_MISS_RTL ?= rtl
 DENSE_MEND := $(BUILD)/dense_mend
 
-.PHONY: dense-miss dense-mend
+.PHONY: dense-miss dense-mend dispatch-size
 
 TEST_OTHER_PARTS += dense-miss dense-mend
 test-checks: dense-miss dense-mend
@@ -279,6 +279,18 @@ dense-mend:
 	cp -r rtl $(DENSE_MEND)/
 	patch -p1 --fuzz=0 --batch -d $(DENSE_MEND) -i $(CURDIR)/tests/cases/sizing/mend_lead_depth.patch
 	DENSE_RTL=$(CURDIR)/$(DENSE_MEND)/rtl DENSE_BUILD=$(CURDIR)/$(DENSE_MEND)/build bash tests/top/dense/run.sh
+
+# chan_dispatch alone at the RTL's queue depth and at the depth that serves every placement: cells and registers
+DISPATCH_DEPTHS := 52 385
+
+dispatch-size:
+	@mkdir -p $(BUILD)/dispatch_size
+	for depth in $(DISPATCH_DEPTHS); do \
+	  $(SYNTH_MODULE) chan_dispatch $(SLOW_LIB) tests/cases/sizing/chan_dispatch.sdc $(BUILD)/dispatch_size/q$$depth.v \
+	    $(BUILD)/dispatch_size/q$$depth.log -G N_LANES=6 -G QUEUE_DEPTH=$$depth rtl/chan_dispatch.sv || exit 1; \
+	  grep -q "FLOW-040" $(BUILD)/dispatch_size/q$$depth.log || { echo "no cell count in q$$depth.log"; exit 1; }; \
+	  echo "QUEUE_DEPTH $$depth: $$(grep -o '[0-9]* cells, [0-9]* of them registers, area [0-9.]*' $(BUILD)/dispatch_size/q$$depth.log)"; \
+	done
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/macros $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/finish $(BUILD)/scan_flush \
