@@ -26,14 +26,14 @@ A gap in the feed holds the sweep and lengthens the window, so we take the full 
 The gap-feed cases of ``model/size_queue.py`` (contiguous, random and strided sets of 768, two seeds) also pass at L = 272 and Q = 385, for N_LANES = 6 and D = 7.
 
 Each id's step falls by 42 from one window to the next.
-The step of id {h, s[0]} in window R is 2 (21 (h - R) mod 512) + s[0], since 317 x 21 = 6,657 = 13 x 512 + 1.
+The step of id {h, b} in window R is 2 (21 (h - R) mod 512) + b, since 317 x 21 = 6,657 = 13 x 512 + 1.
 So a fixed set of ids keeps its placement from window to window, shifted 42 steps earlier modulo 1,024.
 A set on consecutive steps stays on consecutive steps in every window.
 
 Lead: ids at the end of the order
 ---------------------------------
 
-The lead is bound by n ids on steps 1024 - n to 1023, since every job then arrives as late as any placement of n ids allows.
+The lead is bound by n ids on steps 1024 - n to 1023, where every job arrives as late as any placement of n ids allows.
 Job k arrives in clock 1024 - n + k - (L - D), one job a clock.
 If every lane started in step, job k = 6j + r would start in clock 8j, or 2 clocks after it arrives where that is later, and the last job must start by clock 1016:
 
