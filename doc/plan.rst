@@ -379,7 +379,7 @@ N_LANES is set within 2 to 7 to the value whose synthesis comes nearest 90,000 c
 With the transform's delay lines gated, synthesis gives 83,844 cells at N_LANES = 5 (run 3, 5,940 a lane) and 89,887 at N_LANES = 6 (run 4).
 So N_LANES = 6.
 The base's netlist holds 91,659 cells and 22,956 registers (run 33).
-With 6 lanes the block serves 768 windows per 1,024-clock block, 128 per lane.
+With 6 lanes the block starts at most 768 windows per 1,024-clock block, 128 per lane.
 
 The sweep lead L and the queue depth Q come from ``model/size_queue.py``, which runs a clock-level model of the sweep, queue, next-job registers and lanes at a full feed and with gaps.
 It takes 768 contiguous ids, 16 random sets of 768, 768 strided ids (id[2:0] in 0 to 5), all 1,024 ids, 8 adjacent ids and one lone burst over 2,048 blocks.
@@ -396,6 +396,40 @@ The model's dispatch rules are those of the RTL:
 
 These are the rules of the base and the ECO revision, with ``out_ready`` high.
 The third revision keeps L and Q, since a full lane's empty register still takes a load when no lane is free.
+
+Worst placement
+~~~~~~~~~~~~~~~
+
+L = 47 and Q = 52 do not serve every set of 768 open ids.
+The sets above never put 768 ids on consecutive steps of one window, since the stride 317 spreads such sets over the order.
+A set on consecutive steps stays on consecutive steps in every window: the step of id {h, b} in window R is 2 (21 (h - R) mod 512) + b, since 317 x 21 = 13 x 512 + 1, so each id's step falls by 42 from one window to the next.
+
+``python3 model/size_queue.py --worst`` runs ``chan_model.Dispatch`` (with the preload registers and the flush) over placements of up to 768 open ids in the sweep order at a full feed:
+
+* Lead: n ids on the last n steps arrive as late as any placement of n ids allows. With every lane starting in step, the last start at clock 1016 needs L - D >= 2 floor((n - 1) / 6) + 9, 263 at n = 768. The load rule (one job a clock to the lowest empty next-job register) can hold a lane up to 7 clocks late, and the model's worst blocks, 761 ids from step 263 and 762 ids from step 262, need L - D >= 265, so L >= 272.
+* Queue: 768 ids on steps 0 to 767 arrive as early as any placement allows. The last job, in clock T = 767 - (L - D), finds 768 - 6 ceil(T / 8) - min((T - 1) mod 8, 6) jobs waiting, about 186 + 0.75 (L - D), so Q >= 385 at L = 272.
+* Two windows share the queue from clock 1024 - (L - D) to the flush; over fixed sets of 700 to 768 ids on consecutive steps the largest sum is 250 at L = 272, under one window's 384.
+
+The lead bound comes from a search over kinds of placement (171 blocks at the end of the order and 4,000 random placements near them), not from a proof.
+
+=====  ==========  =======================================================  ===================
+ids    first step  beats of blocks 1 to 11 at L = 47, Q = 52                model: refused, late
+=====  ==========  =======================================================  ===================
+307    717         254, then 284 in each block                              253, 30
+768    466         625, 626, 626, 616, 607, 598, 629, 630, 630, 630, 630    1,412, 189
+=====  ==========  =======================================================  ===================
+
+``tests/top/dense`` gives these beats on the RTL (``make dense-miss``, which passes only when the bench fails in this way), and all the beats at L = 272 and Q = 385 on a copy (``make dense-mend``).
+On 400 random sets of 768 ids (numpy ``default_rng(12345)``, rotation starts ``integers(0, 512, 400)``, 12 windows), ``dispatch_counts`` starts fewer than 768 jobs in 13 of 4,400 windows at L = 47 and Q = 52 (763 to 767 starts), and in none at L = 272 and Q = 385.
+
+The sizing that serves these placements does not fit the block:
+
+* ``chan_dispatch`` alone maps to 6,536 cells at Q = 52 and 40,767 at Q = 385 (``make dispatch-size``), about 103 cells an entry, since each entry holds an id, a base, a parity and a valid bit and compares its id with each report.
+* The base at L = 272 and Q = 385 synthesizes to 116,810 cells, 30% over the planned 90,000.
+* Its floorplan at 52% starting utilization (Floorplan) takes a die of 3,648.72 x 1,824.36 um, 6.66 mm2, over the locked outline of at most 5.87 mm2. In the frozen outline its cells would start at 69% of the core less the macros.
+
+So the design keeps L = 47 and Q = 52, and 768 open ids are served in every block only for the placements above; the worst placements stand open.
+A sweep that yields only open ids (a shadow of the 1,024 open bits, a pointer and a search per memory) would need a queue of about 16 to 24 entries with back-pressure on the sweep, and about 11,000 cells; it changes the clock of each sweep visit, which Interface, Reports, and the top-level bench's sweep timing rest on.
 
 Floorplan
 ---------
