@@ -112,7 +112,7 @@ A request dropped before ``cfg_ack`` rises:
 Resets at the register port:
 
 * ``rst_core_n`` while ``cfg_ack`` is low: ``cfg_ack`` does not rise at a ``clk_cfg`` edge after ``rst_core_n`` falls, and stays low until the core leaves reset and performs a request again.
-* ``rst_core_n`` while ``cfg_ack`` is high: ``cfg_ack`` falls at the third ``clk_cfg`` edge at the latest, and ``cfg_rdata`` keeps the value captured when ``cfg_ack`` rose.
+* ``rst_core_n`` while ``cfg_ack`` is high: ``cfg_ack`` falls at once, and ``cfg_rdata`` keeps the value captured when ``cfg_ack`` rose.
 * After ``rst_core_n``, a request that the host still holds is performed again on the reset values, also when the core performed it before the reset, and ``cfg_ack`` rises for that access with its read data.
 * A request raised while ``rst_cfg_n`` is low is performed by the core and acknowledged after the reset.
 * ``rst_cfg_n``: ``cfg_ack`` and ``cfg_rdata`` clear. A core access already started completes once and is not repeated. If the host still holds ``cfg_req`` after the reset, ``cfg_ack`` rises again with the same read data.

@@ -229,13 +229,13 @@ The level is synchronized back by two ``clk_cfg`` flops.
 The handshake between ``chan_cfg`` and ``chan_regs`` is therefore four-phase as well, and every request taken is performed exactly once, also when the host drops it.
 ``cfg_ack`` rises at the edge at which the acknowledge is seen if the host still holds the request, and falls at the first edge at which ``cfg_req`` is low.
 A request dropped before that edge gets no acknowledge.
-``cfg_ack`` and ``cfg_rdata`` are ``clk_cfg`` registers, so ``cfg_ack`` changes only at a ``clk_cfg`` edge.
+``cfg_ack`` and ``cfg_rdata`` are ``clk_cfg`` registers, so ``cfg_ack`` rises only at a ``clk_cfg`` edge; either reset clears it at once.
 ``cfg_rdata`` captures the held read data in the edge at which ``cfg_ack`` rises.
 
 ``rst_core_n`` enters ``clk_cfg`` twice:
 
-* Through a ``chan_rst_sync`` of its own, which clears the request registers and the acknowledge synchronizer at once. ``cfg_ack`` therefore does not rise at a ``clk_cfg`` edge after ``rst_core_n`` falls, and a request that the host still holds is taken again after the reset. The reset values of ``req_we`` and ``req_addr`` make a read of ID, so a ``clk_core`` edge between this clear and the core's own reset can only perform a read of ID.
-* Through a two-flop synchronizer whose output clears ``cfg_ack`` synchronously, within three ``clk_cfg`` edges.
+* Through a ``chan_rst_sync`` of its own, which clears the request registers, the acknowledge synchronizer and ``cfg_ack`` at once. ``cfg_ack`` therefore does not rise at a ``clk_cfg`` edge after ``rst_core_n`` falls, and a request that the host still holds is taken again after the reset. The reset values of ``req_we`` and ``req_addr`` make a read of ID, so a ``clk_core`` edge between this clear and the core's own reset can only perform a read of ID.
+* Through a two-flop synchronizer (``core_ready``) that holds ``cfg_ack`` low until the core has left reset.
 
 ``rst_cfg_n`` clears ``cfg_ack``, ``cfg_rdata`` and the acknowledge synchronizer, but not the request registers.
 A request that the core has performed is therefore not taken again after ``rst_cfg_n``, and one in the crossing completes.

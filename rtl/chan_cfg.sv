@@ -102,13 +102,13 @@ module chan_cfg (
 
   // ACKNOWLEDGE AND READ DATA
   // cfg_ack rises when the core's acknowledge of a request that the host still holds is seen, and again after
-  // rst_cfg_n for a request already acknowledged and still held. Once high it depends only on cfg_req and
-  // core_ready, so the core reset's asynchronous clear of the request registers does not reach its fall.
+  // rst_cfg_n for a request already acknowledged and still held. Either reset clears it at once, so it cannot
+  // rise at a clk_cfg edge that the core reset's clear of the request registers reaches.
   assign ack_next = core_ready & cfg_req & (cfg_ack | (held & (~req_open | ack_done)));
   assign ack_rise = ack_next & ~cfg_ack;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge ack_rst_n) begin
+    if (!ack_rst_n)
       cfg_ack <= 1'b0;
     else
       cfg_ack <= ack_next;

@@ -251,9 +251,9 @@ module chan_cfg_tb;
   always @(posedge rst_core_n)
     last_core_rise = $realtime;
 
-  // cfg_ack and cfg_rdata move only at clk_cfg edges, except when rst_cfg_n clears them
+  // cfg_ack and cfg_rdata move only at clk_cfg edges, except when a reset clears them
   always @(cfg_ack) begin
-    if ($realtime != last_cfg_edge && rst_cfg_n)
+    if ($realtime != last_cfg_edge && rst_cfg_n && !(cfg_ack === 1'b0 && !rst_core_n))
       fail($sformatf("cfg_ack changed to %b away from a clk_cfg edge", cfg_ack));
     if (cfg_ack)
       ack_rise_time = $realtime;
@@ -275,8 +275,15 @@ module chan_cfg_tb;
 
   always @(posedge clk_cfg) begin
     #0.5;
-    if (rst_cfg_n && cfg_rdata !== mid_rdata && !(cfg_ack && !mid_ack))
+    if (rst_cfg_n && cfg_rdata !== mid_rdata && !(ack_rise_time == last_cfg_edge && !mid_ack))
       fail("cfg_rdata changed without a rising cfg_ack");
+  end
+
+  // rst_core_n clears cfg_ack at once, so no clk_cfg edge after its fall can see cfg_ack rise
+  always @(negedge rst_core_n) begin
+    #0.1;
+    if ($realtime > 1.0 && cfg_ack !== 1'b0)
+      fail("cfg_ack still high 0.1 ns after rst_core_n fell");
   end
 
   // From the third clk_cfg edge of a core reset on, cfg_ack is low
