@@ -289,3 +289,71 @@ Rows D1 to D11 give its findings.
      - moderate
      - The third revision's text uses the last start clock, defined where it is used.
      - read as written
+
+Output order, register port and dispatch sizing
+-----------------------------------------------
+
+Three changes to ``rtl/`` after the freeze had a review of their own before the layouts of runs 36 to 38 were taken, by a reader who had the requirements, Interface, Specification and the RTL: the start-order grant of ``chan_out`` (commit b593e57), the register port's full handshake (commit 4c43354), and a sizing of L = 272 and Q = 385 for the worst placement of open ids (commit 66164a2, since reverted).
+The reader ran a bench of ``chan_out`` with a lane model (N_LANES 2, 6 and 7, four ``out_ready`` patterns, a core reset in mid-run, with assertions on) and found no fault in the start-order grant: no result out of start order, lost or duplicated, and the worst take edge with ``out_ready`` high at t+32 for N_LANES = 6, against the bound t+37.
+Rows M1 to M10 give its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - At L = 272 and Q = 385 the base synthesizes to 116,810 cells, and its floorplan at 52% takes a die of 6.66 mm2, against the locked outline of at most 5.87 mm2.
+     - serious
+     - The sizing is not taken: the block keeps L = 47 and Q = 52, and the worst placements stand open (Specification, Size and sizing, Worst placement).
+     - ``make dispatch-size``; the floorplan report of the trial (Runs, Output order, register port and dispatch sizing)
+   * - M2
+     - ``eco/eco3/splice_roles.py`` and ``eco/eco3/fill_splice.sv`` hold the widths of the 52-slot queue (6-bit pointers and counts), so at 385 slots the splice would read a count of 64 as empty.
+     - serious at Q = 385
+     - None needed at Q = 52. A change of QUEUE_DEPTH must change both files.
+     - the reader's bench of the splice at counts 63, 64 and 65
+   * - M3
+     - The locked bench times the sweep at a lead of 47, so at L = 272 its ``gaps`` and ``hystsweep`` timing would be 225 positions off, and still pass.
+     - minor at L = 272
+     - None needed at L = 47.
+     - read as written
+   * - M4
+     - The Specification and the model stated L = 47 and Q = 52 while the RTL held 272 and 385.
+     - minor
+     - The RTL holds 47 and 52 again; Specification, Size and sizing, states both sizings and which one is built.
+     - read as written
+   * - M5
+     - The lead bound of 272 comes from a search over kinds of placement, with no margin at that lead, and not from a proof.
+     - note
+     - Specification, Size and sizing, says so.
+     - ``python3 model/size_queue.py --worst``
+   * - M6
+     - A window-m job still queued when window m+1's sweep steps its entry's center takes the stepped base from a later update report of that id.
+     - note
+     - None: Specification, Dispatch, states that a report replaces a waiting job's base with the new entry's base. Interface, Reports, does not state this case; at L = 47 it can meet at most 41 positions of a window.
+     - open
+   * - M7
+     - A request raised while ``rst_cfg_n`` is low is taken and performed before the reset ends, where the requirements ask that no port accept a transfer while the logic behind it is in reset.
+     - minor
+     - None: Interface, Register port, states this behaviour, which the base had before the change (the core took ``cfg_req`` directly). It stands open.
+     - the reader's bench of ``chan_cfg`` (a CTRL write performed at 2,284 ns, ``rst_cfg_n`` released at 2,423 ns)
+   * - M8
+     - ``rst_core_n`` falling within the setup time of the ``clk_cfg`` edge at which ``cfg_ack`` would rise clears ``held``, ``req_open`` and ``ack_seen`` asynchronously into ``cfg_ack``'s next state, which can then resolve high after the reset fell.
+     - minor
+     - Either reset clears ``cfg_ack`` at once (``chan_cfg``, commit 38272e9); Interface, Register port, says that ``cfg_ack`` falls at once.
+     - register port unit bench: ``cfg_ack`` low 0.1 ns after each fall of ``rst_core_n`` (fails on the previous ``chan_cfg``)
+   * - M9
+     - "Falls at the third ``clk_cfg`` edge at the latest" could be the fourth, where the core-ready synchronizer resolves high.
+     - note
+     - Gone with M8: ``cfg_ack`` falls at once.
+     - as M8
+   * - M10
+     - The header comments of ``tb/gibsons_chan_tb.sv`` still describe the round-robin grant.
+     - note
+     - None: the file is locked.
+     - open
+
