@@ -181,6 +181,16 @@ On the RTL of ``8db6cc3``, before the register port change, all 4 seeds of all t
 * ``cfg_ack rose at clk_cfg edge 2 while rst_core_n is low``
 * ``read of 0f held over a core reset at 55.5 ns of its request: reads 00001908, reset value 00007fff``
 
+Dense bench
+-----------
+
+``make dense-miss`` runs ``tests/top/dense`` on the base's RTL.
+The bench opens ids on consecutive steps of window 1's sweep (Specification, Sweep) before the feed, 307 ids from step 717 and 768 ids from step 466, sends no report after them, feeds case ``tones`` at one sample every two clocks with ``out_ready`` high, and counts the beats of blocks 1 to 11.
+It fails when a block has fewer beats than open ids.
+At L = 47 and Q = 52 it fails in both runs (254, then 284 beats of 307; 598 to 630 of 768), and ``make dense-miss`` passes only when it fails in exactly that way, so the known miss of Specification, Size and sizing, Worst placement, stays in ``make test``.
+``make dense-mend`` runs the same bench on a copy of ``rtl/`` with L = 272 and Q = 385 (``tests/cases/sizing/mend_lead_depth.patch``), where every block gets all its beats.
+
+
 Four-state check
 ----------------
 
@@ -281,7 +291,7 @@ Test command
 It starts two makes side by side:
 
 * The flow make (``-j3``) runs ``test-flow`` (the early check, the layout checks, both equivalence proofs and ``make check-floorplan`` on the base), ``make measure-bad`` and ``make check-floorplan-bad``.
-* The other make (``-j4``) runs ``test-function``, ``test-eco-bench``, ``test-eco3-bench``, ``dispatch-after``, ``test-model`` and the remaining checks of the project: ``xcheck``, ``unit-tests``, ``bad-copies``, ``mutant-proofs``, ``gate-copies-check``, ``eco-diff-copies-check``, ``dispatch-before``, ``dispatch-unit`` and ``mutant-proofs-eco3``.
+* The other make (``-j4``) runs ``test-function``, ``test-eco-bench``, ``test-eco3-bench``, ``dispatch-after``, ``test-model`` and the remaining checks of the project: ``xcheck``, ``unit-tests``, ``bad-copies``, ``mutant-proofs``, ``gate-copies-check``, ``eco-diff-copies-check``, ``dispatch-before``, ``dispatch-unit``, ``mutant-proofs-eco3``, ``top-tests``, ``dense-miss`` and ``dense-mend``.
 
 ``make test-checks`` runs the same checks of the project alone.
 ``make scan-flush-bad`` runs in ``make signoff``, with the base's checks, and not in CI.
@@ -335,7 +345,11 @@ The checks marked CI run in ``make test``, and ``make measure-bad`` builds the b
    * - Dispatch probe (CI)
      - ``make dispatch-before``
      - the ECO revision's RTL with the third revision's bench patch, built in ``build/eco3_before``
-     - ``dropped jobs waited while a free lane stood idle``, and more drops than the model's third-revision count in every pattern
+     - ``dropped jobs waited while a free lane stood idle``; no pattern with fewer drops than the model's third-revision count, and more in each pattern that drops jobs
+   * - Dense bench (CI)
+     - ``make dense-miss``, ``make dense-mend``
+     - the RTL at L = 47 and Q = 52, where the worst placements are not served; it passes on a copy at L = 272 and Q = 385
+     - ``BENCH FAIL: block 1 has 254 beats, due 307`` and ``block ... has ... beats, due 768``
    * - Model check of the hand-off views
      - ``make views``, ``make views-bad``
      - the model as written, an exceptions file that sets nothing, and a model with ``clk_core``'s ``max_transition`` at 1.0 ns and ``clk_ft``'s removed (``tests/cases/views/clock_pin_limits.py``)
@@ -402,7 +416,8 @@ Bench and mutants:
   The top-level bench does not check the order of a burst's beats; ``tb/gibsons_chan_tb.sv`` is a locked file.
 * The register port bench (``tests/top/cfgdrop``) reads signals inside ``chan_regs`` to count the core's accesses, so it runs only in ``make top-tests`` and not in sign-off's bench check or on a netlist.
   It drops TRK_ENTRY reads only, with no report or sample traffic, and resets only ``rst_core_n``. Verilator runs it in two states, so an unknown ``cfg_ack`` is not seen.
-* ``make dispatch-before`` fails: with the start-order grant of ``chan_out`` the ECO revision drops no job in the pattern ``bursts`` (0,0,0,0 in the model and on the ECO revision's RTL), as the third revision, so not every pattern drops more jobs on the ECO revision. The other six patterns do (64 jobs in all against 12).
+* With the start-order grant of ``chan_out`` the ECO revision drops no job in the pattern ``bursts`` (0,0,0,0 in the model and on the ECO revision's RTL), as the third revision, so that pattern cannot tell the two rules apart. ``make dispatch-before`` asks that no pattern drop fewer jobs on the ECO revision, that each pattern that drops jobs there drop more, and that the total be more (64 jobs against 12).
+* 768 open ids on the worst placements of the sweep order are not all served at L = 47 and Q = 52 (Specification, Size and sizing, Worst placement). ``make dense-miss`` holds that miss, and the model's tests hold it as strict xfails.
 * The tracker unit bench emulates the lanes and the output FIFO, so its S5 run checks dispatch against that model and not against the RTL of the lanes and ``chan_out``.
 * The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (Design review, Engineering changes, E1 and E4).
 * The idle-lane probe runs only in ``make dispatch-after`` and ``make dispatch-before``.
