@@ -657,8 +657,18 @@ The ECO revision's functional constraints (``constraints/eco_func.sdc``) are the
 RTL freeze
 ----------
 
-``rtl/`` is frozen as of commit 71462a9, the last change to ``rtl/``, and commit 90250f7 declares the freeze.
+``rtl/`` was frozen as of commit 71462a9, and commit 90250f7 declares the freeze.
 From the freeze on, each change to ``rtl/`` names its reason in the commit message: a report, a review finding or a failing test.
+Three changes since then mend function defects in all three revisions, and the base is laid out again from them (run 36):
+
+=======  ================================  ==========================================================================
+commit   unit                              change
+=======  ================================  ==========================================================================
+b593e57  ``chan_out``, ``gibsons_chan``    results taken in the order of their jobs' starts (Output)
+4c43354  ``chan_cfg``, ``chan_regs``       the core request owned by ``chan_cfg``, with a full handshake (Register port)
+38272e9  ``chan_cfg``                      either reset clears ``cfg_ack`` at once (Register port)
+=======  ================================  ==========================================================================
+
 Functional changes are patches applied to a copy (Engineering changes).
 The clock gate copies are made in the layout (Clock gate copies), so ``rtl/`` holds no copy and the patches in ``eco/`` apply to it unchanged.
 
