@@ -155,7 +155,8 @@ TEST_LAYOUT_CORES ?= 8
 # job count, so that the rest cannot hold back the flow's chain from synthesis to GDS, the longest part.
 TEST_FLOW_PARTS := test-flow measure-bad check-floorplan-bad
 TEST_OTHER_PARTS := test-function test-eco-bench test-eco3-bench dispatch-after test-model xcheck unit-tests bad-copies \
-	mutant-proofs gate-copies-check eco-diff-copies-check dispatch-before dispatch-unit mutant-proofs-eco3 top-tests
+	mutant-proofs gate-copies-check eco-diff-copies-check dispatch-before dispatch-unit mutant-proofs-eco3 top-tests \
+	probe probe-bad
 TEST_FLOW_JOBS ?= 3
 TEST_OTHER_JOBS ?= 4
 
@@ -201,7 +202,7 @@ XCHECK = env SIM_FOUR_STATE="$(SIM_FOUR_STATE)" MACRO_DIR=$(MACRO_DIR) bash test
 
 .PHONY: test-checks xcheck unit-tests bad-copies gate-copies-check eco-diff-copies-check
 
-test-checks: xcheck unit-tests bad-copies mutant-proofs measure-bad gate-copies-check eco-diff-copies-check dispatch-before dispatch-unit mutant-proofs-eco3 check-floorplan-bad top-tests
+test-checks: xcheck unit-tests bad-copies mutant-proofs measure-bad gate-copies-check eco-diff-copies-check dispatch-before dispatch-unit mutant-proofs-eco3 check-floorplan-bad top-tests probe probe-bad
 
 xcheck: $(MACRO_LIBS)
 	BUILD_DIR=$(BUILD)/xcheck $(XCHECK)
@@ -247,6 +248,25 @@ top-tests: eco-src eco3-src
 	CFGDROP_DESIGN=$(ECO_SRC)/design.json CFGDROP_BUILD=$(ECO_BUILD)/top_cfgdrop bash tests/top/cfgdrop/run.sh
 	CFGDROP_DESIGN=$(ECO3_BUILD)/src/design.json CFGDROP_BUILD=$(ECO3_BUILD)/top_cfgdrop bash tests/top/cfgdrop/run.sh
 
+# tests/top/probe on the three revisions, and on copies of the RTL with the mutants that it catches, where it has to
+# fail and name the rule broken.
+.PHONY: probe probe-bad
+
+probe: eco-src eco3-src
+	PROBE_BUILD=$(BUILD)/top_probe bash tests/top/probe/run.sh
+	PROBE_DESIGN=$(ECO_SRC)/design.json PROBE_BUILD=$(ECO_BUILD)/top_probe bash tests/top/probe/run.sh
+	PROBE_DESIGN=$(ECO3_BUILD)/src/design.json PROBE_BUILD=$(ECO3_BUILD)/top_probe bash tests/top/probe/run.sh
+
+probe-bad:
+	$(EXPECT_FAIL) $(BUILD)/bad/probe_dispatch_flush_clear tests/cases/mutants/dispatch_flush_clear.patch \
+		"queue slots hold jobs of the closed window in the clock after the flush" env PROBE_FILES="@FILES@" PROBE_BUILD=@BUILD@ bash tests/top/probe/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/probe_lane_gate_en tests/cases/mutants/lane_gate_en.patch \
+		"lane 2 is idle and its clock gate is enabled" env PROBE_FILES="@FILES@" PROBE_BUILD=@BUILD@ bash tests/top/probe/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/probe_butterfly128_write_en tests/cases/mutants/butterfly128_write_en.patch \
+		"u_fft.u_butterfly128.write_en is 1 1 ns after rst_core_n fell" env PROBE_FILES="@FILES@" PROBE_BUILD=@BUILD@ bash tests/top/probe/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/probe_cfg_ack_sync_q tests/cases/mutants/cfg_ack_sync_q_instance.patch \
+		"acknowledge synchronizer holds 01 1 ns after" env PROBE_FILES="@FILES@" PROBE_BUILD=@BUILD@ bash tests/top/probe/run.sh
+
 # The clock gate copies that the equivalence check reads as their gates (tools/equiv_gate_copies.py): a copy whose
 # inputs reach its gate's through repeaters is merged, and one whose enable comes from another net stops the script.
 gate-copies-check:
@@ -271,6 +291,6 @@ eco-diff-copies-check:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/macros $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/finish $(BUILD)/scan_flush \
-		$(BUILD)/xcheck $(BUILD)/unit_cfg $(BUILD)/unit_fft $(BUILD)/unit_lanes $(BUILD)/unit_tracker $(BUILD)/unit_out $(BUILD)/top_stallorder $(BUILD)/top_cfgdrop $(BUILD)/bad $(BUILD)/mutants $(BUILD)/views
+		$(BUILD)/xcheck $(BUILD)/unit_cfg $(BUILD)/unit_fft $(BUILD)/unit_lanes $(BUILD)/unit_tracker $(BUILD)/unit_out $(BUILD)/top_stallorder $(BUILD)/top_cfgdrop $(BUILD)/top_probe $(BUILD)/bad $(BUILD)/mutants $(BUILD)/views
 
 FORCE:
