@@ -181,6 +181,37 @@ On the RTL of ``8db6cc3``, before the register port change, all 4 seeds of all t
 * ``cfg_ack rose at clk_cfg edge 2 while rst_core_n is low``
 * ``read of 0f held over a core reset at 55.5 ns of its request: reads 00001908, reset value 00007fff``
 
+Probe bench
+-----------
+
+``tests/top/probe/tb_probe.sv`` is a second bench of ``gibsons_chan``.
+It drives the ports as the stall-order bench does, with 48 bursts opened after each core reset, and checks rules of the specification on signals inside ``dut``.
+``make probe`` runs it on the RTL of the base, the ECO revision and the third revision, and ``make probe-bad`` on four mutated copies of ``rtl/``.
+One run simulates 192 us and takes 0.25 s of run time after a 45 s build, and passes in all three revisions (``make probe`` at commit e1145b4).
+
+==============================  ==========================================================================  =====================================
+rule (Specification)            check                                                                       fired on the base
+==============================  ==========================================================================  =====================================
+Window lanes, clock gate        ``g_lane[l].u_lane.gate_en`` low in each clock with no ``lane_start``,      15,336 to 16,589 clocks a lane
+                                ``lane_ready`` high and ``owed`` 0, sampled at the falling edge
+Read window, dropped jobs       no ``u_dispatch`` slot valid with ``slot_parity`` equal to the closing      3 flushes with jobs of the closing
+                                window's ``current_parity`` in the clock after ``flush``                    window in the queue
+Resets, ``rst_core_n``          ``write_en`` of ``u_butterfly512``, ``u_butterfly256`` and                  3 falls with a write enable high,
+                                ``u_butterfly128`` at 0 1 ns after ``rst_core_n`` falls, and at each        185 cycles in reset
+                                falling ``clk_core`` edge while it is low
+Register port, acknowledge      ``u_cfg.u_ack_sync.stage1`` and ``q`` at 0 1 ns after ``rst_cfg_n`` or      2 falls of each reset with ``q`` at 1
+                                ``rst_core_n`` falls
+==============================  ==========================================================================  =====================================
+
+``out_ready`` is low for three blocks from block 3 of the first run, so the lanes fill and jobs stay in the queue at the flushes.
+The core reset falls twice in traffic at a clock in which ``u_butterfly128.write_en`` is high.
+Each reset in a handshake falls 2 ns after a falling ``clk_cfg`` edge at which ``u_ack_sync.q`` is 1, during a read of ID.
+The bench fails when a kind of check never fires, when fewer than two core resets fall with a write enable high, and on its 2 ms watchdog.
+It reads signals inside ``dut``, so it does not run on a netlist, and it is not an ``[[extra_bench]]`` of the sign-off configurations.
+Sign-off's mutant check builds each bench against a flattened copy of the design, in which these hierarchical names do not exist.
+With the bench added as ``[[extra_bench]]`` to ``signoff/gibsons_chan.toml`` at commit e1145b4 (a change not kept), ``signoff run signoff/gibsons_chan.toml --only lock,design,bench,coverage,mutants`` passed design, bench and coverage, and ended the mutant check with ERROR: ``the bench does not build: Can't find definition of 'rst_n' in dotted variable/method: 'dut.rst_n'``.
+The four mutants of the table below that the probe bench kills therefore stay survivors of sign-off's mutant check.
+
 Four-state check
 ----------------
 
@@ -205,16 +236,16 @@ After the reset, each power-up of the mutant must act as one of the original, wi
      - Make target
    * - ``chan_lane.sv:42``, ``g_lane[2]``
      - ``~lane_ready`` stuck at 1 in ``gate_en``, so lane 2's clock gate stays open
-     - Killed. The lanes unit bench checks that a lane's gated clock stops in each clock in which the lane holds nothing and is ready (Specification, Window lanes), and fails with ``lane 2 holds nothing, and its clock ran``.
-     - ``make bad-copies`` (``lane_gate_en.patch``)
+     - Killed. The lanes unit bench checks that a lane's gated clock stops in each clock in which the lane holds nothing and is ready (Specification, Window lanes), and fails with ``lane 2 holds nothing, and its clock ran``. The probe bench fails with ``lane 2 is idle and its clock gate is enabled``.
+     - ``make bad-copies``, ``make probe-bad`` (``lane_gate_en.patch``)
    * - ``chan_lane.sv:115``, ``g_lane[1]``
      - ``next_en`` stuck at 1, so ``rd_addr``, ``tag_pos`` and ``tag_coef`` load in every clock
      - Open. The proof of ``lane_read_view`` (read address counted only under ``rd_en``) ends with no answer at a 300 s budget (``EQUIV_WALL_S=300``), because no relation between the registers is found. The change shows only on the banks' address pins while their port 1 is off, which no bench sees.
      - ``make mutant-proofs-open``
    * - ``chan_fft_butterfly_ram.sv:99``, ``u_butterfly128``
      - ``write_en`` never reset, so FFT256B is written at the first edge of a core reset
-     - Killed. The transform's unit bench resets the core in traffic and checks each memory enable of the transform and framer in reset (Specification, Memories), and fails with ``memory enables 00000010``.
-     - ``make bad-copies`` (``butterfly128_write_en.patch``)
+     - Killed. The transform's unit bench resets the core in traffic and checks each memory enable of the transform and framer in reset (Specification, Memories), and fails with ``memory enables 00000010``. The probe bench fails with ``u_fft.u_butterfly128.write_en is 1 1 ns after rst_core_n fell``.
+     - ``make bad-copies``, ``make probe-bad`` (``butterfly128_write_en.patch``)
    * - ``chan_fft_butterfly_ram.sv:99``, ``u_butterfly512``
      - The same in FFT512
      - Killed as above, with ``memory enables 00100000``.
@@ -236,10 +267,14 @@ After the reset, each power-up of the mutant must act as one of the original, wi
      - Killed. The mask FIFO's overflow assertion (``chan_out.sv:178``) fails in the output unit's bench. The mutant is written for the start-order grant.
      - ``make bad-copies`` (``out_order_depth.patch``)
 
+   * - ``chan_dispatch.sv:188``
+     - ``flush`` stuck at 0 in ``flush && slot_parity[slot] == current_parity``, so the flush no longer clears the closing window's queue slots
+     - Killed. The probe bench checks that no queue slot holds a job of the closed window in the clock after the flush (Specification, Read window), and fails with ``8 queue slots hold jobs of the closed window in the clock after the flush``. Sign-off's mutant check leaves it alive on the top's bench, and cannot build the probe bench (Probe bench).
+     - ``make probe-bad`` (``dispatch_flush_clear.patch``)
    * - ``chan_sync.sv:11``, ``u_cfg.u_ack_sync``
      - ``q`` never reset, so the synchronized acknowledge can stay high for one ``clk_cfg`` edge after a reset falls
-     - Killed. The register port unit bench checks that either reset clears the acknowledge synchronizer at once (Specification, Register port), and fails with ``acknowledge synchronizer not cleared as a reset falls``. Sign-off's mutant check leaves it alive on the top's bench. A core reset also clears the request registers, so only ``rst_cfg_n`` in the ``clk_cfg`` cycle in which the acknowledge is seen can show the change, and then it moves the fall of ``req_core``, not ``cfg_ack`` (read, not proved).
-     - ``make bad-copies`` (``cfg_ack_sync_q.patch``)
+     - Killed. The register port unit bench checks that either reset clears the acknowledge synchronizer at once (Specification, Register port), and fails with ``acknowledge synchronizer not cleared as a reset falls``. Sign-off's mutant check leaves it alive on the top's bench. A core reset also clears the request registers, so only ``rst_cfg_n`` in the ``clk_cfg`` cycle in which the acknowledge is seen can show the change, and then it moves the fall of ``req_core``, not ``cfg_ack`` (read, not proved). The probe bench reads the synchronizer's flops and fails with ``acknowledge synchronizer holds 01 1 ns after rst_cfg_n fell`` on ``cfg_ack_sync_q_instance.patch``, which removes the reset of ``q`` in ``u_cfg.u_ack_sync`` alone and keeps the instance.
+     - ``make bad-copies`` (``cfg_ack_sync_q.patch``), ``make probe-bad`` (``cfg_ack_sync_q_instance.patch``)
 
 In runs 33 and 34 sign-off's mutant check kills 28 of 30 mutants and 15 of 20 in control.
 ``chan_lane.sv:115`` and ``chan_fft.sv:273`` stay open.
@@ -281,7 +316,7 @@ Test command
 It starts two makes side by side:
 
 * The flow make (``-j3``) runs ``test-flow`` (the early check, the layout checks, both equivalence proofs and ``make check-floorplan`` on the base), ``make measure-bad`` and ``make check-floorplan-bad``.
-* The other make (``-j4``) runs ``test-function``, ``test-eco-bench``, ``test-eco3-bench``, ``dispatch-after``, ``test-model`` and the remaining checks of the project: ``xcheck``, ``unit-tests``, ``bad-copies``, ``mutant-proofs``, ``gate-copies-check``, ``eco-diff-copies-check``, ``dispatch-before``, ``dispatch-unit`` and ``mutant-proofs-eco3``.
+* The other make (``-j4``) runs ``test-function``, ``test-eco-bench``, ``test-eco3-bench``, ``dispatch-after``, ``test-model`` and the remaining checks of the project: ``xcheck``, ``unit-tests``, ``bad-copies``, ``mutant-proofs``, ``gate-copies-check``, ``eco-diff-copies-check``, ``dispatch-before``, ``dispatch-unit``, ``mutant-proofs-eco3``, ``top-tests``, ``probe`` and ``probe-bad``.
 
 ``make test-checks`` runs the same checks of the project alone.
 ``make scan-flush-bad`` runs in ``make signoff``, with the base's checks, and not in CI.
@@ -316,6 +351,10 @@ The checks marked CI run in ``make test``, and ``make measure-bad`` builds the b
      - ``make top-tests``; the bad input is run by hand with ``CFGDROP_DESIGN``
      - the RTL of ``8db6cc3`` in a copy, with that commit's ``eco/*.patch`` and ``eco/eco3/*.patch`` for the ECO and third revisions
      - ``cfg_ack rose for the write of address 0b before the core performed it``, ``cfg_ack rose at clk_cfg edge 2 while rst_core_n is low``, in all three revisions (Register port bench)
+   * - Probe bench (CI)
+     - ``make probe``, ``make probe-bad``
+     - ``tests/cases/mutants/dispatch_flush_clear.patch``, ``lane_gate_en.patch``, ``butterfly128_write_en.patch``, ``cfg_ack_sync_q_instance.patch``
+     - the probe bench's messages of the mutant table (Mutants)
    * - Mutant proof (CI)
      - ``make mutant-proofs``
      - ``tests/cases/mutants/sram_read_inverted.patch``
