@@ -1,7 +1,7 @@
 Design history
 ==============
 
-Gibsons-CHAN reached its sizes, floorplan, clock structure and ECO flow over runs 1 to 35.
+Gibsons-CHAN reached its sizes, floorplan, clock structure and ECO flow over runs 1 to 40.
 This record keeps that path by topic, and the Specification and the Integration notes state the design as built.
 
 Lane count
@@ -114,7 +114,12 @@ The first form of the rule never loaded a full lane and lost 6 jobs of queue roo
 RTL freeze
 ----------
 
-Run 11's whole sign-off run found two unpacked arrays of bank enables read differently from the netlist. Commit 71462a9, the last change to ``rtl/``, holds them in packed vectors, and commit 90250f7 declares the freeze (Runs, Run 11: the ECO stage and the first whole sign-off).
+Run 11's whole sign-off run found two unpacked arrays of bank enables read differently from the netlist. Commit 71462a9, the last change to ``rtl/`` before the freeze, holds them in packed vectors, and commit 90250f7 declares the freeze (Runs, Run 11: the ECO stage and the first whole sign-off).
+
+Runs 33 to 35 held four function defects in all three revisions (Runs, Output order, register port and dispatch sizing).
+``chan_out`` granted the lanes round robin, so after an output stall a burst's beats left out of block order; commit b593e57 takes results in the order of their jobs' starts.
+``chan_regs`` took ``cfg_req`` straight from the port, so a TRK_ENTRY read dropped before its acknowledge could pulse the acknowledge into ``clk_cfg`` after the drop, and ``cfg_ack`` could rise at the first or second ``clk_cfg`` edge after ``rst_core_n`` fell with read data that the reset's arrival had reloaded; commit 4c43354 moves the request into ``chan_cfg`` with a full handshake and the core reset on ``clk_cfg``, and commit 38272e9 clears ``cfg_ack`` at once on either reset.
+The sizing L = 47 and Q = 52 came from sampled sets, and the worst placement of 768 open ids in the sweep order needs L = 272 and Q = 385, which runs 36 and 37 built over the locked outline; commit d47167e takes the sizing back.
 
 Views
 -----
