@@ -1063,7 +1063,10 @@ for {set round 2} {$round <= 4} {incr round} {
     free_slew_nets
     hold_other_nets 1
     set touched_nets {}
-    repair_design
+    # The repair sees the new wires by their global routes, which read less slew than their extraction: on run 38's
+    # base step 1 left one load at 1.10 ns of 1.0 ns after three rounds without a margin. It keeps 20% under the limit,
+    # as the base's route stage does.
+    repair_design -slew_margin 20
     if {[worst_slack -max -corner ss] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -sequence size -skip_size_down -skip_last_gasp
     }
