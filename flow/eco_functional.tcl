@@ -853,6 +853,11 @@ dict for {name inst} $new_registers {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             continue
         }
+        # A pin on a net that the step builds (step 2 builds its own copy of the core reset's bypass mux, since it
+        # joins register, port and macro outputs only) has no old root, and keeps the step's net.
+        if {$pin ne "SCE" && ![dict exists $pin_roots [$inst getName]/$pin]} {
+            continue
+        }
         set root [expr {$pin eq "SCE" ? $scan_enable_root : [dict get $pin_roots [$inst getName]/$pin]}]
         touch [$iterm getNet]
         $iterm disconnect
