@@ -77,11 +77,8 @@ global_connect
 # Under case analysis the scan_en and test_mode trees carry a constant, so the timer gives their nets no slew and
 # repair_design passes over their long upper wires (1.18 ns at ss on the scan_en tree's top net, over the SDC's
 # 1.0 ns). They are free during this repair and held again after it.
-# The new wires of the repair are estimated from their global routes, which read less than their extraction where
-# the router detours: run 38's bank 2 address nets read 2.03 ns after both rounds without a margin. The repair keeps
-# 20% under the limit, as the route stage does.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -case_ports -slew_margin 20
+repair_design -case_ports
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # CLOCK-PATH SLEW
