@@ -21,7 +21,7 @@ ifneq ($(BUILD),$(ECO_BUILD))
 $(eval $(call layout_step,scan/3_scan,scan_stitch,$(BUILD)/place/3_place.odb,flow/fanout_tree.tcl))
 $(eval $(call layout_step,cts/4_cts,cts,$(BUILD)/scan/3_scan.odb,$(CORNER_INPUTS) flow/fanout_tree.tcl flow/clock_trunk.tcl flow/gate_clones.tcl))
 $(eval $(call layout_step,route/5_route,route,$(BUILD)/cts/4_cts.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS)))
-$(eval $(call layout_step,finish/final,finish,$(BUILD)/route/5_eco2.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS)))
+$(eval $(call layout_step,finish/final,finish,$(BUILD)/route/5_eco3.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS)))
 endif
 
 # ANTENNA AND SLEW CHECKS, ECO ROUNDS
@@ -51,6 +51,31 @@ $(eval $(call layout_step,route/5_eco,eco,$(BUILD)/route/5_route.odb,$(CORNER_IN
 $(eval $(call checks_of,5_eco,0))
 $(eval $(call layout_step,route/5_eco2,eco,$(BUILD)/route/5_eco.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS) flow/clock_network.tcl $(BUILD)/route/5_eco.antenna $(BUILD)/route/5_eco.slew))
 $(eval $(call checks_of,5_eco2,1))
+
+# REPAIR ROUNDS ON THE EXTRACTED WIRES
+# Stage 5_eco3 runs the ECO steps' script (flow/eco_functional.tcl) with an empty change list: only its repair
+# rounds act, on the nets still over the slew or load limit, with every other net held, and route what they change.
+# The two rounds above repair all nets at once; on run 38's placement they left bank 2's address nets, which
+# detour through the gap beside the bank, at up to 2.03 ns, and a margin there gave more detours.
+# Its slew check fails on any driver that it lists.
+$(BUILD)/route/5_eco3.changes:
+	@mkdir -p $(@D)
+	: > $@
+
+$(STAMPS)/5_eco3: $(BUILD)/route/5_eco2.odb $(BUILD)/scan/3_scan.chains FORCE
+	@$(PYTHON) scripts/stamp.py $@ flow/eco_functional.tcl flow/fanout_tree.tcl $(BUILD)/route/5_eco2.odb \
+		$(BUILD)/scan/3_scan.chains $(FLOW_COMMON) $(CORNER_INPUTS) $(EXTRACT_INPUTS) THREADS=$(THREADS)
+
+$(BUILD)/route/5_eco3.odb: $(STAMPS)/5_eco3 $(BUILD)/route/5_eco3.changes
+	IN_DB=$(BUILD)/route/5_eco2.odb OUT_DB=$@ ECO_CHANGES=$(BUILD)/route/5_eco3.changes IN_CHAINS=$(BUILD)/scan/3_scan.chains \
+		OUT_CHAINS=$(BUILD)/route/5_eco3.chains $(PNR) flow/eco_functional.tcl > $(LOGS)/5_eco3.log 2>&1 || (tail -30 $(LOGS)/5_eco3.log; exit 1)
+	@grep -h "misses\|stage wall" $(REPORT_DIR)/5_eco3.rpt
+
+$(eval $(call checks_of,5_eco3,1))
+
+$(BUILD)/route/5_eco3.slew_ok: $(BUILD)/route/5_eco3.slew
+	@if [ -s $< ]; then echo "5_eco3: drivers over the slew limit:"; cat $<; exit 1; fi
+	@touch $@
 endif
 
 # FINAL TIMING
@@ -161,7 +186,7 @@ scan-flush-bad: $(BUILD)/finish/final.odb
 scan: $(BUILD)/scan/3_scan.odb
 cts: $(BUILD)/cts/4_cts.odb
 route: $(BUILD)/route/5_route.odb
-eco: $(BUILD)/route/5_eco2.odb $(BUILD)/route/5_eco2.antenna $(BUILD)/route/5_eco2.slew
-finish: $(BUILD)/route/5_eco2.antenna $(BUILD)/route/5_eco2.slew $(BUILD)/finish/final.odb $(BUILD)/finish/final.gds $(REPORT_DIR)/6_final_timing.rpt
+eco: $(BUILD)/route/5_eco3.odb $(BUILD)/route/5_eco3.antenna $(BUILD)/route/5_eco3.slew_ok
+finish: $(BUILD)/route/5_eco3.antenna $(BUILD)/route/5_eco3.slew_ok $(BUILD)/finish/final.odb $(BUILD)/finish/final.gds $(REPORT_DIR)/6_final_timing.rpt
 
 .PHONY: eco measure measure-bad sram-slews check-floorplan scan-flush check-floorplan-bad scan-flush-bad

@@ -1053,8 +1053,8 @@ report_misses "after route 1, extracted parasitics"
 # REPAIR ON THE EXTRACTED WIRES
 # Routed wires are longer than the estimates. Where slew, load, hold or the setup margin still fail, the same repair runs on the
 # extracted parasitics, and the cells that it changes are routed again.
-# At most three rounds: each reroutes only what the one before it changed.
-for {set round 2} {$round <= 4} {incr round} {
+# At most five rounds: each reroutes only what the one before it changed. Three left one slew miss on run 38's base.
+for {set round 2} {$round <= 6} {incr round} {
     if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 \
             && [worst_slack -max -corner ss] >= $setup_margin && [worst_slack -min -corner ff] >= 0} {
         break
