@@ -606,6 +606,8 @@ An ECO stage on the routed database (``flow/eco.tcl``) acts on their lists in tw
 * legalization of the new and changed cells alone, and detailed routing of their nets.
 
 The antenna check of the second round's result fails the build on any violation.
+A third stage, 5_eco3, runs the ECO steps' script (``flow/eco_functional.tcl``) with an empty change list: only its repair rounds act, on the nets still over the slew or load limit with every other net held, up to five rounds, each routing what it changed.
+Its slew check fails the build on any driver that it lists.
 
 Each extraction that the flow's timing and repairs read after detailed routing is OpenROAD's OpenRCX on the written DEF, with the kit's per-cut via resistance, one session a corner (``flow/extract.tcl``, ``flow/extraction.tcl``): the same extraction as sign-off's.
 Each stage reads the parasitics, then the constraints, then the parasitics again, so that the port budgets choose their reference pins on the extracted clock tree, as sign-off's timing does.
@@ -617,7 +619,7 @@ The report after global route times a net on its placement estimate where its gl
 ECO steps
 ---------
 
-The ECO revision changes the base's routed database (``build/base/route/5_eco2.odb``) in one step per patch, in ``build/eco`` (``make eco-finish``, ``flow/eco_layout.mk``).
+The ECO revision changes the base's routed database (``build/base/route/5_eco3.odb``) in one step per patch, in ``build/eco`` (``make eco-finish``, ``flow/eco_layout.mk``).
 Step 1 takes the netlist synthesized from the first patch (``build/eco/eco1``), and step 2 the netlist of both patches (``build/eco/synth``).
 The third revision changes the ECO revision's routed database (``build/eco/route/6_eco2.odb``) in step 6_eco3, in ``build/eco3`` (``make eco3-finish``).
 
