@@ -69,7 +69,7 @@ $(STAMPS)/5_eco3: $(BUILD)/route/5_eco2.odb $(BUILD)/scan/3_scan.chains FORCE
 $(BUILD)/route/5_eco3.odb: $(STAMPS)/5_eco3 $(BUILD)/route/5_eco3.changes
 	IN_DB=$(BUILD)/route/5_eco2.odb OUT_DB=$@ ECO_CHANGES=$(BUILD)/route/5_eco3.changes IN_CHAINS=$(BUILD)/scan/3_scan.chains \
 		OUT_CHAINS=$(BUILD)/route/5_eco3.chains $(PNR) flow/eco_functional.tcl > $(LOGS)/5_eco3.log 2>&1 || (tail -30 $(LOGS)/5_eco3.log; exit 1)
-	@grep -h "misses\|stage wall" $(REPORT_DIR)/5_eco3.rpt
+	@grep -h "misses\|stage wall" $(BUILD)/route/5_eco3.rpt
 
 $(eval $(call checks_of,5_eco3,1))
 
