@@ -58,9 +58,13 @@ proc misalignment {top} {
     return [expr {min($offset, 6.9 - $offset)}]
 }
 # Snapping to rows and to the alignment takes some core area, so the die grows in 0.92 um steps until the target holds.
-set die_height [expr {ceil($die_height / 0.92) * 0.92 - 0.92}]
+# The outline is frozen at RTL freeze at 3,426.08 x 1,713.04 um, which the frozen netlist reached at 52%: the
+# locked limits hold the die to at most 5.87 mm2. The die grows no further for a netlist of a later change to rtl/,
+# which then starts above 52%.
+set frozen_height 1713.04
+set die_height [expr {min(ceil($die_height / 0.92) * 0.92 - 0.92, $frozen_height - 0.92)}]
 set achieved 1.0
-while {$achieved > $utilization} {
+while {$achieved > $utilization && $die_height + 0.92 <= $frozen_height + 0.001} {
     set die_height [expr {$die_height + 0.92}]
     set die_width [expr {2.0 * $die_height}]
     set core_lx [expr {ceil($m / 0.46) * 0.46}]
@@ -80,6 +84,9 @@ while {$achieved > $utilization} {
         }
     }
     set achieved [expr {$cell_area / (($core_ux - $core_lx) * ($core_uy - $core_ly) - $macro_area)}]
+}
+if {$achieved > $utilization} {
+    set bound "frozen outline"
 }
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_lx $core_ly $core_ux $core_uy] -site unithd
