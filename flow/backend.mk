@@ -62,6 +62,9 @@ $(BUILD)/route/5_eco3.changes:
 	@mkdir -p $(@D)
 	: > $@
 
+# The scan stitch writes the chain order beside its database
+$(BUILD)/scan/3_scan.chains: $(BUILD)/scan/3_scan.odb ;
+
 $(STAMPS)/5_eco3: $(BUILD)/route/5_eco2.odb $(BUILD)/scan/3_scan.chains FORCE
 	@$(PYTHON) scripts/stamp.py $@ flow/eco_functional.tcl flow/fanout_tree.tcl $(BUILD)/route/5_eco2.odb \
 		$(BUILD)/scan/3_scan.chains $(FLOW_COMMON) $(CORNER_INPUTS) $(EXTRACT_INPUTS) THREADS=$(THREADS)

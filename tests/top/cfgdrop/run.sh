@@ -14,7 +14,7 @@ if ! files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.arg
   echo "FAIL no file list in $design"
   exit 1
 fi
-cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique --x-assign unique \
     -DFUNCTIONAL -DUNIT_DELAY= --top-module tb_cfgdrop -Mdir "$build/obj" -o tb \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $files \
