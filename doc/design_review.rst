@@ -293,7 +293,7 @@ Rows D1 to D11 give its findings.
 Output order, register port and dispatch sizing
 -----------------------------------------------
 
-Three changes to ``rtl/`` after the freeze had a review of their own before the layouts of runs 36 to 38 were taken, by a reader who had the requirements, Interface, Specification and the RTL: the start-order grant of ``chan_out`` (commit b593e57), the register port's full handshake (commit 4c43354), and a sizing of L = 272 and Q = 385 for the worst placement of open ids (commit 66164a2, since reverted).
+Three changes to ``rtl/`` after the freeze had a review of their own before the layouts of runs 38 to 42 were taken, by a reader who had the requirements, Interface, Specification and the RTL: the start-order grant of ``chan_out`` (commit b593e57), the register port's full handshake (commit 4c43354), and a sizing of L = 272 and Q = 385 for the worst placement of open ids (commit 66164a2, since reverted).
 The reader ran a bench of ``chan_out`` with a lane model (N_LANES 2, 6 and 7, four ``out_ready`` patterns, a core reset in mid-run, with assertions on) and found no fault in the start-order grant: no result out of start order, lost or duplicated, and the worst take edge with ``out_ready`` high at t+32 for N_LANES = 6, against the bound t+37.
 Rows M1 to M10 give its findings.
 
