@@ -2,8 +2,10 @@ Gibsons-CHAN integration notes
 ==============================
 
 ``gibsons_chan`` is a hard block on sky130hd with 14 SRAM macros.
-It comes in three revisions: the base (run 33, commit 1d0337a), the ECO revision (run 34, commit f8019c9) and the third revision (run 35, commit 76d5f3d).
-Each gives SIGNOFF PASS in its whole sign-off run (``runs/signoff/run33.txt``, ``run34.txt``, ``run35.txt``).
+It comes in three revisions: the base (run 38), the ECO revision (run 39) and the third revision (run 40).
+Run 38 lays the base out again from commit 717d287, after the changes to ``rtl/`` since the freeze (Specification, RTL freeze), at the outline frozen at RTL freeze.
+Runs 39 and 40 build the ECO steps on run 38's layout.
+None of runs 38 to 40 has a finished whole sign-off run yet, so none of the three revisions is signed off.
 The SoC places two instances, one for each uplink feed.
 Each instance has its own sample port, register port, report and output streams, scan ports and feed-through.
 The ID register returns the same value in both instances, so software tells them apart by their register port.
@@ -13,17 +15,18 @@ Timing through the SRAMs rests on their typical-only Liberty with a 10% derate a
 Outline
 -------
 
-=====================  =============================================  ===================================
+=====================  =============================================  ==============================================
 item                   value                                          source
-=====================  =============================================  ===================================
-die                    3,426.08 x 1,713.04 um, origin at (0, 0)       ``gibsons_chan.pins.rpt``, run 33
-core                   (45.08, 51.68) to (3,381.00, 1,656.48) um      ``gibsons_chan.pins.rpt``, run 33
+=====================  =============================================  ==============================================
+die                    3,426.08 x 1,713.04 um, origin at (0, 0)       ``build/base/reports/floorplan.rpt``, run 38
+core                   (45.08, 51.68) to (3,381.00, 1,656.48) um      ``build/base/reports/floorplan.rpt``, run 38
 routing inside         met1 to met4 signals, met4 and met5 grid       Specification, Power grid
-blocked in the LEF     nwell, pwell, li1 and met1 to met5 over        ``gibsons_chan.lef``
-                       the whole die
-=====================  =============================================  ===================================
+blocked in the LEF     each layer that the block uses, over the       ``flow/views_abstract.tcl``
+                       whole die
+=====================  =============================================  ==============================================
 
 The abstract blocks each layer that the block uses over the whole die, so the top routes no signal and no strap across an instance.
+Run 38's abstract (``gibsons_chan.lef``) is not yet written, so the list of its blocked layers is not yet read.
 The margin between the die edge and the core holds no rows and carries the block's wiring to its pins.
 The tables below hold for the block placed as drawn (R0).
 A mirror in x (MY) would swap the west and east edges, which face the sample source and the demodulators.
@@ -31,35 +34,37 @@ A mirror in x (MY) would swap the west and east edges, which face the sample sou
 Pins
 ----
 
-Each signal pin is one shape on the die edge: 0.30 um wide and 0.80 um deep on met3, 0.14 um wide and 0.49 um deep on met2.
-The table lists each port group with the span of its pin centers along its edge, from ``gibsons_chan.pins.rpt`` of run 33 (``build/base/views/``).
-Each port has a buffer inside the block, except ``cfg_wdata[31:16]``, which no register field reads and which connect to nothing inside the block (``gibsons_chan.v``).
+Each signal pin is one shape on the die edge: 0.30 um wide and 0.80 um deep on met3, 0.14 um wide and 0.49 um deep on met2 (``build/base/floorplan/2_6_scan_swap.def``, run 38).
+The table lists each port group with the span of its pin centers along its edge, from ``build/base/reports/pins.rpt`` of run 38.
+Run 38's ``gibsons_chan.pins.rpt`` (``build/base/views/``) is not yet written.
+Each port connects to one buffer inside the block, the clock pins to their clkbuf_4, except ``cfg_wdata[31:16]``, which no register field reads and which connect to nothing inside the block (``build/base/finish/final.def``, run 38).
+Some input nets also carry an antenna diode.
 
 ============  ====  =====  =====  =====  ====================
 group         dir   bits   edge   layer  span (um)
 ============  ====  =====  =====  =====  ====================
 clk_core      in    1      south  met2   x 1,670.95
-rst_core_n    in    1      west   met3   y 1,137.30
-clk_cfg       in    1      west   met3   y 1,055.70
-rst_cfg_n     in    1      west   met3   y 1,134.58
-smp_valid     in    1      west   met3   y 1,044.82
-smp_data      in    32     west   met3   y 597.38 to 1,047.54
-cfg_req       in    1      west   met3   y 1,126.42
-cfg_we        in    1      west   met3   y 1,138.66
-cfg_addr      in    8      west   met3   y 1,057.06 to 1,108.74
+rst_core_n    in    1      west   met3   y 1,054.34
+clk_cfg       in    1      west   met3   y 1,052.98
+rst_cfg_n     in    1      west   met3   y 1,055.70
+smp_valid     in    1      west   met3   y 982.26
+smp_data      in    32     west   met3   y 596.02 to 986.34
+cfg_req       in    1      west   met3   y 1,119.62
+cfg_we        in    1      west   met3   y 1,135.94
+cfg_addr      in    8      west   met3   y 1,057.06 to 1,073.38
 cfg_wdata     in    32     west   met3   y 1,062.50 to 1,229.78
-cfg_ack       out   1      west   met3   y 1,099.22
-cfg_rdata     out   32     west   met3   y 1,076.10 to 1,125.06
-scan_en       in    1      west   met3   y 848.98
-test_mode     in    1      west   met3   y 1,208.02
+cfg_ack       out   1      west   met3   y 1,081.54
+cfg_rdata     out   32     west   met3   y 1,074.74 to 1,118.26
+scan_en       in    1      west   met3   y 718.42
+test_mode     in    1      west   met3   y 1,164.50
 scan_in       in    8      west   met3   y 470.90 to 1,232.50
-scan_out      out   8      west   met3   y 787.78 to 855.78
-rpt_valid     in    1      east   met3   y 1,061.14
-rpt_data      in    28     east   met3   y 1,032.58 to 1,103.30
-rpt_ready     out   1      east   met3   y 1,059.78
-out_valid     out   1      east   met3   y 899.30
-out_ready     in    1      east   met3   y 902.02
-out_data      out   144    east   met3   y 687.14 to 1,089.70
+scan_out      out   8      west   met3   y 783.70 to 850.34
+rpt_valid     in    1      east   met3   y 960.50
+rpt_data      in    28     east   met3   y 889.78 to 957.78
+rpt_ready     out   1      east   met3   y 956.42
+out_valid     out   1      east   met3   y 880.26
+out_ready     in    1      east   met3   y 882.98
+out_data      out   144    east   met3   y 651.78 to 994.50
 clk_ft        in    1      north  met2   x 1,670.03
 rst_ft_n      in    1      north  met2   x 1,670.95
 ft_in         in    129    north  met2   x 1,551.35 to 1,669.11
@@ -67,8 +72,8 @@ ft_out        out   129    south  met2   x 1,551.35 to 1,669.11
 ============  ====  =====  =====  =====  ====================
 
 Only ``ft_in``, ``ft_out`` and ``scan_in`` keep their bit order along the edge.
-``gibsons_chan.pins.rpt`` gives the position of each bit.
-The register port (``cfg_*``, ``clk_cfg``, ``rst_cfg_n``) lies on the west edge between y 1,055.70 and 1,229.78 um.
+``build/base/reports/pins.rpt`` gives the position of each bit.
+The register port (``cfg_*``, ``clk_cfg``, ``rst_cfg_n``) lies on the west edge between y 1,052.98 and 1,229.78 um.
 ``clk_core`` is the only pin on the south edge besides ``ft_out``.
 
 Feed-through
@@ -76,10 +81,10 @@ Feed-through
 
 The feed-through carries a neighbor's 129-bit bus across the block on ``clk_ft``, with the timing of Interface, Feed-through.
 
-``ft_in`` and ``ft_out`` lie on met2 at a 0.92 um pitch, bit 0 westmost, each ``ft_out`` bit at the same x as its ``ft_in`` bit (Pins), and the span lies in the middle third of the die (x 1,142.03 to 2,284.05 um).
+``ft_in`` and ``ft_out`` lie on met2 at a 0.92 um pitch, bit 0 westmost, each ``ft_out`` bit at the same x as its ``ft_in`` bit (Pins), and the span lies in the middle third of the die (x 1,142.03 to 2,284.05 um, ``build/base/reports/macros.rpt``, run 38).
 
 The external budget is 5.0 ns each way, counted from the mean ``clk_ft`` arrival at the block's feed-through registers, as sign-off judges it (``constraints/func.sdc``, CLK_FT).
-That mean arrival, with the 5% derate, is 2.040 ns after the ``clk_ft`` pin at ss, 1.159 ns at tt and 0.781 ns at ff, in run 33 (``make measure``, see Clocks).
+The mean ``clk_ft`` arrival at those registers, with the 5% derate, is not yet measured for run 38 (``make measure``, see Clocks).
 The top's ``clk_ft`` tree must reach the block's pin early by that latency (Clocks).
 The timing models carry these arcs with the tree latency included, so top-level timing on the models checks the whole path.
 
@@ -88,71 +93,36 @@ Clocks
 
 The three clocks are asynchronous (Specification, Clocks, resets and modes).
 
-========  ==========  ==================  ===================================================
+========  ==========  ==================  =====================================================
 clock     period      pin                 sinks
-========  ==========  ==================  ===================================================
-clk_core  9.615 ns    south, x 1,670.95     22,685 register and SRAM pins, 15,012 behind clock gates
+========  ==========  ==================  =====================================================
+clk_core  9.615 ns    south, x 1,670.95   22,858 register pins and 28 SRAM clock pins
 clk_ft    10.0 ns     north, x 1,670.03   260 register pins
-clk_cfg   40.0 ns     west, y 1,055.70    39 register pins
-========  ==========  ==================  ===================================================
+clk_cfg   40.0 ns     west, y 1,052.98    69 register pins
+========  ==========  ==================  =====================================================
 
+The register pins per clock are run 38's scan chain lengths, since every register of the block is a scan flop (``build/base/reports/scan_chains.rpt`` and ``floorplan.rpt``, 23,187 flops).
+The SRAM clock pins are ``clk0`` and ``clk1`` of the 14 macros.
+The number of ``clk_core`` sinks behind clock gates is not yet measured for run 38.
 Each clock has a separate tree inside the block, from a clkbuf_4 at the row nearest its pin (Specification, Clock ports), and ``clk_core`` runs through a placed trunk to eight taps (Specification, Clock trees).
 
 The block is timed with a buf_2 driving each clock pin, as all inputs are (``constraints/func.sdc``; the locked port limits name that driver).
 The top must drive each clock pin no slower than that: at most 0.20 ns of transition at the pin at ss, 0.12 ns at tt and 0.09 ns at ff, in both modes.
-Each clock pin's load is the wire to the clkbuf_4 and its input (0.002 pF), as the timing models give it:
-
-========  ==============  ==============  ==============  ==================================
-clock     ss (pF)         tt (pF)         ff (pF)         slew at the clkbuf_4, ss / tt / ff
-========  ==============  ==============  ==============  ==================================
-clk_core  0.0133          0.0125          0.0113          0.191 / 0.115 / 0.082 ns
-clk_ft    0.0146          0.0139          0.0127          0.201 / 0.122 / 0.087 ns
-clk_cfg   0.0147          0.0135          0.0120          0.201 / 0.120 / 0.085 ns
-========  ==============  ==============  ==============  ==================================
-
-The loads come from run 33's timing models (``gibsons_chan_CORNER.lib``), the slews from OpenSTA on run 33's final SPEF with the SDC's buf_2.
+Each clock pin's load is the wire to the clkbuf_4 and its input (0.002 pF).
+The pin loads of run 38's timing models, and the slews at each clkbuf_4 with the SDC's buf_2, are not yet measured.
 The hand-off SDC states ``set_max_transition -clock_path 0.250`` on each clock.
 The hand-off Liberty states the edge above as each clock pin's ``max_transition`` at its corner (``VIEW_CLOCK_TRANSITION`` in ``flow/views.mk``), and the model check fails where it differs (Design review, Clock structure, C2).
 
-The timing models give the clock latency that the top must allow for as the earliest and latest arrival at the block's registers over the input transition at the pin.
-The next table gives run 33's models at an input transition of 0 ns and of about 1.0 ns (rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path``), derates included (Timing models).
+The timing models give the clock latency that the top must allow for as the earliest and latest arrival at the block's registers over the input transition at the pin (rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path``), derates included (Timing models).
+These latencies are not yet measured for run 38, since its timing models are not yet written.
 
-=======  ========  =================  =================
-corner   clock     earliest (ns)      latest (ns)
-=======  ========  =================  =================
-ss       clk_core  3.244 to 3.620     3.820 to 4.234
-ss       clk_ft    1.605 to 1.981     1.813 to 2.228
-ss       clk_cfg   2.002 to 2.376     2.260 to 2.674
-tt       clk_core  1.823 to 2.030     2.163 to 2.392
-tt       clk_ft    0.915 to 1.122     1.032 to 1.262
-tt       clk_cfg   1.132 to 1.338     1.299 to 1.527
-ff       clk_core  1.233 to 1.310     1.463 to 1.548
-ff       clk_ft    0.620 to 0.697     0.699 to 0.785
-ff       clk_cfg   0.755 to 0.831     0.876 to 0.960
-=======  ========  =================  =================
+``make measure`` reads the trees on OpenRCX's extraction, with a buf_2 driving each clock pin and the 5% derate, at the register and SRAM clock pins (``build/base/reports/clocks_CORNER.rpt``).
+The latencies and skews of ``make measure`` are not yet measured for run 38.
 
-``make measure`` reads the trees on OpenRCX's extraction, with a buf_2 driving each clock pin and the 5% derate, at the register and SRAM clock pins (``build/base/reports/clocks_CORNER.rpt``, run 33).
-
-=======  ========  ===========  ============  ===========  =========
-corner   clock     min (ns)     mean (ns)     max (ns)     skew (ns)
-=======  ========  ===========  ============  ===========  =========
-ss       clk_core  3.824        3.913         4.057        0.234
-ss       clk_ft    2.024        2.040         2.063        0.038
-ss       clk_cfg   2.463        2.494         2.511        0.048
-tt       clk_core  2.146        2.207         2.293        0.148
-tt       clk_ft    1.149        1.159         1.170        0.021
-tt       clk_cfg   1.387        1.426         1.435        0.048
-ff       clk_core  1.448        1.494         1.547        0.100
-ff       clk_ft    0.774        0.781         0.789        0.014
-ff       clk_cfg   0.921        0.957         0.962        0.041
-=======  ========  ===========  ============  ===========  =========
-
-Sign-off's insertion delay, skew and port skew of each revision, with derates included, stand in The ECO revision.
-The SRAM clock pins lie within 0.144 ns of the mean register latency at ss, in run 33 (``build/base/reports/clocks_ss.rpt``).
-
-``make measure`` holds the register and SRAM clock pins to the clock-pin slew aim of Specification, Clock trees.
-At ss two SRAM clock pins read over that aim, ``u_tracker.u_trk1.u_macro/clk0`` 0.173 ns and ``u_fft.u_fft256b.u_macro/clk0`` 0.155 ns, against 0.106 and 0.095 ns at tt (``runs/sram_clock_slews_run33.txt``; ``signoff/pending``, ``clock_pin_slew``).
-Sign-off's clock-pin limit of 150 ps at tt counts the register clock pins only, and passes (The ECO revision gives each revision's worst pin).
+``make measure`` holds the register and SRAM clock pins to the clock-pin slew aim of Specification, Clock trees (``signoff/pending``, ``clock_pin_slew``).
+The SRAM clock pins' distance from the mean register latency, and the clock-pin slews against that aim, are not yet measured for run 38.
+Sign-off's clock-pin limit of 150 ps at tt counts the register clock pins only.
+Sign-off's insertion delay, skew, port skew and clock-pin slew are not yet measured for runs 38 to 40.
 
 Port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin (``constraints/func.sdc``, PORT BUDGETS), so the top's clock tree must deliver each clock to the pin early by the block's latency.
 
@@ -175,13 +145,14 @@ VDD     26        60 um        111.68 to 1,611.68
 VSS     27        60 um        81.68 to 1,641.68
 ======  ========  ===========  ============================
 
+The strap ends come from ``build/base/reports/supply_pins.rpt`` of run 38.
 Both ends of each strap must be joined, since the block's IR drop is judged with all 106 ends fed.
 The top's met5 straps stop at the block's edges, because the abstract blocks met5 over the die.
 
-The static IR drop limit is 3% per rail (``signoff/gibsons_chan.limits.toml``, ``ir_drop_pct``).
-The block drops 0.76% (13.6 mV of 1.80 V) from its strap ends at sign-off of run 33, and 0.76% (13.7 mV) in runs 34 and 35.
-Drops of the two levels add, so the top's grid may drop at most 40.3 mV (2.24%) per rail to the strap ends of each instance: 54.0 mV less 13.7 mV, rounded down.
-Sign-off of run 33 gives 310.9 mW on the workload at tt, 109.3 mW of it in the macros and 56.4 mW in the clock network, which is about 173 mA per rail for each instance (``runs/signoff/run33.txt``).
+The static IR drop limit is 3% per rail, 54.0 mV of 1.80 V (``signoff/gibsons_chan.limits.toml``, ``ir_drop_pct``).
+Drops of the two levels add, so the top's grid may drop per rail to the strap ends of each instance at most 54.0 mV less the block's own drop.
+The block's IR drop, and so the top's share, is not yet measured for runs 38 to 40.
+The block's power on the workload, with its macro and clock shares and its current per rail, is not yet measured for runs 38 to 40.
 The macro power rests on the SRAMs' typical view and is an estimate.
 
 Scan and test ports
@@ -192,13 +163,13 @@ The block has full scan with 8 chains. Interface, Scan, gives shift mode and the
 =======  ========  ===============  ========================================
 chain    clock     flops per chain  pins
 =======  ========  ===============  ========================================
-0        clk_core  3,777            ``scan_in[0]``, ``scan_out[0]``
-1 to 5   clk_core  3,776            ``scan_in[5:1]``, ``scan_out[5:1]``
+0 to 3   clk_core  3,810            ``scan_in[3:0]``, ``scan_out[3:0]``
+4 and 5  clk_core  3,809            ``scan_in[5:4]``, ``scan_out[5:4]``
 6        clk_ft    260              ``scan_in[6]``, ``scan_out[6]``
-7        clk_cfg   39               ``scan_in[7]``, ``scan_out[7]``
+7        clk_cfg   69               ``scan_in[7]``, ``scan_out[7]``
 =======  ========  ===============  ========================================
 
-Chain lengths come from ``build/base/reports/scan_chains.rpt`` of run 33.
+Chain lengths come from ``build/base/reports/scan_chains.rpt`` of run 38.
 ``make scan-flush`` shifts a pattern through each chain of the final netlist (Verification, Own checks).
 No chain crosses a clock domain, so the chains hold no lockup latch.
 The top can chain the two instances' chains of one clock or bring out all 16 chains.
@@ -206,7 +177,10 @@ The top can chain the two instances' chains of one clock or bring out all 16 cha
 Registers
 ---------
 
-Interface, Registers, gives the register map, the handshake of the register port and the outcome of requests that meet.
+Interface, Register port, gives the handshake of the register port, the outcome of a request dropped before ``cfg_ack`` rises, and the outcome of each reset during an access.
+Interface, Registers, gives the register map and the outcome of requests that meet.
+The register port's inputs and outputs are timed on ``clk_cfg`` with 16 ns each way (``constraints/func.sdc``, CLK_CFG: REGISTER PORT).
+``chan_cfg`` takes ``cfg_we``, ``cfg_addr`` and ``cfg_wdata[15:0]`` into its request registers on ``clk_cfg``, and the core reads them only after the synchronized request, so no path runs from a register port pin into ``clk_core`` (Path exceptions).
 
 Views
 -----
@@ -262,9 +236,17 @@ The file defines ``gibsons_chan_exceptions INSTANCE CORNER CLOCKS``, which sets 
 CORNER is the corner of the model in use, and CLOCKS pairs each clock pin of the block with the top's clock on it, for example ``{clk_core core_clock clk_ft ft_clock clk_cfg cfg_clock}``.
 ``flow/views_exceptions.tcl`` finds the exceptions at each corner by query: it takes each exception of the functional constraints away in turn and keeps those that change the worst path of a port.
 ``scripts/views_exceptions.py`` then writes the file from the three corners.
-In each revision one exception of the block reaches its ports, the bound from ``rst_core_n``, ``rst_ft_n`` and ``rst_cfg_n`` to their synchronizers.
-The register port's inputs reach only ``clk_cfg`` registers and take no exception.
-The bound ignores clock latency.
+
+The functional constraints set three groups of exceptions (``constraints/func.sdc``):
+
+* RESETS: each path from ``rst_core_n``, ``rst_ft_n`` and ``rst_cfg_n`` is bounded to 4.8 ns in ``func``, where the pins reach only their synchronizers, and to 20 ns in ``shift``, where they reach every flop of their domain. The bound ignores clock latency, and the pins take no removal check.
+* TRACKER UPDATE RESERVE: the tracker update's result registers (``*u_update.p0_wdata*/D``) are held 1.5 ns inside the ``clk_core`` period in the base, and ``constraints/eco_func.sdc`` times them to the full period in the ECO and third revisions.
+* CROSSINGS BETWEEN CLK_CFG AND CLK_CORE: each register-to-register path from ``clk_cfg`` to ``clk_core``, and from ``clk_core`` to ``clk_cfg``, is bounded to one ``clk_core`` period (9.615 ns) without clock latency, and takes no hold check. This covers the paths from ``chan_cfg``'s request registers (``req_core``, ``req_we``, ``req_addr``, ``req_wdata``) into the core, and from the core's held read word into ``cfg_rdata``.
+
+No exception names a register port pin.
+The register port's inputs reach only ``clk_cfg`` registers in ``chan_cfg``, and ``cfg_ack`` and ``cfg_rdata`` are ``clk_cfg`` registers (``rtl/chan_cfg.sv``), so the crossing bounds start and end inside the block.
+The exceptions that reach the ports in runs 38 to 40 are not yet found, since their views are not yet built.
+The reset bound ignores clock latency.
 A model's setup arc already takes off the block's clock latency at the capturing register, so the file sets the bound less that latency.
 This makes it differ by corner and by pin, and the file holds each value.
 A top that reads the netlist and SPEF instead of the models takes the exceptions from ``gibsons_chan.func.sdc``.
@@ -281,7 +263,7 @@ For each group, the bit with the worst flat slack is timed on the model, for set
 The check fails where that slack differs from the flat block's by more than 5 ps, where one side has a path that the other lacks, and where the model's clock tree latency differs from the flat block's by more than 5 ps.
 The report also gives the largest difference over all bits.
 ``make views-bad`` runs the check on three bad inputs (Verification, Own checks).
-``make views`` passes on runs 33, 34 and 35, so each model check holds within these bounds at ss, tt and ff (Runs, Release 1.4).
+``make views`` is not yet run on runs 38 to 40, so their model checks are not yet made.
 
 Constraints
 ~~~~~~~~~~~
@@ -289,7 +271,7 @@ Constraints
 Each mode's SDC is written from a session that read the mode's constraints on the final database with both corners, so helper procedures and sourced files are resolved into ports, pins and clocks.
 Port delays keep their reference pin, the register nearest the mean clock arrival.
 Each file is read back in a new session on ``gibsons_chan.v`` with the ss and ff SPEF, and the check fails on any message while reading, an unmatched object among them, or a worst or total slack that differs from the mode's own SDC by more than 1 ps (``check/sdc_MODE.rpt``).
-The read-backs pass in both modes on runs 33, 34 and 35, as part of ``make views`` (Runs, Release 1.4).
+The read-backs of runs 38 to 40 are not yet run.
 They time with the layout tool's timer (Flow timing against sign-off, Timer).
 The views' SDC keeps the ``set_driving_cell`` of the functional constraints, as the block was signed off with it.
 
@@ -297,44 +279,26 @@ The ECO revision
 ----------------
 
 The ECO revision adds the hysteresis margin and the overrun flag to the base (Specification, Engineering changes).
-Run 34 builds both ECO steps on run 33's routed database with the scripts of commit f8019c9, and its whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (``runs/signoff/run34.txt``).
-The frozen check finds no change of pins, pin order, outline or clock tree against run 33, so the tables above hold for it except where a figure comes from timing or power.
+Run 39 builds both ECO steps on run 38's database after stage 5_eco3 (Specification, Layout stages after routing), and its sign-off configuration is ``signoff/gibsons_chan_eco.toml``.
+Its sign-off run, with the ``frozen`` check against run 38's pins, pin order, outline and clock tree, is not yet made.
 Its views come from ``make views BUILD=build/eco``, and its timing models, SDC, latencies and IR drop must be taken from there and from its sign-off run.
 
 * Registers 0x10 (HYST) and 0x11 (OVRN), reserved and read as 0 in the base, hold the step margin and the sticky overrun flag, and the ID register's revision field reads 0x02 (Interface, Registers).
-* The 14 new flops join existing clock leaves and scan chains, so ``clk_core`` has 14 more sinks and the chains grow by those flops (22,970 registers at sign-off). ``make scan-flush`` passes on the 8 chains of run 34 (Runs, Runs 28 to 34).
-* Step 1 adds or moves 288 cells and step 2 252, against the limit of 300 (``build/eco/reports/6_eco1_cells.rpt``, ``6_eco2_cells.rpt``). Sign-off's frozen check on the whole revision counts 515 cells added, 250 removed, 13 resized and 14 moved, and 2,387 nets rerouted.
-* Sign-off's frozen count of cells added leaves out the antenna diodes that the ECO steps place. Run 34's steps place one, and count 516 cells added against sign-off's 515. Run 35 shows the same (The third revision).
-* ``make measure`` fails at ss on the base's two SRAM clock pins and on nine register clock pins of one leaf in ``u_tracker.g_memory[1].u_update`` at 0.154 ns, where ECO 1's flops joined it, and passes at tt and ff (``signoff/pending``, ``clock_pin_slew``). The ECO steps add and resize no tree cell.
+* The 14 new flops join existing clock leaves and scan chains, so ``clk_core`` has 14 more sinks than the base and the chains grow by those flops.
+* The cells that steps 1 and 2 add or move on run 38's layout are not yet counted for run 39 (``build/eco/reports/6_eco1_cells.rpt``, ``6_eco2_cells.rpt``), against the limit of 300.
+* Sign-off's frozen figures of the whole revision are not yet measured for run 39. In runs 34 and 35 its count of cells added left out the one antenna diode that the steps placed (Runs, Release 1.5, ECO 3 cell count).
+* The clock-pin slews of ``make measure`` are not yet measured for run 39.
 
 The third revision
 ~~~~~~~~~~~~~~~~~~
 
 The third revision adds work-conserving dispatch (ECO 3) to the ECO revision (Specification, Work-conserving dispatch).
-Run 35 builds step 6_eco3 on run 34's routed database with the scripts of commit 76d5f3d, and its whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (``runs/signoff/run35.txt``).
-The frozen check finds no change of pins, pin order, outline or clock tree against run 34.
+Run 40 builds step 6_eco3 on run 39's routed database, and its sign-off configuration is ``signoff/gibsons_chan_eco3.toml``.
+Its sign-off run, with the ``frozen`` check against run 39, is not yet made.
 Its views come from ``make views`` with the third revision's settings (Views).
 
 * ECO 3 adds no register, so registers, scan chains and clock sinks are the ECO revision's. The ID register's revision field reads 0x03.
-* The step adds or moves 251 cells against the limit of 300, with 239 added, 18 removed, 22 resized and 12 moved (``build/eco3/reports/6_eco3_cells.rpt``). Sign-off's frozen check counts 238 added, 18 removed, 22 resized and 12 moved, and 1,313 nets rerouted.
-* The step adds 239 cells, and sign-off's frozen figure of 238 leaves out the antenna diode ``ANTENNA_123`` that the step placed (Runs, Release 1.5).
-* ``make measure`` fails at ss on the ECO revision's 11 pins, and passes at tt and ff.
+* The cells that step 6_eco3 adds or moves are not yet counted for run 40 (``build/eco3/reports/6_eco3_cells.rpt``), against the limit of 300.
+* Sign-off's frozen figures and the clock-pin slews of ``make measure`` are not yet measured for run 40.
 
-=====================================  ==========  ==========  ==========
-figure (sign-off)                      run 33      run 34      run 35
-=====================================  ==========  ==========  ==========
-``clk_core`` insertion delay (ns)      3.727       3.733       3.733
-clock skew (ns)                        0.222       0.227       0.236
-port skew (ns)                         0.077       0.074       0.073
-clock-pin slew at tt (ps)              83.7        94.7        94.7
-setup, ``func``, ss (ns)               +0.584      +0.058      +0.052
-hold, ``func``, ff (ns)                +0.114      +0.114      +0.114
-setup, ``shift``, ss (ns)              +9.001      +8.988      +8.988
-registers                              22,956      22,970      22,970
-IR drop (%)                            0.76        0.76        0.76
-IR drop (mV)                           13.6        13.7        13.7
-power at tt (mW)                       310.9       311.2       311.4
-clock power (mW)                       56.4        56.5        56.6
-=====================================  ==========  ==========  ==========
-
-Figures come from ``runs/signoff/run33.txt``, ``run34.txt`` and ``run35.txt``.
+Sign-off's figures of runs 38 to 40 (insertion delay, skew, port skew, clock-pin slew, slack in both modes, registers, IR drop and power) are not yet measured, since none of the three has a finished whole sign-off run yet.
