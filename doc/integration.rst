@@ -2,10 +2,10 @@ Gibsons-CHAN integration notes
 ==============================
 
 ``gibsons_chan`` is a hard block on sky130hd with 14 SRAM macros.
-It comes in three revisions: the base (run 38), the ECO revision (run 39) and the third revision (run 40).
-Run 38 lays the base out again from commit 717d287, after the changes to ``rtl/`` since the freeze (Specification, RTL freeze), at the outline frozen at RTL freeze.
-Runs 39 and 40 build the ECO steps on run 38's layout.
-None of runs 38 to 40 has a finished whole sign-off run yet, so none of the three revisions is signed off.
+It comes in three revisions: the base (run 40), the ECO revision (run 41) and the third revision (run 42).
+Run 40 lays the base out again after the changes to ``rtl/`` since the freeze (Specification, RTL freeze), at the outline frozen at RTL freeze (commit 717d287).
+Runs 41 and 42 build the ECO steps on run 40's layout.
+None of runs 40 to 42 has a finished whole sign-off run yet, so none of the three revisions is signed off.
 The SoC places two instances, one for each uplink feed.
 Each instance has its own sample port, register port, report and output streams, scan ports and feed-through.
 The ID register returns the same value in both instances, so software tells them apart by their register port.
@@ -18,15 +18,15 @@ Outline
 =====================  =============================================  ==============================================
 item                   value                                          source
 =====================  =============================================  ==============================================
-die                    3,426.08 x 1,713.04 um, origin at (0, 0)       ``build/base/reports/floorplan.rpt``, run 38
-core                   (45.08, 51.68) to (3,381.00, 1,656.48) um      ``build/base/reports/floorplan.rpt``, run 38
+die                    3,426.08 x 1,713.04 um, origin at (0, 0)       ``build/base/reports/floorplan.rpt``, run 40
+core                   (45.08, 51.68) to (3,381.00, 1,656.48) um      ``build/base/reports/floorplan.rpt``, run 40
 routing inside         met1 to met4 signals, met4 and met5 grid       Specification, Power grid
 blocked in the LEF     each layer that the block uses, over the       ``flow/views_abstract.tcl``
                        whole die
 =====================  =============================================  ==============================================
 
 The abstract blocks each layer that the block uses over the whole die, so the top routes no signal and no strap across an instance.
-Run 38's abstract (``gibsons_chan.lef``) is not yet written, so the list of its blocked layers is not yet read.
+Run 40's abstract (``gibsons_chan.lef``) is not yet written, so the list of its blocked layers is not yet read.
 The margin between the die edge and the core holds no rows and carries the block's wiring to its pins.
 The tables below hold for the block placed as drawn (R0).
 A mirror in x (MY) would swap the west and east edges, which face the sample source and the demodulators.
@@ -34,10 +34,10 @@ A mirror in x (MY) would swap the west and east edges, which face the sample sou
 Pins
 ----
 
-Each signal pin is one shape on the die edge: 0.30 um wide and 0.80 um deep on met3, 0.14 um wide and 0.49 um deep on met2 (``build/base/floorplan/2_6_scan_swap.def``, run 38).
-The table lists each port group with the span of its pin centers along its edge, from ``build/base/reports/pins.rpt`` of run 38.
-Run 38's ``gibsons_chan.pins.rpt`` (``build/base/views/``) is not yet written.
-Each port connects to one buffer inside the block, the clock pins to their clkbuf_4, except ``cfg_wdata[31:16]``, which no register field reads and which connect to nothing inside the block (``build/base/finish/final.def``, run 38).
+Each signal pin is one shape on the die edge: 0.30 um wide and 0.80 um deep on met3, 0.14 um wide and 0.49 um deep on met2 (``build/base/floorplan/2_6_scan_swap.def``, run 40).
+The table lists each port group with the span of its pin centers along its edge, from ``build/base/reports/pins.rpt`` of run 40.
+Run 40's ``gibsons_chan.pins.rpt`` (``build/base/views/``) is not yet written.
+Each port connects to one buffer inside the block, the clock pins to their clkbuf_4, except ``cfg_wdata[31:16]``, which no register field reads and which connect to nothing inside the block (``build/base/finish/final.def``, run 40).
 Some input nets also carry an antenna diode.
 
 ============  ====  =====  =====  =====  ====================
@@ -81,10 +81,10 @@ Feed-through
 
 The feed-through carries a neighbor's 129-bit bus across the block on ``clk_ft``, with the timing of Interface, Feed-through.
 
-``ft_in`` and ``ft_out`` lie on met2 at a 0.92 um pitch, bit 0 westmost, each ``ft_out`` bit at the same x as its ``ft_in`` bit (Pins), and the span lies in the middle third of the die (x 1,142.03 to 2,284.05 um, ``build/base/reports/macros.rpt``, run 38).
+``ft_in`` and ``ft_out`` lie on met2 at a 0.92 um pitch, bit 0 westmost, each ``ft_out`` bit at the same x as its ``ft_in`` bit (Pins), and the span lies in the middle third of the die (x 1,142.03 to 2,284.05 um, ``build/base/reports/macros.rpt``, run 40).
 
 The external budget is 5.0 ns each way, counted from the mean ``clk_ft`` arrival at the block's feed-through registers, as sign-off judges it (``constraints/func.sdc``, CLK_FT).
-The mean ``clk_ft`` arrival at those registers, with the 5% derate, is not yet measured for run 38 (``make measure``, see Clocks).
+The mean ``clk_ft`` arrival at those registers, with the 5% derate, is not yet measured for run 40 (``make measure``, see Clocks).
 The top's ``clk_ft`` tree must reach the block's pin early by that latency (Clocks).
 The timing models carry these arcs with the tree latency included, so top-level timing on the models checks the whole path.
 
@@ -101,28 +101,28 @@ clk_ft    10.0 ns     north, x 1,670.03   260 register pins
 clk_cfg   40.0 ns     west, y 1,052.98    69 register pins
 ========  ==========  ==================  =====================================================
 
-The register pins per clock are run 38's scan chain lengths, since every register of the block is a scan flop (``build/base/reports/scan_chains.rpt`` and ``floorplan.rpt``, 23,187 flops).
+The register pins per clock are run 40's scan chain lengths, since every register of the block is a scan flop (``build/base/reports/scan_chains.rpt`` and ``floorplan.rpt``, 23,187 flops).
 The SRAM clock pins are ``clk0`` and ``clk1`` of the 14 macros.
-The number of ``clk_core`` sinks behind clock gates is not yet measured for run 38.
+The number of ``clk_core`` sinks behind clock gates is not yet measured for run 40.
 Each clock has a separate tree inside the block, from a clkbuf_4 at the row nearest its pin (Specification, Clock ports), and ``clk_core`` runs through a placed trunk to eight taps (Specification, Clock trees).
 
 The block is timed with a buf_2 driving each clock pin, as all inputs are (``constraints/func.sdc``; the locked port limits name that driver).
 The top must drive each clock pin no slower than that: at most 0.20 ns of transition at the pin at ss, 0.12 ns at tt and 0.09 ns at ff, in both modes.
 Each clock pin's load is the wire to the clkbuf_4 and its input (0.002 pF).
-The pin loads of run 38's timing models, and the slews at each clkbuf_4 with the SDC's buf_2, are not yet measured.
+The pin loads of run 40's timing models, and the slews at each clkbuf_4 with the SDC's buf_2, are not yet measured.
 The hand-off SDC states ``set_max_transition -clock_path 0.250`` on each clock.
 The hand-off Liberty states the edge above as each clock pin's ``max_transition`` at its corner (``VIEW_CLOCK_TRANSITION`` in ``flow/views.mk``), and the model check fails where it differs (Design review, Clock structure, C2).
 
 The timing models give the clock latency that the top must allow for as the earliest and latest arrival at the block's registers over the input transition at the pin (rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path``), derates included (Timing models).
-These latencies are not yet measured for run 38, since its timing models are not yet written.
+These latencies are not yet measured for run 40, since its timing models are not yet written.
 
 ``make measure`` reads the trees on OpenRCX's extraction, with a buf_2 driving each clock pin and the 5% derate, at the register and SRAM clock pins (``build/base/reports/clocks_CORNER.rpt``).
-The latencies and skews of ``make measure`` are not yet measured for run 38.
+The latencies and skews of ``make measure`` are not yet measured for run 40.
 
 ``make measure`` holds the register and SRAM clock pins to the clock-pin slew aim of Specification, Clock trees (``signoff/pending``, ``clock_pin_slew``).
-The SRAM clock pins' distance from the mean register latency, and the clock-pin slews against that aim, are not yet measured for run 38.
+The SRAM clock pins' distance from the mean register latency, and the clock-pin slews against that aim, are not yet measured for run 40.
 Sign-off's clock-pin limit of 150 ps at tt counts the register clock pins only.
-Sign-off's insertion delay, skew, port skew and clock-pin slew are not yet measured for runs 38 to 40.
+Sign-off's insertion delay, skew, port skew and clock-pin slew are not yet measured for runs 40 to 42.
 
 Port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin (``constraints/func.sdc``, PORT BUDGETS), so the top's clock tree must deliver each clock to the pin early by the block's latency.
 
@@ -145,14 +145,14 @@ VDD     26        60 um        111.68 to 1,611.68
 VSS     27        60 um        81.68 to 1,641.68
 ======  ========  ===========  ============================
 
-The strap ends come from ``build/base/reports/supply_pins.rpt`` of run 38.
+The strap ends come from ``build/base/reports/supply_pins.rpt`` of run 40.
 Both ends of each strap must be joined, since the block's IR drop is judged with all 106 ends fed.
 The top's met5 straps stop at the block's edges, because the abstract blocks met5 over the die.
 
 The static IR drop limit is 3% per rail, 54.0 mV of 1.80 V (``signoff/gibsons_chan.limits.toml``, ``ir_drop_pct``).
 Drops of the two levels add, so the top's grid may drop per rail to the strap ends of each instance at most 54.0 mV less the block's own drop.
-The block's IR drop, and so the top's share, is not yet measured for runs 38 to 40.
-The block's power on the workload, with its macro and clock shares and its current per rail, is not yet measured for runs 38 to 40.
+The block's IR drop, and so the top's share, is not yet measured for runs 40 to 42.
+The block's power on the workload, with its macro and clock shares and its current per rail, is not yet measured for runs 40 to 42.
 The macro power rests on the SRAMs' typical view and is an estimate.
 
 Scan and test ports
@@ -169,7 +169,7 @@ chain    clock     flops per chain  pins
 7        clk_cfg   69               ``scan_in[7]``, ``scan_out[7]``
 =======  ========  ===============  ========================================
 
-Chain lengths come from ``build/base/reports/scan_chains.rpt`` of run 38.
+Chain lengths come from ``build/base/reports/scan_chains.rpt`` of run 40.
 ``make scan-flush`` shifts a pattern through each chain of the final netlist (Verification, Own checks).
 No chain crosses a clock domain, so the chains hold no lockup latch.
 The top can chain the two instances' chains of one clock or bring out all 16 chains.
@@ -245,7 +245,7 @@ The functional constraints set three groups of exceptions (``constraints/func.sd
 
 No exception names a register port pin.
 The register port's inputs reach only ``clk_cfg`` registers in ``chan_cfg``, and ``cfg_ack`` and ``cfg_rdata`` are ``clk_cfg`` registers (``rtl/chan_cfg.sv``), so the crossing bounds start and end inside the block.
-The exceptions that reach the ports in runs 38 to 40 are not yet found, since their views are not yet built.
+The exceptions that reach the ports in runs 40 to 42 are not yet found, since their views are not yet built.
 The reset bound ignores clock latency.
 A model's setup arc already takes off the block's clock latency at the capturing register, so the file sets the bound less that latency.
 This makes it differ by corner and by pin, and the file holds each value.
@@ -263,7 +263,7 @@ For each group, the bit with the worst flat slack is timed on the model, for set
 The check fails where that slack differs from the flat block's by more than 5 ps, where one side has a path that the other lacks, and where the model's clock tree latency differs from the flat block's by more than 5 ps.
 The report also gives the largest difference over all bits.
 ``make views-bad`` runs the check on three bad inputs (Verification, Own checks).
-``make views`` is not yet run on runs 38 to 40, so their model checks are not yet made.
+``make views`` is not yet run on runs 40 to 42, so their model checks are not yet made.
 
 Constraints
 ~~~~~~~~~~~
@@ -271,7 +271,7 @@ Constraints
 Each mode's SDC is written from a session that read the mode's constraints on the final database with both corners, so helper procedures and sourced files are resolved into ports, pins and clocks.
 Port delays keep their reference pin, the register nearest the mean clock arrival.
 Each file is read back in a new session on ``gibsons_chan.v`` with the ss and ff SPEF, and the check fails on any message while reading, an unmatched object among them, or a worst or total slack that differs from the mode's own SDC by more than 1 ps (``check/sdc_MODE.rpt``).
-The read-backs of runs 38 to 40 are not yet run.
+The read-backs of runs 40 to 42 are not yet run.
 They time with the layout tool's timer (Flow timing against sign-off, Timer).
 The views' SDC keeps the ``set_driving_cell`` of the functional constraints, as the block was signed off with it.
 
@@ -279,26 +279,26 @@ The ECO revision
 ----------------
 
 The ECO revision adds the hysteresis margin and the overrun flag to the base (Specification, Engineering changes).
-Run 39 builds both ECO steps on run 38's database after stage 5_eco3 (Specification, Layout stages after routing), and its sign-off configuration is ``signoff/gibsons_chan_eco.toml``.
-Its sign-off run, with the ``frozen`` check against run 38's pins, pin order, outline and clock tree, is not yet made.
+Run 41 builds both ECO steps on run 40's database after stage 5_eco3 (Specification, Layout stages after routing), and its sign-off configuration is ``signoff/gibsons_chan_eco.toml``.
+Its sign-off run, with the ``frozen`` check against run 40's pins, pin order, outline and clock tree, is not yet made.
 Its views come from ``make views BUILD=build/eco``, and its timing models, SDC, latencies and IR drop must be taken from there and from its sign-off run.
 
 * Registers 0x10 (HYST) and 0x11 (OVRN), reserved and read as 0 in the base, hold the step margin and the sticky overrun flag, and the ID register's revision field reads 0x02 (Interface, Registers).
 * The 14 new flops join existing clock leaves and scan chains, so ``clk_core`` has 14 more sinks than the base and the chains grow by those flops.
-* The cells that steps 1 and 2 add or move on run 38's layout are not yet counted for run 39 (``build/eco/reports/6_eco1_cells.rpt``, ``6_eco2_cells.rpt``), against the limit of 300.
-* Sign-off's frozen figures of the whole revision are not yet measured for run 39. In runs 34 and 35 its count of cells added left out the one antenna diode that the steps placed (Runs, Release 1.5, ECO 3 cell count).
-* The clock-pin slews of ``make measure`` are not yet measured for run 39.
+* The cells that steps 1 and 2 add or move on run 40's layout are not yet counted for run 41 (``build/eco/reports/6_eco1_cells.rpt``, ``6_eco2_cells.rpt``), against the limit of 300.
+* Sign-off's frozen figures of the whole revision are not yet measured for run 41. In runs 34 and 35 its count of cells added left out the one antenna diode that the steps placed (Runs, Release 1.5, ECO 3 cell count).
+* The clock-pin slews of ``make measure`` are not yet measured for run 41.
 
 The third revision
 ~~~~~~~~~~~~~~~~~~
 
 The third revision adds work-conserving dispatch (ECO 3) to the ECO revision (Specification, Work-conserving dispatch).
-Run 40 builds step 6_eco3 on run 39's routed database, and its sign-off configuration is ``signoff/gibsons_chan_eco3.toml``.
-Its sign-off run, with the ``frozen`` check against run 39, is not yet made.
+Run 42 builds step 6_eco3 on run 41's routed database, and its sign-off configuration is ``signoff/gibsons_chan_eco3.toml``.
+Its sign-off run, with the ``frozen`` check against run 41, is not yet made.
 Its views come from ``make views`` with the third revision's settings (Views).
 
 * ECO 3 adds no register, so registers, scan chains and clock sinks are the ECO revision's. The ID register's revision field reads 0x03.
-* The cells that step 6_eco3 adds or moves are not yet counted for run 40 (``build/eco3/reports/6_eco3_cells.rpt``), against the limit of 300.
-* Sign-off's frozen figures and the clock-pin slews of ``make measure`` are not yet measured for run 40.
+* The cells that step 6_eco3 adds or moves are not yet counted for run 42 (``build/eco3/reports/6_eco3_cells.rpt``), against the limit of 300.
+* Sign-off's frozen figures and the clock-pin slews of ``make measure`` are not yet measured for run 42.
 
-Sign-off's figures of runs 38 to 40 (insertion delay, skew, port skew, clock-pin slew, slack in both modes, registers, IR drop and power) are not yet measured, since none of the three has a finished whole sign-off run yet.
+Sign-off's figures of runs 40 to 42 (insertion delay, skew, port skew, clock-pin slew, slack in both modes, registers, IR drop and power) are not yet measured, since none of the three has a finished whole sign-off run yet.
