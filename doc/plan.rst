@@ -661,7 +661,7 @@ RTL freeze
 
 ``rtl/`` was frozen as of commit 71462a9, and commit 90250f7 declares the freeze.
 From the freeze on, each change to ``rtl/`` names its reason in the commit message: a report, a review finding or a failing test.
-Three changes since then mend function defects in all three revisions, and the base is laid out again from them (run 36):
+Three changes since then mend function defects in all three revisions, and the base is laid out again from them (run 40):
 
 =======  ================================  ==========================================================================
 commit   unit                              change
