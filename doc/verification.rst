@@ -285,11 +285,11 @@ After the reset, each power-up of the mutant must act as one of the original, wi
      - Killed. The register port unit bench checks that either reset clears the acknowledge synchronizer at once (Specification, Register port), and fails with ``acknowledge synchronizer not cleared as a reset falls``. Sign-off's mutant check leaves it alive on the top's bench. A core reset also clears the request registers, so only ``rst_cfg_n`` in the ``clk_cfg`` cycle in which the acknowledge is seen can show the change, and then it moves the fall of ``req_core``, not ``cfg_ack`` (read, not proved). The probe bench reads the synchronizer's flops and fails with ``acknowledge synchronizer holds 01 1 ns after rst_cfg_n fell`` on ``cfg_ack_sync_q_instance.patch``, which removes the reset of ``q`` in ``u_cfg.u_ack_sync`` alone and keeps the instance.
      - ``make bad-copies`` (``cfg_ack_sync_q.patch``), ``make probe-bad`` (``cfg_ack_sync_q_instance.patch``)
 
-In runs 33 and 34 sign-off's mutant check kills 28 of 30 mutants and 15 of 20 in control.
-``chan_lane.sv:115`` and ``chan_fft.sv:273`` stay open.
-Runs 33 and 34 hold the round-robin ``chan_out``, and their survivor ``chan_out.sv:95`` is gone with it.
-Sign-off's mutant check on the base with the start-order ``chan_out``, outside the recorded runs, catches 28 of 30 mutants and 16 of 20 in control.
-It draws 3 mutants in ``chan_out`` and catches all 3, and its 6 survivors are the rows of the table above outside ``chan_out``.
+Run 40's mutant check on the base kills 26 of 30 mutants (87%) and 15 of 20 in control (75%); runs 33 and 34, on the RTL before the mends of the output order and the register port, killed 28 of 30 and 15 of 20.
+Its survivors are ``chan_lane.sv:42`` (the lane clock gate's enable), ``chan_fft_butterfly_ram.sv:99`` in ``u_butterfly128`` and ``u_butterfly512`` (``write_en`` without its reset), ``chan_sram_256x32.sv:21`` (port 0's read enable of B1, whose read data no output uses), ``chan_sync.sv:11`` in ``u_cfg.u_ack_sync`` (``q`` without its reset), ``chan_fft.sv:273``, ``chan_sram_256x32.sv:34`` (B7) and ``chan_lane.sv:115`` in two lanes.
+The rows above and the probe bench kill each of them outside sign-off, except ``chan_sram_256x32.sv:21``, which changes only a read that no output uses.
+On the same RTL, sign-off's mutant check of the ECO revision's and the third revision's configurations, outside the recorded runs, kills 26 of 30 and 15 of 20 in each.
+A sizing of L = 272 and Q = 385 (commit 7294ac1) left ``chan_dispatch.sv:188`` alive as well, 25 of 30, since no bench job of a closing window was left in its queue at a flush; at Q = 52 the top's bench kills it.
 
 Mutant proofs
 ~~~~~~~~~~~~~
