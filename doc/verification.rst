@@ -287,7 +287,7 @@ After the reset, each power-up of the mutant must act as one of the original, wi
 
 Run 40's mutant check on the base kills 26 of 30 mutants (87%) and 15 of 20 in control (75%); runs 33 and 34, on the RTL before the mends of the output order and the register port, killed 28 of 30 and 15 of 20.
 Its survivors are ``chan_lane.sv:42`` (the lane clock gate's enable), ``chan_fft_butterfly_ram.sv:99`` in ``u_butterfly128`` and ``u_butterfly512`` (``write_en`` without its reset), ``chan_sram_256x32.sv:21`` (port 0's read enable of B1, whose read data no output uses), ``chan_sync.sv:11`` in ``u_cfg.u_ack_sync`` (``q`` without its reset), ``chan_fft.sv:273``, ``chan_sram_256x32.sv:34`` (B7) and ``chan_lane.sv:115`` in two lanes.
-The rows above and the probe bench kill each of them outside sign-off, except ``chan_sram_256x32.sv:21``, which changes only a read that no output uses.
+Of these, the unit benches and the probe bench kill the lane clock gate, both ``write_en`` and ``q``; the proof of ``chan_sram_256x32.sv:34`` holds; the proofs of ``chan_fft.sv:273`` and ``chan_lane.sv:115`` end with no answer and stay open; ``chan_sram_256x32.sv:21`` changes only a read that no output uses and has no test.
 On the same RTL, sign-off's mutant check of the ECO revision's and the third revision's configurations, outside the recorded runs, kills 26 of 30 and 15 of 20 in each.
 A sizing of L = 272 and Q = 385 (commit 7294ac1) left ``chan_dispatch.sv:188`` alive as well, 25 of 30, since no bench job of a closing window was left in its queue at a flush; at Q = 52 the top's bench kills it.
 
