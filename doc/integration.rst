@@ -2,10 +2,12 @@ Gibsons-CHAN integration notes
 ==============================
 
 ``gibsons_chan`` is a hard block on sky130hd with 14 SRAM macros.
-It comes in three revisions: the base (run 40), the ECO revision (run 41) and the third revision (run 42).
-Run 40 lays the base out again after the changes to ``rtl/`` since the freeze (Specification, RTL freeze), at the outline frozen at RTL freeze (commit 717d287).
-Runs 41 and 42 build the ECO steps on run 40's layout.
-None of runs 40 to 42 has a finished whole sign-off run yet, so none of the three revisions is signed off.
+It comes in three revisions: the base, the ECO revision and the third revision.
+Run 40 lays the base out again after the changes to ``rtl/`` since the freeze (Specification, RTL freeze), at the outline frozen at RTL freeze (commit 717d287), with the scripts of commit beeeced and the RTL of commit 38272e9.
+Run 40's whole sign-off run gives SIGNOFF PASS with 29 checks passed (``runs/signoff/run40.txt``).
+``make measure`` fails on run 40 at ss, on the ``clk_core`` trunk's north-west branch and on one SRAM clock pin (Clocks).
+Run 41 builds the ECO revision's two steps on run 40's layout, and its sign-off verdict is not recorded (The ECO revision).
+The third revision is not laid out on run 41 (The third revision).
 The SoC places two instances, one for each uplink feed.
 Each instance has its own sample port, register port, report and output streams, scan ports and feed-through.
 The ID register returns the same value in both instances, so software tells them apart by their register port.
@@ -26,7 +28,6 @@ blocked in the LEF     each layer that the block uses, over the       ``flow/vie
 =====================  =============================================  ==============================================
 
 The abstract blocks each layer that the block uses over the whole die, so the top routes no signal and no strap across an instance.
-Run 40's abstract (``gibsons_chan.lef``) is not yet written, so the list of its blocked layers is not yet read.
 The margin between the die edge and the core holds no rows and carries the block's wiring to its pins.
 The tables below hold for the block placed as drawn (R0).
 A mirror in x (MY) would swap the west and east edges, which face the sample source and the demodulators.
@@ -36,7 +37,6 @@ Pins
 
 Each signal pin is one shape on the die edge: 0.30 um wide and 0.80 um deep on met3, 0.14 um wide and 0.49 um deep on met2 (``build/base/floorplan/2_6_scan_swap.def``, run 40).
 The table lists each port group with the span of its pin centers along its edge, from ``build/base/reports/pins.rpt`` of run 40.
-Run 40's ``gibsons_chan.pins.rpt`` (``build/base/views/``) is not yet written.
 Each port connects to one buffer inside the block, the clock pins to their clkbuf_4, except ``cfg_wdata[31:16]``, which no register field reads and which connect to nothing inside the block (``build/base/finish/final.def``, run 40).
 Some input nets also carry an antenna diode.
 
@@ -84,7 +84,7 @@ The feed-through carries a neighbor's 129-bit bus across the block on ``clk_ft``
 ``ft_in`` and ``ft_out`` lie on met2 at a 0.92 um pitch, bit 0 westmost, each ``ft_out`` bit at the same x as its ``ft_in`` bit (Pins), and the span lies in the middle third of the die (x 1,142.03 to 2,284.05 um, ``build/base/reports/macros.rpt``, run 40).
 
 The external budget is 5.0 ns each way, counted from the mean ``clk_ft`` arrival at the block's feed-through registers, as sign-off judges it (``constraints/func.sdc``, CLK_FT).
-The mean ``clk_ft`` arrival at those registers, with the 5% derate, is not yet measured for run 40 (``make measure``, see Clocks).
+``make measure`` puts the mean ``clk_ft`` arrival at the 260 ``clk_ft`` register pins, with the 5% derate, at 2.503 ns after the ``clk_ft`` pin at ss, 1.405 ns at tt and 0.943 ns at ff, in run 40 (``make measure``, ``build/base/reports/clocks_CORNER.rpt``; see Clocks).
 The top's ``clk_ft`` tree must reach the block's pin early by that latency (Clocks).
 The timing models carry these arcs with the tree latency included, so top-level timing on the models checks the whole path.
 
@@ -103,26 +103,49 @@ clk_cfg   40.0 ns     west, y 1,052.98    69 register pins
 
 The register pins per clock are run 40's scan chain lengths, since every register of the block is a scan flop (``build/base/reports/scan_chains.rpt`` and ``floorplan.rpt``, 23,187 flops).
 The SRAM clock pins are ``clk0`` and ``clk1`` of the 14 macros.
-The number of ``clk_core`` sinks behind clock gates is not yet measured for run 40.
+15,012 of the 22,886 ``clk_core`` sinks lie behind clock gates, in run 40 (``build/base/reports/clocks_ss.rpt``).
 Each clock has a separate tree inside the block, from a clkbuf_4 at the row nearest its pin (Specification, Clock ports), and ``clk_core`` runs through a placed trunk to eight taps (Specification, Clock trees).
 
 The block is timed with a buf_2 driving each clock pin, as all inputs are (``constraints/func.sdc``; the locked port limits name that driver).
 The top must drive each clock pin no slower than that: at most 0.20 ns of transition at the pin at ss, 0.12 ns at tt and 0.09 ns at ff, in both modes.
 Each clock pin's load is the wire to the clkbuf_4 and its input (0.002 pF).
-The pin loads of run 40's timing models, and the slews at each clkbuf_4 with the SDC's buf_2, are not yet measured.
+With a buf_2 driving each clock pin, ``make measure`` finds the slowest edge of ``clk_cfg`` at the input of its clkbuf_4 (``clk_cfg_port_buffer/A``), 0.216 ns at ss and 0.129 ns at tt, and the slowest edge of ``clk_ft`` at ff at ``clk_ft_port_buffer/A``, 0.088 ns, in run 40 (``build/base/reports/clocks_CORNER.rpt``).
+Its reports give no other slew at a clkbuf_4.
 The hand-off SDC states ``set_max_transition -clock_path 0.250`` on each clock.
 The hand-off Liberty states the edge above as each clock pin's ``max_transition`` at its corner (``VIEW_CLOCK_TRANSITION`` in ``flow/views.mk``), and the model check fails where it differs (Design review, Clock structure, C2).
 
 The timing models give the clock latency that the top must allow for as the earliest and latest arrival at the block's registers over the input transition at the pin (rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path``), derates included (Timing models).
-These latencies are not yet measured for run 40, since its timing models are not yet written.
 
 ``make measure`` reads the trees on OpenRCX's extraction, with a buf_2 driving each clock pin and the 5% derate, at the register and SRAM clock pins (``build/base/reports/clocks_CORNER.rpt``).
-The latencies and skews of ``make measure`` are not yet measured for run 40.
+The next table gives run 40's figures, which are the same in modes ``func`` and ``shift``.
+Latency and skew count the register and SRAM clock pins, gated registers included; skew is the latest less the earliest of them.
+The tree slew is the slowest edge at any pin of the tree, the sink slew the slowest at a register or SRAM clock pin.
 
-``make measure`` holds the register and SRAM clock pins to the clock-pin slew aim of Specification, Clock trees (``signoff/pending``, ``clock_pin_slew``).
-The SRAM clock pins' distance from the mean register latency, and the clock-pin slews against that aim, are not yet measured for run 40.
+=======  ========  =====  ========  =========  ========  =========  ==========  ==========
+corner   clock     sinks  min (ns)  mean (ns)  max (ns)  skew (ns)  tree slew   sink slew
+                                                                    (ns)        (ns)
+=======  ========  =====  ========  =========  ========  =========  ==========  ==========
+ss       clk_core  22886  3.648     3.853      3.993     0.345      0.257       0.175
+ss       clk_ft    260    2.484     2.503      2.517     0.033      0.205       0.111
+ss       clk_cfg   69     2.575     2.585      2.597     0.022      0.216       0.076
+tt       clk_core  22886  2.022     2.167      2.253     0.231      0.167       0.105
+tt       clk_ft    260    1.395     1.405      1.411     0.016      0.122       0.061
+tt       clk_cfg   69     1.447     1.468      1.492     0.044      0.129       0.047
+ff       clk_core  22886  1.355     1.464      1.517     0.163      0.121       0.076
+ff       clk_ft    260    0.937     0.943      0.948     0.011      0.088       0.044
+ff       clk_cfg   69     0.963     0.977      0.993     0.030      0.094       0.035
+=======  ========  =====  ========  =========  ========  =========  ==========  ==========
+
+The SRAM clock pin farthest from the mean register latency of ``clk_core`` lies 0.155 ns before it at ss, 0.076 ns at tt and 0.055 ns at ff, in run 40.
+
+``make measure`` holds every tree pin to the SDC's 0.250 ns on clock paths, and the register and SRAM clock pins to the clock-pin slew aim of Specification, Clock trees (0.150 ns at every corner).
+It fails on run 40 at ss, in both modes, and passes at tt and ff:
+
+* Its report lists 10 tree-pin entries of the trunk's north-west branch at 0.256 to 0.257 ns against 0.250 ns (``signoff/pending``, ``clock_path_limit``). They name 9 pins of ``clock_trunk_north_west_1_0_net``: input A of clkbuf_7_7 to clkbuf_7_12 and of clkbuf_leaf_0 and clkbuf_leaf_1, and output X of clkbuf_6_2, which the report lists twice.
+* ``u_tracker.u_trk0.u_macro/clk0`` reads 0.175 ns against 0.150 ns (``signoff/pending``, ``clock_pin_slew``). It is the only register or SRAM clock pin over 0.150 ns.
+
 Sign-off's clock-pin limit of 150 ps at tt counts the register clock pins only.
-Sign-off's insertion delay, skew, port skew and clock-pin slew are not yet measured for runs 40 to 42.
+Sign-off's insertion delay, skew, port skew and clock-pin slew of run 40 stand in Sign-off figures.
 
 Port budgets are counted from the mean clock arrival at the block's registers, not from the clock pin (``constraints/func.sdc``, PORT BUDGETS), so the top's clock tree must deliver each clock to the pin early by the block's latency.
 
@@ -151,8 +174,9 @@ The top's met5 straps stop at the block's edges, because the abstract blocks met
 
 The static IR drop limit is 3% per rail, 54.0 mV of 1.80 V (``signoff/gibsons_chan.limits.toml``, ``ir_drop_pct``).
 Drops of the two levels add, so the top's grid may drop per rail to the strap ends of each instance at most 54.0 mV less the block's own drop.
-The block's IR drop, and so the top's share, is not yet measured for runs 40 to 42.
-The block's power on the workload, with its macro and clock shares and its current per rail, is not yet measured for runs 40 to 42.
+The block drops 0.75% (13.5 mV of 1.80 V) from its strap ends at sign-off of run 40 (``runs/signoff/run40.txt``).
+The top's grid may therefore drop at most 40.4 mV (2.24%) per rail to the strap ends of each instance: 54.0 mV less 13.522 mV, rounded down.
+Sign-off of run 40 gives 311.3 mW on the workload at tt, 109.3 mW of it in the macros and 54.8 mW in the clock network, which is about 173 mA per rail for each instance (``runs/signoff/run40.txt``).
 The macro power rests on the SRAMs' typical view and is an estimate.
 
 Scan and test ports
@@ -189,6 +213,7 @@ Views
 It needs ``$(BUILD)/finish/final.odb``, ``final.gds``, ``final.v`` and ``final.ss.spef``, ``final.tt.spef`` and ``final.ff.spef``, and fails on a missing file, a tool error or a failed check.
 ``flow/views.mk`` holds the rules, ``flow/views_*.tcl`` the scripts and ``scripts/views_*.py`` the steps that write or edit files.
 The functional constraints of a revision are ``constraints/func.sdc`` for the base and ``constraints/eco_func.sdc`` for the ECO and third revisions.
+Run 40's views are not yet made, so its pin report, abstract, timing models and their pin loads and clock latencies, port exceptions, model checks and SDC read-backs are not yet read.
 
 ===============================  ==============  ==================================================================
 file                             corner or mode  content
@@ -245,7 +270,6 @@ The functional constraints set three groups of exceptions (``constraints/func.sd
 
 No exception names a register port pin.
 The register port's inputs reach only ``clk_cfg`` registers in ``chan_cfg``, and ``cfg_ack`` and ``cfg_rdata`` are ``clk_cfg`` registers (``rtl/chan_cfg.sv``), so the crossing bounds start and end inside the block.
-The exceptions that reach the ports in runs 40 to 42 are not yet found, since their views are not yet built.
 The reset bound ignores clock latency.
 A model's setup arc already takes off the block's clock latency at the capturing register, so the file sets the bound less that latency.
 This makes it differ by corner and by pin, and the file holds each value.
@@ -263,7 +287,6 @@ For each group, the bit with the worst flat slack is timed on the model, for set
 The check fails where that slack differs from the flat block's by more than 5 ps, where one side has a path that the other lacks, and where the model's clock tree latency differs from the flat block's by more than 5 ps.
 The report also gives the largest difference over all bits.
 ``make views-bad`` runs the check on three bad inputs (Verification, Own checks).
-``make views`` is not yet run on runs 40 to 42, so their model checks are not yet made.
 
 Constraints
 ~~~~~~~~~~~
@@ -271,8 +294,7 @@ Constraints
 Each mode's SDC is written from a session that read the mode's constraints on the final database with both corners, so helper procedures and sourced files are resolved into ports, pins and clocks.
 Port delays keep their reference pin, the register nearest the mean clock arrival.
 Each file is read back in a new session on ``gibsons_chan.v`` with the ss and ff SPEF, and the check fails on any message while reading, an unmatched object among them, or a worst or total slack that differs from the mode's own SDC by more than 1 ps (``check/sdc_MODE.rpt``).
-The read-backs of runs 40 to 42 are not yet run.
-They time with the layout tool's timer (Flow timing against sign-off, Timer).
+The read-backs time with the layout tool's timer (Flow timing against sign-off, Timer).
 The views' SDC keeps the ``set_driving_cell`` of the functional constraints, as the block was signed off with it.
 
 The ECO revision
@@ -280,25 +302,57 @@ The ECO revision
 
 The ECO revision adds the hysteresis margin and the overrun flag to the base (Specification, Engineering changes).
 Run 41 builds both ECO steps on run 40's database after stage 5_eco3 (Specification, Layout stages after routing), and its sign-off configuration is ``signoff/gibsons_chan_eco.toml``.
-Its sign-off run, with the ``frozen`` check against run 40's pins, pin order, outline and clock tree, is not yet made.
+Its whole sign-off run, with the ``frozen`` check against run 40's pins, pin order, outline and clock tree, was in progress when these notes were written, and its verdict and frozen figures are not recorded.
 Its views come from ``make views BUILD=build/eco``, and its timing models, SDC, latencies and IR drop must be taken from there and from its sign-off run.
 
 * Registers 0x10 (HYST) and 0x11 (OVRN), reserved and read as 0 in the base, hold the step margin and the sticky overrun flag, and the ID register's revision field reads 0x02 (Interface, Registers).
 * The 14 new flops join existing clock leaves and scan chains, so ``clk_core`` has 14 more sinks than the base and the chains grow by those flops.
-* The cells that steps 1 and 2 add or move on run 40's layout are not yet counted for run 41 (``build/eco/reports/6_eco1_cells.rpt``, ``6_eco2_cells.rpt``), against the limit of 300.
-* Sign-off's frozen figures of the whole revision are not yet measured for run 41. In runs 34 and 35 its count of cells added left out the one antenna diode that the steps placed (Runs, Release 1.5, ECO 3 cell count).
-* The clock-pin slews of ``make measure`` are not yet measured for run 41.
+* Step 1 adds or moves 256 cells and step 2 262, against the limit of 300, in run 41 (``build/eco/reports/6_eco1_cells.rpt``, ``6_eco2_cells.rpt``).
+
+  ======  =====  =======  =======  =====  ===============
+  step    added  removed  resized  moved  added or moved
+  ======  =====  =======  =======  =====  ===============
+  1       252    166      5        4      256
+  2       262    28       0        0      262
+  ======  =====  =======  =======  =====  ===============
+
+* Step 1's 252 added cells include 3 antenna diodes (diode_2). In runs 34 and 35 sign-off's frozen count of cells added left out the one antenna diode that the steps placed (Runs, Release 1.5, ECO 3 cell count).
+* ``make measure`` and ``make views`` are not yet run on run 41's layout, so its clock latencies, clock-pin slews and views are not yet read.
 
 The third revision
 ~~~~~~~~~~~~~~~~~~
 
 The third revision adds work-conserving dispatch (ECO 3) to the ECO revision (Specification, Work-conserving dispatch).
-Run 42 builds step 6_eco3 on run 41's routed database, and its sign-off configuration is ``signoff/gibsons_chan_eco3.toml``.
-Its sign-off run, with the ``frozen`` check against run 41, is not yet made.
-Its views come from ``make views`` with the third revision's settings (Views).
+Step 6_eco3 builds it on the ECO revision's routed database, its sign-off configuration is ``signoff/gibsons_chan_eco3.toml``, and its views come from ``make views`` with the third revision's settings (Views).
+The third revision is not laid out on run 41 (``signoff/pending``, ``third_revision_layout``).
+Step 6_eco3 stops in ``eco/eco3/splice_roles.py`` with ``load: the netlist holds it true; the module reads it inverted``, before it writes its change list (``build/eco3/route/6_eco3.changes``).
+The splice's roles follow the netlist of run 34, in which synthesis held the queue's load net inverted; the synthesis of the RTL of commit 38272e9 holds it true.
+The third revision's last layout is run 35, on the RTL before the output and register-port mends (Runs, ECO 3: work-conserving dispatch).
 
 * ECO 3 adds no register, so registers, scan chains and clock sinks are the ECO revision's. The ID register's revision field reads 0x03.
-* The cells that step 6_eco3 adds or moves are not yet counted for run 42 (``build/eco3/reports/6_eco3_cells.rpt``), against the limit of 300.
-* Sign-off's frozen figures and the clock-pin slews of ``make measure`` are not yet measured for run 42.
+* Step 6_eco3 writes no cell count on run 41 (``build/eco3/reports/6_eco3_cells.rpt``), so its cells added or moved are not counted against the limit of 300.
+* No sign-off run, frozen check, ``make measure`` or ``make views`` is made for the third revision on the RTL of commit 38272e9.
 
-Sign-off's figures of runs 40 to 42 (insertion delay, skew, port skew, clock-pin slew, slack in both modes, registers, IR drop and power) are not yet measured, since none of the three has a finished whole sign-off run yet.
+Sign-off figures
+----------------
+
+The next table gives sign-off's figures of the base, run 40 (``runs/signoff/run40.txt``).
+Run 41 has no recorded sign-off figures (The ECO revision).
+
+======================================  ========
+figure (sign-off)                       run 40
+======================================  ========
+``clk_core`` insertion delay, ss (ns)   3.669
+clock skew, ss (ns)                     0.329
+port skew, ss (ns)                      0.106
+clock-pin slew at tt (ps)               88.7
+setup, ``func``, ss (ns)                +0.451
+hold, ``func``, ff (ns)                 +0.116
+setup, ``shift``, ss (ns)               +8.232
+registers                               23,187
+IR drop (%)                             0.75
+IR drop (mV)                            13.5
+power at tt (mW)                        311.3
+macro power (mW)                        109.3
+clock power (mW)                        54.8
+======================================  ========
