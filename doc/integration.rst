@@ -23,8 +23,8 @@ item                   value                                          source
 die                    3,426.08 x 1,713.04 um, origin at (0, 0)       ``build/base/reports/floorplan.rpt``, run 40
 core                   (45.08, 51.68) to (3,381.00, 1,656.48) um      ``build/base/reports/floorplan.rpt``, run 40
 routing inside         met1 to met4 signals, met4 and met5 grid       Specification, Power grid
-blocked in the LEF     each layer that the block uses, over the       ``flow/views_abstract.tcl``
-                       whole die
+blocked in the LEF     nwell, pwell, li1 and met1 to met5 over        ``gibsons_chan.lef``, run 40
+                       the whole die
 =====================  =============================================  ==============================================
 
 The abstract blocks each layer that the block uses over the whole die, so the top routes no signal and no strap across an instance.
@@ -37,6 +37,7 @@ Pins
 
 Each signal pin is one shape on the die edge: 0.30 um wide and 0.80 um deep on met3, 0.14 um wide and 0.49 um deep on met2 (``build/base/floorplan/2_6_scan_swap.def``, run 40).
 The table lists each port group with the span of its pin centers along its edge, from ``build/base/reports/pins.rpt`` of run 40.
+``gibsons_chan.pins.rpt`` of run 40's views gives the same spans, edges and layers.
 Each port connects to one buffer inside the block, the clock pins to their clkbuf_4, except ``cfg_wdata[31:16]``, which no register field reads and which connect to nothing inside the block (``build/base/finish/final.def``, run 40).
 Some input nets also carry an antenna diode.
 
@@ -108,13 +109,38 @@ Each clock has a separate tree inside the block, from a clkbuf_4 at the row near
 
 The block is timed with a buf_2 driving each clock pin, as all inputs are (``constraints/func.sdc``; the locked port limits name that driver).
 The top must drive each clock pin no slower than that: at most 0.20 ns of transition at the pin at ss, 0.12 ns at tt and 0.09 ns at ff, in both modes.
-Each clock pin's load is the wire to the clkbuf_4 and its input (0.002 pF).
+Each clock pin's load is the wire to the clkbuf_4 and its input (0.002 pF), as run 40's timing models give it (``gibsons_chan_CORNER.lib``):
+
+========  ==============  ==============  ==============
+clock     ss (pF)         tt (pF)         ff (pF)
+========  ==============  ==============  ==============
+clk_core  0.0124          0.0117          0.0109
+clk_ft    0.0149          0.0139          0.0129
+clk_cfg   0.0167          0.0154          0.0137
+========  ==============  ==============  ==============
+
 With a buf_2 driving each clock pin, ``make measure`` finds the slowest edge of ``clk_cfg`` at the input of its clkbuf_4 (``clk_cfg_port_buffer/A``), 0.216 ns at ss and 0.129 ns at tt, and the slowest edge of ``clk_ft`` at ff at ``clk_ft_port_buffer/A``, 0.088 ns, in run 40 (``build/base/reports/clocks_CORNER.rpt``).
 Its reports give no other slew at a clkbuf_4.
 The hand-off SDC states ``set_max_transition -clock_path 0.250`` on each clock.
 The hand-off Liberty states the edge above as each clock pin's ``max_transition`` at its corner (``VIEW_CLOCK_TRANSITION`` in ``flow/views.mk``), and the model check fails where it differs (Design review, Clock structure, C2).
 
 The timing models give the clock latency that the top must allow for as the earliest and latest arrival at the block's registers over the input transition at the pin (rising-edge ``min_clock_tree_path`` and ``max_clock_tree_path``), derates included (Timing models).
+The next table gives run 40's models at an input transition of 0 ns and of about 1.0 ns.
+
+=======  ========  =================  =================
+corner   clock     earliest (ns)      latest (ns)
+=======  ========  =================  =================
+ss       clk_core  3.093 to 3.468     3.763 to 4.178
+ss       clk_ft    2.018 to 2.394     2.264 to 2.679
+ss       clk_cfg   2.087 to 2.462     2.328 to 2.743
+tt       clk_core  1.715 to 1.922     2.127 to 2.355
+tt       clk_ft    1.138 to 1.345     1.273 to 1.502
+tt       clk_cfg   1.178 to 1.385     1.346 to 1.575
+ff       clk_core  1.151 to 1.227     1.435 to 1.519
+ff       clk_ft    0.766 to 0.843     0.858 to 0.943
+ff       clk_cfg   0.787 to 0.864     0.900 to 0.984
+=======  ========  =================  =================
+
 
 ``make measure`` reads the trees on OpenRCX's extraction, with a buf_2 driving each clock pin and the 5% derate, at the register and SRAM clock pins (``build/base/reports/clocks_CORNER.rpt``).
 The next table gives run 40's figures, which are the same in modes ``func`` and ``shift``.
@@ -195,6 +221,7 @@ chain    clock     flops per chain  pins
 
 Chain lengths come from ``build/base/reports/scan_chains.rpt`` of run 40.
 ``make scan-flush`` shifts a pattern through each chain of the final netlist (Verification, Own checks).
+It passes on run 40, with each chain at the length above.
 No chain crosses a clock domain, so the chains hold no lockup latch.
 The top can chain the two instances' chains of one clock or bring out all 16 chains.
 
@@ -213,7 +240,7 @@ Views
 It needs ``$(BUILD)/finish/final.odb``, ``final.gds``, ``final.v`` and ``final.ss.spef``, ``final.tt.spef`` and ``final.ff.spef``, and fails on a missing file, a tool error or a failed check.
 ``flow/views.mk`` holds the rules, ``flow/views_*.tcl`` the scripts and ``scripts/views_*.py`` the steps that write or edit files.
 The functional constraints of a revision are ``constraints/func.sdc`` for the base and ``constraints/eco_func.sdc`` for the ECO and third revisions.
-Run 40's views are not yet made, so its pin report, abstract, timing models and their pin loads and clock latencies, port exceptions, model checks and SDC read-backs are not yet read.
+``make views`` on run 40 writes each file of the table below but ``MANIFEST.txt``, and fails in the model check at ss, tt and ff (Model check).
 
 ===============================  ==============  ==================================================================
 file                             corner or mode  content
@@ -270,9 +297,10 @@ The functional constraints set three groups of exceptions (``constraints/func.sd
 
 No exception names a register port pin.
 The register port's inputs reach only ``clk_cfg`` registers in ``chan_cfg``, and ``cfg_ack`` and ``cfg_rdata`` are ``clk_cfg`` registers (``rtl/chan_cfg.sv``), so the crossing bounds start and end inside the block.
+In run 40 one exception reaches the ports, the RESETS bound: from ``rst_core_n`` to ``clk_core`` and ``clk_cfg``, from ``rst_ft_n`` to ``clk_ft`` and from ``rst_cfg_n`` to ``clk_cfg`` (``gibsons_chan.top_exceptions.sdc``).
 The reset bound ignores clock latency.
 A model's setup arc already takes off the block's clock latency at the capturing register, so the file sets the bound less that latency.
-This makes it differ by corner and by pin, and the file holds each value.
+This makes it differ by corner and by pin, and the file holds each value: in run 40, from 1.544 ns (``rst_core_n`` to ``clk_core`` at ss, 4.800 ns less 3.256 ns) to 4.026 ns (``rst_ft_n`` at ff, 4.800 ns less 0.774 ns).
 A top that reads the netlist and SPEF instead of the models takes the exceptions from ``gibsons_chan.func.sdc``.
 
 Model check
@@ -288,6 +316,12 @@ The check fails where that slack differs from the flat block's by more than 5 ps
 The report also gives the largest difference over all bits.
 ``make views-bad`` runs the check on three bad inputs (Verification, Own checks).
 
+The model check fails on run 40 at each corner, in one group: the setup check from ``rst_core_n`` to ``clk_cfg``.
+There the model gives less slack than the flat block: 3.932 against 5.029 ns at ss, 4.380 against 4.899 ns at tt and 4.551 against 4.853 ns at ff, a difference of 1.097, 0.519 and 0.302 ns.
+The other 25 port groups, the 12 clock tree latencies and the 3 clock pin limits lie within their bounds at each corner.
+The comparison stands in ``build/base/logs/views_model_check_CORNER.log``, since make deletes ``check/model_CORNER.rpt`` when the check fails.
+``make views-bad`` is not run on run 40.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -295,6 +329,7 @@ Each mode's SDC is written from a session that read the mode's constraints on th
 Port delays keep their reference pin, the register nearest the mean clock arrival.
 Each file is read back in a new session on ``gibsons_chan.v`` with the ss and ff SPEF, and the check fails on any message while reading, an unmatched object among them, or a worst or total slack that differs from the mode's own SDC by more than 1 ps (``check/sdc_MODE.rpt``).
 The read-backs time with the layout tool's timer (Flow timing against sign-off, Timer).
+Both read-backs of run 40 pass with no message while reading: ``func`` gives +0.450 ns of setup and +0.115 ns of hold, ``shift`` +8.232 ns and +0.115 ns, equal to the modes' own SDC (``check/sdc_func.rpt``, ``check/sdc_shift.rpt``).
 The views' SDC keeps the ``set_driving_cell`` of the functional constraints, as the block was signed off with it.
 
 The ECO revision
