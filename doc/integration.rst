@@ -6,6 +6,7 @@ It comes in three revisions: the base, the ECO revision and the third revision.
 Run 40 lays the base out again after the changes to ``rtl/`` since the freeze (Specification, RTL freeze), at the outline frozen at RTL freeze (commit 717d287), with the scripts of commit beeeced and the RTL of commit 38272e9.
 Run 40's whole sign-off run gives SIGNOFF PASS with 29 checks passed (``runs/signoff/run40.txt``).
 ``make measure`` fails on run 40 at ss, on the ``clk_core`` trunk's north-west branch and on one SRAM clock pin (Clocks).
+``make views`` on run 40 fails in the model check at each corner, on the setup check from ``rst_core_n`` to ``clk_cfg`` (Model check).
 Run 41 builds the ECO revision's two steps on run 40's layout, and its sign-off verdict is not recorded (The ECO revision).
 The third revision is not laid out on run 41 (The third revision).
 The SoC places two instances, one for each uplink feed.
