@@ -42,7 +42,7 @@ if args.break_chain is not None:
     victim = instances[flops[4]]
     source = instances[flops[2]]
     q_net = re.search(r"\.Q\(([^)]*?)\s*\)", source.group(3)).group(1)
-    pins = re.sub(r"\.SCD\(([^)]*?)\s*\)", f".SCD({q_net} )", victim.group(3), count=1)
+    pins = re.sub(r"\.SCD\(([^)]*?)\s*\)", lambda match: f".SCD({q_net} )", victim.group(3), count=1)
     netlist = netlist[: victim.start(3)] + pins + netlist[victim.end(3) :]
     target = os.path.join(args.work, "broken.v")
     with open(target, "w") as handle:
