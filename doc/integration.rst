@@ -317,7 +317,7 @@ The check fails where that slack differs from the flat block's by more than 5 ps
 The report also gives the largest difference over all bits.
 ``make views-bad`` runs the check on three bad inputs (Verification, Own checks).
 
-The model check fails on run 40 at each corner, in one group: the setup check from ``rst_core_n`` to ``clk_cfg``.
+The model check fails on run 40 at each corner, in one group: the setup check from ``rst_core_n`` to ``clk_cfg`` (``signoff/pending``, ``views_model_check``).
 There the model gives less slack than the flat block: 3.932 against 5.029 ns at ss, 4.380 against 4.899 ns at tt and 4.551 against 4.853 ns at ff, a difference of 1.097, 0.519 and 0.302 ns.
 The other 25 port groups, the 12 clock tree latencies and the 3 clock pin limits lie within their bounds at each corner.
 The comparison stands in ``build/base/logs/views_model_check_CORNER.log``, since make deletes ``check/model_CORNER.rpt`` when the check fails.
