@@ -3,48 +3,59 @@
 Gibsons-CHAN is the Doppler-tracking overlap-save channelizer of a low-orbit IoT gateway SoC.
 It takes one 52 MS/s complex feed on `clk_core` (104 MHz), forms a 1,024-point spectrum every 512 samples, and cuts an 8-bin window for each open burst through six window lanes.
 A burst tracker of 1,024 entries moves each window as Doppler walks the burst across bins.
-The block is one flat level on sky130hd with 14 SRAM macros and about 92,000 cells. ECO 1 (hysteresis margin) and ECO 2 (overrun flag) are the two functional ECOs that the block requirements ask for, and make the ECO revision (run 34) from the base (run 33).
-ECO 3 (work-conserving dispatch) follows as a third revision (run 35).
+The block is one flat level on sky130hd with 14 SRAM macros and about 92,000 cells. ECO 1 (hysteresis margin) and ECO 2 (overrun flag) are the two functional ECOs that the block requirements ask for, and make the ECO revision (run 41) from the base (run 40).
+ECO 3 (work-conserving dispatch) follows as a third revision, which is not laid out again on run 41 (Status).
 
-<img src="runs/layout.png" alt="Routed layout of the base, run 33" width="400">
+<img src="runs/layout.png" alt="Routed layout of the base, run 40" width="400">
 
 ## Targets and results
 
-Figures are sign-off's (`runs/signoff/run33.txt`, `run34.txt`, `run35.txt`) unless a row names another source.
+Figures are sign-off's (`runs/signoff/run40.txt`) unless a row names another source.
+Both runs take the RTL of commit 38272e9 and the scripts of commit beeeced; runs 33 to 35 of release 1.5 hold the RTL before it.
 
-| target | base, run 33 | ECO revision, run 34 | third revision, run 35 |
-|---|---|---|---|
-| setup at ss, 9.615 ns | +0.584 ns | +0.058 ns | +0.052 ns |
-| hold at ff | +0.114 ns | +0.114 ns | +0.114 ns |
-| shift mode at 25 MHz, setup at ss | +9.001 ns | +8.988 ns | +8.988 ns |
-| size, about 90,000 cells | 91,659, 6 lanes | 90,213 | 89,307 |
-| outline: 2:1 at 52% start; about 5.3 mm2 estimated, at most 5.87 mm2 as locked at RTL freeze | 3,426.08 x 1,713.04 um, 5.869 mm2; 52.0% at start (`make check-floorplan`) | unchanged (frozen) | unchanged (frozen) |
-| port budgets, uncertainty, constraints, `clk_ft` and `clk_cfg` timing, pin edges, signal layers | pass; pin edges and layers by `make check-floorplan` (release 1.4) | pass; pins unchanged (frozen) | pass; pins unchanged (frozen) |
-| DRC, LVS, router, antenna | 0, pass, 0, pass | 0, pass, 0, pass | 0, pass, 0, pass |
-| slew, capacitance, fanout | pass | pass | pass |
-| static IR drop, 3% a rail | 0.76% | 0.76% | 0.76% |
-| throughput, 1,024 clocks a block | 768 windows | 768 windows | 768 windows |
-| report bound, 5 clocks | 4 clocks | 4 clocks | 4 clocks |
-| coverage, 90% of lines and branches | 99.5%, 99.4% | 99.8%, 99.7% | 99.8%, 99.7% |
-| mutants, 85% of 30, 70% of 20 in control | 93%, 75% | 93%, 75% | 93%, 70% |
-| final netlist equals the RTL | pass | pass | pass |
-| scan chains shift (`make scan-flush`, release 1.4) | 8 chains | 8 chains | 8 chains |
-| ECO size, at most 300 cells added or moved (step counts) | | ECO 1 288, ECO 2 252 | ECO 3 251: 239 added (sign-off's 238 leaves out one antenna diode), 12 moved |
+| target | base, run 40 | ECO revision, run 41 |
+|---|---|---|
+| setup at ss, 9.615 ns | +0.451 ns | run 41 in progress |
+| hold at ff | +0.116 ns | run 41 in progress |
+| shift mode at 25 MHz, setup at ss | +8.232 ns | run 41 in progress |
+| size, about 90,000 cells | 92,070, 6 lanes | run 41 in progress |
+| outline: 2:1, at most 5.87 mm2 as locked at RTL freeze | 3,426.08 x 1,713.04 um, 5.869 mm2 (frozen); 52.6% at start (`make check-floorplan`) | unchanged (frozen) |
+| DRC, LVS, router, antenna | 0, pass, 0, pass | run 41 in progress |
+| slew, capacitance, fanout | pass | run 41 in progress |
+| static IR drop, 3% a rail | 0.75% | run 41 in progress |
+| throughput, 768 bursts per 1,024-clock block | 768 windows on the bench's sets; not on the worst placements (Status) | run 41 in progress |
+| report bound, 5 clocks | 4 clocks | run 41 in progress |
+| coverage, 90% of lines and branches | 99.5%, 99.4% | run 41 in progress |
+| mutants, 85% of 30, 70% of 20 in control | 87%, 75% | run 41 in progress |
+| final netlist equals the RTL | pass | run 41 in progress |
+| ECO size, at most 300 cells added or moved (step counts) | | ECO 1 256, ECO 2 262 |
 
 ## Status
 
-The design is not signed off: `make signoff` fails on `make measure` at ss; the `signoff` command gives SIGNOFF PASS in all three revisions.
-Release 1.5 (commit f92f2ef) repeats the three SIGNOFF PASS verdicts from a clean clone, with layouts equal to runs 33, 34 and 35 byte for byte (Runs, Release 1.5).
-Those runs and the figures above are of the RTL before the register port change that follows release 1.5 (Specification, Register port).
-The changed RTL has passed sign-off's bench, coverage and mutant checks on the base and the bench check on the ECO and third revisions, and has not yet been through the flow.
+The `signoff` command gives SIGNOFF PASS for the base (run 40, 29 checks); the ECO revision's whole sign-off run (run 41) was in progress at this commit and is not recorded.
+The third revision is not laid out on run 41: step 6_eco3 stops in `eco/eco3/splice_roles.py` (`load: the netlist holds it true; the module reads it inverted`), since the splice's roles follow the netlist of run 34, where synthesis held that net inverted; run 35 and release 1.5 hold its last layout, on the RTL before the mends.
+The design is not signed off: on the base `make measure` fails at ss (10 pins over their limits in each mode), and `make views` fails its model check on the setup check from `rst_core_n` to `clk_cfg` (the model 1.097 ns under the flat block at ss); `make check-floorplan`, `make scan-flush` and `make equiv-final` pass. The items below stand open.
+
+Function defects of runs 33 to 35:
+
+- A burst's beats leave in block order after an output stall (`chan_out`, commit b593e57; `tests/top/stallorder`).
+- A TRK_ENTRY request dropped before its acknowledge gets none, and the next request waits for it (`chan_cfg`, commit 4c43354; `tests/top/cfgdrop`).
+- `cfg_ack` does not rise after `rst_core_n` falls, so no read data loaded during the reset's arrival reaches `cfg_rdata` (commits 4c43354 and 38272e9).
+- Open: 768 open bursts are not all served in every block for the worst placements of their ids in the sweep order (`dispatch_worst_placement`; `make dense-miss`). The sizing that serves them (L = 272, Q = 385) takes the base to 116,810 cells and a die of 6.66 mm2, over the locked outline (runs 36 and 37; Specification, Size and sizing).
+
 The items of `signoff/pending`:
 
-- clock-pin slew (`clock_pin_slew`): 0.173 ns at ss on `u_tracker.u_trk1.u_macro/clk0` against 0.150 ns, run 33, and 11 pins over in runs 34 and 35.
-- `clk_core` insertion (`clock_insertion`): 3.727 ns at ss against 3.0 ns, run 33.
-- clock power (`clock_power`): 56.4 mW on the workload against 52.7 mW, run 33.
-- global route without overflow (`global_route_overflow`): 2,754 tracks after the clock tree, run 33, which detailed routing clears with 0 violations.
+- clock-pin slew (`clock_pin_slew`): 0.175 ns at ss on `u_tracker.u_trk0.u_macro/clk0` against 0.150 ns, run 40.
+- clock-path limit (`clock_path_limit`): 9 pins of the `clk_core` trunk's north-west branch at 0.256 to 0.257 ns at ss against 0.250 ns, run 40.
+- `clk_core` insertion (`clock_insertion`): 3.669 ns at ss against 3.0 ns, run 40.
+- `clk_core` skew (`clock_skew`): 0.329 ns at ss against the 0.30 ns aim, run 40.
+- clock power (`clock_power`): 54.8 mW on the workload against 52.7 mW, run 40.
+- global route without overflow (`global_route_overflow`): 4,394 tracks after the clock tree, run 40, which detailed routing clears with 0 violations.
+- the worst placements of 768 open bursts (`dispatch_worst_placement`), above.
+- the third revision's layout (`third_revision_layout`), above.
+- the hand-off model check (`views_model_check`), above.
 
-Specification, Clock trees and Floorplan, gives these aims with their reasons, and Specification, RTL freeze, the frozen commit.
+Every ECO script and patch in the tree is part of the build: ECO 1 and ECO 2 make run 41, and ECO 3 runs in `make eco3-finish`, which stops at its splice on run 41.
 
 | release | commit | layouts |
 |---|---|---|
