@@ -22,21 +22,21 @@ gibsons_chan-eco,bench_block_cycles,1024
 gibsons_chan-eco,bench_lanes,6
 gibsons_chan-eco,bench_report_latency,4
 gibsons_chan-eco,bench_windows_per_block,768
-gibsons_chan-eco,cell_area_um2,1.36705e+06
+gibsons_chan-eco,cell_area_um2,1.37604e+06
 gibsons_chan-eco,core_area_um2,5.35348e+06
 gibsons_chan-eco,die_area_um2,5.86901e+06
 gibsons_chan-eco,die_aspect,2
-gibsons_chan-eco,excepted_endpoints,3952
-gibsons_chan-eco,exceptions,13
-gibsons_chan-eco,hold_slack_ns,0.114491
-gibsons_chan-eco,max_delays_ns,156.03
+gibsons_chan-eco,excepted_endpoints,3636
+gibsons_chan-eco,exceptions,12
+gibsons_chan-eco,hold_slack_ns,0.116227
+gibsons_chan-eco,max_delays_ns,74.415
 gibsons_chan-eco,period_ns,9.615
-gibsons_chan-eco,power_mw,311.236
-gibsons_chan-eco,setup_slack_ns,0.05781
-gibsons_chan-eco,synth_cells,90213
-gibsons_chan-eco,timed_endpoints,120627
+gibsons_chan-eco,power_mw,311.638
+gibsons_chan-eco,setup_slack_ns,0.06972
+gibsons_chan-eco,synth_cells,90016
+gibsons_chan-eco,timed_endpoints,122011
 gibsons_chan-eco,windows_per_lane,128
-gibsons_chan-eco,wire_length_um,5.72803e+06
+gibsons_chan-eco,wire_length_um,5.78481e+06
 gibsons_chan-eco3,bench_block_cycles,1024
 gibsons_chan-eco3,bench_lanes,6
 gibsons_chan-eco3,bench_report_latency,4

@@ -10,29 +10,29 @@ ECO 3 (work-conserving dispatch) follows as a third revision, which is not laid 
 
 ## Targets and results
 
-Figures are sign-off's (`runs/signoff/run40.txt`) unless a row names another source.
+Figures are sign-off's (`runs/signoff/run40.txt`, `run41.txt`) unless a row names another source.
 Both runs take the RTL of commit 38272e9 and the scripts of commit beeeced; runs 33 to 35 of release 1.5 hold the RTL before it.
 
 | target | base, run 40 | ECO revision, run 41 |
 |---|---|---|
-| setup at ss, 9.615 ns | +0.451 ns | run 41 in progress |
-| hold at ff | +0.116 ns | run 41 in progress |
-| shift mode at 25 MHz, setup at ss | +8.232 ns | run 41 in progress |
-| size, about 90,000 cells | 92,070, 6 lanes | run 41 in progress |
+| setup at ss, 9.615 ns | +0.451 ns | +0.070 ns |
+| hold at ff | +0.116 ns | +0.116 ns |
+| shift mode at 25 MHz, setup at ss | +8.232 ns | +8.231 ns |
+| size, about 90,000 cells | 92,070, 6 lanes | 90,016 |
 | outline: 2:1, at most 5.87 mm2 as locked at RTL freeze | 3,426.08 x 1,713.04 um, 5.869 mm2 (frozen); 52.6% at start (`make check-floorplan`) | unchanged (frozen) |
-| DRC, LVS, router, antenna | 0, pass, 0, pass | run 41 in progress |
-| slew, capacitance, fanout | pass | run 41 in progress |
-| static IR drop, 3% a rail | 0.75% | run 41 in progress |
-| throughput, 768 bursts per 1,024-clock block | 768 windows on the bench's sets; not on the worst placements (Status) | run 41 in progress |
-| report bound, 5 clocks | 4 clocks | run 41 in progress |
-| coverage, 90% of lines and branches | 99.5%, 99.4% | run 41 in progress |
-| mutants, 85% of 30, 70% of 20 in control | 87%, 75% | run 41 in progress |
-| final netlist equals the RTL | pass | run 41 in progress |
+| DRC, LVS, router, antenna | 0, pass, 0, pass | 0, pass, 0, pass |
+| slew, capacitance, fanout | pass | pass |
+| static IR drop, 3% a rail | 0.75% | 0.75% |
+| throughput, 768 bursts per 1,024-clock block | 768 windows on the bench's sets; not on the worst placements (Status) | 768 windows on the bench's sets |
+| report bound, 5 clocks | 4 clocks | 4 clocks |
+| coverage, 90% of lines and branches | 99.5%, 99.4% | 99.8%, 99.7% |
+| mutants, 85% of 30, 70% of 20 in control | 87%, 75% | 87%, 75% |
+| final netlist equals the RTL | pass | pass |
 | ECO size, at most 300 cells added or moved (step counts) | | ECO 1 256, ECO 2 262 |
 
 ## Status
 
-The `signoff` command gives SIGNOFF PASS for the base (run 40, 29 checks); the ECO revision's whole sign-off run (run 41) was in progress at this commit and is not recorded.
+The `signoff` command gives SIGNOFF PASS for the base (run 40, 29 checks) and the ECO revision (run 41, 30 checks, `frozen` among them).
 The third revision is not laid out on run 41: step 6_eco3 stops in `eco/eco3/splice_roles.py` (`load: the netlist holds it true; the module reads it inverted`), since the splice's roles follow the netlist of run 34, where synthesis held that net inverted; run 35 and release 1.5 hold its last layout, on the RTL before the mends.
 The design is not signed off: on the base `make measure` fails at ss (10 pins over their limits in each mode), and `make views` fails its model check on the setup check from `rst_core_n` to `clk_cfg` (the model 1.097 ns under the flat block at ss); `make check-floorplan`, `make scan-flush` and `make equiv-final` pass. The items below stand open.
 
