@@ -7,7 +7,7 @@ Run 40 lays the base out again after the changes to ``rtl/`` since the freeze (S
 Run 40's whole sign-off run gives SIGNOFF PASS with 29 checks passed (``runs/signoff/run40.txt``).
 ``make measure`` fails on run 40 at ss, on the ``clk_core`` trunk's north-west branch and on one SRAM clock pin (Clocks).
 ``make views`` on run 40 fails in the model check at each corner, on the setup check from ``rst_core_n`` to ``clk_cfg`` (Model check).
-Run 41 builds the ECO revision's two steps on run 40's layout, and its sign-off verdict is not recorded (The ECO revision).
+Run 41 builds the ECO revision's two steps on run 40's layout, and its whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (``runs/signoff/run41.txt``).
 The third revision is not laid out on run 41 (The third revision).
 The SoC places two instances, one for each uplink feed.
 Each instance has its own sample port, register port, report and output streams, scan ports and feed-through.
@@ -338,7 +338,7 @@ The ECO revision
 
 The ECO revision adds the hysteresis margin and the overrun flag to the base (Specification, Engineering changes).
 Run 41 builds both ECO steps on run 40's database after stage 5_eco3 (Specification, Layout stages after routing), and its sign-off configuration is ``signoff/gibsons_chan_eco.toml``.
-Its whole sign-off run, with the ``frozen`` check against run 40's pins, pin order, outline and clock tree, was in progress when these notes were written, and its verdict and frozen figures are not recorded.
+Its whole sign-off run gives SIGNOFF PASS with 30 checks passed (``runs/signoff/run41.txt``); the ``frozen`` check finds no change of pins, pin order, outline or clock tree against run 40, and counts 507 cells added, 190 removed, 5 resized and 4 moved, with 1,884 nets rerouted.
 Its views come from ``make views BUILD=build/eco``, and its timing models, SDC, latencies and IR drop must be taken from there and from its sign-off run.
 
 * Registers 0x10 (HYST) and 0x11 (OVRN), reserved and read as 0 in the base, hold the step margin and the sticky overrun flag, and the ID register's revision field reads 0x02 (Interface, Registers).
