@@ -72,17 +72,21 @@ foreach line [split $text "\n"] {
 }
 
 # PORTS THAT EACH EXCEPTION GOVERNS
-# An exception governs a port at a clock, for setup or hold, where taking it away changes that port's worst path.
+# An exception governs a port at a clock, for setup or hold, where taking it away changes that port's worst path at
+# either edge.
 proc changed {before after} {
     set found {}
     foreach slacks [list $before $after] {
         dict for {port clocks} $slacks {
             dict for {clock checks} $clocks {
-                dict for {delay value} $checks {
-                    set key [list $port $clock $delay]
-                    if {![dict exists $before $port $clock $delay] || ![dict exists $after $port $clock $delay] ||
-                        abs([dict get $before $port $clock $delay] - [dict get $after $port $clock $delay]) > 1e-6} {
-                        dict set found $key 1
+                dict for {delay edges} $checks {
+                    dict for {edge value} $edges {
+                        if {![dict exists $before $port $clock $delay $edge] ||
+                            ![dict exists $after $port $clock $delay $edge] ||
+                            abs([dict get $before $port $clock $delay $edge] -
+                                [dict get $after $port $clock $delay $edge]) > 1e-6} {
+                            dict set found [list $port $clock $delay] 1
+                        }
                     }
                 }
             }

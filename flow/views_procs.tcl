@@ -38,16 +38,18 @@ proc zero_port_delays {} {
 }
 
 # PORT SLACKS
-# Worst setup (max) and hold (min) slack of each port at each clock, as {port {clock {max slack min slack}}}.
-# A port and clock with no path are left out.
+# Worst setup (max) and hold (min) slack of each port at each clock for each edge at the port, as
+# {port {clock {max {rise slack fall slack} min {...}}}}. An edge, check or clock with no path is left out.
 proc port_slacks {} {
     set slacks {}
     foreach port [all_inputs -no_clocks] {
         foreach clock [all_clocks] {
             foreach delay {max min} {
-                set paths [find_timing_paths -from $port -to $clock -path_delay $delay]
-                if {[llength $paths]} {
-                    dict set slacks [get_full_name $port] [get_name $clock] $delay [finite_slack [lindex $paths 0]]
+                foreach edge {rise fall} {
+                    set slack [worst_slack [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay]]
+                    if {$slack ne ""} {
+                        dict set slacks [get_full_name $port] [get_name $clock] $delay $edge $slack
+                    }
                 }
             }
         }
@@ -59,14 +61,30 @@ proc port_slacks {} {
         }
         foreach clock $clocks {
             foreach delay {max min} {
-                set paths [find_timing_paths -from $clock -to $port -path_delay $delay]
-                if {[llength $paths]} {
-                    dict set slacks [get_full_name $port] [get_name $clock] $delay [finite_slack [lindex $paths 0]]
+                foreach edge {rise fall} {
+                    set slack [worst_slack [find_timing_paths -from $clock -${edge}_to $port -path_delay $delay]]
+                    if {$slack ne ""} {
+                        dict set slacks [get_full_name $port] [get_name $clock] $delay $edge $slack
+                    }
                 }
             }
         }
     }
     return $slacks
+}
+
+# find_timing_paths gives the worst path of each path group, and a port can reach one clock in several: a reset
+# input reaches a synchronizer's D pin in the path delay group and a clear pin's recovery check in the asynchronous
+# group. The worst of them is the port's slack, as in the model's setup arc, which holds both. "" where none.
+proc worst_slack {paths} {
+    set worst ""
+    foreach path $paths {
+        set slack [finite_slack $path]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
 }
 
 proc finite_slack {path} {

@@ -7,7 +7,8 @@ set view $::env(VIEW)
 
 # Each port is timed at 0 ns against its own clocks on the flat block, with the functional constraints and their
 # derates and exceptions, and on its timing model, with the top's exceptions file. For every port group (a bus or a
-# single port, at one clock) the bit with the worst flat slack is compared, for setup and for hold.
+# single port, at one clock) the bit with the worst flat slack is compared, for setup and for hold, at each edge of
+# the port.
 if {$view eq "flat"} {
     read_liberty [dict get [list ss $::env(SLOW_LIB) tt $::env(TYPICAL_LIB) ff $::env(FAST_LIB)] $corner]
     foreach lib $::env(MACRO_LIBS) {
@@ -24,8 +25,10 @@ if {$view eq "flat"} {
     set table [open $::env(TABLE_FILE) w]
     dict for {port clocks} $slacks {
         dict for {clock checks} $clocks {
-            dict for {delay found} $checks {
-                puts $table [list port $port $clock $delay $found]
+            dict for {delay edges} $checks {
+                dict for {edge found} $edges {
+                    puts $table [list port $port $clock $delay $edge $found]
+                }
             }
         }
     }
@@ -118,8 +121,10 @@ foreach clock [all_clocks] {
 set table [open $::env(TABLE_FILE) w]
 dict for {port clocks} $slacks {
     dict for {clock checks} $clocks {
-        dict for {delay found} $checks {
-            puts $table [list port $port $clock $delay $found]
+        dict for {delay edges} $checks {
+            dict for {edge found} $edges {
+                puts $table [list port $port $clock $delay $edge $found]
+            }
         }
     }
 }
@@ -133,7 +138,7 @@ dict for {clock transitions} $latencies {
 close $table
 
 # COMPARISON
-# Worst bit of each group on the flat block, and the same bit on the model
+# Worst bit of each group, check and edge on the flat block, and the same bit on the model
 set handle [open $::env(FLAT_TABLE)]
 set flat_rows [split [string trim [read $handle]] "\n"]
 close $handle
@@ -146,9 +151,9 @@ foreach row $flat_rows {
         dict set flat_latencies $clock $transition $delay $value
         continue
     }
-    lassign $row - port clock delay slack
-    dict set flat $port $clock $delay $slack
-    set key [list [port_group $port] $clock $delay]
+    lassign $row - port clock delay edge slack
+    dict set flat $port $clock $delay $edge $slack
+    set key [list [port_group $port] $clock $delay $edge]
     if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 1]} {
         dict set worst $key [list $port $slack]
     }
@@ -165,25 +170,29 @@ set failures 0
 set group_largest 0.0
 set lines [list "Timing model gibsons_chan_$corner against the flat block at $corner, slack in ns" \
     "Each port is timed at 0 ns against its own clocks. The flat block has the functional constraints with their derates" \
-    "and exceptions; the model has the top's exceptions file. A group is a bus or a single port at one clock; its worst" \
-    "bit on the flat block is timed on the model, which must lie within 5 ps. The clock tree latency to the registers" \
-    "must lie within 5 ps of the model's clock tree arcs. Each clock pin, a port that is a clock's source, must have as its" \
-    "max_transition the transition that the top must keep at this corner (flow/views.mk, VIEW_CLOCK_TRANSITION)." \
-    [format "%-12s %-9s %-5s %-14s %10s %10s %10s  %s" group clock check "worst bit" flat model "model-flat" result]]
+    "and exceptions; the model has the top's exceptions file. A group is a bus or a single port at one clock. For setup" \
+    "and hold, and for a rising and a falling edge at the port, the group's worst bit on the flat block is timed on the" \
+    "model, which must lie within 5 ps. A setup slack is the worst over all path groups, so a reset's recovery check at a" \
+    "clear pin and its setup check at a D pin count together, as in the model's setup arc. The clock tree latency to the" \
+    "registers must lie within 5 ps of the model's clock tree arcs. Each clock pin, a port that is a clock's source, must" \
+    "have as its max_transition the transition that the top must keep at this corner (flow/views.mk," \
+    "VIEW_CLOCK_TRANSITION)." \
+    [format "%-12s %-9s %-5s %-4s %-14s %10s %10s %10s  %s" group clock check edge "worst bit" flat model "model-flat" \
+        result]]
 foreach key [lsort -dictionary [dict keys $worst]] {
-    lassign $key group clock delay
+    lassign $key group clock delay edge
     lassign [dict get $worst $key] port slack
     set check [expr {$delay eq "max" ? "setup" : "hold"}]
-    if {[dict exists $slacks $port $clock $delay]} {
-        set model [dict get $slacks $port $clock $delay]
+    if {[dict exists $slacks $port $clock $delay $edge]} {
+        set model [dict get $slacks $port $clock $delay $edge]
         set group_largest [expr {max($group_largest, abs($model - $slack))}]
         set within [expr {abs($model - $slack) <= 0.005}]
-        lappend lines [format "%-12s %-9s %-5s %-14s %10.3f %10.3f %10.3f  %s" $group $clock $check $port $slack $model \
-            [expr {$model - $slack}] [expr {$within ? "within" : "OUTSIDE"}]]
+        lappend lines [format "%-12s %-9s %-5s %-4s %-14s %10.3f %10.3f %10.3f  %s" $group $clock $check $edge $port \
+            $slack $model [expr {$model - $slack}] [expr {$within ? "within" : "OUTSIDE"}]]
     } else {
         set within 0
-        lappend lines [format "%-12s %-9s %-5s %-14s %10.3f %10s %10s  %s" $group $clock $check $port $slack "no path" "" \
-            OUTSIDE]
+        lappend lines [format "%-12s %-9s %-5s %-4s %-14s %10.3f %10s %10s  %s" $group $clock $check $edge $port $slack \
+            "no path" "" OUTSIDE]
     }
     if {!$within} {
         incr failures
@@ -194,9 +203,11 @@ foreach key [lsort -dictionary [dict keys $worst]] {
 set extra {}
 dict for {port clocks} $slacks {
     dict for {clock checks} $clocks {
-        dict for {delay found} $checks {
-            if {![dict exists $flat $port $clock $delay]} {
-                lappend extra "$port $clock [expr {$delay eq "max" ? "setup" : "hold"}]"
+        dict for {delay edges} $checks {
+            dict for {edge found} $edges {
+                if {![dict exists $flat $port $clock $delay $edge]} {
+                    lappend extra "$port $clock [expr {$delay eq "max" ? "setup" : "hold"}] $edge"
+                }
             }
         }
     }
@@ -277,17 +288,19 @@ set largest 0.0
 set bits 0
 dict for {port clocks} $flat {
     dict for {clock checks} $clocks {
-        dict for {delay slack} $checks {
-            if {[dict exists $slacks $port $clock $delay]} {
-                set largest [expr {max($largest, abs([dict get $slacks $port $clock $delay] - $slack))}]
-                incr bits
+        dict for {delay edges} $checks {
+            dict for {edge slack} $edges {
+                if {[dict exists $slacks $port $clock $delay $edge]} {
+                    set largest [expr {max($largest, abs([dict get $slacks $port $clock $delay $edge] - $slack))}]
+                    incr bits
+                }
             }
         }
     }
 }
 set groups [llength [lsort -unique [lmap key [dict keys $worst] {lrange $key 0 1}]]]
-lappend lines "" [format "%d port groups, %d setup and hold checks of their worst bits, %d clock tree latencies and %d clock\
-    pin limits checked" \
+lappend lines "" [format "%d port groups, %d setup and hold checks of their worst bits at each edge, %d clock tree latencies\
+    and %d clock pin limits checked" \
     $groups [dict size $worst] $trees $clock_pins] \
     [format "largest difference: %.3f ns at the groups' worst bits, %.3f ns over all %d bit checks" $group_largest \
         $largest $bits]
