@@ -99,14 +99,18 @@ $(VIEW_CHECKS)/model_%.rpt: $(VIEWS)/$(DESIGN_TOP)_%.lib $(VIEW_CHECKS)/model_%_
 	@cat $@
 
 # The model check seen to fail at ss: on the model as write_timing_model writes it, whose clock-to-output and clock
-# tree arcs lack the derates, on the corrected model with a top exceptions file that sets no exception, and on a copy
+# tree arcs lack the derates, on the corrected model with a top exceptions file that sets no exception, on a copy
 # of the corrected model in which clk_core has the 1.0 ns design limit as its max_transition and clk_ft has none
-# (tests/cases/views/clock_pin_limits.py). Each run must fail in its comparison, not in a tool error.
+# (tests/cases/views/clock_pin_limits.py), and on a copy whose setup arc from rst_core_n to clk_cfg has no falling
+# edge, so that it holds the reset synchronizer's recovery check and the rising edge at the core_ready synchronizer's
+# D pin but not the falling edge there (tests/cases/views/drop_constraint.py). Each run must fail in its comparison,
+# not in a tool error.
 VIEW_BAD_CHECK = VIEW=model CORNER=ss CLOCK_TRANSITION="$(VIEW_CLOCK_TRANSITION)" WRAPPER_FILE=$(VIEW_CHECKS)/model_ss_top.v \
 	PORTS_SDC=$(VIEW_CHECKS)/model_ss_ports.sdc FLAT_TABLE=$(VIEW_CHECKS)/model_ss_flat.txt
 
-views-bad: $(VIEW_CHECKS)/model_ss.rpt tests/cases/views/clock_pin_limits.py
-	rm -f $(VIEW_CHECKS)/bad_raw_model_ss.rpt $(VIEW_CHECKS)/bad_no_exceptions_ss.rpt $(VIEW_CHECKS)/bad_clock_pins_ss.rpt
+views-bad: $(VIEW_CHECKS)/model_ss.rpt tests/cases/views/clock_pin_limits.py tests/cases/views/drop_constraint.py
+	rm -f $(VIEW_CHECKS)/bad_raw_model_ss.rpt $(VIEW_CHECKS)/bad_no_exceptions_ss.rpt $(VIEW_CHECKS)/bad_clock_pins_ss.rpt \
+		$(VIEW_CHECKS)/bad_reset_edge_ss.rpt
 	printf 'proc gibsons_chan_exceptions {instance corner clocks} {}\n' > $(VIEW_CHECKS)/bad_no_exceptions.sdc
 	! $(VIEW_BAD_CHECK) MODEL_FILE=$(VIEW_CHECKS)/model_ss_raw.lib EXCEPTIONS_FILE=$(VIEWS)/$(DESIGN_TOP).top_exceptions.sdc \
 		TABLE_FILE=$(VIEW_CHECKS)/bad_raw_model_ss.txt COMPARE_FILE=$(VIEW_CHECKS)/bad_raw_model_ss.rpt \
@@ -125,6 +129,14 @@ views-bad: $(VIEW_CHECKS)/model_ss.rpt tests/cases/views/clock_pin_limits.py
 	grep -E '^clk_ft +clk_ft +max_transition .* DIFFERS$$' $(VIEW_CHECKS)/bad_clock_pins_ss.rpt
 	grep -E '^clk_cfg +clk_cfg +max_transition .* equal$$' $(VIEW_CHECKS)/bad_clock_pins_ss.rpt
 	grep '^FAIL: 2 ' $(VIEW_CHECKS)/bad_clock_pins_ss.rpt
+	$(PYTHON) tests/cases/views/drop_constraint.py $(VIEWS)/$(DESIGN_TOP)_ss.lib $(VIEW_CHECKS)/bad_reset_edge_ss.lib \
+		rst_core_n clk_cfg setup_rising fall_constraint
+	! $(VIEW_BAD_CHECK) MODEL_FILE=$(VIEW_CHECKS)/bad_reset_edge_ss.lib EXCEPTIONS_FILE=$(VIEWS)/$(DESIGN_TOP).top_exceptions.sdc \
+		TABLE_FILE=$(VIEW_CHECKS)/bad_reset_edge_ss.txt COMPARE_FILE=$(VIEW_CHECKS)/bad_reset_edge_ss.rpt \
+		$(STA) flow/views_timing.tcl > $(VIEW_CHECKS)/bad_reset_edge_ss.log 2>&1
+	grep -E '^rst_core_n +clk_cfg +setup +fall +rst_core_n +\S+ +no path +OUTSIDE$$' $(VIEW_CHECKS)/bad_reset_edge_ss.rpt
+	grep -E '^rst_core_n +clk_cfg +setup +rise .* within$$' $(VIEW_CHECKS)/bad_reset_edge_ss.rpt
+	grep '^FAIL: 1 ' $(VIEW_CHECKS)/bad_reset_edge_ss.rpt
 
 # Manifest
 # One line a file: the file, its corner or mode, and the command that made it
