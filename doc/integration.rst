@@ -6,7 +6,7 @@ It comes in three revisions: the base, the ECO revision and the third revision.
 Run 40 lays the base out again after the changes to ``rtl/`` since the freeze (Specification, RTL freeze), at the outline frozen at RTL freeze (commit 717d287), with the scripts of commit beeeced and the RTL of commit 38272e9.
 Run 40's whole sign-off run gives SIGNOFF PASS with 29 checks passed (``runs/signoff/run40.txt``).
 ``make measure`` fails on run 40 at ss, on the ``clk_core`` trunk's north-west branch and on one SRAM clock pin (Clocks).
-``make views`` on run 40 fails in the model check at each corner, on the setup check from ``rst_core_n`` to ``clk_cfg`` (Model check).
+``make views`` on run 40 passes, with the model check at ss, tt and ff (Model check).
 Run 41 builds the ECO revision's two steps on run 40's layout, and its whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (``runs/signoff/run41.txt``).
 The third revision is not laid out on run 41 (The third revision).
 The SoC places two instances, one for each uplink feed.
@@ -241,7 +241,7 @@ Views
 It needs ``$(BUILD)/finish/final.odb``, ``final.gds``, ``final.v`` and ``final.ss.spef``, ``final.tt.spef`` and ``final.ff.spef``, and fails on a missing file, a tool error or a failed check.
 ``flow/views.mk`` holds the rules, ``flow/views_*.tcl`` the scripts and ``scripts/views_*.py`` the steps that write or edit files.
 The functional constraints of a revision are ``constraints/func.sdc`` for the base and ``constraints/eco_func.sdc`` for the ECO and third revisions.
-``make views`` on run 40 writes each file of the table below but ``MANIFEST.txt``, and fails in the model check at ss, tt and ff (Model check).
+``make views`` on run 40 writes each file of the table below and passes each check (Model check).
 
 ===============================  ==============  ==================================================================
 file                             corner or mode  content
@@ -312,16 +312,30 @@ The flat block is timed in the layout tool with the revision's functional constr
 The model is timed with the same clocks, uncertainty and loads, and with ``gibsons_chan.top_exceptions.sdc``.
 Each port is timed at 0 ns against the clocks of its port delays, and the resets, which have none, start unclocked.
 The port groups are found by query: each bus or single port at each clock at which the flat block times a path from or to it.
-For each group, the bit with the worst flat slack is timed on the model, for setup and for hold where the group has them.
+For each group, the bit with the worst flat slack is timed on the model, for setup and for hold where the group has them, and for a rising and a falling edge at the port apart.
+A slack is the worst over every path group.
+This matters at the reset inputs: ``rst_core_n`` reaches ``clk_cfg`` at the clear pins of ``u_cfg.u_core_rst`` (a recovery check, in the asynchronous group) and at the D pin of ``u_cfg.u_core_ready_sync.stage1`` (a setup check under the reset bound, in the path delay group).
+The model holds both in one setup arc, whose rising constraint is the worse of the two and whose falling constraint is the D pin's alone.
 The check fails where that slack differs from the flat block's by more than 5 ps, where one side has a path that the other lacks, and where the model's clock tree latency differs from the flat block's by more than 5 ps.
 The report also gives the largest difference over all bits.
-``make views-bad`` runs the check on three bad inputs (Verification, Own checks).
+``make views-bad`` runs the check on four bad inputs (Verification, Own checks).
 
-The model check fails on run 40 at each corner, in one group: the setup check from ``rst_core_n`` to ``clk_cfg`` (``signoff/pending``, ``views_model_check``).
-There the model gives less slack than the flat block: 3.932 against 5.029 ns at ss, 4.380 against 4.899 ns at tt and 4.551 against 4.853 ns at ff, a difference of 1.097, 0.519 and 0.302 ns.
-The other 25 port groups, the 12 clock tree latencies and the 3 clock pin limits lie within their bounds at each corner.
-The comparison stands in ``build/base/logs/views_model_check_CORNER.log``, since make deletes ``check/model_CORNER.rpt`` when the check fails.
-``make views-bad`` is not run on run 40.
+The model check passes on run 40 at ss, tt and ff (``check/model_CORNER.rpt``).
+Each corner has 26 port groups with 93 checks of their worst bits, 12 clock tree latencies and 3 clock pin limits.
+The largest difference is 3 ps at the groups' worst bits and 4 ps over 2,173 bit checks.
+The reset checks from ``rst_core_n`` to ``clk_cfg`` read as follows (slack in ns, flat block and model).
+
+======  ===============  ===============
+corner  falling edge     rising edge
+======  ===============  ===============
+ss      3.933 / 3.932    4.329 / 4.329
+tt      4.380 / 4.380    4.567 / 4.566
+ff      4.551 / 4.551    4.658 / 4.658
+======  ===============  ===============
+
+The falling edge binds at each corner, at the D pin of ``u_cfg.u_core_ready_sync.stage1``.
+The recovery check at ``u_cfg.u_core_rst`` reads 5.029, 4.899 and 4.853 ns.
+``make views-bad`` on run 40's views fails as it must on each of its four inputs (Verification, Own checks).
 
 Constraints
 ~~~~~~~~~~~

@@ -390,8 +390,8 @@ The checks marked CI run in ``make test``, and ``make measure-bad`` builds the b
      - ``BENCH FAIL: block 1 has 254 beats, due 307`` and ``block ... has ... beats, due 768``
    * - Model check of the hand-off views
      - ``make views``, ``make views-bad``
-     - the model as written, an exceptions file that sets nothing, and a model with ``clk_core``'s ``max_transition`` at 1.0 ns and ``clk_ft``'s removed (``tests/cases/views/clock_pin_limits.py``)
-     - ``FAIL`` lines in ``check/bad_raw_model_ss.rpt``, ``check/bad_no_exceptions_ss.rpt`` and ``check/bad_clock_pins_ss.rpt`` (Integration notes, Model check), with the clock-pin case on run 35's views and a copy of run 33's
+     - the model as written, an exceptions file that sets nothing, a model with ``clk_core``'s ``max_transition`` at 1.0 ns and ``clk_ft``'s removed (``tests/cases/views/clock_pin_limits.py``), and a model whose setup arc from ``rst_core_n`` to ``clk_cfg`` has no falling constraint (``tests/cases/views/drop_constraint.py``)
+     - ``FAIL`` lines in ``check/bad_raw_model_ss.rpt``, ``check/bad_no_exceptions_ss.rpt``, ``check/bad_clock_pins_ss.rpt`` and ``check/bad_reset_edge_ss.rpt`` (Integration notes, Model check), on run 40's views
    * - Floorplan and scan targets (CI)
      - ``make check-floorplan``, ``make check-floorplan-bad``
      - a copy of the floorplan with B0 turned R0 in place of MX (``tests/cases/floorplan/turn_macro.tcl``)
@@ -406,8 +406,9 @@ It fails where a register or SRAM clock pin is over the clock-pin slew aim of Sp
 In runs 33 and 34 the worst tree pin reads 0.220 ns at ss, and both runs pass at tt and ff.
 ``make measure`` fails at ss on each revision (Integration notes, Clocks and The ECO revision).
 
-``make views-bad`` runs the model check at ss on its three bad inputs.
+``make views-bad`` runs the model check at ss on its four bad inputs.
 On run 24's views it fails as it must: the model as written misses the flat block by up to 0.375 ns at the outputs and 0.211 ns in clock tree latency, and without the exceptions file the ``cfg_*`` setup checks move by 22.51 to 22.57 ns, the reset checks lose their paths and the ``cfg_*`` hold checks appear.
+On run 40's views it fails on each input: 51 checks of the model as written differ (up to 0.391 ns), the five reset checks lose their paths without the exceptions file, the two changed clock pins differ, and the copy without the falling constraint of ``rst_core_n`` at ``clk_cfg`` fails on that edge alone, with no path, while its rising edge lies within 5 ps.
 The hand-off views carry the derates in all arcs, and the model check compares the worst bit of each port group with the derated flat block within 5 ps at ss, tt and ff (Integration notes, Views).
 The timing models give each clock pin the edge that Integration notes, Clocks, asks of the top as its ``max_transition`` (``VIEW_CLOCK_TRANSITION`` in ``flow/views.mk``).
 The model check reads it back (Design review, Clock structure, C2).

@@ -34,7 +34,7 @@ Both runs take the RTL of commit 38272e9 and the scripts of commit beeeced; runs
 
 The `signoff` command gives SIGNOFF PASS for the base (run 40, 29 checks) and the ECO revision (run 41, 30 checks, `frozen` among them).
 The third revision is not laid out on run 41: step 6_eco3 stops in `eco/eco3/splice_roles.py` (`load: the netlist holds it true; the module reads it inverted`), since the splice's roles follow the netlist of run 34, where synthesis held that net inverted; run 35 and release 1.5 hold its last layout, on the RTL before the mends.
-The design is not signed off: on the base `make measure` fails at ss (10 pins over their limits in each mode), and `make views` fails its model check on the setup check from `rst_core_n` to `clk_cfg` (the model 1.097 ns under the flat block at ss); `make check-floorplan`, `make scan-flush` and `make equiv-final` pass. The items below stand open.
+The design is not signed off: on the base `make measure` fails at ss (10 pins over their limits in each mode); `make views`, `make check-floorplan`, `make scan-flush` and `make equiv-final` pass. The items below stand open.
 
 Function defects of runs 33 to 35:
 
@@ -53,7 +53,6 @@ The items of `signoff/pending`:
 - global route without overflow (`global_route_overflow`): 4,394 tracks after the clock tree, run 40, which detailed routing clears with 0 violations.
 - the worst placements of 768 open bursts (`dispatch_worst_placement`), above.
 - the third revision's layout (`third_revision_layout`), above.
-- the hand-off model check (`views_model_check`), above.
 
 Every ECO script and patch in the tree is part of the build: ECO 1 and ECO 2 make run 41, and ECO 3 runs in `make eco3-finish`, which stops at its splice on run 41.
 
