@@ -357,3 +357,32 @@ Rows M1 to M10 give its findings.
      - None: the file is locked.
      - open
 
+
+Interface statements
+--------------------
+
+Nine statements were added to Interface and Specification for a reader who had to guess at them.
+Seven (window 0, the tracker clear, canceled jobs, the first sample, ``rpt_ready``, late jobs and the register access time) were measured first on ``rtl/`` in all three revisions by short runs of a bench outside the repository, at 9.615 ns and 40.0 ns, and read in the RTL.
+STATUS's reset value was read in ``chan_tracker`` and ``chan_regs``.
+The lane counts come from ``model/size_lanes.py``; at 2 lanes the dispatch bench of ``model/rtl_check`` with N_LANES = 2 (4 random sets, 256 blocks) started the same jobs as the model, job by job.
+Two statements held only with conditions, which rows S1 and S2 give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A close cancels a waiting job at the edge after its E3, and the window-close count of clock c+2 reads the registered valid bits, so a close whose E3 falls in clocks c+1 to c+5 still lets its job set OVRN.
+     - note
+     - None: Interface, Registers, states that a close after clock c comes too late.
+     - 24 trials a revision with every waiting id closed: E3 at c-7 to c set no flag (15 trials), E3 at c+1 to c+5 set it (9 trials)
+   * - S2
+     - A canceled job keeps its queue slot until it reaches the queue head, since the count falls only on a pop, so jobs of closed bursts can fill the queue and a new job of an open burst is refused.
+     - minor
+     - None: Specification, Dispatch, and Interface, Registers, state it. It stands open.
+     - queue count 52 with 22 valid and 30 canceled slots; job of id 766 refused, ``dsp_overrun`` high, OVRN read 1

@@ -48,6 +48,7 @@ Samples
 A sample is accepted at an edge where ``smp_valid`` is high, unless the previous edge accepted a sample.
 That second sample is dropped and counted in ERRORS[15:0].
 Samples are ignored, and not counted, while the core is in reset.
+After ``rst_core_n`` rises, the third ``clk_core`` edge is the first that can accept a sample.
 
 Position p of spectrum m leaves the transform 52 + (p mod 2) clocks after the edge that accepts sample x[512m + 511 + floor(p/2)].
 The latency holds for any feed, since each sample makes exactly two stream slots.
@@ -58,6 +59,7 @@ Reports
 
 ``rpt_ready`` is a register.
 It is low while the core is in reset, during the 512-clock clear of the tracker that follows, for one clock after each accepted report, and for one or two clocks while an indirect tracker read takes its slot (two when the sweep and a report hold that memory's slots).
+After ``rst_core_n`` rises, ``rpt_ready`` rises at the 515th ``clk_core`` edge.
 A report accepted at edge a is applied to its entry at edge a+4 or a+5.
 It affects every window job of its id that a lane starts at edge a+5 or later, including jobs already queued for the current window.
 Specification, Reports, gives the operations.
@@ -100,8 +102,9 @@ The block performs the access and raises ``cfg_ack``, with ``cfg_rdata`` valid o
 The host drops ``cfg_req``, and the block drops ``cfg_ack`` at the first ``clk_cfg`` edge at which ``cfg_req`` is low.
 The host raises ``cfg_req`` again only after ``cfg_ack`` is low.
 The block takes a request, and samples ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``, at the first ``clk_cfg`` edge at which ``cfg_req`` is high and the previous access has finished in the core.
-Counting the first edge at which ``cfg_req`` is high as the first, ``cfg_ack`` rises at the fourth or fifth ``clk_cfg`` edge for every register but TRK_ENTRY, and at the fifth to eighth for TRK_ENTRY when the tracker read returns within 10 ``clk_core`` clocks.
-These figures come from the register port's unit bench (``make unit-tests``), which also runs accesses back to back.
+At the rated clocks ``cfg_ack`` rises 3 ``clk_cfg`` cycles after the first edge at which ``cfg_req`` is high, and at most 7 for TRK_ENTRY, outside resets and the tracker clear.
+A request raised as soon as ``cfg_ack`` falls takes 4 cycles, and 6 or 7 for TRK_ENTRY, since the previous access is still finishing in the core.
+The register port's unit bench (``make unit-tests``) runs both kinds of request at the rated clocks and reports 3 to 4 cycles, and at most 7 for TRK_ENTRY (FIGURE ack_cycles and entry_cycles, counted there from the first edge as 1).
 
 A request dropped before ``cfg_ack`` rises:
 
@@ -130,7 +133,7 @@ address  name       access  reset         fields
 =======  =========  ======  ============  ==================================================================
 0x00     ID         RO      0x4743rrnn    [31:16] 0x4743, [15:8] revision rr (0x01 in the base, 0x02 in the ECO revision, 0x03 in the third revision), [7:0] N_LANES
 0x01     CTRL       RW      0x00000001    [0] dispatch enable; when 0 the sweep still updates entries but queues no job
-0x02     STATUS     RO                    [0] core ready (tracker clear done); [7:4] block of the last window opened
+0x02     STATUS     RO      0x00000000    [0] core ready (tracker clear done); [7:4] block of the last window opened
 0x03     ERRORS     RO, W   0x00000000    [15:0] samples dropped, [31:16] reports with op 3, both saturating
 0x04     TRK_ID     RW      0x00000000    [9:0] id for TRK_ENTRY
 0x05     TRK_ENTRY  RO                    the tracker entry of TRK_ID, read through the tracker pipeline
@@ -166,6 +169,8 @@ Let c be the clock in which the transform emits the 1,018th position of spectrum
 * A clear and a set at the same edge leave the flag at 1, so no overrun is lost.
 * A read returns the flag as held before the edge of the read, and does not clear it.
 * Jobs that the sweep yields while CTRL[0] is 0 are not queued, so they never set the flag.
+* A job canceled by a close whose E3 falls in clock c or earlier never sets the flag. A close whose E3 falls after clock c comes too late to keep its job from setting the flag.
+* A canceled job keeps its queue slot until it reaches the queue head (Specification, Dispatch), so a new job can find the queue full and set the flag while jobs of closed bursts fill it.
 * A result held by ``out_ready`` low does not set the flag by itself. It sets the flag when the lanes, being full, leave a job of the window unstarted when the window closes, or when jobs fill the queue while the lanes cannot start them and a new job finds it full.
 
 Resets and the ECO registers:

@@ -199,6 +199,7 @@ Step s (0 to 1023) of a window visits id = {h, s[0]} with h = (317 (s >> 1) + R)
 R is the window's rotation: R = w mod 512, where w counts windows from the one that reads the discarded spectrum 0.
 The stride 317 spreads contiguous and strided id sets evenly over the window.
 Each open entry gets its slew added by the step rule and yields the job {id, base, parity, block}.
+The sweep of window 0 steps the open entries but yields no job, so window 0 never sets OVRN.
 The sweep for the window of spectrum m starts L positions before that window opens, so jobs wait in the queue when it opens.
 
 Dispatch
@@ -209,7 +210,9 @@ Each lane has a next-job register, so all lanes start on the window's first cloc
 A job that finds the queue full is not dispatched that block.
 At each report's E3, dispatch compares the report's id with each waiting job, in the queue and in the next-job registers.
 An update or open replaces the job's base with the new entry's base, and a close cancels the job.
+A canceled job keeps its queue slot until it reaches the queue head, so it still counts toward Q.
 Interface, Reports, gives the first lane start that a report affects.
+A job that reaches dispatch after its window opened, with no other job of that window waiting, starts in clock E3 + 2, or by clock E3 + 8 when the lowest free lane is still reading (E3 of the sweep step that yields it, ``out_ready`` high).
 Dispatch keeps an internal overrun condition: a window that closes with one of its jobs still waiting, or a job that found the queue full.
 It is the registered signal ``dsp_overrun``, high for one clock two clocks after the clock that emits the 1,018th position of spectrum m+1 when a job of window m still waits, and one clock after a job finds the queue full.
 L and Q are set by the model (see Size and sizing).
@@ -240,7 +243,8 @@ A request dropped before that edge gets no acknowledge.
 ``rst_cfg_n`` clears ``cfg_ack``, ``cfg_rdata`` and the acknowledge synchronizer, but not the request registers.
 A request that the core has performed is therefore not taken again after ``rst_cfg_n``, and one in the crossing completes.
 Interface, Register port, gives the outcome of each reset at the port.
-An indirect tracker read (register TRK_ENTRY) takes one report slot of its memory (Interface, Reports), and returns its data within 10 ``clk_core`` clocks of the request reaching the tracker.
+An indirect tracker read (register TRK_ENTRY) takes one report slot of its memory (Interface, Reports), and returns its data within 10 ``clk_core`` clocks of the request reaching the tracker, outside the tracker clear.
+A read that reaches the tracker during the clear waits for it to end and returns 0.
 
 Feed-through
 ------------
@@ -396,6 +400,23 @@ The model's dispatch rules are those of the RTL:
 
 These are the rules of the base and the ECO revision, with ``out_ready`` high.
 The third revision keeps L and Q, since a full lane's empty register still takes a load when no lane is free.
+
+L and Q do not follow N_LANES in the RTL, and L = 47 and Q = 52 serve 128 windows a lane for the sets of the sizing run at 6 and 7 lanes only (Worst placement gives sets that 6 lanes do not serve).
+At 2 to 5 lanes the random sets lose jobs, each one late (the window closes with the job still waiting), and none is refused by a full queue.
+``python3 model/size_lanes.py losses`` and ``least`` give, for 128 x N_LANES open ids at L = 47, Q = 52 and D = 7, and for the least sizing by the rule above:
+
+=======  =====  ===========================================  ===========================  =============
+N_LANES  ids    random sets: blocks with a loss, most lost   contiguous set               least L, Q
+=======  =====  ===========================================  ===========================  =============
+2        256    43.4%, 20 jobs                               9.4% of blocks, 2 jobs       122, 56
+3        384    21.6%, 25 jobs                               none                         110, 74
+4        512    9.3%, 14 jobs                                none                         75, 63
+5        640    0.65%, 4 jobs                                none                         53, 51
+6        768    none                                         none                         47, 52
+7        896    none                                         none                         35, 39
+=======  =====  ===========================================  ===========================  =============
+
+There are 16 random sets (numpy ``default_rng`` seeds 1 to 16), each over 4,608 blocks; the strided, adjacent and lone sets and the gap feeds lose no job at any lane count.
 
 Worst placement
 ~~~~~~~~~~~~~~~
