@@ -1,10 +1,13 @@
 import argparse
 import importlib.util
+import itertools
 import os
 import re
 import shlex
 import subprocess
 import sys
+
+import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist_sim as ns  # noqa: E402
@@ -63,9 +66,9 @@ class Context:
     def leaf(self, name):
         return ns.leaf_value("register " + name)
 
-    def root(self, target, mask, what):
-        """The first net that carries target (or its complement) on the vectors of mask: its driver reads no net
-        of the same function. Returns (net, inverted)."""
+    def roots(self, target, mask):
+        """The first nets that carry target (or its complement) on the vectors of mask: each one's driver reads no net
+        of the same function. Returns {net: inverted} and the number of nets of that function."""
         exact = ns.signature(target & mask)
         inverse = ns.signature(~target & mask)
         matches = {}
@@ -75,20 +78,105 @@ class Context:
                 matches[net] = False
             elif found == inverse:
                 matches[net] = True
-        roots = []
+        roots = {}
         for net in matches:
             driver = drivers.get(net)
-            if driver is None:
-                roots.append(net)
-                continue
-            master, connections = instances[driver[0]]
-            inputs = [n for pin, n in connections.items() if ns.direction_of(master, pin) == "input"]
-            if not any(n in matches for n in inputs):
-                roots.append(net)
+            if driver is not None:
+                master, connections = instances[driver[0]]
+                inputs = [n for pin, n in connections.items() if ns.direction_of(master, pin) == "input"]
+                if any(n in matches for n in inputs):
+                    continue
+            roots[net] = matches[net]
+        return roots, len(matches)
+
+    def root(self, target, mask, what):
+        """The one first net that carries target (or its complement) on the vectors of mask. Returns (net, inverted)."""
+        roots, count = self.roots(target, mask)
         if len(roots) != 1:
             sys.exit(f"{what}: {len(roots)} first nets of its function ({', '.join(sorted(roots)[:6])}); "
-                     f"{len(matches)} nets in all")
-        return roots[0], matches[roots[0]]
+                     f"{count} nets in all")
+        net = next(iter(roots))
+        return net, roots[net]
+
+    def split(self, target, mask, what):
+        """A function that no net carries, formed inside one gate: two or more of the gate's input nets OR (or AND)
+        to target or its complement on the vectors of mask, and the gate reads those pins only through that OR (or
+        AND), on every input pattern. Returns (instance, pins, and_form, inverted)."""
+        covers = {}
+        target_set = target & mask
+        other_set = ~target & mask
+        for net, value in values.items():
+            for literal, negated in ((value & mask, False), (~value & mask, True)):
+                if not literal.any():
+                    continue
+                if not (literal & other_set).any():
+                    covers.setdefault(net, []).append((negated, False))
+                elif not (literal & target_set).any():
+                    covers.setdefault(net, []).append((negated, True))
+        candidates = []
+        seen = set()
+        for net in covers:
+            for inst, _ in loads.get(net, []):
+                if inst in seen:
+                    continue
+                seen.add(inst)
+                master, connections = instances[inst]
+                if ns.cells[master]["sequential"]:
+                    continue
+                input_pins = [p for p in connections if ns.direction_of(master, p) == "input"]
+                # A cover class: the literal's polarity and the half (target or complement) that it lies in
+                for negated in (False, True):
+                    for inverted in (False, True):
+                        pins = sorted(p for p in input_pins if (negated, inverted) in covers.get(connections[p], []))
+                        # The largest subset that forms it; OR of negated literals is the AND of the nets
+                        found = None
+                        for size in range(len(pins), 1, -1):
+                            for subset in itertools.combinations(pins, size):
+                                union = ns.ZEROS.copy()
+                                for pin in subset:
+                                    union |= ~values[connections[pin]] if negated else values[connections[pin]]
+                                union &= mask
+                                if ns.signature(union) == ns.signature(other_set if inverted else target_set) \
+                                        and only_through(master, subset, negated):
+                                    found = list(subset)
+                                    break
+                            if found:
+                                break
+                        if found:
+                            candidates.append((inst, found, negated, inverted != negated))
+        if len(candidates) != 1:
+            sys.exit(f"{what}: no net carries it, and {len(candidates)} gates form it from two or more input nets "
+                     f"({', '.join(sorted(c[0] for c in candidates)[:6])})")
+        return candidates[0]
+
+
+def only_through(master, subset, and_form):
+    """Whether each output of the cell reads the pins of subset only through their OR (their AND if and_form), by
+    the cell's function on every input pattern."""
+    input_pins = [p for p, (direction, _) in ns.cells[master]["pins"].items() if direction == "input"]
+    if len(input_pins) > 6:
+        return False
+    patterns = 1 << len(input_pins)
+    valid = numpy.uint64((1 << patterns) - 1) if patterns < 64 else numpy.uint64(2 ** 64 - 1)
+    words = {}
+    for index, pin in enumerate(input_pins):
+        word = 0
+        for pattern in range(patterns):
+            if (pattern >> index) & 1:
+                word |= 1 << pattern
+        words[pin] = numpy.array([word], dtype=numpy.uint64)
+    combined = numpy.array([valid if and_form else 0], dtype=numpy.uint64)
+    for pin in subset:
+        combined = combined & words[pin] if and_form else combined | words[pin]
+    joined = dict(words)
+    for pin in subset:
+        joined[pin] = combined
+    for function in ns.cells[master]["outputs"].values():
+        if function is None:
+            return False
+        if (function(words)[0] ^ function(joined)[0]) & valid:
+            return False
+    return True
 
 
 context = Context()

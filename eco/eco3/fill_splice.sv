@@ -1,30 +1,41 @@
 // ECO 3 fill logic, spliced in front of the old queue-head and lane-load nets of the ECO revision.
 module eco3_fill #(
-  parameter logic [9:0] ID_NEG = '0,
-  parameter logic [9:0] BASE_NEG = '0,
-  parameter logic       PARITY_NEG = 1'b0
+  parameter logic        LOAD_NEG = 1'b0,  // old load net holds ~load
+  parameter logic [5:0]  FILL_NEG = '0,  // old net of lane l's load holds its complement
+  parameter logic [9:0]  ID_NEG = '0,  // head field bit held inverted by its old nets
+  parameter logic [9:0]  BASE_NEG = '0,
+  parameter logic        PARITY_NEG = 1'b0,
+  parameter logic [9:0]  ID_AND = '0,  // head field bit formed as the AND of its parts, not the OR
+  parameter logic [9:0]  BASE_AND = '0,
+  parameter logic        PARITY_AND = 1'b0,
+  parameter logic [39:0] ID_PARTS = {10{4'b0001}},  // parts in use, 4 for each bit
+  parameter logic [39:0] BASE_PARTS = {10{4'b0001}},
+  parameter logic [3:0]  PARITY_PARTS = 4'b0001
 ) (
   input  logic [5:0]  next_valid,  // next-job registers
   input  logic [17:0] owed,  // chan_lane.owed, 3 bits a lane
   input  logic        flush,
   input  logic [5:0]  current_count,  // open window's jobs in the queue
   input  logic        current_parity,
-  input  logic        load_n,  // ~load of the ECO revision
+  input  logic        load_old,  // load of the ECO revision, polarity LOAD_NEG
   input  logic [59:0] next_id,
   input  logic [59:0] next_base,
-  input  logic [9:0]  head_id,  // queue head, polarity of the old net
-  input  logic [9:1]  head_base,
-  input  logic [2:0]  head_base0_part,  // OR of the three is head_base[0]
-  input  logic        base0_keep,  // select of head_base[0] to the lanes
-  input  logic        head_parity,
+  input  logic [39:0] head_id,  // queue head, 4 parts for each bit
+  input  logic [39:0] head_base,
+  input  logic [3:0]  head_parity,
   input  logic [5:0]  next_valid_d,  // old D of each next_valid flop
-  output logic [5:0]  fill_n,  // ~(load into lane l)
-  output logic [9:0]  fill_id,
-  output logic [9:1]  fill_base,
-  output logic        base0_n,  // ~(fill_base[0] & base0_keep)
+  output logic [5:0]  fill,  // load into lane l, polarity FILL_NEG
+  output logic [9:0]  fill_id,  // polarity of the old nets
+  output logic [9:0]  fill_base,
   output logic        fill_parity,
   output logic [5:0]  next_valid_d_new
 );
+
+  // A head bit that no old net carries alone is formed inside one old gate from 2 to 4 parts. Each output bit
+  // drives the old net's loads, or every part pin of that gate, so it keeps the old nets' polarity.
+  function automatic logic head_bit(logic [3:0] parts, logic [3:0] used, logic and_form, logic negated);
+    head_bit = (and_form ? (&(parts | ~used)) : (|(parts & used))) ^ negated;
+  endfunction
 
   logic [5:0] full;
   logic [5:0] free;
@@ -38,14 +49,25 @@ module eco3_fill #(
   logic       queue_empty;
   logic [9:0] stuck_id;
   logic [9:0] stuck_base;
+  logic [9:0] queue_id;
+  logic [9:0] queue_base;
+  logic       queue_parity;
 
   for (genvar lane = 0; lane < 6; lane++) begin : g_lane
     assign full[lane] = (owed[3*lane +: 3] == 3'd5);
   end
 
+  for (genvar bit_index = 0; bit_index < 10; bit_index++) begin : g_head
+    assign queue_id[bit_index] = head_bit(head_id[4*bit_index +: 4], ID_PARTS[4*bit_index +: 4], ID_AND[bit_index],
+                                          ID_NEG[bit_index]);
+    assign queue_base[bit_index] = head_bit(head_base[4*bit_index +: 4], BASE_PARTS[4*bit_index +: 4],
+                                            BASE_AND[bit_index], BASE_NEG[bit_index]);
+  end
+  assign queue_parity = head_bit(head_parity, PARITY_PARTS, PARITY_AND, PARITY_NEG);
+
   assign free = ~next_valid & ~full;
   assign stuck = next_valid & full;
-  assign load = ~load_n;
+  assign load = load_old ^ LOAD_NEG;
   // A move fills a free lane with the lowest stuck job while the queue holds no job of the open window, outside
   // the flush; a load needs a job in the queue, so the two never meet. The fields take the stuck job whenever the
   // queue is empty, since they are read only by a fill; so the late head_valid never selects them.
@@ -73,7 +95,7 @@ module eco3_fill #(
   end
 
   assign pick = (|free) ? free_pick : empty_pick;
-  assign fill_n = ~({6{load | move}} & pick);
+  assign fill = ({6{load | move}} & pick) ^ FILL_NEG;
 
   always_comb begin
     stuck_id = '0;
@@ -86,10 +108,9 @@ module eco3_fill #(
     end
   end
 
-  assign fill_id = queue_empty ? (stuck_id ^ ID_NEG) : head_id;
-  assign fill_base = queue_empty ? (stuck_base[9:1] ^ BASE_NEG[9:1]) : head_base;
-  assign base0_n = ~((queue_empty ? stuck_base[0] : (|head_base0_part)) & base0_keep);
-  assign fill_parity = queue_empty ? (current_parity ^ PARITY_NEG) : head_parity;
+  assign fill_id = (queue_empty ? stuck_id : queue_id) ^ ID_NEG;
+  assign fill_base = (queue_empty ? stuck_base : queue_base) ^ BASE_NEG;
+  assign fill_parity = (queue_empty ? current_parity : queue_parity) ^ PARITY_NEG;
   assign next_valid_d_new = next_valid_d & ~({6{move}} & stuck_pick);
 
 endmodule

@@ -55,65 +55,69 @@ def find(ctx):
         inputs[f"current_count[{bit}]"] = ctx.register_net(f"u_dispatch.current_count[{bit}]")
     inputs["current_parity"] = ctx.register_net("u_dispatch.current_parity")
 
+    # Load, and the loads into each lane (load and the lowest empty lane), in either polarity of their old nets
     net, inverted = ctx.root(load, in_queue, "load")
-    if not inverted:
-        raise SystemExit("load: the netlist holds it true; the module reads it inverted")
-    inputs["load_n"] = net
-
-    # Loads into each lane: load and the lowest empty lane
+    inputs["load_old"] = net
+    params["LOAD_NEG"] = f"1'b{int(inverted)}"
+    fill_neg = 0
     lower_empty = zeros.copy()
     for lane in range(LANES):
         fill = load & ~next_valid[lane] & ~lower_empty
         lower_empty |= ~next_valid[lane]
         net, inverted = ctx.root(fill, in_queue, f"load into lane {lane}")
-        if not inverted:
-            raise SystemExit(f"load into lane {lane}: the netlist holds it true; the module writes it inverted")
-        replace[f"fill_n[{lane}]"] = net
+        replace[f"fill[{lane}]"] = net
+        fill_neg |= int(inverted) << lane
+    params["FILL_NEG"] = f"6'd{fill_neg}"
 
-    # The queue head: each field bit is read from its first net and that net's loads move to the module
-    id_neg = 0
-    base_neg = 0
-    for bit in range(10):
-        net, inverted = ctx.root(head(f"u_dispatch.slot_id[{{}}][{bit}]"), in_queue, f"head_id[{bit}]")
-        inputs[f"head_id[{bit}]"] = net
-        replace[f"fill_id[{bit}]"] = net
-        id_neg |= int(inverted) << bit
-    for bit in range(1, 10):
-        net, inverted = ctx.root(head(f"u_dispatch.slot_base[{{}}][{bit}]"), in_queue, f"head_base[{bit}]")
-        inputs[f"head_base[{bit}]"] = net
-        replace[f"fill_base[{bit}]"] = net
-        base_neg |= int(inverted) << bit
-    net, parity_inverted = ctx.root(head("u_dispatch.slot_parity[{}]"), in_queue, "head_parity")
-    inputs["head_parity"] = net
-    replace["fill_parity"] = net
+    # The queue head. A field bit with a net of its own is read from its first net, whose loads move to the module.
+    # A bit that no net carries is formed inside one gate from 2 to 4 of its input nets, which OR or AND to it (in
+    # the ECO revision's netlist head_base[0], [2] and [9], each in an o21ai with the update select): the module
+    # reads those nets and drives those pins. Every bit keeps the polarity of its old nets.
+    def field(port, what, target, bits):
+        negated = combined = used = 0
+        for index, bit in enumerate(bits):
+            roots, _ = ctx.roots(target(bit), in_queue)
+            if len(roots) > 1:
+                raise SystemExit(f"{what}[{bit}]: {len(roots)} first nets of its function "
+                                 f"({', '.join(sorted(roots)[:6])})")
+            if roots:
+                net, inverted = next(iter(roots.items()))
+                parts = [net]
+                replace[f"fill_{port}" + (f"[{bit}]" if bits != [None] else "")] = net
+            else:
+                gate, gate_pins, and_form, inverted = ctx.split(target(bit), in_queue, f"{what}[{bit}]")
+                parts = [ctx.instances[gate][1][pin] for pin in gate_pins]
+                pins[f"fill_{port}" + (f"[{bit}]" if bits != [None] else "")] = [(gate, pin) for pin in gate_pins]
+                combined |= int(and_form) << index
+            if len(parts) > 4:
+                raise SystemExit(f"{what}[{bit}]: formed from {len(parts)} nets; the module reads 4")
+            for part in range(4):
+                inputs[f"head_{port}[{4 * index + part}]"] = parts[min(part, len(parts) - 1)]
+            used |= ((1 << len(parts)) - 1) << (4 * index)
+            negated |= int(inverted) << index
+        return negated, combined, used
 
-    # head_base[0] has no net of its own: three nets of an o31ai OR to it, and its fourth input selects it
-    target = ns.signature(head("u_dispatch.slot_base[{}][0]") & in_queue)
-    gates = []
-    for name, (master, connections) in ctx.instances.items():
-        if not master.startswith("sky130_fd_sc_hd__o31ai_") or not all(p in connections for p in ("A1", "A2", "A3", "B1", "Y")):
-            continue
-        parts = [connections[p] for p in ("A1", "A2", "A3")]
-        if any(p not in ctx.values for p in parts):
-            continue
-        if ns.signature((ctx.values[parts[0]] | ctx.values[parts[1]] | ctx.values[parts[2]]) & in_queue) == target:
-            gates.append(name)
-    if len(gates) != 1:
-        raise SystemExit(f"head_base[0]: {len(gates)} o31ai gates whose A inputs OR to it")
-    connections = ctx.instances[gates[0]][1]
-    for index, pin in enumerate(("A1", "A2", "A3")):
-        inputs[f"head_base0_part[{index}]"] = connections[pin]
-    inputs["base0_keep"] = connections["B1"]
-    replace["base0_n"] = connections["Y"]
+    id_neg, id_and, id_parts = field("id", "head_id", lambda bit: head(f"u_dispatch.slot_id[{{}}][{bit}]"),
+                                     list(range(10)))
+    base_neg, base_and, base_parts = field("base", "head_base", lambda bit: head(f"u_dispatch.slot_base[{{}}][{bit}]"),
+                                           list(range(10)))
+    parity_neg, parity_and, parity_parts = field("parity", "head_parity",
+                                                 lambda bit: head("u_dispatch.slot_parity[{}]"), [None])
+    params["ID_NEG"] = f"10'd{id_neg}"
+    params["BASE_NEG"] = f"10'd{base_neg}"
+    params["PARITY_NEG"] = f"1'b{parity_neg}"
+    params["ID_AND"] = f"10'd{id_and}"
+    params["BASE_AND"] = f"10'd{base_and}"
+    params["PARITY_AND"] = f"1'b{parity_and}"
+    params["ID_PARTS"] = f"40'h{id_parts:010x}"
+    params["BASE_PARTS"] = f"40'h{base_parts:010x}"
+    params["PARITY_PARTS"] = f"4'h{parity_parts:x}"
 
     for lane in range(LANES):
         flop = ctx.register_inst(f"u_dispatch.next_valid[{lane}]")
         inputs[f"next_valid_d[{lane}]"] = ctx.instances[flop][1]["D"]
         pins[f"next_valid_d_new[{lane}]"] = [(flop, "D")]
 
-    params["ID_NEG"] = f"10'd{id_neg}"
-    params["BASE_NEG"] = f"10'd{base_neg}"
-    params["PARITY_NEG"] = f"1'b{int(parity_inverted)}"
     # The queue head, the old load and the old next_valid inputs come from deep logic; the others are registers
-    late = ["head_id", "head_base", "head_base0_part", "base0_keep", "head_parity", "load_n", "next_valid_d"]
+    late = ["head_id", "head_base", "head_parity", "load_old", "next_valid_d"]
     return {"inputs": inputs, "replace": replace, "pins": pins, "params": params, "late": late}
