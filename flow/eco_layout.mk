@@ -44,9 +44,11 @@ ECO_JOIN_6_eco1 = gates
 ECO_JOIN_6_eco2 = leaves
 # ECO 3 changes the inputs of the next-job registers, behind the queue's 52-slot read multiplexer. eco_diff.py alone
 # builds the multiplexer and every next-job register's input logic again (879 cells and 55 inverters on run 41's
-# database), so step 3 splices its fill logic in front of the old nets of the queue head and the lane loads
-# (eco/eco3/fill_splice.sv). eco/eco3/splice_roles.py finds those nets by their function in either polarity, and a
-# head bit that no net carries by the gate that forms it from its parts; eco_diff.py then builds what the splice
+# database), so step 3 splices its fill logic in front of the old nets of the queue head, the head match and the
+# lane loads (eco/eco3/fill_splice.sv). eco/eco3/splice_roles.py finds those nets by their function in either
+# polarity, and a head bit that no net carries by the gate that forms it from its parts. The head id's compare with
+# the report stays on the old nets, so the stuck job's path does not run through it. The id and base selects are
+# placed as module instances of their own at their next-job registers. eco_diff.py then builds what the splice
 # leaves different, joining gates.
 ECO_JOIN_6_eco3 = gates
 ECO_SPLICE_6_eco3 = eco/eco3/fill_splice.sv

@@ -66,9 +66,8 @@ class Context:
     def leaf(self, name):
         return ns.leaf_value("register " + name)
 
-    def roots(self, target, mask):
-        """The first nets that carry target (or its complement) on the vectors of mask: each one's driver reads no net
-        of the same function. Returns {net: inverted} and the number of nets of that function."""
+    def matches(self, target, mask):
+        """Every net that carries target (or its complement) on the vectors of mask. Returns {net: inverted}."""
         exact = ns.signature(target & mask)
         inverse = ns.signature(~target & mask)
         matches = {}
@@ -78,6 +77,27 @@ class Context:
                 matches[net] = False
             elif found == inverse:
                 matches[net] = True
+        return matches
+
+    def cone(self, net):
+        """The gates in the fan-in of net, back to registers, ports and macros."""
+        cells = set()
+        stack = [net]
+        while stack:
+            driver = drivers.get(stack.pop())
+            if driver is None or driver[0] in cells:
+                continue
+            master, connections = instances[driver[0]]
+            if ns.cells[master]["sequential"]:
+                continue
+            cells.add(driver[0])
+            stack.extend(n for pin, n in connections.items() if ns.direction_of(master, pin) == "input")
+        return cells
+
+    def roots(self, target, mask):
+        """The first nets that carry target (or its complement) on the vectors of mask: each one's driver reads no net
+        of the same function. Returns {net: inverted} and the number of nets of that function."""
+        matches = self.matches(target, mask)
         roots = {}
         for net in matches:
             driver = drivers.get(net)
@@ -238,6 +258,35 @@ while stack:
     stack.extend(n for pin, n in connections.items() if ns.direction_of(master, pin) == "input")
 
 cell_names = {name: f"{args.prefix}_{index}" for index, name in enumerate(sorted(needed))}
+
+# A cell that serves the outputs of one group alone (the roles file's groups, by output bus) belongs to a module
+# instance of that group under the unit, so the layout places it at its own old nets and not at the middle of the
+# module; the cells shared by several groups stay in the unit.
+groups = found.get("groups", {})
+serves = {}
+for port, kind in delta_ports.items():
+    if kind != "output":
+        continue
+    bus = re.sub(r"\[\d+\]$", "", port)
+    stack = [port]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        driver = delta_drivers.get(net)
+        if driver is None or driver[0] in seen:
+            continue
+        seen.add(driver[0])
+        serves.setdefault(driver[0], set()).add(groups.get(bus))
+        master, connections = delta_instances[driver[0]]
+        stack.extend(n for pin, n in connections.items() if ns.direction_of(master, pin) == "input")
+for bus, group in groups.items():
+    if not any(re.sub(r"\[\d+\]$", "", port) == bus for port, kind in delta_ports.items() if kind == "output"):
+        sys.exit(f"the roles file groups {bus}, which is no output of {args.top}")
+cell_units = {}
+for name in needed:
+    owners = serves[name]
+    group = next(iter(owners)) if len(owners) == 1 else None
+    cell_units[name] = f"{args.unit}.{group}" if group else args.unit
 net_names = {}
 replaced_roots = set(replace.values())
 
@@ -266,11 +315,11 @@ for name in sorted(needed):
     for pin, net in sorted(connections.items()):
         ref, spliced_name = reference(net)
         cell_pins.append((pin, ref, spliced_name))
-    new_cells.append((cell_names[name], master, cell_pins))
+    new_cells.append((cell_names[name], master, cell_pins, cell_units[name]))
 
 # The old pins that move: every load of a replaced net, and the named pins
 moves = []
-spliced_cells = {c for c, _, _ in new_cells}
+spliced_cells = {c for c, _, _, _ in new_cells}
 for port, old_net in replace.items():
     _, new_name = reference(port)
     for inst, pin in loads.get(old_net, []):
@@ -337,7 +386,7 @@ with open(args.netlist_out, "w") as out:
             out.write(f"  {kind} [{max(bits)}:{min(bits)}] {base};\n")
     for name, (master, _) in instances.items():
         out.write(f"  {master} {escape(name)} (" + pin_text(new_connections[name]) + ");\n")
-    for name, master, cell_pins in new_cells:
+    for name, master, cell_pins, _ in new_cells:
         out.write(f"  {master} {escape(name)} (" + ", ".join(f".{pin}({escape(spliced)})" for pin, _, spliced in cell_pins) + ");\n")
     out.write("endmodule\n")
 
@@ -350,8 +399,8 @@ def tcl(item):
 
 
 with open(args.changes, "w") as out:
-    for name, master, cell_pins in new_cells:
-        out.write(" ".join(tcl(w) for w in ["cell", name, master, f"{args.unit}.{name}"]) + "\n")
+    for name, master, cell_pins, unit in new_cells:
+        out.write(" ".join(tcl(w) for w in ["cell", name, master, f"{unit}.{name}"]) + "\n")
         for pin, ref, _ in cell_pins:
             out.write(" ".join(tcl(w) for w in ["pin", name, pin, ref]) + "\n")
     for inst, pin, new_name in moves:
@@ -362,7 +411,7 @@ with open(args.changes, "w") as out:
 with open(args.roots, "w") as out:
     for net in sorted(replaced_roots):
         out.write(f"net {net}\n")
-    for name, _, _ in new_cells:
+    for name, _, _, _ in new_cells:
         out.write(f"cell {name}\n")
 
 with open(args.report, "w") as report:
@@ -380,10 +429,15 @@ with open(args.report, "w") as report:
         report.write(f"  {port:24s} {' '.join(f'{i}/{p}' for i, p in pins[port])}\n")
     report.write(f"\nnew cells: {len(new_cells)}\n")
     by_master = {}
-    for _, master, _ in new_cells:
+    by_unit = {}
+    for _, master, _, unit in new_cells:
         by_master[master] = by_master.get(master, 0) + 1
+        by_unit[unit] = by_unit.get(unit, 0) + 1
     for master, count in sorted(by_master.items()):
         report.write(f"  {count:4d} {master}\n")
+    report.write("new cells by module instance:\n")
+    for unit, count in sorted(by_unit.items()):
+        report.write(f"  {count:4d} {unit}\n")
     report.write(f"old pins moved: {len(moves)}\n")
     report.write(f"old drivers left without loads: {len(dead_roots)}\n")
 print(open(args.report).read(), end="")

@@ -1,10 +1,16 @@
-// ECO 3 fill logic, spliced in front of the old queue-head and lane-load nets of the ECO revision.
+// ECO 3 fill logic, spliced in front of the old queue-head, head-match and lane-load nets of the ECO revision.
 module eco3_fill #(
   parameter logic        LOAD_NEG = 1'b0,  // old load net holds ~load
   parameter logic [5:0]  FILL_NEG = '0,  // old net of lane l's load holds its complement
-  parameter logic [9:0]  ID_NEG = '0,  // head field bit held inverted by its old nets
+  parameter logic        MATCH_NEG = 1'b0,  // old head match net holds its complement
+  parameter logic        UPD_VALID_NEG = 1'b0,
+  parameter logic [9:0]  UPD_ID_NEG = '0,
+  parameter logic [9:0]  ID_NEG = '0,  // head field bit read inverted from its old nets
   parameter logic [9:0]  BASE_NEG = '0,
   parameter logic        PARITY_NEG = 1'b0,
+  parameter logic [9:0]  ID_OUT_NEG = '0,  // fill field bit driven inverted
+  parameter logic [9:0]  BASE_OUT_NEG = '0,
+  parameter logic        PARITY_OUT_NEG = 1'b0,
   parameter logic [9:0]  ID_AND = '0,  // head field bit formed as the AND of its parts, not the OR
   parameter logic [9:0]  BASE_AND = '0,
   parameter logic        PARITY_AND = 1'b0,
@@ -18,6 +24,9 @@ module eco3_fill #(
   input  logic [5:0]  current_count,  // open window's jobs in the queue
   input  logic        current_parity,
   input  logic        load_old,  // load of the ECO revision, polarity LOAD_NEG
+  input  logic        head_match_old,  // report matches the queue head, polarity MATCH_NEG
+  input  logic        upd_valid_old,
+  input  logic [9:0]  upd_id,
   input  logic [59:0] next_id,
   input  logic [59:0] next_base,
   input  logic [39:0] head_id,  // queue head, 4 parts for each bit
@@ -25,14 +34,15 @@ module eco3_fill #(
   input  logic [3:0]  head_parity,
   input  logic [5:0]  next_valid_d,  // old D of each next_valid flop
   output logic [5:0]  fill,  // load into lane l, polarity FILL_NEG
-  output logic [9:0]  fill_id,  // polarity of the old nets
+  output logic [9:0]  fill_id,  // polarity of the old nets that they drive
   output logic [9:0]  fill_base,
   output logic        fill_parity,
+  output logic        fill_match,  // report matches the filling job, polarity MATCH_NEG
   output logic [5:0]  next_valid_d_new
 );
 
   // A head bit that no old net carries alone is formed inside one old gate from 2 to 4 parts. Each output bit
-  // drives the old net's loads, or every part pin of that gate, so it keeps the old nets' polarity.
+  // drives the old net's loads, or every part pin of that gate, in the polarity of the nets that it replaces.
   function automatic logic head_bit(logic [3:0] parts, logic [3:0] used, logic and_form, logic negated);
     head_bit = (and_form ? (&(parts | ~used)) : (|(parts & used))) ^ negated;
   endfunction
@@ -52,6 +62,7 @@ module eco3_fill #(
   logic [9:0] queue_id;
   logic [9:0] queue_base;
   logic       queue_parity;
+  logic       stuck_match;
 
   for (genvar lane = 0; lane < 6; lane++) begin : g_lane
     assign full[lane] = (owed[3*lane +: 3] == 3'd5);
@@ -108,9 +119,13 @@ module eco3_fill #(
     end
   end
 
-  assign fill_id = (queue_empty ? stuck_id : queue_id) ^ ID_NEG;
-  assign fill_base = (queue_empty ? stuck_base : queue_base) ^ BASE_NEG;
-  assign fill_parity = (queue_empty ? current_parity : queue_parity) ^ PARITY_NEG;
+  // The stuck job is valid, so its match is the report's valid and id compare
+  assign stuck_match = (upd_valid_old ^ UPD_VALID_NEG) & ((upd_id ^ UPD_ID_NEG) == stuck_id);
+
+  assign fill_id = (queue_empty ? stuck_id : queue_id) ^ ID_OUT_NEG;
+  assign fill_base = (queue_empty ? stuck_base : queue_base) ^ BASE_OUT_NEG;
+  assign fill_parity = (queue_empty ? current_parity : queue_parity) ^ PARITY_OUT_NEG;
+  assign fill_match = (queue_empty ? stuck_match : (head_match_old ^ MATCH_NEG)) ^ MATCH_NEG;
   assign next_valid_d_new = next_valid_d & ~({6{move}} & stuck_pick);
 
 endmodule

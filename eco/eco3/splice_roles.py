@@ -69,13 +69,60 @@ def find(ctx):
         fill_neg |= int(inverted) << lane
     params["FILL_NEG"] = f"6'd{fill_neg}"
 
-    # The queue head. A field bit with a net of its own is read from its first net, whose loads move to the module.
-    # A bit that no net carries is formed inside one gate from 2 to 4 of its input nets, which OR or AND to it (in
-    # the ECO revision's netlist head_base[0], [2] and [9], each in an o21ai with the update select): the module
-    # reads those nets and drives those pins. Every bit keeps the polarity of its old nets.
-    def field(port, what, target, bits):
-        negated = combined = used = 0
+    # The update report that dispatch compares with the queue head and the next-job registers
+    def report(memory, field):
+        return R(f"u_tracker.g_memory[{memory}].u_update.{field}")
+
+    def either(select, low, high):
+        return (~select & low) | (select & high)
+
+    reports = [report(memory, "op3[1]") | report(memory, "op3[2]") | report(memory, "op3[3]") for memory in range(2)]
+    upd_valid = reports[0] | reports[1]
+    upd_id = [reports[1]] + [either(reports[1], report(0, f"p0_addr[{bit}]"), report(1, f"p0_addr[{bit}]"))
+                             for bit in range(9)]
+    head_id = [head(f"u_dispatch.slot_id[{{}}][{bit}]") for bit in range(10)]
+    head_match = upd_valid.copy()
+    for bit in range(10):
+        head_match &= ~(head_id[bit] ^ upd_id[bit])
+
+    # The match of the filling job with the report: the module reads the old head match and drives its loads, and
+    # the compare of the queue head with the report stays as it is
+    net, inverted = ctx.root(head_match, in_queue, "head_match")
+    inputs["head_match_old"] = net
+    replace["fill_match"] = net
+    params["MATCH_NEG"] = f"1'b{int(inverted)}"
+    compare = ctx.cone(net)
+
+    # The report's valid and id reach dispatch on copies made by synthesis and repair; the module reads the copy with
+    # the most loads in u_dispatch
+    def read_copy(target, what):
+        roots, _ = ctx.roots(target, ones)
+        if not roots:
+            raise SystemExit(f"{what}: no net of its function")
+        def dispatch_loads(net):
+            return sum(inst.startswith("u_dispatch.") for inst, _ in ctx.loads.get(net, []))
+        net = max(sorted(roots), key=dispatch_loads)
+        return net, roots[net]
+
+    net, inverted = read_copy(upd_valid, "upd_valid")
+    inputs["upd_valid_old"] = net
+    params["UPD_VALID_NEG"] = f"1'b{int(inverted)}"
+    upd_neg = 0
+    for bit in range(10):
+        net, inverted = read_copy(upd_id[bit], f"upd_id[{bit}]")
+        inputs[f"upd_id[{bit}]"] = net
+        upd_neg |= int(inverted) << bit
+    params["UPD_ID_NEG"] = f"10'd{upd_neg}"
+
+    # The queue head. A field bit with a net of its own is read from its first net. A bit that no net carries is
+    # formed inside one gate from 2 to 4 of its input nets, which OR or AND to it (in the ECO revision's netlist
+    # head_base[0], [2] and [9], each in an o21ai with the update select): the module reads those nets. The module
+    # drives every load of the bit's nets, or the pins of that gate, in the polarity of the nets that it drives. The
+    # head id's loads inside the head match's compare (keep) stay on the old nets.
+    def field(port, what, target, bits, keep=frozenset()):
+        negated = combined = used = out_negated = 0
         for index, bit in enumerate(bits):
+            output = f"fill_{port}" + (f"[{bit}]" if bits != [None] else "")
             roots, _ = ctx.roots(target(bit), in_queue)
             if len(roots) > 1:
                 raise SystemExit(f"{what}[{bit}]: {len(roots)} first nets of its function "
@@ -83,29 +130,60 @@ def find(ctx):
             if roots:
                 net, inverted = next(iter(roots.items()))
                 parts = [net]
-                replace[f"fill_{port}" + (f"[{bit}]" if bits != [None] else "")] = net
+                if not keep:
+                    replace[output] = net
+                    out_inverted = inverted
+                else:
+                    # The loads of the root and of its buffered or inverted copies, outside the compare
+                    copies = ctx.matches(target(bit), in_queue)
+                    moved, polarities, stack, seen = [], set(), [net], set()
+                    while stack:
+                        copy = stack.pop()
+                        if copy in seen:
+                            continue
+                        seen.add(copy)
+                        for inst, pin in ctx.loads.get(copy, []):
+                            master, connections = ctx.instances[inst]
+                            outs = [n for p, n in connections.items() if ns.direction_of(master, p) == "output"]
+                            if outs and all(n in copies for n in outs) and not ns.cells[master]["sequential"]:
+                                stack.extend(outs)
+                            elif inst not in keep:
+                                moved.append((inst, pin))
+                                polarities.add(copies[copy])
+                    if len(polarities) != 1:
+                        raise SystemExit(f"{what}[{bit}]: {len(moved)} loads outside the compare, on nets of "
+                                         f"{len(polarities)} polarities")
+                    pins[output] = moved
+                    out_inverted = polarities.pop()
             else:
                 gate, gate_pins, and_form, inverted = ctx.split(target(bit), in_queue, f"{what}[{bit}]")
+                if gate in keep:
+                    raise SystemExit(f"{what}[{bit}]: formed inside the compare, in {gate}")
                 parts = [ctx.instances[gate][1][pin] for pin in gate_pins]
-                pins[f"fill_{port}" + (f"[{bit}]" if bits != [None] else "")] = [(gate, pin) for pin in gate_pins]
+                pins[output] = [(gate, pin) for pin in gate_pins]
                 combined |= int(and_form) << index
+                out_inverted = inverted
             if len(parts) > 4:
                 raise SystemExit(f"{what}[{bit}]: formed from {len(parts)} nets; the module reads 4")
             for part in range(4):
                 inputs[f"head_{port}[{4 * index + part}]"] = parts[min(part, len(parts) - 1)]
             used |= ((1 << len(parts)) - 1) << (4 * index)
             negated |= int(inverted) << index
-        return negated, combined, used
+            out_negated |= int(out_inverted) << index
+        return negated, combined, used, out_negated
 
-    id_neg, id_and, id_parts = field("id", "head_id", lambda bit: head(f"u_dispatch.slot_id[{{}}][{bit}]"),
-                                     list(range(10)))
-    base_neg, base_and, base_parts = field("base", "head_base", lambda bit: head(f"u_dispatch.slot_base[{{}}][{bit}]"),
-                                           list(range(10)))
-    parity_neg, parity_and, parity_parts = field("parity", "head_parity",
-                                                 lambda bit: head("u_dispatch.slot_parity[{}]"), [None])
+    id_neg, id_and, id_parts, id_out_neg = field("id", "head_id", lambda bit: head_id[bit], list(range(10)), compare)
+    base_neg, base_and, base_parts, base_out_neg = field("base", "head_base",
+                                                        lambda bit: head(f"u_dispatch.slot_base[{{}}][{bit}]"),
+                                                        list(range(10)))
+    parity_neg, parity_and, parity_parts, parity_out_neg = field("parity", "head_parity",
+                                                                 lambda bit: head("u_dispatch.slot_parity[{}]"), [None])
     params["ID_NEG"] = f"10'd{id_neg}"
     params["BASE_NEG"] = f"10'd{base_neg}"
     params["PARITY_NEG"] = f"1'b{parity_neg}"
+    params["ID_OUT_NEG"] = f"10'd{id_out_neg}"
+    params["BASE_OUT_NEG"] = f"10'd{base_out_neg}"
+    params["PARITY_OUT_NEG"] = f"1'b{parity_out_neg}"
     params["ID_AND"] = f"10'd{id_and}"
     params["BASE_AND"] = f"10'd{base_and}"
     params["PARITY_AND"] = f"1'b{parity_and}"
@@ -119,5 +197,8 @@ def find(ctx):
         pins[f"next_valid_d_new[{lane}]"] = [(flop, "D")]
 
     # The queue head, the old load and the old next_valid inputs come from deep logic; the others are registers
-    late = ["head_id", "head_base", "head_parity", "load_old", "next_valid_d"]
-    return {"inputs": inputs, "replace": replace, "pins": pins, "params": params, "late": late}
+    late = ["head_id", "head_base", "head_parity", "head_match_old", "load_old", "next_valid_d"]
+    # The id and base selects sit at their own next-job registers and head nets, which stand about 290 um apart
+    # along x in the ECO revision's layout, and the lane picks between them; the stuck job's match reads its id
+    groups = {"fill_id": "fill_id", "fill_match": "fill_id", "fill_base": "fill_base"}
+    return {"inputs": inputs, "replace": replace, "pins": pins, "params": params, "late": late, "groups": groups}
