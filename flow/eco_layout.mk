@@ -47,9 +47,11 @@ ECO_JOIN_6_eco2 = leaves
 # database), so step 3 splices its fill logic in front of the old nets of the queue head, the head match and the
 # lane loads (eco/eco3/fill_splice.sv). eco/eco3/splice_roles.py finds those nets by their function in either
 # polarity, and a head bit that no net carries by the gate that forms it from its parts. The head id's compare with
-# the report stays on the old nets, so the stuck job's path does not run through it. The id and base selects are
-# placed as module instances of their own at their next-job registers. eco_diff.py then builds what the splice
-# leaves different, joining gates.
+# the report stays on the old nets, so the stuck job's path does not run through it; the module drives every net of
+# the compare's result that the roles file finds, and the roles file stops where another cell reads the compare's
+# terms. The id and base selects are placed as module instances of their own at their next-job registers.
+# eco_diff.py then builds what the splice leaves different, joining gates. Its random vectors rarely meet a head id
+# equal to the report's, so they cannot show the compare's nets right; the equivalence proof (equiv-final) does.
 ECO_JOIN_6_eco3 = gates
 ECO_SPLICE_6_eco3 = eco/eco3/fill_splice.sv
 ECO_SPLICE_ROLES_6_eco3 = eco/eco3/splice_roles.py

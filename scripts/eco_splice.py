@@ -236,18 +236,22 @@ if subprocess.run(command).returncode != 0:
 delta_ports, delta_instances, delta_drivers, delta_loads = ns.parse(netlist)
 
 # PORT BITS TO OLD NETS
-for port in list(inputs) + list(replace) + list(pins):
+# An output that the roles file names unused has no old net to drive in this netlist, and its cone is not spliced
+unused = set(found.get("unused", []))
+for port in list(inputs) + list(replace) + list(pins) + list(unused):
     if port not in delta_ports:
         sys.exit(f"the roles file names {port}, which is no port bit of {args.top}")
 for port, kind in delta_ports.items():
     if kind == "input" and port not in inputs:
         sys.exit(f"input {port} of {args.top} has no old net")
-    if kind == "output" and port not in replace and port not in pins:
+    if kind == "output" and port not in replace and port not in pins and port not in unused:
         sys.exit(f"output {port} of {args.top} takes no loads")
+    if port in unused and (port in replace or port in pins):
+        sys.exit(f"output {port} of {args.top} is named unused and takes loads")
 
 # Cells in the cones of the outputs
 needed = set()
-stack = [port for port, kind in delta_ports.items() if kind == "output"]
+stack = [port for port, kind in delta_ports.items() if kind == "output" and port not in unused]
 while stack:
     net = stack.pop()
     driver = delta_drivers.get(net)
@@ -265,7 +269,7 @@ cell_names = {name: f"{args.prefix}_{index}" for index, name in enumerate(sorted
 groups = found.get("groups", {})
 serves = {}
 for port, kind in delta_ports.items():
-    if kind != "output":
+    if kind != "output" or port in unused:
         continue
     bus = re.sub(r"\[\d+\]$", "", port)
     stack = [port]
@@ -427,6 +431,7 @@ with open(args.report, "w") as report:
     report.write("old pins driven by the module:\n")
     for port in sorted(pins):
         report.write(f"  {port:24s} {' '.join(f'{i}/{p}' for i, p in pins[port])}\n")
+    report.write("outputs unused: " + (", ".join(sorted(unused)) or "none") + "\n")
     report.write(f"\nnew cells: {len(new_cells)}\n")
     by_master = {}
     by_unit = {}

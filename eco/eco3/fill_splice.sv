@@ -3,7 +3,10 @@ module eco3_fill #(
   parameter logic        LOAD_NEG = 1'b0,  // old load net holds ~load
   parameter logic [5:0]  FILL_NEG = '0,  // old net of lane l's load holds its complement
   parameter logic        MATCH_NEG = 1'b0,  // old head match net holds its complement
+  parameter logic        MATCH_OPEN_NEG = 1'b0,
+  parameter logic        MATCH_CLOSE_NEG = 1'b0,
   parameter logic        UPD_VALID_NEG = 1'b0,
+  parameter logic        UPD_OPEN_NEG = 1'b0,
   parameter logic [9:0]  UPD_ID_NEG = '0,
   parameter logic [9:0]  ID_NEG = '0,  // head field bit read inverted from its old nets
   parameter logic [9:0]  BASE_NEG = '0,
@@ -26,6 +29,7 @@ module eco3_fill #(
   input  logic        load_old,  // load of the ECO revision, polarity LOAD_NEG
   input  logic        head_match_old,  // report matches the queue head, polarity MATCH_NEG
   input  logic        upd_valid_old,
+  input  logic        upd_open_old,
   input  logic [9:0]  upd_id,
   input  logic [59:0] next_id,
   input  logic [59:0] next_base,
@@ -38,6 +42,8 @@ module eco3_fill #(
   output logic [9:0]  fill_base,
   output logic        fill_parity,
   output logic        fill_match,  // report matches the filling job, polarity MATCH_NEG
+  output logic        match_open,  // fill_match & upd_open, polarity MATCH_OPEN_NEG
+  output logic        match_close,  // fill_match & ~upd_open, polarity MATCH_CLOSE_NEG
   output logic [5:0]  next_valid_d_new
 );
 
@@ -63,6 +69,8 @@ module eco3_fill #(
   logic [9:0] queue_base;
   logic       queue_parity;
   logic       stuck_match;
+  logic       match;
+  logic       open;
 
   for (genvar lane = 0; lane < 6; lane++) begin : g_lane
     assign full[lane] = (owed[3*lane +: 3] == 3'd5);
@@ -119,13 +127,19 @@ module eco3_fill #(
     end
   end
 
-  // The stuck job is valid, so its match is the report's valid and id compare
+  // The stuck job is valid, so its match is the report's valid and id compare. The match selects on the move, as
+  // the RTL's fill_match does, so that it equals that net in every state: the head match arrives late in the
+  // clock, and the move from registers well before it.
   assign stuck_match = (upd_valid_old ^ UPD_VALID_NEG) & ((upd_id ^ UPD_ID_NEG) == stuck_id);
 
   assign fill_id = (queue_empty ? stuck_id : queue_id) ^ ID_OUT_NEG;
   assign fill_base = (queue_empty ? stuck_base : queue_base) ^ BASE_OUT_NEG;
   assign fill_parity = (queue_empty ? current_parity : queue_parity) ^ PARITY_OUT_NEG;
-  assign fill_match = (queue_empty ? stuck_match : (head_match_old ^ MATCH_NEG)) ^ MATCH_NEG;
+  assign match = move ? stuck_match : (head_match_old ^ MATCH_NEG);
+  assign open = upd_open_old ^ UPD_OPEN_NEG;
+  assign fill_match = match ^ MATCH_NEG;
+  assign match_open = (match & open) ^ MATCH_OPEN_NEG;
+  assign match_close = (match & ~open) ^ MATCH_CLOSE_NEG;
   assign next_valid_d_new = next_valid_d & ~({6{move}} & stuck_pick);
 
 endmodule

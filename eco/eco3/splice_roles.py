@@ -85,34 +85,73 @@ def find(ctx):
     for bit in range(10):
         head_match &= ~(head_id[bit] ^ upd_id[bit])
 
-    # The match of the filling job with the report: the module reads the old head match and drives its loads, and
-    # the compare of the queue head with the report stays as it is
-    net, inverted = ctx.root(head_match, in_queue, "head_match")
-    inputs["head_match_old"] = net
-    replace["fill_match"] = net
-    params["MATCH_NEG"] = f"1'b{int(inverted)}"
-    compare = ctx.cone(net)
-
-    # The report's valid and id reach dispatch on copies made by synthesis and repair; the module reads the copy with
-    # the most loads in u_dispatch
+    # The report's valid, id and open reach dispatch on copies made by synthesis and repair; the module reads the
+    # copy with the most loads in u_dispatch
     def read_copy(target, what):
         roots, _ = ctx.roots(target, ones)
         if not roots:
             raise SystemExit(f"{what}: no net of its function")
+
         def dispatch_loads(net):
             return sum(inst.startswith("u_dispatch.") for inst, _ in ctx.loads.get(net, []))
         net = max(sorted(roots), key=dispatch_loads)
         return net, roots[net]
 
+    upd_open = either(reports[1], report(0, "p0_wdata[31]"), report(1, "p0_wdata[31]"))
     net, inverted = read_copy(upd_valid, "upd_valid")
     inputs["upd_valid_old"] = net
     params["UPD_VALID_NEG"] = f"1'b{int(inverted)}"
+    net, inverted = read_copy(upd_open, "upd_open")
+    inputs["upd_open_old"] = net
+    params["UPD_OPEN_NEG"] = f"1'b{int(inverted)}"
     upd_neg = 0
     for bit in range(10):
         net, inverted = read_copy(upd_id[bit], f"upd_id[{bit}]")
         inputs[f"upd_id[{bit}]"] = net
         upd_neg |= int(inverted) << bit
     params["UPD_ID_NEG"] = f"10'd{upd_neg}"
+
+    # The match of the filling job with the report. The module reads the old head match and drives its loads with
+    # the filling job's match; the compare of the queue head with the report stays on the old nets. Synthesis also
+    # forms the match with upd_open, or with its complement, from the compare's terms on its own (in the ECO
+    # revision's netlist one such net of the match with upd_open selects some next_base registers): each net of
+    # that kind that does not read the head match takes the module's match_open or match_close.
+    net, inverted = ctx.root(head_match, in_queue, "head_match")
+    inputs["head_match_old"] = net
+    replace["fill_match"] = net
+    params["MATCH_NEG"] = f"1'b{int(inverted)}"
+    match_driver = ctx.drivers[net][0]
+    covered = ctx.cone(net)
+    unused = []
+    for port, target in (("match_open", head_match & upd_open), ("match_close", head_match & ~upd_open)):
+        roots, _ = ctx.roots(target, in_queue)
+        own = sorted(root for root in roots if match_driver not in ctx.cone(root))
+        if len(own) > 1:
+            raise SystemExit(f"head_match ({port}): {len(own)} nets form it from the compare's terms "
+                             f"({', '.join(own[:6])})")
+        params[f"{port.upper()}_NEG"] = f"1'b{int(roots[own[0]]) if own else 0}"
+        if own:
+            replace[port] = own[0]
+            covered |= ctx.cone(own[0])
+        else:
+            unused.append(port)
+
+    # The compare's own terms are the gates of those cones that the head id, the report's id and its valid do not
+    # feed alone. A term read outside them would see the queue head where the RTL takes the moved job.
+    shared = set()
+    feeds = [(word, in_queue) for word in head_id] + [(word, ones) for word in upd_id + [upd_valid, upd_open]]
+    for target, mask in feeds:
+        for copy in ctx.matches(target, mask):
+            shared |= ctx.cone(copy)
+    replaced_nets = set(replace.values())
+    for gate in sorted(covered - shared):
+        master, connections = ctx.instances[gate]
+        for pin, net in connections.items():
+            if ns.direction_of(master, pin) != "output" or net in replaced_nets:
+                continue
+            for inst, _ in ctx.loads.get(net, []):
+                if inst not in covered:
+                    raise SystemExit(f"head_match: {inst} reads the compare's term {net} outside the replaced nets")
 
     # The queue head. A field bit with a net of its own is read from its first net. A bit that no net carries is
     # formed inside one gate from 2 to 4 of its input nets, which OR or AND to it (in the ECO revision's netlist
@@ -172,7 +211,7 @@ def find(ctx):
             out_negated |= int(out_inverted) << index
         return negated, combined, used, out_negated
 
-    id_neg, id_and, id_parts, id_out_neg = field("id", "head_id", lambda bit: head_id[bit], list(range(10)), compare)
+    id_neg, id_and, id_parts, id_out_neg = field("id", "head_id", lambda bit: head_id[bit], list(range(10)), covered)
     base_neg, base_and, base_parts, base_out_neg = field("base", "head_base",
                                                         lambda bit: head(f"u_dispatch.slot_base[{{}}][{bit}]"),
                                                         list(range(10)))
@@ -200,5 +239,7 @@ def find(ctx):
     late = ["head_id", "head_base", "head_parity", "head_match_old", "load_old", "next_valid_d"]
     # The id and base selects sit at their own next-job registers and head nets, which stand about 290 um apart
     # along x in the ECO revision's layout, and the lane picks between them; the stuck job's match reads its id
-    groups = {"fill_id": "fill_id", "fill_match": "fill_id", "fill_base": "fill_base"}
-    return {"inputs": inputs, "replace": replace, "pins": pins, "params": params, "late": late, "groups": groups}
+    groups = {"fill_id": "fill_id", "fill_match": "fill_id", "match_open": "fill_id", "match_close": "fill_id",
+              "fill_base": "fill_base"}
+    return {"inputs": inputs, "replace": replace, "pins": pins, "params": params, "late": late, "groups": groups,
+            "unused": unused}
