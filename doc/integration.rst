@@ -8,7 +8,7 @@ Run 40's whole sign-off run gives SIGNOFF PASS with 29 checks passed (``runs/sig
 ``make measure`` fails on run 40 at ss, on the ``clk_core`` trunk's north-west branch and on one SRAM clock pin (Clocks).
 ``make views`` on run 40 passes, with the model check at ss, tt and ff (Model check).
 Run 41 builds the ECO revision's two steps on run 40's layout, and its whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (``runs/signoff/run41.txt``).
-The third revision is not laid out on run 41 (The third revision).
+Run 42 builds the third revision's step on run 41's layout, and its whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (The third revision).
 The SoC places two instances, one for each uplink feed.
 Each instance has its own sample port, register port, report and output streams, scan ports and feed-through.
 The ID register returns the same value in both instances, so software tells them apart by their register port.
@@ -367,42 +367,39 @@ Its views come from ``make views BUILD=build/eco``, and its timing models, SDC, 
   ======  =====  =======  =======  =====  ===============
 
 * Step 1's 252 added cells include 3 antenna diodes (diode_2). In runs 34 and 35 sign-off's frozen count of cells added left out the one antenna diode that the steps placed (Runs, Release 1.5, ECO 3 cell count).
-* ``make measure`` and ``make views`` are not yet run on run 41's layout, so its clock latencies, clock-pin slews and views are not yet read.
+* On run 41 ``make views`` passes at ss, tt and ff, with both SDC read-backs equal (setup +0.069 ns, hold +0.115 ns in ``func``), and ``make measure`` fails at ss on the 11 entries of run 40 (Clocks).
 
 The third revision
 ~~~~~~~~~~~~~~~~~~
 
 The third revision adds work-conserving dispatch (ECO 3) to the ECO revision (Specification, Work-conserving dispatch).
 Step 6_eco3 builds it on the ECO revision's routed database, its sign-off configuration is ``signoff/gibsons_chan_eco3.toml``, and its views come from ``make views`` with the third revision's settings (Views).
-The third revision is not laid out on run 41 (``signoff/pending``, ``third_revision_layout``).
-Step 6_eco3 stops in ``eco/eco3/splice_roles.py`` with ``load: the netlist holds it true; the module reads it inverted``, before it writes its change list (``build/eco3/route/6_eco3.changes``).
-The splice's roles follow the netlist of run 34, in which synthesis held the queue's load net inverted; the synthesis of the RTL of commit 38272e9 holds it true.
-The third revision's last layout is run 35, on the RTL before the output and register-port mends (Runs, ECO 3: work-conserving dispatch).
+Run 42 builds step 6_eco3 on run 41's database, with the splice of commit 01b22ac.
+Its whole sign-off run gives SIGNOFF PASS with 30 checks passed (``runs/signoff/run42.txt``); the ``frozen`` check finds no change of pins, pin order, outline or clock tree against run 41, and counts 269 cells added, 19 removed, 14 resized and 10 moved, with 1,214 nets rerouted.
 
 * ECO 3 adds no register, so registers, scan chains and clock sinks are the ECO revision's. The ID register's revision field reads 0x03.
-* Step 6_eco3 writes no cell count on run 41 (``build/eco3/reports/6_eco3_cells.rpt``), so its cells added or moved are not counted against the limit of 300.
-* No sign-off run, frozen check, ``make measure`` or ``make views`` is made for the third revision on the RTL of commit 38272e9.
+* Step 6_eco3 adds 269 cells, moves 10, resizes 14 and removes 19 (``build/eco3/reports/6_eco3_cells.rpt``): 279 added or moved, against the limit of 300.
+* On run 42 ``make views`` passes at ss, tt and ff, with both SDC read-backs equal (setup +0.069 ns, hold +0.115 ns in ``func``), ``make equiv-final`` and ``make scan-flush`` pass, and ``make measure`` fails at ss on the 11 entries of run 40 (Clocks).
 
 Sign-off figures
 ----------------
 
-The next table gives sign-off's figures of the base, run 40 (``runs/signoff/run40.txt``).
-Run 41 has no recorded sign-off figures (The ECO revision).
+The next table gives sign-off's figures of the base (run 40), the ECO revision (run 41) and the third revision (run 42), from ``runs/signoff/run40.txt``, ``run41.txt`` and ``run42.txt``.
 
-======================================  ========
-figure (sign-off)                       run 40
-======================================  ========
-``clk_core`` insertion delay, ss (ns)   3.669
-clock skew, ss (ns)                     0.329
-port skew, ss (ns)                      0.106
-clock-pin slew at tt (ps)               88.7
-setup, ``func``, ss (ns)                +0.451
-hold, ``func``, ff (ns)                 +0.116
-setup, ``shift``, ss (ns)               +8.232
-registers                               23,187
-IR drop (%)                             0.75
-IR drop (mV)                            13.5
-power at tt (mW)                        311.3
-macro power (mW)                        109.3
-clock power (mW)                        54.8
-======================================  ========
+======================================  ========  ========  ========
+figure (sign-off)                       run 40    run 41    run 42
+======================================  ========  ========  ========
+``clk_core`` insertion delay, ss (ns)   3.669     3.674     3.675
+clock skew, ss (ns)                     0.329     0.326     0.312
+port skew, ss (ns)                      0.106     0.110     0.111
+clock-pin slew at tt (ps)               88.7      89.0      88.9
+setup, ``func``, ss (ns)                +0.451    +0.070    +0.070
+hold, ``func``, ff (ns)                 +0.116    +0.116    +0.116
+setup, ``shift``, ss (ns)               +8.232    +8.231    +8.231
+registers                               23,187    23,201    23,201
+IR drop (%)                             0.75      0.75      0.75
+IR drop (mV)                            13.5      13.5      13.5
+power at tt (mW)                        311.3     311.6     311.8
+macro power (mW)                        109.3     109.3     109.3
+clock power (mW)                        54.8      54.9      54.9
+======================================  ========  ========  ========

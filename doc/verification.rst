@@ -433,7 +433,7 @@ revision            ``make equiv-final``
 ==================  ==============================================================
 base, run 33        passes; 32 s in release 1.4
 ECO revision        ``make equiv-final BUILD=build/eco`` passes; 44 s in release 1.4
-third revision      passes in 30 s on run 35; 45 s in release 1.4
+third revision      passes in 45 s on run 42; 30 s on run 35     
 ==================  ==============================================================
 
 The ECO steps compare each netlist with the patched RTL's synthesis by random simulation (``scripts/eco_diff.py``), and step 6_eco3 finds the old nets by their function on random vectors (``eco/eco3/splice_roles.py``).
@@ -474,6 +474,10 @@ Equivalence and ECO steps:
   In step 2, gate matches gave ``u_dispatch.dsp_overrun`` a wrong next state that 32,768 vectors did not show, so step 2 matches register, port and macro outputs only.
 * ``scripts/eco_diff.py`` reads the clock gate copies as their gate after checking on its random vectors that each copy's CLK, GATE and SCE carry the gate's functions.
   A copy whose inputs differ from the gate's only on a pattern that the random vectors miss passes the check.
+* ``scripts/eco_diff.py`` and ``eco/eco3/splice_roles.py`` rarely see a head id equal to the report's id on their random vectors, so they cannot show the nets of that compare right.
+  A second copy of the head match with the report's open bit was left on the queue head by an earlier splice, and only the equivalence proofs found it (Runs, Runs 38 to 42). ``make equiv-final`` and sign-off's ``equiv`` check are the checks of step 6_eco3.
+* A canceled job keeps its queue slot until it reaches the queue head, so jobs of closed bursts can fill the queue and a live job is refused (Design review, Interface statements, S2).
+  No bench checks it.
 
 Layout checks:
 

@@ -41,18 +41,18 @@ gibsons_chan-eco3,bench_block_cycles,1024
 gibsons_chan-eco3,bench_lanes,6
 gibsons_chan-eco3,bench_report_latency,4
 gibsons_chan-eco3,bench_windows_per_block,768
-gibsons_chan-eco3,cell_area_um2,1.36866e+06
+gibsons_chan-eco3,cell_area_um2,1.37764e+06
 gibsons_chan-eco3,core_area_um2,5.35348e+06
 gibsons_chan-eco3,die_area_um2,5.86901e+06
 gibsons_chan-eco3,die_aspect,2
-gibsons_chan-eco3,excepted_endpoints,3952
-gibsons_chan-eco3,exceptions,13
-gibsons_chan-eco3,hold_slack_ns,0.114491
-gibsons_chan-eco3,max_delays_ns,156.03
+gibsons_chan-eco3,excepted_endpoints,3636
+gibsons_chan-eco3,exceptions,12
+gibsons_chan-eco3,hold_slack_ns,0.116227
+gibsons_chan-eco3,max_delays_ns,74.415
 gibsons_chan-eco3,period_ns,9.615
-gibsons_chan-eco3,power_mw,311.419
-gibsons_chan-eco3,setup_slack_ns,0.052056
-gibsons_chan-eco3,synth_cells,89307
-gibsons_chan-eco3,timed_endpoints,120627
+gibsons_chan-eco3,power_mw,311.786
+gibsons_chan-eco3,setup_slack_ns,0.06972
+gibsons_chan-eco3,synth_cells,92412
+gibsons_chan-eco3,timed_endpoints,122011
 gibsons_chan-eco3,windows_per_lane,128
-gibsons_chan-eco3,wire_length_um,5.76433e+06
+gibsons_chan-eco3,wire_length_um,5.81018e+06

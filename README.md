@@ -4,37 +4,36 @@ Gibsons-CHAN is the Doppler-tracking overlap-save channelizer of a low-orbit IoT
 It takes one 52 MS/s complex feed on `clk_core` (104 MHz), forms a 1,024-point spectrum every 512 samples, and cuts an 8-bin window for each open burst through six window lanes.
 A burst tracker of 1,024 entries moves each window as Doppler walks the burst across bins.
 The block is one flat level on sky130hd with 14 SRAM macros and about 92,000 cells. ECO 1 (hysteresis margin) and ECO 2 (overrun flag) are the two functional ECOs that the block requirements ask for, and make the ECO revision (run 41) from the base (run 40).
-ECO 3 (work-conserving dispatch) follows as a third revision, which is not laid out again on run 41 (Status).
+ECO 3 (work-conserving dispatch) follows as a third revision (run 42), built on the ECO revision's layout.
 
 <img src="runs/layout.png" alt="Routed layout of the base, run 40" width="400">
 
 ## Targets and results
 
-Figures are sign-off's (`runs/signoff/run40.txt`, `run41.txt`) unless a row names another source.
-Both runs take the RTL of commit 38272e9 and the scripts of commit beeeced; runs 33 to 35 of release 1.5 hold the RTL before it.
+Figures are sign-off's (`runs/signoff/run40.txt`, `run41.txt`, `run42.txt`) unless a row names another source.
+The three runs take the RTL of commit 38272e9; runs 40 and 41 take the scripts of commit beeeced, and run 42 the splice of commit 01b22ac. Runs 33 to 35 of release 1.5 hold the RTL before it.
 
-| target | base, run 40 | ECO revision, run 41 |
-|---|---|---|
-| setup at ss, 9.615 ns | +0.451 ns | +0.070 ns |
-| hold at ff | +0.116 ns | +0.116 ns |
-| shift mode at 25 MHz, setup at ss | +8.232 ns | +8.231 ns |
-| size, about 90,000 cells | 92,070, 6 lanes | 90,016 |
-| outline: 2:1, at most 5.87 mm2 as locked at RTL freeze | 3,426.08 x 1,713.04 um, 5.869 mm2 (frozen); 52.6% at start (`make check-floorplan`) | unchanged (frozen) |
-| DRC, LVS, router, antenna | 0, pass, 0, pass | 0, pass, 0, pass |
-| slew, capacitance, fanout | pass | pass |
-| static IR drop, 3% a rail | 0.75% | 0.75% |
-| throughput, 768 bursts per 1,024-clock block | 768 windows on the bench's sets; not on the worst placements (Status) | 768 windows on the bench's sets |
-| report bound, 5 clocks | 4 clocks | 4 clocks |
-| coverage, 90% of lines and branches | 99.5%, 99.4% | 99.8%, 99.7% |
-| mutants, 85% of 30, 70% of 20 in control | 87%, 75% | 87%, 75% |
-| final netlist equals the RTL | pass | pass |
-| ECO size, at most 300 cells added or moved (step counts) | | ECO 1 256, ECO 2 262 |
+| target | base, run 40 | ECO revision, run 41 | third revision, run 42 |
+|---|---|---|---|
+| setup at ss, 9.615 ns | +0.451 ns | +0.070 ns | +0.070 ns |
+| hold at ff | +0.116 ns | +0.116 ns | +0.116 ns |
+| shift mode at 25 MHz, setup at ss | +8.232 ns | +8.231 ns | +8.231 ns |
+| size, about 90,000 cells | 92,070, 6 lanes | 90,016 | 92,412 |
+| outline: 2:1, at most 5.87 mm2 as locked at RTL freeze | 3,426.08 x 1,713.04 um, 5.869 mm2 (frozen); 52.6% at start (`make check-floorplan`) | unchanged (frozen) | unchanged (frozen) |
+| DRC, LVS, router, antenna | 0, pass, 0, pass | 0, pass, 0, pass | 0, pass, 0, pass |
+| slew, capacitance, fanout | pass | pass | pass |
+| static IR drop, 3% a rail | 0.75% | 0.75% | 0.75% |
+| throughput, 768 bursts per 1,024-clock block | 768 windows on the bench's sets; not on the worst placements (Status) | 768 windows on the bench's sets | 768 windows on the bench's sets |
+| report bound, 5 clocks | 4 clocks | 4 clocks | 4 clocks |
+| coverage, 90% of lines and branches | 99.5%, 99.4% | 99.8%, 99.7% | 99.9%, 99.7% |
+| mutants, 85% of 30, 70% of 20 in control | 87%, 75% | 87%, 75% | 87%, 75% |
+| final netlist equals the RTL | pass | pass | pass |
+| ECO size, at most 300 cells added or moved (step counts) | | ECO 1 256, ECO 2 262 | ECO 3 279 |
 
 ## Status
 
-The `signoff` command gives SIGNOFF PASS for the base (run 40, 29 checks) and the ECO revision (run 41, 30 checks, `frozen` among them).
-The third revision is not laid out on run 41: step 6_eco3 stops in `eco/eco3/splice_roles.py` (`load: the netlist holds it true; the module reads it inverted`), since the splice's roles follow the netlist of run 34, where synthesis held that net inverted; run 35 and release 1.5 hold its last layout, on the RTL before the mends.
-The design is not signed off: on the base `make measure` fails at ss (10 pins over their limits in each mode); `make views`, `make check-floorplan`, `make scan-flush` and `make equiv-final` pass. The items below stand open.
+The `signoff` command gives SIGNOFF PASS for the base (run 40, 29 checks), the ECO revision (run 41, 30 checks, `frozen` among them) and the third revision (run 42, 30 checks, `frozen` among them).
+The design is not signed off: `make measure` fails at ss on all three layouts (the same 10 pins over their limits in each mode); `make views`, `make scan-flush` and `make equiv-final` pass on all three, and `make check-floorplan` on the base. The items below stand open.
 
 Function defects of runs 33 to 35:
 
@@ -52,9 +51,8 @@ The items of `signoff/pending`:
 - clock power (`clock_power`): 54.8 mW on the workload against 52.7 mW, run 40.
 - global route without overflow (`global_route_overflow`): 4,394 tracks after the clock tree, run 40, which detailed routing clears with 0 violations.
 - the worst placements of 768 open bursts (`dispatch_worst_placement`), above.
-- the third revision's layout (`third_revision_layout`), above.
 
-Every ECO script and patch in the tree is part of the build: ECO 1 and ECO 2 make run 41, and ECO 3 runs in `make eco3-finish`, which stops at its splice on run 41.
+Every ECO script and patch in the tree is part of the build: ECO 1 and ECO 2 make run 41, and ECO 3 makes run 42 (`make eco3-finish`).
 
 | release | commit | layouts |
 |---|---|---|
