@@ -15,6 +15,7 @@ module chan_dispatch #(
 
   // From the tracker's E3 registers
   input  logic                   job_valid,
+  input  logic                   job_lost,
   input  logic [9:0]             job_id,
   input  logic [9:0]             job_center,
   input  logic [3:0]             job_block,
@@ -31,7 +32,10 @@ module chan_dispatch #(
   output logic [N_LANES-1:0]     lane_job_parity,
   output logic [4*N_LANES-1:0]   lane_job_block,
 
-  output logic                   dsp_overrun
+  output logic                   dsp_overrun,
+  output logic [$clog2(QUEUE_DEPTH + 1):0] queue_count,
+  output logic [2:0]             preload_room,
+  output logic                   open_parity
 );
 
   localparam int PTR_W = $clog2(QUEUE_DEPTH);
@@ -127,6 +131,7 @@ module chan_dispatch #(
   logic [N_LANES-1:0] lane_empty;
 
   assign total_count = current_count + next_count;
+  assign queue_count = total_count;
   assign queue_full = total_count >= {1'b0, DEPTH};
 
   // A job of the next window goes to the preload registers first, then to the queue.
@@ -218,6 +223,13 @@ module chan_dispatch #(
   logic               old_waiting;
 
   assign preload_free = ~&preload_valid;
+  assign open_parity = current_parity;
+
+  always_comb begin
+    preload_room = 3'(N_LANES);
+    for (int lane = 0; lane < N_LANES; lane++)
+      preload_room = preload_room - 3'(preload_valid[lane]);
+  end
   assign lane_empty = ~next_valid;
   assign head_match = upd_valid & (head_id == upd_id);
 
@@ -297,14 +309,14 @@ module chan_dispatch #(
   end
 
   // OVERRUN
-  // A window that closes with its own jobs waiting, or a job that finds the queue full.
+  // A window that closes with its own jobs waiting, a job that finds the queue full, or a job swept too late.
   assign old_waiting = (|(slot_valid & ~(slot_parity ^ {QUEUE_DEPTH{current_parity}}))) | (|next_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       dsp_overrun <= 1'b0;
     else
-      dsp_overrun <= drop | (flush & old_waiting);
+      dsp_overrun <= drop | job_lost | (flush & old_waiting);
   end
 
   // CHECKS

@@ -26,7 +26,9 @@ module chan_tracker_update (
   // E3 state, held in the port-0 face registers
   output logic        e3_sweep,
   output logic        e3_report,
-  output logic        e3_read
+  output logic        e3_read,
+  output logic        e3_was_open,      // the entry's open bit before the operation in E3
+  output logic        spill             // a spilled report takes this clock's slot
 );
 
   // Operation flags, one-hot or all zero
@@ -253,11 +255,13 @@ module chan_tracker_update (
   always_ff @(posedge clk) begin
     p0_addr <= clearing ? clear_addr : addr2;
     p0_wdata <= result;
+    e3_was_open <= entry_open;
   end
 
   assign e3_sweep = op3.sweep;
   assign e3_report = op3.open | op3.update | op3.close;
   assign e3_read = op3.read;
+  assign spill = spill_valid;
 
   // E4 AND E5 COPIES
   always_ff @(posedge clk or negedge rst_n) begin
@@ -274,7 +278,7 @@ module chan_tracker_update (
   end
 
   // CHECKS
-  // The sweep alternates memories, so a spilled report always finds the next slot free.
+  // The sweep yields the slot of a spilled report or an indirect read.
   assert property (@(posedge clk) disable iff (!rst_n) !(spill_valid & sweep_go));
   assert property (@(posedge clk) disable iff (!rst_n) !(spill_valid & (read_go | report_go)));
   assert property (@(posedge clk) disable iff (!rst_n) !(read_go & (sweep_go | report_go)));

@@ -1,8 +1,9 @@
 // Doppler-tracking overlap-save channelizer, one feed.
 module gibsons_chan #(
   parameter int N_LANES = 6,
-  parameter int SWEEP_LEAD = 47,
-  parameter int QUEUE_DEPTH = 52
+  parameter int SWEEP_LEAD = 24,
+  parameter int SWEEP_MARGIN = 10,
+  parameter int QUEUE_DEPTH = 24
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,
@@ -159,6 +160,7 @@ module gibsons_chan #(
   logic                     dsp_overrun;
 
   logic                     job_valid;
+  logic                     job_lost;
   logic [9:0]               job_id;
   logic [9:0]               job_center;
   logic [3:0]               job_block;
@@ -166,9 +168,14 @@ module gibsons_chan #(
   logic [9:0]               upd_id;
   logic                     upd_open;
   logic [9:0]               upd_center;
+  logic [$clog2(QUEUE_DEPTH + 1):0] queue_count;
+  logic [2:0]               preload_room;
+  logic                     open_parity;
 
   chan_tracker #(
-    .SWEEP_LEAD (SWEEP_LEAD)
+    .SWEEP_LEAD   (SWEEP_LEAD),
+    .SWEEP_MARGIN (SWEEP_MARGIN),
+    .QUEUE_DEPTH  (QUEUE_DEPTH)
   ) u_tracker (
     .clk          (clk_core),
     .rst_n        (rst_n),
@@ -186,13 +193,17 @@ module gibsons_chan #(
     .rpt_bad_op   (rpt_bad_op),
     .status_block (status_block),
     .job_valid    (job_valid),
+    .job_lost     (job_lost),
     .job_id       (job_id),
     .job_center   (job_center),
     .job_block    (job_block),
     .upd_valid    (upd_valid),
     .upd_id       (upd_id),
     .upd_open     (upd_open),
-    .upd_center   (upd_center)
+    .upd_center   (upd_center),
+    .queue_count  (queue_count),
+    .preload_room (preload_room),
+    .open_parity  (open_parity)
   );
 
   chan_dispatch #(
@@ -206,6 +217,7 @@ module gibsons_chan #(
     .spec_parity     (spec_parity),
     .ctrl_enable     (ctrl_enable),
     .job_valid       (job_valid),
+    .job_lost        (job_lost),
     .job_id          (job_id),
     .job_center      (job_center),
     .job_block       (job_block),
@@ -219,7 +231,10 @@ module gibsons_chan #(
     .lane_job_base   (lane_job_base),
     .lane_job_parity (lane_job_parity),
     .lane_job_block  (lane_job_block),
-    .dsp_overrun     (dsp_overrun)
+    .dsp_overrun     (dsp_overrun),
+    .queue_count     (queue_count),
+    .preload_room    (preload_room),
+    .open_parity     (open_parity)
   );
 
   // LANES AND OUTPUT

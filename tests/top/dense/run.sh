@@ -1,42 +1,63 @@
 #!/bin/bash
+# Builds tb_dense.sv against one revision's RTL at each lane count of the run list and runs each set.
+# DENSE_DESIGN names the design.json whose file list gives the RTL (default: the base's design.json);
+# DENSE_BUILD is the build folder; DENSE_RUNS is a list of LANES:SET:COUNT:FIRST:SEED.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-rtl=${DENSE_RTL:-$root/rtl}
+design=${DENSE_DESIGN:-$root/design.json}
 build=${DENSE_BUILD:-$root/build/top_dense}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$build"
-
-files=$(cd "$root" && python3 scripts/rtl_files.py | sed -e "s|rtl/|$rtl/|g")
-if [ ! -f "$rtl/gibsons_chan.sv" ]; then
-  echo "FAIL no gibsons_chan.sv in $rtl"
-  exit 1
-fi
-if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-    -DFUNCTIONAL -DUNIT_DELAY= --top-module tb_dense -Mdir "$build/obj" -o tb_dense \
-    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $files \
-    "$root/tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v" "$root/tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
-    "$here/tb_dense.sv" > "$build/build.log" 2>&1; then
-  echo "FAIL build (log $build/build.log)"
+cd "$root"
+if ! files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design"); then
+  echo "FAIL no file list in $design"
   exit 1
 fi
 
-# Ids on consecutive sweep steps: COUNT:FIRST, the first step in window 1
+# Issue's worst kinds at each lane count: the latest consecutive steps, consecutive steps from step 0,
+# random sets and contiguous ids, each at 128 x N_LANES ids; and 307 ids on consecutive steps, and an overload
+runs=${DENSE_RUNS:-"6:steps:307:717:1 6:steps:768:466:1 6:steps:768:256:1 6:steps:768:0:1
+  6:random:768:0:1 6:random:768:0:2 6:random:768:0:3 6:contiguous:768:0:1 6:random:960:0:4
+  2:random:256:0:1 2:random:256:0:2 2:random:256:0:3 2:contiguous:256:0:1 2:contiguous:256:300:1 2:steps:256:768:1
+  3:steps:384:640:1 3:random:384:0:1 3:contiguous:384:100:1
+  4:steps:512:512:1 4:random:512:0:1 4:contiguous:512:0:1
+  5:steps:640:384:1 5:random:640:0:1 5:contiguous:640:0:1
+  7:steps:896:128:1 7:steps:896:0:1 7:random:896:0:1 7:contiguous:896:0:1"}
+
+lanes_list=$(for run in $runs; do echo "${run%%:*}"; done | sort -u)
+for lanes in $lanes_list; do
+  if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+      -DFUNCTIONAL -DUNIT_DELAY= --top-module tb_dense -GN_LANES="$lanes" -Mdir "$build/obj_$lanes" -o tb_dense \
+      "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $files \
+      tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+      "$here/tb_dense.sv" > "$build/build_$lanes.log" 2>&1; then
+    echo "FAIL build at $lanes lanes (log $build/build_$lanes.log)"
+    exit 1
+  fi
+done
+
 failed=0
 passed=0
-for run in ${DENSE_RUNS:-307:717 768:466}; do
-  log="$build/run_${run%%:*}.log"
-  "$build/obj/tb_dense" +count="${run%%:*}" +first="${run##*:}" > "$log" 2>&1
-  status=$?
+for run in $runs; do
+  IFS=: read -r lanes set count first seed <<< "$run"
+  log="$build/run_${lanes}_${set}_${count}_${first}_${seed}.log"
+  "$build/obj_$lanes/tb_dense" +set="$set" +count="$count" +first="$first" +seed="$seed" > "$log" 2>&1 &
+  while [ "$(jobs -r | wc -l)" -ge "${DENSE_JOBS:-4}" ]; do sleep 1; done
+done
+wait
+for run in $runs; do
+  IFS=: read -r lanes set count first seed <<< "$run"
+  log="$build/run_${lanes}_${set}_${count}_${first}_${seed}.log"
   grep "^DENSE" "$log"
-  if [ "$status" -eq 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|%Error" "$log"; then
+  if grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|%Error" "$log"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
-    echo "FAIL $run, exit $status (log $log)"
+    echo "FAIL $run (log $log)"
     grep -m 4 "BENCH FAIL\|%Error" "$log"
   fi
 done
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed ($design)"
 [ "$failed" -eq 0 ]

@@ -1,8 +1,10 @@
 // Top-level bench for dense id sets: counts each block's beats against its open ids.
-module tb_dense;
+module tb_dense #(
+  parameter int N_LANES = 6
+);
 
   localparam int WINDOWS = 12;
-  localparam int CAPACITY = 768;
+  localparam int CAPACITY = 128 * N_LANES;
 
   // CLOCKS AND RESETS
   logic clk_core = 1'b0;
@@ -29,7 +31,9 @@ module tb_dense;
   logic [128:0] ft_out;
   logic [7:0]   scan_out;
 
-  gibsons_chan dut (
+  gibsons_chan #(
+    .N_LANES (N_LANES)
+  ) dut (
     .clk_core  (clk_core),
     .rst_core_n(rst_core_n),
     .clk_cfg   (clk_cfg),
@@ -61,6 +65,9 @@ module tb_dense;
   // RUN SETTINGS
   int count;
   int first;
+  int seed;
+  string set_kind;
+  int set_ids [0:1023];
   int fails = 0;
   bit open_id [0:1023];
   bit seen [0:15][0:1023];
@@ -69,6 +76,29 @@ module tb_dense;
   function automatic int id_at_step(int rotation, int step);
     return 2 * ((317 * (step / 2) + rotation) % 512) + (step % 2);
   endfunction
+
+  // Ids on consecutive sweep steps of window 1 from step first, contiguous ids from id first,
+  // or the first count ids of a shuffle of all 1,024 by a linear congruential generator
+  task automatic choose_ids();
+    int order [0:1023];
+    int state;
+    int pick;
+    int swap;
+    state = seed;
+    for (int id = 0; id < 1024; id++) order[id] = id;
+    for (int k = 1023; k > 0; k--) begin
+      state = state * 1103515245 + 12345;
+      pick = int'((unsigned'(state) >> 8) % (k + 1));
+      swap = order[k];
+      order[k] = order[pick];
+      order[pick] = swap;
+    end
+    for (int k = 0; k < count; k++) begin
+      if (set_kind == "steps") set_ids[k] = id_at_step(1, (first + k) % 1024);
+      else if (set_kind == "contiguous") set_ids[k] = (first + k) % 1024;
+      else set_ids[k] = order[k];
+    end
+  endtask
 
   function automatic void fail(string message);
     fails++;
@@ -97,6 +127,13 @@ module tb_dense;
     string counts;
     if (!$value$plusargs("count=%d", count)) count = 768;
     if (!$value$plusargs("first=%d", first)) first = 0;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("set=%s", set_kind)) set_kind = "steps";
+    if (set_kind != "steps" && set_kind != "contiguous" && set_kind != "random") begin
+      $display("BENCH FAIL: unknown set %s", set_kind);
+      $finish;
+    end
+    choose_ids();
     for (int id = 0; id < 1024; id++) open_id[id] = 1'b0;
     for (int b = 0; b < 16; b++) begin
       beats[b] = 0;
@@ -112,15 +149,15 @@ module tb_dense;
     rst_ft_n = 1'b1;
     rst_cfg_n = 1'b1;
 
-    // Opens of the ids on steps first to first + count - 1 of window 1, before the feed
+    // Opens of the chosen ids, before the feed
     sent = 0;
     while (sent < count) begin
       @(negedge clk_core);
       rpt_valid = 1'b1;
-      rpt_data = {2'd0, 10'(id_at_step(1, (first + sent) % 1024)), 16'(sent % 1024)};
+      rpt_data = {2'd0, 10'(set_ids[sent]), 16'(sent % 1024)};
       @(posedge clk_core);
       if (rpt_ready === 1'b1) begin
-        open_id[id_at_step(1, (first + sent) % 1024)] = 1'b1;
+        open_id[set_ids[sent]] = 1'b1;
         sent++;
       end
     end
@@ -140,10 +177,15 @@ module tb_dense;
     due = count < CAPACITY ? count : CAPACITY;
     counts = "";
     for (int m = 1; m < WINDOWS; m++) counts = {counts, m == 1 ? "" : ",", $sformatf("%0d", beats[m])};
-    $display("DENSE ids=%0d first_step=%0d due=%0d beats_block_1_to_%0d=%s", count, first, due, WINDOWS - 1, counts);
+    $display("DENSE lanes=%0d set=%s ids=%0d first=%0d seed=%0d due=%0d beats_block_1_to_%0d=%s",
+             N_LANES, set_kind, count, first, seed, due, WINDOWS - 1, counts);
     if (beats[0] != 0) fail($sformatf("block 0, the discarded spectrum, has %0d beats", beats[0]));
-    for (int m = 1; m < WINDOWS; m++)
+    for (int m = 1; m < WINDOWS; m++) begin
       if (beats[m] != due) fail($sformatf("block %0d has %0d beats, due %0d", m, beats[m], due));
+      if (count <= CAPACITY)
+        for (int id = 0; id < 1024; id++)
+          if (open_id[id] && !seen[m][id]) fail($sformatf("open id %0d has no beat in block %0d", id, m));
+    end
     if (fails == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", fails);
     $finish;
