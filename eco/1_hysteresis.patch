@@ -42,7 +42,7 @@
      end else begin
 --- a/rtl/chan_tracker.sv
 +++ b/rtl/chan_tracker.sv
-@@ -23,6 +23,7 @@
+@@ -25,6 +25,7 @@
    output logic        trk_ready,
    output logic        rpt_bad_op,
    output logic [3:0]  status_block,
@@ -50,13 +50,13 @@
  
    // To dispatch, from the E3 registers
    output logic        job_valid,
-@@ -251,6 +252,7 @@
+@@ -477,6 +478,7 @@
        .rst_n       (rst_n),
        .clearing    (clearing),
        .clear_addr  (clear_addr),
 +      .hyst_margin (hyst_margin),
        .sweep_go    (sweep_go[memory]),
-       .sweep_addr  (sweep_half3),
+       .sweep_addr  (sweep_half[memory]),
        .read_go     (read_memory_go[memory]),
 --- a/rtl/chan_tracker_update.sv
 +++ b/rtl/chan_tracker_update.sv
@@ -68,7 +68,7 @@
    input  logic        sweep_go,
    input  logic [8:0]  sweep_addr,
    input  logic        read_go,
-@@ -80,6 +81,17 @@
+@@ -82,6 +83,17 @@
      end
    end
  
@@ -86,7 +86,7 @@
    // E0: PORT-1 FACE
    op_t         e0_op;
    logic [8:0]  e0_addr;
-@@ -169,11 +181,10 @@
+@@ -171,11 +183,10 @@
    logic [9:0]  entry_center;
    logic [12:0] addend;
    logic [13:0] sum;
@@ -100,7 +100,7 @@
    logic [12:0] offset_next;
    logic [9:0]  center_next;
    logic [7:0]  slew_next;
-@@ -196,23 +207,16 @@
+@@ -198,23 +209,16 @@
    assign addend = op2.update ? {arg2[7], arg2[7:0], 4'b0000} : {{5{entry_slew[7]}}, entry_slew};
    assign sum = {entry_offset[12], entry_offset} + {addend[12], addend};
  
@@ -136,23 +136,23 @@
      if (step_up)
 --- a/rtl/gibsons_chan.sv
 +++ b/rtl/gibsons_chan.sv
-@@ -157,6 +157,7 @@
+@@ -158,6 +158,7 @@
    logic [N_LANES-1:0]       lane_job_parity;
    logic [4*N_LANES-1:0]     lane_job_block;
    logic                     dsp_overrun;
 +  logic [3:0]               hyst_margin;
  
    logic                     job_valid;
-   logic [9:0]               job_id;
-@@ -185,6 +186,7 @@
+   logic                     job_lost;
+@@ -192,6 +193,7 @@
      .trk_ready    (trk_ready),
      .rpt_bad_op   (rpt_bad_op),
      .status_block (status_block),
 +    .hyst_margin  (hyst_margin),
      .job_valid    (job_valid),
+     .job_lost     (job_lost),
      .job_id       (job_id),
-     .job_center   (job_center),
-@@ -294,7 +296,8 @@
+@@ -309,7 +311,8 @@
      .trk_rd_req   (trk_rd_req),
      .trk_rd_id    (trk_rd_id),
      .trk_rd_done  (trk_rd_done),

@@ -1,6 +1,6 @@
 --- a/rtl/chan_dispatch.sv
 +++ b/rtl/chan_dispatch.sv
-@@ -25,6 +25,7 @@
+@@ -26,6 +26,7 @@
  
    // Lanes
    input  logic [N_LANES-1:0]     lane_ready,
@@ -8,7 +8,7 @@
    output logic [N_LANES-1:0]     lane_start,
    output logic [10*N_LANES-1:0]  lane_job_id,
    output logic [10*N_LANES-1:0]  lane_job_base,
-@@ -125,6 +126,10 @@
+@@ -129,6 +130,10 @@
    logic             load;
    logic             pop;
    logic [N_LANES-1:0] lane_empty;
@@ -18,8 +18,8 @@
 +  logic             fill;
  
    assign total_count = current_count + next_count;
-   assign queue_full = total_count >= {1'b0, DEPTH};
-@@ -144,9 +149,17 @@
+   assign queue_count = total_count;
+@@ -149,9 +154,17 @@
    assign head_id = slot_id[read_ptr];
    assign head_base = slot_base[read_ptr];
  
@@ -38,7 +38,7 @@
    assign pop = load | (head_ready & ~head_valid);
  
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -214,25 +227,69 @@
+@@ -219,8 +232,16 @@
    logic [N_LANES-1:0] next_parity;
    logic [3:0]         next_block [N_LANES];
    logic [N_LANES-1:0] load_pick;
@@ -54,6 +54,10 @@
 +  logic               fill_match;
  
    assign preload_free = ~&preload_valid;
+   assign open_parity = current_parity;
+@@ -231,20 +252,56 @@
+       preload_room = preload_room - 3'(preload_valid[lane]);
+   end
    assign lane_empty = ~next_valid;
 +  assign lane_free = ~next_valid & ~lane_full;
 +  assign stuck = next_valid & lane_full;
@@ -112,7 +116,7 @@
        end
      end
    end
-@@ -245,6 +302,7 @@
+@@ -257,6 +314,7 @@
  
      assign preload_match = upd_valid & preload_valid[lane] & (preload_id[lane] == upd_id);
      assign next_match = upd_valid & next_valid[lane] & (next_id[lane] == upd_id);
@@ -120,7 +124,7 @@
  
      always_ff @(posedge clk or negedge rst_n) begin
        if (!rst_n) begin
-@@ -260,9 +318,9 @@
+@@ -272,9 +330,9 @@
  
          if (flush)
            next_valid[lane] <= preload_valid[lane] & ~(preload_match & ~upd_open);
@@ -133,7 +137,7 @@
            next_valid[lane] <= 1'b0;
        end
      end
-@@ -280,11 +338,11 @@
+@@ -292,11 +350,11 @@
          next_base[lane] <= (preload_match & upd_open) ? upd_base : preload_base[lane];
          next_parity[lane] <= flush_parity;
          next_block[lane] <= window_block[flush_parity];
@@ -150,7 +154,7 @@
        end else if (next_match && upd_open) begin
          next_base[lane] <= upd_base;
        end
-@@ -310,5 +368,12 @@
+@@ -322,5 +380,12 @@
    // CHECKS
    assert property (@(posedge clk) disable iff (!rst_n) !(job_valid & upd_valid & job_id == upd_id));
    assert property (@(posedge clk) disable iff (!rst_n) flush |-> !(job_in & !job_next));
@@ -196,7 +200,7 @@
    logic        req_taken;                 // access done for the request now held
 --- a/rtl/gibsons_chan.sv
 +++ b/rtl/gibsons_chan.sv
-@@ -151,6 +151,7 @@
+@@ -152,6 +152,7 @@
    logic                     ctrl_enable;
    logic [3:0]               status_block;
    logic [N_LANES-1:0]       lane_ready;
@@ -204,7 +208,7 @@
    logic [N_LANES-1:0]       lane_start;
    logic [10*N_LANES-1:0]    lane_job_id;
    logic [10*N_LANES-1:0]    lane_job_base;
-@@ -216,6 +217,7 @@
+@@ -228,6 +229,7 @@
      .upd_open        (upd_open),
      .upd_center      (upd_center),
      .lane_ready      (lane_ready),
@@ -212,7 +216,7 @@
      .lane_start      (lane_start),
      .lane_job_id     (lane_job_id),
      .lane_job_base   (lane_job_base),
-@@ -240,6 +242,7 @@
+@@ -255,6 +257,7 @@
        .xbar_phase      (xbar_phase),
        .coef            (coef),
        .lane_ready      (lane_ready[lane]),

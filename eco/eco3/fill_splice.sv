@@ -24,7 +24,7 @@ module eco3_fill #(
   input  logic [5:0]  next_valid,  // next-job registers
   input  logic [17:0] owed,  // chan_lane.owed, 3 bits a lane
   input  logic        flush,
-  input  logic [5:0]  current_count,  // open window's jobs in the queue
+  input  logic [4:0]  current_count,  // open window's jobs in the queue
   input  logic        current_parity,
   input  logic        load_old,  // load of the ECO revision, polarity LOAD_NEG
   input  logic        head_match_old,  // report matches the queue head, polarity MATCH_NEG
@@ -90,7 +90,7 @@ module eco3_fill #(
   // A move fills a free lane with the lowest stuck job while the queue holds no job of the open window, outside
   // the flush; a load needs a job in the queue, so the two never meet. The fields take the stuck job whenever the
   // queue is empty, since they are read only by a fill; so the late head_valid never selects them.
-  assign queue_empty = (current_count == 6'd0);
+  assign queue_empty = (current_count == 5'd0);
   assign move = (|stuck) & (|free) & ~flush & queue_empty;
 
   always_comb begin

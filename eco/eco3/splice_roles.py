@@ -1,9 +1,9 @@
 import numpy
 
 LANES = 6
-QUEUE_DEPTH = 52
-COUNT_BITS = 6      # current_count holds 0 to 52
-PTR_BITS = 6
+QUEUE_DEPTH = 24
+COUNT_BITS = 5      # current_count holds 0 to 24
+PTR_BITS = 5
 
 
 def find(ctx):
