@@ -215,8 +215,8 @@ unit-tests:
 	OUT_BUILD=$(BUILD)/unit_out bash tests/unit/out/run.sh
 
 bad-copies: $(MACRO_LIBS)
-	$(EXPECT_FAIL) $(BUILD)/bad/sweep_armed_no_reset tests/cases/xcheck/sweep_armed_no_reset.patch \
-		"XCHECK unknown register u_tracker.sweep_armed" env BUILD_DIR=@BUILD@ RTL_FILES="@FILES@" $(XCHECK)
+	$(EXPECT_FAIL) $(BUILD)/bad/sweep_on_no_reset tests/cases/xcheck/sweep_on_no_reset.patch \
+		"XCHECK unknown register u_tracker.sweep_on" env BUILD_DIR=@BUILD@ RTL_FILES="@FILES@" $(XCHECK)
 	$(EXPECT_FAIL) $(BUILD)/bad/cfg_ack_sync_q tests/cases/mutants/cfg_ack_sync_q.patch \
 		"acknowledge synchronizer not cleared as a reset falls" env RTL_DIR=@RTL@ BUILD_DIR=@BUILD@ FOUR_STATE=0 SEEDS="1 2" bash tests/unit/cfg/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/no_close_term tests/cases/overrun/no_close_term.patch \

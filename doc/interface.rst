@@ -58,7 +58,7 @@ Reports
 -------
 
 ``rpt_ready`` is a register.
-It is low while the core is in reset, during the 512-clock clear of the tracker that follows, for one clock after each accepted report, and for one or two clocks while an indirect tracker read takes its slot (two when the sweep and a report hold that memory's slots).
+It is low while the core is in reset, during the 512-clock clear of the tracker that follows, for one clock after each accepted report, and for one clock while an indirect tracker read takes its slot.
 After ``rst_core_n`` rises, ``rpt_ready`` rises at the 515th ``clk_core`` edge.
 A report accepted at edge a is applied to its entry at edge a+4 or a+5.
 It affects every window job of its id that a lane starts at edge a+5 or later, including jobs already queued for the current window.
@@ -68,6 +68,7 @@ Requests that meet on one entry:
 
 * Two reports on one id are applied in the order accepted.
 * A report and the sweep on one id are applied in the order of their E3 stages, each on the other's result, so neither is lost. A report whose E3 comes after the sweep's E3 still changes a job that has not started.
+* An open whose E3 comes after the sweep has passed its id in the visit order (Specification, Sweep) gives the burst its first window in the next block.
 * An indirect tracker read returns the entry as of its own E3, after every report accepted at least 4 clocks before its slot.
 
 Output

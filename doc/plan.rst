@@ -193,14 +193,41 @@ Interface, Reports, gives ``rpt_ready`` and the outcome of a report at the ports
 Sweep
 ~~~~~
 
-The sweep visits each id once per window, alternating TRK0 and TRK1, one id per transform position.
-It holds while the transform is stalled, so a gap in the feed loses no window.
-Step s (0 to 1023) of a window visits id = {h, s[0]} with h = (317 (s >> 1) + R) mod 512.
-R is the window's rotation: R = w mod 512, where w counts windows from the one that reads the discarded spectrum 0.
-The stride 317 spreads contiguous and strided id sets evenly over the window.
-Each open entry gets its slew added by the step rule and yields the job {id, base, parity, block}.
+The sweep visits each open entry once per window and yields its job.
+It adds the entry's slew by the step rule and yields the job {id, base, parity, block}.
 The sweep of window 0 steps the open entries but yields no job, so window 0 never sets OVRN.
-The sweep for the window of spectrum m starts L positions before that window opens, so jobs wait in the queue when it opens.
+
+The visit order is that of step s = 0 to 1023, which stands for id {h, s[0]} with h = (317 (s >> 1) + R) mod 512.
+R is the window's rotation: R = w mod 512, where w counts windows from the one that reads the discarded spectrum 0.
+Closed ids are skipped, so the order only decides which jobs come first, and under overload which are lost.
+
+Each memory has a copy of its 512 open bits (``open_bits`` in ``chan_tracker``), written at each report's E3 and cleared with the entries after reset.
+Bit k of the copy holds address 317 k mod 512, so the visit order of a memory is the bit order from bit 21 R mod 512 to bit 511 and then from bit 0 (317 x 21 = 1 mod 512).
+Each memory searches its copy from a pointer, one group of 32 bits per clock.
+It holds the next open bit found in a plan register, and moves the pointer past it.
+A clock whose group holds no open bit after the pointer moves the pointer to the next group that holds one.
+In each clock the plan with the earlier step goes to E0 on its memory, and the other waits.
+A spilled report or an indirect read on that memory takes the slot first, and the other memory's plan goes instead.
+So a report still reaches E0 at edge a or a+1, and an indirect read takes its slot in the clock it asks for it.
+
+The sweep for the window of spectrum m starts L positions before that window opens (its first step).
+If the previous window's sweep is still running then, it starts when that sweep ends.
+The first job of a window, when its open bit is in the window's first group, reaches E3 7 clocks after the first step's position is emitted.
+
+The queue holds the sweep back.
+A plan is made only when the queue count (current and next window), every sweep operation in flight to E3 and the new plan fit in Q.
+For a window that is not open yet, the free preload registers take the first jobs and are not counted.
+One plan is made per clock, the earlier step first, so the count is exact.
+
+The queue does not hold the sweep when the entries left could not all be visited before the next window's first step.
+The entries left are the open count less the visits of the window (``remaining``), the positions left are those still to be emitted before the next first step, and the sweep is held only while remaining + M is at most that many positions.
+When it is not held and the queue has no room, both memories make a plan and issue in the same clock.
+Two jobs that reach E3 in one clock then pass TRK0's to dispatch and lose TRK1's, which sets ``dsp_overrun``.
+Window 0 and a late window (below) also issue on both memories.
+
+A window's sweep that has not ended at the next window's first step is late.
+It visits its remaining entries and steps them, but yields no job, and each open entry it visits then sets ``dsp_overrun``.
+L, Q and M are set in Size and sizing.
 
 Dispatch
 ~~~~~~~~
@@ -212,10 +239,10 @@ At each report's E3, dispatch compares the report's id with each waiting job, in
 An update or open replaces the job's base with the new entry's base, and a close cancels the job.
 A canceled job keeps its queue slot until it reaches the queue head, so it still counts toward Q.
 Interface, Reports, gives the first lane start that a report affects.
-A job that reaches dispatch after its window opened, with no other job of that window waiting, starts in clock E3 + 2, or by clock E3 + 8 when the lowest free lane is still reading (E3 of the sweep step that yields it, ``out_ready`` high).
-Dispatch keeps an internal overrun condition: a window that closes with one of its jobs still waiting, or a job that found the queue full.
-It is the registered signal ``dsp_overrun``, high for one clock two clocks after the clock that emits the 1,018th position of spectrum m+1 when a job of window m still waits, and one clock after a job finds the queue full.
-L and Q are set by the model (see Size and sizing).
+A job that reaches dispatch after its window opened, with no other job of that window waiting, starts in clock E3 + 2, or by clock E3 + 8 when the lowest free lane is still reading (E3 of the sweep visit that yields it, ``out_ready`` high).
+Dispatch keeps an internal overrun condition: a window that closes with one of its jobs still waiting, a job that found the queue full, or a job lost by the sweep (Sweep).
+It is the registered signal ``dsp_overrun``, high for one clock two clocks after the clock that emits the 1,018th position of spectrum m+1 when a job of window m still waits, and one clock after a job finds the queue full or is lost.
+``chan_dispatch`` gives the tracker its queue count (``queue_count``), its free preload registers (``preload_room``) and the parity of the open window (``open_parity``).
 The third revision changes how jobs fill the next-job registers (Engineering changes, Work-conserving dispatch).
 
 Register port
@@ -368,7 +395,7 @@ stage 1 output to spectrum position emitted                  43
 spectrum position emitted to port-0 face register of a bank  3
 lane address to port-1 face register of a bank               2
 lane address to read data at the lane                        5
-sweep position emitted to the job's E3                       7
+first step's position emitted to the first job's E3          7
 ===========================================================  =========
 
 Interface, Output, gives the latency from a lane start to ``out_valid``.
