@@ -290,38 +290,20 @@ eco-diff-copies-check:
 	grep -Fx "clock gate copy u_gate.u_cell_c1: its GATE differs from that of u_gate.u_cell" $(BUILD)/eco_diff_copies/bad.log
 
 # DENSE ID SETS
-# tests/top/dense opens 307 and then 768 ids on consecutive sweep steps and counts the beats of each block. At
-# SWEEP_LEAD = 47 and QUEUE_DEPTH = 52 blocks get fewer beats than open ids (Size and sizing (draft), Sizing), a listed
-# miss: dense-miss passes only when the bench fails that way on DENSE_MISS_RTL and in no other way. dense-mend runs the
-# bench on a copy with the lead and depth that serve every placement (tests/cases/sizing/mend_lead_depth.patch), where
-# it passes.
-DENSE_MISS_RTL ?= rtl
-DENSE_MEND := $(BUILD)/dense_mend
+# tests/top/dense opens sets of 128 x N_LANES ids at 2 to 7 lanes (consecutive sweep steps, random and contiguous
+# ids) and 960 ids at 6 lanes, and checks each block's beats against the open ids, on the three revisions.
+.PHONY: dense dispatch-size
 
-.PHONY: dense-miss dense-mend dispatch-size
+TEST_OTHER_PARTS += dense
+test-checks: dense
 
-TEST_OTHER_PARTS += dense-miss dense-mend
-test-checks: dense-miss dense-mend
+dense: eco-src eco3-src
+	DENSE_BUILD=$(BUILD)/top_dense bash tests/top/dense/run.sh
+	DENSE_DESIGN=$(ECO_SRC)/design.json DENSE_BUILD=$(ECO_BUILD)/top_dense bash tests/top/dense/run.sh
+	DENSE_DESIGN=$(ECO3_BUILD)/src/design.json DENSE_BUILD=$(ECO3_BUILD)/top_dense bash tests/top/dense/run.sh
 
-dense-miss:
-	@mkdir -p $(BUILD)
-	DENSE_RTL=$(abspath $(DENSE_MISS_RTL)) DENSE_BUILD=$(BUILD)/top_dense bash tests/top/dense/run.sh > $(BUILD)/top_dense.log 2>&1; status=$$?; cat $(BUILD)/top_dense.log; \
-		[ $$status -ne 0 ] && [ $$(grep -c "^DENSE " $(BUILD)/top_dense.log) -eq 2 ] \
-		&& grep -q "^BENCH FAIL: block [0-9]* has [0-9]* beats, due 307" $(BUILD)/top_dense/run_307.log \
-		&& grep -q "^BENCH FAIL: block [0-9]* has [0-9]* beats, due 768" $(BUILD)/top_dense/run_768.log \
-		&& ! grep -h "^BENCH FAIL" $(BUILD)/top_dense/run_307.log $(BUILD)/top_dense/run_768.log \
-			| grep -v "^BENCH FAIL: block [0-9]* has [0-9]* beats, due \|^BENCH FAIL: [0-9]* failures" \
-		|| { echo "dense-miss: FAIL (the bench did not show only the known miss; log $(BUILD)/top_dense.log)"; exit 1; }
-	@echo "dense-miss: the known miss is seen: blocks with fewer beats than open ids at SWEEP_LEAD = 47, QUEUE_DEPTH = 52"
-
-dense-mend:
-	rm -rf $(DENSE_MEND) && mkdir -p $(DENSE_MEND)
-	cp -r rtl $(DENSE_MEND)/
-	patch -p1 --fuzz=0 --batch -d $(DENSE_MEND) -i $(CURDIR)/tests/cases/sizing/mend_lead_depth.patch
-	DENSE_RTL=$(CURDIR)/$(DENSE_MEND)/rtl DENSE_BUILD=$(CURDIR)/$(DENSE_MEND)/build bash tests/top/dense/run.sh
-
-# chan_dispatch alone at the RTL's queue depth and at the depth that serves every placement: cells and registers
-DISPATCH_DEPTHS := 52 385
+# chan_dispatch alone at the RTL's queue depth: cells and registers
+DISPATCH_DEPTHS := 24
 
 dispatch-size:
 	@mkdir -p $(BUILD)/dispatch_size
