@@ -207,8 +207,11 @@ test-checks: xcheck unit-tests bad-copies mutant-proofs measure-bad gate-copies-
 xcheck: $(MACRO_LIBS)
 	BUILD_DIR=$(BUILD)/xcheck $(XCHECK)
 
-unit-tests:
+# The register port bench also runs on the ECO revision's and the third revision's copies, whose chan_regs differs
+unit-tests: eco-src eco3-src
 	BUILD_DIR=$(BUILD)/unit_cfg SIM_FOUR_STATE="$(SIM_FOUR_STATE)" bash tests/unit/cfg/run.sh
+	RTL_DIR=$(ECO_SRC)/rtl REVISION=2 BUILD_DIR=$(ECO_BUILD)/unit_cfg SIM_FOUR_STATE="$(SIM_FOUR_STATE)" bash tests/unit/cfg/run.sh
+	RTL_DIR=$(ECO3_BUILD)/src/rtl REVISION=3 BUILD_DIR=$(ECO3_BUILD)/unit_cfg SIM_FOUR_STATE="$(SIM_FOUR_STATE)" bash tests/unit/cfg/run.sh
 	BUILD=$(BUILD)/unit_fft bash tests/unit/fft/run.sh
 	LANES_BUILD=$(BUILD)/unit_lanes bash tests/unit/lanes/run.sh
 	BUILD=$(BUILD)/unit_tracker bash tests/unit/tracker/run.sh
@@ -235,9 +238,10 @@ bad-copies: $(MACRO_LIBS)
 		"chan_out.sv:178: Assertion failed" env OUT_SIZES=6 OUT_RTL=@RTL@ OUT_BUILD=@BUILD@ bash tests/unit/out/run.sh
 
 # TOP-LEVEL BENCHES
-# tests/top/stallorder and tests/top/cfgdrop on the base, the ECO revision and the third revision: after long spells of
-# out_ready low each burst's beats leave in block order; a dropped register port request gets no acknowledge, and
-# cfg_ack does not rise after rst_core_n falls.
+# tests/top/stallorder, tests/top/cfgdrop and tests/top/cfgtake on the base, the ECO revision and the third revision:
+# after long spells of out_ready low each burst's beats leave in block order; a dropped register port request gets no
+# acknowledge, and cfg_ack does not rise after rst_core_n falls; a request raised while rst_cfg_n is low is taken only
+# after the port's reset ends, while dispatch runs on.
 .PHONY: top-tests
 
 top-tests: eco-src eco3-src
@@ -247,6 +251,9 @@ top-tests: eco-src eco3-src
 	CFGDROP_BUILD=$(BUILD)/top_cfgdrop bash tests/top/cfgdrop/run.sh
 	CFGDROP_DESIGN=$(ECO_SRC)/design.json CFGDROP_BUILD=$(ECO_BUILD)/top_cfgdrop bash tests/top/cfgdrop/run.sh
 	CFGDROP_DESIGN=$(ECO3_BUILD)/src/design.json CFGDROP_BUILD=$(ECO3_BUILD)/top_cfgdrop bash tests/top/cfgdrop/run.sh
+	CFGTAKE_BUILD=$(BUILD)/top_cfgtake bash tests/top/cfgtake/run.sh
+	CFGTAKE_DESIGN=$(ECO_SRC)/design.json CFGTAKE_BUILD=$(ECO_BUILD)/top_cfgtake bash tests/top/cfgtake/run.sh
+	CFGTAKE_DESIGN=$(ECO3_BUILD)/src/design.json CFGTAKE_BUILD=$(ECO3_BUILD)/top_cfgtake bash tests/top/cfgtake/run.sh
 
 # tests/top/probe on the three revisions, and on copies of the RTL with the mutants that it catches, where it has to
 # fail and name the rule broken.
@@ -334,6 +341,6 @@ dispatch-size:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/macros $(BUILD)/stamps $(BUILD)/logs $(BUILD)/reports $(BUILD)/floorplan $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/route $(BUILD)/finish $(BUILD)/scan_flush \
-		$(BUILD)/xcheck $(BUILD)/unit_cfg $(BUILD)/unit_fft $(BUILD)/unit_lanes $(BUILD)/unit_tracker $(BUILD)/unit_out $(BUILD)/top_stallorder $(BUILD)/top_cfgdrop $(BUILD)/top_probe $(BUILD)/bad $(BUILD)/mutants $(BUILD)/views
+		$(BUILD)/xcheck $(BUILD)/unit_cfg $(BUILD)/unit_fft $(BUILD)/unit_lanes $(BUILD)/unit_tracker $(BUILD)/unit_out $(BUILD)/top_stallorder $(BUILD)/top_cfgdrop $(BUILD)/top_cfgtake $(BUILD)/top_probe $(BUILD)/bad $(BUILD)/mutants $(BUILD)/views
 
 FORCE:

@@ -1,7 +1,14 @@
 `timescale 1ns/100fs
 
+// REVISION is 1 for the base, 2 for the ECO revision and 3 for the third revision. REGS_ECO is defined for 2 and 3,
+// whose chan_regs holds HYST at 0x10 and OVRN at 0x11.
+`ifndef REVISION
+`define REVISION 1
+`endif
+
 module chan_cfg_tb;
 
+  localparam int     REVISION    = `REVISION;
   localparam int     N_LANES     = 6;
   localparam real    CORE_HALF   = 4.8075;     // clk_core 9.615 ns
   localparam real    CFG_HALF    = 20.0;       // clk_cfg 40 ns
@@ -60,6 +67,7 @@ module chan_cfg_tb;
   logic [9:0]   trk_rd_id;
   logic         trk_rd_done;
   logic [31:0]  trk_rd_data;
+  logic [3:0]   hyst_margin;
 
   // FEED-THROUGH
   logic [128:0] ft_in = '0;
@@ -106,6 +114,11 @@ module chan_cfg_tb;
     .trk_rd_id    (trk_rd_id),
     .trk_rd_done  (trk_rd_done),
     .trk_rd_data  (trk_rd_data)
+`ifdef REGS_ECO
+    ,
+    .hyst_margin  (hyst_margin),
+    .dsp_overrun  (1'b0)
+`endif
   );
 
   chan_cfg u_cfg (
@@ -174,6 +187,7 @@ module chan_cfg_tb;
     logic [127:0] coef;
     logic [15:0]  drops;
     logic [15:0]  bad_ops;
+    logic [3:0]   hyst;
   } model_t;
 
   model_t model;
@@ -186,6 +200,7 @@ module chan_cfg_tb;
     value.coef = {8{16'h7fff}};
     value.drops = 16'h0;
     value.bad_ops = 16'h0;
+    value.hyst = 4'h0;
     return value;
   endfunction
 
@@ -197,7 +212,7 @@ module chan_cfg_tb;
     logic [31:0] value;
     value = 32'h0;
     case (addr)
-      ADDR_ID:        value = {16'h4743, 8'h01, 8'(N_LANES)};
+      ADDR_ID:        value = {16'h4743, 8'(REVISION), 8'(N_LANES)};
       ADDR_CTRL:      value = {31'h0, state.ctrl};
       ADDR_STATUS:    value = {24'h0, status_block, 3'h0, trk_ready};
       ADDR_ERRORS:    value = {state.bad_ops, state.drops};
@@ -205,6 +220,9 @@ module chan_cfg_tb;
       ADDR_TRK_ENTRY: value = stub_last;
       default:        value = 32'h0;
     endcase
+    // OVRN at 0x11 reads 0, since dsp_overrun is tied low here
+    if (REVISION >= 2 && addr == ADDR_RSVD0)
+      value = {28'h0, state.hyst};
     if (addr[7:3] == 5'b00001)
       value = {16'h0, state.coef[{addr[2:0], 4'h0} +: 16]};
     return value;
@@ -219,6 +237,8 @@ module chan_cfg_tb;
       value.trk_id = data[9:0];
     if (addr[7:3] == 5'b00001)
       value.coef[{addr[2:0], 4'h0} +: 16] = data[15:0];
+    if (REVISION >= 2 && addr == ADDR_RSVD0)
+      value.hyst = data[3:0];
     if (addr == ADDR_ERRORS) begin
       value.drops = 16'h0;
       value.bad_ops = 16'h0;
@@ -581,6 +601,10 @@ module chan_cfg_tb;
         fail($sformatf("coef %h, expected %h", coef, model.coef));
       if (ctrl_enable !== model.ctrl)
         fail("ctrl_enable differs from CTRL[0]");
+`ifdef REGS_ECO
+      if (hyst_margin !== model.hyst)
+        fail("hyst_margin differs from HYST[3:0]");
+`endif
     end
   endtask
 
@@ -998,6 +1022,117 @@ module chan_cfg_tb;
     end
   endtask
 
+  // A request raised after clk_cfg edge 1, 2 or 3 of rst_cfg_n and held, from an idle port. No request is taken
+  // while the port's reset (rst_cfg_sync_n) is asserted, its release included, and the core performs nothing.
+  // The held request is taken at the first clk_cfg edge after the port's reset ends, then performed once and
+  // acknowledged with its own data.
+  int requests_in_cfg_reset = 0;
+
+  function automatic string access_word(logic we);
+    if (we)
+      return "write";
+    return "read";
+  endfunction
+
+  task automatic watch_cfg_reset_take(input int raise_edge, input logic [7:0] addr, input logic we,
+                                      input logic ctrl_before, input logic [127:0] coef_before, input int reads_before);
+    bit port_reset;
+    bit taken_early;
+    bit core_early;
+    bit decided;
+    int edges;
+    taken_early = 1'b0;
+    core_early = 1'b0;
+    decided = 1'b0;
+    edges = 0;
+    while (!decided && edges < 400) begin
+      @(posedge clk_cfg);
+      port_reset = !rst_cfg_sync_n;
+      edges++;
+      #0.5;
+      if (port_reset) begin
+        if (req_core && !taken_early) begin
+          fail($sformatf("the %s of %h raised after clk_cfg edge %0d of rst_cfg_n was taken %0d edges later, while the port's reset is asserted",
+                         access_word(we), addr, raise_edge, edges));
+          taken_early = 1'b1;
+        end
+      end else begin
+        // First edge after the port's reset ended
+        if (!req_core && !taken_early)
+          fail($sformatf("the %s of %h held across rst_cfg_n was not taken at the first clk_cfg edge after the port's reset ended",
+                         access_word(we), addr));
+        decided = 1'b1;
+      end
+      if (port_reset && !core_early) begin
+        if (ctrl_enable !== ctrl_before || coef !== coef_before) begin
+          fail($sformatf("the core performed the write of %h during rst_cfg_n", addr));
+          core_early = 1'b1;
+        end
+        if (stub_reads != reads_before) begin
+          fail("a TRK_ENTRY read raised during rst_cfg_n took its tracker slot during the reset");
+          core_early = 1'b1;
+        end
+      end
+    end
+    if (!decided)
+      fail("rst_cfg_sync_n did not rise");
+  endtask
+
+  task automatic test_cfg_reset_request();
+    $display("test cfg_reset_request");
+    for (int i = 0; i < 36; i++) begin
+      logic [7:0]   addr;
+      logic         we;
+      logic [31:0]  wdata;
+      logic         ctrl_before;
+      logic [127:0] coef_before;
+      int           reads_before;
+      int           raise_edge;
+      real          low_ns;
+      set_distinct_values();
+      wait_tracker_ready();
+      case (i % 6)
+        0: begin we = 1'b1; addr = ADDR_CTRL; wdata = {31'(rnd()), 1'b1}; end
+        1: begin we = 1'b1; addr = ADDR_COEF0 + 8'(rnd_range(0, 7)); wdata = {16'(rnd()), 1'b0, 15'(rnd())}; end
+        2: begin we = 1'b0; addr = ADDR_CTRL; wdata = rnd(); end
+        3: begin we = 1'b0; addr = ADDR_TRK_ENTRY; wdata = rnd(); end
+        4: begin we = 1'b1; addr = ADDR_TRK_ID; wdata = rnd(); end
+        default: begin we = 1'b0; addr = ADDR_COEF0 + 8'(rnd_range(0, 7)); wdata = rnd(); end
+      endcase
+      #(offset_ns(1000, 38000));
+      rst_cfg_n = 1'b0;
+      raise_edge = rnd_range(1, 3);
+      // At most 24 clk_cfg cycles low, so that the acknowledge comes within ACK_TIMEOUT of the raise
+      low_ns = CFG_RESET + rnd_range(0, 800);
+      ctrl_before = ctrl_enable;
+      coef_before = coef;
+      reads_before = stub_reads;
+      fork
+        begin
+          #(low_ns);
+          rst_cfg_n = 1'b1;
+        end
+        begin
+          repeat (raise_edge)
+            @(posedge clk_cfg);
+          #1;
+          requests_in_cfg_reset++;
+          checked_access(we, addr, wdata, rnd_range(0, 2));
+        end
+        begin
+          repeat (raise_edge)
+            @(posedge clk_cfg);
+          #1;
+          watch_cfg_reset_take(raise_edge, addr, we, ctrl_before, coef_before, reads_before);
+        end
+      join
+      if (addr == ADDR_TRK_ENTRY && stub_reads != reads_before + 1)
+        fail($sformatf("%0d tracker reads for one TRK_ENTRY read raised during rst_cfg_n", stub_reads - reads_before));
+      read_named();
+    end
+    $display("FIGURE requests_in_cfg_reset %0d", requests_in_cfg_reset);
+  endtask
+
   task automatic test_ft_reset();
     $display("test ft_reset");
     for (int i = 0; i < 24; i++) begin
@@ -1100,6 +1235,7 @@ module chan_cfg_tb;
     test_core_reset_idle();
     test_cfg_reset_transfer();
     test_cfg_reset_idle();
+    test_cfg_reset_request();
     fork
       test_ft_reset();
       begin

@@ -6,6 +6,12 @@ build=${BUILD_DIR:-$root/build/unit_cfg}
 rtl=${RTL_DIR:-$root/rtl}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 seeds=${SEEDS:-1 2 3 4 5 6}
+# REVISION: 1 for the base, 2 for the ECO revision, 3 for the third revision (RTL_DIR names that revision's copy)
+revision=${REVISION:-1}
+defines=(-DFUNCTIONAL -DUNIT_DELAY= -DREVISION="$revision")
+if [ "$revision" -ge 2 ]; then
+  defines+=(-DREGS_ECO)
+fi
 
 sources=(
   "$cells/primitives.v"
@@ -23,7 +29,7 @@ status=0
 
 # TWO-STATE RUNS FROM A RANDOM START STATE
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  "${defines[@]}" --x-initial unique --x-assign unique \
   --top-module chan_cfg_tb -Mdir "$build/obj" "${sources[@]}" > "$build/verilator_build.log" 2>&1 \
   || { tail -20 "$build/verilator_build.log"; exit 1; }
 
@@ -44,7 +50,7 @@ done
 # SIM_FOUR_STATE comes from make (tools/tools.mk); FOUR_STATE=0 leaves the run out.
 if [ "${FOUR_STATE:-1}" = "1" ]; then
   log="$build/four_state.log"
-  printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= "${sources[@]}" > "$build/four_state.f"
+  printf '%s\n' "${defines[@]}" "${sources[@]}" > "$build/four_state.f"
   result=0
   if [ -z "${SIM_FOUR_STATE:-}" ]; then
     echo "four-state seed 7: FAIL (SIM_FOUR_STATE names no simulator)"
