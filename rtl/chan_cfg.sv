@@ -22,8 +22,11 @@ module chan_cfg (
   logic ack_rst_n;
   logic core_ready;
   logic ack_seen;
+  logic load;
   logic take;
-  logic req_open;             // a request taken and not yet acknowledged by the core
+  logic req_wait;             // a request taken while the acknowledge of the access before is still seen
+  logic busy;                 // a request taken and not yet acknowledged by the core
+  logic busy_last;            // busy at the edge before
   logic held;                 // the host still holds the request taken
   logic ack_done;
   logic ack_next;
@@ -45,27 +48,16 @@ module chan_cfg (
   );
 
   // CORE REQUEST
-  // A request is taken at the first edge that sees it and is performed once, also when the host drops it,
-  // because req_core stays high until the core's acknowledge is seen.
+  // A request is taken at the first edge that sees it while rst_n is high, and is performed once, also when the host
+  // drops it, because req_core stays high until the core's acknowledge is seen.
   // These registers take the core reset and not rst_cfg_n, so a request performed before rst_cfg_n is not taken again.
-  assign take = cfg_req & ~req_open & ~held;
+  // rst_n falls between edges, so take reaches one flop at any edge (req_core, or req_wait while the acknowledge
+  // before is still seen), held sets one edge after the take, and the request registers load whenever the port is
+  // idle. A take at the edge where rst_n falls is then whole or none.
+  assign busy = req_core | req_wait;
+  assign load = cfg_req & ~busy & ~held;
+  assign take = load & rst_n;
   assign ack_done = req_core & ack_seen;
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n)
-      req_open <= 1'b0;
-    else if (take)
-      req_open <= 1'b1;
-    else if (ack_done)
-      req_open <= 1'b0;
-  end
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n)
-      held <= 1'b0;
-    else
-      held <= cfg_req & (take | held);
-  end
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n)
@@ -73,7 +65,28 @@ module chan_cfg (
     else if (req_core)
       req_core <= ~ack_seen;
     else
-      req_core <= (take | req_open) & ~ack_seen;
+      req_core <= (take | req_wait) & ~ack_seen;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      req_wait <= 1'b0;
+    else
+      req_wait <= (take | req_wait) & ack_seen;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      busy_last <= 1'b0;
+    else
+      busy_last <= busy;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
+      held <= 1'b0;
+    else
+      held <= cfg_req & (held | (busy & ~busy_last));
   end
 
   // The reset values make a read of ID, so a core edge between this reset and the core's own can only read ID
@@ -82,7 +95,7 @@ module chan_cfg (
       req_we <= 1'b0;
       req_addr <= 8'h00;
       req_wdata <= 16'h0000;
-    end else if (take) begin
+    end else if (load) begin
       req_we <= cfg_we;
       req_addr <= cfg_addr;
       req_wdata <= cfg_wdata;
@@ -104,7 +117,7 @@ module chan_cfg (
   // cfg_ack rises when the core's acknowledge of a request that the host still holds is seen, and again after
   // rst_cfg_n for a request already acknowledged and still held. Either reset clears it at once, so it cannot
   // rise at a clk_cfg edge that the core reset's clear of the request registers reaches.
-  assign ack_next = core_ready & cfg_req & (cfg_ack | (held & (~req_open | ack_done)));
+  assign ack_next = core_ready & cfg_req & (cfg_ack | (held & (~busy | ack_done)));
   assign ack_rise = ack_next & ~cfg_ack;
 
   always_ff @(posedge clk or negedge ack_rst_n) begin
