@@ -221,7 +221,7 @@ bad-copies: $(MACRO_LIBS)
 	$(EXPECT_FAIL) $(BUILD)/bad/sweep_armed_no_reset tests/cases/xcheck/sweep_armed_no_reset.patch \
 		"XCHECK unknown register u_tracker.sweep_armed" env BUILD_DIR=@BUILD@ RTL_FILES="@FILES@" $(XCHECK)
 	$(EXPECT_FAIL) $(BUILD)/bad/cfg_ack_sync_q tests/cases/mutants/cfg_ack_sync_q.patch \
-		"acknowledge synchronizer not cleared as a reset falls" env RTL_DIR=@RTL@ BUILD_DIR=@BUILD@ FOUR_STATE=0 SEEDS="1 2" bash tests/unit/cfg/run.sh
+		"acknowledge synchronizer not cleared as both resets are asserted" env RTL_DIR=@RTL@ BUILD_DIR=@BUILD@ FOUR_STATE=0 SEEDS="1 2" bash tests/unit/cfg/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/no_close_term tests/cases/overrun/no_close_term.patch \
 		"dsp_overrun 0 at the close of window" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=overrun bash tests/unit/tracker/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/lane_gate_en tests/cases/mutants/lane_gate_en.patch \
@@ -240,8 +240,9 @@ bad-copies: $(MACRO_LIBS)
 # TOP-LEVEL BENCHES
 # tests/top/stallorder, tests/top/cfgdrop and tests/top/cfgtake on the base, the ECO revision and the third revision:
 # after long spells of out_ready low each burst's beats leave in block order; a dropped register port request gets no
-# acknowledge, and cfg_ack does not rise after rst_core_n falls; a request raised while rst_cfg_n is low is taken only
-# after the port's reset ends, while dispatch runs on.
+# acknowledge; cfg_ack moves only at clk_cfg edges, and in a core reset rises only at its first two edges, for an access
+# performed before it; a request raised while rst_cfg_n is low is taken only after the port's reset ends, while
+# dispatch runs on.
 .PHONY: top-tests
 
 top-tests: eco-src eco3-src

@@ -180,6 +180,7 @@ module tb_cfgdrop;
   int          tracker_reads = 0;
   bit          trk_rd_prev = 1'b0;
   bit          core_reset_open = 1'b0;   // rst_core_n fell, and the core has performed no access since it rose
+  bit          done_at_fall = 1'b0;      // the core had performed the held request when rst_core_n fell
   realtime     core_fall_time = 0;
   int          cfg_edges_since_fall = 0;
 
@@ -204,6 +205,7 @@ module tb_cfgdrop;
 
   // An access that the core performed before its reset counts no more
   always @(negedge rst_core_n) begin
+    done_at_fall = holding && cur_done > 0;
     core_reset_open = 1'b1;
     core_fall_time = $realtime;
     cfg_edges_since_fall = 0;
@@ -221,20 +223,46 @@ module tb_cfgdrop;
   endfunction
 
   int      ack_rises = 0;
+  int      acks_in_reset = 0;
   realtime ack_rise_time = 0;
+  bit      ack_rise_in_reset = 1'b0;       // the last rise came in a core reset, for an access performed before it
+  realtime last_cfg_edge = 0;
 
+  always @(posedge clk_cfg) last_cfg_edge = $realtime;
+
+  // cfg_ack is a clk_cfg output: it moves only at a clk_cfg edge, also when rst_core_n falls
+  always @(cfg_ack) begin
+    if (rst_cfg_n && $realtime != last_cfg_edge)
+      fail($sformatf("cfg_ack changed to %b %0.3f ns after the last clk_cfg edge%s", cfg_ack, $realtime - last_cfg_edge,
+                     rst_core_n ? "" : $sformatf(", %0.3f ns after rst_core_n fell", $realtime - core_fall_time)));
+  end
+
+  // An acknowledge in a core reset rises at its first or second clk_cfg edge, for an access that the core performed
+  // before the reset. From the third edge on cfg_ack is low until the core performs an access after the reset.
   always @(posedge cfg_ack) begin
     ack_rises++;
     ack_rise_time = $realtime;
-    if (!rst_core_n)
-      fail($sformatf("cfg_ack rose at clk_cfg edge %0d while rst_core_n is low", cfg_edges_since_fall));
-    else if (core_reset_open)
+    ack_rise_in_reset = 1'b0;
+    if (core_reset_open && cfg_edges_since_fall >= 3)
       fail($sformatf("cfg_ack rose at clk_cfg edge %0d after rst_core_n fell, before the core performed an access after the reset",
                      cfg_edges_since_fall));
+    else if (core_reset_open && !done_at_fall)
+      fail($sformatf("cfg_ack rose at clk_cfg edge %0d after rst_core_n fell, for a request that the core had not performed before the reset",
+                     cfg_edges_since_fall));
+    else if (core_reset_open) begin
+      acks_in_reset++;
+      ack_rise_in_reset = 1'b1;
+    end
     if (!holding)
       fail("cfg_ack rose while the host holds no request");
-    else if (cur_done == 0)
+    else if (cur_done == 0 && !ack_rise_in_reset)
       fail($sformatf("cfg_ack rose for the %s of address %h before the core performed it", access_name(cur_we), cur_addr));
+  end
+
+  always @(posedge clk_cfg) begin
+    #0.5;
+    if (core_reset_open && cfg_edges_since_fall >= 3 && cfg_ack === 1'b1)
+      fail($sformatf("cfg_ack high after clk_cfg edge %0d after rst_core_n fell", cfg_edges_since_fall));
   end
 
   // HOST
@@ -468,7 +496,12 @@ module tb_cfgdrop;
       end
     join
     model_reset();
-    if (ack_rise_time > fall_time) begin
+    if (ack_rise_time > fall_time && ack_rise_in_reset) begin
+      // Acknowledged in the reset, for the access performed before it
+      if (!we && rdata !== expected)
+        fail($sformatf("read of %h acknowledged in a core reset at %0.1f ns of its request: reads %h, expected %h", addr, point * 3.7,
+                       rdata, expected));
+    end else if (ack_rise_time > fall_time) begin
       // Performed again after the reset, on the reset values
       acks_after_reset++;
       if (we) model_write(addr, wdata);
@@ -532,8 +565,8 @@ module tb_cfgdrop;
       reset_in_handshake(point);
     end
     if (acks_after_reset == 0) fail("no request was held over a core reset");
-    $display("core resets in a handshake: %0d, requests performed again after the reset: %0d, %0d failures", RESET_POINTS, acks_after_reset,
-             part_fails);
+    $display("core resets in a handshake: %0d, requests performed again after the reset: %0d, acknowledged in the reset: %0d, %0d failures",
+             RESET_POINTS, acks_after_reset, acks_in_reset, part_fails);
 
     $display("%0d cfg_ack rises", ack_rises);
     if (fails == 0) $display("BENCH PASS");

@@ -4,7 +4,7 @@
 // The lane clock gates are closed in every clock in which their lane is idle.
 // The dispatch queue holds no job of a window in the clock after its flush.
 // rst_core_n clears the write enables of the transform's delay lines at once.
-// rst_cfg_n and rst_core_n clear both flops of the acknowledge synchronizer at once.
+// rst_core_n and rst_cfg_n together clear both flops of the acknowledge synchronizer at once, and neither alone clears them.
 module tb_probe;
 
   localparam real CORE_HALF = 4.8075;        // clk_core 9.615 ns
@@ -91,6 +91,7 @@ module tb_probe;
   int     reset_low_checks = 0;          // clk_core cycles checked in reset
   int     ack_core_checks = 0;           // rst_core_n falls with the acknowledge synchronizer at 1
   int     ack_cfg_checks = 0;            // rst_cfg_n falls with the acknowledge synchronizer at 1
+  int     ack_both_checks = 0;           // falls of both resets with the acknowledge synchronizer at 1
   string  phase = "start";
 
   function automatic void fail(string message);
@@ -183,6 +184,12 @@ module tb_probe;
                      dut.u_cfg.u_ack_sync.q, reset_name));
   endfunction
 
+  // One reset alone leaves the synchronizer to its next clk_cfg edge
+  function automatic void check_ack_sync_kept(string reset_name);
+    if (dut.u_cfg.u_ack_sync.q !== 1'b1)
+      fail($sformatf("acknowledge synchronizer cleared 1 ns after %s fell alone", reset_name));
+  endfunction
+
   task automatic fall_core_reset();
     logic [2:0] enables_before;
     bit         ack_before;
@@ -192,8 +199,10 @@ module tb_probe;
     #1;
     check_write_enables("1 ns after rst_core_n fell");
     if (enables_before !== 3'b000) reset_checks++;
-    check_ack_sync("rst_core_n");
-    if (ack_before) ack_core_checks++;
+    if (ack_before) begin
+      check_ack_sync_kept("rst_core_n");
+      ack_core_checks++;
+    end
   endtask
 
   task automatic fall_cfg_reset();
@@ -201,8 +210,21 @@ module tb_probe;
     ack_before = ack_sync_high();
     rst_cfg_n = 1'b0;
     #1;
-    check_ack_sync("rst_cfg_n");
-    if (ack_before) ack_cfg_checks++;
+    if (ack_before) begin
+      check_ack_sync_kept("rst_cfg_n");
+      ack_cfg_checks++;
+    end
+  endtask
+
+  task automatic fall_both_resets();
+    bit ack_before;
+    ack_before = ack_sync_high();
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    #1;
+    check_write_enables("1 ns after rst_core_n fell");
+    check_ack_sync("rst_core_n and rst_cfg_n");
+    if (ack_before) ack_both_checks++;
   endtask
 
   // PORT TASKS
@@ -293,8 +315,9 @@ module tb_probe;
     fall_core_reset();
   endtask
 
-  // A register read whose acknowledge is seen by the synchronizer, then a reset while it holds 1
-  task automatic reset_in_handshake(bit core);
+  // A register read whose acknowledge is seen by the synchronizer, then a reset while it holds 1:
+  // rst_cfg_n alone (kind 0), rst_core_n alone (1) or both (2). rst_core_n stays low after kinds 1 and 2.
+  task automatic reset_in_handshake(int kind);
     int cycles;
     @(negedge clk_cfg);
     cfg_req = 1'b1;
@@ -307,11 +330,14 @@ module tb_probe;
     end while (!ack_sync_high() && cycles < 60);
     if (!ack_sync_high()) fail("the acknowledge synchronizer never held 1");
     #2;
-    if (core) fall_core_reset();
-    else fall_cfg_reset();
+    case (kind)
+      0: fall_cfg_reset();
+      1: fall_core_reset();
+      default: fall_both_resets();
+    endcase
     #(RESET_NS);
     cfg_req = 1'b0;
-    if (!core) rst_cfg_n = 1'b1;
+    rst_cfg_n = 1'b1;
     repeat (4) @(posedge clk_cfg);
   endtask
 
@@ -346,11 +372,13 @@ module tb_probe;
 
     core_start("resets in handshakes");
     wait_blocks(2);
-    reset_in_handshake(1'b0);
-    reset_in_handshake(1'b0);
-    reset_in_handshake(1'b1);
+    reset_in_handshake(0);
+    reset_in_handshake(0);
+    reset_in_handshake(1);
     core_start("after the handshakes");
-    reset_in_handshake(1'b1);
+    reset_in_handshake(1);
+    core_start("both resets in a handshake");
+    reset_in_handshake(2);
     core_start("end");
     wait_blocks(2);
 
@@ -360,12 +388,14 @@ module tb_probe;
     end
     $display("%0d flushes found jobs of the closing window", flush_checks);
     $display("%0d rst_core_n falls with a write enable high, %0d clk_core cycles checked in reset", reset_checks, reset_low_checks);
-    $display("%0d rst_cfg_n falls and %0d rst_core_n falls with the acknowledge synchronizer at 1", ack_cfg_checks, ack_core_checks);
+    $display("%0d rst_cfg_n falls, %0d rst_core_n falls and %0d falls of both with the acknowledge synchronizer at 1", ack_cfg_checks,
+             ack_core_checks, ack_both_checks);
     if (flush_checks == 0) fail("no flush found a job of the closing window");
     if (reset_checks < 2) fail("fewer than two rst_core_n falls with a write enable high");
     if (reset_low_checks == 0) fail("no clk_core cycle checked in reset");
     if (ack_cfg_checks == 0) fail("no rst_cfg_n fall with the acknowledge synchronizer at 1");
     if (ack_core_checks == 0) fail("no rst_core_n fall with the acknowledge synchronizer at 1");
+    if (ack_both_checks == 0) fail("no fall of both resets with the acknowledge synchronizer at 1");
     if (fails == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", fails);
     $finish;

@@ -271,10 +271,10 @@ module chan_cfg_tb;
   always @(posedge rst_core_n)
     last_core_rise = $realtime;
 
-  // cfg_ack and cfg_rdata move only at clk_cfg edges, except when a reset clears them
+  // cfg_ack and cfg_rdata move only at clk_cfg edges, except when rst_cfg_n clears them
   always @(cfg_ack) begin
-    if ($realtime != last_cfg_edge && rst_cfg_n && !(cfg_ack === 1'b0 && !rst_core_n))
-      fail($sformatf("cfg_ack changed to %b away from a clk_cfg edge", cfg_ack));
+    if ($realtime != last_cfg_edge && rst_cfg_n)
+      fail($sformatf("cfg_ack changed to %b away from a clk_cfg edge%s", cfg_ack, rst_core_n ? "" : ", with rst_core_n low"));
     if (cfg_ack)
       ack_rise_time = $realtime;
   end
@@ -299,13 +299,6 @@ module chan_cfg_tb;
       fail("cfg_rdata changed without a rising cfg_ack");
   end
 
-  // rst_core_n clears cfg_ack at once, so no clk_cfg edge after its fall can see cfg_ack rise
-  always @(negedge rst_core_n) begin
-    #0.1;
-    if ($realtime > 1.0 && cfg_ack !== 1'b0)
-      fail("cfg_ack still high 0.1 ns after rst_core_n fell");
-  end
-
   // From the third clk_cfg edge of a core reset on, cfg_ack is low
   always @(posedge clk_cfg) begin
     #1;
@@ -313,12 +306,23 @@ module chan_cfg_tb;
       fail($sformatf("cfg_ack high %0d clk_cfg edges into a core reset", cfg_edges_in_core_reset));
   end
 
-  // After rst_core_n falls, cfg_ack rises only for an access that the core acknowledged after the reset ended
+  // In a core reset cfg_ack can rise only at the first or second clk_cfg edge, for an access whose acknowledge the
+  // core raised before the reset. After the reset it rises only for an access that the core acknowledged after it.
   bit core_acked_since_reset = 1'b1;
+  bit acked_at_core_fall = 1'b0;
+  bit ack_level_now = 1'b0;
   bit ack_at_edge = 1'b0;
+  int acks_in_core_reset = 0;
 
-  always @(negedge rst_core_n)
+  always @(posedge clk_core) begin
+    #0.01;
+    ack_level_now = rst_core_sync_n && ack_level === 1'b1;
+  end
+
+  always @(negedge rst_core_n) begin
+    acked_at_core_fall = ack_level_now;
     core_acked_since_reset = 1'b0;
+  end
 
   always @(posedge clk_core) begin
     if (rst_core_n && rst_core_sync_n && ack_level)
@@ -331,10 +335,17 @@ module chan_cfg_tb;
     core_low = !rst_core_n;
     core_acked = core_acked_since_reset;
     #0.5;
-    if (cfg_ack && !ack_at_edge && core_low)
-      fail($sformatf("cfg_ack rose at clk_cfg edge %0d of a core reset", cfg_edges_in_core_reset));
-    else if (cfg_ack && !ack_at_edge && !core_acked)
+    if (cfg_ack && !ack_at_edge && core_low) begin
+      if (cfg_edges_in_core_reset >= 3)
+        fail($sformatf("cfg_ack rose at clk_cfg edge %0d of a core reset", cfg_edges_in_core_reset));
+      else if (!acked_at_core_fall)
+        fail($sformatf("cfg_ack rose at clk_cfg edge %0d of a core reset with no acknowledge from the core before the reset",
+                       cfg_edges_in_core_reset));
+      else
+        acks_in_core_reset++;
+    end else if (cfg_ack && !ack_at_edge && !core_acked) begin
       fail("cfg_ack rose after a core reset before the core acknowledged an access");
+    end
     ack_at_edge = cfg_ack;
   end
 
@@ -345,11 +356,17 @@ module chan_cfg_tb;
       fail("core outputs not at reset values in a core reset");
   end
 
-  // Either reset clears the acknowledge synchronizer at once
+  // The acknowledge synchronizer clears at once when both resets are asserted. Neither reset alone clears it,
+  // since no asynchronous clear may reach the request registers and cfg_ack while the other domain runs.
+  bit ack_seen_at_fall;
+
   always @(negedge rst_core_n or negedge rst_cfg_n) begin
+    ack_seen_at_fall = u_cfg.ack_seen === 1'b1;
     #0.1;
-    if ($realtime > 1.0 && u_cfg.ack_seen !== 1'b0)
-      fail("acknowledge synchronizer not cleared as a reset falls");
+    if ($realtime > 1.0 && !rst_core_n && !rst_cfg_n && u_cfg.ack_seen !== 1'b0)
+      fail("acknowledge synchronizer not cleared as both resets are asserted");
+    else if ($realtime > 1.0 && ack_seen_at_fall && (rst_core_n ^ rst_cfg_n) && u_cfg.ack_seen !== 1'b1)
+      fail($sformatf("acknowledge synchronizer cleared as %s fell alone", rst_core_n ? "rst_cfg_n" : "rst_core_n"));
   end
 
   // rst_cfg_n clears cfg_ack and cfg_rdata at once and keeps them clear
@@ -1155,7 +1172,13 @@ module chan_cfg_tb;
       fork
         checked_access(1'b0, ADDR_COEF0 + 8'(i), 32'h0, 0);
         begin
-          #(rnd_range(0, 5) * 2.0 * CFG_HALF + offset_ns(1000, 38000));
+          // The first fall comes just after cfg_ack rises, with the acknowledge synchronizer at 1
+          if (i == 0) begin
+            @(posedge cfg_ack);
+            #0.5;
+          end else begin
+            #(rnd_range(0, 5) * 2.0 * CFG_HALF + offset_ns(1000, 38000));
+          end
           rst_core_n = 1'b0;
           rst_cfg_n = 1'b0;
           rst_ft_n = 1'b0;
@@ -1255,6 +1278,7 @@ module chan_cfg_tb;
     $display("FIGURE entry_cycles_min %0d", entry_cycles_min);
     $display("FIGURE entry_cycles_max %0d", entry_cycles_max);
     $display("FIGURE acks_before_core_reset %0d", acks_before_reset);
+    $display("FIGURE acks_in_core_reset %0d", acks_in_core_reset);
     $display("FIGURE ft_checks %0d", ft_checks);
     if (acks_before_reset == 0)
       fail("no acknowledge met a core reset: the reset timing misses its window");
