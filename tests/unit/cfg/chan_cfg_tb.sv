@@ -1164,6 +1164,66 @@ module chan_cfg_tb;
       @(posedge clk_ft);
   endtask
 
+  // rdata_hold loads on access and on entry_done, and takes no reset. A core reset reaches the flops of chan_regs
+  // at slightly different times, so at every clk_core cycle of the test below each mix of req_sync, req_taken and
+  // trk_rd_req at their reset values and at their present values is forced for 0.1 ns, and neither load enable may
+  // rise. The reset values are read in the first core reset.
+  logic [2:0] arrival_reset_value;         // {req_sync, req_taken, trk_rd_req} in a core reset
+  bit         arrival_checks_on = 1'b0;
+  int         arrival_checks = 0;
+
+  function automatic string arrival_names(logic [2:0] mask);
+    string names;
+    names = "";
+    if (mask[2]) names = "req_sync";
+    if (mask[1]) names = {names, names == "" ? "" : " and ", "req_taken"};
+    if (mask[0]) names = {names, names == "" ? "" : " and ", "trk_rd_req"};
+    return names;
+  endfunction
+
+  always @(negedge clk_core) begin
+    logic [2:0] present;
+    logic [2:0] mixed;
+    if (arrival_checks_on && rst_core_sync_n && u_regs.access === 1'b0 && u_regs.entry_done === 1'b0) begin
+      present = {u_regs.req_sync, u_regs.req_taken, u_regs.trk_rd_req};
+      for (int mask = 1; mask < 8; mask++) begin
+        mixed = (present & ~3'(mask)) | (arrival_reset_value & 3'(mask));
+        force u_regs.req_sync = mixed[2];
+        force u_regs.req_taken = mixed[1];
+        force u_regs.trk_rd_req = mixed[0];
+        #0.1;
+        if (u_regs.access !== 1'b0 || u_regs.entry_done !== 1'b0)
+          fail($sformatf("the core reset reaching %s first raises a load enable of rdata_hold (req_sync, req_taken, trk_rd_req %b, then %b)",
+                         arrival_names(3'(mask)), present, mixed));
+        force u_regs.req_sync = present[2];
+        force u_regs.req_taken = present[1];
+        force u_regs.trk_rd_req = present[0];
+        #0.01;
+        release u_regs.req_sync;
+        release u_regs.req_taken;
+        release u_regs.trk_rd_req;
+        arrival_checks++;
+      end
+    end
+  end
+
+  task automatic test_reset_arrival();
+    $display("test reset_arrival");
+    arrival_checks_on = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      case (i % 4)
+        0: read_check(ADDR_COEF0 + 8'(rnd_range(0, 7)));
+        1: read_check(ADDR_TRK_ENTRY);
+        2: write_reg(ADDR_TRK_ID, rnd());
+        default: read_check(ADDR_CTRL);
+      endcase
+    end
+    arrival_checks_on = 1'b0;
+    $display("FIGURE reset_arrival_checks %0d", arrival_checks);
+    if (arrival_checks == 0)
+      fail("no reset arrival was checked");
+  endtask
+
   // All three resets at once in mid-transfer, at their minimum lengths
   task automatic test_all_resets();
     $display("test all_resets");
@@ -1197,6 +1257,12 @@ module chan_cfg_tb;
   endtask
 
   // MAIN
+  string only_test;
+
+  function automatic bit selected(string name);
+    return only_test == "" || only_test == name;
+  endfunction
+
   initial begin
     real phase_core;
     real phase_cfg;
@@ -1241,36 +1307,45 @@ module chan_cfg_tb;
     #(CORE_RESET - 1.0);
     if (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0 || ft_out !== '0 || coef !== {8{16'h7fff}} || ctrl_enable !== 1'b1)
       fail("outputs not at reset values during the first reset");
+    arrival_reset_value = {u_regs.req_sync, u_regs.req_taken, u_regs.trk_rd_req};
     #(1.0 + 0.0002);
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     rst_ft_n = 1'b1;
     cfg_cycle();
 
-    test_reset_values();
-    test_fields();
-    test_entry_reads();
-    test_status();
-    test_errors();
-    test_drop_sweep();
-    test_core_reset_transfer();
-    test_core_reset_sweep();
-    test_core_reset_idle();
-    test_cfg_reset_transfer();
-    test_cfg_reset_idle();
-    test_cfg_reset_request();
-    fork
-      test_ft_reset();
-      begin
-        repeat (20)
-          read_check(8'(rnd_range(0, 18)));
-      end
-    join
-    test_all_resets();
-    wait_tracker_ready();
-    read_all();
+    // +only=NAME runs the named test alone after the first reset, and skips the checks of the whole run
+    if (!$value$plusargs("only=%s", only_test))
+      only_test = "";
+    if (selected("reset_values")) test_reset_values();
+    if (selected("fields")) test_fields();
+    if (selected("entry_reads")) test_entry_reads();
+    if (selected("status")) test_status();
+    if (selected("errors")) test_errors();
+    if (selected("drop_sweep")) test_drop_sweep();
+    if (selected("core_reset_transfer")) test_core_reset_transfer();
+    if (selected("core_reset_sweep")) test_core_reset_sweep();
+    if (selected("core_reset_idle")) test_core_reset_idle();
+    if (selected("cfg_reset_transfer")) test_cfg_reset_transfer();
+    if (selected("cfg_reset_idle")) test_cfg_reset_idle();
+    if (selected("cfg_reset_request")) test_cfg_reset_request();
+    if (selected("ft_reset")) begin
+      fork
+        test_ft_reset();
+        begin
+          repeat (20)
+            read_check(8'(rnd_range(0, 18)));
+        end
+      join
+    end
+    if (selected("reset_arrival")) test_reset_arrival();
+    if (selected("all_resets")) test_all_resets();
+    if (only_test == "") begin
+      wait_tracker_ready();
+      read_all();
+    end
 
-    if (ft_checks < 1000)
+    if (only_test == "" && ft_checks < 1000)
       fail("too few feed-through checks");
     $display("FIGURE accesses %0d", access_count);
     $display("FIGURE ack_cycles_min %0d", ack_cycles_min);
@@ -1280,7 +1355,7 @@ module chan_cfg_tb;
     $display("FIGURE acks_before_core_reset %0d", acks_before_reset);
     $display("FIGURE acks_in_core_reset %0d", acks_in_core_reset);
     $display("FIGURE ft_checks %0d", ft_checks);
-    if (acks_before_reset == 0)
+    if (only_test == "" && acks_before_reset == 0)
       fail("no acknowledge met a core reset: the reset timing misses its window");
     if (error_count == 0) begin
       $display("BENCH PASS");

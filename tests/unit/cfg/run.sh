@@ -6,6 +6,7 @@ build=${BUILD_DIR:-$root/build/unit_cfg}
 rtl=${RTL_DIR:-$root/rtl}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 seeds=${SEEDS:-1 2 3 4 5 6}
+# TEST names one test of the bench to run alone
 # REVISION: 1 for the base, 2 for the ECO revision, 3 for the third revision (RTL_DIR names that revision's copy)
 revision=${REVISION:-1}
 defines=(-DFUNCTIONAL -DUNIT_DELAY= -DREVISION="$revision")
@@ -36,7 +37,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 for seed in $seeds; do
   log="$build/seed_$seed.log"
   result=0
-  "$build/obj/Vchan_cfg_tb" +seed="$seed" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$log" 2>&1 || result=$?
+  "$build/obj/Vchan_cfg_tb" +seed="$seed" +verilator+seed+"$seed" +verilator+rand+reset+2 ${TEST:+"+only=$TEST"} > "$log" 2>&1 || result=$?
   if [ "$result" -eq 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -q "^ERROR\|BENCH FAIL" "$log"; then
     echo "seed $seed: pass ($(grep -c '^test ' "$log") tests, $(grep 'FIGURE ack_cycles' "$log" | tr '\n' ' '))"
   else
@@ -56,7 +57,7 @@ if [ "${FOUR_STATE:-1}" = "1" ]; then
     echo "four-state seed 7: FAIL (SIM_FOUR_STATE names no simulator)"
     status=1
   else
-    $SIM_FOUR_STATE "$build/four_state.f" chan_cfg_tb 7 +seed=7 > "$log" 2>&1 || result=$?
+    $SIM_FOUR_STATE "$build/four_state.f" chan_cfg_tb 7 +seed=7 ${TEST:+"+only=$TEST"} > "$log" 2>&1 || result=$?
     if [ "$result" -eq 0 ] && grep -qx "BENCH PASS" "$log" && ! grep -q "^ERROR\|BENCH FAIL" "$log"; then
       echo "four-state seed 7: pass"
     else
