@@ -899,6 +899,7 @@ module chan_cfg_tb;
 
   task automatic test_core_reset_sweep();
     realtime fall_time;
+    realtime release_time;
     $display("test core_reset_sweep");
     for (int point = 0; point < 96; point++) begin
       logic [7:0] addr;
@@ -922,13 +923,15 @@ module chan_cfg_tb;
           fall_time = $realtime;
           #(CORE_RESET);
           rst_core_n = 1'b1;
+          release_time = $realtime;
           reads_at_release = stub_reads;
         end
       join
       while (!rst_core_n)
         cfg_cycle();
-      // An acknowledge after the fall belongs to the access performed again after the reset
-      if (ack_rise_time > fall_time) begin
+      // An acknowledge after the reset belongs to the access performed again after it. One in the reset
+      // belongs to the access before it, and the monitors check its edge and its data.
+      if (ack_rise_time > release_time) begin
         acks_after_core_reset++;
         if (addr == ADDR_TRK_ENTRY && stub_reads <= reads_at_release)
           fail("TRK_ENTRY acknowledged after a core reset without a tracker read after the reset");
