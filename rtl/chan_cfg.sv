@@ -19,7 +19,7 @@ module chan_cfg (
 );
 
   logic core_rst_n;
-  logic ack_rst_n;
+  logic state_rst_n;          // asserted only while both resets are
   logic core_ready;
   logic ack_seen;
   logic load;
@@ -40,17 +40,21 @@ module chan_cfg (
     .rst_out_n (core_rst_n)
   );
 
+  // The request state and the acknowledge synchronizer clear at once only while both resets are asserted.
+  // rst_core_n alone clears them at a clk_cfg edge through core_ready, and rst_cfg_n alone leaves them running,
+  // so no asynchronous clear reaches cfg_ack's next state while the host samples it.
+  assign state_rst_n = rst_n | core_rst_n;
+
   chan_sync u_core_ready_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (state_rst_n),
     .d     (rst_core_n),
     .q     (core_ready)
   );
 
   // CORE REQUEST
-  // A request is taken at the first edge that sees it while rst_n is high, and is performed once, also when the host
-  // drops it, because req_core stays high until the core's acknowledge is seen.
-  // These registers take the core reset and not rst_cfg_n, so a request performed before rst_cfg_n is not taken again.
+  // A request is taken at the first edge that sees it while rst_n and core_ready are high, and is performed once,
+  // also when the host drops it, because req_core stays high until the core's acknowledge is seen.
   // rst_n falls between edges, so take reaches one flop at any edge (req_core, or req_wait while the acknowledge
   // before is still seen), held sets one edge after the take, and the request registers load whenever the port is
   // idle. A take at the edge where rst_n falls is then whole or none.
@@ -59,8 +63,10 @@ module chan_cfg (
   assign take = load & rst_n;
   assign ack_done = req_core & ack_seen;
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  always_ff @(posedge clk or negedge state_rst_n) begin
+    if (!state_rst_n)
+      req_core <= 1'b0;
+    else if (!core_ready)
       req_core <= 1'b0;
     else if (req_core)
       req_core <= ~ack_seen;
@@ -68,30 +74,37 @@ module chan_cfg (
       req_core <= (take | req_wait) & ~ack_seen;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  always_ff @(posedge clk or negedge state_rst_n) begin
+    if (!state_rst_n)
+      req_wait <= 1'b0;
+    else if (!core_ready)
       req_wait <= 1'b0;
     else
       req_wait <= (take | req_wait) & ack_seen;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  always_ff @(posedge clk or negedge state_rst_n) begin
+    if (!state_rst_n)
+      busy_last <= 1'b0;
+    else if (!core_ready)
       busy_last <= 1'b0;
     else
       busy_last <= busy;
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  always_ff @(posedge clk or negedge state_rst_n) begin
+    if (!state_rst_n)
+      held <= 1'b0;
+    else if (!core_ready)
       held <= 1'b0;
     else
       held <= cfg_req & (held | (busy & ~busy_last));
   end
 
-  // The reset values make a read of ID, so a core edge between this reset and the core's own can only read ID
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // The core is in reset from the fall of rst_core_n to past the clear by core_ready, and out of reset again
+  // before core_ready rises, so the request registers need no clear. Their reset values make a read of ID.
+  always_ff @(posedge clk or negedge state_rst_n) begin
+    if (!state_rst_n) begin
       req_we <= 1'b0;
       req_addr <= 8'h00;
       req_wdata <= 16'h0000;
@@ -103,25 +116,22 @@ module chan_cfg (
   end
 
   // ACKNOWLEDGE SYNCHRONIZER
-  // The core reset clears it at once, so cfg_ack cannot rise at a clk_cfg edge after rst_core_n falls.
-  assign ack_rst_n = rst_n & core_rst_n;
-
   chan_sync u_ack_sync (
     .clk   (clk),
-    .rst_n (ack_rst_n),
+    .rst_n (state_rst_n),
     .d     (ack_level),
     .q     (ack_seen)
   );
 
   // ACKNOWLEDGE AND READ DATA
   // cfg_ack rises when the core's acknowledge of a request that the host still holds is seen, and again after
-  // rst_cfg_n for a request already acknowledged and still held. Either reset clears it at once, so it cannot
-  // rise at a clk_cfg edge that the core reset's clear of the request registers reaches.
+  // rst_cfg_n for a request already acknowledged and still held. After rst_core_n falls it can still rise at the
+  // first two edges for an acknowledge already in the synchronizer, and core_ready holds it low from the third.
   assign ack_next = core_ready & cfg_req & (cfg_ack | (held & (~busy | ack_done)));
   assign ack_rise = ack_next & ~cfg_ack;
 
-  always_ff @(posedge clk or negedge ack_rst_n) begin
-    if (!ack_rst_n)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
       cfg_ack <= 1'b0;
     else
       cfg_ack <= ack_next;

@@ -61,9 +61,10 @@ module chan_regs #(
   assign read_entry = ~cfg_we & (cfg_addr == ADDR_TRK_ENTRY);
   assign entry_done = trk_rd_req & trk_rd_done;
 
+  // req_taken resets to its taken state, so the reset's arrival can only lower access and never loads rdata_hold
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      req_taken <= 1'b0;
+      req_taken <= 1'b1;
     else
       req_taken <= req_sync & (req_taken | access);
   end
