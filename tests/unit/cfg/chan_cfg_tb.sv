@@ -1,7 +1,14 @@
 `timescale 1ns/100fs
 
+// REVISION is 1 for the base, 2 for the ECO revision and 3 for the third revision. REGS_ECO is defined for 2 and 3,
+// whose chan_regs holds HYST at 0x10 and OVRN at 0x11.
+`ifndef REVISION
+`define REVISION 1
+`endif
+
 module chan_cfg_tb;
 
+  localparam int     REVISION    = `REVISION;
   localparam int     N_LANES     = 6;
   localparam real    CORE_HALF   = 4.8075;     // clk_core 9.615 ns
   localparam real    CFG_HALF    = 20.0;       // clk_cfg 40 ns
@@ -60,6 +67,7 @@ module chan_cfg_tb;
   logic [9:0]   trk_rd_id;
   logic         trk_rd_done;
   logic [31:0]  trk_rd_data;
+  logic [3:0]   hyst_margin;
 
   // FEED-THROUGH
   logic [128:0] ft_in = '0;
@@ -106,6 +114,11 @@ module chan_cfg_tb;
     .trk_rd_id    (trk_rd_id),
     .trk_rd_done  (trk_rd_done),
     .trk_rd_data  (trk_rd_data)
+`ifdef REGS_ECO
+    ,
+    .hyst_margin  (hyst_margin),
+    .dsp_overrun  (1'b0)
+`endif
   );
 
   chan_cfg u_cfg (
@@ -174,6 +187,7 @@ module chan_cfg_tb;
     logic [127:0] coef;
     logic [15:0]  drops;
     logic [15:0]  bad_ops;
+    logic [3:0]   hyst;
   } model_t;
 
   model_t model;
@@ -186,6 +200,7 @@ module chan_cfg_tb;
     value.coef = {8{16'h7fff}};
     value.drops = 16'h0;
     value.bad_ops = 16'h0;
+    value.hyst = 4'h0;
     return value;
   endfunction
 
@@ -197,7 +212,7 @@ module chan_cfg_tb;
     logic [31:0] value;
     value = 32'h0;
     case (addr)
-      ADDR_ID:        value = {16'h4743, 8'h01, 8'(N_LANES)};
+      ADDR_ID:        value = {16'h4743, 8'(REVISION), 8'(N_LANES)};
       ADDR_CTRL:      value = {31'h0, state.ctrl};
       ADDR_STATUS:    value = {24'h0, status_block, 3'h0, trk_ready};
       ADDR_ERRORS:    value = {state.bad_ops, state.drops};
@@ -205,6 +220,9 @@ module chan_cfg_tb;
       ADDR_TRK_ENTRY: value = stub_last;
       default:        value = 32'h0;
     endcase
+    // OVRN at 0x11 reads 0, since dsp_overrun is tied low here
+    if (REVISION >= 2 && addr == ADDR_RSVD0)
+      value = {28'h0, state.hyst};
     if (addr[7:3] == 5'b00001)
       value = {16'h0, state.coef[{addr[2:0], 4'h0} +: 16]};
     return value;
@@ -219,6 +237,8 @@ module chan_cfg_tb;
       value.trk_id = data[9:0];
     if (addr[7:3] == 5'b00001)
       value.coef[{addr[2:0], 4'h0} +: 16] = data[15:0];
+    if (REVISION >= 2 && addr == ADDR_RSVD0)
+      value.hyst = data[3:0];
     if (addr == ADDR_ERRORS) begin
       value.drops = 16'h0;
       value.bad_ops = 16'h0;
@@ -251,10 +271,10 @@ module chan_cfg_tb;
   always @(posedge rst_core_n)
     last_core_rise = $realtime;
 
-  // cfg_ack and cfg_rdata move only at clk_cfg edges, except when a reset clears them
+  // cfg_ack and cfg_rdata move only at clk_cfg edges, except when rst_cfg_n clears them
   always @(cfg_ack) begin
-    if ($realtime != last_cfg_edge && rst_cfg_n && !(cfg_ack === 1'b0 && !rst_core_n))
-      fail($sformatf("cfg_ack changed to %b away from a clk_cfg edge", cfg_ack));
+    if ($realtime != last_cfg_edge && rst_cfg_n)
+      fail($sformatf("cfg_ack changed to %b away from a clk_cfg edge%s", cfg_ack, rst_core_n ? "" : ", with rst_core_n low"));
     if (cfg_ack)
       ack_rise_time = $realtime;
   end
@@ -279,13 +299,6 @@ module chan_cfg_tb;
       fail("cfg_rdata changed without a rising cfg_ack");
   end
 
-  // rst_core_n clears cfg_ack at once, so no clk_cfg edge after its fall can see cfg_ack rise
-  always @(negedge rst_core_n) begin
-    #0.1;
-    if ($realtime > 1.0 && cfg_ack !== 1'b0)
-      fail("cfg_ack still high 0.1 ns after rst_core_n fell");
-  end
-
   // From the third clk_cfg edge of a core reset on, cfg_ack is low
   always @(posedge clk_cfg) begin
     #1;
@@ -293,12 +306,23 @@ module chan_cfg_tb;
       fail($sformatf("cfg_ack high %0d clk_cfg edges into a core reset", cfg_edges_in_core_reset));
   end
 
-  // After rst_core_n falls, cfg_ack rises only for an access that the core acknowledged after the reset ended
+  // In a core reset cfg_ack can rise only at the first or second clk_cfg edge, for an access whose acknowledge the
+  // core raised before the reset. After the reset it rises only for an access that the core acknowledged after it.
   bit core_acked_since_reset = 1'b1;
+  bit acked_at_core_fall = 1'b0;
+  bit ack_level_now = 1'b0;
   bit ack_at_edge = 1'b0;
+  int acks_in_core_reset = 0;
 
-  always @(negedge rst_core_n)
+  always @(posedge clk_core) begin
+    #0.01;
+    ack_level_now = rst_core_sync_n && ack_level === 1'b1;
+  end
+
+  always @(negedge rst_core_n) begin
+    acked_at_core_fall = ack_level_now;
     core_acked_since_reset = 1'b0;
+  end
 
   always @(posedge clk_core) begin
     if (rst_core_n && rst_core_sync_n && ack_level)
@@ -311,10 +335,17 @@ module chan_cfg_tb;
     core_low = !rst_core_n;
     core_acked = core_acked_since_reset;
     #0.5;
-    if (cfg_ack && !ack_at_edge && core_low)
-      fail($sformatf("cfg_ack rose at clk_cfg edge %0d of a core reset", cfg_edges_in_core_reset));
-    else if (cfg_ack && !ack_at_edge && !core_acked)
+    if (cfg_ack && !ack_at_edge && core_low) begin
+      if (cfg_edges_in_core_reset >= 3)
+        fail($sformatf("cfg_ack rose at clk_cfg edge %0d of a core reset", cfg_edges_in_core_reset));
+      else if (!acked_at_core_fall)
+        fail($sformatf("cfg_ack rose at clk_cfg edge %0d of a core reset with no acknowledge from the core before the reset",
+                       cfg_edges_in_core_reset));
+      else
+        acks_in_core_reset++;
+    end else if (cfg_ack && !ack_at_edge && !core_acked) begin
       fail("cfg_ack rose after a core reset before the core acknowledged an access");
+    end
     ack_at_edge = cfg_ack;
   end
 
@@ -325,11 +356,17 @@ module chan_cfg_tb;
       fail("core outputs not at reset values in a core reset");
   end
 
-  // Either reset clears the acknowledge synchronizer at once
+  // The acknowledge synchronizer clears at once when both resets are asserted. Neither reset alone clears it,
+  // since no asynchronous clear may reach the request registers and cfg_ack while the other domain runs.
+  bit ack_seen_at_fall;
+
   always @(negedge rst_core_n or negedge rst_cfg_n) begin
+    ack_seen_at_fall = u_cfg.ack_seen === 1'b1;
     #0.1;
-    if ($realtime > 1.0 && u_cfg.ack_seen !== 1'b0)
-      fail("acknowledge synchronizer not cleared as a reset falls");
+    if ($realtime > 1.0 && !rst_core_n && !rst_cfg_n && u_cfg.ack_seen !== 1'b0)
+      fail("acknowledge synchronizer not cleared as both resets are asserted");
+    else if ($realtime > 1.0 && ack_seen_at_fall && (rst_core_n ^ rst_cfg_n) && u_cfg.ack_seen !== 1'b1)
+      fail($sformatf("acknowledge synchronizer cleared as %s fell alone", rst_core_n ? "rst_cfg_n" : "rst_core_n"));
   end
 
   // rst_cfg_n clears cfg_ack and cfg_rdata at once and keeps them clear
@@ -581,6 +618,10 @@ module chan_cfg_tb;
         fail($sformatf("coef %h, expected %h", coef, model.coef));
       if (ctrl_enable !== model.ctrl)
         fail("ctrl_enable differs from CTRL[0]");
+`ifdef REGS_ECO
+      if (hyst_margin !== model.hyst)
+        fail("hyst_margin differs from HYST[3:0]");
+`endif
     end
   endtask
 
@@ -858,6 +899,7 @@ module chan_cfg_tb;
 
   task automatic test_core_reset_sweep();
     realtime fall_time;
+    realtime release_time;
     $display("test core_reset_sweep");
     for (int point = 0; point < 96; point++) begin
       logic [7:0] addr;
@@ -881,13 +923,15 @@ module chan_cfg_tb;
           fall_time = $realtime;
           #(CORE_RESET);
           rst_core_n = 1'b1;
+          release_time = $realtime;
           reads_at_release = stub_reads;
         end
       join
       while (!rst_core_n)
         cfg_cycle();
-      // An acknowledge after the fall belongs to the access performed again after the reset
-      if (ack_rise_time > fall_time) begin
+      // An acknowledge after the reset belongs to the access performed again after it. One in the reset
+      // belongs to the access before it, and the monitors check its edge and its data.
+      if (ack_rise_time > release_time) begin
         acks_after_core_reset++;
         if (addr == ADDR_TRK_ENTRY && stub_reads <= reads_at_release)
           fail("TRK_ENTRY acknowledged after a core reset without a tracker read after the reset");
@@ -998,6 +1042,117 @@ module chan_cfg_tb;
     end
   endtask
 
+  // A request raised after clk_cfg edge 1, 2 or 3 of rst_cfg_n and held, from an idle port. No request is taken
+  // while the port's reset (rst_cfg_sync_n) is asserted, its release included, and the core performs nothing.
+  // The held request is taken at the first clk_cfg edge after the port's reset ends, then performed once and
+  // acknowledged with its own data.
+  int requests_in_cfg_reset = 0;
+
+  function automatic string access_word(logic we);
+    if (we)
+      return "write";
+    return "read";
+  endfunction
+
+  task automatic watch_cfg_reset_take(input int raise_edge, input logic [7:0] addr, input logic we,
+                                      input logic ctrl_before, input logic [127:0] coef_before, input int reads_before);
+    bit port_reset;
+    bit taken_early;
+    bit core_early;
+    bit decided;
+    int edges;
+    taken_early = 1'b0;
+    core_early = 1'b0;
+    decided = 1'b0;
+    edges = 0;
+    while (!decided && edges < 400) begin
+      @(posedge clk_cfg);
+      port_reset = !rst_cfg_sync_n;
+      edges++;
+      #0.5;
+      if (port_reset) begin
+        if (req_core && !taken_early) begin
+          fail($sformatf("the %s of %h raised after clk_cfg edge %0d of rst_cfg_n was taken %0d edges later, while the port's reset is asserted",
+                         access_word(we), addr, raise_edge, edges));
+          taken_early = 1'b1;
+        end
+      end else begin
+        // First edge after the port's reset ended
+        if (!req_core && !taken_early)
+          fail($sformatf("the %s of %h held across rst_cfg_n was not taken at the first clk_cfg edge after the port's reset ended",
+                         access_word(we), addr));
+        decided = 1'b1;
+      end
+      if (port_reset && !core_early) begin
+        if (ctrl_enable !== ctrl_before || coef !== coef_before) begin
+          fail($sformatf("the core performed the write of %h during rst_cfg_n", addr));
+          core_early = 1'b1;
+        end
+        if (stub_reads != reads_before) begin
+          fail("a TRK_ENTRY read raised during rst_cfg_n took its tracker slot during the reset");
+          core_early = 1'b1;
+        end
+      end
+    end
+    if (!decided)
+      fail("rst_cfg_sync_n did not rise");
+  endtask
+
+  task automatic test_cfg_reset_request();
+    $display("test cfg_reset_request");
+    for (int i = 0; i < 36; i++) begin
+      logic [7:0]   addr;
+      logic         we;
+      logic [31:0]  wdata;
+      logic         ctrl_before;
+      logic [127:0] coef_before;
+      int           reads_before;
+      int           raise_edge;
+      real          low_ns;
+      set_distinct_values();
+      wait_tracker_ready();
+      case (i % 6)
+        0: begin we = 1'b1; addr = ADDR_CTRL; wdata = {31'(rnd()), 1'b1}; end
+        1: begin we = 1'b1; addr = ADDR_COEF0 + 8'(rnd_range(0, 7)); wdata = {16'(rnd()), 1'b0, 15'(rnd())}; end
+        2: begin we = 1'b0; addr = ADDR_CTRL; wdata = rnd(); end
+        3: begin we = 1'b0; addr = ADDR_TRK_ENTRY; wdata = rnd(); end
+        4: begin we = 1'b1; addr = ADDR_TRK_ID; wdata = rnd(); end
+        default: begin we = 1'b0; addr = ADDR_COEF0 + 8'(rnd_range(0, 7)); wdata = rnd(); end
+      endcase
+      #(offset_ns(1000, 38000));
+      rst_cfg_n = 1'b0;
+      raise_edge = rnd_range(1, 3);
+      // At most 24 clk_cfg cycles low, so that the acknowledge comes within ACK_TIMEOUT of the raise
+      low_ns = CFG_RESET + rnd_range(0, 800);
+      ctrl_before = ctrl_enable;
+      coef_before = coef;
+      reads_before = stub_reads;
+      fork
+        begin
+          #(low_ns);
+          rst_cfg_n = 1'b1;
+        end
+        begin
+          repeat (raise_edge)
+            @(posedge clk_cfg);
+          #1;
+          requests_in_cfg_reset++;
+          checked_access(we, addr, wdata, rnd_range(0, 2));
+        end
+        begin
+          repeat (raise_edge)
+            @(posedge clk_cfg);
+          #1;
+          watch_cfg_reset_take(raise_edge, addr, we, ctrl_before, coef_before, reads_before);
+        end
+      join
+      if (addr == ADDR_TRK_ENTRY && stub_reads != reads_before + 1)
+        fail($sformatf("%0d tracker reads for one TRK_ENTRY read raised during rst_cfg_n", stub_reads - reads_before));
+      read_named();
+    end
+    $display("FIGURE requests_in_cfg_reset %0d", requests_in_cfg_reset);
+  endtask
+
   task automatic test_ft_reset();
     $display("test ft_reset");
     for (int i = 0; i < 24; i++) begin
@@ -1012,6 +1167,66 @@ module chan_cfg_tb;
       @(posedge clk_ft);
   endtask
 
+  // rdata_hold loads on access and on entry_done, and takes no reset. A core reset reaches the flops of chan_regs
+  // at slightly different times, so at every clk_core cycle of the test below each mix of req_sync, req_taken and
+  // trk_rd_req at their reset values and at their present values is forced for 0.1 ns, and neither load enable may
+  // rise. The reset values are read in the first core reset.
+  logic [2:0] arrival_reset_value;         // {req_sync, req_taken, trk_rd_req} in a core reset
+  bit         arrival_checks_on = 1'b0;
+  int         arrival_checks = 0;
+
+  function automatic string arrival_names(logic [2:0] mask);
+    string names;
+    names = "";
+    if (mask[2]) names = "req_sync";
+    if (mask[1]) names = {names, names == "" ? "" : " and ", "req_taken"};
+    if (mask[0]) names = {names, names == "" ? "" : " and ", "trk_rd_req"};
+    return names;
+  endfunction
+
+  always @(negedge clk_core) begin
+    logic [2:0] present;
+    logic [2:0] mixed;
+    if (arrival_checks_on && rst_core_sync_n && u_regs.access === 1'b0 && u_regs.entry_done === 1'b0) begin
+      present = {u_regs.req_sync, u_regs.req_taken, u_regs.trk_rd_req};
+      for (int mask = 1; mask < 8; mask++) begin
+        mixed = (present & ~3'(mask)) | (arrival_reset_value & 3'(mask));
+        force u_regs.req_sync = mixed[2];
+        force u_regs.req_taken = mixed[1];
+        force u_regs.trk_rd_req = mixed[0];
+        #0.1;
+        if (u_regs.access !== 1'b0 || u_regs.entry_done !== 1'b0)
+          fail($sformatf("the core reset reaching %s first raises a load enable of rdata_hold (req_sync, req_taken, trk_rd_req %b, then %b)",
+                         arrival_names(3'(mask)), present, mixed));
+        force u_regs.req_sync = present[2];
+        force u_regs.req_taken = present[1];
+        force u_regs.trk_rd_req = present[0];
+        #0.01;
+        release u_regs.req_sync;
+        release u_regs.req_taken;
+        release u_regs.trk_rd_req;
+        arrival_checks++;
+      end
+    end
+  end
+
+  task automatic test_reset_arrival();
+    $display("test reset_arrival");
+    arrival_checks_on = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      case (i % 4)
+        0: read_check(ADDR_COEF0 + 8'(rnd_range(0, 7)));
+        1: read_check(ADDR_TRK_ENTRY);
+        2: write_reg(ADDR_TRK_ID, rnd());
+        default: read_check(ADDR_CTRL);
+      endcase
+    end
+    arrival_checks_on = 1'b0;
+    $display("FIGURE reset_arrival_checks %0d", arrival_checks);
+    if (arrival_checks == 0)
+      fail("no reset arrival was checked");
+  endtask
+
   // All three resets at once in mid-transfer, at their minimum lengths
   task automatic test_all_resets();
     $display("test all_resets");
@@ -1020,7 +1235,13 @@ module chan_cfg_tb;
       fork
         checked_access(1'b0, ADDR_COEF0 + 8'(i), 32'h0, 0);
         begin
-          #(rnd_range(0, 5) * 2.0 * CFG_HALF + offset_ns(1000, 38000));
+          // The first fall comes just after cfg_ack rises, with the acknowledge synchronizer at 1
+          if (i == 0) begin
+            @(posedge cfg_ack);
+            #0.5;
+          end else begin
+            #(rnd_range(0, 5) * 2.0 * CFG_HALF + offset_ns(1000, 38000));
+          end
           rst_core_n = 1'b0;
           rst_cfg_n = 1'b0;
           rst_ft_n = 1'b0;
@@ -1039,6 +1260,12 @@ module chan_cfg_tb;
   endtask
 
   // MAIN
+  string only_test;
+
+  function automatic bit selected(string name);
+    return only_test == "" || only_test == name;
+  endfunction
+
   initial begin
     real phase_core;
     real phase_cfg;
@@ -1083,35 +1310,45 @@ module chan_cfg_tb;
     #(CORE_RESET - 1.0);
     if (cfg_ack !== 1'b0 || cfg_rdata !== 32'h0 || ft_out !== '0 || coef !== {8{16'h7fff}} || ctrl_enable !== 1'b1)
       fail("outputs not at reset values during the first reset");
+    arrival_reset_value = {u_regs.req_sync, u_regs.req_taken, u_regs.trk_rd_req};
     #(1.0 + 0.0002);
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     rst_ft_n = 1'b1;
     cfg_cycle();
 
-    test_reset_values();
-    test_fields();
-    test_entry_reads();
-    test_status();
-    test_errors();
-    test_drop_sweep();
-    test_core_reset_transfer();
-    test_core_reset_sweep();
-    test_core_reset_idle();
-    test_cfg_reset_transfer();
-    test_cfg_reset_idle();
-    fork
-      test_ft_reset();
-      begin
-        repeat (20)
-          read_check(8'(rnd_range(0, 18)));
-      end
-    join
-    test_all_resets();
-    wait_tracker_ready();
-    read_all();
+    // +only=NAME runs the named test alone after the first reset, and skips the checks of the whole run
+    if (!$value$plusargs("only=%s", only_test))
+      only_test = "";
+    if (selected("reset_values")) test_reset_values();
+    if (selected("fields")) test_fields();
+    if (selected("entry_reads")) test_entry_reads();
+    if (selected("status")) test_status();
+    if (selected("errors")) test_errors();
+    if (selected("drop_sweep")) test_drop_sweep();
+    if (selected("core_reset_transfer")) test_core_reset_transfer();
+    if (selected("core_reset_sweep")) test_core_reset_sweep();
+    if (selected("core_reset_idle")) test_core_reset_idle();
+    if (selected("cfg_reset_transfer")) test_cfg_reset_transfer();
+    if (selected("cfg_reset_idle")) test_cfg_reset_idle();
+    if (selected("cfg_reset_request")) test_cfg_reset_request();
+    if (selected("ft_reset")) begin
+      fork
+        test_ft_reset();
+        begin
+          repeat (20)
+            read_check(8'(rnd_range(0, 18)));
+        end
+      join
+    end
+    if (selected("reset_arrival")) test_reset_arrival();
+    if (selected("all_resets")) test_all_resets();
+    if (only_test == "") begin
+      wait_tracker_ready();
+      read_all();
+    end
 
-    if (ft_checks < 1000)
+    if (only_test == "" && ft_checks < 1000)
       fail("too few feed-through checks");
     $display("FIGURE accesses %0d", access_count);
     $display("FIGURE ack_cycles_min %0d", ack_cycles_min);
@@ -1119,8 +1356,9 @@ module chan_cfg_tb;
     $display("FIGURE entry_cycles_min %0d", entry_cycles_min);
     $display("FIGURE entry_cycles_max %0d", entry_cycles_max);
     $display("FIGURE acks_before_core_reset %0d", acks_before_reset);
+    $display("FIGURE acks_in_core_reset %0d", acks_in_core_reset);
     $display("FIGURE ft_checks %0d", ft_checks);
-    if (acks_before_reset == 0)
+    if (only_test == "" && acks_before_reset == 0)
       fail("no acknowledge met a core reset: the reset timing misses its window");
     if (error_count == 0) begin
       $display("BENCH PASS");
