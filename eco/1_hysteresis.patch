@@ -18,7 +18,7 @@
    localparam logic [4:0]  COEF_PAGE      = 5'b00001;    // COEF0 to COEF7 at 0x08 to 0x0F
    localparam logic [15:0] COEF_RESET     = 16'h7fff;
    localparam logic [31:0] ID_VALUE       = {16'h4743, 8'h01, 8'(N_LANES)};
-@@ -102,6 +104,7 @@
+@@ -103,6 +105,7 @@
        ADDR_STATUS: read_value = {24'h0, status_block, 3'h0, trk_ready};
        ADDR_ERRORS: read_value = {bad_op_count, drop_count};
        ADDR_TRK_ID: read_value = {22'h0, trk_id};
@@ -26,7 +26,7 @@
        default:     read_value = 32'h0;
      endcase
      if (cfg_addr[7:3] == COEF_PAGE)
-@@ -132,6 +135,13 @@
+@@ -133,6 +136,13 @@
    end
  
    always_ff @(posedge clk or negedge rst_n) begin

@@ -31,7 +31,7 @@
  
    // REQUEST SYNCHRONIZER
    chan_sync u_req_sync (
-@@ -105,6 +109,7 @@
+@@ -106,6 +110,7 @@
        ADDR_ERRORS: read_value = {bad_op_count, drop_count};
        ADDR_TRK_ID: read_value = {22'h0, trk_id};
        ADDR_HYST:   read_value = {28'h0, hyst_margin};
@@ -39,7 +39,7 @@
        default:     read_value = 32'h0;
      endcase
      if (cfg_addr[7:3] == COEF_PAGE)
-@@ -154,6 +159,17 @@
+@@ -155,6 +160,17 @@
  
    assign coef = coef_word;
  
