@@ -480,7 +480,7 @@ S     FFT256B, B4, B5, feed-through channel, B6, B7, TRK1       R0; TRK1 MY
 * FRM and FFT512 sit at the west end of the band beside the sample pins, 60 um apart, with their port-0 pins facing each other across a gap that holds no cells.
   The transform's logic fills the band around them, and the crossbar, the lanes, dispatch and the output fill the band to the east, with no macro between the lanes and the output pins.
 * Neighbors in a row stand 31.74 um apart, which leaves the feed-through channel 126.96 um wide (x 1,547.90 to 1,674.86 um, inside the middle third).
-  A soft blockage 40 um deep keeps logic out of each gap's mouth on the band side.
+  A partial blockage over each gap's whole length holds its cells to 30% of the gap's area, which leaves room for the write registers at the port-0 pins of the two macros beside it and for the SRAM clock drivers (``flow/macros.tcl``).
 * The feed-through registers are fenced into the channel inside the rows, stage 1 at row N and stage 2 at row S, and the fence holds nothing else but the clock drivers of B1 and B6, whose clk0 pins face the edge channels next to it.
 * Row N macro tops lie 0.8 um above a multiple of 6.9 um, and so do row S macro tops, within 0.2 um.
 * Pins: ``smp_``, ``cfg_``, ``scan_``, ``test_mode``, ``rst_core_n``, ``clk_cfg`` and ``rst_cfg_n`` on the west edge, and ``rpt_`` and ``out_`` on the east edge, all on met3 within the band's height (y 470.00 to 1,233.36 um).

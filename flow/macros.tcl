@@ -145,12 +145,16 @@ place_at $frm $core_lx $band_y MY
 place_at $fft512 [expr {$core_lx + [width_of $frm] + $band_gap}] $band_y R0
 
 # BLOCKAGES
-proc blockage {lx ly ux uy soft} {
+# A soft blockage with a density below 100% is partial: the placer fills its area to that density at most.
+proc blockage {lx ly ux uy soft {density 100}} {
     set dbu [[ord::get_db_block] getDefUnits]
     set area [odb::dbBlockage_create [ord::get_db_block] [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
         [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]]
     if {$soft} {
         $area setSoft
+        if {$density < 100} {
+            $area setMaxDensity $density
+        }
     }
 }
 
@@ -166,8 +170,11 @@ foreach box $placed {
 }
 
 # Gaps between neighbours in an edge row carry the side pins' wires between the band and the edge channel.
-# A soft blockage 40 um deep keeps logic out of each gap's mouth on the band side, where those wires leave it.
-set mouth 40.0
+# A partial blockage over each gap's whole length holds its cells to 30% of its area. The cells that belong there
+# are the write registers at the port-0 pins of the two macros beside it (about 40 flops each) and the SRAM clock
+# drivers, about 2,500 um2 of the gap's 12,600. Run 40's gaps held 1,521 cells, lane and transform logic among
+# them, and global route overflowed by 4,394 tracks, most of it on met2 along the gaps.
+set gap_density 30
 foreach first $placed {
     lassign $first a a_lx a_ly a_ux a_uy
     foreach second $placed {
@@ -178,10 +185,8 @@ foreach first $placed {
         if {$gap <= 0.0 || $gap > $row_gap + 1.0 || $overlap_uy <= $overlap_ly} {
             continue
         }
-        if {$overlap_ly > $band_uy - 1.0} {
-            blockage $a_ux $overlap_ly $b_lx [expr {$overlap_ly + $mouth}] 1
-        } elseif {$overlap_uy < $band_ly + 1.0} {
-            blockage $a_ux [expr {$overlap_uy - $mouth}] $b_lx $overlap_uy 1
+        if {$overlap_ly > $band_uy - 1.0 || $overlap_uy < $band_ly + 1.0} {
+            blockage $a_ux $overlap_ly $b_lx $overlap_uy 1 $gap_density
         }
     }
 }
