@@ -143,5 +143,14 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 report_design_area > $::env(REPORT_DIR)/3_place_area.rpt
 
+# PARTIAL BLOCKAGES
+# The row gaps' density bound (flow/macros.tcl) has served placement. OpenROAD's DEF reader refuses a blockage that is
+# both soft and partial, and sign-off and extraction read the DEF, so the gaps keep a plain soft blockage from here on.
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+        $blockage setMaxDensity 0
+    }
+}
+
 write_db $::env(OUT_DB)
 write_def [file rootname $::env(OUT_DB)].def
