@@ -253,7 +253,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 free_scan_enable
 estimate_parasitics -placement
+# The repair of the tree sizes its cells against the clock-path limit in force, so it keeps the build's 0.200 ns.
+# Under the SDC's 0.250 ns it took weak cells as delays, and 197 tree nets read over 0.200 ns on placement estimates
+# (run 40), some of them over 0.250 ns once routed; with the build's limit none did, and the latency spread at the
+# sinks fell from 0.199 to 0.125 ns.
+set_max_transition 0.200 -clock_path [all_clocks]
 repair_clock_tree -max_skew 0.150 -max_slew 0.120
+read_sdc $::env(FUNC_SDC)
+free_scan_enable
 estimate_parasitics -placement
 repair_design
 # Setup is repaired at ss and hold at ff; 0.1 ns of margin on each covers the routed wires to come.
