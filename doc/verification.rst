@@ -184,11 +184,12 @@ On the RTL of ``8db6cc3``, before the register port change, all 4 seeds of all t
 Dense bench
 -----------
 
-``make dense-miss`` runs ``tests/top/dense`` on the base's RTL.
-The bench opens ids on consecutive steps of window 1's sweep (Specification, Sweep) before the feed, 307 ids from step 717 and 768 ids from step 466, sends no report after them, feeds case ``tones`` at one sample every two clocks with ``out_ready`` high, and counts the beats of blocks 1 to 11.
-It fails when a block has fewer beats than open ids.
-At L = 47 and Q = 52 it fails in both runs (254, then 284 beats of 307; 598 to 630 of 768), and ``make dense-miss`` passes only when it fails in exactly that way, so the known miss of Specification, Size and sizing, Worst placement, stays in ``make test``.
-``make dense-mend`` runs the same bench on a copy of ``rtl/`` with L = 272 and Q = 385 (``tests/cases/sizing/mend_lead_depth.patch``), where every block gets all its beats.
+``make dense`` runs ``tests/top/dense`` on the RTL of the base, the ECO revision and the third revision.
+The bench opens a set of ids before the feed, sends no report after them, feeds one sample every two clocks with ``out_ready`` high, and checks blocks 1 to 11.
+It fails when a block has a beat of an id that is not open, a second beat of an id, a number of beats other than the open ids (at most 128 x N_LANES), or no beat of an open id.
+The 28 runs of ``tests/top/dense/run.sh`` take 128 x N_LANES ids at each lane count from 2 to 7: ids on consecutive steps of window 1's sweep (Specification, Sweep) from the step that puts them last in the window and from step 0, random sets (a linear congruential shuffle with seeds 1 to 3), and contiguous ids.
+At 6 lanes they also take 307 ids on consecutive steps and 960 random ids, of which 768 are due in each block.
+On the RTL before the sweep of open entries 17 of the 28 runs fail, for example ``block 1 has 254 beats, due 307`` (6 lanes) and ``block 1 has 250 beats, due 256`` (2 lanes); on the present RTL all 28 pass in each revision.
 
 Probe bench
 -----------
@@ -325,7 +326,7 @@ Test command
 It starts two makes side by side:
 
 * The flow make (``-j3``) runs ``test-flow`` (the early check, the layout checks, both equivalence proofs and ``make check-floorplan`` on the base), ``make measure-bad`` and ``make check-floorplan-bad``.
-* The other make (``-j4``) runs ``test-function``, ``test-eco-bench``, ``test-eco3-bench``, ``dispatch-after``, ``test-model`` and the remaining checks of the project: ``xcheck``, ``unit-tests``, ``bad-copies``, ``mutant-proofs``, ``gate-copies-check``, ``eco-diff-copies-check``, ``dispatch-before``, ``dispatch-unit``, ``mutant-proofs-eco3``, ``top-tests``, ``dense-miss``, ``dense-mend``, ``probe`` and ``probe-bad``.
+* The other make (``-j4``) runs ``test-function``, ``test-eco-bench``, ``test-eco3-bench``, ``dispatch-after``, ``test-model`` and the remaining checks of the project: ``xcheck``, ``unit-tests``, ``bad-copies``, ``mutant-proofs``, ``gate-copies-check``, ``eco-diff-copies-check``, ``dispatch-before``, ``dispatch-unit``, ``mutant-proofs-eco3``, ``top-tests``, ``dense``, ``probe`` and ``probe-bad``.
 
 ``make test-checks`` runs the same checks of the project alone.
 ``make scan-flush-bad`` runs in ``make signoff``, with the base's checks, and not in CI.
@@ -385,9 +386,9 @@ The checks marked CI run in ``make test``, and ``make measure-bad`` builds the b
      - the ECO revision's RTL with the third revision's bench patch, built in ``build/eco3_before``
      - ``dropped jobs waited while a free lane stood idle``; no pattern with fewer drops than the model's third-revision count, and more in each pattern that drops jobs
    * - Dense bench (CI)
-     - ``make dense-miss``, ``make dense-mend``
-     - the RTL at L = 47 and Q = 52, where the worst placements are not served; it passes on a copy at L = 272 and Q = 385
-     - ``BENCH FAIL: block 1 has 254 beats, due 307`` and ``block ... has ... beats, due 768``
+     - ``make dense``
+     - the RTL before the sweep of open entries (commit 91b174b), where 17 of the 28 runs fail
+     - ``BENCH FAIL: block 1 has 254 beats, due 307``, ``BENCH FAIL: open id 1 has no beat in block 1``
    * - Model check of the hand-off views
      - ``make views``, ``make views-bad``
      - the model as written, an exceptions file that sets nothing, a model with ``clk_core``'s ``max_transition`` at 1.0 ns and ``clk_ft``'s removed (``tests/cases/views/clock_pin_limits.py``), and a model whose setup arc from ``rst_core_n`` to ``clk_cfg`` has no falling constraint (``tests/cases/views/drop_constraint.py``)
@@ -456,7 +457,7 @@ Bench and mutants:
 * The register port bench (``tests/top/cfgdrop``) reads signals inside ``chan_regs`` to count the core's accesses, so it runs only in ``make top-tests`` and not in sign-off's bench check or on a netlist.
   It drops TRK_ENTRY reads only, with no report or sample traffic, and resets only ``rst_core_n``. Verilator runs it in two states, so an unknown ``cfg_ack`` is not seen.
 * With the start-order grant of ``chan_out`` the ECO revision drops no job in the pattern ``bursts`` (0,0,0,0 in the model and on the ECO revision's RTL), as the third revision, so that pattern cannot tell the two rules apart. ``make dispatch-before`` asks that no pattern drop fewer jobs on the ECO revision, that each pattern that drops jobs there drop more, and that the total be more (64 jobs against 12).
-* 768 open ids on the worst placements of the sweep order are not all served at L = 47 and Q = 52 (Specification, Size and sizing, Worst placement). ``make dense-miss`` holds that miss, and the model's tests hold it as strict xfails.
+* The dense bench sends no report after the opens. Each report or indirect read that meets the sweep on its memory can delay it by one clock (Specification, Size and sizing), and no run of ``make dense`` loads the sweep with reports at 128 x N_LANES open ids.
 * The tracker unit bench emulates the lanes and the output FIFO, so its S5 run checks dispatch against that model and not against the RTL of the lanes and ``chan_out``.
 * The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (Design review, Engineering changes, E1 and E4).
 * The idle-lane probe runs only in ``make dispatch-after`` and ``make dispatch-before``.
