@@ -1,7 +1,7 @@
 #!/bin/bash
 # Builds tb_dense.sv against one revision's RTL at each lane count of the run list and runs each set.
-# DENSE_DESIGN names the design.json whose file list gives the RTL (default: the base's design.json);
-# DENSE_BUILD is the build folder; DENSE_RUNS is a list of LANES:SET:COUNT:FIRST:SEED.
+# DENSE_DESIGN names the design.json whose file list gives the RTL (default: the base's design.json), or DENSE_RTL a
+# folder that holds the base's files; DENSE_BUILD is the build folder; DENSE_RUNS is a list of LANES:SET:COUNT:FIRST:SEED.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -10,7 +10,9 @@ build=${DENSE_BUILD:-$root/build/top_dense}
 cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 mkdir -p "$build"
 cd "$root"
-if ! files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design"); then
+if [ -n "${DENSE_RTL:-}" ]; then
+  files=$(python3 scripts/rtl_files.py | sed -e "s|rtl/|$DENSE_RTL/|g")
+elif ! files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design"); then
   echo "FAIL no file list in $design"
   exit 1
 fi
@@ -18,7 +20,7 @@ fi
 # Issue's worst kinds at each lane count: the latest consecutive steps, consecutive steps from step 0,
 # random sets and contiguous ids, each at 128 x N_LANES ids; and 307 ids on consecutive steps, and an overload
 runs=${DENSE_RUNS:-"6:steps:307:717:1 6:steps:768:466:1 6:steps:768:256:1 6:steps:768:0:1
-  6:random:768:0:1 6:random:768:0:2 6:random:768:0:3 6:contiguous:768:0:1 6:random:960:0:4
+  6:random:768:0:1 6:random:768:0:2 6:random:768:0:3 6:contiguous:768:0:1 6:contiguous:768:256:1 6:random:960:0:4
   2:random:256:0:1 2:random:256:0:2 2:random:256:0:3 2:contiguous:256:0:1 2:contiguous:256:300:1 2:steps:256:768:1
   3:steps:384:640:1 3:random:384:0:1 3:contiguous:384:100:1
   4:steps:512:512:1 4:random:512:0:1 4:contiguous:512:0:1
