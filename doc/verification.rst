@@ -187,9 +187,9 @@ Dense bench
 ``make dense`` runs ``tests/top/dense`` on the RTL of the base, the ECO revision and the third revision.
 The bench opens a set of ids before the feed, sends no report after them, feeds one sample every two clocks with ``out_ready`` high, and checks blocks 1 to 11.
 It fails when a block has a beat of an id that is not open, a second beat of an id, a number of beats other than the open ids (at most 128 x N_LANES), or no beat of an open id.
-The 28 runs of ``tests/top/dense/run.sh`` take 128 x N_LANES ids at each lane count from 2 to 7: ids on consecutive steps of window 1's sweep (Specification, Sweep) from the step that puts them last in the window and from step 0, random sets (a linear congruential shuffle with seeds 1 to 3), and contiguous ids.
+The 29 runs of ``tests/top/dense/run.sh`` take 128 x N_LANES ids at each lane count from 2 to 7: ids on consecutive steps of window 1's sweep (Specification, Sweep) from the step that puts them last in the window and from step 0, random sets (a linear congruential shuffle with seeds 1 to 3), and contiguous ids (at 6 lanes ids 0 to 767 and 256 to 1023, so each id is open in some run).
 At 6 lanes they also take 307 ids on consecutive steps and 960 random ids, of which 768 are due in each block.
-On the RTL before the sweep of open entries 17 of the 28 runs fail, for example ``block 1 has 254 beats, due 307`` (6 lanes) and ``block 1 has 250 beats, due 256`` (2 lanes); on the present RTL all 28 pass in each revision.
+On the RTL before the sweep of open entries 17 of the first 28 runs fail, for example ``block 1 has 254 beats, due 307`` (6 lanes) and ``block 1 has 250 beats, due 256`` (2 lanes); on the present RTL all 29 pass.
 
 Probe bench
 -----------
