@@ -97,8 +97,8 @@ Rows R1 to R11 come from the first review and rows S1 to S6 from the second.
    * - S6
      - ``rst_core_n`` clears ``cfg_ack`` asynchronously while the host samples it.
      - serious
-     - ``rst_core_n`` reaches the ``clk_cfg`` side through two flops and clears it synchronously.
-     - register-port unit bench; bench run ``cfgreset``
+     - ``rst_core_n`` reaches the request registers and ``cfg_ack`` through the two flops of ``core_ready`` and clears them at a ``clk_cfg`` edge; ``cfg_ack`` is low from the third edge (Specification, Register port).
+     - register port unit bench (``cfg_ack`` moves only at ``clk_cfg`` edges outside ``rst_cfg_n``, and is low from the third edge of a core reset); ``tests/top/cfgdrop``; bench runs ``resets`` and ``cfgreset``
 
 Engineering changes
 -------------------
@@ -339,18 +339,18 @@ Rows M1 to M10 give its findings.
    * - M7
      - A request raised while ``rst_cfg_n`` is low is taken and performed before the reset ends, where the requirements ask that no port accept a transfer while the logic behind it is in reset.
      - minor
-     - None: Interface, Register port, states this behaviour, which the base had before the change (the core took ``cfg_req`` directly). It stands open.
-     - the reader's bench of ``chan_cfg`` (a CTRL write performed at 2,284 ns, ``rst_cfg_n`` released at 2,423 ns)
+     - No request is taken while the port's reset ``rst_n`` is asserted, and a request held through it is taken at the first ``clk_cfg`` edge after it (Specification, Register port).
+     - register port unit bench, test ``cfg_reset_request``; ``tests/top/cfgtake`` (a write of CTRL = 0 held through a 30 us ``rst_cfg_n`` with dispatch running, and TRK_ENTRY reads that take no tracker slot in the reset)
    * - M8
      - ``rst_core_n`` falling within the setup time of the ``clk_cfg`` edge at which ``cfg_ack`` would rise clears ``held``, ``req_open`` and ``ack_seen`` asynchronously into ``cfg_ack``'s next state, which can then resolve high after the reset fell.
      - minor
-     - Either reset clears ``cfg_ack`` at once (``chan_cfg``, commit 38272e9); Interface, Register port, says that ``cfg_ack`` falls at once.
-     - register port unit bench: ``cfg_ack`` low 0.1 ns after each fall of ``rst_core_n`` (fails on the previous ``chan_cfg``)
+     - ``rst_core_n`` alone clears the request registers and ``cfg_ack`` at a ``clk_cfg`` edge through ``core_ready``, and the asynchronous reset of the request state and the acknowledge synchronizer asserts only while both resets are; ``rst_cfg_n`` alone clears only ``cfg_ack`` and ``cfg_rdata`` at once (Specification, Register port).
+     - register port unit bench (the acknowledge synchronizer is not cleared as one reset falls alone, ``cfg_ack`` moves only at ``clk_cfg`` edges); ``tests/top/probe``
    * - M9
      - "Falls at the third ``clk_cfg`` edge at the latest" could be the fourth, where the core-ready synchronizer resolves high.
      - note
-     - Gone with M8: ``cfg_ack`` falls at once.
-     - as M8
+     - Interface, Register port, gives edge 3, or edge 4 when ``rst_core_n`` falls within a setup time of edge 1.
+     - register port unit bench and ``tests/top/cfgdrop`` check edge 3; a zero-delay run cannot show the late resolution
    * - M10
      - The header comments of ``tb/gibsons_chan_tb.sv`` still describe the round-robin grant.
      - note

@@ -101,7 +101,7 @@ The host raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stab
 The block performs the access and raises ``cfg_ack``, with ``cfg_rdata`` valid on a read.
 The host drops ``cfg_req``, and the block drops ``cfg_ack`` at the first ``clk_cfg`` edge at which ``cfg_req`` is low.
 The host raises ``cfg_req`` again only after ``cfg_ack`` is low.
-The block takes a request, and samples ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``, at the first ``clk_cfg`` edge at which ``cfg_req`` is high and the previous access has finished in the core.
+The block takes a request, and samples ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``, at the first ``clk_cfg`` edge at which ``cfg_req`` is high, the previous access has finished in the core and neither reset holds the port (below).
 At the rated clocks ``cfg_ack`` rises 3 ``clk_cfg`` cycles after the first edge at which ``cfg_req`` is high, and at most 7 for TRK_ENTRY, outside resets and the tracker clear.
 A request raised as soon as ``cfg_ack`` falls takes 4 cycles, and 6 or 7 for TRK_ENTRY, since the previous access is still finishing in the core.
 The register port's unit bench (``make unit-tests``) runs both kinds of request at the rated clocks and reports 3 to 4 cycles, and at most 7 for TRK_ENTRY (FIGURE ack_cycles and entry_cycles, counted there from the first edge as 1).
@@ -112,13 +112,15 @@ A request dropped before ``cfg_ack`` rises:
 * It gives no acknowledge.
 * The next request waits until that access has finished in the core, and is then performed and acknowledged with its own read data.
 
-Resets at the register port:
+Resets at the register port, with edge 1 the first ``clk_cfg`` edge after the reset input changes:
 
-* ``rst_core_n`` while ``cfg_ack`` is low: ``cfg_ack`` does not rise at a ``clk_cfg`` edge after ``rst_core_n`` falls, and stays low until the core leaves reset and performs a request again.
-* ``rst_core_n`` while ``cfg_ack`` is high: ``cfg_ack`` falls at once, and ``cfg_rdata`` keeps the value captured when ``cfg_ack`` rose.
+* ``rst_core_n`` alone: ``cfg_ack`` and ``cfg_rdata`` change only at rising ``clk_cfg`` edges. ``cfg_ack`` is low from edge 3 after ``rst_core_n`` falls, or from edge 4 when ``rst_core_n`` falls within a setup time of edge 1, and stays low until the core leaves reset and performs a request again.
+* Before that edge ``cfg_ack`` can still rise, at edge 1 or 2 (3 in the late case), only for an access that the core performed before the reset, and ``cfg_rdata`` then takes that access's read data. It falls by the bound above even while the host holds ``cfg_req``.
+* ``cfg_rdata`` keeps its value through a core reset until ``cfg_ack`` rises again.
 * After ``rst_core_n``, a request that the host still holds is performed again on the reset values, also when the core performed it before the reset, and ``cfg_ack`` rises for that access with its read data.
-* A request raised while ``rst_cfg_n`` is low is performed by the core and acknowledged after the reset.
-* ``rst_cfg_n``: ``cfg_ack`` and ``cfg_rdata`` clear. A core access already started completes once and is not repeated. If the host still holds ``cfg_req`` after the reset, ``cfg_ack`` rises again with the same read data.
+* ``rst_cfg_n``: ``cfg_ack`` and ``cfg_rdata`` clear at once and stay clear while ``rst_cfg_n`` is low.
+* No request is taken at a ``clk_cfg`` edge from the fall of ``rst_cfg_n`` up to edge 2 after its rise. A request that the host holds, or raises, in that time is taken at edge 3 after ``rst_cfg_n`` rises (edge 4 when ``rst_cfg_n`` rises within a setup time of edge 1), then performed once and acknowledged with its own read data. The core performs nothing for it while ``rst_cfg_n`` is low.
+* A request taken before ``rst_cfg_n`` fell completes once in the core and is not repeated. If the host still holds ``cfg_req`` after the reset, ``cfg_ack`` rises again with the same read data.
 
 Registers
 ---------

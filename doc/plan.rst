@@ -223,25 +223,31 @@ Register port
 
 The register port runs a four-phase handshake on ``clk_cfg``.
 ``chan_cfg`` holds the ``clk_cfg`` side and ``chan_regs`` the ``clk_core`` side.
-``chan_cfg`` takes a request at the first ``clk_cfg`` edge that sees ``cfg_req`` high and loads ``cfg_we``, ``cfg_addr`` and ``cfg_wdata[15:0]`` into the registers ``req_we``, ``req_addr`` and ``req_wdata``.
+``chan_cfg`` takes a request at the first ``clk_cfg`` edge that sees ``cfg_req`` high while the port's reset ``rst_n`` and the core's ``core_ready`` (below) allow it and no access is in flight.
+The registers ``req_we``, ``req_addr`` and ``req_wdata`` load ``cfg_we``, ``cfg_addr`` and ``cfg_wdata[15:0]`` at every edge at which the port is idle, and hold them from the take on.
 No register field is wider than 16 bits, so ``cfg_wdata[31:16]`` is not read.
 It then raises ``req_core``, the only request that crosses into ``clk_core``, where two flops synchronize it.
 On its rising edge ``chan_regs`` performs the access in one clock, holds the read data in a ``clk_core`` register and raises its acknowledge level ``ack_level``.
 The level is synchronized back by two ``clk_cfg`` flops.
-``req_core`` stays high until that acknowledge is seen, and a new ``req_core`` rises only when the synchronized acknowledge is low.
+``req_core`` stays high until that acknowledge is seen, and a new ``req_core`` rises only when the synchronized acknowledge is low. A request taken while it is still high waits in ``req_wait``.
 The handshake between ``chan_cfg`` and ``chan_regs`` is therefore four-phase as well, and every request taken is performed exactly once, also when the host drops it.
 ``cfg_ack`` rises at the edge at which the acknowledge is seen if the host still holds the request, and falls at the first edge at which ``cfg_req`` is low.
 A request dropped before that edge gets no acknowledge.
-``cfg_ack`` and ``cfg_rdata`` are ``clk_cfg`` registers, so ``cfg_ack`` rises only at a ``clk_cfg`` edge; either reset clears it at once.
+``cfg_ack`` and ``cfg_rdata`` are ``clk_cfg`` registers that only ``rst_n`` clears, so they change only at a ``clk_cfg`` edge while ``rst_cfg_n`` is high.
 ``cfg_rdata`` captures the held read data in the edge at which ``cfg_ack`` rises.
 
 ``rst_core_n`` enters ``clk_cfg`` twice:
 
-* Through a ``chan_rst_sync`` of its own, which clears the request registers, the acknowledge synchronizer and ``cfg_ack`` at once. ``cfg_ack`` therefore does not rise at a ``clk_cfg`` edge after ``rst_core_n`` falls, and a request that the host still holds is taken again after the reset. The reset values of ``req_we`` and ``req_addr`` make a read of ID, so a ``clk_core`` edge between this clear and the core's own reset can only perform a read of ID.
-* Through a two-flop synchronizer (``core_ready``) that holds ``cfg_ack`` low until the core has left reset.
+* Through a two-flop synchronizer (``core_ready``). While ``core_ready`` is low, ``req_core``, ``req_wait`` and ``held`` clear at each ``clk_cfg`` edge, no request is taken and ``cfg_ack`` is held low. ``core_ready`` is low from the second ``clk_cfg`` edge after ``rst_core_n`` falls, or the third when its first flop resolves late, so ``cfg_ack`` is low from the third edge, or the fourth. A request that the host still holds is taken again after the reset.
+* Through a ``chan_rst_sync`` of its own (``core_rst_n``). The asynchronous reset of the request registers, the acknowledge synchronizer and ``core_ready`` is the OR of ``core_rst_n`` and ``rst_n``, so it asserts only while both resets are asserted, as at power-up. In test mode it takes the two reset pins, which reset these flops when both are low.
 
-``rst_cfg_n`` clears ``cfg_ack``, ``cfg_rdata`` and the acknowledge synchronizer, but not the request registers.
-A request that the core has performed is therefore not taken again after ``rst_cfg_n``, and one in the crossing completes.
+An acknowledge already in the synchronizer when ``rst_core_n`` falls can still raise ``cfg_ack`` at the first two edges, for an access that the core performed before the reset.
+``cfg_rdata`` then takes that access's read data, because ``req_taken`` in ``chan_regs`` resets to its taken state and the reset's arrival cannot raise the load enable of ``rdata_hold``.
+The core is in reset from the fall of ``rst_core_n`` until after the clear, and leaves it before ``core_ready`` rises, so no ``clk_core`` edge sees a ``req_core`` from before the reset, and ``req_we``, ``req_addr`` and ``req_wdata`` need no clear. Their reset values make a read of ID.
+
+``rst_cfg_n`` clears ``cfg_ack`` and ``cfg_rdata`` through ``rst_n``, and no request is taken until ``rst_n`` is released, at the second ``clk_cfg`` edge after ``rst_cfg_n`` rises.
+It leaves the request registers and the acknowledge synchronizer running, so a request that the core has performed is not taken again after ``rst_cfg_n``, and one in the crossing completes.
+``rst_n`` falls between ``clk_cfg`` edges, so the take reaches one flop at any edge (``req_core``, or ``req_wait`` while the acknowledge before is still seen), and ``held`` sets one edge after the take. A take at the edge at which ``rst_n`` falls is then whole or none.
 Interface, Register port, gives the outcome of each reset at the port.
 An indirect tracker read (register TRK_ENTRY) takes one report slot of its memory (Interface, Reports), and returns its data within 10 ``clk_core`` clocks of the request reaching the tracker, outside the tracker clear.
 A read that reaches the tracker during the clear waits for it to end and returns 0.
@@ -280,7 +286,7 @@ rst_ft_n                40 ns            the feed-through registers clear and ``
 * The transform restarts and discards its first spectrum.
 * The lanes and the output FIFO empty.
 * The tracker entries close.
-* ``rpt_ready``, ``out_valid`` and ``cfg_ack`` stay low until the core is ready.
+* ``rpt_ready`` and ``out_valid`` stay low until the core is ready, and ``cfg_ack`` from the third ``clk_cfg`` edge after ``rst_core_n`` falls (Register port).
 * The core registers return to their reset values.
 
 160 ns is four ``clk_cfg`` cycles, which covers the two-flop synchronizer of ``rst_core_n`` into ``clk_cfg`` and the clear that follows.
@@ -682,7 +688,7 @@ RTL freeze
 
 ``rtl/`` was frozen as of commit 71462a9, and commit 90250f7 declares the freeze.
 From the freeze on, each change to ``rtl/`` names its reason in the commit message: a report, a review finding or a failing test.
-Three changes since then mend function defects in all three revisions, and the base is laid out again from them (run 40):
+Five changes since then mend function defects in all three revisions. The base is laid out again from the first three (run 40), and the layouts do not yet hold the last two:
 
 =======  ================================  ==========================================================================
 commit   unit                              change
@@ -690,6 +696,8 @@ commit   unit                              change
 b593e57  ``chan_out``, ``gibsons_chan``    results taken in the order of their jobs' starts (Output)
 4c43354  ``chan_cfg``, ``chan_regs``       the core request owned by ``chan_cfg``, with a full handshake (Register port)
 38272e9  ``chan_cfg``                      either reset clears ``cfg_ack`` at once (Register port)
+e05d832  ``chan_cfg``                      no request is taken while ``rst_n`` is asserted (Register port)
+5afef11  ``chan_cfg``, ``chan_regs``       ``rst_core_n`` clears the request state and ``cfg_ack`` at a ``clk_cfg`` edge, and ``req_taken`` resets to its taken state (Register port)
 =======  ================================  ==========================================================================
 
 Functional changes are patches applied to a copy (Engineering changes).

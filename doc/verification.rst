@@ -17,8 +17,8 @@ Sign-off's bench check runs the 12 runs that ``design.json`` lists: ``workload``
 The ``workload`` run is the sustained workload: it prints ``FIGURE block_cycles``, ``lanes`` and ``windows_per_block``, and its activity gives sign-off's power figure.
 The ``latency`` run prints ``FIGURE report_latency``.
 In every run the bench fails a ``cfg_ack`` that rises without ``cfg_req``, before the core leaves reset, or at the third or a later ``clk_cfg`` edge after ``rst_core_n`` falls.
-It has no dropped request, and it allows a rise at the first and second edge after ``rst_core_n`` falls, which Interface, Register port, no longer permits.
-``tb/gibsons_chan_tb.sv`` is a locked file, so dropped TRK_ENTRY reads and core resets in a handshake are tested at the ports by ``tests/top/cfgdrop`` (Register port bench).
+It has no dropped request, and it allows a rise at the first and second edge after ``rst_core_n`` falls, as Interface, Register port, does.
+``tb/gibsons_chan_tb.sv`` is a locked file, so dropped TRK_ENTRY reads and core resets in a handshake are tested at the ports by ``tests/top/cfgdrop`` (Register port bench), and requests raised while ``rst_cfg_n`` is low by ``tests/top/cfgtake`` (Register port reset bench).
 Sign-off's gatesim check runs the bench on the synthesized and the final netlist, and passes in runs 33, 34 and 35.
 
 Sign-off's bench, coverage and mutant figures:
@@ -122,7 +122,7 @@ Unit benches
      - Checks
    * - register port
      - ``tests/unit/cfg``
-     - the request and acknowledge handshake, each register read against the bench's model, each reset alone, the indirect tracker read and the feed-through stages, from random start states (6 seeds). TRK_ENTRY reads dropped after each of the 4 ``clk_cfg`` edges that follow the request, at 24 ``clk_core`` phases, with the next write checked in the core when ``cfg_ack`` rises. ``rst_core_n`` at 96 points 3.7 ns apart over the first 9 ``clk_cfg`` cycles of a request, with a monitor that fails a ``cfg_ack`` rise after ``rst_core_n`` falls before the core has acknowledged an access again
+     - the request and acknowledge handshake, each register read against the bench's model, each reset alone, the indirect tracker read and the feed-through stages, from random start states (6 seeds), on the base and on the ECO and third revisions' copies (``REVISION`` 2 and 3 add HYST and the revision field of ID). TRK_ENTRY reads dropped after each of the 4 ``clk_cfg`` edges that follow the request, at 24 ``clk_core`` phases, with the next write checked in the core when ``cfg_ack`` rises. ``rst_core_n`` at 96 points 3.7 ns apart over the first 9 ``clk_cfg`` cycles of a request, with monitors that fail a change of ``cfg_ack`` away from a ``clk_cfg`` edge outside ``rst_cfg_n``, ``cfg_ack`` high from the third edge of a core reset, a rise at its first two edges for an access that the core had not acknowledged before the reset, and a clear of the acknowledge synchronizer by one reset alone. Requests raised after edge 1, 2 or 3 of ``rst_cfg_n`` (``cfg_reset_request``), with ``req_core`` checked low while ``rst_cfg_sync_n`` is low and high at the first edge after. Each mix of ``req_sync``, ``req_taken`` and ``trk_rd_req`` at their reset values, forced for 0.1 ns in each ``clk_core`` cycle of 24 accesses, with both load enables of ``rdata_hold`` checked low (``reset_arrival``). ``TEST=NAME`` runs one test alone
    * - transform
      - ``tests/unit/fft``
      - resets the core in traffic and checks each memory enable of the transform and framer in reset
@@ -170,16 +170,39 @@ part                            checks
 dropped TRK_ENTRY reads         16 passes of TRK_ID written with an open burst's id, then a TRK_ENTRY read raised after edge c and dropped after edge c+1, c+2, c+3 or c+4; ``cfg_ack`` low up to the drop and at edge c+drop+1; exactly 1 tracker read for the dropped read
 the accesses after a drop       a write of TRK_ID or a coefficient raised after edge c+drop+1, then reads of the written register, TRK_ENTRY of an open entry and ID; each with its own data; exactly 1 core write for each host write
 core reset in a handshake       ``rst_core_n`` at 160 ns, falling at 97 points 3.7 ns apart over the first 9 ``clk_cfg`` cycles after a request is raised (reads of COEFn, TRK_ID, CTRL and TRK_ENTRY, writes of COEFn), after CTRL, TRK_ID and COEF0 to COEF7 are written with values other than their reset values; a request still held when the reset ends is acknowledged with the reset value, or leaves its write in place; every register is read back after the reset
-every ``cfg_ack`` rise          fails a rise while the host holds no request, before the core has performed the request held (for TRK_ENTRY, before the tracker word returned), or after ``rst_core_n`` falls and before the core performs an access after the reset
+every ``cfg_ack`` rise          fails a rise while the host holds no request, before the core has performed the request held (for TRK_ENTRY, before the tracker word returned), or after ``rst_core_n`` falls and before the core performs an access after the reset, except at the first two ``clk_cfg`` edges of the reset for a request that the core performed before it; a read so acknowledged must carry the value from before the reset
+every ``cfg_ack`` change        fails a change away from a rising ``clk_cfg`` edge, and ``cfg_ack`` high after the third ``clk_cfg`` edge after ``rst_core_n`` falls, before the core performs an access after the reset
 ==============================  ==============================================================================================
 
-On the RTL of ``8db6cc3``, before the register port change, all 4 seeds of all three revisions fail, with 72 to 104 failures in the drop part and 60 to 72 in the reset part, for example:
+On the RTL of ``8db6cc3``, before the register port change, all 4 seeds of all three revisions fail, with 72 to 104 failures in the drop part and none in the reset part, for example:
 
 * ``cfg_ack rose while the host holds no request``
 * ``cfg_ack rose for the write of address 0b before the core performed it``
 * ``TRK_ENTRY of an open entry after a read dropped after edge c+4: address 05 reads 00005ac5, expected 800000ca``
-* ``cfg_ack rose at clk_cfg edge 2 while rst_core_n is low``
-* ``read of 0f held over a core reset at 55.5 ns of its request: reads 00001908, reset value 00007fff``
+
+On the RTL of ``91b174b``, before ``rst_core_n`` cleared ``cfg_ack`` at a ``clk_cfg`` edge, all 4 seeds of all three revisions fail in the reset part alone, with 10 to 13 failures such as ``cfg_ack changed to 0 3.083 ns after the last clk_cfg edge, 0.000 ns after rst_core_n fell``.
+
+Register port reset bench
+-------------------------
+
+``make top-tests`` also runs ``tests/top/cfgtake`` on the RTL of the three revisions, with seeds 1 and 2.
+The clocks and the host are those of the register port bench.
+The bench opens 18 bursts with slew 0 and feeds random samples at one sample every two clocks with ``out_ready`` high, and asks for at least 34 beats in two blocks before the first reset.
+In each part ``rst_cfg_n`` falls with the port idle and the host raises a request after the next ``clk_cfg`` edge and holds it.
+A monitor fails an access that ``chan_regs`` performs (``u_regs.access``) or a tracker slot that it takes (a rise of ``u_regs.trk_rd_req``) while ``u_cfg.rst_n`` is low, and a take (a rise of ``u_cfg.req_core``) at any edge but the first after ``u_cfg.rst_n`` rises.
+
+==============================  ==============================================================================================
+part                            checks
+==============================  ==============================================================================================
+CTRL write in ``rst_cfg_n``     a write of CTRL = 0 raised in a 30 us ``rst_cfg_n``: at least 16 beats in the reset's last block, one core access after it, no beat in two blocks from three blocks after the acknowledge, and at least 34 beats in two blocks after CTRL = 1 is written again
+12 shorter resets               ``rst_cfg_n`` low 160 ns to 3.16 us with a read of CTRL, a TRK_ENTRY read of an open entry or a coefficient write raised in it: one core access, the read's data, and the written coefficient read back
+==============================  ==============================================================================================
+
+On the RTL of ``91b174b`` both seeds of all three revisions fail, for example:
+
+* ``chan_regs performed the write of 01 71.1 ns after rst_cfg_n fell, while the port's reset is asserted``
+* ``0 beats in the last block of rst_cfg_n for 18 open bursts: dispatch stopped during the reset``
+* ``a TRK_ENTRY read took its tracker slot 78.4 ns after rst_cfg_n fell, while the port's reset is asserted``
 
 Dense bench
 -----------
@@ -208,13 +231,13 @@ Read window, dropped jobs       no ``u_dispatch`` slot valid with ``slot_parity`
 Resets, ``rst_core_n``          ``write_en`` of ``u_butterfly512``, ``u_butterfly256`` and                  3 falls with a write enable high,
                                 ``u_butterfly128`` at 0 1 ns after ``rst_core_n`` falls, and at each        185 cycles in reset
                                 falling ``clk_core`` edge while it is low
-Register port, acknowledge      ``u_cfg.u_ack_sync.stage1`` and ``q`` at 0 1 ns after ``rst_cfg_n`` or      2 falls of each reset with ``q`` at 1
-                                ``rst_core_n`` falls
+Register port, acknowledge      ``u_cfg.u_ack_sync.stage1`` and ``q`` at 0 1 ns after both resets fall,      2 falls of each reset alone and 1 of
+                                and ``q`` still 1 1 ns after one reset falls alone with ``q`` at 1           both with ``q`` at 1 (commit 5afef11)
 ==============================  ==========================================================================  =====================================
 
 ``out_ready`` is low for three blocks from block 3 of the first run, so the lanes fill and jobs stay in the queue at the flushes.
 The core reset falls twice in traffic at a clock in which ``u_butterfly128.write_en`` is high.
-Each reset in a handshake falls 2 ns after a falling ``clk_cfg`` edge at which ``u_ack_sync.q`` is 1, during a read of ID.
+Each reset in a handshake (``rst_cfg_n`` alone twice, ``rst_core_n`` alone twice, then both) falls 2 ns after a falling ``clk_cfg`` edge at which ``u_ack_sync.q`` is 1, during a read of ID.
 The bench fails when a kind of check never fires, when fewer than two core resets fall with a write enable high, and on its 2 ms watchdog.
 It reads signals inside ``dut``, so it does not run on a netlist, and it is not an ``[[extra_bench]]`` of the sign-off configurations.
 Sign-off's mutant check builds each bench against a flattened copy of the design, in which these hierarchical names do not exist.
@@ -281,8 +304,8 @@ After the reset, each power-up of the mutant must act as one of the original, wi
      - Killed. The probe bench checks that no queue slot holds a job of the closed window in the clock after the flush (Specification, Read window), and fails with ``8 queue slots hold jobs of the closed window in the clock after the flush``. Sign-off's mutant check leaves it alive on the top's bench, and cannot build the probe bench (Probe bench).
      - ``make probe-bad`` (``dispatch_flush_clear.patch``)
    * - ``chan_sync.sv:11``, ``u_cfg.u_ack_sync``
-     - ``q`` never reset, so the synchronized acknowledge can stay high for one ``clk_cfg`` edge after a reset falls
-     - Killed. The register port unit bench checks that either reset clears the acknowledge synchronizer at once (Specification, Register port), and fails with ``acknowledge synchronizer not cleared as a reset falls``. Sign-off's mutant check leaves it alive on the top's bench. A core reset also clears the request registers, so only ``rst_cfg_n`` in the ``clk_cfg`` cycle in which the acknowledge is seen can show the change, and then it moves the fall of ``req_core``, not ``cfg_ack`` (read, not proved). The probe bench reads the synchronizer's flops and fails with ``acknowledge synchronizer holds 01 1 ns after rst_cfg_n fell`` on ``cfg_ack_sync_q_instance.patch``, which removes the reset of ``q`` in ``u_cfg.u_ack_sync`` alone and keeps the instance.
+     - ``q`` never reset, so the synchronized acknowledge can stay high for one ``clk_cfg`` edge after both resets fall
+     - Killed. The register port unit bench checks that both resets together clear the acknowledge synchronizer at once (Specification, Register port), and fails with ``acknowledge synchronizer not cleared as both resets are asserted``. Both resets also clear the request registers and ``cfg_ack``, so no port shows the change: on the RTL of commit 5afef11 sign-off's mutant check proves it equivalent (``signoff run signoff/gibsons_chan.toml --only coverage,mutants``: 27 of 30 caught, 16 of 20 in control, and its 7 survivors all among those of run 40). The probe bench reads the synchronizer's flops and fails with ``acknowledge synchronizer holds 01 1 ns after rst_core_n and rst_cfg_n fell`` on ``cfg_ack_sync_q_instance.patch``, which removes the reset of ``q`` in ``u_cfg.u_ack_sync`` alone and keeps the instance.
      - ``make bad-copies`` (``cfg_ack_sync_q.patch``), ``make probe-bad`` (``cfg_ack_sync_q_instance.patch``)
 
 Run 40's mutant check on the base kills 26 of 30 mutants (87%) and 15 of 20 in control (75%); runs 33 and 34, on the RTL before the mends of the output order and the register port, killed 28 of 30 and 15 of 20.
@@ -359,7 +382,11 @@ The checks marked CI run in ``make test``, and ``make measure-bad`` builds the b
    * - Register port bench (CI)
      - ``make top-tests``; the bad input is run by hand with ``CFGDROP_DESIGN``
      - the RTL of ``8db6cc3`` in a copy, with that commit's ``eco/*.patch`` and ``eco/eco3/*.patch`` for the ECO and third revisions
-     - ``cfg_ack rose for the write of address 0b before the core performed it``, ``cfg_ack rose at clk_cfg edge 2 while rst_core_n is low``, in all three revisions (Register port bench)
+     - ``cfg_ack rose for the write of address 0b before the core performed it`` on ``8db6cc3``, ``cfg_ack changed to 0 3.083 ns after the last clk_cfg edge`` on ``91b174b``, in all three revisions (Register port bench)
+   * - Register port reset bench (CI)
+     - ``make top-tests``; the bad input is run by hand with ``CFGTAKE_DESIGN``
+     - the RTL of ``91b174b`` in a copy, with its ``eco/*.patch`` and ``eco/eco3/*.patch`` for the ECO and third revisions
+     - ``0 beats in the last block of rst_cfg_n for 18 open bursts: dispatch stopped during the reset``, in all three revisions (Register port reset bench)
    * - Probe bench (CI)
      - ``make probe``, ``make probe-bad``
      - ``tests/cases/mutants/dispatch_flush_clear.patch``, ``lane_gate_en.patch``, ``butterfly128_write_en.patch``, ``cfg_ack_sync_q_instance.patch``
@@ -455,6 +482,8 @@ Bench and mutants:
   The top-level bench does not check the order of a burst's beats; ``tb/gibsons_chan_tb.sv`` is a locked file.
 * The register port bench (``tests/top/cfgdrop``) reads signals inside ``chan_regs`` to count the core's accesses, so it runs only in ``make top-tests`` and not in sign-off's bench check or on a netlist.
   It drops TRK_ENTRY reads only, with no report or sample traffic, and resets only ``rst_core_n``. Verilator runs it in two states, so an unknown ``cfg_ack`` is not seen.
+* The register port reset bench (``tests/top/cfgtake``) reads ``u_cfg`` and ``u_regs`` signals, so it too runs only in ``make top-tests``. It raises each request with the port idle, so a request in flight when ``rst_cfg_n`` falls is left to the unit bench and to the locked bench's ``resets`` and ``cfgreset`` runs.
+* A zero-delay run has no metastability and no skew of a reset tree. That ``rst_n`` falling at a ``clk_cfg`` edge takes a request whole or not at all rests on the structure of ``chan_cfg`` (Specification, Register port), read and not simulated. The unit test ``reset_arrival`` forces the mixes of a reset that reaches the flops of ``chan_regs`` at different times, and does not run on a netlist.
 * With the start-order grant of ``chan_out`` the ECO revision drops no job in the pattern ``bursts`` (0,0,0,0 in the model and on the ECO revision's RTL), as the third revision, so that pattern cannot tell the two rules apart. ``make dispatch-before`` asks that no pattern drop fewer jobs on the ECO revision, that each pattern that drops jobs there drop more, and that the total be more (64 jobs against 12).
 * 768 open ids on the worst placements of the sweep order are not all served at L = 47 and Q = 52 (Specification, Size and sizing, Worst placement). ``make dense-miss`` holds that miss, and the model's tests hold it as strict xfails.
 * The tracker unit bench emulates the lanes and the output FIFO, so its S5 run checks dispatch against that model and not against the RTL of the lanes and ``chan_out``.

@@ -39,8 +39,13 @@ Function defects of runs 33 to 35:
 
 - A burst's beats leave in block order after an output stall (`chan_out`, commit b593e57; `tests/top/stallorder`).
 - A TRK_ENTRY request dropped before its acknowledge gets none, and the next request waits for it (`chan_cfg`, commit 4c43354; `tests/top/cfgdrop`).
-- `cfg_ack` does not rise after `rst_core_n` falls, so no read data loaded during the reset's arrival reaches `cfg_rdata` (commits 4c43354 and 38272e9).
+- No read data loaded during the core reset's arrival reaches `cfg_rdata` (commits 4c43354 and 38272e9, and since 5afef11 through the reset value of `req_taken`).
 - Open: 768 open bursts are not all served in every block for the worst placements of their ids in the sweep order (`dispatch_worst_placement`; `make dense-miss`). The sizing that serves them (L = 272, Q = 385) takes the base to 116,810 cells and a die of 6.66 mm2, over the locked outline (runs 36 and 37; Specification, Size and sizing).
+
+Function defects of runs 40 to 42, mended in the RTL after them; the three layouts are not yet rebuilt from these commits:
+
+- No register request is taken while `rst_cfg_n` is low (`chan_cfg`, commit e05d832; `tests/top/cfgtake`).
+- `cfg_ack` moves only at `clk_cfg` edges: after `rst_core_n` falls it is low from the third edge, and a rise at the first two carries its own access's read data (`chan_cfg` and `chan_regs`, commit 5afef11; `tests/top/cfgdrop`).
 
 The items of `signoff/pending`:
 
