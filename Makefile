@@ -226,6 +226,16 @@ bad-copies: $(MACRO_LIBS)
 		"open id 940 has no beat in block 1" env DENSE_RTL=@RTL@ DENSE_BUILD=@BUILD@ DENSE_RUNS=6:contiguous:768:256:1 bash tests/top/dense/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/no_close_term tests/cases/overrun/no_close_term.patch \
 		"dsp_overrun 0 at the close of window" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=overrun bash tests/unit/tracker/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/trk_plan_without_room tests/cases/tracker/plan_without_room.patch \
+		"plan beyond the queue room" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=hold bash tests/unit/tracker/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/trk_group_skip_bit0 tests/cases/tracker/group_skip_bit0.patch \
+		"did not visit id" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=sets_random bash tests/unit/tracker/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/trk_tie_to_trk1 tests/cases/tracker/tie_to_trk1.patch \
+		"same open set in both memories and no report" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=sets_contiguous bash tests/unit/tracker/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/trk_margin_short tests/cases/tracker/margin_short.patch \
+		"with no room: first E0 at edge" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=hold bash tests/unit/tracker/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/trk_late_window_jobs tests/cases/tracker/late_window_jobs.patch \
+		"job_valid 1 job_lost 1, expected 0 1" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=late bash tests/unit/tracker/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/lane_gate_en tests/cases/mutants/lane_gate_en.patch \
 		"lane 2 holds nothing, and its clock ran" env LANES_QUICK=1 LANES_RTL=@RTL@ LANES_BUILD=@BUILD@ bash tests/unit/lanes/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/butterfly128_write_en tests/cases/mutants/butterfly128_write_en.patch \

@@ -50,7 +50,7 @@
  
    // To dispatch, from the E3 registers
    output logic        job_valid,
-@@ -477,6 +478,7 @@
+@@ -478,6 +479,7 @@
        .rst_n       (rst_n),
        .clearing    (clearing),
        .clear_addr  (clear_addr),
@@ -152,7 +152,7 @@
      .job_valid    (job_valid),
      .job_lost     (job_lost),
      .job_id       (job_id),
-@@ -309,7 +311,8 @@
+@@ -310,7 +312,8 @@
      .trk_rd_req   (trk_rd_req),
      .trk_rd_id    (trk_rd_id),
      .trk_rd_done  (trk_rd_done),

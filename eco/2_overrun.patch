@@ -59,7 +59,7 @@
    assign errors_clear = write_en & (cfg_addr == ADDR_ERRORS);
 --- a/rtl/gibsons_chan.sv
 +++ b/rtl/gibsons_chan.sv
-@@ -312,7 +312,8 @@
+@@ -313,7 +313,8 @@
      .trk_rd_id    (trk_rd_id),
      .trk_rd_done  (trk_rd_done),
      .trk_rd_data  (trk_rd_data),

@@ -316,7 +316,7 @@ module chan_dispatch #(
     if (!rst_n)
       dsp_overrun <= 1'b0;
     else
-      dsp_overrun <= drop | job_lost | (flush & old_waiting);
+      dsp_overrun <= drop | (job_lost & ctrl_enable) | (flush & old_waiting);
   end
 
   // CHECKS

@@ -38,7 +38,8 @@ module chan_tracker #(
   output logic [9:0]  upd_center,
   input  logic [$clog2(QUEUE_DEPTH + 1):0] queue_count,
   input  logic [2:0]  preload_room,
-  input  logic        open_parity
+  input  logic        open_parity,
+  input  logic        ctrl_enable
 );
 
   localparam logic [9:0] FIRST_STEP_POS = 10'(1024 - SWEEP_LEAD);
@@ -315,9 +316,9 @@ module chan_tracker #(
   assign plan_go = sweep_on & trk_ready & (room | ~may_hold | ~window_jobs | window_late);
 
   // Both memories issue in one clock when no job can take the queue's room: in window 0, in a late window,
-  // and when the queue is full and the entries left need every clock. Of two jobs that reach E3 together,
-  // TRK1's is lost.
-  assign dual = ~window_jobs | window_late | (~may_hold & ~room);
+  // and when the entries left need every clock and the queue is full or dispatch is disabled. Of two jobs
+  // that reach E3 together, TRK1's is lost.
+  assign dual = ~window_jobs | window_late | (~may_hold & (~room | ~ctrl_enable));
 
   // The earlier step of the two plans issues; a tie goes to TRK0, whose step is the even one
   assign issue[0] = plan_valid[0] & ~blocked[0] & (dual | ~plan_valid[1] | blocked[1] | (plan_key[0] <= plan_key[1]));

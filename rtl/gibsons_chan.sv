@@ -203,7 +203,8 @@ module gibsons_chan #(
     .upd_center   (upd_center),
     .queue_count  (queue_count),
     .preload_room (preload_room),
-    .open_parity  (open_parity)
+    .open_parity  (open_parity),
+    .ctrl_enable  (ctrl_enable)
   );
 
   chan_dispatch #(

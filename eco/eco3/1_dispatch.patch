@@ -208,7 +208,7 @@
    logic [N_LANES-1:0]       lane_start;
    logic [10*N_LANES-1:0]    lane_job_id;
    logic [10*N_LANES-1:0]    lane_job_base;
-@@ -228,6 +229,7 @@
+@@ -229,6 +230,7 @@
      .upd_open        (upd_open),
      .upd_center      (upd_center),
      .lane_ready      (lane_ready),
@@ -216,7 +216,7 @@
      .lane_start      (lane_start),
      .lane_job_id     (lane_job_id),
      .lane_job_base   (lane_job_base),
-@@ -255,6 +257,7 @@
+@@ -256,6 +258,7 @@
        .xbar_phase      (xbar_phase),
        .coef            (coef),
        .lane_ready      (lane_ready[lane]),

@@ -4,9 +4,7 @@ set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/unit_tracker}
 RTL_DIR=${RTL_DIR:-$ROOT/rtl}
-# idle_all runs only when named: with every id open and dispatch disabled, each window's sweep ends
-# 1 to 5 visits after the next window's first step on the present RTL, and the test fails.
-TESTS=${TESTS:-"hazards burst sets_contiguous sets_random sets_strided sets_all queue reads random sparse overrun hold late"}
+TESTS=${TESTS:-"hazards burst sets_contiguous sets_random sets_strided sets_all queue reads random sparse overrun hold late idle_all"}
 SEEDS=${SEEDS:-${SEED:-1}}
 JOBS=${VERILATOR_JOBS:-4}
 

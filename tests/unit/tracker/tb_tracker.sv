@@ -113,7 +113,8 @@ module tb_tracker;
     .upd_center   (upd_center),
     .queue_count  (queue_count),
     .preload_room (preload_room),
-    .open_parity  (open_parity)
+    .open_parity  (open_parity),
+    .ctrl_enable  (ctrl_enable)
   );
 
   chan_dispatch #(
@@ -815,7 +816,8 @@ module tb_tracker;
         preload = hist_room[index];
         next_window = (window & 1) != hist_parity[index];
 
-        // Both memories issue in one clock only when the sweep is not held and the queue has no room
+        // Both memories issue in one clock only when the sweep is not held and the queue has no room or
+        // dispatch is disabled (the bench changes ctrl_enable between windows only)
         if (next_mask == 2'b11 && !late_clock) begin
           in_flight = 2 + issued;
           if (next_window && in_flight < preload)
@@ -825,7 +827,7 @@ module tb_tracker;
           else
             to_queue = in_flight + 1;
           room = count + to_queue <= QUEUE_DEPTH;
-          if (may_hold || room)
+          if (may_hold || (room && ctrl_enable))
             fail($sformatf("window %0d: both memories issued at edge %0d, with remaining %0d + %0d <= %0d positions %s and the queue %s (count %0d, preload room %0d, in flight %0d)",
                            window, clock + 1, remaining, SWEEP_MARGIN, positions_left, may_hold ? "holding" : "not holding",
                            room ? "with room" : "full", count, preload, in_flight));
