@@ -168,12 +168,13 @@ Let c be the clock in which the transform emits the 1,018th position of spectrum
 
 * Window m, when one of its jobs is still not started then, in the queue or in a next-job register, sets the flag from edge c+3.
 * A job that finds the dispatch queue full at its E3 in clock e sets the flag from edge e+2.
+* An open entry whose job the sweep loses at its E3 in clock e (Specification, Sweep: the second of two jobs at one E3, or a visit of a late window) sets the flag from edge e+2, while CTRL[0] is 1.
 * A write with cfg_wdata[0] = 1 clears the flag at the edge of the write. A write with cfg_wdata[0] = 0 changes nothing.
 * A clear and a set at the same edge leave the flag at 1, so no overrun is lost.
 * A read returns the flag as held before the edge of the read, and does not clear it.
 * Jobs that the sweep yields while CTRL[0] is 0 are not queued, so they never set the flag.
 * A job canceled by a close whose E3 falls in clock c or earlier never sets the flag. A close whose E3 falls after clock c comes too late to keep its job from setting the flag.
-* A canceled job keeps its queue slot until it reaches the queue head (Specification, Dispatch), so a new job can find the queue full and set the flag while jobs of closed bursts fill it.
+* A canceled job keeps its queue slot until it reaches the queue head (Specification, Dispatch), so jobs of closed bursts can hold the sweep back, and a job that the sweep then sends without room finds the queue full and sets the flag.
 * A result held by ``out_ready`` low does not set the flag by itself. It sets the flag when the lanes, being full, leave a job of the window unstarted when the window closes, or when jobs fill the queue while the lanes cannot start them and a new job finds it full.
 
 Resets and the ECO registers:
