@@ -309,22 +309,22 @@ Rows M1 to M10 give its findings.
    * - M1
      - At L = 272 and Q = 385 the base synthesizes to 116,810 cells, and its floorplan at 52% takes a die of 6.66 mm2, against the locked outline of at most 5.87 mm2.
      - serious
-     - The sizing is not taken: the block keeps L = 47 and Q = 52, and the worst placements stand open (Specification, Size and sizing, Worst placement).
-     - ``make dispatch-size``; the floorplan report of the trial (Runs, Output order, register port and dispatch sizing)
+     - The sizing is not taken. The sweep visits only open entries, with back-pressure from the queue, at L = 24, M = 10 and Q = 24 (Specification, Sweep; Size and sizing).
+     - ``make dense``; ``make dispatch-size``; the floorplan report of the trial (Runs, Output order, register port and dispatch sizing)
    * - M2
      - ``eco/eco3/splice_roles.py`` and ``eco/eco3/fill_splice.sv`` hold the widths of the 52-slot queue (6-bit pointers and counts), so at 385 slots the splice would read a count of 64 as empty.
      - serious at Q = 385
-     - None needed at Q = 52. A change of QUEUE_DEPTH must change both files.
+     - Both files hold the widths of the 24-slot queue (5-bit pointers and counts). A change of QUEUE_DEPTH must change both files.
      - the reader's bench of the splice at counts 63, 64 and 65
    * - M3
      - The locked bench times the sweep at a lead of 47, so at L = 272 its ``gaps`` and ``hystsweep`` timing would be 225 positions off, and still pass.
      - minor at L = 272
-     - None needed at L = 47.
-     - read as written
+     - None. At L = 24 the sweep of open entries starts 23 positions after the bench's lead of 47 and ends before the bench's last step, so the windows that the bench counts as swept wholly with dispatch on or off are so swept; the bench's 12 tests pass.
+     - top-level bench, all 12 tests, on the three revisions
    * - M4
      - The Specification and the model stated L = 47 and Q = 52 while the RTL held 272 and 385.
      - minor
-     - The RTL holds 47 and 52 again; Specification, Size and sizing, states both sizings and which one is built.
+     - The RTL holds L = 24, M = 10 and Q = 24, and Specification, Size and sizing, states them.
      - read as written
    * - M5
      - The lead bound of 272 comes from a search over kinds of placement, with no margin at that lead, and not from a proof.
@@ -334,7 +334,7 @@ Rows M1 to M10 give its findings.
    * - M6
      - A window-m job still queued when window m+1's sweep steps its entry's center takes the stepped base from a later update report of that id.
      - note
-     - None: Specification, Dispatch, states that a report replaces a waiting job's base with the new entry's base. Interface, Reports, does not state this case; at L = 47 it can meet at most 41 positions of a window.
+     - None: Specification, Dispatch, states that a report replaces a waiting job's base with the new entry's base. Interface, Reports, does not state this case; at L = 24 it can meet at most 17 positions of a window.
      - open
    * - M7
      - A request raised while ``rst_cfg_n`` is low is taken and performed before the reset ends, where the requirements ask that no port accept a transfer while the logic behind it is in reset.

@@ -684,7 +684,7 @@ The third revision changes the ECO revision's routed database (``build/eco/route
   In step 2 only register, port and macro outputs join (``--join leaves``), and all gates of the changed cones are new, because random vectors cannot tell apart two gates that differ on one rare input pattern (Design history, ECO steps).
   Signatures that are constant over all vectors never join, so a rare decode is built anew rather than tied.
   The joins are a way to a small patch, not a proof (Verification, Equivalence proofs).
-* Step 6_eco3 splices before it diffs, since ``scripts/eco_diff.py`` alone rebuilds the 52-slot read multiplexer and the input logic of all next-job registers, 1,124 cells (Runs, ECO 3: work-conserving dispatch).
+* Step 6_eco3 splices before it diffs, since ``scripts/eco_diff.py`` alone rebuilds the queue's read multiplexer and the input logic of all next-job registers, 1,124 cells at 52 slots (Runs, ECO 3: work-conserving dispatch).
   ``scripts/eco_splice.py`` finds the old nets of the queue head, the head match, the loads and each ``next_valid`` flop's D by their function on 32,768 random vectors, in either polarity (``eco/eco3/splice_roles.py``), synthesizes ``eco/eco3/fill_splice.sv`` with those polarities for a 3.0 ns budget (the late inputs 0.5 ns), and moves the old pins to it.
   ``scripts/eco_diff.py`` then builds what still differs, with gate joins (``u_regs.rdata_hold[8]``, ID 0x03).
 * ``flow/eco_functional.tcl`` creates the new cells and registers, rewires the changed registers and removes the old cells left without loads.
@@ -852,4 +852,4 @@ Outcome.
 * OVRN and dispatch's overrun condition are as in the ECO revision.
 
 Cost.
-On the ECO revision's routed database the fill logic is spliced in front of the old nets of the queue head and of each lane's load (ECO steps), so that the 52-slot read multiplexer and the next-job registers' input logic stay as they are.
+On the ECO revision's routed database the fill logic is spliced in front of the old nets of the queue head and of each lane's load (ECO steps), so that the 24-slot read multiplexer and the next-job registers' input logic stay as they are.
