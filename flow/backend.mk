@@ -21,7 +21,7 @@ ifneq ($(BUILD),$(ECO_BUILD))
 $(eval $(call layout_step,scan/3_scan,scan_stitch,$(BUILD)/place/3_place.odb,flow/fanout_tree.tcl))
 $(eval $(call layout_step,cts/4_cts,cts,$(BUILD)/scan/3_scan.odb,$(CORNER_INPUTS) flow/fanout_tree.tcl flow/clock_trunk.tcl flow/gate_clones.tcl))
 $(eval $(call layout_step,route/5_route,route,$(BUILD)/cts/4_cts.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS)))
-$(eval $(call layout_step,finish/final,finish,$(BUILD)/route/5_eco3.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS)))
+$(eval $(call layout_step,finish/final,finish,$(BUILD)/route/5_eco4.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS)))
 endif
 
 # ANTENNA AND SLEW CHECKS, ECO ROUNDS
@@ -74,10 +74,18 @@ $(BUILD)/route/5_eco3.odb: $(STAMPS)/5_eco3 $(BUILD)/route/5_eco3.changes
 		OUT_CHAINS=$(BUILD)/route/5_eco3.chains $(PNR) flow/eco_functional.tcl > $(LOGS)/5_eco3.log 2>&1 || (tail -30 $(LOGS)/5_eco3.log; exit 1)
 	@grep -h "misses\|stage wall" $(BUILD)/route/5_eco3.rpt
 
-$(eval $(call checks_of,5_eco3,1))
+$(eval $(call checks_of,5_eco3,0))
 
 $(BUILD)/route/5_eco3.slew_ok: $(BUILD)/route/5_eco3.slew
 	@if [ -s $< ]; then echo "5_eco3: drivers over the slew limit:"; cat $<; exit 1; fi
+
+# Stage 5_eco4 is one more round of flow/eco.tcl on the pins that the antenna check still lists after 5_eco3,
+# whose own check of antennas passes where OpenROAD's antenna check can still find a net over its ratio.
+$(eval $(call layout_step,route/5_eco4,eco,$(BUILD)/route/5_eco3.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS) flow/clock_network.tcl $(BUILD)/route/5_eco3.antenna $(BUILD)/route/5_eco3.slew))
+$(eval $(call checks_of,5_eco4,1))
+
+$(BUILD)/route/5_eco4.slew_ok: $(BUILD)/route/5_eco4.slew
+	@if [ -s $< ]; then echo "5_eco4: drivers over the slew limit:"; cat $<; exit 1; fi
 	@touch $@
 endif
 
@@ -189,7 +197,7 @@ scan-flush-bad: $(BUILD)/finish/final.odb
 scan: $(BUILD)/scan/3_scan.odb
 cts: $(BUILD)/cts/4_cts.odb
 route: $(BUILD)/route/5_route.odb
-eco: $(BUILD)/route/5_eco3.odb $(BUILD)/route/5_eco3.antenna $(BUILD)/route/5_eco3.slew_ok
-finish: $(BUILD)/route/5_eco3.antenna $(BUILD)/route/5_eco3.slew_ok $(BUILD)/finish/final.odb $(BUILD)/finish/final.gds $(REPORT_DIR)/6_final_timing.rpt
+eco: $(BUILD)/route/5_eco4.odb $(BUILD)/route/5_eco4.antenna $(BUILD)/route/5_eco3.slew_ok $(BUILD)/route/5_eco4.slew_ok
+finish: $(BUILD)/route/5_eco4.antenna $(BUILD)/route/5_eco3.slew_ok $(BUILD)/route/5_eco4.slew_ok $(BUILD)/finish/final.odb $(BUILD)/finish/final.gds $(REPORT_DIR)/6_final_timing.rpt
 
 .PHONY: eco measure measure-bad sram-slews check-floorplan scan-flush check-floorplan-bad scan-flush-bad

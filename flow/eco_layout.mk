@@ -134,7 +134,7 @@ ifeq ($(ECO_REVISION),3)
 $(eval $(call eco_step,6_eco3,$(ECO_PREV)/route/6_eco2.odb,$(ECO_PREV)/route/6_eco2.chains,$(BUILD)/synth/synth.v,$(ECO_PREV)/synth/synth.v))
 ECO_STEPS := 6_eco3
 else
-$(eval $(call eco_step,6_eco1,$(ECO_BASE)/route/5_eco3.odb,$(ECO_BASE)/scan/3_scan.chains,$(BUILD)/eco1/synth/synth.v,$(ECO_BASE)/synth/synth.v))
+$(eval $(call eco_step,6_eco1,$(ECO_BASE)/route/5_eco4.odb,$(ECO_BASE)/scan/3_scan.chains,$(BUILD)/eco1/synth/synth.v,$(ECO_BASE)/synth/synth.v))
 $(eval $(call eco_step,6_eco2,$(BUILD)/route/6_eco1.odb,$(BUILD)/route/6_eco1.chains,$(BUILD)/synth/synth.v,$(BUILD)/eco1/synth/synth.v))
 ECO_STEPS := 6_eco1 6_eco2
 endif
