@@ -148,8 +148,9 @@ estimate_parasitics -global_routing
 set_thread_count 8
 detailed_route -output_drc $::env(REPORT_DIR)/5_route_drc.rpt -verbose 1
 
-# The routed tree is evened out again against the slow corner's extracted wires
-repair_clock_tree -max_skew 0.150 -max_slew 0.130 -extract_args "-ext_model_file $::env(RCX_MAX)"
+# The routed tree is evened out in the ECO stage (flow/eco.tcl), on OpenRCX's extraction. The layout tool's own repair
+# of the routed tree judged it on that tool's extraction and, in run 40, took clk_core's skew from 347.8 to 397.9 ps
+# by its own count, and hold slack from 105.9 to 39.1 ps, to bring 87 pins over its sink slew aim down to 20.
 set_thread_count $::env(THREADS)
 check_antennas -report_file $::env(REPORT_DIR)/5_route_antenna.rpt
 
