@@ -493,7 +493,7 @@ FFT256A's and FFT256B's face the core's west end, and TRK0's and TRK1's lie on t
 The floorplan keeps these four macros as drawn, since rows between them and the core edge take global route over capacity beside B3, B2 or B7 (Design history, Floorplan).
 
 Global route aims at no overflow on met1 to met4, so that detailed routing needs no detour and the timing on global routes holds.
-In run 33 global route overflows by 2,754 tracks after the clock tree in the 31.74 um row gaps, and detailed routing clears it with 0 violations (``signoff/pending``, ``global_route_overflow``).
+In run 43 global route overflows by 623 tracks after the clock tree, where run 40 read 4,394 tracks, most of them on met2 along the row gaps, and detailed routing clears it with 0 violations (``signoff/pending``, ``global_route_overflow``).
 
 Power grid
 ----------
@@ -557,7 +557,10 @@ So 0.250 ns at ss keeps a pin near 0.150 ns at tt.
 The register and SRAM clock pins have the tighter aim of Clock trees.
 
 * The hand-off SDC carries the limit on each clock (Integration notes, Clocks), and ``make measure`` checks each tree pin against it (Verification, Own checks).
-* The tree builder aims its nets at 0.200 ns during the build (``flow/cts.tcl``), and after routing the ECO stage gives a larger driver to each tree net over 0.230 ns (``flow/eco.tcl``), since the tree alone leaves some pins over the limit (Design history, Clock-path limit).
+* The tree builder aims its nets at 0.200 ns during the build, and its repair of the built tree keeps that limit (``flow/cts.tcl``).
+  After routing the ECO stage gives a larger driver to each tree net over 0.230 ns, since the tree alone leaves some pins over the limit (``flow/eco.tcl``; Design history, Clock-path limit).
+* A buffer or inverter of the tree that is already the largest of its family gets a copy on the same input instead, and the copy drives the half of the loads that lies farther from it (``flow/clock_network.tcl``).
+  In run 40 a buf_16 drove eight loads over 493 um up the row gap beside B3 at 0.256 ns, and the repair left it as it was.
 
 Clock gate copies
 ~~~~~~~~~~~~~~~~~
@@ -623,6 +626,7 @@ An ECO stage on the routed database (``flow/eco.tcl``) acts on their lists in tw
 
 * a diode at the row point nearest each gate pin over its antenna ratio;
 * slew, setup (0.05 ns margin) and hold (0.05 ns margin) repair on the extracted wires;
+* a larger driver, or a copy of the driver, for each clock tree net over 0.230 ns (Clock-path limit);
 * a buf_8 after each driver of a net over the slew limit;
 * legalization of the new and changed cells alone, and detailed routing of their nets.
 
@@ -634,7 +638,7 @@ Each extraction that the flow's timing and repairs read after detailed routing i
 Each stage reads the parasitics, then the constraints, then the parasitics again, so that the port budgets choose their reference pins on the extracted clock tree, as sign-off's timing does.
 ``flow/final_timing.tcl`` times the final layout in OpenSTA in OpenROAD, each mode and corner in a separate session (``$(BUILD)/reports/6_final_timing.rpt``).
 The layout tool's extraction reads more capacitance from the same rules file, and timing on it lies under sign-off's (Flow timing against sign-off, Cause).
-The clock tree repair after routing (``flow/route.tcl``) runs inside the layout tool, so it evens out the routed tree against that tool's extraction.
+The routed tree is not evened out again: the layout tool's repair of a routed tree judges it on that tool's extraction, and in run 40 it took ``clk_core``'s skew from 347.8 to 397.9 ps and hold slack from 105.9 to 39.1 ps by its own count (Runs, Run 43: the clock tree and the row gaps on run 40's netlist).
 The report after global route times a net on its placement estimate where its global-route estimate is over three times that and over 0.05 pF above it (``flow/route.tcl``), since global route runs some nets round an SRAM through the die margin that detailed routing takes up a gap (Runs, Global-route report).
 
 ECO steps

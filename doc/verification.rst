@@ -486,7 +486,7 @@ Layout checks:
 * The repairs run in the layout tool, whose timer reads some state-dependent arcs slower than OpenSTA (o22ai_1 B2 to Y by 65 ps, fa_2 B to SUM by 121 ps, on run 24).
   On run 24 six of the 20 worst endpoints read 41 to 128 ps under sign-off in that timer (Tools, Timer, and Flow timing against sign-off, Timer).
   The repairs act early there, never late.
-* The clock tree repair after routing (``flow/route.tcl``) evens out the routed tree on the layout tool's extraction (Tools, Extraction).
+* The ECO stage's copy of a clock tree driver that is the largest of its family (``flow/clock_network.tcl``) was seen to act on run 40's final layout, outside the flow; in run 43 no tree net needed it, and no test case of its own covers it.
 * The four SRAM clock pins 390 to 425 um from a row (FFT256A, FFT256B, TRK0 and TRK1 clk0) take a clkinv_8 into a clkinv_16 (``flow/cts.tcl``), and their slew follows the route, up to 0.173 ns at ss in run 33. A clkbuf_16 on such a pin reads worse (Design history, Floorplan).
 * The tree builder aims its nets at 0.200 ns during the build (``flow/cts.tcl``), a setting of the flow and not of the SDC.
 * The tree-stage settings (450 um pieces, copies of at most 256 registers, the builder's 0.200 ns aim) were chosen by trials on a placement with a 0.150 ns edge at the clock ports, which the buf_2 port driver later ruled out, so those trials compare among themselves only (Design history, clk_core trunk).
