@@ -96,7 +96,7 @@ Dispatch test
 The model's count comes from ``Dispatch`` in ``model/chan_model.py`` with ``rule='eco3'`` and an ``out_ready`` pattern.
 It models the third revision's rule, the preload registers, the flush and the output side: 5 result entries a lane, the start-order grant, the FIFO and ``out_ready`` a clock.
 Its start log equals the RTL's, start by start, for the rules of the ECO and the third revision (``model/rtl_check``).
-With the start-order grant of ``chan_out`` the third revision drops 12 jobs in all against the ECO revision's 64, in the model and in the bench on each revision's RTL (``make dispatch-after``, ``make dispatch-before``); the 68 of Runs, ECO 3: work-conserving dispatch, come from the round-robin grant.
+With the sweep of open entries the third revision drops 6 jobs in all (window 4 of ``held10``) against the ECO revision's 8 (2 more in ``held8``, both of them jobs that waited while a free lane stood idle), in the model and in the bench on each revision's RTL (``make dispatch-after``, ``make dispatch-before``).
 The model's third revision drops no more jobs than the ECO revision in each back-pressure run of ``model/test_chan_model.py`` (``test_eco3_never_drops_more_jobs_than_eco``).
 With ``out_ready`` high it keeps 768 windows per block and the 5-clock report bound.
 
@@ -104,7 +104,7 @@ With ``out_ready`` high it keeps 768 windows per block and the 5-clock report bo
 The probe fails on a dropped job that waited through two clocks in a row with a free lane and no fill, on any such clock, and on a fill into a full lane while a lane was free.
 It checks its own drop count against the ports'.
 It passes on the third revision with ``idle_drops`` 0 in all patterns.
-``make dispatch-before`` runs the same bench on the ECO revision's RTL, where the probe must fail and each pattern must drop more jobs than the model gives for the third revision.
+``make dispatch-before`` runs the same bench on the ECO revision's RTL, where the probe must fail, no pattern may drop fewer jobs than the model gives for the third revision, and all patterns together must drop more.
 Sign-off's bench reaches no signal inside the design, so the probe runs only in ``make test``.
 Inside sign-off the rule is checked by the exact drop counts.
 
@@ -411,7 +411,7 @@ The checks marked CI run in ``make test``, and ``make measure-bad`` builds the b
    * - Dispatch probe (CI)
      - ``make dispatch-before``
      - the ECO revision's RTL with the third revision's bench patch, built in ``build/eco3_before``
-     - ``dropped jobs waited while a free lane stood idle``; no pattern with fewer drops than the model's third-revision count, and more in each pattern that drops jobs
+     - ``dropped jobs waited while a free lane stood idle``; no pattern with fewer drops than the model's third-revision count, and more drops in all
    * - Dense bench (CI)
      - ``make dense``
      - the RTL before the sweep of open entries (commit 91b174b), where 17 of the 28 runs fail
@@ -486,7 +486,7 @@ Bench and mutants:
   It drops TRK_ENTRY reads only, with no report or sample traffic, and resets only ``rst_core_n``. Verilator runs it in two states, so an unknown ``cfg_ack`` is not seen.
 * The register port reset bench (``tests/top/cfgtake``) reads ``u_cfg`` and ``u_regs`` signals, so it too runs only in ``make top-tests``. It raises each request with the port idle, so a request in flight when ``rst_cfg_n`` falls is left to the unit bench and to the locked bench's ``resets`` and ``cfgreset`` runs.
 * A zero-delay run has no metastability and no skew of a reset tree. That ``rst_n`` falling at a ``clk_cfg`` edge takes a request whole or not at all rests on the structure of ``chan_cfg`` (Specification, Register port), read and not simulated. The unit test ``reset_arrival`` forces the mixes of a reset that reaches the flops of ``chan_regs`` at different times, and does not run on a netlist.
-* With the start-order grant of ``chan_out`` the ECO revision drops no job in the pattern ``bursts`` (0,0,0,0 in the model and on the ECO revision's RTL), as the third revision, so that pattern cannot tell the two rules apart. ``make dispatch-before`` asks that no pattern drop fewer jobs on the ECO revision, that each pattern that drops jobs there drop more, and that the total be more (64 jobs against 12).
+* With the sweep of open entries the ECO revision and the third revision drop the same jobs in six of the seven patterns (none in five, 6 in ``held10``), so only ``held8`` tells the two rules apart. ``make dispatch-before`` asks that no pattern drop fewer jobs on the ECO revision and that the total be more (8 jobs against 6).
 * The dense bench sends no report after the opens. Each report or indirect read that meets the sweep on its memory can delay it by one clock (Specification, Size and sizing), and no run of ``make dense`` loads the sweep with reports at 128 x N_LANES open ids.
 * The tracker unit bench emulates the lanes and the output FIFO, so its S5 run checks dispatch against that model and not against the RTL of the lanes and ``chan_out``.
 * The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (Design review, Engineering changes, E1 and E4).
