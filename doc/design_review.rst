@@ -386,3 +386,64 @@ Two statements held only with conditions, which rows S1 and S2 give.
      - minor
      - None: Specification, Dispatch, and Interface, Registers, state it. It stands open.
      - queue count 52 with 22 valid and 30 canceled slots; job of id 766 refused, ``dsp_overrun`` high, OVRN read 1
+
+Sweep of open entries
+---------------------
+
+The sweep that visits only open entries (commit ba82abb), with its back-pressure from the queue and its budget, had a review of its own before layout, by a reader who had the requirements, Specification, Interface, ``rtl/chan_tracker.sv``, ``rtl/chan_tracker_update.sv``, ``rtl/chan_dispatch.sv``, ``rtl/gibsons_chan.sv`` and the patches in ``eco/``.
+The reader ran a top-level bench outside the repository on the three revisions, with a model of each entry's center, a count of each id's visits per window at E3, and counts of lost jobs, refused jobs and idle lanes.
+These cases held.
+Every open id was visited exactly once in each of 68 windows (R = 1 to 68, first positions at both ends of a group) for random, consecutive-step and contiguous sets, also while other ids were closed, reopened and moved at the highest report rate.
+Every lane start in clock a+5 or later showed the report accepted at edge a, in 107,000 starts against 73,000 reports.
+128 x N_LANES open ids were served in every block at 2, 6 and 7 lanes, and 960 or 1,024 random ids gave 768 beats a block at 6 lanes, also with reports at the highest rate.
+Window 0 gave no beat and no overrun.
+After a core reset 5, 300 or 900 clocks into a sweep, every block was served.
+A ``rst_cfg_n`` pulse during a sweep with TRK_ENTRY reads changed nothing.
+CTRL[0] = 0 for 300 to 900 clocks of a sweep lost jobs only in that block and did not set the overrun condition.
+Gaps of 1,024 clocks that stop the transform at positions 449, 939, 995, 1,009, 1,019 and 15 lost no job of 768 open ids.
+``out_ready`` low for 60 to 3,000 clocks lost jobs only in the blocks it touched, and for 60 to 400 clocks as many as the RTL before ba82abb.
+The ECO revision's bench passes its 12 runs on this RTL, ``make xcheck`` passes, and ``tests/top/probe``, ``stallorder`` and ``cfgdrop`` pass on the base.
+``make synth`` gives 93,856 cells (``u_tracker`` 6,590, ``u_dispatch`` 2,972), against 92,070 for the RTL before ba82abb (1,788 and 5,033), and its estimate misses ``clk_core`` by 0.19 ns on a path from ``out_ready`` into ``u_out``.
+One net, from the open bit of the port-0 face registers, drives the D pins of all 1,024 ``open_bits`` flops.
+The layout timing of that net and of the search was not run, nor was a scan shift through the new flops.
+Rows W1 to W6 give the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - A spilled report blocks the sweep on its memory in the next clock, so reports to TRK0 at the highest rate (one every 2 clocks) leave the sweep one TRK0 visit every other clock, and 512 TRK0 entries take a whole window. The budget counts one visit a clock, and a late sweep delays the next window's sweep (``start_wait``), so the delay carries on. At 6 lanes with the 512 even ids open and updates (op 1, arg 0) to them at the highest rate, each window's sweep still runs at the next first step. One TRK_ENTRY read every 4,000 clocks then gives 511 and 510 beats in blocks 1 to 15, where 512 are due. Back-to-back reads give 500, 487, ... 339, and the assertion ``!(first_step & start_wait)`` in ``chan_tracker`` fails at the first step of window 43. Under overload the same updates make the beats fall to 690 a block at 6 lanes (the 512 even ids and the odd ids 1 to 775) and to 145 of 256 at 2 lanes (the 512 even ids). The RTL before ba82abb gives 512, 768 and 256 beats in every block on these inputs.
+     - serious
+     - Open. The budget would count each memory's remaining entries against that memory's own free slots, and a memory whose sweep falls behind would get its slot by holding ``rpt_ready`` low for one clock (the 5-clock bound counts from acceptance).
+     - bench outside the repository, 16 and 70 windows; ``tests/top/dense`` sends no report during its feed
+   * - W2
+     - ``remaining`` is the open count less the window's visits, so an id opened behind the pointer counts as an entry left until the window ends. At 6 lanes with 900 ids open, reports at the highest rate close an open id that the sweep has not reached and open a closed id that it has passed, in turn (771 to 900 ids open, 711 to 723 open entries visited in each window). The sweep then issues on both memories with the queue full (window 5: ``remaining`` 177 with 186 positions left, after its last visit), loses 713 jobs and has 184 refused in 11 blocks, and ends early. The lanes then stand idle with the queue empty for about 1,000 lane clocks a block, and blocks 1 to 11 give 631 to 640 beats where all their jobs could start. The same report rule on the RTL before ba82abb gives 694 to 717 beats from 714 to 734 jobs.
+     - moderate
+     - Open. An open or close at E3 would change the count of entries left only when its bit lies ahead of the pointer in the window's order.
+     - bench outside the repository, 11 blocks, all three revisions
+   * - W3
+     - ``job_lost`` sets ``dsp_overrun`` whatever CTRL[0] is, and Interface, Registers, does not list the sweep's lost jobs (visits of a late window, TRK1's job of a dual issue) among the events that set OVRN. ECO revision, W1's case with back-to-back reads: CTRL[0] = 0 is written in window 1's sweep and reads 0, and OVRN is cleared at window 3's first step. Window 3's late visits give 35 pulses of ``dsp_overrun``, and OVRN reads 1 at window 4's first step, against "Jobs that the sweep yields while CTRL[0] is 0 are not queued, so they never set the flag".
+     - minor (ECO revision)
+     - Open. ``chan_dispatch`` would take ``job_lost`` only with ``ctrl_enable``, and Interface, Registers, would give both lost-job events and the edge at which each sets the flag.
+     - bench outside the repository, ECO revision
+   * - W4
+     - The project's checks still hold the sweep before ba82abb (one id a position, L = 47, Q = 52). ``tests/unit/tracker`` fails its 11 tests (``hazards``: 3,981 errors, the first "lane 4 started id 427 with no waiting job in window 1"), and its bench leaves ``queue_count``, ``preload_room``, ``open_parity`` and ``job_lost`` unconnected. The third revision's bench run ``+test=backpressure +eco=dispatch`` fails, since pattern ``bursts_tail`` drops 0,0,0,0 where ``tests/cases/dispatch/patterns.txt`` expects 0,5,1,0 from ``model/chan_model.py`` at L = 47 and Q = 52. So ``make dispatch-after`` and ``make dispatch-before`` fail, and ``make test`` runs each of these checks. Row D1's gain (12 drops against 68) reads 6 against 8 on this RTL.
+     - serious
+     - Open. ``model/chan_model.py`` would model this sweep, ``patterns.txt`` would take its drops, and ``tb_tracker.sv`` would connect the new ports and expect visits of open entries only.
+     - ``make dispatch-after``; the probe run and the drop check of ``make dispatch-before``; ``tests/unit/tracker/run.sh``
+   * - W5
+     - Specification, Sweep, says "L, Q and M are set in Size and sizing", but Size and sizing still says "The design uses L = 47 and Q = 52", names ``make dense-miss`` and ``make dense-mend`` (gone since commit 006407f) and sets no M. ``rtl/gibsons_chan.sv`` holds SWEEP_LEAD = 24, SWEEP_MARGIN = 10 and QUEUE_DEPTH = 24. Verification, the README's open item and Work-conserving dispatch, Cost ("the 52-slot read multiplexer"), state the old sizing too.
+     - minor
+     - Open. Size and sizing would derive L, Q and M for this sweep and drop the old sizing's figures.
+     - read as written
+   * - W6
+     - Interface, Reports: a report accepted at edge a "affects every window job of its id that a lane starts at edge a+5 or later". A report that spills reaches dispatch's registers at edge a+5, so a job that a lane takes at edge a+5 (``lane_start`` in clock a+4) keeps the old base. One run with 512 even ids, whose reports at the highest rate close, reopen and move entries, gives 5 such starts. Every start with ``lane_start`` in clock a+5 or later shows the report, which is the reading of the top-level bench's latency run.
+     - note
+     - Open. Interface, Reports, would say "in clock a+5 or later", in the form of Interface, Output.
+     - bench outside the repository, 11 blocks
