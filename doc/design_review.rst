@@ -430,20 +430,20 @@ Rows W1 to W6 give the faults found.
    * - W3
      - ``job_lost`` sets ``dsp_overrun`` whatever CTRL[0] is, and Interface, Registers, does not list the sweep's lost jobs (visits of a late window, TRK1's job of a dual issue) among the events that set OVRN. ECO revision, W1's case with back-to-back reads: CTRL[0] = 0 is written in window 1's sweep and reads 0, and OVRN is cleared at window 3's first step. Window 3's late visits give 35 pulses of ``dsp_overrun``, and OVRN reads 1 at window 4's first step, against "Jobs that the sweep yields while CTRL[0] is 0 are not queued, so they never set the flag".
      - minor (ECO revision)
-     - Open. ``chan_dispatch`` would take ``job_lost`` only with ``ctrl_enable``, and Interface, Registers, would give both lost-job events and the edge at which each sets the flag.
-     - bench outside the repository, ECO revision
+     - ``chan_dispatch`` takes ``job_lost`` only with ``ctrl_enable``, and the sweep issues on both memories when dispatch is disabled and its entries left need every clock. Interface, Registers, gives the lost-job events and the edge at which they set OVRN.
+     - tracker unit bench, test ``idle_all`` (every id open, dispatch disabled, no overrun)
    * - W4
      - The project's checks still hold the sweep before ba82abb (one id a position, L = 47, Q = 52). ``tests/unit/tracker`` fails its 11 tests (``hazards``: 3,981 errors, the first "lane 4 started id 427 with no waiting job in window 1"), and its bench leaves ``queue_count``, ``preload_room``, ``open_parity`` and ``job_lost`` unconnected. The third revision's bench run ``+test=backpressure +eco=dispatch`` fails, since pattern ``bursts_tail`` drops 0,0,0,0 where ``tests/cases/dispatch/patterns.txt`` expects 0,5,1,0 from ``model/chan_model.py`` at L = 47 and Q = 52. So ``make dispatch-after`` and ``make dispatch-before`` fail, and ``make test`` runs each of these checks. Row D1's gain (12 drops against 68) reads 6 against 8 on this RTL.
      - serious
-     - Open. ``model/chan_model.py`` would model this sweep, ``patterns.txt`` would take its drops, and ``tb_tracker.sv`` would connect the new ports and expect visits of open entries only.
-     - ``make dispatch-after``; the probe run and the drop check of ``make dispatch-before``; ``tests/unit/tracker/run.sh``
+     - ``tb_tracker.sv`` drives the new ports and checks the visits of open entries, ``model/chan_model.py`` models this sweep, and ``patterns.txt`` takes the model's drops (the third revision 6 in all, the ECO revision 8). ``make dispatch-before`` asks for no pattern with fewer drops on the ECO revision and more in all.
+     - ``make dispatch-after``; ``make dispatch-before``; ``tests/unit/tracker/run.sh``; ``make test-model``
    * - W5
      - Specification, Sweep, says "L, Q and M are set in Size and sizing", but Size and sizing still says "The design uses L = 47 and Q = 52", names ``make dense-miss`` and ``make dense-mend`` (gone since commit 006407f) and sets no M. ``rtl/gibsons_chan.sv`` holds SWEEP_LEAD = 24, SWEEP_MARGIN = 10 and QUEUE_DEPTH = 24. Verification, the README's open item and Work-conserving dispatch, Cost ("the 52-slot read multiplexer"), state the old sizing too.
      - minor
-     - Open. Size and sizing would derive L, Q and M for this sweep and drop the old sizing's figures.
+     - Size and sizing derives L, Q and M for this sweep; Verification, the README and Work-conserving dispatch state the 24-slot queue.
      - read as written
    * - W6
      - Interface, Reports: a report accepted at edge a "affects every window job of its id that a lane starts at edge a+5 or later". A report that spills reaches dispatch's registers at edge a+5, so a job that a lane takes at edge a+5 (``lane_start`` in clock a+4) keeps the old base. One run with 512 even ids, whose reports at the highest rate close, reopen and move entries, gives 5 such starts. Every start with ``lane_start`` in clock a+5 or later shows the report, which is the reading of the top-level bench's latency run.
      - note
-     - Open. Interface, Reports, would say "in clock a+5 or later", in the form of Interface, Output.
-     - bench outside the repository, 11 blocks
+     - Interface, Reports, says "in clock a+5 or later".
+     - bench outside the repository, 11 blocks; top-level bench, test ``latency``

@@ -61,7 +61,7 @@ Reports
 It is low while the core is in reset, during the 512-clock clear of the tracker that follows, for one clock after each accepted report, and for one clock while an indirect tracker read takes its slot.
 After ``rst_core_n`` rises, ``rpt_ready`` rises at the 515th ``clk_core`` edge.
 A report accepted at edge a is applied to its entry at edge a+4 or a+5.
-It affects every window job of its id that a lane starts at edge a+5 or later, including jobs already queued for the current window.
+It affects every window job of its id that a lane starts in clock a+5 or later (``lane_start`` high in that clock), including jobs already queued for the current window.
 Specification, Reports, gives the operations.
 
 Requests that meet on one entry:
