@@ -487,6 +487,8 @@ Bench and mutants:
 * The register port reset bench (``tests/top/cfgtake``) reads ``u_cfg`` and ``u_regs`` signals, so it too runs only in ``make top-tests``. It raises each request with the port idle, so a request in flight when ``rst_cfg_n`` falls is left to the unit bench and to the locked bench's ``resets`` and ``cfgreset`` runs.
 * A zero-delay run has no metastability and no skew of a reset tree. That ``rst_n`` falling at a ``clk_cfg`` edge takes a request whole or not at all rests on the structure of ``chan_cfg`` (Specification, Register port), read and not simulated. The unit test ``reset_arrival`` forces the mixes of a reset that reaches the flops of ``chan_regs`` at different times, and does not run on a netlist.
 * With the sweep of open entries the ECO revision and the third revision drop the same jobs in six of the seven patterns (none in five, 6 in ``held10``), so only ``held8`` tells the two rules apart. ``make dispatch-before`` asks that no pattern drop fewer jobs on the ECO revision and that the total be more (8 jobs against 6).
+* Reports at the highest rate to the memory that holds all open ids take every other slot of that memory, so its sweep visits one entry every other clock and overruns the window; a late sweep then delays the next one (Design review, Sweep of open entries, W1). With 512 even ids open at 6 lanes and such updates, blocks give 511 and 510 beats of 512 with a TRK_ENTRY read every 4,000 clocks, fewer with back-to-back reads, and the assertion on a second pending start fails in a bench outside the repository. The RTL is left as it is in this release.
+* The sweep's count of entries left counts an id opened behind its pointer until the window ends, so under close and open churn at the highest report rate near 900 open ids the sweep issues on both memories early and loses jobs that the lanes could have started (W1's section, W2).
 * The dense bench sends no report after the opens. Each report or indirect read that meets the sweep on its memory can delay it by one clock (Specification, Size and sizing), and no run of ``make dense`` loads the sweep with reports at 128 x N_LANES open ids.
 * The tracker unit bench emulates the lanes and the output FIFO, so its S5 run checks dispatch against that model and not against the RTL of the lanes and ``chan_out``.
 * The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (Design review, Engineering changes, E1 and E4).
