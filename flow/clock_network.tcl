@@ -52,12 +52,9 @@ proc network_pins {port} {
 
 # CLOCK-PATH SLEW REPAIR
 # A tree net with a pin over the limit gets its driver at least doubled within the driver's family, where the family
-# has such a size and the driver is not held. A buffer or inverter that is already the largest of its family is
-# split instead: a copy of it on the same input drives the half of its loads across the longer side of their
-# bounding box that lies farther from it, from their middle, so that each of the two nets carries about half the
-# wire. A larger driver or a copy loads the net before it, so the timer is brought up to date and the trees are
-# read again, up to eight passes. Returns the count of resized cells, the count of copies and a dict of the
-# drivers that stayed (held, clock gates at their largest size, or with one load).
+# has such a size and the driver is not held. A larger driver loads the net before it, so the timer is brought up
+# to date and the trees are read again, up to eight passes. Returns the count of resized cells and a dict of the
+# drivers that stayed (held, or the largest of their family).
 proc clock_slew_over {limit} {
     set over {}
     set ports {}
@@ -75,72 +72,11 @@ proc clock_slew_over {limit} {
     }
     return $over
 }
-proc clock_net_split {inst} {
-    set block [ord::get_db_block]
-    set output ""
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            set output $iterm
-        } elseif {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            set input $iterm
-        }
-    }
-    set net [$output getNet]
-    set items {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend items [list $iterm $x $y]
-        }
-    }
-    if {[llength $items] < 2} {
-        return ""
-    }
-    set xs [lmap item $items {lindex $item 1}]
-    set ys [lmap item $items {lindex $item 2}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $items]
-    set half [expr {[llength $sorted] / 2}]
-    set low [lrange $sorted 0 [expr {$half - 1}]]
-    set high [lrange $sorted $half end]
-    lassign [$output getAvgXY] found driver_x driver_y
-    set driver_position [expr {$axis == 1 ? $driver_x : $driver_y}]
-    set low_middle [expr {([lindex $low 0 $axis] + [lindex $low end $axis]) / 2.0}]
-    set high_middle [expr {([lindex $high 0 $axis] + [lindex $high end $axis]) / 2.0}]
-    set far [expr {abs($high_middle - $driver_position) >= abs($low_middle - $driver_position) ? $high : $low}]
-    set master [$inst getMaster]
-    set copy [odb::dbInst_create $block $master "[$inst getName]_split"]
-    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
-    $copy_net setSigType CLOCK
-    [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
-    [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach item $far {
-        set load [[lindex $item 0] getInst]
-        set held [$load isDoNotTouch]
-        $load setDoNotTouch 0
-        [lindex $item 0] disconnect
-        [lindex $item 0] connect $copy_net
-        $load setDoNotTouch $held
-        set sum_x [expr {$sum_x + [lindex $item 1]}]
-        set sum_y [expr {$sum_y + [lindex $item 2]}]
-    }
-    $copy setLocation [expr {round($sum_x / [llength $far] - [$master getWidth] / 2.0)}] \
-        [expr {round($sum_y / [llength $far] - [$master getHeight] / 2.0)}]
-    $copy setPlacementStatus PLACED
-    # The net keeps none of its old wire, which reached the loads that the copy now drives
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    return [$copy getName]
-}
 proc clock_slew_repair {limit} {
     set sizes {clkbuf {1 2 4 8 16} clkinv {1 2 4 8 16} buf {1 2 4 6 8 12 16} inv {1 2 4 6 8 12 16}
         bufbuf {8 16} bufinv {8 16} clkinvlp {2 4} sdlclkp {1 2 4} dlclkp {1 2 4}}
     set block [ord::get_db_block]
     set resized 0
-    set copies 0
     set held {}
     for {set pass 1} {$pass <= 8} {incr pass} {
         set drivers {}
@@ -167,22 +103,17 @@ proc clock_slew_repair {limit} {
                 }
             }
             if {$next == $size} {
-                if {[regexp {lkp$} $family] || [clock_net_split $inst] eq ""} {
-                    dict set held $name $master
-                    continue
-                }
-                incr copies
-                incr changed
+                dict set held $name $master
                 continue
             }
             replace_cell $name sky130_fd_sc_hd__${family}_$next
             incr resized
             incr changed
         }
-        puts "clock-path slew, pass $pass: [dict size $drivers] drivers of nets over [format %.3f $limit] ns, $changed resized or split"
+        puts "clock-path slew, pass $pass: [dict size $drivers] drivers of nets over [format %.3f $limit] ns, $changed resized"
         if {$changed == 0} {
             break
         }
     }
-    return [list $resized $copies $held]
+    return [list $resized $held]
 }

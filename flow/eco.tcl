@@ -83,14 +83,12 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # CLOCK-PATH SLEW
 # The SDC holds every pin of the clock trees to 0.250 ns. On the routed wires at ss some of the tree builder's nets
-# read up to 0.31 ns; their drivers get larger cells, or a copy where they are the largest of their family
-# (flow/clock_network.tcl), to 0.230 ns, which leaves 20 ps for the new wires of the changed cells. In run 40 a
-# buf_16 drove eight loads over 493 um up the row gap beside B3 at 0.256 ns and could not grow.
-# Setup and hold are repaired after it, on the changed tree.
+# read up to 0.31 ns; their drivers get larger cells (flow/clock_network.tcl) to 0.230 ns, which leaves 20 ps for the
+# new wires of the resized cells. Setup and hold are repaired after it, on the changed tree.
 source flow/clock_network.tcl
-lassign [clock_slew_repair 0.230] clock_resized clock_copies clock_held
+lassign [clock_slew_repair 0.230] clock_resized clock_held
 dict for {name master} $clock_held {
-    puts "clock-path slew: $name ($master) drives a net over 0.230 ns and is held, a clock gate at its largest size or the driver of one load"
+    puts "clock-path slew: $name ($master) drives a net over 0.230 ns and is held or the largest of its family"
 }
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
@@ -166,7 +164,7 @@ detailed_route -output_drc $::env(REPORT_DIR)/${out_name}_drc.rpt -verbose 1
 set_thread_count $::env(THREADS)
 check_antennas -report_file $::env(REPORT_DIR)/${out_name}_antenna.rpt
 set report [open $report_file a]
-puts $report "antenna diodes added: $diodes; antenna buffers added: $antenna_buffers; slew buffers added: $buffered; clock drivers resized: $clock_resized, copied: $clock_copies, held or largest: [dict size $clock_held]; cells new, moved or resized: $changed_cells; nets routed again: [dict size $changed_nets]"
+puts $report "antenna diodes added: $diodes; antenna buffers added: $antenna_buffers; slew buffers added: $buffered; clock drivers resized: $clock_resized, held or largest: [dict size $clock_held]; cells new, moved or resized: $changed_cells; nets routed again: [dict size $changed_nets]"
 close $report
 
 write_db $::env(OUT_DB)
