@@ -404,6 +404,12 @@ class Job:
         self.block = window & 0xF
         self.window = window
 
+    def copy(self):
+        job = Job(self.burst_id, self.base, self.window)
+        job.arrival = self.arrival
+        job.closed = self.closed
+        return job
+
 
 class Tracker:
     def __init__(self, margin=0):
@@ -461,10 +467,350 @@ RESULT_ENTRIES = 5
 RESULT_CLOCKS = 25
 OUT_DEPTH = 4
 
+# Sizing parameters of the RTL (rtl/gibsons_chan.sv)
+SWEEP_LEAD = 24
+SWEEP_MARGIN = 10
+QUEUE_DEPTH = 24
+
+# Sweep search (rtl/chan_tracker.sv): bit k of a memory's open-bit copy holds address 317 k mod 512
+SWEEP_INVERSE = 21                  # 317 x 21 = 1 (mod 512)
+GROUP_BITS = 32
+GROUPS = HALF_SIZE // GROUP_BITS
+E3_CLOCKS = 4                       # issue (E0) to E3
+FLUSH_POS = 1017                    # the flush is the clock after this position's
+GROUP_MASK = (1 << GROUP_BITS) - 1
+
+
+def bit_position(address):
+    """Position of a memory address in the open-bit copy."""
+    return (SWEEP_INVERSE * address) % HALF_SIZE
+
+
+def position_address(position):
+    return (SWEEP_STRIDE * position) % HALF_SIZE
+
+
+def start_position(rotation):
+    """Bit position of step 0 of a window with rotation R."""
+    return (SWEEP_INVERSE * rotation) % HALF_SIZE
+
+
+def step_of_id(burst_id, rotation):
+    """Sweep step of an id in a window with rotation R (inverse of sweep_id)."""
+    pair = (bit_position(burst_id >> 1) - start_position(rotation)) % HALF_SIZE
+    return 2 * pair + (burst_id & 1)
+
 
 class IdleLaneError(AssertionError):
     """A clock outside the flush with a free lane and a waiting job (a valid queue head of the open window, or a
     stuck job while the queue holds no job of the open window) that gives no fill."""
+
+
+class Sweep:
+    """The sweep of ``chan_tracker``, one clock at a time: open-bit copies, search, plans, issue, back-pressure and
+    the pipeline to E3 (rtl/chan_tracker.sv, rtl/chan_tracker_update.sv).
+
+    clock() sees the registered state of the clock and leaves the state after the edge that ends it.
+    Each memory keeps a copy of its 512 open bits; bit k holds address 317 k mod 512, so that the steps of a window
+    with rotation R are the bits in order from position 21 R mod 512, wrapping (phase 0 up to bit 511, then phase 1
+    from bit 0). In each clock a memory looks at the 32-bit group of its pointer: the first open bit at or after the
+    pointer (and, in phase 1 in the first position's group, before the first position) is found; with none, the
+    pointer moves to bit 0 of the next group that holds an open bit (in phase 0 with none, to bit 0 of group 0 of
+    phase 1), and the memory finds nothing in that clock. A memory whose plan register is empty or issues in the
+    clock takes the found position as its next plan; one plan is made per clock, the earlier step first. The earlier
+    plan of the two issues (E0), a tie to TRK0; a spilled report or an indirect read on a memory takes its slot
+    first, and the plan waits. A job reaches E3 4 clocks after its issue.
+
+    Back-pressure: a plan is made only while queue_count plus every sweep operation in flight (plans and the 4
+    stages to E3) plus the plan itself, less the free preload registers when the swept window is not the open one,
+    is at most Q; or when the entries left (open count less issues) plus M exceed the positions left before the
+    next window's first step; or in window 0 and in a late window. With no job able to take the queue's room
+    (window 0, a late window, or no room while the entries left need every clock) both memories plan and issue in
+    one clock, and of two jobs at E3 together TRK1's is lost. A window's sweep starts at its first step (position
+    1024 - L of the spectrum before the window opens, seen one clock after it is emitted) or when the previous
+    window's sweep ends, if later; a sweep still running at the next window's first step is late from the next
+    clock and yields no more jobs (each open entry swept then is lost).
+
+    Reports (op, id, arg) accepted in a clock enter E0 in that clock, or in the next when the sweep issues on their
+    memory in the clock of acceptance (a spill, which takes the next clock's slot); E3 applies them to the entry and
+    gives the update to dispatch, and the open bit and the open count follow at the edge that ends E3. An indirect
+    read takes its memory's slot in its clock. ``blocked`` lists further slots taken, as (clock, memory) pairs.
+    """
+
+    def __init__(self, tracker, lead=SWEEP_LEAD, margin=SWEEP_MARGIN, depth=QUEUE_DEPTH, rotation_start=0,
+                 reports=None, reads=None, blocked=None):
+        self.tracker = tracker
+        self.first_step = FFT_SIZE - lead
+        self.margin = margin
+        self.depth = depth
+        self.rotation_start = rotation_start
+        self.reports = dict(reports) if reports else {}
+        self.reads = dict(reads) if reads else {}
+        self.blocked = {}
+        for clock, memory in (blocked or ()):
+            self.blocked.setdefault(clock, set()).add(memory)
+        accepted = sorted(self.reports)
+        for early, late in zip(accepted, accepted[1:]):
+            if late - early < 2:
+                raise ValueError(f"reports accepted in clocks {early} and {late}: rpt_ready drops after each one")
+        for clock in self.reads:
+            if clock in self.reports or clock - 1 in self.reports:
+                raise ValueError(f"clock {clock}: an indirect read takes its slot next to an accepted report")
+        self.bits = [0, 0]
+        for burst_id, word in enumerate(tracker.entries):
+            if word >> 31:
+                self.bits[burst_id & 1] |= 1 << bit_position(burst_id >> 1)
+        self.open_count = sum(word >> 31 for word in tracker.entries)
+        self.group_open = [self._groups(bits) for bits in self.bits]
+
+        self.spec = None                # (position, spectrum) at spec_valid1, None while it is low
+        self.spectrum = -1
+        self.window = 0
+        self.window_jobs = False
+        self.window_late = False
+        self.sweep_on = False
+        self.start_wait = False
+        self.wait_window = 0
+        self.wait_jobs = False
+        self.last_pos = 0
+        self.start = 0
+        self.pointer = [0, 0]
+        self.searched = [True, True]
+        self.plan_valid = [False, False]
+        self.plan_key = [0, 0]
+        self.swept = 0
+        self.spill = [None, None]       # report that waits for its memory's next slot
+        self.line = [None] * E3_CLOCKS  # sweep issues of each clock to E3: (keys, window, jobs, lost)
+        self.reports_e3 = {}            # E3 clock: (memory, op, id, arg)
+        # Record
+        self.issues = {}                # clock: issues in it
+        self.ends = {}                  # window: clock of its sweep's end
+        self.begins = {}                # window: clock of its sweep's start
+        self.late_windows = set()
+        self.e3_window = None
+        self.held = 0                   # clocks in which back-pressure refused a plan
+        self.pressed = {}               # window: clocks in which the entries left may not wait for room
+        self.misses = {}                # window: clocks in which a plan was wanted and allowed and none was found
+        self.first_jobs = {}            # window: E3 clocks of its first 8 jobs
+
+    @staticmethod
+    def _groups(bits):
+        mask = 0
+        for group in range(GROUPS):
+            if (bits >> (GROUP_BITS * group)) & GROUP_MASK:
+                mask |= 1 << group
+        return mask
+
+    def _write_bit(self, memory, address, value):
+        position = bit_position(address)
+        if value:
+            self.bits[memory] |= 1 << position
+        else:
+            self.bits[memory] &= ~(1 << position)
+        group = position // GROUP_BITS
+        if (self.bits[memory] >> (GROUP_BITS * group)) & GROUP_MASK:
+            self.group_open[memory] |= 1 << group
+        else:
+            self.group_open[memory] &= ~(1 << group)
+
+    def _search(self, memory):
+        """(found, found key, skip, skip pointer, finish) of the memory's pointer."""
+        pointer = self.pointer[memory]
+        phase = pointer >> 9
+        group = (pointer >> 5) & (GROUPS - 1)
+        first_bit = pointer & (GROUP_BITS - 1)
+        start_group = self.start >> 5
+        word = (self.bits[memory] >> (GROUP_BITS * group)) & GROUP_MASK
+        mask = GROUP_MASK & ~((1 << first_bit) - 1)
+        if phase and group == start_group:
+            mask &= (1 << (self.start & (GROUP_BITS - 1))) - 1
+        candidates = word & mask
+        later = self.group_open[memory] & ~((2 << group) - 1)
+        if phase:
+            later &= (2 << start_group) - 1
+        if candidates:
+            found_bit = (candidates & -candidates).bit_length() - 1
+            return True, (phase << 9) | (group << 5) | found_bit, False, 0, False
+        if later:
+            next_group = (later & -later).bit_length() - 1
+            return False, 0, True, (phase << 9) | (next_group << 5), False
+        return False, 0, not phase, 1 << 9, bool(phase)
+
+    def clock(self, clock, spec, queue_count, preload_room, open_parity):
+        """One clock. spec is (position, spectrum) emitted in this clock or None; queue_count, preload_room and
+        open_parity are chan_dispatch's registered outputs. Returns (job, lost, update, visits) of this clock's E3:
+        the job handed to dispatch or None, the jobs lost (0 to 2), the report update (id, open, center) or None,
+        and the ids swept at E3."""
+        tracker = self.tracker
+
+        # E3 of the sweep and of reports, from the pipeline registers
+        job = None
+        lost = 0
+        visits = []
+        stage = self.line[E3_CLOCKS - 1]
+        if stage is not None:
+            keys, window, jobs, late = stage
+            self.e3_window = window
+            found = [None, None]
+            for memory, key in enumerate(keys):
+                if key is None:
+                    continue
+                burst_id = (position_address(key & (HALF_SIZE - 1)) << 1) | memory
+                visits.append(burst_id)
+                found[memory] = tracker.visit(burst_id, window)
+            opened = [item for item in found if item is not None]
+            if opened and jobs:
+                job = opened[0]
+                lost = len(opened) - 1
+                first = self.first_jobs.setdefault(window, [])
+                if len(first) < 8:
+                    first.append(clock)
+            elif opened and late:
+                lost = len(opened)
+        update = None
+        report = self.reports_e3.pop(clock, None)
+        if report is not None:
+            memory, op, burst_id, arg = report
+            was_open = tracker.entries[burst_id] >> 31
+            tracker.report(op, burst_id, arg)
+            word = tracker.entries[burst_id]
+            update = (burst_id, word >> 31, word & 0x3FF, was_open)
+
+        # Window state
+        spec1 = self.spec
+        spectrum = self.spectrum
+        first_pos = spec1 is not None and spec1[0] == 0
+        first_step = spec1 is not None and spec1[0] == self.first_step
+        sweep_end = self.sweep_on and all(self.searched) and not any(self.plan_valid)
+        resume = self.start_wait and sweep_end
+        sweep_begin = (first_step and (not self.sweep_on or sweep_end)) or resume
+        if resume:
+            begin_window, begin_jobs = self.wait_window, self.wait_jobs
+        else:
+            begin_window = spectrum
+            begin_jobs = spec1 is not None and spec1[1] != 0
+        begin_position = start_position((self.rotation_start + begin_window) % HALF_SIZE)
+
+        # Search, back-pressure, issue and plans
+        searches = [self._search(0), self._search(1)] if self.sweep_on else [(False, 0, False, 0, False)] * 2
+        taken = self.blocked.get(clock, ())
+        read_memory = self.reads[clock] & 1 if clock in self.reads else None
+        blocked = [self.spill[memory] is not None or read_memory == memory or memory in taken for memory in (0, 1)]
+        in_flight = sum(self.plan_valid)
+        for stage in self.line:
+            if stage is not None:
+                in_flight += sum(key is not None for key in stage[0])
+        next_window = (self.window & 1) != open_parity
+        if next_window:
+            to_queue = 0 if in_flight < preload_room else in_flight + 1 - preload_room
+        else:
+            to_queue = in_flight + 1
+        room = queue_count + to_queue <= self.depth
+        remaining = max(0, self.open_count - self.swept)
+        positions_left = (self.first_step - 1 - self.last_pos) % FFT_SIZE
+        may_hold = remaining + self.margin <= positions_left
+        plan_go = self.sweep_on and (room or not may_hold or not self.window_jobs or self.window_late)
+        dual = not self.window_jobs or self.window_late or (not may_hold and not room)
+
+        valid = self.plan_valid
+        keys = self.plan_key
+        issue0 = valid[0] and not blocked[0] and (dual or not valid[1] or blocked[1] or keys[0] <= keys[1])
+        issue1 = valid[1] and not blocked[1] and (dual or not issue0)
+        issue = [issue0, issue1]
+        found = [searches[0][0], searches[1][0]]
+        found_key = [searches[0][1], searches[1][1]]
+        wanted = [(issue[m] or not valid[m]) and found[m] for m in (0, 1)]
+        refill0 = plan_go and wanted[0] and (dual or not wanted[1] or found_key[0] <= found_key[1])
+        refill1 = plan_go and wanted[1] and (dual or not refill0)
+        refill = [refill0, refill1]
+        if self.sweep_on and not plan_go and (wanted[0] or wanted[1]):
+            self.held += 1
+        if (self.sweep_on and self.window_jobs and not self.window_late and plan_go and not (refill0 or refill1)
+                and any((issue[m] or not valid[m]) and not found[m] and not self.searched[m] for m in (0, 1))):
+            self.misses[self.window] = self.misses.get(self.window, 0) + 1
+        if self.sweep_on and self.window_jobs and not self.window_late and not may_hold:
+            self.pressed.setdefault(self.window, []).append(clock)
+
+        # Reports accepted in this clock, and spills
+        accepted = self.reports.get(clock)
+        spill_next = [None, None]
+        if accepted is not None:
+            op, burst_id, arg = accepted
+            memory = burst_id & 1
+            if op != OP_NONE:
+                if issue[memory]:
+                    spill_next[memory] = (op, burst_id, arg)
+                else:
+                    self.reports_e3[clock + E3_CLOCKS] = (memory, op, burst_id, arg)
+        for memory in (0, 1):
+            if self.spill[memory] is not None:
+                op, burst_id, arg = self.spill[memory]
+                self.reports_e3[clock + E3_CLOCKS] = (memory, op, burst_id, arg)
+
+        # EDGE
+        if issue0 or issue1:
+            self.issues[clock] = issue0 + issue1
+        if first_pos:
+            self.spectrum += 1
+        if spec1 is not None:
+            self.last_pos = spec1[0]
+        sweep_on = self.sweep_on
+        if sweep_begin:
+            self.window_jobs = begin_jobs
+            self.sweep_on = True
+            self.begins[begin_window] = clock
+        elif sweep_end:
+            self.sweep_on = False
+        if sweep_end:
+            self.ends[self.window] = clock
+        if first_step and sweep_on and not sweep_end:
+            self.start_wait = True
+        elif sweep_end:
+            self.start_wait = False
+        if sweep_begin:
+            self.window_late = False
+        elif first_step and sweep_on:
+            self.window_late = True
+            self.late_windows.add(self.window)
+        if first_step:
+            self.wait_window = spectrum
+            self.wait_jobs = spec1[1] != 0
+        line_entry = None
+        if issue0 or issue1:
+            line_entry = ((keys[0] if issue0 else None, keys[1] if issue1 else None), self.window,
+                          self.window_jobs and not self.window_late, self.window_jobs and self.window_late)
+        self.line = [line_entry] + self.line[:-1]
+        for memory in (0, 1):
+            if sweep_begin:
+                self.pointer[memory] = begin_position
+                self.searched[memory] = False
+                self.plan_valid[memory] = False
+                continue
+            search = searches[memory]
+            if refill[memory]:
+                self.pointer[memory] = (search[1] + 1) & 0x3FF
+            elif sweep_on and not self.searched[memory] and search[2]:
+                self.pointer[memory] = search[3]
+            if sweep_on and search[4]:
+                self.searched[memory] = True
+            if refill[memory]:
+                self.plan_valid[memory] = True
+                self.plan_key[memory] = search[1]
+            elif issue[memory]:
+                self.plan_valid[memory] = False
+        if sweep_begin:
+            self.window = begin_window
+            self.start = begin_position
+            self.swept = 0
+        else:
+            self.swept += issue0 + issue1
+        self.spill = spill_next
+        if update is not None:
+            burst_id, is_open, _, was_open = update
+            self._write_bit(burst_id & 1, burst_id >> 1, is_open)
+            self.open_count += (is_open and not was_open) - (was_open and not is_open)
+        self.spec = spec
+        return job, lost, update, visits
 
 
 class DispatchResult:
@@ -472,9 +818,9 @@ class DispatchResult:
         self.starts = np.zeros(windows, dtype=np.int64)
         self.full_drops = np.zeros(windows, dtype=np.int64)
         self.late_drops = np.zeros(windows, dtype=np.int64)
+        self.lost = np.zeros(windows, dtype=np.int64)
         self.max_occupancy = 0
         self.start_log = []
-        # Output side, filled only when Dispatch models it
         self.beats = np.zeros(windows, dtype=np.int64)
         self.moves = 0
         self.peak_owed = 0
@@ -482,6 +828,20 @@ class DispatchResult:
         self.idle_clocks = []
         self.closed = 0
         self.held_moves = 0
+        self.arrivals = []      # (clock, id, center, block, lost) of each clock with job_valid or job_lost
+        self.updates = []       # (clock, id, open, center) of each report's E3
+        self.overrun = []       # clocks in which dsp_overrun is high
+        self.trace = []         # (clock, queue_count, preload_room, open_parity), with trace on
+        self.sweep = None
+
+    def trim(self, windows):
+        for name in ("starts", "full_drops", "late_drops", "lost", "beats"):
+            setattr(self, name, getattr(self, name)[:windows])
+        return self
+
+    def missed(self, open_count, lanes, window):
+        """Jobs of a window that were not started, below 128 x N_LANES."""
+        return min(open_count, 128 * lanes) - int(self.starts[window])
 
 
 class LaneOutput:
@@ -585,39 +945,26 @@ class IdleRuns:
 
 
 class Dispatch:
-    """Sweep, job queue, next-job registers and lanes, one clock at a time.
+    """``chan_tracker``'s sweep (Sweep) and ``chan_dispatch`` with its job queue, preload and next-job registers,
+    the lanes' result entries and ``chan_out`` (LaneOutput), one clock at a time.
 
-    State is registered: decisions in clock c use the state after edge c.
-    A job reaches E3 job_delay clocks after its sweep step's position is emitted.
-    A job of window m is live while fewer than 1,018 positions of spectrum m+1 are emitted; the clock that emits
-    the 1,018th is its dead clock.
-
-    With out_ready None (the sizing model of model/size_queue.py), in clock c, in this order:
-    - dead jobs leave the queue head and the next-job registers;
-    - a lane starts if its last start is 8 clocks or more back, its next-job register holds a job of the open
-      window, and that job is live;
-    - the queue head moves to the lowest lane whose register was empty (or dead) at the start of the clock;
-    - the job from the tracker's E3 in clock c enters the queue if the queue held fewer than Q jobs at the start
-      of the clock.
-    This model has no preload registers and no output side: a job of the next window moves from the queue to an
-    empty next-job register once no job of the open window is ahead of it, and no lane is ever full, so both
-    rules act the same.
-
-    With out_ready given (one level per clock; clocks past its end are high), run models ``chan_dispatch`` with
-    its preload registers and flush, the lanes' result entries and ``chan_out`` (LaneOutput). In clock c:
-    - The next-job registers hold jobs of the current window, which changes after its flush clock (the clock
-      after its dead clock).
-    - In the flush clock every job of the current window still waiting, in the queue or in a register, is
-      dropped (late drop); the preload registers move to the next-job registers of the same lanes, whatever the
-      lanes' results, and are emptied; no lane starts and no job moves into a register.
-    - In any other clock a lane starts if its register holds a job, its reads have ended (8 clocks since its
-      last start), it is not full (5 results owed) and the window is open and live; then one job moves into a
-      register by the rule below.
-    - The E3 job of clock c goes to the lowest empty preload register if it belongs to the next window, c is not
-      a flush clock and a preload register is empty; else it enters the queue if the queue held fewer than Q
-      jobs at the start of the clock; else it is refused (full drop).
+    State is registered: decisions in clock c use the state after edge c. The sweep reads ``queue_count``
+    (the queue's jobs of both windows), ``preload_room`` and ``open_parity`` as they stand at the start of the clock,
+    and its E3 job of clock c reaches dispatch in clock c. A job of window m is live while fewer than 1,018
+    positions of spectrum m+1 are emitted; the clock that emits the 1,018th is its dead clock and the next clock
+    is the window's flush. In clock c:
+    - The next-job registers hold jobs of the current window, which changes after its flush clock.
+    - In the flush clock every job of the current window still waiting, in the queue or in a register, is dropped
+      (late drop); the preload registers move to the next-job registers of the same lanes, whatever the lanes'
+      results, and are emptied; no lane starts and no job moves into a register.
+    - In any other clock a lane starts if its register holds a job, its reads have ended (8 clocks since its last
+      start), it is not full (5 results owed) and the window is open and live; then one job moves into a register
+      by the rule below.
+    - The E3 job of clock c goes to the lowest empty preload register if its window's parity is not the current
+      one, c is not a flush clock and a preload register is empty; else it enters the queue if the queue held fewer
+      than Q jobs at the start of the clock; else it is refused (full drop).
     - The output side takes the clock's starts and the out_ready level.
-    Rules (rule), used with out_ready given:
+    Rules (rule):
     - 'eco', the base and the ECO revision: the queue head, if it belongs to the current window, moves to the
       lowest lane whose register is empty, full or not.
     - 'eco3', the third revision (eco/eco3/1_dispatch.patch; Specification, Work-conserving dispatch): a lane is
@@ -630,36 +977,38 @@ class Dispatch:
     The queue pops as in the ECO revision: a load pops the head, and a cancelled head of the current window
     (close reports, below) pops in a clock of its own, with no load and no move. With no lane full, as with
     out_ready high, both rules make the same moves.
-    model/test_chan_model.py runs this against ``chan_dispatch``, ``chan_lane`` and ``chan_out`` of both
-    revisions (bench model/rtl_check/tb_dispatch.sv, with the RTL's assertions on) and requires the same start
-    clock, lane and id for every job, without close reports and with them (random ones, and ones aimed at
-    clocks with a cancelled head, a stuck job and a free lane). That comparison runs at a full feed only.
-    With gaps in the feed the model takes the flush clock as the dead clock + 1 and the open window as the
-    clocks from position 0 of spectrum m+1 to the dead clock, as ``chan_dispatch`` derives them from
-    ``spec_valid`` and ``spec_pos``, but no gap feed is run against the RTL.
 
-    Close reports (closes, with out_ready given): {clock: id}, a close of that id at ``chan_dispatch``'s update
-    port in that clock (``upd_valid`` = 1, ``upd_open`` = 0). At the edge that ends the clock the job of that id
-    leaves every next-job and preload register, unless its lane starts it in that clock; a job that a load or a
-    move writes in that clock leaves the register it is written to; a queued job of that id stays in the queue,
-    cancelled, and counts in the occupancy and in ``current_count`` until it reaches the head. A cancelled head
-    of the current window pops in a clock with no load and no move; so 'eco3' moves no stuck job while the
-    queue holds a cancelled job of the current window (result.held_moves counts the clocks with a cancelled
-    head, a stuck job and a free lane). Jobs of that id whose E3 falls after the close are not yielded, as the
-    tracker's closed entry yields none; a job of that id at E3 in the clock of the close is refused (ValueError),
-    as ``chan_dispatch`` asserts. Closed jobs are counted in result.closed and not as drops.
+    Reports (reports, {accept clock: (op, id, arg)}) pass the tracker's pipeline (Sweep) and reach dispatch at their
+    E3. At the edge that ends that clock a close takes the job of its id out of every next-job and preload
+    register, unless its lane starts it in that clock, and out of a register that a load or a move writes in the
+    clock; a queued job of that id stays in the queue, cancelled, and counts in the occupancy and in
+    ``current_count`` until it reaches the head. A cancelled head of the current window pops in a clock with no load
+    and no move; so 'eco3' moves no stuck job while the queue holds a cancelled job of the current window
+    (result.held_moves counts the clocks with a cancelled head, a stuck job and a free lane). An open or update
+    replaces the base of each waiting job of its id. Closed jobs are counted in result.closed and not as drops.
 
-    Not modelled: updates and opens during a run, ``ctrl_enable`` low, ``dsp_overrun``, the reads, the crossbar
-    and the result values. The feed enters only through the clocks of the stream positions.
+    Jobs lost at E3 (two jobs at E3 together, or a late window's) count in result.lost. result.overrun lists the
+    clocks in which ``dsp_overrun`` is high (a refused job, a job lost at E3, or a flush with a job of the closing
+    window waiting).
 
-    Idle-lane check (out_ready given), the property that ``chan_dispatch`` of the third revision asserts. In
-    every clock but the flush, when a lane is free at the start of the clock and a job waits for it, either a
-    queue head of the current window or a stuck job while the queue holds no job of the current window, some
-    register that was empty at the start of the clock holds a job after the clock (a fill). The check reads the
-    registers before and after the clock, not the rule's branch. Each clock that breaks it is listed in
-    result.idle_clocks as (clock, free lanes, 'head' or 'stuck'); check_idle True raises IdleLaneError at the
-    first one, and check_idle None (the default) does so for the 'eco3' rule only. The 'eco' rule breaks it in
-    clocks with a stuck job, a free lane and no job of the current window in the queue.
+    Not modelled: ``ctrl_enable`` low, the reads, the crossbar and the result values. The feed enters only
+    through the clocks of the stream positions. The window's rotation is R = (rotation_start + window) mod 512;
+    the RTL's is the window number mod 512 (rotation_start 0).
+
+    model/test_chan_model.py compares this model with the RTL: model/rtl_check/tb_sweep.sv (``chan_tracker``,
+    ``chan_dispatch``, the lanes and ``chan_out``) lane start by lane start, E3 by E3, report update by update and
+    clock by clock for ``queue_count``, ``preload_room``, ``open_parity`` and ``dsp_overrun``, with full and gap
+    feeds, reports and indirect reads; and model/rtl_check/tb_dispatch.sv (``chan_dispatch`` of both revisions,
+    given the model's E3 jobs and updates) in the same way.
+
+    Idle-lane check, the property that ``chan_dispatch`` of the third revision asserts. In every clock but the
+    flush, when a lane is free at the start of the clock and a job waits for it, either a queue head of the current
+    window or a stuck job while the queue holds no job of the current window, some register that was empty at the
+    start of the clock holds a job after the clock (a fill). The check reads the registers before and after the
+    clock, not the rule's branch. Each clock that breaks it is listed in result.idle_clocks as (clock, free lanes,
+    'head' or 'stuck'); check_idle True raises IdleLaneError at the first one, and check_idle None (the default)
+    does so for the 'eco3' rule only. The 'eco' rule breaks it in clocks with a stuck job, a free lane and no job
+    of the current window in the queue.
 
     Idle-lane drops (listed, not asserted). A lane is idle in a clock of an open window when it is free and its
     reads have ended. A job dropped at its window's flush is listed in result.idle_drops as (window, id, lane,
@@ -667,133 +1016,59 @@ class Dispatch:
     from the clock after its E3 to the last start clock.
     """
 
-    def __init__(self, lanes, lead, depth, job_delay=4, tracker=None, log_starts=False, rule=RULE_ECO,
-                 out_ready=None, check_idle=None, closes=None):
+    sweep_class = Sweep
+
+    def __init__(self, lanes, lead=SWEEP_LEAD, depth=QUEUE_DEPTH, margin=SWEEP_MARGIN, tracker=None,
+                 log_starts=False, rule=RULE_ECO, out_ready=None, check_idle=None, reports=None, reads=None,
+                 blocked=None, trace=False):
         if rule not in RULES:
             raise ValueError(f"rule {rule!r} is not one of {RULES}")
         self.lanes = lanes
         self.lead = lead
         self.depth = depth
-        self.job_delay = job_delay
+        self.margin = margin
         self.tracker = tracker if tracker is not None else Tracker()
         self.log_starts = log_starts
         self.rule = rule
-        self.out_ready = None if out_ready is None else np.asarray(out_ready, dtype=bool)
+        self.out_ready = np.zeros(0, dtype=bool) if out_ready is None else np.asarray(out_ready, dtype=bool)
         self.check_idle = (rule == RULE_ECO3) if check_idle is None else bool(check_idle)
-        self.closes = dict(closes) if closes else {}
+        self.reports = dict(reports) if reports else {}
+        self.reads = dict(reads) if reads else {}
+        self.blocked = list(blocked) if blocked else []
+        self.trace = trace
         # Called as observer(clock, current, queue, next_job, full, free_clock) at the start of each clock but the
         # flush, with the registered state (free_clock: the first clock in which each lane's reads have ended).
         self.observer = None
-        if self.closes and self.out_ready is None:
-            raise ValueError("closes need out_ready")
         self.output = None
+        self.sweep = None
 
-    def run(self, position_clock, windows, rotation_start=0):
-        """Serve windows 1..windows-1 (window 0 is discarded) with the given position clocks.
-
-        No report arrives during the run, so only entries open at its start are visited.
-        The run ends at the dead clock of window windows-1, so that window's late drops are not counted.
-        """
-        needed = (windows + 1) * FFT_SIZE
-        if len(position_clock) < needed:
-            raise ValueError("position_clock too short")
-        open_clock = [int(position_clock[(m + 1) * FFT_SIZE]) for m in range(windows)]
-        dead_clock = [int(position_clock[(m + 1) * FFT_SIZE + LAST_START_COUNT]) for m in range(windows)]
-        result = DispatchResult(windows)
-
-        arrivals = {}
-        first_step = FFT_SIZE - self.lead
-        for position in range(first_step, windows * FFT_SIZE - self.lead + FFT_SIZE):
-            count = position + self.lead
-            window = count // FFT_SIZE - 1
-            step = count % FFT_SIZE
-            if window >= windows:
-                break
-            burst_id = sweep_id(step, sweep_rotation(rotation_start + window))
-            if self.tracker.entries[burst_id] >> 31:
-                arrivals[int(position_clock[position]) + self.job_delay] = (burst_id, window)
-
-        if self.out_ready is not None:
-            if self.closes:
-                arrivals = self._closed_arrivals(arrivals)
-            return self._run_output(arrivals, open_clock, dead_clock, windows, result)
-
-        queue = deque()
-        next_job = [None] * self.lanes
-        free_clock = [0] * self.lanes
-        arrival_clocks = sorted(arrivals)
-        arrival_index = 0
-        end_clock = dead_clock[-1]
-        clock = arrival_clocks[0] if arrival_clocks else end_clock
-        while clock < end_clock:
-            occupancy = len(queue)
-
-            while queue and clock >= dead_clock[queue[0].window]:
-                result.late_drops[queue.popleft().window] += 1
-            empty = []
-            for lane in range(self.lanes):
-                job = next_job[lane]
-                if job is not None and clock >= dead_clock[job.window]:
-                    result.late_drops[job.window] += 1
-                    next_job[lane] = job = None
-                if job is None:
-                    empty.append(lane)
-
-            for lane in range(self.lanes):
-                job = next_job[lane]
-                if job is None or free_clock[lane] > clock or clock < open_clock[job.window]:
-                    continue
-                result.starts[job.window] += 1
-                if self.log_starts:
-                    result.start_log.append((clock, lane, job))
-                next_job[lane] = None
-                free_clock[lane] = clock + LANE_CLOCKS
-
-            if queue and empty:
-                next_job[empty[0]] = queue.popleft()
-
-            if arrival_index < len(arrival_clocks) and arrival_clocks[arrival_index] == clock:
-                burst_id, window = arrivals[clock]
-                arrival_index += 1
-                job = self.tracker.visit(burst_id, window)
-                if job is not None and window >= 1:
-                    result.max_occupancy = max(result.max_occupancy, occupancy)
-                    if occupancy < self.depth:
-                        queue.append(job)
-                    else:
-                        result.full_drops[window] += 1
-
-            clock += 1
-            idle = not queue and all(job is None for job in next_job)
-            if idle and arrival_index < len(arrival_clocks):
-                clock = max(clock, arrival_clocks[arrival_index])
-            elif idle:
-                clock = end_clock
-        return result
-
-    def _closed_arrivals(self, arrivals):
-        """The arrivals less the jobs whose E3 falls after a close of their id."""
-        closed_at = {}
-        for clock, burst_id in sorted(self.closes.items()):
-            closed_at.setdefault(burst_id, clock)
-        kept = {}
-        for clock, (burst_id, window) in arrivals.items():
-            if self.closes.get(clock) == burst_id:
-                raise ValueError(f"clock {clock}: a job and a close of id {burst_id} in one clock")
-            if burst_id in closed_at and clock > closed_at[burst_id]:
-                continue
-            kept[clock] = (burst_id, window)
-        return kept
+    def _ready(self, clock):
+        return clock >= len(self.out_ready) or bool(self.out_ready[clock])
 
     def _may_move(self, current_waiting, head_valid):
         """'eco3': a move only while the queue holds no job of the current window (current_count = 0)."""
         return not current_waiting
 
-    def _ready(self, clock):
-        return clock >= len(self.out_ready) or bool(self.out_ready[clock])
+    def run(self, position_clock, windows, rotation_start=0):
+        """Serve windows 0..windows-1 with the given position clocks; window 0 reads the discarded spectrum 0.
 
-    def _run_output(self, arrivals, open_clock, dead_clock, windows, result):
-        """The clock loop with preload registers, flush and output side (out_ready given)."""
+        The run ends at the dead clock of window windows-1, so that window's late drops are not counted.
+        """
+        needed = (windows + 1) * FFT_SIZE
+        if len(position_clock) < needed:
+            raise ValueError("position_clock too short")
+        position_clock = np.asarray(position_clock, dtype=np.int64)
+        open_clock = [int(position_clock[(m + 1) * FFT_SIZE]) for m in range(windows)]
+        dead_clock = [int(position_clock[(m + 1) * FFT_SIZE + LAST_START_COUNT]) for m in range(windows)]
+        spec_at = {int(clock): (position % FFT_SIZE, position // FFT_SIZE)
+                   for position, clock in enumerate(position_clock[:needed + FFT_SIZE].tolist())}
+        flush_parity = {int(position_clock[spectrum * FFT_SIZE + FLUSH_POS]) + 1: spectrum & 1
+                        for spectrum in range(windows + 1)}
+        result = DispatchResult(windows + 2)
+        sweep = self.sweep_class(self.tracker, self.lead, self.margin, self.depth, rotation_start, self.reports,
+                                 self.reads, self.blocked)
+        self.sweep = sweep
+        result.sweep = sweep
         output = LaneOutput(self.lanes)
         self.output = output
         eco3 = self.rule == RULE_ECO3
@@ -804,28 +1079,35 @@ class Dispatch:
         next_job = [None] * self.lanes
         free_clock = [0] * self.lanes
         current = 0
-        arrival_clocks = sorted(arrivals)
-        arrival_index = 0
+        current_parity = 1
         end_clock = dead_clock[-1]
-        clock = arrival_clocks[0] if arrival_clocks else end_clock
+        first = [int(position_clock[0])] + [clock for clock in self.reports] + [clock for clock in self.reads]
+        first += [clock for clock, _ in self.blocked]
+        clock = min(first)
         while clock < end_clock:
             occupancy = len(queue)
+            preload_room = sum(job is None for job in preload)
+            if self.trace:
+                result.trace.append((clock, occupancy, preload_room, current_parity))
+            job, lost, update, _ = sweep.clock(clock, spec_at.get(clock), occupancy, preload_room, current_parity)
+
             full = [output.full(lane) for lane in range(self.lanes)]
             idle_runs.update(clock, next_job, full, free_clock, open_clock, dead_clock)
-
             while current < windows and clock > dead_clock[current] + 1:
                 current += 1
             flush = current < windows and clock == dead_clock[current] + 1
 
             started = []
+            overrun = False
             if flush:
                 dropped = [job for job in next_job if job is not None]
                 dropped += [job for job in queue if job.window <= current and not job.closed]
                 queue = deque(job for job in queue if job.window > current)
                 next_job = preload
                 preload = [None] * self.lanes
-                for job in dropped:
-                    result.late_drops[job.window] += 1
+                for dropped_job in dropped:
+                    result.late_drops[dropped_job.window] += 1
+                overrun = bool(dropped)
                 self._check_drops(dropped, idle_runs, dead_clock, result)
             else:
                 empty = [lane for lane in range(self.lanes) if next_job[lane] is None]
@@ -834,16 +1116,16 @@ class Dispatch:
                 if self.observer is not None:
                     self.observer(clock, current, tuple(queue), tuple(next_job), tuple(full), tuple(free_clock))
                 for lane in range(self.lanes):
-                    job = next_job[lane]
-                    if (job is None or free_clock[lane] > clock or full[lane]
-                            or not open_clock[job.window] <= clock < dead_clock[job.window]):
+                    waiting = next_job[lane]
+                    if (waiting is None or free_clock[lane] > clock or full[lane]
+                            or not open_clock[waiting.window] <= clock < dead_clock[waiting.window]):
                         continue
-                    result.starts[job.window] += 1
+                    result.starts[waiting.window] += 1
                     if self.log_starts:
-                        result.start_log.append((clock, lane, job))
+                        result.start_log.append((clock, lane, waiting.copy()))
                     next_job[lane] = None
                     free_clock[lane] = clock + LANE_CLOCKS
-                    started.append((lane, job))
+                    started.append((lane, waiting))
 
                 # The queue holds the current window's jobs ahead of the next window's, so current_count != 0
                 # exactly when its head belongs to the current window; a cancelled head counts until it pops.
@@ -867,37 +1149,45 @@ class Dispatch:
                         raise IdleLaneError(f"clock {clock}: lanes {free} free, a {waiting} job waits, and no "
                                             f"register fills ({self.rule} rule)")
 
-            if arrival_index < len(arrival_clocks) and arrival_clocks[arrival_index] == clock:
-                burst_id, window = arrivals[clock]
-                arrival_index += 1
-                job = self.tracker.visit(burst_id, window)
-                if job is not None and window >= 1:
-                    job.arrival = clock
-                    result.max_occupancy = max(result.max_occupancy, occupancy)
-                    if window > current and not flush and None in preload:
-                        preload[preload.index(None)] = job
-                    elif occupancy < self.depth:
-                        queue.append(job)
-                    else:
-                        result.full_drops[window] += 1
+            if job is not None or lost:
+                center = None if job is None else (job.base + 4) % FFT_SIZE
+                block = None if job is None else job.block
+                result.arrivals.append((clock, None if job is None else job.burst_id, center, block, lost))
+            if lost:
+                result.lost[sweep.e3_window] += lost
+                overrun = True
+            if job is not None:
+                job.arrival = clock
+                result.max_occupancy = max(result.max_occupancy, occupancy)
+                job_next = (job.window & 1) != current_parity
+                if flush and not job_next:
+                    raise AssertionError(f"clock {clock}: a job of the closing window {job.window} at the flush")
+                if job_next and not flush and None in preload:
+                    preload[preload.index(None)] = job
+                elif occupancy < self.depth:
+                    queue.append(job)
+                else:
+                    result.full_drops[job.window] += 1
+                    overrun = True
 
-            closed_id = self.closes.get(clock)
-            if closed_id is not None:
-                self._close(closed_id, queue, next_job, preload, result)
+            if update is not None:
+                burst_id, is_open, center, _ = update
+                result.updates.append((clock, burst_id, is_open, center))
+                if is_open:
+                    self._rebase(burst_id, base_bin(center), queue, next_job, preload)
+                else:
+                    self._close(burst_id, queue, next_job, preload, result)
 
             left = output.step(clock, started, self._ready(clock))
             if left is not None:
                 result.beats[left.window] += 1
-
+            if overrun:
+                result.overrun.append(clock + 1)
+            if clock in flush_parity:
+                current_parity = flush_parity[clock]
             clock += 1
-            idle = (not queue and all(job is None for job in next_job) and all(job is None for job in preload)
-                    and not output.busy())
-            if idle and arrival_index < len(arrival_clocks):
-                clock = max(clock, arrival_clocks[arrival_index])
-            elif idle:
-                clock = end_clock
         result.peak_owed = output.peak_owed
-        return result
+        return result.trim(windows)
 
     @staticmethod
     def _close(burst_id, queue, next_job, preload, result):
@@ -912,6 +1202,13 @@ class Dispatch:
                 job.closed = True
                 result.closed += 1
 
+    @staticmethod
+    def _rebase(burst_id, base, queue, next_job, preload):
+        """An open or update report: each waiting job of its id takes the new base."""
+        for job in list(next_job) + list(preload) + list(queue):
+            if job is not None and job.burst_id == burst_id and not job.closed:
+                job.base = base
+
     def _check_drops(self, dropped, idle_runs, dead_clock, result):
         """List each dropped job whose wait holds 2 or more idle clocks of one lane (not asserted)."""
         for job in dropped:
@@ -921,90 +1218,3 @@ class Dispatch:
                 if window == job.window and min(until, last) - max(since, first) >= 1:
                     result.idle_drops.append((job.window, job.burst_id, lane, since, until))
                     break
-
-
-def dispatch_counts(open_masks, lanes, lead, depth, job_delay, rotation_start, position_clock, windows):
-    """Window starts of many independent runs on one feed, with jobs counted by window only.
-
-    The rules are those of Dispatch.run, and window 0 is discarded.
-    open_masks is (runs, 1024); lanes, lead, depth, job_delay and rotation_start are per run.
-    Returns starts and full_drops, (runs, windows), and per run the largest queue occupancy
-    that an arriving job met.
-    """
-    position_clock = np.asarray(position_clock, dtype=np.int64)
-    open_masks = np.asarray(open_masks, dtype=bool)
-    runs = open_masks.shape[0]
-    lanes = np.broadcast_to(np.asarray(lanes), (runs,))
-    lead = np.broadcast_to(np.asarray(lead), (runs,))
-    depth = np.broadcast_to(np.asarray(depth), (runs,))
-    job_delay = np.broadcast_to(np.asarray(job_delay), (runs,))
-    rotation_start = np.broadcast_to(np.asarray(rotation_start), (runs,))
-    max_lanes = int(lanes.max())
-    if len(position_clock) < (windows + 1) * FFT_SIZE:
-        raise ValueError("position_clock too short")
-
-    window_index = np.arange(windows)
-    open_clock = position_clock[(window_index + 1) * FFT_SIZE]
-    dead_clock = position_clock[(window_index + 1) * FFT_SIZE + LAST_START_COUNT]
-    clocks = int(dead_clock[-1]) + 1
-    position_at = np.full(clocks, -1, dtype=np.int64)
-    usable = position_clock < clocks
-    position_at[position_clock[usable]] = np.nonzero(usable)[0]
-    lane_valid = np.arange(max_lanes)[None, :] < lanes[:, None]
-    run_index = np.arange(runs)
-
-    queue = np.zeros((runs, windows + 2), dtype=np.int64)
-    occupancy = np.zeros(runs, dtype=np.int64)
-    next_job = np.full((runs, max_lanes), windows, dtype=np.int64)
-    free_clock = np.zeros((runs, max_lanes), dtype=np.int64)
-    starts = np.zeros((runs, windows + 1), dtype=np.int64)
-    full_drops = np.zeros((runs, windows + 1), dtype=np.int64)
-    peak = np.zeros(runs, dtype=np.int64)
-    live_from = 0
-    opened = -1
-
-    for clock in range(clocks):
-        occupancy_start = occupancy.copy()
-
-        while live_from < windows and clock >= dead_clock[live_from]:
-            occupancy -= queue[:, live_from]
-            queue[:, live_from] = 0
-            live_from += 1
-        while opened + 1 < windows and clock >= open_clock[opened + 1]:
-            opened += 1
-        next_job[next_job < live_from] = windows
-        empty = (next_job == windows) & lane_valid
-
-        start = (next_job <= opened) & (free_clock <= clock)
-        if start.any():
-            starts[:, opened] += start.sum(axis=1)
-            next_job[start] = windows
-            free_clock[start] = clock + LANE_CLOCKS
-
-        move = empty.any(axis=1) & (occupancy > 0)
-        if move.any():
-            rows = run_index[move]
-            lane = np.argmax(empty[move], axis=1)
-            head = np.where(queue[rows, live_from] > 0, live_from, live_from + 1)
-            next_job[rows, lane] = head
-            queue[rows, head] -= 1
-            occupancy[rows] -= 1
-
-        source = clock - job_delay
-        position = np.where(source >= 0, position_at[np.maximum(source, 0)], -1)
-        count = position + lead
-        window = count // FFT_SIZE - 1
-        step = count % FFT_SIZE
-        arrive = (position >= 0) & (window >= 1) & (window < windows)
-        if arrive.any():
-            rotation = (rotation_start + window) % HALF_SIZE
-            half = (SWEEP_STRIDE * (step >> 1) + rotation) % HALF_SIZE
-            burst_id = (half << 1) | (step & 1)
-            arrive &= open_masks[run_index, burst_id]
-            peak = np.where(arrive, np.maximum(peak, occupancy_start), peak)
-            accept = arrive & (occupancy_start < depth)
-            queue[run_index[accept], window[accept]] += 1
-            occupancy[accept] += 1
-            refuse = arrive & ~accept
-            full_drops[run_index[refuse], window[refuse]] += 1
-    return starts[:, :windows], full_drops[:, :windows], peak

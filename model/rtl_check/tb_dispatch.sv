@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 module tb_dispatch #(
   parameter int N_LANES = 6,
-  parameter int QUEUE_DEPTH = 52,
+  parameter int QUEUE_DEPTH = 24,
   parameter int MAX_CLOCKS = 16384
 );
   logic clk = 1'b0;
@@ -18,6 +18,7 @@ module tb_dispatch #(
   logic [9:0]             spec_pos;
   logic                   spec_parity;
   logic                   job_valid;
+  logic                   job_lost;
   logic [9:0]             job_id;
   logic [9:0]             job_center;
   logic [3:0]             job_block;
@@ -38,6 +39,11 @@ module tb_dispatch #(
   logic                   dsp_overrun;
   logic                   upd_valid;
   logic [9:0]             upd_id;
+  logic                   upd_open;
+  logic [9:0]             upd_center;
+  logic [$clog2(QUEUE_DEPTH + 1):0] queue_count;
+  logic [2:0]             preload_room;
+  logic                   open_parity;
 
   chan_dispatch #(
     .N_LANES     (N_LANES),
@@ -50,13 +56,14 @@ module tb_dispatch #(
     .spec_parity     (spec_parity),
     .ctrl_enable     (1'b1),
     .job_valid       (job_valid),
+    .job_lost        (job_lost),
     .job_id          (job_id),
     .job_center      (job_center),
     .job_block       (job_block),
     .upd_valid       (upd_valid),
     .upd_id          (upd_id),
-    .upd_open        (1'b0),
-    .upd_center      ('0),
+    .upd_open        (upd_open),
+    .upd_center      (upd_center),
     .lane_ready      (lane_ready),
 `ifdef ECO3
     .lane_full       (lane_full),
@@ -66,7 +73,10 @@ module tb_dispatch #(
     .lane_job_base   (lane_job_base),
     .lane_job_parity (lane_job_parity),
     .lane_job_block  (lane_job_block),
-    .dsp_overrun     (dsp_overrun)
+    .dsp_overrun     (dsp_overrun),
+    .queue_count     (queue_count),
+    .preload_room    (preload_room),
+    .open_parity     (open_parity)
   );
 
   for (genvar lane = 0; lane < N_LANES; lane++) begin : g_lane
@@ -112,17 +122,17 @@ module tb_dispatch #(
     .out_ready  (out_ready)
   );
 
-  logic [24:0] jobs [MAX_CLOCKS];
+  logic [25:0] jobs [MAX_CLOCKS];
   logic        ready [MAX_CLOCKS];
-  logic [10:0] upd [MAX_CLOCKS];
+  logic [21:0] upd [MAX_CLOCKS];
   string       jobs_path;
   string       ready_path;
   string       upd_path;
   int          clocks;
 
   initial begin
-    // One hex word a clock in each file: jobs {valid, id[9:0], center[9:0], block[3:0]}, ready {out_ready},
-    // upd {valid, id[9:0]} as a close report (optional; without it no report arrives)
+    // One hex word a clock in each file: jobs {valid, lost, id[9:0], center[9:0], block[3:0]} from the tracker's E3,
+    // ready {out_ready}, upd {valid, open, id[9:0], center[9:0]} from a report's E3 (optional; without it none)
     if (!$value$plusargs("jobs=%s", jobs_path) || !$value$plusargs("ready=%s", ready_path)
         || !$value$plusargs("clocks=%d", clocks) || clocks > MAX_CLOCKS) begin
       $display("BENCH ERROR: +jobs=, +ready= and +clocks= (at most %0d) are needed", MAX_CLOCKS);
@@ -138,8 +148,11 @@ module tb_dispatch #(
     spec_pos = '0;
     spec_parity = 1'b0;
     job_valid = 1'b0;
+    job_lost = 1'b0;
     upd_valid = 1'b0;
     upd_id = '0;
+    upd_open = 1'b0;
+    upd_center = '0;
     out_ready = 1'b1;
     repeat (3) @(posedge clk);
     #1 rst_n = 1'b1;
@@ -148,13 +161,16 @@ module tb_dispatch #(
       spec_valid = 1'b1;
       spec_pos = 10'(clock % 1024);
       spec_parity = 1'((clock / 1024) % 2);
-      {job_valid, job_id, job_center, job_block} = jobs[clock];
+      {job_valid, job_lost, job_id, job_center, job_block} = jobs[clock];
       out_ready = ready[clock];
-      {upd_valid, upd_id} = upd[clock];
+      {upd_valid, upd_open, upd_id, upd_center} = upd[clock];
       #1;
       for (int lane = 0; lane < N_LANES; lane++)
         if (lane_start[lane])
           $display("S %0d %0d %0d", clock, lane, lane_job_id[10*lane +: 10]);
+      $display("Q %0d %0d %0d %0d", clock, queue_count, preload_room, open_parity);
+      if (dsp_overrun)
+        $display("O %0d", clock);
     end
     $display("BENCH END");
     $finish;
