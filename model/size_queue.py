@@ -11,19 +11,14 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import chan_model as model
 
 LANE_COUNTS = tuple(range(2, 8))
-JOB_DELAYS = tuple(range(2, 9))
-NOMINAL_DELAY = 4
-WINDOWS = 10
-ROTATION_STARTS = tuple(range(0, model.HALF_SIZE, 8))
-GAP_ROTATION_STARTS = tuple(range(0, model.HALF_SIZE, 32))
-GAP_SEEDS = (1, 2)
-RANDOM_SEEDS = tuple(range(1, 17))
-UNBOUNDED = 1 << 20
-PROCESSES = 4
-
-# Chosen sizing for the RTL (SWEEP_LEAD, QUEUE_DEPTH)
-SWEEP_LEAD = 47
-QUEUE_DEPTH = 52
+PROCESSES = 3
+SWEEP_LEAD = model.SWEEP_LEAD
+QUEUE_DEPTH = model.QUEUE_DEPTH
+SWEEP_MARGIN = model.SWEEP_MARGIN
+# Windows 1 to 512 of a run take every rotation once, each after the one before it, as in the RTL
+ROTATION_WINDOWS = 514
+SHORT_WINDOWS = 5
+WORST_WINDOW = 2
 
 
 def id_mask(ids):
@@ -32,169 +27,245 @@ def id_mask(ids):
     return mask
 
 
-def sizing_cases(random_seeds=RANDOM_SEEDS):
-    """(name, open mask) of every full-feed case."""
-    cases = [("contiguous 768", id_mask(range(768)))]
-    for seed in random_seeds:
-        rng = np.random.default_rng(seed)
-        cases.append((f"random 768 seed {seed}", id_mask(rng.choice(model.BURSTS, 768, replace=False))))
-    cases.append(("strided 768", (np.arange(model.BURSTS) & 7) < 6))
-    cases.append(("all 1024", np.ones(model.BURSTS, dtype=bool)))
-    for first in (0, 3, 509, 1016):
-        cases.append((f"adjacent 8 from {first}", id_mask(range(first, first + 8))))
-    for burst_id in (0, 1, 777, 1023):
-        cases.append((f"lone {burst_id}", id_mask([burst_id])))
+def open_tracker(mask):
+    tracker = model.Tracker()
+    for burst_id in np.nonzero(mask)[0]:
+        tracker.report(model.OP_OPEN, int(burst_id), int(burst_id))
+    return tracker
+
+
+def rated(lanes):
+    return 128 * lanes
+
+
+# PLACEMENTS
+# A placement is given by open bits (memory, position) of the sweep's copies; position k holds address 317 k mod 512,
+# and the rotation moves the window's first position by 21 a window, so a run over every rotation takes each
+# placement at every first position.
+def bit_ids(bits):
+    return sorted((model.position_address(position) << 1) | memory for memory, position in bits)
+
+
+def group_spread(count, groups=range(model.GROUPS), closed=(model.GROUP_BITS - 1,)):
+    """count positions over the groups, one group after the other at each bit, lowest bits first, none at the
+    closed bits of a group."""
+    bits = [bit for bit in range(model.GROUP_BITS) if bit not in closed]
+    positions = [model.GROUP_BITS * group + bit for bit in bits for group in groups]
+    if count > len(positions):
+        raise ValueError(f"{count} positions do not fit {len(groups)} groups")
+    return sorted(positions[:count])
+
+
+def placements(lanes, count=None):
+    """{name: ids} of the placements of count ids (default 128 x lanes) whose group changes cost the sweep the most
+    clocks, and reference placements.
+
+    A memory finds nothing in a clock in which its pointer's group holds no open bit at or after the pointer; the
+    clock is lost when the other memory finds nothing as well (or has nothing left). So the kinds are: every group of
+    a memory left by a search clock (a closed last bit), in one memory or in both at the same bits, the wrap from
+    phase 0 to group 0 of phase 1 made to cost a second clock (group 0 empty), one id per group in a memory whose
+    partner is swept early or is empty, and the ids of one memory only."""
+    count = rated(lanes) if count is None else count
+    half = count // 2
+    full = model.GROUPS * (model.GROUP_BITS - 1)
+    kinds = {"consecutive steps": bit_ids((step & 1, step >> 1) for step in range(count))}
+    if count <= full:
+        kinds["TRK0 only, each group's last bit closed"] = bit_ids((0, k) for k in group_spread(count))
+    else:
+        kinds["TRK0 less each group's last bit, the rest at TRK1's first bits"] = bit_ids(
+            [(0, k) for k in group_spread(full)] + [(1, k) for k in range(count - full)])
+    kinds["both memories, each group's last bit closed"] = bit_ids(
+        [(0, k) for k in group_spread(half)] + [(1, k) for k in group_spread(count - half)])
+    kinds["both memories, each group's last bit closed, group 0 empty"] = bit_ids(
+        [(0, k) for k in group_spread(half, range(1, model.GROUPS))]
+        + [(1, k) for k in group_spread(count - half, range(1, model.GROUPS))])
+    singles = [(0, model.GROUP_BITS * group) for group in range(model.GROUPS)]
+    rest = [(1, k) for k in range(min(model.HALF_SIZE, count - len(singles)))]
+    rest += [(0, k) for k in group_spread(count - len(singles) - len(rest), closed=(0,))]
+    kinds["one id per group of TRK0, TRK1 from its first bit"] = bit_ids(singles + rest)
+    if count <= model.HALF_SIZE:
+        kinds["TRK1 only, from its first bit"] = bit_ids((1, k) for k in range(count))
+    # One id in each of the first (last) k groups of TRK0 and none in TRK1's, so that the first (last) jobs of the
+    # window whose first position is bit 0 each cost a search clock; the rest from the other end of both memories
+    sparse = min(model.GROUPS - 1, (model.BURSTS - count) // (2 * model.GROUP_BITS - 1))
+    dense = [(memory, k) for k in range(model.HALF_SIZE - 1, sparse * model.GROUP_BITS - 1, -1) for memory in (0, 1)]
+    head = [(0, model.GROUP_BITS * group) for group in range(sparse)]
+    kinds["sparse head: one id in each of TRK0's first groups"] = bit_ids(head + dense[:count - sparse])
+    dense = [(memory, k) for k in range((model.GROUPS - sparse) * model.GROUP_BITS) for memory in (0, 1)]
+    tail = [(0, model.GROUP_BITS * (model.GROUPS - 1 - group) + model.GROUP_BITS - 1) for group in range(sparse)]
+    kinds["sparse tail: one id in each of TRK0's last groups"] = bit_ids(tail + dense[:count - sparse])
+    kinds["16 ids, one per group of TRK0"] = bit_ids(singles)
+    rng = np.random.default_rng(lanes)
+    kinds["random"] = sorted(int(burst_id) for burst_id in rng.choice(model.BURSTS, count, replace=False))
+    for name, ids in kinds.items():
+        if len(set(ids)) != (len(singles) if name.startswith("16 ids") else count):
+            raise AssertionError(f"{name}: {len(set(ids))} ids, not {count}")
+    return kinds
+
+
+# RUNS
+class Summary:
+    """Figures of windows 1 to windows - 2 of one run (the last window's sweep may run past the end of the run)."""
+
+    def __init__(self, result, position_clock, lanes, open_count, lead, windows):
+        sweep = result.sweep
+        counted = range(1, windows - 1)
+        due = min(open_count, rated(lanes))
+        self.windows = len(counted)
+        self.missed = sum(due - int(result.starts[w]) for w in counted)
+        self.refused = int(result.full_drops[1:windows - 1].sum())
+        self.late = int(result.late_drops[1:windows - 1].sum())
+        self.lost = int(result.lost[1:windows - 1].sum())
+        self.overrun = len(result.overrun)
+        self.late_windows = len([w for w in sweep.late_windows if w in counted])
+        self.misses = max(sweep.misses.get(w, 0) for w in counted)
+        first_step = model.FFT_SIZE - lead
+        # Clocks from a sweep's end to the clock that sees the next window's first step
+        self.end_margins = {w: int(position_clock[(w + 1) * model.FFT_SIZE + first_step]) + 1 - sweep.ends[w]
+                            for w in counted if w in sweep.ends}
+        self.end_margin = min(self.end_margins.values()) if self.end_margins else None
+        # Clocks that the first N jobs of a window come later than one a clock from the sweep's start
+        needed = min(lanes, due)
+        self.start_delays = {w: sweep.first_jobs[w][needed - 1] - (sweep.begins[w] + 5 + needed)
+                             for w in counted if len(sweep.first_jobs.get(w, ())) >= needed}
+        self.start_delay = max(self.start_delays.values()) if self.start_delays else None
+        self.peak = result.max_occupancy
+
+    def served(self):
+        return self.missed == 0 and self.refused == 0 and self.late == 0 and self.lost == 0
+
+
+def placement_run(ids, lanes, lead=SWEEP_LEAD, depth=QUEUE_DEPTH, margin=SWEEP_MARGIN, windows=SHORT_WINDOWS,
+                  rotation_start=0, blocked=None):
+    """One Dispatch run at a full feed, out_ready high; returns (Summary, DispatchResult)."""
+    feed = model.full_feed_positions(windows + 1)
+    dispatch = model.Dispatch(lanes, lead, depth, margin, open_tracker(id_mask(ids)), blocked=blocked)
+    result = dispatch.run(feed, windows, rotation_start)
+    return Summary(result, feed, lanes, len(ids), lead, windows), result
+
+
+def _summary(arguments):
+    ids, lanes, lead, depth, margin, windows, rotation_start, blocked = arguments
+    return placement_run(ids, lanes, lead, depth, margin, windows, rotation_start, blocked)[0]
+
+
+def _map(function, jobs, processes=PROCESSES):
+    if processes <= 1 or len(jobs) == 1:
+        return [function(job) for job in jobs]
+    with Pool(processes) as pool:
+        return pool.map(function, jobs, chunksize=1)
+
+
+def rotation_runs(lanes_list=LANE_COUNTS, lead=SWEEP_LEAD, depth=QUEUE_DEPTH, margin=SWEEP_MARGIN,
+                  windows=ROTATION_WINDOWS, processes=PROCESSES, names=None):
+    """{(lanes, name): Summary} of every placement at every rotation."""
+    keys = [(lanes, name, ids) for lanes in lanes_list for name, ids in placements(lanes).items()
+            if names is None or name in names]
+    summaries = _map(_summary, [(ids, lanes, lead, depth, margin, windows, 0, None) for lanes, _, ids in keys],
+                     processes)
+    return {(lanes, name): summary for (lanes, name, _), summary in zip(keys, summaries)}
+
+
+def worst_rotations(summary, count=3):
+    """Rotations of the windows with the smallest end margins and the largest start delays."""
+    by_end = sorted(summary.end_margins, key=lambda w: summary.end_margins[w])[:count]
+    by_start = sorted(summary.start_delays, key=lambda w: -summary.start_delays[w])[:count]
+    return sorted({w % model.HALF_SIZE for w in by_end + by_start})
+
+
+def short_cases(lanes, runs):
+    """(ids, rotation start) of short runs whose window 2 takes each placement's worst rotations."""
+    cases = []
+    for name, ids in placements(lanes).items():
+        for rotation in worst_rotations(runs[(lanes, name)]):
+            cases.append((ids, (rotation - WORST_WINDOW) % model.HALF_SIZE))
     return cases
 
 
-def gap_cases():
-    rng = np.random.default_rng(1)
-    return [
-        ("gaps, contiguous 768", id_mask(range(768))),
-        ("gaps, random 768", id_mask(rng.choice(model.BURSTS, 768, replace=False))),
-        ("gaps, strided 768", (np.arange(model.BURSTS) & 7) < 6),
-    ]
+def serves(lanes, cases, lead, depth, margin, processes=PROCESSES):
+    summaries = _map(_summary, [(ids, lanes, lead, depth, margin, SHORT_WINDOWS, rotation, None)
+                                for ids, rotation in cases], processes)
+    return all(summary.served() for summary in summaries)
 
 
-def expected_starts(open_count, lanes):
-    return min(open_count, 128 * lanes)
-
-
-def _dispatch_chunk(arguments):
-    return model.dispatch_counts(*arguments)
-
-
-def dispatch_batch(masks, lanes, lead, depth, delay, rotation, position_clock, processes=PROCESSES):
-    """dispatch_counts split over worker processes."""
-    runs = len(masks)
-    columns = [np.broadcast_to(np.asarray(value), (runs,)) for value in (lanes, lead, depth, delay, rotation)]
-    chunks = max(1, min(processes, runs // 256))
-    bounds = np.linspace(0, runs, chunks + 1).astype(int)
-    jobs = []
-    for low, high in zip(bounds[:-1], bounds[1:]):
-        jobs.append((masks[low:high],) + tuple(column[low:high] for column in columns) + (position_clock, WINDOWS))
-    if chunks == 1:
-        parts = [_dispatch_chunk(jobs[0])]
-    else:
-        with Pool(chunks) as pool:
-            parts = pool.map(_dispatch_chunk, jobs)
-    return tuple(np.concatenate([part[index] for part in parts]) for index in range(3))
-
-
-class Outcome:
-    """Per (configuration, case): whether every counted window met its target, and the figures."""
-
-    def __init__(self):
-        self.passed = {}
-        self.low = {}
-        self.high = {}
-        self.peak = {}
-        self.refused = {}
-
-
-def run_configurations(configurations, cases, rotations, position_clock, gaps=False, processes=PROCESSES):
-    """configurations: list of (lanes, lead, depth, delay). Every case runs at every rotation start."""
-    rows = []
-    for configuration in configurations:
-        for case_index in range(len(cases)):
-            for rotation in rotations:
-                rows.append((configuration, case_index, rotation))
-    masks = np.array([cases[row[1]][1] for row in rows])
-    lanes = np.array([row[0][0] for row in rows])
-    lead = np.array([row[0][1] for row in rows])
-    depth = np.array([row[0][2] for row in rows])
-    delay = np.array([row[0][3] for row in rows])
-    rotation = np.array([row[2] for row in rows])
-    starts, refused, peak = dispatch_batch(masks, lanes, lead, depth, delay, rotation, position_clock, processes)
-
-    outcome = Outcome()
-    for index, (configuration, case_index, _) in enumerate(rows):
-        key = (configuration, cases[case_index][0])
-        open_count = int(cases[case_index][1].sum())
-        target = expected_starts(open_count, configuration[0])
-        counted = starts[index, 1:]
-        if gaps and target < open_count:
-            met = bool((counted >= target).all())
+def least_depth(lanes, cases, lead=SWEEP_LEAD, margin=SWEEP_MARGIN, high=64, processes=PROCESSES):
+    """Least Q that serves the cases (bisection; the runs below show that every larger Q up to high serves)."""
+    low = 0
+    if not serves(lanes, cases, lead, high, margin, processes):
+        return None
+    while high - low > 1:
+        middle = (low + high) // 2
+        if serves(lanes, cases, lead, middle, margin, processes):
+            high = middle
         else:
-            met = bool((counted == target).all())
-        outcome.passed[key] = outcome.passed.get(key, True) and met
-        outcome.low[key] = min(outcome.low.get(key, 1 << 30), int(counted.min()))
-        outcome.high[key] = max(outcome.high.get(key, 0), int(counted.max()))
-        outcome.peak[key] = max(outcome.peak.get(key, 0), int(peak[index]))
-        outcome.refused[key] = outcome.refused.get(key, 0) + int(refused[index, 1:].sum())
-    return outcome
-
-
-def all_passed(outcome, configuration, cases):
-    return all(outcome.passed[(configuration, name)] for name, _ in cases)
-
-
-def full_feed():
-    return model.full_feed_positions(WINDOWS + 1)
-
-
-def gap_feed(seed):
-    return model.gap_feed_positions(WINDOWS + 1, np.random.default_rng(seed))
-
-
-def smallest_leads(cases, processes=PROCESSES):
-    """Smallest effective lead (job delay 0, unbounded queue) per lane count."""
-    low = {lanes: 0 for lanes in LANE_COUNTS}
-    high = {lanes: 256 for lanes in LANE_COUNTS}
-    feed = full_feed()
-    while any(high[lanes] - low[lanes] > 1 for lanes in LANE_COUNTS):
-        probes = {lanes: (low[lanes] + high[lanes]) // 2 for lanes in LANE_COUNTS if high[lanes] - low[lanes] > 1}
-        configurations = [(lanes, lead, UNBOUNDED, 0) for lanes, lead in probes.items()]
-        outcome = run_configurations(configurations, cases, ROTATION_STARTS, feed, processes=processes)
-        for configuration in configurations:
-            lanes, lead = configuration[0], configuration[1]
-            if all_passed(outcome, configuration, cases):
-                high[lanes] = lead
-            else:
-                low[lanes] = lead
+            low = middle
     return high
 
 
-def smallest_depths(lead, cases, delays, processes=PROCESSES):
-    """Smallest queue depth per lane count at this lead, over every job delay."""
-    feed = full_feed()
-    low = {lanes: 0 for lanes in LANE_COUNTS}
-    high = {lanes: 1024 for lanes in LANE_COUNTS}
-    while any(high[lanes] - low[lanes] > 1 for lanes in LANE_COUNTS):
-        probes = {lanes: (low[lanes] + high[lanes]) // 2 for lanes in LANE_COUNTS if high[lanes] - low[lanes] > 1}
-        configurations = [(lanes, lead, depth, delay) for lanes, depth in probes.items() for delay in delays]
-        outcome = run_configurations(configurations, cases, ROTATION_STARTS, feed, processes=processes)
-        for lanes, depth in probes.items():
-            if all(all_passed(outcome, (lanes, lead, depth, delay), cases) for delay in delays):
-                high[lanes] = depth
-            else:
-                low[lanes] = depth
-    return high
+def serving_edges(lanes, cases, setting, low, nominal, high, processes=PROCESSES):
+    """Least and largest value of one setting ('lead' or 'margin') that serve the cases, the others at the RTL's,
+    by bisection on each side of the RTL's value (nominal, which serves); None for an edge beyond low or high."""
+    def good(value):
+        options = {"lead": SWEEP_LEAD, "depth": QUEUE_DEPTH, "margin": SWEEP_MARGIN, setting: value}
+        return serves(lanes, cases, options["lead"], options["depth"], options["margin"], processes)
+    if not good(nominal):
+        return None, None
+    least = None
+    if not good(low):
+        bad, ok = low, nominal
+        while ok - bad > 1:
+            middle = (bad + ok) // 2
+            bad, ok = (bad, middle) if good(middle) else (middle, ok)
+        least = ok
+    largest = None
+    if not good(high):
+        ok, bad = nominal, high
+        while bad - ok > 1:
+            middle = (ok + bad) // 2
+            ok, bad = (middle, bad) if good(middle) else (ok, middle)
+        largest = ok
+    return least if least is not None else f"{low} or less", largest if largest is not None else f"{high} or more"
 
 
-def check_sizing(lead, depth, lane_counts=LANE_COUNTS, delays=(NOMINAL_DELAY,), random_seeds=RANDOM_SEEDS,
-                 rotations=ROTATION_STARTS, gap_seeds=GAP_SEEDS, processes=PROCESSES):
-    """Outcomes of every full-feed and gap case for the given sizing."""
-    cases = sizing_cases(random_seeds)
-    configurations = [(lanes, lead, depth, delay) for lanes in lane_counts for delay in delays]
-    full = run_configurations(configurations, cases, rotations, full_feed(), processes=processes)
-    gaps = [run_configurations(configurations, gap_cases(), GAP_ROTATION_STARTS, gap_feed(seed), gaps=True,
-                               processes=processes) for seed in gap_seeds]
-    return configurations, cases, full, gaps
+def spans(values):
+    """Runs of consecutive integers as (first, last)."""
+    out = []
+    for value in values:
+        if out and value == out[-1][1] + 1:
+            out[-1][1] = value
+        else:
+            out.append([value, value])
+    return [tuple(span) for span in out]
 
 
-def sizing_failures(lead, depth, gap_seeds=GAP_SEEDS, **options):
-    configurations, cases, full, gaps = check_sizing(lead, depth, gap_seeds=gap_seeds, **options)
-    failures = []
-    for configuration in configurations:
-        for name, _ in cases:
-            if not full.passed[(configuration, name)]:
-                failures.append((configuration, name))
-        for seed, outcome in zip(gap_seeds, gaps):
-            for name, _ in gap_cases():
-                if not outcome.passed[(configuration, name)]:
-                    failures.append((configuration, f"{name} seed {seed}"))
-    return failures
+# CLOSED FORMS
+def loads_before(lanes, clock):
+    """Jobs loaded into next-job registers in clocks 1 to clock - 1 of a window: round r >= 1 loads its N jobs
+    in clocks 8 (r - 1) + 1 to 8 (r - 1) + N."""
+    if clock <= 1:
+        return 0
+    return lanes * ((clock - 1) // model.LANE_CLOCKS) + min(lanes, (clock - 1) % model.LANE_CLOCKS)
+
+
+def lead_bound(lanes, delay=0):
+    """Least L: the sweep sees its first step one clock after the position, plans in the next clock and issues in
+    the one after, so its k-th job (k = 0, 1, ...) reaches E3 in clock k + 7 - L of the window with no clock lost.
+    A job at E3 in clock c is loaded in c + 1 and starts in c + 2, and the loads run one a clock from the flush
+    (clock -6), so all N lanes start on clock 0 when job N - 1 reaches E3 by clock -2: L >= N + 8, plus the clocks
+    lost (delay) before job N - 1."""
+    return lanes + 8 + delay
+
+
+def preload_lead(lanes, delay=0):
+    """L at which all N first jobs reach E3 before the flush (clock -6) and wait in the preload registers."""
+    return lanes + 13 + delay
+
+
+def depth_bound(lanes, lead=SWEEP_LEAD, margin=SWEEP_MARGIN, delay=0):
+    """Q that serves 128 x N ids: the sweep makes its last plan by clock 1023 - L - M of the window (the next
+    window's first step is position 1024 - L), and it plans at most Q jobs ahead of the loads, so
+    Q >= 127 N - loads_before(1023 - L - M - delay); the N jobs of round 0 come from the preload registers."""
+    return 127 * lanes - loads_before(lanes, model.FFT_SIZE - 1 - lead - margin - delay)
 
 
 def print_table(headers, rows):
@@ -211,7 +282,6 @@ def print_table(headers, rows):
 # BACK-PRESSURE: the two dispatch rules with the output side modelled (chan_model.Dispatch, rule and out_ready)
 PRESSURE_WINDOWS = 10
 PRESSURE_LANES = 6
-PRESSURE_DELAY = 7
 LOW_LENGTHS = (32, 64, 128, 256, 512)
 LOW_RISES = (0, 64)
 BURST_PERIODS = (64, 256)
@@ -253,19 +323,28 @@ def pressure_patterns(position_clock, windows=PRESSURE_WINDOWS):
     return patterns
 
 
-def open_tracker(mask):
-    tracker = model.Tracker()
-    for burst_id in np.nonzero(mask)[0]:
-        tracker.report(model.OP_OPEN, int(burst_id), int(burst_id))
-    return tracker
+def held_patterns(position_clock, windows=PRESSURE_WINDOWS):
+    """(name, out_ready per clock) with out_ready low from the opening of window 1 through the end of window k, for
+    k = 2 to 5: with few ids the lowest lanes fill first, and a job waits in the register of a full lane."""
+    open_clock, dead_clock = window_clocks(position_clock, windows + 1)
+    clocks = dead_clock[-1] + 1
+    patterns = []
+    for held in range(2, 6):
+        ready = np.ones(clocks, dtype=bool)
+        ready[open_clock[1]:open_clock[1 + held]] = False
+        patterns.append((f"low through windows 1 to {held}", ready))
+    return patterns
+
+
+HELD_SETS = {"8 ids, every 128th": range(0, model.BURSTS, 128), "16 ids, every 64th": range(0, model.BURSTS, 64)}
 
 
 def pressure_run(mask, rule, out_ready, position_clock, windows=PRESSURE_WINDOWS, lanes=PRESSURE_LANES,
-                 delay=PRESSURE_DELAY, check_idle=None):
+                 check_idle=None):
     """One run of Dispatch with the output side over windows 0..windows, so that windows 1..windows-1 close
     inside the run (Dispatch.run ends at the dead clock of its last window); the idle-lane check raises for
     'eco3' (check_idle None)."""
-    dispatch = model.Dispatch(lanes, SWEEP_LEAD, QUEUE_DEPTH, delay, open_tracker(mask), rule=rule,
+    dispatch = model.Dispatch(lanes, SWEEP_LEAD, QUEUE_DEPTH, SWEEP_MARGIN, open_tracker(mask), rule=rule,
                               out_ready=out_ready, check_idle=check_idle)
     return dispatch.run(position_clock, windows + 1)
 
@@ -277,7 +356,8 @@ class PressureRow:
         counted = slice(1, windows)
         self.late = int(result.late_drops[counted].sum())
         self.refused = int(result.full_drops[counted].sum())
-        self.drops = self.late + self.refused
+        self.lost = int(result.lost[counted].sum())
+        self.drops = self.late + self.refused + self.lost
         self.starts = result.starts[counted].copy()
         self.beats = int(result.beats[counted].sum())
         self.idle_drops = len(result.idle_drops)
@@ -294,7 +374,7 @@ def pressure_table(mask, position_clock, patterns, windows=PRESSURE_WINDOWS):
                        for rule in model.RULES}
         for row in table[name].values():
             if row.drops != int(mask.sum()) * (windows - 1) - int(row.starts.sum()):
-                raise AssertionError(f"{name}: late and refused jobs do not add up to the jobs not started")
+                raise AssertionError(f"{name}: late, refused and lost jobs do not add up to the jobs not started")
     return table
 
 
@@ -320,8 +400,9 @@ def print_pressure(title, mask, position_clock, windows=PRESSURE_WINDOWS):
                      f"{eco.starts.sum() / blocks:.1f}", f"{eco3.starts.sum() / blocks:.1f}", eco.idle_clocks,
                      eco.idle_drops, eco3.moves))
     print(f"{title}: {open_count} open ids, N_LANES = {PRESSURE_LANES}, L = {SWEEP_LEAD}, Q = {QUEUE_DEPTH}, "
-          f"D = {PRESSURE_DELAY}, full feed, windows 1 to {windows - 1} ({blocks} blocks) counted.")
-    print("drops = late (waiting at the window close) + refused (queue full); served = windows started per block.")
+          f"M = {SWEEP_MARGIN}, full feed, windows 1 to {windows - 1} ({blocks} blocks) counted.")
+    print("drops = late (waiting at the window close) + refused (queue full) + lost at E3; served = windows started per "
+          "block.")
     print_table(("out_ready pattern", "eco drops", "eco late", "eco refused", "eco3 drops", "eco3 late",
                  "eco3 refused", "eco served", "eco3 served", "eco idle-lane clocks", "eco idle-lane drops",
                  "eco3 moves"), rows)
@@ -364,7 +445,6 @@ def backpressure_main(arguments):
 # THE BENCH'S PATTERNS (tests/cases/dispatch/patterns.txt; its header gives the format and the alignment)
 BENCH_PATTERNS = Path(__file__).resolve().parent.parent / "tests" / "cases" / "dispatch" / "patterns.txt"
 BENCH_LANES = 6
-BENCH_DELAY = 7
 
 
 class BenchPattern:
@@ -430,12 +510,12 @@ def read_bench_patterns(path=BENCH_PATTERNS):
 
 
 def predict_bench_pattern(pattern, rule, check_idle=None):
-    """Model run of one bench pattern: full feed, N_LANES = 6, L = 47, Q = 52, D = 7, windows 1 to WINDOWS."""
+    """Model run of one bench pattern: full feed, N_LANES = 6, the RTL's L, Q and M, windows 1 to WINDOWS."""
     windows = pattern.windows + 2
     feed = model.full_feed_positions(windows + 1)
     open_clock, dead_clock = window_clocks(feed, windows)
     out_ready = pattern.out_ready(open_clock, dead_clock[-1] + 1)
-    dispatch = model.Dispatch(BENCH_LANES, SWEEP_LEAD, QUEUE_DEPTH, BENCH_DELAY, pattern.tracker(), rule=rule,
+    dispatch = model.Dispatch(BENCH_LANES, SWEEP_LEAD, QUEUE_DEPTH, SWEEP_MARGIN, pattern.tracker(), rule=rule,
                               out_ready=out_ready, check_idle=check_idle)
     result = dispatch.run(feed, windows)
     dropped = [pattern.count - int(result.starts[m]) for m in range(1, pattern.windows + 1)]
@@ -478,9 +558,9 @@ def compare_bench_log(path, patterns):
 def print_bench_predictions(path=BENCH_PATTERNS):
     patterns = read_bench_patterns(path)
     print(f"Predicted drops of the bench's patterns ({path}): dropped = COUNT less the windows started, per window "
-          f"1 to WINDOWS; N_LANES = {BENCH_LANES}, L = {SWEEP_LEAD}, Q = {QUEUE_DEPTH}, D = {BENCH_DELAY}.")
-    print("late = waiting at the close (RTL: dropped at the flush), refused = queue full; idle-lane = clocks that "
-          "break the idle-lane check / dropped jobs whose wait holds 2 or more idle clocks of one lane.")
+          f"1 to WINDOWS; N_LANES = {BENCH_LANES}, L = {SWEEP_LEAD}, Q = {QUEUE_DEPTH}, M = {SWEEP_MARGIN}.")
+    print("late = waiting at the close (RTL: dropped at the flush), refused = queue full or lost at E3; idle-lane = "
+          "clocks that break the idle-lane check / dropped jobs whose wait holds 2 or more idle clocks of one lane.")
     rows = []
     for pattern in patterns:
         row = [pattern.name, pattern.count, pattern.windows,
@@ -488,7 +568,7 @@ def print_bench_predictions(path=BENCH_PATTERNS):
         for rule in model.RULES:
             dropped, result = predict_bench_pattern(pattern, rule)
             late = int(result.late_drops[1:pattern.windows + 1].sum())
-            refused = int(result.full_drops[1:pattern.windows + 1].sum())
+            refused = int(result.full_drops[1:pattern.windows + 1].sum()) + int(result.lost[1:pattern.windows + 1].sum())
             if late + refused != sum(dropped):
                 raise AssertionError(f"{pattern.name}: drops {late} + {refused} are not COUNT less the starts")
             row += [",".join(map(str, dropped)), f"{late}/{refused}",
@@ -501,305 +581,261 @@ def print_bench_predictions(path=BENCH_PATTERNS):
     return patterns
 
 
-# WORST PLACEMENTS: the sweep as built, with the preload registers (chan_model.Dispatch with out_ready high)
-WORST_LANES = 6
-WORST_DELAY = 7
-WORST_WINDOW = 2
-WORST_WINDOWS = 4
-WORST_SEED = 21
-# The sizing that serves every placement that --worst runs
-MEND_LEAD = 272
-MEND_DEPTH = 385
-# The dense runs of tests/top/dense: count ids, first step in window 1
-DENSE_RUNS = ((307, 717), (768, 466))
-DENSE_WINDOWS = 12
 
 
-def step_ids(first, count, window):
-    """Ids of the sweep steps first to first + count - 1 (modulo 1,024) in window; a step falls by 42 a window."""
-    rotation = model.sweep_rotation(window)
-    return [model.sweep_id((first + k) % model.FFT_SIZE, rotation) for k in range(count)]
+# REPORT COST
+# A report that meets the sweep on its memory, or an indirect read, takes that memory's slot for one clock; the sweep
+# loses the clock when the other memory has no plan. The model takes such a clock as both memories' slots taken.
+def stall_clocks(position_clock, windows, count, first=0, spacing=None):
+    """count clocks in each window 1 to windows - 1 from clock first of the window (window m's clock 0 is the
+    clock of position 0 of spectrum m + 1), spacing clocks apart (default: evenly over the block)."""
+    spacing = spacing if spacing is not None else max(2, model.FFT_SIZE // max(count, 1))
+    clocks = []
+    for window in range(1, windows):
+        opened = int(position_clock[(window + 1) * model.FFT_SIZE])
+        clocks += [opened + first + spacing * k for k in range(count)]
+    return [(clock, memory) for clock in clocks for memory in (0, 1)]
 
 
-def placement_run(ids, lead, depth, windows=WORST_WINDOWS, observer=None):
-    """One Dispatch run with preload registers and flush, out_ready high, N_LANES = 6, D = 7."""
-    feed = model.full_feed_positions(windows + 2)
-    dispatch = model.Dispatch(WORST_LANES, lead, depth, WORST_DELAY, open_tracker(id_mask(ids)),
-                              out_ready=np.ones(len(feed), dtype=bool))
-    dispatch.observer = observer
-    return dispatch.run(feed, windows)
+def stall_run(ids, lanes, count, first=0, spacing=None, windows=SHORT_WINDOWS, rotation_start=0,
+              margin=SWEEP_MARGIN):
+    feed = model.full_feed_positions(windows + 1)
+    blocked = stall_clocks(feed, windows, count, first, spacing)
+    return placement_run(ids, lanes, margin=margin, windows=windows, rotation_start=rotation_start,
+                         blocked=blocked)[0]
 
 
-def lead_bound(count, delay=WORST_DELAY):
-    """Least lead for count ids at the end of the order when every lane starts on the window's first clock:
-    L - D >= 2 floor((count - 1) / 6) + 9."""
-    return delay + 2 * ((count - 1) // 6) + 9
+def _stall(arguments):
+    return stall_run(*arguments).served()
 
 
-def depth_bound(lead, delay=WORST_DELAY, count=768):
-    """Least queue depth for count ids at the start of the order. The last job reaches the queue in clock
-    T = count - 1 - (L - D) of the window; by then 6 ceil(T / 8) jobs have started and min((T - 1) mod 8, 6)
-    next-job registers are loaded again, and the other jobs wait in the queue."""
-    last = count - 1 - (lead - delay)
-    return count - WORST_LANES * -(-last // model.LANE_CLOCKS) - min((last - 1) % model.LANE_CLOCKS, WORST_LANES)
+# Clocks of the window (0 = its opening) at which a burst of lost clocks starts: around the sweep's start, over the
+# block, and in the last clocks before the next window's first step
+STALL_FIRSTS = tuple(range(-SWEEP_LEAD, 24, 4)) + tuple(range(64, 896, 128)) + tuple(range(896, 1000, 4))
 
 
-def _served(arguments):
-    steps, lead, depth = arguments
-    ids = [model.sweep_id(step % model.FFT_SIZE, model.sweep_rotation(WORST_WINDOW)) for step in steps]
-    result = placement_run(ids, lead, depth)
-    return int(result.starts[WORST_WINDOW]), int(result.max_occupancy)
+def stall_cases(lanes, runs):
+    """(ids, rotation start) of consecutive steps and of the placement with the least end margin, at its
+    worst rotation."""
+    names = list(placements(lanes))
+    tightest = min(names, key=lambda name: runs[(lanes, name)].end_margin)
+    cases = []
+    for name in dict.fromkeys(["consecutive steps", tightest]):
+        summary = runs[(lanes, name)]
+        window = min(summary.end_margins, key=lambda w: summary.end_margins[w])
+        cases.append((placements(lanes)[name], (window - WORST_WINDOW) % model.HALF_SIZE))
+    return cases
 
 
-def _map(function, jobs, processes):
-    if processes <= 1:
-        return [function(job) for job in jobs]
-    with Pool(processes) as pool:
-        return pool.map(function, jobs, chunksize=16)
+def most_stalls(lanes, cases, spacing, firsts, high=1024, processes=PROCESSES, margin=SWEEP_MARGIN):
+    """Largest number of lost clocks per block, spacing clocks apart from each of firsts, that serves the cases."""
+    def good(count):
+        jobs = [(ids, lanes, count, first, spacing, SHORT_WINDOWS, rotation, margin) for ids, rotation in cases
+                for first in firsts]
+        return all(_map(_stall, jobs, processes))
+    low = 0
+    while high - low > 1:
+        middle = (low + high) // 2
+        if good(middle):
+            low = middle
+        else:
+            high = middle
+    return low
 
 
-def end_block_leads(counts, leads, ends, processes=PROCESSES):
-    """{(count, first): least lead} for count ids on consecutive steps that end at each step of ends in window 2.
-    The least lead is the first of leads from which every larger one in leads serves all count ids."""
-    keys = [(count, end - count + 1, lead) for count in counts for end in ends for lead in leads]
-    jobs = [(list(range(first, first + count)), lead, UNBOUNDED) for count, first, lead in keys]
-    served = _map(_served, jobs, processes)
-    passed = {}
-    for (count, first, lead), (starts, _) in zip(keys, served):
-        passed.setdefault((count, first), {})[lead] = starts == count
-    least = {}
-    for key, by_lead in passed.items():
-        good = [lead for lead in leads if all(by_lead[other] for other in leads if other >= lead)]
-        least[key] = good[0] if good else None
-    return least
+# OVERLOAD
+def overload_ids(lanes, count):
+    rng = np.random.default_rng(lanes)
+    return sorted(int(burst_id) for burst_id in rng.choice(model.BURSTS, count, replace=False))
 
 
-def random_placements(rng, count, lead, delay=WORST_DELAY):
-    """Placements near the worst for the lead: a block that ends at or near step 1023 and up to 12 single ids
-    before it (half of them near the step that reaches dispatch on the window's first clock), sometimes with
-    holes in the block."""
-    placements = []
-    for _ in range(count):
-        total = int(rng.integers(730, 769))
-        singles = int(rng.integers(0, 13))
-        end_gap = int(rng.integers(0, 4)) if rng.random() < 0.3 else 0
-        holes = int(rng.integers(0, 6)) if rng.random() < 0.4 else 0
-        block_first = model.FFT_SIZE - end_gap - (total - singles) - holes
-        block = np.arange(block_first, model.FFT_SIZE - end_gap)
-        if holes:
-            block = np.sort(rng.choice(block, total - singles, replace=False))
-        early = rng.choice(np.arange(0, block_first), singles, replace=False) if singles else np.array([], int)
-        if singles and rng.random() < 0.5:
-            low = max(0, lead - delay - 12)
-            high = min(block_first, lead - delay + 40)
-            if high - low >= singles:
-                early = rng.choice(np.arange(low, high), singles, replace=False)
-        placements.append(sorted(int(step) for step in np.concatenate([early, block])))
-    return placements
+def overload_run(lanes, count, windows=SHORT_WINDOWS + 2, margin=SWEEP_MARGIN):
+    summary, result = placement_run(overload_ids(lanes, count), lanes, margin=margin, windows=windows)
+    counted = slice(1, windows - 1)
+    return (result.starts[counted].tolist(), int(result.lost[counted].sum()), int(result.full_drops[counted].sum()),
+            int(result.late_drops[counted].sum()), len(result.overrun), summary.windows)
 
 
-def random_queue_placements(rng, count):
-    """Placements near the worst for the queue: a block that starts at or near step 0, sometimes with holes, and up
-    to 12 single ids after it."""
-    placements = []
-    for _ in range(count):
-        total = int(rng.integers(730, 769))
-        singles = int(rng.integers(0, 13))
-        start = int(rng.integers(0, 4)) if rng.random() < 0.3 else 0
-        holes = int(rng.integers(0, 6)) if rng.random() < 0.4 else 0
-        block = np.arange(start, start + total - singles + holes)
-        if holes:
-            block = np.sort(rng.choice(block, total - singles, replace=False))
-        rest = np.arange(block[-1] + 1, model.FFT_SIZE)
-        late = rng.choice(rest, singles, replace=False) if singles else np.array([], int)
-        placements.append(sorted(int(step) for step in np.concatenate([block, late])))
-    return placements
+# MARGIN: with out_ready low the lanes stop and back-pressure holds the sweep; M makes it plan every clock in time
+def late_windows(ids, lanes, margin, out_ready, windows=PRESSURE_WINDOWS + 1):
+    feed = model.full_feed_positions(windows + 1)
+    result = model.Dispatch(lanes, margin=margin, tracker=open_tracker(id_mask(ids)), out_ready=out_ready).run(
+        feed, windows)
+    return len([window for window in result.sweep.late_windows if 1 <= window < windows - 1])
 
 
-def random_search(lead, depth, count, seed=WORST_SEED, processes=PROCESSES, queue=False):
-    """(placements run, placements with a job not started in window 2, largest queue occupancy met)."""
-    rng = np.random.default_rng(seed)
-    placements = random_queue_placements(rng, count) if queue else random_placements(rng, count, lead)
-    served = _map(_served, [(steps, lead, depth) for steps in placements], processes)
-    short = [steps for steps, (starts, _) in zip(placements, served) if starts < len(steps)]
-    return len(placements), short, max(peak for _, peak in served)
+def _late(arguments):
+    return late_windows(*arguments)
 
 
-def _two_windows(arguments):
-    first, count, lead = arguments
-    best = [0, None]
+def least_margin(lanes, names=("consecutive steps", "both memories, each group's last bit closed, group 0 empty"),
+                 high=SWEEP_MARGIN, processes=PROCESSES):
+    """Least M with which no window's sweep runs past the next window's first step under the out_ready patterns
+    (pressure_patterns) for the named placements."""
+    feed = model.full_feed_positions(PRESSURE_WINDOWS + 2)
+    patterns = pressure_patterns(feed)
+    kinds = placements(lanes)
 
-    def watch(clock, current, queue, next_job, full, free_clock):
-        later = sum(1 for job in queue if job.window > current)
-        if later and len(queue) > later and len(queue) > best[0]:
-            best[0] = len(queue)
-            best[1] = (clock, len(queue) - later, later)
-
-    result = placement_run(step_ids(first, count, WORST_WINDOW + 1), lead, UNBOUNDED, WORST_WINDOWS + 1, watch)
-    return first, count, best[0], best[1], int(result.max_occupancy)
-
-
-def two_window_peaks(lead, counts=(700, 740, 768), processes=PROCESSES):
-    """For fixed sets of consecutive steps under the rotation, the largest queue that holds jobs of two windows,
-    as (first step in window 3, count, occupancy, (clock, jobs of the open window, jobs of the next), peak)."""
-    jobs = [(first, count, lead) for count in counts for first in range(0, model.FFT_SIZE, 16)]
-    return sorted(_map(_two_windows, jobs, processes), key=lambda row: -row[2])
-
-
-def dense_starts(lead, depth, count, first, windows=DENSE_WINDOWS):
-    """Starts of windows 1 to windows - 1 for a dense run of tests/top/dense (ids of steps first.. in window 1)."""
-    result = placement_run(step_ids(first, count, 1), lead, depth, windows + 1)
-    counted = slice(1, windows)
-    return result.starts[counted].tolist(), result.full_drops[counted].tolist(), result.late_drops[counted].tolist()
+    def good(margin):
+        jobs = [(kinds[name], lanes, margin, ready) for name in names for _, ready in patterns]
+        return not any(_map(_late, jobs, processes))
+    if not good(high):
+        return None
+    low = -1
+    while high - low > 1:
+        middle = (low + high) // 2
+        if good(middle):
+            high = middle
+        else:
+            low = middle
+    return high
 
 
-def random_set_shortfalls(lead, depth, sets=400, windows=12, seed=12345):
-    """dispatch_counts (no preload registers) on random sets of 768: windows with fewer than 768 starts."""
-    rng = np.random.default_rng(seed)
-    masks = np.zeros((sets, model.BURSTS), dtype=bool)
-    for index in range(sets):
-        masks[index, rng.choice(model.BURSTS, 768, replace=False)] = True
-    rotations = rng.integers(0, model.HALF_SIZE, sets)
-    starts, refused, _ = model.dispatch_counts(masks, WORST_LANES, lead, depth, WORST_DELAY, rotations,
-                                               model.full_feed_positions(windows + 1), windows)
-    counted = starts[:, 1:]
-    return int((counted < 768).sum()), counted.size, int(counted.min()), int(refused[:, 1:].sum())
+def margin_bound(lost=0):
+    """M that ends a sweep by the next window's first step once it plans every clock: the last issue follows the
+    last plan by one clock and the searches can take two more clocks to finish (to group 0 of phase 1, then to the
+    first position's group), so M >= 3, plus the clocks lost after that point."""
+    return 3 + lost
+
+
+MARGIN_PATTERNS = ("low 64 clocks up to the close", "bursts: high 50 % of 256 clocks")
+MARGIN_FIRSTS = tuple(range(940, 1000, 4))
+
+
+def _held_late(arguments):
+    lanes, margin, count, first, name = arguments
+    windows = PRESSURE_WINDOWS + 1
+    feed = model.full_feed_positions(windows + 1)
+    blocked = stall_clocks(feed, windows, count, first, 1)
+    ready = dict(pressure_patterns(feed))[name]
+    result = model.Dispatch(lanes, margin=margin, tracker=open_tracker(id_mask(placements(lanes)["consecutive steps"])),
+                            out_ready=ready, blocked=blocked).run(feed, windows)
+    return len([window for window in result.sweep.late_windows if 1 <= window < windows - 1])
+
+
+def margin_main(arguments):
+    """Late windows with count consecutive clocks lost from each clock of MARGIN_FIRSTS, under out_ready
+    back-pressure, at M = 3 and at the RTL's M."""
+    began = time.time()
+    margins = (margin_bound(), SWEEP_MARGIN)
+    counts = (2, 4, 6, 8, 10)
+    keys = [(lanes, margin, count) for lanes in (6, 7) for margin in margins for count in counts]
+    jobs = [key + (first, name) for key in keys for first in MARGIN_FIRSTS for name in MARGIN_PATTERNS]
+    late = _map(_held_late, jobs, arguments.processes)
+    totals = {}
+    for job, value in zip(jobs, late):
+        totals[job[:3]] = totals.get(job[:3], 0) + value
+    runs = len(MARGIN_FIRSTS) * len(MARGIN_PATTERNS)
+    print(f"Consecutive steps, 128 x N_LANES ids; out_ready patterns {', '.join(MARGIN_PATTERNS)}; the lost clocks "
+          f"(both memories' slots taken) start at clock {MARGIN_FIRSTS[0]} to {MARGIN_FIRSTS[-1]} of each window, "
+          f"step {MARGIN_FIRSTS[1] - MARGIN_FIRSTS[0]}; {runs} runs of windows 1 to {PRESSURE_WINDOWS - 1} for each "
+          "entry, which counts the late windows.")
+    rows = [(lanes, margin) + tuple(totals[(lanes, margin, count)] for count in counts)
+            for lanes in (6, 7) for margin in margins]
+    print_table(("N", "M") + tuple(f"{count} lost" for count in counts), rows)
+    print(f"run time {time.time() - began:.0f} s")
+    return 0 if all(totals[(lanes, SWEEP_MARGIN, count)] == 0 for lanes in (6, 7) for count in counts
+                    if count <= SWEEP_MARGIN - margin_bound()) else 1
+
+
+# DERIVATION
+def sizing_failures(lanes_list=LANE_COUNTS, lead=SWEEP_LEAD, depth=QUEUE_DEPTH, margin=SWEEP_MARGIN,
+                    windows=ROTATION_WINDOWS, processes=PROCESSES, names=None):
+    """(lanes, placement, Summary) of each placement that loses a job at some rotation."""
+    runs = rotation_runs(lanes_list, lead, depth, margin, windows, processes, names)
+    return [(lanes, name, summary) for (lanes, name), summary in runs.items() if not summary.served()]
 
 
 def worst_main(arguments):
     began = time.time()
     processes = arguments.processes
-    print(f"N_LANES = {WORST_LANES}, D = {WORST_DELAY}, full feed, out_ready high; chan_model.Dispatch with the "
-          f"preload registers and flush unless stated. Placements are steps of window {WORST_WINDOW}.")
+    windows = arguments.windows
+    print(f"Sizing of the sweep (chan_model.Dispatch: Sweep, chan_dispatch, lanes, out_ready high), full feed, "
+          f"L = {SWEEP_LEAD}, Q = {QUEUE_DEPTH}, M = {SWEEP_MARGIN} unless stated.")
+    print(f"Every placement runs {windows} windows, so that windows 1 to {windows - 2} take rotations 1 to "
+          f"{windows - 2} in order; figures count those windows.")
     print()
-    leads = tuple(range(262, 276))
-    least = end_block_leads(range(750, 769), leads, range(1015, 1024), processes)
-    worst = max(value for value in least.values() if value is not None)
-    rows = [(count, first, first + count - 1, lead_bound(count), least[(count, first)])
-            for (count, first) in sorted(least) if first + count - 1 == 1023 and count % 6 in (0, 1)]
-    print("Consecutive ids at the end of the order: least L (every larger L up to 275 serves them)")
-    print_table(("ids", "first step", "last step", "L, lanes in step", "L, model"), rows)
-    print(f"largest least L over {len(least)} blocks of 750 to 768 ids ending at steps 1015 to 1023: {worst}, at "
-          + ", ".join(f"{count} ids from step {first}" for (count, first), value in sorted(least.items())
-                      if value == worst))
-    print()
+    runs = rotation_runs(LANE_COUNTS, windows=windows, processes=processes)
     rows = []
-    for lead in (47, 263, 265, 270, MEND_LEAD, 280):
-        result = placement_run(step_ids(0, 768, WORST_WINDOW), lead, UNBOUNDED)
-        rows.append((lead, lead - WORST_DELAY, int(result.max_occupancy), depth_bound(lead),
-                     int(result.starts[WORST_WINDOW])))
-    print("768 ids at steps 0 to 767: largest queue occupancy that a job meets; Q must exceed it")
-    print_table(("L", "L - D", "occupancy, model", "Q from the formula", "starts"), rows)
+    for (lanes, name), summary in runs.items():
+        rows.append((lanes, name, summary.windows, summary.missed, summary.lost + summary.refused + summary.late,
+                     summary.late_windows, summary.misses, summary.start_delay, summary.end_margin, summary.peak))
+    print("Placements of 128 x N_LANES ids at every rotation")
+    print_table(("N", "placement", "windows", "jobs missed", "jobs lost", "late windows", "clocks lost a window, most",
+                 "start delay, most", "end margin, least", "queue peak"), rows)
     print()
-    run, short, peak = random_search(MEND_LEAD, UNBOUNDED, arguments.worst_count, processes=processes)
-    print(f"random placements near the worst at L = {MEND_LEAD}: {run} run, {len(short)} with a job not started, "
-          f"largest occupancy {peak} (seed {WORST_SEED})")
-    run, queue_short, queue_peak = random_search(MEND_LEAD, UNBOUNDED, arguments.worst_count // 2,
-                                                 processes=processes, queue=True)
-    print(f"random placements near the worst for the queue at L = {MEND_LEAD}: {run} run, {len(queue_short)} with a "
-          f"job not started, largest occupancy {queue_peak} (seed {WORST_SEED})")
+
+    table = []
+    status = 0
+    for lanes in LANE_COUNTS:
+        cases = short_cases(lanes, runs)
+        summaries = [runs[(lanes, name)] for name in placements(lanes)]
+        full = [runs[(lanes, name)] for name, ids in placements(lanes).items() if len(ids) == rated(lanes)]
+        delay = max(summary.start_delay for summary in full)
+        end = min(summary.end_margin for summary in summaries)
+        misses = max(summary.misses for summary in summaries)
+        depth = least_depth(lanes, cases, processes=processes)
+        bound = depth_bound(lanes)
+        leads = serving_edges(lanes, cases, "lead", 0, SWEEP_LEAD, 128, processes)
+        margins = serving_edges(lanes, cases, "margin", 0, SWEEP_MARGIN, 128, processes)
+        margin = least_margin(lanes, processes=processes)
+        tightest = stall_cases(lanes, runs)
+        burst = most_stalls(lanes, tightest, 2, STALL_FIRSTS, high=512, processes=processes)
+        spread = most_stalls(lanes, tightest, None, (0,), high=513, processes=processes)
+        served = all(summary.served() for summary in summaries)
+        status |= not served or depth is None or depth > QUEUE_DEPTH or bound > QUEUE_DEPTH
+        status |= lead_bound(lanes, lanes + 2) > SWEEP_LEAD or margin is None or margin > SWEEP_MARGIN
+        table.append((lanes, rated(lanes), "yes" if served else "NO", misses, delay, lead_bound(lanes, delay),
+                      leads[0], lead_bound(lanes, lanes + 2), leads[1], depth, bound, margin_bound(), margin,
+                      margins[1], end, burst, spread))
+        print(f"N_LANES = {lanes} done at {time.time() - began:.0f} s", flush=True)
     print()
-    peaks = two_window_peaks(MEND_LEAD, processes=processes)
-    first, count, occupancy, where, single = peaks[0]
-    print(f"fixed sets under the rotation at L = {MEND_LEAD}, {len(peaks)} placements: the largest queue that holds "
-          f"jobs of two windows is {occupancy} ({where[1]} of the open window and {where[2]} of the next, in clock "
-          f"{where[0] - (WORST_WINDOW + 1) * model.FFT_SIZE} of window {WORST_WINDOW}), for {count} "
-          f"ids from step {first} in window {WORST_WINDOW + 1}; that run's largest occupancy is {single}")
+    print("Sizing per lane count, from the worst rotations of every placement, the other settings at the RTL's. "
+          "L least: N + 8 + the start delay (formula) and the model's; L bound: N + 8 + N + 2, the most clocks that the "
+          "first N jobs can lose. Q least: the model's at L = 24, M = 10; Q bound: 127 N - loads_before(1023 - L - M). "
+          "M least: 3 (formula) and the model's with no late window under the out_ready patterns. End margin: "
+          "clocks from a sweep's end to the next window's first step. Lost clocks a block: slots of both memories "
+          "taken every other clock from the worst clock of the window (burst) or evenly over the block (spread).")
+    print_table(("N", "ids", "all served", "clocks lost a window", "start delay", "L least, formula",
+                 "L least, model", "L bound", "L most, model", "Q least, model", "Q bound", "M least, formula",
+                 "M least, model", "M most, model", "end margin", "lost clocks, burst", "lost clocks, spread"), table)
     print()
+
     rows = []
-    for lead, depth in ((SWEEP_LEAD, QUEUE_DEPTH), (MEND_LEAD, MEND_DEPTH)):
-        for count, first in DENSE_RUNS:
-            starts, refused, late = dense_starts(lead, depth, count, first)
-            rows.append((lead, depth, count, first, ",".join(map(str, starts)), sum(refused), sum(late)))
-    print("The dense runs of tests/top/dense, windows 1 to 11")
-    print_table(("L", "Q", "ids", "first step", "starts per window", "refused", "late"), rows)
-    print()
-    rows = []
-    for lead, depth in ((SWEEP_LEAD, QUEUE_DEPTH), (MEND_LEAD, MEND_DEPTH)):
-        short_windows, windows, lowest, refused = random_set_shortfalls(lead, depth)
-        rows.append((lead, depth, f"{short_windows} of {windows}", lowest, refused))
-    print("400 random sets of 768 (default_rng(12345)), dispatch_counts, 12 windows")
-    print_table(("L", "Q", "windows short", "fewest starts", "refused"), rows)
-    print()
-    failures = sizing_failures(MEND_LEAD, MEND_DEPTH, lane_counts=(WORST_LANES,), delays=(WORST_DELAY,),
-                               processes=processes)
-    print(f"the cases of the sizing run, full feed and gap feeds, at L = {MEND_LEAD}, Q = {MEND_DEPTH}, "
-          f"N_LANES = {WORST_LANES}, D = {WORST_DELAY}: {len(failures)} failures {failures}")
+    for lanes in LANE_COUNTS:
+        for count in (rated(lanes) + 1, rated(lanes) + 64, model.BURSTS):
+            starts, lost, refused, late, overrun, counted = overload_run(lanes, count)
+            rows.append((lanes, count, ",".join(map(str, sorted(set(starts)))), lost + refused + late,
+                         count * counted - sum(starts), overrun))
+    print("Overload: random sets over 128 x N_LANES ids; starts per block and jobs lost over the counted blocks")
+    print_table(("N", "ids", "starts a block", "lost, refused and late", "ids not started", "dsp_overrun clocks"),
+                rows)
     print(f"run time {time.time() - began:.0f} s")
-    start_peak = int(placement_run(step_ids(0, 768, WORST_WINDOW), MEND_LEAD, UNBOUNDED).max_occupancy)
-    served = worst <= MEND_LEAD and not short + queue_short + failures
-    return 0 if served and max(peak, queue_peak, start_peak, occupancy) < MEND_DEPTH else 1
+    return status
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Size the sweep lead and the job queue.")
+    parser = argparse.ArgumentParser(description="Size the sweep lead, the queue and the sweep margin.")
     parser.add_argument("--processes", type=int, default=PROCESSES)
+    parser.add_argument("--windows", type=int, default=ROTATION_WINDOWS,
+                        help="windows of each placement's run (default: every rotation)")
+    parser.add_argument("--worst", action="store_true",
+                        help="the worst placements of the ids and the sizes that serve them (the default)")
+    parser.add_argument("--margin", action="store_true",
+                        help="late windows with clocks lost in the sweep's last clocks under out_ready back-pressure")
     parser.add_argument("--backpressure", action="store_true",
                         help="count the jobs that the 'eco' and 'eco3' dispatch rules drop under out_ready patterns")
     parser.add_argument("--patterns", type=Path, default=None,
                         help="with --backpressure: the bench's patterns file "
                              "(default tests/cases/dispatch/patterns.txt)")
-    parser.add_argument("--worst", action="store_true",
-                        help="the worst placements of up to 768 open ids in the sweep order, and the sizing that "
-                             "serves them")
-    parser.add_argument("--worst-count", type=int, default=4000, help="with --worst: random placements to run")
     parser.add_argument("--compare", type=Path, default=None,
                         help="with --backpressure: a bench log whose DISPATCH lines are compared with the model")
     arguments = parser.parse_args()
     if arguments.backpressure:
         return backpressure_main(arguments)
-    if arguments.worst:
-        return worst_main(arguments)
-    began = time.time()
-    cases = sizing_cases()
-
-    effective = smallest_leads(cases, arguments.processes)
-    lead = max(effective.values()) + max(JOB_DELAYS)
-    depths = smallest_depths(lead, cases, JOB_DELAYS, arguments.processes)
-    nominal = smallest_depths(lead, cases, (NOMINAL_DELAY,), arguments.processes)
-
-    print(f"Lead L counts positions from the sweep's first step to the window's opening.")
-    print(f"Job delay D counts clocks from a step's spec_valid to the clock in which its job enters the queue.")
-    print(f"Rotations: all 512; random sets: {len(RANDOM_SEEDS)} seeds; gap feeds: seeds {GAP_SEEDS}.")
-    print()
-    rows = []
-    for lanes in LANE_COUNTS:
-        rows.append((lanes, 128 * lanes, effective[lanes], effective[lanes] + max(JOB_DELAYS), lead,
-                     nominal[lanes], depths[lanes]))
-    print_table(("N_LANES", "windows/block", "L - D min", "L min (D <= 8)", "L chosen",
-                 f"Q min (D = {NOMINAL_DELAY})", "Q min (D = 2..8)"), rows)
-    print()
-
-    depth = max(depths.values())
-    configurations, full_cases, full, gaps = check_sizing(lead, depth, delays=JOB_DELAYS,
-                                                          processes=arguments.processes)
-    short = check_sizing(lead, depth - 1, delays=JOB_DELAYS, processes=arguments.processes)
-    rows = []
-    for name, mask in full_cases:
-        keys = [(configuration, name) for configuration in configurations if configuration[0] == 6]
-        short_failed = sum(not short[2].passed[(configuration, name)] for configuration in short[0])
-        rows.append((name, int(mask.sum()), min(full.low[key] for key in keys), max(full.high[key] for key in keys),
-                     max(full.peak[key] for key in keys), sum(full.refused[key] for key in keys),
-                     "pass" if all(full.passed[(configuration, name)] for configuration in configurations) else "FAIL",
-                     short_failed))
-    for seed, outcome, short_outcome in zip(GAP_SEEDS, gaps, short[3]):
-        for name, mask in gap_cases():
-            keys = [(configuration, name) for configuration in configurations if configuration[0] == 6]
-            short_failed = sum(not short_outcome.passed[(configuration, name)] for configuration in short[0])
-            rows.append((f"{name} seed {seed}", int(mask.sum()), min(outcome.low[key] for key in keys),
-                         max(outcome.high[key] for key in keys), max(outcome.peak[key] for key in keys),
-                         sum(outcome.refused[key] for key in keys),
-                         "pass" if all(outcome.passed[(configuration, name)] for configuration in configurations)
-                         else "FAIL", short_failed))
-    print(f"Cases at L = {lead}, Q = {depth}; figures for N_LANES = 6 over D = 2..8; "
-          f"'fail at Q-1' counts (N_LANES, D) pairs that fail with Q = {depth - 1}.")
-    print_table(("case", "open", "windows min", "windows max", "queue peak", "refused", "N = 2..7, D = 2..8",
-                 "fail at Q-1"), rows)
-    print()
-    print(f"chosen: SWEEP_LEAD = {lead}, QUEUE_DEPTH = {depth}")
-    print(f"recorded in size_queue.py: SWEEP_LEAD = {SWEEP_LEAD}, QUEUE_DEPTH = {QUEUE_DEPTH}")
-    print(f"run time {time.time() - began:.0f} s")
-    return 0 if (lead, depth) == (SWEEP_LEAD, QUEUE_DEPTH) else 1
+    if arguments.margin:
+        return margin_main(arguments)
+    return worst_main(arguments)
 
 
 if __name__ == "__main__":
