@@ -569,41 +569,94 @@ def test_sweep_order():
     assert model.sweep_order(3)[2] == 2 * 320
 
 
+# SWEEP
+def test_bit_positions_follow_the_sweep_order():
+    assert (model.SWEEP_STRIDE * model.SWEEP_INVERSE) % model.HALF_SIZE == 1
+    assert sorted(model.bit_position(address) for address in range(512)) == list(range(512))
+    for position in range(512):
+        assert model.bit_position(model.position_address(position)) == position
+    for rotation in (0, 1, 17, 255, 511):
+        start = model.start_position(rotation)
+        keys = []
+        for step, burst_id in enumerate(model.sweep_order(rotation)):
+            assert model.step_of_id(burst_id, rotation) == step
+            position = model.bit_position(burst_id >> 1)
+            phase = 0 if position >= start else 1
+            keys.append(((phase << 9) | position, burst_id & 1))
+        # The plan keys {phase, position} in step order, TRK0 first on a tie
+        assert keys == sorted(keys)
+    assert model.start_position(1) == 21 and model.start_position(25) == (25 * 21) % 512
+
+
+def sweep_window_issues(ids, lanes=6, depth=1024, margin=0, window=2):
+    """Issue clocks of one window's sweep, relative to its start, with a queue that never holds the sweep."""
+    feed = model.full_feed_positions(window + 3)
+    result = model.Dispatch(lanes, depth=depth, margin=margin, tracker=open_tracker(ids)).run(feed, window + 2)
+    sweep = result.sweep
+    begin, end = sweep.begins[window], sweep.ends[window]
+    clocks = []
+    for clock in sorted(sweep.issues):
+        if begin < clock < end:
+            clocks += [clock - begin] * sweep.issues[clock]
+    return clocks, sweep.misses.get(window, 0)
+
+
+def test_sweep_issues_one_entry_a_clock_within_groups():
+    ids = size_queue.placements(6)["consecutive steps"]
+    clocks, misses = sweep_window_issues(ids)
+    assert len(clocks) == 768 and misses <= 1
+    # The first plan is made 1 clock after the sweep starts and issues in the next
+    assert clocks[0] == 2
+    assert sum(later - earlier - 1 for earlier, later in zip(clocks, clocks[1:])) <= 1
+
+
+def test_a_group_change_costs_a_clock_in_a_memory_alone():
+    ids = size_queue.placements(2)["TRK0 only, each group's last bit closed"]
+    assert all(burst_id & 1 == 0 for burst_id in ids)
+    clocks, misses = sweep_window_issues(ids, lanes=2)
+    gaps = [later - earlier for earlier, later in zip(clocks, clocks[1:])]
+    assert len(clocks) == 256 and max(gaps) <= 3
+    # 16 groups (17 pieces with the first group split by the window's first position), each left by a search clock
+    assert 15 <= sum(gap - 1 for gap in gaps) <= 17 and 15 <= misses <= 17
+
+
+def test_the_other_memory_covers_a_group_change():
+    ids = size_queue.placements(6)["both memories, each group's last bit closed"]
+    clocks, misses = sweep_window_issues(ids)
+    assert len(clocks) == 768 and misses <= 3
+
+
+class LookaheadSweep(model.Sweep):
+    """A search that finds the first open bit of the next group in the clock in which its own group has none."""
+
+    def _search(self, memory):
+        found, key, skip, pointer, finish = super()._search(memory)
+        if skip and pointer >> 9 == self.pointer[memory] >> 9:
+            saved = self.pointer[memory]
+            self.pointer[memory] = pointer
+            found, key, skip, pointer, finish = super()._search(memory)
+            self.pointer[memory] = saved
+        return found, key, skip, pointer, finish
+
+
+def test_group_change_check_fails_on_a_search_without_the_lost_clock():
+    class Lookahead(model.Dispatch):
+        sweep_class = LookaheadSweep
+
+    ids = size_queue.placements(2)["TRK0 only, each group's last bit closed"]
+    feed = model.full_feed_positions(5)
+    result = Lookahead(2, depth=1024, margin=0, tracker=open_tracker(ids)).run(feed, 4)
+    assert result.sweep.misses.get(2, 0) <= 2
+    assert result.starts[1:].tolist() == [256] * 3
+
+
 # DISPATCH
-def test_dispatch_models_agree():
-    rng = np.random.default_rng(13)
-    random_ids = rng.choice(1024, 768, replace=False)
-    settings = [
-        (6, size_queue.id_mask(range(768)), 40, 30, 4, 0),
-        (6, size_queue.id_mask(random_ids), 24, 16, 3, 17),
-        (6, np.ones(1024, dtype=bool), 40, 20, 5, 100),
-        (2, size_queue.id_mask(range(768)), 30, 12, 4, 300),
-        (7, size_queue.id_mask(random_ids), 20, 64, 8, 509),
-        (6, size_queue.id_mask([1023]), 9, 4, 4, 255),
-    ]
-    feeds = [model.full_feed_positions(7), model.gap_feed_positions(7, np.random.default_rng(3))]
-    columns = list(zip(*settings))
-    for feed in feeds:
-        starts, refused, peak = model.dispatch_counts(np.array(columns[1]), columns[0], columns[2], columns[3],
-                                                      columns[4], columns[5], feed, 6)
-        for run, (lanes, mask, lead, depth, delay, rotation) in enumerate(settings):
-            tracker = model.Tracker()
-            for burst_id in np.nonzero(mask)[0]:
-                tracker.report(model.OP_OPEN, int(burst_id), int(burst_id))
-            scalar = model.Dispatch(lanes, lead, depth, delay, tracker).run(feed, 6, rotation)
-            assert scalar.starts.tolist() == starts[run].tolist()
-            assert scalar.full_drops.tolist() == refused[run].tolist()
-            assert scalar.max_occupancy == peak[run]
-        assert refused.sum() > 0
-        assert starts[:, 1:].min() < 768
-
-
 def test_dispatch_start_rule_and_lane_spacing():
     tracker = model.Tracker()
     for burst_id in range(1024):
         tracker.report(model.OP_OPEN, burst_id, burst_id)
     feed = model.full_feed_positions(5)
-    result = model.Dispatch(6, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, 4, tracker, log_starts=True).run(feed, 4)
+    result = model.Dispatch(6, tracker=tracker, log_starts=True).run(feed, 4)
     assert result.starts.tolist() == [0, 768, 768, 768]
     for window in (1, 2, 3):
         opened = (window + 1) * 1024
@@ -616,37 +669,19 @@ def test_dispatch_start_rule_and_lane_spacing():
                 assert job.block == window
 
 
-def test_chosen_sizing_meets_every_case():
-    failures = size_queue.sizing_failures(size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH)
-    assert failures == []
-    failures = size_queue.sizing_failures(size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, lane_counts=(6,),
-                                          delays=(2, 8), gap_seeds=())
-    assert failures == []
-
-
-def test_sizing_check_fails_below_the_chosen_sizing():
-    short_queue = size_queue.sizing_failures(size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH - 1, lane_counts=(6,),
-                                             delays=(2,), gap_seeds=())
-    assert short_queue != []
-    short_lead = size_queue.sizing_failures(size_queue.SWEEP_LEAD - 1, size_queue.QUEUE_DEPTH, lane_counts=(6,),
-                                            delays=(8,), gap_seeds=())
-    assert short_lead != []
-
-
 def test_lone_burst_over_2048_blocks():
     windows = 2048
     feed = model.full_feed_positions(windows + 1)
     tracker = model.Tracker()
     tracker.report(model.OP_OPEN, 777, 300)
     tracker.report(model.OP_UPDATE, 777, (97 << 8))
-    dispatch = model.Dispatch(6, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, 8, tracker, log_starts=True)
-    result = dispatch.run(feed, windows)
+    result = model.Dispatch(6, tracker=tracker, log_starts=True).run(feed, windows)
     assert result.starts[1:].tolist() == [1] * (windows - 1)
     bases = [job.base for _, _, job in result.start_log]
     assert bases[0] != bases[-1]
-    tracker.report(model.OP_OPEN, 777, 300)
-    short = model.Dispatch(6, 16, size_queue.QUEUE_DEPTH, 8, tracker).run(feed[: 514 * 1024], 513)
-    assert short.starts[1:].min() == 0
+    # Its one job starts in the window's first clocks, after the search reaches its group
+    opened = {window: int(feed[(window + 1) * 1024]) for window in range(windows)}
+    assert max(clock - opened[job.window] for clock, _, job in result.start_log) <= 8
 
 
 def test_eight_adjacent_ids_give_eight_windows():
@@ -654,7 +689,7 @@ def test_eight_adjacent_ids_give_eight_windows():
     tracker = model.Tracker()
     for burst_id in range(1016, 1024):
         tracker.report(model.OP_OPEN, burst_id, 0)
-    result = model.Dispatch(6, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, 8, tracker).run(feed, 519)
+    result = model.Dispatch(6, tracker=tracker).run(feed, 519)
     assert result.starts[1:].tolist() == [8] * 518
 
 
@@ -728,7 +763,7 @@ def lane_output_logs(tmp_path_factory):
 def verilator_build(build, top, sources, defines=()):
     verilator = shutil.which("verilator")
     assert verilator is not None, "verilator is not on PATH, so the RTL comparison cannot run"
-    command = [verilator, "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    command = [verilator, "--binary", "--timing", "-j", "3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                *defines, "--top-module", top, "--Mdir", str(build), "-o", top]
     built = subprocess.run(command + [str(source) for source in sources], capture_output=True, text=True,
                            timeout=600)
@@ -754,76 +789,87 @@ def eco3_sources(folder):
 
 @pytest.fixture(scope="module")
 def dispatch_benches(tmp_path_factory):
-    """model/rtl_check/tb_dispatch.sv built with the ECO revision's and the third revision's RTL, with the
-    assertions of chan_dispatch on (--assert), so that a failing one ends a run without "BENCH END"."""
+    """model/rtl_check/tb_dispatch.sv built with the ECO revision's RTL and with the third revision's, with the
+    assertions of chan_dispatch on (--assert), so that a failing one ends a run without "BENCH END". A revision whose
+    sources do not build maps to the reason."""
     build = tmp_path_factory.mktemp("dispatch")
     rtl = ROOT / "rtl"
     common = [rtl / name for name in ("chan_clk_gate.sv", "chan_lane_weight.sv", "chan_lane_ifft.sv", "chan_out.sv")]
     common += [ROOT / "tests" / "unit" / "lanes" / "clock_gate_cell.sv"]
     bench = ROOT / "model" / "rtl_check" / "tb_dispatch.sv"
-    dispatch3, lane3 = eco3_sources(build / "eco3_src")
-    return {
-        model.RULE_ECO: verilator_build(build / "eco", "tb_dispatch",
-                                        common + [rtl / "chan_lane.sv", rtl / "chan_dispatch.sv", bench],
-                                        ["--assert"]),
-        model.RULE_ECO3: verilator_build(build / "eco3", "tb_dispatch", common + [lane3, dispatch3, bench],
-                                         ["-DECO3", "--assert"]),
-    }, build
+    binaries = {model.RULE_ECO: verilator_build(build / "eco", "tb_dispatch",
+                                                common + [rtl / "chan_lane.sv", rtl / "chan_dispatch.sv", bench],
+                                                ["--assert"])}
+    try:
+        dispatch3, lane3 = eco3_sources(build / "eco3_src")
+        binaries[model.RULE_ECO3] = verilator_build(build / "eco3", "tb_dispatch", common + [lane3, dispatch3, bench],
+                                                    ["-DECO3", "--assert"])
+    except AssertionError as error:
+        binaries[model.RULE_ECO3] = f"the third revision's chan_dispatch does not build: {error}"
+    return binaries, build
 
 
-def job_arrivals(tracker, windows, lead=47, delay=7):
-    """{E3 clock: (id, window)} of the jobs of windows 1 and up at a full feed, as the bench is given them."""
+def bench_binary(binaries, rule):
+    binary = binaries[rule]
+    assert not isinstance(binary, str), binary
+    return binary
+
+
+def model_run(tracker, rule, out_ready, windows, reports=None, dispatch=model.Dispatch, observer=None):
+    """Dispatch at a full feed with the RTL's sizing, 6 lanes, starts logged and the per-clock trace on."""
     feed = model.full_feed_positions(windows + 1)
-    arrivals = {}
-    for position in range(1024 - lead, (windows + 1) * 1024 - lead):
-        window = (position + lead) // 1024 - 1
-        burst_id = model.sweep_id((position + lead) % 1024, model.sweep_rotation(window))
-        if window >= 1 and tracker.entries[burst_id] >> 31:
-            arrivals[int(feed[position]) + delay] = (burst_id, window)
-    return arrivals
+    run = dispatch(6, tracker=tracker, log_starts=True, rule=rule, out_ready=out_ready,
+                   check_idle=(rule == model.RULE_ECO3), reports=reports, trace=True)
+    run.observer = observer
+    return run.run(feed, windows)
 
 
-def rtl_start_log(binary, folder, tracker, out_ready, windows, lead=47, delay=7, closes=None):
-    """Lane starts (clock, lane, id) of the RTL bench for the open entries of tracker at a full feed; closes
-    ({clock: id}) are close reports at the update port, and no job of an id follows its first close."""
-    closes = closes or {}
+def model_starts(result):
+    return sorted((clock, lane, job.burst_id) for clock, lane, job in result.start_log)
+
+
+def rtl_dispatch_log(binary, folder, result, out_ready, windows):
+    """(starts, per-clock (queue_count, preload_room, open_parity), overrun clocks) of the dispatch bench given the
+    model run's E3 jobs and report updates, up to the run's last clock."""
     feed = model.full_feed_positions(windows + 1)
     _, dead_clock = size_queue.window_clocks(feed, windows)
     clocks = dead_clock[-1]
-    closed_at = {}
-    for clock, burst_id in sorted(closes.items()):
-        closed_at.setdefault(burst_id, clock)
     words = [0] * clocks
-    for clock, (burst_id, window) in job_arrivals(tracker, windows, lead, delay).items():
-        entry = tracker.entries[burst_id]
-        if clock < clocks and clock <= closed_at.get(burst_id, clocks):
-            assert closes.get(clock) != burst_id
-            words[clock] = (1 << 24) | (burst_id << 14) | ((entry & 0x3FF) << 4) | (window & 15)
+    for clock, burst_id, center, block, lost in result.arrivals:
+        if clock < clocks:
+            valid = burst_id is not None
+            words[clock] = (valid << 25) | ((lost > 0) << 24) | ((burst_id or 0) << 14) | ((center or 0) << 4) \
+                | (block or 0)
+    updates = ["000000"] * clocks
+    for clock, burst_id, is_open, center in result.updates:
+        if clock < clocks:
+            updates[clock] = f"{(1 << 21) | (is_open << 20) | (burst_id << 10) | center:06x}"
     (folder / "jobs.hex").write_text("".join(f"{word:07x}\n" for word in words))
     levels = [clock >= len(out_ready) or bool(out_ready[clock]) for clock in range(clocks)]
     (folder / "ready.hex").write_text("".join("1\n" if level else "0\n" for level in levels))
-    (folder / "upd.hex").write_text("".join(f"{(1 << 10) | closes[clock]:03x}\n" if clock in closes else "000\n"
-                                            for clock in range(clocks)))
+    (folder / "upd.hex").write_text("\n".join(updates) + "\n")
     ran = subprocess.run([str(binary), f"+jobs={folder / 'jobs.hex'}", f"+ready={folder / 'ready.hex'}",
                           f"+upd={folder / 'upd.hex'}", f"+clocks={clocks}"], capture_output=True, text=True,
                          timeout=300)
     assert ran.returncode == 0 and "BENCH END" in ran.stdout, ran.stdout[-2000:] + ran.stderr[-2000:]
-    return sorted(tuple(int(word) for word in line.split()[1:]) for line in ran.stdout.splitlines()
-                  if line.startswith("S "))
+    lines = [line.split() for line in ran.stdout.splitlines()]
+    starts = sorted(tuple(int(word) for word in fields[1:]) for fields in lines if fields and fields[0] == "S")
+    trace = {int(fields[1]): tuple(int(word) for word in fields[2:]) for fields in lines if fields and fields[0] == "Q"}
+    overrun = sorted(int(fields[1]) for fields in lines if fields and fields[0] == "O")
+    return starts, trace, overrun
 
 
-def model_start_log(tracker, rule, out_ready, windows, lead=47, delay=7, closes=None, dispatch=model.Dispatch,
-                    results=None):
-    feed = model.full_feed_positions(windows + 1)
-    result = dispatch(6, lead, 52, delay, tracker, log_starts=True, rule=rule, out_ready=out_ready,
-                      check_idle=(rule == model.RULE_ECO3), closes=closes).run(feed, windows)
-    if results is not None:
-        results.append(result)
-    return sorted((clock, lane, job.burst_id) for clock, lane, job in result.start_log)
+def check_dispatch_against_rtl(binary, folder, result, out_ready, windows, name):
+    starts, trace, overrun = rtl_dispatch_log(binary, folder, result, out_ready, windows)
+    assert len(starts) > 0, name
+    assert model_starts(result) == starts, name
+    model_trace = {clock: (count, room, parity) for clock, count, room, parity in result.trace if clock in trace}
+    assert model_trace == trace, name
+    assert sorted(clock for clock in result.overrun if clock < max(trace)) == overrun, name
 
 
 def dispatch_comparison_cases():
-    """(name, tracker maker, out_ready, windows): the bench's patterns and three of size_queue's."""
+    """(name, tracker maker, out_ready, windows): the bench's patterns and four of size_queue's."""
     cases = []
     for pattern in size_queue.read_bench_patterns():
         windows = pattern.windows + 2
@@ -840,30 +886,25 @@ def dispatch_comparison_cases():
     return cases
 
 
-def test_dispatch_matches_the_rtl_of_both_revisions_job_by_job(dispatch_benches):
+@pytest.mark.parametrize("rule", model.RULES)
+def test_dispatch_matches_the_rtl_job_by_job(dispatch_benches, rule):
     binaries, build = dispatch_benches
+    binary = bench_binary(binaries, rule)
     for name, tracker, out_ready, windows in dispatch_comparison_cases():
-        for rule, binary in binaries.items():
-            rtl = rtl_start_log(binary, build, tracker(), out_ready, windows)
-            assert len(rtl) > 0, (name, rule)
-            assert model_start_log(tracker(), rule, out_ready, windows) == rtl, (name, rule)
+        result = model_run(tracker(), rule, out_ready, windows)
+        check_dispatch_against_rtl(binary, build, result, out_ready, windows, (name, rule))
 
 
-def close_schedule(tracker, windows, seed, share, lead=47, delay=7):
-    """Close reports ({clock: id}) of share of the open ids, drawn at random, at distinct random clocks from 64
-    clocks before window 1 opens to the last dead clock; no close falls in a clock with a job of its id at E3."""
+def close_reports(tracker, windows, seed, share):
+    """Close reports ({accept clock: (op, id, arg)}) of share of the open ids, drawn at random, at distinct random even
+    clocks from 64 clocks before window 1 opens to the last dead clock."""
     rng = np.random.default_rng(seed)
-    arrivals = job_arrivals(tracker, windows, lead, delay)
     feed = model.full_feed_positions(windows + 1)
     open_clock, dead_clock = size_queue.window_clocks(feed, windows)
     ids = [burst_id for burst_id in range(model.BURSTS) if tracker.entries[burst_id] >> 31]
     chosen = rng.choice(ids, max(1, int(len(ids) * share)), replace=False)
-    clocks = rng.choice(np.arange(open_clock[1] - 64, dead_clock[-1]), len(chosen), replace=False)
-    closes = {}
-    for clock, burst_id in zip(clocks.tolist(), chosen.tolist()):
-        if arrivals.get(clock, (None,))[0] != burst_id:
-            closes[clock] = burst_id
-    return closes
+    clocks = 2 * rng.choice(np.arange((open_clock[1] - 64) // 2, dead_clock[-1] // 2), len(chosen), replace=False)
+    return {int(clock): (model.OP_CLOSE, int(burst_id), 0) for clock, burst_id in zip(clocks, chosen)}
 
 
 class EarlierEco3Dispatch(model.Dispatch):
@@ -873,20 +914,19 @@ class EarlierEco3Dispatch(model.Dispatch):
         return not head_valid
 
 
-def aimed_closes(tracker, out_ready, windows, lead=47, delay=7, count=4, run=8):
+def aimed_closes(tracker, out_ready, windows, count=4, run=8):
     """Close reports aimed at clocks in which a rule that moves while the head is cancelled would move.
 
     A run finds the first clock c, 16 clocks or more after the last aimed close, with a stuck job, a free lane
     and a queue head of the open window. The first up to run queued jobs of the open window, k = 0, 1, ..., get
-    a close of their id in clock c - 1 - k, each queued before that clock and with no job of its id at E3 then.
-    Each job is then at queue position k or more until clock c, so the run is the same up to clock c, and from
-    c on these jobs are cancelled heads one after the other. The next run takes the closes so far, up to count
-    such clocks."""
-    arrivals = job_arrivals(tracker(), windows, lead, delay)
+    a close of their id accepted in clock c - 5 - 2k, so that its E3 falls in clock c - 1 - 2k, or one clock later
+    when it meets the sweep on its memory, each after the job was queued. Until clock c these jobs stay at queue
+    position k or more, and from c on they are cancelled heads one after the other. The next run takes the closes
+    so far, up to count such clocks."""
     feed = model.full_feed_positions(windows + 1)
-    closes = {}
+    reports = {}
     for _ in range(count):
-        after = max(closes, default=0) + 16
+        after = max(reports, default=0) + 16
         found = {}
 
         def observe(clock, current, queue, next_job, full, free_clock):
@@ -895,25 +935,25 @@ def aimed_closes(tracker, out_ready, windows, lead=47, delay=7, count=4, run=8):
             if found or clock < after or not (free and stuck and queue) or queue[0].closed \
                     or queue[0].window > current:
                 return
+            closed = {burst_id for _, burst_id, _ in reports.values()}
             for k, job in enumerate(queue[:run]):
-                at = clock - 1 - k
-                if job.window > current or job.closed or job.arrival >= at \
-                        or arrivals.get(at, (None,))[0] == job.burst_id or job.burst_id in closes.values():
+                accept = clock - 5 - 2 * k
+                if job.window > current or job.closed or job.arrival >= accept + 4 or job.burst_id in closed \
+                        or accept <= max(reports, default=-2) + 1:
                     break
-                found[at] = job.burst_id
+                found[accept] = (model.OP_CLOSE, job.burst_id, 0)
 
-        dispatch = model.Dispatch(6, lead, 52, delay, tracker(), rule=model.RULE_ECO3, out_ready=out_ready,
-                                  closes=closes)
+        dispatch = model.Dispatch(6, tracker=tracker(), rule=model.RULE_ECO3, out_ready=out_ready, reports=reports)
         dispatch.observer = observe
         dispatch.run(feed, windows)
         if not found:
             break
-        closes.update(found)
-    return closes
+        reports.update(found)
+    return reports
 
 
 def dispatch_close_cases():
-    """(name, tracker maker, out_ready, windows, closes): patterns with stuck jobs and close reports, random and
+    """(name, tracker maker, out_ready, windows, reports): patterns with stuck jobs and close reports, random and
     aimed at the clocks in which the rules differ."""
     cases = []
     for name, tracker, out_ready, windows in dispatch_comparison_cases():
@@ -921,61 +961,247 @@ def dispatch_close_cases():
                     "bursts: high 50 % of 256 clocks"):
             for seed, share in ((1, 0.25), (2, 0.5)):
                 cases.append((f"{name}, closes seed {seed}", tracker, out_ready, windows,
-                              close_schedule(tracker(), windows, seed, share)))
+                              close_reports(tracker(), windows, seed, share)))
         aimed = aimed_closes(tracker, out_ready, windows)
         if aimed:
             cases.append((f"{name}, aimed closes", tracker, out_ready, windows, aimed))
-    feed = model.full_feed_positions(6)
-    patterns = dict(size_queue.pressure_patterns(feed, 4))
-    rng = np.random.default_rng(1)
-    light = size_queue.id_mask(rng.choice(model.BURSTS, 512, replace=False))
-    for name in ("low 128 clocks rising 64 clocks before the close", "bursts: high 50 % of 64 clocks",
-                 "bursts: high 75 % of 256 clocks"):
-        tracker = lambda mask=light: size_queue.open_tracker(mask)
-        aimed = aimed_closes(tracker, patterns[name], 5)
-        assert aimed, name
-        cases.append((f"random 512, {name}, aimed closes", tracker, patterns[name], 5, aimed))
+    feed = model.full_feed_positions(size_queue.PRESSURE_WINDOWS + 2)
+    held = dict(size_queue.held_patterns(feed))
+    for ids_name, ids in size_queue.HELD_SETS.items():
+        for name in ("low through windows 1 to 3", "low through windows 1 to 4"):
+            tracker = lambda mask=size_queue.id_mask(ids): size_queue.open_tracker(mask)
+            aimed = aimed_closes(tracker, held[name], 6)
+            if aimed:
+                cases.append((f"{ids_name}, {name}, aimed closes", tracker, held[name], 6, aimed))
+    assert any(name.endswith("aimed closes") for name, *_ in cases)
     return cases
 
 
-def test_dispatch_with_close_reports_matches_the_rtl_of_both_revisions(dispatch_benches):
+@pytest.mark.parametrize("rule", model.RULES)
+def test_dispatch_with_close_reports_matches_the_rtl(dispatch_benches, rule):
     """Close reports cancel queued jobs; a cancelled head of the open window holds every move in 'eco3'."""
     binaries, build = dispatch_benches
+    binary = bench_binary(binaries, rule)
     held = closed = 0
-    for name, tracker, out_ready, windows, closes in dispatch_close_cases():
-        for rule, binary in binaries.items():
-            rtl = rtl_start_log(binary, build, tracker(), out_ready, windows, closes=closes)
-            results = []
-            assert len(rtl) > 0, (name, rule)
-            assert model_start_log(tracker(), rule, out_ready, windows, closes=closes, results=results) == rtl, \
-                (name, rule)
-            closed += results[0].closed
-            if rule == model.RULE_ECO3:
-                held += results[0].held_moves
-    assert closed > 0 and held > 0, (closed, held)
+    for name, tracker, out_ready, windows, reports in dispatch_close_cases():
+        result = model_run(tracker(), rule, out_ready, windows, reports)
+        check_dispatch_against_rtl(binary, build, result, out_ready, windows, (name, rule))
+        closed += result.closed
+        held += result.held_moves
+    assert closed > 0, closed
+    if rule == model.RULE_ECO3:
+        assert held > 0, held
 
 
 def test_close_comparison_fails_on_the_earlier_eco3_rule(dispatch_benches):
     """The earlier form of the 'eco3' rule gives the same starts without closes but differs from the RTL with them."""
     binaries, build = dispatch_benches
+    binary = bench_binary(binaries, model.RULE_ECO3)
     differ = 0
-    for name, tracker, out_ready, windows, closes in dispatch_close_cases():
-        rtl = rtl_start_log(binaries[model.RULE_ECO3], build, tracker(), out_ready, windows, closes=closes)
-        earlier = model_start_log(tracker(), model.RULE_ECO3, out_ready, windows, closes=closes,
-                                  dispatch=EarlierEco3Dispatch)
-        differ += earlier != rtl
+    for name, tracker, out_ready, windows, reports in dispatch_close_cases():
+        result = model_run(tracker(), model.RULE_ECO3, out_ready, windows, reports)
+        starts, _, _ = rtl_dispatch_log(binary, build, result, out_ready, windows)
+        earlier = model_run(tracker(), model.RULE_ECO3, out_ready, windows, reports, dispatch=EarlierEco3Dispatch)
+        differ += model_starts(earlier) != starts
     assert differ > 0
     name, tracker, out_ready, windows = dispatch_comparison_cases()[0]
-    assert model_start_log(tracker(), model.RULE_ECO3, out_ready, windows, dispatch=EarlierEco3Dispatch) == \
-        model_start_log(tracker(), model.RULE_ECO3, out_ready, windows)
+    assert model_starts(model_run(tracker(), model.RULE_ECO3, out_ready, windows, dispatch=EarlierEco3Dispatch)) == \
+        model_starts(model_run(tracker(), model.RULE_ECO3, out_ready, windows))
 
 
-def test_dispatch_comparison_fails_on_the_other_rule(dispatch_benches):
+@pytest.mark.parametrize("rule", model.RULES)
+def test_dispatch_comparison_fails_on_the_other_rule(dispatch_benches, rule):
     binaries, build = dispatch_benches
-    name, tracker, out_ready, windows = dispatch_comparison_cases()[0]
-    for rule, other in ((model.RULE_ECO, model.RULE_ECO3), (model.RULE_ECO3, model.RULE_ECO)):
-        rtl = rtl_start_log(binaries[rule], build, tracker(), out_ready, windows)
-        assert model_start_log(tracker(), other, out_ready, windows) != rtl, name
+    binary = bench_binary(binaries, rule)
+    other = model.RULE_ECO3 if rule == model.RULE_ECO else model.RULE_ECO
+    name, tracker, out_ready, windows = [case for case in dispatch_comparison_cases() if case[0] == "held8"][0]
+    result = model_run(tracker(), rule, out_ready, windows)
+    starts, _, _ = rtl_dispatch_log(binary, build, result, out_ready, windows)
+    assert model_starts(result) == starts, name
+    assert model_starts(model_run(tracker(), other, out_ready, windows)) != starts, name
+
+
+def test_dispatch_comparison_fails_on_a_wrong_queue_count(dispatch_benches):
+    binaries, build = dispatch_benches
+    binary = bench_binary(binaries, model.RULE_ECO)
+    name, tracker, out_ready, windows = dispatch_comparison_cases()[-1]
+    result = model_run(tracker(), model.RULE_ECO, out_ready, windows)
+    result.trace = [(clock, count + (clock % 1024 == 500), room, parity) for clock, count, room, parity in result.trace]
+    with pytest.raises(AssertionError):
+        check_dispatch_against_rtl(binary, build, result, out_ready, windows, name)
+
+
+# THE SWEEP AGAINST THE RTL (model/rtl_check/tb_sweep.sv: chan_tracker, chan_dispatch, lanes and chan_out)
+SWEEP_BENCH_SOURCES = ("chan_clk_gate.sv", "chan_lane_weight.sv", "chan_lane_ifft.sv", "chan_lane.sv", "chan_out.sv",
+                       "chan_sram_512x32.sv", "chan_tracker_update.sv", "chan_tracker.sv", "chan_dispatch.sv")
+# (lanes, Q, M) of the builds; Q = 12 and M = 0 at 6 lanes lose jobs at E3 and make late windows
+SWEEP_BUILDS = ((2, model.QUEUE_DEPTH, model.SWEEP_MARGIN), (6, model.QUEUE_DEPTH, model.SWEEP_MARGIN),
+                (7, model.QUEUE_DEPTH, model.SWEEP_MARGIN), (6, 12, 0))
+
+
+@pytest.fixture(scope="module")
+def sweep_benches(tmp_path_factory):
+    build = tmp_path_factory.mktemp("sweep")
+    sources = [ROOT / "rtl" / name for name in SWEEP_BENCH_SOURCES]
+    sources += [ROOT / "tests" / "unit" / "lanes" / "clock_gate_cell.sv",
+                ROOT / "tb" / "models" / "sky130_sram_2kbyte_1rw1r_32x512_8.v",
+                ROOT / "model" / "rtl_check" / "tb_sweep.sv"]
+    binaries = {}
+    for lanes, depth, margin in SWEEP_BUILDS:
+        binaries[(lanes, depth, margin)] = verilator_build(
+            build / f"n{lanes}_q{depth}_m{margin}", "tb_sweep", sources,
+            ["--assert", f"-GN_LANES={lanes}", f"-GQUEUE_DEPTH={depth}", f"-GSWEEP_MARGIN={margin}",
+             f"-GSWEEP_LEAD={model.SWEEP_LEAD}"])
+    return binaries, build
+
+
+class SweepCase:
+    """Opens of ids (centers k mod 1024) in clocks 0, 2, 4, ..., the feed from a later clock, reports and indirect
+    reads during the feed, and out_ready, in the clocks of tb_sweep.sv (clock 0 is the first after the tracker's
+    clear)."""
+
+    def __init__(self, name, lanes, ids, windows, feed=None, reports=None, reads=None, out_ready=None, depth=None,
+                 margin=None):
+        self.name = name
+        self.lanes = lanes
+        self.windows = windows
+        self.depth = model.QUEUE_DEPTH if depth is None else depth
+        self.margin = model.SWEEP_MARGIN if margin is None else margin
+        self.reports = {2 * k: (model.OP_OPEN, int(burst_id), k % 1024) for k, burst_id in enumerate(ids)}
+        start = 2 * len(ids) + 20
+        positions = model.full_feed_positions(windows + 1) if feed is None else np.asarray(feed)[:(windows + 1) * 1024]
+        self.position_clock = positions - positions[0] + start
+        self.reports.update(reports or {})
+        self.reads = dict(reads or {})
+        self.out_ready = out_ready
+
+    def model(self, depth=None):
+        dispatch = model.Dispatch(self.lanes, depth=self.depth if depth is None else depth, margin=self.margin,
+                                  log_starts=True, reports=self.reports,
+                                  reads={clock + 2: burst_id for clock, burst_id in self.reads.items()},
+                                  out_ready=self.out_ready, trace=True)
+        return dispatch.run(self.position_clock, self.windows)
+
+    def rtl(self, binary, folder):
+        end = int(self.position_clock[self.windows * 1024 + model.LAST_START_COUNT])
+        spec = ["0000"] * end
+        for position, clock in enumerate(self.position_clock.tolist()):
+            if clock < end:
+                spectrum = position // 1024
+                spec[clock] = f"{(1 << 12) | ((spectrum & 1) << 11) | ((spectrum == 0) << 10) | position % 1024:04x}"
+        rpt = ["00000000"] * end
+        for clock, (op, burst_id, arg) in self.reports.items():
+            rpt[clock] = f"{(1 << 28) | model.report_data(op, burst_id, arg):08x}"
+        read = ["000"] * end
+        for clock, burst_id in self.reads.items():
+            read[clock] = f"{(1 << 10) | burst_id:03x}"
+        ready = ["1" if self.out_ready is None or clock >= len(self.out_ready) or self.out_ready[clock] else "0"
+                 for clock in range(end)]
+        for name, words in (("spec", spec), ("rpt", rpt), ("read", read), ("ready", ready)):
+            (folder / f"{name}.hex").write_text("\n".join(words) + "\n")
+        ran = subprocess.run([str(binary)] + [f"+{name}={folder / (name + '.hex')}"
+                                              for name in ("spec", "rpt", "read", "ready")] + [f"+clocks={end}"],
+                             capture_output=True, text=True, timeout=300)
+        assert ran.returncode == 0 and "BENCH END" in ran.stdout, ran.stdout[-2000:] + ran.stderr[-2000:]
+        logs = {}
+        for line in ran.stdout.splitlines():
+            fields = line.split()
+            if fields and fields[0] in "SJUOQD":
+                logs.setdefault(fields[0], []).append(tuple(int(word, 16) if fields[0] == "D" and index == 2 else
+                                                            int(word) for index, word in enumerate(fields[1:], 1)))
+        return logs, end
+
+
+def sweep_logs_of_model(result, end):
+    starts = sorted((clock, lane, job.burst_id, job.block, job.base) for clock, lane, job in result.start_log)
+    jobs = sorted((clock, burst_id or 0, center or 0, block or 0, int(lost > 0))
+                  for clock, burst_id, center, block, lost in result.arrivals if clock < end)
+    updates = sorted((clock, burst_id, is_open, center) for clock, burst_id, is_open, center in result.updates
+                     if clock < end)
+    overrun = sorted((clock,) for clock in result.overrun if clock < end)
+    trace = sorted(entry for entry in result.trace if entry[0] < end)
+    return {"S": starts, "J": jobs, "U": updates, "O": overrun, "Q": trace}
+
+
+def compare_sweep(case, binary, folder, depth=None):
+    logs, end = case.rtl(binary, folder)
+    result = case.model(depth)
+    expected = sweep_logs_of_model(result, end)
+    differences = [kind for kind in "SJUOQ" if sorted(logs.get(kind, [])) != expected[kind]]
+    return differences, logs, result
+
+
+def sweep_cases():
+    rng = np.random.default_rng(3)
+    cases = [
+        SweepCase("2 lanes, random 256", 2, size_queue.placements(2)["random"], 6),
+        SweepCase("2 lanes, TRK0 only with each group's last bit closed", 2,
+                  size_queue.placements(2)["TRK0 only, each group's last bit closed"], 6),
+        SweepCase("6 lanes, consecutive steps", 6, size_queue.placements(6)["consecutive steps"], 6),
+        SweepCase("6 lanes, random 960 (overload)", 6, size_queue.overload_ids(6, 960), 5),
+        SweepCase("7 lanes, both memories with each group's last bit closed, group 0 empty", 7,
+                  size_queue.placements(7)["both memories, each group's last bit closed, group 0 empty"], 6),
+        SweepCase("7 lanes, sparse tail", 7, size_queue.placements(7)["sparse tail: one id in each of TRK0's last groups"],
+                  6),
+        SweepCase("6 lanes, random 768, gap feed", 6, size_queue.placements(6)["random"], 5,
+                  feed=model.gap_feed_positions(7, np.random.default_rng(5))),
+        SweepCase("6 lanes, random 500, out_ready low 200 clocks a block", 6, size_queue.overload_ids(6, 500),
+                  5, out_ready=(np.arange(7 * 1024 + 2000) % 1024) >= 200),
+        SweepCase("6 lanes, Q = 12, M = 0, consecutive steps", 6, size_queue.placements(6)["consecutive steps"], 5,
+                  depth=12, margin=0),
+    ]
+    # Reports during the feed: updates (new slews), closes, opens, reopens and updates of closed ids, with indirect
+    # reads between them
+    ids = [int(burst_id) for burst_id in rng.choice(model.BURSTS, 700, replace=False)]
+    base = 2 * len(ids) + 20 + 600
+    reports, reads = {}, {}
+    clock = base
+    while clock < base + 4 * 1024:
+        kind = rng.integers(0, 5)
+        burst_id = int(rng.choice(ids)) if kind < 3 else int(rng.integers(0, model.BURSTS))
+        if kind == 0 or kind == 3:
+            reports[clock] = (model.OP_UPDATE, burst_id, int(rng.integers(0, 1 << 16)))
+        elif kind == 1:
+            reports[clock] = (model.OP_CLOSE, burst_id, 0)
+        else:
+            reports[clock] = (model.OP_OPEN, burst_id, int(rng.integers(0, 1024)))
+        if rng.random() < 0.05:
+            reads[clock + 2] = int(rng.integers(0, model.BURSTS))
+            clock += 12
+        clock += int(rng.integers(2, 9))
+    cases.append(SweepCase("6 lanes, random 700 with reports and indirect reads", 6, ids, 6, reports=reports,
+                           reads=reads))
+    return cases
+
+
+def test_sweep_matches_the_rtl_job_by_job(sweep_benches, tmp_path):
+    binaries, _ = sweep_benches
+    lost = late = updates = 0
+    for case in sweep_cases():
+        differences, logs, result = compare_sweep(case, binaries[(case.lanes, case.depth, case.margin)], tmp_path)
+        assert differences == [], (case.name, differences)
+        assert len(logs["S"]) > 0, case.name
+        lost += int(result.lost.sum())
+        late += len(result.sweep.late_windows)
+        updates += len(result.updates)
+    # The overload and the short queue lose jobs at E3; the reports reach dispatch
+    assert lost > 0 and updates > 700
+
+
+def test_sweep_comparison_fails_on_a_wrong_model(sweep_benches, tmp_path):
+    binaries, _ = sweep_benches
+    case = [case for case in sweep_cases() if case.depth == 12][0]
+    differences, _, _ = compare_sweep(case, binaries[(case.lanes, case.depth, case.margin)], tmp_path, depth=11)
+    assert "S" in differences and "J" in differences
+
+
+def test_sweep_stimulus_reads_without_a_report_beside_them():
+    case = sweep_cases()[-1]
+    for clock in case.reads:
+        for near in (clock + 1, clock + 2):
+            assert near not in case.reports
+    for early, late in zip(sorted(case.reports), sorted(case.reports)[1:]):
+        assert late - early >= 2
 
 
 def test_lane_output_matches_the_rtl_in_every_clock(lane_output_logs):
@@ -992,44 +1218,47 @@ def test_lane_output_comparison_fails_on_a_wrong_result_latency(lane_output_logs
         assert mismatches > 100
 
 
-def test_output_side_with_out_ready_high_changes_nothing():
+def test_both_rules_serve_alike_with_out_ready_high():
     rng = np.random.default_rng(5)
     settings = [
-        (range(768), model.full_feed_positions(7), 7, 0),
-        (rng.choice(1024, 768, replace=False), model.gap_feed_positions(7, np.random.default_rng(3)), 4, 17),
-        (range(1024), model.full_feed_positions(7), 2, 300),
-        ([1023], model.full_feed_positions(7), 8, 255),
+        (range(768), model.full_feed_positions(7), 0),
+        (rng.choice(1024, 768, replace=False), model.gap_feed_positions(7, np.random.default_rng(3)), 17),
+        (range(1024), model.full_feed_positions(7), 300),
+        ([1023], model.full_feed_positions(7), 255),
     ]
-    for ids, feed, delay, rotation in settings:
-        reference = model.Dispatch(6, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, delay, open_tracker(ids),
-                                   log_starts=True).run(feed, 6, rotation)
+    for ids, feed, rotation in settings:
+        results = [model.Dispatch(6, tracker=open_tracker(ids), log_starts=True, rule=rule, check_idle=True)
+                   .run(feed, 6, rotation) for rule in model.RULES]
+        reference, result = results
         assert reference.starts[1:].sum() > 0
-        for rule in model.RULES:
-            result = model.Dispatch(6, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, delay, open_tracker(ids),
-                                    log_starts=True, rule=rule, out_ready=np.ones(len(feed), dtype=bool),
-                                    check_idle=True).run(feed, 6, rotation)
-            assert result.starts.tolist() == reference.starts.tolist()
-            assert result.full_drops.tolist() == reference.full_drops.tolist()
-            assert result.late_drops.tolist() == reference.late_drops.tolist()
-            assert sorted(clock for clock, _, _ in result.start_log) == \
-                sorted(clock for clock, _, _ in reference.start_log)
-            assert result.peak_owed < model.RESULT_ENTRIES and result.moves == 0 and result.idle_drops == []
+        assert result.starts.tolist() == reference.starts.tolist()
+        assert result.full_drops.tolist() == reference.full_drops.tolist()
+        assert result.late_drops.tolist() == reference.late_drops.tolist()
+        assert result.lost.tolist() == reference.lost.tolist()
+        assert sorted((clock, lane) for clock, lane, _ in result.start_log) == \
+            sorted((clock, lane) for clock, lane, _ in reference.start_log)
+        assert result.peak_owed < model.RESULT_ENTRIES and result.moves == 0 and result.idle_drops == []
 
 
 def test_unknown_rule_is_refused():
     with pytest.raises(ValueError):
-        model.Dispatch(6, 47, 52, rule="eco2")
+        model.Dispatch(6, rule="eco2")
 
 
 @pytest.fixture(scope="module")
 def pressure_tables():
-    """size_queue's back-pressure tables for 768 contiguous ids and 512 random ids (seed 1)."""
+    """size_queue's back-pressure tables for 768 contiguous ids and 512 random ids (seed 1), and its held patterns
+    for 8 and 16 ids."""
     feed = model.full_feed_positions(size_queue.PRESSURE_WINDOWS + 2)
     patterns = size_queue.pressure_patterns(feed)
+    held = size_queue.held_patterns(feed)
     rng = np.random.default_rng(1)
     masks = {"contiguous 768": size_queue.id_mask(range(768)),
              "random 512": size_queue.id_mask(rng.choice(model.BURSTS, 512, replace=False))}
-    return {name: size_queue.pressure_table(mask, feed, patterns) for name, mask in masks.items()}, patterns
+    tables = {name: size_queue.pressure_table(mask, feed, patterns) for name, mask in masks.items()}
+    for name, ids in size_queue.HELD_SETS.items():
+        tables[name] = size_queue.pressure_table(size_queue.id_mask(ids), feed, held)
+    return tables, patterns
 
 
 def test_out_ready_high_gives_768_windows_per_block_with_both_rules(pressure_tables):
@@ -1047,14 +1276,16 @@ def stall_to_close(patterns):
 
 def test_eco3_drops_fewer_jobs_where_full_lanes_held_them(pressure_tables):
     tables, patterns = pressure_tables
-    for table in tables.values():
-        for name in stall_to_close(patterns):
-            assert table[name][model.RULE_ECO3].late <= table[name][model.RULE_ECO].late, name
-    light = tables["random 512"]
-    for name in ("low 64 clocks up to the close", "bursts: high 75 % of 256 clocks"):
-        eco, eco3 = light[name][model.RULE_ECO], light[name][model.RULE_ECO3]
-        assert eco3.drops * 2 <= eco.drops and eco.idle_drops > 0, name
+    for name in ("contiguous 768", "random 512"):
+        for pattern in stall_to_close(patterns):
+            rows = tables[name][pattern]
+            assert rows[model.RULE_ECO3].late <= rows[model.RULE_ECO].late, (name, pattern)
+    held = tables["8 ids, every 128th"]
+    for name in ("low through windows 1 to 3", "low through windows 1 to 4"):
+        eco, eco3 = held[name][model.RULE_ECO], held[name][model.RULE_ECO3]
         assert eco3.moves > 0 and eco.moves == 0, name
+    eco, eco3 = held["low through windows 1 to 4"][model.RULE_ECO], held["low through windows 1 to 4"][model.RULE_ECO3]
+    assert eco3.drops == 0 < eco.drops and eco.idle_drops > 0
 
 
 def test_eco3_never_drops_a_job_while_a_free_lane_stands_idle(pressure_tables):
@@ -1068,20 +1299,18 @@ def test_eco3_never_drops_a_job_while_a_free_lane_stands_idle(pressure_tables):
 
 
 def test_idle_lane_check_fails_on_the_eco_rule():
-    feed = model.full_feed_positions(5)
-    rng = np.random.default_rng(1)
-    ids = rng.choice(model.BURSTS, 512, replace=False)
-    _, dead_clock = size_queue.window_clocks(feed, 4)
-    ready = size_queue.low_before_close(64, 0, dead_clock[-1] + 1, dead_clock)
+    windows = size_queue.PRESSURE_WINDOWS + 1
+    feed = model.full_feed_positions(windows + 1)
+    ids = size_queue.HELD_SETS["8 ids, every 128th"]
+    ready = dict(size_queue.held_patterns(feed))["low through windows 1 to 3"]
     with pytest.raises(model.IdleLaneError):
-        model.Dispatch(6, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, 7, open_tracker(ids), rule=model.RULE_ECO,
-                       out_ready=ready, check_idle=True).run(feed, 4)
-    eco = model.Dispatch(6, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, 7, open_tracker(ids), rule=model.RULE_ECO,
-                         out_ready=ready, check_idle=False).run(feed, 4)
+        model.Dispatch(6, tracker=open_tracker(ids), rule=model.RULE_ECO, out_ready=ready, check_idle=True).run(
+            feed, windows)
+    eco = model.Dispatch(6, tracker=open_tracker(ids), rule=model.RULE_ECO, out_ready=ready,
+                         check_idle=False).run(feed, windows)
     # The eco rule loads a valid head whenever a register is empty, so it breaks the check only with a stuck job.
     assert eco.idle_clocks and {waiting for _, _, waiting in eco.idle_clocks} == {"stuck"}
-    result = model.Dispatch(6, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, 7, open_tracker(ids),
-                            rule=model.RULE_ECO3, out_ready=ready).run(feed, 4)
+    result = model.Dispatch(6, tracker=open_tracker(ids), rule=model.RULE_ECO3, out_ready=ready).run(feed, windows)
     assert result.idle_clocks == [] and result.idle_drops == [] and result.moves > 0
 
 
@@ -1096,7 +1325,7 @@ def test_eco3_fills_every_free_lane_that_a_job_waits_for(pressure_tables):
 
 
 def test_eco3_moves_stuck_jobs_after_a_stall_over_the_flush():
-    pattern = size_queue.BenchPattern("stall 0 25 60 4  500 1023 0 0")
+    pattern = size_queue.BenchPattern("held 0 128 8 4  0 1023 0 0")
     drops = {}
     for rule in model.RULES:
         dropped, result = size_queue.predict_bench_pattern(pattern, rule, check_idle=(rule == model.RULE_ECO3))
@@ -1112,89 +1341,99 @@ def test_eco3_never_drops_more_jobs_than_eco(pressure_tables):
             assert rows[model.RULE_ECO3].drops <= rows[model.RULE_ECO].drops, name
 
 
-
-# WORST PLACEMENTS IN THE SWEEP ORDER
-# Requirements: "6 lanes serve 768 bursts per 1,024-clock block", for any set of ids.
-SIZING_MISS = ("listed miss: with SWEEP_LEAD = 47 and QUEUE_DEPTH = 52 the sweep as built does not serve every "
-               "placement of 768 open ids (Specification, Size and sizing), and the RTL keeps these values")
-
-
-def served(first, count, lead, depth):
-    result = size_queue.placement_run(size_queue.step_ids(first, count, size_queue.WORST_WINDOW), lead, depth)
-    return result.starts[1:size_queue.WORST_WINDOWS].tolist(), result
+# SIZING: EVERY PLACEMENT OF THE IDS
+# Requirements: "6 lanes serve 768 bursts per 1,024-clock block", and 128 x N_LANES for N_LANES 2 to 7, for any set
+# of ids. size_queue.placements gives the placements whose group changes cost the sweep the most clocks.
+def test_rtl_sizing_serves_every_placement_at_every_rotation_at_6_and_7_lanes():
+    failures = size_queue.sizing_failures((6, 7))
+    assert failures == [], [(lanes, name, summary.missed, summary.lost) for lanes, name, summary in failures]
 
 
-@pytest.mark.xfail(strict=True, reason=SIZING_MISS + ": 768 ids at the end of the order need L - D >= 263")
-def test_ids_at_the_end_of_the_order_are_served_at_the_chosen_sizing():
-    starts, _ = served(256, 768, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH)
-    assert starts[size_queue.WORST_WINDOW - 1] == 768
+def test_rtl_sizing_serves_every_placement_at_2_to_5_lanes():
+    failures = size_queue.sizing_failures((2, 3, 4, 5), windows=66)
+    assert failures == [], [(lanes, name, summary.missed, summary.lost) for lanes, name, summary in failures]
 
 
-@pytest.mark.xfail(strict=True, reason=SIZING_MISS + ": 768 ids at the start of the order need Q >= 385 at L = 272")
-def test_ids_at_the_start_of_the_order_are_served_at_the_chosen_sizing():
-    starts, result = served(0, 768, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH)
-    assert starts[size_queue.WORST_WINDOW - 1] == 768 and result.full_drops.sum() == 0
+def test_sizing_check_fails_below_the_least_queue():
+    ids = size_queue.placements(7)["consecutive steps"]
+    assert size_queue.placement_run(ids, 7, depth=23)[0].served()
+    summary, _ = size_queue.placement_run(ids, 7, depth=22)
+    assert not summary.served() and summary.lost > 0
+    assert size_queue.sizing_failures((7,), depth=22, windows=6, names=("consecutive steps",)) != []
 
 
-@pytest.mark.xfail(strict=True, reason=SIZING_MISS + ": 762 ids from step 262 need L - D >= 265")
-def test_762_ids_from_step_262_are_served_at_the_chosen_sizing():
-    starts, _ = served(262, 762, size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH)
-    assert starts[size_queue.WORST_WINDOW - 1] == 762
+def test_lead_bound_is_the_least_lead_with_no_clock_lost():
+    for lanes in size_queue.LANE_COUNTS:
+        ids = size_queue.placements(lanes)["consecutive steps"]
+        lead = size_queue.lead_bound(lanes)
+        summary, _ = size_queue.placement_run(ids, lanes, lead=lead)
+        assert summary.served() and summary.start_delay == 0, lanes
+        summary, _ = size_queue.placement_run(ids, lanes, lead=lead - 1)
+        assert summary.missed > 0, lanes
+    # Worst case of the first N jobs: 2 clocks to the first plan and N clocks lost to group changes and the wrap
+    assert all(size_queue.lead_bound(lanes, lanes + 2) <= model.SWEEP_LEAD for lanes in size_queue.LANE_COUNTS)
+    assert size_queue.lead_bound(7, 9) == model.SWEEP_LEAD
+    assert size_queue.preload_lead(7) == 20
 
 
-@pytest.mark.xfail(strict=True, reason=SIZING_MISS + ": the dense runs of tests/top/dense start 254 to 284 of "
-                                                     "307 and 598 to 630 of 768 windows a block")
-def test_dense_runs_are_served_at_the_chosen_sizing():
-    for count, first in size_queue.DENSE_RUNS:
-        starts, _, _ = size_queue.dense_starts(size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, count, first)
-        assert starts == [count] * (size_queue.DENSE_WINDOWS - 1), (count, starts)
+@pytest.mark.parametrize("lanes", size_queue.LANE_COUNTS)
+def test_depth_bound_serves_and_is_within_two_of_the_least(lanes):
+    ids = size_queue.placements(lanes)["consecutive steps"]
+    cases = [(ids, 0)]
+    for lead, margin in ((16, 0), (24, 10), (32, 5)):
+        bound = size_queue.depth_bound(lanes, lead, margin)
+        least = size_queue.least_depth(lanes, cases, lead, margin, processes=1)
+        assert least <= bound <= least + 2, (lead, margin, least, bound)
 
 
-@pytest.mark.xfail(strict=True, reason=SIZING_MISS + ": 13 of 4,400 windows of 400 random sets start fewer than "
-                                                     "768 jobs")
-def test_random_sets_of_768_are_served_at_the_chosen_sizing():
-    short, _, _, _ = size_queue.random_set_shortfalls(size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH)
-    assert short == 0
+def test_rtl_queue_meets_the_bound_at_every_lane_count():
+    assert [size_queue.depth_bound(lanes) for lanes in size_queue.LANE_COUNTS] == [6, 9, 12, 16, 20, 24]
+    assert max(size_queue.depth_bound(lanes) for lanes in size_queue.LANE_COUNTS) == model.QUEUE_DEPTH
 
 
-def test_dense_runs_give_the_top_level_bench_figures_at_the_chosen_sizing():
-    starts = [size_queue.dense_starts(size_queue.SWEEP_LEAD, size_queue.QUEUE_DEPTH, count, first)[0]
-              for count, first in size_queue.DENSE_RUNS]
-    assert starts[0] == [254] + [284] * 10
-    assert starts[1] == [625, 626, 626, 616, 607, 598, 629, 630, 630, 630, 630]
+@pytest.mark.parametrize("lanes", (2, 6, 7))
+def test_overload_serves_128_a_lane_and_flags_the_rest(lanes):
+    for count in (size_queue.rated(lanes) + 1, size_queue.rated(lanes) + 64, model.BURSTS):
+        starts, lost, refused, late, overrun, blocks = size_queue.overload_run(lanes, count)
+        assert starts == [size_queue.rated(lanes)] * blocks, count
+        assert lost + refused + late == (count - size_queue.rated(lanes)) * blocks, count
+        assert overrun > 0, count
 
 
-def test_mend_sizing_serves_the_worst_placements():
-    for first, count in ((256, 768), (0, 768), (262, 762), (263, 761), (128, 768)):
-        starts, result = served(first, count, size_queue.MEND_LEAD, size_queue.MEND_DEPTH)
-        assert starts == [count] * 3, (first, count)
-        assert result.full_drops.sum() == 0 and result.late_drops.sum() == 0
-    for count, first in size_queue.DENSE_RUNS:
-        starts, refused, late = size_queue.dense_starts(size_queue.MEND_LEAD, size_queue.MEND_DEPTH, count, first)
-        assert starts == [count] * (size_queue.DENSE_WINDOWS - 1) and sum(refused) == sum(late) == 0
-    short, windows, _, refused = size_queue.random_set_shortfalls(size_queue.MEND_LEAD, size_queue.MEND_DEPTH)
-    assert (short, windows, refused) == (0, 4400, 0)
+def test_reports_that_take_the_sweep_slots_lose_jobs_only_past_the_margin():
+    ids = size_queue.placements(6)["consecutive steps"]
+    assert size_queue.stall_run(ids, 6, 200).served()
+    assert not size_queue.stall_run(ids, 6, 300).served()
 
 
-def test_mend_sizing_is_the_least_for_its_worst_placements():
-    starts, _ = served(262, 762, size_queue.MEND_LEAD - 1, size_queue.MEND_DEPTH)
-    assert starts[size_queue.WORST_WINDOW - 1] < 762
-    _, result = served(0, 768, size_queue.MEND_LEAD, size_queue.MEND_DEPTH - 1)
-    assert result.full_drops[size_queue.WORST_WINDOW] > 0
+def step_ids(first, count, window):
+    """Ids of the sweep steps first to first + count - 1 (modulo 1,024) in window."""
+    rotation = model.sweep_rotation(window)
+    return [model.sweep_id((first + k) % model.FFT_SIZE, rotation) for k in range(count)]
 
 
-def test_lead_bound_for_lanes_in_step_at_768_ids():
-    lead = size_queue.lead_bound(768)
-    assert lead == 270
-    assert served(256, 768, lead, size_queue.UNBOUNDED)[0][size_queue.WORST_WINDOW - 1] == 768
-    assert served(256, 768, lead - 1, size_queue.UNBOUNDED)[0][size_queue.WORST_WINDOW - 1] < 768
+@pytest.mark.parametrize("first, count", ((256, 768), (0, 768), (262, 762), (263, 761), (128, 768)))
+def test_consecutive_steps_at_either_end_of_the_order_are_served(first, count):
+    summary, result = size_queue.placement_run(step_ids(first, count, size_queue.WORST_WINDOW), 6)
+    assert result.starts[1:size_queue.SHORT_WINDOWS - 1].tolist() == [count] * (size_queue.SHORT_WINDOWS - 2)
+    assert summary.served()
 
 
-def test_depth_bound_is_the_model_occupancy_plus_one():
-    for lead in (47, 150, 263, 270, size_queue.MEND_LEAD, 281):
-        _, result = served(0, 768, lead, size_queue.UNBOUNDED)
-        assert result.max_occupancy + 1 == size_queue.depth_bound(lead), lead
-    assert size_queue.depth_bound(size_queue.MEND_LEAD) == size_queue.MEND_DEPTH
+def test_dense_runs_of_the_top_level_bench_are_served():
+    """The sets of tests/top/dense at 6 lanes: ids on consecutive sweep steps of window 1."""
+    for count, first in ((307, 717), (768, 466), (768, 256)):
+        summary, result = size_queue.placement_run(step_ids(first, count, 1), 6, windows=12)
+        assert result.starts[1:11].tolist() == [count] * 10, (count, first)
+        assert summary.served()
+
+
+def test_random_sets_of_768_are_served():
+    rng = np.random.default_rng(12345)
+    for _ in range(24):
+        ids = rng.choice(model.BURSTS, 768, replace=False)
+        rotation = int(rng.integers(0, model.HALF_SIZE))
+        summary, _ = size_queue.placement_run(ids, 6, rotation_start=rotation)
+        assert summary.served(), rotation
 
 
 # THE BENCH'S PATTERNS
@@ -1242,7 +1481,8 @@ def test_bench_predictions_and_log_comparison(tmp_path):
             dropped, result = size_queue.predict_bench_pattern(pattern, rule, check_idle=(rule == model.RULE_ECO3))
             assert len(dropped) == pattern.windows and min(dropped) >= 0
             counted = slice(1, pattern.windows + 1)
-            assert sum(dropped) == result.late_drops[counted].sum() + result.full_drops[counted].sum()
+            assert sum(dropped) == (result.late_drops[counted].sum() + result.full_drops[counted].sum()
+                                    + result.lost[counted].sum())
             lines.append(f"DISPATCH pattern={pattern.name} windows={pattern.windows} dropped={sum(dropped)} "
                          f"dropped_window={','.join(map(str, dropped))} idle_drops=0 revision={revision}")
     log = tmp_path / "bench.log"
