@@ -383,74 +383,137 @@ N_LANES is set within 2 to 7 to the value whose synthesis comes nearest 90,000 c
 With the transform's delay lines gated, synthesis gives 83,844 cells at N_LANES = 5 (run 3, 5,940 a lane) and 89,887 at N_LANES = 6 (run 4).
 So N_LANES = 6.
 The base's netlist holds 91,659 cells and 22,956 registers (run 33).
-With 6 lanes the block starts at most 768 windows per 1,024-clock block, 128 per lane.
+The next synthesis of the base gives the count with the sweep's open-bit copies.
 
-The sweep lead L and the queue depth Q come from ``model/size_queue.py``, which runs a clock-level model of the sweep, queue, next-job registers and lanes at a full feed and with gaps.
-It takes 768 contiguous ids, 16 random sets of 768, 768 strided ids (id[2:0] in 0 to 5), all 1,024 ids, 8 adjacent ids and one lone burst over 2,048 blocks.
-For 6 lanes the model needs L - D >= 39 and Q >= 52 for any D from 2 to 8, where D = 7 in the RTL is the delay from a sweep position to its job's E3.
-The design uses L = 47 and Q = 52.
+A lane starts a window in clocks 0, 8, ..., 1016 of its block, so it serves 128 windows a block, and N_LANES lanes serve 128 x N_LANES.
+6 lanes serve 768 bursts per 1,024-clock block.
+Every set of up to 128 x N_LANES open ids is served in every block at a full feed, for N_LANES 2 to 7.
+With more open ids, 128 x N_LANES of them are served in every block, and each of the others is lost with ``dsp_overrun``.
 
-The model's dispatch rules are those of the RTL:
+Three sizes set the sweep (Sweep) and the queue (Dispatch).
+They do not follow N_LANES in the RTL.
 
-* Decisions in a clock use the registered state after its edge.
-* A job of window m becomes dead in the clock after the window's last start clock (Read window), and leaves the queue head and any next-job register then.
-* A lane starts if it has been free for 8 clocks since its last start and its next-job register holds a live job of the open window.
-* One job per clock moves from the queue head to the lowest lane whose register was empty or dead.
-* A job from E3 is refused if the registered occupancy is Q or more.
+================  ======  ==============================================================================================
+parameter         value   meaning
+================  ======  ==============================================================================================
+``SWEEP_LEAD``    L = 24  positions from a window's first step to its opening
+``QUEUE_DEPTH``   Q = 24  queue entries, within which back-pressure keeps the queue and the sweep's jobs in flight
+``SWEEP_MARGIN``  M = 10  the sweep plans in every clock once the entries left plus M exceed the positions left
+================  ======  ==============================================================================================
 
-These are the rules of the base and the ECO revision, with ``out_ready`` high.
-The third revision keeps L and Q, since a full lane's empty register still takes a load when no lane is free.
+Clock 0 below is the opening of window m, the clock in which position 0 of spectrum m+1 is emitted, at a full feed.
+The derivation rests on these timings of the RTL:
 
-L and Q do not follow N_LANES in the RTL, and L = 47 and Q = 52 serve 128 windows a lane for the sets of the sizing run at 6 and 7 lanes only (Worst placement gives sets that 6 lanes do not serve).
-At 2 to 5 lanes the random sets lose jobs, each one late (the window closes with the job still waiting), and none is refused by a full queue.
-``python3 model/size_lanes.py losses`` and ``least`` give, for 128 x N_LANES open ids at L = 47, Q = 52 and D = 7, and for the least sizing by the rule above:
+* The tracker sees the first step, position 1024 - L, in clock 1 - L. The sweep plans its first entry in the next clock and issues it in the one after, so its job k (k = 0, 1, ...) reaches E3 in clock k + 7 - L when no clock is lost.
+* A job at E3 in clock c is loaded into a next-job register in clock c + 1 at the earliest, and its lane starts it in c + 2.
+* The flush is clock -6. A job at E3 before it waits in a preload register, and the queue loads one job a clock into the next-job registers from clock -5.
+* Round r of the lanes (r = 0 to 127) starts in clock 8 r. The N jobs of round r >= 1 are loaded in clocks 8 (r - 1) + 1 to 8 (r - 1) + N.
+* The tracker sees the next window's first step in clock 1025 - L. A sweep still running then is late.
 
-=======  =====  ===========================================  ===========================  =============
-N_LANES  ids    random sets: blocks with a loss, most lost   contiguous set               least L, Q
-=======  =====  ===========================================  ===========================  =============
-2        256    43.4%, 20 jobs                               9.4% of blocks, 2 jobs       122, 56
-3        384    21.6%, 25 jobs                               none                         110, 74
-4        512    9.3%, 14 jobs                                none                         75, 63
-5        640    0.65%, 4 jobs                                none                         53, 51
-6        768    none                                         none                         47, 52
-7        896    none                                         none                         35, 39
-=======  =====  ===========================================  ===========================  =============
+The sweep issues one entry a clock, whatever the ids, except in the few clocks that group changes cost.
+Each memory searches one 32-bit group of its open-bit copy a clock and finds its next open entry in that clock while the group holds one.
+When the pointer's group holds none, the pointer moves to the next group with an open bit, and the memory finds nothing in that clock.
+One plan is made each clock, the earlier step first, so the clock is lost only when the other memory finds nothing in the same clock or has nothing left.
+A memory leaves at most 16 groups in a window, and the wrap to group 0 of phase 1 can cost one clock more.
+While back-pressure holds the sweep, a memory whose group holds no open bit moves on, so clocks are lost only where the sweep runs free, at its start and in its last clocks.
 
-There are 16 random sets (numpy ``default_rng`` seeds 1 to 16), each over 4,608 blocks; the strided, adjacent and lone sets and the gap feeds lose no job at any lane count.
+The lead.
+All N lanes start in clock 0 when job N - 1 reaches E3 by clock -2, so L >= N + 8 + d, where d counts the clocks lost before job N - 1.
+The first plan comes at most 2 clocks late, since the first group and group 0 of phase 1 may hold no open bit.
+Each later job comes at most one clock after the one before it, and one clock more at the wrap, so d <= N + 2 and L >= 2 N + 10.
+That is 24 at N_LANES = 7.
+From L >= N + 13 + d all N first jobs wait in the preload registers.
+Below it the loads from clock -5 fill the other next-job registers.
+
+The queue.
+Back-pressure keeps ``queue_count`` plus the sweep's jobs in flight (plans and the 4 stages to E3) within Q, so the sweep plans at most Q jobs ahead of the loads.
+Its last plan must come by clock 1023 - L - M.
+Round 0 comes from the preload registers, so Q >= 127 N - loads(1023 - L - M), where loads(t) = N floor((t - 1) / 8) + min(N, (t - 1) mod 8) counts the loads before clock t.
+At L = 24 and M = 10 this gives Q >= 4 N - min(N, 4), which is 6, 9, 12, 16, 20 and 24 for N_LANES 2 to 7.
+The model's least Q is at most 2 below the bound for N_LANES 2 to 7 at (L, M) = (16, 0), (24, 10) and (32, 5) (``test_depth_bound_serves_and_is_within_two_of_the_least``).
+
+The margin.
+Once the entries left plus M exceed the positions left before the next first step, the sweep plans in every clock without waiting for room.
+Its last issue comes one clock after its last plan, and the searches take up to two more clocks to end (to group 0 of phase 1, then to the first position's group).
+So M >= 3 ends the sweep before the next window's first step when ``out_ready`` stops the lanes and back-pressure holds the sweep.
+A larger M makes the sweep run ahead of the loads sooner and needs a larger Q.
+M = 10 keeps the sweeps in time when clocks are lost in their last stretch under back-pressure.
+``python3 model/size_queue.py --margin`` loses 2 to 10 consecutive clocks from each of clocks 940 to 996 (step 4) under two ``out_ready`` patterns at 6 and 7 lanes, and no window is late at M = 10, where 4 lost clocks make windows late at M = 3.
+
+``python3 model/size_queue.py`` gives the figures of this table from the model (``chan_model.Dispatch``, with the sweep, ``chan_dispatch``, the lanes and ``chan_out``, ``out_ready`` high, full feed).
+It runs each placement of Worst placement at every rotation, then finds the least and the largest size at the worst rotations of each placement, with the other sizes at the RTL's.
+The run takes 1,217 s on 3 processes.
+
+=======  ====  ========  ========  ========  ========  ========  ========  ========  ======  =========  ======================
+N_LANES  ids   L least   L bound   L most    Q least   Q bound   M least   M most    end     start      lost clocks a block,
+                         2 N + 10                                                    margin  delay      burst and spread
+=======  ====  ========  ========  ========  ========  ========  ========  ========  ======  =========  ======================
+2        256   12        14        100       5         6         2         86        82      2          511 and 512
+3        384   13        16        67        8         9         3         53        48      2          511 and 512
+4        512   14        18        50        11        12        2         36        30      2          505 and 510
+5        640   15        20        40        14        16        3         26        18      2          19 and 341
+6        768   16        22        32        18        20        2         18        12      2          11 and 253
+7        896   17        24        25        23        24        3         11        8       2          9 and 125
+=======  ====  ========  ========  ========  ========  ========  ========  ========  ======  =========  ======================
+
+* L least is N + 8 + 2, the formula with the start delay that the model finds. L most, Q least and M most hold the other two sizes at the RTL's.
+* M least is the least M with no late window under the ``out_ready`` patterns of ``model/size_queue.py --backpressure``, for consecutive steps and for both memories with each group's last bit closed and group 0 empty.
+* End margin is the fewest clocks from a sweep's end to the next window's first step, over every placement and rotation.
+* Start delay is the most clocks lost before job N - 1 in a window, over the placements of 128 x N_LANES ids.
+* Lost clocks a block are clocks in which the model takes both memories' slots, each as a report or an indirect read that meets the sweep on its memory while the other memory has no plan. Each such report costs the sweep one clock at most. The burst takes every other clock, the report port's highest rate, from the worst clock of the window; the spread takes them evenly over the block. 511 and 512 are every other clock of the block.
+
+The RTL's L, Q and M lie within every range of the table for N_LANES 2 to 7.
+At 7 lanes L most is 25, one above the RTL's L, and Q least is 23, one below the RTL's Q.
 
 Worst placement
 ~~~~~~~~~~~~~~~
 
-L = 47 and Q = 52 do not serve every set of 768 open ids.
-The sets above never put 768 ids on consecutive steps of one window, since the stride 317 spreads such sets over the order.
-A set on consecutive steps stays on consecutive steps in every window: the step of id {h, b} in window R is 2 (21 (h - R) mod 512) + b, since 317 x 21 = 13 x 512 + 1, so each id's step falls by 42 from one window to the next.
+The sweep yields the open entries in step order, so a placement of the ids changes only the clocks that the sweep loses at group changes.
+Each window's first position moves by 21 bits (rotation R = w mod 512 at bit 21 R mod 512), so a run of 514 windows takes a placement at each of the 512 first positions once, each window after the one before it, as in the RTL.
+``model/size_queue.py`` runs these placements of 128 x N_LANES ids over 514 windows at N_LANES 2 to 7, with L = 24, Q = 24 and M = 10:
 
-``python3 model/size_queue.py --worst`` runs ``chan_model.Dispatch`` (with the preload registers and the flush) over placements of up to 768 open ids in the sweep order at a full feed:
+=============================================================  ======================  ================
+placement                                                      clocks lost a window,   start delay,
+                                                               most                    most
+=============================================================  ======================  ================
+consecutive steps                                              2                       1
+TRK0 alone, each group's last bit closed (2 and 3 lanes)       16                      1
+TRK0 less each group's last bit, the rest in TRK1 (4 to 7)     13                      1
+both memories, each group's last bit closed                    2                       1
+the same with group 0 empty                                    3                       2
+one id per group of TRK0, TRK1 from its first bit              5                       1
+TRK1 alone, from its first bit (2 to 4 lanes)                  1                       1
+sparse head, one id in each of TRK0's first groups             7                       1
+sparse tail, one id in each of TRK0's last groups              2                       1
+a random set                                                   2                       1
+16 ids, one per group of TRK0                                  17                      7
+=============================================================  ======================  ================
 
-* Lead: n ids on the last n steps arrive as late as any placement of n ids allows. With every lane starting in step, the last start at clock 1016 needs L - D >= 2 floor((n - 1) / 6) + 9, 263 at n = 768. The load rule (one job a clock to the lowest empty next-job register) can hold a lane up to 7 clocks late, and the model's worst blocks, 761 ids from step 263 and 762 ids from step 262, need L - D >= 265, so L >= 272.
-* Queue: 768 ids on steps 0 to 767 arrive as early as any placement allows. The last job, in clock T = 767 - (L - D), finds 768 - 6 ceil(T / 8) - min((T - 1) mod 8, 6) jobs waiting, about 186 + 0.75 (L - D), so Q >= 385 at L = 272.
-* Two windows share the queue from clock 1024 - (L - D) to the flush; over fixed sets of 700 to 768 ids on consecutive steps the largest sum is 250 at L = 272, under one window's 384.
+Every placement is served in each of the 512 counted windows at every lane count.
+No job is refused, late or lost, and no window is late.
+The most clocks lost in a window, 17, come from 16 ids one per group in one memory, whose 16 jobs need no lane in clock 0.
+The least end margin is 8 clocks, at 7 lanes, for both memories with each group's last bit closed and group 0 empty, and for the sparse head.
 
-The lead bound comes from a search over kinds of placement (171 blocks at the end of the order and 4,000 random placements near them), not from a proof.
+Random sets of more than 128 x N_LANES ids get 128 x N_LANES starts in every block at N_LANES 2 to 7.
+Every other job is lost at E3, refused by the full queue or dropped at the flush, each with ``dsp_overrun`` (``python3 model/size_queue.py``, blocks 1 to 5):
 
-=====  ==========  =======================================================  ===================
-ids    first step  beats of blocks 1 to 11 at L = 47, Q = 52                model: refused, late
-=====  ==========  =======================================================  ===================
-307    717         254, then 284 in each block                              253, 30
-768    466         625, 626, 626, 616, 607, 598, 629, 630, 630, 630, 630    1,412, 189
-=====  ==========  =======================================================  ===================
+=======  ================  ============================  ============================  ============================
+N_LANES  starts a block    jobs lost, 128 x N + 1 ids    jobs lost, 128 x N + 64 ids   jobs lost, 1,024 ids
+=======  ================  ============================  ============================  ============================
+2        256               5                             320                           3,840
+3        384               5                             320                           3,200
+4        512               5                             320                           2,560
+5        640               5                             320                           1,920
+6        768               5                             320                           1,280
+7        896               5                             320                           640
+=======  ================  ============================  ============================  ============================
 
-``tests/top/dense`` gives these beats on the RTL (``make dense-miss``, which passes only when the bench fails in this way), and all the beats at L = 272 and Q = 385 on a copy (``make dense-mend``).
-On 400 random sets of 768 ids (numpy ``default_rng(12345)``, rotation starts ``integers(0, 512, 400)``, 12 windows), ``dispatch_counts`` starts fewer than 768 jobs in 13 of 4,400 windows at L = 47 and Q = 52 (763 to 767 starts), and in none at L = 272 and Q = 385.
+The model agrees with the RTL job by job.
+``model/rtl_check/tb_sweep.sv`` runs ``chan_tracker``, ``chan_dispatch``, the lanes and ``chan_out``, and ``test_sweep_matches_the_rtl_job_by_job`` (``python3 -m pytest -q model``) requires the model's lane starts (clock, lane, id, block, base), E3 jobs, report updates, ``dsp_overrun`` clocks and per-clock ``queue_count``, ``preload_room`` and ``open_parity``.
+Its cases are 2, 6 and 7 lanes at the RTL's sizes and 6 lanes at Q = 12 and M = 0 (jobs lost at E3): worst and random placements, 960 ids, a gap feed, ``out_ready`` low 200 clocks a block, and 700 ids with updates, closes, opens and indirect reads during the feed.
+``tests/top/dense`` (``bash tests/top/dense/run.sh``) gives each of blocks 1 to 11 its due beats on the RTL in all 28 sets at 2 to 7 lanes.
+They are 128 x N_LANES ids on consecutive steps (the latest, and from step 0), random sets and contiguous ids, 307 ids on consecutive steps, and 960 random ids at 6 lanes, which get 768 beats a block.
 
-The sizing that serves these placements does not fit the block:
-
-* ``chan_dispatch`` alone maps to 6,536 cells at Q = 52 and 40,767 at Q = 385 (``make dispatch-size``), about 103 cells an entry, since each entry holds an id, a base, a parity and a valid bit and compares its id with each report.
-* The base at L = 272 and Q = 385 synthesizes to 116,810 cells, 30% over the planned 90,000.
-* Its floorplan at 52% starting utilization (Floorplan) takes a die of 3,648.72 x 1,824.36 um, 6.66 mm2, over the locked outline of at most 5.87 mm2. In the frozen outline its cells would start at 69% of the core less the macros.
-
-So the design keeps L = 47 and Q = 52, and 768 open ids are served in every block only for the placements above; the worst placements stand open.
-A sweep that yields only open ids (a shadow of the 1,024 open bits, a pointer and a search per memory) would need a queue of about 16 to 24 entries with back-pressure on the sweep, and about 11,000 cells; it changes the clock of each sweep visit, which Interface, Reports, and the top-level bench's sweep timing rest on.
 
 Floorplan
 ---------
