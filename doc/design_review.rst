@@ -364,7 +364,7 @@ Interface statements
 Nine statements were added to Interface and Specification for a reader who had to guess at them.
 Seven (window 0, the tracker clear, canceled jobs, the first sample, ``rpt_ready``, late jobs and the register access time) were measured first on ``rtl/`` in all three revisions by short runs of a bench outside the repository, at 9.615 ns and 40.0 ns, and read in the RTL.
 STATUS's reset value was read in ``chan_tracker`` and ``chan_regs``.
-The lane counts come from ``model/size_lanes.py``; at 2 lanes the dispatch bench of ``model/rtl_check`` with N_LANES = 2 (4 random sets, 256 blocks) started the same jobs as the model, job by job.
+The lane counts are derived in Specification, Size and sizing (``model/size_queue.py``), and ``tests/top/dense`` serves 128 x N_LANES ids at each lane count from 2 to 7.
 Two statements held only with conditions, which rows S1 and S2 give.
 
 .. list-table::

@@ -415,8 +415,7 @@ Size and sizing
 N_LANES is set within 2 to 7 to the value whose synthesis comes nearest 90,000 cells.
 With the transform's delay lines gated, synthesis gives 83,844 cells at N_LANES = 5 (run 3, 5,940 a lane) and 89,887 at N_LANES = 6 (run 4).
 So N_LANES = 6.
-The base's netlist holds 91,659 cells and 22,956 registers (run 33).
-The next synthesis of the base gives the count with the sweep's open-bit copies.
+The base's netlist holds 93,343 cells and 23,658 registers (run 44), of which ``u_tracker`` takes about 6,600 with its open-bit copies and ``u_dispatch`` about 3,000 with its 24 queue entries.
 
 A lane starts a window in clocks 0, 8, ..., 1016 of its block, so it serves 128 windows a block, and N_LANES lanes serve 128 x N_LANES.
 6 lanes serve 768 bursts per 1,024-clock block.
