@@ -88,7 +88,8 @@ module tb_sweep #(
     .upd_center   (upd_center),
     .queue_count  (queue_count),
     .preload_room (preload_room),
-    .open_parity  (open_parity)
+    .open_parity  (open_parity),
+    .ctrl_enable  (1'b1)
   );
 
   chan_dispatch #(
