@@ -1051,7 +1051,6 @@ extract_routed
 report_misses "after route 1, extracted parasitics"
 
 # REPAIR ON THE EXTRACTED WIRES
-set round_slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 20}]
 # Routed wires are longer than the estimates. Where slew, load, hold or the setup margin still fail, the same repair runs on the
 # extracted parasitics, and the cells that it changes are routed again.
 # At most five rounds: each reroutes only what the one before it changed. Three left one slew miss on run 38's base.
@@ -1070,11 +1069,9 @@ for {set round 2} {$round <= 6} {incr round} {
     hold_other_nets 1
     set touched_nets {}
     # The repair sees the new wires by their global routes, which read less slew than their extraction: on run 38's
-    # base step 1 left one load at 1.10 ns of 1.0 ns after three rounds without a margin. The base's stage keeps 20%
-    # under the limit, as its route stage does. The ECO steps set ECO_SLEW_MARGIN to 0 and take more rounds instead,
-    # since each buffer that the margin adds counts toward the step's 300 cells (step 1 on run 44: 308 cells at 20%,
-    # 300 at 0).
-    repair_design -slew_margin $round_slew_margin
+    # base step 1 left one load at 1.10 ns of 1.0 ns after three rounds without a margin. It keeps 20% under the limit,
+    # as the base's route stage does.
+    repair_design -slew_margin 20
     if {[worst_slack -max -corner ss] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -sequence size -skip_size_down -skip_last_gasp
     }

@@ -109,7 +109,7 @@ $(STAMPS)/$(1): $(2) $(3) $(BUILD)/route/$(1).changes FORCE
 
 $(BUILD)/route/$(1).odb: $(STAMPS)/$(1)
 	IN_DB=$(2) OUT_DB=$$@ ECO_CHANGES=$(BUILD)/route/$(1).changes IN_CHAINS=$(3) OUT_CHAINS=$(BUILD)/route/$(1).chains \
-		ECO_SLEW_MARGIN=0 $(PNR) flow/eco_functional.tcl > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
+		$(PNR) flow/eco_functional.tcl > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
 	@cat $(BUILD)/route/$(1).rpt
 
 $(BUILD)/route/$(1).chains: $(BUILD)/route/$(1).odb ;
