@@ -3,61 +3,46 @@
 Gibsons-CHAN is the Doppler-tracking overlap-save channelizer of a low-orbit IoT gateway SoC.
 It takes one 52 MS/s complex feed on `clk_core` (104 MHz), forms a 1,024-point spectrum every 512 samples, and cuts an 8-bin window for each open burst through six window lanes.
 A burst tracker of 1,024 entries moves each window as Doppler walks the burst across bins.
-The block is one flat level on sky130hd with 14 SRAM macros and about 92,000 cells. ECO 1 (hysteresis margin) and ECO 2 (overrun flag) are the two functional ECOs that the block requirements ask for, and make the ECO revision (run 41) from the base (run 40).
-ECO 3 (work-conserving dispatch) follows as a third revision (run 42), built on the ECO revision's layout.
+The block is one flat level on sky130hd with 14 SRAM macros and about 93,000 cells (93,343 in the base's synthesis of the present RTL).
+ECO 1 (hysteresis margin) and ECO 2 (overrun flag) are the two functional ECOs that the block requirements ask for, and make the ECO revision from the base.
+ECO 3 (work-conserving dispatch) follows as a third revision, built on the ECO revision's layout.
 
-<img src="runs/layout.png" alt="Routed layout of the base, run 40" width="400">
+<img src="runs/layout.png" alt="Routed layout of the base, run 44" width="400">
 
-## Targets and results
+## Present RTL and its layout
 
-Figures are sign-off's (`runs/signoff/run40.txt`, `run41.txt`, `run42.txt`) unless a row names another source.
-The three runs take the RTL of commit 38272e9; runs 40 and 41 take the scripts of commit beeeced, and run 42 the splice of commit 01b22ac. Runs 33 to 35 of release 1.5 hold the RTL before it.
+The present RTL (commit a9fe2f1 and later) mends three function defects:
 
-| target | base, run 40 | ECO revision, run 41 | third revision, run 42 |
-|---|---|---|---|
-| setup at ss, 9.615 ns | +0.451 ns | +0.070 ns | +0.070 ns |
-| hold at ff | +0.116 ns | +0.116 ns | +0.116 ns |
-| shift mode at 25 MHz, setup at ss | +8.232 ns | +8.231 ns | +8.231 ns |
-| size, about 90,000 cells | 92,070, 6 lanes | 90,016 | 92,412 |
-| outline: 2:1, at most 5.87 mm2 as locked at RTL freeze | 3,426.08 x 1,713.04 um, 5.869 mm2 (frozen); 52.6% at start (`make check-floorplan`) | unchanged (frozen) | unchanged (frozen) |
-| DRC, LVS, router, antenna | 0, pass, 0, pass | 0, pass, 0, pass | 0, pass, 0, pass |
-| slew, capacitance, fanout | pass | pass | pass |
-| static IR drop, 3% a rail | 0.75% | 0.75% | 0.75% |
-| throughput, 768 bursts per 1,024-clock block | 768 windows on the bench's sets; not on the worst placements (Status) | 768 windows on the bench's sets | 768 windows on the bench's sets |
-| report bound, 5 clocks | 4 clocks | 4 clocks | 4 clocks |
-| coverage, 90% of lines and branches | 99.5%, 99.4% | 99.8%, 99.7% | 99.9%, 99.7% |
-| mutants, 85% of 30, 70% of 20 in control | 87%, 75% | 87%, 75% | 87%, 75% |
-| final netlist equals the RTL | pass | pass | pass |
-| ECO size, at most 300 cells added or moved (step counts) | | ECO 1 256, ECO 2 262 | ECO 3 279 |
+- The sweep visits only open entries, with back-pressure from the queue, so every set of up to 128 x N_LANES open ids is served in every block at each lane count from 2 to 7: 6 lanes serve 768 bursts per 1,024-clock block (Specification, Sweep; Size and sizing; `make dense`).
+- No register request is taken while `rst_cfg_n` holds the port (Interface, Register port; `tests/top/cfgtake`).
+- `cfg_ack` changes only at `clk_cfg` edges after `rst_core_n` falls (Interface, Register port; `tests/unit/cfg`, `tests/top/cfgdrop`).
+
+Run 44 lays out the base of this RTL with the scripts of commit d1d259e (Runs, Run 44). Its figures are the flow's final report and `make measure`'s:
+
+| target | base, run 44 |
+|---|---|
+| setup at ss, 9.615 ns | +0.587 ns |
+| hold at ff | +0.114 ns |
+| shift mode at 25 MHz, setup at ss | +2.111 ns |
+| size, about 90,000 cells | 93,343, 6 lanes |
+| outline: 2:1, at most 5.87 mm2 as locked at RTL freeze | 3,426.08 x 1,713.04 um, 5.869 mm2 (frozen); 53.5% at start |
+| clock-path slew at ss, 0.250 ns | 0.230 ns (`clk_core`), 0.240 ns (`clk_ft`) |
+| global-route overflow | 566 tracks |
+| throughput, 768 bursts per 1,024-clock block | every set of ids (`make dense`, 29 runs at 2 to 7 lanes) |
 
 ## Status
 
-The `signoff` command gives SIGNOFF PASS for the base (run 40, 29 checks), the ECO revision (run 41, 30 checks, `frozen` among them) and the third revision (run 42, 30 checks, `frozen` among them).
-The design is not signed off: `make measure` fails at ss on all three layouts (the same 10 pins over their limits in each mode); `make views`, `make scan-flush` and `make equiv-final` pass on all three, and `make check-floorplan` on the base. The items below stand open.
+The design is not signed off.
 
-Function defects of runs 33 to 35:
+- Run 44's whole sign-off run passed 26 checks and stopped before drc, mutants, levels, goals, faults and record; it wrote no report (`base_signoff`).
+- Sign-off's mutants check fails on the present RTL: with no mutant on, the bench's run `test=resets` at a random reset does not pass on the RTL as the check reads it, while the RTL itself passes (`mutants_yosys_reading`). CI (`make test`) fails on this check.
+- The ECO revision is not laid out on run 44: step 6_eco1 adds or moves 308 cells, over 300 (`eco_revision_layout`), so the third revision is not laid out either (`third_revision_layout`).
+- `make measure` fails at ss on TRK0 and FFT256A clk0 (0.172 and 0.159 ns against 0.150 ns, `clock_pin_slew`).
+- `clk_core` skew 0.385 ns against the 0.30 ns aim (`clock_skew`); mean register latency 3.911 ns (`clock_insertion`); clock power not read (`clock_power`); overflow 566 tracks (`global_route_overflow`).
+- Two findings of the sweep's review stand open: reports at the highest rate to the one memory that holds all open ids make the sweep overrun its window, and an id opened behind the sweep's pointer counts as left to visit (Design review, Sweep of open entries, W1 and W2; Verification, Known weaknesses).
 
-- A burst's beats leave in block order after an output stall (`chan_out`, commit b593e57; `tests/top/stallorder`).
-- A TRK_ENTRY request dropped before its acknowledge gets none, and the next request waits for it (`chan_cfg`, commit 4c43354; `tests/top/cfgdrop`).
-- No read data loaded during the core reset's arrival reaches `cfg_rdata` (commits 4c43354 and 38272e9, and since 5afef11 through the reset value of `req_taken`).
-- Open: 768 open bursts are not all served in every block for the worst placements of their ids in the sweep order (`dispatch_worst_placement`; `make dense-miss`). The sizing that serves them (L = 272, Q = 385) takes the base to 116,810 cells and a die of 6.66 mm2, over the locked outline (runs 36 and 37; Specification, Size and sizing).
-
-Function defects of runs 40 to 42, mended in the RTL after them; the three layouts are not yet rebuilt from these commits:
-
-- No register request is taken while `rst_cfg_n` is low (`chan_cfg`, commit e05d832; `tests/top/cfgtake`).
-- `cfg_ack` moves only at `clk_cfg` edges: after `rst_core_n` falls it is low from the third edge, and a rise at the first two carries its own access's read data (`chan_cfg` and `chan_regs`, commit 5afef11; `tests/top/cfgdrop`).
-
-The items of `signoff/pending`:
-
-- clock-pin slew (`clock_pin_slew`): 0.175 ns at ss on `u_tracker.u_trk0.u_macro/clk0` against 0.150 ns, run 40.
-- clock-path limit (`clock_path_limit`): 9 pins of the `clk_core` trunk's north-west branch at 0.256 to 0.257 ns at ss against 0.250 ns, run 40.
-- `clk_core` insertion (`clock_insertion`): 3.669 ns at ss against 3.0 ns, run 40.
-- `clk_core` skew (`clock_skew`): 0.329 ns at ss against the 0.30 ns aim, run 40.
-- clock power (`clock_power`): 54.8 mW on the workload against 52.7 mW, run 40.
-- global route without overflow (`global_route_overflow`): 4,394 tracks after the clock tree, run 40, which detailed routing clears with 0 violations.
-- the worst placements of 768 open bursts (`dispatch_worst_placement`), above.
-
-Every ECO script and patch in the tree is part of the build: ECO 1 and ECO 2 make run 41, and ECO 3 makes run 42 (`make eco3-finish`).
+Runs 40, 41 and 42 hold SIGNOFF PASS for the base, the ECO revision and the third revision of the RTL of commit 38272e9, before these mends (`runs/signoff/run40.txt`, `run41.txt`, `run42.txt`; ECO 1 256, ECO 2 262 and ECO 3 279 cells added or moved).
+Every ECO script and patch in the tree is part of the build.
 
 | release | commit | layouts |
 |---|---|---|
@@ -74,6 +59,7 @@ Every ECO script and patch in the tree is part of the build: ECO 1 and ECO 2 mak
 |---|---|
 | `make test` | the test command, which CI runs (`.ci/run`); Verification, Test command, lists its parts |
 | `make finish` | the base through GDS, in `build/base` |
+| `make dense` | the dense-set bench on the three revisions |
 | `make eco-finish`, `make eco3-finish` | the ECO and third revisions, in `build/eco` and `build/eco3` |
 | `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
 | `make -j3 signoff` | the three revisions from a clean checkout, with sign-off and the project's checks; `SIGNOFF_FLAGS=--release` for a release |
