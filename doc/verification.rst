@@ -272,7 +272,7 @@ The mutant of the open-bit copy below comes from the check's last run on the swe
      - Make target
    * - ``chan_tracker.sv:183``, ``g_open[0].g_bit[142]``
      - ``write_memory[0]`` stuck at 0 in ``selected``, so TRK0's open bit of address 470 (id 940) is never written
-     - Killed. The dense bench's run of ids 256 to 1023 at 6 lanes fails with ``open id 940 has no beat in block 1``. The top-level bench counts the beats of each block, so a lost id among 960 open ones at 6 lanes leaves the count at 768.
+     - Killed. The dense bench's run of ids 256 to 1023 at 6 lanes fails with ``open id 940 has no beat in block 1``. The top-level bench checks the number of beats of each block, not a beat of each open id.
      - ``make bad-copies`` (``open_bit_write.patch``)
 
 .. list-table::
