@@ -259,7 +259,7 @@ A kill is a check that passes on ``rtl/`` (``make unit-tests``) and fails on a c
 A proof runs the equivalence checker on a port view of the mutated module against the same view of the module as written (``make mutant-proofs``, ``tools/mutant_equiv.sh``).
 After the reset, each power-up of the mutant must act as one of the original, with registers free, ``golden_x: dont_care``, and data outputs counted only under their valid.
 
-On the present RTL sign-off's mutant check does not run its mutants: with no mutant on, the run ``test=resets`` (``+verilator+rand+reset+2 +verilator+seed+7``) fails on the RTL as the check reads it (``BENCH FAIL: no beat of block 2 within 9000 clocks``), and the same build fails ``test=workload`` at seeds 5 and 7 of 1 to 9, while the RTL built with ``--x-initial unique`` passes ``test=workload`` at seeds 1 to 13 (Runs, Run 44).
+On the present RTL sign-off's mutant check does not run its mutants: with no mutant on, the run ``test=resets`` (``+verilator+rand+reset+2 +verilator+seed+7``) fails on the RTL as the check reads it (``BENCH FAIL: no beat of block 2 within 9000 clocks``), and the same build fails ``test=workload`` at seeds 5 and 7 of 1 to 9, while the RTL built with ``--x-initial unique`` passes ``test=workload`` at seeds 1 to 13 (Runs, Run 44). On a copy without commit a9fe2f1's change the check passes. The cause is not traced.
 The mutant of the open-bit copy below comes from the check's last run on the sweep of open entries, before the register port change.
 
 .. list-table::
