@@ -9,7 +9,7 @@ Run 40's whole sign-off run gives SIGNOFF PASS with 29 checks passed (``runs/sig
 ``make views`` on run 40 passes, with the model check at ss, tt and ff (Model check).
 Run 41 builds the ECO revision's two steps on run 40's layout, and its whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (``runs/signoff/run41.txt``).
 Run 42 builds the third revision's step on run 41's layout, and its whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (The third revision).
-Runs 40 to 42 take the RTL of commit 38272e9, before the sweep of open entries (commits 58e37ea and a9fe2f1) and the register port's mended resets (commits e05d832 and 5afef11).
+Runs 40 to 42 take the RTL of commit 38272e9, before the sweep of open entries (commits ba82abb and a9fe2f1) and the register port's mended resets (commits e05d832 and 5afef11).
 Run 44 lays out the base of the present RTL (Runs, Run 44); its sign-off is not complete, and the ECO and third revisions of the present RTL have no layout (``signoff/pending``).
 The figures of these notes are those of runs 40 to 42 unless they name run 44.
 The SoC places two instances, one for each uplink feed.
