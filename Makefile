@@ -238,6 +238,8 @@ bad-copies: $(MACRO_LIBS)
 		"job_valid 1 job_lost 1, expected 0 1" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=late bash tests/unit/tracker/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/lane_gate_en tests/cases/mutants/lane_gate_en.patch \
 		"lane 2 holds nothing, and its clock ran" env LANES_QUICK=1 LANES_RTL=@RTL@ LANES_BUILD=@BUILD@ bash tests/unit/lanes/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/lane_gate_closed_in_reset tests/cases/lanes/gate_closed_in_reset.patch \
+		"lane 0: out_valid 100 clocks after lane_start" env LANES_QUICK=1 LANES_RTL=@RTL@ LANES_BUILD=@BUILD@ bash tests/unit/lanes/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/butterfly128_write_en tests/cases/mutants/butterfly128_write_en.patch \
 		"memory enables 00000010" env RTL_DIR=@RTL@ BUILD=@BUILD@ bash tests/unit/fft/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/butterfly512_write_en tests/cases/mutants/butterfly512_write_en.patch \

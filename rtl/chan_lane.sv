@@ -39,7 +39,8 @@ module chan_lane #(
 
   assign take = lane_start & lane_ready;
   assign pop = res_valid & res_ready;
-  assign gate_en = lane_start | ~lane_ready | (owed != 3'd0);
+  // The gate is open while rst_n is low, so every flop behind it sees a clock edge during the reset
+  assign gate_en = ~rst_n | lane_start | ~lane_ready | (owed != 3'd0);
 
   chan_clk_gate u_gate (
     .clk     (clk),

@@ -57,6 +57,8 @@ done
 run_bench 6 +test=lockstep +phase=6 +verilator+seed+1
 run_bench 6 +test=backpressure +phase=3 +verilator+seed+2
 run_bench 6 +test=gaps +phase=0 +verilator+seed+3
+# random start state, every lane ready with no result owed, rst_n low from time 0
+run_bench 6 +test=lockstep +phase=6 +start_ready +verilator+rand+reset+2 +verilator+seed+8
 if [ "${LANES_QUICK:-0}" = 1 ]; then
   echo "$passed passed, $failed failed"
   [ "$failed" -eq 0 ]

@@ -95,6 +95,22 @@ module tb_lanes;
     );
   end
 
+  // START STATE
+  // +start_ready gives every lane the start state lane_ready = 1 and owed = 0, which keeps its clock gate
+  // closed, while rst_n is low from time 0 and so has no falling edge. The lane's flops clear only if the
+  // lane's clock runs during the reset.
+  for (genvar lane = 0; lane < N_LANES; lane++) begin : g_start
+    initial begin
+      if ($test$plusargs("start_ready")) begin
+        force g_lane[lane].u_lane.lane_ready = 1'b1;
+        force g_lane[lane].u_lane.owed = 3'd0;
+        #(0.001);
+        release g_lane[lane].u_lane.lane_ready;
+        release g_lane[lane].u_lane.owed;
+      end
+    end
+  end
+
   chan_out #(
     .N_LANES (N_LANES)
   ) u_out (
