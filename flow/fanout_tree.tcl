@@ -77,28 +77,35 @@ proc clusters {items limit} {
 # Replaces the repeaters behind a net by a tree of buffers placed at the middle of their clusters:
 # buf_4 for 24 loads at the leaves, buf_16 for 4 buffers above, so that no upper wire spans more than a
 # quarter of its subtree; with buf_8 for 12, slew repair split the upper wires into chains of small buffers.
-# Every load must see the net uninverted.
+# A load that sees the net inverted gets an inv_2 of its own beside it, fed by the tree: the lane clock gates'
+# enables take the core reset inverted, so that each gate is open while rst_n is low.
 # Returns the buffer count of each level from the leaves.
 proc rebuild_fanout_tree {net prefix} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     lassign [fanout_of $net] loads repeaters
-    foreach entry $loads {
-        lassign $entry iterm inversions
-        if {$inversions % 2} {
-            error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] sees [$net getName] inverted"
-        }
-    }
     foreach inst $repeaters {
         set output_net [[output_of $inst] getNet]
         odb::dbInst_destroy $inst
         odb::dbNet_destroy $output_net
     }
     set items {}
+    set inverters 0
     foreach entry $loads {
-        set iterm [lindex $entry 0]
+        lassign $entry iterm inversions
         $iterm disconnect
-        lappend items [concat [list $iterm] [center_of [$iterm getInst]]]
+        lassign [center_of [$iterm getInst]] x y
+        if {$inversions % 2} {
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__inv_2] "${prefix}_inv_$inverters"]
+            set inverted [odb::dbNet_create $block "${prefix}_inv_$inverters"]
+            [$inverter findITerm Y] connect $inverted
+            $iterm connect $inverted
+            $inverter setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $inverter setPlacementStatus PLACED
+            set iterm [$inverter findITerm A]
+            incr inverters
+        }
+        lappend items [list $iterm $x $y]
     }
     set level 0
     set level_counts {}
