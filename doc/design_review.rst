@@ -356,6 +356,11 @@ Rows M1 to M10 give its findings.
      - note
      - None: the file is locked.
      - open
+   * - M11
+     - A lane whose start state holds ``lane_ready`` = 1 and ``owed`` = 0 keeps its clock gate closed. With ``rst_n`` low from time 0 its flops see neither a falling reset edge nor a clock edge and keep their start state, so its results are wrong (lane 5 held ``read_entry`` = 4 and ``entry_filled`` = 0x0af2a after the reset, in sign-off's mutants build at seed 3 of ``test=resets``).
+     - serious
+     - The lane clock gate is open while ``rst_n`` is low (commit fcfa3dd; Specification, Window lanes).
+     - lanes unit bench, run ``+start_ready`` (every lane starts ready with nothing owed, from a random start state; 16 of 16 seeds failed before the fix); ``make bad-copies`` (``tests/cases/lanes/gate_closed_in_reset.patch``); sign-off's mutants check
 
 
 Interface statements

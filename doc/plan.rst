@@ -109,7 +109,8 @@ When base and parity are both odd, it negates them (sat16, so -32768 gives 32767
 The result is one 144-bit word in the format of ``out_data`` (Interface, Output).
 Its field base[1:0] lets the demodulator see the block in which its window stepped by one bin.
 sat16 clips to -32768 and 32767.
-Each lane has a separate clock gate (``chan_clk_gate``), open while the lane holds a job or a result.
+Each lane has a separate clock gate (``chan_clk_gate``), open while the lane holds a job or a result and while ``rst_n`` is low.
+The gate's enable comes from flops behind the gate, so it must be open in reset: a lane whose start state is ready with nothing owed would otherwise get no clock edge, and a reset that is low from power-up has no falling edge, so its flops would keep their start state.
 
 Output
 ~~~~~~
