@@ -117,3 +117,59 @@ proc clock_slew_repair {limit} {
     }
     return [list $resized $held]
 }
+
+# CLOCK NET SPLIT
+# A tree net still over the limit whose driver is the largest of its family is split. Its loads are halved by place
+# across the longer side of their box, and each half gets a clkbuf_16 beside the driver, so that every sink behind
+# the net gains the same buffer delay. In run 46 the tree builder's third level of clk_ft (an inv_16 at y = 987 um)
+# drove one load 457 um south and two 240 um north, 0.258 ns at ss on every pin of the net.
+# Returns the count of nets split.
+proc clock_net_split {held} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set split 0
+    dict for {name master} $held {
+        set inst [$block findInst $name]
+        if {[$inst isDoNotTouch]} {
+            continue
+        }
+        set net [$inst findITerm [expr {[$inst findITerm Y] ne "NULL" ? "Y" : "X"}]]
+        set net [$net getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        if {[llength $loads] < 2} {
+            continue
+        }
+        set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+        set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+        set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $loads]
+        set half [expr {[llength $sorted] / 2}]
+        set driver_box [$inst getBBox]
+        set index 0
+        foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+            set buffer [odb::dbInst_create $block $buffer_master "clock_split_${index}_$name"]
+            set branch [odb::dbNet_create $block "clock_split_${index}_[$net getName]"]
+            $branch setSigType CLOCK
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            $buffer setLocation [$driver_box xMin] [$driver_box yMin]
+            $buffer setPlacementStatus PLACED
+            incr index
+        }
+        puts "clock-path slew: [$net getName] split in two halves of $half and [expr {[llength $sorted] - $half}] loads"
+        incr split
+    }
+    return $split
+}

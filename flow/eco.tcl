@@ -90,6 +90,7 @@ lassign [clock_slew_repair 0.230] clock_resized clock_held
 dict for {name master} $clock_held {
     puts "clock-path slew: $name ($master) drives a net over 0.230 ns and is held or the largest of its family"
 }
+set clock_split [clock_net_split $clock_held]
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 
@@ -164,7 +165,7 @@ detailed_route -output_drc $::env(REPORT_DIR)/${out_name}_drc.rpt -verbose 1
 set_thread_count $::env(THREADS)
 check_antennas -report_file $::env(REPORT_DIR)/${out_name}_antenna.rpt
 set report [open $report_file a]
-puts $report "antenna diodes added: $diodes; antenna buffers added: $antenna_buffers; slew buffers added: $buffered; clock drivers resized: $clock_resized, held or largest: [dict size $clock_held]; cells new, moved or resized: $changed_cells; nets routed again: [dict size $changed_nets]"
+puts $report "antenna diodes added: $diodes; antenna buffers added: $antenna_buffers; slew buffers added: $buffered; clock drivers resized: $clock_resized, held or largest: [dict size $clock_held]; clock nets split: $clock_split; cells new, moved or resized: $changed_cells; nets routed again: [dict size $changed_nets]"
 close $report
 
 write_db $::env(OUT_DB)
