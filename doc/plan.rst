@@ -857,6 +857,8 @@ s < -T holds when s[13] is 1 and the same test passes on ~s = -s - 1, that is ~s
 After a step the offset is s[11:0] sign-extended, and without a step it is s[12:0].
 Each update pipeline holds a copy of m (4 flops, loaded at each edge from HYST), so the compare at E3 reads a register next to the update logic and not the register file.
 Both copies take a HYST write one edge after ``chan_regs`` performs it.
+HYST is read through a term ORed into ``rdata_hold``'s data behind the read multiplexer, which gives 0 at 0x10.
+A kept wire carries the base's data function of ``rdata_hold``, so the patched netlist holds it as one net, step 1 joins that net to the base's, and the multiplexer's cells stay as they are (ECO steps).
 Interface, Registers, gives the margin that each report and sweep step applies.
 
 Overrun flag

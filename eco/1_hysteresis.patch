@@ -18,15 +18,31 @@
    localparam logic [4:0]  COEF_PAGE      = 5'b00001;    // COEF0 to COEF7 at 0x08 to 0x0F
    localparam logic [15:0] COEF_RESET     = 16'h7fff;
    localparam logic [31:0] ID_VALUE       = {16'h4743, 8'h01, 8'(N_LANES)};
-@@ -103,6 +105,7 @@
-       ADDR_STATUS: read_value = {24'h0, status_block, 3'h0, trk_ready};
-       ADDR_ERRORS: read_value = {bad_op_count, drop_count};
-       ADDR_TRK_ID: read_value = {22'h0, trk_id};
-+      ADDR_HYST:   read_value = {28'h0, hyst_margin};
-       default:     read_value = 32'h0;
-     endcase
-     if (cfg_addr[7:3] == COEF_PAGE)
-@@ -133,6 +136,13 @@
+@@ -109,12 +111,19 @@
+       read_value = {16'h0, coef_word[cfg_addr[2:0]]};
+   end
+ 
++  // HYST READ
++  // HYST is ORed in after the read multiplexer, which reads 0 at its address, so that the ECO leaves the
++  // multiplexer of the other registers as it is. The kept wire holds the data that rdata_hold took before.
++  (* keep *) logic [31:0] hold_next;
++  logic [3:0]  hyst_read;
++
++  assign hold_next = access ? read_value : trk_rd_data;
++  assign hyst_read = hyst_margin & {4{access & (cfg_addr == ADDR_HYST)}};
++
+   // Read data has no reset because the clk_cfg side takes it only after ack_level rises
+   always_ff @(posedge clk) begin
+-    if (access)
+-      rdata_hold <= read_value;
+-    else if (entry_done)
+-      rdata_hold <= trk_rd_data;
++    if (access | entry_done)
++      rdata_hold <= hold_next | {28'h0, hyst_read};
+   end
+ 
+   // WRITABLE REGISTERS
+@@ -133,6 +142,13 @@
    end
  
    always_ff @(posedge clk or negedge rst_n) begin

@@ -31,15 +31,15 @@
  
    // REQUEST SYNCHRONIZER
    chan_sync u_req_sync (
-@@ -106,6 +110,7 @@
+@@ -105,6 +109,7 @@
+       ADDR_STATUS: read_value = {24'h0, status_block, 3'h0, trk_ready};
        ADDR_ERRORS: read_value = {bad_op_count, drop_count};
        ADDR_TRK_ID: read_value = {22'h0, trk_id};
-       ADDR_HYST:   read_value = {28'h0, hyst_margin};
 +      ADDR_OVRN:   read_value = {31'h0, overrun};
        default:     read_value = 32'h0;
      endcase
      if (cfg_addr[7:3] == COEF_PAGE)
-@@ -155,6 +160,17 @@
+@@ -161,6 +166,17 @@
  
    assign coef = coef_word;
  
