@@ -763,7 +763,8 @@ The third revision changes the ECO revision's routed database (``build/eco/route
   It starts at the middle of that instance's old cells and moves to the mean place of the cells that it connects: the tap point of each old net or port nearest the instance, the changed registers, and the new cells of the same instance.
   A net between two instances (HYST from ``u_regs`` to the margin copies of both update pipelines) pulls neither end.
 * A data pin on an old net joins the copy with the nearest tap. Where that tap is more than 300 um away, one new buf_8 at the tap feeds all far pins, so the old paths keep their delay.
-* A new net from one module instance to another gets one new buf_8 at the middle of its far loads, and its new driver takes the _4 cell of its kind (HYST: sdfrtp_4 and one buf_8 per bit).
+* A new net from one module instance to another gets buf_8 repeaters that split the way from its driver to the middle of its far loads into equal segments of at most 450 um, and its new driver takes the _4 cell of its kind (HYST, about 1,300 um: sdfrtp_4 and two buf_8 per bit).
+* A new gate whose net reads more than 0.6 ns of slew on the placement estimate takes the next size of its kind, up to three sizes, before the first repair; in each later round the same holds at 0.8 ns on the extracted wires. Sizing adds no cell, where a repair buffer counts against the step's limit.
 * Repair runs on the changed nets alone: slew and load repair, and setup and hold repair by sizing only, with setup to 50 ps of slack at ss (``setup_margin``). Sizing adds no cell, so it fits under the 300-cell limit.
   A net over the slew limit joins the changed nets in the next round, whichever step made it, and the repair buffers it.
   In the first round, on estimated wires, the leaves that new flops join are held as well.

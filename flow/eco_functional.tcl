@@ -563,8 +563,12 @@ foreach entry $pending_pins {
 
 # REPEATERS
 # A new net from one module instance to another (HYST from u_regs to the margin copies) is long by design.
-# Its new driver takes the strongest cell of its kind, and one buf_8 at the middle of the far loads drives them,
-# so that repair does not chain small buffers along it. Nets under 200 um are left to repair.
+# Its new driver takes the _4 cell of its kind, and buf_8 repeaters split the way from the driver to the middle of
+# the far loads into equal segments of at most 450 um, the last one driving the far loads. Nets under 200 um are
+# left to repair.
+# On extracted wires at ss a buf_4 drives 585 um (0.157 pF) within the repair's 20% slew margin and misses it at
+# 980 um (run 44).
+set repeater_segment 450.0
 set repeaters {}
 dict for {net_name net} $new_nets {
     set driver [driver_of $net]
@@ -589,7 +593,8 @@ dict for {net_name net} $new_nets {
     set far_x [expr {$far_x / [llength $far]}]
     set far_y [expr {$far_y / [llength $far]}]
     lassign [center_of $driver_inst] x y
-    if {abs($far_x - $x) + abs($far_y - $y) < 200.0} {
+    set distance [expr {abs($far_x - $x) + abs($far_y - $y)}]
+    if {$distance < 200.0} {
         continue
     }
     regsub {_\d+$} [[$driver_inst getMaster] getName] {_4} strong_name
@@ -597,20 +602,31 @@ dict for {net_name net} $new_nets {
     if {$strong ne "NULL"} {
         $driver_inst swapMaster $strong
     }
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] ${net_name}_repeater]
-    set far_net [odb::dbNet_create $block ${net_name}_far]
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm X] connect $far_net
+    set segments [expr {max(1, int(ceil($distance / $repeater_segment)))}]
+    set input_net $net
+    for {set index 1} {$index < $segments} {incr index} {
+        set fraction [expr {double($index) / $segments}]
+        set repeater_x [expr {$x + ($far_x - $x) * $fraction}]
+        set repeater_y [expr {$y + ($far_y - $y) * $fraction}]
+        set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8] ${net_name}_repeater_$index]
+        set output_net [odb::dbNet_create $block ${net_name}_far_$index]
+        [$repeater findITerm A] connect $input_net
+        [$repeater findITerm X] connect $output_net
+        $repeater setLocation [expr {round($repeater_x * $dbu)}] [expr {round($repeater_y * $dbu)}]
+        $repeater setPlacementStatus PLACED
+        touch $input_net
+        touch $output_net
+        lappend repeaters [format "repeater: %s on %s at %.1f %.1f, segment %d of %d, %.1f um from the driver to the far loads" \
+            [$repeater getName] $net_name $repeater_x $repeater_y $index $segments $distance]
+        set input_net $output_net
+    }
     foreach iterm $far {
         $iterm disconnect
-        $iterm connect $far_net
+        $iterm connect $input_net
     }
-    $repeater setLocation [expr {round($far_x * $dbu)}] [expr {round($far_y * $dbu)}]
-    $repeater setPlacementStatus PLACED
-    touch $net
-    touch $far_net
-    lappend repeaters [format "repeater: %s drives %d loads of %s at %.1f %.1f; driver %s" \
-        [$repeater getName] [llength $far] $net_name $far_x $far_y [[$driver_inst getMaster] getName]]
+    touch $input_net
+    lappend repeaters [format "repeated net: %s drives %d far loads at %.1f %.1f through %d repeaters; driver %s" \
+        $net_name [llength $far] $far_x $far_y [expr {$segments - 1}] [[$driver_inst getMaster] getName]]
 }
 
 # SCAN
@@ -928,10 +944,81 @@ proc hold_other_nets {hold} {
     }
 }
 
+# NEW DRIVERS SIZED FOR THEIR WIRES
+# A new gate comes with the size that synthesis chose without its wire. Where the worst slew on its net is over
+# the threshold, it takes the next size of its kind, up to three sizes, before repair buffers the net: each size
+# adds no cell, and each buffer counts against the step's 300 cells.
+proc pin_of_iterm {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc worst_slew_of {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[is_diode $iterm]} {
+            continue
+        }
+        set worst [expr {max($worst, [get_property [pin_of_iterm $iterm] slew_max])}]
+    }
+    return $worst
+}
+
+proc larger_master {master_name} {
+    if {![regexp {^(.*)_(\d+)$} $master_name -> family size]} {
+        return NULL
+    }
+    foreach next {1 2 4 8} {
+        if {$next > $size} {
+            set master [[ord::get_db] findMaster ${family}_$next]
+            if {$master ne "NULL"} {
+                return $master
+            }
+        }
+    }
+    return NULL
+}
+
+set sized_report {}
+proc size_new_drivers {threshold title} {
+    global new_insts sized_report
+    set sized 0
+    dict for {name inst} $new_insts {
+        if {[$inst isDoNotTouch] || [regexp {__s?e?df} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [output_of $inst]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set first [[$inst getMaster] getName]
+        for {set step 0} {$step < 3} {incr step} {
+            set slew [worst_slew_of [$output getNet]]
+            if {$slew <= $threshold} {
+                break
+            }
+            set larger [larger_master [[$inst getMaster] getName]]
+            if {$larger eq "NULL"} {
+                break
+            }
+            $inst swapMaster $larger
+        }
+        if {[[$inst getMaster] getName] ne $first} {
+            incr sized
+            lappend sized_report [format "sized %s: %s %s to %s, worst slew on its net %.3f ns" $title $name \
+                [regsub {^sky130_fd_sc_hd__} $first {}] [regsub {^sky130_fd_sc_hd__} [[$inst getMaster] getName] {}] \
+                [worst_slew_of [$output getNet]]]
+        }
+    }
+    return $sized
+}
+
 # SETUP MARGIN
 # The changed paths keep 50 ps of setup slack at ss. The repair sizes cells only: each step may add or move at most
 # 300 cells, and its new logic takes most of that.
 set setup_margin 0.05
+# On the placement estimate new drivers are sized to 0.6 ns, since the extracted wires read more slew and the
+# later rounds keep 20% under the 1.0 ns limit
+size_new_drivers 0.6 "on estimates"
 hold_other_nets 1
 repair_design
 if {[worst_slack -max -corner ss] < $setup_margin} {
@@ -1039,7 +1126,7 @@ foreach entry $spliced {
     lassign $entry name chain next distance
     puts $report "scan: $name enters chain $chain before $next ($distance um)"
 }
-foreach line [concat $place_report $repeaters] {
+foreach line [concat $place_report $repeaters $sized_report] {
     puts $report $line
 }
 dict for {name tap} $tap_buffers {
@@ -1068,6 +1155,8 @@ for {set round 2} {$round <= 6} {incr round} {
     free_slew_nets
     hold_other_nets 1
     set touched_nets {}
+    set sized_report {}
+    size_new_drivers 0.8 "in round $round"
     # The repair sees the new wires by their global routes, which read less slew than their extraction: on run 38's
     # base step 1 left one load at 1.10 ns of 1.0 ns after three rounds without a margin. It keeps 20% under the limit,
     # as the base's route stage does.
@@ -1084,6 +1173,9 @@ for {set round 2} {$round <= 6} {incr round} {
     lassign [route_changes routed] changed_cells routed_again
     set report [open $report_file a]
     puts $report "route $round: cells new, moved or resized against the route before: $changed_cells; nets routed again: $routed_again"
+    foreach line $sized_report {
+        puts $report $line
+    }
     close $report
     extract_routed
     report_misses "after route $round, extracted parasitics"
