@@ -163,11 +163,16 @@ def find(ctx):
         for index, bit in enumerate(bits):
             output = f"fill_{port}" + (f"[{bit}]" if bits != [None] else "")
             roots, _ = ctx.roots(target(bit), in_queue)
-            if len(roots) > 1:
+            # A bit whose loads partly stay (keep) may have several first nets: timing repair rebuilds a gate of the
+            # bit beside the one that synthesis made (remap25867 beside u_dispatch._2827_ for head_id[6] on the base
+            # of commit 2f9b407). The module reads the first of them, and the loads of all of them are sorted out
+            # below as copies.
+            if len(roots) > 1 and not keep:
                 raise SystemExit(f"{what}[{bit}]: {len(roots)} first nets of its function "
                                  f"({', '.join(sorted(roots)[:6])})")
             if roots:
-                net, inverted = next(iter(roots.items()))
+                net = sorted(roots)[0]
+                inverted = roots[net]
                 parts = [net]
                 if not keep:
                     replace[output] = net
@@ -175,7 +180,7 @@ def find(ctx):
                 else:
                     # The loads of the root and of its buffered or inverted copies, outside the compare
                     copies = ctx.matches(target(bit), in_queue)
-                    moved, polarities, stack, seen = [], set(), [net], set()
+                    moved, polarities, stack, seen = [], set(), sorted(roots), set()
                     while stack:
                         copy = stack.pop()
                         if copy in seen:
