@@ -36,7 +36,7 @@ The design is not signed off.
 
 - Run 44's whole sign-off run passed 26 checks and stopped before drc, mutants, levels, goals, faults and record; it wrote no report (`base_signoff`).
 - Sign-off's mutants check fails on the present RTL: with no mutant on, the bench's run `test=resets` at a random reset does not pass on the RTL as the check reads it, while the RTL itself passes (`mutants_yosys_reading`). CI (`make test`) fails on this check.
-- The ECO revision is not laid out on run 44: step 6_eco1 adds or moves 308 cells, over 300 (`eco_revision_layout`), so the third revision is not laid out either (`third_revision_layout`).
+- The ECO revision and the third revision are laid out on the base of commit 2f9b407, with 239, 204 and 223 cells added or moved in steps 6_eco1, 6_eco2 and 6_eco3, but are not signed off (`eco_revision_layout`, `third_revision_layout`).
 - `make measure` fails at ss on TRK0 and FFT256A clk0 (0.172 and 0.159 ns against 0.150 ns, `clock_pin_slew`).
 - `clk_core` skew 0.385 ns against the 0.30 ns aim (`clock_skew`); mean register latency 3.911 ns (`clock_insertion`); clock power not read (`clock_power`); overflow 566 tracks (`global_route_overflow`).
 - Two findings of the sweep's review stand open: reports at the highest rate to the one memory that holds all open ids make the sweep overrun its window, and an id opened behind the sweep's pointer counts as left to visit (Design review, Sweep of open entries, W1 and W2; Verification, Known weaknesses).
