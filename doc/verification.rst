@@ -128,7 +128,7 @@ Unit benches
      - resets the core in traffic and checks each memory enable of the transform and framer in reset
    * - lanes
      - ``tests/unit/lanes``
-     - a lane's gated clock stops in each clock in which the lane holds nothing and is ready
+     - a lane's gated clock stops in each clock in which the lane holds nothing and is ready. The run ``+start_ready`` (with ``+verilator+rand+reset+2``) forces every lane to the start state ``lane_ready`` = 1 and ``owed`` = 0 from a random start state, with ``rst_n`` low from time 0, and checks the lockstep results, so it fails when a lane's clock gate stays closed in reset (``tests/cases/lanes/gate_closed_in_reset.patch``, ``make bad-copies``)
    * - tracker and dispatch
      - ``tests/unit/tracker``
      - the S5 overrun test, with ``dsp_overrun`` checked in each clock against the jobs still waiting at each window close
