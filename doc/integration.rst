@@ -3,15 +3,15 @@ Gibsons-CHAN integration notes
 
 ``gibsons_chan`` is a hard block on sky130hd with 14 SRAM macros.
 It comes in three revisions: the base, the ECO revision and the third revision.
-Run 40 lays the base out again after the changes to ``rtl/`` since the freeze (Specification, RTL freeze), at the outline frozen at RTL freeze (commit 717d287), with the scripts of commit beeeced and the RTL of commit 38272e9.
-Run 40's whole sign-off run gives SIGNOFF PASS with 29 checks passed (``runs/signoff/run40.txt``).
-``make measure`` fails on run 40 at ss, on the ``clk_core`` trunk's north-west branch and on one SRAM clock pin (Clocks).
-``make views`` on run 40 passes, with the model check at ss, tt and ff (Model check).
-Run 41 builds the ECO revision's two steps on run 40's layout, and its whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (``runs/signoff/run41.txt``).
-Run 42 builds the third revision's step on run 41's layout, and its whole sign-off run gives SIGNOFF PASS with 30 checks passed, ``frozen`` among them (The third revision).
-Runs 40 to 42 take the RTL of commit 38272e9, before the sweep of open entries (commits ba82abb and a9fe2f1) and the register port's mended resets (commits e05d832 and 5afef11).
-Run 44 lays out the base of the present RTL (Runs, Run 44); its sign-off is not complete, and the ECO and third revisions of the present RTL have no layout (``signoff/pending``).
-The figures of these notes are those of runs 40 to 42 unless they name run 44.
+Run 46 lays out the base of the present RTL (commit fcfa3dd and later) at the outline frozen at RTL freeze (commit 717d287), with the scripts of commit ada1a63.
+Run 46's whole sign-off run gives SIGNOFF PASS with 29 checks passed (``runs/signoff/run46.txt``).
+``make measure`` fails on run 46 at ss on one SRAM clock pin (FFT256A clk0, 0.163 ns against 0.150 ns); every clock tree pin is under 0.250 ns.
+``make views`` on run 46 passes, with the model check at ss, tt and ff (Model check).
+Run 47 builds the ECO revision's two steps on run 46's layout (ECO 1 238 and ECO 2 206 cells added or moved). Its whole sign-off run passes 29 checks, ``frozen`` among them, and fails ``equiv``, which leaves 44 registers of one transform multiplier undecided (``runs/signoff/run47.txt``, ``signoff/pending``).
+Run 48 builds the third revision's step on run 47's layout (218 cells added or moved). Its whole sign-off run passes 28 checks, ``frozen`` among them, and fails ``equiv`` on the same registers and ``mutants`` on the control share (``runs/signoff/run48.txt``).
+``make equiv-final`` proves both final netlists equal to their RTL.
+Runs 40 to 42 hold the three revisions of the RTL of commit 38272e9, before the sweep of open entries, the register port's mended resets and the lane clock gate that opens in reset.
+The figures of these notes are those of runs 40 to 42 where they name no run. The pin, floorplan and grid scripts and the constraints have not changed since commit beeeced.
 The SoC places two instances, one for each uplink feed.
 Each instance has its own sample port, register port, report and output streams, scan ports and feed-through.
 The ID register returns the same value in both instances, so software tells them apart by their register port.
