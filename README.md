@@ -42,7 +42,7 @@ The base is signed off (run 46, SIGNOFF PASS). The ECO and third revisions are n
 
 - The ECO revision's sign-off run (run 47) passes 29 checks, frozen among them, and fails equiv alone: its proof leaves 44 registers of one complex multiplier of the transform (`u_fft.g_stage[2]...u_cmul`) undecided, a multiplier whose cells the layout keeps from the base while the revision's new synthesis builds it anew (`eco_revision_equiv`). The project's own proof of the final netlist against the revision's RTL passes (`make equiv-final`).
 - The third revision's sign-off run (run 48) passes 28 checks, frozen among them, and fails equiv on the same multiplier and mutants, with 13 of 20 control mutants caught against 14 (`third_revision_signoff`). Its new survivor, ECO 3's fill write of `next_parity` disabled, differs only in states that the top-level bench cannot reach, and the dispatch unit bench kills it (`make dispatch-unit`).
-- `make measure` on the ECO revision reads 0.163 ns at 20 register clock pins of one clock leaf that an ECO flop joined (`clock_pin_slew`).
+- `make measure` on the ECO and third revisions reads 0.163 ns at 19 register clock pins in `u_tracker`, among them an ECO 1 flop, besides FFT256A clk0 (`clock_pin_slew`).
 - `make measure` fails on the base at ss on FFT256A clk0 (0.163 ns against 0.150 ns, `clock_pin_slew`).
 - The base's `clk_core` insertion delay is 3.720 ns against the 3.0 ns aim (`clock_insertion`); clock power 59.3 mW against run 24's 52.7 mW (`clock_power`); `make measure`'s skew over every register and SRAM clock pin 0.399 ns (`clock_skew`); overflow 443 tracks (`global_route_overflow`).
 - Two findings of the sweep's review stand open: reports at the highest rate to the one memory that holds all open ids make the sweep overrun its window, and an id opened behind the sweep's pointer counts as left to visit (Design review, Sweep of open entries, W1 and W2; Verification, Known weaknesses).
