@@ -6,6 +6,7 @@ module chan_tracker #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Transform output
   input  logic        spec_valid,
@@ -154,12 +155,14 @@ module chan_tracker #(
   // OPEN ENTRIES
   // A copy of each entry's open bit, written at each report's E3 and cleared with the entries after reset.
   // Bit k of a memory's copy holds address 317 k mod 512, so that the sweep order of Sweep is the bit order
-  // from the window's first position.
+  // from the window's first position. Address A is bit 21 A mod 512.
   logic [511:0] open_bits [2];
-  logic [10:0]  open_count;
+  logic [9:0]   open_count [2];
+  logic [9:0]   open_count_next [2];
   logic [31:0]  select_high;
   logic [15:0]  select_low;
   logic         upd_was_open;
+  logic         upd_memory;
 
   logic [8:0]   write_address;
   logic [1:0]   write_memory;
@@ -177,26 +180,54 @@ module chan_tracker #(
   end
 
   for (genvar memory = 0; memory < 2; memory++) begin : g_open
-    for (genvar position = 0; position < 512; position++) begin : g_bit
-      localparam int ADDRESS = (317 * position) % 512;
-      logic selected;
+    for (genvar group = 0; group < 32; group++) begin : g_group
+      logic        gclk;
+      logic [15:0] open_flags;         // addresses 16 group to 16 group + 15
 
-      assign selected = select_high[ADDRESS / 16] & select_low[ADDRESS % 16] & write_memory[memory];
+      // Each group of 16 addresses has a clock gate of its own, open only for a write to the group
+      chan_clk_gate u_gate (
+        .clk     (clk),
+        .en      (select_high[group] & write_memory[memory]),
+        .test_en (scan_en),
+        .gclk    (gclk)
+      );
 
-      always_ff @(posedge clk) begin
-        if (selected)
-          open_bits[memory][position] <= write_open;
+      always_ff @(posedge gclk) begin
+        for (int offset = 0; offset < 16; offset++)
+          if (select_low[offset])
+            open_flags[offset] <= write_open;
+      end
+
+      for (genvar offset = 0; offset < 16; offset++) begin : g_bit
+        assign open_bits[memory][(21 * (16 * group + offset)) % 512] = open_flags[offset];
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      open_count <= 11'd0;
-    else if (upd_valid & upd_open & ~upd_was_open)
-      open_count <= open_count + 11'd1;
-    else if (upd_valid & ~upd_open & upd_was_open)
-      open_count <= open_count - 11'd1;
+  // An open or close at E3 changes its memory's count
+  logic       opened;
+  logic       closed;
+
+  assign opened = upd_valid & upd_open & ~upd_was_open;
+  assign closed = upd_valid & ~upd_open & upd_was_open;
+
+  for (genvar memory = 0; memory < 2; memory++) begin : g_count
+    always_comb begin
+      open_count_next[memory] = open_count[memory];
+      if (upd_memory == memory[0]) begin
+        if (opened)
+          open_count_next[memory] = open_count[memory] + 10'd1;
+        else if (closed)
+          open_count_next[memory] = open_count[memory] - 10'd1;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        open_count[memory] <= 10'd0;
+      else
+        open_count[memory] <= open_count_next[memory];
+    end
   end
 
   // SWEEP
@@ -290,7 +321,8 @@ module chan_tracker #(
   // the free preload registers for a window that is not open yet, unless the entries left would then
   // not all be swept before the next window's first step
   logic [IN_FLIGHT_W-1:0] in_flight;
-  logic [10:0]            swept;
+  logic [9:0]             left [2];
+  logic [9:0]             entries_left [2];
   logic [10:0]            remaining;
   logic [10:0]            positions_left;
   logic                   may_hold;
@@ -310,7 +342,7 @@ module chan_tracker #(
   assign to_queue = (next_window & ({1'b0, in_flight} < {1'b0, preload_room})) ? '0
                   : next_window ? in_flight + IN_FLIGHT_W'(1) - preload_room : in_flight + IN_FLIGHT_W'(1);
   assign room = (8'(queue_count) + 8'(to_queue)) <= 8'(QUEUE_DEPTH);
-  assign remaining = (open_count > swept) ? open_count - swept : 11'd0;
+  assign remaining = 11'(entries_left[0]) + 11'(entries_left[1]);
   assign positions_left = {1'b0, FIRST_STEP_POS - 10'd1 - last_pos};
   assign may_hold = (remaining + 11'(SWEEP_MARGIN)) <= positions_left;
   assign plan_go = sweep_on & trk_ready & (room | ~may_hold | ~window_jobs | window_late);
@@ -325,8 +357,9 @@ module chan_tracker #(
   assign issue[1] = plan_valid[1] & ~blocked[1] & (dual | ~issue[0]);
   assign sweep_half[0] = 9'(plan_key[0][8:0] * 9'd317);
   assign sweep_half[1] = 9'(plan_key[1][8:0] * 9'd317);
-  // One plan is made per clock, the earlier step first, so the room counts it exactly
-  assign wanted = (issue | ~plan_valid) & found;
+  // One plan is made per clock, the earlier step first, so the room counts it exactly. A memory whose search has
+  // ended makes no plan, so a bit opened after the end waits for the next window.
+  assign wanted = (issue | ~plan_valid) & found & ~searched;
   assign refill[0] = plan_go & wanted[0] & (dual | ~wanted[1] | (found_key[0] <= found_key[1]));
   assign refill[1] = plan_go & wanted[1] & (dual | ~refill[0]);
   assign sweep_end = sweep_on & (&searched) & ~(|plan_valid);
@@ -342,12 +375,8 @@ module chan_tracker #(
         searched[memory] <= 1'b0;
         plan_valid[memory] <= 1'b0;
       end else begin
-        if (refill[memory])
-          pointer[memory] <= found_key[memory] + 10'd1;
-        else if (sweep_on & ~searched[memory] & skip[memory])
-          pointer[memory] <= skip_pointer[memory];
-        if (sweep_on & finish[memory])
-          searched[memory] <= 1'b1;
+        pointer[memory] <= pointer_next[memory];
+        searched[memory] <= searched_next[memory];
         if (refill[memory])
           plan_valid[memory] <= 1'b1;
         else if (issue[memory])
@@ -361,13 +390,54 @@ module chan_tracker #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      swept <= 11'd0;
-    else if (sweep_begin)
-      swept <= 11'd0;
-    else
-      swept <= swept + 11'(issue[0]) + 11'(issue[1]);
+  // ENTRIES LEFT
+  // left counts the open bits at or after the pointer in the window's order, and a plan not yet issued is an entry
+  // left too. An open or close at E3 changes left only when its bit lies at or after the pointer as the edge
+  // leaves it, so an id opened behind the pointer waits for the next window and one closed behind it was visited.
+  logic [9:0]  pointer_next [2];
+  logic        searched_next [2];
+  logic [8:0]  write_position;
+  logic [9:0]  write_key;
+  logic [1:0]  ahead;
+
+  // Address A is bit 21 A mod 512, and bits before the window's first position come in phase 1
+  assign write_position = 9'(upd_id[9:1] * 9'd21);
+  assign write_key = {write_position < start_position, write_position};
+
+  for (genvar memory = 0; memory < 2; memory++) begin : g_left
+    always_comb begin
+      pointer_next[memory] = pointer[memory];
+      if (refill[memory])
+        pointer_next[memory] = found_key[memory] + 10'd1;
+      else if (sweep_on & ~searched[memory] & skip[memory])
+        pointer_next[memory] = skip_pointer[memory];
+    end
+
+    assign searched_next[memory] = searched[memory] | (sweep_on & finish[memory]);
+    assign ahead[memory] = (upd_memory == memory[0]) & sweep_on & ~searched_next[memory]
+                         & (write_key >= pointer_next[memory]);
+    assign entries_left[memory] = left[memory] + 10'(plan_valid[memory]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)
+        left[memory] <= 10'd0;
+      else if (sweep_begin)
+        left[memory] <= open_count_next[memory];
+      else
+        left[memory] <= left[memory] - 10'(refill[memory]) + 10'(opened & ahead[memory])
+                      - 10'(closed & ahead[memory]);
+    end
+  end
+
+  // PORT HOLD
+  // A spilled report or an indirect read takes its memory's slot before the sweep. While a memory's entries left,
+  // with M and one position in 8 for its group changes and the indirect reads, reach the positions left, rpt_ready
+  // stays low, so that the sweep has every slot of that memory but those of indirect reads.
+  logic [1:0]  port_hold;
+
+  for (genvar memory = 0; memory < 2; memory++) begin : g_hold
+    assign port_hold[memory] = sweep_on
+      & ((11'(entries_left[memory]) + 11'(SWEEP_MARGIN) + (positions_left >> 3)) >= positions_left);
   end
 
   // Window of each sweep operation, carried beside the memory pipelines to E3
@@ -439,7 +509,7 @@ module chan_tracker #(
       rpt_ready <= 1'b0;
     end else begin
       read_issue <= read_go;
-      rpt_ready <= trk_ready & ~accept & ~read_go;
+      rpt_ready <= trk_ready & ~accept & ~read_go & ~(|port_hold);
       case (read_state)
         READ_IDLE: if (trk_rd_req & trk_ready) read_state <= READ_WAIT;
         READ_WAIT: if (read_go) read_state <= READ_BUSY;
@@ -545,7 +615,6 @@ module chan_tracker #(
   // TO DISPATCH
   logic [1:0] swept_open;
   logic       job_memory;
-  logic       upd_memory;
 
   assign swept_open[0] = sweep_valid_line[0][3] & p0_wdata[0][31];
   assign swept_open[1] = sweep_valid_line[1][3] & p0_wdata[1][31];
@@ -578,6 +647,8 @@ module chan_tracker #(
   assert property (@(posedge clk) disable iff (!rst_n) sweep_valid_line[0][3] |-> e3_sweep[0]);
   assert property (@(posedge clk) disable iff (!rst_n) sweep_valid_line[1][3] |-> e3_sweep[1]);
   assert property (@(posedge clk) disable iff (!rst_n) !(first_step & start_wait));
+  assert property (@(posedge clk) disable iff (!rst_n) (sweep_on & searched[0]) |-> (left[0] == 10'd0));
+  assert property (@(posedge clk) disable iff (!rst_n) (sweep_on & searched[1]) |-> (left[1] == 10'd0));
   assert property (@(posedge clk) disable iff (!rst_n) (issue[0] & issue[1]) |-> dual);
   assert property (@(posedge clk) disable iff (!rst_n) !(e3_report[0] & e3_report[1]));
 

@@ -179,6 +179,7 @@ module gibsons_chan #(
   ) u_tracker (
     .clk          (clk_core),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .spec_valid   (spec_valid),
     .spec_pos     (spec_pos),
     .spec_discard (spec_discard),

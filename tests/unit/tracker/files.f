@@ -1,4 +1,6 @@
 --timescale 1ns/1ps
+rtl/chan_clk_gate.sv
+tests/unit/lanes/clock_gate_cell.sv
 rtl/chan_sram_512x32.sv
 rtl/chan_tracker_update.sv
 rtl/chan_tracker.sv

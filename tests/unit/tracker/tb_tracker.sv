@@ -89,6 +89,7 @@ module tb_tracker;
   ) u_tracker (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .spec_valid   (spec_valid),
     .spec_pos     (spec_pos),
     .spec_discard (spec_discard),
