@@ -479,6 +479,8 @@ GROUPS = HALF_SIZE // GROUP_BITS
 E3_CLOCKS = 4                       # issue (E0) to E3
 FLUSH_POS = 1017                    # the flush is the clock after this position's
 GROUP_MASK = (1 << GROUP_BITS) - 1
+STALL = "stall"                     # a report of Sweep's stalls, which takes both memories' slots
+READ_SPACING = 8                    # the model's least spacing of indirect reads, which it takes one at a time
 
 
 def bit_position(address):
@@ -523,44 +525,63 @@ class Sweep:
 
     Back-pressure: a plan is made only while queue_count plus every sweep operation in flight (plans and the 4
     stages to E3) plus the plan itself, less the free preload registers when the swept window is not the open one,
-    is at most Q; or when the entries left (open count less issues) plus M exceed the positions left before the
-    next window's first step; or in window 0 and in a late window. With no job able to take the queue's room
-    (window 0, a late window, or no room while the entries left need every clock) both memories plan and issue in
-    one clock, and of two jobs at E3 together TRK1's is lost. A window's sweep starts at its first step (position
-    1024 - L of the spectrum before the window opens, seen one clock after it is emitted) or when the previous
-    window's sweep ends, if later; a sweep still running at the next window's first step is late from the next
-    clock and yields no more jobs (each open entry swept then is lost).
+    is at most Q; or when the entries left plus M exceed the positions left before the next window's first step; or
+    in window 0 and in a late window. With no job able to take the queue's room (window 0, a late window, or no room
+    while the entries left need every clock) both memories plan and issue in one clock, and of two jobs at E3
+    together TRK1's is lost. A window's sweep starts at its first step (position 1024 - L of the spectrum before the
+    window opens, seen one clock after it is emitted) or when the previous window's sweep ends, if later; a sweep
+    still running at the next window's first step is late from the next clock and yields no more jobs (each open
+    entry swept then is lost).
 
-    Reports (op, id, arg) accepted in a clock enter E0 in that clock, or in the next when the sweep issues on their
-    memory in the clock of acceptance (a spill, which takes the next clock's slot); E3 applies them to the entry and
+    Entries left (``left``, ``entries_left``): each memory counts the open bits at or after its pointer in the
+    window's order, and its entries left are that count plus its plan register; ``remaining`` is the sum over both
+    memories. At a sweep's start the count takes the memory's open count after the clock's E3. A plan made lowers
+    it by one. An open or close at E3 raises or lowers it only when its bit's key {position < first position,
+    position} is at or after the pointer as the edge leaves it and the memory's search has not ended by that edge.
+    A memory whose search has ended makes no plan, so a bit opened after the end waits for the next window.
+
+    Report port: ``rpt_ready`` is a register, high in the run's first clock (the tracker's clear has ended). It is
+    low in the clock after a report is accepted, in the clock after
+    an indirect read's request (``read_go``), and in the clock after one in which a memory's port hold holds: the
+    sweep is on and the memory's entries left plus M plus an eighth of the positions left (rounded down) reach the
+    positions left. Reports (op, id, arg) are offered from a clock on, in order, and each is accepted in the first
+    clock from then with ``rpt_ready`` high; ``accepted`` records the acceptance clocks and ``ready_low`` the clocks
+    with ``rpt_ready`` low. An accepted report enters E0 in its clock, or in the next when the sweep issues on its
+    memory in the clock of acceptance (a spill, which takes the next clock's slot); E3 applies it to the entry and
     gives the update to dispatch, and the open bit and the open count follow at the edge that ends E3. An indirect
-    read takes its memory's slot in its clock. ``blocked`` lists further slots taken, as (clock, memory) pairs.
+    read takes its memory's slot in its clock, unless a report is accepted in the clock before it, when it takes
+    the next clock's slot instead. ``stalls`` are offered clocks of reports that take both memories' slots in the
+    clock after their acceptance (a report that meets the sweep on its memory while the other memory has no plan,
+    the most that one report costs the sweep); they pass the report port like reports. ``blocked`` lists further
+    slots taken whatever ``rpt_ready`` is, as (clock, memory) pairs.
     """
 
     def __init__(self, tracker, lead=SWEEP_LEAD, margin=SWEEP_MARGIN, depth=QUEUE_DEPTH, rotation_start=0,
-                 reports=None, reads=None, blocked=None):
+                 reports=None, reads=None, blocked=None, stalls=None):
         self.tracker = tracker
         self.first_step = FFT_SIZE - lead
         self.margin = margin
         self.depth = depth
         self.rotation_start = rotation_start
-        self.reports = dict(reports) if reports else {}
+        offered = [(clock, report) for clock, report in sorted((reports or {}).items())]
+        offered += [(clock, STALL) for clock in sorted(stalls or ())]
+        self.offered = deque(sorted(offered, key=lambda item: item[0]))
         self.reads = dict(reads) if reads else {}
+        slots = sorted(self.reads)
+        for early, late in zip(slots, slots[1:]):
+            if late - early < READ_SPACING:
+                raise ValueError(f"indirect reads in clocks {early} and {late}: the model takes reads at least "
+                                 f"{READ_SPACING} clocks apart")
+        self.read_waiting = deque((clock - 1, self.reads[clock]) for clock in slots)
+        self.read_slots = {}            # clock: id of the indirect read that takes its memory's slot in it
         self.blocked = {}
         for clock, memory in (blocked or ()):
             self.blocked.setdefault(clock, set()).add(memory)
-        accepted = sorted(self.reports)
-        for early, late in zip(accepted, accepted[1:]):
-            if late - early < 2:
-                raise ValueError(f"reports accepted in clocks {early} and {late}: rpt_ready drops after each one")
-        for clock in self.reads:
-            if clock in self.reports or clock - 1 in self.reports:
-                raise ValueError(f"clock {clock}: an indirect read takes its slot next to an accepted report")
         self.bits = [0, 0]
         for burst_id, word in enumerate(tracker.entries):
             if word >> 31:
                 self.bits[burst_id & 1] |= 1 << bit_position(burst_id >> 1)
-        self.open_count = sum(word >> 31 for word in tracker.entries)
+        self.open_count = [sum(word >> 31 for word in tracker.entries[memory::2]) for memory in (0, 1)]
         self.group_open = [self._groups(bits) for bits in self.bits]
 
         self.spec = None                # (position, spectrum) at spec_valid1, None while it is low
@@ -578,7 +599,8 @@ class Sweep:
         self.searched = [True, True]
         self.plan_valid = [False, False]
         self.plan_key = [0, 0]
-        self.swept = 0
+        self.left = [0, 0]              # open bits at or after the pointer
+        self.rpt_ready = True
         self.spill = [None, None]       # report that waits for its memory's next slot
         self.line = [None] * E3_CLOCKS  # sweep issues of each clock to E3: (keys, window, jobs, lost)
         self.reports_e3 = {}            # E3 clock: (memory, op, id, arg)
@@ -592,6 +614,13 @@ class Sweep:
         self.pressed = {}               # window: clocks in which the entries left may not wait for room
         self.misses = {}                # window: clocks in which a plan was wanted and allowed and none was found
         self.first_jobs = {}            # window: E3 clocks of its first 8 jobs
+        self.accepted = {}              # acceptance clock: (op, id, arg) or STALL
+        self.waits = []                 # clocks from offer to acceptance of each report and stall
+        self.ready_low = []             # clocks with rpt_ready low
+        self.port_holds = {}            # window: clocks in which a memory's port hold holds
+        self.writes = {}                # (op, 'ahead', 'behind' or 'ended', memory): opens and closes at E3 in a sweep
+        self.found_after_end = 0        # clocks in which a memory whose search has ended finds an open bit
+        self.search_ends = {}           # (window, memory): clock whose edge ends the memory's search
 
     @staticmethod
     def _groups(bits):
@@ -635,6 +664,20 @@ class Sweep:
             next_group = (later & -later).bit_length() - 1
             return False, 0, True, (phase << 9) | (next_group << 5), False
         return False, 0, not phase, 1 << 9, bool(phase)
+
+    def _port_hold(self, entries_left, positions_left):
+        """A memory's port hold: the sweep is on and its entries left, with M and one position in 8, reach the
+        positions left."""
+        return self.sweep_on and entries_left + self.margin + (positions_left >> 3) >= positions_left
+
+    @staticmethod
+    def _ahead(write_key, pointer_next):
+        """Whether a bit of key {position < first position, position} lies at or after the pointer."""
+        return write_key >= pointer_next
+
+    def _search_ended(self, memory):
+        """A memory whose search has ended makes no plan."""
+        return self.searched[memory]
 
     def clock(self, clock, spec, queue_count, preload_room, open_parity):
         """One clock. spec is (position, spectrum) emitted in this clock or None; queue_count, preload_room and
@@ -691,10 +734,24 @@ class Sweep:
             begin_jobs = spec1 is not None and spec1[1] != 0
         begin_position = start_position((self.rotation_start + begin_window) % HALF_SIZE)
 
+        # Report port: the report or stall at the head of the offers is accepted while rpt_ready is high, and a
+        # waiting indirect read asks for its slot (read_go) in a clock without an acceptance
+        ready = self.rpt_ready
+        accepting = ready and bool(self.offered) and self.offered[0][0] <= clock
+        accepted = None
+        if accepting:
+            offer, accepted = self.offered.popleft()
+            self.accepted[clock] = accepted
+            self.waits.append(clock - offer)
+        if not ready:
+            self.ready_low.append(clock)
+        read_go = bool(self.read_waiting) and self.read_waiting[0][0] <= clock and not accepting
+        read_id = self.read_slots.pop(clock, None)
+
         # Search, back-pressure, issue and plans
         searches = [self._search(0), self._search(1)] if self.sweep_on else [(False, 0, False, 0, False)] * 2
         taken = self.blocked.get(clock, ())
-        read_memory = self.reads[clock] & 1 if clock in self.reads else None
+        read_memory = None if read_id is None else read_id & 1
         blocked = [self.spill[memory] is not None or read_memory == memory or memory in taken for memory in (0, 1)]
         in_flight = sum(self.plan_valid)
         for stage in self.line:
@@ -706,9 +763,11 @@ class Sweep:
         else:
             to_queue = in_flight + 1
         room = queue_count + to_queue <= self.depth
-        remaining = max(0, self.open_count - self.swept)
+        entries_left = [self.left[memory] + self.plan_valid[memory] for memory in (0, 1)]
+        remaining = sum(entries_left)
         positions_left = (self.first_step - 1 - self.last_pos) % FFT_SIZE
         may_hold = remaining + self.margin <= positions_left
+        port_hold = [self._port_hold(entries_left[memory], positions_left) for memory in (0, 1)]
         plan_go = self.sweep_on and (room or not may_hold or not self.window_jobs or self.window_late)
         dual = not self.window_jobs or self.window_late or (not may_hold and not room)
 
@@ -719,7 +778,8 @@ class Sweep:
         issue = [issue0, issue1]
         found = [searches[0][0], searches[1][0]]
         found_key = [searches[0][1], searches[1][1]]
-        wanted = [(issue[m] or not valid[m]) and found[m] for m in (0, 1)]
+        wanted = [(issue[m] or not valid[m]) and found[m] and not self._search_ended(m) for m in (0, 1)]
+        self.found_after_end += sum(self.sweep_on and self.searched[m] and found[m] for m in (0, 1))
         refill0 = plan_go and wanted[0] and (dual or not wanted[1] or found_key[0] <= found_key[1])
         refill1 = plan_go and wanted[1] and (dual or not refill0)
         refill = [refill0, refill1]
@@ -732,9 +792,10 @@ class Sweep:
             self.pressed.setdefault(self.window, []).append(clock)
 
         # Reports accepted in this clock, and spills
-        accepted = self.reports.get(clock)
         spill_next = [None, None]
-        if accepted is not None:
+        if accepted is STALL:
+            self.blocked.setdefault(clock + 1, set()).update((0, 1))
+        elif accepted is not None:
             op, burst_id, arg = accepted
             memory = burst_id & 1
             if op != OP_NONE:
@@ -748,6 +809,11 @@ class Sweep:
                 self.reports_e3[clock + E3_CLOCKS] = (memory, op, burst_id, arg)
 
         # EDGE
+        if read_go:
+            self.read_slots[clock + 1] = self.read_waiting.popleft()[1]
+        self.rpt_ready = not accepting and not read_go and not any(port_hold)
+        if self.sweep_on and any(port_hold):
+            self.port_holds[self.window] = self.port_holds.get(self.window, 0) + 1
         if issue0 or issue1:
             self.issues[clock] = issue0 + issue1
         if first_pos:
@@ -780,19 +846,45 @@ class Sweep:
             line_entry = ((keys[0] if issue0 else None, keys[1] if issue1 else None), self.window,
                           self.window_jobs and not self.window_late, self.window_jobs and self.window_late)
         self.line = [line_entry] + self.line[:-1]
+
+        # An open or close at E3 and its memory's counts
+        change = 0
+        write_memory = None
+        if update is not None:
+            burst_id, is_open, _, was_open = update
+            write_memory = burst_id & 1
+            change = int(is_open and not was_open) - int(was_open and not is_open)
+            write_position = bit_position(burst_id >> 1)
+            write_key = (int(write_position < self.start) << 9) | write_position
+        count_next = list(self.open_count)
+        if change:
+            count_next[write_memory] += change
+
         for memory in (0, 1):
             if sweep_begin:
                 self.pointer[memory] = begin_position
                 self.searched[memory] = False
                 self.plan_valid[memory] = False
+                self.left[memory] = count_next[memory]
                 continue
             search = searches[memory]
+            pointer_next = self.pointer[memory]
             if refill[memory]:
-                self.pointer[memory] = (search[1] + 1) & 0x3FF
+                pointer_next = (search[1] + 1) & 0x3FF
             elif sweep_on and not self.searched[memory] and search[2]:
-                self.pointer[memory] = search[3]
-            if sweep_on and search[4]:
-                self.searched[memory] = True
+                pointer_next = search[3]
+            searched_next = self.searched[memory] or (sweep_on and search[4])
+            if searched_next and not self.searched[memory]:
+                self.search_ends[(self.window, memory)] = clock
+            ahead = (change != 0 and write_memory == memory and sweep_on and not searched_next
+                     and self._ahead(write_key, pointer_next))
+            if change and write_memory == memory and sweep_on:
+                side = "ahead" if ahead else ("ended" if searched_next else "behind")
+                kind = (OP_OPEN if change > 0 else OP_CLOSE, side, memory)
+                self.writes[kind] = self.writes.get(kind, 0) + 1
+            self.left[memory] += -int(refill[memory]) + (change if ahead else 0)
+            self.pointer[memory] = pointer_next
+            self.searched[memory] = searched_next
             if refill[memory]:
                 self.plan_valid[memory] = True
                 self.plan_key[memory] = search[1]
@@ -801,14 +893,10 @@ class Sweep:
         if sweep_begin:
             self.window = begin_window
             self.start = begin_position
-            self.swept = 0
-        else:
-            self.swept += issue0 + issue1
         self.spill = spill_next
         if update is not None:
-            burst_id, is_open, _, was_open = update
-            self._write_bit(burst_id & 1, burst_id >> 1, is_open)
-            self.open_count += (is_open and not was_open) - (was_open and not is_open)
+            self._write_bit(write_memory, burst_id >> 1, update[1])
+        self.open_count = count_next
         self.spec = spec
         return job, lost, update, visits
 
@@ -978,14 +1066,16 @@ class Dispatch:
     (close reports, below) pops in a clock of its own, with no load and no move. With no lane full, as with
     out_ready high, both rules make the same moves.
 
-    Reports (reports, {accept clock: (op, id, arg)}) pass the tracker's pipeline (Sweep) and reach dispatch at their
-    E3. At the edge that ends that clock a close takes the job of its id out of every next-job and preload
-    register, unless its lane starts it in that clock, and out of a register that a load or a move writes in the
-    clock; a queued job of that id stays in the queue, cancelled, and counts in the occupancy and in
-    ``current_count`` until it reaches the head. A cancelled head of the current window pops in a clock with no load
-    and no move; so 'eco3' moves no stuck job while the queue holds a cancelled job of the current window
-    (result.held_moves counts the clocks with a cancelled head, a stuck job and a free lane). An open or update
-    replaces the base of each waiting job of its id. Closed jobs are counted in result.closed and not as drops.
+    Reports (reports, {offer clock: (op, id, arg)}) are offered to the tracker's report port from their clock on and
+    accepted in the first clock with ``rpt_ready`` high (Sweep; result.sweep.accepted holds the acceptance clocks).
+    They pass the tracker's pipeline and reach dispatch at their E3. At the edge that ends that clock a close takes
+    the job of its id out of every next-job and preload register, unless its lane starts it in that clock, and out
+    of a register that a load or a move writes in the clock; a queued job of that id stays in the queue, cancelled,
+    and counts in the occupancy and in ``current_count`` until it reaches the head. A cancelled head of the current
+    window pops in a clock with no load and no move; so 'eco3' moves no stuck job while the queue holds a cancelled
+    job of the current window (result.held_moves counts the clocks with a cancelled head, a stuck job and a free
+    lane). An open or update replaces the base of each waiting job of its id. Closed jobs are counted in
+    result.closed and not as drops.
 
     Jobs lost at E3 (two jobs at E3 together, or a late window's) count in result.lost. result.overrun lists the
     clocks in which ``dsp_overrun`` is high (a refused job, a job lost at E3, or a flush with a job of the closing
@@ -997,9 +1087,10 @@ class Dispatch:
 
     model/test_chan_model.py compares this model with the RTL: model/rtl_check/tb_sweep.sv (``chan_tracker``,
     ``chan_dispatch``, the lanes and ``chan_out``) lane start by lane start, E3 by E3, report update by update and
-    clock by clock for ``queue_count``, ``preload_room``, ``open_parity`` and ``dsp_overrun``, with full and gap
-    feeds, reports and indirect reads; and model/rtl_check/tb_dispatch.sv (``chan_dispatch`` of both revisions,
-    given the model's E3 jobs and updates) in the same way.
+    report acceptance by acceptance, and clock by clock for ``rpt_ready``, ``queue_count``, ``preload_room``,
+    ``open_parity`` and ``dsp_overrun``, with full and gap feeds, reports and indirect reads; and
+    model/rtl_check/tb_dispatch.sv (``chan_dispatch`` of both revisions, given the model's E3 jobs and updates) in
+    the same way.
 
     Idle-lane check, the property that ``chan_dispatch`` of the third revision asserts. In every clock but the
     flush, when a lane is free at the start of the clock and a job waits for it, either a queue head of the current
@@ -1020,7 +1111,7 @@ class Dispatch:
 
     def __init__(self, lanes, lead=SWEEP_LEAD, depth=QUEUE_DEPTH, margin=SWEEP_MARGIN, tracker=None,
                  log_starts=False, rule=RULE_ECO, out_ready=None, check_idle=None, reports=None, reads=None,
-                 blocked=None, trace=False):
+                 blocked=None, trace=False, stalls=None):
         if rule not in RULES:
             raise ValueError(f"rule {rule!r} is not one of {RULES}")
         self.lanes = lanes
@@ -1035,6 +1126,7 @@ class Dispatch:
         self.reports = dict(reports) if reports else {}
         self.reads = dict(reads) if reads else {}
         self.blocked = list(blocked) if blocked else []
+        self.stalls = list(stalls) if stalls else []
         self.trace = trace
         # Called as observer(clock, current, queue, next_job, full, free_clock) at the start of each clock but the
         # flush, with the registered state (free_clock: the first clock in which each lane's reads have ended).
@@ -1066,7 +1158,7 @@ class Dispatch:
                         for spectrum in range(windows + 1)}
         result = DispatchResult(windows + 2)
         sweep = self.sweep_class(self.tracker, self.lead, self.margin, self.depth, rotation_start, self.reports,
-                                 self.reads, self.blocked)
+                                 self.reads, self.blocked, self.stalls)
         self.sweep = sweep
         result.sweep = sweep
         output = LaneOutput(self.lanes)
@@ -1081,8 +1173,8 @@ class Dispatch:
         current = 0
         current_parity = 1
         end_clock = dead_clock[-1]
-        first = [int(position_clock[0])] + [clock for clock in self.reports] + [clock for clock in self.reads]
-        first += [clock for clock, _ in self.blocked]
+        first = [int(position_clock[0])] + [clock for clock in self.reports] + [clock - 1 for clock in self.reads]
+        first += [clock for clock, _ in self.blocked] + self.stalls
         clock = min(first)
         while clock < end_clock:
             occupancy = len(queue)

@@ -896,7 +896,7 @@ def test_dispatch_matches_the_rtl_job_by_job(dispatch_benches, rule):
 
 
 def close_reports(tracker, windows, seed, share):
-    """Close reports ({accept clock: (op, id, arg)}) of share of the open ids, drawn at random, at distinct random even
+    """Close reports ({offer clock: (op, id, arg)}) of share of the open ids, drawn at random, at distinct random even
     clocks from 64 clocks before window 1 opens to the last dead clock."""
     rng = np.random.default_rng(seed)
     feed = model.full_feed_positions(windows + 1)
@@ -919,8 +919,9 @@ def aimed_closes(tracker, out_ready, windows, count=4, run=8):
 
     A run finds the first clock c, 16 clocks or more after the last aimed close, with a stuck job, a free lane
     and a queue head of the open window. The first up to run queued jobs of the open window, k = 0, 1, ..., get
-    a close of their id accepted in clock c - 5 - 2k, so that its E3 falls in clock c - 1 - 2k, or one clock later
-    when it meets the sweep on its memory, each after the job was queued. Until clock c these jobs stay at queue
+    a close of their id offered in clock c - 5 - 2k, and accepted there while the port hold does not hold, so that
+    its E3 falls in clock c - 1 - 2k, or one clock later when it meets the sweep on its memory, each after the job
+    was queued. Until clock c these jobs stay at queue
     position k or more, and from c on they are cancelled heads one after the other. The next run takes the closes
     so far, up to count such clocks."""
     feed = model.full_feed_positions(windows + 1)
@@ -1056,9 +1057,10 @@ def sweep_benches(tmp_path_factory):
 
 
 class SweepCase:
-    """Opens of ids (centers k mod 1024) in clocks 0, 2, 4, ..., the feed from a later clock, reports and indirect
-    reads during the feed, and out_ready, in the clocks of tb_sweep.sv (clock 0 is the first after the tracker's
-    clear)."""
+    """Opens of ids (centers k mod 1024) offered in clocks 0, 2, 4, ..., the feed from a later clock, reports and
+    indirect reads during the feed, and out_ready, in the clocks of tb_sweep.sv (clock 0 is the first after the
+    tracker's clear). Each report is offered from its clock on and accepted in the first clock with rpt_ready high,
+    in the model and in the bench alike."""
 
     def __init__(self, name, lanes, ids, windows, feed=None, reports=None, reads=None, out_ready=None, depth=None,
                  margin=None):
@@ -1075,12 +1077,12 @@ class SweepCase:
         self.reads = dict(reads or {})
         self.out_ready = out_ready
 
-    def model(self, depth=None):
-        dispatch = model.Dispatch(self.lanes, depth=self.depth if depth is None else depth, margin=self.margin,
-                                  log_starts=True, reports=self.reports,
-                                  reads={clock + 2: burst_id for clock, burst_id in self.reads.items()},
-                                  out_ready=self.out_ready, trace=True)
-        return dispatch.run(self.position_clock, self.windows)
+    def model(self, depth=None, dispatch=model.Dispatch):
+        run = dispatch(self.lanes, depth=self.depth if depth is None else depth, margin=self.margin,
+                       log_starts=True, reports=self.reports,
+                       reads={clock + 2: burst_id for clock, burst_id in self.reads.items()},
+                       out_ready=self.out_ready, trace=True)
+        return run.run(self.position_clock, self.windows)
 
     def rtl(self, binary, folder):
         end = int(self.position_clock[self.windows * 1024 + model.LAST_START_COUNT])
@@ -1091,10 +1093,12 @@ class SweepCase:
                 spec[clock] = f"{(1 << 12) | ((spectrum & 1) << 11) | ((spectrum == 0) << 10) | position % 1024:04x}"
         rpt = ["00000000"] * end
         for clock, (op, burst_id, arg) in self.reports.items():
-            rpt[clock] = f"{(1 << 28) | model.report_data(op, burst_id, arg):08x}"
+            if clock < end:
+                rpt[clock] = f"{(1 << 28) | model.report_data(op, burst_id, arg):08x}"
         read = ["000"] * end
         for clock, burst_id in self.reads.items():
-            read[clock] = f"{(1 << 10) | burst_id:03x}"
+            if clock < end:
+                read[clock] = f"{(1 << 10) | burst_id:03x}"
         ready = ["1" if self.out_ready is None or clock >= len(self.out_ready) or self.out_ready[clock] else "0"
                  for clock in range(end)]
         for name, words in (("spec", spec), ("rpt", rpt), ("read", read), ("ready", ready)):
@@ -1106,7 +1110,7 @@ class SweepCase:
         logs = {}
         for line in ran.stdout.splitlines():
             fields = line.split()
-            if fields and fields[0] in "SJUOQD":
+            if fields and fields[0] in "SJUOQDAR":
                 logs.setdefault(fields[0], []).append(tuple(int(word, 16) if fields[0] == "D" and index == 2 else
                                                             int(word) for index, word in enumerate(fields[1:], 1)))
         return logs, end
@@ -1120,14 +1124,21 @@ def sweep_logs_of_model(result, end):
                      if clock < end)
     overrun = sorted((clock,) for clock in result.overrun if clock < end)
     trace = sorted(entry for entry in result.trace if entry[0] < end)
-    return {"S": starts, "J": jobs, "U": updates, "O": overrun, "Q": trace}
+    accepted = sorted((clock,) + report for clock, report in result.sweep.accepted.items() if clock < end)
+    ready_low = sorted((clock,) for clock in result.sweep.ready_low if clock < end)
+    return {"S": starts, "J": jobs, "U": updates, "O": overrun, "Q": trace, "A": accepted, "R": ready_low}
 
 
-def compare_sweep(case, binary, folder, depth=None):
+# Lane starts, E3 jobs, report updates, dsp_overrun, per-clock queue_count, preload_room and open_parity, report
+# acceptances and clocks with rpt_ready low
+SWEEP_LOG_KINDS = "SJUOQAR"
+
+
+def compare_sweep(case, binary, folder, depth=None, dispatch=model.Dispatch):
     logs, end = case.rtl(binary, folder)
-    result = case.model(depth)
+    result = case.model(depth, dispatch)
     expected = sweep_logs_of_model(result, end)
-    differences = [kind for kind in "SJUOQ" if sorted(logs.get(kind, [])) != expected[kind]]
+    differences = [kind for kind in SWEEP_LOG_KINDS if sorted(logs.get(kind, [])) != expected[kind]]
     return differences, logs, result
 
 
@@ -1171,12 +1182,59 @@ def sweep_cases():
         clock += int(rng.integers(2, 9))
     cases.append(SweepCase("6 lanes, random 700 with reports and indirect reads", 6, ids, 6, reports=reports,
                            reads=reads))
+    cases.append(held_port_case())
+    cases.append(open_after_end_case())
     return cases
+
+
+def held_port_case(windows=6):
+    """900 ids, the 512 even ones among them, and a report offered every other clock from the first window's sweep
+    on: no-change updates of open even ids, and in one clock in 4 a close of an open id or an open of a closed one,
+    in turn, of either memory. The updates take every other TRK0 slot, so TRK0's port hold holds near each sweep's end,
+    rpt_ready stays low and the reports wait; the opens and closes fall on both sides of the pointers."""
+    rng = np.random.default_rng(7)
+    odd = [int(burst_id) for burst_id in rng.choice(np.arange(1, model.BURSTS, 2), 388, replace=False)]
+    ids = list(range(0, model.BURSTS, 2)) + odd
+    is_open = np.zeros(model.BURSTS, dtype=bool)
+    is_open[ids] = True
+    start = 2 * len(ids) + 20
+    reports = {}
+    close_next = True
+    for clock in range(start + 300, start + (windows + 1) * 1024, 2):
+        if rng.random() < 0.25:
+            burst_id = int(rng.choice(np.nonzero(is_open == close_next)[0]))
+            if close_next:
+                reports[clock] = (model.OP_CLOSE, burst_id, 0)
+            else:
+                reports[clock] = (model.OP_OPEN, burst_id, int(rng.integers(0, 1024)))
+            is_open[burst_id] = not close_next
+            close_next = not close_next
+        else:
+            reports[clock] = (model.OP_UPDATE, int(rng.choice(np.nonzero(is_open[0::2])[0] * 2)), 0)
+    return SweepCase("6 lanes, 900 ids (512 even), reports every other clock (even-id updates, opens and closes)", 6,
+                     ids, windows, reports=reports)
+
+
+def open_after_end_case(windows=6):
+    """The 512 even ids and 100 odd ones at TRK1's bits 130 to 229, so that TRK1's search ends hundreds of clocks
+    before TRK0's in windows 1 to 5 (first positions 21 to 105). Two clocks after TRK1's search ends in window w, an
+    odd id at bit w is opened, which TRK1's pointer in group 0 of phase 1 finds; two clocks after TRK0's search ends
+    it is closed. A memory that planned after its search had ended would plan it once TRK0's steps pass it."""
+    odd = [(model.position_address(position) << 1) | 1 for position in range(130, 230)]
+    case = SweepCase("6 lanes, 512 even ids and 100 odd ones, an odd id opened after TRK1's search ends", 6,
+                     list(range(0, model.BURSTS, 2)) + odd, windows)
+    ends = case.model().sweep.search_ends
+    for window in range(1, windows):
+        burst_id = (model.position_address(window) << 1) | 1
+        case.reports[ends[(window, 1)] + 2] = (model.OP_OPEN, burst_id, 5)
+        case.reports[ends[(window, 0)] + 2] = (model.OP_CLOSE, burst_id, 0)
+    return case
 
 
 def test_sweep_matches_the_rtl_job_by_job(sweep_benches, tmp_path):
     binaries, _ = sweep_benches
-    lost = late = updates = 0
+    lost = late = updates = holds = waited = after_end = 0
+    writes = {}
     for case in sweep_cases():
         differences, logs, result = compare_sweep(case, binaries[(case.lanes, case.depth, case.margin)], tmp_path)
         assert differences == [], (case.name, differences)
@@ -1184,8 +1242,60 @@ def test_sweep_matches_the_rtl_job_by_job(sweep_benches, tmp_path):
         lost += int(result.lost.sum())
         late += len(result.sweep.late_windows)
         updates += len(result.updates)
+        holds += sum(result.sweep.port_holds.values())
+        waited += sum(wait > 0 for wait in result.sweep.waits)
+        after_end += result.sweep.found_after_end
+        for (op, side, _), count in result.sweep.writes.items():
+            writes[(op, side)] = writes.get((op, side), 0) + count
     # The overload and the short queue lose jobs at E3; the reports reach dispatch
     assert lost > 0 and updates > 700
+    # The port hold keeps rpt_ready low and reports wait; opens and closes fall ahead of the pointer, behind it and
+    # after a memory's search has ended; a memory whose search has ended finds an open bit and makes no plan
+    assert holds > 0 and waited > 0 and after_end > 0
+    for op in (model.OP_OPEN, model.OP_CLOSE):
+        assert writes.get((op, "ahead"), 0) > 0 and writes.get((op, "behind"), 0) > 0, writes
+    assert writes.get((model.OP_OPEN, "ended"), 0) > 0, writes
+
+
+class NoPortHoldSweep(model.Sweep):
+    """The sweep before the port hold: rpt_ready is low only after an acceptance or a read's request."""
+
+    def _port_hold(self, entries_left, positions_left):
+        return False
+
+
+class EveryWriteSweep(model.Sweep):
+    """The count of entries left takes every open and close in the sweep, wherever its bit lies."""
+
+    @staticmethod
+    def _ahead(write_key, pointer_next):
+        return True
+
+
+class PlanAfterEndSweep(model.Sweep):
+    """A memory whose search has ended still plans an open bit that its pointer finds."""
+
+    def _search_ended(self, memory):
+        return False
+
+
+def sweep_dispatch(sweep_class):
+    return type(f"{sweep_class.__name__}Dispatch", (model.Dispatch,), {"sweep_class": sweep_class})
+
+
+@pytest.mark.parametrize("sweep_class, case_name", [
+    (NoPortHoldSweep, "900 ids (512 even)"),
+    (EveryWriteSweep, "900 ids (512 even)"),
+    (PlanAfterEndSweep, "opened after TRK1's search ends"),
+])
+def test_sweep_comparison_fails_on_a_model_without_a_rule_of_the_entries_left(sweep_benches, tmp_path, sweep_class,
+                                                                              case_name):
+    binaries, _ = sweep_benches
+    case = [case for case in sweep_cases() if case_name in case.name][0]
+    binary = binaries[(case.lanes, case.depth, case.margin)]
+    assert compare_sweep(case, binary, tmp_path)[0] == []
+    differences, _, _ = compare_sweep(case, binary, tmp_path, dispatch=sweep_dispatch(sweep_class))
+    assert differences != [], sweep_class.__name__
 
 
 def test_sweep_comparison_fails_on_a_wrong_model(sweep_benches, tmp_path):
@@ -1196,7 +1306,7 @@ def test_sweep_comparison_fails_on_a_wrong_model(sweep_benches, tmp_path):
 
 
 def test_sweep_stimulus_reads_without_a_report_beside_them():
-    case = sweep_cases()[-1]
+    case = [case for case in sweep_cases() if case.reads][0]
     for clock in case.reads:
         for near in (clock + 1, clock + 2):
             assert near not in case.reports

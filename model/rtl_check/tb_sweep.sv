@@ -167,6 +167,8 @@ module tb_sweep #(
   // STIMULUS FILES
   // One hex word a clock in each file: spec {valid, parity, discard, pos[9:0]}, rpt {valid, data[27:0]},
   // read {valid, id[9:0]} (a register read of a tracker entry raised in that clock), ready {out_ready}.
+  // A report of the rpt file is offered from its clock on: the reports wait in order, and the first is
+  // presented on rpt_valid and rpt_data until a clock with rpt_ready high accepts it.
   logic [12:0] spec [MAX_CLOCKS];
   logic [28:0] rpt [MAX_CLOCKS];
   logic [10:0] read [MAX_CLOCKS];
@@ -176,7 +178,7 @@ module tb_sweep #(
   string       read_path;
   string       ready_path;
   int          clocks;
-  int          errors = 0;
+  logic [27:0] offered [$];
 
   initial begin
     if (!$value$plusargs("spec=%s", spec_path) || !$value$plusargs("rpt=%s", rpt_path)
@@ -207,17 +209,22 @@ module tb_sweep #(
     for (int clock = 0; clock < clocks; clock++) begin
       @(negedge clk);
       {spec_valid, spec_parity, spec_discard, spec_pos} = spec[clock];
-      {rpt_valid, rpt_data} = rpt[clock];
+      if (rpt[clock][28])
+        offered.push_back(rpt[clock][27:0]);
+      rpt_valid = offered.size() > 0;
+      rpt_data = rpt_valid ? offered[0] : '0;
       if (read[clock][10]) begin
         trk_rd_req = 1'b1;
         trk_rd_id = read[clock][9:0];
       end
       out_ready = ready[clock];
       #1;
-      if (rpt_valid && !rpt_ready) begin
-        errors++;
-        $display("BENCH ERROR: clock %0d: a report meets rpt_ready low", clock);
+      if (rpt_valid && rpt_ready) begin
+        $display("A %0d %0d %0d %0d", clock, rpt_data[27:26], rpt_data[25:16], rpt_data[15:0]);
+        void'(offered.pop_front());
       end
+      if (!rpt_ready)
+        $display("R %0d", clock);
       for (int lane = 0; lane < N_LANES; lane++)
         if (lane_start[lane])
           $display("S %0d %0d %0d %0d %0d", clock, lane, lane_job_id[10*lane +: 10], lane_job_block[4*lane +: 4],
@@ -235,7 +242,7 @@ module tb_sweep #(
         trk_rd_req = 1'b0;
       end
     end
-    if (errors == 0) $display("BENCH END");
+    $display("BENCH END");
     $finish;
   end
 endmodule
