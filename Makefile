@@ -229,6 +229,8 @@ bad-copies: $(MACRO_LIBS)
 	$(EXPECT_FAIL) $(BUILD)/bad/trk_plan_without_room tests/cases/tracker/plan_without_room.patch \
 		"plan beyond the queue room" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=hold bash tests/unit/tracker/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/trk_group_skip_bit0 tests/cases/tracker/group_skip_bit0.patch \
+		"open bits lie at or after the pointer" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=sets_random bash tests/unit/tracker/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/trk_plan_drop_bit0 tests/cases/tracker/plan_drop_bit0.patch \
 		"did not visit id" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=sets_random bash tests/unit/tracker/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/trk_tie_to_trk1 tests/cases/tracker/tie_to_trk1.patch \
 		"same open set in both memories and no report" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=sets_contiguous bash tests/unit/tracker/run.sh
@@ -236,6 +238,12 @@ bad-copies: $(MACRO_LIBS)
 		"with no room: first E0 at edge" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=hold bash tests/unit/tracker/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/trk_late_window_jobs tests/cases/tracker/late_window_jobs.patch \
 		"job_valid 1 job_lost 1, expected 0 1" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=late bash tests/unit/tracker/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/trk_left_every_write tests/cases/tracker/left_every_write.patch \
+		"open bits lie at or after the pointer" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=queue bash tests/unit/tracker/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/trk_port_hold_ignored tests/cases/tracker/port_hold_ignored.patch \
+		"rpt_ready high in the clock after a port hold" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=idle_all bash tests/unit/tracker/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/trk_port_hold_quarter tests/cases/tracker/port_hold_quarter.patch \
+		"rpt_ready low with no report, no read and no port hold" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=idle_all bash tests/unit/tracker/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/lane_gate_en tests/cases/mutants/lane_gate_en.patch \
 		"lane 2 holds nothing, and its clock ran" env LANES_QUICK=1 LANES_RTL=@RTL@ LANES_BUILD=@BUILD@ bash tests/unit/lanes/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/lane_gate_closed_in_reset tests/cases/lanes/gate_closed_in_reset.patch \

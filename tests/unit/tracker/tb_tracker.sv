@@ -272,7 +272,6 @@ module tb_tracker;
   // REFERENCE STATE
   // Entries after every E3 seen so far, in the order of the E3 edges.
   logic [31:0] ref_entry [1024];
-  int          ref_open_count = 0;
   longint      change_edge [1024];         // E3 of the last report that changed the open bit
   longint      close_edge [1024];          // E3 of the last report that closed an open entry
 
@@ -311,11 +310,37 @@ module tb_tracker;
   int          hist_count [HISTORY];
   int          hist_room [HISTORY];
   logic        hist_parity [HISTORY];
-  int          hist_open [HISTORY];
+  int          hist_left [HISTORY];         // entries left of both memories, by the bench's count
   int          hist_last_pos [HISTORY];
   logic [1:0]  hist_sweep [HISTORY];
   int          hist_sweep_window [HISTORY];
   int          last_pos_ring [RING];
+
+  // ENTRIES LEFT AND PORT HOLD
+  // The bench's count of a memory's entries left: the bits of u_tracker.open_bits whose key {position < the
+  // window's first position, position} is at or after the pointer, none once the memory's search has ended, and
+  // the plan register. The port hold of a clock lowers rpt_ready in the next.
+  int          ref_left [2];
+  int          ref_entries_left [2];
+  logic [1:0]  ref_hold = 2'b00;
+  logic [1:0]  hold_previous = 2'b00;
+  int          ref_positions_left = 0;
+  int          hold_low_clocks = 0;
+  longint      left_checks = 0;
+  int          left_errors = 0;            // the first 4 are printed, so that other errors still show
+  int          hold_errors = 0;
+
+  function automatic int open_bits_ahead(int memory);
+    int count;
+    int key;
+    count = 0;
+    for (int position = 0; position < 512; position++) begin
+      key = ((position < int'(u_tracker.start_position)) ? 512 : 0) + position;
+      if (u_tracker.open_bits[memory][position] && key >= int'(u_tracker.pointer[memory]))
+        count++;
+    end
+    return count;
+  endfunction
 
   // WINDOW RECORDS
   // Window w is the sweep of spectrum w, whose first step is position FIRST_STEP_POS of spectrum w.
@@ -749,7 +774,6 @@ module tb_tracker;
     longint span_first;
     longint span_last;
     longint forced_at;
-    int     swept;
     int     remaining;
     int     positions_left;
     logic   may_hold;
@@ -789,14 +813,10 @@ module tb_tracker;
       span_first = win_last_e0[slot_of(window - 1)];
     span_last = win_last_e0[slot] - 1;
     forced_at = -1;
-    swept = 0;
     if (window >= 1 && span_last >= span_first && cyc - span_first < HISTORY - 8) begin
       for (longint clock = span_first; clock <= span_last; clock++) begin
         index = clock % HISTORY;
-        if (hist_sweep_window[index] == window)
-          swept += ones(hist_sweep[index]);
-        remaining = hist_open[index] - swept;
-        if (remaining < 0) remaining = 0;
+        remaining = hist_left[index];
         positions_left = (FIRST_STEP_POS - 1 - hist_last_pos[index] + 1024) % 1024;
         may_hold = remaining + SWEEP_MARGIN <= positions_left;
         late_clock = visit_late(window, clock + 1);
@@ -1040,12 +1060,8 @@ module tb_tracker;
                      result[31], result[9:0]));
     if (prior[31] != result[31]) begin
       change_edge[id] = edge_number;
-      if (prior[31]) begin
+      if (prior[31])
         close_edge[id] = edge_number;
-        ref_open_count--;
-      end else begin
-        ref_open_count++;
-      end
     end
     ref_entry[id] = result;
 
@@ -1311,10 +1327,29 @@ module tb_tracker;
       hist_count[cyc % HISTORY] = int'(queue_count);
       hist_room[cyc % HISTORY] = int'(preload_room);
       hist_parity[cyc % HISTORY] = open_parity;
-      hist_open[cyc % HISTORY] = ref_open_count;
       hist_last_pos[cyc % HISTORY] = (cyc >= 2) ? last_pos_ring[(cyc - 2) % RING] : 0;
       hist_sweep[(cyc + 1) % HISTORY] = 2'b00;
       hist_sweep_window[(cyc + 1) % HISTORY] = -1;
+
+      // Entries left of this clock by the bench's count, against u_tracker.left, and the port hold
+      ref_positions_left = (FIRST_STEP_POS - 1 - hist_last_pos[cyc % HISTORY] + 1024) % 1024;
+      for (memory = 0; memory < 2; memory++) begin
+        ref_left[memory] = u_tracker.searched[memory] ? 0 : open_bits_ahead(memory);
+        ref_entries_left[memory] = ref_left[memory] + int'(u_tracker.plan_valid[memory]);
+        ref_hold[memory] = u_tracker.sweep_on
+          && (ref_entries_left[memory] + SWEEP_MARGIN + (ref_positions_left >> 3) >= ref_positions_left);
+        if (trk_ready && u_tracker.sweep_on) begin
+          left_checks++;
+          if (int'(u_tracker.left[memory]) != ref_left[memory]) begin
+            left_errors++;
+            if (left_errors <= 4)
+              fail($sformatf("TRK%0d left %0d, where %0d open bits lie at or after the pointer %0d (first position %0d)",
+                             memory, u_tracker.left[memory], ref_left[memory], u_tracker.pointer[memory],
+                             u_tracker.start_position));
+          end
+        end
+      end
+      hist_left[cyc % HISTORY] = ref_entries_left[0] + ref_entries_left[1];
 
       // E0 at edge t
       for (memory = 0; memory < 2; memory++) begin
@@ -1354,9 +1389,16 @@ module tb_tracker;
         fail("rpt_ready high in the clock after an accepted report");
       if (!trk_ready && rpt_ready)
         fail("rpt_ready high during the clear");
-      if (trk_ready_previous && !rpt_ready && !accepted_previous) begin
+      if (trk_ready_previous && !rpt_ready && (|hold_previous))
+        hold_low_clocks++;
+      if (trk_ready_previous && rpt_ready && (|hold_previous)) begin
+        hold_errors++;
+        if (hold_errors <= 4)
+          fail($sformatf("rpt_ready high in the clock after a port hold of TRK%0d", hold_previous[0] ? 0 : 1));
+      end
+      if (trk_ready_previous && !rpt_ready && !accepted_previous && !(|hold_previous)) begin
         if (!read_active || read_seen_done)
-          fail("rpt_ready low with no report and no read");
+          fail("rpt_ready low with no report, no read and no port hold");
         read_low_clocks++;
         if (read_low_clocks > max_read_low)
           max_read_low = read_low_clocks;
@@ -1382,6 +1424,7 @@ module tb_tracker;
         end
       end
       accepted_previous = rpt_valid & rpt_ready;
+      hold_previous = ref_hold;
 
       // A report still short of E3 at edge a+4 breaks the bound
       for (memory = 0; memory < 2; memory++) begin
@@ -1851,25 +1894,34 @@ module tb_tracker;
     stop_feed_and_read_all();
   endtask
 
-  // A late window: the queue model gives no room in window 3, whose ids are nearly all even, and even-id
-  // reports take every other TRK0 slot near its end, so its sweep runs past the next first step. Its late
-  // visits step their entries, yield no job and each loses one; window 4 starts when it ends.
+  // A late window: the queue model gives no room in window 3, whose ids are nearly all even, so TRK0 holds
+  // nearly all of its entries left once the sweep is forced. Back-to-back indirect reads of even ids take
+  // TRK0 slots in its last stretch, so its sweep runs past the next first step. Even-id reports sent near its
+  // end wait, since TRK0's port hold keeps rpt_ready low. Its late visits step their entries, yield no job and
+  // each loses one; window 4 starts when it ends.
   task automatic test_late();
     int id;
+    int held_before;
     use_model = 1'b1;
     allow_late = 1'b1;
     for (id = 0; id < 1024; id++)
-      if ((id & 1) == 0 || (id % 8) == 1)
+      if ((id & 1) == 0 || (id % 64) == 1)
         open_id(id);
     wait_reports();
     start_feed();
     model_zero_window = 3;
+    wait_position(4, 500);
+    for (int index = 0; index < 64; index++)
+      request_read(2 * random_below(512));
     wait_position(4, 700);
+    held_before = hold_low_clocks;
     for (int index = 0; index < 160; index++) begin
       id = 2 * random_below(512);
       send_report(1, id, random_update_arg(), cyc + 1);
     end
     wait_first_step(5);
+    if (hold_low_clocks == held_before)
+      fail("no port hold in window 3 after the even-id reports");
     model_zero_window = -1;
     wait_spectrum(8);
     if (!result_late.exists(3) || result_late[3] == 0)
@@ -1952,13 +2004,19 @@ module tb_tracker;
     end
     reset_and_clear();
     run_test();
-    $display("reports %0d, reads %0d, longest read %0d clocks, rpt_ready low for a read %0d clocks, jobs %0d, lost %0d, found the queue full %0d, overruns %0d",
-             accepted_reports, read_count, max_read_clocks, max_read_low, jobs_seen, lost_seen, drops_seen, overruns);
+    $display("reports %0d, reads %0d, longest read %0d clocks, rpt_ready low for a read %0d clocks, rpt_ready low for a port hold %0d clocks, left checked %0d times, jobs %0d, lost %0d, found the queue full %0d, overruns %0d",
+             accepted_reports, read_count, max_read_clocks, max_read_low, hold_low_clocks, left_checks, jobs_seen,
+             lost_seen, drops_seen, overruns);
     $display("FIGURE report_latency %0d", max_report_latency);
     if (max_report_latency > REPORT_BOUND)
       fail($sformatf("report latency %0d clocks, over the bound of %0d", max_report_latency, REPORT_BOUND));
     if (accepted_reports == 0)
       fail("no report accepted");
+    if (left_errors > 4)
+      fail($sformatf("u_tracker.left differs from the open bits at or after the pointer in %0d memory clocks in all",
+                     left_errors));
+    if (hold_errors > 4)
+      fail($sformatf("rpt_ready high in the clock after a port hold in %0d clocks in all", hold_errors));
     if (bad_op_seen != bad_op_expected)
       fail($sformatf("rpt_bad_op pulses %0d, op-3 reports %0d", bad_op_seen, bad_op_expected));
     if (errors == 0)
