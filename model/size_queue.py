@@ -130,17 +130,23 @@ class Summary:
                              for w in counted if len(sweep.first_jobs.get(w, ())) >= needed}
         self.start_delay = max(self.start_delays.values()) if self.start_delays else None
         self.peak = result.max_occupancy
+        self.port_holds = sum(sweep.port_holds.get(w, 0) for w in counted)
+        self.most_port_holds = max(sweep.port_holds.get(w, 0) for w in counted)
+        self.report_wait = max(sweep.waits, default=0)
+        # Reports accepted from the first step of window 1 to that of window windows - 1, a window
+        span = [int(position_clock[w * model.FFT_SIZE + first_step]) for w in (1, windows - 1)]
+        self.accepted = sum(span[0] <= clock < span[1] for clock in sweep.accepted) / self.windows
 
     def served(self):
         return self.missed == 0 and self.refused == 0 and self.late == 0 and self.lost == 0
 
 
 def placement_run(ids, lanes, lead=SWEEP_LEAD, depth=QUEUE_DEPTH, margin=SWEEP_MARGIN, windows=SHORT_WINDOWS,
-                  rotation_start=0, blocked=None):
+                  rotation_start=0, blocked=None, reports=None, dispatch=model.Dispatch):
     """One Dispatch run at a full feed, out_ready high; returns (Summary, DispatchResult)."""
     feed = model.full_feed_positions(windows + 1)
-    dispatch = model.Dispatch(lanes, lead, depth, margin, open_tracker(id_mask(ids)), blocked=blocked)
-    result = dispatch.run(feed, windows, rotation_start)
+    run = dispatch(lanes, lead, depth, margin, open_tracker(id_mask(ids)), blocked=blocked, reports=reports)
+    result = run.run(feed, windows, rotation_start)
     return Summary(result, feed, lanes, len(ids), lead, windows), result
 
 
@@ -585,7 +591,12 @@ def print_bench_predictions(path=BENCH_PATTERNS):
 
 # REPORT COST
 # A report that meets the sweep on its memory, or an indirect read, takes that memory's slot for one clock; the sweep
-# loses the clock when the other memory has no plan. The model takes such a clock as both memories' slots taken.
+# loses the clock when the other memory has no plan. The slot runs take such a clock as both memories' slots taken,
+# whatever rpt_ready is, as an indirect read takes its slot. The report runs offer no-change updates of TRK0's ids
+# at the report port instead, which accepts them only while rpt_ready is high (the port hold).
+STALL_KINDS = ("slots", "reports")
+
+
 def stall_clocks(position_clock, windows, count, first=0, spacing=None):
     """count clocks in each window 1 to windows - 1 from clock first of the window (window m's clock 0 is the
     clock of position 0 of spectrum m + 1), spacing clocks apart (default: evenly over the block)."""
@@ -597,16 +608,33 @@ def stall_clocks(position_clock, windows, count, first=0, spacing=None):
     return [(clock, memory) for clock in clocks for memory in (0, 1)]
 
 
+def trk0_reports(ids, position_clock, windows, count, first=0, spacing=None):
+    """{offer clock: report} of count no-change updates (op 1, arg 0) a window of TRK0's open ids in turn (id 0 when
+    none is open), each offered in the clock before the one that stall_clocks gives, so that a report accepted at
+    once takes that clock's TRK0 slot when it meets the sweep."""
+    even = [burst_id for burst_id in sorted(ids) if burst_id % 2 == 0] or [0]
+    clocks = [clock for clock, memory in stall_clocks(position_clock, windows, count, first, spacing) if memory == 0]
+    return {clock - 1: (model.OP_UPDATE, even[k % len(even)], 0) for k, clock in enumerate(clocks)}
+
+
 def stall_run(ids, lanes, count, first=0, spacing=None, windows=SHORT_WINDOWS, rotation_start=0,
-              margin=SWEEP_MARGIN):
+              margin=SWEEP_MARGIN, kind="slots", dispatch=model.Dispatch):
+    """A run with count lost slots ('slots') or count TRK0 reports ('reports') in each window 1 to windows - 1."""
+    if kind not in STALL_KINDS:
+        raise ValueError(f"kind {kind!r} is not one of {STALL_KINDS}")
     feed = model.full_feed_positions(windows + 1)
-    blocked = stall_clocks(feed, windows, count, first, spacing)
+    blocked = reports = None
+    if kind == "slots":
+        blocked = stall_clocks(feed, windows, count, first, spacing)
+    else:
+        reports = trk0_reports(ids, feed, windows, count, first, spacing)
     return placement_run(ids, lanes, margin=margin, windows=windows, rotation_start=rotation_start,
-                         blocked=blocked)[0]
+                         blocked=blocked, reports=reports, dispatch=dispatch)[0]
 
 
 def _stall(arguments):
-    return stall_run(*arguments).served()
+    summary = stall_run(*arguments)
+    return summary.served(), summary.most_port_holds
 
 
 # Clocks of the window (0 = its opening) at which a burst of lost clocks starts: around the sweep's start, over the
@@ -627,20 +655,77 @@ def stall_cases(lanes, runs):
     return cases
 
 
-def most_stalls(lanes, cases, spacing, firsts, high=1024, processes=PROCESSES, margin=SWEEP_MARGIN):
-    """Largest number of lost clocks per block, spacing clocks apart from each of firsts, that serves the cases."""
-    def good(count):
-        jobs = [(ids, lanes, count, first, spacing, SHORT_WINDOWS, rotation, margin) for ids, rotation in cases
+# TRK0 reports at the highest rate, a window: one every other clock from the first step
+TRK0_RATE = 511
+
+
+def _trk0_rotation(arguments):
+    lanes, ids, windows = arguments
+    feed = model.full_feed_positions(windows + 1)
+    reports = trk0_reports(ids, feed, windows, TRK0_RATE, -SWEEP_LEAD, 2)
+    summary, result = placement_run(ids, lanes, windows=windows, reports=reports)
+    due = min(len(ids), rated(lanes))
+    return summary, {w: due - int(result.starts[w]) for w in range(1, windows - 1)}
+
+
+def trk0_rotation_runs(lanes_list=LANE_COUNTS, windows=ROTATION_WINDOWS, processes=PROCESSES):
+    """{(lanes, set name): (Summary, {window: jobs missed})} of each set of trk0_heavy_sets at every rotation, with
+    TRK0 reports at the highest rate in every window."""
+    keys = [(lanes, name, ids) for lanes in lanes_list for name, ids in trk0_heavy_sets(lanes).items()]
+    runs = _map(_trk0_rotation, [(lanes, ids, windows) for lanes, _, ids in keys], processes)
+    return {(lanes, name): run for (lanes, name, _), run in zip(keys, runs)}
+
+
+def report_cases(lanes, runs, report_runs):
+    """The stall cases, and each set of trk0_heavy_sets at the rotation of its window that misses the most jobs under
+    TRK0 reports at the highest rate (that of its least end margin when none misses): TRK0's reports cost the sweep
+    most where TRK0 holds most of the entries left."""
+    cases = stall_cases(lanes, runs)
+    for name, ids in trk0_heavy_sets(lanes).items():
+        summary, missed = report_runs[(lanes, name)]
+        if any(missed.values()):
+            window = max(missed, key=lambda w: missed[w])
+        else:
+            window = min(summary.end_margins, key=lambda w: summary.end_margins[w])
+        case = (ids, (window - WORST_WINDOW) % model.HALF_SIZE)
+        if case not in cases:
+            cases.append(case)
+    return cases
+
+
+def most_stalls(lanes, cases, spacing, firsts, high=1024, processes=PROCESSES, margin=SWEEP_MARGIN, kind="slots"):
+    """Largest number of lost clocks ('slots') or TRK0 reports ('reports') per block, spacing clocks apart from each
+    of firsts, that serves the cases; and the most clocks of a window in which a port hold holds, in the runs at that
+    number."""
+    def runs(count):
+        jobs = [(ids, lanes, count, first, spacing, SHORT_WINDOWS, rotation, margin, kind) for ids, rotation in cases
                 for first in firsts]
-        return all(_map(_stall, jobs, processes))
+        return _map(_stall, jobs, processes)
     low = 0
     while high - low > 1:
         middle = (low + high) // 2
-        if good(middle):
+        if all(served for served, _ in runs(middle)):
             low = middle
         else:
             high = middle
-    return low
+    return low, max((holds for _, holds in runs(low)), default=0) if low else 0
+
+
+def trk0_heavy_sets(lanes):
+    """{name: ids} of 128 x N_LANES ids with most of them in TRK0: the placement with the most TRK0 ids, and random
+    sets with all of them even or two thirds of them even, at most 512 even ids."""
+    count = rated(lanes)
+    kinds = placements(lanes)
+    name = [name for name in kinds if name.startswith("TRK0")][0]
+    sets = {name: kinds[name]}
+    rng = np.random.default_rng(lanes)
+    for even in sorted({min(model.HALF_SIZE, count), min(model.HALF_SIZE, (2 * count) // 3)}, reverse=True):
+        if count - even > model.HALF_SIZE:
+            continue
+        ids = rng.choice(np.arange(0, model.BURSTS, 2), even, replace=False).tolist()
+        ids += rng.choice(np.arange(1, model.BURSTS, 2), count - even, replace=False).tolist()
+        sets[f"random, {even} even"] = sorted(int(burst_id) for burst_id in ids)
+    return sets
 
 
 # OVERLOAD
@@ -765,6 +850,7 @@ def worst_main(arguments):
                  "start delay, most", "end margin, least", "queue peak"), rows)
     print()
 
+    report_runs = trk0_rotation_runs(LANE_COUNTS, windows, processes)
     table = []
     status = 0
     for lanes in LANE_COUNTS:
@@ -780,14 +866,19 @@ def worst_main(arguments):
         margins = serving_edges(lanes, cases, "margin", 0, SWEEP_MARGIN, 128, processes)
         margin = least_margin(lanes, processes=processes)
         tightest = stall_cases(lanes, runs)
-        burst = most_stalls(lanes, tightest, 2, STALL_FIRSTS, high=512, processes=processes)
-        spread = most_stalls(lanes, tightest, None, (0,), high=513, processes=processes)
+        burst, _ = most_stalls(lanes, tightest, 2, STALL_FIRSTS, high=512, processes=processes)
+        spread, _ = most_stalls(lanes, tightest, None, (0,), high=513, processes=processes)
+        reported = report_cases(lanes, runs, report_runs)
+        report_burst, burst_holds = most_stalls(lanes, reported, 2, STALL_FIRSTS, high=512, processes=processes,
+                                                kind="reports")
+        report_spread, spread_holds = most_stalls(lanes, reported, None, (0,), high=513, processes=processes,
+                                                  kind="reports")
         served = all(summary.served() for summary in summaries)
         status |= not served or depth is None or depth > QUEUE_DEPTH or bound > QUEUE_DEPTH
         status |= lead_bound(lanes, lanes + 2) > SWEEP_LEAD or margin is None or margin > SWEEP_MARGIN
         table.append((lanes, rated(lanes), "yes" if served else "NO", misses, delay, lead_bound(lanes, delay),
                       leads[0], lead_bound(lanes, lanes + 2), leads[1], depth, bound, margin_bound(), margin,
-                      margins[1], end, burst, spread))
+                      margins[1], end, burst, spread, report_burst, report_spread, max(burst_holds, spread_holds)))
         print(f"N_LANES = {lanes} done at {time.time() - began:.0f} s", flush=True)
     print()
     print("Sizing per lane count, from the worst rotations of every placement, the other settings at the RTL's. "
@@ -795,10 +886,31 @@ def worst_main(arguments):
           "first N jobs can lose. Q least: the model's at L = 24, M = 10; Q bound: 127 N - loads_before(1023 - L - M). "
           "M least: 3 (formula) and the model's with no late window under the out_ready patterns. End margin: "
           "clocks from a sweep's end to the next window's first step. Lost clocks a block: slots of both memories "
-          "taken every other clock from the worst clock of the window (burst) or evenly over the block (spread).")
+          "taken every other clock from the worst clock of the window (burst) or evenly over the block (spread), "
+          "whatever rpt_ready is. TRK0 reports a block: no-change updates of TRK0's ids offered at the same clocks, "
+          "which the port accepts only while rpt_ready is high, also for the sets with most ids in TRK0 at their "
+          "worst rotations (table below); port hold: the most clocks of a window in which a port hold holds, at "
+          "those numbers.")
     print_table(("N", "ids", "all served", "clocks lost a window", "start delay", "L least, formula",
                  "L least, model", "L bound", "L most, model", "Q least, model", "Q bound", "M least, formula",
-                 "M least, model", "M most, model", "end margin", "lost clocks, burst", "lost clocks, spread"), table)
+                 "M least, model", "M most, model", "end margin", "lost clocks, burst", "lost clocks, spread",
+                 "TRK0 reports, burst", "TRK0 reports, spread", "port hold, clocks a window"), table)
+    print()
+
+    rows = []
+    for lanes in LANE_COUNTS:
+        for name, ids in trk0_heavy_sets(lanes).items():
+            summary, missed = report_runs[(lanes, name)]
+            rows.append((lanes, name, len(ids), sum(burst_id % 2 == 0 for burst_id in ids), summary.windows,
+                         sum(count > 0 for count in missed.values()), summary.missed, max(missed.values()),
+                         summary.refused, summary.late, summary.lost, summary.late_windows,
+                         summary.most_port_holds, f"{summary.accepted:.0f}"))
+    print(f"TRK0 reports at the highest rate: {TRK0_RATE} no-change updates of TRK0's ids offered a window, every "
+          f"other clock from clock -{SWEEP_LEAD} (the first step), full feed, out_ready high, windows 1 to "
+          f"{windows - 2} (every rotation) counted. The offers that the port holds back wait, so rpt_valid stays high "
+          "from the first hold on; accepted: reports accepted a window.")
+    print_table(("N", "set", "ids", "TRK0 ids", "windows", "windows missing jobs", "jobs missed", "most in a window",
+                 "refused", "late", "lost at E3", "late windows", "port hold, clocks a window", "accepted"), rows)
     print()
 
     rows = []

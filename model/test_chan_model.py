@@ -1184,7 +1184,17 @@ def sweep_cases():
                            reads=reads))
     cases.append(held_port_case())
     cases.append(open_after_end_case())
+    cases.append(trk0_reports_case())
     return cases
+
+
+def trk0_reports_case(windows=5):
+    """The 6-lane placement with 496 of its 768 ids in TRK0, and 511 no-change updates of TRK0's ids a window offered
+    every other clock from the first step (size_queue.trk0_reports): blocks 1 to 3 get 760, 764 and 766 starts."""
+    ids = size_queue.placements(6)["TRK0 less each group's last bit, the rest at TRK1's first bits"]
+    case = SweepCase("6 lanes, 496 of 768 ids in TRK0, TRK0 reports every other clock", 6, ids, windows)
+    case.reports.update(size_queue.trk0_reports(ids, case.position_clock, windows, 511, -model.SWEEP_LEAD, 2))
+    return case
 
 
 def held_port_case(windows=6):
@@ -1511,9 +1521,38 @@ def test_overload_serves_128_a_lane_and_flags_the_rest(lanes):
 
 
 def test_reports_that_take_the_sweep_slots_lose_jobs_only_past_the_margin():
+    """Slots of both memories taken whatever rpt_ready is, as an indirect read takes its slot."""
     ids = size_queue.placements(6)["consecutive steps"]
     assert size_queue.stall_run(ids, 6, 200).served()
     assert not size_queue.stall_run(ids, 6, 300).served()
+
+
+def test_trk0_reports_at_the_highest_rate_wait_for_the_port_hold():
+    """7 lanes, 896 ids with 512 even ones, and 511 no-change updates of even ids a window, every other clock from
+    the first step: TRK0's port hold keeps the reports off the sweep's last slots and every block is served. The same
+    reports without the port hold miss jobs."""
+    ids = size_queue.trk0_heavy_sets(7)["random, 512 even"]
+    summary = size_queue.stall_run(ids, 7, 511, -model.SWEEP_LEAD, 2, kind="reports")
+    assert summary.served() and summary.port_holds > 0 and summary.report_wait > 0
+    unheld = size_queue.stall_run(ids, 7, 511, -model.SWEEP_LEAD, 2, kind="reports",
+                                  dispatch=sweep_dispatch(NoPortHoldSweep))
+    assert not unheld.served()
+
+
+TRK0_REPORT_MISS = ("RTL of d4b80b9 and its model: under 511 TRK0 reports a window, 640 ids with the 512 even ones get "
+                    "613 starts a block at 5 lanes, and the placement with 496 TRK0 ids of 768 gets 760, 764 and 766 "
+                    "at 6 lanes (size_queue.py, TRK0 reports at the highest rate)")
+
+
+TRK0_REPORT_MISSED = pytest.mark.xfail(strict=True, reason=TRK0_REPORT_MISS)
+
+
+@pytest.mark.parametrize("lanes", [2, 3, 4, pytest.param(5, marks=TRK0_REPORT_MISSED),
+                                   pytest.param(6, marks=TRK0_REPORT_MISSED), 7])
+def test_sets_with_most_ids_in_trk0_are_served_under_trk0_reports_at_the_highest_rate(lanes):
+    missed = {name: size_queue.stall_run(ids, lanes, 511, -model.SWEEP_LEAD, 2, kind="reports").missed
+              for name, ids in size_queue.trk0_heavy_sets(lanes).items()}
+    assert not any(missed.values()), missed
 
 
 def step_ids(first, count, window):
