@@ -59,6 +59,8 @@ Reports
 
 ``rpt_ready`` is a register.
 It is low while the core is in reset, during the 512-clock clear of the tracker that follows, for one clock after each accepted report, and for one clock while an indirect tracker read takes its slot.
+It is also low while the sweep needs every slot of a tracker memory to visit that memory's open entries before the next window's first step (Specification, Sweep).
+This happens only when reports or indirect reads have taken many of that memory's slots in the window, and it ends when the sweep ends.
 After ``rst_core_n`` rises, ``rpt_ready`` rises at the 515th ``clk_core`` edge.
 A report accepted at edge a is applied to its entry at edge a+4 or a+5.
 It affects every window job of its id that a lane starts in clock a+5 or later (``lane_start`` high in that clock), including jobs already queued for the current window.
@@ -69,6 +71,7 @@ Requests that meet on one entry:
 * Two reports on one id are applied in the order accepted.
 * A report and the sweep on one id are applied in the order of their E3 stages, each on the other's result, so neither is lost. A report whose E3 comes after the sweep's E3 still changes a job that has not started.
 * An open whose E3 comes after the sweep has passed its id in the visit order (Specification, Sweep) gives the burst its first window in the next block.
+* Window m's visit of an entry reaches E3 from 7 clocks after the transform emits position 1,000 of spectrum m (1024 - L, L = 24) to 5 clocks after it emits that position of spectrum m+1, and at least 2 clocks before its job starts. A later visit, of a late sweep, yields no job and sets the overrun condition (OVRN in the ECO and third revisions, while CTRL[0] is 1). A report or open whose E3 falls in that span meets the visit in either order.
 * An indirect tracker read returns the entry as of its own E3, after every report accepted at least 4 clocks before its slot.
 
 Output

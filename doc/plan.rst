@@ -221,10 +221,21 @@ For a window that is not open yet, the free preload registers take the first job
 One plan is made per clock, the earlier step first, so the count is exact.
 
 The queue does not hold the sweep when the entries left could not all be visited before the next window's first step.
-The entries left are the open count less the visits of the window (``remaining``), the positions left are those still to be emitted before the next first step, and the sweep is held only while remaining + M is at most that many positions.
+Each memory counts its entries left (``left``): the open bits at or after its pointer in the window's order.
+It takes the memory's open count when the sweep starts, and a plan lowers it by one.
+An open or close at E3 changes it only when the entry's bit lies at or after the pointer, as the pointer stands after that clock.
+An id opened behind the pointer therefore gets its first window in the next block, and an id closed behind it has had its visit.
+A memory whose search has ended makes no plan, so an id opened after that waits for the next window too.
+The entries left of a memory are ``left`` and its plan, if one waits (``entries_left``), and ``remaining`` is the sum over both memories.
+The positions left are those still to be emitted before the next first step, and the sweep is held only while remaining + M is at most that many positions.
 When it is not held and the queue has no room, both memories make a plan and issue in the same clock.
 Two jobs that reach E3 in one clock then pass TRK0's to dispatch and lose TRK1's, which sets ``dsp_overrun``.
 Window 0 and a late window (below) also issue on both memories.
+
+A spilled report or an indirect read takes its memory's slot before the sweep, so reports to one memory at the highest rate leave its sweep every other slot.
+``rpt_ready`` is therefore held low while a memory's entries left, plus M and one eighth of the positions left, reach the positions left (``port_hold``).
+The sweep then has every slot of that memory but those of indirect reads, which are not held, so that TRK_ENTRY keeps its access time.
+Size and sizing derives the eighth.
 
 A window's sweep that has not ended at the next window's first step is late.
 It visits its remaining entries and steps them, but yields no job, and each open entry it visits then sets ``dsp_overrun``.
