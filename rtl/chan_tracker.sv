@@ -238,7 +238,9 @@ module chan_tracker #(
 
   logic [8:0]  start_position;
   logic [9:0]  pointer [2];           // {phase, group, bit} of the next position to search
+  logic [9:0]  pointer_next [2];
   logic [1:0]  searched;              // no open position is left in the window's range
+  logic [1:0]  searched_next;
   logic [1:0]  plan_valid;
   logic [9:0]  plan_key [2];          // {phase, position}
   logic [1:0]  found;
@@ -394,8 +396,6 @@ module chan_tracker #(
   // left counts the open bits at or after the pointer in the window's order, and a plan not yet issued is an entry
   // left too. An open or close at E3 changes left only when its bit lies at or after the pointer as the edge
   // leaves it, so an id opened behind the pointer waits for the next window and one closed behind it was visited.
-  logic [9:0]  pointer_next [2];
-  logic        searched_next [2];
   logic [8:0]  write_position;
   logic [9:0]  write_key;
   logic [1:0]  ahead;
