@@ -1,7 +1,8 @@
 #!/bin/bash
 # Builds tb_dense.sv against one revision's RTL at each lane count of the run list and runs each set.
 # DENSE_DESIGN names the design.json whose file list gives the RTL (default: the base's design.json), or DENSE_RTL a
-# folder that holds the base's files; DENSE_BUILD is the build folder; DENSE_RUNS is a list of LANES:SET:COUNT:FIRST:SEED.
+# folder that holds the base's files; DENSE_BUILD is the build folder; DENSE_RUNS is a list of
+# LANES:SET:COUNT:FIRST:SEED or LANES:SET:COUNT:FIRST:SEED:TRAFFIC:READS:WINDOWS:FROM.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -42,15 +43,15 @@ done
 failed=0
 passed=0
 for run in $runs; do
-  IFS=: read -r lanes set count first seed <<< "$run"
-  log="$build/run_${lanes}_${set}_${count}_${first}_${seed}.log"
-  "$build/obj_$lanes/tb_dense" +set="$set" +count="$count" +first="$first" +seed="$seed" > "$log" 2>&1 &
+  IFS=: read -r lanes set count first seed traffic reads windows from <<< "$run"
+  log="$build/run_${run//:/_}.log"
+  "$build/obj_$lanes/tb_dense" +set="$set" +count="$count" +first="$first" +seed="$seed" +traffic="${traffic:-none}" \
+    +reads="${reads:-none}" +windows="${windows:-12}" +from="${from:-0}" > "$log" 2>&1 &
   while [ "$(jobs -r | wc -l)" -ge "${DENSE_JOBS:-4}" ]; do sleep 1; done
 done
 wait
 for run in $runs; do
-  IFS=: read -r lanes set count first seed <<< "$run"
-  log="$build/run_${lanes}_${set}_${count}_${first}_${seed}.log"
+  log="$build/run_${run//:/_}.log"
   grep "^DENSE" "$log"
   if grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|%Error" "$log"; then
     passed=$((passed + 1))
