@@ -20,13 +20,27 @@ fi
 
 # Issue's worst kinds at each lane count: the latest consecutive steps, consecutive steps from step 0,
 # random sets and contiguous ids, each at 128 x N_LANES ids; and 307 ids on consecutive steps, and an overload
-runs=${DENSE_RUNS:-"6:steps:307:717:1 6:steps:768:466:1 6:steps:768:256:1 6:steps:768:0:1
+set_runs="6:steps:307:717:1 6:steps:768:466:1 6:steps:768:256:1 6:steps:768:0:1
   6:random:768:0:1 6:random:768:0:2 6:random:768:0:3 6:contiguous:768:0:1 6:contiguous:768:256:1 6:random:960:0:4
   2:random:256:0:1 2:random:256:0:2 2:random:256:0:3 2:contiguous:256:0:1 2:contiguous:256:300:1 2:steps:256:768:1
   3:steps:384:640:1 3:random:384:0:1 3:contiguous:384:100:1
   4:steps:512:512:1 4:random:512:0:1 4:contiguous:512:0:1
   5:steps:640:384:1 5:random:640:0:1 5:contiguous:640:0:1
-  7:steps:896:128:1 7:steps:896:0:1 7:random:896:0:1 7:contiguous:896:0:1"}
+  7:steps:896:128:1 7:steps:896:0:1 7:random:896:0:1 7:contiguous:896:0:1"
+
+# No-change updates to TRK0 at the highest rate: alone, with TRK_ENTRY reads every 1,000 to 4,000 clocks,
+# and with back-to-back reads (34 windows reach the sweep's start_wait check)
+trk0_runs="6:even:768:0:1:trk0:none:12:0 6:even:768:0:1:trk0:sparse:12:0 4:even:512:0:1:trk0:sparse:12:0
+  7:even:896:0:1:trk0:sparse:12:0 6:even:768:0:1:trk0:b2b:12:0 6:even:768:0:1:trk0:b2b:34:0"
+
+# The same updates over more ids than the lanes serve, and over both memories
+overload_runs="6:even:900:0:1:trk0:none:12:0 2:even:388:0:1:trk0:none:12:0 4:even:644:0:1:trk0:none:12:0
+  6:even:900:0:1:spread:none:12:0"
+
+# Closes ahead of the pointer and opens behind it in turn, and closes of 900 ids after five blocks
+churn_runs="6:random:900:0:1:churn:none:12:0 7:random:900:0:2:churn:none:12:0 7:contiguous:1024:0:1:close:none:12:5"
+
+runs=${DENSE_RUNS:-"$set_runs $trk0_runs $overload_runs $churn_runs"}
 
 lanes_list=$(for run in $runs; do echo "${run%%:*}"; done | sort -u)
 for lanes in $lanes_list; do
