@@ -208,11 +208,78 @@ Dense bench
 -----------
 
 ``make dense`` runs ``tests/top/dense`` on the RTL of the base, the ECO revision and the third revision.
-The bench opens a set of ids before the feed, sends no report after them, feeds one sample every two clocks with ``out_ready`` high, and checks blocks 1 to 11.
-It fails when a block has a beat of an id that is not open, a second beat of an id, a number of beats other than the open ids (at most 128 x N_LANES), or no beat of an open id.
-The 29 runs of ``tests/top/dense/run.sh`` take 128 x N_LANES ids at each lane count from 2 to 7: ids on consecutive steps of window 1's sweep (Specification, Sweep) from the step that puts them last in the window and from step 0, random sets (a linear congruential shuffle with seeds 1 to 3), and contiguous ids (at 6 lanes ids 0 to 767 and 256 to 1023, so each id is open in some run).
+The bench opens a set of ids before the feed, feeds one sample every two clocks with ``out_ready`` high, and checks blocks 1 to 11 (to 33 in one run).
+A run can add report traffic during the feed (``+traffic``) and TRK_ENTRY reads through the register port (``+reads``).
+Reports follow the valid/ready handshake, and only accepted reports count.
+
+The bench follows the sweep through ``u_tracker``'s ``sweep_on``, ``start_position``, ``pointer`` and ``searched``.
+A window's jobs are the ids open at its sweep's start, less the ids closed ahead of the pointer, with the ids opened ahead of it.
+A close accepted at edge a cancels a job that no lane has started by clock a+5 (Interface, Reports), when the window can still start it then.
+Lane starts are seen only through beats, which leave by edge t + 31 + N_LANES (Interface, Output).
+A block fails when it has a beat of an id that is not among its jobs, a second beat of an id, a beat of a canceled job, a number of beats other than its jobs that are not canceled (at most 128 x N_LANES), or, with no more jobs than that, no beat of such a job.
+A report too near the pointer, a sweep's start or the window's last start leaves its id uncertain, and the block's count must then lie in the range that the bench prints.
+
+The 29 runs of sets take 128 x N_LANES ids at each lane count from 2 to 7 with no report after the opens: ids on consecutive steps of window 1's sweep (Specification, Sweep) from the step that puts them last in the window and from step 0, random sets (a linear congruential shuffle with seeds 1 to 3), and contiguous ids (at 6 lanes ids 0 to 767 and 256 to 1023, so each id is open in some run).
 At 6 lanes they also take 307 ids on consecutive steps and 960 random ids, of which 768 are due in each block.
 On the RTL before the sweep of open entries 17 of the first 28 runs fail, for example ``block 1 has 254 beats, due 307`` (6 lanes) and ``block 1 has 250 beats, due 256`` (2 lanes); on the present RTL all 29 pass.
+
+The 13 runs with traffic load the sweep as Design review, Sweep of open entries, rows W1 and W2 describe.
+Set ``even`` takes the even ids first and then the odd ids.
+Traffic ``trk0`` holds ``rpt_valid`` high with updates that change nothing (op 1, arg 0) to even ids at random, and ``spread`` sends them to any id.
+Traffic ``churn`` closes an open id at least 60 positions of its memory (120 steps) ahead of the pointer and opens a closed id at least 30 positions behind it, in turn, with 770 to 900 ids open.
+Traffic ``close`` closes 900 ids in a random order from feed block 5, each at least 16 positions from the pointer.
+Reads ``sparse`` come every 1,000 to 4,000 clocks and ``b2b`` back to back, with TRK_ID on an even open id.
+Each run takes 12 windows, the bench's default, except the one that reaches the sweep's check on a second pending start, which needs 34.
+The figures below are those of ``tests/top/dense/run.sh`` on the base at commit 674bbf2, and the ECO revision and the third revision give the same beats in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - run (LANES:SET:IDS:FIRST:SEED:TRAFFIC:READS:WINDOWS:FROM)
+     - beats of blocks 1 to 11
+     - result
+   * - ``6:even:768:0:1:trk0:none:12:0``
+     - 768 in each
+     - pass
+   * - ``6:even:768:0:1:trk0:sparse:12:0``
+     - 767, 767, 767, 766, ... 764 of 768
+     - fail (W1)
+   * - ``4:even:512:0:1:trk0:sparse:12:0``
+     - 511, 511, 511, 510, ... 508 of 512
+     - fail (W1)
+   * - ``7:even:896:0:1:trk0:sparse:12:0``
+     - 895, 895, 895, 894, ... 892 of 896
+     - fail (W1)
+   * - ``6:even:768:0:1:trk0:b2b:12:0``
+     - 738, 713, 682, 649, ... 433 of 768
+     - fail (W1)
+   * - ``6:even:768:0:1:trk0:b2b:34:0``
+     - none printed
+     - fail (W1): ``!(first_step & start_wait)`` in ``chan_tracker`` at 374.9 us
+   * - ``6:even:900:0:1:trk0:none:12:0``
+     - 760, 717, 700, 693, then 690 of 768
+     - fail (W1)
+   * - ``2:even:388:0:1:trk0:none:12:0``
+     - 256, 223, 212, 209, ... 207 of 256
+     - fail (W1)
+   * - ``4:even:644:0:1:trk0:none:12:0``
+     - 512, 424, 396, 380, ... 362 of 512
+     - fail (W1)
+   * - ``6:even:900:0:1:spread:none:12:0``
+     - 768 in each
+     - pass
+   * - ``6:random:900:0:1:churn:none:12:0``
+     - 698, 733, 749, 752, ... 751 of 768
+     - fail (W2)
+   * - ``7:random:900:0:2:churn:none:12:0``
+     - 803 to 879, each its due count but for one job of block 4
+     - fail (W2)
+   * - ``7:contiguous:1024:0:1:close:none:12:5``
+     - 896, 895, 766, 373, then 124, with 896, 896, 766 to 767, 373 to 376 and 124 due
+     - fail (W2)
+
+At 7 lanes the churn leaves 791 to 880 jobs a window, fewer than the 896 that the lanes serve, and seeds 1 and 3 to 8 give every job its beat in blocks 1 to 23.
 
 Probe bench
 -----------
@@ -505,9 +572,9 @@ Bench and mutants:
 * The register port reset bench (``tests/top/cfgtake``) reads ``u_cfg`` and ``u_regs`` signals, so it too runs only in ``make top-tests``. It raises each request with the port idle, so a request in flight when ``rst_cfg_n`` falls is left to the unit bench and to the locked bench's ``resets`` and ``cfgreset`` runs.
 * A zero-delay run has no metastability and no skew of a reset tree. That ``rst_n`` falling at a ``clk_cfg`` edge takes a request whole or not at all rests on the structure of ``chan_cfg`` (Specification, Register port), read and not simulated. The unit test ``reset_arrival`` forces the mixes of a reset that reaches the flops of ``chan_regs`` at different times, and does not run on a netlist.
 * With the sweep of open entries the ECO revision and the third revision drop the same jobs in six of the seven patterns (none in five, 6 in ``held10``), so only ``held8`` tells the two rules apart. ``make dispatch-before`` asks that no pattern drop fewer jobs on the ECO revision and that the total be more (8 jobs against 6).
-* Reports at the highest rate to the memory that holds all open ids take every other slot of that memory, so its sweep visits one entry every other clock and overruns the window; a late sweep then delays the next one (Design review, Sweep of open entries, W1). With 512 even ids open at 6 lanes and such updates, blocks give 511 and 510 beats of 512 with a TRK_ENTRY read every 4,000 clocks, fewer with back-to-back reads, and the assertion on a second pending start fails in a bench outside the repository. The RTL is left as it is in this release.
+* Reports at the highest rate to the memory that holds all open ids take every other slot of that memory, so its sweep visits one entry every other clock and overruns the window; a late sweep then delays the next one (Design review, Sweep of open entries, W1). With 512 even ids open at 6 lanes and such updates, blocks give 511 and 510 beats of 512 with a TRK_ENTRY read every 4,000 clocks, fewer with back-to-back reads, and the assertion on a second pending start fails (Dense bench). The RTL is left as it is in this release.
 * The sweep's count of entries left counts an id opened behind its pointer until the window ends, so under close and open churn at the highest report rate near 900 open ids the sweep issues on both memories early and loses jobs that the lanes could have started (W1's section, W2).
-* The dense bench sends no report after the opens. Each report or indirect read that meets the sweep on its memory can delay it by one clock (Specification, Size and sizing), and no run of ``make dense`` loads the sweep with reports at 128 x N_LANES open ids.
+* The dense bench reads ``sweep_on``, ``start_position``, ``pointer`` and ``searched`` inside ``u_tracker`` to place each report against the sweep, so it runs on the RTL and not on a netlist. It sees lane starts only through beats, so a job lost before its id's close in the same window counts as canceled.
 * The tracker unit bench emulates the lanes and the output FIFO, so its S5 run checks dispatch against that model and not against the RTL of the lanes and ``chan_out``.
 * The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (Design review, Engineering changes, E1 and E4).
 * The idle-lane probe runs only in ``make dispatch-after`` and ``make dispatch-before``.
