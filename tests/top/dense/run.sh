@@ -1,7 +1,8 @@
 #!/bin/bash
 # Builds tb_dense.sv against one revision's RTL at each lane count of the run list and runs each set.
 # DENSE_DESIGN names the design.json whose file list gives the RTL (default: the base's design.json), or DENSE_RTL a
-# folder that holds the base's files; DENSE_BUILD is the build folder; DENSE_RUNS is a list of LANES:SET:COUNT:FIRST:SEED.
+# folder that holds the base's files; DENSE_BUILD is the build folder; DENSE_RUNS is a list of
+# LANES:SET:COUNT:FIRST:SEED or LANES:SET:COUNT:FIRST:SEED:TRAFFIC:READS:WINDOWS:FROM.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -19,13 +20,27 @@ fi
 
 # Issue's worst kinds at each lane count: the latest consecutive steps, consecutive steps from step 0,
 # random sets and contiguous ids, each at 128 x N_LANES ids; and 307 ids on consecutive steps, and an overload
-runs=${DENSE_RUNS:-"6:steps:307:717:1 6:steps:768:466:1 6:steps:768:256:1 6:steps:768:0:1
+set_runs="6:steps:307:717:1 6:steps:768:466:1 6:steps:768:256:1 6:steps:768:0:1
   6:random:768:0:1 6:random:768:0:2 6:random:768:0:3 6:contiguous:768:0:1 6:contiguous:768:256:1 6:random:960:0:4
   2:random:256:0:1 2:random:256:0:2 2:random:256:0:3 2:contiguous:256:0:1 2:contiguous:256:300:1 2:steps:256:768:1
   3:steps:384:640:1 3:random:384:0:1 3:contiguous:384:100:1
   4:steps:512:512:1 4:random:512:0:1 4:contiguous:512:0:1
   5:steps:640:384:1 5:random:640:0:1 5:contiguous:640:0:1
-  7:steps:896:128:1 7:steps:896:0:1 7:random:896:0:1 7:contiguous:896:0:1"}
+  7:steps:896:128:1 7:steps:896:0:1 7:random:896:0:1 7:contiguous:896:0:1"
+
+# No-change updates to TRK0 at the highest rate: alone, with TRK_ENTRY reads every 1,000 to 4,000 clocks,
+# and with back-to-back reads (34 windows reach the sweep's start_wait check)
+trk0_runs="6:even:768:0:1:trk0:none:12:0 6:even:768:0:1:trk0:sparse:12:0 4:even:512:0:1:trk0:sparse:12:0
+  7:even:896:0:1:trk0:sparse:12:0 6:even:768:0:1:trk0:b2b:12:0 6:even:768:0:1:trk0:b2b:34:0"
+
+# The same updates over more ids than the lanes serve, and over both memories
+overload_runs="6:even:900:0:1:trk0:none:12:0 2:even:388:0:1:trk0:none:12:0 4:even:644:0:1:trk0:none:12:0
+  6:even:900:0:1:spread:none:12:0"
+
+# Closes ahead of the pointer and opens behind it in turn, and closes of 900 ids after five blocks
+churn_runs="6:random:900:0:1:churn:none:12:0 7:random:900:0:2:churn:none:12:0 7:contiguous:1024:0:1:close:none:12:5"
+
+runs=${DENSE_RUNS:-"$set_runs $trk0_runs $overload_runs $churn_runs"}
 
 lanes_list=$(for run in $runs; do echo "${run%%:*}"; done | sort -u)
 for lanes in $lanes_list; do
@@ -42,15 +57,15 @@ done
 failed=0
 passed=0
 for run in $runs; do
-  IFS=: read -r lanes set count first seed <<< "$run"
-  log="$build/run_${lanes}_${set}_${count}_${first}_${seed}.log"
-  "$build/obj_$lanes/tb_dense" +set="$set" +count="$count" +first="$first" +seed="$seed" > "$log" 2>&1 &
+  IFS=: read -r lanes set count first seed traffic reads windows from <<< "$run"
+  log="$build/run_${run//:/_}.log"
+  "$build/obj_$lanes/tb_dense" +set="$set" +count="$count" +first="$first" +seed="$seed" +traffic="${traffic:-none}" \
+    +reads="${reads:-none}" +windows="${windows:-12}" +from="${from:-0}" > "$log" 2>&1 &
   while [ "$(jobs -r | wc -l)" -ge "${DENSE_JOBS:-4}" ]; do sleep 1; done
 done
 wait
 for run in $runs; do
-  IFS=: read -r lanes set count first seed <<< "$run"
-  log="$build/run_${lanes}_${set}_${count}_${first}_${seed}.log"
+  log="$build/run_${run//:/_}.log"
   grep "^DENSE" "$log"
   if grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|%Error" "$log"; then
     passed=$((passed + 1))
