@@ -16,8 +16,18 @@ set_dont_use {*__probe_p_* *__probec_p_* *__lpflow_* *__sdf* *__sedf*}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-# Units stay as modules while logic is optimised across them, so cells can be counted by unit
-set_keep_hierarchy -all -across
+# Each module but the SRAM wrappers is built alone with the ports of its RTL, and no logic crosses its border.
+# The wrappers are flattened into their units to drop the read registers of SRAM ports that a unit leaves unread.
+# An ECO revision keeps the border times of the synthesis that its layout starts from (SYNTH_BORDERS), so each module
+# whose RTL and ports it leaves alone is built for the times that it had there.
+set kept_modules {}
+foreach file $env(RTL_FILES) {
+    set module [file rootname [file tail $file]]
+    if {$module ne $env(DESIGN_TOP) && ![string match chan_sram_* $module]} {
+        lappend kept_modules $module
+    }
+}
+set_keep_hierarchy -ports $kept_modules
 
 # DESIGN
 read_rtl -top $env(DESIGN_TOP) {*}$env(RTL_FILES)
@@ -30,12 +40,17 @@ set_timing_derate -late -cell_delay 1.15 [get_lib_cells */sky130_sram_*]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
 set_dont_touch [get_cells -hierarchical *u_bypass]
 
+set borders {}
+if {[info exists env(SYNTH_BORDERS)] && $env(SYNTH_BORDERS) ne ""} {
+    set borders [list -borders $env(SYNTH_BORDERS)]
+}
 # The stages guide the equivalence proof and leave the netlist unchanged
-synthesize -stages $env(SYNTH_DIR)/stages
+synthesize -stages $env(SYNTH_DIR)/stages {*}$borders
 
 # RESULTS
 set out $env(SYNTH_DIR)
 report_results > $out/results.rpt
 report_checks -path_count 20 > $out/paths.rpt
 report_cell_usage > $out/cell_usage.rpt
+report_borders > $out/borders.rpt
 write_netlist -flat -paths $out/synth.v
