@@ -44,7 +44,8 @@ $(MACRO_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef scripts/macro_views.py
 	$(PYTHON) scripts/macro_views.py lef $< $@
 
 # SYNTHESIS
-SYNTH_INPUTS = tools/synth.tcl $(SDC_FILE) $(RTL_FILES) $(SLOW_LIB) $(MACRO_LIBS) $(TECH_LEF) $(MACRO_LEFS)
+# An ECO revision's synthesis also reads the module border times in SYNTH_BORDERS (flow/eco_layout.mk)
+SYNTH_INPUTS = tools/synth.tcl $(SDC_FILE) $(RTL_FILES) $(SLOW_LIB) $(MACRO_LIBS) $(TECH_LEF) $(MACRO_LEFS) $(SYNTH_BORDERS)
 
 $(STAMPS)/synth: $(MACRO_LIBS) $(MACRO_LEFS) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_INPUTS) THREADS=$(THREADS)
@@ -54,6 +55,8 @@ $(NETLIST): $(STAMPS)/synth
 	SYNTH_DIR=$(@D) $(SYNTH) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
 	$(PYTHON) scripts/cell_counts.py $@ $(SLOW_LIB) > $(@D)/cell_counts.rpt
 	@cat $(@D)/cell_counts.rpt
+
+$(BUILD)/synth/borders.rpt: $(NETLIST) ;
 
 synth: $(NETLIST)
 

@@ -16,6 +16,15 @@ SDC_FILE := constraints/eco_func.sdc
 FUNC_SDC := $(SDC_FILE)
 endif
 
+# A revision's synthesis keeps the module border times of the synthesis whose layout the revision changes: the base's
+# for the ECO revision and its step 1 netlist, the ECO revision's for the third revision (tools/synth.tcl).
+borders_of = $(if $(filter $(ECO3_BUILD) $(ECO3_BUILD)/%,$(1)),$(ECO_PREV)/synth/borders.rpt,$(if $(filter $(ECO_BUILD) $(ECO_BUILD)/%,$(1)),$(ECO_BASE)/synth/borders.rpt))
+export SYNTH_BORDERS := $(call borders_of,$(BUILD))
+ifneq ($(SYNTH_BORDERS),)
+$(STAMPS)/synth: $(SYNTH_BORDERS)
+endif
+eco-synth: $(call borders_of,$(ECO_BUILD))
+
 .PHONY: eco-finish eco-layout eco-netlists eco3-finish
 
 # The third revision: the ECO revision's layout first, then its netlist and its one step
