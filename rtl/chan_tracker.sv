@@ -430,14 +430,20 @@ module chan_tracker #(
   end
 
   // PORT HOLD
-  // A spilled report or an indirect read takes its memory's slot before the sweep. While a memory's entries left,
-  // with M and one position in 8 for its group changes and the indirect reads, reach the positions left, rpt_ready
-  // stays low, so that the sweep has every slot of that memory but those of indirect reads.
+  // A spilled report or an indirect read takes its memory's slot before the sweep. rpt_ready stays low while the
+  // sweep may plan and a memory with entries left needs every slot: when its entries left, with M and one position
+  // in 8, reach the positions left, or when fewer than 8 jobs of the open window are queued, less than one round
+  // of the lanes. Indirect reads are not held.
+  logic        sweep_going;
+  logic        queue_short;
   logic [1:0]  port_hold;
 
+  assign sweep_going = sweep_on & (room | ~may_hold | ~window_jobs | window_late);
+  assign queue_short = window_jobs & ~window_late & ~next_window & (queue_count < 8);
+
   for (genvar memory = 0; memory < 2; memory++) begin : g_hold
-    assign port_hold[memory] = sweep_on
-      & ((11'(entries_left[memory]) + 11'(SWEEP_MARGIN) + (positions_left >> 3)) >= positions_left);
+    assign port_hold[memory] = sweep_going & (entries_left[memory] != 10'd0)
+      & (((11'(entries_left[memory]) + 11'(SWEEP_MARGIN) + (positions_left >> 3)) >= positions_left) | queue_short);
   end
 
   // Window of each sweep operation, carried beside the memory pipelines to E3
