@@ -425,13 +425,13 @@ Rows W1 to W6 give the faults found.
    * - W1
      - A spilled report blocks the sweep on its memory in the next clock, so reports to TRK0 at the highest rate (one every 2 clocks) leave the sweep one TRK0 visit every other clock, and 512 TRK0 entries take a whole window. The budget counts one visit a clock, and a late sweep delays the next window's sweep (``start_wait``), so the delay carries on. At 6 lanes with the 512 even ids open and updates (op 1, arg 0) to them at the highest rate, each window's sweep still runs at the next first step. One TRK_ENTRY read every 4,000 clocks then gives 511 and 510 beats in blocks 1 to 15, where 512 are due. Back-to-back reads give 500, 487, ... 339, and the assertion ``!(first_step & start_wait)`` in ``chan_tracker`` fails at the first step of window 43. Under overload the same updates make the beats fall to 690 a block at 6 lanes (the 512 even ids and the odd ids 1 to 775) and to 145 of 256 at 2 lanes (the 512 even ids). The RTL before ba82abb gives 512, 768 and 256 beats in every block on these inputs.
      - serious
-     - Open. The budget would count each memory's remaining entries against that memory's own free slots, and a memory whose sweep falls behind would get its slot by holding ``rpt_ready`` low for one clock (the 5-clock bound counts from acceptance).
-     - bench outside the repository, 16 and 70 windows; ``tests/top/dense`` sends no report during its feed
+     - Fixed (commits d4b80b9 and f87acca): ``rpt_ready`` is held low while a memory with entries left needs every slot, by the positions left or by a short queue (Specification, Sweep; row V1).
+     - ``tests/top/dense`` runs with traffic ``trk0`` (``make dense``, in CI), which fail on the RTL before the fix (Verification, Dense bench)
    * - W2
      - ``remaining`` is the open count less the window's visits, so an id opened behind the pointer counts as an entry left until the window ends. At 6 lanes with 900 ids open, reports at the highest rate close an open id that the sweep has not reached and open a closed id that it has passed, in turn (771 to 900 ids open, 711 to 723 open entries visited in each window). The sweep then issues on both memories with the queue full (window 5: ``remaining`` 177 with 186 positions left, after its last visit), loses 713 jobs and has 184 refused in 11 blocks, and ends early. The lanes then stand idle with the queue empty for about 1,000 lane clocks a block, and blocks 1 to 11 give 631 to 640 beats where all their jobs could start. The same report rule on the RTL before ba82abb gives 694 to 717 beats from 714 to 734 jobs.
      - moderate
-     - Open. An open or close at E3 would change the count of entries left only when its bit lies ahead of the pointer in the window's order.
-     - bench outside the repository, 11 blocks, all three revisions
+     - Fixed (commit d4b80b9): each memory counts the open bits at or after its pointer (``left``), and an open or close at E3 changes the count only when its bit lies there (Specification, Sweep).
+     - ``tests/top/dense`` runs with traffic ``churn`` and ``close`` (``make dense``, in CI), which fail on the RTL before the fix; the tracker unit bench compares ``left`` with its own count in every clock
    * - W3
      - ``job_lost`` sets ``dsp_overrun`` whatever CTRL[0] is, and Interface, Registers, does not list the sweep's lost jobs (visits of a late window, TRK1's job of a dual issue) among the events that set OVRN. ECO revision, W1's case with back-to-back reads: CTRL[0] = 0 is written in window 1's sweep and reads 0, and OVRN is cleared at window 3's first step. Window 3's late visits give 35 pulses of ``dsp_overrun``, and OVRN reads 1 at window 4's first step, against "Jobs that the sweep yields while CTRL[0] is 0 are not queued, so they never set the flag".
      - minor (ECO revision)
@@ -452,3 +452,57 @@ Rows W1 to W6 give the faults found.
      - note
      - Interface, Reports, says "in clock a+5 or later".
      - bench outside the repository, 11 blocks; top-level bench, test ``latency``
+
+Entries left and the port hold
+------------------------------
+
+The mend of rows W1 and W2 (commit d4b80b9: the entries left of each memory, no plan after a search ends, the port hold on the positions left, and the open-bit clock gates) had a review of its own before layout, by a reader who had the requirements, Specification, Interface, the design review and the RTL.
+The reader ran a top-level bench outside the repository on the base at 2 to 7 lanes, with a check in every clock that ``left`` equals the open bits at or after the pointer, a count of each id's visits per window, the open-bit copy against the reports, and the 5-clock report bound.
+These cases held.
+80 runs with opens and closes at the highest rate (2, 6 and 7 lanes, M = 10 and M = 0) gave no error in 164,656 opens and closes at E3, among them 82 in a sweep's first clock, 18 at a resumed start, 30,780 in a refill clock, 448 in a skip clock, 78 at a search's end and 161 after it, 23,243 in phase 1 and 37 in late windows.
+Mutants of the count and of a gate enable were caught.
+With 768 ids, 900 ids and 1,024 ids at 6 lanes and no-change updates to even ids at the highest rate, every block had its 768 beats, with and without TRK_ENTRY reads back to back, and row W1's case gave 512 beats in each of 59 blocks.
+Every TRK_ENTRY read took at most 7 ``clk_cfg`` cycles.
+From a random start state all 1,024 open bits were 0 after the clear.
+Rows V1 to V6 give the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - The hold on the positions left does not follow the lanes' start rate. With the entries left in one memory and reports to it at the highest rate, the sweep makes one visit every other clock and the 24-entry queue runs dry before the hold begins. 6 lanes, 512 even ids and 256 odd ids at 256 consecutive TRK1 bit positions, no-change updates to even ids: 766 to 759 beats in some blocks, where 768 are due. 4 lanes, 512 even ids, the same updates and TRK_ENTRY reads back to back: 504 of 512. 5 lanes, 512 even and 128 odd ids: 619 to 622 of 640.
+     - serious
+     - ``rpt_ready`` is also held while fewer than 8 jobs of the open window are queued and a memory has entries left (commit f87acca; Specification, Sweep, and Size and sizing, The port hold).
+     - the reader's bench: 768, 512 and 640 beats in every block of these cases after the fix
+   * - V2
+     - ``rpt_ready`` is held while the sweep waits for room in the queue, where the memory's slot is idle. With ``out_ready`` low for 7,000 clocks and a gap in the feed, 6 lanes and 512 even ids, it stayed low 3,555 clocks in a row, 3,071 of them while the sweep waited for room. Interface, Reports, said the hold happens only when reports or reads have taken many slots.
+     - moderate
+     - The hold applies only while the sweep may plan (commit f87acca). Interface, Reports, states that the hold also comes under overload.
+     - the reader's bench: 483 clocks in a row after the fix in the same case, the sweep's free stretch after the gap; ``tests/top/dense`` prints the longest stretch of each run
+   * - V3
+     - ``pointer_next`` and ``searched_next`` were used ahead of their declarations, which the four-state check's reader refuses, so ``make xcheck`` and ``make bad-copies`` failed.
+     - moderate
+     - Declared ahead of their use (commit 6b0f30c).
+     - ``make xcheck``
+   * - V4
+     - ``make test`` failed on the commit: the tracker unit bench allowed ``rpt_ready`` low only after a report or for a read, its ``late`` test made its late window by reports that the hold now stops, and two broken copies of ``make bad-copies`` no longer applied.
+     - moderate
+     - The tracker unit bench keeps its own count of the entries left and allows ``rpt_ready`` low after the hold's condition by that count, and the broken copies follow the RTL (Verification).
+     - ``make unit-tests``, ``make bad-copies``
+   * - V5
+     - The eighth of the positions left is only in the hold, and indirect reads are not held. 2 lanes, 512 even ids (overload), TRK_ENTRY reads back to back and no reports: the sweep runs free for 328 clocks and is still on at the next first step in 11 of 15 blocks (one clock, no visit lost). With opens, closes and updates at the highest rate and ``out_ready`` low for 600 clocks of each window, every window is late, with 46 to 54 late visits, each a lost job.
+     - minor
+     - None. Reads in the budget would start the free stretch earlier under back-pressure and lose jobs that the lanes could take. Specification, Size and sizing, and Verification, Known weaknesses, state it.
+     - the reader's bench, 15 windows
+   * - V6
+     - Specification, Sweep, said Size and sizing derives the eighth, where it did not; Specification, Clock trees, and the scan text named only the lane and transform gates; ``signoff/pending`` said no clock gate holds the open-bit flops.
+     - minor
+     - Written (Specification, Size and sizing, The port hold; Clock trees; Scan), and ``signoff/pending`` follows the layout.
+     - read as written
+

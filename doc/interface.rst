@@ -59,8 +59,10 @@ Reports
 
 ``rpt_ready`` is a register.
 It is low while the core is in reset, during the 512-clock clear of the tracker that follows, for one clock after each accepted report, and for one clock while an indirect tracker read takes its slot.
-It is also low while the sweep needs every slot of a tracker memory to visit that memory's open entries before the next window's first step (Specification, Sweep).
-This happens only when reports or indirect reads have taken many of that memory's slots in the window, and it ends when the sweep ends.
+It is also low while the sweep needs every slot of a tracker memory (Specification, Sweep): to visit that memory's open entries before the next window's first step, or to keep jobs queued for the lanes of the open window.
+This happens when reports or indirect reads have taken many of that memory's slots in the window, and under overload (more than 128 x N_LANES open ids, or ``out_ready`` low), and it ends when the sweep ends or no longer needs the slots.
+Under overload it can last as long as the sweep runs free, which is hundreds of clocks.
+In the runs of ``tests/top/dense`` (Verification, Dense bench) it lasts up to 23 clocks in a row with 128 x N_LANES open ids and reports at the highest rate, and up to 188 clocks with 644 ids at 4 lanes.
 After ``rst_core_n`` rises, ``rpt_ready`` rises at the 515th ``clk_core`` edge.
 A report accepted at edge a is applied to its entry at edge a+4 or a+5.
 It affects every window job of its id that a lane starts in clock a+5 or later (``lane_start`` high in that clock), including jobs already queued for the current window.

@@ -233,9 +233,11 @@ Two jobs that reach E3 in one clock then pass TRK0's to dispatch and lose TRK1's
 Window 0 and a late window (below) also issue on both memories.
 
 A spilled report or an indirect read takes its memory's slot before the sweep, so reports to one memory at the highest rate leave its sweep every other slot.
-``rpt_ready`` is therefore held low while a memory's entries left, plus M and one eighth of the positions left, reach the positions left (``port_hold``).
+``rpt_ready`` is therefore held low (``port_hold``) while the sweep may plan (the queue has room, or the sweep runs free) and a memory with entries left needs every slot.
+That is the case when the memory's entries left, plus M and one eighth of the positions left, reach the positions left.
+It is also the case when fewer than 8 jobs of the open window are queued, less than one round of the lanes at 7 lanes, because a sweep that makes one visit every other clock then lets the queue run dry.
 The sweep then has every slot of that memory but those of indirect reads, which are not held, so that TRK_ENTRY keeps its access time.
-Size and sizing derives the eighth.
+Size and sizing gives the reasons for the eighth and for the 8 jobs.
 
 A window's sweep that has not ended at the next window's first step is late.
 It visits its remaining entries and steps them, but yields no job, and each open entry it visits then sets ``dsp_overrun``.
@@ -331,7 +333,7 @@ rst_ft_n                40 ns            the feed-through registers clear and ``
 160 ns is four ``clk_cfg`` cycles, which covers the two-flop synchronizer of ``rst_core_n`` into ``clk_cfg`` and the clear that follows.
 
 Modes are ``func`` and ``shift`` (Interface, Scan).
-The lane clock gates and the six delay-line clock gates of the transform take ``scan_en`` as their test enable.
+The lane clock gates, the six delay-line clock gates of the transform and the 64 open-bit clock gates of the tracker take ``scan_en`` as their test enable.
 
 Unit interfaces
 ---------------
@@ -484,6 +486,18 @@ A larger M makes the sweep run ahead of the loads sooner and needs a larger Q.
 M = 10 keeps the sweeps in time when clocks are lost in their last stretch under back-pressure.
 ``python3 model/size_queue.py --margin`` loses 2 to 10 consecutive clocks from each of clocks 940 to 996 (step 4) under two ``out_ready`` patterns at 6 and 7 lanes, and no window is late at M = 10, where 4 lost clocks make windows late at M = 3.
 
+The port hold.
+A spilled report or an indirect read takes its memory's slot before the sweep, and reports come at most every other clock, so a memory that holds all entries left of a window can lose half its slots.
+Once the hold's condition holds, ``rpt_ready`` is low from the next clock, and a report accepted in this clock can still spill into the next, so the memory loses at most two more slots to reports.
+Indirect reads are not held, and they come at most once in 7 ``clk_cfg`` cycles (Interface, Register port), 29 ``clk_core`` clocks, which is less than one slot in 8.
+A memory that issues in every clock also loses a clock at each group with no open bit after the pointer.
+M and one eighth of the positions left cover these clocks in the cases that ``tests/top/dense`` and the model's sweep runs take (Verification, Dense bench), where every window ends in time at 2 to 7 lanes.
+The eighth is a bound by rate, not by a worst placement: indirect reads back to back in a sweep that runs free under overload (2 lanes, 512 even ids, 256 due) can still end it one clock after the next first step (Verification, Known weaknesses).
+The second condition follows the lanes' start rate.
+At 6 and 7 lanes the lanes take 6 or 7 jobs every 8 clocks, more than the one visit every other clock that a memory makes while reports take its other slots.
+With the entries left in one memory, the queue then runs dry before the first condition holds.
+Fewer than 8 queued jobs of the open window is less than one round at 7 lanes, and holding reports from there gives the sweep one visit a clock again before the next round.
+
 ``python3 model/size_queue.py`` gives the figures of this table from the model (``chan_model.Dispatch``, with the sweep, ``chan_dispatch``, the lanes and ``chan_out``, ``out_ready`` high, full feed).
 It runs each placement of Worst placement at every rotation, then finds the least and the largest size at the worst rotations of each placement, with the other sizes at the RTL's.
 The run takes 1,217 s on 3 processes.
@@ -630,7 +644,7 @@ The trees have four aims:
 
    Run 33's ``clk_core`` tree, drawn by ``make measure`` (``flow/clock_picture.tcl``): the trunk in red from the clock port's two cells up the channel to the eight taps, the clock gates and their copies marked G, and the tree builder's nets in green (its last nets to the register pins are left out).
 
-* ``clk_core`` reaches the registers directly and through the clock gates: the six lane gates (``g_lane[*].u_lane.u_gate.u_cell``), the six transform delay-line gates (``u_fft.g_stage[*].u_butterfly.u_gate.u_cell``) and their copies (Clock gate copies, below).
+* ``clk_core`` reaches the registers directly and through the clock gates: the six lane gates (``g_lane[*].u_lane.u_gate.u_cell``), the six transform delay-line gates (``u_fft.g_stage[*].u_butterfly.u_gate.u_cell``), the 64 gates of the sweep's open-bit copies (``u_tracker.g_open[*].g_group[*].u_gate.u_cell``, one for each group of 16 addresses of a memory, open only for a write to the group) and their copies (Clock gate copies, below).
 * Each of the 28 SRAM clock pins gets a separate driver at the nearest row before the tree is built, so that the tree builder balances the SRAM pins with the registers.
   An SRAM clock pin 100 um or more from the nearest row (FFT256A, FFT256B, TRK0 and TRK1 clk0) gets a clkinv_8 into a clkinv_16, whose edge is faster than a clkbuf_16's at that load.
   A driver within 12 um of the feed-through fence joins it, since rows stop 4 um short of a macro and the strip beside the fence holds no clkbuf_16.

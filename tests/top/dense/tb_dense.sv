@@ -287,6 +287,11 @@ module tb_dense #(
   endtask
 
   // EDGES
+  // ready_low counts the clocks of rpt_ready low in a row after its first rise
+  bit ready_seen = 1'b0;
+  int ready_low = 0;
+  int ready_low_longest = 0;
+
   always @(posedge clk_core) begin
     edge_count++;
     if (rst_core_n) begin
@@ -299,6 +304,10 @@ module tb_dense #(
       end
       while (windows_open <= MAX_WINDOWS + 1 && open_edge[windows_open] >= 0 && open_edge[windows_open] <= edge_count)
         windows_open++;
+      if (rpt_ready === 1'b1) ready_seen = 1'b1;
+      if (ready_seen && rpt_ready !== 1'b1) ready_low++;
+      else ready_low = 0;
+      if (ready_low > ready_low_longest) ready_low_longest = ready_low;
       if (rpt_valid && rpt_ready === 1'b1 && !report_taken) begin
         report_taken = 1'b1;
         take_report(int'(rpt_data[27:26]), int'(rpt_data[25:16]));
@@ -621,6 +630,7 @@ module tb_dense #(
     $display("DENSE lanes=%0d set=%s ids=%0d first=%0d seed=%0d traffic=%s reads=%s from=%0d windows=%0d reports=%0d entry_reads=%0d",
              N_LANES, set_kind, count, first, seed, traffic, reads, traffic_from, windows, reports, read_count);
     if (read_count > 0) $display("DENSE entry_read_cycles_max=%0d", read_cycles_max);
+    $display("DENSE rpt_ready_low_longest=%0d", ready_low_longest);
     $display("DENSE beats_block_1_to_%0d=%s", windows - 1, beat_list);
     $display("DENSE due_block_1_to_%0d=%s", windows - 1, due_list);
     if (traffic == "churn" || traffic == "close")
