@@ -98,7 +98,26 @@ repair_timing -hold -hold_margin 0.05
 # Each net over the slew limit in OpenROAD's timer (scripts/slew_check.tcl) gets a buf_8 after its driver, since
 # this tool's timer gives no slew to nets that no timed path crosses. A stronger driver would load the net before it,
 # which then went over the limit in its turn. This comes after the repairs, so that they keep these buffers.
+# A driver of the smallest size, or one whose only load is already a slew buffer, is itself too weak for even a
+# short net (an o311ai_0 of a transform twiddle table read 1.6 ns at ss into its buffer's input 39 um away), so it
+# takes the next size of its kind, and a driver that already drives a slew buffer gets no further buffer.
+proc next_size_master {master_name} {
+    if {![regexp {^(.*)_(\d+)$} $master_name -> family size]} {
+        return NULL
+    }
+    foreach next {1 2 4 8} {
+        if {$next > $size} {
+            set master [[ord::get_db] findMaster ${family}_$next]
+            if {$master ne "NULL"} {
+                return $master
+            }
+        }
+    }
+    return NULL
+}
+
 set buffered 0
+set upsized 0
 set drivers [open $in_stem.slew]
 while {[gets $drivers name] >= 0} {
     set inst [$block findInst $name]
@@ -107,6 +126,23 @@ while {[gets $drivers name] >= 0} {
     }
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set loads {}
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load getInst] ne $inst} {
+                    lappend loads [[$load getInst] getName]
+                }
+            }
+            set master_name [[$inst getMaster] getName]
+            set larger [next_size_master $master_name]
+            set buffered_before [expr {[llength $loads] == 1 && [string match slew_buffer* [lindex $loads 0]]}]
+            if {$larger ne "NULL" && ($buffered_before || [string match *_0 $master_name])} {
+                puts "slew driver $name: $master_name to [$larger getName]"
+                $inst swapMaster $larger
+                incr upsized
+            }
+            if {$buffered_before} {
+                continue
+            }
             insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets [[$iterm getNet] getName]] \
                 -buffer_name slew_buffer -net_name slew_net
             incr buffered
@@ -115,7 +151,7 @@ while {[gets $drivers name] >= 0} {
 }
 close $drivers
 # The slew buffers add delay on timed paths, so setup is repaired again around them.
-if {$buffered > 0} {
+if {$buffered + $upsized > 0} {
     repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
 }
 
@@ -165,7 +201,7 @@ detailed_route -output_drc $::env(REPORT_DIR)/${out_name}_drc.rpt -verbose 1
 set_thread_count $::env(THREADS)
 check_antennas -report_file $::env(REPORT_DIR)/${out_name}_antenna.rpt
 set report [open $report_file a]
-puts $report "antenna diodes added: $diodes; antenna buffers added: $antenna_buffers; slew buffers added: $buffered; clock drivers resized: $clock_resized, held or largest: [dict size $clock_held]; clock nets split: $clock_split; cells new, moved or resized: $changed_cells; nets routed again: [dict size $changed_nets]"
+puts $report "antenna diodes added: $diodes; antenna buffers added: $antenna_buffers; slew buffers added: $buffered; slew drivers resized: $upsized; clock drivers resized: $clock_resized, held or largest: [dict size $clock_held]; clock nets split: $clock_split; cells new, moved or resized: $changed_cells; nets routed again: [dict size $changed_nets]"
 close $report
 
 write_db $::env(OUT_DB)
