@@ -107,6 +107,12 @@ proc rebuild_fanout_tree {net prefix} {
         }
         lappend items [list $iterm $x $y]
     }
+    set root_x ""
+    set root_y ""
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+        lassign [center_of [$driver getInst]] root_x root_y
+    }
     set level 0
     set level_counts {}
     while {[llength $items] > 1} {
@@ -123,6 +129,12 @@ proc rebuild_fanout_tree {net prefix} {
             }
             set x [expr {$sum_x / [llength $cluster]}]
             set y [expr {$sum_y / [llength $cluster]}]
+            # The root buffer stands beside the net's driver. At the middle of all loads it stood 770 um east of
+            # the core reset's bypass mux, and the recovery path to the transform ran there and back.
+            if {[llength $items] <= $limit && $root_x ne ""} {
+                set x $root_x
+                set y $root_y
+            }
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${prefix}_buf_${level}_$index"]
             set branch [odb::dbNet_create $block "${prefix}_${level}_$index"]
             [$buffer findITerm X] connect $branch
