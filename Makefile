@@ -44,7 +44,8 @@ $(MACRO_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef scripts/macro_views.py
 	$(PYTHON) scripts/macro_views.py lef $< $@
 
 # SYNTHESIS
-SYNTH_INPUTS = tools/synth.tcl $(SDC_FILE) $(RTL_FILES) $(SLOW_LIB) $(MACRO_LIBS) $(TECH_LEF) $(MACRO_LEFS)
+# An ECO revision's synthesis also reads the module border times in SYNTH_BORDERS (flow/eco_layout.mk)
+SYNTH_INPUTS = tools/synth.tcl $(SDC_FILE) $(RTL_FILES) $(SLOW_LIB) $(MACRO_LIBS) $(TECH_LEF) $(MACRO_LEFS) $(SYNTH_BORDERS)
 
 $(STAMPS)/synth: $(MACRO_LIBS) $(MACRO_LEFS) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_INPUTS) THREADS=$(THREADS)
@@ -54,6 +55,8 @@ $(NETLIST): $(STAMPS)/synth
 	SYNTH_DIR=$(@D) $(SYNTH) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
 	$(PYTHON) scripts/cell_counts.py $@ $(SLOW_LIB) > $(@D)/cell_counts.rpt
 	@cat $(@D)/cell_counts.rpt
+
+$(BUILD)/synth/borders.rpt: $(NETLIST) ;
 
 synth: $(NETLIST)
 
@@ -223,7 +226,7 @@ bad-copies: $(MACRO_LIBS)
 	$(EXPECT_FAIL) $(BUILD)/bad/cfg_ack_sync_q tests/cases/mutants/cfg_ack_sync_q.patch \
 		"acknowledge synchronizer not cleared as both resets are asserted" env RTL_DIR=@RTL@ BUILD_DIR=@BUILD@ FOUR_STATE=0 SEEDS="1 2" bash tests/unit/cfg/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/open_bit_write tests/cases/mutants/open_bit_write.patch \
-		"chan_tracker.sv:650: Assertion failed" env DENSE_RTL=@RTL@ DENSE_BUILD=@BUILD@ DENSE_RUNS=6:contiguous:768:256:1 bash tests/top/dense/run.sh
+		"chan_tracker.sv:656: Assertion failed" env DENSE_RTL=@RTL@ DENSE_BUILD=@BUILD@ DENSE_RUNS=6:contiguous:768:256:1 bash tests/top/dense/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/no_close_term tests/cases/overrun/no_close_term.patch \
 		"dsp_overrun 0 at the close of window" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=overrun bash tests/unit/tracker/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/trk_plan_without_room tests/cases/tracker/plan_without_room.patch \

@@ -238,7 +238,9 @@ module chan_tracker #(
 
   logic [8:0]  start_position;
   logic [9:0]  pointer [2];           // {phase, group, bit} of the next position to search
+  logic [9:0]  pointer_next [2];
   logic [1:0]  searched;              // no open position is left in the window's range
+  logic [1:0]  searched_next;
   logic [1:0]  plan_valid;
   logic [9:0]  plan_key [2];          // {phase, position}
   logic [1:0]  found;
@@ -394,8 +396,6 @@ module chan_tracker #(
   // left counts the open bits at or after the pointer in the window's order, and a plan not yet issued is an entry
   // left too. An open or close at E3 changes left only when its bit lies at or after the pointer as the edge
   // leaves it, so an id opened behind the pointer waits for the next window and one closed behind it was visited.
-  logic [9:0]  pointer_next [2];
-  logic        searched_next [2];
   logic [8:0]  write_position;
   logic [9:0]  write_key;
   logic [1:0]  ahead;
@@ -430,14 +430,20 @@ module chan_tracker #(
   end
 
   // PORT HOLD
-  // A spilled report or an indirect read takes its memory's slot before the sweep. While a memory's entries left,
-  // with M and one position in 8 for its group changes and the indirect reads, reach the positions left, rpt_ready
-  // stays low, so that the sweep has every slot of that memory but those of indirect reads.
+  // A spilled report or an indirect read takes its memory's slot before the sweep. rpt_ready stays low while the
+  // sweep may plan and a memory with entries left needs every slot: when its entries left, with M and one position
+  // in 8, reach the positions left, or when fewer than 8 jobs of the open window are queued, less than one round
+  // of the lanes. Indirect reads are not held.
+  logic        sweep_going;
+  logic        queue_short;
   logic [1:0]  port_hold;
 
+  assign sweep_going = sweep_on & (room | ~may_hold | ~window_jobs | window_late);
+  assign queue_short = window_jobs & ~window_late & ~next_window & (queue_count < 8);
+
   for (genvar memory = 0; memory < 2; memory++) begin : g_hold
-    assign port_hold[memory] = sweep_on
-      & ((11'(entries_left[memory]) + 11'(SWEEP_MARGIN) + (positions_left >> 3)) >= positions_left);
+    assign port_hold[memory] = sweep_going & (entries_left[memory] != 10'd0)
+      & (((11'(entries_left[memory]) + 11'(SWEEP_MARGIN) + (positions_left >> 3)) >= positions_left) | queue_short);
   end
 
   // Window of each sweep operation, carried beside the memory pipelines to E3
