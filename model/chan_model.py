@@ -541,10 +541,12 @@ class Sweep:
     A memory whose search has ended makes no plan, so a bit opened after the end waits for the next window.
 
     Report port: ``rpt_ready`` is a register, high in the run's first clock (the tracker's clear has ended). It is
-    low in the clock after a report is accepted, in the clock after
-    an indirect read's request (``read_go``), and in the clock after one in which a memory's port hold holds: the
-    sweep is on and the memory's entries left plus M plus an eighth of the positions left (rounded down) reach the
-    positions left. Reports (op, id, arg) are offered from a clock on, in order, and each is accepted in the first
+    low in the clock after a report is accepted, in the clock after an indirect read's request (``read_go``), and in
+    the clock after one in which a memory's port hold holds. A memory's port hold holds while the sweep may plan
+    (``sweep_going``: the sweep is on and back-pressure allows a plan) and the memory has entries left, when its
+    entries left plus M plus an eighth of the positions left (rounded down) reach the positions left, or when the
+    queue is short (``queue_short``: the swept window yields jobs, is not late and is the open one, and
+    ``queue_count`` is below 8). Reports (op, id, arg) are offered from a clock on, in order, and each is accepted in the first
     clock from then with ``rpt_ready`` high; ``accepted`` records the acceptance clocks and ``ready_low`` the clocks
     with ``rpt_ready`` low. An accepted report enters E0 in its clock, or in the next when the sweep issues on its
     memory in the clock of acceptance (a spill, which takes the next clock's slot); E3 applies it to the entry and
@@ -665,10 +667,20 @@ class Sweep:
             return False, 0, True, (phase << 9) | (next_group << 5), False
         return False, 0, not phase, 1 << 9, bool(phase)
 
-    def _port_hold(self, entries_left, positions_left):
-        """A memory's port hold: the sweep is on and its entries left, with M and one position in 8, reach the
-        positions left."""
-        return self.sweep_on and entries_left + self.margin + (positions_left >> 3) >= positions_left
+    def _sweep_going(self, room, may_hold):
+        """``sweep_going``: the sweep is on and back-pressure lets it plan (``plan_go`` after the tracker's clear)."""
+        return self.sweep_on and (room or not may_hold or not self.window_jobs or self.window_late)
+
+    def _queue_short(self, queue_count, next_window):
+        """``queue_short``: the swept window yields jobs, is not late and is the open one, and fewer than 8 jobs are
+        queued, less than one round of the lanes."""
+        return self.window_jobs and not self.window_late and not next_window and queue_count < 8
+
+    def _port_hold(self, entries_left, positions_left, sweep_going, queue_short):
+        """A memory's port hold: the sweep may plan, the memory has entries left, and either its entries left, with M
+        and one position in 8 (rounded down), reach the positions left or the queue is short."""
+        return (sweep_going and entries_left != 0
+                and (entries_left + self.margin + (positions_left >> 3) >= positions_left or queue_short))
 
     @staticmethod
     def _ahead(write_key, pointer_next):
@@ -767,8 +779,11 @@ class Sweep:
         remaining = sum(entries_left)
         positions_left = (self.first_step - 1 - self.last_pos) % FFT_SIZE
         may_hold = remaining + self.margin <= positions_left
-        port_hold = [self._port_hold(entries_left[memory], positions_left) for memory in (0, 1)]
         plan_go = self.sweep_on and (room or not may_hold or not self.window_jobs or self.window_late)
+        sweep_going = self._sweep_going(room, may_hold)
+        queue_short = self._queue_short(queue_count, next_window)
+        port_hold = [self._port_hold(entries_left[memory], positions_left, sweep_going, queue_short)
+                     for memory in (0, 1)]
         dual = not self.window_jobs or self.window_late or (not may_hold and not room)
 
         valid = self.plan_valid

@@ -1190,7 +1190,8 @@ def sweep_cases():
 
 def trk0_reports_case(windows=5):
     """The 6-lane placement with 496 of its 768 ids in TRK0, and 511 no-change updates of TRK0's ids a window offered
-    every other clock from the first step (size_queue.trk0_reports): blocks 1 to 3 get 760, 764 and 766 starts."""
+    every other clock from the first step (size_queue.trk0_reports). The port hold holds on the positions left and
+    on the short queue, and blocks 1 to 4 get all 768 starts (TRK0_CASE_STARTS)."""
     ids = size_queue.placements(6)["TRK0 less each group's last bit, the rest at TRK1's first bits"]
     case = SweepCase("6 lanes, 496 of 768 ids in TRK0, TRK0 reports every other clock", 6, ids, windows)
     case.reports.update(size_queue.trk0_reports(ids, case.position_clock, windows, 511, -model.SWEEP_LEAD, 2))
@@ -1241,6 +1242,10 @@ def open_after_end_case(windows=6):
     return case
 
 
+# Lane starts of blocks 1 to 4 in trk0_reports_case, on the RTL
+TRK0_CASE_STARTS = 768
+
+
 def test_sweep_matches_the_rtl_job_by_job(sweep_benches, tmp_path):
     binaries, _ = sweep_benches
     lost = late = updates = holds = waited = after_end = 0
@@ -1249,6 +1254,9 @@ def test_sweep_matches_the_rtl_job_by_job(sweep_benches, tmp_path):
         differences, logs, result = compare_sweep(case, binaries[(case.lanes, case.depth, case.margin)], tmp_path)
         assert differences == [], (case.name, differences)
         assert len(logs["S"]) > 0, case.name
+        if case.name == trk0_reports_case().name:
+            starts = [sum(1 for start in logs["S"] if start[3] == block) for block in range(1, case.windows)]
+            assert starts == [TRK0_CASE_STARTS] * (case.windows - 1), (case.name, starts)
         lost += int(result.lost.sum())
         late += len(result.sweep.late_windows)
         updates += len(result.updates)
@@ -1270,8 +1278,29 @@ def test_sweep_matches_the_rtl_job_by_job(sweep_benches, tmp_path):
 class NoPortHoldSweep(model.Sweep):
     """The sweep before the port hold: rpt_ready is low only after an acceptance or a read's request."""
 
-    def _port_hold(self, entries_left, positions_left):
+    def _port_hold(self, entries_left, positions_left, sweep_going, queue_short):
         return False
+
+
+class NoQueueShortSweep(model.Sweep):
+    """The port hold on the positions left alone, without the term of the short queue."""
+
+    def _queue_short(self, queue_count, next_window):
+        return False
+
+
+class HeldWhileRefusedSweep(model.Sweep):
+    """The port hold applies whenever the sweep is on, also while back-pressure refuses every plan."""
+
+    def _sweep_going(self, room, may_hold):
+        return self.sweep_on
+
+
+class HeldWithNoneLeftSweep(model.Sweep):
+    """The port hold applies to a memory with no entries left as well."""
+
+    def _port_hold(self, entries_left, positions_left, sweep_going, queue_short):
+        return sweep_going and (entries_left + self.margin + (positions_left >> 3) >= positions_left or queue_short)
 
 
 class EveryWriteSweep(model.Sweep):
@@ -1297,9 +1326,12 @@ def sweep_dispatch(sweep_class):
     (NoPortHoldSweep, "900 ids (512 even)"),
     (EveryWriteSweep, "900 ids (512 even)"),
     (PlanAfterEndSweep, "opened after TRK1's search ends"),
+    (NoQueueShortSweep, "consecutive steps"),
+    (HeldWhileRefusedSweep, "Q = 12, M = 0"),
+    (HeldWithNoneLeftSweep, "sparse tail"),
 ])
-def test_sweep_comparison_fails_on_a_model_without_a_rule_of_the_entries_left(sweep_benches, tmp_path, sweep_class,
-                                                                              case_name):
+def test_sweep_comparison_fails_on_a_model_without_a_rule_of_the_entries_left_or_the_port_hold(
+        sweep_benches, tmp_path, sweep_class, case_name):
     binaries, _ = sweep_benches
     case = [case for case in sweep_cases() if case_name in case.name][0]
     binary = binaries[(case.lanes, case.depth, case.margin)]
@@ -1529,8 +1561,9 @@ def test_reports_that_take_the_sweep_slots_lose_jobs_only_past_the_margin():
 
 def test_trk0_reports_at_the_highest_rate_wait_for_the_port_hold():
     """7 lanes, 896 ids with 512 even ones, and 511 no-change updates of even ids a window, every other clock from
-    the first step: TRK0's port hold keeps the reports off the sweep's last slots and every block is served. The same
-    reports without the port hold miss jobs."""
+    the first step: the port hold keeps the reports off the sweep's last slots, and off its slots in the clocks after
+    the flush while fewer than 8 jobs are queued, and every block is served. The same reports without the port hold miss
+    jobs."""
     ids = size_queue.trk0_heavy_sets(7)["random, 512 even"]
     summary = size_queue.stall_run(ids, 7, 511, -model.SWEEP_LEAD, 2, kind="reports")
     assert summary.served() and summary.port_holds > 0 and summary.report_wait > 0
@@ -1539,20 +1572,23 @@ def test_trk0_reports_at_the_highest_rate_wait_for_the_port_hold():
     assert not unheld.served()
 
 
-TRK0_REPORT_MISS = ("RTL of d4b80b9 and its model: under 511 TRK0 reports a window, 640 ids with the 512 even ones get "
-                    "613 starts a block at 5 lanes, and the placement with 496 TRK0 ids of 768 gets 760, 764 and 766 "
-                    "at 6 lanes (size_queue.py, TRK0 reports at the highest rate)")
-
-
-TRK0_REPORT_MISSED = pytest.mark.xfail(strict=True, reason=TRK0_REPORT_MISS)
-
-
-@pytest.mark.parametrize("lanes", [2, 3, 4, pytest.param(5, marks=TRK0_REPORT_MISSED),
-                                   pytest.param(6, marks=TRK0_REPORT_MISSED), 7])
+@pytest.mark.parametrize("lanes", [2, 3, 4, 5, 6, 7])
 def test_sets_with_most_ids_in_trk0_are_served_under_trk0_reports_at_the_highest_rate(lanes):
     missed = {name: size_queue.stall_run(ids, lanes, 511, -model.SWEEP_LEAD, 2, kind="reports").missed
               for name, ids in size_queue.trk0_heavy_sets(lanes).items()}
     assert not any(missed.values()), missed
+
+
+@pytest.mark.parametrize("lanes", [5, 6])
+def test_trk0_reports_at_5_and_6_lanes_need_the_hold_on_a_short_queue(lanes):
+    """Without queue_short the port hold holds only on the positions left: the placement with 496 TRK0 ids misses jobs
+    at 5 and 6 lanes under TRK0 reports at the highest rate, where the hold of the RTL serves every block."""
+    ids = size_queue.placements(lanes)["TRK0 less each group's last bit, the rest at TRK1's first bits"]
+    held = size_queue.stall_run(ids, lanes, 511, -model.SWEEP_LEAD, 2, kind="reports")
+    assert held.served()
+    unheld = size_queue.stall_run(ids, lanes, 511, -model.SWEEP_LEAD, 2, kind="reports",
+                                  dispatch=sweep_dispatch(NoQueueShortSweep))
+    assert unheld.missed > 0, unheld.missed
 
 
 def step_ids(first, count, window):
