@@ -246,6 +246,12 @@ bad-copies: $(MACRO_LIBS)
 	$(EXPECT_FAIL) $(BUILD)/bad/trk_port_hold_ignored tests/cases/tracker/port_hold_ignored.patch \
 		"rpt_ready high in the clock after a port hold" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=idle_all bash tests/unit/tracker/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/trk_port_hold_quarter tests/cases/tracker/port_hold_quarter.patch \
+		"rpt_ready low with no report, no read and no port hold" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=hold bash tests/unit/tracker/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/trk_port_hold_no_short_queue tests/cases/tracker/port_hold_no_short_queue.patch \
+		"rpt_ready high in the clock after a port hold" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=idle_all bash tests/unit/tracker/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/trk_port_hold_while_refused tests/cases/tracker/port_hold_while_refused.patch \
+		"rpt_ready low with no report, no read and no port hold" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=late bash tests/unit/tracker/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/trk_port_hold_none_left tests/cases/tracker/port_hold_none_left.patch \
 		"rpt_ready low with no report, no read and no port hold" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=idle_all bash tests/unit/tracker/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/lane_gate_en tests/cases/mutants/lane_gate_en.patch \
 		"lane 2 holds nothing, and its clock ran" env LANES_QUICK=1 LANES_RTL=@RTL@ LANES_BUILD=@BUILD@ bash tests/unit/lanes/run.sh

@@ -27,7 +27,7 @@ if [ -z "${SIM_COMMAND:-}" ]; then
       log="$BUILD/${name}_seed$seed.log"
       "$BUILD/obj/tb_tracker" +test="$name" +seed="$seed" > "$log" 2>&1 || true
       echo "$name seed $seed: $(grep -E "^(reports|FIGURE|BENCH)" "$log" | tr '\n' ' ')"
-      grep -m 3 -E "^ERROR|Assertion failed|%Error" "$log" || true
+      grep -m 30 -E "^ERROR|Assertion failed|%Error" "$log" || true
       grep -qx "BENCH PASS" "$log" || failed=1
       ! grep -q -E "BENCH FAIL|Assertion failed|%Error" "$log" || failed=1
     done
@@ -39,7 +39,7 @@ else
       (cd "$BUILD" && $SIM_COMMAND -f "$BUILD/files.f" --top tb_tracker +test="$name" +seed="$seed") \
         > "$log" 2>&1 || failed=1
       echo "$name seed $seed: $(grep -E "^(reports|FIGURE|BENCH)" "$log" | tr '\n' ' ')"
-      grep -m 3 -E "^ERROR|Assertion failed|%Error" "$log" || true
+      grep -m 30 -E "^ERROR|Assertion failed|%Error" "$log" || true
       grep -qx "BENCH PASS" "$log" || failed=1
       ! grep -q -E "BENCH FAIL|Assertion failed|%Error" "$log" || failed=1
     done

@@ -319,12 +319,25 @@ module tb_tracker;
   // ENTRIES LEFT AND PORT HOLD
   // The bench's count of a memory's entries left: the bits of u_tracker.open_bits whose key {position < the
   // window's first position, position} is at or after the pointer, none once the memory's search has ended, and
-  // the plan register. The port hold of a clock lowers rpt_ready in the next.
+  // the plan register. A memory's port hold holds while the sweep may plan and the memory has entries left, when
+  // they reach the positions left with M and an eighth of them, or while fewer than 8 jobs of the open window are
+  // queued; it lowers rpt_ready in the next clock. The bench takes the sweep's state from u_tracker (sweep_on,
+  // window_jobs, window_late, window_count[0], plan_valid and sweep_valid_line) and queue_count, preload_room and
+  // open_parity from what the tracker sees in the clock, and makes the room, the hold and the short queue itself.
   int          ref_left [2];
   int          ref_entries_left [2];
   logic [1:0]  ref_hold = 2'b00;
   logic [1:0]  hold_previous = 2'b00;
   int          ref_positions_left = 0;
+  int          ref_in_flight = 0;
+  int          ref_to_queue = 0;
+  logic        ref_next_window = 1'b0;
+  logic        ref_room = 1'b0;
+  logic        ref_may_hold = 1'b0;
+  logic        ref_going = 1'b0;
+  logic        ref_short = 1'b0;
+  int          short_hold_clocks = 0;      // clocks with a port hold on the short queue alone
+  int          refused_band_clocks = 0;    // clocks in which only the plans' refusal keeps the port open
   int          hold_low_clocks = 0;
   longint      left_checks = 0;
   int          left_errors = 0;            // the first 4 are printed, so that other errors still show
@@ -539,9 +552,12 @@ module tb_tracker;
   // one job a clock. At the flush the open window's jobs die, the preload registers move to the
   // lanes and the next window becomes the open one. It gives the tracker its count, free preload
   // registers and open parity as registers.
-  // model_free: every job is taken at once and the tracker always sees an empty queue.
+  // model_free: every job is taken at once and the tracker always sees FREE_COUNT jobs queued.
   // model_stall: the lanes start nothing, so the queue fills.
   // model_zero_window: in the sweep of this window the tracker sees no room, and its jobs are dropped.
+  // FREE_COUNT leaves room for every plan and is not a short queue, so that the port hold holds only on the
+  // positions left and reports meet the sweep's reads
+  localparam int FREE_COUNT = 8;
   logic   model_free = 1'b0;
   logic   model_stall = 1'b0;
   int     model_zero_window = -1;
@@ -635,7 +651,7 @@ module tb_tracker;
 
     // Registered outputs for the next clock
     if (model_free) begin
-      model_next_count = 0;
+      model_next_count = FREE_COUNT;
       model_next_room = N_LANES;
     end else if (model_zero_at(cyc + 1)) begin
       model_next_count = QUEUE_DEPTH;
@@ -1331,13 +1347,11 @@ module tb_tracker;
       hist_sweep[(cyc + 1) % HISTORY] = 2'b00;
       hist_sweep_window[(cyc + 1) % HISTORY] = -1;
 
-      // Entries left of this clock by the bench's count, against u_tracker.left, and the port hold
+      // Entries left of this clock by the bench's count, against u_tracker.left
       ref_positions_left = (FIRST_STEP_POS - 1 - hist_last_pos[cyc % HISTORY] + 1024) % 1024;
       for (memory = 0; memory < 2; memory++) begin
         ref_left[memory] = u_tracker.searched[memory] ? 0 : open_bits_ahead(memory);
         ref_entries_left[memory] = ref_left[memory] + int'(u_tracker.plan_valid[memory]);
-        ref_hold[memory] = u_tracker.sweep_on
-          && (ref_entries_left[memory] + SWEEP_MARGIN + (ref_positions_left >> 3) >= ref_positions_left);
         if (trk_ready && u_tracker.sweep_on) begin
           left_checks++;
           if (int'(u_tracker.left[memory]) != ref_left[memory]) begin
@@ -1350,6 +1364,34 @@ module tb_tracker;
         end
       end
       hist_left[cyc % HISTORY] = ref_entries_left[0] + ref_entries_left[1];
+
+      // Room, short queue and port hold of this clock
+      ref_in_flight = int'(u_tracker.plan_valid[0]) + int'(u_tracker.plan_valid[1]);
+      for (int stage = 0; stage < 4; stage++)
+        ref_in_flight += int'(u_tracker.sweep_valid_line[0][stage]) + int'(u_tracker.sweep_valid_line[1][stage]);
+      ref_next_window = u_tracker.window_count[0] != hist_parity[cyc % HISTORY];
+      if (ref_next_window && ref_in_flight < hist_room[cyc % HISTORY])
+        ref_to_queue = 0;
+      else if (ref_next_window)
+        ref_to_queue = ref_in_flight + 1 - hist_room[cyc % HISTORY];
+      else
+        ref_to_queue = ref_in_flight + 1;
+      ref_room = hist_count[cyc % HISTORY] + ref_to_queue <= QUEUE_DEPTH;
+      ref_may_hold = hist_left[cyc % HISTORY] + SWEEP_MARGIN <= ref_positions_left;
+      ref_going = u_tracker.sweep_on
+        && (ref_room || !ref_may_hold || !u_tracker.window_jobs || u_tracker.window_late);
+      ref_short = u_tracker.window_jobs && !u_tracker.window_late && !ref_next_window
+        && hist_count[cyc % HISTORY] < 8;
+      for (memory = 0; memory < 2; memory++) begin
+        logic positions_hold;
+        positions_hold = ref_entries_left[memory] + SWEEP_MARGIN + (ref_positions_left >> 3) >= ref_positions_left;
+        ref_hold[memory] = ref_going && ref_entries_left[memory] != 0 && (positions_hold || ref_short);
+        if (trk_ready && ref_hold[memory] && !positions_hold)
+          short_hold_clocks++;
+        if (trk_ready && u_tracker.sweep_on && !ref_going && ref_entries_left[memory] != 0
+            && (positions_hold || ref_short))
+          refused_band_clocks++;
+      end
 
       // E0 at edge t
       for (memory = 0; memory < 2; memory++) begin
@@ -1614,8 +1656,8 @@ module tb_tracker;
 
   // TESTS
   // R2, R3: every id open, reports at every distance from -4 to +4 clocks of the sweep's read of the
-  // same id. The queue model takes every job, so the sweep visits one open entry a clock and the
-  // reports can be aimed. With every id open the two memories alternate; with a quarter of the
+  // same id. The queue model takes every job and shows 8 queued, so the sweep visits one open entry
+  // a clock and the reports can be aimed. With every id open the two memories alternate; with a quarter of the
   // ids closed one memory also issues in consecutive clocks, which gives the even E0 distances.
   task automatic test_hazards();
     use_model = 1'b1;
@@ -2004,9 +2046,9 @@ module tb_tracker;
     end
     reset_and_clear();
     run_test();
-    $display("reports %0d, reads %0d, longest read %0d clocks, rpt_ready low for a read %0d clocks, rpt_ready low for a port hold %0d clocks, left checked %0d times, jobs %0d, lost %0d, found the queue full %0d, overruns %0d",
-             accepted_reports, read_count, max_read_clocks, max_read_low, hold_low_clocks, left_checks, jobs_seen,
-             lost_seen, drops_seen, overruns);
+    $display("reports %0d, reads %0d, longest read %0d clocks, rpt_ready low for a read %0d clocks, rpt_ready low for a port hold %0d clocks (%0d memory clocks on the short queue alone, %0d not held while the plans were refused), left checked %0d times, jobs %0d, lost %0d, found the queue full %0d, overruns %0d",
+             accepted_reports, read_count, max_read_clocks, max_read_low, hold_low_clocks, short_hold_clocks,
+             refused_band_clocks, left_checks, jobs_seen, lost_seen, drops_seen, overruns);
     $display("FIGURE report_latency %0d", max_report_latency);
     if (max_report_latency > REPORT_BOUND)
       fail($sformatf("report latency %0d clocks, over the bound of %0d", max_report_latency, REPORT_BOUND));
