@@ -844,7 +844,7 @@ eco3/2  testbench runs                  ``tb/gibsons_chan_tb.sv``, ``design.json
 ======  ==================  ==========  ========================================================
 
 Patch 2 leaves the RTL of ``chan_dispatch`` as it is, but its netlist changes.
-Nothing in the base reads ``dsp_overrun``, so synthesis removes its logic from the base's netlist, and the ECO revision builds it.
+Nothing in the base reads ``dsp_overrun``, but synthesis builds ``chan_dispatch`` with the ports of its RTL (Tools, Synthesis), so the base's netlist keeps it and the lost-job flops ``u_tracker.sweep_lost_line[0]`` to ``[3]`` that feed it, and ECO 2 connects it to OVRN.
 
 Hysteresis margin
 ~~~~~~~~~~~~~~~~~

@@ -17,8 +17,8 @@ gds = "build/eco/finish/final.gds"
 [frozen]
 start = "$eco_start"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-except = ["u_regs.hyst_margin*", "u_tracker.g_memory*.u_update.margin*", "u_regs.overrun*", "u_dispatch.dsp_overrun*", "u_tracker.sweep_lost_line*"]
-reason = "the ECO flops are new sinks of the clock tree: each joins an existing leaf net of clk_core, and no tree cell is added, moved or resized; u_tracker.sweep_lost_line[0] to [3] carry only job_lost into u_dispatch.dsp_overrun, which the base reads nowhere, so the base's synthesis removes them with it and ECO 2 builds them again (build/eco/reports/6_eco2_diff.rpt); placement is not kept, since each ECO removes the cells of the old cones and its repair resizes and moves cells on the changed paths (build/eco/reports/6_eco1_cells.rpt, 6_eco2_cells.rpt)"
+except = ["u_regs.hyst_margin*", "u_tracker.g_memory*.u_update.margin*", "u_regs.overrun*"]
+reason = "the ECO flops are new sinks of the clock tree: each joins an existing leaf net of clk_core, and no tree cell is added, moved or resized; placement is not kept, since each ECO removes the cells of the old cones and its repair resizes and moves cells on the changed paths (build/eco/reports/6_eco1_cells.rpt, 6_eco2_cells.rpt)"
 
 [[mode]]
 name = "func"
