@@ -230,7 +230,8 @@ Traffic ``churn`` closes an open id at least 60 positions of its memory (120 ste
 Traffic ``close`` closes 900 ids in a random order from feed block 5, each at least 16 positions from the pointer.
 Reads ``sparse`` come every 1,000 to 4,000 clocks and ``b2b`` back to back, with TRK_ID on an even open id.
 Each run takes 12 windows, the bench's default, except the one that reaches the sweep's check on a second pending start, which needs 34.
-The figures below are those of ``tests/top/dense/run.sh`` on the base at commit 674bbf2, and the ECO revision and the third revision give the same beats in every run.
+The figures below are those of ``tests/top/dense/run.sh`` on the base at commit 674bbf2, the RTL before the entries left and the port hold, and the ECO revision and the third revision give the same beats in every run.
+On the present RTL (commit f87acca) all 42 runs pass on the base, every block with its due beats, and the longest stretch of ``rpt_ready`` low is 23 clocks with 128 x N_LANES ids and 188 clocks with 644 ids at 4 lanes.
 
 .. list-table::
    :header-rows: 1
@@ -572,8 +573,8 @@ Bench and mutants:
 * The register port reset bench (``tests/top/cfgtake``) reads ``u_cfg`` and ``u_regs`` signals, so it too runs only in ``make top-tests``. It raises each request with the port idle, so a request in flight when ``rst_cfg_n`` falls is left to the unit bench and to the locked bench's ``resets`` and ``cfgreset`` runs.
 * A zero-delay run has no metastability and no skew of a reset tree. That ``rst_n`` falling at a ``clk_cfg`` edge takes a request whole or not at all rests on the structure of ``chan_cfg`` (Specification, Register port), read and not simulated. The unit test ``reset_arrival`` forces the mixes of a reset that reaches the flops of ``chan_regs`` at different times, and does not run on a netlist.
 * With the sweep of open entries the ECO revision and the third revision drop the same jobs in six of the seven patterns (none in five, 6 in ``held10``), so only ``held8`` tells the two rules apart. ``make dispatch-before`` asks that no pattern drop fewer jobs on the ECO revision and that the total be more (8 jobs against 6).
-* Reports at the highest rate to the memory that holds all open ids take every other slot of that memory, so its sweep visits one entry every other clock and overruns the window; a late sweep then delays the next one (Design review, Sweep of open entries, W1). With 512 even ids open at 6 lanes and such updates, blocks give 511 and 510 beats of 512 with a TRK_ENTRY read every 4,000 clocks, fewer with back-to-back reads, and the assertion on a second pending start fails (Dense bench). The RTL is left as it is in this release.
-* The sweep's count of entries left counts an id opened behind its pointer until the window ends, so under close and open churn at the highest report rate near 900 open ids the sweep issues on both memories early and loses jobs that the lanes could have started (W1's section, W2).
+* Indirect reads are not held by the port hold, so TRK_ENTRY keeps its access time. Back to back, in a sweep that runs free under overload, they can end it after the next window's first step: at 2 lanes with 512 even ids and no reports one clock late in 11 of 15 blocks with no visit lost, and with opens, closes and updates at the highest rate and ``out_ready`` low for 600 clocks of each window late in every window, each late visit a lost job (Design review, Entries left and the port hold, V5).
+* The port hold takes report slots from the demodulators under overload for as long as the sweep runs free, up to hundreds of clocks (Interface, Reports).
 * The dense bench reads ``sweep_on``, ``start_position``, ``pointer`` and ``searched`` inside ``u_tracker`` to place each report against the sweep, so it runs on the RTL and not on a netlist. It sees lane starts only through beats, so a job lost before its id's close in the same window counts as canceled.
 * The tracker unit bench emulates the lanes and the output FIFO, so its S5 run checks dispatch against that model and not against the RTL of the lanes and ``chan_out``.
 * The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (Design review, Engineering changes, E1 and E4).
