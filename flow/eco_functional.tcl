@@ -1164,6 +1164,11 @@ for {set round 2} {$round <= 6} {incr round} {
     if {[worst_slack -max -corner ss] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -sequence size -skip_size_down -skip_last_gasp
     }
+    # A changed path that sizing leaves failing may also swap pins and take buffers on the changed nets alone: on
+    # the base of commit 54131b7 ECO 1's update path kept -0.208 ns at ss through its last two rounds of sizing.
+    if {[worst_slack -max -corner ss] < 0} {
+        repair_timing -setup -setup_margin 0 -sequence "size swap buffer" -skip_size_down -skip_last_gasp
+    }
     if {[worst_slack -min -corner ff] < 0} {
         repair_timing -hold -hold_margin 0 -hold_missed_only
     }
