@@ -227,6 +227,8 @@ bad-copies: $(MACRO_LIBS)
 		"acknowledge synchronizer not cleared as both resets are asserted" env RTL_DIR=@RTL@ BUILD_DIR=@BUILD@ FOUR_STATE=0 SEEDS="1 2" bash tests/unit/cfg/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/open_bit_write tests/cases/mutants/open_bit_write.patch \
 		"Assertion failed in tb_dense.dut.u_tracker" env DENSE_RTL=@RTL@ DENSE_BUILD=@BUILD@ DENSE_RUNS=6:contiguous:768:256:1 bash tests/top/dense/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/open_bit_group_write tests/cases/mutants/open_bit_group_write.patch \
+		"Assertion failed in tb_dense.dut.u_tracker" env DENSE_RTL=@RTL@ DENSE_BUILD=@BUILD@ DENSE_RUNS=7:contiguous:1024:0:1:close:none:12:5 bash tests/top/dense/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/no_close_term tests/cases/overrun/no_close_term.patch \
 		"dsp_overrun 0 at the close of window" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=overrun bash tests/unit/tracker/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/trk_plan_without_room tests/cases/tracker/plan_without_room.patch \
