@@ -944,6 +944,32 @@ proc hold_other_nets {hold} {
     }
 }
 
+# Old cells on the data paths of the worst failing setup paths at ss, released from the hold: the path's pins after
+# its launch register's output, up to its capture register
+proc release_failing_path_cells {} {
+    global block held_before
+    set released 0
+    foreach path_end [find_timing_paths -path_delay max -corner ss -slack_max 0.0 -group_path_count 50 -endpoint_path_count 4] {
+        set pins [[$path_end path] pins]
+        set collecting 0
+        foreach pin [lrange $pins 0 end-1] {
+            set name [get_full_name $pin]
+            if {$collecting} {
+                set inst [$block findInst [get_full_name [$pin instance]]]
+                if {$inst ne "NULL" && [$inst isDoNotTouch] && ![dict exists $held_before [$inst getName]] \
+                        && ![[$inst getMaster] isBlock]} {
+                    $inst setDoNotTouch 0
+                    incr released
+                }
+            }
+            if {[regexp {/Q(_N)?$} $name]} {
+                set collecting 1
+            }
+        }
+    }
+    return $released
+}
+
 # NEW DRIVERS SIZED FOR THEIR WIRES
 # A new gate comes with the size that synthesis chose without its wire. Where the worst slew on its net is over
 # the threshold, it takes the next size of its kind, up to three sizes, before repair buffers the net: each size
@@ -1164,10 +1190,17 @@ for {set round 2} {$round <= 6} {incr round} {
     if {[worst_slack -max -corner ss] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -sequence size -skip_size_down -skip_last_gasp
     }
-    # A changed path that sizing leaves failing may also swap pins and take buffers on the changed nets alone: on
-    # the base of commit 54131b7 ECO 1's update path kept -0.208 ns at ss through its last two rounds of sizing.
+    # A changed path that sizing leaves failing may also swap pins and take buffers on the changed nets, and its old
+    # cells may be sized: on the base of commit 54131b7 ECO 1's update path kept -0.208 ns at ss through its last
+    # two rounds, with 1.2 ns of it in the old full adders before the new compare. A sized old cell that legalization
+    # moves counts against the step's limit.
     if {[worst_slack -max -corner ss] < 0} {
         repair_timing -setup -setup_margin 0 -sequence "size swap buffer" -skip_size_down -skip_last_gasp
+    }
+    if {[worst_slack -max -corner ss] < 0} {
+        set released [release_failing_path_cells]
+        puts "round $round: old cells of failing paths released for sizing: $released"
+        repair_timing -setup -setup_margin 0 -sequence size -skip_size_down -skip_last_gasp
     }
     if {[worst_slack -min -corner ff] < 0} {
         repair_timing -hold -hold_margin 0 -hold_missed_only
