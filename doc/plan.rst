@@ -778,6 +778,8 @@ The third revision changes the ECO revision's routed database (``build/eco/route
   The joins are a way to a small patch, not a proof (Verification, Equivalence proofs).
 * Step 6_eco3 splices before it diffs, since ``scripts/eco_diff.py`` alone rebuilds the queue's read multiplexer and the input logic of all next-job registers, 1,124 cells at 52 slots (Runs, ECO 3: work-conserving dispatch).
   ``scripts/eco_splice.py`` finds the old nets of the queue head, the head match, the loads and each ``next_valid`` flop's D by their function on 32,768 random vectors, in either polarity (``eco/eco3/splice_roles.py``), synthesizes ``eco/eco3/fill_splice.sv`` with those polarities for a 3.0 ns budget (the late inputs 0.5 ns), and moves the old pins to it.
+  Where no net carries the head match, only its matches with ``upd_open`` and with its complement, the module compares the head id with the report itself (``MATCH_FORM``) and drives those two nets.
+  The old gates left without loads in the fan-in of the replaced nets go with the old cones.
   ``scripts/eco_diff.py`` then builds what still differs, with gate joins (``u_regs.rdata_hold[8]``, ID 0x03).
 * ``flow/eco_functional.tcl`` creates the new cells and registers, rewires the changed registers and removes the old cells left without loads.
   A new flop's clock, reset and scan-enable pins join the nearest copy of their net behind its buffers that already feeds the same pin of other flops, so they join existing leaves, never a trunk net that feeds clock gates, and no tree cell is added.

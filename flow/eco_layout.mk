@@ -58,7 +58,9 @@ ECO_JOIN_6_eco2 = leaves
 # polarity, and a head bit that no net carries by the gate that forms it from its parts. The head id's compare with
 # the report stays on the old nets, so the stuck job's path does not run through it; the module drives every net of
 # the compare's result that the roles file finds, and the roles file stops where another cell reads the compare's
-# terms. The id and base selects are placed as module instances of their own at their next-job registers.
+# terms. Where no net carries the head match, only its matches with upd_open and with ~upd_open, the module compares
+# the head id with the report itself, drives those two nets, and the compare's old gates go with the old cones. The id
+# and base selects are placed as module instances of their own at their next-job registers.
 # eco_diff.py then builds what the splice leaves different, joining gates. Its random vectors rarely meet a head id
 # equal to the report's, so they cannot show the compare's nets right; the equivalence proof (equiv-final) does.
 ECO_JOIN_6_eco3 = gates

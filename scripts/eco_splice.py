@@ -236,14 +236,17 @@ if subprocess.run(command).returncode != 0:
 delta_ports, delta_instances, delta_drivers, delta_loads = ns.parse(netlist)
 
 # PORT BITS TO OLD NETS
-# An output that the roles file names unused has no old net to drive in this netlist, and its cone is not spliced
+# An output that the roles file names unused has no old net to drive in this netlist, and its cone is not spliced.
+# An input that it names unused has no old net to read, and no cell of the module may read it.
 unused = set(found.get("unused", []))
 for port in list(inputs) + list(replace) + list(pins) + list(unused):
     if port not in delta_ports:
         sys.exit(f"the roles file names {port}, which is no port bit of {args.top}")
 for port, kind in delta_ports.items():
-    if kind == "input" and port not in inputs:
+    if kind == "input" and port not in inputs and port not in unused:
         sys.exit(f"input {port} of {args.top} has no old net")
+    if kind == "input" and port in unused and port in inputs:
+        sys.exit(f"input {port} of {args.top} is named unused and has an old net")
     if kind == "output" and port not in replace and port not in pins and port not in unused:
         sys.exit(f"output {port} of {args.top} takes no loads")
     if port in unused and (port in replace or port in pins):
@@ -305,6 +308,8 @@ def reference(net):
         if driver is None:
             return ["port", old], old
         return ["old", driver[0], driver[1], old], old
+    if net in unused and delta_ports.get(net) == "input":
+        sys.exit(f"{args.top}: input {net}, named unused, reaches a cell")
     if net in ("1'b0", "1'b1", "1'h0", "1'h1"):
         sys.exit(f"{args.top}: a constant net reaches a cell; tie cells are not spliced")
     if net not in net_names:
@@ -344,6 +349,34 @@ dead_roots = sorted(drivers[net][0] for net in replaced_roots if net not in read
 new_connections = {name: dict(connections) for name, (master, connections) in instances.items()}
 for inst, pin, new_name in moves:
     new_connections[inst][pin] = new_name
+
+# Old gates in the fan-in of those drivers whose outputs then feed only cells that go, back to the first cell with
+# another load: the layout script removes them with the drivers
+spliced_loads = {}
+for name, (master, _) in instances.items():
+    for pin, net in new_connections[name].items():
+        if ns.direction_of(master, pin) == "input":
+            spliced_loads.setdefault(net, set()).add(name)
+for name, master, cell_pins, _ in new_cells:
+    for pin, _, spliced in cell_pins:
+        if ns.direction_of(master, pin) == "input":
+            spliced_loads.setdefault(spliced, set()).add(name)
+dead_cells = set(dead_roots)
+stack = [net for inst in dead_roots for pin, net in instances[inst][1].items()
+         if ns.direction_of(instances[inst][0], pin) == "input"]
+while stack:
+    driver = drivers.get(stack.pop())
+    if driver is None or driver[0] in dead_cells:
+        continue
+    master, connections = instances[driver[0]]
+    if ns.cells[master]["sequential"] or any(function is None for function in ns.cells[master]["outputs"].values()):
+        continue
+    outputs = [net for pin, net in connections.items() if ns.direction_of(master, pin) == "output"]
+    if any(net in ports or spliced_loads.get(net, set()) - dead_cells for net in outputs):
+        continue
+    dead_cells.add(driver[0])
+    stack.extend(net for pin, net in connections.items() if ns.direction_of(master, pin) == "input")
+dead_fanin = sorted(dead_cells - set(dead_roots))
 for inst in dead_roots:
     for pin in list(new_connections[inst]):
         if ns.direction_of(instances[inst][0], pin) == "output":
@@ -409,7 +442,7 @@ with open(args.changes, "w") as out:
             out.write(" ".join(tcl(w) for w in ["pin", name, pin, ref]) + "\n")
     for inst, pin, new_name in moves:
         out.write(" ".join(tcl(w) for w in ["rewire", inst, pin, ["new", new_name]]) + "\n")
-    for inst in dead_roots:
+    for inst in dead_roots + dead_fanin:
         out.write(" ".join(tcl(w) for w in ["old_cone", inst]) + "\n")
 
 with open(args.roots, "w") as out:
@@ -431,7 +464,7 @@ with open(args.report, "w") as report:
     report.write("old pins driven by the module:\n")
     for port in sorted(pins):
         report.write(f"  {port:24s} {' '.join(f'{i}/{p}' for i, p in pins[port])}\n")
-    report.write("outputs unused: " + (", ".join(sorted(unused)) or "none") + "\n")
+    report.write("ports unused: " + (", ".join(sorted(unused)) or "none") + "\n")
     report.write(f"\nnew cells: {len(new_cells)}\n")
     by_master = {}
     by_unit = {}
@@ -445,4 +478,7 @@ with open(args.report, "w") as report:
         report.write(f"  {count:4d} {unit}\n")
     report.write(f"old pins moved: {len(moves)}\n")
     report.write(f"old drivers left without loads: {len(dead_roots)}\n")
+    report.write(f"old gates in their fan-in left without loads: {len(dead_fanin)}\n")
+    for inst in dead_fanin:
+        report.write(f"  {inst} ({instances[inst][0]})\n")
 print(open(args.report).read(), end="")

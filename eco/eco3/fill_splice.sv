@@ -2,6 +2,7 @@
 module eco3_fill #(
   parameter logic        LOAD_NEG = 1'b0,  // old load net holds ~load
   parameter logic [5:0]  FILL_NEG = '0,  // old net of lane l's load holds its complement
+  parameter logic        MATCH_FORM = 1'b0,  // no old net holds the head match: formed from head_id and upd_id
   parameter logic        MATCH_NEG = 1'b0,  // old head match net holds its complement
   parameter logic        MATCH_OPEN_NEG = 1'b0,
   parameter logic        MATCH_CLOSE_NEG = 1'b0,
@@ -27,7 +28,7 @@ module eco3_fill #(
   input  logic [4:0]  current_count,  // open window's jobs in the queue
   input  logic        current_parity,
   input  logic        load_old,  // load of the ECO revision, polarity LOAD_NEG
-  input  logic        head_match_old,  // report matches the queue head, polarity MATCH_NEG
+  input  logic        head_match_old,  // report matches the queue head, polarity MATCH_NEG; unread with MATCH_FORM
   input  logic        upd_valid_old,
   input  logic        upd_open_old,
   input  logic [9:0]  upd_id,
@@ -41,7 +42,7 @@ module eco3_fill #(
   output logic [9:0]  fill_id,  // polarity of the old nets that they drive
   output logic [9:0]  fill_base,
   output logic        fill_parity,
-  output logic        fill_match,  // report matches the filling job, polarity MATCH_NEG
+  output logic        fill_match,  // report matches the filling job, polarity MATCH_NEG; unused with MATCH_FORM
   output logic        match_open,  // fill_match & upd_open, polarity MATCH_OPEN_NEG
   output logic        match_close,  // fill_match & ~upd_open, polarity MATCH_CLOSE_NEG
   output logic [5:0]  next_valid_d_new
@@ -69,6 +70,7 @@ module eco3_fill #(
   logic [9:0] queue_base;
   logic       queue_parity;
   logic       stuck_match;
+  logic       head_match;
   logic       match;
   logic       open;
 
@@ -135,7 +137,10 @@ module eco3_fill #(
   assign fill_id = (queue_empty ? stuck_id : queue_id) ^ ID_OUT_NEG;
   assign fill_base = (queue_empty ? stuck_base : queue_base) ^ BASE_OUT_NEG;
   assign fill_parity = (queue_empty ? current_parity : queue_parity) ^ PARITY_OUT_NEG;
-  assign match = move ? stuck_match : (head_match_old ^ MATCH_NEG);
+  // With MATCH_FORM the module compares the queue head's id with the report, as no old net holds the head match.
+  assign head_match = MATCH_FORM ? ((upd_valid_old ^ UPD_VALID_NEG) & ((upd_id ^ UPD_ID_NEG) == queue_id))
+                                 : (head_match_old ^ MATCH_NEG);
+  assign match = move ? stuck_match : head_match;
   assign open = upd_open_old ^ UPD_OPEN_NEG;
   assign fill_match = match ^ MATCH_NEG;
   assign match_open = (match & open) ^ MATCH_OPEN_NEG;

@@ -111,21 +111,33 @@ def find(ctx):
         upd_neg |= int(inverted) << bit
     params["UPD_ID_NEG"] = f"10'd{upd_neg}"
 
-    # The match of the filling job with the report. The module reads the old head match and drives its loads with
-    # the filling job's match; the compare of the queue head with the report stays on the old nets. Synthesis also
-    # forms the match with upd_open, or with its complement, from the compare's terms on its own (in the ECO
-    # revision's netlist one such net of the match with upd_open selects some next_base registers): each net of
-    # that kind that does not read the head match takes the module's match_open or match_close.
-    net, inverted = ctx.root(head_match, in_queue, "head_match")
-    inputs["head_match_old"] = net
-    replace["fill_match"] = net
-    params["MATCH_NEG"] = f"1'b{int(inverted)}"
-    match_driver = ctx.drivers[net][0]
-    covered = ctx.cone(net)
+    # The match of the filling job with the report. Where a net carries the head match, the module reads it and
+    # drives its loads with the filling job's match, and the compare of the queue head with the report stays on the
+    # old nets. Synthesis also forms the match with upd_open, or with its complement, from the compare's terms on its
+    # own (in the ECO revision's netlist one such net of the match with upd_open selects some next_base registers):
+    # each net of that kind that does not read the head match takes the module's match_open or match_close. Where
+    # no net carries the head match (the match formed only with upd_open and with its complement, from terms that
+    # they share), the module forms it from the queue head's id and the report (MATCH_FORM), and those two nets
+    # take match_open and match_close.
+    roots, _ = ctx.roots(head_match, in_queue)
+    form = not roots
+    params["MATCH_FORM"] = f"1'b{int(form)}"
     unused = []
+    covered = set()
+    match_driver = None
+    if form:
+        unused += ["head_match_old", "fill_match"]
+        params["MATCH_NEG"] = "1'b0"
+    else:
+        net, inverted = ctx.root(head_match, in_queue, "head_match")
+        inputs["head_match_old"] = net
+        replace["fill_match"] = net
+        params["MATCH_NEG"] = f"1'b{int(inverted)}"
+        match_driver = ctx.drivers[net][0]
+        covered = ctx.cone(net)
     for port, target in (("match_open", head_match & upd_open), ("match_close", head_match & ~upd_open)):
         roots, _ = ctx.roots(target, in_queue)
-        own = sorted(root for root in roots if match_driver not in ctx.cone(root))
+        own = sorted(root for root in roots if match_driver is None or match_driver not in ctx.cone(root))
         if len(own) > 1:
             raise SystemExit(f"head_match ({port}): {len(own)} nets form it from the compare's terms "
                              f"({', '.join(own[:6])})")
@@ -135,6 +147,8 @@ def find(ctx):
             covered |= ctx.cone(own[0])
         else:
             unused.append(port)
+    if form and "match_open" in unused and "match_close" in unused:
+        raise SystemExit("head_match: 0 nets carry it, its match with upd_open or with ~upd_open")
 
     # The compare's own terms are the gates of those cones that the head id, the report's id and its valid do not
     # feed alone. A term read outside them would see the queue head where the RTL takes the moved job.
