@@ -500,7 +500,7 @@ Fewer than 8 queued jobs of the open window is less than one round at 7 lanes, a
 
 ``python3 model/size_queue.py`` gives the figures of this table from the model (``chan_model.Dispatch``, with the sweep, ``chan_dispatch``, the lanes and ``chan_out``, ``out_ready`` high, full feed).
 It runs each placement of Worst placement at every rotation, then finds the least and the largest size at the worst rotations of each placement, with the other sizes at the RTL's.
-The run takes 1,217 s on 3 processes.
+The run takes 2,189 s on 3 processes.
 
 =======  ====  ========  ========  ========  ========  ========  ========  ========  ======  =========  ======================
 N_LANES  ids   L least   L bound   L most    Q least   Q bound   M least   M most    end     start      lost clocks a block,
@@ -522,6 +522,24 @@ N_LANES  ids   L least   L bound   L most    Q least   Q bound   M least   M mos
 
 The RTL's L, Q and M lie within every range of the table for N_LANES 2 to 7.
 At 7 lanes L most is 25, one above the RTL's L, and Q least is 23, one below the RTL's Q.
+
+The same run sends no-change updates (op 1, arg 0) to TRK0's ids through the report port, which accepts them only while ``rpt_ready`` is high, beside the placements with the most ids in TRK0.
+Its second table takes 16 such sets at N_LANES 2 to 7 over every rotation, with 511 reports offered a window, one every other clock: no set misses a job, and none is refused, late or lost at E3.
+The port hold holds in at most 186 clocks of a window, and the port accepts 472 to 511 of the 511 reports offered.
+
+=======  ============================  =================================
+N_LANES  TRK0 reports a block served,  port hold, most clocks a window
+         burst and spread
+=======  ============================  =================================
+2        511 and 512                   9
+3        511 and 512                   11
+4        511 and 512                   14
+5        511 and 512                   153
+6        511 and 512                   30
+7        511 and 512                   109
+=======  ============================  =================================
+
+511 and 512 are the most that fit a block, so every lane count is served at the report port's highest rate.
 
 Worst placement
 ~~~~~~~~~~~~~~~
