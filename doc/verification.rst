@@ -96,6 +96,7 @@ Dispatch test
 The model's count comes from ``Dispatch`` in ``model/chan_model.py`` with ``rule='eco3'`` and an ``out_ready`` pattern.
 It models the third revision's rule, the preload registers, the flush and the output side: 5 result entries a lane, the start-order grant, the FIFO and ``out_ready`` a clock.
 Its start log equals the RTL's, start by start, for the rules of the ECO and the third revision (``model/rtl_check``).
+The model's sweep follows the entries left and the port hold of ``chan_tracker``, and ``test_sweep_matches_the_rtl_job_by_job`` compares its jobs, updates, acceptances of reports and clocks of ``rpt_ready`` low with those of ``model/rtl_check/tb_sweep.sv`` in 13 cases, among them 900 ids with a report offered every other clock and a 6-lane placement with 496 of its ids in TRK0 under TRK0 reports; three wrong models of the port hold must each differ from the RTL.
 With the sweep of open entries the third revision drops 6 jobs in all (window 4 of ``held10``) against the ECO revision's 8 (2 more in ``held8``, both of them jobs that waited while a free lane stood idle), in the model and in the bench on each revision's RTL (``make dispatch-after``, ``make dispatch-before``).
 The model's third revision drops no more jobs than the ECO revision in each back-pressure run of ``model/test_chan_model.py`` (``test_eco3_never_drops_more_jobs_than_eco``).
 With ``out_ready`` high it keeps 768 windows per block and the 5-clock report bound.
@@ -131,7 +132,7 @@ Unit benches
      - a lane's gated clock stops in each clock in which the lane holds nothing and is ready. The run ``+start_ready`` (with ``+verilator+rand+reset+2``) forces every lane to the start state ``lane_ready`` = 1 and ``owed`` = 0 from a random start state, with ``rst_n`` low from time 0, and checks the lockstep results, so it fails when a lane's clock gate stays closed in reset (``tests/cases/lanes/gate_closed_in_reset.patch``, ``make bad-copies``)
    * - tracker and dispatch
      - ``tests/unit/tracker``
-     - the S5 overrun test, with ``dsp_overrun`` checked in each clock against the jobs still waiting at each window close
+     - the S5 overrun test, with ``dsp_overrun`` checked in each clock against the jobs still waiting at each window close. In every clock of a sweep the bench counts each memory's open bits at or after the pointer, with its plan, and compares the count with ``u_tracker.left``; it computes the port hold from that count, the queue's room and the short queue, and fails a clock of ``rpt_ready`` low that no report, read or port hold explains, or a clock of ``rpt_ready`` high after a port hold. Its 14 tests pass on the present RTL, and ``make bad-copies`` runs it on broken copies of each term of the count and of the hold (``tests/cases/tracker/``)
    * - output
      - ``tests/unit/out``
      - the start-order grant of Specification, Output, in each clock, against a reference model, for 2, 6 and 7 lanes; lanes with a fixed 25-clock latency and at most 5 results each, phases of ``out_ready`` low that fill every lane, and several lanes that start in one clock; each result taken is checked to come from a start no earlier than the last one taken
