@@ -328,10 +328,9 @@ A kill is a check that passes on ``rtl/`` (``make unit-tests``) and fails on a c
 A proof runs the equivalence checker on a port view of the mutated module against the same view of the module as written (``make mutant-proofs``, ``tools/mutant_equiv.sh``).
 After the reset, each power-up of the mutant must act as one of the original, with registers free, ``golden_x: dont_care``, and data outputs counted only under their valid.
 
-On the present RTL (commit fcfa3dd) sign-off's mutant check (``signoff run signoff/gibsons_chan.toml --only mutants``, outside the recorded runs) kills 27 of 30 mutants (90%) and 15 of 20 in control (75%), with 2 and 3 others proved equivalent.
-Its survivors are ``chan_fft_butterfly_ram.sv:99`` in ``u_butterfly128`` and ``u_butterfly512``, ``chan_sram_256x32.sv:21`` (B1), ``chan_lane.sv:43`` in lane 2, ``chan_fft.sv:273``, ``chan_tracker.sv:184`` in ``g_open[0].g_bit[142]``, ``chan_sram_256x32.sv:34`` (B7) and ``chan_lane.sv:116`` in lane 1, all of them in the tables below.
-Before that commit the check stopped on its run with no mutant on, since a lane whose clock gate stayed closed through the reset kept its start state (Runs, The mutants check's failure, and Design review, M11).
-The open-bit copy's mutant survives on the top-level bench, and the dense bench kills it.
+On the present RTL (commit f87acca) sign-off's mutant check in run 49 kills 27 of 30 mutants (90%) and 15 of 20 in control (75%).
+Its survivors are ``chan_fft_butterfly_ram.sv:99`` in ``u_butterfly128`` and ``u_butterfly512``, ``chan_sram_256x32.sv:21`` (B1), ``chan_lane.sv:43`` in lane 2, ``chan_fft.sv:273``, ``chan_tracker.sv:198`` in ``g_open[0].g_group[6]``, ``chan_sram_256x32.sv:34`` (B7) and ``chan_lane.sv:116`` in lane 1, all of them in the tables below.
+The open-bit copy's mutants survive on the top-level bench, and the dense bench kills them at the tracker's check of the entries left.
 
 .. list-table::
    :header-rows: 1
@@ -341,9 +340,13 @@ The open-bit copy's mutant survives on the top-level bench, and the dense bench 
      - Change
      - Outcome
      - Make target
-   * - ``chan_tracker.sv:184``, ``g_open[0].g_bit[142]``
-     - ``write_memory[0]`` stuck at 0 in ``selected``, so TRK0's open bit of address 470 (id 940) is never written
-     - Killed. The dense bench's run of ids 256 to 1023 at 6 lanes fails with ``open id 940 has no beat in block 1``. The top-level bench checks the number of beats of each block, not a beat of each open id.
+   * - ``chan_tracker.sv:198``, ``g_open[0].g_group[6]``
+     - ``select_low[13]`` stuck at 1 in the write of ``open_flags``, so a write to addresses 96 to 111 of TRK0 also writes address 109
+     - Killed. The dense bench's close run (``7:contiguous:1024:0:1:close:none:12:5``) stops at the tracker's assertion that a memory's entries left are 0 when its search ends (``chan_tracker.sv:656``), since a close of another address of the group clears the open bit of an open entry
+     - ``make bad-copies`` (``tests/cases/mutants/open_bit_group_write.patch``)
+   * - ``chan_tracker.sv:184``, ``g_open[0].g_bit[142]`` (RTL of commit fcfa3dd)
+     - ``write_memory[0]`` stuck at 0 in ``selected``, so TRK0's open bit of address 470 (id 940) is never written; on the present RTL the patch holds ``open_flags[6]`` of ``g_open[0].g_group[29]``
+     - Killed. The dense bench's run of ids 256 to 1023 at 6 lanes stops at the tracker's assertion that a memory's entries left are 0 when its search ends (``chan_tracker.sv:656``). On the RTL of commit fcfa3dd it failed with ``open id 940 has no beat in block 1``. The top-level bench checks the number of beats of each block, not a beat of each open id.
      - ``make bad-copies`` (``open_bit_write.patch``)
 
 .. list-table::
