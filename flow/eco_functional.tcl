@@ -1192,7 +1192,7 @@ for {set round 2} {$round <= 6} {incr round} {
     }
     # A changed path that sizing leaves failing may also swap pins and take buffers on the changed nets, and its old
     # cells may be sized: on the base of commit 54131b7 ECO 1's update path kept -0.208 ns at ss through its last
-    # two rounds, with 1.2 ns of it in the old full adders before the new compare. A sized old cell that legalization
+    # two rounds, with 2.1 ns of it in two old full adders before the new compare. A sized old cell that legalization
     # moves counts against the step's limit.
     if {[worst_slack -max -corner ss] < 0} {
         repair_timing -setup -setup_margin 0 -sequence "size swap buffer" -skip_size_down -skip_last_gasp
