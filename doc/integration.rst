@@ -3,13 +3,14 @@ Gibsons-CHAN integration notes
 
 ``gibsons_chan`` is a hard block on sky130hd with 14 SRAM macros.
 It comes in three revisions: the base, the ECO revision and the third revision.
-Run 46 lays out the base of the present RTL (commit fcfa3dd and later) at the outline frozen at RTL freeze (commit 717d287), with the scripts of commit ada1a63.
-Run 46's whole sign-off run gives SIGNOFF PASS with 29 checks passed (``runs/signoff/run46.txt``).
-``make measure`` fails on run 46 at ss on one SRAM clock pin (FFT256A clk0, 0.163 ns against 0.150 ns); every clock tree pin is under 0.250 ns.
-``make views`` on run 46 passes, with the model check at ss, tt and ff (Model check).
-Run 47 builds the ECO revision's two steps on run 46's layout (ECO 1 238 and ECO 2 206 cells added or moved). Its whole sign-off run passes 29 checks, ``frozen`` among them, and fails ``equiv``, which leaves 44 registers of one transform multiplier undecided (``runs/signoff/run47.txt``, ``signoff/pending``).
-Run 48 builds the third revision's step on run 47's layout (218 cells added or moved). Its whole sign-off run passes 28 checks, ``frozen`` among them, and fails ``equiv`` on the same registers and ``mutants`` on the control share (``runs/signoff/run48.txt``).
-``make equiv-final`` proves both final netlists equal to their RTL.
+Run 49 lays out the base of the present RTL (commit f87acca and later) at the outline frozen at RTL freeze (commit 717d287), with the scripts of commit 54131b7.
+Run 49's whole sign-off run gives SIGNOFF PASS with 29 checks passed (``runs/signoff/run49.txt``).
+``make measure`` fails on run 49 at ss on three SRAM clock pins (TRK0, FFT256B and FFT256A clk0, 0.164, 0.163 and 0.151 ns against 0.150 ns); every clock tree pin is under 0.250 ns.
+``make views``, ``make scan-flush`` and ``make equiv-final`` on run 49 pass, the views' model check at ss, tt and ff (Model check).
+Run 50 builds the ECO revision's two steps on run 49's layout (ECO 1 236 and ECO 2 80 cells added or moved). Its whole sign-off run passes 29 checks, ``equiv`` and ``frozen`` among them, and fails ``slack`` at -0.201 ns on ECO 1's tracker update path (``runs/signoff/run50.txt``, ``signoff/pending``).
+Run 51 builds the third revision's step on run 50's layout (222 cells added or moved). Its whole sign-off run passes 29 checks, ``equiv``, ``frozen`` and ``mutants`` among them, and fails ``slack`` on the same path (``runs/signoff/run51.txt``).
+``rpt_ready`` is also held low while the sweep needs every slot of a tracker memory (Interface, Reports), so a demodulator that waits on it must not take a long low stretch as a fault.
+
 Runs 40 to 42 hold the three revisions of the RTL of commit 38272e9, before the sweep of open entries, the register port's mended resets and the lane clock gate that opens in reset.
 The figures of these notes are those of runs 40 to 42 where they name no run. The pin, floorplan and grid scripts and the constraints have not changed since commit beeeced.
 The SoC places two instances, one for each uplink feed.

@@ -564,8 +564,8 @@ The weaknesses below are known and left as they are.
 
 Bench and mutants:
 
-* In the third revision's configuration sign-off's mutant check kills 14 of 20 control mutants (70%), on the bar.
-  It leaves ``chan_dispatch.sv:341`` alive, which the top's bench cannot reach and the dispatch unit bench kills (Surviving mutant of the third revision).
+* In the third revision's configuration sign-off's mutant check kills 14 of 20 control mutants (70%), on the bar (run 51).
+  It leaves ``chan_dispatch.sv:353`` alive (``chan_dispatch.sv:341`` in run 35), which the top's bench cannot reach and the dispatch unit bench kills (Surviving mutant of the third revision).
 * The dispatch unit bench takes a job whose parity differs from the spectrum that follows as outside the module's inputs: a flush tags preloaded jobs with ``flush_parity``, so jobs of parity 0 before a first flush of parity 1 start with parity 1. Its phase with a first flush of parity 1 sends no job of parity 0.
 * The dispatch unit bench drives ``chan_dispatch`` with 52 slots, while the block has 24. At 24 slots its stimulus, made for 52, reaches no move in seeds 2 and 3 (``no move reached``), so the fill rule is checked there only at 52 slots and in the top's bench at 24.
 * The dispatch unit bench sends no update, so base updates and cancels of waiting jobs are not checked there; a mutant that disables the update's write of ``next_base`` passes it. It does not check which lane a job goes to, and its lanes are a model in the bench, not ``chan_lane``.

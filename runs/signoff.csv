@@ -41,18 +41,18 @@ gibsons_chan-eco3,bench_block_cycles,1024
 gibsons_chan-eco3,bench_lanes,6
 gibsons_chan-eco3,bench_report_latency,4
 gibsons_chan-eco3,bench_windows_per_block,768
-gibsons_chan-eco3,cell_area_um2,1.41157e+06
+gibsons_chan-eco3,cell_area_um2,1.42122e+06
 gibsons_chan-eco3,core_area_um2,5.35348e+06
 gibsons_chan-eco3,die_area_um2,5.86901e+06
 gibsons_chan-eco3,die_aspect,2
-gibsons_chan-eco3,excepted_endpoints,3796
+gibsons_chan-eco3,excepted_endpoints,3834
 gibsons_chan-eco3,exceptions,12
-gibsons_chan-eco3,hold_slack_ns,0.113397
+gibsons_chan-eco3,hold_slack_ns,0.10729
 gibsons_chan-eco3,max_delays_ns,74.415
 gibsons_chan-eco3,period_ns,9.615
-gibsons_chan-eco3,power_mw,319.685
-gibsons_chan-eco3,setup_slack_ns,0.077761
-gibsons_chan-eco3,synth_cells,93728
-gibsons_chan-eco3,timed_endpoints,124909
+gibsons_chan-eco3,power_mw,312.462
+gibsons_chan-eco3,setup_slack_ns,-0.200604
+gibsons_chan-eco3,synth_cells,93461
+gibsons_chan-eco3,timed_endpoints,125156
 gibsons_chan-eco3,windows_per_lane,128
-gibsons_chan-eco3,wire_length_um,5.84348e+06
+gibsons_chan-eco3,wire_length_um,5.91497e+06
