@@ -240,7 +240,7 @@ On the present RTL (commit f87acca) all 42 runs pass on the base, every block wi
 
    * - run (LANES:SET:IDS:FIRST:SEED:TRAFFIC:READS:WINDOWS:FROM)
      - beats of blocks 1 to 11
-     - result
+     - result at commit 674bbf2
    * - ``6:even:768:0:1:trk0:none:12:0``
      - 768 in each
      - pass
