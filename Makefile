@@ -53,6 +53,8 @@ $(STAMPS)/synth: $(MACRO_LIBS) $(MACRO_LEFS) FORCE
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(@D) $(LOGS)
 	SYNTH_DIR=$(@D) $(SYNTH) > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
+	@# A constraint that names nothing in synthesis is only a warning there (SDC-002); here it stops the build
+	@! grep 'SDC-002\] constraints/' $(LOGS)/1_synth.log || (echo "synthesis dropped the constraints above"; exit 1)
 	$(PYTHON) scripts/cell_counts.py $@ $(SLOW_LIB) > $(@D)/cell_counts.rpt
 	@cat $(@D)/cell_counts.rpt
 

@@ -116,10 +116,17 @@ set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_core_n rs
 set_false_path -hold -from [get_ports {rst_core_n rst_ft_n rst_cfg_n}]
 
 # TRACKER UPDATE RESERVE
+# Synthesis keeps each module's hierarchy and names a kept module's cells behind a "/" (tools/synth.tcl sets
+# ::sdc_kept_hierarchy); the layout and sign-off read the block flat, with a dot between levels
+if {[info exists ::sdc_kept_hierarchy]} {
+    set update_result_pins u_tracker/g_memory*.u_update/p0_wdata*/D
+} else {
+    set update_result_pins *u_update.p0_wdata*/D
+}
 if {$constraint_mode eq "func"} {
     # The tracker's one-cycle update (forward select, add, compare, step) keeps 1.5 ns of setup slack for the
     # hysteresis change that a later revision adds to the same stage, so its result register is held 1.5 ns early
-    set_max_delay [expr {$clock_period(clk_core) - 1.5}] -to [get_pins *u_update.p0_wdata*/D]
+    set_max_delay [expr {$clock_period(clk_core) - 1.5}] -to [get_pins $update_result_pins]
 }
 
 # CROSSINGS BETWEEN CLK_CFG AND CLK_CORE

@@ -31,6 +31,8 @@ set_keep_hierarchy -ports $kept_modules
 
 # DESIGN
 read_rtl -top $env(DESIGN_TOP) {*}$env(RTL_FILES)
+# The constraints name a kept module's cells behind a "/" while this is set (constraints/func.sdc)
+set ::sdc_kept_hierarchy 1
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 # Synthesis times late cell delays 5% over the layout's derates, so that paths leave it with room for the clock tree and wires
 set_timing_derate -late -cell_delay 1.10
