@@ -124,9 +124,10 @@ if {[info exists ::sdc_kept_hierarchy]} {
     set update_result_pins *u_update.p0_wdata*/D
 }
 if {$constraint_mode eq "func"} {
-    # The tracker's one-cycle update (forward select, add, compare, step) keeps 1.5 ns of setup slack for the
-    # hysteresis change that a later revision adds to the same stage, so its result register is held 1.5 ns early
-    set_max_delay [expr {$clock_period(clk_core) - 1.5}] -to [get_pins $update_result_pins]
+    # The tracker's one-cycle update (forward select, add, compare, step) keeps setup slack for the hysteresis change
+    # that a later revision adds to the same stage, so its result register is held 3.5 ns early. The plan asks for at
+    # least 1.5 ns; ECO 1's compare and step select add about 3.3 ns to this path at ss in the layout of its new cells.
+    set_max_delay [expr {$clock_period(clk_core) - 3.5}] -to [get_pins $update_result_pins]
 }
 
 # CROSSINGS BETWEEN CLK_CFG AND CLK_CORE

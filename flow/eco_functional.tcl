@@ -1038,6 +1038,12 @@ proc size_new_drivers {threshold title} {
     return $sized
 }
 
+# PRICE OF SPEED
+# A step's cells are a few hundred of the block's 93,000, so their area counts for little. Sizing may give up to 20%
+# of area for 1% of the period, where the repair's default price of 1.2% ended its rounds on ECO 1's update path with
+# slack left unclosed ("room was not short: further steps gained less than they cost", RSZ-9933).
+set_opt_config -area_per_period 20
+
 # SETUP MARGIN
 # The changed paths keep 50 ps of setup slack at ss. The repair sizes cells only: each step may add or move at most
 # 300 cells, and its new logic takes most of that.

@@ -106,6 +106,28 @@ foreach inst [$block getInsts] {
 }
 puts "feed-through region: [llength [$group getInsts]] cells"
 
+# MULTIPLIER PADDING
+# The complex multipliers (u_cmul) of the transform's input stage and rotators have the most pins per area in the
+# bands between the SRAM rows. At the bands' 65% cell density their wires took more tracks than a band has, and the
+# global-route overflow followed them wherever the placer put them. Their cells keep one site free on each side, so
+# that the placer gives them more area and the other cells less.
+set padded_units {*.u_cmul.*}
+set padded {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach unit $padded_units {
+        if {[string match $unit $name]} {
+            lappend padded [$inst getName]
+            break
+        }
+    }
+}
+if {![llength $padded]} {
+    error "no cell matches $padded_units"
+}
+set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+puts "multiplier padding: [llength $padded] cells"
+
 # GLOBAL PLACEMENT
 # Cells fill 52% of the core less the macros after the swap, and 55% of the rows that taps, halos and blockages leave.
 # The target of 0.62 leaves room for the repairs that the placer makes on the way.
