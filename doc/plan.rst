@@ -631,8 +631,11 @@ Each SRAM's clk0 sits in its port-0 corner.
 FFT256A's and FFT256B's face the core's west end, and TRK0's and TRK1's lie on the east edge near the corners, so their drivers stand 390 to 425 um away across the edge channels (run 33).
 The floorplan keeps these four macros as drawn, since rows between them and the core edge take global route over capacity beside B3, B2 or B7 (Design history, Floorplan).
 
+The cells of every complex multiplier (``u_cmul``, in the transform's input stage and each rotator) keep one free site on each side in placement (``flow/place.tcl``).
+These multipliers have the most pins per area in the bands between the SRAM rows, and the global-route overflow gathered over them wherever the placer put them.
+
 Global route aims at no overflow on met1 to met4, so that detailed routing needs no detour and the timing on global routes holds.
-In run 43 global route overflows by 623 tracks after the clock tree, where run 40 read 4,394 tracks, most of them on met2 along the row gaps, and detailed routing clears it with 0 violations (``signoff/pending``, ``global_route_overflow``).
+In run 52 global route overflows by 1,528 tracks after the clock tree, where run 46 read 443 and run 49 2,125, and detailed routing clears it with 0 violations (``signoff/pending``, ``global_route_overflow``).
 
 Power grid
 ----------
@@ -812,6 +815,8 @@ The third revision changes the ECO revision's routed database (``build/eco/route
 * A new net from one module instance to another gets buf_8 repeaters that split the way from its driver to the middle of its far loads into equal segments of at most 450 um, and its new driver takes the _4 cell of its kind (HYST, about 1,300 um: sdfrtp_4 and two buf_8 per bit).
 * A new gate whose net reads more than 0.6 ns of slew on the placement estimate takes the next size of its kind, up to three sizes, before the first repair; in each later round the same holds at 0.8 ns on the extracted wires. Sizing adds no cell, where a repair buffer counts against the step's limit.
 * Repair runs on the changed nets alone: slew and load repair, and setup and hold repair by sizing only, with setup to 50 ps of slack at ss (``setup_margin``). Sizing adds no cell, so it fits under the 300-cell limit.
+  A step's cells are a few hundred of the block's 93,000, so its sizing may give up to 20% of area for 1% of the period (``set_opt_config -area_per_period 20``), where the repair's default price of 1.2% stops short of the target.
+  A changed path that sizing leaves failing has the old cells of its path sized next, and then may swap pins and take buffers on its changed nets, at the default price, since buffers count against the step's limit.
   A net over the slew limit joins the changed nets in the next round, whichever step made it, and the repair buffers it.
   In the first round, on estimated wires, the leaves that new flops join are held as well.
   Old cells are held, except the driver of each changed net, which repair may size, since the new logic can hang on an old driver too weak for its new load (Design history, ECO steps).
@@ -821,7 +826,8 @@ The third revision changes the ECO revision's routed database (``build/eco/route
   ``scripts/eco_count.py`` counts the cells that the step adds, removes, resizes and moves, and fails over 300 added or moved. Integration notes, The ECO revision, gives each step's count.
 * The base's finish stage fills the last step's database and writes its GDS, netlist and parasitics.
 
-The ECO revision's functional constraints (``constraints/eco_func.sdc``) are the base's, with the tracker update stage timed to the full ``clk_core`` period, since the hysteresis compare takes the 1.5 ns that the base keeps there.
+The ECO revision's functional constraints (``constraints/eco_func.sdc``) are the base's, with the tracker update stage timed to the full ``clk_core`` period, since the hysteresis compare takes the 3.5 ns that the base keeps there.
+The base's ``constraints/func.sdc`` holds the update's result registers 3.5 ns inside the period, above the 1.5 ns that the plan asks for at least, since ECO 1's compare and step select add about 3.3 ns to that path at ss once its new cells are laid out (Runs, Runs 52 to 54).
 
 RTL freeze
 ----------

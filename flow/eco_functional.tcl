@@ -1196,17 +1196,21 @@ for {set round 2} {$round <= 6} {incr round} {
     if {[worst_slack -max -corner ss] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -sequence size -skip_size_down -skip_last_gasp
     }
-    # A changed path that sizing leaves failing may also swap pins and take buffers on the changed nets, and its old
-    # cells may be sized: on the base of commit 54131b7 ECO 1's update path kept -0.208 ns at ss through its last
-    # two rounds, with 2.1 ns of it in two old full adders before the new compare. A sized old cell that legalization
-    # moves counts against the step's limit.
-    if {[worst_slack -max -corner ss] < 0} {
-        repair_timing -setup -setup_margin 0 -sequence "size swap buffer" -skip_size_down -skip_last_gasp
-    }
+    # A changed path that sizing leaves failing may have its old cells sized, and then swap pins and take buffers on
+    # the changed nets. Sizing adds no cell, so it goes first: on the base of commit 54131b7 ECO 1's update path kept
+    # -0.208 ns at ss through its last two rounds, with 2.1 ns of it in two old full adders before the new compare.
+    # A sized old cell that legalization moves counts against the step's limit.
     if {[worst_slack -max -corner ss] < 0} {
         set released [release_failing_path_cells]
         puts "round $round: old cells of failing paths released for sizing: $released"
         repair_timing -setup -setup_margin 0 -sequence size -skip_size_down -skip_last_gasp
+    }
+    # Buffers count against the step's limit, so this repair pays the default price for speed: at 20% of area for
+    # 1% of the period it put 207 buffers on ECO 3's next_base paths in one round (461 cells in all).
+    if {[worst_slack -max -corner ss] < 0} {
+        set_opt_config -area_per_period 1.2
+        repair_timing -setup -setup_margin 0 -sequence "size swap buffer" -skip_size_down -skip_last_gasp
+        set_opt_config -area_per_period 20
     }
     if {[worst_slack -min -corner ff] < 0} {
         repair_timing -hold -hold_margin 0 -hold_missed_only
