@@ -3,11 +3,11 @@
 Gibsons-CHAN is the Doppler-tracking overlap-save channelizer of a low-orbit IoT gateway SoC.
 It takes one 52 MS/s complex feed on `clk_core` (104 MHz), forms a 1,024-point spectrum every 512 samples, and cuts an 8-bin window for each open burst through six window lanes.
 A burst tracker of 1,024 entries moves each window as Doppler walks the burst across bins.
-The block is one flat level on sky130hd with 14 SRAM macros and about 94,000 cells (93,506 in the base's synthesis of the present RTL).
+The block is one flat level on sky130hd with 14 SRAM macros and about 94,000 cells (93,797 in the base's synthesis of the present RTL).
 ECO 1 (hysteresis margin) and ECO 2 (overrun flag) are the two functional ECOs that the block requirements ask for, and make the ECO revision from the base.
 ECO 3 (work-conserving dispatch) follows as a third revision, built on the ECO revision's layout.
 
-<img src="runs/layout.png" alt="Routed layout of the base, run 49" width="400">
+<img src="runs/layout.png" alt="Routed layout of the base, run 52" width="400">
 
 ## Present RTL and its layout
 
@@ -15,37 +15,38 @@ ECO 3 (work-conserving dispatch) follows as a third revision, built on the ECO r
 - Each tracker memory counts its entries left at or after the sweep's pointer, and `rpt_ready` is held low while a memory's sweep needs every slot, so reports and indirect reads at the highest rate do not make the sweep lose jobs (Interface, Reports; `make dense`, 13 runs with report traffic).
 - The sweep's 1,024 open-bit flops sit behind 64 clock gates.
 - Synthesis builds each module alone with the ports of its RTL, so an ECO revision's synthesis keeps the base's cells and nets in every module that its patches leave alone (Tools).
+- The base keeps 3.5 ns of setup slack on the tracker update's result registers for ECO 1's compare (`constraints/func.sdc`), and each complex multiplier's cells keep a free site on each side in placement (Specification, Floorplan).
 
-Run 49 lays out the base of this RTL with the scripts of commit 54131b7, and its whole sign-off run gives SIGNOFF PASS with 29 checks (`runs/signoff/run49.txt`; Runs, Run 49).
-A build of the base from a clean tree at commit 5540acb gives the same final DEF byte for byte.
-Runs 50 and 51 lay out the ECO revision and the third revision on it (Runs, Runs 50 and 51).
+Run 52 lays out the base of this RTL with the scripts of commit 8c36f11, and its whole sign-off run gives SIGNOFF PASS with 29 checks (`runs/signoff/run52.txt`; Runs, Runs 52 to 54).
+Run 53 lays out the ECO revision on it with the scripts of commit f895db6. Its whole sign-off run gives SIGNOFF FAIL: 29 checks pass, slack, equiv, frozen and mutants among them, and drc fails on six mcon shapes of one reset net (`runs/signoff/run53.txt`).
+The base's stage 5_eco3 gives the same DEF with the scripts of commit f895db6, and the stages after it are unchanged.
 
-| target | base, run 49 |
-|---|---|
-| setup at ss, 9.615 ns | +0.243 ns |
-| hold at ff | +0.107 ns |
-| shift mode at 25 MHz, setup at ss | +1.575 ns |
-| size, about 90,000 cells | 93,506, 6 lanes |
-| outline: 2:1, at most 5.87 mm2 as locked at RTL freeze | 3,426.08 x 1,713.04 um, 5.869 mm2 (frozen); 53.2% at start |
-| clock-path slew at ss, 0.250 ns | 0.229 ns (`clk_core`), `make measure` |
-| `clk_core` skew, aim 0.30 ns | 0.285 ns (sign-off), 0.299 ns over every register and SRAM pin (`make measure`) |
-| `clk_core` insertion delay, aim 3.0 ns | 3.699 ns (sign-off) |
-| clock power on the workload, aim under 52.7 mW | 55.7 mW (sign-off) |
-| register and SRAM clock-pin slew, 0.150 ns | 0.164 ns (TRK0 clk0), 0.163 ns (FFT256B clk0), 0.151 ns (FFT256A clk0), the others under it |
-| global-route overflow after the tree | 2,125 tracks |
-| throughput, 768 bursts per 1,024-clock block | every set of ids, with and without report traffic (`make dense`, 42 runs at 2 to 7 lanes) |
-| ECO 1 and ECO 2, at most 300 cells added or moved each | 236 and 80 (run 50) |
-| ECO 3, at most 300 cells added or moved | 222 (run 51) |
-| setup at ss, ECO and third revisions | -0.201 ns (runs 50 and 51, ECO 1's tracker update path) |
+| target | base, run 52 | ECO revision, run 53 |
+|---|---|---|
+| setup at ss, 9.615 ns | +0.058 ns | +0.047 ns |
+| hold at ff | +0.117 ns | +0.117 ns |
+| shift mode at 25 MHz, setup at ss | +5.574 ns | +5.574 ns |
+| size, about 90,000 cells | 93,797, 6 lanes | |
+| outline: 2:1, at most 5.87 mm2 as locked at RTL freeze | 3,426.08 x 1,713.04 um, 5.869 mm2 (frozen); 53.2% at start | frozen |
+| clock-path slew at ss, 0.250 ns | 0.227 ns (`clk_core`), `make measure` | |
+| `clk_core` skew, aim 0.30 ns | 0.296 ns (sign-off), 0.437 ns over every register and SRAM pin (`make measure`) | |
+| `clk_core` insertion delay, aim 3.0 ns | 3.759 ns (sign-off) | |
+| clock power on the workload, aim under 52.7 mW | 56.3 mW (sign-off) | |
+| register and SRAM clock-pin slew, 0.150 ns | 0.167 ns (TRK1 clk0), 0.162 ns (FFT256B clk0), 0.155 ns (five open-bit flops), the others under it | |
+| global-route overflow after the tree | 1,528 tracks | |
+| throughput, 768 bursts per 1,024-clock block | every set of ids, with and without report traffic (`make dense`, 42 runs at 2 to 7 lanes) | |
+| ECO 1 and ECO 2, at most 300 cells added or moved each | | 271 and 80 |
+| ECO 3, at most 300 cells added or moved | | 392 on run 53 (run 54), over the limit |
 
 ## Status
 
-The base is signed off (run 49, SIGNOFF PASS). The ECO and third revisions are not.
+The base is signed off (run 52, SIGNOFF PASS). The ECO and third revisions are not.
 
-- The ECO revision's sign-off run (run 50) passes 29 checks, equiv and frozen among them, and fails slack alone (`runs/signoff/run50.txt`). Its setup misses by 0.201 ns at ss on ECO 1's tracker update path, where two of the base's full adders and ten new cells of the hysteresis compare exceed the base's 1.5 ns reserve (`eco_revision_setup`). The equiv check decides every register.
-- The third revision's sign-off run (run 51) passes 29 checks, equiv, frozen and mutants among them, and fails slack on the same ECO 1 path (`runs/signoff/run51.txt`, `third_revision_signoff`).
-- `make measure` fails on the base at ss on three SRAM clock pins: TRK0, FFT256B and FFT256A clk0 at 0.164, 0.163 and 0.151 ns against 0.150 ns (`clock_pin_slew`).
-- The base's `clk_core` insertion delay is 3.699 ns against the 3.0 ns aim (`clock_insertion`); clock power 55.7 mW against run 24's 52.7 mW (`clock_power`); global-route overflow after the tree 2,125 tracks (`global_route_overflow`).
+- The ECO revision's sign-off run (run 53) meets setup (+0.047 ns at ss) and hold, and fails drc alone: rule ct.1_b (mcon at most 0.17 um long) at three places, each an mcon of 0.295 x 0.17 um, on the net `reset_63794_0_14`, which step 6_eco1 routes again since an ECO flop joins it (`eco_revision_drc`). The flow's router check reads no violation there.
+
+- The third revision's step adds 375 cells and moves 17 on run 53, against the limit of 300, so `make eco3-finish` stops at its cell count (run 54, `third_revision_signoff`). Its splice misses its timing budget, and the repair's buffers that close setup take the step over the limit.
+- `make measure` fails on the base at ss on seven clock pins: TRK1 clk0 0.167 ns, FFT256B clk0 0.162 ns and five open-bit flops at 0.155 ns against 0.150 ns (`clock_pin_slew`). Its skew over every register and SRAM pin is 0.437 ns against the 0.30 ns aim (`clock_skew`); run 49 read 0.299 ns.
+- The base's `clk_core` insertion delay is 3.759 ns against the 3.0 ns aim (`clock_insertion`); clock power 56.3 mW against run 24's 52.7 mW (`clock_power`); global-route overflow after the tree 1,528 tracks, where run 46 read 443 (`global_route_overflow`).
 
 Runs 40, 41 and 42 hold SIGNOFF PASS for the three revisions of the RTL of commit 38272e9, before the sweep of open entries (`runs/signoff/run40.txt`, `run41.txt`, `run42.txt`).
 Every ECO script and patch in the tree is part of the build.
