@@ -3,12 +3,12 @@ Gibsons-CHAN integration notes
 
 ``gibsons_chan`` is a hard block on sky130hd with 14 SRAM macros.
 It comes in three revisions: the base, the ECO revision and the third revision.
-Run 49 lays out the base of the present RTL (commit f87acca and later) at the outline frozen at RTL freeze (commit 717d287), with the scripts of commit 54131b7.
-Run 49's whole sign-off run gives SIGNOFF PASS with 29 checks passed (``runs/signoff/run49.txt``).
-``make measure`` fails on run 49 at ss on three SRAM clock pins (TRK0, FFT256B and FFT256A clk0, 0.164, 0.163 and 0.151 ns against 0.150 ns); every clock tree pin is under 0.250 ns.
-``make views``, ``make scan-flush`` and ``make equiv-final`` on run 49 pass, the views' model check at ss, tt and ff (Model check).
-Run 50 builds the ECO revision's two steps on run 49's layout (ECO 1 236 and ECO 2 80 cells added or moved). Its whole sign-off run passes 29 checks, ``equiv`` and ``frozen`` among them, and fails ``slack`` at -0.201 ns on ECO 1's tracker update path (``runs/signoff/run50.txt``, ``signoff/pending``).
-Run 51 builds the third revision's step on run 50's layout (222 cells added or moved). Its whole sign-off run passes 29 checks, ``equiv``, ``frozen`` and ``mutants`` among them, and fails ``slack`` on the same path (``runs/signoff/run51.txt``).
+Run 52 lays out the base of the present RTL (commit f87acca and later) at the outline frozen at RTL freeze (commit 717d287), with the scripts of commit 8c36f11.
+Run 52's whole sign-off run gives SIGNOFF PASS with 29 checks passed (``runs/signoff/run52.txt``).
+``make measure`` fails on run 52 at ss on seven clock pins (TRK1 and FFT256B clk0, 0.167 and 0.162 ns, and five open-bit flops at 0.155 ns, against 0.150 ns); every clock tree pin is under 0.250 ns.
+``make views``, ``make scan-flush`` and ``make equiv-final`` on run 52 pass, the views' model check at ss, tt and ff (Model check).
+Run 53 builds the ECO revision's two steps on run 52's layout (ECO 1 271 and ECO 2 80 cells added or moved). Its whole sign-off run passes 29 checks, ``slack``, ``equiv`` and ``frozen`` among them, and fails ``drc`` on three mcon shapes of one reset net (``runs/signoff/run53.txt``, ``signoff/pending``).
+The third revision's step on run 53's layout adds or moves 392 cells, over the limit of 300 (run 54); it has no sign-off run.
 ``rpt_ready`` is also held low while the sweep needs every slot of a tracker memory (Interface, Reports), so a demodulator that waits on it must not take a long low stretch as a fault.
 
 Runs 40 to 42 hold the three revisions of the RTL of commit 38272e9, before the sweep of open entries, the register port's mended resets and the lane clock gate that opens in reset.

@@ -328,7 +328,7 @@ A kill is a check that passes on ``rtl/`` (``make unit-tests``) and fails on a c
 A proof runs the equivalence checker on a port view of the mutated module against the same view of the module as written (``make mutant-proofs``, ``tools/mutant_equiv.sh``).
 After the reset, each power-up of the mutant must act as one of the original, with registers free, ``golden_x: dont_care``, and data outputs counted only under their valid.
 
-On the present RTL (commit f87acca) sign-off's mutant check in run 49 kills 27 of 30 mutants (90%) and 15 of 20 in control (75%).
+On the present RTL (commit f87acca) sign-off's mutant check in runs 49 and 52 kills 27 of 30 mutants (90%) and 15 of 20 in control (75%), with the same survivors.
 Its survivors are ``chan_fft_butterfly_ram.sv:99`` in ``u_butterfly128`` and ``u_butterfly512``, ``chan_sram_256x32.sv:21`` (B1), ``chan_lane.sv:43`` in lane 2, ``chan_fft.sv:273``, ``chan_tracker.sv:198`` in ``g_open[0].g_group[6]``, ``chan_sram_256x32.sv:34`` (B7) and ``chan_lane.sv:116`` in lane 1, all of them in the tables below.
 The open-bit copy's mutants survive on the top-level bench, and the dense bench kills them at the tracker's check of the entries left.
 
