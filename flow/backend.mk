@@ -13,6 +13,11 @@ export KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 CORNER_INPUTS = flow/corners.tcl flow/rc.tcl $(FAST_LIB) $(SDC_FILE) $(SHIFT_SDC)
 # Stages that time routed wires extract them in OpenROAD (flow/extraction.tcl, flow/extract.tcl)
 EXTRACT_INPUTS = flow/extraction.tcl flow/extract.tcl $(RCX_MAX) $(RCX_MIN) $(RCX_NOM)
+# Contacts drawn in a cell and not declared in its LEF view, which the ECO steps' routing keeps clear (scripts/drawn_cuts.py)
+export DRAWN_CUTS := $(BUILD)/kit/drawn_cuts.tcl
+$(DRAWN_CUTS): $(CELL_LEF) $(CELL_GDS) scripts/drawn_cuts.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/drawn_cuts.py $(CELL_LEF) $(CELL_GDS) $@
 export OPENROAD_EXE := $(shell command -v $(OPENROAD))
 
 # LAYOUT STEPS AFTER PLACEMENT
@@ -65,9 +70,9 @@ $(BUILD)/route/5_eco3.changes:
 # The scan stitch writes the chain order beside its database
 $(BUILD)/scan/3_scan.chains: $(BUILD)/scan/3_scan.odb ;
 
-$(STAMPS)/5_eco3: $(BUILD)/route/5_eco2.odb $(BUILD)/scan/3_scan.chains FORCE
+$(STAMPS)/5_eco3: $(BUILD)/route/5_eco2.odb $(BUILD)/scan/3_scan.chains $(DRAWN_CUTS) FORCE
 	@$(PYTHON) scripts/stamp.py $@ flow/eco_functional.tcl flow/fanout_tree.tcl $(BUILD)/route/5_eco2.odb \
-		$(BUILD)/scan/3_scan.chains $(FLOW_COMMON) $(CORNER_INPUTS) $(EXTRACT_INPUTS) THREADS=$(THREADS)
+		$(BUILD)/scan/3_scan.chains $(DRAWN_CUTS) $(FLOW_COMMON) $(CORNER_INPUTS) $(EXTRACT_INPUTS) THREADS=$(THREADS)
 
 $(BUILD)/route/5_eco3.odb: $(STAMPS)/5_eco3 $(BUILD)/route/5_eco3.changes
 	IN_DB=$(BUILD)/route/5_eco2.odb OUT_DB=$@ ECO_CHANGES=$(BUILD)/route/5_eco3.changes IN_CHAINS=$(BUILD)/scan/3_scan.chains \

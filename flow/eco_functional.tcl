@@ -1065,9 +1065,46 @@ legalize
 check_placement -verbose
 
 # ROUTING
+# Contacts that a cell's drawn layout holds and its LEF view leaves out (scripts/drawn_cuts.py) lie inside a pin of 22
+# cells of sky130_fd_sc_hd, among them every sdfstp, sdfrtp, dfrtp and dfrbp. The router does not see them: an L1M1_PR
+# via beside one on the same pin merges with it into an mcon longer than 0.17 um (rule ct.1_b). While the router works,
+# each such contact of a cell on a net that it routes again has an obstruction on mcon, grown by the mcon spacing of
+# 0.19 um; the pin keeps its other parts, where met1 or a declared contact reach it.
+source $::env(DRAWN_CUTS)
+set mcon_layer [[[ord::get_db] getTech] findLayer mcon]
+proc obstruct_drawn_cuts {net_names} {
+    global block dbu drawn_cuts mcon_layer
+    set grow [expr {round(0.19 * $dbu)}]
+    set obstructions {}
+    set done {}
+    foreach name $net_names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![dict exists $drawn_cuts $master] || [dict exists $done [$inst getName]]} {
+                continue
+            }
+            dict set done [$inst getName] 1
+            set transform [$inst getTransform]
+            foreach cut [dict get $drawn_cuts $master] {
+                set rect [odb::Rect]
+                $rect init {*}[lmap value $cut {expr {round($value * $dbu)}}]
+                $transform apply $rect
+                lappend obstructions [odb::dbObstruction_create $block $mcon_layer [expr {[$rect xMin] - $grow}] \
+                    [expr {[$rect yMin] - $grow}] [expr {[$rect xMax] + $grow}] [expr {[$rect yMax] + $grow}]]
+            }
+        }
+    }
+    return $obstructions
+}
+
 # Nets on a new, moved or resized cell, and nets whose pins changed, lose their wires, and the router takes them again.
 proc route_changes {reference_name} {
-    global block touched_nets out_stem
+    global block touched_nets out_stem report_file
     upvar #0 $reference_name reference
     set changed_cells 0
     foreach inst [$block getInsts] {
@@ -1095,10 +1132,17 @@ proc route_changes {reference_name} {
         incr routed_again
     }
     global_route -end_incremental
+    set obstructions [obstruct_drawn_cuts [dict keys $touched_nets]]
     # The router's result depends on its thread count, which stays fixed here
     set_thread_count 4
     detailed_route -output_drc ${out_stem}_drc.rpt -verbose 1
     set_thread_count $::env(THREADS)
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    set report [open $report_file a]
+    puts $report "contacts drawn and not in LEF kept clear of new vias: [llength $obstructions]"
+    close $report
     return [list $changed_cells $routed_again]
 }
 
