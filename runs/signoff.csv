@@ -22,7 +22,7 @@ gibsons_chan-eco,bench_block_cycles,1024
 gibsons_chan-eco,bench_lanes,6
 gibsons_chan-eco,bench_report_latency,4
 gibsons_chan-eco,bench_windows_per_block,768
-gibsons_chan-eco,cell_area_um2,1.4316e+06
+gibsons_chan-eco,cell_area_um2,1.43159e+06
 gibsons_chan-eco,core_area_um2,5.35348e+06
 gibsons_chan-eco,die_area_um2,5.86901e+06
 gibsons_chan-eco,die_aspect,2
@@ -31,12 +31,12 @@ gibsons_chan-eco,exceptions,12
 gibsons_chan-eco,hold_slack_ns,0.116508
 gibsons_chan-eco,max_delays_ns,74.415
 gibsons_chan-eco,period_ns,9.615
-gibsons_chan-eco,power_mw,313.26
+gibsons_chan-eco,power_mw,313.261
 gibsons_chan-eco,setup_slack_ns,0.046548
 gibsons_chan-eco,synth_cells,93424
 gibsons_chan-eco,timed_endpoints,125156
 gibsons_chan-eco,windows_per_lane,128
-gibsons_chan-eco,wire_length_um,5.97087e+06
+gibsons_chan-eco,wire_length_um,5.97084e+06
 gibsons_chan-eco3,bench_block_cycles,1024
 gibsons_chan-eco3,bench_lanes,6
 gibsons_chan-eco3,bench_report_latency,4

@@ -16,37 +16,36 @@ ECO 3 (work-conserving dispatch) follows as a third revision, built on the ECO r
 - The sweep's 1,024 open-bit flops sit behind 64 clock gates.
 - Synthesis builds each module alone with the ports of its RTL, so an ECO revision's synthesis keeps the base's cells and nets in every module that its patches leave alone (Tools).
 - The base keeps 3.5 ns of setup slack on the tracker update's result registers for ECO 1's compare (`constraints/func.sdc`), and each complex multiplier's cells keep a free site on each side in placement (Specification, Floorplan).
+- The ECO steps' routing keeps new vias clear of the contacts that a cell's drawn layout holds and its LEF view leaves out (`flow/eco_functional.tcl`, `scripts/drawn_cuts.py`; 22 cells of sky130_fd_sc_hd, every scan flop with a set or reset among them).
 
 Run 52 lays out the base of this RTL with the scripts of commit 8c36f11, and its whole sign-off run gives SIGNOFF PASS with 29 checks (`runs/signoff/run52.txt`; Runs, Runs 52 to 54).
-Run 53 lays out the ECO revision on it with the scripts of commit f895db6. Its whole sign-off run gives SIGNOFF FAIL: 29 checks pass, slack, equiv, frozen and mutants among them, and drc fails on six mcon shapes of one reset net (`runs/signoff/run53.txt`).
-The base's stage 5_eco3 gives the same DEF with the scripts of commit f895db6, and the stages after it are unchanged.
+Run 55 lays out the ECO revision on it with the scripts of commit 31920ab. Its whole sign-off run gives SIGNOFF PASS with 30 checks: setup +0.047 ns at ss, hold +0.117 ns, drc with no violation, mutants 90% and 70% in control (`runs/signoff/run55.txt`; Runs, Run 55).
+The base's stage 5_eco3 gives the same database with the scripts of commit 31920ab, and the stages after it are unchanged.
 
-| target | base, run 52 | ECO revision, run 53 |
+| target | base, run 52 | ECO revision, run 55 |
 |---|---|---|
 | setup at ss, 9.615 ns | +0.058 ns | +0.047 ns |
 | hold at ff | +0.117 ns | +0.117 ns |
 | shift mode at 25 MHz, setup at ss | +5.574 ns | +5.574 ns |
-| size, about 90,000 cells | 93,797, 6 lanes | |
+| size, about 90,000 cells | 93,797, 6 lanes | 93,424 (its synthesis) |
 | outline: 2:1, at most 5.87 mm2 as locked at RTL freeze | 3,426.08 x 1,713.04 um, 5.869 mm2 (frozen); 53.2% at start | frozen |
-| clock-path slew at ss, 0.250 ns | 0.227 ns (`clk_core`), `make measure` | |
-| `clk_core` skew, aim 0.30 ns | 0.296 ns (sign-off), 0.437 ns over every register and SRAM pin (`make measure`) | |
-| `clk_core` insertion delay, aim 3.0 ns | 3.759 ns (sign-off) | |
-| clock power on the workload, aim under 52.7 mW | 56.3 mW (sign-off) | |
-| register and SRAM clock-pin slew, 0.150 ns | 0.167 ns (TRK1 clk0), 0.162 ns (FFT256B clk0), 0.155 ns (five open-bit flops), the others under it | |
+| clock-path slew at ss, 0.250 ns | 0.227 ns (`clk_core`), `make measure` | 0.229 ns (`clk_core`), `make measure` |
+| `clk_core` skew, aim 0.30 ns | 0.296 ns (sign-off), 0.437 ns over every register and SRAM pin (`make measure`) | 0.303 ns (sign-off), 0.444 ns over every register and SRAM pin (`make measure`) |
+| `clk_core` insertion delay, aim 3.0 ns | 3.759 ns (sign-off) | 3.762 ns (sign-off) |
+| clock power on the workload, aim under 52.7 mW | 56.3 mW (sign-off) | 56.4 mW (sign-off) |
+| register and SRAM clock-pin slew, 0.150 ns | 0.167 ns (TRK1 clk0), 0.162 ns (FFT256B clk0), 0.155 ns (five open-bit flops), the others under it | the base's seven, and 0.161 ns on the ECO flop `u_regs.hyst_margin[0]` and five `u_banks` flops of its leaf |
 | global-route overflow after the tree | 1,528 tracks | |
 | throughput, 768 bursts per 1,024-clock block | every set of ids, with and without report traffic (`make dense`, 42 runs at 2 to 7 lanes) | |
-| ECO 1 and ECO 2, at most 300 cells added or moved each | | 271 and 80 |
-| ECO 3, at most 300 cells added or moved | | 392 on run 53 (run 54), over the limit |
+| ECO 1 and ECO 2, at most 300 cells added or moved each | | 271 and 78 |
+| ECO 3, at most 300 cells added or moved | | 392 on run 53 (run 54, scripts of commit f895db6), over the limit; not run on run 55 |
 
 ## Status
 
-The base is signed off (run 52, SIGNOFF PASS). The ECO and third revisions are not.
+The base (run 52) and the ECO revision (run 55) are signed off, each with SIGNOFF PASS. The third revision is not.
 
-- The ECO revision's sign-off run (run 53) meets setup (+0.047 ns at ss) and hold, and fails drc alone: rule ct.1_b (mcon at most 0.17 um long) at three places, each an mcon of 0.295 x 0.17 um, on the net `reset_63794_0_14`, which step 6_eco1 routes again since an ECO flop joins it (`eco_revision_drc`). The flow's router check reads no violation there.
-
-- The third revision's step adds 375 cells and moves 17 on run 53, against the limit of 300, so `make eco3-finish` stops at its cell count (run 54, `third_revision_signoff`). Its splice misses its timing budget, and the repair's buffers that close setup take the step over the limit.
-- `make measure` fails on the base at ss on seven clock pins: TRK1 clk0 0.167 ns, FFT256B clk0 0.162 ns and five open-bit flops at 0.155 ns against 0.150 ns (`clock_pin_slew`). Its skew over every register and SRAM pin is 0.437 ns against the 0.30 ns aim (`clock_skew`); run 49 read 0.299 ns.
-- The base's `clk_core` insertion delay is 3.759 ns against the 3.0 ns aim (`clock_insertion`); clock power 56.3 mW against run 24's 52.7 mW (`clock_power`); global-route overflow after the tree 1,528 tracks, where run 46 read 443 (`global_route_overflow`).
+- The third revision's step adds 375 cells and moves 17 on run 53, against the limit of 300, so `make eco3-finish` stops at its cell count (run 54, with the scripts of commit f895db6; `third_revision_signoff`). It has not run on run 55. Its splice misses its timing budget, and the repair's buffers that close setup take the step over the limit.
+- `make measure` fails on the base at ss on seven clock pins: TRK1 clk0 0.167 ns, FFT256B clk0 0.162 ns and five open-bit flops at 0.155 ns against 0.150 ns (`clock_pin_slew`). On the ECO revision (run 55) it fails on these seven and on six more at 0.161 ns: the ECO flop `u_regs.hyst_margin[0]` and five `u_banks` flops of the leaf that it joins. Its skew over every register and SRAM pin is 0.437 ns against the 0.30 ns aim (`clock_skew`); run 49 read 0.299 ns.
+- The base's `clk_core` insertion delay is 3.759 ns against the 3.0 ns aim (`clock_insertion`; ECO revision 3.762 ns); clock power 56.3 mW against run 24's 52.7 mW (`clock_power`; ECO revision 56.4 mW); the ECO revision's sign-off skew is 0.303 ns against the 0.30 ns aim (`clock_skew`); global-route overflow after the tree 1,528 tracks, where run 46 read 443 (`global_route_overflow`).
 
 Runs 40, 41 and 42 hold SIGNOFF PASS for the three revisions of the RTL of commit 38272e9, before the sweep of open entries (`runs/signoff/run40.txt`, `run41.txt`, `run42.txt`).
 Every ECO script and patch in the tree is part of the build.
