@@ -60,7 +60,7 @@ Reports
 ``rpt_ready`` is a register.
 It is low while the core is in reset, during the 512-clock clear of the tracker that follows, for one clock after each accepted report, and for one clock while an indirect tracker read takes its slot.
 It is also low while the sweep needs every slot of a tracker memory (Specification, Sweep): to visit that memory's open entries before the next window's first step, or to keep jobs queued for the lanes of the open window.
-This happens when reports or indirect reads have taken many of that memory's slots in the window, and under overload (more than 128 x N_LANES open ids, or ``out_ready`` low), and it ends when the sweep ends or no longer needs the slots.
+This happens when reports or indirect reads have taken many of that memory's slots in the window, under overload (more than 128 x N_LANES open ids, or ``out_ready`` low), and for a few clocks at a time at any load while fewer than 8 jobs of the open window are queued; it ends when the sweep ends or no longer needs the slots.
 Under overload it can last as long as the sweep runs free, which is hundreds of clocks.
 In the runs of ``tests/top/dense`` (Verification, Dense bench) it lasts up to 23 clocks in a row with 128 x N_LANES open ids and reports at the highest rate, and up to 188 clocks with 644 ids at 4 lanes.
 After ``rst_core_n`` rises, ``rpt_ready`` rises at the 515th ``clk_core`` edge.
@@ -179,7 +179,7 @@ Let c be the clock in which the transform emits the 1,018th position of spectrum
 * A read returns the flag as held before the edge of the read, and does not clear it.
 * Jobs that the sweep yields while CTRL[0] is 0 are not queued, so they never set the flag.
 * A job canceled by a close whose E3 falls in clock c or earlier never sets the flag. A close whose E3 falls after clock c comes too late to keep its job from setting the flag.
-* A canceled job keeps its queue slot until it reaches the queue head (Specification, Dispatch), so jobs of closed bursts can hold the sweep back, and a job that the sweep then sends without room finds the queue full and sets the flag.
+* A canceled job keeps its queue slot until the queue's read pointer passes it (Specification, Dispatch), so jobs of closed bursts can hold the sweep back, and a job that the sweep then sends without room finds the queue full and sets the flag.
 * A result held by ``out_ready`` low does not set the flag by itself. It sets the flag when the lanes, being full, leave a job of the window unstarted when the window closes, or when jobs fill the queue while the lanes cannot start them and a new job finds it full.
 
 Resets and the ECO registers:

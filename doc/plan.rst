@@ -251,7 +251,15 @@ Each lane has a next-job register, so all lanes start on the window's first cloc
 A job that finds the queue full is not dispatched that block.
 At each report's E3, dispatch compares the report's id with each waiting job, in the queue and in the next-job registers.
 An update or open replaces the job's base with the new entry's base, and a close cancels the job.
-A canceled job keeps its queue slot until it reaches the queue head, so it still counts toward Q.
+
+The queue loads the next-job registers in every clock but the flush.
+A live entry is a queued job of the open window that the close at this clock's E3 does not cancel.
+A lane is empty when its next-job register holds no job, or when the close at this clock's E3 cancels the job in it.
+The first live entry in queue order goes to the lowest empty lane.
+In a clock whose close cancels the job of a next-job register, the second live entry goes to the second-lowest empty lane as well.
+The read pointer passes the entries taken and the canceled entries in front of them, and ``queue_count`` falls by the entries passed.
+A canceled job therefore keeps its queue slot, and counts toward Q, until the pointer passes it, and it takes no clock of its own.
+So a close costs the lanes no load clock, and each lane starts in every clock 0, 8, ..., 1016 of its block while its window has a job that is not canceled.
 Interface, Reports, gives the first lane start that a report affects.
 A job that reaches dispatch after its window opened, with no other job of that window waiting, starts in clock E3 + 2, or by clock E3 + 8 when the lowest free lane is still reading (E3 of the sweep visit that yields it, ``out_ready`` high).
 Dispatch keeps an internal overrun condition: a window that closes with one of its jobs still waiting, a job that found the queue full, or a job lost by the sweep (Sweep).
@@ -944,18 +952,18 @@ ECO 3 adds no register, so resets, the scan chains and the clock tree's sinks st
 
 Cause.
 
-* In the base and the ECO revision the queue head moves to the lowest lane whose next-job register is empty, and at the flush each preloaded job moves to its lane's next-job register, whether or not the lane is full (Output).
+* In the base and the ECO revision the queue's first live entry moves to the lowest lane whose next-job register is empty, and at the flush each preloaded job moves to its lane's next-job register, whether or not the lane is full (Output).
 * After a spell of ``out_ready`` low the lanes hold different numbers of results, so some drain and stand idle while others stay full and hold jobs in their registers. Such a job is dropped when its window's last start clock passes, while an idle lane could have started it.
 
 Rule.
 
 * A lane is free when its next-job register is empty and it is not full (``lane_full``, a new output of ``chan_lane``).
 * A job in the next-job register of a full lane is stuck. The flush makes a job stuck when it moves a preloaded job to a full lane. A load makes one when no lane is free (below).
-* In each clock but the flush clock, at most one job fills a next-job register, by a load or by a move.
-* A load takes place when the queue head is valid and some register is empty. The head goes to the lowest free lane or, with no lane free, to the lowest empty register, as in the ECO revision.
+* Loads take the empty lanes in this order: the free lanes by index, then the other empty lanes by index.
+* A load takes place when the queue holds a live entry and some lane is empty (Dispatch). The first live entry goes to the first lane of that order. In a clock whose close cancels the job of a next-job register, the second live entry goes to the second lane of that order, as in the ECO revision.
 * A move takes place while the queue holds no job of the open window (``current_count`` = 0), when a job is stuck and a lane is free. The lowest stuck job goes to the lowest free lane, and its old register empties at the same edge.
 * A load needs a job in the queue, so a load and a move never fall in one clock.
-* The queue pops as in the ECO revision. A load into a full lane's empty register keeps the queue's room as in the ECO revision. That job moves on when a lane becomes free.
+* The queue's pointer moves as in the ECO revision. A load into a full lane's empty register keeps the queue's room as in the ECO revision. That job moves on when a lane becomes free.
 * A moved job keeps its id and base. It belongs to the open window, so its parity is ``current_parity`` and its block ``window_block[current_parity]``.
 * A report at E3 for a job that moves in that clock acts on the job in its new register: an update or open gives it the new base, and a close leaves the new register empty. So the report timing of Interface, Reports, still holds.
 * The preload registers, the flush, the queue, the start rule and ``dsp_overrun`` are unchanged.
@@ -965,7 +973,7 @@ Outcome.
 * With ``out_ready`` high from reset no lane becomes full. A lane starts at most one job each 8 clocks, and ``chan_out`` takes each result within N_LANES + 1 clocks of ``res_valid`` while the FIFO has room (Output).
 * So each empty register is then a free lane and no job is stuck. Dispatch acts as in the ECO revision, with 768 windows per 1,024-clock block at 6 lanes and the 5-clock report bound.
 * After a spell of ``out_ready`` low, a lane stays full until ``chan_out`` takes one of its results in start order (Output).
-* Outside the flush clock, a free lane and a valid queue head, or a free lane and a stuck job with the queue empty, always give a fill in that clock (an assertion in ``chan_dispatch``). A stuck job waits while free lanes take the queue's jobs, which is the same work. A free lane stands idle beside a waiting job only in a clock in which the queue head is a canceled job, which pops in that clock.
+* Outside the flush clock, a free lane and a live queue entry, or a free lane and a stuck job with the queue empty, always give a fill in that clock (an assertion in ``chan_dispatch``). A stuck job waits while free lanes take the queue's jobs, which is the same work.
 * The rule does not move a job from the register of a lane that is not full but still reading (up to 7 clocks). Such a job starts when that lane's reads end, even if another lane is idle meanwhile. The ECO revision behaves the same in this case.
 * A job of window m is dropped at its window's end when it has not started by the window's last start clock (Read window).
 * With ECO 3 this happens only when each lane was full or held another job in the clocks before, or when the job was loaded in one of the last clocks into a lane that could not start it in time.

@@ -599,7 +599,7 @@ Equivalence and ECO steps:
   A copy whose inputs differ from the gate's only on a pattern that the random vectors miss passes the check.
 * ``scripts/eco_diff.py`` and ``eco/eco3/splice_roles.py`` rarely see a head id equal to the report's id on their random vectors, so they cannot show the nets of that compare right.
   A second copy of the head match with the report's open bit was left on the queue head by an earlier splice, and only the equivalence proofs found it (Runs, Runs 38 to 42). ``make equiv-final`` and sign-off's ``equiv`` check are the checks of step 6_eco3.
-* A canceled job keeps its queue slot until it reaches the queue head, so jobs of closed bursts can fill the queue and a live job is refused (Design review, Interface statements, S2).
+* A canceled job keeps its queue slot until the queue's read pointer passes it, so jobs of closed bursts can fill the queue and a live job is refused (Design review, Interface statements, S2).
   No bench checks it.
 
 Layout checks:

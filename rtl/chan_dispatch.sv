@@ -121,14 +121,47 @@ module chan_dispatch #(
   logic push_current;
   logic push_next;
 
-  logic             head_valid;
-  logic             head_parity;
-  logic [9:0]       head_id;
-  logic [9:0]       head_base;
   logic             head_ready;
   logic             load;
-  logic             pop;
+  logic             load_2nd;
   logic [N_LANES-1:0] lane_empty;
+  logic             next_cancel;
+
+  // The first two live entries of the open window in queue order (A and B)
+  logic [QUEUE_DEPTH-1:0] slot_match;
+  logic [QUEUE_DEPTH-1:0] slot_cancel;
+  logic [QUEUE_DEPTH-1:0] slot_live;
+  logic [QUEUE_DEPTH-1:0] from_read;
+  logic [2*QUEUE_DEPTH-1:0] order_live;
+  logic [2*QUEUE_DEPTH-1:0] order_a;
+  logic [2*QUEUE_DEPTH-1:0] order_b;
+  logic [QUEUE_DEPTH-1:0] pick_a;
+  logic [QUEUE_DEPTH-1:0] pick_b;
+  logic [QUEUE_DEPTH-1:0] pick_first;
+  logic [QUEUE_DEPTH-1:0] pick_second;
+  logic             first_found;
+  logic             second_found;
+  logic [PTR_W:0]   first_order;
+  logic [PTR_W:0]   second_order;
+  logic [9:0]       first_id;
+  logic [9:0]       first_base;
+  logic             first_update;
+  logic             first_cancel;
+  logic [9:0]       second_id;
+  logic [9:0]       second_base;
+  logic             second_update;
+  logic             a_found;
+  logic             b_found;
+  logic [9:0]       a_id;
+  logic [9:0]       a_base;
+  logic             a_update;
+  logic [9:0]       b_id;
+  logic [9:0]       b_base;
+  logic             b_update;
+  logic [PTR_W-1:0] read_end;
+  logic [PTR_W:0]   read_next_order;
+  logic [PTR_W-1:0] read_next;
+  logic [COUNT_W-1:0] passed;
 
   assign total_count = current_count + next_count;
   assign queue_count = total_count;
@@ -144,15 +177,127 @@ module chan_dispatch #(
   assign push_current = push & ~job_next;
   assign push_next = push & job_next;
 
-  assign head_valid = slot_valid[read_ptr];
-  assign head_parity = slot_parity[read_ptr];
-  assign head_id = slot_id[read_ptr];
-  assign head_base = slot_base[read_ptr];
+  // LOADS
+  // A live entry is a valid entry of the open window that the close at this clock's E3 does not cancel.
+  // The search runs on the registered valid bits alone: first and second are the first two valid entries of the
+  // open window in queue order. One close cancels at most one job of the open window, so when it cancels first,
+  // second is the first live entry; when it cancels a next-job register's job, first and second are both live.
+  // Queue order runs from the read pointer: order position k < QUEUE_DEPTH is slot k when k >= read_ptr,
+  // and position QUEUE_DEPTH + k is slot k when k < read_ptr, so a position less read_ptr is the entry's offset.
+  for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_order
+    assign slot_cancel[slot] = slot_match[slot] & ~upd_open;
+    assign slot_live[slot] = slot_valid[slot] & (slot_parity[slot] == current_parity);
+    assign from_read[slot] = PTR_W'(slot) >= read_ptr;
+    assign order_live[slot] = slot_live[slot] & from_read[slot];
+    assign order_live[QUEUE_DEPTH + slot] = slot_live[slot] & ~from_read[slot];
+  end
 
-  // The head moves to the lowest empty lane; a cancelled head is dropped.
+  // live_one[k] and live_two[k] hold whether order positions 0 to k hold at least one and at least two valid
+  // entries, formed by a parallel prefix in ORDER_LEVELS steps.
+  localparam int ORDER_N = 2 * QUEUE_DEPTH;
+  localparam int ORDER_LEVELS = $clog2(ORDER_N);
+  logic [ORDER_N-1:0] prefix_one [ORDER_LEVELS + 1];
+  logic [ORDER_N-1:0] prefix_two [ORDER_LEVELS + 1];
+  logic [ORDER_N-1:0] live_one;
+  logic [ORDER_N-1:0] live_two;
+
+  assign prefix_one[0] = order_live;
+  assign prefix_two[0] = '0;
+  for (genvar level = 0; level < ORDER_LEVELS; level++) begin : g_prefix
+    for (genvar k = 0; k < ORDER_N; k++) begin : g_position
+      if (k >= (1 << level)) begin : g_join
+        assign prefix_one[level + 1][k] = prefix_one[level][k] | prefix_one[level][k - (1 << level)];
+        assign prefix_two[level + 1][k] = prefix_two[level][k] | prefix_two[level][k - (1 << level)]
+                                         | (prefix_one[level][k] & prefix_one[level][k - (1 << level)]);
+      end else begin : g_keep
+        assign prefix_one[level + 1][k] = prefix_one[level][k];
+        assign prefix_two[level + 1][k] = prefix_two[level][k];
+      end
+    end
+  end
+  assign live_one = prefix_one[ORDER_LEVELS];
+  assign live_two = prefix_two[ORDER_LEVELS];
+
+  assign order_a[0] = order_live[0];
+  assign order_b[0] = 1'b0;
+  for (genvar k = 1; k < ORDER_N; k++) begin : g_pick
+    assign order_a[k] = order_live[k] & ~live_one[k - 1];
+    assign order_b[k] = order_live[k] & live_one[k - 1] & ~live_two[k - 1];
+  end
+
+  always_comb begin
+    first_order = '0;
+    second_order = '0;
+    for (int k = 0; k < 2 * QUEUE_DEPTH; k++) begin
+      if (order_a[k])
+        first_order = first_order | (PTR_W + 1)'(k);
+      if (order_b[k])
+        second_order = second_order | (PTR_W + 1)'(k);
+    end
+  end
+
+  assign pick_first = order_a[QUEUE_DEPTH-1:0] | order_a[2*QUEUE_DEPTH-1:QUEUE_DEPTH];
+  assign pick_second = order_b[QUEUE_DEPTH-1:0] | order_b[2*QUEUE_DEPTH-1:QUEUE_DEPTH];
+  assign first_found = live_one[ORDER_N - 1];
+  assign second_found = live_two[ORDER_N - 1];
+
+  always_comb begin
+    first_id = '0;
+    first_base = '0;
+    first_update = 1'b0;
+    first_cancel = 1'b0;
+    second_id = '0;
+    second_base = '0;
+    second_update = 1'b0;
+    for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
+      if (pick_first[slot]) begin
+        first_id = first_id | slot_id[slot];
+        first_base = first_base | slot_base[slot];
+        first_update = first_update | slot_match[slot];
+        first_cancel = first_cancel | slot_cancel[slot];
+      end
+      if (pick_second[slot]) begin
+        second_id = second_id | slot_id[slot];
+        second_base = second_base | slot_base[slot];
+        second_update = second_update | slot_match[slot];
+      end
+    end
+  end
+
+  // A, the first live entry, and B, the second
+  assign a_found = first_found & (~first_cancel | second_found);
+  assign a_id = first_cancel ? second_id : first_id;
+  assign a_base = first_cancel ? second_base : first_base;
+  assign a_update = first_cancel ? second_update : first_update;
+  assign b_found = second_found;
+  assign b_id = second_id;
+  assign b_base = second_base;
+  assign b_update = second_update;
+  assign pick_a = first_cancel ? pick_second : pick_first;
+  assign pick_b = pick_second;
+
+  // A goes to the lowest empty lane in every clock but the flush. B goes to the second lowest empty lane in a
+  // clock whose close cancels the job of a next-job register, so that a close costs no load clock.
   assign head_ready = (current_count != '0) & ~flush;
-  assign load = head_ready & head_valid & (|lane_empty);
-  assign pop = load | (head_ready & ~head_valid);
+  assign load = head_ready & a_found & (|lane_empty);
+  assign load_2nd = load & next_cancel & b_found & (|(lane_empty & ~load_pick));
+
+  // The pointer passes the entries taken and the cancelled entries in front of them. With no load it moves
+  // to the first valid entry, or to the end of the open window's entries when none is valid.
+  assign read_end = (next_count != '0) ? boundary_ptr : write_ptr;
+  assign read_next_order = (load_2nd | (load & first_cancel)) ? second_order + 1'b1
+                         : load ? first_order + 1'b1 : first_order;
+
+  always_comb begin
+    if (!first_found) begin
+      read_next = read_end;
+      passed = current_count;
+    end else begin
+      read_next = (read_next_order >= (PTR_W + 1)'(QUEUE_DEPTH)) ? PTR_W'(read_next_order - (PTR_W + 1)'(QUEUE_DEPTH))
+                                                                  : PTR_W'(read_next_order);
+      passed = COUNT_W'(read_next_order - {1'b0, read_ptr});
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,34 +310,32 @@ module chan_dispatch #(
       if (push)
         write_ptr <= (write_ptr == LAST_SLOT) ? '0 : write_ptr + 1'b1;
       if (flush)
-        read_ptr <= (next_count != '0) ? boundary_ptr : write_ptr;
-      else if (pop)
-        read_ptr <= (read_ptr == LAST_SLOT) ? '0 : read_ptr + 1'b1;
+        read_ptr <= read_end;
+      else if (head_ready)
+        read_ptr <= read_next;
       if (push_next & ~flush & (next_count == '0))
         boundary_ptr <= write_ptr;
       if (flush) begin
         current_count <= next_count + COUNT_W'(push);
         next_count <= '0;
       end else begin
-        current_count <= current_count + COUNT_W'(push_current) - COUNT_W'(pop);
+        current_count <= current_count + COUNT_W'(push_current) - (head_ready ? passed : '0);
         next_count <= next_count + COUNT_W'(push_next);
       end
     end
   end
 
   for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_slot
-    logic match;
-
-    assign match = upd_valid & slot_valid[slot] & (slot_id[slot] == upd_id);
+    assign slot_match[slot] = upd_valid & slot_valid[slot] & (slot_id[slot] == upd_id);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_valid[slot] <= 1'b0;
       end else if (push && write_ptr == PTR_W'(slot)) begin
         slot_valid[slot] <= 1'b1;
-      end else if ((pop && read_ptr == PTR_W'(slot)) || (flush && slot_parity[slot] == current_parity)) begin
+      end else if ((load && pick_a[slot]) || (load_2nd && pick_b[slot]) || (flush && slot_parity[slot] == current_parity)) begin
         slot_valid[slot] <= 1'b0;
-      end else if (match && !upd_open) begin
+      end else if (slot_cancel[slot]) begin
         slot_valid[slot] <= 1'b0;
       end
     end
@@ -202,7 +345,7 @@ module chan_dispatch #(
         slot_parity[slot] <= job_parity;
         slot_id[slot] <= job_id;
         slot_base[slot] <= job_base;
-      end else if (match && upd_open) begin
+      end else if (slot_match[slot] && upd_open) begin
         slot_base[slot] <= upd_base;
       end
     end
@@ -219,7 +362,8 @@ module chan_dispatch #(
   logic [N_LANES-1:0] next_parity;
   logic [3:0]         next_block [N_LANES];
   logic [N_LANES-1:0] load_pick;
-  logic               head_match;
+  logic [N_LANES-1:0] load_pick_2nd;
+  logic [N_LANES-1:0] next_cancel_lane;
   logic               old_waiting;
 
   assign preload_free = ~&preload_valid;
@@ -230,19 +374,22 @@ module chan_dispatch #(
     for (int lane = 0; lane < N_LANES; lane++)
       preload_room = preload_room - 3'(preload_valid[lane]);
   end
-  assign lane_empty = ~next_valid;
-  assign head_match = upd_valid & (head_id == upd_id);
+  // A lane is empty when its next-job register is empty or the close at this clock's E3 cancels its job.
+  assign lane_empty = ~next_valid | next_cancel_lane;
+  assign next_cancel = |next_cancel_lane;
 
-  // Lowest free preload register and lowest empty lane
+  // Lowest free preload register, lowest empty lane and second lowest empty lane
   always_comb begin
     preload_pick = '0;
     load_pick = '0;
+    load_pick_2nd = '0;
     for (int lane = N_LANES - 1; lane >= 0; lane--) begin
       if (!preload_valid[lane]) begin
         preload_pick = '0;
         preload_pick[lane] = 1'b1;
       end
       if (lane_empty[lane]) begin
+        load_pick_2nd = load_pick;
         load_pick = '0;
         load_pick[lane] = 1'b1;
       end
@@ -257,6 +404,7 @@ module chan_dispatch #(
 
     assign preload_match = upd_valid & preload_valid[lane] & (preload_id[lane] == upd_id);
     assign next_match = upd_valid & next_valid[lane] & (next_id[lane] == upd_id);
+    assign next_cancel_lane[lane] = next_match & ~upd_open;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -272,8 +420,8 @@ module chan_dispatch #(
 
         if (flush)
           next_valid[lane] <= preload_valid[lane] & ~(preload_match & ~upd_open);
-        else if (load && load_pick[lane])
-          next_valid[lane] <= ~(head_match & ~upd_open);
+        else if ((load && load_pick[lane]) || (load_2nd && load_pick_2nd[lane]))
+          next_valid[lane] <= 1'b1;
         else if (lane_start[lane] || (next_match && !upd_open))
           next_valid[lane] <= 1'b0;
       end
@@ -293,10 +441,15 @@ module chan_dispatch #(
         next_parity[lane] <= flush_parity;
         next_block[lane] <= window_block[flush_parity];
       end else if (load && load_pick[lane]) begin
-        next_id[lane] <= head_id;
-        next_base[lane] <= (head_match & upd_open) ? upd_base : head_base;
-        next_parity[lane] <= head_parity;
-        next_block[lane] <= window_block[head_parity];
+        next_id[lane] <= a_id;
+        next_base[lane] <= (a_update & upd_open) ? upd_base : a_base;
+        next_parity[lane] <= current_parity;
+        next_block[lane] <= window_block[current_parity];
+      end else if (load_2nd && load_pick_2nd[lane]) begin
+        next_id[lane] <= b_id;
+        next_base[lane] <= (b_update & upd_open) ? upd_base : b_base;
+        next_parity[lane] <= current_parity;
+        next_block[lane] <= window_block[current_parity];
       end else if (next_match && upd_open) begin
         next_base[lane] <= upd_base;
       end

@@ -8,45 +8,49 @@
    output logic [N_LANES-1:0]     lane_start,
    output logic [10*N_LANES-1:0]  lane_job_id,
    output logic [10*N_LANES-1:0]  lane_job_base,
-@@ -129,6 +130,10 @@
-   logic             load;
-   logic             pop;
+@@ -126,6 +127,10 @@
+   logic             load_2nd;
    logic [N_LANES-1:0] lane_empty;
+   logic             next_cancel;
 +  logic [N_LANES-1:0] lane_free;
 +  logic [N_LANES-1:0] stuck;
 +  logic             move;
 +  logic             fill;
  
-   assign total_count = current_count + next_count;
-   assign queue_count = total_count;
-@@ -149,9 +154,17 @@
-   assign head_id = slot_id[read_ptr];
-   assign head_base = slot_base[read_ptr];
+   // The first two live entries of the open window in queue order (A and B)
+   logic [QUEUE_DEPTH-1:0] slot_match;
+@@ -276,11 +281,18 @@
+   assign pick_a = first_cancel ? pick_second : pick_first;
+   assign pick_b = pick_second;
  
--  // The head moves to the lowest empty lane; a cancelled head is dropped.
+-  // A goes to the lowest empty lane in every clock but the flush. B goes to the second lowest empty lane in a
+-  // clock whose close cancels the job of a next-job register, so that a close costs no load clock.
 +  // FILL
-+  // A lane is free when its next-job register is empty and it is not full, so it can start the job it takes.
-+  // A job in the next-job register of a full lane is stuck: the flush put it there, or a load that found no
-+  // free lane. In each clock but the flush at most one job fills a next-job register:
-+  // - a load: the queue head goes to the lowest free lane, or with no free lane to the lowest empty one;
-+  // - a move, while the queue holds no job of the open window: the lowest stuck job goes to the lowest free lane.
-+  // A cancelled head is dropped. The queue pops as in the ECO revision.
++  // A lane is free when it is empty and not full, so it can start the job it takes. A job in the next-job
++  // register of a full lane is stuck: the flush put it there, or a load that found no free lane. Loads take
++  // the empty lanes in the order: free lanes by index, then the other empty lanes by index.
++  // - A load: A goes to the first lane of that order in every clock but the flush. B goes to the second in a
++  //   clock whose close cancels the job of a next-job register, so that a close costs no load clock.
++  // - A move, while the queue holds no job of the open window: the lowest stuck job goes to the lowest free lane.
    assign head_ready = (current_count != '0) & ~flush;
-   assign load = head_ready & head_valid & (|lane_empty);
+   assign load = head_ready & a_found & (|lane_empty);
+-  assign load_2nd = load & next_cancel & b_found & (|(lane_empty & ~load_pick));
++  assign load_2nd = load & next_cancel & b_found & (|load_pick_2nd);
 +  assign move = (|stuck) & (|lane_free) & ~flush & (current_count == '0);
 +  assign fill = move | load;
-   assign pop = load | (head_ready & ~head_valid);
  
-   always_ff @(posedge clk or negedge rst_n) begin
-@@ -219,8 +232,16 @@
-   logic [N_LANES-1:0] next_parity;
-   logic [3:0]         next_block [N_LANES];
+   // The pointer passes the entries taken and the cancelled entries in front of them. With no load it moves
+   // to the first valid entry, or to the end of the open window's entries when none is valid.
+@@ -364,7 +376,17 @@
    logic [N_LANES-1:0] load_pick;
+   logic [N_LANES-1:0] load_pick_2nd;
+   logic [N_LANES-1:0] next_cancel_lane;
 +  logic [N_LANES-1:0] free_pick;
-+  logic [N_LANES-1:0] empty_pick;
++  logic [N_LANES-1:0] free_pick_2nd;
++  logic [N_LANES-1:0] full_pick;
++  logic [N_LANES-1:0] full_pick_2nd;
 +  logic [N_LANES-1:0] stuck_pick;
 +  logic [N_LANES-1:0] next_match_any;
-   logic               head_match;
    logic               old_waiting;
 +  logic [9:0]         fill_id;
 +  logic [9:0]         fill_base;
@@ -55,36 +59,42 @@
  
    assign preload_free = ~&preload_valid;
    assign open_parity = current_parity;
-@@ -231,20 +252,56 @@
-       preload_room = preload_room - 3'(preload_valid[lane]);
-   end
-   assign lane_empty = ~next_valid;
-+  assign lane_free = ~next_valid & ~lane_full;
+@@ -377,21 +399,59 @@
+   // A lane is empty when its next-job register is empty or the close at this clock's E3 cancels its job.
+   assign lane_empty = ~next_valid | next_cancel_lane;
+   assign next_cancel = |next_cancel_lane;
++  assign lane_free = lane_empty & ~lane_full;
 +  assign stuck = next_valid & lane_full;
-   assign head_match = upd_valid & (head_id == upd_id);
  
--  // Lowest free preload register and lowest empty lane
-+  // Lowest free preload register, lowest free lane, lowest empty lane and lowest stuck lane
+-  // Lowest free preload register, lowest empty lane and second lowest empty lane
++  // Lowest free preload register; lowest and second lowest free lane and empty full lane; lowest stuck lane
    always_comb begin
      preload_pick = '0;
 -    load_pick = '0;
+-    load_pick_2nd = '0;
 +    free_pick = '0;
-+    empty_pick = '0;
++    free_pick_2nd = '0;
++    full_pick = '0;
++    full_pick_2nd = '0;
 +    stuck_pick = '0;
      for (int lane = N_LANES - 1; lane >= 0; lane--) begin
        if (!preload_valid[lane]) begin
          preload_pick = '0;
          preload_pick[lane] = 1'b1;
        end
+-      if (lane_empty[lane]) begin
+-        load_pick_2nd = load_pick;
+-        load_pick = '0;
+-        load_pick[lane] = 1'b1;
 +      if (lane_free[lane]) begin
++        free_pick_2nd = free_pick;
 +        free_pick = '0;
 +        free_pick[lane] = 1'b1;
 +      end
-       if (lane_empty[lane]) begin
--        load_pick = '0;
--        load_pick[lane] = 1'b1;
-+        empty_pick = '0;
-+        empty_pick[lane] = 1'b1;
++      if (lane_empty[lane] && lane_full[lane]) begin
++        full_pick_2nd = full_pick;
++        full_pick = '0;
++        full_pick[lane] = 1'b1;
 +      end
 +      if (stuck[lane]) begin
 +        stuck_pick = '0;
@@ -93,19 +103,19 @@
 +    end
 +  end
 +
-+  // The register that a fill writes: the lowest free lane, else the lowest empty one
-+  assign load_pick = (|lane_free) ? free_pick : empty_pick;
++  // The registers that the fills write: the first and second lane in the order free lanes, then empty full lanes
++  assign load_pick = (|free_pick) ? free_pick : full_pick;
++  assign load_pick_2nd = (|free_pick_2nd) ? free_pick_2nd : (|free_pick) ? full_pick : full_pick_2nd;
 +
-+  // The job that fills the free lane: the stuck job, which belongs to the open window, or the queue head
++  // The job of the first fill: the stuck job, which belongs to the open window, or A
 +  always_comb begin
-+    fill_id = head_id;
-+    fill_base = head_base;
-+    fill_parity = head_parity;
-+    fill_match = head_match;
++    fill_id = a_id;
++    fill_base = a_base;
++    fill_parity = current_parity;
++    fill_match = a_update;
 +    if (move) begin
 +      fill_id = '0;
 +      fill_base = '0;
-+      fill_parity = current_parity;
 +      fill_match = 1'b0;
 +      for (int lane = 0; lane < N_LANES; lane++) begin
 +        if (stuck_pick[lane]) begin
@@ -116,53 +126,54 @@
        end
      end
    end
-@@ -257,6 +314,7 @@
- 
+@@ -405,6 +465,7 @@
      assign preload_match = upd_valid & preload_valid[lane] & (preload_id[lane] == upd_id);
      assign next_match = upd_valid & next_valid[lane] & (next_id[lane] == upd_id);
+     assign next_cancel_lane[lane] = next_match & ~upd_open;
 +    assign next_match_any[lane] = next_match;
  
      always_ff @(posedge clk or negedge rst_n) begin
        if (!rst_n) begin
-@@ -272,9 +330,9 @@
+@@ -420,9 +481,11 @@
  
          if (flush)
            next_valid[lane] <= preload_valid[lane] & ~(preload_match & ~upd_open);
--        else if (load && load_pick[lane])
--          next_valid[lane] <= ~(head_match & ~upd_open);
--        else if (lane_start[lane] || (next_match && !upd_open))
+-        else if ((load && load_pick[lane]) || (load_2nd && load_pick_2nd[lane]))
 +        else if (fill && load_pick[lane])
-+          next_valid[lane] <= ~(fill_match & ~upd_open);
++          next_valid[lane] <= ~(move & fill_match & ~upd_open);
++        else if (load_2nd && load_pick_2nd[lane])
+           next_valid[lane] <= 1'b1;
+-        else if (lane_start[lane] || (next_match && !upd_open))
 +        else if (lane_start[lane] || (next_match && !upd_open) || (move && stuck_pick[lane]))
            next_valid[lane] <= 1'b0;
        end
      end
-@@ -292,11 +350,11 @@
+@@ -440,11 +503,11 @@
          next_base[lane] <= (preload_match & upd_open) ? upd_base : preload_base[lane];
          next_parity[lane] <= flush_parity;
          next_block[lane] <= window_block[flush_parity];
 -      end else if (load && load_pick[lane]) begin
--        next_id[lane] <= head_id;
--        next_base[lane] <= (head_match & upd_open) ? upd_base : head_base;
--        next_parity[lane] <= head_parity;
--        next_block[lane] <= window_block[head_parity];
+-        next_id[lane] <= a_id;
+-        next_base[lane] <= (a_update & upd_open) ? upd_base : a_base;
+-        next_parity[lane] <= current_parity;
+-        next_block[lane] <= window_block[current_parity];
 +      end else if (fill && load_pick[lane]) begin
 +        next_id[lane] <= fill_id;
 +        next_base[lane] <= (fill_match & upd_open) ? upd_base : fill_base;
 +        next_parity[lane] <= fill_parity;
 +        next_block[lane] <= window_block[fill_parity];
-       end else if (next_match && upd_open) begin
-         next_base[lane] <= upd_base;
-       end
-@@ -322,5 +380,12 @@
+       end else if (load_2nd && load_pick_2nd[lane]) begin
+         next_id[lane] <= b_id;
+         next_base[lane] <= (b_update & upd_open) ? upd_base : b_base;
+@@ -475,5 +538,12 @@
    // CHECKS
    assert property (@(posedge clk) disable iff (!rst_n) !(job_valid & upd_valid & job_id == upd_id));
    assert property (@(posedge clk) disable iff (!rst_n) flush |-> !(job_in & !job_next));
 +  // A job in a next-job register belongs to the open window, so a moved job keeps the open window's parity.
 +  assert property (@(posedge clk) disable iff (!rst_n) (next_valid & ~(next_parity ^ {N_LANES{current_parity}})) == next_valid);
-+  // A free lane and a waiting job (a valid head, or a stuck job with the queue empty) outside the flush give a fill.
++  // A free lane and a waiting job (a live entry, or a stuck job with the queue empty) outside the flush give a fill.
 +  assert property (@(posedge clk) disable iff (!rst_n)
-+    ((lane_free != '0) && ((head_ready && head_valid) || ((stuck != '0) && (current_count == '0) && !flush))) |-> fill);
++    ((lane_free != '0) && ((head_ready && a_found) || ((stuck != '0) && (current_count == '0) && !flush))) |-> fill);
 +  // A load and a move never fall in one clock.
 +  assert property (@(posedge clk) disable iff (!rst_n) !(load && move));
  

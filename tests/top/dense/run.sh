@@ -40,7 +40,23 @@ overload_runs="6:even:900:0:1:trk0:none:12:0 2:even:388:0:1:trk0:none:12:0 4:eve
 # Closes ahead of the pointer and opens behind it in turn, and closes of 900 ids after five blocks
 churn_runs="6:random:900:0:1:churn:none:12:0 7:random:900:0:2:churn:none:12:0 7:contiguous:1024:0:1:close:none:12:5"
 
-runs=${DENSE_RUNS:-"$set_runs $trk0_runs $overload_runs $churn_runs"}
+# Closes of jobs that wait in chan_dispatch under overload. A block gives one beat for each of its jobs that reach
+# chan_dispatch and are neither dropped on a full queue nor canceled while they wait, and 128 x N_LANES beats when
+# there are more (tb_dense.sv, DISPATCH VIEW). Input A: 1,024 ids at 7 lanes, blocks 0 to 4 pass, then closes of
+# open ids in a random order at the highest rate from position 974 of block 5 (seeds 2, 7 and 9: 898 jobs of
+# block 5 reach chan_dispatch and the closes cancel one while it waits). tailhit: at 2 to 7 lanes,
+# 128 x N_LANES + 128 ids (at most 1,024), closes of waiting jobs from position 974 to 1011 of every window.
+# Input B: churn at 6 lanes (the churn run above) and at 7 lanes (churnover), and churnhit, whose closes take
+# waiting jobs ahead of the pointer. nexthit: 1,024 ids at 7 lanes, one close a window of a job in a next-job
+# register while the round's last lane is empty, which leaves 897 or 898 jobs due.
+waiting_runs="7:contiguous:1024:0:2:lateclose:none:10:8 7:contiguous:1024:0:7:lateclose:none:10:8
+  7:contiguous:1024:0:9:lateclose:none:10:8
+  2:random:384:0:1:tailhit:none:10:2 3:random:512:0:1:tailhit:none:10:2 4:random:640:0:1:tailhit:none:10:2
+  5:random:768:0:1:tailhit:none:10:2 6:random:896:0:1:tailhit:none:10:2 7:contiguous:1024:0:1:tailhit:none:10:2
+  7:random:1024:0:1:churnover:none:12:0 6:random:900:0:1:churnhit:none:12:0 7:random:1024:0:1:churnhit:none:12:0
+  7:contiguous:1024:0:1:nexthit:none:10:2 7:random:1024:0:3:nexthit:none:10:2"
+
+runs=${DENSE_RUNS:-"$set_runs $trk0_runs $overload_runs $churn_runs $waiting_runs"}
 
 lanes_list=$(for run in $runs; do echo "${run%%:*}"; done | sort -u)
 for lanes in $lanes_list; do

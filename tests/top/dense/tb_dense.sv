@@ -1,4 +1,5 @@
-// Top-level bench for dense id sets: counts each block's beats against the ids open at each window's visits.
+// Top-level bench for dense id sets: counts each block's beats against the jobs that reach chan_dispatch and against
+// the ids open at each window's visits.
 module tb_dense #(
   parameter int N_LANES = 6
 );
@@ -16,6 +17,14 @@ module tb_dense #(
   localparam int CLOSE_CLEAR = 16;        // positions from the pointer for a close of the close run
   localparam int SURE_AHEAD = 10;         // open entries between the pointer and the id
   localparam int SURE_BEHIND = 3;         // open entries between the id and the pointer
+  localparam int TAIL_FIRST = 974;        // first position of a window's tail closes
+  localparam int TAIL_LAST = 1011;        // last position whose close can cancel a job before the start at 1016
+  localparam int REOPEN_FIRST = 64;       // positions of the window in which the tail run opens ids again
+  localparam int REOPEN_LAST = 900;
+  localparam int QUEUE_CLEAR = 8;         // jobs of the open window queued in front of a close's target
+  localparam int NEXT_PHASE_LAST = 2;     // last position mod 8 at which a next-job register is a close's target
+  localparam int NEXT_HIT_FIRST = 898;    // positions of the window in which the nexthit run closes one job of a
+  localparam int NEXT_HIT_LAST = 1002;    // next-job register
 
   // CLOCKS AND RESETS
   logic clk_core = 1'b0;
@@ -286,6 +295,147 @@ module tb_dense #(
     beats[window]++;
   endtask
 
+  // LANE STARTS
+  // Diagnostic, not a check: off_grid counts lane starts at positions other than 0 mod 8 up to position 1016,
+  // which a lane that missed a start clock makes. idle_dry and idle_queued count lanes ready with an empty
+  // next-job register at a start clock from position 8 to 1016, with no valid job of the open window in the
+  // queue and with one. They read chan_dispatch's lane_start, lane_ready, next_valid, slot_valid and slot_parity.
+  int off_grid = 0;
+  int idle_dry = 0;
+  int idle_queued = 0;
+
+  task automatic watch_starts();
+    int position;
+    bit queued;
+    if (dut.u_dispatch.spec_valid !== 1'b1 || windows_open < 2) return;
+    position = int'(dut.u_dispatch.spec_pos);
+    if (position > 1016) return;
+    queued = 1'b0;
+    for (int slot = 0; slot < $bits(dut.u_dispatch.slot_valid); slot++)
+      if (dut.u_dispatch.slot_valid[slot] === 1'b1 && dut.u_dispatch.slot_parity[slot] === dut.u_dispatch.current_parity)
+        queued = 1'b1;
+    for (int lane = 0; lane < N_LANES; lane++) begin
+      if (dut.u_dispatch.lane_start[lane] === 1'b1 && position % 8 != 0) off_grid++;
+      if (position % 8 == 0 && position >= 8 && dut.u_dispatch.lane_ready[lane] === 1'b1 &&
+          dut.u_dispatch.next_valid[lane] !== 1'b1) begin
+        if (queued) idle_queued++;
+        else idle_dry++;
+      end
+    end
+  endtask
+
+  // DISPATCH VIEW
+  // The bench probes chan_dispatch (dut.u_dispatch) at each clk_core edge through the hierarchy: the ports
+  // job_valid, job_id, job_block, ctrl_enable, upd_valid, upd_open, upd_id, lane_start, lane_job_id,
+  // lane_job_parity, lane_job_block, spec_valid, spec_pos and open_parity, and the internal drop. A job of window
+  // w reaches dispatch in a clock with job_valid & ctrl_enable and job_block = w mod 16; its parity is
+  // job_block[0]. Per window:
+  // - reached: the jobs that reach dispatch;
+  // - dropped: of those, the jobs that find the queue full (drop);
+  // - cut: the jobs that a close cancels while they wait: a close of the job's id at E3 (upd_valid & !upd_open)
+  //   in a clock before the one in which a lane starts the job, while the window can still start it (a job of
+  //   the open window up to the start at position 1016, a job of the next window at any time);
+  // - started: the lane starts of the window's jobs;
+  // - flushed: the jobs still waiting when open_parity leaves their parity (the flush).
+  // reached - dropped - cut is the count of jobs that the window must serve, all of them up to 128 x N_LANES.
+  // Jobs that the sweep loses at E3 (job_lost) never reach dispatch and are not counted.
+  int reached [0:MAX_WINDOWS-1];
+  int dropped [0:MAX_WINDOWS-1];
+  int cut [0:MAX_WINDOWS-1];
+  int started [0:MAX_WINDOWS-1];
+  int flushed [0:MAX_WINDOWS-1];
+  int waiting [0:1][0:1023];                    // window of the waiting job of each parity and id, -1 for none
+  byte job_fate [0:MAX_WINDOWS-1][0:1023];      // 0 no job, 1 waiting, 2 dropped, 3 cut, 4 started, 5 flushed
+  int last_spec_pos = 1023;
+  logic seen_parity = 1'b1;
+
+  // Window of a job of block field b: the latest window of that block up to the one after the sweep's window
+  function automatic int job_window(int block);
+    int window;
+    window = sweep_window + 1;
+    while (window >= 0 && window % 16 != block) window--;
+    return window;
+  endfunction
+
+  task automatic watch_dispatch();
+    int id;
+    int window;
+    int parity;
+    int block;
+    bit start_open;
+    logic open_parity;
+    open_parity = dut.u_dispatch.open_parity;
+    start_open = dut.u_dispatch.spec_valid === 1'b1 ? int'(dut.u_dispatch.spec_pos) <= 1016 : last_spec_pos <= 1016;
+    if (dut.u_dispatch.spec_valid === 1'b1) last_spec_pos = int'(dut.u_dispatch.spec_pos);
+    // The flush took effect at this edge's previous clock: the old parity's waiting jobs are lost
+    if (open_parity !== seen_parity) begin
+      parity = int'(seen_parity);
+      for (id = 0; id < 1024; id++)
+        if (waiting[parity][id] >= 0) begin
+          window = waiting[parity][id];
+          if (window < MAX_WINDOWS) begin
+            flushed[window]++;
+            job_fate[window][id] = 5;
+          end
+          waiting[parity][id] = -1;
+        end
+      seen_parity = open_parity;
+    end
+    // Lane starts of this clock take their jobs before the close of this clock can cancel them
+    for (int lane = 0; lane < N_LANES; lane++)
+      if (dut.u_dispatch.lane_start[lane] === 1'b1) begin
+        id = int'(dut.u_dispatch.lane_job_id[10*lane +: 10]);
+        parity = int'(dut.u_dispatch.lane_job_parity[lane]);
+        block = int'(dut.u_dispatch.lane_job_block[4*lane +: 4]);
+        window = waiting[parity][id];
+        if (window < 0 || window % 16 != block) begin
+          fail($sformatf("lane %0d starts id %0d of block %0d parity %0d, which waits in no window of that block",
+                         lane, id, block, parity));
+        end else begin
+          if (window < MAX_WINDOWS) begin
+            started[window]++;
+            job_fate[window][id] = 4;
+          end
+          waiting[parity][id] = -1;
+        end
+      end
+    if (dut.u_dispatch.upd_valid === 1'b1 && dut.u_dispatch.upd_open === 1'b0) begin
+      id = int'(dut.u_dispatch.upd_id);
+      for (parity = 0; parity < 2; parity++) begin
+        window = waiting[parity][id];
+        if (window >= 0 && (start_open || 1'(parity) != open_parity)) begin
+          if (window < MAX_WINDOWS) begin
+            cut[window]++;
+            job_fate[window][id] = 3;
+          end
+          waiting[parity][id] = -1;
+        end
+      end
+    end
+    if (dut.u_dispatch.job_valid === 1'b1 && dut.u_dispatch.ctrl_enable === 1'b1) begin
+      id = int'(dut.u_dispatch.job_id);
+      block = int'(dut.u_dispatch.job_block);
+      parity = block % 2;
+      window = job_window(block);
+      if (window < 0 || window < sweep_window - 1 || window > sweep_window) begin
+        fail($sformatf("job of id %0d with block %0d reaches dispatch while the sweep of window %0d runs", id, block,
+                       sweep_window));
+      end else if (waiting[parity][id] >= 0) begin
+        fail($sformatf("job of id %0d of window %0d reaches dispatch while its job of window %0d waits", id, window,
+                       waiting[parity][id]));
+      end else if (window < MAX_WINDOWS) begin
+        reached[window]++;
+        if (dut.u_dispatch.drop === 1'b1) begin
+          dropped[window]++;
+          job_fate[window][id] = 2;
+        end else begin
+          job_fate[window][id] = 1;
+          waiting[parity][id] = window;
+        end
+      end
+    end
+  endtask
+
   // EDGES
   // ready_low counts the clocks of rpt_ready low in a row after its first rise
   bit ready_seen = 1'b0;
@@ -313,6 +463,8 @@ module tb_dense #(
         take_report(int'(rpt_data[27:26]), int'(rpt_data[25:16]));
       end
       if (out_valid === 1'b1) take_beat();
+      watch_starts();
+      watch_dispatch();
     end
   end
 
@@ -322,10 +474,30 @@ module tb_dense #(
   // open of a closed id at least CHURN_BEHIND behind it, with CHURN_LOW to CHURN_HIGH ids open. While the turn's
   // kind has no such id, rpt_valid stays low.
   // close: closes of 900 ids in a random order, each at least CLOSE_CLEAR positions from its pointer.
+  // lateclose: closes of 900 open ids in a random order from the first clock at or after position TAIL_FIRST of
+  // the open window in the traffic's first block, with no clearance from the pointer.
+  // tailhit: in each window, from position TAIL_FIRST to TAIL_LAST of the open window, closes of jobs of the open
+  // window that wait in chan_dispatch (pick_waiting); from position REOPEN_FIRST to REOPEN_LAST, opens of closed
+  // ids at least CHURN_BEHIND positions behind the pointer while fewer than the run's count are open.
+  // nexthit: in each window, one close of a job in a next-job register (pick_waiting), picked at the first
+  // position P = NEXT_PHASE_LAST mod 8 from NEXT_HIT_FIRST to NEXT_HIT_LAST at which one holds a job of the open
+  // window, so that its E3 falls at position P + 4 or P + 5 while the lane that the round loads last is still
+  // empty; and the opens of tailhit.
+  // churnover: churn with 128 x N_LANES + 2 to 128 x N_LANES + 132 ids open (at most 1,024).
+  // churnhit: churnover whose close turn takes a job that waits in chan_dispatch when one lies at least CHURN_AHEAD
+  // positions ahead of its memory's pointer (or when no sweep runs), and an id as churn does otherwise. An open
+  // turn with no id behind the pointer, as at the start of a sweep, gives its place to such a close.
   int unsigned traffic_state;
   bit churn_close = 1'b1;
   int close_order [0:1023];
   int close_next = 0;
+  bit late_on = 1'b0;
+  int late_sent = 0;
+  int churn_low;
+  int churn_high;
+  int tail_closes = 0;                    // closes of tailhit and the waiting jobs taken by churnhit
+  int next_closes = 0;                    // of those, jobs in a next-job register
+  bit hit_armed = 1'b0;                   // nexthit: no close sent yet in the window
 
   function automatic bit pick_churn(input bit close, output int id);
     int away;
@@ -338,10 +510,61 @@ module tb_dense #(
     return 1'b0;
   endfunction
 
+  // Position of the spectrum that the current clock emits (chan_dispatch's spec_pos), read at a falling edge
+  function automatic int emit_position();
+    return int'(dut.u_dispatch.spec_pos);
+  endfunction
+
+  // WAITING JOBS
+  // The bench reads chan_dispatch's queue (slot_valid, slot_parity, slot_id from read_ptr) and next-job registers
+  // (next_valid, next_parity, next_id) through the hierarchy at a falling edge, and takes a job of the open
+  // window (current_parity) whose id is open. A close accepted at the next edge a cancels a job that no lane
+  // has started by clock a+5 (Interface, Reports). A lane starts at positions 0 mod 8, so a next-job register is
+  // a target only at positions 0 to NEXT_PHASE_LAST mod 8, when its lane's next start is 6 or more clocks away.
+  // A queued job is a target when QUEUE_CLEAR valid jobs of the open window are in front of it, since the
+  // registers take at most 2 jobs a clock. The first such job is taken, so the canceled jobs form a run in
+  // queue order. ahead: only ids at least CHURN_AHEAD positions ahead of their memory's pointer, or any id while
+  // no sweep runs.
+  function automatic bit pick_waiting(input bit ahead, output int id, output bit in_next);
+    int depth;
+    int slot;
+    int live;
+    int lane;
+    logic parity;
+    parity = dut.u_dispatch.current_parity;
+    in_next = 1'b0;
+    if (emit_position() % 8 <= NEXT_PHASE_LAST) begin
+      lane = int'(draw(traffic_state, N_LANES));
+      for (int k = 0; k < N_LANES; k++) begin
+        id = int'(dut.u_dispatch.next_id[(lane + k) % N_LANES]);
+        if (dut.u_dispatch.next_valid[(lane + k) % N_LANES] === 1'b1 &&
+            dut.u_dispatch.next_parity[(lane + k) % N_LANES] === parity && open_now[id] &&
+            (!ahead || !view_on || distance(id) >= CHURN_AHEAD)) begin
+          in_next = 1'b1;
+          return 1'b1;
+        end
+      end
+    end
+    depth = $bits(dut.u_dispatch.slot_valid);
+    live = 0;
+    for (int k = 0; k < depth; k++) begin
+      slot = (int'(dut.u_dispatch.read_ptr) + k) % depth;
+      if (dut.u_dispatch.slot_valid[slot] === 1'b1 && dut.u_dispatch.slot_parity[slot] === parity) begin
+        id = int'(dut.u_dispatch.slot_id[slot]);
+        if (live >= QUEUE_CLEAR && open_now[id] && (!ahead || !view_on || distance(id) >= CHURN_AHEAD))
+          return 1'b1;
+        live++;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit next_report(output logic [27:0] data);
     int id;
     int away;
     bit close;
+    bit in_next;
+    int spare;
     data = '0;
     if (traffic == "trk0") begin
       data = {2'd1, 10'(2 * draw(traffic_state, 512)), 16'h0000};
@@ -351,14 +574,56 @@ module tb_dense #(
       data = {2'd1, 10'(draw(traffic_state, 1024)), 16'h0000};
       return 1'b1;
     end
-    if (traffic == "churn") begin
+    if (traffic == "churn" || traffic == "churnover" || traffic == "churnhit") begin
       close = churn_close;
-      if (open_total >= CHURN_HIGH) close = 1'b1;
-      if (open_total <= CHURN_LOW) close = 1'b0;
-      if (!pick_churn(close, id)) return 1'b0;
+      if (open_total >= (traffic == "churn" ? CHURN_HIGH : churn_high)) close = 1'b1;
+      if (open_total <= (traffic == "churn" ? CHURN_LOW : churn_low)) close = 1'b0;
+      if (traffic == "churnhit" && open_total > churn_low && pick_waiting(1'b1, id, in_next) &&
+          (close || !pick_churn(1'b0, spare))) begin
+        close = 1'b1;
+        tail_closes++;
+        if (in_next) next_closes++;
+      end else if (!pick_churn(close, id)) begin
+        return 1'b0;
+      end
       churn_close = !close;
       data = close ? {2'd2, 10'(id), 16'h0000} : {2'd0, 10'(id), 6'h00, 10'(draw(traffic_state, 1024))};
       return 1'b1;
+    end
+    if (traffic == "lateclose") begin
+      if (!late_on && emit_position() >= TAIL_FIRST && emit_position() <= 1016) late_on = 1'b1;
+      if (!late_on) return 1'b0;
+      while (close_next < 1024 && !open_now[close_order[close_next]]) close_next++;
+      if (close_next >= 1024 || late_sent >= 900) return 1'b0;
+      data = {2'd2, 10'(close_order[close_next]), 16'h0000};
+      close_next++;
+      late_sent++;
+      return 1'b1;
+    end
+    if (traffic == "nexthit") begin
+      if (emit_position() < NEXT_HIT_FIRST) hit_armed = 1'b1;
+      if (hit_armed && emit_position() >= NEXT_HIT_FIRST && emit_position() <= NEXT_HIT_LAST &&
+          emit_position() % 8 == NEXT_PHASE_LAST && pick_waiting(1'b0, id, in_next) && in_next) begin
+        hit_armed = 1'b0;
+        tail_closes++;
+        next_closes++;
+        data = {2'd2, 10'(id), 16'h0000};
+        return 1'b1;
+      end
+    end
+    if (traffic == "tailhit" || traffic == "nexthit") begin
+      if (traffic == "tailhit" && emit_position() >= TAIL_FIRST && emit_position() <= TAIL_LAST) begin
+        if (!pick_waiting(1'b0, id, in_next)) return 1'b0;
+        tail_closes++;
+        if (in_next) next_closes++;
+        data = {2'd2, 10'(id), 16'h0000};
+        return 1'b1;
+      end
+      if (emit_position() >= REOPEN_FIRST && emit_position() <= REOPEN_LAST && open_total < count &&
+          pick_churn(1'b0, id)) begin
+        data = {2'd0, 10'(id), 6'h00, 10'(draw(traffic_state, 1024))};
+        return 1'b1;
+      end
     end
     if (traffic == "close") begin
       for (int k = close_next; k < 900 && k < close_next + 16; k++) begin
@@ -459,6 +724,7 @@ module tb_dense #(
   // close within 4 clocks of the window's last start leaves its job uncertain, and a beat leaves by edge
   // start + 31 + N_LANES (Interface, Output).
   task automatic check_block(input int window, output int sure, output int open_jobs, output int canceled);
+    int exact;
     int last_start;
     int missing;
     int edge_close;
@@ -492,9 +758,34 @@ module tb_dense #(
     end
     open_jobs = open_jobs + sure;
     take = open_jobs <= CAPACITY;
-    if (beats[window] < (sure < CAPACITY ? sure : CAPACITY) || beats[window] > (open_jobs < CAPACITY ? open_jobs : CAPACITY))
-      fail($sformatf("block %0d has %0d beats, due %0d%s", window, beats[window], sure < CAPACITY ? sure : CAPACITY,
+    // The model's count: sure counts the jobs of the window that no close canceled. A job is one of the ids open at
+    // the window's sweep start (open_now then), with the opens and less the closes that relation() places ahead of
+    // the pointer, and without the ids that it leaves uncertain. A job with a beat ran. A job without one counts
+    // as canceled when a close of its id was accepted up to edge last_start - 1, since the bench cannot see
+    // whether that close came before its lane start. It also counts the jobs that the sweep loses at E3 and the
+    // jobs that find the queue full, which never reach a lane, so it bounds the beats from below only where
+    // open_jobs, its upper count, is at most 128 x N_LANES. The upper bound holds in every window.
+    if ((take && beats[window] < sure) || beats[window] > (open_jobs < CAPACITY ? open_jobs : CAPACITY))
+      fail($sformatf("block %0d has %0d beats, open ids at its visits %0d%s", window, beats[window],
+                     sure < CAPACITY ? sure : CAPACITY,
                      open_jobs > sure && sure < CAPACITY ? $sformatf(" to %0d", open_jobs < CAPACITY ? open_jobs : CAPACITY) : ""));
+    // The exact count (DISPATCH VIEW): every job that reaches dispatch and is neither dropped nor cut is served,
+    // up to 128 x N_LANES. Each beat is a started job of the window, and each started job gives one beat.
+    exact = reached[window] - dropped[window] - cut[window];
+    if (beats[window] != (exact < CAPACITY ? exact : CAPACITY))
+      fail($sformatf("block %0d has %0d beats, due %0d: %0d jobs reach dispatch, %0d dropped, %0d cut, %0d flushed",
+                     window, beats[window], exact < CAPACITY ? exact : CAPACITY, reached[window], dropped[window],
+                     cut[window], flushed[window]));
+    if (started[window] != beats[window])
+      fail($sformatf("block %0d has %0d beats and %0d lane starts", window, beats[window], started[window]));
+    for (int id = 0; id < 1024; id++) begin
+      if (beat_edge[window][id] >= 0 && job_fate[window][id] != 4)
+        fail($sformatf("beat of id %0d in block %0d, whose job no lane started (fate %0d)", id, window,
+                       job_fate[window][id]));
+      if (exact <= CAPACITY && job_fate[window][id] == 5)
+        fail($sformatf("job of id %0d in block %0d reaches dispatch and is flushed with %0d jobs due", id, window,
+                       exact));
+    end
     if (take && missing > 0)
       for (int id = 0; id < 1024; id++)
         if (jobs[window][id] && !unsure[window][id] && beat_edge[window][id] < 0 &&
@@ -513,6 +804,12 @@ module tb_dense #(
     string due_list;
     string beat_list;
     string cancel_list;
+    string kept_list;
+    string exact_list;
+    string reached_list;
+    string dropped_list;
+    string cut_list;
+    string flushed_list;
     if (!$value$plusargs("count=%d", count)) count = 768;
     if (!$value$plusargs("first=%d", first)) first = 0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -523,8 +820,14 @@ module tb_dense #(
     if (!$value$plusargs("reads=%s", reads)) reads = "none";
     if (set_kind != "steps" && set_kind != "contiguous" && set_kind != "random" && set_kind != "even")
       fail($sformatf("unknown set %s", set_kind));
-    if (traffic != "none" && traffic != "trk0" && traffic != "spread" && traffic != "churn" && traffic != "close")
+    if (traffic != "none" && traffic != "trk0" && traffic != "spread" && traffic != "churn" && traffic != "close" &&
+        traffic != "lateclose" && traffic != "tailhit" && traffic != "churnover" && traffic != "churnhit" &&
+        traffic != "nexthit")
       fail($sformatf("unknown traffic %s", traffic));
+    if ((traffic == "lateclose" || traffic == "tailhit" || traffic == "nexthit") && count <= CAPACITY)
+      fail($sformatf("traffic %s needs more than %0d open ids", traffic, CAPACITY));
+    churn_low = CAPACITY + 2;
+    churn_high = CAPACITY + 132 < 1024 ? CAPACITY + 132 : 1024;
     if (reads != "none" && reads != "sparse" && reads != "b2b") fail($sformatf("unknown reads %s", reads));
     if (windows < 2 || windows > MAX_WINDOWS - 8) fail($sformatf("windows %0d outside 2 to %0d", windows, MAX_WINDOWS - 8));
     if (count < 1 || count > 1024) fail($sformatf("count %0d outside 1 to 1024", count));
@@ -541,7 +844,13 @@ module tb_dense #(
     for (int w = 0; w < MAX_WINDOWS; w++) begin
       beats[w] = 0;
       begun[w] = 1'b0;
+      reached[w] = 0;
+      dropped[w] = 0;
+      cut[w] = 0;
+      started[w] = 0;
+      flushed[w] = 0;
       for (int id = 0; id < 1024; id++) begin
+        job_fate[w][id] = 0;
         jobs[w][id] = 1'b0;
         unsure[w][id] = 1'b0;
         close_edge[w][id] = -1;
@@ -549,6 +858,10 @@ module tb_dense #(
       end
     end
     for (int w = 0; w < MAX_WINDOWS + 2; w++) open_edge[w] = -1;
+    for (int id = 0; id < 1024; id++) begin
+      waiting[0][id] = -1;
+      waiting[1][id] = -1;
+    end
     for (int k = 0; k < 8; k++) begin
       history_edge[k] = -100;
       history_op[k] = 1;
@@ -618,23 +931,45 @@ module tb_dense #(
     due_list = "";
     beat_list = "";
     cancel_list = "";
+    kept_list = "";
+    exact_list = "";
+    reached_list = "";
+    dropped_list = "";
+    cut_list = "";
+    flushed_list = "";
     if (beats[0] != 0) fail($sformatf("block 0, the discarded spectrum, has %0d beats", beats[0]));
     for (int m = 1; m < windows; m++) begin
       check_block(m, sure, open_jobs, canceled);
+      kept_list = {kept_list, m == 1 ? "" : ",", $sformatf("%0d", sure)};
       sure = sure < CAPACITY ? sure : CAPACITY;
       open_jobs = open_jobs < CAPACITY ? open_jobs : CAPACITY;
       due_list = {due_list, m == 1 ? "" : ",", $sformatf("%0d", sure), open_jobs > sure ? $sformatf("-%0d", open_jobs) : ""};
       beat_list = {beat_list, m == 1 ? "" : ",", $sformatf("%0d", beats[m])};
       cancel_list = {cancel_list, m == 1 ? "" : ",", $sformatf("%0d", canceled)};
+      exact_list = {exact_list, m == 1 ? "" : ",", $sformatf("%0d", reached[m] - dropped[m] - cut[m])};
+      reached_list = {reached_list, m == 1 ? "" : ",", $sformatf("%0d", reached[m])};
+      dropped_list = {dropped_list, m == 1 ? "" : ",", $sformatf("%0d", dropped[m])};
+      cut_list = {cut_list, m == 1 ? "" : ",", $sformatf("%0d", cut[m])};
+      flushed_list = {flushed_list, m == 1 ? "" : ",", $sformatf("%0d", flushed[m])};
     end
     $display("DENSE lanes=%0d set=%s ids=%0d first=%0d seed=%0d traffic=%s reads=%s from=%0d windows=%0d reports=%0d entry_reads=%0d",
              N_LANES, set_kind, count, first, seed, traffic, reads, traffic_from, windows, reports, read_count);
     if (read_count > 0) $display("DENSE entry_read_cycles_max=%0d", read_cycles_max);
     $display("DENSE rpt_ready_low_longest=%0d", ready_low_longest);
     $display("DENSE beats_block_1_to_%0d=%s", windows - 1, beat_list);
-    $display("DENSE due_block_1_to_%0d=%s", windows - 1, due_list);
-    if (traffic == "churn" || traffic == "close")
-      $display("DENSE canceled_block_1_to_%0d=%s", windows - 1, cancel_list);
+    $display("DENSE model_due_block_1_to_%0d=%s", windows - 1, due_list);
+    if (traffic != "none" && traffic != "trk0" && traffic != "spread") begin
+      $display("DENSE model_canceled_block_1_to_%0d=%s", windows - 1, cancel_list);
+      $display("DENSE model_not_canceled_block_1_to_%0d=%s", windows - 1, kept_list);
+    end
+    $display("DENSE dispatch_reached_block_1_to_%0d=%s", windows - 1, reached_list);
+    $display("DENSE dispatch_dropped_block_1_to_%0d=%s", windows - 1, dropped_list);
+    $display("DENSE dispatch_cut_block_1_to_%0d=%s", windows - 1, cut_list);
+    $display("DENSE dispatch_flushed_block_1_to_%0d=%s", windows - 1, flushed_list);
+    $display("DENSE dispatch_due_block_1_to_%0d=%s", windows - 1, exact_list);
+    $display("DENSE off_grid_starts=%0d idle_lanes_queue_dry=%0d idle_lanes_job_queued=%0d", off_grid, idle_dry, idle_queued);
+    if (traffic == "tailhit" || traffic == "churnhit" || traffic == "nexthit")
+      $display("DENSE waiting_job_closes=%0d next_register_closes=%0d", tail_closes, next_closes);
     if (fails == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", fails);
     $finish;
