@@ -158,7 +158,7 @@ TEST_LAYOUT_CORES ?= 8
 
 # make test runs two makes side by side: the flow with the checks that read its layout, and the rest. Each has its own
 # job count, so that the rest cannot hold back the flow's chain from synthesis to GDS, the longest part.
-TEST_FLOW_PARTS := test-flow measure-bad check-floorplan-bad
+TEST_FLOW_PARTS := test-flow measure-bad check-floorplan-bad drawn-cuts-check-bad
 TEST_OTHER_PARTS := test-function test-eco-bench test-eco3-bench dispatch-after test-model xcheck unit-tests bad-copies \
 	mutant-proofs gate-copies-check eco-diff-copies-check dispatch-before dispatch-unit mutant-proofs-eco3 top-tests \
 	probe probe-bad
@@ -184,7 +184,7 @@ FLOW_CHECKS := placement,macros,grid,routing,antenna,parasitics,corners,slack,el
 
 .PHONY: test-early test-layout test-equiv test-equiv-final
 
-test-flow: test-early test-layout test-equiv test-equiv-final check-floorplan
+test-flow: test-early test-layout test-equiv test-equiv-final check-floorplan drawn-cuts-check
 
 test-early: $(BUILD)/place/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(TEST_CORES) --early $(BUILD)/place/3_place.def --out $(BUILD)/signoff/early

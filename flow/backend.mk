@@ -13,11 +13,13 @@ export KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
 CORNER_INPUTS = flow/corners.tcl flow/rc.tcl $(FAST_LIB) $(SDC_FILE) $(SHIFT_SDC)
 # Stages that time routed wires extract them in OpenROAD (flow/extraction.tcl, flow/extract.tcl)
 EXTRACT_INPUTS = flow/extraction.tcl flow/extract.tcl $(RCX_MAX) $(RCX_MIN) $(RCX_NOM)
-# Contacts drawn in a cell and not declared in its LEF view, which the ECO steps' routing keeps clear (scripts/drawn_cuts.py)
+# Contacts drawn in a cell and not declared in its LEF view (scripts/drawn_cuts.py), which every stage that routes
+# keeps clear of new vias (flow/drawn_cuts.tcl)
 export DRAWN_CUTS := $(BUILD)/kit/drawn_cuts.tcl
 $(DRAWN_CUTS): $(CELL_LEF) $(CELL_GDS) scripts/drawn_cuts.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/drawn_cuts.py $(CELL_LEF) $(CELL_GDS) $@
+DRAWN_CUT_INPUTS = flow/drawn_cuts.tcl $(DRAWN_CUTS)
 export OPENROAD_EXE := $(shell command -v $(OPENROAD))
 
 # LAYOUT STEPS AFTER PLACEMENT
@@ -25,7 +27,7 @@ export OPENROAD_EXE := $(shell command -v $(OPENROAD))
 ifneq ($(BUILD),$(ECO_BUILD))
 $(eval $(call layout_step,scan/3_scan,scan_stitch,$(BUILD)/place/3_place.odb,flow/fanout_tree.tcl))
 $(eval $(call layout_step,cts/4_cts,cts,$(BUILD)/scan/3_scan.odb,$(CORNER_INPUTS) flow/fanout_tree.tcl flow/clock_trunk.tcl flow/gate_clones.tcl))
-$(eval $(call layout_step,route/5_route,route,$(BUILD)/cts/4_cts.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS)))
+$(eval $(call layout_step,route/5_route,route,$(BUILD)/cts/4_cts.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS) $(DRAWN_CUT_INPUTS)))
 $(eval $(call layout_step,finish/final,finish,$(BUILD)/route/5_eco4.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS)))
 endif
 
@@ -52,9 +54,9 @@ endef
 
 ifneq ($(BUILD),$(ECO_BUILD))
 $(eval $(call checks_of,5_route,0))
-$(eval $(call layout_step,route/5_eco,eco,$(BUILD)/route/5_route.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS) flow/clock_network.tcl $(BUILD)/route/5_route.antenna $(BUILD)/route/5_route.slew))
+$(eval $(call layout_step,route/5_eco,eco,$(BUILD)/route/5_route.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS) $(DRAWN_CUT_INPUTS) flow/clock_network.tcl $(BUILD)/route/5_route.antenna $(BUILD)/route/5_route.slew))
 $(eval $(call checks_of,5_eco,0))
-$(eval $(call layout_step,route/5_eco2,eco,$(BUILD)/route/5_eco.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS) flow/clock_network.tcl $(BUILD)/route/5_eco.antenna $(BUILD)/route/5_eco.slew))
+$(eval $(call layout_step,route/5_eco2,eco,$(BUILD)/route/5_eco.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS) $(DRAWN_CUT_INPUTS) flow/clock_network.tcl $(BUILD)/route/5_eco.antenna $(BUILD)/route/5_eco.slew))
 $(eval $(call checks_of,5_eco2,1))
 
 # REPAIR ROUNDS ON THE EXTRACTED WIRES
@@ -70,9 +72,9 @@ $(BUILD)/route/5_eco3.changes:
 # The scan stitch writes the chain order beside its database
 $(BUILD)/scan/3_scan.chains: $(BUILD)/scan/3_scan.odb ;
 
-$(STAMPS)/5_eco3: $(BUILD)/route/5_eco2.odb $(BUILD)/scan/3_scan.chains $(DRAWN_CUTS) FORCE
+$(STAMPS)/5_eco3: $(BUILD)/route/5_eco2.odb $(BUILD)/scan/3_scan.chains $(DRAWN_CUT_INPUTS) FORCE
 	@$(PYTHON) scripts/stamp.py $@ flow/eco_functional.tcl flow/fanout_tree.tcl $(BUILD)/route/5_eco2.odb \
-		$(BUILD)/scan/3_scan.chains $(DRAWN_CUTS) $(FLOW_COMMON) $(CORNER_INPUTS) $(EXTRACT_INPUTS) THREADS=$(THREADS)
+		$(BUILD)/scan/3_scan.chains $(DRAWN_CUT_INPUTS) $(FLOW_COMMON) $(CORNER_INPUTS) $(EXTRACT_INPUTS) THREADS=$(THREADS)
 
 $(BUILD)/route/5_eco3.odb: $(STAMPS)/5_eco3 $(BUILD)/route/5_eco3.changes
 	IN_DB=$(BUILD)/route/5_eco2.odb OUT_DB=$@ ECO_CHANGES=$(BUILD)/route/5_eco3.changes IN_CHAINS=$(BUILD)/scan/3_scan.chains \
@@ -86,13 +88,37 @@ $(BUILD)/route/5_eco3.slew_ok: $(BUILD)/route/5_eco3.slew
 
 # Stage 5_eco4 is one more round of flow/eco.tcl on the pins that the antenna check still lists after 5_eco3,
 # whose own check of antennas passes where OpenROAD's antenna check can still find a net over its ratio.
-$(eval $(call layout_step,route/5_eco4,eco,$(BUILD)/route/5_eco3.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS) flow/clock_network.tcl $(BUILD)/route/5_eco3.antenna $(BUILD)/route/5_eco3.slew))
+$(eval $(call layout_step,route/5_eco4,eco,$(BUILD)/route/5_eco3.odb,$(CORNER_INPUTS) $(EXTRACT_INPUTS) $(DRAWN_CUT_INPUTS) flow/clock_network.tcl $(BUILD)/route/5_eco3.antenna $(BUILD)/route/5_eco3.slew))
 $(eval $(call checks_of,5_eco4,1))
 
 $(BUILD)/route/5_eco4.slew_ok: $(BUILD)/route/5_eco4.slew
 	@if [ -s $< ]; then echo "5_eco4: drivers over the slew limit:"; cat $<; exit 1; fi
 	@touch $@
 endif
+
+# VIAS CLEAR OF THE CONTACTS DRAWN AND NOT IN LEF
+# A routed DEF fails on a via with a cut on mcon within 0.19 um of a contact of the list of scripts/drawn_cuts.py
+# (scripts/drawn_cuts_check.py). drawn-cuts-check reads the DEF of each routing stage of the base; the ECO revision's
+# folder names its own, as in make drawn-cuts-check DRAWN_CUTS_STAGES="6_eco1 6_eco2".
+# drawn-cuts-check-bad is the check seen failing: tests/cases/drawn_cuts/via_beside_contact.def holds two L1M1 vias of
+# an sdfstp_2 SET_B net, one 0.125 um beside the contact, which it overlaps, and one 0.185 um from it on a flop placed FS;
+# via_clear_of_contact.def holds them 0.29 and 0.205 um from it, and passes.
+DRAWN_CUTS_CHECK = $(PYTHON) scripts/drawn_cuts_check.py $(DRAWN_CUTS) $(TECH_LEF) $(CELL_LEF)
+DRAWN_CUTS_STAGES ?= 5_route 5_eco 5_eco2 5_eco3 5_eco4
+
+$(REPORT_DIR)/%_drawn_cuts.rpt: $(BUILD)/route/%.odb $(DRAWN_CUTS) scripts/drawn_cuts_check.py
+	@mkdir -p $(@D)
+	$(DRAWN_CUTS_CHECK) $(BUILD)/route/$*.def > $@.new || (tail -5 $@.new; exit 1)
+	@mv $@.new $@
+	@tail -1 $@
+
+drawn-cuts-check: $(DRAWN_CUTS_STAGES:%=$(REPORT_DIR)/%_drawn_cuts.rpt)
+
+drawn-cuts-check-bad: $(DRAWN_CUTS) scripts/drawn_cuts_check.py
+	! $(DRAWN_CUTS_CHECK) tests/cases/drawn_cuts/via_beside_contact.def > $(BUILD)/drawn_cuts_bad.log
+	@cat $(BUILD)/drawn_cuts_bad.log
+	test "$$(grep -c '^MISS: L1M1_PR.* of net reset_net ' $(BUILD)/drawn_cuts_bad.log)" = 2
+	$(DRAWN_CUTS_CHECK) tests/cases/drawn_cuts/via_clear_of_contact.def
 
 # FINAL TIMING
 # OpenSTA in openroad times each mode and corner in a session of its own (flow/final_timing.tcl): setup at ss, hold
@@ -205,4 +231,5 @@ route: $(BUILD)/route/5_route.odb
 eco: $(BUILD)/route/5_eco4.odb $(BUILD)/route/5_eco4.antenna $(BUILD)/route/5_eco3.slew_ok $(BUILD)/route/5_eco4.slew_ok
 finish: $(BUILD)/route/5_eco4.antenna $(BUILD)/route/5_eco3.slew_ok $(BUILD)/route/5_eco4.slew_ok $(BUILD)/finish/final.odb $(BUILD)/finish/final.gds $(REPORT_DIR)/6_final_timing.rpt
 
-.PHONY: eco measure measure-bad sram-slews check-floorplan scan-flush check-floorplan-bad scan-flush-bad
+.PHONY: eco measure measure-bad sram-slews check-floorplan scan-flush check-floorplan-bad scan-flush-bad drawn-cuts-check \
+	drawn-cuts-check-bad

@@ -91,16 +91,12 @@ dict for {name master} $clock_held {
     puts "clock-path slew: $name ($master) drives a net over 0.230 ns and is held or the largest of its family"
 }
 set clock_split [clock_net_split $clock_held]
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
 
-# SLEW BUFFERS
-# Each net over the slew limit in OpenROAD's timer (scripts/slew_check.tcl) gets a buf_8 after its driver, since
-# this tool's timer gives no slew to nets that no timed path crosses. A stronger driver would load the net before it,
-# which then went over the limit in its turn. This comes after the repairs, so that they keep these buffers.
-# A driver of the smallest size, or one whose only load is already a slew buffer, is itself too weak for even a
-# short net (an o311ai_0 of a transform twiddle table read 1.6 ns at ss into its buffer's input 39 um away), so it
-# takes the next size of its kind, and a driver that already drives a slew buffer gets no further buffer.
+# LAUNCH REGISTERS
+# The repair sizes gates but leaves registers at the size that synthesis chose. A register of size 1 that launches a
+# path within the setup margin with more than 0.3 ns of slew at its output takes the next size of its kind:
+# u_tracker.start_position[5] (sedfxtp_1, 0.038 pF, 0.557 ns) took 1.11 ns from clock to Q on the tracker's paths to
+# left[1] at ss. The larger scan flop has the same pins, so the chains and the netlist's function stay as they are.
 proc next_size_master {master_name} {
     if {![regexp {^(.*)_(\d+)$} $master_name -> family size]} {
         return NULL
@@ -115,6 +111,57 @@ proc next_size_master {master_name} {
     }
     return NULL
 }
+
+proc size_launch_registers {margin slew_limit} {
+    global block
+    set sized {}
+    foreach path_end [find_timing_paths -path_delay max -corner ss -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+        # The path's pins run from the endpoint back through the data path to the launch register's Q and on
+        # into the clock tree.
+        set pin ""
+        foreach path_pin [[$path_end path] pins] {
+            if {[regexp {/Q(_N)?$} [get_full_name $path_pin]]} {
+                set pin $path_pin
+                break
+            }
+        }
+        if {$pin eq ""} {
+            continue
+        }
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {$inst eq "NULL" || [dict exists $sized [$inst getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set master_name [[$inst getMaster] getName]
+        if {![regexp {^sky130_fd_sc_hd__s?e?df[a-z]*_1$} $master_name]} {
+            continue
+        }
+        set slew 0.0
+        foreach output [get_pins -of_objects [$pin instance] -filter "direction == output"] {
+            set slew [expr {max($slew, [get_property $output slew_max])}]
+        }
+        set larger [next_size_master $master_name]
+        if {$slew > $slew_limit && $larger ne "NULL"} {
+            $inst swapMaster $larger
+            dict set sized [$inst getName] [$larger getName]
+        }
+    }
+    return $sized
+}
+set launch_sized [size_launch_registers 0.05 0.3]
+dict for {name master} $launch_sized {
+    puts "launch register $name: $master"
+}
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+
+# SLEW BUFFERS
+# Each net over the slew limit in OpenROAD's timer (scripts/slew_check.tcl) gets a buf_8 after its driver, since
+# this tool's timer gives no slew to nets that no timed path crosses. A stronger driver would load the net before it,
+# which then went over the limit in its turn. This comes after the repairs, so that they keep these buffers.
+# A driver of the smallest size, or one whose only load is already a slew buffer, is itself too weak for even a
+# short net (an o311ai_0 of a transform twiddle table read 1.6 ns at ss into its buffer's input 39 um away), so it
+# takes the next size of its kind, and a driver that already drives a slew buffer gets no further buffer.
 
 set buffered 0
 set upsized 0
@@ -195,10 +242,15 @@ dict for {name net} $changed_nets {
     }
 }
 global_route -end_incremental
+# As in stage 5_route, the contacts drawn and not in LEF of every instance of their cells are obstructed while the
+# router works (flow/drawn_cuts.tcl), whichever nets it takes.
+source flow/drawn_cuts.tcl
+set drawn_cut_obstructions [obstruct_drawn_cuts [drawn_cut_insts]]
 # The router's result depends on its thread count, so it always runs on eight
 set_thread_count 8
 detailed_route -output_drc $::env(REPORT_DIR)/${out_name}_drc.rpt -verbose 1
 set_thread_count $::env(THREADS)
+release_drawn_cuts $drawn_cut_obstructions $report_file
 check_antennas -report_file $::env(REPORT_DIR)/${out_name}_antenna.rpt
 set report [open $report_file a]
 puts $report "antenna diodes added: $diodes; antenna buffers added: $antenna_buffers; slew buffers added: $buffered; slew drivers resized: $upsized; clock drivers resized: $clock_resized, held or largest: [dict size $clock_held]; clock nets split: $clock_split; cells new, moved or resized: $changed_cells; nets routed again: [dict size $changed_nets]"

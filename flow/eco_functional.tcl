@@ -1065,42 +1065,9 @@ legalize
 check_placement -verbose
 
 # ROUTING
-# Contacts that a cell's drawn layout holds and its LEF view leaves out (scripts/drawn_cuts.py) lie inside a pin of 22
-# cells of sky130_fd_sc_hd, among them every sdfstp, sdfrtp, dfrtp and dfrbp. The router does not see them: an L1M1_PR
-# via beside one on the same pin merges with it into an mcon longer than 0.17 um (rule ct.1_b). While the router works,
-# each such contact of a cell on a net that it routes again has an obstruction on mcon, grown by the mcon spacing of
-# 0.19 um; the pin keeps its other parts, where met1 or a declared contact reach it.
-source $::env(DRAWN_CUTS)
-set mcon_layer [[[ord::get_db] getTech] findLayer mcon]
-proc obstruct_drawn_cuts {net_names} {
-    global block dbu drawn_cuts mcon_layer
-    set grow [expr {round(0.19 * $dbu)}]
-    set obstructions {}
-    set done {}
-    foreach name $net_names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {![dict exists $drawn_cuts $master] || [dict exists $done [$inst getName]]} {
-                continue
-            }
-            dict set done [$inst getName] 1
-            set transform [$inst getTransform]
-            foreach cut [dict get $drawn_cuts $master] {
-                set rect [odb::Rect]
-                $rect init {*}[lmap value $cut {expr {round($value * $dbu)}}]
-                $transform apply $rect
-                lappend obstructions [odb::dbObstruction_create $block $mcon_layer [expr {[$rect xMin] - $grow}] \
-                    [expr {[$rect yMin] - $grow}] [expr {[$rect xMax] + $grow}] [expr {[$rect yMax] + $grow}]]
-            }
-        }
-    }
-    return $obstructions
-}
+# While the router works, the contacts that a cell's drawn layout holds and its LEF view leaves out are obstructed
+# on the cells of the nets that it routes again (flow/drawn_cuts.tcl).
+source flow/drawn_cuts.tcl
 
 # Nets on a new, moved or resized cell, and nets whose pins changed, lose their wires, and the router takes them again.
 proc route_changes {reference_name} {
@@ -1132,17 +1099,12 @@ proc route_changes {reference_name} {
         incr routed_again
     }
     global_route -end_incremental
-    set obstructions [obstruct_drawn_cuts [dict keys $touched_nets]]
+    set obstructions [obstruct_drawn_cuts [drawn_cut_insts_on_nets [dict keys $touched_nets]]]
     # The router's result depends on its thread count, which stays fixed here
     set_thread_count 4
     detailed_route -output_drc ${out_stem}_drc.rpt -verbose 1
     set_thread_count $::env(THREADS)
-    foreach obstruction $obstructions {
-        odb::dbObstruction_destroy $obstruction
-    }
-    set report [open $report_file a]
-    puts $report "contacts drawn and not in LEF kept clear of new vias: [llength $obstructions]"
-    close $report
+    release_drawn_cuts $obstructions $report_file
     return [list $changed_cells $routed_again]
 }
 
@@ -1158,23 +1120,32 @@ proc extract_routed {} {
 # sizes up can push the net that feeds it over the limit while that net is held (run 25, ECO 2: five pins at 1.002 ns
 # after round 4, on nets of ECO 1 and of the scan chain). Their drivers stay held; the repair buffers such a net.
 proc free_slew_nets {} {
-    global eco_nets
+    global eco_nets block
     with_output_to_variable text {report_check_types -max_slew -violators -no_line_splits}
     set freed 0
     foreach line [split $text \n] {
         if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
             continue
         }
+        # A violator without a slash is a port: its net is the port's net.
         set slash [string last / $pin_name]
-        set inst [find_inst [string range $pin_name 0 [expr {$slash - 1}]]]
-        if {$slash < 0 || $inst eq "NULL"} {
-            error "slew violator '$pin_name' names no pin of the database"
+        if {$slash < 0} {
+            set bterm [$block findBTerm $pin_name]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                error "slew violator '$pin_name' names no connected port of the database"
+            }
+            set name [[$bterm getNet] getName]
+        } else {
+            set inst [find_inst [string range $pin_name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                error "slew violator '$pin_name' names no pin of the database"
+            }
+            set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "slew violator '$pin_name' names no connected pin of the database"
+            }
+            set name [[$iterm getNet] getName]
         }
-        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "slew violator '$pin_name' names no connected pin of the database"
-        }
-        set name [[$iterm getNet] getName]
         if {![dict exists $eco_nets $name]} {
             dict set eco_nets $name 1
             incr freed

@@ -114,9 +114,9 @@ $(BUILD)/route/$(1)_start.v: $(2) flow/eco_netlist.tcl
 $$(eval $$(call $(if $(ECO_SPLICE_$(1)),eco_changes_splice,eco_changes_diff),$(1),$(2),$(3),$(4),$(5)))
 
 # The change on the routed database, with its repair and routing
-$(STAMPS)/$(1): $(2) $(3) $(BUILD)/route/$(1).changes $(DRAWN_CUTS) FORCE
+$(STAMPS)/$(1): $(2) $(3) $(BUILD)/route/$(1).changes $(DRAWN_CUT_INPUTS) FORCE
 	@$(PYTHON) scripts/stamp.py $$@ flow/eco_functional.tcl flow/fanout_tree.tcl $(2) $(3) $(BUILD)/route/$(1).changes \
-		$(DRAWN_CUTS) $(FLOW_COMMON) $(CORNER_INPUTS) $(EXTRACT_INPUTS) THREADS=$(THREADS)
+		$(DRAWN_CUT_INPUTS) $(FLOW_COMMON) $(CORNER_INPUTS) $(EXTRACT_INPUTS) THREADS=$(THREADS)
 
 $(BUILD)/route/$(1).odb: $(STAMPS)/$(1)
 	IN_DB=$(2) OUT_DB=$$@ ECO_CHANGES=$(BUILD)/route/$(1).changes IN_CHAINS=$(3) OUT_CHAINS=$(BUILD)/route/$(1).chains \

@@ -63,9 +63,15 @@ place_pin -pin_name rst_ft_n -layer met2 -location [list [expr {$x + $pitch}] $d
 # starts in the middle of the die's width rather than at its west end.
 place_pin -pin_name clk_core -layer met2 -location [list [expr {$x + $pitch}] 0.0] -force_to_die_boundary
 
-# WEST EDGE: samples, register port, scan, core reset, register-port clock and reset
+# clk_cfg enters on the west edge at the foot of the register port's strip, where rows reach the edge channel, so
+# that its first cell stands beside the pin. Placed freely, it can face a macro and drive 170 um of port net, over the
+# 0.250 ns clock-path limit at ss. met3 tracks lie at 0.34 + 0.68 n um.
+set y [expr {ceil(($band_macros_uy + 4.0 - 0.34) / 0.68) * 0.68 + 0.34}]
+place_pin -pin_name clk_cfg -layer met3 -location [list 0.0 $y] -force_to_die_boundary
+
+# WEST EDGE: samples, register port, scan, core reset, register-port reset
 set west {}
-foreach pattern {smp_* scan_* test_mode rst_core_n clk_cfg rst_cfg_n} {
+foreach pattern {smp_* scan_* test_mode rst_core_n rst_cfg_n} {
     foreach port [get_ports $pattern] {
         lappend west [get_name $port]
     }

@@ -144,9 +144,14 @@ foreach corner {ss ff} {
 estimate_parasitics -global_routing
 
 # DETAILED ROUTE
+# The router routes every net, so the contacts drawn and not in LEF of every instance of their cells are obstructed
+# while it works (flow/drawn_cuts.tcl).
+source flow/drawn_cuts.tcl
+set drawn_cut_obstructions [obstruct_drawn_cuts [drawn_cut_insts]]
 # The router's result depends on its thread count, so it always runs on eight
 set_thread_count 8
 detailed_route -output_drc $::env(REPORT_DIR)/5_route_drc.rpt -verbose 1
+release_drawn_cuts $drawn_cut_obstructions $::env(REPORT_DIR)/5_route_timing.rpt
 
 # The routed tree is evened out in the ECO stage (flow/eco.tcl), on OpenRCX's extraction. The layout tool's own repair
 # of the routed tree judged it on that tool's extraction and, in run 40, took clk_core's skew from 347.8 to 397.9 ps

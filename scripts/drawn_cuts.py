@@ -3,7 +3,7 @@ not declare, as a Tcl dict: master -> list of {x1 y1 x2 y2} in um, in the cell's
 
 The router sees a cell through its LEF view alone. Where the drawn layout has a contact that the LEF leaves out, a via
 that the router puts beside it on the same pin merges with it into one contact longer than 0.17 um (rule ct.1_b), or
-lands closer than 0.19 um to it. flow/eco_functional.tcl keeps new vias off these places.
+lands closer than 0.19 um to it. flow/drawn_cuts.tcl keeps new vias off these places in every stage that routes.
 
 Usage: drawn_cuts.py CELL_LEF CELL_GDS OUT_TCL
 """
