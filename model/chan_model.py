@@ -930,7 +930,11 @@ class DispatchResult:
         self.idle_drops = []
         self.idle_clocks = []
         self.closed = 0
+        self.jobs = np.zeros(windows, dtype=np.int64)       # E3 jobs handed to dispatch, by window
+        self.cancelled = np.zeros(windows, dtype=np.int64)  # jobs cancelled by a close while they waited, by window
         self.held_moves = 0
+        self.second_loads = 0   # clocks with load 1 (B)
+        self.most_passed = 0    # most cancelled entries that the read pointer passes in one clock
         self.arrivals = []      # (clock, id, center, block, lost) of each clock with job_valid or job_lost
         self.updates = []       # (clock, id, open, center) of each report's E3
         self.overrun = []       # clocks in which dsp_overrun is high
@@ -938,7 +942,7 @@ class DispatchResult:
         self.sweep = None
 
     def trim(self, windows):
-        for name in ("starts", "full_drops", "late_drops", "lost", "beats"):
+        for name in ("starts", "full_drops", "late_drops", "lost", "beats", "jobs", "cancelled"):
             setattr(self, name, getattr(self, name)[:windows])
         return self
 
@@ -1061,36 +1065,56 @@ class Dispatch:
       (late drop); the preload registers move to the next-job registers of the same lanes, whatever the lanes'
       results, and are emptied; no lane starts and no job moves into a register.
     - In any other clock a lane starts if its register holds a job, its reads have ended (8 clocks since its last
-      start), it is not full (5 results owed) and the window is open and live; then one job moves into a register
-      by the rule below.
+      start), it is not full (5 results owed) and the window is open and live; then jobs move into registers by the
+      rules below.
     - The E3 job of clock c goes to the lowest empty preload register if its window's parity is not the current
       one, c is not a flush clock and a preload register is empty; else it enters the queue if the queue held fewer
-      than Q jobs at the start of the clock; else it is refused (full drop).
+      than Q jobs at the start of the clock; else it is refused (full drop). It is loaded from clock c + 1 on.
     - The output side takes the clock's starts and the out_ready level.
-    Rules (rule):
-    - 'eco', the base and the ECO revision: the queue head, if it belongs to the current window, moves to the
-      lowest lane whose register is empty, full or not.
+    Loads, in every clock but the flush, all revisions (rtl/chan_dispatch.sv):
+    - Valid and live entries. A queue entry is valid in clock c when no close before clock c cancelled it (the
+      registered valid bit). It is live when it is valid, belongs to the current window and the close at E3 in
+      clock c (an update with the entry closed, of its id) does not cancel it. A is the first live entry in queue
+      order from the read pointer, B the second. One close cancels at most one job of the current window, so when
+      it cancels the first valid entry, A is the second valid entry.
+    - Empty lanes. In clock c a lane is empty when its next-job register is empty, or when the close at E3 in clock
+      c cancels the job in it. A lane that starts in clock c with a job that the close of clock c cancels still
+      starts it, and is empty in clock c through the cancel alone.
+    - Loads. A goes to the first empty lane of the rule's order (load 0). In a clock whose E3 close cancels the job
+      of a next-job register, B also goes to the second empty lane of the order (load 1), when both exist. A loaded
+      job takes the base of an open or update at E3 of its id in the same clock.
+    - Pointer and count. The search runs on the valid entries. In a clock with a load the read pointer moves past
+      the entries taken and the cancelled entries in front of them. In a clock with no load it moves to the first
+      valid entry of the current window, past the cancelled entries in front of it, also when the close of the
+      clock cancels that entry (a later clock passes it); with no valid entry of the current window it moves past
+      all of the current window's entries. The queue count drops by the number of entries passed, and a cancelled
+      entry counts toward Q until the pointer passes it. A cancelled entry in front of A holds no load: a clock
+      with A and an empty lane loads A.
+    So between two rounds a lane's register is loaded in one of the 7 clocks after its start, at one a clock, and
+    a close that empties a next-job register gives a second load in its clock.
+    Rules (rule), the order of the empty lanes:
+    - 'eco', the base and the ECO revision: the empty lanes by index, full or not.
     - 'eco3', the third revision (eco/eco3/1_dispatch.patch; Specification, Work-conserving dispatch): a lane is
-      free when its register is empty and it is not full, and a job in the register of a full lane is stuck.
-      While the queue holds a job of the current window (``current_count`` != 0) and some register is empty,
-      the queue head moves to the lowest free lane, or with no free lane to the lowest empty one, where it is
-      stuck (a load). While the queue holds no job of the current window (``current_count`` = 0; jobs of the
+      free when it is empty (as above, so also when the close of the clock cancels its job) and not full, and a job
+      in the register of a full lane is stuck. The order is the free lanes by index, then the other empty lanes (the
+      full ones) by index. While the queue holds no entry of the current window (``current_count`` = 0; jobs of the
       next window may wait behind), the job of the lowest stuck lane moves to the lowest free lane and its old
-      register empties (a move). A load and a move never fall in one clock.
-    The queue pops as in the ECO revision: a load pops the head, and a cancelled head of the current window
-    (close reports, below) pops in a clock of its own, with no load and no move. With no lane full, as with
-    out_ready high, both rules make the same moves.
+      register empties (a move, in load 0's place). A load and a move never fall in one clock. With no lane full,
+      as with out_ready high, both rules make the same loads.
 
     Reports (reports, {offer clock: (op, id, arg)}) are offered to the tracker's report port from their clock on and
     accepted in the first clock with ``rpt_ready`` high (Sweep; result.sweep.accepted holds the acceptance clocks).
     They pass the tracker's pipeline and reach dispatch at their E3. At the edge that ends that clock a close takes
     the job of its id out of every next-job and preload register, unless its lane starts it in that clock, and out
-    of a register that a load or a move writes in the clock; a queued job of that id stays in the queue, cancelled,
-    and counts in the occupancy and in ``current_count`` until it reaches the head. A cancelled head of the current
-    window pops in a clock with no load and no move; so 'eco3' moves no stuck job while the queue holds a cancelled
-    job of the current window (result.held_moves counts the clocks with a cancelled head, a stuck job and a free
-    lane). An open or update replaces the base of each waiting job of its id. Closed jobs are counted in
-    result.closed and not as drops.
+    of a register that a move writes in the clock; a queued job of that id stays in the queue, cancelled, and
+    counts in the occupancy and in ``current_count`` until the read pointer passes it. 'eco3' moves no stuck job
+    while the queue holds a cancelled entry of the current window and no live one (result.held_moves counts the
+    clocks with such entries, a stuck job and a free lane): in the clock whose close cancels the last live entry
+    of the current window the pointer stops at that entry, and in the next clock it passes it, so each such close
+    holds the moves for up to 2 clocks. An open or update replaces the base of each waiting job of its id. Closed
+    jobs are counted in result.closed and in result.cancelled of their window, and not as drops;
+    result.jobs counts the E3 jobs handed to dispatch of each window, result.second_loads the clocks with a load 1,
+    and result.most_passed the most cancelled entries that the read pointer passes in one clock.
 
     Jobs lost at E3 (two jobs at E3 together, or a late window's) count in result.lost. result.overrun lists the
     clocks in which ``dsp_overrun`` is high (a refused job, a job lost at E3, or a flush with a job of the closing
@@ -1108,13 +1132,13 @@ class Dispatch:
     the same way.
 
     Idle-lane check, the property that ``chan_dispatch`` of the third revision asserts. In every clock but the
-    flush, when a lane is free at the start of the clock and a job waits for it, either a queue head of the current
-    window or a stuck job while the queue holds no job of the current window, some register that was empty at the
-    start of the clock holds a job after the clock (a fill). The check reads the registers before and after the
-    clock, not the rule's branch. Each clock that breaks it is listed in result.idle_clocks as (clock, free lanes,
-    'head' or 'stuck'); check_idle True raises IdleLaneError at the first one, and check_idle None (the default)
-    does so for the 'eco3' rule only. The 'eco' rule breaks it in clocks with a stuck job, a free lane and no job
-    of the current window in the queue.
+    flush, when a lane is free in the clock and a job waits for it, either a live entry (A) or a stuck job while the
+    queue holds no entry of the current window, the register of a free lane takes a job in the clock (a fill). The
+    check reads the registers before and after the clock, not the rule's branch. Each clock that breaks it is listed
+    in result.idle_clocks as (clock, free lanes, 'head' or 'stuck'); check_idle True raises IdleLaneError at the
+    first one, and check_idle None (the default) does so for the 'eco3' rule only. The 'eco' rule breaks it in
+    clocks with a stuck job, a free lane and no entry of the current window in the queue, and in clocks whose loads
+    go only to full lanes.
 
     Idle-lane drops (listed, not asserted). A lane is idle in a clock of an open window when it is free and its
     reads have ended. A job dropped at its window's flush is listed in result.idle_drops as (window, id, lane,
@@ -1153,7 +1177,8 @@ class Dispatch:
         return clock >= len(self.out_ready) or bool(self.out_ready[clock])
 
     def _may_move(self, current_waiting, head_valid):
-        """'eco3': a move only while the queue holds no job of the current window (current_count = 0)."""
+        """'eco3': a move only while the queue holds no entry of the current window (current_count = 0).
+        current_waiting: the queue holds an entry of the current window; head_valid: one of them is live (A)."""
         return not current_waiting
 
     def run(self, position_clock, windows, rotation_start=0):
@@ -1217,11 +1242,11 @@ class Dispatch:
                 overrun = bool(dropped)
                 self._check_drops(dropped, idle_runs, dead_clock, result)
             else:
-                empty = [lane for lane in range(self.lanes) if next_job[lane] is None]
-                free = [lane for lane in empty if not full[lane]]
+                # Stuck: a register job of a full lane
                 stuck = [lane for lane in range(self.lanes) if full[lane] and next_job[lane] is not None]
                 if self.observer is not None:
                     self.observer(clock, current, tuple(queue), tuple(next_job), tuple(full), tuple(free_clock))
+                held = list(next_job)
                 for lane in range(self.lanes):
                     waiting = next_job[lane]
                     if (waiting is None or free_clock[lane] > clock or full[lane]
@@ -1234,23 +1259,64 @@ class Dispatch:
                     free_clock[lane] = clock + LANE_CLOCKS
                     started.append((lane, waiting))
 
+                # The valid entries of the current window, as registered at the start of the clock: the read
+                # pointer's search runs on them, before the close at this clock's E3 cancels a queued job
+                valid = [index for index, queued in enumerate(queue) if queued.window <= current and not queued.closed]
+                # The close at this clock's E3 cancels its queued jobs now, so that they are not live
+                cancel_id = None if update is None or update[1] else update[0]
+                if cancel_id is not None:
+                    for queued in queue:
+                        if queued.burst_id == cancel_id and not queued.closed:
+                            self._cancel(queued, result)
+                # Lanes whose register job the close cancels, also a lane that starts it in this clock
+                cancelled = [lane for lane in range(self.lanes)
+                             if held[lane] is not None and held[lane].burst_id == cancel_id]
+                empty = sorted(set(lane for lane in range(self.lanes) if held[lane] is None) | set(cancelled))
+                free = [lane for lane in empty if not full[lane]]
+                if eco3:
+                    order = free + [lane for lane in empty if lane not in free]
+                else:
+                    order = empty
+
                 # The queue holds the current window's jobs ahead of the next window's, so current_count != 0
-                # exactly when its head belongs to the current window; a cancelled head counts until it pops.
+                # exactly when its first entry belongs to the current window; a cancelled entry counts until the
+                # read pointer passes it. A and B are the first two live entries.
                 current_waiting = bool(queue) and queue[0].window <= current
-                head_valid = current_waiting and not queue[0].closed
-                if current_waiting and not head_valid:
+                live = []
+                for index, queued in enumerate(queue):
+                    if queued.window > current or len(live) == 2:
+                        break
+                    if not queued.closed:
+                        live.append(index)
+                load = bool(live) and bool(order)
+                load_second = load and bool(cancelled) and len(live) == 2 and len(order) >= 2
+                if load_second:
+                    passed = live[1] + 1
+                elif load:
+                    passed = live[0] + 1
+                elif valid:
+                    # No load: to the first valid entry, also when this clock's close cancels it
+                    passed = valid[0]
+                else:
+                    passed = sum(1 for queued in queue if queued.window <= current)
+                taken = [queue[index] for index in live[:load + load_second]]
+                result.second_loads += load_second
+                result.most_passed = max(result.most_passed, passed - len(taken))
+                for _ in range(passed):
                     queue.popleft()
-                    if stuck and free:
-                        result.held_moves += 1
-                elif head_valid and empty:
-                    next_job[(free or empty)[0] if eco3 else empty[0]] = queue.popleft()
-                if eco3 and self._may_move(current_waiting, head_valid) and stuck and free:
+                for lane, loaded in zip(order, taken):
+                    if next_job[lane] is not None:
+                        self._cancel(next_job[lane], result)
+                    next_job[lane] = loaded
+                if current_waiting and not live and stuck and free:
+                    result.held_moves += 1
+                if eco3 and self._may_move(current_waiting, bool(live)) and stuck and free:
                     next_job[free[0]] = next_job[stuck[0]]
                     next_job[stuck[0]] = None
                     result.moves += 1
 
-                waiting = "head" if head_valid else ("stuck" if stuck and not current_waiting else None)
-                if free and waiting and all(next_job[lane] is None for lane in empty):
+                waiting = "head" if live else ("stuck" if stuck and not current_waiting else None)
+                if free and waiting and all(next_job[lane] is None or next_job[lane] is held[lane] for lane in free):
                     result.idle_clocks.append((clock, tuple(free), waiting))
                     if self.check_idle:
                         raise IdleLaneError(f"clock {clock}: lanes {free} free, a {waiting} job waits, and no "
@@ -1264,6 +1330,7 @@ class Dispatch:
                 result.lost[sweep.e3_window] += lost
                 overrun = True
             if job is not None:
+                result.jobs[job.window] += 1
                 job.arrival = clock
                 result.max_occupancy = max(result.max_occupancy, occupancy)
                 job_next = (job.window & 1) != current_parity
@@ -1297,17 +1364,23 @@ class Dispatch:
         return result.trim(windows)
 
     @staticmethod
+    def _cancel(job, result):
+        """A waiting job that a close cancels: counted in result.closed and in result.cancelled of its window."""
+        job.closed = True
+        result.closed += 1
+        result.cancelled[job.window] += 1
+
+    @staticmethod
     def _close(burst_id, queue, next_job, preload, result):
         """A close report at the edge that ends the clock: registers empty, queued jobs are cancelled."""
         for registers in (next_job, preload):
             for lane, job in enumerate(registers):
                 if job is not None and job.burst_id == burst_id:
                     registers[lane] = None
-                    result.closed += 1
+                    Dispatch._cancel(job, result)
         for job in queue:
             if job.burst_id == burst_id and not job.closed:
-                job.closed = True
-                result.closed += 1
+                Dispatch._cancel(job, result)
 
     @staticmethod
     def _rebase(burst_id, base, queue, next_job, preload):

@@ -815,10 +815,11 @@ def bench_binary(binaries, rule):
     return binary
 
 
-def model_run(tracker, rule, out_ready, windows, reports=None, dispatch=model.Dispatch, observer=None):
-    """Dispatch at a full feed with the RTL's sizing, 6 lanes, starts logged and the per-clock trace on."""
+def model_run(tracker, rule, out_ready, windows, reports=None, dispatch=model.Dispatch, observer=None, lanes=6):
+    """Dispatch at a full feed with the RTL's sizing, 6 lanes unless given, starts logged and the per-clock trace
+    on."""
     feed = model.full_feed_positions(windows + 1)
-    run = dispatch(6, tracker=tracker, log_starts=True, rule=rule, out_ready=out_ready,
+    run = dispatch(lanes, tracker=tracker, log_starts=True, rule=rule, out_ready=out_ready,
                    check_idle=(rule == model.RULE_ECO3), reports=reports, trace=True)
     run.observer = observer
     return run.run(feed, windows)
@@ -908,7 +909,8 @@ def close_reports(tracker, windows, seed, share):
 
 
 class EarlierEco3Dispatch(model.Dispatch):
-    """The earlier form of the 'eco3' rule: a move in any clock without a load (also with a cancelled head)."""
+    """The earlier form of the 'eco3' rule: a move in any clock with no live entry of the open window, also while
+    the queue holds cancelled entries of it."""
 
     def _may_move(self, current_waiting, head_valid):
         return not head_valid
@@ -953,9 +955,50 @@ def aimed_closes(tracker, out_ready, windows, count=4, run=8):
     return reports
 
 
+def last_job_closes(tracker, out_ready, windows, count=3, leads=(4, 5, 3, 6)):
+    """Close reports aimed at the last queued job of the open window in clocks with a stuck job and a free lane.
+
+    A run finds the first clock c, after the clock of the last close found, that starts with a stuck job, a free
+    lane and one valid queued job of the open window, which c would load. A close of that job's id is offered in
+    clock c - lead for each lead in turn, and kept when the run with it counts more held moves than the run
+    without it: the close reaches E3 in clock c and cancels the job, so that the queue holds only cancelled entries
+    of the open window and 'eco3' holds its moves (in c, and in c + 1 while the read pointer passes the entry). Up
+    to count closes; each clock c is tried once."""
+    feed = model.full_feed_positions(windows + 1)
+    reports = {}
+    after = 0
+    while count:
+        found = []
+
+        def observe(clock, current, queue, next_job, full, free_clock):
+            free = [lane for lane in range(6) if next_job[lane] is None and not full[lane]]
+            stuck = [lane for lane in range(6) if next_job[lane] is not None and full[lane]]
+            valid = [job for job in queue if job.window <= current and not job.closed]
+            if not found and clock >= after and free and stuck and len(valid) == 1:
+                found.append((clock, valid[0].burst_id))
+
+        dispatch = model.Dispatch(6, tracker=tracker(), rule=model.RULE_ECO3, out_ready=out_ready, reports=reports)
+        dispatch.observer = observe
+        held = dispatch.run(feed, windows).held_moves
+        if not found:
+            break
+        clock, burst_id = found[0]
+        for lead in (lead for lead in leads if clock - lead not in reports):
+            trial = dict(reports)
+            trial[clock - lead] = (model.OP_CLOSE, burst_id, 0)
+            dispatch = model.Dispatch(6, tracker=tracker(), rule=model.RULE_ECO3, out_ready=out_ready, reports=trial)
+            if dispatch.run(feed, windows).held_moves > held:
+                reports = trial
+                count -= 1
+                break
+        after = clock + 1
+    return reports
+
+
 def dispatch_close_cases():
-    """(name, tracker maker, out_ready, windows, reports): patterns with stuck jobs and close reports, random and
-    aimed at the clocks in which the rules differ."""
+    """(name, tracker maker, out_ready, windows, reports): patterns with stuck jobs and close reports, random,
+    aimed at the clocks in which the rules differ (aimed_closes), and aimed at the last queued job of the open
+    window while a lane is full (last_job_closes)."""
     cases = []
     for name, tracker, out_ready, windows in dispatch_comparison_cases():
         if name in ("held8", "held10", "tail_low", "low 64 clocks up to the close",
@@ -966,6 +1009,9 @@ def dispatch_close_cases():
         aimed = aimed_closes(tracker, out_ready, windows)
         if aimed:
             cases.append((f"{name}, aimed closes", tracker, out_ready, windows, aimed))
+        last = last_job_closes(tracker, out_ready, windows) if name in ("held8", "held10") else None
+        if last:
+            cases.append((f"{name}, closes of the last queued job", tracker, out_ready, windows, last))
     feed = model.full_feed_positions(size_queue.PRESSURE_WINDOWS + 2)
     held = dict(size_queue.held_patterns(feed))
     for ids_name, ids in size_queue.HELD_SETS.items():
@@ -974,13 +1020,18 @@ def dispatch_close_cases():
             aimed = aimed_closes(tracker, held[name], 6)
             if aimed:
                 cases.append((f"{ids_name}, {name}, aimed closes", tracker, held[name], 6, aimed))
+            last = last_job_closes(tracker, held[name], 6)
+            if last:
+                cases.append((f"{ids_name}, {name}, closes of the last queued job", tracker, held[name], 6, last))
     assert any(name.endswith("aimed closes") for name, *_ in cases)
+    assert any(name.endswith("closes of the last queued job") for name, *_ in cases)
     return cases
 
 
 @pytest.mark.parametrize("rule", model.RULES)
 def test_dispatch_with_close_reports_matches_the_rtl(dispatch_benches, rule):
-    """Close reports cancel queued jobs; a cancelled head of the open window holds every move in 'eco3'."""
+    """Close reports cancel queued jobs; while the queue holds cancelled entries of the open window and no live one,
+    'eco3' moves no stuck job, and the closes of the last queued job reach such clocks (held moves)."""
     binaries, build = dispatch_benches
     binary = bench_binary(binaries, rule)
     held = closed = 0
@@ -1030,6 +1081,343 @@ def test_dispatch_comparison_fails_on_a_wrong_queue_count(dispatch_benches):
     result.trace = [(clock, count + (clock % 1024 == 500), room, parity) for clock, count, room, parity in result.trace]
     with pytest.raises(AssertionError):
         check_dispatch_against_rtl(binary, build, result, out_ready, windows, name)
+
+
+# CLOSES UNDER OVERLOAD: the load rules (live entries A and B, a second load in a clock whose close cancels the job of
+# a next-job register, the read pointer past cancelled entries). Inputs A and B of the mend of chan_dispatch and
+# closes aimed at waiting jobs, at 2 to 7 lanes, full feed, out_ready high.
+def window_misses(result, lanes):
+    """Windows that break the load rules' promise, as (window, starts, jobs left, late drops): a window whose
+    dispatch kept more than 128 x N_LANES jobs that no close cancelled (E3 jobs, less those refused by the full queue
+    and those cancelled), or that dropped a job at its flush, gives 128 x N_LANES starts."""
+    rated = 128 * lanes
+    misses = []
+    for window in range(1, len(result.starts)):
+        left = int(result.jobs[window] - result.full_drops[window] - result.cancelled[window])
+        starts = int(result.starts[window])
+        if starts != rated and (left > rated or result.late_drops[window] > 0):
+            misses.append((window, starts, left, int(result.late_drops[window])))
+    return misses
+
+
+def input_a_reports(window, seed, windows, position=974):
+    """Input A: closes of the 1,024 open ids in random order, offered one a clock from position p of the window on,
+    so that they are accepted at the highest rate (one every other clock while rpt_ready is high)."""
+    feed = model.full_feed_positions(windows + 1)
+    first = int(feed[(window + 1) * model.FFT_SIZE + position])
+    order = np.random.default_rng(seed).permutation(model.BURSTS)
+    return {first + k: (model.OP_CLOSE, int(burst_id), 0) for k, burst_id in enumerate(order)}
+
+
+AIMED_DEPTH = 8
+
+
+def aimed_target(view, clock, targeted, first=None):
+    """(job, kind) of a waiting job of the current window for a close accepted in this clock (E3 in 4 or 5 clocks),
+    or None; each id once. view is the dispatch state at the start of the clock before. In order:
+    - 'register': in a clock in which two lanes or more start 2 clocks from now and k <= 2 next-job registers were
+      empty at the start of the clock before, the (k + 1)th queued job that is not cancelled. The k empty
+      registers are loaded in the clock before, this clock and the next, and the job is loaded 3 clocks from now
+      into the lowest of the starting lanes, one more of them a clock. In the clock of the close's E3 it is in that
+      lane's register while another of them is empty (with 3 starting lanes or more for an E3 in 4 or 5 clocks,
+      with 2 for an E3 in 4): the close empties a register and B goes to the other lane (a second load).
+    - 'behind': the job right behind first, the queued job of the last 'deep' close, when it is still queued. The
+      two are cancelled before the read pointer reaches them, and the pointer passes both in one clock.
+    - 'deep': the first queued job at queue position AIMED_DEPTH or more that is not cancelled."""
+    _, current, queue, next_job, full, free_clock = view
+    queued = [job for job in queue if job.window <= current and not job.closed and job.burst_id not in targeted]
+    starting = [lane for lane in range(len(next_job)) if not full[lane] and free_clock[lane] == clock + 2]
+    empty = next_job.count(None)
+    if len(queued) > empty and len(starting) >= 2 and empty <= 2:
+        return queued[empty], "register"
+    behind = [queue[index + 1] for index, job in enumerate(queue[:-1]) if first is not None and job is first]
+    if behind and any(job is behind[0] for job in queued):
+        return behind[0], "behind"
+    deep = [job for job in queued if queue.index(job) >= AIMED_DEPTH]
+    return (deep[0], "deep") if deep else None
+
+
+def aimed_dispatch(first, last, count, base=model.Dispatch):
+    """A Dispatch class whose sweep offers up to count closes aimed at waiting jobs (aimed_target), one in each
+    clock from first to last with rpt_ready high and no report waiting, so that each is accepted at once and the
+    closes come at the highest rate. The targets are read from the dispatch state at the start of the clock before."""
+    state = {"first": None}
+    targeted = set()
+
+    class AimedSweep(base.sweep_class):
+        def clock(self, clock, spec, queue_count, preload_room, open_parity):
+            if (first <= clock < last and len(targeted) < count and self.rpt_ready and not self.offered
+                    and "view" in state):
+                target = aimed_target(state["view"], clock, targeted, state["first"])
+                if target is not None:
+                    job, kind = target
+                    targeted.add(job.burst_id)
+                    if kind != "register":
+                        state["first"] = job if kind == "deep" else None
+                    self.offered.append((clock, (model.OP_CLOSE, job.burst_id, 0)))
+            return super().clock(clock, spec, queue_count, preload_room, open_parity)
+
+    class AimedDispatch(base):
+        sweep_class = AimedSweep
+
+        def run(self, *arguments, **options):
+            outer = self.observer
+
+            def observe(*view):
+                state["view"] = view
+                if outer is not None:
+                    outer(*view)
+
+            self.observer = observe
+            return super().run(*arguments, **options)
+
+    return AimedDispatch
+
+
+def input_b_dispatch(lanes, first, seed, ids, ahead=120, behind=60, base=model.Dispatch):
+    """A Dispatch class for input B: from clock first on, at the highest report rate, in turn a close of an open id
+    that the sweep has not reached in its window's order (ahead visits or more after the last id swept at E3) and
+    an open of a closed id that it has passed (behind visits or more before it), keeping 128 x N_LANES + 2 to the
+    starting number of ids open (ids: the ids open at the start)."""
+    rng = np.random.default_rng(seed)
+    is_open = np.zeros(model.BURSTS, dtype=bool)
+    is_open[list(ids)] = True
+    top = int(is_open.sum())
+    low = 128 * lanes + 2
+    steps = {}
+    swept = {"window": None, "step": 0, "close": True}
+
+    def order(window, rotation):
+        if window not in steps:
+            steps[window] = np.array([model.step_of_id(burst_id, rotation) for burst_id in range(model.BURSTS)])
+        return steps[window]
+
+    class InputBSweep(base.sweep_class):
+        def clock(self, clock, spec, queue_count, preload_room, open_parity):
+            if clock >= first and self.sweep_on and self.rpt_ready and not self.offered:
+                window_steps = order(self.window, (self.rotation_start + self.window) % model.HALF_SIZE)
+                step = swept["step"] if swept["window"] == self.window else 0
+                count = int(is_open.sum())
+                close = (swept["close"] or count >= top) and count > low
+                if close:
+                    candidates = np.nonzero(is_open & (window_steps >= step + ahead))[0]
+                else:
+                    candidates = np.nonzero(~is_open & (window_steps <= step - behind))[0]
+                if len(candidates):
+                    burst_id = int(rng.choice(candidates))
+                    op = model.OP_CLOSE if close else model.OP_OPEN
+                    self.offered.append((clock, (op, burst_id, burst_id)))
+                    is_open[burst_id] = not close
+                    swept["close"] = not close
+            job, lost, update, visits = super().clock(clock, spec, queue_count, preload_room, open_parity)
+            if visits:
+                rotation = (self.rotation_start + self.e3_window) % model.HALF_SIZE
+                swept["window"] = self.e3_window
+                swept["step"] = max(model.step_of_id(burst_id, rotation) for burst_id in visits)
+            return job, lost, update, visits
+
+    class InputBDispatch(base):
+        sweep_class = InputBSweep
+
+    return InputBDispatch
+
+
+def all_open():
+    return size_queue.open_tracker(np.ones(model.BURSTS, dtype=bool))
+
+
+INPUT_A_WINDOW = 6
+INPUT_A_SEEDS = range(1, 21)
+AIMED_WINDOW = 3
+AIMED_POSITIONS = (900, 930)
+AIMED_COUNT = 12
+INPUT_B_SEEDS = (1, 2)
+
+
+def input_a_cases(lanes=7):
+    """(name, tracker maker, windows, reports, dispatch) of input A: 1,024 open ids, five blocks, then closes in
+    random order from position 974 of window 6."""
+    windows = INPUT_A_WINDOW + 2
+    return [(f"input A, {lanes} lanes, seed {seed}", all_open, windows,
+             input_a_reports(INPUT_A_WINDOW, seed, windows), model.Dispatch) for seed in INPUT_A_SEEDS]
+
+
+def aimed_cases(lanes):
+    """(name, tracker maker, windows, reports, dispatch): 1,024 open ids and 12 closes at the highest rate aimed at
+    waiting jobs of window 3 from its position 900 or 930 on, up to its last start."""
+    windows = AIMED_WINDOW + 2
+    feed = model.full_feed_positions(windows + 1)
+    opened = int(feed[(AIMED_WINDOW + 1) * model.FFT_SIZE])
+    return [(f"aimed closes, {lanes} lanes, from position {position}", all_open, windows, None,
+             aimed_dispatch(opened + position, opened + model.LAST_START_COUNT, AIMED_COUNT))
+            for position in AIMED_POSITIONS]
+
+
+def input_b_cases(lanes, windows=12):
+    """(name, tracker maker, windows, reports, dispatch) of input B: 128 x N_LANES + 132 ids open (at most 1,024, 900
+    at 6 lanes), and from block 1 on closes ahead of the sweep and opens behind it in turn."""
+    cases = []
+    for seed in INPUT_B_SEEDS:
+        ids = np.random.default_rng(seed).choice(model.BURSTS, min(128 * lanes + 132, model.BURSTS), replace=False)
+        feed = model.full_feed_positions(windows + 1)
+        tracker = lambda ids=ids: size_queue.open_tracker(size_queue.id_mask(ids))
+        cases.append((f"input B, {lanes} lanes, seed {seed}", tracker, windows, None,
+                      input_b_dispatch(lanes, int(feed[2 * model.FFT_SIZE]), seed, ids)))
+    return cases
+
+
+def overload_run(lanes, rule, case):
+    name, tracker, windows, reports, dispatch = case
+    return model_run(tracker(), rule, None, windows, reports, dispatch=dispatch, lanes=lanes)
+
+
+@pytest.mark.parametrize("rule", model.RULES)
+def test_input_a_gives_128_a_lane_in_every_block(rule):
+    """Input A at 7 lanes, 20 seeds: every window that keeps more than 896 jobs or drops one at its flush gives 896
+    starts, and window 6, whose last starts meet the closes, gives 896 in every seed."""
+    cancelled = 0
+    for case in input_a_cases():
+        result = overload_run(7, rule, case)
+        misses = window_misses(result, 7)
+        assert misses == [], (case[0], misses)
+        assert result.starts[INPUT_A_WINDOW] == 896, case[0]
+        cancelled += int(result.cancelled[INPUT_A_WINDOW])
+    assert cancelled > 0
+
+
+@pytest.mark.parametrize("lanes", size_queue.LANE_COUNTS)
+@pytest.mark.parametrize("rule", model.RULES)
+def test_aimed_closes_in_the_last_starts_give_128_a_lane(lanes, rule):
+    """Closes at the highest rate aimed at queued and next-job jobs in window 3's last starts: every window that keeps
+    more than 128 x N_LANES jobs gives 128 x N_LANES starts, and no window drops a job at its flush with fewer. The
+    closes cancel jobs of window 3, some of them in next-job registers (a second load), and the pointer passes two or
+    more cancelled entries in one clock, in one of the two runs at least."""
+    second_loads = most_passed = kept_more = 0
+    for case in aimed_cases(lanes):
+        result = overload_run(lanes, rule, case)
+        misses = window_misses(result, lanes)
+        assert misses == [], (case[0], misses)
+        assert result.cancelled[AIMED_WINDOW] >= AIMED_COUNT // 2, case[0]
+        kept = result.jobs - result.full_drops - result.cancelled
+        kept_more += kept[AIMED_WINDOW] > 128 * lanes
+        second_loads += result.second_loads
+        most_passed = max(most_passed, result.most_passed)
+    assert kept_more > 0 and second_loads > 0 and most_passed >= 2, (kept_more, second_loads, most_passed)
+
+
+@pytest.mark.parametrize("lanes", size_queue.LANE_COUNTS)
+def test_input_b_gives_128_a_lane_in_every_block(lanes):
+    """Input B over 11 blocks at each lane count with both rules, and over 39 blocks at 6 lanes: every window that
+    keeps more than 128 x N_LANES jobs gives 128 x N_LANES starts. In the model its closes cancel 0 or 1 waiting
+    job a run, and the rules before the mend give the same starts on it."""
+    closes = 0
+    for rule in model.RULES:
+        cases = input_b_cases(lanes) + (input_b_cases(6, windows=40) if lanes == 6 else [])
+        for case in cases:
+            result = overload_run(lanes, rule, case)
+            misses = window_misses(result, lanes)
+            assert misses == [], (case[0], misses)
+            kept = result.jobs - result.full_drops - result.cancelled
+            assert (kept[2:] > 128 * lanes).all(), (case[0], kept.tolist())
+            closes += sum(1 for report in result.sweep.accepted.values() if report[0] == model.OP_CLOSE)
+    assert closes > 0
+
+
+@pytest.mark.parametrize("lanes", (5, 6, 7))
+def test_closes_past_the_sweep_margin_leave_the_last_rounds_short_with_every_kept_job_started(lanes):
+    """Closes aimed at waiting jobs at the highest rate from position 960 of window 3 up to its last start, with no
+    bound on their number: window 3 gives fewer than 128 x N_LANES starts although more than 128 x N_LANES of its
+    jobs (E3 jobs and jobs lost at E3) are not cancelled, and every job that dispatch kept starts: no job waits at
+    its flush. The sweep yields at most one job a clock and ends at position 1000, and the closes remove one job
+    every other clock, so the queue runs out before the last start."""
+    windows = AIMED_WINDOW + 2
+    feed = model.full_feed_positions(windows + 1)
+    opened = int(feed[(AIMED_WINDOW + 1) * model.FFT_SIZE])
+    dispatch = aimed_dispatch(opened + 960, opened + model.LAST_START_COUNT, model.BURSTS)
+    result = overload_run(lanes, model.RULE_ECO, ("unbounded aimed closes", all_open, windows, None, dispatch))
+    window = AIMED_WINDOW
+    swept = int(result.jobs[window] + result.lost[window] - result.cancelled[window])
+    kept = int(result.jobs[window] - result.full_drops[window] - result.cancelled[window])
+    assert swept > 128 * lanes and result.starts[window] < 128 * lanes, (swept, int(result.starts[window]))
+    assert result.late_drops[window] == 0 and result.starts[window] >= kept, (kept, int(result.starts[window]))
+    assert window_misses(result, lanes) == []
+
+
+@pytest.fixture(scope="module")
+def lane_dispatch_benches(tmp_path_factory):
+    """model/rtl_check/tb_dispatch.sv at 2 to 7 lanes, with the ECO revision's RTL and with the third revision's
+    ({(rule, lanes): binary or the reason that it does not build}), assertions on."""
+    build = tmp_path_factory.mktemp("lane_dispatch")
+    rtl = ROOT / "rtl"
+    common = [rtl / name for name in ("chan_clk_gate.sv", "chan_lane_weight.sv", "chan_lane_ifft.sv", "chan_out.sv")]
+    common += [ROOT / "tests" / "unit" / "lanes" / "clock_gate_cell.sv"]
+    bench = ROOT / "model" / "rtl_check" / "tb_dispatch.sv"
+    try:
+        eco3 = eco3_sources(build / "eco3_src")
+    except AssertionError as error:
+        eco3 = f"the third revision's chan_dispatch does not build: {error}"
+    binaries = {}
+    for lanes in size_queue.LANE_COUNTS:
+        binaries[(model.RULE_ECO, lanes)] = verilator_build(
+            build / f"eco_n{lanes}", "tb_dispatch", common + [rtl / "chan_lane.sv", rtl / "chan_dispatch.sv", bench],
+            ["--assert", f"-GN_LANES={lanes}"])
+        if isinstance(eco3, str):
+            binaries[(model.RULE_ECO3, lanes)] = eco3
+        else:
+            dispatch3, lane3 = eco3
+            binaries[(model.RULE_ECO3, lanes)] = verilator_build(
+                build / f"eco3_n{lanes}", "tb_dispatch", common + [lane3, dispatch3, bench],
+                ["-DECO3", "--assert", f"-GN_LANES={lanes}"])
+    return binaries, build
+
+
+def dispatch_mismatches(result, starts, trace, overrun):
+    """Clocks in which the model and the dispatch bench differ, as (clock, kind, model's, RTL's): lane starts
+    (lane, id), (queue_count, preload_room, open_parity) and dsp_overrun."""
+    mismatches = []
+    model_by_clock, rtl_by_clock = {}, {}
+    for clock, lane, burst_id in model_starts(result):
+        model_by_clock.setdefault(clock, []).append((lane, burst_id))
+    for clock, lane, burst_id in starts:
+        rtl_by_clock.setdefault(clock, []).append((lane, burst_id))
+    for clock in sorted(set(model_by_clock) | set(rtl_by_clock)):
+        if model_by_clock.get(clock) != rtl_by_clock.get(clock):
+            mismatches.append((clock, "starts", model_by_clock.get(clock), rtl_by_clock.get(clock)))
+    for clock, count, room, parity in result.trace:
+        if clock in trace and trace[clock] != (count, room, parity):
+            mismatches.append((clock, "queue", (count, room, parity), trace[clock]))
+    last = max(trace)
+    model_overrun = {clock for clock in result.overrun if clock <= last}
+    for clock in sorted(model_overrun ^ {clock for clock in overrun if clock <= last}):
+        mismatches.append((clock, "overrun", clock in model_overrun, clock in overrun))
+    return sorted(mismatches, key=lambda item: item[0])
+
+
+def overload_cases(lanes):
+    return (input_a_cases()[:8] if lanes == 7 else []) + aimed_cases(lanes) + input_b_cases(lanes)
+
+
+@pytest.mark.parametrize("rule", model.RULES)
+def test_overload_closes_match_the_rtl_job_by_job(lane_dispatch_benches, rule):
+    """Inputs A (7 lanes, seeds 1 to 8), B and the aimed closes at 2 to 7 lanes: chan_dispatch, given the model's E3
+    jobs and report updates, starts the model's jobs in the model's lanes and clocks, and queue_count, preload_room,
+    open_parity and dsp_overrun follow the model in every clock."""
+    binaries, build = lane_dispatch_benches
+    ready = np.zeros(0, dtype=bool)
+    failures = []
+    cancelled = 0
+    for lanes in size_queue.LANE_COUNTS:
+        binary = bench_binary(binaries, (rule, lanes))
+        for case in overload_cases(lanes):
+            result = overload_run(lanes, rule, case)
+            starts, trace, overrun = rtl_dispatch_log(binary, build, result, ready, case[2])
+            assert len(starts) > 0 and len(trace) > 0, case[0]
+            mismatches = dispatch_mismatches(result, starts, trace, overrun)
+            if mismatches:
+                failures.append((case[0], len(mismatches), mismatches[:4]))
+            cancelled += int(result.cancelled.sum())
+    assert failures == [], failures
+    assert cancelled > 0
 
 
 # THE SWEEP AGAINST THE RTL (model/rtl_check/tb_sweep.sv: chan_tracker, chan_dispatch, lanes and chan_out)
