@@ -1,9 +1,51 @@
+import re
+
 import numpy
 
 LANES = 6
 QUEUE_DEPTH = 24
 COUNT_BITS = 5      # current_count holds 0 to 24
 PTR_BITS = 5
+
+
+def leaves(ns, leaf_value):
+    """Leaf values in which the E3 report, in three blocks of 64 vectors in four, carries the id of a queue entry or
+    a next-job register, so that its matches and closes, which decide A, the loads and the moved job, are met often.
+    Uniform vectors meet a 10-bit compare about once in a thousand, and a net that differs from a role only there
+    looks equal to it."""
+    generator = numpy.random.default_rng(2024)
+    target = generator.integers(0, QUEUE_DEPTH + LANES, size=ns.WORDS)
+    forced = generator.integers(0, 4, size=ns.WORDS) > 0
+    cache = {}
+
+    def target_bit(bit):
+        if bit not in cache:
+            word = ns.ZEROS.copy()
+            for index in range(QUEUE_DEPTH + LANES):
+                name = (f"register u_dispatch.slot_id[{index}][{bit}]" if index < QUEUE_DEPTH
+                        else f"register u_dispatch.next_id[{index - QUEUE_DEPTH}][{bit}]")
+                chosen = target == index
+                word[chosen] = leaf_value(name)[chosen]
+            cache[bit] = word
+        return cache[bit]
+
+    def shaped(key):
+        value = leaf_value(key)
+        match = re.fullmatch(r"register u_tracker\.g_memory\[(\d)\]\.u_update\.(p0_addr|op3)\[(\d+)\]", key)
+        if not match:
+            return value
+        memory, field, bit = int(match.group(1)), match.group(2), int(match.group(3))
+        value = value.copy()
+        if field == "p0_addr":
+            value[forced] = target_bit(bit + 1)[forced]
+        elif bit == 1:
+            # The report of the memory that holds the id's parity, and none of the other
+            low = target_bit(0)
+            value[forced] = (low if memory == 1 else ~low)[forced]
+        elif bit in (2, 3):
+            value[forced] = 0
+        return value
+    return shaped
 
 
 def find(ctx):
@@ -17,30 +59,103 @@ def find(ctx):
             acc &= word if (value >> bit) & 1 else ~word
         return acc
 
-    # The queue head is defined only while read_ptr points at a slot, so its nets are compared on those vectors alone
-    read_ptr = [R(f"u_dispatch.read_ptr[{bit}]") for bit in range(PTR_BITS)]
-    at_slot = [equals(read_ptr, slot) for slot in range(QUEUE_DEPTH)]
-    in_queue = zeros.copy()
-    for word in at_slot:
-        in_queue |= word
+    def either(select, low, high):
+        return (~select & low) | (select & high)
 
-    def head(field):
-        acc = zeros.copy()
-        for slot in range(QUEUE_DEPTH):
-            acc |= at_slot[slot] & R(field.format(slot))
+    # The E3 report that dispatch compares with the queue entries and the next-job registers
+    def report(memory, field):
+        return R(f"u_tracker.g_memory[{memory}].u_update.{field}")
+
+    reports = [report(memory, "op3[1]") | report(memory, "op3[2]") | report(memory, "op3[3]") for memory in range(2)]
+    upd_valid = reports[0] | reports[1]
+    upd_id = [reports[1]] + [either(reports[1], report(0, f"p0_addr[{bit}]"), report(1, f"p0_addr[{bit}]"))
+                             for bit in range(9)]
+    upd_open = either(reports[1], report(0, "p0_wdata[31]"), report(1, "p0_wdata[31]"))
+    upd_center = [either(reports[1], report(0, f"p0_wdata[{bit}]"), report(1, f"p0_wdata[{bit}]")) for bit in range(10)]
+    upd_base = upd_center[:2]
+    borrow = ones.copy()
+    for bit in range(2, 10):
+        upd_base.append(upd_center[bit] ^ borrow)
+        borrow = borrow & ~upd_center[bit]
+
+    def compare(id_bits):
+        acc = upd_valid.copy()
+        for bit in range(10):
+            acc &= ~(id_bits[bit] ^ upd_id[bit])
         return acc
 
+    # The queue, as chan_dispatch searches it: first and second are the first two valid entries of the open window
+    # in queue order from read_ptr, and A is first, or second where the E3 close cancels first. B is second.
+    current_parity = R("u_dispatch.current_parity")
+    flush = R("u_dispatch.flush")
+    read_ptr = [R(f"u_dispatch.read_ptr[{bit}]") for bit in range(PTR_BITS)]
     current_count = [R(f"u_dispatch.current_count[{bit}]") for bit in range(COUNT_BITS)]
+    slot_valid = [R(f"u_dispatch.slot_valid[{slot}]") for slot in range(QUEUE_DEPTH)]
+    slot_parity = [R(f"u_dispatch.slot_parity[{slot}]") for slot in range(QUEUE_DEPTH)]
+    slot_id = [[R(f"u_dispatch.slot_id[{slot}][{bit}]") for bit in range(10)] for slot in range(QUEUE_DEPTH)]
+    slot_base = [[R(f"u_dispatch.slot_base[{slot}][{bit}]") for bit in range(10)] for slot in range(QUEUE_DEPTH)]
+    slot_match = [slot_valid[slot] & compare(slot_id[slot]) for slot in range(QUEUE_DEPTH)]
+    slot_open = [slot_valid[slot] & ~(slot_parity[slot] ^ current_parity) for slot in range(QUEUE_DEPTH)]
+    from_read = []
+    for slot in range(QUEUE_DEPTH):
+        word = zeros.copy()
+        for pointer in range(slot + 1):
+            word |= equals(read_ptr, pointer)
+        from_read.append(word)
+    order = [slot_open[slot] & from_read[slot] for slot in range(QUEUE_DEPTH)] + \
+            [slot_open[slot] & ~from_read[slot] for slot in range(QUEUE_DEPTH)]
+    seen_one, seen_two = zeros.copy(), zeros.copy()
+    pick_first, pick_second = [zeros.copy() for _ in range(QUEUE_DEPTH)], [zeros.copy() for _ in range(QUEUE_DEPTH)]
+    for position, word in enumerate(order):
+        pick_first[position % QUEUE_DEPTH] |= word & ~seen_one
+        pick_second[position % QUEUE_DEPTH] |= word & seen_one & ~seen_two
+        seen_two |= seen_one & word
+        seen_one |= word
+    first_found, second_found = seen_one, seen_two
+
+    def entry(pick):
+        ids = [zeros.copy() for _ in range(10)]
+        bases = [zeros.copy() for _ in range(10)]
+        update = zeros.copy()
+        for slot in range(QUEUE_DEPTH):
+            update |= pick[slot] & slot_match[slot]
+            for bit in range(10):
+                ids[bit] |= pick[slot] & slot_id[slot][bit]
+                bases[bit] |= pick[slot] & slot_base[slot][bit]
+        return ids, bases, update
+
+    first_id, first_base, first_update = entry(pick_first)
+    b_id, b_base, b_update = entry(pick_second)
+    first_cancel = first_update & ~upd_open
+    a_found = first_found & (~first_cancel | second_found)
+    b_found = second_found
+    a_id = [either(first_cancel, first_id[bit], b_id[bit]) for bit in range(10)]
+    a_update = either(first_cancel, first_update, b_update)
+    # A load writes the E3 update's base where the update matches the job
+    a_base = [either(a_update & upd_open, either(first_cancel, first_base[bit], b_base[bit]), upd_base[bit])
+              for bit in range(10)]
+    b_loaded_base = [either(b_update & upd_open, b_base[bit], upd_base[bit]) for bit in range(10)]
+
+    # Empty lanes and the loads of the ECO revision: A into the lowest empty lane, B into the second lowest
+    next_valid = [R(f"u_dispatch.next_valid[{lane}]") for lane in range(LANES)]
+    next_id = [[R(f"u_dispatch.next_id[{lane}][{bit}]") for bit in range(10)] for lane in range(LANES)]
+    cancel = [next_valid[lane] & compare(next_id[lane]) & ~upd_open for lane in range(LANES)]
+    empty = [~next_valid[lane] | cancel[lane] for lane in range(LANES)]
+    next_cancel = zeros.copy()
+    for word in cancel:
+        next_cancel |= word
+    lower_one, lower_two = zeros.copy(), zeros.copy()
+    pick, pick_2nd = [], []
+    for lane in range(LANES):
+        pick.append(empty[lane] & ~lower_one)
+        pick_2nd.append(empty[lane] & lower_one & ~lower_two)
+        lower_two |= lower_one & empty[lane]
+        lower_one |= empty[lane]
     not_zero = zeros.copy()
     for word in current_count:
         not_zero |= word
-    flush = R("u_dispatch.flush")
-    next_valid = [R(f"u_dispatch.next_valid[{lane}]") for lane in range(LANES)]
-    any_empty = zeros.copy()
-    for word in next_valid:
-        any_empty |= ~word
-    head_valid = head("u_dispatch.slot_valid[{}]")
-    load = not_zero & ~flush & head_valid & any_empty
+    load = not_zero & ~flush & a_found & lower_one
+    load_2nd = load & next_cancel & b_found & lower_two
 
     inputs, replace, pins, params = {}, {}, {}, {}
     for lane in range(LANES):
@@ -53,40 +168,9 @@ def find(ctx):
     inputs["flush"] = ctx.register_net("u_dispatch.flush")
     for bit in range(COUNT_BITS):
         inputs[f"current_count[{bit}]"] = ctx.register_net(f"u_dispatch.current_count[{bit}]")
-    inputs["current_parity"] = ctx.register_net("u_dispatch.current_parity")
 
-    # Load, and the loads into each lane (load and the lowest empty lane), in either polarity of their old nets
-    net, inverted = ctx.root(load, in_queue, "load")
-    inputs["load_old"] = net
-    params["LOAD_NEG"] = f"1'b{int(inverted)}"
-    fill_neg = 0
-    lower_empty = zeros.copy()
-    for lane in range(LANES):
-        fill = load & ~next_valid[lane] & ~lower_empty
-        lower_empty |= ~next_valid[lane]
-        net, inverted = ctx.root(fill, in_queue, f"load into lane {lane}")
-        replace[f"fill[{lane}]"] = net
-        fill_neg |= int(inverted) << lane
-    params["FILL_NEG"] = f"6'd{fill_neg}"
-
-    # The update report that dispatch compares with the queue head and the next-job registers
-    def report(memory, field):
-        return R(f"u_tracker.g_memory[{memory}].u_update.{field}")
-
-    def either(select, low, high):
-        return (~select & low) | (select & high)
-
-    reports = [report(memory, "op3[1]") | report(memory, "op3[2]") | report(memory, "op3[3]") for memory in range(2)]
-    upd_valid = reports[0] | reports[1]
-    upd_id = [reports[1]] + [either(reports[1], report(0, f"p0_addr[{bit}]"), report(1, f"p0_addr[{bit}]"))
-                             for bit in range(9)]
-    head_id = [head(f"u_dispatch.slot_id[{{}}][{bit}]") for bit in range(10)]
-    head_match = upd_valid.copy()
-    for bit in range(10):
-        head_match &= ~(head_id[bit] ^ upd_id[bit])
-
-    # The report's valid, id and open reach dispatch on copies made by synthesis and repair; the module reads the
-    # copy with the most loads in u_dispatch
+    # Nets that the module only reads. Synthesis and repair make copies; the module reads the copy with the most
+    # loads in u_dispatch.
     def read_copy(target, what):
         roots, _ = ctx.roots(target, ones)
         if not roots:
@@ -97,168 +181,177 @@ def find(ctx):
         net = max(sorted(roots), key=dispatch_loads)
         return net, roots[net]
 
-    upd_open = either(reports[1], report(0, "p0_wdata[31]"), report(1, "p0_wdata[31]"))
-    net, inverted = read_copy(upd_valid, "upd_valid")
-    inputs["upd_valid_old"] = net
-    params["UPD_VALID_NEG"] = f"1'b{int(inverted)}"
-    net, inverted = read_copy(upd_open, "upd_open")
-    inputs["upd_open_old"] = net
-    params["UPD_OPEN_NEG"] = f"1'b{int(inverted)}"
-    upd_neg = 0
-    for bit in range(10):
-        net, inverted = read_copy(upd_id[bit], f"upd_id[{bit}]")
-        inputs[f"upd_id[{bit}]"] = net
-        upd_neg |= int(inverted) << bit
-    params["UPD_ID_NEG"] = f"10'd{upd_neg}"
+    def read(port, target, what):
+        net, inverted = read_copy(target, what)
+        inputs[port] = net
+        return int(inverted)
 
-    # The match of the filling job with the report. Where a net carries the head match, the module reads it and
-    # drives its loads with the filling job's match, and the compare of the queue head with the report stays on the
-    # old nets. Synthesis also forms the match with upd_open, or with its complement, from the compare's terms on its
-    # own (in the ECO revision's netlist one such net of the match with upd_open selects some next_base registers):
-    # each net of that kind that does not read the head match takes the module's match_open or match_close. Where
-    # no net carries the head match (the match formed only with upd_open and with its complement, from terms that
-    # they share), the module forms it from the queue head's id and the report (MATCH_FORM), and those two nets
-    # take match_open and match_close.
-    roots, _ = ctx.roots(head_match, in_queue)
-    form = not roots
-    params["MATCH_FORM"] = f"1'b{int(form)}"
-    unused = []
-    covered = set()
-    match_driver = None
-    if form:
-        unused += ["head_match_old", "fill_match"]
-        params["MATCH_NEG"] = "1'b0"
-    else:
-        net, inverted = ctx.root(head_match, in_queue, "head_match")
-        inputs["head_match_old"] = net
-        replace["fill_match"] = net
-        params["MATCH_NEG"] = f"1'b{int(inverted)}"
-        match_driver = ctx.drivers[net][0]
-        covered = ctx.cone(net)
-    for port, target in (("match_open", head_match & upd_open), ("match_close", head_match & ~upd_open)):
-        roots, _ = ctx.roots(target, in_queue)
-        own = sorted(root for root in roots if match_driver is None or match_driver not in ctx.cone(root))
-        if len(own) > 1:
-            raise SystemExit(f"head_match ({port}): {len(own)} nets form it from the compare's terms "
-                             f"({', '.join(own[:6])})")
-        params[f"{port.upper()}_NEG"] = f"1'b{int(roots[own[0]]) if own else 0}"
-        if own:
-            replace[port] = own[0]
-            covered |= ctx.cone(own[0])
+    params["EMPTY_NEG"] = "6'd" + str(sum(read(f"lane_empty[{lane}]", empty[lane], f"lane_empty[{lane}]") << lane
+                                         for lane in range(LANES)))
+    params["LOAD_NEG"] = f"1'b{read('load_old', load, 'load')}"
+    params["LOAD_2ND_NEG"] = f"1'b{read('load_2nd_old', load_2nd, 'load_2nd')}"
+    params["UPD_OPEN_NEG"] = f"1'b{read('upd_open_old', upd_open, 'upd_open')}"
+    params["UPD_BASE_NEG"] = "10'd" + str(sum(read(f"upd_base[{bit}]", upd_base[bit], f"upd_base[{bit}]") << bit
+                                             for bit in range(10)))
+
+    # The match of each lane's job with the report, which selects the moved job's update and cancel. A match that no
+    # net carries is formed inside one gate from 2 to 4 of its input nets (lane 1's in the ECO revision's netlist):
+    # the module reads those nets.
+    match_neg = match_and = match_parts = 0
+    for lane in range(LANES):
+        target = next_valid[lane] & compare(next_id[lane])
+        roots, _ = ctx.roots(target, ones)
+        if roots:
+            net, inverted = read_copy(target, f"next_match[{lane}]")
+            parts, and_form = [net], False
         else:
+            # Any gate that forms it gives the same parts' function; the module reads the first gate's
+            candidates = ctx.splits(target, ones)
+            if not candidates:
+                raise SystemExit(f"next_match[{lane}]: no net carries it, and no gate forms it from its input nets")
+            gate, gate_pins, and_form, inverted = candidates[0]
+            parts = [ctx.instances[gate][1][pin] for pin in gate_pins]
+        if len(parts) > 4:
+            raise SystemExit(f"next_match[{lane}]: formed from {len(parts)} nets; the module reads 4")
+        for part in range(4):
+            inputs[f"next_match[{4 * lane + part}]"] = parts[min(part, len(parts) - 1)]
+        match_parts |= ((1 << len(parts)) - 1) << (4 * lane)
+        match_neg |= int(inverted) << lane
+        match_and |= int(and_form) << lane
+    params["MATCH_NEG"] = f"6'd{match_neg}"
+    params["MATCH_AND"] = f"6'd{match_and}"
+    params["MATCH_PARTS"] = f"24'h{match_parts:06x}"
+
+    # Nets whose loads move to the module: the first net of each function, in either polarity. Timing repair can
+    # rebuild a gate beside the one that synthesis made, so a function may have several first nets of one polarity:
+    # the module reads the first, and the loads of the others move to it as well. A and B go into each lane; B
+    # never goes into lane 0, so no net holds that load.
+    # The module forms the next_valid flops' D anew and reads the old D only where no load reaches it. So the old
+    # gates that feed those flops alone (valid_only) keep their old loads, and the late loads do not run through
+    # the module, the old gates and the module again.
+    unused = ["fill_2nd[0]"]
+    valid_flops = {ctx.register_inst(f"u_dispatch.next_valid[{lane}]") for lane in range(LANES)}
+    valid_only = set()
+    candidates = set()
+    for flop in valid_flops:
+        candidates |= ctx.cone(ctx.instances[flop][1]["D"])
+    changed = True
+    while changed:
+        changed = False
+        for gate in sorted(candidates - valid_only):
+            master, connections = ctx.instances[gate]
+            outputs = [n for pin, n in connections.items() if ns.direction_of(master, pin) == "output"]
+            if all(inst in valid_only or (inst in valid_flops and pin == "D")
+                   for net in outputs for inst, pin in ctx.loads.get(net, [])):
+                valid_only.add(gate)
+                changed = True
+
+    def replaced(port, target, what, keep=frozenset()):
+        roots, count = ctx.roots(target, ones)
+        if not roots:
+            raise SystemExit(f"{what}: no net of its function")
+        if len(set(roots.values())) != 1:
+            raise SystemExit(f"{what}: {len(roots)} first nets of both polarities ({', '.join(sorted(roots)[:6])}); "
+                             f"{count} nets in all")
+        net, *others = sorted(roots)
+        if any(inst in keep for inst, _ in ctx.loads.get(net, [])):
+            pins[port] = [load for load in ctx.loads.get(net, []) if load[0] not in keep]
+        else:
+            replace[port] = net
+        moved = [load for other in others for load in ctx.loads.get(other, []) if load[0] not in keep]
+        if moved:
+            pins[port] = pins.get(port, []) + moved
+        if port not in replace and not pins.get(port):
             unused.append(port)
-    if form and "match_open" in unused and "match_close" in unused:
-        raise SystemExit("head_match: 0 nets carry it, its match with upd_open or with ~upd_open")
+        return net, int(roots[net])
 
-    # The compare's own terms are the gates of those cones that the head id, the report's id and its valid do not
-    # feed alone. A term read outside them would see the queue head where the RTL takes the moved job.
-    shared = set()
-    feeds = [(word, in_queue) for word in head_id] + [(word, ones) for word in upd_id + [upd_valid, upd_open]]
-    for target, mask in feeds:
-        for copy in ctx.matches(target, mask):
-            shared |= ctx.cone(copy)
-    replaced_nets = set(replace.values())
-    for gate in sorted(covered - shared):
-        master, connections = ctx.instances[gate]
-        for pin, net in connections.items():
-            if ns.direction_of(master, pin) != "output" or net in replaced_nets:
-                continue
-            for inst, _ in ctx.loads.get(net, []):
-                if inst not in covered:
-                    raise SystemExit(f"head_match: {inst} reads the compare's term {net} outside the replaced nets")
+    fill_neg = fill_2nd_neg = 0
+    for lane in range(LANES):
+        _, inverted = replaced(f"fill[{lane}]", load & pick[lane], f"load of A into lane {lane}", valid_only)
+        fill_neg |= inverted << lane
+        if lane == 0:
+            if (load_2nd & pick_2nd[lane]).any():
+                raise SystemExit("load of B into lane 0: not constant")
+            continue
+        _, inverted = replaced(f"fill_2nd[{lane}]", load_2nd & pick_2nd[lane], f"load of B into lane {lane}",
+                               valid_only)
+        fill_2nd_neg |= inverted << lane
+    params["FILL_NEG"] = f"6'd{fill_neg}"
+    params["FILL_2ND_NEG"] = f"6'd{fill_2nd_neg}"
 
-    # The queue head. A field bit with a net of its own is read from its first net. A bit that no net carries is
-    # formed inside one gate from 2 to 4 of its input nets, which OR or AND to it (in the ECO revision's netlist
-    # head_base[0], [2] and [9], each in an o21ai with the update select): the module reads those nets. The module
-    # drives every load of the bit's nets, or the pins of that gate, in the polarity of the nets that it drives. The
-    # head id's loads inside the head match's compare (keep) stay on the old nets.
-    def field(port, what, target, bits, keep=frozenset()):
-        negated = combined = used = out_negated = 0
-        for index, bit in enumerate(bits):
-            output = f"fill_{port}" + (f"[{bit}]" if bits != [None] else "")
-            roots, _ = ctx.roots(target(bit), in_queue)
-            # A bit whose loads partly stay (keep) may have several first nets: timing repair rebuilds a gate of the
-            # bit beside the one that synthesis made (remap25867 beside u_dispatch._2827_ for head_id[6] on the base
-            # of commit 2f9b407). The module reads the first of them, and the loads of all of them are sorted out
-            # below as copies.
-            if len(roots) > 1 and not keep:
-                raise SystemExit(f"{what}[{bit}]: {len(roots)} first nets of its function "
-                                 f"({', '.join(sorted(roots)[:6])})")
-            if roots:
-                net = sorted(roots)[0]
-                inverted = roots[net]
-                parts = [net]
-                if not keep:
-                    replace[output] = net
-                    out_inverted = inverted
-                else:
-                    # The loads of the root and of its buffered or inverted copies, outside the compare
-                    copies = ctx.matches(target(bit), in_queue)
-                    moved, polarities, stack, seen = [], set(), sorted(roots), set()
-                    while stack:
-                        copy = stack.pop()
-                        if copy in seen:
-                            continue
-                        seen.add(copy)
-                        for inst, pin in ctx.loads.get(copy, []):
-                            master, connections = ctx.instances[inst]
-                            outs = [n for p, n in connections.items() if ns.direction_of(master, p) == "output"]
-                            if outs and all(n in copies for n in outs) and not ns.cells[master]["sequential"]:
-                                stack.extend(outs)
-                            elif inst not in keep:
-                                moved.append((inst, pin))
-                                polarities.add(copies[copy])
-                    if len(polarities) != 1:
-                        raise SystemExit(f"{what}[{bit}]: {len(moved)} loads outside the compare, on nets of "
-                                         f"{len(polarities)} polarities")
-                    pins[output] = moved
-                    out_inverted = polarities.pop()
-            else:
-                gate, gate_pins, and_form, inverted = ctx.split(target(bit), in_queue, f"{what}[{bit}]")
-                if gate in keep:
-                    raise SystemExit(f"{what}[{bit}]: formed inside the compare, in {gate}")
-                parts = [ctx.instances[gate][1][pin] for pin in gate_pins]
-                pins[output] = [(gate, pin) for pin in gate_pins]
-                combined |= int(and_form) << index
-                out_inverted = inverted
-            if len(parts) > 4:
-                raise SystemExit(f"{what}[{bit}]: formed from {len(parts)} nets; the module reads 4")
-            for part in range(4):
-                inputs[f"head_{port}[{4 * index + part}]"] = parts[min(part, len(parts) - 1)]
-            used |= ((1 << len(parts)) - 1) << (4 * index)
-            negated |= int(inverted) << index
-            out_negated |= int(out_inverted) << index
-        return negated, combined, used, out_negated
-
-    id_neg, id_and, id_parts, id_out_neg = field("id", "head_id", lambda bit: head_id[bit], list(range(10)), covered)
-    base_neg, base_and, base_parts, base_out_neg = field("base", "head_base",
-                                                        lambda bit: head(f"u_dispatch.slot_base[{{}}][{bit}]"),
-                                                        list(range(10)))
-    parity_neg, parity_and, parity_parts, parity_out_neg = field("parity", "head_parity",
-                                                                 lambda bit: head("u_dispatch.slot_parity[{}]"), [None])
+    # A's id and loaded base: the module reads each net and drives its loads in the same polarity. B's are read
+    # for lane 0.
+    id_neg = base_neg = second_id_neg = second_base_neg = 0
+    for bit in range(10):
+        net, inverted = replaced(f"fill_id[{bit}]", a_id[bit], f"A's id[{bit}]")
+        inputs[f"queue_id[{bit}]"] = net
+        id_neg |= inverted << bit
+        net, inverted = replaced(f"fill_base[{bit}]", a_base[bit], f"A's loaded base[{bit}]")
+        inputs[f"queue_base[{bit}]"] = net
+        base_neg |= inverted << bit
+        second_id_neg |= read(f"second_id[{bit}]", b_id[bit], f"B's id[{bit}]") << bit
+        second_base_neg |= read(f"second_base[{bit}]", b_loaded_base[bit], f"B's loaded base[{bit}]") << bit
     params["ID_NEG"] = f"10'd{id_neg}"
     params["BASE_NEG"] = f"10'd{base_neg}"
-    params["PARITY_NEG"] = f"1'b{parity_neg}"
-    params["ID_OUT_NEG"] = f"10'd{id_out_neg}"
-    params["BASE_OUT_NEG"] = f"10'd{base_out_neg}"
-    params["PARITY_OUT_NEG"] = f"1'b{parity_out_neg}"
-    params["ID_AND"] = f"10'd{id_and}"
-    params["BASE_AND"] = f"10'd{base_and}"
-    params["PARITY_AND"] = f"1'b{parity_and}"
-    params["ID_PARTS"] = f"40'h{id_parts:010x}"
-    params["BASE_PARTS"] = f"40'h{base_parts:010x}"
-    params["PARITY_PARTS"] = f"4'h{parity_parts:x}"
+    params["SECOND_ID_NEG"] = f"10'd{second_id_neg}"
+    params["SECOND_BASE_NEG"] = f"10'd{second_base_neg}"
 
     for lane in range(LANES):
         flop = ctx.register_inst(f"u_dispatch.next_valid[{lane}]")
-        inputs[f"next_valid_d[{lane}]"] = ctx.instances[flop][1]["D"]
-        pins[f"next_valid_d_new[{lane}]"] = [(flop, "D")]
+        inputs[f"next_valid_d_old[{lane}]"] = ctx.instances[flop][1]["D"]
+        pins[f"next_valid_d[{lane}]"] = [(flop, "D")]
 
-    # The queue head, the old load and the old next_valid inputs come from deep logic; the others are registers
-    late = ["head_id", "head_base", "head_parity", "head_match_old", "load_old", "next_valid_d"]
-    # The id and base selects sit at their own next-job registers and head nets, which stand about 290 um apart
-    # along x in the ECO revision's layout, and the lane picks between them; the stuck job's match reads its id
-    groups = {"fill_id": "fill_id", "fill_match": "fill_id", "match_open": "fill_id", "match_close": "fill_id",
-              "fill_base": "fill_base"}
+    # Flush or A's load into a lane: the enable of the lane's id, parity and block registers, and a select of their
+    # data and of the base register's. Synthesis forms it from the lane picks and the load where no net of the load
+    # itself feeds it (lane 1 in the ECO revision's netlist), so the module drives every first net of it. Lane 0's
+    # also takes B's load, as lane 0's registers read it only as their enable. The next_valid flops' D is formed
+    # anew (fill_splice.sv), so the old nets that only it reads need no part.
+    enable_neg = 0
+    for lane in range(LANES):
+        target = flush | (load & pick[lane])
+        if not ctx.roots(target, ones)[0]:
+            if lane == 0:
+                raise SystemExit("lane 0's enable: no net of its function")
+            unused.append(f"lane_enable[{lane}]")
+            continue
+        net, inverted = replaced(f"lane_enable[{lane}]", target, f"lane {lane}'s enable", valid_only)
+        enable_neg |= inverted << lane
+        if lane == 0:
+            enable_driver = ctx.drivers[net][0]
+    params["ENABLE_NEG"] = f"6'd{enable_neg}"
+    enable = flush | (load & pick[0])
+    window_block = [[R(f"u_dispatch.window_block[{parity}][{bit}]") for bit in range(4)] for parity in range(2)]
+    own_data = {"next_parity[0]": current_parity}
+    for bit in range(4):
+        own_data[f"next_block[0][{bit}]"] = either(current_parity, window_block[0][bit], window_block[1][bit])
+    for bit in range(10):
+        own_data[f"next_id[0][{bit}]"] = None
+        own_data[f"next_base[0][{bit}]"] = None
+    base_enable = enable | (next_valid[0] & compare(next_id[0]) & upd_open)
+    for register, data in own_data.items():
+        flop = ctx.register_inst(f"u_dispatch.{register}")
+        connections = ctx.instances[flop][1]
+        if "DE" not in connections:
+            raise SystemExit(f"{register}: no enable flop")
+        enable_net = connections["DE"]
+        wanted = base_enable if register.startswith("next_base") else enable
+        if ns.signature(ctx.values[enable_net]) != ns.signature(wanted):
+            raise SystemExit(f"{register}: its enable is not flush or A's load{' or its update' * (wanted is base_enable)}")
+        if register.startswith("next_base") and enable_driver not in ctx.cone(enable_net):
+            raise SystemExit(f"{register}: its enable does not read lane 0's enable net")
+        if data is None:
+            kind = register.split("[")[0].replace("next_", "")
+            bit = register.split("[")[2].rstrip("]")
+            inputs[f"next_{kind}0_d_old[{bit}]"] = connections["D"]
+            pins[f"next_{kind}0_d[{bit}]"] = [(flop, "D")]
+        elif ns.signature(ctx.values[connections["D"]] & ~flush) != ns.signature(data & ~flush):
+            raise SystemExit(f"{register}: its data outside the flush are not the open window's")
+
+    # A's and B's fields, the loads and the old register inputs come from deep logic; the others are registers or
+    # the E3 report's decode and compares
+    late = ["queue_id", "queue_base", "second_id", "second_base", "load_old", "load_2nd_old", "next_valid_d_old",
+            "next_id0_d_old", "next_base0_d_old"]
+    # The id and base selects sit at their own next-job registers and A-field nets
+    groups = {"fill_id": "fill_id", "fill_base": "fill_base"}
     return {"inputs": inputs, "replace": replace, "pins": pins, "params": params, "late": late, "groups": groups,
             "unused": unused}
