@@ -89,7 +89,8 @@
       "+test=cfgreset",
       "+test=trkread",
       "+test=tone1",
-      "+test=gaps"
+      "+test=gaps",
+      "+test=slew +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

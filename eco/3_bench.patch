@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -80,16 +80,16 @@
+@@ -80,17 +80,17 @@
      "plusargs": [
        "+test=workload",
        "+test=latency",
@@ -17,10 +17,12 @@
        "+test=cfgreset",
 -      "+test=trkread",
 -      "+test=tone1",
--      "+test=gaps"
+-      "+test=gaps",
+-      "+test=slew +seed=3"
 +      "+test=trkread +eco=hystsweep",
 +      "+test=tone1 +eco=hyst",
-+      "+test=gaps +eco=overrun"
++      "+test=gaps +eco=overrun",
++      "+test=slew +seed=3 +margin=3"
      ]
    },
    "spec": "doc/plan.rst",
