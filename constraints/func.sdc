@@ -125,9 +125,9 @@ if {[info exists ::sdc_kept_hierarchy]} {
 }
 if {$constraint_mode eq "func"} {
     # The tracker's one-cycle update (forward select, add, compare, step) keeps setup slack for the hysteresis change
-    # that a later revision adds to the same stage, so its result register is held 3.5 ns early. The plan asks for at
-    # least 1.5 ns; ECO 1's compare and step select add about 3.3 ns to this path at ss in the layout of its new cells.
-    set_max_delay [expr {$clock_period(clk_core) - 3.5}] -to [get_pins $update_result_pins]
+    # that a later revision adds to the same stage, so its result register is held 3.8 ns early. The plan asks for at
+    # least 1.5 ns; ECO 1's compare and step select add about 3.7 ns to this path at ss in the layout of its new cells.
+    set_max_delay [expr {$clock_period(clk_core) - 3.8}] -to [get_pins $update_result_pins]
 }
 
 # CROSSINGS BETWEEN CLK_CFG AND CLK_CORE
