@@ -42,7 +42,7 @@ Rows R1 to R11 come from the first review and rows S1 to S6 from the second.
    * - R6
      - The tracker update stage carries 0.7 to 1.1 mm of wire round the macro.
      - serious
-     - Update logic sits in the band below the read port of TRK0 and TRK1, which stand at the east ends of the edge rows; the result register's path to the port-0 pins takes the next clock. The reserve is a bound in ``constraints/func.sdc``: 8.115 ns (1.5 ns) up to commit b64e42e, and 6.115 ns (3.5 ns) from commit 8c36f11, since ECO 1 adds about 3.3 ns to the path (Runs, Runs 52 to 54).
+     - Update logic sits in the band below the read port of TRK0 and TRK1, which stand at the east ends of the edge rows; the result register's path to the port-0 pins takes the next clock. The reserve is a bound in ``constraints/func.sdc``: 8.115 ns (1.5 ns) up to commit b64e42e, 6.115 ns (3.5 ns) from commit 8c36f11, and 5.815 ns (3.8 ns) from commit cca8853, since ECO 1 adds about 3.7 ns to the path (Runs, Runs 56 to 58).
      - routed timing of the update stage at ss: +0.55 ns against the bound (Runs, Runs 12 to 14: slew, reset trees and the feed-through pins); sign-off slack, which times the bound, passes in run 15
    * - R7
      - The outline was sized before scan, and the east half is short of area.

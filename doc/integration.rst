@@ -298,7 +298,7 @@ CORNER is the corner of the model in use, and CLOCKS pairs each clock pin of the
 The functional constraints set three groups of exceptions (``constraints/func.sdc``):
 
 * RESETS: each path from ``rst_core_n``, ``rst_ft_n`` and ``rst_cfg_n`` is bounded to 4.8 ns in ``func``, where the pins reach only their synchronizers, and to 20 ns in ``shift``, where they reach every flop of their domain. The bound ignores clock latency, and the pins take no removal check.
-* TRACKER UPDATE RESERVE: the tracker update's result registers (``*u_update.p0_wdata*/D``) are held 3.5 ns inside the ``clk_core`` period in the base, and ``constraints/eco_func.sdc`` times them to the full period in the ECO and third revisions.
+* TRACKER UPDATE RESERVE: the tracker update's result registers (``*u_update.p0_wdata*/D``) are held 3.8 ns inside the ``clk_core`` period in the base, and ``constraints/eco_func.sdc`` times them to the full period in the ECO and third revisions.
 * CROSSINGS BETWEEN CLK_CFG AND CLK_CORE: each register-to-register path from ``clk_cfg`` to ``clk_core``, and from ``clk_core`` to ``clk_cfg``, is bounded to one ``clk_core`` period (9.615 ns) without clock latency, and takes no hold check. This covers the paths from ``chan_cfg``'s request registers (``req_core``, ``req_we``, ``req_addr``, ``req_wdata``) into the core, and from the core's held read word into ``cfg_rdata``.
 
 No exception names a register port pin.

@@ -443,6 +443,7 @@ A lane starts a window in clocks 0, 8, ..., 1016 of its block, so it serves 128 
 6 lanes serve 768 bursts per 1,024-clock block.
 Every set of up to 128 x N_LANES open ids is served in every block at a full feed, for N_LANES 2 to 7.
 With more open ids, 128 x N_LANES of them are served in every block, and each of the others is lost with ``dsp_overrun``.
+Under overload the sweep hands dispatch only a few jobs beyond 128 x N_LANES and loses the rest at E3, so closes that cancel more waiting jobs than that leave the window fewer beats (Verification, Known weaknesses).
 
 Three sizes set the sweep (Sweep) and the queue (Dispatch).
 They do not follow N_LANES in the RTL.
@@ -834,8 +835,8 @@ The third revision changes the ECO revision's routed database (``build/eco/route
   ``scripts/eco_count.py`` counts the cells that the step adds, removes, resizes and moves, and fails over 300 added or moved. Integration notes, The ECO revision, gives each step's count.
 * The base's finish stage fills the last step's database and writes its GDS, netlist and parasitics.
 
-The ECO revision's functional constraints (``constraints/eco_func.sdc``) are the base's, with the tracker update stage timed to the full ``clk_core`` period, since the hysteresis compare takes the 3.5 ns that the base keeps there.
-The base's ``constraints/func.sdc`` holds the update's result registers 3.5 ns inside the period, above the 1.5 ns that the plan asks for at least, since ECO 1's compare and step select add about 3.3 ns to that path at ss once its new cells are laid out (Runs, Runs 52 to 54).
+The ECO revision's functional constraints (``constraints/eco_func.sdc``) are the base's, with the tracker update stage timed to the full ``clk_core`` period, since the hysteresis compare takes the 3.8 ns that the base keeps there.
+The base's ``constraints/func.sdc`` holds the update's result registers 3.8 ns inside the period, above the 1.5 ns that the plan asks for at least, since ECO 1's compare and step select add about 3.7 ns to that path at ss once its new cells are laid out (Runs, Runs 56 to 58).
 
 RTL freeze
 ----------

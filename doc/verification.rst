@@ -283,6 +283,44 @@ On the present RTL (commit f87acca) all 42 runs pass on the base, every block wi
 
 At 7 lanes the churn leaves 791 to 880 jobs a window, fewer than the 896 that the lanes serve, and seeds 1 and 3 to 8 give every job its beat in blocks 1 to 23.
 
+The 14 runs of closes of waiting jobs check that a close costs the lanes no start clock (Specification, Dispatch).
+The bench reads ``u_dispatch``'s ports and its ``drop`` signal through the hierarchy.
+A window's due count is then its jobs that reach dispatch, less those dropped on a full queue and those that a close cancels while they wait, and at most 128 x N_LANES.
+Each block must give exactly its due count of beats, one lane start for each beat, and no flushed job while the due count is at most 128 x N_LANES.
+Traffic ``lateclose`` (Input A) opens 1,024 ids at 7 lanes and closes open ids in a random order at the highest rate from position 974 of feed block 8.
+Traffic ``tailhit`` takes 128 x N_LANES + 128 ids and closes jobs that wait in the queue and in the next-job registers from position 974 to 1011 of every window.
+Traffics ``churnover`` and ``churnhit`` are ``churn`` above 128 x N_LANES ids, and ``churnhit`` closes waiting jobs ahead of the pointer.
+Traffic ``nexthit`` closes, once a window, the job of a next-job register while the round's last lane is still empty, which leaves 897 or 898 jobs due at 7 lanes.
+The figures are those of ``tests/top/dense/run.sh`` on the working tree of commit 351c0ad (after) and on the RTL of commit ae51cc0 (before), on all three revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - runs
+     - before (commit ae51cc0)
+     - after (commit 351c0ad)
+   * - ``lateclose`` at 7 lanes, seeds 2, 7 and 9
+     - 895 beats with 896 due, in one block each
+     - 896
+   * - ``tailhit`` at 2 to 7 lanes
+     - 3 to 9 of 9 blocks short by 1 to 3 beats (254 of 256 to 887 of 888)
+     - every block its due count
+   * - ``churnhit`` at 6 and 7 lanes
+     - 11 and 9 blocks short (765 of 766, 890 of 891)
+     - every block its due count
+   * - ``nexthit`` at 7 lanes, 2 runs
+     - 895 of 896 in 9 and 8 blocks
+     - 896
+   * - ``churnover`` at 7 lanes
+     - pass
+     - pass
+
+On the RTL before, 5 to 196 lane starts a run fall off the clocks 0, 8, ..., 1016, and after none does.
+A copy of the mended RTL with the second load tied off passes every run but the two ``nexthit`` runs, which fail with 895 of 896 beats.
+A copy in which a cancelled first entry costs a load clock passes all 56 runs, since no run closes the first live entry in the clock that loads it (Known weaknesses).
+In these windows the sweep hands dispatch 128 x N_LANES + 2 to 6 jobs and loses the rest at E3, so a block with more open ids than 128 x N_LANES can give fewer beats once closes cancel waiting jobs, for example 762 beats at 6 lanes with about 870 ids open (Known weaknesses).
+
 Probe bench
 -----------
 
@@ -580,6 +618,8 @@ Bench and mutants:
 * Indirect reads are not held by the port hold, so TRK_ENTRY keeps its access time. Back to back, in a sweep that runs free under overload, they can end it after the next window's first step: at 2 lanes with 512 even ids and no reports one clock late in 11 of 15 blocks with no visit lost, and with opens, closes and updates at the highest rate and ``out_ready`` low for 600 clocks of each window late in every window, each late visit a lost job (Design review, Entries left and the port hold, V5).
 * The port hold takes report slots from the demodulators under overload for as long as the sweep runs free, up to hundreds of clocks (Interface, Reports).
 * The dense bench reads ``sweep_on``, ``start_position``, ``pointer`` and ``searched`` inside ``u_tracker`` to place each report against the sweep, so it runs on the RTL and not on a netlist. It sees lane starts only through beats, so a job lost before its id's close in the same window counts as canceled.
+* No dense run closes the first live entry of the queue in the clock that loads it, so a copy of ``chan_dispatch`` in which such a close costs a load clock passes all 56 runs (Dense bench).
+* Under overload the sweep hands dispatch only 2 to 6 jobs a window beyond 128 x N_LANES and loses the rest at E3 (Specification, Sweep). Closes that cancel more waiting jobs than that leave a window with fewer than 128 x N_LANES beats while more ids are open, for example 762 beats at 6 lanes with about 870 ids open and not closed (``6:random:896:0:1:tailhit``). Every job that reaches dispatch and is not canceled is served.
 * The tracker unit bench emulates the lanes and the output FIFO, so its S5 run checks dispatch against that model and not against the RTL of the lanes and ``chan_out``.
 * The ECO bench reaches offset T-1 only in the model's tests, and checks a register-port reset cut into a write for HYST only (Design review, Engineering changes, E1 and E4).
 * The idle-lane probe runs only in ``make dispatch-after`` and ``make dispatch-before``.
