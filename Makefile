@@ -231,6 +231,8 @@ bad-copies: $(MACRO_LIBS)
 		"chan_tracker.sv:656: Assertion failed" env DENSE_RTL=@RTL@ DENSE_BUILD=@BUILD@ DENSE_RUNS=6:contiguous:768:256:1 bash tests/top/dense/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/open_bit_group_write tests/cases/mutants/open_bit_group_write.patch \
 		"chan_tracker.sv:656: Assertion failed" env DENSE_RTL=@RTL@ DENSE_BUILD=@BUILD@ DENSE_RUNS=7:contiguous:1024:0:1:close:none:12:5 bash tests/top/dense/run.sh
+	$(EXPECT_FAIL) $(BUILD)/bad/dispatch_no_second_load tests/cases/mutants/dispatch_no_second_load.patch \
+		"BENCH FAIL: block" env DENSE_RTL=@RTL@ DENSE_BUILD=@BUILD@ DENSE_RUNS=7:contiguous:1024:0:1:nexthit:none:10:2 bash tests/top/dense/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/no_close_term tests/cases/overrun/no_close_term.patch \
 		"dsp_overrun 0 at the close of window" env RTL_DIR=@RTL@ BUILD=@BUILD@ TESTS=overrun bash tests/unit/tracker/run.sh
 	$(EXPECT_FAIL) $(BUILD)/bad/trk_plan_without_room tests/cases/tracker/plan_without_room.patch \

@@ -81,7 +81,7 @@
       "+test=workload",
       "+test=latency",
       "+test=reports",
-      "+test=slew",
+      "+test=slew +seed=3",
       "+test=sets",
       "+test=backpressure",
       "+test=input",
@@ -89,8 +89,7 @@
       "+test=cfgreset",
       "+test=trkread",
       "+test=tone1",
-      "+test=gaps",
-      "+test=slew +seed=3"
+      "+test=gaps"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,14 +1,14 @@
 --- a/design.json
 +++ b/design.json
-@@ -80,17 +80,17 @@
+@@ -80,16 +80,16 @@
      "plusargs": [
        "+test=workload",
        "+test=latency",
 -      "+test=reports",
--      "+test=slew",
+-      "+test=slew +seed=3",
 -      "+test=sets",
 +      "+test=reports +margin=7",
-+      "+test=slew +margin=3",
++      "+test=slew +seed=3 +margin=3",
 +      "+test=sets +margin=11",
        "+test=backpressure",
 -      "+test=input",
@@ -17,12 +17,10 @@
        "+test=cfgreset",
 -      "+test=trkread",
 -      "+test=tone1",
--      "+test=gaps",
--      "+test=slew +seed=3"
+-      "+test=gaps"
 +      "+test=trkread +eco=hystsweep",
 +      "+test=tone1 +eco=hyst",
-+      "+test=gaps +eco=overrun",
-+      "+test=slew +seed=3 +margin=3"
++      "+test=gaps +eco=overrun"
      ]
    },
    "spec": "doc/plan.rst",
