@@ -2,7 +2,7 @@
 +++ b/design.json
 @@ -83,7 +83,7 @@
        "+test=reports +margin=7",
-       "+test=slew +margin=3",
+       "+test=slew +seed=3 +margin=3",
        "+test=sets +margin=11",
 -      "+test=backpressure",
 +      "+test=backpressure +eco=dispatch",
