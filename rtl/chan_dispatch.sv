@@ -126,6 +126,9 @@ module chan_dispatch #(
   logic             load_2nd;
   logic [N_LANES-1:0] lane_empty;
   logic             next_cancel;
+  logic [N_LANES-1:0] load_pick;
+  logic [N_LANES-1:0] load_pick_2nd;
+  logic [N_LANES-1:0] next_cancel_lane;
 
   // The first two live entries of the open window in queue order (A and B)
   logic [QUEUE_DEPTH-1:0] slot_match;
@@ -361,9 +364,6 @@ module chan_dispatch #(
   logic [9:0]         next_base [N_LANES];
   logic [N_LANES-1:0] next_parity;
   logic [3:0]         next_block [N_LANES];
-  logic [N_LANES-1:0] load_pick;
-  logic [N_LANES-1:0] load_pick_2nd;
-  logic [N_LANES-1:0] next_cancel_lane;
   logic               old_waiting;
 
   assign preload_free = ~&preload_valid;

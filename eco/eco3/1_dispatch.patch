@@ -8,10 +8,10 @@
    output logic [N_LANES-1:0]     lane_start,
    output logic [10*N_LANES-1:0]  lane_job_id,
    output logic [10*N_LANES-1:0]  lane_job_base,
-@@ -126,6 +127,10 @@
-   logic             load_2nd;
-   logic [N_LANES-1:0] lane_empty;
-   logic             next_cancel;
+@@ -129,6 +130,10 @@
+   logic [N_LANES-1:0] load_pick;
+   logic [N_LANES-1:0] load_pick_2nd;
+   logic [N_LANES-1:0] next_cancel_lane;
 +  logic [N_LANES-1:0] lane_free;
 +  logic [N_LANES-1:0] stuck;
 +  logic             move;
@@ -19,7 +19,7 @@
  
    // The first two live entries of the open window in queue order (A and B)
    logic [QUEUE_DEPTH-1:0] slot_match;
-@@ -276,11 +281,18 @@
+@@ -279,11 +284,18 @@
    assign pick_a = first_cancel ? pick_second : pick_first;
    assign pick_b = pick_second;
  
@@ -42,9 +42,9 @@
    // The pointer passes the entries taken and the cancelled entries in front of them. With no load it moves
    // to the first valid entry, or to the end of the open window's entries when none is valid.
 @@ -364,7 +376,17 @@
-   logic [N_LANES-1:0] load_pick;
-   logic [N_LANES-1:0] load_pick_2nd;
-   logic [N_LANES-1:0] next_cancel_lane;
+   logic [9:0]         next_base [N_LANES];
+   logic [N_LANES-1:0] next_parity;
+   logic [3:0]         next_block [N_LANES];
 +  logic [N_LANES-1:0] free_pick;
 +  logic [N_LANES-1:0] free_pick_2nd;
 +  logic [N_LANES-1:0] full_pick;
