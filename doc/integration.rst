@@ -3,13 +3,12 @@ Gibsons-CHAN integration notes
 
 ``gibsons_chan`` is a hard block on sky130hd with 14 SRAM macros.
 It comes in three revisions: the base, the ECO revision and the third revision.
-Run 52 lays out the base of the present RTL (commit f87acca and later) at the outline frozen at RTL freeze (commit 717d287), with the scripts of commit 8c36f11.
-Run 52's whole sign-off run gives SIGNOFF PASS with 29 checks passed (``runs/signoff/run52.txt``).
-``make measure`` fails on run 52 at ss on seven clock pins (TRK1 and FFT256B clk0, 0.167 and 0.162 ns, and five open-bit flops at 0.155 ns, against 0.150 ns); every clock tree pin is under 0.250 ns.
-``make views``, ``make scan-flush`` and ``make equiv-final`` on run 52 pass, the views' model check at ss, tt and ff (Model check).
-Run 55 builds the ECO revision's two steps on run 52's layout with the scripts of commit 31920ab (ECO 1 271 and ECO 2 78 cells added or moved). Its whole sign-off run gives SIGNOFF PASS with 30 checks passed (``runs/signoff/run55.txt``).
-``make measure`` fails on run 55 at ss on the base's seven clock pins and on six more at 0.161 ns, the ECO flop ``u_regs.hyst_margin[0]`` and five ``u_banks`` flops of its leaf; ``make views``, ``make scan-flush`` and ``make equiv-final`` on run 55 pass.
-The third revision's step on run 53's layout, with the scripts of commit f895db6, adds or moves 392 cells, over the limit of 300 (run 54); it has not run on run 55 and has no sign-off run.
+Run 57 lays out the base of the present RTL (commit 351c0ad and later) at the outline frozen at RTL freeze (commit 717d287), with the scripts of commit cca8853.
+Run 57's whole sign-off run gives SIGNOFF PASS with 29 checks (``runs/signoff/run57.txt``).
+``make measure`` fails on run 57 at ss on seven clock pins (TRK0 clk0 0.170 ns, FFT256B clk0 0.157 ns and five tracker flops at 0.158 to 0.159 ns, against 0.150 ns); every clock tree pin is under 0.250 ns (0.248 ns).
+``make views``, ``make scan-flush``, ``make equiv-final`` (59 s) and ``make drawn-cuts-check`` on run 57 pass, the views' model check at ss, tt and ff (Model check).
+The ECO revision's first step on run 57 adds 281 cells and moves 39, over the limit of 300, with +0.025 ns of setup at ss (run 58), so the ECO revision and the third revision have no layout of the present RTL within the requirements.
+Runs 52 and 55 are the base and the ECO revision of the RTL before the dispatch mend (commit f87acca), each with SIGNOFF PASS.
 ``rpt_ready`` is also held low while the sweep needs every slot of a tracker memory (Interface, Reports), so a demodulator that waits on it must not take a long low stretch as a fault.
 
 Runs 40 to 42 hold the three revisions of the RTL of commit 38272e9, before the sweep of open entries, the register port's mended resets and the lane clock gate that opens in reset.

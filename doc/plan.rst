@@ -437,7 +437,7 @@ Size and sizing
 N_LANES is set within 2 to 7 to the value whose synthesis comes nearest 90,000 cells.
 With the transform's delay lines gated, synthesis gives 83,844 cells at N_LANES = 5 (run 3, 5,940 a lane) and 89,887 at N_LANES = 6 (run 4).
 So N_LANES = 6.
-The base's netlist holds 93,343 cells and 23,658 registers (run 44), of which ``u_tracker`` takes about 6,600 with its open-bit copies and ``u_dispatch`` about 3,000 with its 24 queue entries.
+The base's netlist holds 95,214 cells and 23,683 registers (run 57), of which ``u_tracker`` takes about 6,300 with its open-bit copies and ``u_dispatch`` about 4,800 with its 24 queue entries and the search for their first two valid entries.
 
 A lane starts a window in clocks 0, 8, ..., 1016 of its block, so it serves 128 windows a block, and N_LANES lanes serve 128 x N_LANES.
 6 lanes serve 768 bursts per 1,024-clock block.
@@ -644,7 +644,7 @@ The cells of every complex multiplier (``u_cmul``, in the transform's input stag
 These multipliers have the most pins per area in the bands between the SRAM rows, and the global-route overflow gathered over them wherever the placer put them.
 
 Global route aims at no overflow on met1 to met4, so that detailed routing needs no detour and the timing on global routes holds.
-In run 52 global route overflows by 1,528 tracks after the clock tree, where run 46 read 443 and run 49 2,125, and detailed routing clears it with 0 violations (``signoff/pending``, ``global_route_overflow``).
+In run 57 global route overflows by 1,830 tracks after the clock tree, where run 46 read 443 and run 52 1,528, and detailed routing clears it with 0 violations (``signoff/pending``, ``global_route_overflow``).
 
 Power grid
 ----------

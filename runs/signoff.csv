@@ -3,21 +3,21 @@ gibsons_chan-base,bench_block_cycles,1024
 gibsons_chan-base,bench_lanes,6
 gibsons_chan-base,bench_report_latency,4
 gibsons_chan-base,bench_windows_per_block,768
-gibsons_chan-base,cell_area_um2,1.43067e+06
+gibsons_chan-base,cell_area_um2,1.40141e+06
 gibsons_chan-base,core_area_um2,5.35348e+06
 gibsons_chan-base,die_area_um2,5.86901e+06
 gibsons_chan-base,die_aspect,2
-gibsons_chan-base,excepted_endpoints,3722
+gibsons_chan-base,excepted_endpoints,3724
 gibsons_chan-base,exceptions,11
-gibsons_chan-base,hold_slack_ns,0.116508
-gibsons_chan-base,max_delays_ns,80.53
+gibsons_chan-base,hold_slack_ns,0.108399
+gibsons_chan-base,max_delays_ns,80.23
 gibsons_chan-base,period_ns,9.615
-gibsons_chan-base,power_mw,313.062
-gibsons_chan-base,setup_slack_ns,0.057849
-gibsons_chan-base,synth_cells,93797
-gibsons_chan-base,timed_endpoints,125077
+gibsons_chan-base,power_mw,308.284
+gibsons_chan-base,setup_slack_ns,0.052194
+gibsons_chan-base,synth_cells,95214
+gibsons_chan-base,timed_endpoints,125078
 gibsons_chan-base,windows_per_lane,128
-gibsons_chan-base,wire_length_um,5.9484e+06
+gibsons_chan-base,wire_length_um,6.04441e+06
 gibsons_chan-eco,bench_block_cycles,1024
 gibsons_chan-eco,bench_lanes,6
 gibsons_chan-eco,bench_report_latency,4
