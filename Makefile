@@ -44,8 +44,9 @@ $(MACRO_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef scripts/macro_views.py
 	$(PYTHON) scripts/macro_views.py lef $< $@
 
 # SYNTHESIS
-# An ECO revision's synthesis also reads the module border times in SYNTH_BORDERS (flow/eco_layout.mk)
-SYNTH_INPUTS = tools/synth.tcl $(SDC_FILE) $(RTL_FILES) $(SLOW_LIB) $(MACRO_LIBS) $(TECH_LEF) $(MACRO_LEFS) $(SYNTH_BORDERS)
+# An ECO revision's synthesis also reads the module border times in SYNTH_BORDERS and the operator choices in
+# SYNTH_LIKE (flow/eco_layout.mk)
+SYNTH_INPUTS = tools/synth.tcl $(SDC_FILE) $(RTL_FILES) $(SLOW_LIB) $(MACRO_LIBS) $(TECH_LEF) $(MACRO_LEFS) $(SYNTH_BORDERS) $(SYNTH_LIKE)
 
 $(STAMPS)/synth: $(MACRO_LIBS) $(MACRO_LEFS) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_INPUTS) THREADS=$(THREADS)
@@ -59,6 +60,7 @@ $(NETLIST): $(STAMPS)/synth
 	@cat $(@D)/cell_counts.rpt
 
 $(BUILD)/synth/borders.rpt: $(NETLIST) ;
+$(BUILD)/synth/choices.txt: $(NETLIST) ;
 
 synth: $(NETLIST)
 

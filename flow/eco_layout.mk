@@ -20,10 +20,12 @@ endif
 # for the ECO revision and its step 1 netlist, the ECO revision's for the third revision (tools/synth.tcl).
 borders_of = $(if $(filter $(ECO3_BUILD) $(ECO3_BUILD)/%,$(1)),$(ECO_PREV)/synth/borders.rpt,$(if $(filter $(ECO_BUILD) $(ECO_BUILD)/%,$(1)),$(ECO_BASE)/synth/borders.rpt))
 export SYNTH_BORDERS := $(call borders_of,$(BUILD))
+# The operators are built as that synthesis built them (report_choices, synthesize -like)
+export SYNTH_LIKE := $(patsubst %/borders.rpt,%/choices.txt,$(SYNTH_BORDERS))
 ifneq ($(SYNTH_BORDERS),)
-$(STAMPS)/synth: $(SYNTH_BORDERS)
+$(STAMPS)/synth: $(SYNTH_BORDERS) $(SYNTH_LIKE)
 endif
-eco-synth: $(call borders_of,$(ECO_BUILD))
+eco-synth: $(call borders_of,$(ECO_BUILD)) $(patsubst %/borders.rpt,%/choices.txt,$(call borders_of,$(ECO_BUILD)))
 
 .PHONY: eco-finish eco-layout eco-netlists eco3-finish
 
