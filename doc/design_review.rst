@@ -4,6 +4,8 @@ Design review
 The plan was reviewed twice by readers who had only the requirements and the plan.
 Each row gives the failing case, its severity, the fix now in Specification, and the test or run that covers it.
 Rows R1 to R11 come from the first review and rows S1 to S6 from the second.
+The dispatch rules (Specification, Sweep, Dispatch, Size and sizing and Work-conserving dispatch) had a third review against Interface, Reports, Output and Registers, by readers who had only the requirements and the plan and worked each case by hand.
+Rows T1 to T5 give its faults and rows T6 to T11 its open points.
 
 .. list-table::
    :header-rows: 1
@@ -99,6 +101,61 @@ Rows R1 to R11 come from the first review and rows S1 to S6 from the second.
      - serious
      - ``rst_core_n`` reaches the request registers and ``cfg_ack`` through the two flops of ``core_ready`` and clears them at a ``clk_cfg`` edge; ``cfg_ack`` is low from the third edge (Specification, Register port).
      - register port unit bench (``cfg_ack`` moves only at ``clk_cfg`` edges outside ``rst_cfg_n``, and is low from the third edge of a core reset); ``tests/top/cfgdrop``; bench runs ``resets`` and ``cfgreset``
+   * - T1
+     - A close or update whose E3 falls between a job's E3 into a preload register and the flush (a close of id 100 at E3 in clock -12) was not named as reaching that job, so the job could start in clock 0 with its burst closed or its old base.
+     - text
+     - The RTL compares the preload registers (``preload_match`` in ``chan_dispatch``) and carries a close or a new base through the flush. Specification, Dispatch, names the preload registers and the flush clock. Interface, Reports, names the preload register.
+     - ``test_reports_on_preloaded_loaded_and_started_jobs_match_the_rtl`` (``model/rtl_check/tb_sweep.sv`` on ``rtl/``: a close and an open on a preloaded job 3 clocks after its E3 and in its flush clock, starts compared by id, block and base); ``test_report_hit_comparison_fails_on_a_wrong_rule[PreloadBlindDispatch]``
+   * - T2
+     - An update or open at E3 in the clock that loads its job from the queue was not stated to reach the loaded job, so the job could start with the old base.
+     - text
+     - The load takes the report's base (``a_update`` and ``b_update`` in ``chan_dispatch``), for the second job of a double load too. Specification, Dispatch, states it.
+     - ``test_reports_on_preloaded_loaded_and_started_jobs_match_the_rtl`` (opens at E3 in two load clocks); ``test_report_hit_comparison_fails_on_a_wrong_rule[LoadKeepsBaseDispatch]``
+   * - T3
+     - Third revision. The close of the only queued job of the open window would keep ``current_count`` at 1 to the window's end, so no move would take a stuck job to a free lane and the job would be dropped.
+     - moderate
+     - The job is not lost: the pointer passes the canceled entry in the clock after the close's E3 without a load, and Specification, Dispatch, now states this. The moves are still held in the close's clock and the next one, against Interface, Output, third revision. In the model's pattern ``held8`` with closes of the last queued job this starts one job a round late (clock 5128 in place of 5120), and no job was dropped in those patterns. Specification, Work-conserving dispatch, states the case. The RTL is not changed and the defect stands open.
+     - ``test_dispatch_with_close_reports_matches_the_rtl[eco3]`` (``model/rtl_check/tb_dispatch.sv``, 30 clocks with held moves); ``test_close_comparison_fails_on_the_earlier_eco3_rule``
+   * - T4
+     - Third revision. A close of the lowest stuck job at E3 in a move clock spends the move on that job, so another stuck job moves a clock later. Worked from the RTL and not run: at 3 lanes with the close in clock 1015, that job misses the last start clock, is dropped and sets OVRN.
+     - minor
+     - None in the RTL, and the defect stands open. ``stuck`` in ``chan_dispatch`` does not exclude the lane whose job the clock's close cancels. Specification, Work-conserving dispatch, states the move and the case.
+     - ``test_move_of_a_cancelled_stuck_job_matches_the_rtl`` (closes aimed at the lowest of two or more stuck jobs in move clocks of the patterns ``held8`` and ``held10``); ``test_move_close_comparison_fails_on_a_move_past_the_cancelled_job`` (``tests/cases/dispatch/eco3_move_skips_cancelled.patch``)
+   * - T5
+     - ECO steps gave 1,124 cells "at 52 slots" for a queue of 24 slots.
+     - minor
+     - Specification, ECO steps, gives the figure as a trial at commit 76d5f3d with the 52-slot queue, and says that no trial has been run at 24 slots.
+     - read as written (Runs, ECO 3: work-conserving dispatch)
+   * - T6
+     - Does a lane start a job whose close reaches E3 in the clock of the start?
+     - text
+     - It does. ``lane_start`` has no cancel term, the beat leaves with the old base, and the lane takes a new job in the same clock, so it keeps its start clocks. Interface, Reports, states the outcome of a start in clocks a+3 and a+4.
+     - ``test_reports_on_preloaded_loaded_and_started_jobs_match_the_rtl`` (a close and an open at E3 in start clocks); ``test_report_hit_comparison_fails_on_a_wrong_rule[CancelledStartDispatch]``
+   * - T7
+     - The open window between the flush and the opening was not defined.
+     - text
+     - ``current_parity`` (``open_parity``) changes at the edge that ends the flush, and loads resume in the next clock. Specification, Dispatch, states it.
+     - ``test_dispatch_matches_the_rtl_job_by_job`` and ``test_sweep_matches_the_rtl_job_by_job`` (``open_parity``, ``queue_count`` and ``preload_room`` in every clock, and every start)
+   * - T8
+     - The flush's position under a gap feed, what it passes and clears, and the count that a job at E3 in the flush clock sees were not stated.
+     - text
+     - Specification, Dispatch, gives the flush as the clock after position 1017, at any feed, and its edge: registers from the preload registers or empty, the closing window's entries passed, ``current_count`` from the next window's count, and a job at E3 in the flush clock queued against the count before the flush.
+     - ``test_dispatch_matches_the_rtl_job_by_job`` (188 late drops in the 'eco' rule's runs, with ``dsp_overrun`` compared in every clock); ``test_sweep_matches_the_rtl_job_by_job`` (gap feed). No run was checked to hold a job at E3 in the flush clock with the queue full.
+   * - T9
+     - Is the queue full before or after the clock's loads?
+     - text
+     - Before: ``queue_full`` reads ``queue_count`` at the start of the clock. Specification, Dispatch, states it.
+     - ``test_dispatch_matches_the_rtl_job_by_job`` (5 jobs refused by a full queue in clocks whose loads pop, in the 'eco' rule's runs)
+   * - T10
+     - Does the port hold's count of 8 queued jobs include canceled entries?
+     - text
+     - It does: ``queue_short`` in ``chan_tracker`` reads ``queue_count``. Specification, Sweep, states it.
+     - ``test_sweep_matches_the_rtl_job_by_job`` (``rpt_ready`` in every clock, with closes); no count was made of the clocks in which canceled entries decide the hold
+   * - T11
+     - "The lowest free lane" in the base, which has no free lanes.
+     - text
+     - Specification, Dispatch, says the lowest empty lane.
+     - read as written
 
 Engineering changes
 -------------------

@@ -65,7 +65,10 @@ Under overload it can last as long as the sweep runs free, which is hundreds of 
 In the runs of ``tests/top/dense`` (Verification, Dense bench) it lasts up to 23 clocks in a row with 128 x N_LANES open ids and reports at the highest rate, and up to 188 clocks with 644 ids at 4 lanes.
 After ``rst_core_n`` rises, ``rpt_ready`` rises at the 515th ``clk_core`` edge.
 A report accepted at edge a is applied to its entry at edge a+4 or a+5.
-It affects every window job of its id that a lane starts in clock a+5 or later (``lane_start`` high in that clock), including jobs already queued for the current window.
+It affects every window job of its id that a lane starts in clock a+5 or later (``lane_start`` high in that clock), including jobs already queued for the current window, waiting in a preload register, or loaded into a next-job register in the clock of its E3.
+A start in clock a+4 shows the report when the report took its memory's slot at once, and does not when the report waited one clock for it (Specification, Update pipeline).
+A start in clock a+3 or earlier never shows it.
+A close does not stop a start in those clocks, so the closed burst gets that beat, with the old base.
 Specification, Reports, gives the operations.
 
 Requests that meet on one entry:

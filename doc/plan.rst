@@ -236,6 +236,7 @@ A spilled report or an indirect read takes its memory's slot before the sweep, s
 ``rpt_ready`` is therefore held low (``port_hold``) while the sweep may plan (the queue has room, or the sweep runs free) and a memory with entries left needs every slot.
 That is the case when the memory's entries left, plus M and one eighth of the positions left, reach the positions left.
 It is also the case when fewer than 8 jobs of the open window are queued, less than one round of the lanes at 7 lanes, because a sweep that makes one visit every other clock then lets the queue run dry.
+That count is ``queue_count``, so it includes the canceled entries that the read pointer has not passed yet (Dispatch).
 The sweep then has every slot of that memory but those of indirect reads, which are not held, so that TRK_ENTRY keeps its access time.
 Size and sizing gives the reasons for the eighth and for the 8 jobs.
 
@@ -248,9 +249,32 @@ Dispatch
 
 Jobs enter a queue of depth Q.
 Each lane has a next-job register, so all lanes start on the window's first clock.
+A job of the next window that reaches E3 before the flush waits in a preload register, one per lane, while one is free.
 A job that finds the queue full is not dispatched that block.
-At each report's E3, dispatch compares the report's id with each waiting job, in the queue and in the next-job registers.
+The queue is full when ``queue_count`` is Q at the start of the clock, so the loads of the same clock make no room for a job at E3.
+
+At each report's E3, dispatch compares the report's id with each waiting job, in the queue, in the preload registers and in the next-job registers.
 An update or open replaces the job's base with the new entry's base, and a close cancels the job.
+Both take effect at the edge that ends the E3 clock.
+A job that the E3 clock loads into a next-job register takes the new base, and so does the second job of a double load.
+In the flush clock the report acts on the job that the flush moves into its next-job register: an update or open gives it the new base, and a close leaves that register empty.
+A lane that starts a job in the E3 clock starts it with the old base, and a close does not stop that start.
+A close clears a queued entry's valid bit (``slot_valid``) at the same edge.
+
+The open window of dispatch is held in ``current_parity`` and given to the tracker as ``open_parity``.
+It changes at the edge that ends the flush.
+The flush is the clock after the one that emits position 1017 of the spectrum (its 1,018th position), at any feed.
+At a full feed it is clock 1018 of the closing window, clock -6 of the next one.
+In the flush clock no lane starts and no job is loaded.
+At the edge that ends it:
+
+* each next-job register takes its lane's preload register, or becomes empty when that preload register is empty, also when it held a job of the closing window;
+* the preload registers become empty;
+* the read pointer passes every entry of the closing window, valid or canceled, and ``current_count`` takes the next window's count;
+* ``dsp_overrun`` rises when a job of the closing window still waits (below).
+
+A job at E3 in the flush clock goes to the queue, not to a preload register, and the count before the flush decides whether it finds the queue full.
+From the clock after the flush the entries of the new window are live, and the queue loads one job a clock.
 
 The queue loads the next-job registers in every clock but the flush.
 A live entry is a queued job of the open window that the close at this clock's E3 does not cancel.
@@ -258,10 +282,12 @@ A lane is empty when its next-job register holds no job, or when the close at th
 The first live entry in queue order goes to the lowest empty lane.
 In a clock whose close cancels the job of a next-job register, the second live entry goes to the second-lowest empty lane as well.
 The read pointer passes the entries taken and the canceled entries in front of them, and ``queue_count`` falls by the entries passed.
+In a clock without a load the pointer moves to the first valid entry of the open window, past the canceled entries in front of it, or past all of the open window's entries when none is valid.
+So a canceled entry with no valid entry in front of it is passed in the clock after its close's E3, with or without a load.
 A canceled job therefore keeps its queue slot, and counts toward Q, until the pointer passes it, and it takes no clock of its own.
 So a close costs the lanes no load clock, and each lane starts in every clock 0, 8, ..., 1016 of its block while its window has a job that is not canceled.
 Interface, Reports, gives the first lane start that a report affects.
-A job that reaches dispatch after its window opened, with no other job of that window waiting, starts in clock E3 + 2, or by clock E3 + 8 when the lowest free lane is still reading (E3 of the sweep visit that yields it, ``out_ready`` high).
+A job that reaches dispatch after its window opened, with no other job of that window waiting, starts in clock E3 + 2, or by clock E3 + 8 when the lowest empty lane is still reading (E3 of the sweep visit that yields it, ``out_ready`` high).
 Dispatch keeps an internal overrun condition: a window that closes with one of its jobs still waiting, a job that found the queue full, or a job lost by the sweep (Sweep).
 It is the registered signal ``dsp_overrun``, high for one clock two clocks after the clock that emits the 1,018th position of spectrum m+1 when a job of window m still waits, and one clock after a job finds the queue full or is lost.
 ``chan_dispatch`` gives the tracker its queue count (``queue_count``), its free preload registers (``preload_room``) and the parity of the open window (``open_parity``).
@@ -806,7 +832,7 @@ The third revision changes the ECO revision's routed database (``build/eco/route
   In step 2 only register, port and macro outputs join (``--join leaves``), and all gates of the changed cones are new, because random vectors cannot tell apart two gates that differ on one rare input pattern (Design history, ECO steps).
   Signatures that are constant over all vectors never join, so a rare decode is built anew rather than tied.
   The joins are a way to a small patch, not a proof (Verification, Equivalence proofs).
-* Step 6_eco3 splices before it diffs, since ``scripts/eco_diff.py`` alone rebuilds the queue's read multiplexer and the input logic of all next-job registers, 1,124 cells at 52 slots (Runs, ECO 3: work-conserving dispatch).
+* Step 6_eco3 splices before it diffs, since ``scripts/eco_diff.py`` alone rebuilds the queue's read multiplexer and the input logic of all next-job registers. A trial at commit 76d5f3d, when the queue had 52 slots, built 1,124 cells that way (Runs, ECO 3: work-conserving dispatch). No such trial has been run on the 24-slot queue.
   ``scripts/eco_splice.py`` finds the old nets of the queue head, the head match, the loads and each ``next_valid`` flop's D by their function on 32,768 random vectors, in either polarity (``eco/eco3/splice_roles.py``), synthesizes ``eco/eco3/fill_splice.sv`` with those polarities for a 3.0 ns budget (the late inputs 0.5 ns), and moves the old pins to it.
   Where no net carries the head match, only its matches with ``upd_open`` and with its complement, the module compares the head id with the report itself (``MATCH_FORM``) and drives those two nets.
   The old gates left without loads in the fan-in of the replaced nets go with the old cones.
@@ -967,6 +993,8 @@ Rule.
 * The queue's pointer moves as in the ECO revision. A load into a full lane's empty register keeps the queue's room as in the ECO revision. That job moves on when a lane becomes free.
 * A moved job keeps its id and base. It belongs to the open window, so its parity is ``current_parity`` and its block ``window_block[current_parity]``.
 * A report at E3 for a job that moves in that clock acts on the job in its new register: an update or open gives it the new base, and a close leaves the new register empty. So the report timing of Interface, Reports, still holds.
+* The move takes the lowest stuck job also when the close at this clock's E3 cancels it. The free lane's register then stays empty, and another stuck job moves in the next clock at the earliest.
+* The move waits for ``current_count`` = 0, and a canceled entry counts until the read pointer passes it (Dispatch). A close that cancels the last valid entry of the open window in the queue therefore holds the moves in its E3 clock and in the next one.
 * The preload registers, the flush, the queue, the start rule and ``dsp_overrun`` are unchanged.
 
 Outcome.
@@ -976,6 +1004,9 @@ Outcome.
 * After a spell of ``out_ready`` low, a lane stays full until ``chan_out`` takes one of its results in start order (Output).
 * Outside the flush clock, a free lane and a live queue entry, or a free lane and a stuck job with the queue empty, always give a fill in that clock (an assertion in ``chan_dispatch``). A stuck job waits while free lanes take the queue's jobs, which is the same work.
 * The rule does not move a job from the register of a lane that is not full but still reading (up to 7 clocks). Such a job starts when that lane's reads end, even if another lane is idle meanwhile. The ECO revision behaves the same in this case.
+* Two cases break the first point of Interface, Output, third revision, where a free lane takes a waiting job in the clock in which it is free.
+* A close that cancels the last valid queue entry of the open window holds a move for 2 clocks (above). In the model's pattern ``held8`` with closes of the last queued job, id 256 of window 4 then starts in clock 5128, where a move in the close's clock starts it in clock 5120. No job was dropped by this in the model's close patterns.
+* A close that cancels the lowest stuck job spends that clock's move on it (above). Worked from the RTL, and not run: at 3 lanes, with lanes 0 and 2 full to the window's end and holding stuck jobs, and lane 1 free and ready from clock 1015, a close of lane 0's job at E3 in clock 1015 leaves lane 1 empty. Lane 2's job moves in clock 1016, misses the last start clock, is dropped and sets OVRN.
 * A job of window m is dropped at its window's end when it has not started by the window's last start clock (Read window).
 * With ECO 3 this happens only when each lane was full or held another job in the clocks before, or when the job was loaded in one of the last clocks into a lane that could not start it in time.
 * Jobs refused by a full queue are dropped as in the ECO revision.

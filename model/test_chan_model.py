@@ -2117,3 +2117,315 @@ def test_case_files_match_the_model():
         [int(line, 16) for line in (folder / "spectrum_3.hex").read_text().splitlines()[1:]])), np.array([1021]))
     z_re, z_im = model.lane_window(x_re, x_im, [0x7FFF] * 8, np.array([1021]), np.array([1]))
     assert windows[1021] == model.window_hex(z_re[0], z_im[0])
+
+
+# REPORTS AT E3 IN A CLOCK OF DISPATCH: a close or an open of a job in a preload register, of a job that the flush
+# moves, of a job that the clock loads from the queue, of a job that a lane starts in the clock, and of a stuck job
+# that the clock moves (Specification, Dispatch, and Work-conserving dispatch)
+class ReportHitDispatch(model.Dispatch):
+    """model.Dispatch that counts, in result.report_hits, the reports at E3 that meet a waiting job in the clock of a
+    dispatch step, as (op, where): op 'close' or 'rebase' (an open or update of an open entry), where 'preload' (a
+    preload register, outside the flush), 'flush' (a job that the flush of the clock moves from its preload register),
+    'load' (a job that the clock loads from the queue), 'start' (a job that a lane starts in the clock), 'moved' (a
+    stuck job that the clock moves) and 'moved, stuck left' (the same, with another job stuck at the start of the
+    clock). result.load_clocks lists (clock, id, base) of the first live entry in each clock that loads it, and
+    result.move_clocks (clock, id) of the lowest stuck job in each clock in which the 'eco3' rule moves it while
+    another job is stuck."""
+
+    def __init__(self, *args, **options):
+        super().__init__(*args, **options)
+        outer = self
+
+        class ClockedSweep(type(self).sweep_class):
+            def clock(self, clock, *rest):
+                outer.now = clock
+                outer.snapshot = None
+                return super().clock(clock, *rest)
+
+        self.sweep_class = ClockedSweep
+        self.now = None
+        self.snapshot = None
+
+    def run(self, position_clock, windows, rotation_start=0):
+        positions = np.asarray(position_clock)
+        self.flushes = {int(positions[(m + 1) * model.FFT_SIZE + model.LAST_START_COUNT]) + 1 for m in range(windows)}
+        self.hits = {}
+        self.load_clocks = []
+        self.move_clocks = []
+        user = self.observer
+
+        def observe(clock, current, queue, next_job, full, free_clock):
+            self.snapshot = (next_job, full)
+            live = [job for job in queue if job.window <= current and not job.closed]
+            if live and None in next_job:
+                self.load_clocks.append((clock, live[0].burst_id, live[0].base))
+            free = [lane for lane in range(self.lanes) if next_job[lane] is None and not full[lane]]
+            stuck = [lane for lane in range(self.lanes) if next_job[lane] is not None and full[lane]]
+            if not (queue and queue[0].window <= current) and free and len(stuck) >= 2:
+                self.move_clocks.append((clock, next_job[stuck[0]].burst_id))
+            if user is not None:
+                user(clock, current, queue, next_job, full, free_clock)
+
+        self.observer = observe
+        result = super().run(position_clock, windows, rotation_start)
+        result.report_hits = self.hits
+        result.load_clocks = self.load_clocks
+        result.move_clocks = self.move_clocks
+        return result
+
+    def _count(self, op, where):
+        self.hits[(op, where)] = self.hits.get((op, where), 0) + 1
+
+    def _meet(self, op, burst_id, next_job, preload):
+        """Count the kinds of waiting job that the report of this clock meets, before it acts."""
+        for job in preload:
+            if job is not None and job.burst_id == burst_id:
+                self._count(op, "preload")
+        if self.now in self.flushes:
+            if any(job is not None and job.burst_id == burst_id for job in next_job):
+                self._count(op, "flush")
+            return
+        if self.snapshot is None:
+            return
+        held, full = self.snapshot
+        for lane, job in enumerate(next_job):
+            if job is None or job.burst_id != burst_id or held[lane] is job:
+                continue
+            if any(old is job for old in held):
+                self._count(op, "moved")
+                if sum(1 for old, is_full in zip(held, full) if old is not None and is_full) >= 2:
+                    self._count(op, "moved, stuck left")
+            else:
+                self._count(op, "load")
+        for job in held:
+            if job is not None and job.burst_id == burst_id and not job.closed \
+                    and all(job is not now for now in next_job):
+                self._count(op, "start")
+
+    def _close(self, burst_id, queue, next_job, preload, result):
+        self._meet("close", burst_id, next_job, preload)
+        model.Dispatch._close(burst_id, queue, next_job, preload, result)
+
+    def _rebase(self, burst_id, base, queue, next_job, preload):
+        self._meet("rebase", burst_id, next_job, preload)
+        model.Dispatch._rebase(burst_id, base, queue, next_job, preload)
+
+
+def aim_reports(run_with, targets, wanted, count, busy=(), leads=(3, 4, 5)):
+    """Reports aimed at dispatch steps, one at a time. run_with(reports) runs the model; targets(result, after) gives
+    the next (clock, op, id, arg) at or after clock after, or None. A report is offered lead clocks before its target
+    for each lead in turn, at least 2 clocks from the offers in busy and those kept, and kept when the run with it
+    shows wanted(result) more often than the run before it. Up to count reports; the next search starts 24 clocks
+    after the last target tried."""
+    reports = {}
+    result = run_with(reports)
+    after = 0
+    while count:
+        target = targets(result, after)
+        if target is None:
+            break
+        clock, op, burst_id, arg = target
+        for lead in leads:
+            offer = clock - lead
+            if any(abs(offer - other) < 2 for other in list(reports) + list(busy)):
+                continue
+            trial = dict(reports)
+            trial[offer] = (op, burst_id, arg)
+            tried = run_with(trial)
+            if wanted(tried) > wanted(result):
+                reports, result = trial, tried
+                count -= 1
+                break
+        after = clock + 24
+    return reports
+
+
+def preloaded_arrivals(result):
+    """(E3 clock, id, center) of the jobs that went to a preload register."""
+    trace = {clock: (count, room, parity) for clock, count, room, parity in result.trace}
+    jobs = []
+    for clock, burst_id, center, block, lost in result.arrivals:
+        if burst_id is None or clock not in trace:
+            continue
+        _, room, parity = trace[clock]
+        if (block & 1) != parity and room > 0:
+            jobs.append((clock, burst_id, center))
+    return jobs
+
+
+REPORT_HIT_KINDS = (("rebase", "flush"), ("close", "flush"), ("rebase", "preload"), ("close", "preload"),
+                    ("rebase", "load"), ("close", "start"), ("rebase", "start"))
+
+
+def report_hit_case(windows=9, per_kind=2):
+    """6 lanes and 600 random ids, with close and open reports aimed at E3 in the clocks of REPORT_HIT_KINDS: 3
+    clocks after a job enters a preload register, in the flush clock that moves it, in a clock that loads a queued
+    job, and in a clock in which a lane starts a job. Kind k is aimed in the window that ends with flush k + 1, so
+    that the reports of one kind do not move the steps that another kind aims at. An open takes a center 37 bins
+    above the job's, so that its base changes."""
+    ids = size_queue.overload_ids(6, 600)
+    case = SweepCase("6 lanes, random 600, reports aimed at dispatch steps", 6, ids, windows)
+    flushes = sorted(int(case.position_clock[(m + 1) * model.FFT_SIZE + model.LAST_START_COUNT]) + 1
+                     for m in range(windows))
+    opens = dict(case.reports)
+    aimed = {}
+
+    def run_with(reports):
+        case.reports = dict(opens)
+        case.reports.update(aimed)
+        case.reports.update(reports)
+        return case.model(dispatch=ReportHitDispatch)
+
+    def aimed_op(op, burst_id, center):
+        if op == "close":
+            return model.OP_CLOSE, burst_id, 0
+        return model.OP_OPEN, burst_id, (center + 37) % model.FFT_SIZE
+
+    def finder(op, where, low, high):
+        def targets(result, after):
+            found = []
+            if where in ("preload", "flush"):
+                for clock, burst_id, center in preloaded_arrivals(result):
+                    flush = min((f for f in flushes if f > clock), default=None)
+                    target = clock + 3 if where == "preload" else flush
+                    if flush is not None and target <= flush:
+                        found.append((target,) + aimed_op(op, burst_id, center))
+            elif where == "load":
+                for clock, burst_id, base in result.load_clocks:
+                    found.append((clock,) + aimed_op(op, burst_id, (base + 4) % model.FFT_SIZE))
+            else:
+                for clock, _, job in result.start_log:
+                    found.append((clock,) + aimed_op(op, job.burst_id, (job.base + 4) % model.FFT_SIZE))
+            found = sorted(target for target in found if max(after, low) <= target[0] <= high)
+            return found[0] if found else None
+        return targets
+
+    for kind, (op, where) in enumerate(REPORT_HIT_KINDS):
+        low, high = flushes[kind] + 1, flushes[kind + 1]
+        aimed.update(aim_reports(run_with, finder(op, where, low, high),
+                                 lambda result, key=(op, where): result.report_hits.get(key, 0), per_kind,
+                                 busy=list(aimed)))
+    case.reports = dict(opens)
+    case.reports.update(aimed)
+    return case, aimed
+
+
+@pytest.fixture(scope="module")
+def report_hits():
+    return report_hit_case()
+
+
+def test_reports_on_preloaded_loaded_and_started_jobs_match_the_rtl(sweep_benches, tmp_path, report_hits):
+    """A close takes a job out of its preload register, and an open gives it the new base, also in the flush clock
+    that moves it; a job loaded in the clock of an open's E3 starts with the new base; a lane starts a job whose close
+    or open reaches E3 in the clock of the start, with the old base."""
+    case, aimed = report_hits
+    binaries, _ = sweep_benches
+    differences, logs, result = compare_sweep(case, binaries[(case.lanes, case.depth, case.margin)], tmp_path,
+                                              dispatch=ReportHitDispatch)
+    assert differences == [], differences
+    for kind in REPORT_HIT_KINDS:
+        assert result.report_hits.get(kind, 0) >= 1, (kind, result.report_hits)
+
+
+class PreloadBlindDispatch(ReportHitDispatch):
+    """A wrong copy: reports do not reach the preload registers."""
+
+    def _close(self, burst_id, queue, next_job, preload, result):
+        model.Dispatch._close(burst_id, queue, next_job, [None] * len(preload), result)
+
+    def _rebase(self, burst_id, base, queue, next_job, preload):
+        model.Dispatch._rebase(burst_id, base, queue, next_job, [None] * len(preload))
+
+
+class LoadKeepsBaseDispatch(ReportHitDispatch):
+    """A wrong copy: a job loaded in the clock of an open's E3 keeps the queued base."""
+
+    def _rebase(self, burst_id, base, queue, next_job, preload):
+        held = self.snapshot[0] if self.snapshot is not None and self.now not in self.flushes else next_job
+        kept = [job if job is None or any(job is old for old in held) else None for job in next_job]
+        model.Dispatch._rebase(burst_id, base, queue, kept, preload)
+
+
+class CancelledStartDispatch(ReportHitDispatch):
+    """A wrong copy: a lane does not start a job that the close at E3 in the same clock cancels."""
+
+    def _close(self, burst_id, queue, next_job, preload, result):
+        result.start_log = [entry for entry in result.start_log
+                            if not (entry[0] == self.now and entry[2].burst_id == burst_id)]
+        model.Dispatch._close(burst_id, queue, next_job, preload, result)
+
+
+@pytest.mark.parametrize("dispatch", [PreloadBlindDispatch, LoadKeepsBaseDispatch, CancelledStartDispatch])
+def test_report_hit_comparison_fails_on_a_wrong_rule(sweep_benches, tmp_path, report_hits, dispatch):
+    case, _ = report_hits
+    binaries, _ = sweep_benches
+    differences, _, _ = compare_sweep(case, binaries[(case.lanes, case.depth, case.margin)], tmp_path,
+                                      dispatch=dispatch)
+    assert "S" in differences, dispatch.__name__
+
+
+def move_close_cases(per_case=3):
+    """(name, tracker maker, out_ready, windows, reports) for the third revision: the held patterns of
+    dispatch_comparison_cases, with closes aimed at E3 in clocks in which the 'eco3' rule moves the lowest stuck job
+    while another job is stuck (result.move_clocks), each of that job's id."""
+    cases = []
+    for name, tracker, out_ready, windows in dispatch_comparison_cases():
+        if name not in ("held8", "held10", "tail_low"):
+            continue
+
+        def run_with(reports, tracker=tracker, out_ready=out_ready, windows=windows):
+            return model_run(tracker(), model.RULE_ECO3, out_ready, windows, reports, dispatch=ReportHitDispatch)
+
+        def targets(result, after):
+            for clock, burst_id in result.move_clocks:
+                if clock >= after:
+                    return clock, model.OP_CLOSE, burst_id, 0
+            return None
+
+        reports = aim_reports(run_with, targets,
+                              lambda result: result.report_hits.get(("close", "moved, stuck left"), 0), per_case)
+        if reports:
+            cases.append((f"{name}, closes of the stuck job that a move takes", tracker, out_ready, windows, reports))
+    return cases
+
+
+@pytest.fixture(scope="module")
+def move_closes():
+    return move_close_cases()
+
+
+def test_move_of_a_cancelled_stuck_job_matches_the_rtl(dispatch_benches, move_closes):
+    """Third revision: in a clock whose close cancels the lowest stuck job, the move still takes that job, the free
+    lane's register stays empty, and the next stuck job moves in the next clock at the earliest."""
+    binaries, build = dispatch_benches
+    binary = bench_binary(binaries, model.RULE_ECO3)
+    hits = 0
+    for name, tracker, out_ready, windows, reports in move_closes:
+        result = model_run(tracker(), model.RULE_ECO3, out_ready, windows, reports, dispatch=ReportHitDispatch)
+        check_dispatch_against_rtl(binary, build, result, out_ready, windows, name)
+        hits += result.report_hits.get(("close", "moved, stuck left"), 0)
+    assert hits >= 1, hits
+
+
+def test_move_close_comparison_fails_on_a_move_past_the_cancelled_job(dispatch_benches, move_closes):
+    """The third revision's chan_dispatch with tests/cases/dispatch/eco3_move_skips_cancelled.patch, whose move
+    passes over a stuck job that the close of the clock cancels, differs from the model on these cases."""
+    binaries, build = dispatch_benches
+    bench_binary(binaries, model.RULE_ECO3)
+    dispatch3, lane3 = eco3_sources(build / "eco3_skip_src")
+    patch = (ROOT / "tests" / "cases" / "dispatch" / "eco3_move_skips_cancelled.patch").read_text()
+    patched = subprocess.run(["patch", "-p1", "-d", str(build / "eco3_skip_src")], input=patch, capture_output=True,
+                             text=True)
+    assert patched.returncode == 0, patched.stdout + patched.stderr
+    rtl = ROOT / "rtl"
+    sources = [rtl / name for name in ("chan_clk_gate.sv", "chan_lane_weight.sv", "chan_lane_ifft.sv", "chan_out.sv")]
+    sources += [ROOT / "tests" / "unit" / "lanes" / "clock_gate_cell.sv", lane3, dispatch3,
+                ROOT / "model" / "rtl_check" / "tb_dispatch.sv"]
+    binary = verilator_build(build / "eco3_skip", "tb_dispatch", sources, ["-DECO3", "--assert"])
+    differ = 0
+    for name, tracker, out_ready, windows, reports in move_closes:
+        result = model_run(tracker(), model.RULE_ECO3, out_ready, windows, reports, dispatch=ReportHitDispatch)
+        starts, _, _ = rtl_dispatch_log(binary, build, result, out_ready, windows)
+        differ += model_starts(result) != starts
+    assert differ >= 1, differ
