@@ -7,7 +7,9 @@ Run 57 lays out the base of the present RTL (commit 351c0ad and later) at the ou
 Run 57's whole sign-off run gives SIGNOFF PASS with 29 checks (``runs/signoff/run57.txt``).
 ``make measure`` fails on run 57 at ss on seven clock pins (TRK0 clk0 0.170 ns, FFT256B clk0 0.157 ns and five tracker flops at 0.158 to 0.159 ns, against 0.150 ns); every clock tree pin is under 0.250 ns (0.248 ns).
 ``make views``, ``make scan-flush``, ``make equiv-final`` (59 s) and ``make drawn-cuts-check`` on run 57 pass, the views' model check at ss, tt and ff (Model check).
-The ECO revision's first step on run 57 adds 281 cells and moves 39, over the limit of 300, with +0.025 ns of setup at ss (run 58), so the ECO revision and the third revision have no layout of the present RTL within the requirements.
+Run 59 lays out the ECO revision on run 57 with the scripts of commit 6cbe6fc: ECO 1 adds 231 cells and moves 2, ECO 2 adds 84 and moves 1, and its whole sign-off run gives SIGNOFF PASS with 30 checks (``runs/signoff/run59.txt``).
+``make measure`` fails on run 59 at ss on 19 clock pins at 0.157 to 0.170 ns against 0.150 ns, the base's seven among them.
+The third revision has no layout of the present RTL (run 60; Runs, Runs 59 and 60).
 Runs 52 and 55 are the base and the ECO revision of the RTL before the dispatch mend (commit f87acca), each with SIGNOFF PASS.
 ``rpt_ready`` is also held low while the sweep needs every slot of a tracker memory (Interface, Reports), so a demodulator that waits on it must not take a long low stretch as a fault.
 
@@ -355,30 +357,30 @@ The ECO revision
 ----------------
 
 The ECO revision adds the hysteresis margin and the overrun flag to the base (Specification, Engineering changes).
-Run 41 builds both ECO steps on run 40's database after stage 5_eco3 (Specification, Layout stages after routing), and its sign-off configuration is ``signoff/gibsons_chan_eco.toml``.
-Its whole sign-off run gives SIGNOFF PASS with 30 checks passed (``runs/signoff/run41.txt``); the ``frozen`` check finds no change of pins, pin order, outline or clock tree against run 40, and counts 507 cells added, 190 removed, 5 resized and 4 moved, with 1,884 nets rerouted.
+Run 59 builds both ECO steps on run 57's database after stage 5_eco4 (Specification, Layout stages after routing), and its sign-off configuration is ``signoff/gibsons_chan_eco.toml``.
+Its whole sign-off run gives SIGNOFF PASS with 30 checks passed (``runs/signoff/run59.txt``); the ``frozen`` check finds no change of pins, pin order, outline or clock tree against run 57, and counts 313 cells added, 232 removed, 3 resized and 2 moved over both steps, with 2,176 nets rerouted.
 Its views come from ``make views BUILD=build/eco``, and its timing models, SDC, latencies and IR drop must be taken from there and from its sign-off run.
 
 * Registers 0x10 (HYST) and 0x11 (OVRN), reserved and read as 0 in the base, hold the step margin and the sticky overrun flag, and the ID register's revision field reads 0x02 (Interface, Registers).
-* The 14 new flops join existing clock leaves and scan chains, so ``clk_core`` has 14 more sinks than the base and the chains grow by those flops.
-* Step 1 adds or moves 256 cells and step 2 262, against the limit of 300, in run 41 (``build/eco/reports/6_eco1_cells.rpt``, ``6_eco2_cells.rpt``).
+* The 13 new flops join existing clock leaves and scan chains, so ``clk_core`` has 13 more sinks than the base and the chains grow by those flops.
+* Step 1 adds or moves 233 cells and step 2 85, against the limit of 300, in run 59 (``build/eco/reports/6_eco1_cells.rpt``, ``6_eco2_cells.rpt``).
 
   ======  =====  =======  =======  =====  ===============
   step    added  removed  resized  moved  added or moved
   ======  =====  =======  =======  =====  ===============
-  1       252    166      5        4      256
-  2       262    28       0        0      262
+  1       231    206      2        2      233
+  2       84     27       1        1      85
   ======  =====  =======  =======  =====  ===============
 
-* Step 1's 252 added cells include 3 antenna diodes (diode_2). In runs 34 and 35 sign-off's frozen count of cells added left out the one antenna diode that the steps placed (Runs, Release 1.5, ECO 3 cell count).
-* On run 41 ``make views`` passes at ss, tt and ff, with both SDC read-backs equal (setup +0.069 ns, hold +0.115 ns in ``func``), and ``make measure`` fails at ss on the 11 entries of run 40 (Clocks).
+* Step 2's 84 added cells include one antenna diode (diode_2). In runs 34 and 35 sign-off's frozen count of cells added left out the one antenna diode that the steps placed (Runs, Release 1.5, ECO 3 cell count).
+* On run 59 ``make views`` passes at ss, tt and ff, with both SDC read-backs equal (setup +0.034 ns, hold +0.108 ns in ``func``), and ``make measure`` fails at ss on 19 clock pins, the base's seven and 12 ``u_regs`` and ``u_banks`` flops at 0.159 ns (Clocks).
 
 The third revision
 ~~~~~~~~~~~~~~~~~~
 
 The third revision adds work-conserving dispatch (ECO 3) to the ECO revision (Specification, Work-conserving dispatch).
 Step 6_eco3 builds it on the ECO revision's routed database, its sign-off configuration is ``signoff/gibsons_chan_eco3.toml``, and its views come from ``make views`` with the third revision's settings (Views).
-Run 42 builds step 6_eco3 on run 41's database, with the splice of commit 01b22ac.
+Run 42 builds step 6_eco3 on run 41's database, with the splice of commit 01b22ac. The third revision of the present RTL has no layout (run 60; Runs, Runs 59 and 60).
 Its whole sign-off run gives SIGNOFF PASS with 30 checks passed (``runs/signoff/run42.txt``); the ``frozen`` check finds no change of pins, pin order, outline or clock tree against run 41, and counts 269 cells added, 19 removed, 14 resized and 10 moved, with 1,214 nets rerouted.
 
 * ECO 3 adds no register, so registers, scan chains and clock sinks are the ECO revision's. The ID register's revision field reads 0x03.
@@ -388,22 +390,22 @@ Its whole sign-off run gives SIGNOFF PASS with 30 checks passed (``runs/signoff/
 Sign-off figures
 ----------------
 
-The next table gives sign-off's figures of the base (run 40), the ECO revision (run 41) and the third revision (run 42), from ``runs/signoff/run40.txt``, ``run41.txt`` and ``run42.txt``.
+The next table gives sign-off's figures of the base and the ECO revision of the present RTL (runs 57 and 59), and of the three revisions of commit 38272e9 (runs 40, 41 and 42), from ``runs/signoff/run57.txt``, ``run59.txt``, ``run40.txt``, ``run41.txt`` and ``run42.txt``.
 
-======================================  ========  ========  ========
-figure (sign-off)                       run 40    run 41    run 42
-======================================  ========  ========  ========
-``clk_core`` insertion delay, ss (ns)   3.669     3.674     3.675
-clock skew, ss (ns)                     0.329     0.326     0.312
-port skew, ss (ns)                      0.106     0.110     0.111
-clock-pin slew at tt (ps)               88.7      89.0      88.9
-setup, ``func``, ss (ns)                +0.451    +0.070    +0.070
-hold, ``func``, ff (ns)                 +0.116    +0.116    +0.116
-setup, ``shift``, ss (ns)               +8.232    +8.231    +8.231
-registers                               23,187    23,201    23,201
-IR drop (%)                             0.75      0.75      0.75
-IR drop (mV)                            13.5      13.5      13.5
-power at tt (mW)                        311.3     311.6     311.8
-macro power (mW)                        109.3     109.3     109.3
-clock power (mW)                        54.8      54.9      54.9
-======================================  ========  ========  ========
+======================================  ========  ========  ========  ========  ========
+figure (sign-off)                       run 57    run 59    run 40    run 41    run 42
+======================================  ========  ========  ========  ========  ========
+``clk_core`` insertion delay, ss (ns)   3.718     3.720     3.669     3.674     3.675
+clock skew, ss (ns)                     0.451     0.456     0.329     0.326     0.312
+port skew, ss (ns)                      0.283     0.286     0.106     0.110     0.111
+clock-pin slew at tt (ps)               98.2      98.5      88.7      89.0      88.9
+setup, ``func``, ss (ns)                +0.052    +0.034    +0.451    +0.070    +0.070
+hold, ``func``, ff (ns)                 +0.108    +0.108    +0.116    +0.116    +0.116
+setup, ``shift``, ss (ns)               +7.887    +7.924    +8.232    +8.231    +8.231
+registers                               23,683    23,696    23,187    23,201    23,201
+IR drop (%)                             0.77      0.77      0.75      0.75      0.75
+IR drop (mV)                            13.8      13.8      13.5      13.5      13.5
+power at tt (mW)                        308.3     308.5     311.3     311.6     311.8
+macro power (mW)                        109.3     109.3     109.3     109.3     109.3
+clock power (mW)                        53.4      53.5      54.8      54.9      54.9
+======================================  ========  ========  ========  ========  ========

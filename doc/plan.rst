@@ -825,6 +825,9 @@ The ECO revision changes the base's routed database (``build/base/route/5_eco3.o
 Step 1 takes the netlist synthesized from the first patch (``build/eco/eco1``), and step 2 the netlist of both patches (``build/eco/synth``).
 The third revision changes the ECO revision's routed database (``build/eco/route/6_eco2.odb``) in step 6_eco3, in ``build/eco3`` (``make eco3-finish``).
 
+* A revision's synthesis keeps the module border times (``-borders``) and the operator choices (``report_choices``, ``synthesize -like``) of the synthesis whose layout it changes: the base's for the ECO revision and its step 1 netlist, the ECO revision's for the third revision (``tools/synth.tcl``, ``flow/eco_layout.mk``).
+  Operators that the patches leave alone are then built as before, so more nets of a changed cone carry an old net's function and join it.
+  On run 57 this took ECO 1's new cones from 215 to 157 cells and the step from 281 added and 39 moved cells to 231 and 2 (Runs, Runs 59 and 60).
 * ``scripts/eco_diff.py`` compares the netlist of the step's input database with the new netlist.
   Each net gets a signature from a bit-parallel simulation of 32,768 random vectors, with registers, input ports and macro outputs as leaves, named by register.
   A register, macro input or output port whose next-state function differs is changed. A new net whose signature an old net carries joins that old net, and the other nets of the changed cones come from new cells.
@@ -862,7 +865,7 @@ The third revision changes the ECO revision's routed database (``build/eco/route
 * The base's finish stage fills the last step's database and writes its GDS, netlist and parasitics.
 
 The ECO revision's functional constraints (``constraints/eco_func.sdc``) are the base's, with the tracker update stage timed to the full ``clk_core`` period, since the hysteresis compare takes the 3.8 ns that the base keeps there.
-The base's ``constraints/func.sdc`` holds the update's result registers 3.8 ns inside the period, above the 1.5 ns that the plan asks for at least, since ECO 1's compare and step select add about 3.7 ns to that path at ss once its new cells are laid out (Runs, Runs 56 to 58).
+The base's ``constraints/func.sdc`` holds the update's result registers 3.8 ns inside the period, above the 1.5 ns that the plan asks for at least, since ECO 1's compare and step select add about 3.7 ns to that path at ss once its new cells are laid out (Runs, Runs 56 to 58). In run 59 ECO 1's step ends at +0.042 ns of setup at ss over the whole block.
 
 RTL freeze
 ----------

@@ -629,6 +629,8 @@ Bench and mutants:
   The model's close reports stand in for the first (``model/rtl_check``).
 * The third revision leaves one case of idle lanes.
   A fill goes to the lowest free lane while it is still reading, and a job in such a register waits for that lane's reads to end while a higher lane may be idle (Design review, Third revision: work-conserving dispatch, D4).
+* The third revision holds its moves for two clocks after a close of the last queued job of the open window, since ``current_count`` counts the canceled entry until the pointer passes it (Design review, T3). In the model's pattern ``held8`` with such closes one job starts a round late, and no job is dropped there.
+* In the third revision a move in the clock of a close takes the lowest stuck job even when that close cancels it, so the next stuck job moves a clock later, and at the window's end it can miss the last start clock (Design review, T4). This was worked from the RTL and not run to a drop.
 
 Equivalence and ECO steps:
 
@@ -641,6 +643,7 @@ Equivalence and ECO steps:
   A copy whose inputs differ from the gate's only on a pattern that the random vectors miss passes the check.
 * ``scripts/eco_diff.py`` and ``eco/eco3/splice_roles.py`` rarely see a head id equal to the report's id on their random vectors, so they cannot show the nets of that compare right.
   A second copy of the head match with the report's open bit was left on the queue head by an earlier splice, and only the equivalence proofs found it (Runs, Runs 38 to 42). ``make equiv-final`` and sign-off's ``equiv`` check are the checks of step 6_eco3.
+* ``eco/eco3/splice_roles.py`` moves the loads of one polarity of each load and enable net. On run 59 timing repair had rebuilt two of them in the other polarity beside the old gate, and the third revision's step stops there (Runs, Runs 59 and 60).
 * A canceled job keeps its queue slot until the queue's read pointer passes it, so jobs of closed bursts can fill the queue and a live job is refused (Design review, Interface statements, S2).
   No bench checks it.
 

@@ -22,21 +22,21 @@ gibsons_chan-eco,bench_block_cycles,1024
 gibsons_chan-eco,bench_lanes,6
 gibsons_chan-eco,bench_report_latency,4
 gibsons_chan-eco,bench_windows_per_block,768
-gibsons_chan-eco,cell_area_um2,1.43159e+06
+gibsons_chan-eco,cell_area_um2,1.40249e+06
 gibsons_chan-eco,core_area_um2,5.35348e+06
 gibsons_chan-eco,die_area_um2,5.86901e+06
 gibsons_chan-eco,die_aspect,2
-gibsons_chan-eco,excepted_endpoints,3834
+gibsons_chan-eco,excepted_endpoints,3836
 gibsons_chan-eco,exceptions,12
-gibsons_chan-eco,hold_slack_ns,0.116508
+gibsons_chan-eco,hold_slack_ns,0.108409
 gibsons_chan-eco,max_delays_ns,74.415
 gibsons_chan-eco,period_ns,9.615
-gibsons_chan-eco,power_mw,313.261
-gibsons_chan-eco,setup_slack_ns,0.046548
-gibsons_chan-eco,synth_cells,93424
-gibsons_chan-eco,timed_endpoints,125156
+gibsons_chan-eco,power_mw,308.462
+gibsons_chan-eco,setup_slack_ns,0.03442
+gibsons_chan-eco,synth_cells,95145
+gibsons_chan-eco,timed_endpoints,125157
 gibsons_chan-eco,windows_per_lane,128
-gibsons_chan-eco,wire_length_um,5.97084e+06
+gibsons_chan-eco,wire_length_um,6.06718e+06
 gibsons_chan-eco3,bench_block_cycles,1024
 gibsons_chan-eco3,bench_lanes,6
 gibsons_chan-eco3,bench_report_latency,4

@@ -20,35 +20,36 @@ ECO 3 (work-conserving dispatch) follows as a third revision, built on the ECO r
 - Every routing stage keeps vias clear of the contacts that a cell's drawn layout holds and its LEF view leaves out (`flow/drawn_cuts.tcl`, `scripts/drawn_cuts.py`; 22 cells of sky130_fd_sc_hd), and `make drawn-cuts-check` measures each routing stage's vias against them.
 
 Run 57 lays out the base of this RTL with the scripts of commit cca8853, and its whole sign-off run gives SIGNOFF PASS with 29 checks (`runs/signoff/run57.txt`; Runs, Runs 56 to 58).
-The ECO revision's first step on run 57 (run 58) meets setup (+0.025 ns at ss) and adds 281 cells and moves 39, over the limit of 300, so the ECO revision and the third revision have no layout within the requirements on the present RTL, and no sign-off run.
+Run 59 takes the ECO revision's two steps on run 57 with the scripts of commit 6cbe6fc, whose ECO syntheses build each operator as the base's synthesis built it (`synthesize -like`), and its whole sign-off run gives SIGNOFF PASS with 30 checks (`runs/signoff/run59.txt`; Runs, Runs 59 and 60).
+The third revision has no layout of the present RTL (run 60).
 
-| target | base, run 57 | ECO revision, run 58 |
+| target | base, run 57 | ECO revision, run 59 |
 |---|---|---|
-| setup at ss, 9.615 ns | +0.052 ns | +0.025 ns after step 1 |
-| hold at ff | +0.108 ns | |
-| shift mode at 25 MHz, setup at ss | +7.887 ns | |
-| size, about 90,000 cells | 95,214, 6 lanes | |
+| setup at ss, 9.615 ns | +0.052 ns | +0.034 ns |
+| hold at ff | +0.108 ns | +0.108 ns |
+| shift mode at 25 MHz, setup at ss | +7.887 ns | +7.924 ns |
+| size, about 90,000 cells | 95,214, 6 lanes | 95,145 in synthesis, 6 lanes |
 | outline: 2:1, at most 5.87 mm2 as locked at RTL freeze | 3,426.08 x 1,713.04 um, 5.869 mm2 (frozen) | frozen |
-| clock-path slew at ss, 0.250 ns | 0.248 ns (`clk_core`), `make measure` | |
-| `clk_core` skew, aim 0.30 ns | 0.451 ns (sign-off), 0.473 ns over every register and SRAM pin (`make measure`) | |
-| `clk_core` insertion delay, aim 3.0 ns | 3.718 ns (sign-off) | |
-| clock power on the workload, aim under 52.7 mW | 53.4 mW (sign-off) | |
-| register and SRAM clock-pin slew, 0.150 ns | 0.170 ns (TRK0 clk0), 0.157 ns (FFT256B clk0) and five tracker flops at 0.158 to 0.159 ns, the others under it | |
-| global-route overflow after the tree | 1,830 tracks | |
-| throughput, 768 bursts per 1,024-clock block | every set of ids, with and without report traffic and with closes of waiting jobs (`make dense`, 56 runs at 2 to 7 lanes) | |
-| ECO 1 and ECO 2, at most 300 cells added or moved each | | 320 for ECO 1, over the limit (281 added, 39 moved) |
-| ECO 3, at most 300 cells added or moved | | not run; its splice creates 266 cells before layout |
+| clock-path slew at ss, 0.250 ns | 0.248 ns (`clk_core`), `make measure` | 0.248 ns (`clk_core`), `make measure` |
+| `clk_core` skew, aim 0.30 ns | 0.451 ns (sign-off), 0.473 ns over every register and SRAM pin (`make measure`) | 0.456 ns (sign-off), 0.478 ns (`make measure`) |
+| `clk_core` insertion delay, aim 3.0 ns | 3.718 ns (sign-off) | 3.720 ns (sign-off) |
+| clock power on the workload, aim under 52.7 mW | 53.4 mW (sign-off) | 53.5 mW (sign-off) |
+| register and SRAM clock-pin slew, 0.150 ns | 0.170 ns (TRK0 clk0), 0.157 ns (FFT256B clk0) and five tracker flops at 0.158 to 0.159 ns, the others under it | the base's seven and 12 `u_regs` and `u_banks` flops at 0.159 ns, `u_regs.hyst_margin[2]` among them |
+| global-route overflow after the tree | 1,830 tracks | frozen |
+| throughput, 768 bursts per 1,024-clock block | every set of ids, with and without report traffic and with closes of waiting jobs (`make dense`, 56 runs at 2 to 7 lanes) | the same runs |
+| ECO 1 and ECO 2, at most 300 cells added or moved each | | 233 for ECO 1 (231 added, 2 moved), 85 for ECO 2 (84 added, 1 moved) |
+| ECO 3, at most 300 cells added or moved | | not laid out (run 60) |
 
 ## Status
 
-The base of the present RTL (run 57) is signed off with SIGNOFF PASS. The ECO revision and the third revision of the present RTL are not.
+The base (run 57) and the ECO revision (run 59) of the present RTL are signed off with SIGNOFF PASS. The third revision of the present RTL is not laid out.
 
-- The ECO revision is not laid out within the requirements on the present RTL. On run 57 ECO 1's step adds 281 cells and moves 39, 20 over the limit of 300, with +0.025 ns of setup (run 58; `eco_revision_cells`). On run 56, with 3.5 ns of update reserve, it added or moved 290 and ended at -0.223 ns. `make eco-finish` and so `make signoff` stop at that cell count.
-- The third revision has not run on a routed ECO revision of the present RTL (`third_revision_signoff`).
-- `make measure` fails on run 57 at ss on seven clock pins at 0.157 to 0.170 ns against 0.150 ns (`clock_pin_slew`). Its skew over every register and SRAM pin is 0.473 ns against the 0.30 ns aim (`clock_skew`; run 56 0.398 ns, run 40 0.345 ns). The sign-off figures of insertion delay and clock power stand in `signoff/pending` with their aims (`clock_insertion`, `clock_power`), and the overflow after the tree is 1,830 tracks, where run 46 read 443 (`global_route_overflow`).
+- The third revision's step on run 59 stops in its roles file (`eco/eco3/splice_roles.py`): timing repair of the ECO revision rebuilt the load of the second job into lane 4 and the enable of lane 1 in both polarities, and the splice drives one polarity only (`third_revision_signoff`). A trial with complement outputs on the splice module, not kept, created 273 cells and read -3.570 ns of setup at ss after its first route, and was stopped (Runs, Runs 59 and 60).
+- The design review of the dispatch rules (Design review, rows T1 to T11) leaves two defects of the third revision open: a move is held for two clocks after a close of the last queued job (T3), and a move in the clock of a close can take the stuck job that the close cancels (T4).
+- `make measure` fails on run 57 at ss on seven clock pins at 0.157 to 0.170 ns against 0.150 ns, and on run 59 on 19 (`clock_pin_slew`). Its skew over every register and SRAM pin is 0.473 ns on run 57 and 0.478 ns on run 59, against the 0.30 ns aim (`clock_skew`). The sign-off figures of insertion delay and clock power stand in `signoff/pending` with their aims (`clock_insertion`, `clock_power`), and the overflow after the tree is 1,830 tracks, where run 46 read 443 (`global_route_overflow`).
 
 Runs 52 and 55 hold SIGNOFF PASS for the base and the ECO revision of the RTL of commit f87acca, before the mend of the dispatch (`runs/signoff/run52.txt`, `run55.txt`); runs 40, 41 and 42 for the three revisions of commit 38272e9.
-The ECO scripts and patches in the tree are all part of the build; `make eco-finish` stops at ECO 1's cell count.
+The ECO scripts and patches in the tree are all part of the build; `make eco3-finish` stops in the third revision's roles file.
 
 | release | commit | layouts |
 |---|---|---|
